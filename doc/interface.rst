@@ -1,15 +1,27 @@
 Interface of the PIM canceller
 ==============================
 
-The block ``pimc`` has three clock inputs, two resets, four AXI4-Stream
-interfaces, an 8-bit register ring, scan ports and one interrupt.
-Everything that a user or a testbench sees at these ports is given here.
+``pimc`` removes passive intermodulation from one uplink receive path. Two
+downlink carriers enter on the west edge and are written into alignment
+memories. Each uplink sample enters on the east edge, is paired with the
+delayed carrier samples, and leaves on the east edge with the filter's
+estimate subtracted. Configuration and status are reached over an 8-bit
+register ring on the south edge, which also carries the clocks, resets, test
+ports and the divergence interrupt.
+
+Stream timing is counted in ``clk_core`` cycles and ring timing in
+``clk_ring`` cycles. A transfer takes place at a rising edge at which both
+``tvalid`` and ``tready`` are high. Cycle-exact filter outputs (which samples
+carry a zero estimate, and the value of every estimate) are those of the
+reference model described in *Reference model of the PIM canceller*. The rules
+below fix everything the model does not.
 
 Ports
 -----
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 6 6 10 8 48
 
    * - port
      - dir
@@ -20,19 +32,19 @@ Ports
    * - ``clk_core``
      - in
      - 1
-     - 
+     -
      - south
      - core clock, 921.6 MHz (1.085 ns)
    * - ``clk_ring``
      - in
      - 1
-     - 
+     -
      - south
      - ring clock, 100 MHz, asynchronous to ``clk_core``
    * - ``clk_scan``
      - in
      - 1
-     - 
+     -
      - south
      - scan shift clock, 100 MHz, used only while ``test_mode`` is 1
    * - ``rst_core_n``
@@ -82,7 +94,7 @@ Ports
      - 1
      - ``clk_core``
      - west
-     - 
+     -
    * - ``dl0_tready``
      - out
      - 1
@@ -90,8 +102,8 @@ Ports
      - west
      - high whenever the core is out of reset
    * - ``dl1_tdata[31:0]``, ``dl1_tvalid``, ``dl1_tready``
-     - 
-     - 
+     -
+     -
      - ``clk_core``
      - west
      - downlink carrier 1, as carrier 0
@@ -106,31 +118,31 @@ Ports
      - 1
      - ``clk_core``
      - east
-     - 
+     -
    * - ``ul_in_tready``
      - out
      - 1
      - ``clk_core``
      - east
-     - see uplink timing
+     - see Uplink stream
    * - ``ul_out_tdata[31:0]``
      - out
      - 32
      - ``clk_core``
      - east
-     - cancelled uplink sample to the fronthaul framer
+     - cancelled uplink sample to the fronthaul framer, ``[15:0]`` I, ``[31:16]`` Q
    * - ``ul_out_tvalid``
      - out
      - 1
      - ``clk_core``
      - east
-     - 
+     -
    * - ``ul_out_tready``
      - in
      - 1
      - ``clk_core``
      - east
-     - 
+     -
    * - ``ring_in_data[7:0]``
      - in
      - 8
@@ -162,6 +174,118 @@ Ports
      - south
      - sticky divergence interrupt, synchronised to ``clk_ring``
 
+Downlink streams
+----------------
+
+``dl0_tready`` and ``dl1_tready`` are high whenever the core is out of reset.
+Each is a flop ANDed with the core reset as it leaves the reset synchroniser,
+so it falls asynchronously when ``rst_core_n`` is asserted and no transfer is
+taken while the core is in reset.
+
+- Every accepted word is written to its carrier's alignment memory, one
+  sample per word, at address *write count* mod 256. During memory BIST the
+  words are accepted and discarded.
+- The write count of a carrier is the number of words written since
+  ``CTRL.enable`` last changed from 0 to 1, so it is also the index of the next
+  word to be written. Words accepted while enable is 0 are written but are
+  never paired with an uplink sample.
+- A carrier may deliver up to 8 words back to back. Downlink writes have
+  priority at the single memory port, and the read for the basis waits for a
+  cycle without a write.
+
+The transmit front end is expected to shift the carriers in frequency so
+that ``2 f0 - f1`` falls on the centre of the uplink channel. Carriers wider
+than the limit given in the specification (section Basis generator) alias
+in the fifth-order channels and reduce the suppression, but change nothing at
+the ports.
+
+Pairing
+-------
+
+Uplink sample *n* is the *n*-th uplink sample accepted since enable, counted
+from 0. At the transfer of sample 0 the write count ``W_k`` of each carrier is
+latched as ``offset_k``. Sample *n* then pairs with word
+``offset_k + n - delay_k`` of carrier *k*, with ``delay_k`` taken from
+``DELAYk`` at the same transfer.
+
+- ``delay_k`` is 2 to 255. A value below 2 is taken as 2.
+- The basis for sample *n + 1* is read at the start of the update of sample
+  *n*. With a delay of at least 2 its words are present whatever the
+  downlink phase, as long as the downlink has kept up.
+- The pairing is latched only at the first transfer after enable. No cold
+  restart, overrun or BIST re-latches it. To pair again with new delays,
+  ``CTRL.enable`` is cleared and set.
+
+A paired word is judged in the cycle in which it is read, after any downlink
+writes that were waiting. For a word index *i* and write count *W* it is
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - ``0 <= W - 1 - i <= 255``
+     - present: the word is used
+   * - ``i >= W``, or *i* is negative (the word is not yet written, or lies before the first word written since enable)
+     - underrun
+   * - ``W - i > 256``
+     - overrun (the word has been overwritten)
+
+Underrun. The basis for that sample is zero, ``CAUSE.underrun`` is set and
+``UNDERRUNS`` counts the sample, which passes with a zero estimate. The zero
+basis is shifted into the window and the predictors, gain and energies are
+updated on it as usual. The weight update is held off until that zero has
+left the window, which takes TAPS samples. An underrun sets no interrupt.
+
+Overrun. The offsets and the running sample number are kept. From the
+overwritten sample on, every sample passes with a zero estimate and the filter
+is frozen (``STATUS.state`` 6). ``CAUSE.overrun`` is set when the first
+overwritten word is found. The first sample whose words are present again on
+both carriers starts a cold restart, which counts in ``RESTARTS`` and raises
+the interrupt like any other cold restart. If one carrier is overwritten and
+the other is missing, the sample is handled as an overrun.
+
+With the default pacing of the testbench (each carrier sends one word during
+every update and ``lead`` words ahead of sample 0), a carrier that sends *x*
+extra words is overwritten when ``x + delay_k >= 258`` and present when
+``x + delay_k <= 256``. At exactly 257 the outcome depends on the cycle in which
+the word of that update arrives, so test cases keep clear of it.
+
+Uplink stream
+-------------
+
+``ul_out`` carries one output sample for every accepted ``ul_in`` sample, in
+order. For I and Q separately the output is
+
+``ul_out = sat16(ul_in - estimate)``
+
+where ``ul_in`` is the signed 16-bit input part, the estimate is the signed
+17-bit part of the filter's estimate in uplink LSBs, and ``sat16`` limits the
+difference to -32768 to 32767.
+
+Timing
+
+- ``ul_out_tvalid`` rises exactly 3 cycles after the transfer: a sample taken
+  at edge *t* can leave at edge *t + 3*. The latency is the same for every
+  sample, in every state of the filter.
+- ``ul_out_tvalid`` and ``ul_out_tdata`` hold while ``ul_out_tready`` is low.
+- ``ul_in_tready`` falls in the cycle after a transfer. It rises again once
+  the update of that sample has ended, the monitor has judged it, the estimate
+  for the next sample is ready, and the output stage is empty. Until then no
+  further sample is taken, so no output is ever lost.
+- With ``ul_out_tready`` high and the downlink ahead, ``ul_in_tready`` is high
+  again at most 120 cycles after the transfer edge. The testbench must not rely
+  on any other property of this interval, which is shorter when no update
+  runs and varies with the state of the filter.
+- ``ul_in_tready`` is also ANDed with the core reset, like the downlink.
+
+The estimate is zero, and the sample passes unchanged apart from saturation,
+while the filter is disabled, initialising, restoring after a rollback, in
+the sample slot after a cold restart, frozen for an overrun, during BIST, for
+an underrun sample, and while the estimate is held after a restore or a
+predictor re-init. During the freeze for low excitation the last weights stay
+in use and the estimate is not zero.
+
 Register ring
 -------------
 
@@ -188,8 +312,17 @@ and ``*_frame`` is high with byte 0 only.
      - write data ``[7:0]``
      - read data ``[7:0]``, or the written data
 
-Status: 0 done, 1 error (the core was in reset, or entered reset during
-the access), 2 unmapped address (reads return 0, writes are ignored).
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - error: the core was in reset, or entered reset during the access. Read data is 0.
+   * - 2
+     - unmapped address: a read returns 0, a write is ignored
 
 - A request with a hop count other than 0 is forwarded with the count
   decreased by one. A response is forwarded unchanged.
@@ -202,11 +335,14 @@ the access), 2 unmapped address (reads return 0, writes are ignored).
   before the previous response has left, is dropped.
 - Idle bytes carry frame 0 and data 0. A byte without a frame marker that
   follows byte 3 is forwarded unchanged.
+- A write to a read-only register is ignored and answered with status 0.
 
 Each access crosses from ``clk_ring`` to ``clk_core`` by a four-phase
 request and acknowledge handshake. The ring side holds address, data and
-direction stable while its request is high; the request is synchronised into
-``clk_core`` by three stages and the acknowledge into ``clk_ring`` by two.
+direction stable while its request is high. The request is synchronised into
+``clk_core`` by three stages and the acknowledge into ``clk_ring`` by two. The
+register access itself takes one ``clk_core`` cycle, so it is performed once
+or not at all.
 
 Registers
 ---------
@@ -216,6 +352,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 18 8 10 54
 
    * - address
      - name
@@ -231,17 +368,17 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``VERSION``
      - RO
      - 0x0001
-     - 
+     -
    * - 0x02
      - ``CTRL``
      - RW
      - 0x0000
-     - ``[0]`` enable, ``[1]`` adapt (0 holds the weights), ``[2]`` bist_start (write 1 while enable is 0; reads 0), ``[3]`` restart (write 1 requests a cold restart; reads 0), ``[4]`` inject (write 1 makes the monitor fail the next checked sample; reads 0)
+     - ``[0]`` enable, ``[1]`` adapt (0 holds the weights), ``[2]`` bist_start (write 1 while enable is 0, reads 0), ``[3]`` restart (write 1 requests a cold restart, reads 0), ``[4]`` inject (write 1 makes the monitor fail the next checked sample, reads 0)
    * - 0x03
      - ``STATUS``
      - RO
      - 0x0000
-     - ``[2:0]`` state (0 disabled, 1 initialising, 2 running, 3 frozen for low excitation, 4 restoring, 5 BIST), ``[3]`` checkpoint valid, ``[4]`` bist_busy, ``[5]`` bist_done, ``[6]`` bist_pass (every macro)
+     - ``[2:0]`` state (see Filter states), ``[3]`` checkpoint valid, ``[4]`` bist_busy, ``[5]`` bist_done, ``[6]`` bist_pass (every macro)
    * - 0x04
      - ``CAUSE``
      - RW1C
@@ -251,12 +388,12 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``IRQ``
      - RW1C
      - 0x0000
-     - ``[0]`` divergence pending; drives ``irq_divergence``
+     - ``[0]`` divergence pending, drives ``irq_divergence``
    * - 0x06
      - ``DELAY0``
      - RW
      - 0x0002
-     - ``[7:0]`` carrier 0 delay in samples, 2 to 255; latched at the pairing
+     - ``[7:0]`` carrier 0 delay in samples, 2 to 255, latched at the pairing
    * - 0x07
      - ``DELAY1``
      - RW
@@ -290,23 +427,23 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
    * - 0x0D
      - ``EXC_THRESHOLD``
      - RW
-     - specification
+     - see specification
      - basis power below which adaptation freezes
    * - 0x0E
      - ``POWER_LIMIT``
      - RW
-     - specification
+     - see specification
      - output to input power ratio above which the filter restarts cold
    * - 0x0F
      - ``INIT_ENERGY``
      - RW
-     - specification
+     - see specification
      - initial forward and backward energy
    * - 0x10, 0x11
      - ``SAMPLES_LO``, ``SAMPLES_HI``
      - RO
      - 0
-     - uplink samples since enable
+     - uplink samples since enable, wraps at 2^32
    * - 0x12
      - ``ROLLBACKS``
      - RO
@@ -321,7 +458,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``UNDERRUNS``
      - RO
      - 0
-     - uplink samples passed uncancelled for a missing downlink word
+     - uplink samples passed uncancelled for a missing downlink word, saturating
    * - 0x15
      - ``EVENT_SAMPLE``
      - RO
@@ -337,3 +474,242 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - RO
      - 0
      - ``[9:0]`` one bit per macro: 0 and 1 the alignment lines, 2 + 2j lane j live memory, 3 + 2j lane j checkpoint memory
+
+Addresses 0x17 and 0x19 to 0xFF are unmapped. The formats and reset values
+of ``EXC_THRESHOLD``, ``POWER_LIMIT`` and ``INIT_ENERGY`` are given in the
+specification, section Stability monitor.
+
+When writes take effect
+
+- A register reads its new value in the first access after the write.
+- The datapath takes ``LAMBDA``, ``SHIFT``, ``CKPT_INTERVAL``,
+  ``REPEAT_WINDOW``, ``GAMMA_MIN``, ``EXC_THRESHOLD``, ``POWER_LIMIT`` and
+  ``CTRL.adapt`` at the start of each update. A write that completes while
+  ``ul_in_tready`` is high therefore applies from the sample offered next.
+  Basis words already in the window keep the shift they were formed with.
+- ``INIT_ENERGY`` is used at the next cold start or predictor re-init.
+- ``DELAY0`` and ``DELAY1`` are used at the next pairing.
+- Setting ``CTRL.enable`` starts the filter cold and clears the write counts,
+  ``SAMPLES``, ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
+  ``EVENT_CAUSE``. ``CAUSE`` and ``IRQ`` are cleared only by software and by
+  the core reset. Clearing enable stops the filter from the next sample on,
+  and the counters keep their values.
+
+Counters and event records
+
+- ``SAMPLES`` counts every uplink sample accepted while enable is 1. The two
+  halves are read separately, so software reads ``SAMPLES_HI``, then
+  ``SAMPLES_LO``, then ``SAMPLES_HI`` again and repeats if the high half
+  changed.
+- When sample *n* fails its checks, ``ROLLBACKS`` or ``RESTARTS`` counts it,
+  the cause bits are set, ``EVENT_SAMPLE`` takes ``SAMPLES_LO`` after sample
+  *n* has been counted (that is, *n* + 1 mod 2^16) and ``EVENT_CAUSE`` takes the
+  cause bits of that event alone.
+- A sample's counters, cause bits and ``STATUS`` are updated before
+  ``ul_in_tready`` rises at the end of its update. An underrun found at the
+  start of update *n* is counted for sample *n* + 1 but is visible at the end
+  of update *n*.
+
+Filter states
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS.state``
+     - name
+     - held while
+   * - 0
+     - disabled
+     - ``CTRL.enable`` is 0 and BIST is not running
+   * - 1
+     - initialising
+     - after enable or a cold restart until the first update from the cold
+       state has ended, and after a predictor re-init until the window holds
+       TAPS new samples
+   * - 2
+     - running
+     - adapting, or holding the weights with ``CTRL.adapt`` at 0
+   * - 3
+     - frozen for low excitation
+     - the basis power is below ``EXC_THRESHOLD``
+   * - 4
+     - restoring
+     - from a rollback until the window holds TAPS samples taken after the
+       restore
+   * - 5
+     - BIST
+     - ``STATUS.bist_busy`` is 1
+   * - 6
+     - frozen for overrun
+     - from the first overwritten word until the cold restart
+
+Rollback, cold restart and excitation freeze
+--------------------------------------------
+
+Every sample that runs an update is checked by the stability monitor. A
+sample that passes becomes the checked state when it is a checkpoint sample
+(one in every ``CKPT_INTERVAL``). When sample *n* fails, the following happens.
+
+- With a valid checkpoint, and no rollback within the last ``REPEAT_WINDOW``
+  samples, the filter rolls back. Sample *n* + 1 passes with a zero estimate
+  while the checked state is restored in its slot, and the estimate stays zero
+  until the window holds TAPS samples taken after the restore.
+- A failure within ``REPEAT_WINDOW`` samples of the last rolled-back sample
+  (*m* - *n* <= ``REPEAT_WINDOW``) restarts cold and sets ``CAUSE.repeat``. A
+  value of 0 turns the repeat rule off.
+- A failing output power window, or a failure without a valid checkpoint,
+  restarts cold.
+- Each rollback and each of these cold restarts sets ``IRQ[0]``.
+  ``CTRL.inject`` fails the next checked sample with ``CAUSE.injected`` and is
+  handled in the same way.
+- A cold restart requested by ``CTRL.restart`` sets no cause bit and no
+  interrupt, is not counted in ``RESTARTS`` and leaves the event records
+  unchanged.
+
+When the basis power falls below ``EXC_THRESHOLD``, adaptation stops without
+a rollback or an interrupt and ``CAUSE.low_excitation`` is set. The weights
+are kept and used. When the power returns, the predictors, gain, energies,
+gamma and the window are re-initialised, and the estimate is zero until the
+window holds TAPS new samples.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - Ring write of 1 to a ``CAUSE`` or ``IRQ`` bit in the cycle in which the hardware sets it
+     - the bit stays set
+   * - Ring read of a register in the cycle in which it is updated
+     - the old or the new value, never a mix of the two within one register
+   * - Configuration write while an update runs
+     - the register changes at once, the datapath takes it at the next update
+   * - ``CTRL.restart`` while an update runs
+     - the update ends normally, then the cold restart is made before the next sample's update
+   * - ``CTRL.restart`` and ``CTRL.inject`` in one write
+     - the restart is made and the inject is dropped
+   * - ``CTRL.inject`` on a sample that also fails a real check
+     - one rollback with both cause bits set
+   * - Check failure and power window failure on the same sample
+     - a cold restart with both cause bits set
+   * - Low excitation on a sample that would fail a check
+     - the freeze is decided from the basis before the update, so that sample is not updated and cannot fail
+   * - Rollback against a checkpoint commit
+     - a failing sample is never committed; its bank is discarded and the restore takes the last committed bank
+   * - Second failure during the restore hold
+     - the repeat rule applies as for any failure
+   * - ``CTRL.enable`` cleared while restoring, initialising or frozen for overrun
+     - disabled from the next sample on
+   * - Downlink write and the paired read in the same cycle
+     - the write goes first, the read waits for a cycle without a write and is judged after it
+   * - Underrun on one carrier and overrun on the other
+     - handled as an overrun
+   * - ``CTRL.bist_start`` while enable is 1, in a write that also sets enable, or while BIST runs
+     - ignored
+   * - Any ``CTRL`` write while BIST runs
+     - ignored, answered with status 0
+   * - BIST against downlink traffic
+     - words accepted and discarded, ``dl0_tready`` and ``dl1_tready`` stay high
+   * - BIST against uplink traffic
+     - samples pass with a zero estimate at the normal latency
+   * - Ring access while the core is in reset
+     - answered with status 1
+   * - Core reset during BIST
+     - BIST stops, ``STATUS`` and ``BIST_FAIL`` return to 0
+
+Memory BIST
+-----------
+
+BIST is started by writing ``CTRL`` with bist_start 1 and enable 0. It runs a
+March C- test at speed on all ten macros, during which ``STATUS.state`` is 5
+and ``STATUS.bist_busy`` is 1. At the end bist_busy falls and bist_done rises,
+bist_pass is 1 when no macro failed, and ``BIST_FAIL`` marks each failing
+macro. bist_done, bist_pass and ``BIST_FAIL`` hold until the next start or a
+core reset. The memory contents are undefined afterwards, and the next enable
+starts the filter cold.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
+synchronously, each through a three-stage reset synchroniser in its own
+clock. Each must be held low for at least the minimum length below, which is
+derived in the specification (section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles and 3 ``clk_ring`` cycles (35 ns)
+   * - ``rst_ring_n``
+     - 3 ``clk_ring`` cycles and 32 ``clk_core`` cycles (35 ns)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - ``rst_core_n`` alone
+     - ``rst_ring_n`` alone
+   * - ``dl*_tready``, ``ul_in_tready``
+     - low from the assertion, high again 3 or 4 ``clk_core`` cycles after the release
+     - unaffected
+   * - ``ul_out_tvalid``, ``ul_out_tdata``
+     - low and 0 from the first ``clk_core`` edge after the assertion; a sample in the output stage is lost
+     - unaffected
+   * - ``ring_out_*``
+     - frames are forwarded as usual; a request for this node is answered with status 1
+     - idle bytes from the first ``clk_ring`` edge after the assertion; frames that arrive during the reset are lost
+   * - ``irq_divergence``
+     - falls within 3 ``clk_ring`` cycles, because ``IRQ`` returns to 0
+     - low during the reset, then follows ``IRQ[0]`` again
+   * - configuration and filtering
+     - registers return to their reset values and the filter is disabled
+     - kept; filtering continues
+
+A core reset clears the datapath, the streams, the status and the register
+file. A ring reset clears only the ring node. An access in flight at either
+reset is performed once or not at all, never twice or in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - phase of the access at the assertion
+     - ``rst_core_n``
+     - ``rst_ring_n``
+   * - request frame still arriving
+     - a request for this node is answered with status 1 once the frame is complete
+     - frame lost, no access
+   * - request raised, not yet seen by the core
+     - not performed, answered with status 1
+     - not performed, no response
+   * - access performed, acknowledge on its way back
+     - performed, then overwritten by the reset values; answered with status 1
+     - performed once, no response
+   * - response leaving the node
+     - the response in progress is sent unchanged
+     - the rest of the response is replaced by idle bytes
+
+After the release of ``rst_ring_n`` the node takes every frame whose byte 0
+arrives 4 or more ``clk_ring`` cycles later. After the release of
+``rst_core_n`` a request whose byte 0 arrives 4 or more ``clk_ring`` cycles
+later is performed normally, and an earlier one can still be answered with
+status 1. The streams take a transfer in the first cycle in which ``tready``
+is high after the release of ``rst_core_n``, with the registers at their reset
+values.
+
+Test mode
+---------
+
+``test_mode`` is static and selects ``clk_scan`` at the roots of both clock
+trees, so every scanned flop shifts on one clock. While it is 1 each reset
+synchroniser output follows ``rst_n`` directly. The eight chains run from
+``scan_in[k]`` to ``scan_out[k]`` and are stitched in layout. In the RTL
+``scan_out`` is tied low. ``scan_en`` is the test enable of every clock gate.
