@@ -208,7 +208,7 @@ latched as ``offset_k``. Sample *n* then pairs with word
 ``offset_k + n - delay_k`` of carrier *k*, with ``delay_k`` taken from
 ``DELAYk`` at the same transfer.
 
-- ``delay_k`` is 2 to 255. A value below 2 is taken as 2.
+- ``delay_k`` is 2 to 255. A value below 2 is written as 2.
 - The basis for sample *n + 1* is read at the start of the update of sample
   *n*. With a delay of at least 2 its words are present whatever the
   downlink phase, as long as the downlink has kept up.
@@ -403,7 +403,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``LAMBDA``
      - RW
      - 0x0007
-     - ``[3:0]`` s, forgetting factor 1 - 2^-s, 3 to 10
+     - ``[3:0]`` s, forgetting factor 1 - 2^-s, 3 to 10 (a value outside is written as the nearer bound)
    * - 0x09
      - ``SHIFT``
      - RW
@@ -427,23 +427,23 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
    * - 0x0D
      - ``EXC_THRESHOLD``
      - RW
-     - see specification
+     - 0x0010
      - basis power below which adaptation freezes
    * - 0x0E
      - ``POWER_LIMIT``
      - RW
-     - see specification
+     - 0x0200
      - output to input power ratio above which the filter restarts cold
    * - 0x0F
      - ``INIT_ENERGY``
      - RW
-     - see specification
+     - 0x0100
      - initial forward and backward energy
    * - 0x10, 0x11
      - ``SAMPLES_LO``, ``SAMPLES_HI``
      - RO
      - 0
-     - uplink samples since enable, wraps at 2^32
+     - uplink samples since enable, saturating at 2^32 - 1
    * - 0x12
      - ``ROLLBACKS``
      - RO
@@ -475,8 +475,8 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - 0
      - ``[9:0]`` one bit per macro: 0 and 1 the alignment lines, 2 + 2j lane j live memory, 3 + 2j lane j checkpoint memory
 
-Addresses 0x17 and 0x19 to 0xFF are unmapped. The formats and reset values
-of ``EXC_THRESHOLD``, ``POWER_LIMIT`` and ``INIT_ENERGY`` are given in the
+Addresses 0x17 and 0x19 to 0xFF are unmapped. The formats of
+``EXC_THRESHOLD``, ``POWER_LIMIT`` and ``INIT_ENERGY`` are given in the
 specification, section Stability monitor.
 
 When writes take effect
@@ -497,10 +497,9 @@ When writes take effect
 
 Counters and event records
 
-- ``SAMPLES`` counts every uplink sample accepted while enable is 1. The two
-  halves are read separately, so software reads ``SAMPLES_HI``, then
-  ``SAMPLES_LO``, then ``SAMPLES_HI`` again and repeats if the high half
-  changed.
+- ``SAMPLES`` counts every uplink sample accepted while enable is 1. A read
+  of ``SAMPLES_LO`` also captures the high half, and ``SAMPLES_HI`` returns
+  that captured value, so reading LO and then HI gives one 32-bit count.
 - When sample *n* fails its checks, ``ROLLBACKS`` or ``RESTARTS`` counts it,
   the cause bits are set, ``EVENT_SAMPLE`` takes ``SAMPLES_LO`` after sample
   *n* has been counted (that is, *n* + 1 mod 2^16) and ``EVENT_CAUSE`` takes the
@@ -608,10 +607,10 @@ Requests that meet
      - the write goes first, the read waits for a cycle without a write and is judged after it
    * - Underrun on one carrier and overrun on the other
      - handled as an overrun
-   * - ``CTRL.bist_start`` while enable is 1, in a write that also sets enable, or while BIST runs
+   * - ``CTRL.bist_start`` while enable is 1, or in a write that also sets enable
      - ignored
-   * - Any ``CTRL`` write while BIST runs
-     - ignored, answered with status 0
+   * - ``CTRL`` write while BIST runs
+     - the register takes the value, bist_start, restart and inject are ignored, and an enable is held until BIST ends; the filter then starts cold and pairs at the next uplink transfer
    * - BIST against downlink traffic
      - words accepted and discarded, ``dl0_tready`` and ``dl1_tready`` stay high
    * - BIST against uplink traffic
@@ -646,9 +645,9 @@ derived in the specification (section Resets).
    * - reset
      - minimum low time
    * - ``rst_core_n``
-     - 32 ``clk_core`` cycles and 3 ``clk_ring`` cycles (35 ns)
+     - 40 ns (4 ``clk_ring`` cycles, 37 ``clk_core`` cycles)
    * - ``rst_ring_n``
-     - 3 ``clk_ring`` cycles and 32 ``clk_core`` cycles (35 ns)
+     - 20 ns (2 ``clk_ring`` cycles, 19 ``clk_core`` cycles)
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +688,9 @@ reset is performed once or not at all, never twice or in part.
      - frame lost, no access
    * - request raised, not yet seen by the core
      - not performed, answered with status 1
-     - not performed, no response
+     - performed once or not at all, no response
    * - access performed, acknowledge on its way back
-     - performed, then overwritten by the reset values; answered with status 1
+     - performed, then overwritten by the reset values; answered with status 0 (with the read data) or 1
      - performed once, no response
    * - response leaving the node
      - the response in progress is sent unchanged
