@@ -185,10 +185,10 @@ taken while the core is in reset.
 - Every accepted word is written to its carrier's alignment memory, one
   sample per word, at address *write count* mod 256. During memory BIST the
   words are accepted and discarded.
-- The write count of a carrier is the number of words written since
-  ``CTRL.enable`` last changed from 0 to 1, so it is also the index of the next
-  word to be written. Words accepted while enable is 0 are written but are
-  never paired with an uplink sample.
+- The write count of a carrier is the number of words written since the
+  core reset, modulo 2^16, so it is also the index of the next word to be
+  written. Words accepted while enable is 0 are written and counted like any
+  other.
 - A carrier may deliver up to 8 words back to back. Downlink writes have
   priority at the single memory port, and the read for the basis waits for a
   cycle without a write.
@@ -215,6 +215,10 @@ latched as ``offset_k``. Sample *n* then pairs with word
 - The pairing is latched only at the first transfer after enable. No cold
   restart, overrun or BIST re-latches it. To pair again with new delays,
   ``CTRL.enable`` is cleared and set.
+- Before sample 0, each carrier must have delivered at least
+  ``delay_k - 1`` words since the core reset or the last BIST, whichever is
+  later. Otherwise the first samples pair with words that were never written
+  (or were overwritten by the March test) and their basis is undefined.
 
 A paired word is judged in the cycle in which it is read, after any downlink
 writes that were waiting. For a word index *i* and write count *W* it is
@@ -224,12 +228,12 @@ writes that were waiting. For a word index *i* and write count *W* it is
 
    * - condition
      - outcome
-   * - ``0 <= W - 1 - i <= 255``
-     - present: the word is used
-   * - ``i >= W``, or *i* is negative (the word is not yet written, or lies before the first word written since enable)
-     - underrun
-   * - ``W - i > 256``
+   * - ``(i - W) mod 2^16 < 2^15``
+     - underrun (the word is not yet written)
+   * - otherwise, ``(W - i) mod 2^16 >= 257``
      - overrun (the word has been overwritten)
+   * - otherwise
+     - present: the word is used
 
 Underrun. The basis for that sample is zero, ``CAUSE.underrun`` is set and
 ``UNDERRUNS`` counts the sample, which passes with a zero estimate. The zero
@@ -239,11 +243,13 @@ left the window, which takes TAPS samples. An underrun sets no interrupt.
 
 Overrun. The offsets and the running sample number are kept. From the
 overwritten sample on, every sample passes with a zero estimate and the filter
-is frozen (``STATUS.state`` 6). ``CAUSE.overrun`` is set when the first
-overwritten word is found. The first sample whose words are present again on
-both carriers starts a cold restart, which counts in ``RESTARTS`` and raises
-the interrupt like any other cold restart. If one carrier is overwritten and
-the other is missing, the sample is handled as an overrun.
+is frozen (``STATUS.state`` 1). ``CAUSE.overrun`` is set whenever an
+overwritten word is found. The first sample whose words are no longer
+overwritten on either carrier starts a cold restart, which counts in
+``RESTARTS``, records ``CAUSE.overrun`` as the event cause and raises the
+interrupt like any other cold restart. If one carrier is overwritten and the
+other is missing, the sample is handled as an overrun and the underrun is
+counted as well.
 
 With the default pacing of the testbench (each carrier sends one word during
 every update and ``lead`` words ahead of sample 0), a carrier that sends *x*
@@ -280,11 +286,17 @@ Timing
 - ``ul_in_tready`` is also ANDed with the core reset, like the downlink.
 
 The estimate is zero, and the sample passes unchanged apart from saturation,
-while the filter is disabled, initialising, restoring after a rollback, in
-the sample slot after a cold restart, frozen for an overrun, during BIST, for
-an underrun sample, and while the estimate is held after a restore or a
-predictor re-init. During the freeze for low excitation the last weights stay
-in use and the estimate is not zero.
+in these cases:
+
+- the filter is disabled or in BIST
+- the sample follows a slot that restored the checked state, started cold or
+  re-initialised the predictors
+- the window does not yet hold TAPS samples taken since enable, a cold
+  restart, a restore or a predictor re-init
+- the sample is an underrun sample, or the filter is frozen for an overrun.
+
+During the freeze for low excitation the last weights stay in use and the
+estimate is not zero.
 
 Register ring
 -------------
@@ -427,12 +439,12 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
    * - 0x0D
      - ``EXC_THRESHOLD``
      - RW
-     - 0x0010
+     - 0x0100
      - basis power below which adaptation freezes
    * - 0x0E
      - ``POWER_LIMIT``
      - RW
-     - 0x0200
+     - 0x2000
      - output to input power ratio above which the filter restarts cold
    * - 0x0F
      - ``INIT_ENERGY``
@@ -489,8 +501,7 @@ When writes take effect
   Basis words already in the window keep the shift they were formed with.
 - ``INIT_ENERGY`` is used at the next cold start or predictor re-init.
 - ``DELAY0`` and ``DELAY1`` are used at the next pairing.
-- Setting ``CTRL.enable`` starts the filter cold and clears the write counts,
-  ``SAMPLES``, ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
+- Setting ``CTRL.enable`` starts the filter cold and clears ``SAMPLES``, ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
   ``EVENT_CAUSE``. ``CAUSE`` and ``IRQ`` are cleared only by software and by
   the core reset. Clearing enable stops the filter from the next sample on,
   and the counters keep their values.
@@ -523,9 +534,8 @@ Filter states
      - ``CTRL.enable`` is 0 and BIST is not running
    * - 1
      - initialising
-     - after enable or a cold restart until the first update from the cold
-       state has ended, and after a predictor re-init until the window holds
-       TAPS new samples
+     - from enable, a cold restart or a predictor re-init until the window
+       holds TAPS new samples, and while frozen for an overrun
    * - 2
      - running
      - adapting, or holding the weights with ``CTRL.adapt`` at 0
@@ -539,9 +549,6 @@ Filter states
    * - 5
      - BIST
      - ``STATUS.bist_busy`` is 1
-   * - 6
-     - frozen for overrun
-     - from the first overwritten word until the cold restart
 
 Rollback, cold restart and excitation freeze
 --------------------------------------------
@@ -554,9 +561,9 @@ sample that passes becomes the checked state when it is a checkpoint sample
   samples, the filter rolls back. Sample *n* + 1 passes with a zero estimate
   while the checked state is restored in its slot, and the estimate stays zero
   until the window holds TAPS samples taken after the restore.
-- A failure within ``REPEAT_WINDOW`` samples of the last rolled-back sample
-  (*m* - *n* <= ``REPEAT_WINDOW``) restarts cold and sets ``CAUSE.repeat``. A
-  value of 0 turns the repeat rule off.
+- A failure of sample *m* less than ``REPEAT_WINDOW`` samples after the last
+  rolled-back sample *n* (*m* - *n* < ``REPEAT_WINDOW``) restarts cold and sets
+  ``CAUSE.repeat``. A value of 0 turns the repeat rule off.
 - A failing output power window, or a failure without a valid checkpoint,
   restarts cold.
 - Each rollback and each of these cold restarts sets ``IRQ[0]``.
@@ -564,7 +571,13 @@ sample that passes becomes the checked state when it is a checkpoint sample
   handled in the same way.
 - A cold restart requested by ``CTRL.restart`` sets no cause bit and no
   interrupt, is not counted in ``RESTARTS`` and leaves the event records
-  unchanged.
+  unchanged. The next sample still leaves with the estimate formed before the
+  request, and its slot runs the cold start in place of an update.
+- ``CTRL.restart`` and ``CTRL.inject`` are ignored while the filter is
+  disabled or in BIST.
+- The output power window and the excitation window are judged only once
+  they hold 64 samples. Both are cleared at enable, the power window also at
+  every rollback and cold restart.
 
 When the basis power falls below ``EXC_THRESHOLD``, adaptation stops without
 a rollback or an interrupt and ``CAUSE.low_excitation`` is set. The weights
@@ -590,13 +603,13 @@ Requests that meet
    * - ``CTRL.restart`` while an update runs
      - the update ends normally, then the cold restart is made before the next sample's update
    * - ``CTRL.restart`` and ``CTRL.inject`` in one write
-     - the restart is made and the inject is dropped
+     - the restart is made, and the inject fails the first sample updated after it
    * - ``CTRL.inject`` on a sample that also fails a real check
      - one rollback with both cause bits set
    * - Check failure and power window failure on the same sample
      - a cold restart with both cause bits set
-   * - Low excitation on a sample that would fail a check
-     - the freeze is decided from the basis before the update, so that sample is not updated and cannot fail
+   * - Low excitation on a sample that fails a check
+     - the failure is handled and no freeze is made; the freeze starts only after a passing sample, from the next sample on
    * - Rollback against a checkpoint commit
      - a failing sample is never committed; its bank is discarded and the restore takes the last committed bank
    * - Second failure during the restore hold
@@ -606,7 +619,7 @@ Requests that meet
    * - Downlink write and the paired read in the same cycle
      - the write goes first, the read waits for a cycle without a write and is judged after it
    * - Underrun on one carrier and overrun on the other
-     - handled as an overrun
+     - handled as an overrun, and ``UNDERRUNS`` counts the sample
    * - ``CTRL.bist_start`` while enable is 1, or in a write that also sets enable
      - ignored
    * - ``CTRL`` write while BIST runs
