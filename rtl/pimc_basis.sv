@@ -1,0 +1,282 @@
+// Basis generator: six complex products per sample on one pipelined multiplier.
+module pimc_basis (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         start,
+  input  logic [31:0]  x0,
+  input  logic [31:0]  x1,
+  input  logic         zero,
+  input  logic [2:0]   s0,
+  input  logic [2:0]   s1,
+  input  logic [2:0]   s2,
+  output logic         valid,
+  output logic [107:0] c
+);
+
+  localparam int LAST = 17;     // sequence step that writes c2
+
+  typedef struct packed {
+    logic signed [17:0] im;
+    logic signed [17:0] re;
+  } complex18_t;
+
+  logic               gclk;
+  logic [4:0]         step;
+  complex18_t         x0_q;
+  complex18_t         x1_q;
+  logic [2:0]         shift0_q;
+  logic [2:0]         shift1_q;
+  logic [2:0]         shift2_q;
+  complex18_t         e0_q;
+  complex18_t         e1_q;
+  complex18_t         c0_q;
+  complex18_t         c1_q;
+  complex18_t         c2_q;
+
+  // multiplier pipeline
+  logic               issue;
+  complex18_t         issue_a;
+  complex18_t         issue_b;
+  logic [4:0]         issue_shift;
+  complex18_t         op_a;
+  complex18_t         op_b;
+  logic [4:0]         op_shift;
+  logic signed [26:0] part_rr_lo;
+  logic signed [26:0] part_rr_hi;
+  logic signed [26:0] part_ii_lo;
+  logic signed [26:0] part_ii_hi;
+  logic signed [26:0] part_ri_lo;
+  logic signed [26:0] part_ri_hi;
+  logic signed [26:0] part_ir_lo;
+  logic signed [26:0] part_ir_hi;
+  logic [4:0]         part_shift;
+  logic signed [35:0] prod_rr;
+  logic signed [35:0] prod_ii;
+  logic signed [35:0] prod_ri;
+  logic signed [35:0] prod_ir;
+  logic [4:0]         prod_shift;
+  logic signed [36:0] sum_re;
+  logic signed [36:0] sum_im;
+  logic [4:0]         sum_shift;
+  complex18_t         result;
+
+  function automatic logic signed [17:0] negate_sat(input logic signed [17:0] value);
+    if (value == -18'sd131072) begin
+      return 18'sd131071;
+    end else begin
+      return -value;
+    end
+  endfunction
+
+  function automatic complex18_t conj(input complex18_t value);
+    complex18_t out;
+    out.re = value.re;
+    out.im = negate_sat(value.im);
+    return out;
+  endfunction
+
+  function automatic logic signed [17:0] round_sat(input logic signed [36:0] value, input logic [4:0] shift);
+    logic signed [36:0] shifted;
+    shifted = value >>> shift;
+    if (shifted > 37'sd131071) begin
+      return 18'sd131071;
+    end else if (shifted < -37'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return shifted[17:0];
+    end
+  endfunction
+
+  function automatic complex18_t widen(input logic [31:0] word);
+    complex18_t out;
+    out.re = {word[15:0], 2'b00};
+    out.im = {word[31:16], 2'b00};
+    return out;
+  endfunction
+
+  // CLOCK GATE
+  pimc_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (start | (step != 5'd0) | valid | rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // SEQUENCE
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      step  <= '0;
+      valid <= 1'b0;
+    end else begin
+      valid <= step == 5'(LAST);
+      if (step == 5'(LAST)) begin
+        step <= '0;
+      end else if (step != 5'd0 || start) begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // CARRIER SAMPLES
+  // A zero request clears the samples, and every product of zero rounds to zero.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      x0_q     <= '0;
+      x1_q     <= '0;
+      shift0_q <= '0;
+      shift1_q <= '0;
+      shift2_q <= '0;
+    end else if (start && step == 5'd0) begin
+      x0_q     <= zero ? '0 : widen(x0);
+      x1_q     <= zero ? '0 : widen(x1);
+      shift0_q <= s0;
+      shift1_q <= s1;
+      shift2_q <= s2;
+    end
+  end
+
+  // OPERAND SCHEDULE
+  // A product issued at step k is in result during step k + 5, where the
+  // next dependent product can take it directly.
+  always_comb begin
+    issue       = 1'b1;
+    issue_a     = x0_q;
+    issue_b     = x0_q;
+    issue_shift = 5'd17;
+    case (step)
+      5'd1: begin
+        issue_a = x0_q;
+        issue_b = x0_q;
+      end
+      5'd2: begin
+        issue_a = x0_q;
+        issue_b = conj(x0_q);
+      end
+      5'd3: begin
+        issue_a = x1_q;
+        issue_b = conj(x1_q);
+      end
+      5'd6: begin
+        issue_a     = result;
+        issue_b     = conj(x1_q);
+        issue_shift = 5'd17 - 5'(shift0_q);
+      end
+      5'd11: begin
+        issue_a     = result;
+        issue_b     = e0_q;
+        issue_shift = 5'd17 - 5'(shift1_q);
+      end
+      5'd12: begin
+        issue_a     = c0_q;
+        issue_b     = e1_q;
+        issue_shift = 5'd17 - 5'(shift2_q);
+      end
+      default: begin
+        issue = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      op_a     <= '0;
+      op_b     <= '0;
+      op_shift <= 5'd17;
+    end else if (issue) begin
+      op_a     <= issue_a;
+      op_b     <= issue_b;
+      op_shift <= issue_shift;
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Each 18x18 product is split on the second operand into a signed upper
+  // and an unsigned lower 9-bit half, so a multiply spans two stages.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      part_rr_lo <= '0;
+      part_rr_hi <= '0;
+      part_ii_lo <= '0;
+      part_ii_hi <= '0;
+      part_ri_lo <= '0;
+      part_ri_hi <= '0;
+      part_ir_lo <= '0;
+      part_ir_hi <= '0;
+      part_shift <= 5'd17;
+    end else begin
+      part_rr_lo <= op_a.re * $signed({1'b0, op_b.re[8:0]});
+      part_rr_hi <= op_a.re * $signed(op_b.re[17:9]);
+      part_ii_lo <= op_a.im * $signed({1'b0, op_b.im[8:0]});
+      part_ii_hi <= op_a.im * $signed(op_b.im[17:9]);
+      part_ri_lo <= op_a.re * $signed({1'b0, op_b.im[8:0]});
+      part_ri_hi <= op_a.re * $signed(op_b.im[17:9]);
+      part_ir_lo <= op_a.im * $signed({1'b0, op_b.re[8:0]});
+      part_ir_hi <= op_a.im * $signed(op_b.re[17:9]);
+      part_shift <= op_shift;
+    end
+  end
+
+  // PRODUCTS
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      prod_rr    <= '0;
+      prod_ii    <= '0;
+      prod_ri    <= '0;
+      prod_ir    <= '0;
+      prod_shift <= 5'd17;
+    end else begin
+      prod_rr    <= (36'(part_rr_hi) <<< 9) + 36'(part_rr_lo);
+      prod_ii    <= (36'(part_ii_hi) <<< 9) + 36'(part_ii_lo);
+      prod_ri    <= (36'(part_ri_hi) <<< 9) + 36'(part_ri_lo);
+      prod_ir    <= (36'(part_ir_hi) <<< 9) + 36'(part_ir_lo);
+      prod_shift <= part_shift;
+    end
+  end
+
+  // SUMS WITH ROUNDING
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      sum_re    <= '0;
+      sum_im    <= '0;
+      sum_shift <= 5'd17;
+    end else begin
+      sum_re    <= 37'(prod_rr) - 37'(prod_ii) + (37'sd1 <<< (prod_shift - 5'd1));
+      sum_im    <= 37'(prod_ri) + 37'(prod_ir) + (37'sd1 <<< (prod_shift - 5'd1));
+      sum_shift <= prod_shift;
+    end
+  end
+
+  // SHIFT AND SATURATE
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      result <= '0;
+    end else begin
+      result.re <= round_sat(sum_re, sum_shift);
+      result.im <= round_sat(sum_im, sum_shift);
+    end
+  end
+
+  // RESULTS
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      e0_q <= '0;
+      e1_q <= '0;
+      c0_q <= '0;
+      c1_q <= '0;
+      c2_q <= '0;
+    end else begin
+      case (step)
+        5'd7: e0_q <= result;
+        5'd8: e1_q <= result;
+        5'd11: c0_q <= result;
+        5'd16: c1_q <= result;
+        5'd17: c2_q <= result;
+        default: ;
+      endcase
+    end
+  end
+
+  assign c = {c2_q, c1_q, c0_q};
+
+endmodule
