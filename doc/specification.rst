@@ -1,0 +1,804 @@
+Specification of the PIM canceller
+==================================
+
+``pimc`` cancels passive intermodulation (PIM) on one uplink receive path of
+an 8T8R FDD radio. Two downlink carriers are delayed to line up with the
+uplink, multiplied into three intermodulation basis channels, and fed to a
+multichannel fast transversal RLS filter (FTF). The filter's estimate is
+subtracted from each uplink sample. The front-end ASIC carries eight of
+these blocks, one per receive path.
+
+The block is flat, in the ASAP7 PDK, and runs its core at 921.6 MHz
+(``clk_core``, 1.085 ns), exactly 120 cycles per uplink sample at 7.68 MSPS.
+It holds about 50,000 placed cells and ten SRAM macros. What is seen at the
+ports and registers is fixed in *Interface of the PIM canceller*, and this
+document does not repeat it. The engine and the bit-exact model are
+described in *Filter engine* and *Reference model of the PIM canceller*.
+
+Units
+-----
+
+``LANES`` is 3 to 5 and is set from the first synthesis and placement to
+come nearest 50,000 placed cells. ``TAPS = LANES + 1`` taps per channel give
+a filter length ``L = 3 * TAPS``, and ``ceil(L / LANES)`` is 4 at every
+allowed value, so each lane holds 4 words of every vector (lane j holds
+elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - function
+     - planned cells
+   * - stream inputs
+     - two downlink inputs and the uplink input, each a registered ``tready`` with a skid register
+     - 0.5k
+   * - alignment lines
+     - one 256x32 single-port memory per carrier, one write per downlink word and one paired read per uplink sample
+     - 0.4k, 2 macros
+   * - basis generator
+     - one time-shared pipelined complex multiplier forming six products per sample, shift and saturation to 18-bit I/Q
+     - 3.5k
+   * - regressor window
+     - 3 channels x (TAPS + 1) complex 18-bit words in flops, and a checkpoint copy
+     - 4k
+   * - lanes 0 to LANES-1
+     - one complex multiply-accumulate per cycle each, the lane's slice of predictors and weights in two 64x64 1R1W memories, its gain slice in flops, a neighbour link to lane j+1
+     - 4 x 7.5k, 8 macros
+   * - scalar unit
+     - adder tree over the lane sums, pipelined multipliers, normaliser, reciprocal, energies and gamma
+     - 6k
+   * - sequencer
+     - the static per-sample schedule of lane and scalar operations
+     - 1.5k
+   * - stability monitor and rescue sequencer
+     - per-sample checks, excitation and power windows, checkpoint commit, rollback, cold restart, event log
+     - 2k
+   * - output stage
+     - ``sat16(ul_in - estimate)`` at a fixed latency of 3 cycles
+     - 0.8k
+   * - ring node and register file
+     - 8-bit register ring on ``clk_ring``, a request and acknowledge crossing, registers on ``clk_core``
+     - 2k
+   * - memory BIST
+     - one March C- controller on ``clk_core`` for all ten macros
+     - 1.5k
+   * - clocks, resets, test
+     - clock gate, clock mux, synchroniser and reset synchroniser wrappers
+     - 0.3k
+
+The planned total is about 52k cells after synthesis. Placement adds the
+clock tree and setup and hold repair. About 700 macro data inputs need hold
+buffers at the fast corner, so ``LANES`` = 4 may land at 56k to 58k placed
+cells and ``LANES`` = 3 near 50k. The first synthesis counts cells per unit
+and fixes ``LANES``.
+
+Widths and formats
+------------------
+
+All values are two's complement unless marked unsigned. A complex value
+holds its I part in the low half of a word and its Q part in the high half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - value
+     - bits per part
+     - format
+   * - downlink and uplink samples
+     - 16
+     - integer LSBs
+   * - carrier inside the basis generator
+     - 18
+     - Q1.17 (the sample shifted left by 2)
+   * - basis channels, window words
+     - 18
+     - Q1.17
+   * - predictors a and b, gain
+     - 32
+     - value = integer x 2^-24
+   * - weights w
+     - 32
+     - uplink LSBs per unit basis, value = integer x 2^-14
+   * - scalars (errors, energies, gamma, reciprocals)
+     - 25 and 10
+     - floating point, a 25-bit signed mantissa per part and a 10-bit signed exponent
+   * - estimate
+     - 17
+     - uplink LSBs, rounded from the dot sum and saturated
+   * - ``GAMMA_MIN``, ``INIT_ENERGY``
+     - 16
+     - unsigned 0.16
+   * - ``EXC_THRESHOLD``
+     - 16
+     - unsigned, in units of 2^12 squared basis LSBs
+   * - ``POWER_LIMIT``
+     - 16
+     - unsigned 4.12 ratio of output to input power
+
+Every rounding is round half up by an arithmetic right shift, and every
+saturation is defined where it happens. A lane word update is
+``addend + word x scalar``, with the product rounded to the addend's unit and
+the sum saturated to 32 bits. Any saturation sets the lane overflow flag. The
+model and the RTL agree bit for bit.
+
+Basis generator
+---------------
+
+The carriers ``x0`` and ``x1`` enter as Q1.17. ``cmul18(a, b, s)`` is the
+exact 37-bit complex product, then for ``s >= 1`` it adds ``2^(s-1)`` and shifts
+right by ``s``, and saturates each part to 18 bits. ``conj(a)`` negates the Q
+part and saturates ``-(-2^17)`` to ``2^17 - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - value
+   * - ``p0``
+     - ``cmul18(x0, x0, 17)``
+   * - ``e0``
+     - ``cmul18(x0, conj(x0), 17)``
+   * - ``e1``
+     - ``cmul18(x1, conj(x1), 17)``
+   * - ``c0`` (third order)
+     - ``cmul18(p0, conj(x1), 17 - s0)``
+   * - ``c1`` (fifth order)
+     - ``cmul18(c0, e0, 17 - s1)``
+   * - ``c2`` (fifth order)
+     - ``cmul18(c0, e1, 17 - s2)``
+
+``s0``, ``s1`` and ``s2`` are the ``SHIFT`` fields. The six products go through
+one pipelined multiplier at a fixed latency of at most 24 cycles, and the
+result ``c(n+1)`` reaches the engine as a 108-bit word (channel i at bits
+``[36i+35:36i]``, I in the low 18 bits).
+
+The basis is formed at the uplink rate of 7.68 MSPS. A fifth-order product
+spans five carrier bandwidths, so it stays free of aliasing only while
+``5 B <= 7.68 MHz``. The block therefore supports carriers of up to about
+1.5 MHz occupied bandwidth. Wider carriers alias into the uplink channel and
+limit the suppression (near 19 dB at 5 MHz). This is a known limit of the
+block and not a fault. The transmit front end shifts the carriers so that
+``2 f0 - f1`` falls on the uplink channel centre.
+
+Filter algorithm
+----------------
+
+The filter is the stabilised multichannel FTF with sequential channel
+processing. Each sample runs three single-channel order updates on the
+channel-interleaved regressor, then the joint-process (weight) update. Stage
+i inserts the new sample of channel i and drops its oldest, so the regressor
+and the gain shift by one place per stage and three per sample.
+
+The state is
+
+- forward predictors ``a_0`` to ``a_2`` and backward predictors ``b_0`` to
+  ``b_2``, each of length L
+- the a priori Kalman gain (length L, in lane flops) and its extended element
+  in the scalar unit
+- the weights w (length L)
+- per stage the forward and backward energies ``alpha_i`` and ``beta_i``, and
+  the likelihood variable gamma
+- the window, 3 channels x (TAPS + 1) words, the extra word being the
+  sample that is dropped.
+
+The update of sample n starts with the ``ul_in`` transfer that carries
+``d(n)``.
+
+#. If a transition is pending, the three stage updates for ``c(n)`` (already
+   the newest words in the window) give ``a_i``, ``b_i``, ``alpha_i``,
+   ``beta_i``, ``k(n)`` and ``gamma(n)``.
+#. The error ``e(n) = d(n) - y(n)`` uses the estimate formed at the end of the
+   previous update. If the weights run, ``w(n)`` is formed from ``w(n-1)``,
+   ``k(n)``, ``gamma(n)`` and ``e(n)``.
+#. The window takes ``c(n+1)``, which leaves a transition pending.
+#. The estimate ``y(n+1) = w(n)^H X(n+1)`` is formed.
+
+Steps 2 and 4 are one fused pass over w. The per-stage reciprocals
+``1 / (lambda alpha_i)`` and ``1 / (lambda beta_i)`` are formed during the
+previous sample, off the critical chain, and the chain holds one reciprocal
+per stage through the inverse-gamma recursion. The stabilised form computes
+the backward error both directly and from the gain and mixes the two, and
+their difference is one of the monitor's checks.
+
+Schedule and cycle budget
+-------------------------
+
+Each sample needs 20 vector operations. Per stage these are the forward
+error dot, the extended gain, the forward update, the backward error dot,
+the gain update and the backward update, followed by the estimate dot and
+the weight update. Each takes 4 issue cycles per lane. The live memory has one
+read port, so operations that read the same operand are issued as fused
+pairs from one read (extended gain with forward update on ``a_i(n-1)``, gain
+update with backward update on ``b_i(n-1)``, weight update with the next
+estimate dot on ``w(n-1)``).
+
+The lane pipeline is operand read, a register after the macro, two
+multiplier stages and a one-cycle accumulator. Lane sums reach the scalar
+unit in two registered cycles, and scalars return in two. The scalar chain of
+a stage is about 23 cycles, hidden behind the 24 lane cycles of that stage by
+issuing the next stage's error dots while it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (LANES = 4)
+     - cycles
+   * - first forward dot: issue, read register, multiplier, accumulate, gather
+     - 11
+   * - three stages, lane-bound
+     - 72
+   * - weight update with the next estimate dot, gather, estimate ready
+     - 15
+   * - monitor verdict, checkpoint commit, sequencer
+     - 8
+   * - planned total
+     - 106
+   * - budget
+     - 120
+
+The budget is the specification's ``update_cycles`` goal. A schedule that
+the model reports above 110 cycles is restructured before it reaches RTL. The
+requirements note that each lane accumulator closes in one cycle and that a
+sample's update must end before the next forward prediction needs its
+predictors. Pipelining removes neither constraint, so the 14 cycles of slack
+are the margin for both.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 18 52
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - alignment line per carrier, one 16-bit I/Q sample per word
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - per lane, a live memory and a checkpoint memory, one complex value per word
+
+Each lane holds 7 vectors (``a_0`` to ``a_2``, ``b_0`` to ``b_2`` and w) of 4
+words, 28 words in all. Its banks are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - words
+     - content
+   * - live, bank 0 and bank 1
+     - 32 each, 28 used
+     - the state of sample n-1 is read from one bank while the state of sample n is written to the other; the banks swap every sample
+   * - checkpoint, bank 0 and bank 1
+     - 32 each
+     - 28 state words and the lane's 4 gain words; one bank holds the checked state while the other is filled
+
+In a checkpoint sample (one in every ``CKPT_INTERVAL``, every sample in the
+peak workload) each lane writes its new state words and its gain into the
+idle checkpoint bank as they are produced, through that memory's own write
+port. The scalar state and a copy of the window taken before step 3 go to
+flops. When the monitor passes the sample, a commit makes that bank the
+checked state. Otherwise it is discarded. A restore copies the checked bank
+back into the live bank in about 32 cycles, together with the lane gain, the
+scalar state and the window, so the restored gain always matches its window.
+
+Each memory output is registered before use. All macros are reached through
+``pimc_sram_sp`` and ``pimc_sram_rf``, which hold the BIST multiplexers and a
+clock gate per clock pin, enabled by that port's access or by the reset. The
+kit ships typical-only abstract views of these macros, so every figure that
+depends on them is an estimate and is derated by 10%. The project keeps its
+own behavioural models of both macros, because the shipped register-file
+model has other ports and the shipped RAM model ORs its writes.
+
+Stability monitor and rescue sequencer
+--------------------------------------
+
+Every updated sample is checked, and the sample is committed only if every
+check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - bit
+     - check
+     - fails when
+   * - 0
+     - gamma out of range
+     - gamma is not in (``GAMMA_MIN``, 1]
+   * - 1
+     - energy below floor
+     - any ``alpha_i`` or ``beta_i`` is not positive or is below 2^-40
+   * - 2
+     - energy overflow
+     - any ``alpha_i`` or ``beta_i`` reaches 2^32
+   * - 3
+     - backward error mismatch
+     - the squared difference of the direct and gain-derived backward errors, scaled by 2^(s+3), exceeds ``lambda beta_i``
+   * - 4
+     - lane overflow
+     - any lane word or scalar conversion saturated
+   * - 5
+     - output power window
+     - the mean output power exceeds ``POWER_LIMIT`` times the mean input power
+   * - 10
+     - injected
+     - ``CTRL.inject`` was written before the sample
+
+The power windows are exponential averages over 64 samples of
+``(I^2 + Q^2) >> 12``, capped at 0xFFFF, of ``ul_in`` and of ``ul_out``. The
+excitation window is the same average of channel ``c0`` and is compared with
+``EXC_THRESHOLD``. Neither window is judged before it holds 64 samples.
+
+The rescue sequencer follows the recovery pattern of the duplicated
+switching control in the reference documents (section on recovery): detect,
+freeze, fall back to the last checked state, resume and log.
+
+- A failing sample is not committed. Adaptation freezes, the checked state is
+  restored during the next sample (whose update is skipped and whose estimate
+  is zero), and the filter resumes. After a restore the predictor and gain
+  updates run, but the estimate stays zero and the weights unchanged until
+  the window holds TAPS consecutive new samples, because the restored window
+  and the new samples are not consecutive.
+- A second failure within ``REPEAT_WINDOW`` samples of a rollback restarts
+  cold (``CAUSE.repeat``).
+- A failing power window restarts cold, because by the time it trips the
+  committed checkpoints already hold the bad weights. The power window is
+  cleared at every rollback and cold restart.
+- A failure with no valid checkpoint restarts cold.
+- Every rollback and cold restart records the cause and sets ``IRQ[0]``.
+
+A cold start sets w = 0, a = b = 0, the gain to 0, gamma to 1 and
+``alpha = beta = INIT_ENERGY``, clears the window and leaves no transition
+pending. The checkpoint is invalid until the next committed sample.
+
+Low excitation. With a carrier off or traffic not yet started, every basis
+channel is near zero and the energies would decay below the floor after
+about 9,000 samples, which would roll back forever. When the excitation
+window falls below ``EXC_THRESHOLD`` the filter therefore freezes without a
+rollback or an interrupt. It keeps the weights and goes on using them, and
+the window still takes each basis. When excitation returns, the predictors,
+gain, energies, gamma and the window are re-initialised and the weights kept.
+The estimate is then held at zero and the weight update off until TAPS new
+samples have entered, since a full window with a fresh gain would fail the
+backward-error check at once.
+
+Streams and pairing
+-------------------
+
+The downlink words of each carrier are written to its alignment line at the
+write count modulo 256. At the first uplink transfer after enable each
+carrier's write count is latched as ``offset_k``, and uplink sample n then
+pairs with word ``offset_k + n - delay_k``. The interface gives the exact
+rules, and the design reasons are these.
+
+- The estimate for sample n + 1 is formed during the update of sample n, so
+  its words are read at the start of that update. The write count is the
+  index of the next word to be written, so with ``delay_k >= 2`` the word for
+  n + 1 was written during update n - 1 at the latest, whatever the downlink
+  phase. A delay of 1 would race the word of the current update.
+- The line holds 256 words. At the largest delay of 255 the paired word lies
+  at most 255 words behind the write count, so it is never overwritten while
+  the downlink keeps pace with the uplink.
+- The single port gives writes priority. A carrier delivers at most 8 words
+  back to back, so the paired read waits at most 8 cycles, well inside the
+  60 cycles in which the engine must receive the basis.
+- The block never waits for the downlink. A word that is not yet written
+  gives a zero basis (underrun). The zero is shifted into the window and the
+  predictor, gain and energy updates run on it, so the gain stays matched to
+  its window, and only the weight update waits until the zero has left the
+  window.
+- A word already overwritten (overrun) keeps the offsets and the sample
+  number. Re-latching the pairing would pair old uplink samples with current
+  writes and misalign the carriers for good. Samples pass with a zero
+  estimate until their words are present again, and the filter then
+  restarts cold.
+
+During BIST the downlink words are accepted and discarded.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - clocks
+   * - ``clk_core``
+     - 921.6 MHz
+     - datapath, memories, BIST, register file, monitor
+   * - ``clk_ring``
+     - 100 MHz, asynchronous
+     - the ring node only
+   * - ``clk_scan``
+     - 100 MHz, asynchronous
+     - both trees in shift mode
+
+A ``pimc_clock_mux`` at the root of each tree selects ``clk_scan`` when
+``test_mode`` is 1. The two functional clocks meet only at these crossings,
+each through a ``pimc_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - stages
+   * - register request (address, data and direction held stable)
+     - ``clk_ring``
+     - ``clk_core``
+     - 3
+   * - register acknowledge (read data and status held stable)
+     - ``clk_core``
+     - ``clk_ring``
+     - 2
+   * - core reset state
+     - ``clk_core``
+     - ``clk_ring``
+     - 2
+   * - ``IRQ[0]`` to ``irq_divergence``
+     - ``clk_core``
+     - ``clk_ring``
+     - 2
+
+Clock gates (``pimc_clock_gate`` around the kit's ICG) are placed per lane,
+for the scalar unit, the basis generator, BIST, the checkpoint path and each
+macro clock pin. Each gate's enable is its functional enable OR the domain's
+synchronised reset, so the synchronous reset reaches the gated flops. The
+gate's test enable is ``scan_en``.
+
+Resets
+------
+
+Each of ``rst_core_n`` and ``rst_ring_n`` goes through a three-stage
+``pimc_reset_sync`` in its own clock, which asserts ``rst`` asynchronously and
+releases it on the third edge after the pin rises. Every other flop resets
+synchronously from that ``rst``, because ASAP7 has no scan flop with an
+asynchronous reset. The stream ``tready`` outputs are ANDed with the
+asynchronous ``rst``, so they drop at the pin without waiting for a clock.
+
+Minimum length. The synchroniser holds ``rst`` for at least two full cycles
+of its own clock after the pin is released, whatever the pulse width, so the
+local domain is always covered. The minimum length is set by what the reset
+must reach in the other clock before it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - ``rst_core_n``
+     - ``rst_ring_n``
+   * - assertion at an arbitrary phase, the first edge may be lost
+     - 1 ``clk_core``
+     - 1 ``clk_ring``
+   * - clock-gate latch opens on ``rst``
+     - 1 ``clk_core``
+     - none (the ring node is not gated)
+   * - deepest pipeline cleared (every stage resets at the same edge)
+     - 1 ``clk_core``
+     - 1 ``clk_ring``
+   * - other domain sees the reset (phase, two synchroniser stages, then the ring node drops its request)
+     - 4 ``clk_ring``
+     - 4 ``clk_core`` (request synchroniser and one edge)
+   * - local total
+     - 3 ``clk_core`` (3.3 ns)
+     - 2 ``clk_ring`` (20 ns)
+   * - crossing total
+     - 4 ``clk_ring`` (40 ns)
+     - 4 ``clk_core`` (4.3 ns)
+   * - minimum
+     - 40 ns
+     - 20 ns
+
+For the core reset the crossing dominates. The ring node must see the
+core reset through its synchroniser and drop a raised request before the
+core leaves reset, otherwise the core would take that request after the
+release and perform an access that the ring has already failed. The request
+synchroniser in the core is held in reset meanwhile, so it cannot pass the
+request early. The deepest core pipelines (the 24-stage basis multiplier, the
+lane pipelines and the 120-cycle sample schedule) add nothing, because every
+stage resets at the same edge and no pipeline restarts on its own after the
+release.
+
+For the ring reset the local part dominates. The request falls at the first
+ring edge and the crossing bus is cleared one edge later, which the
+synchroniser's release covers. The core sees the request fall within 4 core
+cycles, long before the ring node can raise a new request, which needs the
+release (3 ring cycles) and a complete request frame (4 ring cycles).
+
+Each reset alone
+
+- ``rst_core_n`` clears the datapath, the streams, the status and the
+  register file, so the configuration returns to its defaults and the filter
+  is disabled. Samples in the stream registers and the output stage are lost.
+  The alignment memory contents stay but the write counts restart at zero.
+  The ring node keeps forwarding frames and answers accesses for this node
+  with status error until it sees the core out of reset.
+- ``rst_ring_n`` clears only the ring node. The configuration, the filter and
+  the streams go on. A frame passing through the node is lost, and
+  ``irq_divergence`` is low until the synchroniser has passed ``IRQ[0]`` again.
+- Both together behave as the core reset, and the order of the two releases
+  is free.
+
+The outcome of an access in each phase of the handshake is tabled in the
+interface. In every phase an access is performed once or not at all, because
+the core performs it in one cycle on the synchronised request and only a
+request seen high by the core is performed.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - clocks
+     - use
+   * - ``func``
+     - 0
+     - ``clk_core``, ``clk_ring``
+     - filtering, register access, BIST
+   * - ``shift``
+     - 1
+     - ``clk_scan`` on both trees
+     - scan shift
+
+Within ``func`` the block is disabled, running (with its hold, freeze and
+restore states) or in BIST, as set through ``CTRL``.
+
+Scan
+----
+
+The block has full scan on eight chains, ``scan_in[k]`` to ``scan_out[k]``.
+Flops are swapped to scan flops after the floorplan and the chains are
+stitched by location after the first global placement. In shift mode both
+trees run on ``clk_scan`` through their clock muxes, so every scanned flop
+shifts on one clock. The chains do not mix the core and ring trees, which
+keeps hold between the trees out of the shift paths. Chains 0 to 6 hold the
+core flops, balanced to within one flop, and chain 7 holds the ring-domain
+flops.
+
+- The reset synchroniser flops are not scanned, because they have an
+  asynchronous set. In shift mode each synchroniser output follows its reset
+  pin, so the tester holds every domain reset.
+- ``scan_en`` drives the test enable of every clock gate, so gated flops
+  shift.
+- The scan ports stand in the RTL with ``scan_out`` tied low and are
+  reported as inserted.
+
+A simulation shifts a pattern through every chain on the final netlist.
+
+Memory BIST
+-----------
+
+One March C- controller on ``clk_core`` drives a broadcast bus to all ten
+macro wrappers. The March runs the elements up w0, up r0 w1, up r1 w0, down
+r0 w1, down r1 w0 and up r0 over 256 addresses, twice (data background 0,
+then 1). The 64-word macros ignore addresses 64 and above. Each read is
+compared in its wrapper, which keeps a sticky fail flag.
+
+A run takes 2 x 10 x 256 = 5,120 operation cycles plus 8 cycles of drain,
+about 5.6 us. BIST owns every macro port while it runs, which is why the
+downlink words are discarded. It is started and read over the ring while the
+filter is disabled, and a bench run on the final netlist shows it.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                    north
+   +-----------------------------------------------------------+
+   |    [C0]  [L0][C1]  [L1][C2]  [L2][C3]  [L3]                |  lane memories
+   | A0 |  lane 0  |  lane 1  |  lane 2  |  lane 3  |           |
+   | A1 |======= window, gather and broadcast band =======|  out  |
+   |basis           scalar unit, sequencer               | stage |
+   |                monitor, rescue                      |       |
+   |     ring node, registers, crossings, BIST, resets, muxes     |
+   +-----------------------------------------------------------+
+     west: dl0_, dl1_     south: ring_, irq_, test, clocks     east: ul_in_, ul_out_
+
+The floorplan follows the data flow from west to east.
+
+- Each lane's checkpoint (C) and live (L) memories sit at the north edge
+  above its logic, flush with the core edge. The checkpoint memory is
+  mirrored so that both pin edges face the lane's own channel of at least
+  14 um, because narrower rows beside a macro get no tap cells. The live
+  memory of one lane abuts the checkpoint memory of the next, back to back.
+- The alignment memories (A0, A1) sit at the west edge with their pins
+  facing the basis generator.
+- The lanes stand side by side and the scalar unit sits below their middle,
+  so the gather and broadcast buses run east to west on M4 and M6 and not
+  along the thinned M7.
+- Pins on the west and east edges are on M4 and M6, and on the south edge on
+  M5, grouped by interface in data-flow order.
+
+Pin counts are small against the edges: 68 pins on the west edge, 68 on the
+east and 42 on the south.
+
+Power grid and bumps
+--------------------
+
+Bumps stand at ``(25 + 50 i, 25 + 50 j)`` um from the lower-left corner of the
+die, VDD in even columns and VSS in odd ones. The bump map is written by a
+script from the outline and handed over as a view. At the planned outline of
+about 150 x 107 um this gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - net
+     - bumps (y = 25, 75 um)
+   * - 0
+     - 25
+     - VDD
+     - 2
+   * - 1
+     - 75
+     - VSS
+     - 2
+   * - 2
+     - 125
+     - VDD
+     - 2
+
+so VDD has four bumps and VSS two, and the rails are budgeted separately.
+
+- Each bump is a block supply pin on M9, about 20 um square, built from M9
+  straps no wider than the layer's 2 um maximum. Sign-off feeds each net
+  over these pins.
+- M1 and M2 carry the rails, M5 and M6 the straps. M8 and M9 carry power only
+  and are dense, with about two thirds of their width on VSS, which has half
+  the bumps.
+- M7 straps lie only between reserved tracks and are single-track, 32 nm
+  wide, because a wider M7 wire needs 72 nm spacing, which does not fit
+  between two reserved tracks.
+- The macros get their own M5 grid down to their M4 supply pins. Via arrays
+  use the cut pitches that the kit requires at M6 to M7 and M8 to M9.
+
+M7 reservation. Every third M7 track is kept free of all block metal, signal
+and supply, for the top level's antenna-path buses. M7 is vertical with a
+64 nm pitch and its tracks are counted from the die origin (offset 16 nm),
+and the tracks with index 0 modulo 3 are reserved. The router gets only the
+other two tracks, and a project script proves the reserved tracks empty on
+the routed layout.
+
+Derived sizes and margins
+-------------------------
+
+Outline. The core holds the cell area and the macro area at 54% utilisation
+with a width to height of 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macro area, 2 x 8.36 x 42.0 + 8 x 8.36 x 28.0
+     - 2,575 um^2
+   * - cell area at 50k cells (planned, about 0.12 um^2 per cell)
+     - about 6,100 um^2
+   * - core area, (cells + macros) / 0.54
+     - about 16,050 um^2
+   * - core width, ``sqrt(1.4 A)``
+     - about 150 um
+   * - core height, ``sqrt(A / 1.4)``
+     - about 107 um
+
+The floorplan script computes the outline from the synthesised area, rounds
+the width to the site and the height to the row, and adds a 2.16 um margin
+around the core for the edge pins. The outline joins the limits at RTL
+freeze.
+
+IR drop. The requirement is 3% per rail at 1.25 times peak-workload power.
+Static drop is linear in current, so this equals 2.4% at 1.0 times, and the
+limit is set so. At the 0.7 V supply that is 16.8 mV per rail.
+
+Standard cells take about 15 to 20 mW at the peak workload and the macros
+take the fixed 11.2 mW (8 x 1.2 mW + 2 x 0.8 mW), about 30 mW or 43 mA per
+rail. VSS carries that current through two bumps (about 21 mA each) and VDD
+through four (about 11 mA each), and the farthest cell from a VSS bump is
+about twice as far as from a VDD bump. VSS therefore takes the larger share
+in the bumps and top metals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - VSS (mV)
+     - VDD (mV)
+   * - bumps, M8 and M9
+     - 10.0
+     - 6.0
+   * - M7 to M5
+     - 3.0
+     - 4.0
+   * - M1 and M2 rails
+     - 2.0
+     - 3.0
+   * - margin
+     - 1.8
+     - 3.8
+   * - total (2.4% of 0.7 V)
+     - 16.8
+     - 16.8
+
+The first full pass measures both rails and moves strap widths, not the
+total of the allocation. The kit's Liberty gives the macros a placeholder
+clock energy of about 5 mW per 64x64 at 921.6 MHz. The flow therefore hands
+sign-off a run-time copy of each macro's Liberty with the internal power
+groups removed and every timing arc unchanged, so that each macro counts
+exactly its fixed figure.
+
+Timing at SS. The setup corner is SS, 0.63 V, 100 C, and hold is also met
+at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1085
+   * - setup uncertainty
+     - -33
+   * - 5% derate on the path
+     - -54
+   * - clock to Q (DFFHQNx1, LVT, SS, moderate load)
+     - -75
+   * - setup (DFFHQNx1, LVT, SS)
+     - -20
+   * - skew left in the tree
+     - -50
+   * - logic per stage
+     - about 850
+
+Every multiply takes at least two register stages, every memory output is
+registered before use, and the lane-to-scalar transport has its own
+register stages. LVT is the default, and SLVT is used only where needed, on
+at most 25% of the cells.
+
+Port budgets. Delays count from the mean clock arrival, so port registers
+must sit near that arrival. Every stream input goes straight into a
+register and every stream output comes from one, with one AND gate for the
+reset on ``tready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left inside the block at SS
+   * - ``dl*`` inputs
+     - 540 ps
+     - about 480 ps to the first register
+   * - ``ul_*`` inputs
+     - 430 ps
+     - about 590 ps to the first register
+   * - ``ul_*`` and ``dl*_tready`` outputs
+     - 480 ps
+     - about 540 ps from the clock pin, clock to Q included
+   * - ``ring_*``, ``irq_*`` (``clk_ring``)
+     - 4.5 ns
+     - about 5.4 ns
+   * - ``scan_*`` (``clk_scan``)
+     - 4.5 ns
+     - about 5.4 ns
+
+The internal figures are the period less the external delay, the setup
+uncertainty and about 30 ps of setup and derate.
