@@ -189,6 +189,9 @@ taken while the core is in reset.
   core reset, modulo 2^16, so it is also the index of the next word to be
   written. Words accepted while enable is 0 are written and counted like any
   other.
+- A word is written, and counted, within 4 cycles of its transfer. Words
+  taken in the 4 cycles before the transfer of uplink sample 0 may or may not
+  be counted in ``offset_k``, so a testbench leaves a gap there.
 - A carrier may deliver up to 8 words back to back. Downlink writes have
   priority at the single memory port, and the read for the basis waits for a
   cycle without a write.
@@ -449,7 +452,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
    * - 0x0F
      - ``INIT_ENERGY``
      - RW
-     - 0x0100
+     - 0x0400
      - initial forward and backward energy
    * - 0x10, 0x11
      - ``SAMPLES_LO``, ``SAMPLES_HI``
