@@ -1,0 +1,15 @@
+PIM canceller
+=============
+
+``pimc`` is the uplink passive-intermodulation canceller of the front-end
+ASIC, a multichannel fast transversal RLS filter in ASAP7 at 921.6 MHz. The
+specification describes the design, and the interface is the contract for
+everything seen at the ports and registers.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration
