@@ -27,6 +27,7 @@ PIM_RMS = 2000.0
 NOISE_RMS = 40.0
 SHIFT_WORKLOAD = 0x0331
 CTRL_RUN = 0x0003
+INIT_ENERGY_CASES = 0x0400
 
 SUPPRESSION_FIRST = 1000
 SUPPRESSION_LAST = 1499
@@ -94,7 +95,7 @@ class Case:
         self.lead = lead
         self.delays = list(delays)
         self.shift = shift
-        self.regs = [(DELAY0, delays[0]), (DELAY1, delays[1]), (SHIFT, shift)]
+        self.regs = [(DELAY0, delays[0]), (DELAY1, delays[1]), (SHIFT, shift), (INIT_ENERGY, INIT_ENERGY_CASES)]
         self.scenario = []
         self.stop = [None, None]
         self.bist_finish = None
@@ -271,7 +272,7 @@ def power_window():
     case = Case("power_window", 105, 500)
     case.make_uplink()
     case.regs.append((CTRL, CTRL_RUN))
-    case.ring_write(300, POWER_LIMIT, 0x0004)
+    case.ring_write(300, POWER_LIMIT, 0x0000)
     case.ring_write(340, POWER_LIMIT, model.POWER_LIMIT_RESET)
     for addr in (RESTARTS, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE, CAUSE, POWER_LIMIT):
         case.ring_read(499, addr)
@@ -327,6 +328,7 @@ def delay_limits():
 
 def ring():
     case = Case("ring", 110, 300)
+    case.regs = [entry for entry in case.regs if entry[0] != INIT_ENERGY]
     case.make_uplink()
     case.regs.append((CTRL, CTRL_RUN))
     for addr in (ID, VERSION, CTRL, STATUS, CAUSE, IRQ, DELAY0, DELAY1, LAMBDA, SHIFT, CKPT_INTERVAL,
@@ -335,7 +337,7 @@ def ring():
         case.ring_read(20, addr)
     tests = [
         (DELAY0, 0x00A5), (DELAY1, 0x005A), (CKPT_INTERVAL, 0x0004), (REPEAT_WINDOW, 0x1234),
-        (GAMMA_MIN, 0x0180), (EXC_THRESHOLD, 0x0123), (POWER_LIMIT, 0x3000), (SHIFT, 0x0331),
+        (GAMMA_MIN, 0x0180), (EXC_THRESHOLD, 0x0123), (POWER_LIMIT, 0x0300), (SHIFT, 0x0331),
     ]
     sample = 30
     for addr, value in tests:
@@ -346,6 +348,11 @@ def ring():
     case.ring_read(sample, SHIFT)
     case.ring_write(sample, DELAY0, 0xFF05)
     case.ring_read(sample, DELAY0)
+    case.ring_write(sample, DELAY1, 0x0001)
+    case.ring_read(sample, DELAY1)
+    case.ring_write(sample, LAMBDA, 0x000F)
+    case.ring_read(sample, LAMBDA)
+    case.ring_write(sample + 1, LAMBDA, 0x0007)
     case.ring_write(sample + 1, SHIFT, SHIFT_WORKLOAD)
     case.ring_write(sample + 1, CKPT_INTERVAL, 0x0001)
     case.ring_write(sample + 1, REPEAT_WINDOW, 0x0040)

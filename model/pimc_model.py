@@ -32,9 +32,9 @@ EVENT_SAMPLE = 0x15
 EVENT_CAUSE = 0x16
 BIST_FAIL = 0x18
 
-EXC_THRESHOLD_RESET = 0x0100
-POWER_LIMIT_RESET = 0x2000
-INIT_ENERGY_RESET = getattr(ftf, "INIT_ENERGY_RESET", 0x0100)
+EXC_THRESHOLD_RESET = 0x0010
+POWER_LIMIT_RESET = 0x0200
+INIT_ENERGY_RESET = 0x0100
 
 CONFIG_RESET = {
     DELAY0: 0x0002,
@@ -82,6 +82,7 @@ ST_RUNNING = 2
 ST_FROZEN = 3
 ST_RESTORING = 4
 ST_BIST = 5
+ST_OVERRUN = 6
 
 # SLOT MODES
 UPDATE = "update"
@@ -122,9 +123,10 @@ def average_step(acc, value):
 
 
 class AlignLine:
-    """Words of one carrier in the order they were written."""
-
     def __init__(self):
+        self.clear()
+
+    def clear(self):
         self.words = []
         self.written = 0
 
@@ -164,9 +166,7 @@ class Monitor:
     def power_trip(self, limit):
         if self.count < WINDOW_ARM:
             return False
-        mean_in = self.acc_in >> WINDOW_SHIFT
-        mean_out = self.acc_out >> WINDOW_SHIFT
-        return (mean_out << 12) > mean_in * limit
+        return (self.acc_out << 8) > self.acc_in * limit
 
     def add_excitation(self, c0):
         self.acc_exc = average_step(self.acc_exc, magnitude(*c0))
@@ -202,6 +202,7 @@ class Block:
         self.underruns = 0
         self.event_sample = 0
         self.event_cause = 0
+        self.samples_hi_held = 0
         self.restart_pending = False
         self.inject_pending = False
         self.paired = False
@@ -227,23 +228,21 @@ class Block:
             self._new_engine()
         self._engine_config()
         self.engine.init_cold()
+        for line in self.lines:
+            line.clear()
         self.paired = False
         self.restart_pending = False
         self.inject_pending = False
         self.monitor.clear_all()
         self.mode_next = UPDATE
         self.zero_next = True
-        self.fill_weights = 0
-        self.fill_estimate = 0
+        self.fill_weights = self.taps
+        self.fill_estimate = self.taps
         self.ckpt_valid = False
         self.ckpt_count = 0
         self.repeat_count = 0
         self.estimate = (0, 0)
         self.state = ST_INITIALISING
-        self.samples = 0
-        self.rollbacks = 0
-        self.restarts = 0
-        self.underruns = 0
 
     def _effective_enable(self):
         return self.enable and not self.bist_busy
@@ -275,9 +274,10 @@ class Block:
         if addr in self.config:
             return self.config[addr]
         if addr == SAMPLES_LO:
+            self.samples_hi_held = (self.samples >> 16) & 0xFFFF
             return self.samples & 0xFFFF
         if addr == SAMPLES_HI:
-            return (self.samples >> 16) & 0xFFFF
+            return self.samples_hi_held
         if addr == ROLLBACKS:
             return self.rollbacks
         if addr == RESTARTS:
@@ -296,16 +296,24 @@ class Block:
         value &= 0xFFFF
         if addr == CTRL:
             was_enabled = self._effective_enable()
+            if value & 1 and not self.enable:
+                self.samples = 0
+                self.rollbacks = 0
+                self.restarts = 0
+                self.underruns = 0
+                self.event_sample = 0
+                self.event_cause = 0
+            start_bist = value & 4 and not value & 1 and not self.enable and not self.bist_busy
             self.enable = bool(value & 1)
             self.adapt = bool(value & 2)
-            if value & 4 and not self.enable:
+            if start_bist:
                 self.bist_busy = True
                 self.bist_done = False
                 self.bist_pass = False
                 self.bist_fail = 0
             if value & 8 and was_enabled:
                 self.restart_pending = True
-            if value & 16 and was_enabled:
+            if value & 16 and not value & 8 and was_enabled:
                 self.inject_pending = True
             if self._effective_enable() and not was_enabled:
                 self._cold_start_at_enable()
@@ -318,6 +326,10 @@ class Block:
         elif addr == IRQ:
             if value & 1:
                 self.irq = False
+        elif addr in (DELAY0, DELAY1):
+            self.config[addr] = max(2, value & 0xFF)
+        elif addr == LAMBDA:
+            self.config[addr] = min(10, max(3, value & 0xF))
         elif addr in self.config:
             self.config[addr] = value & CONFIG_MASK[addr]
 
@@ -362,8 +374,9 @@ class Block:
         if not self.paired:
             self.paired = True
             self.sample_number = 0
-            self.delay = [max(2, self.config[DELAY0]), max(2, self.config[DELAY1])]
+            self.delay = [self.config[DELAY0], self.config[DELAY1]]
             self.next_index = [(self.lines[k].written + 1 - self.delay[k]) & 0xFFFF for k in range(2)]
+            self.reach = [min(511, self.lines[k].written + 1) for k in range(2)]
             zero = True
         else:
             self.sample_number += 1
@@ -371,6 +384,9 @@ class Block:
         self.samples = min(0xFFFFFFFF, self.samples + 1)
         if self.repeat_count > 0:
             self.repeat_count -= 1
+        mode = self.mode_next
+        if self.restart_pending:
+            mode = COLD
 
         # output stage
         d_re, d_im = word_iq(d_word)
@@ -378,10 +394,8 @@ class Block:
         out_word = iq_word(sat16(d_re - e_re), sat16(d_im - e_im))
 
         # slot mode
-        mode = self.mode_next
         if self.restart_pending:
             self.restart_pending = False
-            mode = COLD
             self._cold_clear()
             self.state = ST_INITIALISING
         elif mode in (RESTORE, COLD):
@@ -393,19 +407,24 @@ class Block:
         status = []
         words = []
         for k in range(2):
-            state, word = self.lines[k].read(self.next_index[k])
+            if self.reach[k] < self.delay[k]:
+                state, word = "missing", 0
+            else:
+                state, word = self.lines[k].read(self.next_index[k])
             status.append(state)
             words.append(word)
             self.next_index[k] = (self.next_index[k] + 1) & 0xFFFF
-        missing = "missing" in status
+            self.reach[k] = min(511, self.reach[k] + 1)
         overwritten = "overwritten" in status
+        missing = "missing" in status and not overwritten
+        present = not missing and not overwritten
         shift = self.config[SHIFT]
         if missing or overwritten:
             channels = basis_gen.ZERO
         else:
             channels = basis_gen.basis(words[0], words[1], shift & 7, (shift >> 4) & 7, (shift >> 8) & 7)
         self.monitor.add_excitation(channels[0])
-        if missing:
+        if missing and mode != OVERRUN_WAIT:
             self.cause |= CAUSE_UNDERRUN
             self.underruns = min(0xFFFF, self.underruns + 1)
         if overwritten:
@@ -431,13 +450,16 @@ class Block:
         elif mode == REINIT:
             self.engine.init_predictors()
             self.estimate = (0, 0)
-        elif mode == OVERRUN_WAIT and not overwritten:
+        elif mode == OVERRUN_WAIT and present:
             self.engine.init_cold()
             self.estimate = (0, 0)
             recovered = True
 
         # window fill
-        if mode in (COLD, REINIT, OVERRUN_WAIT):
+        if mode == COLD or recovered:
+            self.fill_weights = self.taps
+            self.fill_estimate = self.taps
+        elif mode in (REINIT, OVERRUN_WAIT):
             self.fill_weights = 0
             self.fill_estimate = 0
         else:
@@ -463,9 +485,9 @@ class Block:
             fail = cause != 0
 
         # decision
-        if overwritten:
+        if overwritten or (mode == OVERRUN_WAIT and not recovered):
             self.mode_next = OVERRUN_WAIT
-            self.state = ST_INITIALISING
+            self.state = ST_OVERRUN
         elif recovered:
             self._event("restart", CAUSE_OVERRUN)
             self._cold_clear()
@@ -483,7 +505,8 @@ class Block:
             else:
                 self._event("rollback", cause)
                 self.monitor.clear_power()
-                self.repeat_count = self.config[REPEAT_WINDOW]
+                window = self.config[REPEAT_WINDOW]
+                self.repeat_count = window + 1 if window else 0
                 self.ckpt_count = 0
                 self.mode_next = RESTORE
                 self.state = ST_RESTORING
@@ -500,7 +523,7 @@ class Block:
                 self.state = ST_INITIALISING
             else:
                 self.mode_next = UPDATE
-                if self.fill_estimate >= self.taps:
+                if mode == UPDATE and self.fill_estimate >= self.taps:
                     self.state = ST_RUNNING
 
         self.zero_next = (
