@@ -38,8 +38,8 @@ of them is committed.
      - the log of the BIST run on the final netlist
 
 The macro views are the kit's typical-only abstracts, so every timing and
-power figure that depends on them is an estimate. The Liberty views include
-the macros with a 10% derate on their arcs.
+power figure that depends on them is an estimate. The block's constraints
+derate the macro arcs by 10% for that reason.
 
 Pins and sides
 --------------
@@ -63,7 +63,6 @@ Pins and sides
      - none
      - the lane memories sit on this edge
 
-The ring ports of neighbouring blocks can be chained along the south edges.
 Pins are placed 2 um clear of the corners.
 
 Bump map
@@ -119,8 +118,7 @@ domain.
   from its own bumps. The drop in the package and the chip up to the bumps
   adds to it, so the chip level must budget its own share on top.
 - Clock gating stops the lanes, scalar unit, basis generator, BIST and the
-  macro clocks when they are idle. In the disabled state the block draws
-  mainly leakage, the ring node and the stream registers.
+  macro clocks when they are idle.
 
 M7 reservation
 --------------
