@@ -137,22 +137,8 @@ def forget(a, shift):
     return add(a, a, negate_b=True, b_exp_offset=-shift)
 
 
-def half(a):
-    return a if a == ZERO else (a[0], a[1], a[2] - 1)
-
-
-def negate(a):
-    return norm(-a[0], -a[1], a[2])
-
-
-def real_part(a):
-    return norm(a[0], 0, a[2])
-
-
-def less_than(a, b):
-    """Exact comparison of the real parts of two scalars."""
-    shift = min(a[2], b[2])
-    return (a[0] << (a[2] - shift)) < (b[0] << (b[2] - shift))
+def sign(a):
+    return (a[0] > 0) - (a[0] < 0)
 
 
 def seed_table():
@@ -191,11 +177,14 @@ def to_fixed(a, frac):
 
 
 # LANE OPERATIONS
-def lane_update(addend, word, scalar, frac_shift=0):
+def lane_update(addend, word, scalar, frac_shift=0, negate=False):
     """addend + word * scalar, one saturated word; word and addend share a unit."""
     shift = frac_shift - scalar[2]
     pr = word[0] * scalar[0] - word[1] * scalar[1]
     pi = word[0] * scalar[1] + word[1] * scalar[0]
+    if negate:
+        pr = -pr
+        pi = -pi
     overflow = False
     if shift < 0:
         shifted = []
@@ -369,31 +358,31 @@ class Engine:
         beta_prev = forget(self.beta[i], lam)
         ebg = mul(beta_prev, last, conj_b=True)
         mismatch = add(eb, ebg, negate_b=True)
-        eb_mixed = add(eb, half(mismatch))
 
-        # likelihood variable
-        gamma_inv = add(gamma_ext, mul(eb, last, real=True), negate_b=True)
+        # likelihood variable from the direct backward error
+        power_b = mul(eb, eb, conj_b=True, real=True)
+        gamma_inv = add(gamma_ext, mul(power_b, self.rbeta[i]), negate_b=True)
         gamma = recip(gamma_inv)
 
         # gain and backward predictor
-        kl = negate(last)
         gain_new = []
         for p in range(self.slots):
             if p >= length:
                 gain_new.append((0, 0))
                 continue
             shifted = c_fixed if p == 0 else extended[p - 1]
-            k, over_k = lane_update(shifted, b[p], kl)
+            k, over_k = lane_update(shifted, b[p], last, negate=True)
             gain_new.append(k)
             overflow |= over_k
-        geb = mul(gamma, eb_mixed, negate=True)
+        # backward update takes -gamma * (1.5 eb - 0.5 ebg)
+        eb_direct = mul(gamma, add(eb, eb, b_exp_offset=-1), negate=True)
+        geb = add(eb_direct, mul(gamma, ebg), b_exp_offset=-1)
         b_new = []
         for p in range(self.slots):
             v, over_v = lane_update(b[p], gain_new[p], geb)
             b_new.append(v)
             overflow |= over_v
-        power_b = mul(eb, eb, conj_b=True, real=True)
-        beta = add(forget(self.beta[i], lam), mul(gamma, power_b))
+        beta = add(beta_prev, mul(gamma, power_b))
 
         # energies for the next sample
         self.ralpha[i] = recip(forget(alpha, lam))
@@ -402,7 +391,9 @@ class Engine:
         # checks
         gamma_floor = norm(self.gamma_min, 0, -16)
         gamma_low_limit = norm((1 << 16) - 1, 0, -16)
-        if less_than(gamma_inv, gamma_low_limit) or not less_than(gamma_floor, gamma):
+        if sign(add(gamma_inv, gamma_low_limit, negate_b=True)) < 0:
+            flags |= FLAG_GAMMA
+        if sign(add(gamma, gamma_floor, negate_b=True)) <= 0:
             flags |= FLAG_GAMMA
         for energy in (alpha, beta):
             if energy[0] <= 0 or energy[2] < ENERGY_FLOOR_EXP:
@@ -410,8 +401,8 @@ class Engine:
             if energy[2] > ENERGY_OVER_EXP:
                 flags |= FLAG_OVER
         mismatch_power = mul(mismatch, mismatch, conj_b=True, real=True)
-        mismatch_limit = (beta_prev[0], 0, beta_prev[2] - lam - MISMATCH_MARGIN)
-        if less_than(mismatch_limit, mismatch_power):
+        mismatch_limit = (beta_prev[0], beta_prev[1], beta_prev[2] - lam - MISMATCH_MARGIN)
+        if sign(add(mismatch_power, mismatch_limit, negate_b=True)) > 0:
             flags |= FLAG_MISMATCH
         if overflow:
             flags |= FLAG_LANE
