@@ -1,7 +1,10 @@
 // AXI4-Stream input register with a skid register behind a registered tready.
-module pimc_stream_in (
+module pimc_stream_in #(
+  parameter bit SINGLE = 1'b0   // tready falls after every transfer
+) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        allow,    // low holds tready low from the next cycle
   input  logic [31:0] s_tdata,
   input  logic        s_tvalid,
   output logic        s_tready,
@@ -51,13 +54,13 @@ module pimc_stream_in (
     end
   end
 
-  // Ready comes out of reset high, so tready is high from the first cycle
-  // after the reset is released.
+  // Ready comes out of reset high, so with allow tied high tready is high
+  // from the first cycle after the reset is released.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b1;
     end else begin
-      ready_q <= out_free | ~(skid_valid | accept);
+      ready_q <= allow & ~(SINGLE & accept) & (out_free | ~(skid_valid | accept));
     end
   end
 
