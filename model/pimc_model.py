@@ -34,7 +34,7 @@ BIST_FAIL = 0x18
 
 EXC_THRESHOLD_RESET = 0x0010
 POWER_LIMIT_RESET = 0x0200
-INIT_ENERGY_RESET = 0x0100
+INIT_ENERGY_RESET = 0x0400
 
 CONFIG_RESET = {
     DELAY0: 0x0002,
@@ -82,7 +82,6 @@ ST_RUNNING = 2
 ST_FROZEN = 3
 ST_RESTORING = 4
 ST_BIST = 5
-ST_OVERRUN = 6
 
 # SLOT MODES
 UPDATE = "update"
@@ -228,16 +227,14 @@ class Block:
             self._new_engine()
         self._engine_config()
         self.engine.init_cold()
-        for line in self.lines:
-            line.clear()
         self.paired = False
         self.restart_pending = False
         self.inject_pending = False
         self.monitor.clear_all()
         self.mode_next = UPDATE
         self.zero_next = True
-        self.fill_weights = self.taps
-        self.fill_estimate = self.taps
+        self.fill_weights = 0
+        self.fill_estimate = 0
         self.ckpt_valid = False
         self.ckpt_count = 0
         self.repeat_count = 0
@@ -376,7 +373,6 @@ class Block:
             self.sample_number = 0
             self.delay = [self.config[DELAY0], self.config[DELAY1]]
             self.next_index = [(self.lines[k].written + 1 - self.delay[k]) & 0xFFFF for k in range(2)]
-            self.reach = [min(511, self.lines[k].written + 1) for k in range(2)]
             zero = True
         else:
             self.sample_number += 1
@@ -407,14 +403,10 @@ class Block:
         status = []
         words = []
         for k in range(2):
-            if self.reach[k] < self.delay[k]:
-                state, word = "missing", 0
-            else:
-                state, word = self.lines[k].read(self.next_index[k])
+            state, word = self.lines[k].read(self.next_index[k])
             status.append(state)
             words.append(word)
             self.next_index[k] = (self.next_index[k] + 1) & 0xFFFF
-            self.reach[k] = min(511, self.reach[k] + 1)
         overwritten = "overwritten" in status
         missing = "missing" in status and not overwritten
         present = not missing and not overwritten
@@ -456,10 +448,7 @@ class Block:
             recovered = True
 
         # window fill
-        if mode == COLD or recovered:
-            self.fill_weights = self.taps
-            self.fill_estimate = self.taps
-        elif mode in (REINIT, OVERRUN_WAIT):
+        if mode in (COLD, REINIT, OVERRUN_WAIT):
             self.fill_weights = 0
             self.fill_estimate = 0
         else:
@@ -487,7 +476,7 @@ class Block:
         # decision
         if overwritten or (mode == OVERRUN_WAIT and not recovered):
             self.mode_next = OVERRUN_WAIT
-            self.state = ST_OVERRUN
+            self.state = ST_INITIALISING
         elif recovered:
             self._event("restart", CAUSE_OVERRUN)
             self._cold_clear()
@@ -505,8 +494,7 @@ class Block:
             else:
                 self._event("rollback", cause)
                 self.monitor.clear_power()
-                window = self.config[REPEAT_WINDOW]
-                self.repeat_count = window + 1 if window else 0
+                self.repeat_count = self.config[REPEAT_WINDOW]
                 self.ckpt_count = 0
                 self.mode_next = RESTORE
                 self.state = ST_RESTORING
@@ -523,7 +511,7 @@ class Block:
                 self.state = ST_INITIALISING
             else:
                 self.mode_next = UPDATE
-                if mode == UPDATE and self.fill_estimate >= self.taps:
+                if self.fill_estimate >= self.taps:
                     self.state = ST_RUNNING
 
         self.zero_next = (
