@@ -1,0 +1,63 @@
+{
+  "top": "pimc",
+  "files": [
+    "rtl/pimc_clock_gate.sv",
+    "rtl/pimc_clock_mux.sv",
+    "rtl/pimc_sync.sv",
+    "rtl/pimc_reset_sync.sv",
+    "rtl/pimc_sram_sp.sv",
+    "rtl/pimc_sram_rf.sv",
+    "rtl/pimc_stream_in.sv",
+    "rtl/pimc_align_line.sv",
+    "rtl/pimc_basis.sv",
+    "rtl/pimc_output_stage.sv",
+    "rtl/pimc_ring_node.sv",
+    "rtl/pimc_ring_cdc.sv",
+    "rtl/pimc_regfile.sv",
+    "rtl/pimc_mbist.sv",
+    "rtl/pimc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.085, "target_ns": 1.085},
+    {"port": "clk_ring", "period_ns": 10, "target_ns": 10},
+    {"port": "clk_scan", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "tb/pimc_tb_pkg.sv",
+      "tb/pimc_ring_master.sv",
+      "tb/pimc_stream_source.sv",
+      "tb/pimc_stream_sink.sv",
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=delay_limits",
+      "+test=rollback",
+      "+test=repeat",
+      "+test=power_window",
+      "+test=overrun",
+      "+test=muted",
+      "+test=stopped",
+      "+test=ring",
+      "+test=resets",
+      "+test=bist +bist_fault=u_line1 +bist_expect=0002"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pimc_model.py",
+  "macros": ["fakeram7_256x32", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/pimc_func.sdc", "flow/pimc_shift.sdc"]},
+  "goal": {"figure": "bench_max_update_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
