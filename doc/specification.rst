@@ -116,7 +116,7 @@ holds its I part in the low half of a word and its Q part in the high half.
      - unsigned, in units of 2^12 squared basis LSBs
    * - ``POWER_LIMIT``
      - 16
-     - unsigned 4.12 ratio of output to input power
+     - unsigned 8.8 ratio of output to input power (0x0100 is 1)
 
 Every rounding is round half up by an arithmetic right shift, and every
 saturation is defined where it happens. A lane word update is
@@ -357,9 +357,9 @@ freeze, fall back to the last checked state, resume and log.
 - A failure with no valid checkpoint restarts cold.
 - Every rollback and cold restart records the cause and sets ``IRQ[0]``.
 
-A cold start sets w = 0, a = b = 0, the gain to 0, gamma to 1 and
-``alpha = beta = INIT_ENERGY``, clears the window and leaves no transition
-pending. The checkpoint is invalid until the next committed sample.
+A cold start sets w = 0, a = b = 0, the gain to 0, gamma to 1,
+``beta_i = INIT_ENERGY`` and ``alpha_i = lambda^TAPS INIT_ENERGY``, clears the
+window and leaves no transition pending. The checkpoint is invalid until the next committed sample.
 
 Low excitation. With a carrier off or traffic not yet started, every basis
 channel is near zero and the energies would decay below the floor after
