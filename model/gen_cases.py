@@ -330,39 +330,47 @@ def ring():
     case = Case("ring", 110, 300)
     case.regs = [entry for entry in case.regs if entry[0] != INIT_ENERGY]
     case.make_uplink()
-    case.regs.append((CTRL, CTRL_RUN))
-    for addr in (ID, VERSION, CTRL, STATUS, CAUSE, IRQ, DELAY0, DELAY1, LAMBDA, SHIFT, CKPT_INTERVAL,
-                 REPEAT_WINDOW, GAMMA_MIN, EXC_THRESHOLD, POWER_LIMIT, INIT_ENERGY, SAMPLES_LO,
-                 SAMPLES_HI, ROLLBACKS, RESTARTS, UNDERRUNS, EVENT_SAMPLE, EVENT_CAUSE, BIST_FAIL, 0x17, 0x19):
-        case.ring_read(20, addr)
+    case.regs.append((CTRL, 0x0000))
+    every = (ID, VERSION, CTRL, STATUS, CAUSE, IRQ, DELAY0, DELAY1, LAMBDA, SHIFT, CKPT_INTERVAL,
+             REPEAT_WINDOW, GAMMA_MIN, EXC_THRESHOLD, POWER_LIMIT, INIT_ENERGY, SAMPLES_LO,
+             SAMPLES_HI, ROLLBACKS, RESTARTS, UNDERRUNS, EVENT_SAMPLE, EVENT_CAUSE, BIST_FAIL, 0x17, 0x19)
+    for addr in every:
+        case.ring_read(2, addr)
+
+    # write and read back while disabled
     tests = [
-        (DELAY0, 0x00A5), (DELAY1, 0x005A), (CKPT_INTERVAL, 0x0004), (REPEAT_WINDOW, 0x1234),
-        (GAMMA_MIN, 0x0180), (EXC_THRESHOLD, 0x0123), (POWER_LIMIT, 0x0300), (SHIFT, 0x0331),
+        (DELAY0, 0x00A5), (DELAY1, 0x005A), (LAMBDA, 0x0009), (SHIFT, 0x0765), (CKPT_INTERVAL, 0x0004),
+        (REPEAT_WINDOW, 0x1234), (GAMMA_MIN, 0x0180), (EXC_THRESHOLD, 0x0123), (POWER_LIMIT, 0x0300),
+        (INIT_ENERGY, 0x0456),
     ]
-    sample = 30
+    sample = 4
     for addr, value in tests:
         case.ring_write(sample, addr, value)
         case.ring_read(sample, addr)
-        sample += 2
-    case.ring_write(sample, SHIFT, 0xF331)
-    case.ring_read(sample, SHIFT)
-    case.ring_write(sample, DELAY0, 0xFF05)
-    case.ring_read(sample, DELAY0)
-    case.ring_write(sample, DELAY1, 0x0001)
-    case.ring_read(sample, DELAY1)
-    case.ring_write(sample, LAMBDA, 0x000F)
-    case.ring_read(sample, LAMBDA)
-    case.ring_write(sample + 1, LAMBDA, 0x0007)
-    case.ring_write(sample + 1, SHIFT, SHIFT_WORKLOAD)
-    case.ring_write(sample + 1, CKPT_INTERVAL, 0x0001)
-    case.ring_write(sample + 1, REPEAT_WINDOW, 0x0040)
-    case.ring_write(sample + 1, GAMMA_MIN, 0x0100)
-    case.ring_write(sample + 1, EXC_THRESHOLD, model.EXC_THRESHOLD_RESET)
-    case.ring_write(sample + 1, POWER_LIMIT, model.POWER_LIMIT_RESET)
-    case.ring_write(100, ID, 0x1111)
-    case.ring_read(100, ID)
+        sample += 1
+    masks = [
+        (SHIFT, 0xFFFF), (DELAY0, 0xFF05), (DELAY1, 0x0001), (LAMBDA, 0x000F), (LAMBDA, 0x0001),
+        (CKPT_INTERVAL, 0xFF00), (CTRL, 0xFFE2), (ID, 0x1111), (SAMPLES_LO, 0x1234),
+    ]
+    for addr, value in masks:
+        case.ring_write(sample, addr, value)
+        case.ring_read(sample, addr)
+        sample += 1
+    defaults = [(DELAY0, case.delays[0]), (DELAY1, case.delays[1]), (LAMBDA, 0x0007), (SHIFT, SHIFT_WORKLOAD),
+                (CKPT_INTERVAL, 0x0001), (REPEAT_WINDOW, 0x0040), (GAMMA_MIN, 0x0100),
+                (EXC_THRESHOLD, model.EXC_THRESHOLD_RESET), (POWER_LIMIT, model.POWER_LIMIT_RESET),
+                (INIT_ENERGY, model.INIT_ENERGY_RESET), (CTRL, 0x0000)]
+    for addr, value in defaults:
+        case.ring_write(sample, addr, value)
+    for addr in every:
+        case.ring_read(sample, addr)
+
+    # enabled: events, clearing and a requested restart
+    case.ring_write(40, CTRL, CTRL_RUN)
+    for addr in (STATUS, SAMPLES_LO, SAMPLES_HI, CTRL):
+        case.ring_read(100, addr)
     case.ring_write(120, CTRL, 0x0013)
-    for addr in (CAUSE, IRQ, ROLLBACKS, EVENT_CAUSE):
+    for addr in (STATUS, CAUSE, IRQ, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE):
         case.ring_read(120, addr)
     case.ring_write(130, CAUSE, 0x0001)
     case.ring_read(130, CAUSE)
@@ -370,10 +378,10 @@ def ring():
     case.ring_read(131, CAUSE)
     case.ring_write(132, IRQ, 0x0001)
     case.ring_read(132, IRQ)
-    case.ring_write(200, CTRL, 0x000B)
-    for addr in (STATUS, RESTARTS, IRQ, CTRL):
+    case.ring_write(200, CTRL, 0x001B)
+    for addr in (STATUS, CAUSE, RESTARTS, ROLLBACKS, IRQ, CTRL):
         case.ring_read(200, addr)
-    for addr in (STATUS, SAMPLES_LO, SAMPLES_HI, ROLLBACKS, RESTARTS):
+    for addr in (STATUS, SAMPLES_LO, SAMPLES_HI, ROLLBACKS, RESTARTS, EVENT_SAMPLE):
         case.ring_read(299, addr)
     return case
 
