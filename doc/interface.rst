@@ -185,10 +185,10 @@ taken while the core is in reset.
 - Every accepted word is written to its carrier's alignment memory, one
   sample per word, at address *write count* mod 256. During memory BIST the
   words are accepted and discarded.
-- The write count of a carrier is the number of words written since
-  ``CTRL.enable`` last changed from 0 to 1, modulo 2^16, so it is also the
-  index of the next word to be written. Words accepted while enable is 0 are
-  written but never paired with an uplink sample.
+- The write count of a carrier is the number of words written since the
+  core reset, modulo 2^16, so it is also the index of the next word to be
+  written. Words accepted while enable is 0 are written and counted like any
+  other.
 - A word is written, and counted, within 4 cycles of its transfer. Words
   taken in the 4 cycles before the transfer of uplink sample 0 may or may not
   be counted in ``offset_k``, so a testbench leaves a gap there.
@@ -218,6 +218,10 @@ latched as ``offset_k``. Sample *n* then pairs with word
 - The pairing is latched only at the first transfer after enable. No cold
   restart, overrun or BIST re-latches it. To pair again with new delays,
   ``CTRL.enable`` is cleared and set.
+- Before sample 0, each carrier must have delivered at least
+  ``delay_k - 1`` words since the core reset or the last BIST, whichever is
+  later. Otherwise the first samples pair with words that were never written
+  (or were overwritten by the March test) and their basis is undefined.
 
 A paired word is judged in the cycle in which it is read, after any downlink
 writes that were waiting. For a word index *i* and write count *W* it is
@@ -227,8 +231,6 @@ writes that were waiting. For a word index *i* and write count *W* it is
 
    * - condition
      - outcome
-   * - ``offset_k + n - delay_k < 0`` (the word lies before the first word written since enable)
-     - underrun
    * - ``(i - W) mod 2^16 < 2^15`` (the word is not yet written)
      - underrun
    * - otherwise, ``(W - i) mod 2^16 >= 257``
@@ -244,7 +246,7 @@ left the window, which takes TAPS samples. An underrun sets no interrupt.
 
 Overrun. The offsets and the running sample number are kept. From the
 overwritten sample on, every sample passes with a zero estimate and the filter
-is frozen (``STATUS.state`` 6). ``CAUSE.overrun`` is set whenever an
+is frozen (``STATUS.state`` 1). ``CAUSE.overrun`` is set whenever an
 overwritten word is found. Underruns are not counted while the filter waits.
 The first sample whose words are present again on both carriers starts a
 cold restart, which counts in ``RESTARTS``, records ``CAUSE.overrun`` as the
@@ -292,9 +294,9 @@ in these cases:
 - the filter is disabled or in BIST
 - the sample follows a slot that restored the checked state, started cold or
   re-initialised the predictors
-- the sample follows a failing sample, or is the first sample after enable
-- the window does not yet hold TAPS samples taken since a restore or a
-  predictor re-init
+- the sample follows a failing sample
+- the window does not yet hold TAPS samples taken since enable, a cold
+  restart, a restore or a predictor re-init
 - the sample is an underrun sample, or the filter is frozen for an overrun.
 
 During the freeze for low excitation the last weights stay in use and the
@@ -451,7 +453,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
    * - 0x0F
      - ``INIT_ENERGY``
      - RW
-     - 0x0100
+     - 0x0400
      - initial forward and backward energy
    * - 0x10, 0x11
      - ``SAMPLES_LO``, ``SAMPLES_HI``
@@ -503,8 +505,7 @@ When writes take effect
   Basis words already in the window keep the shift they were formed with.
 - ``INIT_ENERGY`` is used at the next cold start or predictor re-init.
 - ``DELAY0`` and ``DELAY1`` are used at the next pairing.
-- Setting ``CTRL.enable`` starts the filter cold and clears the write counts,
-  ``SAMPLES``, ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
+- Setting ``CTRL.enable`` starts the filter cold and clears ``SAMPLES``, ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
   ``EVENT_CAUSE``. ``CAUSE`` and ``IRQ`` are cleared only by software and by
   the core reset. Clearing enable stops the filter from the next sample on,
   and the counters keep their values.
@@ -537,9 +538,8 @@ Filter states
      - ``CTRL.enable`` is 0 and BIST is not running
    * - 1
      - initialising
-     - after enable or a cold restart until the first update from the cold
-       state has ended, and after a predictor re-init until the window holds
-       TAPS new samples
+     - from enable, a cold restart or a predictor re-init until the window
+       holds TAPS new samples, and while frozen for an overrun
    * - 2
      - running
      - adapting, or holding the weights with ``CTRL.adapt`` at 0
@@ -553,9 +553,6 @@ Filter states
    * - 5
      - BIST
      - ``STATUS.bist_busy`` is 1
-   * - 6
-     - frozen for overrun
-     - from the first overwritten word until the cold restart
 
 Rollback, cold restart and excitation freeze
 --------------------------------------------
@@ -568,8 +565,8 @@ sample that passes becomes the checked state when it is a checkpoint sample
   samples, the filter rolls back. Sample *n* + 1 passes with a zero estimate
   while the checked state is restored in its slot, and the estimate stays zero
   until the window holds TAPS samples taken after the restore.
-- A failure of sample *m* at most ``REPEAT_WINDOW`` samples after the last
-  rolled-back sample *n* (*m* - *n* <= ``REPEAT_WINDOW``) restarts cold and sets
+- A failure of sample *m* less than ``REPEAT_WINDOW`` samples after the last
+  rolled-back sample *n* (*m* - *n* < ``REPEAT_WINDOW``) restarts cold and sets
   ``CAUSE.repeat``. A value of 0 turns the repeat rule off.
 - A failing output power window, or a failure without a valid checkpoint,
   restarts cold.
