@@ -14,7 +14,7 @@ module pimc_basis (
   output logic [107:0] c
 );
 
-  localparam int LAST = 17;     // sequence step that writes c2
+  localparam int LAST = 14;     // sequence step that writes c2
 
   typedef struct packed {
     logic signed [17:0] im;
@@ -51,11 +51,6 @@ module pimc_basis (
   logic signed [26:0] part_ir_lo;
   logic signed [26:0] part_ir_hi;
   logic [4:0]         part_shift;
-  logic signed [35:0] prod_rr;
-  logic signed [35:0] prod_ii;
-  logic signed [35:0] prod_ri;
-  logic signed [35:0] prod_ir;
-  logic [4:0]         prod_shift;
   logic signed [36:0] sum_re;
   logic signed [36:0] sum_im;
   logic [4:0]         sum_shift;
@@ -137,7 +132,7 @@ module pimc_basis (
   end
 
   // OPERAND SCHEDULE
-  // A product issued at step k is in result during step k + 5, where the
+  // A product issued at step k is in result during step k + 4, where the
   // next dependent product can take it directly.
   always_comb begin
     issue       = 1'b1;
@@ -157,17 +152,17 @@ module pimc_basis (
         issue_a = x1_q;
         issue_b = conj(x1_q);
       end
-      5'd6: begin
+      5'd5: begin
         issue_a     = result;
         issue_b     = conj(x1_q);
         issue_shift = 5'd17 - 5'(shift0_q);
       end
-      5'd11: begin
+      5'd9: begin
         issue_a     = result;
         issue_b     = e0_q;
         issue_shift = 5'd17 - 5'(shift1_q);
       end
-      5'd12: begin
+      5'd10: begin
         issue_a     = c0_q;
         issue_b     = e1_q;
         issue_shift = 5'd17 - 5'(shift2_q);
@@ -192,7 +187,8 @@ module pimc_basis (
 
   // PARTIAL PRODUCTS
   // Each 18x18 product is split on the second operand into a signed upper
-  // and an unsigned lower 9-bit half, so a multiply spans two stages.
+  // and an unsigned lower 9-bit half. The halves are joined in the sum
+  // stage, so a multiply spans two register stages.
   always_ff @(posedge gclk) begin
     if (rst) begin
       part_rr_lo <= '0;
@@ -217,23 +213,6 @@ module pimc_basis (
     end
   end
 
-  // PRODUCTS
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      prod_rr    <= '0;
-      prod_ii    <= '0;
-      prod_ri    <= '0;
-      prod_ir    <= '0;
-      prod_shift <= 5'd17;
-    end else begin
-      prod_rr    <= (36'(part_rr_hi) <<< 9) + 36'(part_rr_lo);
-      prod_ii    <= (36'(part_ii_hi) <<< 9) + 36'(part_ii_lo);
-      prod_ri    <= (36'(part_ri_hi) <<< 9) + 36'(part_ri_lo);
-      prod_ir    <= (36'(part_ir_hi) <<< 9) + 36'(part_ir_lo);
-      prod_shift <= part_shift;
-    end
-  end
-
   // SUMS WITH ROUNDING
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -241,9 +220,9 @@ module pimc_basis (
       sum_im    <= '0;
       sum_shift <= 5'd17;
     end else begin
-      sum_re    <= 37'(prod_rr) - 37'(prod_ii) + (37'sd1 <<< (prod_shift - 5'd1));
-      sum_im    <= 37'(prod_ri) + 37'(prod_ir) + (37'sd1 <<< (prod_shift - 5'd1));
-      sum_shift <= prod_shift;
+      sum_re    <= ((37'(part_rr_hi) - 37'(part_ii_hi)) <<< 9) + 37'(part_rr_lo) - 37'(part_ii_lo) + (37'sd1 <<< (part_shift - 5'd1));
+      sum_im    <= ((37'(part_ri_hi) + 37'(part_ir_hi)) <<< 9) + 37'(part_ri_lo) + 37'(part_ir_lo) + (37'sd1 <<< (part_shift - 5'd1));
+      sum_shift <= part_shift;
     end
   end
 
@@ -267,11 +246,11 @@ module pimc_basis (
       c2_q <= '0;
     end else begin
       case (step)
-        5'd7: e0_q <= result;
-        5'd8: e1_q <= result;
-        5'd11: c0_q <= result;
-        5'd16: c1_q <= result;
-        5'd17: c2_q <= result;
+        5'd6: e0_q <= result;
+        5'd7: e1_q <= result;
+        5'd9: c0_q <= result;
+        5'd13: c1_q <= result;
+        5'd14: c2_q <= result;
         default: ;
       endcase
     end
