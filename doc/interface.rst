@@ -352,6 +352,8 @@ and ``*_frame`` is high with byte 0 only.
 - Idle bytes carry frame 0 and data 0. A byte without a frame marker that
   follows byte 3 is forwarded unchanged.
 - A write to a read-only register is ignored and answered with status 0.
+- With no other traffic on the ring, byte 0 of the response leaves the node
+  at most 16 ``clk_ring`` cycles after byte 3 of the request arrived.
 
 Each access crosses from ``clk_ring`` to ``clk_core`` by a four-phase
 request and acknowledge handshake. The ring side holds address, data and
