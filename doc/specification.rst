@@ -512,6 +512,11 @@ lane pipelines and the 120-cycle sample schedule) add nothing, because every
 stage resets at the same edge and no pipeline restarts on its own after the
 release.
 
+The derivation holds from any start state. The assertion sets the
+synchroniser flops directly, and every other flop, including the crossing
+and synchroniser stages, is then cleared by ``rst`` at the edges counted
+above, so nothing that was held before the reset decides the outcome.
+
 For the ring reset the local part dominates. The request falls at the first
 ring edge and the crossing bus is cleared one edge later, which the
 synchroniser's release covers. The core sees the request fall within 4 core
