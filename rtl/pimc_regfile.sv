@@ -178,9 +178,9 @@ module pimc_regfile (
       restart_req <= 1'b0;
       inject_req <= 1'b0;
     end else begin
-      bist_start <= write_ctrl && acc_wdata[2] && !acc_wdata[0] && !cfg_enable;
-      restart_req <= write_ctrl && acc_wdata[3];
-      inject_req <= write_ctrl && acc_wdata[4];
+      bist_start <= write_ctrl && acc_wdata[2] && !acc_wdata[0] && !cfg_enable && !bist_busy;
+      restart_req <= write_ctrl && acc_wdata[3] && !bist_busy;
+      inject_req <= write_ctrl && acc_wdata[4] && !acc_wdata[3] && !bist_busy;
     end
   end
 

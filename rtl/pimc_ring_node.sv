@@ -36,6 +36,7 @@ module pimc_ring_node (
   // SYNCHRONISERS
 
   logic ack_sync;
+  logic ack_sync_last;
   logic core_in_reset;
 
   pimc_sync #(.STAGES(2), .WIDTH(1)) u_ack_sync (
@@ -146,6 +147,7 @@ module pimc_ring_node (
   always_ff @(posedge clk) begin
     if (rst) begin
       hs_state <= HS_IDLE;
+      ack_sync_last <= 1'b0;
       cdc_req <= 1'b0;
       access_wait <= 1'b0;
       resp_ready <= 1'b0;
@@ -153,6 +155,8 @@ module pimc_ring_node (
       resp_rdata <= 16'd0;
       resp_status <= 2'd0;
     end else begin
+      ack_sync_last <= ack_sync;
+
       if (take_done) begin
         access_wait <= 1'b1;
       end
@@ -193,16 +197,18 @@ module pimc_ring_node (
           end
         end
 
+        // A core reset seen before the handshake ends fails the access,
+        // since the captured read data may already have been cleared. The
+        // acknowledge must stay low for two cycles before the end, because
+        // a reset that clears it can reach core_in_reset one cycle later.
         default: begin
-          // A core reset seen before the handshake ends fails the access,
-          // since the captured read data may already have been cleared.
           if (access_wait && core_in_reset) begin
             access_wait <= 1'b0;
             acked <= 1'b0;
             resp_ready <= 1'b1;
             resp_rdata <= 16'd0;
             resp_status <= STATUS_ERROR;
-          end else if (!ack_sync && !core_in_reset) begin
+          end else if (!ack_sync && !ack_sync_last && !core_in_reset) begin
             hs_state <= HS_IDLE;
             acked <= 1'b0;
             if (access_wait && acked) begin
