@@ -243,7 +243,8 @@ module pimc #(
   logic        line0_overwritten;
   logic        line1_overwritten;
 
-  pimc_stream_in u_dl0_in (
+  // The alignment lines write every beat, so the inputs need no skid register.
+  pimc_stream_in #(.SKID(1'b0)) u_dl0_in (
     .clk      (core_clk),
     .rst      (core_rst),
     .allow    (1'b1),
@@ -255,7 +256,7 @@ module pimc #(
     .m_ready  (dl0_ready)
   );
 
-  pimc_stream_in u_dl1_in (
+  pimc_stream_in #(.SKID(1'b0)) u_dl1_in (
     .clk      (core_clk),
     .rst      (core_rst),
     .allow    (1'b1),
@@ -323,7 +324,8 @@ module pimc #(
   logic        ul_allow;
   logic        output_full;
 
-  pimc_stream_in #(.SINGLE(1'b1)) u_ul_in (
+  // One sample at a time, taken at once by the update, so no skid register.
+  pimc_stream_in #(.SKID(1'b0), .SINGLE(1'b1)) u_ul_in (
     .clk      (core_clk),
     .rst      (core_rst),
     .allow    (ul_allow),

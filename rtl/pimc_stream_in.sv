@@ -1,5 +1,6 @@
-// AXI4-Stream input register with a skid register behind a registered tready.
+// AXI4-Stream input register behind a registered tready, with an optional skid register.
 module pimc_stream_in #(
+  parameter bit SKID   = 1'b1,  // 0: the consumer takes every beat, so no skid register
   parameter bit SINGLE = 1'b0   // tready falls after every transfer
 ) (
   input  logic        clk,
@@ -13,45 +14,69 @@ module pimc_stream_in #(
   input  logic        m_ready
 );
 
-  logic        ready_q;
-  logic        accept;
-  logic        out_free;
-  logic        skid_valid;
-  logic [31:0] skid_data;
+  logic ready_q;
+  logic accept;
+  logic room;                   // a beat accepted now has a register to go to
 
   // The reset synchroniser output is asserted asynchronously, so tready
   // drops with the reset pin and no transfer lands during reset.
   assign s_tready = ready_q & ~rst;
   assign accept   = s_tvalid & s_tready;
-  assign out_free = ~m_valid | m_ready;
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      m_valid <= 1'b0;
-      m_data  <= '0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        m_valid <= 1'b1;
-        m_data  <= skid_data;
-      end else begin
-        m_valid <= accept;
-        m_data  <= s_tdata;
+  if (SKID) begin : g_skid
+    logic        out_free;
+    logic        skid_valid;
+    logic [31:0] skid_data;
+
+    assign out_free = ~m_valid | m_ready;
+    assign room     = out_free | ~(skid_valid | accept);
+
+    // OUTPUT REGISTER
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        m_valid <= 1'b0;
+        m_data  <= '0;
+      end else if (out_free) begin
+        if (skid_valid) begin
+          m_valid <= 1'b1;
+          m_data  <= skid_data;
+        end else begin
+          m_valid <= accept;
+          m_data  <= s_tdata;
+        end
       end
     end
-  end
 
-  // SKID REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
-    end else if (out_free) begin
-      skid_valid <= 1'b0;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
-      skid_data  <= s_tdata;
+    // SKID REGISTER
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_valid <= 1'b0;
+        skid_data  <= '0;
+      end else if (out_free) begin
+        skid_valid <= 1'b0;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
+        skid_data  <= s_tdata;
+      end
     end
+  end else begin : g_direct
+    assign room = 1'b1;
+
+    // OUTPUT REGISTER
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        m_valid <= 1'b0;
+        m_data  <= '0;
+      end else begin
+        m_valid <= accept;
+        if (accept) begin
+          m_data <= s_tdata;
+        end
+      end
+    end
+
+    // Without the skid register a beat that is not taken at once is lost.
+    a_taken: assert property (@(posedge clk) disable iff (rst) m_valid |-> m_ready);
   end
 
   // Ready comes out of reset high, so with allow tied high tready is high
@@ -60,7 +85,7 @@ module pimc_stream_in #(
     if (rst) begin
       ready_q <= 1'b1;
     end else begin
-      ready_q <= allow & ~(SINGLE & accept) & (out_free | ~(skid_valid | accept));
+      ready_q <= allow & ~(SINGLE & accept) & room;
     end
   end
 

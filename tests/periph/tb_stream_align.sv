@@ -41,7 +41,7 @@ module tb_stream_align;
   logic        rd_overwritten;
   logic        bist_fail;
 
-  pimc_stream_in u_stream (
+  pimc_stream_in #(.SKID(1'b0)) u_stream (
     .clk(clk), .rst(rst), .allow(1'b1),
     .s_tdata(dl_tdata), .s_tvalid(dl_tvalid), .s_tready(dl_tready),
     .m_data(stage_data), .m_valid(stage_valid), .m_ready(line_ready)
@@ -81,7 +81,7 @@ module tb_stream_align;
   logic        single_allow = 1'b0;
   int          single_taken = 0;
 
-  pimc_stream_in #(.SINGLE(1'b1)) u_single (
+  pimc_stream_in #(.SKID(1'b0), .SINGLE(1'b1)) u_single (
     .clk(clk), .rst(rst), .allow(single_allow),
     .s_tdata(single_tdata), .s_tvalid(single_tvalid), .s_tready(single_tready),
     .m_data(single_out), .m_valid(single_out_valid), .m_ready(1'b1)
