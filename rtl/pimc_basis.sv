@@ -23,8 +23,10 @@ module pimc_basis (
 
   logic               gclk;
   logic [4:0]         step;
-  complex18_t         x0_q;
-  complex18_t         x1_q;
+  logic [31:0]        x0_q;         // carrier words, widened where used
+  logic [31:0]        x1_q;
+  complex18_t         x0_wide;
+  complex18_t         x1_wide;
   logic [2:0]         shift0_q;
   logic [2:0]         shift1_q;
   logic [2:0]         shift2_q;
@@ -123,38 +125,41 @@ module pimc_basis (
       shift1_q <= '0;
       shift2_q <= '0;
     end else if (start && step == 5'd0) begin
-      x0_q     <= zero ? '0 : widen(x0);
-      x1_q     <= zero ? '0 : widen(x1);
+      x0_q     <= zero ? '0 : x0;
+      x1_q     <= zero ? '0 : x1;
       shift0_q <= s0;
       shift1_q <= s1;
       shift2_q <= s2;
     end
   end
 
+  assign x0_wide = widen(x0_q);
+  assign x1_wide = widen(x1_q);
+
   // OPERAND SCHEDULE
   // A product issued at step k is in result during step k + 4, where the
   // next dependent product can take it directly.
   always_comb begin
     issue       = 1'b1;
-    issue_a     = x0_q;
-    issue_b     = x0_q;
+    issue_a     = x0_wide;
+    issue_b     = x0_wide;
     issue_shift = 5'd17;
     case (step)
       5'd1: begin
-        issue_a = x0_q;
-        issue_b = x0_q;
+        issue_a = x0_wide;
+        issue_b = x0_wide;
       end
       5'd2: begin
-        issue_a = x0_q;
-        issue_b = conj(x0_q);
+        issue_a = x0_wide;
+        issue_b = conj(x0_wide);
       end
       5'd3: begin
-        issue_a = x1_q;
-        issue_b = conj(x1_q);
+        issue_a = x1_wide;
+        issue_b = conj(x1_wide);
       end
       5'd5: begin
         issue_a     = result;
-        issue_b     = conj(x1_q);
+        issue_b     = conj(x1_wide);
         issue_shift = 5'd17 - 5'(shift0_q);
       end
       5'd9: begin
