@@ -27,7 +27,12 @@ stream_align_FILES := tb_stream_align.sv $(RTL)/pimc_stream_in.sv $(RTL)/pimc_al
 stream_align_RUNS  := plain
 stream_align_plain :=
 
-TESTS := sram basis output_stage stream_align
+clocking_FILES     := tb_clocking.sv $(RTL)/pimc_clock_gate.sv $(RTL)/pimc_clock_mux.sv $(RTL)/pimc_sync.sv \
+                      $(RTL)/pimc_reset_sync.sv $(RTL)/models/ICGx1_ASAP7_75t_L.sv
+clocking_RUNS      := plain
+clocking_plain     :=
+
+TESTS := clocking sram basis output_stage stream_align
 
 LINT_MODULES := pimc_clock_gate pimc_clock_mux pimc_sync pimc_reset_sync pimc_sram_sp pimc_sram_rf \
                 pimc_stream_in pimc_align_line pimc_basis pimc_output_stage
