@@ -17,8 +17,13 @@ module tb_ring;
   int core_phase_ps;
   int ring_phase_ps;
   int ring_half_ps;
+  int seed = 1;
 
+  // Each process that draws random numbers is seeded from +seed=N, so both
+  // simulators give the same run for the same N.
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     core_phase_ps = $urandom_range(0, 1084);
     #(core_phase_ps * 1ps);
     forever begin
@@ -30,6 +35,8 @@ module tb_ring;
   // The ring period is detuned by up to 14 ps so that the phase between
   // the two clocks slides through every value during a run.
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed + 1));
     ring_phase_ps = $urandom_range(0, 9999);
     ring_half_ps = 4993 + $urandom_range(0, 14);
     #(ring_phase_ps * 1ps);
@@ -1113,6 +1120,8 @@ module tb_ring;
   // MAIN
 
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed + 2));
     reset_both();
     test_defaults();
     test_read_write();
@@ -1130,7 +1139,7 @@ module tb_ring;
 
     $display("ring access latency: %0d to %0d clk_ring cycles from request byte 3 in to response byte 0 out",
              latency_min, latency_max);
-    $display("clock phase: core %0d ps, ring %0d ps, ring period %0d ps", core_phase_ps, ring_phase_ps, 2 * ring_half_ps);
+    $display("seed %0d, clock phase: core %0d ps, ring %0d ps, ring period %0d ps", seed, core_phase_ps, ring_phase_ps, 2 * ring_half_ps);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $fatal(1, "tb_ring: %0d checks failed", errors);
