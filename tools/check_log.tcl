@@ -1,0 +1,24 @@
+# Usage: tclsh tools/check_log.tcl LOG
+# Fails where the place-and-route log shows a constraint that matched nothing or an error.
+set log [lindex $argv 0]
+set patterns {
+    {\[WARNING STA-\d+\].*(not found|does nothing|there is no clock)}
+    {\[ERROR }
+}
+set found 0
+set in [open $log]
+while {[gets $in line] >= 0} {
+    foreach pattern $patterns {
+        if {[regexp $pattern $line]} {
+            puts "check_log: $line"
+            incr found
+            break
+        }
+    }
+}
+close $in
+if {$found} {
+    puts "check_log: FAIL $found lines in $log"
+    exit 1
+}
+puts "check_log: PASS $log"

@@ -1,0 +1,16 @@
+# Tool commands for the root Makefile. Nothing outside tools/ names a tool.
+
+# SYNTHESIS
+# $(call synthesise,TOP,FILE_LIST,SDC,OUT_DIR,THREADS,PARAMETERS)
+SYNTH_SCRIPT := tools/synth.tcl
+synthesise = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(6)
+SYNTH_VERSION = gatesyn --version
+
+# PLACE AND ROUTE
+# $(call pnr,SCRIPT) runs one flow script and exits.
+pnr = laypnr -exit $(1)
+PNR_VERSION = laypnr -version
+
+# LOG CHECKS
+# $(call check_pnr_log,LOG) fails on a constraint that matched nothing.
+check_pnr_log = tclsh tools/check_log.tcl $(1)
