@@ -1,0 +1,110 @@
+# The flow of the pimc block. Stages re-run when the content of their inputs changes:
+# each stage's stamp is named after a hash of its inputs and of the stage before it.
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+OUT := build/flow
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+export PIMC_OUT := $(abspath $(OUT))
+export PIMC_NETLIST := $(abspath $(OUT)/synth/pimc.v)
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+        $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json lists no RTL files)
+endif
+
+hash_files = $(shell cat $(1) | sha256sum | cut -c1-16)
+hash_chain = $(shell echo $(1) $(call hash_files,$(2)) | sha256sum | cut -c1-16)
+
+SETUP := flow/setup.tcl flow/rc.tcl flow/config.mk
+SYNTH_HASH := $(call hash_files,design.json $(RTL_FILES) flow/pimc_func.sdc flow/config.mk $(SYNTH_SCRIPT) tools/tools.mk)
+FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
+PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
+SCAN_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/scan.tcl flow/scan_swap.tcl)
+PLACE_HASH := $(call hash_chain,$(SCAN_HASH),$(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc)
+
+.PHONY: all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 check-m7-bad \
+        early ci-flow cts route gds signoff clean versions
+
+all: place libs bumps check picture
+
+# SYNTHESIS
+$(STAMPS)/synth.$(SYNTH_HASH):
+	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/synth
+	@rm -f $(STAMPS)/synth.*
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(OUT)/synth/files.txt
+	$(call synthesise,pimc,$(OUT)/synth/files.txt,flow/pimc_func.sdc,$(OUT)/synth,$(SYNTH_THREADS),$(SYNTH_PARAMETERS)) > $(LOGS)/synth.log 2>&1
+	tclsh flow/unit_counts.tcl $(OUT)/synth/pimc.v > $(OUT)/synth/unit_counts.txt
+	cat $(OUT)/synth/unit_counts.txt
+	touch $@
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+
+# LAYOUT STAGES
+# $(call layout_stage,NAME,HASH,PREVIOUS_STAMP)
+define layout_stage
+$(STAMPS)/$(1).$(2): $(3)
+	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/reports
+	@rm -f $(STAMPS)/$(1).*
+	$$(call pnr,flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	$$(call check_pnr_log,$(LOGS)/$(1).log)
+	touch $$@
+$(1): $(STAMPS)/$(1).$(2)
+endef
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_HASH),$(STAMPS)/synth.$(SYNTH_HASH)))
+$(eval $(call layout_stage,pdn,$(PDN_HASH),$(STAMPS)/floorplan.$(FLOORPLAN_HASH)))
+$(eval $(call layout_stage,scan,$(SCAN_HASH),$(STAMPS)/pdn.$(PDN_HASH)))
+$(eval $(call layout_stage,place,$(PLACE_HASH),$(STAMPS)/scan.$(SCAN_HASH)))
+
+# MACRO LIBERTY FOR SIGN-OFF
+libs: $(OUT)/lib/fakeram7_256x32.lib $(OUT)/lib/fakeregfile_64x64.lib
+$(OUT)/lib/%.lib: flow/macro_lib.tcl
+	@mkdir -p $(OUT)/lib
+	tclsh flow/macro_lib.tcl $(PLATFORM)/lib/NLDM/$*.lib $@
+
+# BUMP MAP
+bumps: $(OUT)/pimc_bumps.csv
+$(OUT)/pimc_bumps.csv: $(STAMPS)/floorplan.$(FLOORPLAN_HASH) flow/bump_map.tcl flow/bumps.tcl
+	tclsh flow/bump_map.tcl $(OUT)/floorplan.def $@
+
+# LAYOUT PICTURE
+picture: runs/pimc_place.png
+runs/pimc_place.png: $(STAMPS)/place.$(PLACE_HASH) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(OUT)/place.def PIMC_IMAGE=$(abspath $@) openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# CHECKS
+check: check-floorplan check-m7
+check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
+	PIMC_DEF=$(OUT)/place.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep '^check:'
+	grep -q '^check: PASS' $(LOGS)/check_floorplan.log
+check-m7: $(STAMPS)/place.$(PLACE_HASH)
+	python3 flow/check_m7.py $(OUT)/place.def $(LEFS)
+# The same check on a copy with one supply strap moved onto a reserved track; it must fail.
+check-m7-bad: $(STAMPS)/pdn.$(PDN_HASH)
+	python3 flow/m7_bad_copy.py $(OUT)/pdn.def $(OUT)/pdn_bad_m7.def
+	! python3 flow/check_m7.py $(OUT)/pdn_bad_m7.def $(LEFS)
+
+early: $(STAMPS)/place.$(PLACE_HASH) libs
+	signoff run signoff/pimc.toml --early $(OUT)/place.def --out $(OUT)/so-early -j 4
+
+# Synthesis and the flow through global placement, with the checks that gate a landing.
+ci-flow: place check libs early
+
+# STAGES NOT WRITTEN YET
+cts route gds signoff:
+	@echo "make $@: this stage of the flow is not written yet" >&2; exit 1
+
+versions:
+	$(SYNTH_VERSION); $(PNR_VERSION)
+
+clean:
+	rm -rf $(OUT)

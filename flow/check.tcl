@@ -1,0 +1,258 @@
+# Holds a placed DEF and the flow's settings to the floorplan and scan targets; prints check: PASS or check: FAIL.
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
+             fakeram7_256x32.lef fakeregfile_64x64.lef} {
+    read_lef $platform/lef/$lef
+}
+read_def $::env(PIMC_DEF)
+source [file dirname [info script]]/scan_lib.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc verdict {ok text} {
+    global failures
+    if {$ok} { puts "check: ok    $text" } else { puts "check: FAIL  $text"; incr failures }
+}
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# OUTLINE AND UTILISATION
+set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+verdict [expr {abs($aspect - 1.4) < 0.01}] [format "core %.2f x %.2f um, width to height %.3f (1.4)" \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilisation [expr {100.0 * $used / $core_area}]
+verdict [expr {$utilisation >= 54.0 && $utilisation <= 70.0}] [format "utilisation %.1f%% (54%% at the floorplan, at most 70%% placed)" $utilisation]
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    verdict [expr {$inside && $fixed}] "[$inst getName] inside the core and fixed ([$inst getPlacementStatus])"
+    foreach other $macros {
+        if {$other eq $inst || [string compare [$other getName] [$inst getName]] < 0} continue
+        set o [$other getBBox]
+        set overlap [expr {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]}]
+        if {$overlap} { verdict 0 "[$inst getName] overlaps [$other getName]" }
+    }
+}
+set lanes {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        verdict [expr {[$box xMin] == [$core xMin] && [$inst getOrient] eq "MY"}] \
+            "alignment memory $name on the west core edge, pins east ([$inst getOrient])"
+        continue
+    }
+    regexp {lane\D*(\d+)} $name -> lane
+    set role [expr {[regexp -nocase {ckpt|checkpoint} $name] ? "checkpoint" : "live"}]
+    set orient [expr {$role eq "checkpoint" ? "MY" : "R0"}]
+    verdict [expr {[$box yMax] == [$core yMax] && [$inst getOrient] eq $orient}] \
+        "lane $lane $role memory on the north core edge, $orient ([$inst getOrient])"
+    dict set lanes $lane $role $box
+}
+set previous_right -1
+foreach lane [lsort -integer [dict keys $lanes]] {
+    set ckpt [dict get $lanes $lane checkpoint]
+    set live [dict get $lanes $lane live]
+    set channel [um [expr {[$live xMin] - [$ckpt xMax]}]]
+    verdict [expr {$channel >= 16.0}] [format "lane %d channel %.2f um between its pin edges (16 um: 14 um of rows and two halos)" $lane $channel]
+    if {$previous_right >= 0} { verdict [expr {[$ckpt xMin] >= $previous_right}] "lane $lane east of lane [expr {$lane - 1}]" }
+    set previous_right [$live xMax]
+}
+
+# KEEP-OUTS
+set halo [expr {round(1.0 * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set b [$inst getBBox]
+    foreach macro $macros {
+        set m [$macro getBBox]
+        if {[$b xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$b xMax] && [$b yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$b yMax]} {
+            if {$intruders < 5} { puts "check:       [$inst getName] within 1 um of [$macro getName]" }
+            incr intruders
+        }
+    }
+}
+verdict [expr {$intruders == 0}] "$intruders standard cells inside the 1 um macro halos"
+
+# PINS
+set sides {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set die [$block getDieArea]
+    set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+    set want [expr {[string match dl* $name] ? "west" : [string match ul_* $name] ? "east" : "south"}]
+    set layers [expr {$want eq "south" ? {M5} : {M4 M6}}]
+    if {$side ne $want || [$layer getName] ni $layers} {
+        verdict 0 "pin $name on the $side edge on [$layer getName], wants $want on $layers"
+    }
+    dict incr sides $side
+}
+verdict 1 "pins by edge: $sides"
+
+# SUPPLY PINS
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set pins [expr {$bterm eq "NULL" ? 0 : [llength [$bterm getBPins]]}]
+    verdict [expr {$pins > 0}] "$net_name has $pins bump pins on M9"
+}
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            if {$floating < 5} { puts "check:       [$inst getName]/[[$iterm getMTerm] getName] not on $want" }
+            incr floating
+        }
+    }
+}
+verdict [expr {$floating == 0}] "$floating supply pins of cells off their net"
+
+# ROUTING LAYERS
+set wrong 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] { incr wrong }
+}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M7" && [$box getDX] != round(0.032 * $dbu)} { incr wrong }
+        }
+    }
+}
+verdict [expr {$wrong == 0}] "supply metal only on VDD and VSS, M7 straps single-track ($wrong exceptions)"
+set layer_settings {}
+foreach script [glob [file dirname [info script]]/*.tcl] {
+    set text [read [open $script]]
+    foreach {match top} [regexp -all -inline {set_routing_layers -signal M\d+-(M\d+)} $text] { lappend layer_settings $top }
+}
+verdict [expr {[llength $layer_settings] > 0 && [lsort -unique $layer_settings] eq "M7"}] \
+    "signal routing layers of the flow end at [lsort -unique $layer_settings] (M7)"
+
+# SCAN CHAINS
+# Buffers and inverters that repair puts into a chain are followed like wire.
+proc chain_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[chain_loads [$out getNet]] }
+            }
+        }
+    }
+    return $loads
+}
+proc chain_ports {net} {
+    set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend ports {*}[chain_ports [$out getNet]] }
+            }
+        }
+    }
+    return $ports
+}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+        set roots [clock_roots [[$inst findITerm CLK] getNet]]
+        set domain($inst) [expr {"clk_ring" in $roots ? "ring" : "core"}]
+    }
+}
+set on_chain 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set domains {}
+    set last {}
+    while {1} {
+        set next [chain_loads $net]
+        if {[llength $next] != 1} break
+        set last [lindex $next 0]
+        if {[info exists seen($last)]} break
+        set seen($last) $chain
+        lappend domains $domain($last)
+        incr length
+        set net [[$last findITerm QN] getNet]
+    }
+    set ends [expr {"scan_out\[$chain\]" in [chain_ports $net]}]
+    set domains [lsort -unique $domains]
+    set first [expr {$last eq "" ? 0 : [first_stage $last]}]
+    verdict [expr {$ends && $length > 0 && [llength $domains] == 1 && !$first}] \
+        "chain $chain: $length flops, $domains, ends on scan_out\[$chain\]: $ends, last is a synchroniser first stage: $first"
+    incr on_chain $length
+}
+verdict [expr {$on_chain == [llength $flops]}] "$on_chain of [llength $flops] scan flops on a chain"
+set plain 0
+foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQN} [[$inst getMaster] getName]]} { incr plain }
+}
+verdict [expr {$plain == 0}] "$plain DFFHQN flops left without scan"
+
+# SCAN ENABLE TREE
+proc tree {net depth} {
+    global tree_depth tree_fanout tree_leaves
+    set tree_depth [expr {max($tree_depth, $depth)}]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { tree [$out getNet] [expr {$depth + 1}] }
+            }
+        } else {
+            incr tree_leaves
+        }
+    }
+    set tree_fanout [expr {max($tree_fanout, $loads)}]
+}
+set tree_depth 0
+set tree_fanout 0
+set tree_leaves 0
+tree [[$block findBTerm scan_en] getNet] 0
+verdict [expr {$tree_depth >= 2 && $tree_fanout <= 64}] \
+    "scan_en reaches $tree_leaves pins over $tree_depth buffer levels, at most $tree_fanout loads a net (64)"
+
+if {$failures} {
+    puts "check: FAIL ($failures)"
+} else {
+    puts "check: PASS"
+}

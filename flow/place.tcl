@@ -1,0 +1,31 @@
+source [file dirname [info script]]/setup.tcl
+read_db $out_dir/scan.odb
+read_sdc [file dirname [info script]]/pimc_func.sdc
+# The flow times scan_en as a free input, so that shift paths get hold repair and the enable gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+source [file dirname [info script]]/rc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $out_dir/reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.62
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+
+# REPAIR
+# The fanout bound makes repair build scan_en and the other wide nets as buffer trees.
+set_max_fanout 32 [current_design]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+source [file dirname [info script]]/report.tcl
+report_stage place
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def

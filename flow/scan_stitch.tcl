@@ -1,0 +1,97 @@
+# SCAN STITCH
+# Eight chains by location: the ring flops make the last chain, the core flops are cut into seven strips by x.
+# Each strip runs up its west half and down its east half, so it starts and ends near the south scan pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains 8
+
+source [file dirname [info script]]/scan_lib.tcl
+
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set roots [clock_roots [[$inst findITerm CLK] getNet]]
+    if {"clk_ring" in $roots} {
+        lappend ring_flops $inst
+    } elseif {"clk_core" in $roots} {
+        lappend core_flops $inst
+    } else {
+        error "scan_stitch: [$inst getName] is reached by neither clk_core nor clk_ring ($roots)"
+    }
+    set domain($inst) [expr {"clk_ring" in $roots ? "ring" : "core"}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc u_order {flops} {
+    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 0] }]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -index 1 [lmap item [lrange $by_x 0 [expr {$half - 1}]] { list [lindex $item 0] [lindex [centre [lindex $item 0]] 1] }]]
+    set east [lsort -integer -decreasing -index 1 [lmap item [lrange $by_x $half end] { list [lindex $item 0] [lindex [centre [lindex $item 0]] 1] }]]
+    return [concat [lmap item $west { lindex $item 0 }] [lmap item $east { lindex $item 0 }]]
+}
+
+# CHAIN ORDER
+set by_x [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
+set strips [expr {$chains - 1}]
+set order {}
+for {set chain 0} {$chain < $strips} {incr chain} {
+    set from [expr {$chain * [llength $by_x] / $strips}]
+    set to [expr {($chain + 1) * [llength $by_x] / $strips - 1}]
+    lappend order [u_order [lrange $by_x $from $to]]
+}
+lappend order [u_order $ring_flops]
+
+# STITCH
+set report [open $out_dir/reports/scan_chains.txt w]
+puts $report "chain domain length first last"
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [lindex $order $chain]
+    set at [expr {[llength $flops] - 1}]
+    while {$at > 0 && [first_stage [lindex $flops $at]]} { incr at -1 }
+    if {$at != [llength $flops] - 1} {
+        set last [lindex $flops $at]
+        set flops [concat [lreplace $flops $at $at] [list $last]]
+    }
+    if {[first_stage [lindex $flops end]]} { error "scan_stitch: chain $chain can only end on a synchroniser first stage" }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm QN] connect $output
+        }
+        set previous $output
+    }
+
+    # The RTL ties scan_out low, so the tie net loses the port and its now unread driver goes.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set loads [lmap iterm [$tied getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] > 0} break
+        set drivers [lmap iterm [$tied getITerms] { $iterm getInst }]
+        odb::dbNet_destroy $tied
+        set tied NULL
+        foreach driver $drivers {
+            set upstream {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend upstream [$iterm getNet] }
+            }
+            odb::dbInst_destroy $driver
+            if {[llength $upstream] == 1} { set tied [lindex $upstream 0] }
+        }
+    }
+
+    puts $report [format "%d %s %d %s %s" $chain $domain([lindex $flops 0]) [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    puts [format "scan_stitch: chain %d, %s, %d flops" $chain $domain([lindex $flops 0]) [llength $flops]]
+}
+close $report

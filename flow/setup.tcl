@@ -1,0 +1,24 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out_dir $::env(PIMC_OUT)
+set_thread_count $::env(PIMC_THREADS)
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# SLOW CORNER
+foreach vt {LVT SLVT} {
+    foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                      OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                      SEQ_${vt}_SS_nldm_220123.lib] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# CELLS THE FLOW MAY ADD
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDFL* DHL* DLL*}
