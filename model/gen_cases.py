@@ -173,8 +173,8 @@ class Case:
             if status(count, index) != status(count + 1, index):
                 raise SystemExit(f"{self.name}: sample {n} carrier {k} depends on the downlink phase")
 
-    def write(self):
-        folder = os.path.join(CASES, self.name)
+    def write(self, root=CASES):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         lead_entries = [[LEAD, 0, self.lead]]
         for k in range(2):
@@ -414,6 +414,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--only", action="append")
+    parser.add_argument("--out", default=CASES, help="folder for the cases")
     args = parser.parse_args()
     for builder in BUILDERS:
         if args.only and builder.__name__ not in args.only:
@@ -428,7 +429,7 @@ def main():
             if case.name == "workload":
                 print(f"suppression_db {suppression_db(case):.2f}")
         else:
-            case.write()
+            case.write(args.out)
 
 
 if __name__ == "__main__":

@@ -1,10 +1,19 @@
+import importlib.util
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import basis as basis_gen  # noqa: E402
-import ftf  # noqa: E402
+
+# A unit bench may run the block model around another engine model of the
+# same commands, named by PIMC_ENGINE_MODEL.
+if os.environ.get("PIMC_ENGINE_MODEL"):
+    _spec = importlib.util.spec_from_file_location("ftf", os.environ["PIMC_ENGINE_MODEL"])
+    ftf = importlib.util.module_from_spec(_spec)
+    _spec.loader.exec_module(ftf)
+else:
+    import ftf  # noqa: E402
 
 # REGISTER MAP
 ID = 0x00

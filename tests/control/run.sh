@@ -1,0 +1,45 @@
+#!/bin/bash
+# Usage: tests/control/run.sh [CASE...]
+# ENGINE_RTL and CASES may name another engine and case folder.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/model/control
+cases=${CASES:-tests/cases}
+mkdir -p "$build"
+
+sources=()
+for file in rtl/*.sv; do
+    case "$(basename "$file")" in
+        pimc.sv) continue ;;
+        pimc_engine*|pimc_lane*|pimc_scalar*|pimc_recip*|pimc_sequencer*|pimc_regressor*)
+            [ -n "${ENGINE_RTL:-}" ] && continue ;;
+    esac
+    sources+=("$file")
+done
+sources+=(rtl/models/*.sv)
+if [ -n "${ENGINE_RTL:-}" ]; then
+    sources+=($ENGINE_RTL)
+fi
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_control \
+    -Mdir "$build/obj" -o tb_control tests/control/tb_control.sv "${sources[@]}" > "$build/compile.log" 2>&1 \
+    || { tail -30 "$build/compile.log"; exit 1; }
+
+if [ $# -eq 0 ]; then
+    set -- workload back_to_back rollback repeat power_window muted stopped overrun delay_limits ring
+fi
+
+failed=0
+passed=0
+for name in "$@"; do
+    log="$build/$name.log"
+    if "$build/obj/tb_control" +case="$cases/$name" +seed=1 > "$log" 2>&1 && grep -q "^CONTROL PASS" "$log"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    grep -E "^CONTROL|^MISMATCH|longest" "$log" | head -6
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
