@@ -36,6 +36,7 @@ set_design_rules -same_polarity
 # HIERARCHY
 # Logic is optimised across module borders and then grouped back into its modules, so the flat netlist's instance names give each cell's unit.
 set_keep_hierarchy -all -across
+set_flatten_separator .
 
 # READ AND CONSTRAIN
 set lines [split [string trim [read [open $file_list]]] "\n"]
