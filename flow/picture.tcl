@@ -4,8 +4,11 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
     read_lef $platform/lef/$lef
 }
 read_def $::env(PIMC_DEF)
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M5 M6} { gui::set_display_controls "Layers/$layer" visible true }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.1 $::env(PIMC_IMAGE)
+
+# Cells, macros and pins only; the supply grid covers everything at this scale.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+    lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Misc/Instances/Names true}
+save_image {*}$options -width 1200 $::env(PIMC_IMAGE)

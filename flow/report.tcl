@@ -28,9 +28,9 @@ proc report_stage {stage} {
     puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
     puts $figures [format "cell_area_um2 %.1f" $cell_area]
     puts $figures [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
-    puts $figures [format "wns_ps %.1f" [sta::worst_slack_cmd max]]
-    puts $figures [format "tns_ps %.1f" [sta::total_negative_slack_cmd max]]
-    puts $figures [format "hold_ps %.1f" [sta::worst_slack_cmd min]]
+    puts $figures [format "wns_ps %.1f" [worst_slack -max]]
+    puts $figures [format "tns_ps %.1f" [total_negative_slack -max]]
+    puts $figures [format "hold_ps %.1f" [worst_slack -min]]
     close $figures
 
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/reports/${stage}_setup.txt

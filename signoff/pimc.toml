@@ -1,0 +1,93 @@
+include = "signoff/pimc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/pimc.v"
+def = "build/flow/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pimc_shift.sdc"]
+
+# The kit ships one typical view of each memory; these copies drop its placeholder internal power and keep every arc.
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/flow/lib/fakeram7_256x32.lib" }
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { typical = "build/flow/lib/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin reaches only its domain's three-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronisers are bypassed and the tester drives both domains' resets from the pins"
+
+# RING HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cdc_req"]
+stages = 3
+reason = "ring request into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.cdc_ack"]
+stages = 2
+reason = "core acknowledge into clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cdc_write", "u_ring_node.cdc_addr", "u_ring_node.cdc_wdata"]
+reason = "held stable by the ring side while its request is high, and sampled only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.cdc_rdata", "u_ring_cdc.cdc_status"]
+reason = "held stable by the core side while its acknowledge is high, and sampled only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.chain"]
+stages = 2
+reason = "the core domain's synchronised reset tells the ring side that the core is in reset"
+
+# INTERRUPT
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.irq"]
+stages = 2
+reason = "IRQ[0] into clk_ring as irq_divergence"
+
+# TEST PORTS
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "the scan inputs reach only scan data pins, which are not selected while scan_en is 0"
+
+[[crossing]]
+scheme = "other"
+from = ["dl0_tdata", "dl0_tvalid", "dl1_tdata", "dl1_tvalid", "ul_in_tdata", "ul_in_tvalid", "ul_out_tready", "ring_in_data", "ring_in_frame"]
+modes = ["shift"]
+reason = "the tester holds the functional inputs while it shifts, and only the scan ports are timed in shift mode"
