@@ -1,0 +1,1397 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the PIM canceller.
+module pimc_tb;
+  import pimc_tb_pkg::*;
+
+  // CLOCKS
+  real period_ns = 1.085;
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic clk_scan = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.085;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The ring clock starts at an odd phase, so its edges walk across the core cycle.
+  initial begin
+    #3.7;
+    forever #5.0 clk_ring = ~clk_ring;
+  end
+
+  initial begin
+    #1.3;
+    forever #5.0 clk_scan = ~clk_scan;
+  end
+
+  // DEVICE UNDER TEST
+  logic        rst_core_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+  logic [31:0] dl0_tdata;
+  logic        dl0_tvalid;
+  logic        dl0_tready;
+  logic [31:0] dl1_tdata;
+  logic        dl1_tvalid;
+  logic        dl1_tready;
+  logic [31:0] ul_in_tdata;
+  logic        ul_in_tvalid;
+  logic        ul_in_tready;
+  logic [31:0] ul_out_tdata;
+  logic        ul_out_tvalid;
+  logic        ul_out_tready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        irq_divergence;
+
+  pimc dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .clk_scan       (clk_scan),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .dl0_tdata      (dl0_tdata),
+    .dl0_tvalid     (dl0_tvalid),
+    .dl0_tready     (dl0_tready),
+    .dl1_tdata      (dl1_tdata),
+    .dl1_tvalid     (dl1_tvalid),
+    .dl1_tready     (dl1_tready),
+    .ul_in_tdata    (ul_in_tdata),
+    .ul_in_tvalid   (ul_in_tvalid),
+    .ul_in_tready   (ul_in_tready),
+    .ul_out_tdata   (ul_out_tdata),
+    .ul_out_tvalid  (ul_out_tvalid),
+    .ul_out_tready  (ul_out_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .irq_divergence (irq_divergence)
+  );
+
+  // BENCH UNITS
+  pimc_ring_master ring (
+    .clk            (clk_ring),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  pimc_stream_source #(.NAME("dl0")) dl0_source (
+    .clk    (clk_core),
+    .tdata  (dl0_tdata),
+    .tvalid (dl0_tvalid),
+    .tready (dl0_tready)
+  );
+
+  pimc_stream_source #(.NAME("dl1")) dl1_source (
+    .clk    (clk_core),
+    .tdata  (dl1_tdata),
+    .tvalid (dl1_tvalid),
+    .tready (dl1_tready)
+  );
+
+  pimc_stream_source #(.NAME("ul_in")) ul_source (
+    .clk    (clk_core),
+    .tdata  (ul_in_tdata),
+    .tvalid (ul_in_tvalid),
+    .tready (ul_in_tready)
+  );
+
+  pimc_stream_sink ul_sink (
+    .clk    (clk_core),
+    .tdata  (ul_out_tdata),
+    .tvalid (ul_out_tvalid),
+    .tready (ul_out_tready)
+  );
+
+  // RUN SETTINGS
+  string       test_name = "workload";
+  int          seed = 1;
+  int          sample_limit = 0;          // 0 plays every sample of a case
+  logic [31:0] random_state = 32'h1;
+
+  bit back_to_back = 0;                   // next uplink sample waits with tvalid high
+  int uplink_gap_max = 3;                 // cycles after tready high before the next sample
+  int uplink_period = 0;                  // fixed uplink sample period in cycles, 0 for none
+  int phase_mode = 0;                     // downlink phase: 0 random, 1 stepped through the period
+  int phase_step = 1;
+  bit print_update_figure = 0;
+  bit print_suppression = 0;
+
+  function automatic int draw(input int limit);
+    return random_below(random_state, limit);
+  endfunction
+
+  // CYCLE COUNT AND UPLINK TIMING
+  int core_cycle = 0;
+  int ring_cycle = 0;
+
+  int transfer_cycle[$];
+  int ul_transfers = 0;
+  int last_transfer_cycle = 0;
+  bit after_transfer = 0;
+  bit update_open = 0;
+  int update_start = 0;
+  int update_max = 0;
+  int update_min = 1 << 30;
+  int update_count = 0;
+  bit out_presented = 0;
+  int latency_max = 0;
+  int latency_min = 1 << 30;
+  int latency_count = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+
+    if (rst_core_n === 1'b1) begin
+      if (out_presented && ul_out_tvalid !== 1'b1)
+        fail("ul_out_tvalid fell before its word was taken");
+      if (!out_presented && ul_out_tvalid === 1'b1) begin
+        if (transfer_cycle.size() == 0) begin
+          fail("ul_out_tvalid rose without an uplink sample");
+        end else begin
+          int latency;
+          latency = core_cycle - transfer_cycle.pop_front();
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency < latency_min)
+            latency_min = latency;
+          latency_count++;
+          if (latency != UPLINK_LATENCY)
+            fail($sformatf("uplink sample left after %0d cycles", latency));
+        end
+        out_presented = 1;
+      end
+      if (ul_out_tvalid === 1'b1 && ul_out_tready === 1'b1)
+        out_presented = 0;
+
+      if (after_transfer) begin
+        if (ul_in_tready !== 1'b0)
+          fail("ul_in_tready high in the cycle after a transfer");
+        after_transfer = 0;
+      end else if (update_open && ul_in_tready === 1'b1) begin
+        int cycles;
+        cycles = core_cycle - update_start;
+        if (cycles > update_max)
+          update_max = cycles;
+        if (cycles < update_min)
+          update_min = cycles;
+        update_count++;
+        update_open = 0;
+      end
+
+      if (ul_in_tvalid === 1'b1 && ul_in_tready === 1'b1) begin
+        transfer_cycle.push_back(core_cycle);
+        ul_transfers++;
+        last_transfer_cycle = core_cycle;
+        update_start = core_cycle;
+        update_open = 1;
+        after_transfer = 1;
+      end
+    end
+  end
+
+  always @(posedge clk_ring)
+    ring_cycle = ring_cycle + 1;
+
+  function automatic void forget_uplink();
+    transfer_cycle.delete();
+    after_transfer = 0;
+    update_open = 0;
+    out_presented = 0;
+  endfunction
+
+  // RESET RULES
+  bit   reset_judged = 0;          // no port is judged before the first reset has acted
+  int   core_reset_edges = 0;      // clk_core edges since rst_core_n fell
+  int   core_release_edges = 1000; // clk_core edges since rst_core_n rose
+  int   ring_reset_edges = 0;
+  int   ring_release_edges = 1000;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      core_release_edges++;
+    end
+    if (reset_judged) begin
+      if (rst_core_n === 1'b0) begin
+        if (dl0_tready !== 1'b0 || dl1_tready !== 1'b0 || ul_in_tready !== 1'b0)
+          fail("a tready is high while rst_core_n is low");
+        if (core_reset_edges >= 2 && (ul_out_tvalid !== 1'b0 || ul_out_tdata !== 32'h0))
+          fail("ul_out not low and 0 in core reset");
+      end else if (core_release_edges <= TREADY_LOW_EDGES) begin
+        if (dl0_tready !== 1'b0 || dl1_tready !== 1'b0 || ul_in_tready !== 1'b0)
+          fail($sformatf("a tready is high %0d edges after the core reset release", core_release_edges));
+      end else if (core_release_edges >= TREADY_HIGH_EDGES) begin
+        if (dl0_tready !== 1'b1 || dl1_tready !== 1'b1)
+          fail("dl tready low while the core is out of reset");
+      end
+    end
+  end
+
+  // tready must fall with the reset itself, before any clock edge.
+  always @(negedge rst_core_n) begin
+    #0.001;
+    if (reset_judged && (dl0_tready !== 1'b0 || dl1_tready !== 1'b0 || ul_in_tready !== 1'b0))
+      fail("a tready did not fall at the assertion of rst_core_n");
+  end
+
+  always @(posedge clk_ring) begin
+    if (rst_ring_n === 1'b0) begin
+      ring_reset_edges++;
+      ring_release_edges = 0;
+      if (reset_judged && ring_reset_edges >= 2 && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00))
+        fail("ring_out not idle in ring reset");
+      if (reset_judged && ring_reset_edges >= 2 && irq_divergence !== 1'b0)
+        fail("irq_divergence high in ring reset");
+    end else begin
+      ring_reset_edges = 0;
+      ring_release_edges++;
+    end
+  end
+
+  // WAITS
+  task automatic core_edge();
+    @(posedge clk_core);
+    #0.001;
+  endtask
+
+  task automatic core_edges(input int count);
+    repeat (count)
+      core_edge();
+  endtask
+
+  task automatic ring_edges(input int count);
+    repeat (count) begin
+      @(posedge clk_ring);
+      #0.001;
+    end
+  endtask
+
+  bit aborted = 0;
+
+  function automatic void abort(input string message);
+    fail(message);
+    aborted = 1;
+  endfunction
+
+  // RESETS
+  task automatic clear_streams();
+    dl0_source.clear();
+    dl1_source.clear();
+    ul_source.clear();
+    ul_sink.clear();
+    forget_uplink();
+  endtask
+
+  // Assert at an arbitrary point of the cycle and release after the given time.
+  task automatic pulse_reset(input bit core, input bit ring_node, input real length_ns);
+    #(0.013 * real'(draw(70)));
+    if (core) begin
+      rst_core_n = 1'b0;
+      clear_streams();
+    end
+    if (ring_node) begin
+      rst_ring_n = 1'b0;
+      ring.lenient = 1;
+    end
+    #(length_ns);
+    if (core)
+      rst_core_n = 1'b1;
+    if (ring_node)
+      rst_ring_n = 1'b1;
+  endtask
+
+  // After a release, wait until the ring node takes frames again and forget what a cut frame left.
+  task automatic ring_recover();
+    while (ring_release_edges < RING_TAKE_CYCLES - 1 || rst_ring_n !== 1'b1)
+      ring_edges(1);
+    ring.settle(0);
+    ring.lenient = 0;
+  endtask
+
+  task automatic reset_block();
+    pulse_reset(1, 1, RESET_CORE_MIN_NS);
+    reset_judged = 1;
+    ring_recover();
+    core_edges(TREADY_HIGH_EDGES);
+  endtask
+
+  // CASE DATA
+  localparam int MAX_UPLINK = 32768;
+  localparam int MAX_DOWNLINK = 40000;
+  localparam int MAX_REGS = 256;
+  localparam int MAX_SCENARIO = 4096;
+
+  logic [31:0] dl0_words [0:MAX_DOWNLINK];
+  logic [31:0] dl1_words [0:MAX_DOWNLINK];
+  logic [31:0] ul_in_words [0:MAX_UPLINK];
+  logic [31:0] ul_out_words [0:MAX_UPLINK];
+  logic [23:0] reg_words [0:MAX_REGS];
+  logic [63:0] scenario_words [0:MAX_SCENARIO];
+
+  int dl_count[2];
+  int ul_count = 0;
+  int reg_count = 0;
+  int scenario_count = 0;
+  int lead = 0;
+  int stop_word[2];
+  int next_word[2];
+
+  task automatic load_file(input string path, output bit ok);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    ok = (descriptor != 0);
+    if (ok)
+      $fclose(descriptor);
+    else
+      fail($sformatf("case file %s is missing", path));
+  endtask
+
+  task automatic load_case(input string name, output bit ok);
+    string directory;
+    bit found;
+    directory = {"tests/cases/", name, "/"};
+    ok = 1;
+    foreach (dl0_words[i]) begin
+      dl0_words[i] = 32'h0;
+      dl1_words[i] = 32'h0;
+    end
+    reg_words[0] = 24'h0;
+    scenario_words[0] = 64'h0;
+
+    load_file({directory, "dl0.hex"}, found);
+    if (found) $readmemh({directory, "dl0.hex"}, dl0_words);
+    ok &= found;
+    load_file({directory, "dl1.hex"}, found);
+    if (found) $readmemh({directory, "dl1.hex"}, dl1_words);
+    ok &= found;
+    load_file({directory, "ul_in.hex"}, found);
+    if (found) $readmemh({directory, "ul_in.hex"}, ul_in_words);
+    ok &= found;
+    load_file({directory, "ul_out.hex"}, found);
+    if (found) $readmemh({directory, "ul_out.hex"}, ul_out_words);
+    ok &= found;
+    load_file({directory, "regs.hex"}, found);
+    if (found) $readmemh({directory, "regs.hex"}, reg_words);
+    ok &= found;
+    load_file({directory, "scenario.hex"}, found);
+    if (found) $readmemh({directory, "scenario.hex"}, scenario_words);
+    ok &= found;
+    if (!ok)
+      return;
+
+    dl_count[0] = int'(dl0_words[0]);
+    dl_count[1] = int'(dl1_words[0]);
+    ul_count = int'(ul_in_words[0]);
+    reg_count = int'(reg_words[0]);
+    scenario_count = int'(scenario_words[0]);
+    if (dl_count[0] > MAX_DOWNLINK || dl_count[1] > MAX_DOWNLINK || ul_count > MAX_UPLINK ||
+        reg_count > MAX_REGS || scenario_count > MAX_SCENARIO || int'(ul_out_words[0]) != ul_count) begin
+      fail($sformatf("case %s: bad entry counts", name));
+      ok = 0;
+      return;
+    end
+
+    lead = 0;
+    stop_word[0] = dl_count[0];
+    stop_word[1] = dl_count[1];
+    for (int i = 1; i <= scenario_count; i++) begin
+      logic [7:0] kind;
+      logic [31:0] arg;
+      kind = scenario_words[i][63:56];
+      arg = scenario_words[i][31:0];
+      if (kind == 8'd0)
+        lead = int'(arg);
+      if (kind == 8'd2 && int'(arg[31:8]) < stop_word[arg[0]])
+        stop_word[arg[0]] = int'(arg[31:8]);
+    end
+    $display("case %s: %0d uplink samples, %0d and %0d downlink words, lead %0d, %0d scenario entries",
+             name, ul_count, dl_count[0], dl_count[1], lead, scenario_count);
+  endtask
+
+  function automatic int scenario_kind(input int i);
+    return int'(scenario_words[i][63:56]);
+  endfunction
+
+  function automatic int scenario_sample(input int i);
+    return int'(scenario_words[i][55:32]);
+  endfunction
+
+  function automatic logic [31:0] scenario_arg(input int i);
+    return scenario_words[i][31:0];
+  endfunction
+
+  function automatic bit scenario_has(input int sample, input int kind);
+    for (int i = 1; i <= scenario_count; i++)
+      if (scenario_sample(i) == sample && scenario_kind(i) == kind)
+        return 1;
+    return 0;
+  endfunction
+
+  // DOWNLINK PACING
+  function automatic bit push_downlink(input int carrier);
+    int index;
+    index = next_word[carrier];
+    if (index >= stop_word[carrier])
+      return 0;
+    if (carrier == 0)
+      dl0_source.push(dl0_words[index + 1]);
+    else
+      dl1_source.push(dl1_words[index + 1]);
+    next_word[carrier] = index + 1;
+    return 1;
+  endfunction
+
+  task automatic wait_downlink_idle();
+    int waited;
+    waited = 0;
+    while (!(dl0_source.idle() && dl1_source.idle())) begin
+      core_edge();
+      waited++;
+      if (waited > 100000) begin
+        abort("downlink words not taken");
+        return;
+      end
+    end
+  endtask
+
+  // RING ACCESS FROM THE CASE
+  task automatic wait_uplink_ready();
+    int waited;
+    waited = 0;
+    while (ul_in_tready !== 1'b1) begin
+      core_edge();
+      waited++;
+      if (waited > 20000) begin
+        abort("ul_in_tready stays low");
+        return;
+      end
+    end
+  endtask
+
+  task automatic apply_registers();
+    for (int i = 1; i <= reg_count; i++)
+      ring.write_reg(reg_words[i][23:16], reg_words[i][15:0]);
+  endtask
+
+  task automatic scenario_before(input int sample);
+    for (int i = 1; i <= scenario_count; i++) begin
+      if (scenario_sample(i) != sample)
+        continue;
+      case (scenario_kind(i))
+        1: begin
+          wait_uplink_ready();
+          ring.write_reg(scenario_arg(i)[23:16], scenario_arg(i)[15:0]);
+        end
+        3: begin
+          for (int k = 0; k < int'(scenario_arg(i)); k++) begin
+            void'(push_downlink(0));
+            void'(push_downlink(1));
+          end
+          wait_downlink_idle();
+          core_edges(PAIRING_GAP);
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic scenario_after_transfer(input int sample);
+    for (int i = 1; i <= scenario_count; i++)
+      if (scenario_sample(i) == sample && scenario_kind(i) == 4)
+        ul_sink.hold(int'(scenario_arg(i)));
+  endtask
+
+  task automatic scenario_reads(input int sample);
+    for (int i = 1; i <= scenario_count; i++)
+      if (scenario_sample(i) == sample && scenario_kind(i) == 5)
+        ring.expect_reg(scenario_arg(i)[31:24], scenario_arg(i)[15:0], 16'hFFFF,
+                        $sformatf("after sample %0d", sample));
+  endtask
+
+  // UPLINK
+  function automatic void offer_sample(input int sample, input logic [31:0] word, input logic [31:0] expected);
+    ul_source.push(word);
+    ul_sink.expect_word(sample, expected, word);
+  endfunction
+
+  task automatic wait_transfers(input int count);
+    int waited;
+    waited = 0;
+    while (ul_source.sent < count) begin
+      core_edge();
+      waited++;
+      if (waited > 20000 + ul_sink.hold_cycles) begin
+        abort($sformatf("uplink sample %0d not taken", count - 1));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain_output();
+    int waited;
+    waited = 0;
+    while (ul_sink.outstanding() != 0) begin
+      core_edge();
+      waited++;
+      if (waited > 20000 + ul_sink.hold_cycles) begin
+        abort($sformatf("%0d uplink samples never left", ul_sink.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  // CASE PLAYER
+  // setup_case writes the registers and the lead, play_samples runs a range of samples. The optional
+  // break point stops the player inside the update of one sample, for the reset runs.
+  int  break_sample = -1;
+  int  break_cycle = 0;
+  int  case_samples = 0;
+  bit  prepushed = 0;
+  int  settle = 0;
+
+  // No downlink word may be in flight at the pairing transfer, nor at the start of the next update.
+  localparam int PAIRING_GAP = 40;
+  localparam int WRITE_SETTLE = 8;
+  localparam int SUPPRESSION_FROM = 1000;
+
+  task automatic setup_case(input string name, output bit ok);
+    load_case(name, ok);
+    if (!ok) begin
+      aborted = 1;
+      return;
+    end
+    case_samples = ul_count;
+    if (sample_limit > 0 && sample_limit < case_samples)
+      case_samples = sample_limit;
+
+    clear_streams();
+    apply_registers();
+    next_word[0] = 0;
+    next_word[1] = 0;
+    for (int k = 0; k < lead; k++) begin
+      void'(push_downlink(0));
+      void'(push_downlink(1));
+    end
+    wait_downlink_idle();
+    core_edges(PAIRING_GAP);
+    ul_sink.power_from = (case_samples >= SUPPRESSION_FROM + 100) ? SUPPRESSION_FROM : case_samples / 2;
+    ul_sink.output_power = 0.0;
+    ul_sink.input_power = 0.0;
+    ul_sink.power_count = 0;
+    prepushed = 0;
+  endtask
+
+  bit play_pending = 0;
+  int play_first = 0;
+  int play_last = 0;
+
+  task automatic play_samples(input int first, input int last);
+    play_first = first;
+    play_last = last;
+    play_pending = 1;
+    wait (play_pending == 0);
+  endtask
+
+  initial
+    forever begin
+      wait (play_pending == 1);
+      serve_samples(play_first, play_last);
+      play_pending = 0;
+    end
+
+  task automatic serve_samples(input int first, input int last);
+    for (int n = first; n < last && !aborted; n++) begin
+      int phase[2];
+      bit due[2];
+      int cycle;
+      bit ended;
+
+      if (!prepushed) begin
+        scenario_before(n);
+        if (uplink_period == 0) begin
+          wait_uplink_ready();
+          core_edges(settle + draw(uplink_gap_max + 1));
+        end
+        settle = 0;
+        offer_sample(n, ul_in_words[n + 1], ul_out_words[n + 1]);
+      end
+      wait_transfers(n + 1);
+      if (aborted)
+        break;
+      scenario_after_transfer(n);
+
+      for (int k = 0; k < 2; k++) begin
+        due[k] = (next_word[k] == lead + n);
+        if (phase_mode == 1)
+          phase[k] = (n * phase_step + 37 * k) % (uplink_period - WRITE_SETTLE);
+        else if (back_to_back)
+          phase[k] = draw(40);
+        else
+          phase[k] = draw(100);
+      end
+
+      prepushed = back_to_back && n + 1 < last && !scenario_has(n + 1, 1) && !scenario_has(n + 1, 3) &&
+                  !scenario_has(n, 5) && n != break_sample;
+      if (prepushed)
+        offer_sample(n + 1, ul_in_words[n + 2], ul_out_words[n + 2]);
+
+      cycle = 0;
+      forever begin
+        if (due[0] && phase[0] <= cycle) begin
+          void'(push_downlink(0));
+          due[0] = 0;
+        end
+        if (due[1] && phase[1] <= cycle) begin
+          void'(push_downlink(1));
+          due[1] = 0;
+        end
+        if (n == break_sample && cycle == break_cycle)
+          return;
+        core_edge();
+        cycle++;
+        ended = prepushed ? (ul_source.sent > n + 1) : (ul_in_tready === 1'b1);
+        if (ended && uplink_period > 0 && !prepushed)
+          ended = (cycle >= uplink_period - 1);
+        if (ended && (phase_mode == 0 || (!due[0] && !due[1]))) begin
+          if (due[0] || due[1])
+            settle = WRITE_SETTLE;
+          if (due[0])
+            void'(push_downlink(0));
+          if (due[1])
+            void'(push_downlink(1));
+          break;
+        end
+        if (cycle > 20000 + ul_sink.hold_cycles) begin
+          abort($sformatf("update of sample %0d does not end", n));
+          break;
+        end
+      end
+      if (aborted)
+        break;
+
+      scenario_reads(n);
+      if (ul_sink.mismatches >= 20)
+        abort("too many output mismatches");
+    end
+  endtask
+
+  task automatic finish_case(input string name);
+    if (!aborted)
+      drain_output();
+    if (!aborted && ul_source.sent != case_samples)
+      fail($sformatf("case %s: %0d uplink transfers for %0d samples", name, ul_source.sent, case_samples));
+    $display("case %s: %0d samples played, %0d outputs compared, %0d mismatches", name, ul_source.sent,
+             ul_sink.received, ul_sink.mismatches);
+  endtask
+
+  task automatic play_case(input string name);
+    bit ok;
+    setup_case(name, ok);
+    if (!ok)
+      return;
+    play_samples(0, case_samples);
+    finish_case(name);
+  endtask
+
+  // PASS-THROUGH TRAFFIC
+  // Disabled or in BIST, every uplink sample leaves unchanged.
+  task automatic stream_unchanged(input int samples, input bit with_downlink);
+    int first;
+    first = ul_source.sent;
+    for (int n = 0; n < samples && !aborted; n++) begin
+      logic [31:0] word;
+      word = next_random(random_state);
+      wait_uplink_ready();
+      core_edges(draw(4));
+      offer_sample(n, word, word);
+      if (with_downlink) begin
+        int burst;
+        burst = 1 + draw(MAX_DOWNLINK_BURST);
+        for (int k = 0; k < burst; k++) begin
+          dl0_source.push(next_random(random_state));
+          dl1_source.push(next_random(random_state));
+        end
+      end
+      wait_transfers(first + n + 1);
+    end
+    drain_output();
+  endtask
+
+  // FIGURES
+  task automatic print_figures();
+    if (print_update_figure && update_count > 0)
+      $display("FIGURE update_cycles %0d", update_max);
+    if (latency_count > 0) begin
+      $display("FIGURE uplink_latency_cycles %0d", latency_max);
+      $display("FIGURE uplink_latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    if (print_suppression) begin
+      if (ul_sink.power_count > 0 && ul_sink.output_power > 0.0)
+        $display("FIGURE suppression_db %.2f", 10.0 * $log10(ul_sink.input_power / ul_sink.output_power));
+      else
+        fail("no output power for the suppression figure");
+    end
+  endtask
+
+  // TESTS
+  function automatic string next_item(inout string list);
+    string item;
+    int split;
+    split = -1;
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",") begin
+        split = i;
+        break;
+      end
+    if (split < 0) begin
+      item = list;
+      list = "";
+    end else begin
+      item = list.substr(0, split - 1);
+      list = list.substr(split + 1, list.len() - 1);
+    end
+    return item;
+  endfunction
+
+  // Model cases, each from a clean reset.
+  task automatic test_cases(input string default_cases);
+    string list;
+    string name;
+    if (!$value$plusargs("case=%s", list))
+      list = default_cases;
+    while (list.len() > 0 && !aborted) begin
+      name = next_item(list);
+      reset_block();
+      play_case(name);
+    end
+  endtask
+
+  task automatic expect_irq_pin(input logic expected, input string context_text);
+    ring_edges(IRQ_FOLLOW_CYCLES);
+    if (irq_divergence !== expected)
+      fail($sformatf("%s: irq_divergence is %b, IRQ[0] is %b", context_text, irq_divergence, expected));
+  endtask
+
+  task automatic read_value(input logic [7:0] addr, output logic [15:0] value);
+    ring.read_reg(addr, value);
+  endtask
+
+  // REGISTER RING
+  task automatic test_ring();
+    logic [15:0] value;
+    logic [15:0] written[256];
+    logic [7:0]  unmapped[12] = '{8'h17, 8'h19, 8'h1A, 8'h1F, 8'h20, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hA5, 8'hFE, 8'hFF};
+    logic [15:0] patterns[5] = '{16'hFFFF, 16'h0000, 16'h5A5A, 16'hA5A5, 16'h0F0F};
+    bit ok;
+
+    // reset values, the first access taken as soon as the node allows
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      ring.expect_reg(register_addr(i), register_reset(register_addr(i)), 16'hFFFF, "reset value");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      logic [1:0] status;
+      bit timed_out;
+      ring.access(1'b0, unmapped[i], 16'h0, value, status, timed_out);
+      if (!timed_out && (status != RING_UNMAPPED || value !== 16'h0000))
+        fail($sformatf("read of unmapped %02h: status %0d data %04h", unmapped[i], status, value));
+      ring.write_reg(unmapped[i], next_random(random_state));
+    end
+
+    // read-only registers ignore writes
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      logic [7:0] addr;
+      addr = register_addr(i);
+      if (register_mask(addr) == 16'h0 && addr != REG_CAUSE && addr != REG_IRQ) begin
+        ring.write_reg(addr, 16'hFFFF);
+        ring.expect_reg(addr, register_reset(addr), 16'hFFFF, "read-only after a write");
+      end
+    end
+
+    // configuration registers, one at a time
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      logic [7:0] addr;
+      addr = register_addr(i);
+      if (register_mask(addr) == 16'h0 || addr == REG_CTRL)
+        continue;
+      foreach (patterns[p]) begin
+        logic [15:0] stored;
+        stored = patterns[p] & register_mask(addr);
+        if (addr == REG_LAMBDA)
+          stored = (stored < 3) ? 16'd3 : (stored > 10) ? 16'd10 : stored;
+        if ((addr == REG_DELAY0 || addr == REG_DELAY1) && stored < 2)
+          stored = 16'd2;
+        ring.write_reg(addr, patterns[p]);
+        ring.expect_reg(addr, stored, 16'hFFFF, "configuration write");
+      end
+    end
+
+    // every configuration register at once, so that no two decode alike
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      logic [7:0] addr;
+      addr = register_addr(i);
+      if (register_mask(addr) == 16'h0 || addr == REG_CTRL)
+        continue;
+      written[addr] = next_random(random_state) & register_mask(addr);
+      if (addr == REG_LAMBDA)
+        written[addr] = 16'(3 + draw(8));
+      if ((addr == REG_DELAY0 || addr == REG_DELAY1) && written[addr] < 2)
+        written[addr] = 16'd2;
+      ring.write_reg(addr, written[addr]);
+    end
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      logic [7:0] addr;
+      addr = register_addr(i);
+      if (register_mask(addr) == 16'h0 || addr == REG_CTRL)
+        ring.expect_reg(addr, register_reset(addr), 16'hFFFF, "beside configuration writes");
+      else
+        ring.expect_reg(addr, written[addr], 16'hFFFF, "all configuration written");
+    end
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      logic [7:0] addr;
+      addr = register_addr(i);
+      if (register_mask(addr) != 16'h0 && addr != REG_CTRL)
+        ring.write_reg(addr, register_reset(addr));
+    end
+
+    // CTRL: adapt is stored, the command bits read 0, bist_start with enable is ignored
+    ring.write_reg(REG_CTRL, CTRL_ADAPT);
+    ring.expect_reg(REG_CTRL, CTRL_ADAPT, 16'hFFFF, "CTRL adapt");
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_BIST);
+    ring.expect_reg(REG_CTRL, CTRL_ENABLE, 16'hFFFF, "CTRL enable with bist_start");
+    ring.expect_reg(REG_STATUS, 16'h0000, 16'h0070, "no BIST after bist_start with enable");
+    ring.write_reg(REG_CTRL, 16'h0000);
+    ring.expect_reg(REG_STATUS, 16'h0000, 16'h0007, "disabled");
+
+    // forwarding of frames for other nodes
+    for (int i = 0; i < 6; i++) begin
+      logic [5:0] hop;
+      hop = 6'(1 + draw(63));
+      ring.expect_forward({1'b1, 1'(draw(2)), hop, 8'(draw(256)), 16'(next_random(random_state))});
+    end
+    ring.expect_forward({1'b1, 1'b1, 6'd1, REG_REPEAT_WINDOW, 16'h1357});
+    ring.expect_reg(REG_REPEAT_WINDOW, 16'h0040, 16'hFFFF, "after a write for the next node");
+    for (int i = 0; i < 4; i++)
+      ring.expect_forward({1'b0, 1'(draw(2)), 2'(draw(3)), 4'h0, 8'(draw(256)), 16'(next_random(random_state))});
+    for (int i = 0; i < 4; i++)
+      ring.expect_loose_forward(8'(1 + draw(255)));
+
+    test_ring_collisions();
+    test_ring_events(ok);
+  endtask
+
+  // A second request while a response is due is dropped; a passing frame delays the response.
+  task automatic test_ring_collisions();
+    int first_stamp;
+    int last_stamp;
+    int stamp;
+    logic [31:0] frame;
+
+    ring.expect_quiet("before collisions");
+    ring.send_frame({1'b1, 1'b0, 6'd0, REG_ID, 16'h0000}, first_stamp, last_stamp);
+    ring.send_frame({1'b1, 1'b1, 6'd0, REG_REPEAT_WINDOW, 16'h2468}, first_stamp, stamp);
+    ring_edges(RING_RESPONSE_LIMIT);
+    if (ring.frame_word.size() != 1)
+      fail($sformatf("two requests back to back gave %0d responses", ring.frame_word.size()));
+    else if (ring.frame_word[0] !== {8'h00, REG_ID, 16'h5043})
+      fail($sformatf("first of two requests answered %08h", ring.frame_word[0]));
+    ring.expect_quiet("after two requests");
+    ring.expect_reg(REG_REPEAT_WINDOW, 16'h0040, 16'hFFFF, "request dropped behind a pending response");
+
+    ring.send_frame({1'b1, 1'b0, 6'd0, REG_VERSION, 16'h0000}, first_stamp, last_stamp);
+    frame = {1'b1, 1'b0, 6'd5, 8'h33, 16'hC3A5};
+    ring.send_frame(frame, stamp, last_stamp);
+    ring_edges(RING_RESPONSE_LIMIT);
+    begin
+      bit seen_response;
+      seen_response = 0;
+      while (ring.frame_word.size() != 0) begin
+        logic [31:0] word;
+        int at;
+        word = ring.frame_word.pop_front();
+        at = ring.frame_stamp.pop_front();
+        if (word[31]) begin
+          if (word !== {1'b1, 1'b0, 6'd4, 8'h33, 16'hC3A5} || at != stamp + 1)
+            fail($sformatf("frame passing a pending response came out as %08h after %0d cycles", word,
+                           at - stamp));
+        end else if (word !== {8'h00, REG_VERSION, 16'h0001}) begin
+          fail($sformatf("response beside a passing frame is %08h", word));
+        end else begin
+          seen_response = 1;
+        end
+      end
+      if (!seen_response)
+        fail("no response while another frame passed");
+    end
+    ring.expect_quiet("after a passing frame");
+  endtask
+
+  // RW1C bits, the interrupt, the counters and the event records, on workload traffic.
+  task automatic test_ring_events(output bit ok);
+    logic [15:0] value;
+    logic [15:0] cause;
+    logic [15:0] events;
+    string name;
+
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+    reset_block();
+    setup_case(name, ok);
+    if (!ok)
+      return;
+    play_samples(0, 48);
+    ring.expect_reg(REG_SAMPLES_LO, 16'd48, 16'hFFFF, "samples counted");
+    ring.expect_reg(REG_SAMPLES_HI, 16'd0, 16'hFFFF, "samples counted");
+
+    // a requested restart counts nothing and raises nothing
+    ring.read_reg(REG_CAUSE, cause);
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_RESTART);
+    ring.expect_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT, 16'hFFFF, "restart reads 0");
+    ul_sink.compare = 0;
+    play_samples(48, 56);
+    ring.expect_reg(REG_RESTARTS, 16'd0, 16'hFFFF, "after a requested restart");
+    ring.expect_reg(REG_ROLLBACKS, 16'd0, 16'hFFFF, "after a requested restart");
+    ring.expect_reg(REG_IRQ, 16'd0, 16'hFFFF, "after a requested restart");
+    ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "after a requested restart");
+    expect_irq_pin(1'b0, "after a requested restart");
+
+    // an injected failure
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_INJECT);
+    ring.expect_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT, 16'hFFFF, "inject reads 0");
+    play_samples(56, 60);
+    ring.read_reg(REG_CAUSE, cause);
+    if (!cause[CAUSE_INJECTED])
+      fail($sformatf("CAUSE %04h without injected after CTRL.inject", cause));
+    ring.expect_reg(REG_IRQ, 16'h0001, 16'hFFFF, "after an injected failure");
+    expect_irq_pin(1'b1, "after an injected failure");
+    ring.read_reg(REG_ROLLBACKS, events);
+    ring.read_reg(REG_RESTARTS, value);
+    if (events + value != 16'd1)
+      fail($sformatf("one injected failure gave %0d rollbacks and %0d restarts", events, value));
+    ring.read_reg(REG_EVENT_CAUSE, value);
+    if (!value[CAUSE_INJECTED])
+      fail($sformatf("EVENT_CAUSE %04h without injected", value));
+    ring.read_reg(REG_EVENT_SAMPLE, value);
+    if (value < 16'd57 || value > 16'd59)
+      fail($sformatf("EVENT_SAMPLE %0d for an inject written before sample 56", value));
+
+    // RW1C: 0 keeps, 1 clears its own bit only
+    ring.write_reg(REG_CAUSE, 16'h0000);
+    ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after writing 0");
+    ring.write_reg(REG_CAUSE, 16'h0001 << CAUSE_INJECTED);
+    ring.expect_reg(REG_CAUSE, cause & ~(16'h0001 << CAUSE_INJECTED), 16'hFFFF, "CAUSE after clearing injected");
+    ring.write_reg(REG_CAUSE, 16'hFFFF);
+    ring.expect_reg(REG_CAUSE, 16'h0000, 16'hFFFF, "CAUSE after clearing all");
+    ring.write_reg(REG_IRQ, 16'h0000);
+    ring.expect_reg(REG_IRQ, 16'h0001, 16'hFFFF, "IRQ after writing 0");
+    ring.write_reg(REG_IRQ, 16'hFFFE);
+    ring.expect_reg(REG_IRQ, 16'h0001, 16'hFFFF, "IRQ after writing 1 to reserved bits");
+    ring.write_reg(REG_IRQ, 16'h0001);
+    ring.expect_reg(REG_IRQ, 16'h0000, 16'hFFFF, "IRQ after clearing");
+    expect_irq_pin(1'b0, "after clearing IRQ");
+
+    test_irq_race(60);
+
+    // enable clears the counters and records, not CAUSE or IRQ
+    ring.read_reg(REG_CAUSE, cause);
+    ring.read_reg(REG_IRQ, value);
+    ring.write_reg(REG_CTRL, 16'h0000);
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT);
+    for (int r = REG_SAMPLES_LO; r <= REG_EVENT_CAUSE; r++)
+      ring.expect_reg(8'(r), 16'h0000, 16'hFFFF, "after enable");
+    ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after enable");
+    ring.expect_reg(REG_IRQ, value, 16'hFFFF, "IRQ after enable");
+    ul_sink.compare = 1;
+  endtask
+
+  // The IRQ clear is swept across the event of an injected failure. A clear whose response left before the
+  // failing sample was taken must leave IRQ at 1; one sent after that update ended must clear it.
+  task automatic test_irq_race(input int first_sample);
+    int sample;
+    sample = first_sample;
+    ring.write_reg(REG_REPEAT_WINDOW, 16'h0000);
+    for (int trial = 0; trial < 24 && !aborted; trial++) begin
+      int offset;
+      int transfer_at;
+      int update_end_at;
+      int request_at;
+      int response_at;
+      logic [15:0] value;
+
+      play_samples(sample, sample + 3);
+      sample += 3;
+      ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_INJECT);
+      offset = -120 + 11 * trial;
+      request_at = 0;
+      response_at = 0;
+      transfer_at = 0;
+      update_end_at = 0;
+      fork
+        begin
+          if (offset > 0)
+            core_edges(offset);
+          request_at = core_cycle;
+          ring.write_reg(REG_IRQ, 16'h0001);
+          response_at = core_cycle;
+        end
+        begin
+          if (offset < 0)
+            core_edges(-offset);
+          play_samples(sample, sample + 1);
+          transfer_at = last_transfer_cycle;
+          update_end_at = core_cycle;
+        end
+      join
+      sample += 1;
+      play_samples(sample, sample + 1);
+      sample += 1;
+      ring.read_reg(REG_IRQ, value);
+      if (response_at < transfer_at && value !== 16'h0001)
+        fail($sformatf("IRQ event lost to a clear that ended %0d cycles before its sample", transfer_at - response_at));
+      if (request_at > update_end_at && value !== 16'h0000)
+        fail($sformatf("IRQ clear %0d cycles after the event did not clear", request_at - update_end_at));
+      expect_irq_pin(value[0], "IRQ race");
+      ring.write_reg(REG_IRQ, 16'h0001);
+    end
+    ring.write_reg(REG_REPEAT_WINDOW, 16'h0040);
+  endtask
+
+  // RESETS
+  // Each reset alone in mid-traffic, then each reset in every cycle of a ring access.
+  task automatic test_resets();
+    string name;
+    bit ok;
+    logic [15:0] value;
+
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+
+    // first access and first transfer after the reset of both
+    check_first_after_core_reset();
+
+    // ring reset alone in mid-traffic: the case carries on
+    reset_block();
+    setup_case(name, ok);
+    if (!ok)
+      return;
+    break_sample = 20;
+    break_cycle = 5 + draw(90);
+    play_samples(0, 21);
+    fork
+      begin
+        pulse_reset(0, 1, RESET_RING_MIN_NS);
+        ring_recover();
+      end
+      play_samples(20, 30);
+    join
+    break_sample = -1;
+    ring.expect_reg(REG_CTRL, reg_ctrl_of_case(), 16'hFFFF, "configuration after a ring reset");
+    play_samples(30, case_samples);
+    finish_case(name);
+
+    // core reset alone in mid-traffic: defaults, disabled, then the case again from its start
+    setup_case(name, ok);
+    break_sample = 15;
+    break_cycle = 5 + draw(90);
+    play_samples(0, 16);
+    break_sample = -1;
+    pulse_reset(1, 0, RESET_CORE_MIN_NS);
+    check_first_after_core_reset();
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      ring.expect_reg(register_addr(i), register_reset(register_addr(i)), 16'hFFFF, "after a core reset");
+    stream_unchanged(12, 1);
+    core_edges(4);
+    reset_block();
+    play_case(name);
+
+    test_reset_handshake();
+  endtask
+
+  function automatic logic [15:0] reg_ctrl_of_case();
+    for (int i = reg_count; i >= 1; i--)
+      if (reg_words[i][23:16] == REG_CTRL)
+        return reg_words[i][15:0] & 16'h0003;
+    return 16'h0000;
+  endfunction
+
+  // An uplink sample waiting through the reset is taken at the first edge with tready high, and a ring
+  // request whose byte 0 arrives RING_TAKE_CYCLES after the release is performed.
+  task automatic check_first_after_core_reset();
+    logic [31:0] word;
+    int released_at;
+    int ring_released_at;
+    word = next_random(random_state);
+    clear_streams();
+    rst_core_n = 1'b0;
+    #(0.01 * real'(draw(100)));
+    offer_sample(0, word, word);
+    #(RESET_CORE_MIN_NS);
+    rst_core_n = 1'b1;
+    reset_judged = 1;
+    released_at = core_cycle;
+    ring_released_at = ring_cycle;
+    fork
+      begin
+        int stamp;
+        logic [15:0] value;
+        while (ring_cycle - ring_released_at < RING_TAKE_CYCLES - 1)
+          ring_edges(1);
+        ring.settle(0);
+        ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "first access after the core reset");
+      end
+      begin
+        wait_transfers(1);
+        if (last_transfer_cycle - released_at > TREADY_HIGH_EDGES)
+          fail($sformatf("first uplink transfer %0d cycles after the core reset release",
+                         last_transfer_cycle - released_at));
+        drain_output();
+      end
+    join
+  endtask
+
+  // The reset is asserted at each step of a ring access. Its outcome must match the table of the interface.
+  task automatic test_reset_handshake();
+    logic [15:0] value;
+
+    // ring reset, in every clk_ring cycle from byte 0 to past the response
+    for (int step = 0; step < 32 && !aborted; step++) begin
+      logic [15:0] old_value;
+      logic [15:0] new_value;
+      logic [15:0] rdata;
+      logic [1:0] status;
+      bit timed_out;
+      int start_cycle;
+      old_value = 16'h0040 + 16'(step);
+      new_value = 16'h8000 | 16'(step * 263);
+      ring.write_reg(REG_REPEAT_WINDOW, old_value);
+      start_cycle = ring_cycle;
+      fork
+        ring.access(1'b1, REG_REPEAT_WINDOW, new_value, rdata, status, timed_out, 24);
+        begin
+          while (ring_cycle - start_cycle < step / 2)
+            ring_edges(1);
+          if (step % 2 == 1)
+            #2.5;
+          ring.lenient = 1;
+          pulse_reset(0, 1, RESET_RING_MIN_NS);
+        end
+      join
+      ring_recover();
+      ring.read_reg(REG_REPEAT_WINDOW, value);
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("ring reset at step %0d left REPEAT_WINDOW %04h, neither %04h nor %04h", step, value,
+                       old_value, new_value));
+      if (step < 6 && value !== old_value)
+        fail($sformatf("ring reset while the request arrived still wrote REPEAT_WINDOW (step %0d)", step));
+    end
+    ring.write_reg(REG_REPEAT_WINDOW, 16'h0040);
+
+    // core reset, in every clk_core cycle of the access
+    for (int step = 0; step < 150 && !aborted; step++) begin
+      logic [15:0] rdata;
+      logic [1:0] status;
+      bit timed_out;
+      bit write;
+      int start_cycle;
+      bit early;
+      write = step[0];
+      early = 0;
+      start_cycle = core_cycle;
+      fork
+        begin
+          ring.access(write, write ? REG_GAMMA_MIN : REG_ID, write ? 16'hBEEF : 16'h0000, rdata, status, timed_out);
+        end
+        begin
+          core_edges(step);
+          early = (step < 36);
+          pulse_reset(1, 0, RESET_CORE_MIN_NS);
+        end
+      join
+      if (timed_out)
+        fail($sformatf("core reset at step %0d: the access got no response", step));
+      else if (status == RING_ERROR && !write && rdata !== 16'h0000)
+        fail($sformatf("core reset at step %0d: error response with read data %04h", step, rdata));
+      else if (status == RING_DONE && !write && rdata !== 16'h5043)
+        fail($sformatf("core reset at step %0d: read ID %04h", step, rdata));
+      else if (status != RING_ERROR && status != RING_DONE)
+        fail($sformatf("core reset at step %0d: status %0d", step, status));
+      else if (early && status != RING_ERROR)
+        fail($sformatf("core reset before the request was complete (step %0d) answered with status %0d", step,
+                       status));
+      while (core_release_edges < TREADY_HIGH_EDGES || rst_core_n !== 1'b1)
+        core_edge();
+      ring_edges(RING_TAKE_CYCLES);
+      ring.expect_reg(REG_GAMMA_MIN, 16'h0100, 16'hFFFF, $sformatf("core reset at step %0d", step));
+    end
+  endtask
+
+  // MEMORY BIST
+  // Starts BIST from the ring and streams both carriers and the uplink until it ends.
+  task automatic run_bist(output logic [15:0] status, output logic [15:0] fails);
+    int polls;
+    ring.write_reg(REG_CTRL, CTRL_BIST);
+    status = 16'h0010;
+    fork
+      begin
+        ring.expect_reg(REG_STATUS, 16'h0015, 16'h0077, "BIST running");
+        ring.write_reg(REG_CTRL, CTRL_ADAPT | CTRL_BIST | CTRL_RESTART | CTRL_INJECT);
+        ring.expect_reg(REG_CTRL, CTRL_ADAPT, 16'hFFFF, "CTRL written while BIST runs");
+        ring.write_reg(REG_CTRL, 16'h0000);
+        polls = 0;
+        while (status[4] && polls < 400 && !aborted) begin
+          ring_edges(10);
+          ring.read_reg(REG_STATUS, status);
+          if (status[4] && status[2:0] != 3'(STATE_BIST))
+            fail($sformatf("STATUS %04h: BIST busy outside state 5", status));
+          polls++;
+        end
+        if (status[4])
+          abort("BIST does not end");
+      end
+      stream_unchanged(60, 1);
+    join
+    stream_unchanged(4, 1);
+    ring.read_reg(REG_STATUS, status);
+    ring.read_reg(REG_BIST_FAIL, fails);
+    $display("BIST: STATUS %04h, BIST_FAIL %03h", status, fails);
+  endtask
+
+  // A core reset stops BIST and clears its flags; a second BIST then runs to the end.
+  task automatic test_bist_reset();
+    logic [15:0] status;
+    logic [15:0] fails;
+    reset_block();
+    ring.write_reg(REG_CTRL, CTRL_BIST);
+    ring.expect_reg(REG_STATUS, 16'h0015, 16'h0077, "BIST started");
+    core_edges(100 + draw(1000));
+    pulse_reset(1, 0, RESET_CORE_MIN_NS);
+    while (core_release_edges < TREADY_HIGH_EDGES)
+      core_edge();
+    ring_edges(RING_TAKE_CYCLES);
+    ring.expect_reg(REG_STATUS, 16'h0000, 16'hFFFF, "after a core reset in BIST");
+    ring.expect_reg(REG_BIST_FAIL, 16'h0000, 16'hFFFF, "after a core reset in BIST");
+    run_bist(status, fails);
+    if (status !== 16'h0060 || fails !== 16'h0000)
+      fail($sformatf("BIST after a core reset: STATUS %04h BIST_FAIL %04h", status, fails));
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_BIST);
+    ring.expect_reg(REG_STATUS, 16'h0060, 16'h0070, "bist_start with enable is ignored");
+    ring.write_reg(REG_CTRL, 16'h0000);
+  endtask
+
+  // The fault named by +bist_fault must show in exactly the BIST_FAIL bits given by +bist_expect.
+  task automatic test_bist_fault();
+    logic [15:0] status;
+    logic [15:0] fails;
+    logic [15:0] expected_fails;
+    if (!$value$plusargs("bist_expect=%h", expected_fails))
+      expected_fails = 16'h0000;
+    run_bist(status, fails);
+    if (status[6:4] !== {expected_fails == 16'h0, 2'b10} || status[2:0] != 3'd0)
+      fail($sformatf("STATUS %04h after BIST with a fault", status));
+    if (fails !== expected_fails)
+      fail($sformatf("BIST_FAIL %04h, expected %04h", fails, expected_fails));
+    if (expected_fails == 16'h0)
+      fail("+bist_fault given without +bist_expect");
+  endtask
+
+  task automatic run_test(input string name);
+    string fault;
+    reset_block();
+    case (name)
+      "workload": begin
+        print_update_figure = 1;
+        print_suppression = 1;
+        uplink_gap_max = 2;
+        test_cases("workload");
+      end
+      "back_to_back": begin
+        print_update_figure = 1;
+        back_to_back = 1;
+        uplink_gap_max = 0;
+        test_cases("back_to_back");
+      end
+      "delay_limits": begin
+        phase_mode = 1;
+        phase_step = 7;
+        uplink_period = 120;
+        test_cases("delay_limits");
+      end
+      "ring": begin
+        test_ring();
+        ul_sink.stall_percent = 25;
+        test_cases("ring");
+      end
+      "resets":
+        test_resets();
+      "bist": begin
+        if ($value$plusargs("bist_fault=%s", fault)) begin
+          test_bist_fault();
+        end else begin
+          ul_sink.stall_percent = 25;
+          test_cases("bist");
+          test_bist_reset();
+        end
+      end
+      default: begin
+        ul_sink.stall_percent = 25;
+        uplink_gap_max = 6;
+        test_cases(name);
+      end
+    endcase
+  endtask
+
+  // MAIN
+  bit finished = 0;
+
+  task automatic end_run();
+    if (finished)
+      return;
+    finished = 1;
+    print_figures();
+    if (error_count == 0 && !aborted)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("samples=%d", sample_limit));
+    random_state = seed_state(seed, 0);
+    ul_sink.random_state = seed_state(seed, 1);
+    $display("pimc_tb: test %s, seed %0d, clk_core period %.3f ns", test_name, seed, period_ns);
+    run_test(test_name);
+    end_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 2000;
+    #(real'(limit_us) * 1000.0);
+    abort($sformatf("watchdog: still running after %0d us", limit_us));
+    end_run();
+  end
+
+endmodule
