@@ -102,9 +102,15 @@ holds its I part in the low half of a word and its Q part in the high half.
    * - weights w
      - 32
      - uplink LSBs per unit basis, value = integer x 2^-14
+   * - lane product
+     - 58
+     - exact 32 x 25 complex product
+   * - lane dot accumulator
+     - 53
+     - exact sum of four products
    * - scalars (errors, energies, gamma, reciprocals)
      - 25 and 10
-     - floating point, a 25-bit signed mantissa per part and a 10-bit signed exponent
+     - floating point, a 25-bit signed mantissa per part and a shared 10-bit signed exponent
    * - estimate
      - 17
      - uplink LSBs, rounded from the dot sum and saturated
@@ -196,12 +202,21 @@ The update of sample n starts with the ``ul_in`` transfer that carries
 #. The window takes ``c(n+1)``, which leaves a transition pending.
 #. The estimate ``y(n+1) = w(n)^H X(n+1)`` is formed.
 
-Steps 2 and 4 are one fused pass over w. The per-stage reciprocals
-``1 / (lambda alpha_i)`` and ``1 / (lambda beta_i)`` are formed during the
-previous sample, off the critical chain, and the chain holds one reciprocal
-per stage through the inverse-gamma recursion. The stabilised form computes
-the backward error both directly and from the gain and mixes the two, and
-their difference is one of the monitor's checks.
+Steps 2 and 4 are one fused pass over w. The engine stores every vector
+conjugated, so every lane operation is a plain complex product. The
+per-stage reciprocals ``1 / (lambda alpha_i)`` and ``1 / (lambda beta_i)`` are
+formed during the previous sample, off the critical chain, and the chain
+holds one reciprocal per stage through the inverse-gamma recursion.
+
+The backward error is computed both directly (a dot product) and from the
+last element of the extended gain. Their difference is fed back into the
+backward predictor only (``1.5 eb - 0.5 ebg``), and gamma is formed from the
+direct error. Feeding the difference into the gain, as in the
+single-channel stabilised algorithm, diverged on the interleaved regressor.
+The difference of the two errors is also one of the monitor's checks. The
+forward energies start at ``lambda^TAPS INIT_ENERGY`` and the backward
+energies at ``INIT_ENERGY``, which is the exact prewindowed start. *Filter
+engine* gives the full recursion.
 
 Schedule and cycle budget
 -------------------------
@@ -213,38 +228,53 @@ the weight update. Each takes 4 issue cycles per lane. The live memory has one
 read port, so operations that read the same operand are issued as fused
 pairs from one read (extended gain with forward update on ``a_i(n-1)``, gain
 update with backward update on ``b_i(n-1)``, weight update with the next
-estimate dot on ``w(n-1)``).
+estimate dot on ``w(n-1)``). One lane operation is issued per cycle, and
+every lane runs it on its own four words, so each macro sees at most one
+read and one write per cycle.
 
 The lane pipeline is operand read, a register after the macro, two
-multiplier stages and a one-cycle accumulator. Lane sums reach the scalar
-unit in two registered cycles, and scalars return in two. The scalar chain of
-a stage is about 23 cycles, hidden behind the 24 lane cycles of that stage by
-issuing the next stage's error dots while it runs.
+multiplier stages and a one-cycle accumulator. A dot sum leaves the adder
+tree 9 cycles after the issue of its last slot, and broadcast scalars pass
+two registers on the way back. The scalar unit has one multiplier, one
+adder, one reciprocal and one normaliser. The chain that bounds the update
+runs through each stage's extended gain, its last element through the
+gather, and the gain update that the next stage's extended gain needs,
+about 18 cycles per stage.
+
+The engine program is list-scheduled from the model for each ``LANES``
+value. The figures below include the cycle of ``done``.
 
 .. list-table::
    :header-rows: 1
 
-   * - step (LANES = 4)
-     - cycles
-   * - first forward dot: issue, read register, multiplier, accumulate, gather
-     - 11
-   * - three stages, lane-bound
-     - 72
-   * - weight update with the next estimate dot, gather, estimate ready
-     - 15
-   * - monitor verdict, checkpoint commit, sequencer
-     - 8
-   * - planned total
+   * - engine command
+     - LANES 3
+     - LANES 4
+     - LANES 5
+   * - update
+     - 100
+     - 104
      - 106
-   * - budget
-     - 120
+   * - restore
+     - 76
+     - 76
+     - 76
+   * - cold init
+     - 36
+     - 40
+     - 44
+   * - predictor re-init
+     - 36
+     - 40
+     - 44
 
-The budget is the specification's ``update_cycles`` goal. A schedule that
-the model reports above 110 cycles is restructured before it reaches RTL. The
-requirements note that each lane accumulator closes in one cycle and that a
-sample's update must end before the next forward prediction needs its
-predictors. Pipelining removes neither constraint, so the 14 cycles of slack
-are the margin for both.
+At ``LANES`` = 4 the lanes are busy 80 of the 104 update cycles. The sample
+controller adds the monitor verdict and the checkpoint commit before
+``ul_in_tready`` rises, and the testbench measures the whole interval as
+``update_cycles`` against the specification's 120. The requirements note that
+each lane accumulator closes in one cycle and that a sample's update must end
+before the next forward prediction needs its predictors. Pipelining removes
+neither constraint, so the cycles left below 120 are the margin for both.
 
 Memories
 --------
@@ -287,9 +317,11 @@ peak workload) each lane writes its new state words and its gain into the
 idle checkpoint bank as they are produced, through that memory's own write
 port. The scalar state and a copy of the window taken before step 3 go to
 flops. When the monitor passes the sample, a commit makes that bank the
-checked state. Otherwise it is discarded. A restore copies the checked bank
-back into the live bank in about 32 cycles, together with the lane gain, the
-scalar state and the window, so the restored gain always matches its window.
+checked state. Otherwise it is discarded. A restore copies the 32 checked
+words of each lane back, together with the lane gain, the scalar state and
+the window, so the restored gain always matches its window. The copy takes
+about 32 cycles, and the whole restore command, with the basis and the
+estimate, takes 76.
 
 Each memory output is registered before use. All macros are reached through
 ``pimc_sram_sp`` and ``pimc_sram_rf``, which hold the BIST multiplexers and a
@@ -682,6 +714,20 @@ and supply, for the top level's antenna-path buses. M7 is vertical with a
 and the tracks with index 0 modulo 3 are reserved. The router gets only the
 other two tracks, and a project script proves the reserved tracks empty on
 the routed layout.
+
+Known limits
+------------
+
+- Carriers wider than about 1.5 MHz occupied bandwidth alias in the
+  fifth-order channels (section Basis generator).
+- Narrow carriers make the three basis channels nearly collinear over the
+  memory of the filter. In the engine's synthetic run (*Filter engine*,
+  section Convergence) carriers of 1.5 MHz with ``LAMBDA`` = 7 diverged after
+  about 7,700 samples and were caught by the mismatch check, while
+  ``LAMBDA`` = 9 stayed stable. Software should set ``LAMBDA`` to 9 or more
+  for such carriers. The monitor recovers in either case.
+- After an overrun the filter stays frozen until the downlink falls back
+  behind the paired reads.
 
 Derived sizes and margins
 -------------------------
