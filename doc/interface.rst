@@ -13,7 +13,7 @@ Stream timing is counted in ``clk_core`` cycles and ring timing in
 ``clk_ring`` cycles. A transfer takes place at a rising edge at which both
 ``tvalid`` and ``tready`` are high. Cycle-exact filter outputs (which samples
 carry a zero estimate, and the value of every estimate) are those of the
-reference model described in *Reference model of the PIM canceller*. The rules
+reference model described in *Block model and sample control*. The rules
 below fix everything the model does not.
 
 Ports
@@ -283,9 +283,10 @@ Timing
   for the next sample is ready, and the output stage is empty. Until then no
   further sample is taken, so no output is ever lost.
 - With ``ul_out_tready`` high and the downlink ahead, ``ul_in_tready`` is high
-  again at most 120 cycles after the transfer edge. The testbench must not rely
-  on any other property of this interval, which is shorter when no update
-  runs and varies with the state of the filter.
+  again at most 120 cycles after the transfer edge. While the filter is
+  disabled or in BIST it is high again 16 cycles after the transfer. The
+  testbench must not rely on any other property of this interval, which
+  varies with the state of the filter.
 - ``ul_in_tready`` is also ANDed with the core reset, like the downlink.
 
 The estimate is zero, and the sample passes unchanged apart from saturation,
@@ -580,7 +581,7 @@ sample that passes becomes the checked state when it is a checkpoint sample
   unchanged. The next sample still leaves with the estimate formed before the
   request, and its slot runs the cold start in place of an update.
 - ``CTRL.restart`` and ``CTRL.inject`` are ignored while the filter is
-  disabled or in BIST.
+  disabled or in BIST, and in the write that sets enable.
 - The output power window and the excitation window are judged only once
   they hold 64 samples. Both are cleared at enable, the power window also at
   every rollback and cold restart.

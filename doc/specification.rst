@@ -13,7 +13,7 @@ The block is flat, in the ASAP7 PDK, and runs its core at 921.6 MHz
 It holds about 50,000 placed cells and ten SRAM macros. What is seen at the
 ports and registers is fixed in *Interface of the PIM canceller*, and this
 document does not repeat it. The engine and the bit-exact model are
-described in *Filter engine* and *Reference model of the PIM canceller*.
+described in *Filter engine* and *Block model and sample control*.
 
 Units
 -----
