@@ -320,7 +320,7 @@ Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
    * - ``eng_start``, ``eng_d``, ``eng_run_predictors``, ``eng_run_weights``, ``eng_ckpt_write``
      - out
      - 1, 32, 1, 1, 1
-     - the same ports of ``pimc_engine`` without the prefix
+     - the same ports of ``pimc_engine`` without the prefix; ``eng_ckpt_write`` also to ``slot_ckpt_taken`` of ``pimc_rescue``
    * - ``eng_basis_valid``
      - out
      - 1
@@ -353,6 +353,10 @@ Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
      - out
      - 1
      - ``pimc_rescue``; ``enable_start`` also to ``clear_all`` of ``pimc_monitor``
+   * - ``slot_mode_taken``
+     - out
+     - 3
+     - ``pimc_rescue``
    * - ``mon_sample``, ``mon_d``, ``mon_zero``, ``mon_basis_valid``
      - out
      - 1, 32, 1, 1
@@ -449,6 +453,10 @@ Parameter ``LANES`` is the block's own.
      - in
      - 1
      - ``pimc_sample_ctrl``
+   * - ``slot_mode_taken``, ``slot_ckpt_taken``
+     - in
+     - 3, 1
+     - ``slot_mode_taken`` and ``eng_ckpt_write`` of ``pimc_sample_ctrl``
    * - ``verdict_cause``, ``exc_low``
      - in
      - 11, 1

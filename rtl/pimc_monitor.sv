@@ -129,15 +129,16 @@ module pimc_monitor (
   assign busy = power_job || exc_job || exc_pending;
 
   // MULTIPLIER
-  // Operands are registered, then two partial products over the low and
-  // high halves of the second operand, then their sum.
+  // Operands are registered, then three partial products over 6-bit slices
+  // of the second operand, then their sum.
 
   logic signed [17:0] mul_a;
   logic signed [17:0] mul_b;
   logic signed [17:0] op_a;
   logic signed [17:0] op_b;
-  logic signed [28:0] part_low;
-  logic signed [27:0] part_high;
+  logic signed [24:0] part_low;
+  logic signed [24:0] part_middle;
+  logic signed [23:0] part_high;
   logic signed [35:0] product;
 
   logic [ACC_BITS-1:0] acc_in;
@@ -195,14 +196,16 @@ module pimc_monitor (
       op_a <= '0;
       op_b <= '0;
       part_low <= '0;
+      part_middle <= '0;
       part_high <= '0;
       product <= '0;
     end else begin
       op_a <= mul_a;
       op_b <= mul_b;
-      part_low <= op_a * $signed({1'b0, op_b[8:0]});
-      part_high <= op_a * $signed(op_b[17:9]);
-      product <= (36'(part_high) <<< 9) + 36'(part_low);
+      part_low <= op_a * $signed({1'b0, op_b[5:0]});
+      part_middle <= op_a * $signed({1'b0, op_b[11:6]});
+      part_high <= op_a * $signed(op_b[17:12]);
+      product <= (36'(part_high) <<< 12) + (36'(part_middle) <<< 6) + 36'(part_low);
     end
   end
 

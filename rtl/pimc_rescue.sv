@@ -12,6 +12,8 @@ module pimc_rescue #(
   input  logic        restart_req,
   input  logic        enable_start,       // cold start at enable
   input  logic        take,               // uplink transfer of an enabled slot
+  input  logic [2:0]  slot_mode_taken,
+  input  logic        slot_ckpt_taken,
   input  logic        read_done,
   input  logic        read_missing,
   input  logic        read_overwritten,
@@ -70,6 +72,8 @@ module pimc_rescue #(
   logic        zero_next;
   logic        missing_now;
   logic        overwritten_now;
+  logic        take_q;
+  logic        restart_taken;
 
   // NEXT SLOT AS SEEN BY THE TRANSFER
 
@@ -120,6 +124,21 @@ module pimc_rescue #(
   end
 
   // SLOT STATE
+  // The slot start is handled one cycle after the transfer, away from the
+  // uplink input path. Only whether a pending restart was used is taken at
+  // the transfer itself.
+
+  always_ff @(posedge clk) begin
+    if (rst || enable_start) begin
+      take_q <= 1'b0;
+      restart_taken <= 1'b0;
+    end else begin
+      take_q <= take;
+      if (take) begin
+        restart_taken <= restart_pending;
+      end
+    end
+  end
 
   logic [7:0] ckpt_interval;
 
@@ -139,13 +158,13 @@ module pimc_rescue #(
       state <= ST_INITIALISING;
       missing_now <= 1'b0;
       overwritten_now <= 1'b0;
-    end else if (take) begin
+    end else if (take_q) begin
       // slot start
-      mode_now <= slot_mode;
-      ckpt_write_now <= slot_ckpt_write;
+      mode_now <= slot_mode_taken;
+      ckpt_write_now <= slot_ckpt_taken;
       missing_now <= 1'b0;
       overwritten_now <= 1'b0;
-      if (restart_pending) begin
+      if (restart_taken) begin
         restart_pending <= restart_req && cfg_enable;
         ckpt_valid <= 1'b0;
         ckpt_count <= 8'd0;
@@ -158,7 +177,7 @@ module pimc_rescue #(
         if (repeat_count != 16'd0) begin
           repeat_count <= repeat_count - 16'd1;
         end
-        if (slot_mode == MODE_UPDATE) begin
+        if (slot_mode_taken == MODE_UPDATE) begin
           ckpt_count <= (ckpt_count + 8'd1 == ckpt_interval) ? 8'd0 : ckpt_count + 8'd1;
         end
       end
@@ -264,8 +283,8 @@ module pimc_rescue #(
       ev_restart <= 1'b0;
       ev_underrun <= 1'b0;
       cause_set <= 11'd0;
-      if (take) begin
-        clear_power <= restart_pending || (slot_mode == MODE_RESTORE) || (slot_mode == MODE_COLD);
+      if (take_q) begin
+        clear_power <= restart_taken || (slot_mode_taken == MODE_RESTORE) || (slot_mode_taken == MODE_COLD);
       end else if (read_done) begin
         if (read_overwritten) begin
           cause_set[CAUSE_OVERRUN] <= 1'b1;

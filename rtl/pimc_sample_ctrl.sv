@@ -57,6 +57,7 @@ module pimc_sample_ctrl #(
   output logic        read_missing,
   output logic        read_overwritten,
   output logic        slot_end,
+  output logic [2:0]  slot_mode_taken,    // command of the slot in progress
   output logic        mon_sample,
   output logic [31:0] mon_d,
   output logic        mon_zero,
@@ -213,6 +214,7 @@ module pimc_sample_ctrl #(
 
   logic [15:0] next_index0;
   logic [15:0] next_index1;
+  logic        index_advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,9 +227,17 @@ module pimc_sample_ctrl #(
       paired <= 1'b1;
       next_index0 <= wr_count0 + 16'd1 - 16'(cfg_delay0);
       next_index1 <= wr_count1 + 16'd1 - 16'(cfg_delay1);
-    end else if (read_done) begin
+    end else if (index_advance) begin
       next_index0 <= next_index0 + 16'd1;
       next_index1 <= next_index1 + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_advance <= 1'b0;
+    end else begin
+      index_advance <= read_done;
     end
   end
 
@@ -243,7 +253,6 @@ module pimc_sample_ctrl #(
       eng_run_predictors <= 1'b0;
       eng_run_weights <= 1'b0;
       eng_ckpt_write <= 1'b0;
-      mon_d <= '0;
       mon_zero <= 1'b0;
     end else if (take) begin
       mode <= slot_mode;
@@ -251,10 +260,12 @@ module pimc_sample_ctrl #(
       eng_run_predictors <= (slot_mode == MODE_UPDATE);
       eng_run_weights <= (slot_mode == MODE_UPDATE) && slot_run_weights;
       eng_ckpt_write <= (slot_mode == MODE_UPDATE) && slot_ckpt_write;
-      mon_d <= ul_in_tdata;
       mon_zero <= out_zero_estimate;
     end
   end
+
+  assign mon_d = eng_d;
+  assign slot_mode_taken = mode;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -252,6 +252,7 @@ module tb_control;
   logic        read_missing;
   logic        read_overwritten;
   logic        slot_end;
+  logic [2:0]  slot_mode_taken;
   logic        mon_sample;
   logic [31:0] mon_d;
   logic        mon_zero;
@@ -317,6 +318,7 @@ module tb_control;
     .read_missing        (read_missing),
     .read_overwritten    (read_overwritten),
     .slot_end            (slot_end),
+    .slot_mode_taken     (slot_mode_taken),
     .mon_sample          (mon_sample),
     .mon_d               (mon_d),
     .mon_zero            (mon_zero),
@@ -358,6 +360,8 @@ module tb_control;
     .restart_req       (restart_req),
     .enable_start      (enable_start),
     .take              (take),
+    .slot_mode_taken   (slot_mode_taken),
+    .slot_ckpt_taken   (eng_ckpt_write),
     .read_done         (read_done),
     .read_missing      (read_missing),
     .read_overwritten  (read_overwritten),
