@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Write the doctored inputs that each project check must reject."""
+import argparse
+import pathlib
+import random
+import re
+import sys
+
+SITE_WIDTH = 54      # nm, asap7sc7p5t
+ROW_HEIGHT = 270
+
+
+# NETLIST DOCTORS
+
+def reset_never_asserts(netlist: str) -> str:
+    """Tie the set pin of the core reset synchroniser high, so the core domain is never reset."""
+    pattern = re.compile(r"(\\u_core_reset\.chain\[\d\]\S*\s*\((?:[^;]*?))\.SETN\(rst_core_n\)", re.S)
+    result, count = pattern.subn(r"\1.SETN(1'b1)", netlist)
+    if count == 0:
+        sys.exit("make_bad_inputs: no core reset synchroniser flop found")
+    return result
+
+
+def flipped_gate(netlist: str) -> str:
+    """Turn the first two-input AND into an OR, a one-gate logic change."""
+    result, count = re.subn(r"\bAND2x2_ASAP7_75t_(L|SL)\b", r"OR2x2_ASAP7_75t_\1", netlist, count=1)
+    if count == 0:
+        sys.exit("make_bad_inputs: no AND2x2 cell to change")
+    return result
+
+
+def broken_chain(netlist: str) -> str:
+    """Cut chain 3 at its head by tying the first scan input low."""
+    result, count = re.subn(r"\.SI\(scan_in\[3\]\)", ".SI(1'b0)", netlist)
+    if count != 1:
+        sys.exit("make_bad_inputs: chain 3 has no single head flop")
+    return result
+
+
+# SYNTHETIC LAYOUTS
+
+def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
+    lines = [
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN pimc ;",
+        "UNITS DISTANCE MICRONS 1000 ;",
+        f"DIEAREA ( 0 0 ) ( {width_nm + 2 * 2160} {height_nm + 2 * 2160} ) ;",
+    ]
+    for row in range(rows):
+        orient = "N" if row % 2 == 0 else "FS"
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 2160 {2160 + row * ROW_HEIGHT} {orient} DO {sites} BY 1 STEP {SITE_WIDTH} 0 ;")
+    return lines
+
+
+def inverter_def(cells: int, slvt_share: float, width_um: float, height_um: float) -> str:
+    rows = int(height_um * 1000) // ROW_HEIGHT
+    sites = int(width_um * 1000) // SITE_WIDTH
+    lines = def_header(sites * SITE_WIDTH, rows * ROW_HEIGHT, rows, sites)
+    lines.append(f"COMPONENTS {cells} ;")
+    slvt_cells = round(cells * slvt_share)
+    for index in range(cells):
+        vt = "SL" if index < slvt_cells else "L"
+        x = 2160 + (index % sites) * SITE_WIDTH
+        y = 2160 + ((index // sites) % rows) * ROW_HEIGHT
+        lines.append(f"    - cell_{index} INVx1_ASAP7_75t_{vt} + PLACED ( {x} {y} ) N ;")
+    lines += ["END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def weak_clock_tree(flops: int = 400) -> str:
+    """One BUFx2 drives the clock pin of every flop, spread over a 100 um square."""
+    rows = 370
+    sites = 1850
+    lines = def_header(sites * SITE_WIDTH, rows * ROW_HEIGHT, rows, sites)
+    generator = random.Random(7)
+    lines.append(f"COMPONENTS {flops + 1} ;")
+    lines.append("    - clock_buffer BUFx2_ASAP7_75t_L + PLACED ( 50000 50000 ) N ;")
+    for index in range(flops):
+        x = 2160 + generator.randrange(sites - 20) * SITE_WIDTH
+        y = 2160 + generator.randrange(rows) * ROW_HEIGHT
+        lines.append(f"    - flop_{index} DFFHQNx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;")
+    lines.append("END COMPONENTS")
+    lines.append("PINS 1 ;")
+    lines.append("    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL")
+    lines.append("      + LAYER M5 ( -16 0 ) ( 16 32 ) + PLACED ( 50000 0 ) N ;")
+    lines.append("END PINS")
+    lines.append(f"NETS {flops + 2} ;")
+    lines.append("    - clk_core ( PIN clk_core ) ( clock_buffer A ) + USE CLOCK ;")
+    loads = " ".join(f"( flop_{index} CLK )" for index in range(flops))
+    lines.append(f"    - clock_tree ( clock_buffer Y ) {loads} + USE CLOCK ;")
+    for index in range(flops):
+        lines.append(f"    - flop_{index}_q ( flop_{index} QN ) ( flop_{index} D ) + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+NETLIST_DOCTORS = {
+    "reset_never_asserts": reset_never_asserts,
+    "flipped_gate": flipped_gate,
+    "broken_chain": broken_chain,
+}
+
+LAYOUTS = {
+    "crowded_core": lambda: inverter_def(2000, 0.0, 10.8, 10.1),       # about 80% utilisation
+    "slvt_heavy": lambda: inverter_def(2000, 0.40, 20.0, 20.0),        # 40% SLVT
+    "oversized": lambda: inverter_def(100001, 0.0, 150.0, 107.0),      # one cell over the ceiling
+    "weak_clock_tree": weak_clock_tree,
+}
+
+
+def main() -> None:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=sorted(NETLIST_DOCTORS) + sorted(LAYOUTS))
+    parser.add_argument("output")
+    parser.add_argument("--source", help="netlist to doctor")
+    args = parser.parse_args()
+
+    if args.kind in NETLIST_DOCTORS:
+        if not args.source:
+            sys.exit(f"make_bad_inputs: {args.kind} needs --source")
+        text = NETLIST_DOCTORS[args.kind](pathlib.Path(args.source).read_text())
+    else:
+        text = LAYOUTS[args.kind]()
+    output = pathlib.Path(args.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(text)
+    print(f"make_bad_inputs: {args.kind} written to {output}")
+
+
+if __name__ == "__main__":
+    main()
