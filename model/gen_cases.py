@@ -396,7 +396,7 @@ def bist():
     )
     case.regs.append((CTRL, 0x0000))
     case.ring_write(8, CTRL, 0x0004)
-    case.bist_finish = 308
+    case.bist_finish = 398
     for addr in (STATUS, BIST_FAIL):
         case.ring_read(enable_at - 1, addr)
     case.ring_write(enable_at, CTRL, CTRL_RUN)
