@@ -153,9 +153,9 @@ Monitor
     underrun or overrun sample), fed in every slot while enabled and cleared
     only at enable. The excitation is low when ``acc_exc >> 6`` is below
     ``EXC_THRESHOLD``. With the cases' carriers (RMS 0.22 of full scale,
-    ``SHIFT`` = 0x0331) ``acc_exc >> 6`` lies between 7,000 and 29,000, and a
-    muted carrier takes it from there to the reset value of 0x0010 in about
-    430 samples.
+    ``SHIFT`` = 0x0331) ``acc_exc >> 6`` lies between 7,000 and 29,000. A
+    muted carrier freezes the filter about 460 samples later at the reset
+    value of 0x0010, and about 150 samples later at 0x0800.
 19. ``CTRL.inject`` sets a pending inject while the filter is enabled. The
     next checked sample takes it into its cause and clears it. Disabling the
     filter or a new enable drops it.
@@ -248,6 +248,34 @@ the figures below.
      - cold restart at sample 257 (cause 0x0100)
    * - ``muted``, ``stopped``, ``delay_limits``, ``bist``, ``back_to_back``
      - none
+
+Unit bench
+----------
+
+``tests/control/run.sh`` builds ``tests/control/tb_control.sv`` in Verilator
+and runs model cases on the core-domain datapath: the three control modules
+with the register file (accessed at its core-side port, without the ring),
+both alignment lines, the basis generator, the engine and the output stage.
+The bench paces the downlink as ``tests/cases/README.rst`` describes, with
+a random phase per sample, and compares every ``ul_out`` word and every
+register read. ``ENGINE_RTL`` and ``CASES`` name another engine and case
+folder, and ``PIMC_ENGINE_MODEL`` lets ``gen_cases.py`` write matching cases
+for it. The ``bist`` case is left out because the bench holds BIST off.
+
+Until the engine RTL is complete, the bench ran with a simplified engine of
+the same ports and commands (estimate and state formed by additions), with
+cases written for it by the block model. Both simulators gave the results
+below for seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - result
+   * - ``workload``, ``back_to_back``, ``rollback``, ``repeat``, ``power_window``, ``muted``, ``stopped``, ``overrun``, ``delay_limits``
+     - pass; the simplified engine trips the power window every 64 samples, so these runs also cover 3 to 23 cold restarts each
+   * - ``ring``
+     - fails on the reset value of ``INIT_ENERGY``: the register file gives 0x0100, the interface 0x0400
 
 Control RTL ports
 -----------------
