@@ -261,6 +261,10 @@ a random phase per sample, and compares every ``ul_out`` word and every
 register read. ``ENGINE_RTL`` and ``CASES`` name another engine and case
 folder, and ``PIMC_ENGINE_MODEL`` lets ``gen_cases.py`` write matching cases
 for it. The ``bist`` case is left out because the bench holds BIST off.
+``gen_cases.py --random N --out DIR`` writes N mixed cases of 600 samples
+with random delays, bursts, mutes, stopped carriers, injects, restarts,
+disables, ``POWER_LIMIT``, ``SHIFT`` and ``CKPT_INTERVAL`` values, for the
+unit bench only.
 
 Until the engine RTL is complete, the bench ran with a simplified engine of
 the same ports and commands (estimate and state formed by additions), with
@@ -276,6 +280,11 @@ below for seeds 1 to 4.
      - pass; the simplified engine trips the power window every 64 samples, so these runs also cover 3 to 23 cold restarts each
    * - ``ring``
      - fails on the reset value of ``INIT_ENERGY``: the register file gives 0x0100, the interface 0x0400
+   * - 120 mixed cases
+     - pass in Verilator, and every fourth of them also in the other simulator
+
+The mixed cases found one fault, in the bench itself: a burst ran past the
+end of the downlink file by up to seven words.
 
 Control RTL ports
 -----------------

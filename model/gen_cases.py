@@ -182,9 +182,8 @@ class Case:
                 lead_entries.append([STOP, 0, (self.stop[k] << 8) | k])
         scenario = sorted(lead_entries + self.scenario, key=lambda e: (e[1], e[0] == RING_READ))
         regs = [(addr << 16) | value for addr, value in self.regs]
-        dl_words = self.samples + self.lead + 8
-        write_hex(os.path.join(folder, "dl0.hex"), self.dl[0][:dl_words], 8)
-        write_hex(os.path.join(folder, "dl1.hex"), self.dl[1][:dl_words], 8)
+        write_hex(os.path.join(folder, "dl0.hex"), self.dl[0], 8)
+        write_hex(os.path.join(folder, "dl1.hex"), self.dl[1], 8)
         write_hex(os.path.join(folder, "ul_in.hex"), self.ul, 8)
         write_hex(os.path.join(folder, "ul_out.hex"), self.out, 8)
         write_hex(os.path.join(folder, "regs.hex"), regs, 6)
@@ -406,6 +405,48 @@ def bist():
     return case
 
 
+def random_case(seed):
+    """Mixed events for the unit bench: injects, restarts, bursts, mutes, stops and register writes."""
+    rng = np.random.default_rng(1000 + seed)
+    delays = (int(rng.integers(2, 256)), int(rng.integers(2, 256)))
+    case = Case(f"random_{seed}", 2000 + seed, 600, lead=max(delays) + int(rng.integers(0, 8)), delays=delays)
+    for k in range(2):
+        if rng.random() < 0.5:
+            first = int(rng.integers(case.lead, case.lead + 500))
+            for index in range(first, min(len(case.dl[k]), first + int(rng.integers(50, 300)))):
+                case.dl[k][index] = 0
+    case.make_uplink()
+    case.regs.append((CKPT_INTERVAL, int(rng.integers(0, 5))))
+    case.regs.append((REPEAT_WINDOW, int(rng.integers(0, 80))))
+    case.regs.append((EXC_THRESHOLD, int(rng.choice([0x0010, 0x0400, 0x1000]))))
+    case.regs.append((CTRL, CTRL_RUN))
+    for _ in range(int(rng.integers(2, 8))):
+        sample = int(rng.integers(1, 600))
+        choice = rng.integers(0, 7)
+        if choice == 0:
+            case.ring_write(sample, CTRL, 0x0013)
+        elif choice == 1:
+            case.ring_write(sample, CTRL, 0x000B)
+        elif choice == 2:
+            case.ring_write(sample, CTRL, int(rng.choice([0x0001, 0x0003])))
+        elif choice == 3:
+            case.ring_write(sample, POWER_LIMIT, int(rng.choice([0x0000, 0x0010, 0x0200])))
+        elif choice == 4:
+            case.ring_write(sample, CTRL, 0x0000)
+            case.ring_write(sample + int(rng.integers(1, 20)), CTRL, CTRL_RUN)
+        elif choice == 5:
+            case.at(BURST, sample, int(rng.integers(1, 300)))
+        else:
+            case.ring_write(sample, SHIFT, int(rng.integers(0, 0x800)) & 0x0777)
+    if rng.random() < 0.3:
+        k = int(rng.integers(0, 2))
+        case.stop[k] = int(rng.integers(case.lead + 100, case.lead + 600))
+    for sample in sorted({int(x) for x in rng.integers(0, 600, 6)}):
+        for addr in (STATUS, CAUSE, IRQ, ROLLBACKS, RESTARTS, UNDERRUNS, EVENT_SAMPLE, EVENT_CAUSE):
+            case.ring_read(sample, addr)
+    return case
+
+
 BUILDERS = [workload, back_to_back, rollback, repeat, power_window, muted, stopped, overrun,
             delay_limits, ring, bist]
 
@@ -415,7 +456,18 @@ def main():
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--only", action="append")
     parser.add_argument("--out", default=CASES, help="folder for the cases")
+    parser.add_argument("--random", type=int, default=0, help="write this many mixed cases instead")
     args = parser.parse_args()
+    if args.random:
+        for seed in range(args.random):
+            case = random_case(seed)
+            try:
+                case.simulate()
+            except SystemExit as reason:
+                print(f"skipped: {reason}")
+                continue
+            case.write(args.out)
+        return
     for builder in BUILDERS:
         if args.only and builder.__name__ not in args.only:
             continue

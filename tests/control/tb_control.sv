@@ -449,11 +449,15 @@ module tb_control;
     dl_valid[k] = 1'b0;
   endtask
 
+  function automatic bit may_send(input int k, input int target);
+    return sent[k] < target && sent[k] < dl_count[k] && !(stop_at[k] >= 0 && sent[k] >= stop_at[k]);
+  endfunction
+
   task automatic send_burst(input int count);
     for (int k = 0; k < 2; k++) begin
       int target = sent[k] + count;
-      while (sent[k] < target && sent[k] < dl_count[k] && !(stop_at[k] >= 0 && sent[k] >= stop_at[k])) begin
-        for (int group = 0; group < 8 && sent[k] < target; group++) begin
+      while (may_send(k, target)) begin
+        for (int group = 0; group < 8 && may_send(k, target); group++) begin
           @(negedge clk);
           dl_valid[k] = 1'b1;
           dl_data[k] = (k == 0) ? dl0_words[sent[k] + 1] : dl1_words[sent[k] + 1];
