@@ -346,10 +346,9 @@ class Engine:
         c_fixed, over_c = to_fixed(c, PRED_FRAC)
         overflow |= over_c
 
-        # forward energy and extended likelihood
+        # forward energy
         power_f = mul(ef, ef, conj_b=True, real=True)
         alpha = add(forget(self.alpha[i], lam), mul(self.gamma, power_f))
-        gamma_ext = add(self.gamma_inv, mul(ef, c, real=True))
 
         # backward error, direct and from the gain
         sum_re, sum_im = dot(b, x_new)
@@ -359,9 +358,11 @@ class Engine:
         ebg = mul(beta_prev, last, conj_b=True)
         mismatch = add(eb, ebg, negate_b=True)
 
-        # likelihood variable from the direct backward error
+        # likelihood variable from the direct backward error; the stage's
+        # change is formed first so that the running sum is one add per stage
         power_b = mul(eb, eb, conj_b=True, real=True)
-        gamma_inv = add(gamma_ext, mul(power_b, self.rbeta[i]), negate_b=True)
+        delta = add(mul(ef, c, real=True), mul(power_b, self.rbeta[i]), negate_b=True)
+        gamma_inv = add(self.gamma_inv, delta)
         gamma = recip(gamma_inv)
 
         # gain and backward predictor
@@ -414,8 +415,12 @@ class Engine:
         self.beta[i] = beta
         self.gamma = gamma
         self.gamma_inv = gamma_inv
-        self._log("stage%d" % i, dict(ef=ef, c=c, eb=eb, last=last, gamma=gamma,
-                                      gamma_inv=gamma_inv, alpha=alpha, beta=beta))
+        if self.trace is not None:
+            named = dict(ef=ef, c=c, gef=gef, pf=power_f, eb=eb, last=last, ebg=ebg, mis=mismatch,
+                         pb=power_b, gi=gamma_inv, g=gamma, geb=geb, alpha=alpha, beta=beta,
+                         ralpha=self.ralpha[i], rbeta=self.rbeta[i], mp=mismatch_power)
+            for name, value in named.items():
+                self.trace.append(("%s%d" % (name, i), value))
         return flags
 
     # COMMANDS
@@ -430,8 +435,10 @@ class Engine:
         d_re = signed(d_word, 16)
         d_im = signed(d_word >> 16, 16)
         error = norm(d_re - self.estimate[0], d_im - self.estimate[1], 0)
+        self._log("err", error)
         if run_weights:
             ge = mul(self.gamma, error)
+            self._log("ge", ge)
             for p in range(self.slots):
                 w, over_w = lane_update(self.w[p], self.gain[p], ge, PRED_FRAC - WEIGHT_FRAC)
                 self.w[p] = w
