@@ -385,7 +385,10 @@ Verification
 
 The unit benches are in ``tests/control_ring`` and run with ``make`` there,
 in Verilator from random flop values and in the simulator, for seeds 1 to 4.
-Both benches were run so, and every run passed.
+``ring_late`` is the ring bench built with a synchroniser model whose first
+stage takes a changing bit one edge late at random, as a metastable flop
+that resolves to the old value would. All three were run so, and every run
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +399,9 @@ Both benches were run so, and every run passed.
      - result per seed
    * - ``tb_ring``
      - reset values of every address, every RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, core and ring reset sweeps, an access in the first cycle after each reset
+     - about 22,100 checks, 0 failed
+   * - ``tb_ring`` with late synchronisers
+     - the same, with the crossing's order of arrival varied by one edge on every synchroniser
      - about 22,100 checks, 0 failed
    * - ``tb_mbist``
      - the March sequence operation by operation, cycle count, a stuck-at, a rising-transition or an address-alias fault in each macro, two faults at once, start while busy, reset during a run, the idle clock gate, the test enable
@@ -441,7 +447,14 @@ counts below are from seed 1 in Verilator.
      - 35
 
 With an idle ring, byte 0 of the response left the node 10 ring cycles after
-request byte 3 arrived, in every run (a byte passing through takes 1).
+request byte 3 arrived in every run with the plain synchronisers, and 10 to
+12 with the late ones (a byte passing through takes 1).
+
+The late synchronisers are needed to see the hazard that the two-cycle rule
+in ``HS_RELEASE`` removes. With that rule taken out of a copy of the node,
+the plain bench still passed all four seeds, while the late bench failed 1
+to 3 reads per seed in six seeds out of six (a read during a core reset
+answered with status 0 and data 0).
 
 Each module alone was synthesized at the slow corner (SS, 0.63 V, 100 C)
 with ideal clocks and wires: the register file has 1,256 cells and 193 ps of
@@ -451,10 +464,7 @@ budgets, met by 5.1 ns.
 
 Not checked here:
 
-- Metastability is not modelled. A synchroniser flop in simulation takes the
-  value at the edge, so the benches cover every order of arrival at the
-  crossing but not a flop that resolves late. The two-cycle rules above come
-  from reasoning about that case.
+- A synchroniser that resolves more than one edge late is not modelled.
 - The BIST bench uses behavioural stand-ins of the wrappers. The real
   wrappers are exercised with this controller only by the top-level bench.
 - No run on a netlist.

@@ -9,10 +9,18 @@ SEEDS ?= 1 2 3 4
 
 ring_FILES  := tb_ring.sv $(RTL)/pimc_ring_node.sv $(RTL)/pimc_ring_cdc.sv $(RTL)/pimc_regfile.sv \
                $(RTL)/pimc_sync.sv $(RTL)/pimc_reset_sync.sv
+ring_TOP    := tb_ring
+
+# The same bench with synchronisers that resolve a changing input one edge late at random.
+ring_late_FILES := tb_ring.sv $(RTL)/pimc_ring_node.sv $(RTL)/pimc_ring_cdc.sv $(RTL)/pimc_regfile.sv \
+                   pimc_sync_metastable.sv $(RTL)/pimc_reset_sync.sv
+ring_late_TOP   := tb_ring
+
 mbist_FILES := tb_mbist.sv bist_macro_standin.sv $(RTL)/pimc_mbist.sv $(RTL)/pimc_clock_gate.sv \
                $(RTL)/models/ICGx1_ASAP7_75t_L.sv
+mbist_TOP   := tb_mbist
 
-TESTS := ring mbist
+TESTS := ring ring_late mbist
 
 LINT_MODULES := pimc_ring_node pimc_ring_cdc pimc_regfile pimc_mbist
 LINT_FILES   := $(RTL)/pimc_ring_node.sv $(RTL)/pimc_ring_cdc.sv $(RTL)/pimc_regfile.sv $(RTL)/pimc_mbist.sv \
@@ -39,9 +47,9 @@ verilator:
 verilator-one:
 	@mkdir -p $(BUILD)/$(TEST)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-	    -j $(JOBS) --top-module tb_$(TEST) -Mdir $(BUILD)/$(TEST)/verilator $($(TEST)_FILES) > $(BUILD)/$(TEST)/verilator.log 2>&1
+	    -j $(JOBS) --top-module $($(TEST)_TOP) -Mdir $(BUILD)/$(TEST)/verilator $($(TEST)_FILES) > $(BUILD)/$(TEST)/verilator.log 2>&1
 	@$(foreach seed,$(SEEDS),echo "== $(TEST) seed $(seed) (verilator)" && \
-	    $(BUILD)/$(TEST)/verilator/Vtb_$(TEST) +seed=$(seed) +verilator+seed+$(seed) +verilator+rand+reset+2 \
+	    $(BUILD)/$(TEST)/verilator/V$($(TEST)_TOP) +seed=$(seed) +verilator+seed+$(seed) +verilator+rand+reset+2 \
 	    > $(BUILD)/$(TEST)/verilator_$(seed).log 2>&1; \
 	    status=$$?; grep -E "passed|FAIL|latency|cycles from|rror" $(BUILD)/$(TEST)/verilator_$(seed).log; test $$status -eq 0 &&) true
 
@@ -58,7 +66,7 @@ endif
 simulator-one:
 	@mkdir -p $(BUILD)/$(TEST)/simulator
 	@$(foreach seed,$(SEEDS),echo "== $(TEST) seed $(seed) (simulator)" && \
-	    (cd $(BUILD)/$(TEST)/simulator && $(call SIM_RUN,$(abspath $($(TEST)_FILES)),tb_$(TEST)) +seed=$(seed)) \
+	    (cd $(BUILD)/$(TEST)/simulator && $(call SIM_RUN,$(abspath $($(TEST)_FILES)),$($(TEST)_TOP)) +seed=$(seed)) \
 	    > $(BUILD)/$(TEST)/simulator_$(seed).log 2>&1; \
 	    status=$$?; grep -E "passed|FAIL|latency|cycles from|rror" $(BUILD)/$(TEST)/simulator_$(seed).log; test $$status -eq 0 &&) true
 
