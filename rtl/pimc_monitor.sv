@@ -211,14 +211,14 @@ module pimc_monitor (
 
   // MAGNITUDES
 
-  logic [36:0] square_sum;
+  logic [35:0] square_sum;
   logic [24:0] magnitude_sum;
   logic [15:0] magnitude;
   logic [15:0] mag_in;
   logic [15:0] mag_out;
   logic [15:0] mag_exc;
 
-  assign magnitude_sum = 25'((square_sum + 37'(unsigned'(product))) >> 12);
+  assign magnitude_sum = 25'((37'(square_sum) + 37'(unsigned'(product))) >> 12);
   assign magnitude = (magnitude_sum > 25'd65535) ? 16'hFFFF : magnitude_sum[15:0];
 
   always_ff @(posedge clk) begin
@@ -229,15 +229,15 @@ module pimc_monitor (
       mag_exc <= '0;
     end else if (power_job) begin
       case (step)
-        4'd3: square_sum <= 37'(unsigned'(product));
+        4'd3: square_sum <= unsigned'(product);
         4'd4: mag_in <= magnitude;
-        4'd5: square_sum <= 37'(unsigned'(product));
+        4'd5: square_sum <= unsigned'(product);
         4'd6: mag_out <= magnitude;
         default: ;
       endcase
     end else if (exc_job) begin
       case (step)
-        4'd3: square_sum <= 37'(unsigned'(product));
+        4'd3: square_sum <= unsigned'(product);
         4'd4: mag_exc <= magnitude;
         default: ;
       endcase

@@ -88,7 +88,10 @@ module pimc_sample_ctrl #(
   logic ready_q;
   logic transfer;
   logic paired;
-  logic [4:0] idle_timer;
+  localparam int IDLE_BITS = $clog2(IDLE_SLOT);
+  localparam int READ_BITS = $clog2(READ_WAIT);
+
+  logic [IDLE_BITS-1:0] idle_timer;
 
   assign enabled = cfg_enable && !bist_busy;
 
@@ -109,7 +112,7 @@ module pimc_sample_ctrl #(
 
   logic [2:0] mode;
   logic       command_pending;
-  logic [3:0] read_timer;
+  logic [READ_BITS-1:0] read_timer;
   logic       read_waiting;
   logic       read_issued;
   logic       done0_seen;
@@ -194,17 +197,17 @@ module pimc_sample_ctrl #(
     end else begin
       ready_q <= !transfer && !out_full
                  && (((state_next == S_IDLE) && (state != S_SLOT) && (state != S_DECIDE))
-                     || ((state_next == S_OFF) && (state == S_OFF) && (idle_timer == 5'd0)));
+                     || ((state_next == S_OFF) && (state == S_OFF) && (idle_timer == '0)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle_timer <= 5'd0;
+      idle_timer <= '0;
     end else if (transfer && (state == S_OFF)) begin
-      idle_timer <= 5'(IDLE_SLOT - 1);
-    end else if (idle_timer != 5'd0) begin
-      idle_timer <= idle_timer - 5'd1;
+      idle_timer <= IDLE_BITS'(IDLE_SLOT - 1);
+    end else if (idle_timer != '0) begin
+      idle_timer <= idle_timer - 1'b1;
     end
   end
 
@@ -320,7 +323,7 @@ module pimc_sample_ctrl #(
     end else begin
       rd_req <= 1'b0;
       if (take) begin
-        read_timer <= 4'(READ_WAIT - 1);
+        read_timer <= READ_BITS'(READ_WAIT - 1);
         read_waiting <= 1'b1;
         read_issued <= 1'b0;
         done0_seen <= 1'b0;
@@ -328,12 +331,12 @@ module pimc_sample_ctrl #(
         read_reported <= 1'b0;
       end else begin
         if (read_waiting) begin
-          if (read_timer == 4'd0) begin
+          if (read_timer == '0) begin
             read_waiting <= 1'b0;
             read_issued <= 1'b1;
             rd_req <= 1'b1;
           end else begin
-            read_timer <= read_timer - 4'd1;
+            read_timer <= read_timer - 1'b1;
           end
         end
         if (read_issued && rd_done0) begin
