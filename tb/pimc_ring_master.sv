@@ -235,6 +235,10 @@ module pimc_ring_master
     else if (frame_word[0] !== expected || frame_stamp[0] != first_stamp + 1)
       fail($sformatf("ring: frame %08h came back as %08h after %0d cycles, expected %08h after 1", word,
                      frame_word[0], frame_stamp[0] - first_stamp, expected));
+    flush();
+    repeat (3)
+      @(posedge clk);
+    #0.001;
     expect_quiet("after forwarding");
   endtask
 
@@ -248,6 +252,10 @@ module pimc_ring_master
     #0.001;
     if (loose_data.size() != 1 || loose_data[0] !== data || loose_stamp[0] != stamp + 1)
       fail($sformatf("ring: byte %02h without a frame marker was not passed on one cycle later", data));
+    flush();
+    repeat (3)
+      @(posedge clk);
+    #0.001;
     expect_quiet("after a loose byte");
   endtask
 

@@ -35,8 +35,8 @@ module pimc_stream_sink
   // CHECK
   always @(posedge clk) begin
     if (waiting && (tvalid !== 1'b1 || tdata !== waiting_data))
-      fail($sformatf("ul_out: word %s withdrawn or changed to %s while tready was low", hex_word(waiting_data),
-                     hex_word(tdata)));
+      fail_rule("ul_out stable", $sformatf("ul_out: word %s withdrawn or changed to %s while tready was low",
+                                           hex_word(waiting_data), hex_word(tdata)));
     waiting = 0;
 
     if (tvalid === 1'b1 && tready === 1'b1) begin
@@ -48,7 +48,7 @@ module pimc_stream_sink
           if (mismatches <= mismatch_print_limit)
             $display("MISMATCH ul_out sample %0d: got %s expected %s (ul_in %s)", expected_index[0],
                      hex_word(tdata), hex_word(expected[0]), hex_word(source_word[0]));
-          fail($sformatf("ul_out sample %0d differs from the expected word", expected_index[0]));
+          fail_rule("ul_out data", $sformatf("ul_out sample %0d differs from the expected word", expected_index[0]));
         end
         if (expected_index[0] >= power_from) begin
           output_power += sample_power(tdata);

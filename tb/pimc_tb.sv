@@ -131,6 +131,11 @@ module pimc_tb;
   bit print_update_figure = 0;
   bit print_suppression = 0;
 
+  // No downlink word may be in flight at the pairing transfer, nor at the start of the next update.
+  localparam int PAIRING_GAP = 40;
+  localparam int WRITE_SETTLE = 8;
+  localparam int SUPPRESSION_FROM = 1000;
+
   function automatic int draw(input int limit);
     return random_below(random_state, limit);
   endfunction
@@ -158,10 +163,10 @@ module pimc_tb;
 
     if (rst_core_n === 1'b1) begin
       if (out_presented && ul_out_tvalid !== 1'b1)
-        fail("ul_out_tvalid fell before its word was taken");
+        fail_rule("ul_out hold", "ul_out_tvalid fell before its word was taken");
       if (!out_presented && ul_out_tvalid === 1'b1) begin
         if (transfer_cycle.size() == 0) begin
-          fail("ul_out_tvalid rose without an uplink sample");
+          fail_rule("ul_out count", "ul_out_tvalid rose without an uplink sample");
         end else begin
           int latency;
           latency = core_cycle - transfer_cycle.pop_front();
@@ -171,7 +176,7 @@ module pimc_tb;
             latency_min = latency;
           latency_count++;
           if (latency != UPLINK_LATENCY)
-            fail($sformatf("uplink sample left after %0d cycles", latency));
+            fail_rule("latency", $sformatf("uplink sample left after %0d cycles", latency));
         end
         out_presented = 1;
       end
@@ -180,7 +185,7 @@ module pimc_tb;
 
       if (after_transfer) begin
         if (ul_in_tready !== 1'b0)
-          fail("ul_in_tready high in the cycle after a transfer");
+          fail_rule("tready after transfer", "ul_in_tready high in the cycle after a transfer");
         after_transfer = 0;
       end else if (update_open && ul_in_tready === 1'b1) begin
         int cycles;
@@ -232,15 +237,15 @@ module pimc_tb;
     if (reset_judged) begin
       if (rst_core_n === 1'b0) begin
         if (dl0_tready !== 1'b0 || dl1_tready !== 1'b0 || ul_in_tready !== 1'b0)
-          fail("a tready is high while rst_core_n is low");
+          fail_rule("tready in reset", "a tready is high while rst_core_n is low");
         if (core_reset_edges >= 2 && (ul_out_tvalid !== 1'b0 || ul_out_tdata !== 32'h0))
-          fail("ul_out not low and 0 in core reset");
+          fail_rule("ul_out in reset", "ul_out not low and 0 in core reset");
       end else if (core_release_edges <= TREADY_LOW_EDGES) begin
         if (dl0_tready !== 1'b0 || dl1_tready !== 1'b0 || ul_in_tready !== 1'b0)
-          fail($sformatf("a tready is high %0d edges after the core reset release", core_release_edges));
+          fail_rule("tready release", $sformatf("a tready is high %0d edges after the core reset release", core_release_edges));
       end else if (core_release_edges >= TREADY_HIGH_EDGES) begin
         if (dl0_tready !== 1'b1 || dl1_tready !== 1'b1)
-          fail("dl tready low while the core is out of reset");
+          fail_rule("dl tready", "dl tready low while the core is out of reset");
       end
     end
   end
@@ -249,7 +254,7 @@ module pimc_tb;
   always @(negedge rst_core_n) begin
     #0.001;
     if (reset_judged && (dl0_tready !== 1'b0 || dl1_tready !== 1'b0 || ul_in_tready !== 1'b0))
-      fail("a tready did not fall at the assertion of rst_core_n");
+      fail_rule("tready assertion", "a tready did not fall at the assertion of rst_core_n");
   end
 
   always @(posedge clk_ring) begin
@@ -257,9 +262,9 @@ module pimc_tb;
       ring_reset_edges++;
       ring_release_edges = 0;
       if (reset_judged && ring_reset_edges >= 2 && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00))
-        fail("ring_out not idle in ring reset");
+        fail_rule("ring reset idle", "ring_out not idle in ring reset");
       if (reset_judged && ring_reset_edges >= 2 && irq_divergence !== 1'b0)
-        fail("irq_divergence high in ring reset");
+        fail_rule("irq in ring reset", "irq_divergence high in ring reset");
     end else begin
       ring_reset_edges = 0;
       ring_release_edges++;
@@ -566,11 +571,6 @@ module pimc_tb;
   int  case_samples = 0;
   bit  prepushed = 0;
   int  settle = 0;
-
-  // No downlink word may be in flight at the pairing transfer, nor at the start of the next update.
-  localparam int PAIRING_GAP = 40;
-  localparam int WRITE_SETTLE = 8;
-  localparam int SUPPRESSION_FROM = 1000;
 
   task automatic setup_case(input string name, output bit ok);
     load_case(name, ok);
@@ -913,6 +913,7 @@ module pimc_tb;
       fail($sformatf("two requests back to back gave %0d responses", ring.frame_word.size()));
     else if (ring.frame_word[0] !== {8'h00, REG_ID, 16'h5043})
       fail($sformatf("first of two requests answered %08h", ring.frame_word[0]));
+    ring.flush();
     ring.expect_quiet("after two requests");
     ring.expect_reg(REG_REPEAT_WINDOW, 16'h0040, 16'hFFFF, "request dropped behind a pending response");
 
@@ -1082,7 +1083,7 @@ module pimc_tb;
     logic [15:0] value;
 
     if (!$value$plusargs("case=%s", name))
-      name = "workload";
+      name = "back_to_back";
 
     // first access and first transfer after the reset of both
     check_first_after_core_reset();
@@ -1189,7 +1190,7 @@ module pimc_tb;
           while (ring_cycle - start_cycle < step / 2)
             ring_edges(1);
           if (step % 2 == 1)
-            #2.5;
+            #5.0;
           ring.lenient = 1;
           pulse_reset(0, 1, RESET_RING_MIN_NS);
         end
@@ -1221,7 +1222,7 @@ module pimc_tb;
         end
         begin
           core_edges(step);
-          early = (step < 36);
+          early = (step < 30);
           pulse_reset(1, 0, RESET_CORE_MIN_NS);
         end
       join

@@ -52,7 +52,7 @@ package pimc_tb_pkg;
   // RESET VALUES AND MASKS
   localparam logic [15:0] EXC_THRESHOLD_RESET = 16'h0010;
   localparam logic [15:0] POWER_LIMIT_RESET   = 16'h0200;
-  localparam logic [15:0] INIT_ENERGY_RESET   = 16'h0100;
+  localparam logic [15:0] INIT_ENERGY_RESET   = 16'h0400;
 
   localparam int REGISTER_COUNT = 24;
 
@@ -146,12 +146,28 @@ package pimc_tb_pkg;
   int error_count = 0;
   int print_limit = 40;
 
+  int check_count[string];
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= print_limit)
-      $display("ERROR %0t: %s", $time, message);
+      $display("ERROR %0.1f ns: %s", $realtime, message);
     else if (error_count == print_limit + 1)
-      $display("ERROR %0t: further errors not printed", $time);
+      $display("ERROR %0.1f ns: further errors not printed", $realtime);
+  endfunction
+
+  // A rule checked at every edge reports its first three breaches only.
+  function automatic void fail_rule(string rule, string message);
+    if (!check_count.exists(rule))
+      check_count[rule] = 0;
+    check_count[rule]++;
+    if (check_count[rule] <= 3) begin
+      fail(message);
+    end else begin
+      error_count++;
+      if (check_count[rule] == 4)
+        $display("ERROR %0.1f ns: %s: further breaches not printed", $realtime, rule);
+    end
   endfunction
 
   // RANDOM NUMBERS

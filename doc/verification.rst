@@ -1,0 +1,220 @@
+Verification of the PIM canceller
+=================================
+
+The top-level testbench ``pimc_tb`` drives ``pimc`` only at its ports and
+judges it against *Interface of the PIM canceller* and the expected outputs
+of the reference model. It was written from those documents and from the
+case format in ``tests/cases/README.rst``, without reference to the RTL. The
+same bench runs in Verilator (``--binary --timing``) and in the simulator
+named in ``tools/README.rst``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``tb/pimc_tb.sv``
+     - clocks, resets, the device, the rule monitors, the case player and the runs
+   * - ``tb/pimc_tb_pkg.sv``
+     - register map, reset values and masks, timing rules, error counting, random numbers
+   * - ``tb/pimc_ring_master.sv``
+     - ring master on ``clk_ring``: requests, responses, forwarding checks
+   * - ``tb/pimc_stream_source.sv``
+     - AXI4-Stream source for ``dl0``, ``dl1`` and ``ul_in``, at most 8 downlink words back to back
+   * - ``tb/pimc_stream_sink.sv``
+     - ``ul_out`` sink with random or forced backpressure and word-by-word comparison
+   * - ``tb/runs.txt``
+     - the plusargs of every run, one run a line
+
+``clk_core`` takes its period from ``+period_ns`` (1.085 ns by default).
+``clk_ring`` and ``clk_scan`` run at 10 ns, started 3.7 ns and 1.3 ns after
+time 0, so the ring edges walk across the core cycle. ``test_mode`` and
+``scan_en`` stay at 0. Stimulus changes at falling edges and the monitors
+sample at rising edges, so no race with gated clocks inside the device can
+move a transfer.
+
+Long tasks (a ring access, a range of case samples) are served by one process
+each, and callers only post a request. Verilator inlines every task at each
+call site, and without this the bench took seven minutes to build.
+
+Case player
+^^^^^^^^^^^
+
+A model case is played from a reset of both domains. The player writes
+``regs.hex`` over the ring, sends the lead words, waits 40 cycles, and then
+offers the uplink samples in order. For every sample it
+
+- carries out the kind 1 and kind 3 entries of that sample first (a kind 3
+  burst is followed by the same 40-cycle wait),
+- waits for ``ul_in_tready`` and a random gap of 0 to ``uplink_gap_max``
+  cycles, then offers the sample,
+- sends word ``lead + n`` of each carrier at a random cycle of the update
+  (0 to 99 cycles after the transfer, 0 to 39 in the back-to-back run), or at
+  the end of the update with an 8-cycle wait before the next sample,
+- holds ``ul_out_tready`` low for kind 4 entries and makes the kind 5 reads
+  once the update has ended.
+
+Every ``ul_out`` word is compared with ``ul_out.hex``. The first ten
+mismatches are printed with the input word, and the run stops after 20.
+Except in the figure runs, ``ul_out_tready`` is also low in a random 25% of
+cycles, which the case format allows.
+
+Rules checked at every edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These hold in every run from the first reset on. Each breach is an error, and
+a rule prints its first three breaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule
+     - check
+   * - uplink latency
+     - ``ul_out_tvalid`` first high exactly 3 edges after the ``ul_in`` transfer, one output per input, in order
+   * - output hold
+     - ``ul_out_tvalid`` and ``ul_out_tdata`` unchanged while ``ul_out_tready`` is low
+   * - uplink ready
+     - ``ul_in_tready`` low at the edge after every transfer
+   * - tready in reset
+     - ``dl0_tready``, ``dl1_tready`` and ``ul_in_tready`` low from the assertion of ``rst_core_n`` (checked 1 ps after it and at both clock edges) and at the first two edges after the release
+   * - downlink ready
+     - ``dl0_tready`` and ``dl1_tready`` high from the fifth edge after the release on
+   * - output in reset
+     - ``ul_out_tvalid`` low and ``ul_out_tdata`` 0 from the second edge of a core reset
+   * - ring in reset
+     - ``ring_out`` idle and ``irq_divergence`` low from the second ``clk_ring`` edge of a ring reset
+   * - ring responses
+     - byte 0 ``[7]`` 0, direction and address echoed, ``[3:0]`` 0, status not 3, a write echoes its data, frames never cut, the request bytes of this node leave as idle bytes
+   * - register status
+     - status 0 at every mapped address and 2 at every unmapped one
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - printed by
+   * - ``FIGURE update_cycles N``
+     - ``workload`` and ``back_to_back``, the largest number of edges from an ``ul_in`` transfer to ``ul_in_tready`` high again. Both runs keep ``ul_out_tready`` high and the downlink ahead, and reset nothing after the start.
+   * - ``FIGURE uplink_latency_cycles N``
+     - every run that streams, the largest ``ul_in`` to ``ul_out_tvalid`` latency
+   * - ``FIGURE uplink_latency_spread_cycles N``
+     - every run that streams, largest minus smallest latency
+   * - ``FIGURE suppression_db X``
+     - ``workload``, ``10 log10`` of the ``ul_in`` power over the ``ul_out`` power summed over samples 1000 to 1499
+
+Runs
+----
+
+Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
+``+period_ns=1.085``::
+
+    +test=workload +seed=1
+    +test=back_to_back +seed=2
+    +test=delay_limits +seed=3
+    +test=rollback +case=rollback,repeat +seed=4
+    +test=power_window +seed=5
+    +test=muted +seed=6
+    +test=stopped +seed=7
+    +test=overrun +seed=8
+    +test=ring +seed=9
+    +test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
+    +test=bist +seed=11
+    +test=bist +seed=12 +bist_fault=u_line1 +bist_expect=002
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``workload``
+     - The peak workload case (1500 samples, adaptation throughout, a checkpoint every sample) word by word, with its counter and ``CAUSE`` reads at the end. Gives ``update_cycles``, ``suppression_db`` and the power activity.
+     - DR-1, DR-2, DR-10, DR-11
+   * - ``back_to_back``
+     - The ``back_to_back`` case with each sample waiting with ``tvalid`` high, so it is taken at the first edge with ``ul_in_tready`` high. Gives the shortest possible sample spacing and ``update_cycles``.
+     - DR-1, DR-10
+   * - ``delay_limits``
+     - ``DELAY0`` = 2 and ``DELAY1`` = 255 with a lead of 256. Samples are offered every 120 cycles, and the downlink word of sample n goes out at cycle ``(7 n + 37 k) mod 112`` of the period for carrier k, so the phase at delay 2 steps through the whole update.
+     - DR-5, DR-17
+   * - ``rollback``
+     - The ``rollback`` case (inject before sample 200, one rollback, restore hold, ``EVENT_*``, ``IRQ`` and ``CAUSE`` clearing), then the ``repeat`` case (second inject inside ``REPEAT_WINDOW``, cold restart with ``CAUSE.repeat``).
+     - DR-3, DR-16
+   * - ``power_window``
+     - ``POWER_LIMIT`` = 0 before sample 300: the armed power window trips once and restarts cold with ``CAUSE`` bit 5.
+     - DR-3
+   * - ``muted``
+     - Carrier 1 sends zero words 216 to 515 with ``EXC_THRESHOLD`` = 0x0800: freeze without interrupt, weights kept, predictor re-init when the carrier returns.
+     - DR-4, DR-14
+   * - ``stopped``
+     - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt.
+     - DR-5, DR-15
+   * - ``overrun``
+     - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept.
+     - DR-5, DR-13
+   * - ``ring``
+     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, and enable clearing the counters but not ``CAUSE`` or ``IRQ``. Last, the model's ``ring`` case.
+     - DR-8
+   * - ``resets``
+     - Both resets together at 40 ns from a random start. After a core reset an uplink sample waiting through it is taken at the first edge with ``tready`` high and leaves unchanged, and a request whose byte 0 arrives 4 ``clk_ring`` edges after the release reads ``ID``. A ring reset of 20 ns inside an update of sample 20: the case goes on and every output still matches. A core reset of 40 ns inside an update of sample 15: every register at its reset value, 12 samples pass unchanged with both carriers streaming, then the case again from its start. Last, a ring reset at each of 32 half-cycle steps of a ``REPEAT_WINDOW`` write (the register holds the old or the new value, the old one when the reset came while the request arrived), and a core reset at each of 150 ``clk_core`` steps of a read or write (a response always arrives, status 1 with read data 0 or status 0 with the right data, status 1 when the reset came before the request was complete, reset values after).
+     - DR-6, DR-8
+   * - ``bist``
+     - The model's ``bist`` case (BIST before sample 8 with both carriers streaming, ``STATUS`` = 0x0060 and ``BIST_FAIL`` = 0, enable before sample 408, underruns for samples 1 to 8, every output). Then a core reset during BIST (``STATUS`` and ``BIST_FAIL`` back to 0), a second BIST to the end with both carriers and the uplink streaming, a ``CTRL`` write while BIST runs (the value is taken, the command bits ignored), and ``bist_start`` with enable ignored.
+     - DR-6, DR-9
+   * - ``bist`` with a fault
+     - The memory model of the second alignment line gets a stuck data bit through ``+bist_fault``. BIST must end with bist_pass 0 and ``BIST_FAIL`` exactly 0x002.
+     - DR-9
+
+Plusargs
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run; any name that is not a bench run plays the model case of that name
+   * - ``+case=A,B``
+     - the model cases to play, in order, each from a reset
+   * - ``+samples=N``
+     - plays only the first N samples of each case
+   * - ``+seed=N``
+     - seed of the bench's own random numbers (gaps, phases, backpressure, reset points)
+   * - ``+watchdog_us=N``
+     - simulated time after which the run fails (2000 us by default)
+   * - ``+bist_fault=NAME``, ``+bist_expect=HEX``
+     - the memory model's fault hook, and the ``BIST_FAIL`` value that it must give
+
+A run passes when it ends with ``BENCH PASS``. Any error, a missing case file,
+a wait that exceeds 20,000 cycles or the watchdog ends it with ``BENCH FAIL``.
+
+Not covered
+-----------
+
+- The bench cannot tell whether a ring access that a reset cut was performed
+  twice, because repeating a plain write changes nothing at the ports. Only
+  "once or not at all, never in part" is checked, through the old or new
+  value of a 16-bit register.
+- The ``IRQ`` clear is swept in steps of 11 cycles across the event, and the
+  exact cycle of the event cannot be seen at the ports. Inside the window
+  where the two may meet either result is accepted. Outside it, a lost event
+  or a clear without effect is an error.
+- DR-2 asks for bench runs at ``LANES`` 3 and 5. The bench may not override
+  parameters, and the model writes its cases for one ``LANES`` value, so these
+  runs do not exist yet.
+- ``test_mode`` and the scan ports are not driven. Scan shift is covered by
+  its own simulation of the chains.
+- ``SAMPLES_HI`` and the saturation of the counters need 65,536 samples, far
+  more than a run can afford.
