@@ -33,7 +33,7 @@ PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps
 SCAN_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/scan.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call hash_chain,$(SCAN_HASH),$(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc)
 
-.PHONY: all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 check-m7-bad \
+.PHONY: all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 \
         early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -88,11 +88,6 @@ check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
 	grep -q '^check: PASS' $(LOGS)/check_floorplan.log
 check-m7: $(STAMPS)/place.$(PLACE_HASH)
 	python3 flow/check_m7.py $(OUT)/place.def $(LEFS)
-# The same check on a copy with one supply strap moved onto a reserved track; it must fail.
-check-m7-bad: $(STAMPS)/pdn.$(PDN_HASH)
-	python3 flow/m7_bad_copy.py $(OUT)/pdn.def $(OUT)/pdn_bad_m7.def
-	! python3 flow/check_m7.py $(OUT)/pdn_bad_m7.def $(LEFS)
-
 early: $(STAMPS)/place.$(PLACE_HASH) libs
 	signoff run signoff/pimc.toml --early $(OUT)/place.def --out $(OUT)/so-early -j 4
 

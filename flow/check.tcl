@@ -36,6 +36,19 @@ foreach inst [$block getInsts] {
 set utilisation [expr {100.0 * $used / $core_area}]
 verdict [expr {$utilisation >= 54.0 && $utilisation <= 70.0}] [format "utilisation %.1f%% (54%% at the floorplan, at most 70%% placed)" $utilisation]
 
+# SIZE AND THRESHOLD MIX
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+verdict [expr {$share <= 25.0}] [format "SLVT %.1f%% of %d placed cells (at most 25%%)" $share $cells]
+verdict [expr {$cells <= 100000}] [format "%d placed cells, no fill or taps (ceiling 100000, planned 50000)" $cells]
+
 # MACROS
 set macros {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
@@ -187,13 +200,10 @@ proc chain_ports {net} {
     }
     return $ports
 }
+flop_domains $block
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops $inst
-        set roots [clock_roots [[$inst findITerm CLK] getNet]]
-        set domain($inst) [expr {"clk_ring" in $roots ? "ring" : "core"}]
-    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
 set on_chain 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -207,18 +217,35 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set last [lindex $next 0]
         if {[info exists seen($last)]} break
         set seen($last) $chain
+        set position($last) [list $chain $length]
         lappend domains $domain($last)
         incr length
         set net [[$last findITerm QN] getNet]
     }
     set ends [expr {"scan_out\[$chain\]" in [chain_ports $net]}]
     set domains [lsort -unique $domains]
-    set first [expr {$last eq "" ? 0 : [first_stage $last]}]
+    set first [expr {$last eq "" ? 0 : [sync_first $last]}]
     verdict [expr {$ends && $length > 0 && [llength $domains] == 1 && !$first}] \
         "chain $chain: $length flops, $domains, ends on scan_out\[$chain\]: $ends, last is a synchroniser first stage: $first"
     incr on_chain $length
 }
 verdict [expr {$on_chain == [llength $flops]}] "$on_chain of [llength $flops] scan flops on a chain"
+set groups 0
+set broken 0
+foreach inst $flops {
+    if {![sync_first $inst]} continue
+    incr groups
+    set group [sync_group $inst]
+    for {set k 1} {$k < [llength $group]} {incr k} {
+        lassign $position([lindex $group [expr {$k - 1}]]) chain_a at_a
+        lassign $position([lindex $group $k]) chain_b at_b
+        if {$chain_a != $chain_b || $at_b != $at_a + 1} {
+            if {$broken < 5} { puts "check:       synchroniser [$inst getName] is not in chain order at stage $k" }
+            incr broken
+        }
+    }
+}
+verdict [expr {$broken == 0}] "$groups synchronisers shift stage after stage ($broken out of order)"
 set plain 0
 foreach inst [$block getInsts] {
     if {[regexp {^DFFHQN} [[$inst getMaster] getName]]} { incr plain }

@@ -23,9 +23,9 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / 0.54}]
-set core_width [expr {$site_width * round(sqrt($core_target * 1.4) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / 1.4 / $row_height)}]
+set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILISATION)}]
+set core_width [expr {$site_width * round(sqrt($core_target * $::env(CORE_ASPECT)) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
 # The margin gives the edge pins room outside the macros that sit on the core edge.
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]

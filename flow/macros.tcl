@@ -34,6 +34,10 @@ proc snap {value step} { return [expr {$step * floor($value / $step + 1e-9)}] }
 # Stacked on the west edge from the north corner, mirrored so that their pins face the basis generator.
 set ram_width [um [[[lindex $align 0] getMaster] getWidth]]
 set ram_height [um [[[lindex $align 0] getMaster] getHeight]]
+if {[llength $align] * $ram_height > $core_top - $core_bottom} {
+    error [format "macros: the alignment memories need %.2f um of core height, the core has %.2f um" \
+        [expr {[llength $align] * $ram_height}] [expr {$core_top - $core_bottom}]]
+}
 set y $core_top
 foreach inst $align {
     set y [expr {$y - $ram_height}]

@@ -22,16 +22,94 @@ proc clock_roots {net} {
     return $root_cache($net)
 }
 
-# SYNCHRONISER FIRST STAGES
-# A flop whose data comes straight from a flop of the other domain is a first stage, and no chain may end on one.
+proc is_flop {inst} { return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] }
+proc is_buffer {inst} { return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] }
+
+# Fills domain(inst) with core or ring for every flop of the block.
+proc flop_domains {block} {
+    global domain
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set roots [clock_roots [$clock getNet]]
+        if {"clk_ring" in $roots} {
+            set domain($inst) ring
+        } elseif {"clk_core" in $roots} {
+            set domain($inst) core
+        }
+    }
+}
+
+# SYNCHRONISERS
+# A flop whose data cone, up to four gates deep, starts at a flop of the other domain takes a crossing.
 proc first_stage {inst} {
     global domain
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[info exists domain($driver)] && $domain($driver) ne $domain($inst)} { return 1 }
+    if {![info exists domain($inst)]} { return 0 }
+    set work [list [list [[$inst findITerm D] getNet] 0]]
+    set seen {}
+    while {[llength $work]} {
+        set work [lassign $work item]
+        lassign $item net gates
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[is_flop $driver]} {
+                if {[info exists domain($driver)] && $domain($driver) ne $domain($inst)} { return 1 }
+                continue
+            }
+            set more [expr {[is_buffer $driver] ? $gates : $gates + 1}]
+            if {$more > 4} continue
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} { lappend work [list [$input getNet] $more] }
+            }
+        }
     }
     return 0
+}
+
+# Flop pins that a net reaches through buffers, inverters and up to two other gates (such as a synchronous reset gate).
+proc data_loads {net {gates 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend loads [list $inst [[$iterm getMTerm] getName]]
+            continue
+        }
+        if {![is_buffer $inst] && $gates >= 2} {
+            lappend loads [list $inst logic]
+            continue
+        }
+        set more [expr {[is_buffer $inst] ? $gates : $gates + 1}]
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[data_loads [$out getNet] $more] }
+        }
+    }
+    return $loads
+}
+
+# The stages of a synchroniser from its first stage: each stage's output reaches the next one's D alone.
+proc sync_group {first} {
+    global domain
+    set group [list $first]
+    set current $first
+    while {1} {
+        set loads [lsearch -all -inline -not -index 1 [data_loads [[$current findITerm QN] getNet]] SI]
+        if {[llength $loads] != 1} break
+        lassign [lindex $loads 0] next pin
+        if {$pin ne "D" || ![info exists domain($next)] || $domain($next) ne $domain($first) || $next in $group} break
+        lappend group $next
+        set current $next
+    }
+    return $group
+}
+
+# A synchroniser's first stage takes data from the other domain and feeds a later stage of its own.
+# Flops that capture held data from the other domain feed logic and are not synchronisers.
+proc sync_first {inst} {
+    return [expr {[first_stage $inst] && [llength [sync_group $inst]] > 1}]
 }

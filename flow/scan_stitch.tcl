@@ -7,19 +7,28 @@ set chains 8
 
 source [file dirname [info script]]/scan_lib.tcl
 
-set core_flops {}
-set ring_flops {}
+flop_domains $block
+
+# SYNCHRONISER GROUPS
+# The stages of each synchroniser stay together and in order, so every stage but the last feeds only the next stage.
+set elements {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set roots [clock_roots [[$inst findITerm CLK] getNet]]
-    if {"clk_ring" in $roots} {
-        lappend ring_flops $inst
-    } elseif {"clk_core" in $roots} {
-        lappend core_flops $inst
-    } else {
-        error "scan_stitch: [$inst getName] is reached by neither clk_core nor clk_ring ($roots)"
+    if {![info exists domain($inst)]} { error "scan_stitch: [$inst getName] is reached by neither clk_core nor clk_ring" }
+    if {[sync_first $inst]} {
+        set group [sync_group $inst]
+        foreach stage $group { set grouped($stage) 1 }
+        lappend elements $group
+        puts "scan_stitch: synchroniser of [llength $group] stages from [$inst getName]"
     }
-    set domain($inst) [expr {"clk_ring" in $roots ? "ring" : "core"}]
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists grouped($inst)]} { lappend elements [list $inst] }
+}
+set core_elements {}
+set ring_elements {}
+foreach element $elements {
+    if {$domain([lindex $element 0]) eq "ring"} { lappend ring_elements $element } else { lappend core_elements $element }
 }
 
 proc centre {inst} {
@@ -27,16 +36,19 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc u_order {flops} {
-    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 0] }]]
+# Orders elements up the west half of a strip and down its east half; an element is placed by its first flop.
+proc u_order {elements} {
+    set by_x [lsort -integer -index 1 [lmap element $elements { list $element [lindex [centre [lindex $element 0]] 0] }]]
     set half [expr {[llength $by_x] / 2}]
-    set west [lsort -integer -index 1 [lmap item [lrange $by_x 0 [expr {$half - 1}]] { list [lindex $item 0] [lindex [centre [lindex $item 0]] 1] }]]
-    set east [lsort -integer -decreasing -index 1 [lmap item [lrange $by_x $half end] { list [lindex $item 0] [lindex [centre [lindex $item 0]] 1] }]]
-    return [concat [lmap item $west { lindex $item 0 }] [lmap item $east { lindex $item 0 }]]
+    set west [lsort -integer -index 1 [lmap item [lrange $by_x 0 [expr {$half - 1}]] { list [lindex $item 0] [lindex [centre [lindex $item 0 0]] 1] }]]
+    set east [lsort -integer -decreasing -index 1 [lmap item [lrange $by_x $half end] { list [lindex $item 0] [lindex [centre [lindex $item 0 0]] 1] }]]
+    set flops {}
+    foreach item [concat $west $east] { lappend flops {*}[lindex $item 0] }
+    return $flops
 }
 
 # CHAIN ORDER
-set by_x [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
+set by_x [lmap item [lsort -integer -index 1 [lmap element $core_elements { list $element [lindex [centre [lindex $element 0]] 0] }]] { lindex $item 0 }]
 set strips [expr {$chains - 1}]
 set order {}
 for {set chain 0} {$chain < $strips} {incr chain} {
@@ -44,20 +56,18 @@ for {set chain 0} {$chain < $strips} {incr chain} {
     set to [expr {($chain + 1) * [llength $by_x] / $strips - 1}]
     lappend order [u_order [lrange $by_x $from $to]]
 }
-lappend order [u_order $ring_flops]
+lappend order [u_order $ring_elements]
 
 # STITCH
 set report [open $out_dir/reports/scan_chains.txt w]
 puts $report "chain domain length first last"
 for {set chain 0} {$chain < $chains} {incr chain} {
     set flops [lindex $order $chain]
-    set at [expr {[llength $flops] - 1}]
-    while {$at > 0 && [first_stage [lindex $flops $at]]} { incr at -1 }
-    if {$at != [llength $flops] - 1} {
-        set last [lindex $flops $at]
-        set flops [concat [lreplace $flops $at $at] [list $last]]
+    # A first stage with no later stage of its own moves from the end of the chain to its start.
+    if {[sync_first [lindex $flops end]] && [llength $flops] > 1} {
+        set flops [concat [list [lindex $flops end]] [lrange $flops 0 end-1]]
     }
-    if {[first_stage [lindex $flops end]]} { error "scan_stitch: chain $chain can only end on a synchroniser first stage" }
+    if {[sync_first [lindex $flops end]]} { error "scan_stitch: chain $chain can only end on a synchroniser first stage" }
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $flops {

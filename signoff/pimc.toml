@@ -78,16 +78,3 @@ scheme = "synchroniser"
 from = ["u_regfile.irq"]
 stages = 2
 reason = "IRQ[0] into clk_ring as irq_divergence"
-
-# TEST PORTS
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "the scan inputs reach only scan data pins, which are not selected while scan_en is 0"
-
-[[crossing]]
-scheme = "other"
-from = ["dl0_tdata", "dl0_tvalid", "dl1_tdata", "dl1_tvalid", "ul_in_tdata", "ul_in_tvalid", "ul_out_tready", "ring_in_data", "ring_in_frame"]
-modes = ["shift"]
-reason = "the tester holds the functional inputs while it shifts, and only the scan ports are timed in shift mode"
