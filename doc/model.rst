@@ -266,25 +266,37 @@ with random delays, bursts, mutes, stopped carriers, injects, restarts,
 disables, ``POWER_LIMIT``, ``SHIFT`` and ``CKPT_INTERVAL`` values, for the
 unit bench only.
 
-Until the engine RTL is complete, the bench ran with a simplified engine of
-the same ports and commands (estimate and state formed by additions), with
-cases written for it by the block model. Both simulators gave the results
-below for seeds 1 to 4.
+The bench ran with two engines: the engine RTL with the committed cases, and
+a simplified engine of the same ports and commands (estimate and state
+formed by additions) with cases that the block model wrote for it. The
+simplified engine trips the power window every 64 samples, so its runs also
+cover 3 to 23 cold restarts each.
 
 .. list-table::
    :header-rows: 1
 
-   * - cases
-     - result
-   * - ``workload``, ``back_to_back``, ``rollback``, ``repeat``, ``power_window``, ``muted``, ``stopped``, ``overrun``, ``delay_limits``
-     - pass; the simplified engine trips the power window every 64 samples, so these runs also cover 3 to 23 cold restarts each
-   * - ``ring``
-     - fails on the reset value of ``INIT_ENERGY``: the register file gives 0x0100, the interface 0x0400
-   * - 120 mixed cases
-     - pass in Verilator, and every fourth of them also in the other simulator
+   * - engine
+     - cases
+     - Verilator, seeds 1 to 3
+     - four-state simulator
+   * - engine RTL
+     - the ten cases
+     - nine pass, ``ring`` fails
+     - all fail: the engine's estimate is unknown from sample 5 on
+   * - simplified
+     - the ten cases
+     - nine pass, ``ring`` fails
+     - the same as Verilator
+   * - simplified
+     - 120 mixed cases
+     - all pass
+     - every fourth one run, all pass
 
-The mixed cases found one fault, in the bench itself: a burst ran past the
-end of the downlink file by up to seven words.
+``ring`` fails on the reset value of ``INIT_ENERGY``, which the register file
+gives as 0x0100 and the interface as 0x0400. With the engine RTL the longest
+slot, from the transfer to ``ul_in_tready`` high again, is 109 cycles. The
+mixed cases found one fault, in the bench itself: a burst ran past the end of
+the downlink file by up to seven words.
 
 Control RTL ports
 -----------------
