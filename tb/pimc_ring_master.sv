@@ -141,6 +141,7 @@ module pimc_ring_master
     logic [31:0] response;
     int first_stamp;
     int last_stamp;
+    int response_stamp;
     int waited;
 
     expect_quiet($sformatf("before access to %s", register_name(addr)));
@@ -166,9 +167,14 @@ module pimc_ring_master
     end
 
     response = frame_word.pop_front();
-    void'(frame_stamp.pop_front());
-    if (cycle - last_stamp > response_max && !lenient)
-      response_max = cycle - last_stamp;
+    response_stamp = frame_stamp.pop_front();
+    if (!lenient) begin
+      if (response_stamp - last_stamp > response_max)
+        response_max = response_stamp - last_stamp;
+      if (response_stamp - last_stamp > RING_RESPONSE_TIME)
+        fail_rule("ring response time", $sformatf("ring: response byte 0 %0d cycles after request byte 3",
+                                                  response_stamp - last_stamp));
+    end
     if (loose_data.size() != 0 && !lenient)
       fail($sformatf("ring: request bytes for the node left it as %02h at cycle %0d", loose_data[0], loose_stamp[0]));
     loose_data.delete();

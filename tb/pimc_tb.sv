@@ -153,6 +153,7 @@ module pimc_tb;
   int update_max = 0;
   int update_min = 1 << 30;
   int update_count = 0;
+  int expect_interval = 0;        // transfer to tready interval while disabled or in BIST
   bit out_presented = 0;
   int latency_max = 0;
   int latency_min = 1 << 30;
@@ -195,6 +196,9 @@ module pimc_tb;
         if (cycles < update_min)
           update_min = cycles;
         update_count++;
+        if (expect_interval > 0 && cycles != expect_interval)
+          fail_rule("idle interval", $sformatf("ul_in_tready high again %0d cycles after a transfer, expected %0d",
+                                               cycles, expect_interval));
         update_open = 0;
       end
 
@@ -715,7 +719,11 @@ module pimc_tb;
   // Disabled or in BIST, every uplink sample leaves unchanged.
   task automatic stream_unchanged(input int samples, input bit with_downlink);
     int first;
+    int stall;
     first = ul_source.sent;
+    stall = ul_sink.stall_percent;
+    ul_sink.stall_percent = 0;
+    expect_interval = IDLE_INTERVAL;
     for (int n = 0; n < samples && !aborted; n++) begin
       logic [31:0] word;
       word = next_random(random_state);
@@ -733,6 +741,9 @@ module pimc_tb;
       wait_transfers(first + n + 1);
     end
     drain_output();
+    core_edges(IDLE_INTERVAL);
+    expect_interval = 0;
+    ul_sink.stall_percent = stall;
   endtask
 
   // FIGURES

@@ -133,7 +133,9 @@ package pimc_tb_pkg;
   localparam int MAX_UPDATE_CYCLES   = 120;
   localparam int UPLINK_LATENCY      = 3;
   localparam int MAX_DOWNLINK_BURST  = 8;
-  localparam int RING_RESPONSE_LIMIT = 64;    // clk_ring cycles from request byte 3 to response byte 0
+  localparam int RING_RESPONSE_LIMIT = 64;    // clk_ring cycles the master waits for a response
+  localparam int RING_RESPONSE_TIME  = 16;    // clk_ring cycles from request byte 3 to response byte 0, ring quiet
+  localparam int IDLE_INTERVAL       = 16;    // transfer to ul_in_tready high while disabled or in BIST
   localparam int RING_TAKE_CYCLES    = 4;     // clk_ring edges from a reset release to the first byte 0 taken
   localparam int TREADY_LOW_EDGES    = 2;     // clk_core edges after the core reset release with tready still low
   localparam int TREADY_HIGH_EDGES   = 5;     // by this edge after the release tready must be high
