@@ -134,6 +134,10 @@ Resets), 40 ns for ``rst_core_n`` and 20 ns for ``rst_ring_n``.
      - the response is sent unchanged
      - the rest of the response is replaced by idle bytes
 
+With both resets together the registers return to their reset values and
+no response is sent unless it had already started, whichever reset is
+released first.
+
 A response cut by a ring reset leaves as its first bytes followed by idle
 bytes, which the next node cannot tell from a whole frame. The master must
 match the address and direction of a response, and should read a register
@@ -398,53 +402,64 @@ passed.
      - checks
      - result per seed
    * - ``tb_ring``
-     - reset values of every address, every RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, core and ring reset sweeps, an access in the first cycle after each reset
-     - about 22,100 checks, 0 failed
+     - no unknown output after reset, reset values of every address, every RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, sweeps of the core reset, the ring reset and both together, an access in the first cycle after each reset
+     - about 25,500 checks, 0 failed
    * - ``tb_ring`` with late synchronisers
      - the same, with the crossing's order of arrival varied by one edge on every synchroniser
-     - about 22,100 checks, 0 failed
+     - about 25,500 checks, 0 failed
    * - ``tb_mbist``
      - the March sequence operation by operation, cycle count, a stuck-at, a rising-transition or an address-alias fault in each macro, two faults at once, start while busy, reset during a run, the idle clock gate, the test enable
-     - 159 checks, 0 failed
+     - 160 checks, 0 failed
 
 The clocks run at a random start phase, and the ring period is detuned by
 up to 7 ps per half cycle so that the phase slides through every value. Each
 reset sweep asserts the reset, at its minimum length, at about 175 offsets:
 about 115 at 2 ns steps over the whole access and 60 at 0.2 ns steps after
-the request rises. The phase is read from the design at the assertion. The
-counts below are from seed 1 in Verilator.
+the request rises. In the sweep of both resets each is released after its
+minimum length plus a random 0 to 20 ns (core) or 0 to 40 ns (ring), so
+either may end first. The phase is read from the design at the assertion.
+The counts below are from seed 1 in Verilator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - phase at the assertion
      - ``rst_core_n``
      - ``rst_ring_n``
+     - both
    * - before the request
+     - 5
      - 5
      - 5
    * - request frame arriving
      - 15
      - 16
+     - 15
    * - taken, request not yet raised
+     - 5
      - 5
      - 5
    * - request raised, core idle
      - 21
      - 23
+     - 22
    * - core performing the access
      - 12
+     - 11
      - 11
    * - acknowledge returning or request released
      - 64
      - 61
+     - 62
    * - response ready or leaving
      - 19
      - 19
+     - 20
    * - after the response
      - 35
      - 35
+     - 36
 
 With an idle ring, byte 0 of the response left the node 10 ring cycles after
 request byte 3 arrived in every run with the plain synchronisers, and 10 to

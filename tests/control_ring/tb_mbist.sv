@@ -239,6 +239,8 @@ module tb_mbist;
     rst = 1'b0;
     repeat (4) @(negedge clk);
     check(!bist_busy && !bist_done && !bist_pass && bist_fail == 10'd0 && !bist_en, "reset values");
+    check(!$isunknown({bist_en, bist_rd, bist_wr, bist_addr, bist_data, bist_check, bist_clear, bist_busy,
+                       bist_done, bist_pass, bist_fail}), "no unknown output after reset");
 
     // clock gated while idle
     edges_before = gated_edges;

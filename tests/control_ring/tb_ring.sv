@@ -463,6 +463,13 @@ module tb_ring;
     rst_ring_n = 1'b1;
     ring_idle(6);
     model_reset();
+    check(!$isunknown({ring_out_data, ring_out_frame, irq_divergence, cdc_req, cdc_write, cdc_addr, cdc_wdata,
+                       cdc_ack, cdc_rdata, cdc_status, acc_valid, acc_write, acc_addr, acc_wdata, acc_done,
+                       acc_rdata, acc_status, irq}), "no unknown output after reset");
+    check(!$isunknown({cfg_enable, cfg_adapt, cfg_delay0, cfg_delay1, cfg_lambda_shift, cfg_shift0, cfg_shift1,
+                       cfg_shift2, cfg_ckpt_interval, cfg_repeat_window, cfg_gamma_min, cfg_exc_threshold,
+                       cfg_power_limit, cfg_init_energy, bist_start, restart_req, inject_req}),
+          "no unknown configuration after reset");
   endtask
 
   // TESTS
@@ -898,13 +905,16 @@ module tb_ring;
     return PHASE_BEFORE;
   endfunction
 
-  int phase_hits_core [8];
-  int phase_hits_ring [8];
+  localparam int DOMAIN_RING = 0;
+  localparam int DOMAIN_CORE = 1;
+  localparam int DOMAIN_BOTH = 2;
 
-  // One trial: an access to GAMMA_MIN, a reset of one domain at a chosen
-  // offset from the request (or from the rise of cdc_req), then a check of
-  // the outcome and a clean access.
-  task automatic reset_trial(input bit core_domain, input bit write, input int offset_ps, input bit from_request_rise);
+  int phase_hits [3][8];
+
+  // One trial: an access to GAMMA_MIN, a reset of one domain or both at a
+  // chosen offset from the request (or from the rise of cdc_req), then a
+  // check of the outcome and a clean access.
+  task automatic reset_trial(input int domain, input bit write, input int offset_ps, input bit from_request_rise);
     logic [15:0] old_value;
     logic [15:0] new_value;
     logic [15:0] after;
@@ -923,7 +933,7 @@ module tb_ring;
     first = resp_count;
     phase = PHASE_BEFORE;
 
-    response_may_be_cut = !core_domain;
+    response_may_be_cut = (domain != DOMAIN_CORE);
     fork
       ring_access(write, 8'h0C, new_value, status, rdata, answered);
       begin
@@ -937,14 +947,27 @@ module tb_ring;
         if (phase == PHASE_BEFORE && ring_cycle > request_cycle) begin
           phase = PHASE_AFTER;
         end
-        if (core_domain) begin
+        if (domain == DOMAIN_CORE) begin
           rst_core_n = 1'b0;
           #(CORE_MIN_RESET_PS * 1ps);
           rst_core_n = 1'b1;
-        end else begin
+        end else if (domain == DOMAIN_RING) begin
           rst_ring_n = 1'b0;
           #(RING_MIN_RESET_PS * 1ps);
           rst_ring_n = 1'b1;
+        end else begin
+          rst_core_n = 1'b0;
+          rst_ring_n = 1'b0;
+          fork
+            begin
+              #((CORE_MIN_RESET_PS + $urandom_range(0, 20000)) * 1ps);
+              rst_core_n = 1'b1;
+            end
+            begin
+              #((RING_MIN_RESET_PS + $urandom_range(0, 40000)) * 1ps);
+              rst_ring_n = 1'b1;
+            end
+          join
         end
       end
     join
@@ -953,8 +976,8 @@ module tb_ring;
     ring_idle(8);
     check(access_count - count_before <= 1, $sformatf("reset in phase %s: access at most once", phase.name()));
 
-    if (core_domain) begin
-      phase_hits_core[phase]++;
+    phase_hits[domain][phase]++;
+    if (domain == DOMAIN_CORE) begin
       if (phase == PHASE_RESPONSE || phase == PHASE_AFTER) begin
         check(answered && status == 2'd0, $sformatf("core reset in phase %s: response unchanged", phase.name()));
       end else if (phase == PHASE_RETURNING) begin
@@ -971,8 +994,18 @@ module tb_ring;
       reg_read_value(8'h0C, after);
       check(after == 16'h0100, $sformatf("core reset in phase %s: GAMMA_MIN back to default", phase.name()));
       model_reset();
+    end else if (domain == DOMAIN_BOTH) begin
+      if (phase == PHASE_AFTER) begin
+        check(answered && response_matches(first, write, write ? new_value : old_value, 4), "both resets after the response: answered");
+      end else if (phase != PHASE_RESPONSE) begin
+        check(!answered, $sformatf("both resets in phase %s: no response", phase.name()));
+      end else if (answered) begin
+        check(response_matches(first, write, write ? new_value : old_value, 1), "both resets during the response: cut cleanly");
+      end
+      reg_read_value(8'h0C, after);
+      check(after == 16'h0100, $sformatf("both resets in phase %s: GAMMA_MIN back to default", phase.name()));
+      model_reset();
     end else begin
-      phase_hits_ring[phase]++;
       if (phase == PHASE_AFTER) begin
         check(answered && response_matches(first, write, write ? new_value : old_value, 4), "ring reset after the response: answered");
       end else if (phase != PHASE_RESPONSE) begin
@@ -1022,24 +1055,24 @@ module tb_ring;
     return 1'b1;
   endfunction
 
-  task automatic test_reset_sweep(input bit core_domain);
+  task automatic test_reset_sweep(input int domain);
     int trials;
     trials = 0;
     for (int offset = 0; offset < 230000; offset += 1700 + $urandom_range(0, 600)) begin
-      reset_trial(core_domain, 1'($urandom()), offset, 1'b0);
+      reset_trial(domain, 1'($urandom()), offset, 1'b0);
       trials++;
     end
 
     // fine steps around the crossing itself
     for (int offset = 0; offset < 12000; offset += 150 + $urandom_range(0, 100)) begin
-      reset_trial(core_domain, 1'($urandom()), offset, 1'b1);
+      reset_trial(domain, 1'($urandom()), offset, 1'b1);
       trials++;
     end
-    $display("%s reset sweep: %0d trials", core_domain ? "core" : "ring", trials);
+    $display("%s reset sweep: %0d trials", (domain == DOMAIN_CORE) ? "core" : (domain == DOMAIN_RING) ? "ring" : "both", trials);
     for (int p = 0; p < 8; p++) begin
       phase_t phase_value;
       phase_value = phase_t'(p);
-      $display("  phase %s: %0d", phase_value.name(), core_domain ? phase_hits_core[p] : phase_hits_ring[p]);
+      $display("  phase %s: %0d", phase_value.name(), phase_hits[domain][p]);
     end
   endtask
 
@@ -1131,8 +1164,9 @@ module tb_ring;
     test_collisions();
     reset_both();
     test_random_traffic();
-    test_reset_sweep(1'b1);
-    test_reset_sweep(1'b0);
+    test_reset_sweep(DOMAIN_CORE);
+    test_reset_sweep(DOMAIN_RING);
+    test_reset_sweep(DOMAIN_BOTH);
     test_access_after_reset();
     reset_both();
     test_defaults();
