@@ -1,6 +1,6 @@
 // March C- memory BIST controller broadcasting to every macro wrapper.
 module pimc_mbist #(
-  parameter int DRAIN_CYCLES = 8
+  parameter int DRAIN_CYCLES = 8    // 1 to 16: last read, wrapper compare and drain
 ) (
   input  logic       clk,
   input  logic       rst,
