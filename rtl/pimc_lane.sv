@@ -184,10 +184,15 @@ module pimc_lane #(
         use_broadcast = weights_run;
       end
       OP_RCOPY, OP_RGAIN: begin
+        operand_a = '0;
         operand_c = ckpt_rd_data;
       end
       OP_ZERO: begin
+        operand_a = '0;
         operand_c = '0;
+      end
+      OP_MCOPY: begin
+        operand_a = '0;
       end
       default: begin
       end
