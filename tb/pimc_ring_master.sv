@@ -196,29 +196,29 @@ module pimc_ring_master
   endtask
 
   // Access with the status that the address calls for.
-  task automatic write_reg(input logic [7:0] addr, input logic [15:0] data);
-    logic [15:0] rdata;
-    logic [1:0] status;
-    bit timed_out;
-    access(1'b1, addr, data, rdata, status, timed_out);
-    if (!timed_out && status != (is_mapped(addr) ? RING_DONE : RING_UNMAPPED))
-      fail($sformatf("ring: write %04h to %s gave status %0d", data, register_name(addr), status));
+  task automatic write_reg(input logic [7:0] target, input logic [15:0] data);
+    logic [15:0] echo;
+    logic [1:0] result;
+    bit missing;
+    access(1'b1, target, data, echo, result, missing);
+    if (!missing && result != (is_mapped(target) ? RING_DONE : RING_UNMAPPED))
+      fail($sformatf("ring: write %04h to %s gave status %0d", data, register_name(target), result));
   endtask
 
-  task automatic read_reg(input logic [7:0] addr, output logic [15:0] data);
-    logic [1:0] status;
-    bit timed_out;
-    access(1'b0, addr, 16'h0000, data, status, timed_out);
-    if (!timed_out && status != (is_mapped(addr) ? RING_DONE : RING_UNMAPPED))
-      fail($sformatf("ring: read of %s gave status %0d", register_name(addr), status));
+  task automatic read_reg(input logic [7:0] target, output logic [15:0] data);
+    logic [1:0] result;
+    bit missing;
+    access(1'b0, target, 16'h0000, data, result, missing);
+    if (!missing && result != (is_mapped(target) ? RING_DONE : RING_UNMAPPED))
+      fail($sformatf("ring: read of %s gave status %0d", register_name(target), result));
   endtask
 
-  task automatic expect_reg(input logic [7:0] addr, input logic [15:0] expected, input logic [15:0] mask,
+  task automatic expect_reg(input logic [7:0] target, input logic [15:0] expected, input logic [15:0] mask,
                             input string context_text);
     logic [15:0] data;
-    read_reg(addr, data);
+    read_reg(target, data);
     if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s: %s reads %04h, expected %04h (mask %04h)", context_text, register_name(addr),
+      fail($sformatf("%s: %s reads %04h, expected %04h (mask %04h)", context_text, register_name(target),
                      data, expected, mask));
   endtask
 

@@ -485,7 +485,7 @@ module pimc_tb;
   task automatic wait_uplink_ready();
     int waited;
     waited = 0;
-    while (ul_in_tready !== 1'b1) begin
+    while (ul_in_tready !== 1'b1 && !stop_play) begin
       core_edge();
       waited++;
       if (waited > 20000) begin
@@ -544,7 +544,7 @@ module pimc_tb;
   task automatic wait_transfers(input int count);
     int waited;
     waited = 0;
-    while (ul_source.sent < count) begin
+    while (ul_source.sent < count && !stop_play) begin
       core_edge();
       waited++;
       if (waited > 20000 + ul_sink.hold_cycles) begin
@@ -568,10 +568,9 @@ module pimc_tb;
   endtask
 
   // CASE PLAYER
-  // setup_case writes the registers and the lead, play_samples runs a range of samples. The optional
-  // break point stops the player inside the update of one sample, for the reset runs.
-  int  break_sample = -1;
-  int  break_cycle = 0;
+  // setup_case writes the registers and the lead, play_samples runs a range of samples. stop_play ends
+  // the player at the next edge, for a core reset in mid-traffic.
+  bit  stop_play = 0;
   int  case_samples = 0;
   bit  prepushed = 0;
   int  settle = 0;
@@ -638,7 +637,7 @@ module pimc_tb;
         offer_sample(n, ul_in_words[n + 1], ul_out_words[n + 1]);
       end
       wait_transfers(n + 1);
-      if (aborted)
+      if (aborted || stop_play)
         break;
       scenario_after_transfer(n);
 
@@ -653,7 +652,7 @@ module pimc_tb;
       end
 
       prepushed = back_to_back && n + 1 < last && !scenario_has(n + 1, 1) && !scenario_has(n + 1, 3) &&
-                  !scenario_has(n, 5) && n != break_sample;
+                  !scenario_has(n, 5);
       if (prepushed)
         offer_sample(n + 1, ul_in_words[n + 2], ul_out_words[n + 2]);
 
@@ -667,10 +666,10 @@ module pimc_tb;
           void'(push_downlink(1));
           due[1] = 0;
         end
-        if (n == break_sample && cycle == break_cycle)
-          return;
         core_edge();
         cycle++;
+        if (stop_play)
+          return;
         ended = prepushed ? (ul_source.sent > n + 1) : (ul_in_tready === 1'b1);
         if (ended && uplink_period > 0 && !prepushed)
           ended = (cycle >= uplink_period - 1);
@@ -824,7 +823,7 @@ module pimc_tb;
       ring.access(1'b0, unmapped[i], 16'h0, value, status, timed_out);
       if (!timed_out && (status != RING_UNMAPPED || value !== 16'h0000))
         fail($sformatf("read of unmapped %02h: status %0d data %04h", unmapped[i], status, value));
-      ring.write_reg(unmapped[i], next_random(random_state));
+      ring.write_reg(unmapped[i], 16'(next_random(random_state)));
     end
 
     // read-only registers ignore writes
@@ -861,7 +860,7 @@ module pimc_tb;
       addr = register_addr(i);
       if (register_mask(addr) == 16'h0 || addr == REG_CTRL)
         continue;
-      written[addr] = next_random(random_state) & register_mask(addr);
+      written[addr] = 16'(next_random(random_state)) & register_mask(addr);
       if (addr == REG_LAMBDA)
         written[addr] = 16'(3 + draw(8));
       if ((addr == REG_DELAY0 || addr == REG_DELAY1) && written[addr] < 2)
@@ -1027,7 +1026,7 @@ module pimc_tb;
     ring.read_reg(REG_IRQ, value);
     ring.write_reg(REG_CTRL, 16'h0000);
     ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT);
-    for (int r = REG_SAMPLES_LO; r <= REG_EVENT_CAUSE; r++)
+    for (int r = int'(REG_SAMPLES_LO); r <= int'(REG_EVENT_CAUSE); r++)
       ring.expect_reg(8'(r), 16'h0000, 16'hFFFF, "after enable");
     ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after enable");
     ring.expect_reg(REG_IRQ, value, 16'hFFFF, "IRQ after enable");
@@ -1104,33 +1103,35 @@ module pimc_tb;
     setup_case(name, ok);
     if (!ok)
       return;
-    break_sample = 20;
-    break_cycle = 5 + draw(90);
-    play_samples(0, 21);
     fork
+      play_samples(0, case_samples);
       begin
+        wait_transfers(21);
+        core_edges(draw(90));
         pulse_reset(0, 1, RESET_RING_MIN_NS);
         ring_recover();
+        ring.expect_reg(REG_CTRL, reg_ctrl_of_case(), 16'hFFFF, "configuration after a ring reset");
       end
-      play_samples(20, 30);
     join
-    break_sample = -1;
-    ring.expect_reg(REG_CTRL, reg_ctrl_of_case(), 16'hFFFF, "configuration after a ring reset");
-    play_samples(30, case_samples);
     finish_case(name);
 
     // core reset alone in mid-traffic: defaults, disabled, then the case again from its start
+    reset_block();
     setup_case(name, ok);
-    break_sample = 15;
-    break_cycle = 5 + draw(90);
-    play_samples(0, 16);
-    break_sample = -1;
-    pulse_reset(1, 0, RESET_CORE_MIN_NS);
+    fork
+      play_samples(0, case_samples);
+      begin
+        wait_transfers(16);
+        core_edges(draw(90));
+        stop_play = 1;
+        pulse_reset(1, 0, RESET_CORE_MIN_NS);
+      end
+    join
+    stop_play = 0;
     check_first_after_core_reset();
     for (int i = 0; i < REGISTER_COUNT; i++)
       ring.expect_reg(register_addr(i), register_reset(register_addr(i)), 16'hFFFF, "after a core reset");
     stream_unchanged(12, 1);
-    core_edges(4);
     reset_block();
     play_case(name);
 
@@ -1162,8 +1163,6 @@ module pimc_tb;
     ring_released_at = ring_cycle;
     fork
       begin
-        int stamp;
-        logic [15:0] value;
         while (ring_cycle - ring_released_at < RING_TAKE_CYCLES - 1)
           ring_edges(1);
         ring.settle(0);
