@@ -283,6 +283,10 @@ cover 3 to 23 cold restarts each.
      - the ten cases
      - nine pass, ``ring`` fails
      - all fail: the engine's estimate is unknown from sample 5 on
+   * - engine RTL
+     - 140 mixed cases
+     - all pass
+     - not run
    * - simplified
      - the ten cases
      - nine pass, ``ring`` fails
