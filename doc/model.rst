@@ -297,7 +297,11 @@ cover 3 to 23 cold restarts each.
      - every fourth one run, all pass
 
 ``ring`` fails on the reset value of ``INIT_ENERGY``, which the register file
-gives as 0x0100 and the interface as 0x0400. With the engine RTL the longest
+gives as 0x0100 and the interface as 0x0400. In the four-state simulator the
+engine RTL reads register-file words that have not been written since reset.
+With only the register-file models started from random two-state contents,
+the same nine cases pass, so the unknown words do not change the result, but
+in four states they make the estimate and the flags unknown. With the engine RTL the longest
 slot, from the transfer to ``ul_in_tready`` high again, is 109 cycles. The
 mixed cases found one fault, in the bench itself: a burst ran past the end of
 the downlink file by up to seven words.
