@@ -341,7 +341,7 @@ Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
    * - ``ul_in_tready``
      - out
      - 1
-     - the ``ul_in_tready`` port; a flop ANDed with ``rst``
+     - the ``ul_in_tready`` port, a flop ANDed with ``rst``
    * - ``cfg_enable``, ``cfg_delay0``, ``cfg_delay1``
      - in
      - 1, 8, 8
@@ -377,11 +377,11 @@ Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
    * - ``eng_start``, ``eng_d``, ``eng_run_predictors``, ``eng_run_weights``, ``eng_ckpt_write``
      - out
      - 1, 32, 1, 1, 1
-     - the same ports of ``pimc_engine`` without the prefix; ``eng_ckpt_write`` also to ``slot_ckpt_taken`` of ``pimc_rescue``
+     - the same ports of ``pimc_engine`` without the prefix, and ``eng_ckpt_write`` also to ``slot_ckpt_taken`` of ``pimc_rescue``
    * - ``eng_basis_valid``
      - out
      - 1
-     - ``basis_valid`` of ``pimc_engine``; ``basis`` comes from ``pimc_basis.c`` directly
+     - ``basis_valid`` of ``pimc_engine``, whose ``basis`` is ``c`` of ``pimc_basis``
    * - ``eng_restore``, ``eng_init_cold``, ``eng_init_predictors``
      - out
      - 1
@@ -393,7 +393,7 @@ Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
    * - ``out_take``, ``out_d``, ``out_zero_estimate``
      - out
      - 1, 32, 1
-     - ``take``, ``d``, ``zero_estimate`` of ``pimc_output_stage``; its ``estimate`` comes from the engine directly
+     - ``take``, ``d``, ``zero_estimate`` of ``pimc_output_stage``, whose ``estimate`` is the engine's
    * - ``out_full``
      - in
      - 1
@@ -409,7 +409,7 @@ Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
    * - ``enable_start``, ``take``, ``read_done``, ``read_missing``, ``read_overwritten``, ``slot_end``
      - out
      - 1
-     - ``pimc_rescue``; ``enable_start`` also to ``clear_all`` of ``pimc_monitor``
+     - ``pimc_rescue``, and ``enable_start`` also to ``clear_all`` of ``pimc_monitor``
    * - ``slot_mode_taken``
      - out
      - 3
