@@ -21,32 +21,32 @@ The bench runs are named as in *Verification of the PIM canceller*.
      - The live memory has one read port, and 13 of the 20 vector operations read two live words per element, which is 132 reads per lane in a 120-cycle sample.
      - serious
      - The gain is kept in lane flops and operations that share a memory operand run as fused pairs, so each multiply-accumulate reads one word (80 per sample, about 106 cycles in all).
-     - model schedule report for LANES 3 to 5, ``back_to_back`` run (``update_cycles``)
+     - engine schedule for LANES 3 to 5 (*Filter engine*, section Schedule), ``workload`` and ``back_to_back`` runs (``update_cycles``)
    * - DR-2
      - Each stage shifts the gain by one place, so a lane needs a word of its neighbour's gain and predictor that no bus provided.
      - serious
      - Lanes are block-striped (lane j holds elements 4j to 4j+3) and a neighbour link carries the one crossing word per stage, with the last lane feeding the scalar unit.
-     - ``workload`` run compared word by word with the model, ``lanes3`` and ``lanes5`` runs
+     - ``workload`` run, every output against the model. Bench runs at LANES 3 and 5 do not exist yet, because the cases are written for one LANES value.
    * - DR-3
      - After a rollback the restored gain and predictors belong to an older window, so gamma leaves (0, 1] and every rollback turns into a cold restart. A power-window failure trips only after bad weights are committed.
      - serious
      - The window and the lane gain are checkpointed and restored with the rest. A power-window failure restarts cold, the power window is cleared at each rollback and a cold restart invalidates the checkpoint.
-     - ``divergence``, ``repeat`` and ``power_window`` runs
+     - ``rollback`` run (rollback and repeat cases), ``power_window`` run
    * - DR-4
      - With one carrier off every basis channel is zero, the energies decay below the floor after about 9,000 samples, and the block rolls back and restarts forever with the interrupt raised.
      - serious
      - An excitation check freezes adaptation without rollback or interrupt and keeps the weights. The predictors are re-initialised when excitation returns.
-     - ``carrier_mute`` run
+     - ``muted`` run
    * - DR-5
      - The block waited for a missing downlink word with ``ul_in_tready`` low, so a stopped carrier blocked the receive path. An overrun left the pairing 256 samples off, pairing was defined twice and small delays stalled the uplink.
      - serious
      - One pairing rule latched at the first uplink transfer after enable. A missing word gives a zero basis and a sticky underrun cause. The overrun rule was later replaced (DR-13).
-     - ``underrun``, ``overrun``, ``delay_min`` and ``delay_max`` runs
+     - ``stopped``, ``overrun`` and ``delay_limits`` runs
    * - DR-6
      - Synchronous resets never reach flops behind closed clock gates, and a ``tready`` flop is still high in the first cycle of reset, so a transfer lands in reset.
      - serious
      - Each gate is enabled by its function OR the synchronised reset. Every ``tready`` is ANDed with the asynchronously asserted reset. The minimum reset lengths cover the synchroniser, the gate latch and the ring crossing.
-     - four-state reset check on the final netlist, ``reset_core``, ``reset_ring`` and ``reset_both`` runs
+     - ``resets`` run (each reset alone in mid-traffic, both together from a random start, the first access after each), ``bist`` run (core reset during BIST), four-state reset check on the final netlist
    * - DR-7
      - VSS has two bumps at 150 x 107 um, and with the Liberty's placeholder clock energy added to the fixed macro power the block reaches about 58 mW, so VSS drops about 16 mV in the bumps and M8/M9 alone.
      - serious
@@ -56,12 +56,12 @@ The bench runs are named as in *Verification of the PIM canceller*.
      - A ring reset alone returned the ring-side configuration to its defaults while the core kept its copies, and a later core reset reloaded them.
      - moderate
      - The register file lives in the core domain and the ring node only carries accesses.
-     - ``reset_ring`` and ``reset_core`` runs in every phase of the handshake
+     - ``resets`` run, sweeps of each reset across a ring access, ``ring`` run
    * - DR-9
      - BIST on the single-port alignment memories collides with downlink writes, which either corrupt the March test or are dropped unseen.
      - moderate
      - BIST owns every macro port while it runs. Downlink words are accepted and discarded, and the filter starts cold at the next enable.
-     - ``bist`` run with both carriers streaming, BIST run on the final netlist
+     - ``bist`` runs (both carriers streaming, and with a memory fault), BIST run on the final netlist
    * - DR-10
      - ``update_cycles`` counted stalls that the block does not cause (output backpressure, a late downlink word, a reset), so the goal failed in those runs.
      - moderate
@@ -86,19 +86,19 @@ The bench runs are named as in *Verification of the PIM canceller*.
      - The restart after low excitation reset the gain but left a full window, so the first update failed the backward-error check.
      - serious
      - The same re-init clears the window and keeps the weights. The estimate is zero and the weight update off until TAPS new samples have entered.
-     - ``carrier_mute`` run
+     - ``muted`` run
    * - DR-15
      - Skipping the whole update on an underrun separated the gain from its window.
      - serious
      - The zero basis is shifted in and the predictor, gain and energy updates run on it. Only the weight update waits until that zero has left the window.
-     - ``underrun`` run
+     - ``stopped`` run
    * - DR-16
      - After a rollback the filter cancelled and trained on a window with missing samples.
      - moderate
      - After a restore the predictor and gain updates run, while the estimate is zero and the weights unchanged until the window holds TAPS consecutive samples.
-     - ``divergence`` run with ``CKPT_INTERVAL`` above 1
+     - ``rollback`` run. The runs keep ``CKPT_INTERVAL`` at 1, so a restore from an older checkpoint is not run.
    * - DR-17
      - With a delay of 1 the paired downlink word could still be on its way when the estimate was formed.
      - serious
      - The write count is the index of the next word to be written and the minimum delay is 2.
-     - ``delay_min`` run at every downlink phase across the 120-cycle update
+     - ``delay_limits`` run, with the downlink phase at delay 2 stepped through the whole update

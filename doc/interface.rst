@@ -680,11 +680,11 @@ derived in the specification (section Resets).
      - low from the assertion, high again 3 or 4 ``clk_core`` cycles after the release
      - unaffected
    * - ``ul_out_tvalid``, ``ul_out_tdata``
-     - low and 0 from the first ``clk_core`` edge after the assertion; a sample in the output stage is lost
+     - low and 0 from the second ``clk_core`` edge after the assertion; a sample in the output stage is lost
      - unaffected
    * - ``ring_out_*``
      - frames are forwarded as usual; a request for this node is answered with status 1
-     - idle bytes from the first ``clk_ring`` edge after the assertion; frames that arrive during the reset are lost
+     - idle bytes from the second ``clk_ring`` edge after the assertion; frames that arrive during the reset are lost
    * - ``irq_divergence``
      - falls within 3 ``clk_ring`` cycles, because ``IRQ`` returns to 0
      - low during the reset, then follows ``IRQ[0]`` again
