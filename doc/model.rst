@@ -68,7 +68,7 @@ Pairing and reads
 Slot commands
 
 6. Each slot runs exactly one engine command, chosen at the end of the
-   previous slot (rule 18).
+   previous slot (rule 21).
 
    .. list-table::
       :header-rows: 1
@@ -205,12 +205,10 @@ States
 Registers and sample boundaries
 
 26. Configuration written while ``ul_in_tready`` is high applies from the
-    next slot. ``SHIFT`` is taken when the slot forms its basis,
-    ``POWER_LIMIT`` and ``EXC_THRESHOLD`` when the slot is judged, and
-    ``LAMBDA``, ``GAMMA_MIN``, ``CTRL.adapt``, ``CKPT_INTERVAL`` and
-    ``REPEAT_WINDOW`` at the start of the slot. ``INIT_ENERGY`` is used by
-    the next cold start or re-init. ``DELAY0`` and ``DELAY1`` wait for the
-    next pairing.
+    next slot on, whichever step of the slot reads it. ``INIT_ENERGY`` is
+    used by the next cold start or re-init, and ``DELAY0`` and ``DELAY1``
+    wait for the next pairing. A write that lands while a slot runs may
+    apply to that slot or only to the next one.
 27. An inject or restart written before sample *n* is offered acts on slot
     *n*: the inject fails sample *n* if that sample is checked, otherwise
     the next checked one.
@@ -226,8 +224,8 @@ Registers and sample boundaries
 Model figures
 -------------
 
-``--report`` prints the events of each case and the workload's
-suppression, taken as ``10 log10`` of the uplink input power over the output
+``--report`` prints the events of each case, numbered from the pairing
+transfer, and the workload's suppression, taken as ``10 log10`` of the uplink input power over the output
 power for samples 1000 to 1499. With the engine model as committed it gives
 the figures below.
 
@@ -246,6 +244,8 @@ the figures below.
      - cold restart at sample 300 (cause 0x0020)
    * - ``overrun``
      - cold restart at sample 257 (cause 0x0100)
+   * - ``ring``
+     - rollback at sample 120 of the case, which is sample 80 after its enable
    * - ``muted``, ``stopped``, ``delay_limits``, ``bist``, ``back_to_back``
      - none
 
