@@ -1116,7 +1116,7 @@ module tb_ring;
       rst_core_n = 1'b0;
       #(CORE_MIN_RESET_PS * 1ps);
       rst_core_n = 1'b1;
-      ring_idle(3);
+      ring_idle(2);
       ring_access(1'b0, 8'h00, 16'd0, status, rdata, answered);
       check(answered && status == 2'd0 && rdata == 16'h5043, "access 4 cycles after a core reset");
     end
