@@ -97,8 +97,9 @@ Three details keep the resets clean.
   side one cycle after the acknowledge falls, because the two signals pass
   through separate synchronisers. Without the second cycle a read could
   finish with status 0 and zero data.
-- A ring reset clears ``cdc_req`` at its first edge but keeps the bus for one
-  more edge. The core may take the bus up to 4 core cycles after the request
+- A ring reset clears ``cdc_req`` at its first edge (the second, when the
+  assertion comes too close to the first) but keeps the bus for one more
+  edge. The core may take the bus up to 4 core cycles after the request
   falls (4.3 ns), which is well inside that 10 ns.
 
 Resets in each phase
