@@ -501,11 +501,11 @@ specification, section Stability monitor.
 When writes take effect
 
 - A register reads its new value in the first access after the write.
-- The datapath takes ``LAMBDA``, ``SHIFT``, ``CKPT_INTERVAL``,
-  ``REPEAT_WINDOW``, ``GAMMA_MIN``, ``EXC_THRESHOLD``, ``POWER_LIMIT`` and
-  ``CTRL.adapt`` at the start of each update. A write that completes while
-  ``ul_in_tready`` is high therefore applies from the sample offered next.
-  Basis words already in the window keep the shift they were formed with.
+- A write of ``LAMBDA``, ``SHIFT``, ``CKPT_INTERVAL``, ``REPEAT_WINDOW``,
+  ``GAMMA_MIN``, ``EXC_THRESHOLD``, ``POWER_LIMIT`` or ``CTRL.adapt`` that
+  completes while ``ul_in_tready`` is high applies from the sample offered
+  next. Basis words already in the window keep the shift they were formed
+  with.
 - ``INIT_ENERGY`` is used at the next cold start or predictor re-init.
 - ``DELAY0`` and ``DELAY1`` are used at the next pairing.
 - Setting ``CTRL.enable`` starts the filter cold and clears ``SAMPLES``, ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
@@ -606,7 +606,7 @@ Requests that meet
    * - Ring read of a register in the cycle in which it is updated
      - the old or the new value, never a mix of the two within one register
    * - Configuration write while an update runs
-     - the register changes at once, the datapath takes it at the next update
+     - the register changes at once; the running update may use the old or the new value, and the next update uses the new one
    * - ``CTRL.restart`` while an update runs
      - the update ends normally, then the cold restart is made before the next sample's update
    * - ``CTRL.restart`` and ``CTRL.inject`` in one write
