@@ -496,7 +496,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
 
 Addresses 0x17 and 0x19 to 0xFF are unmapped. The formats of
 ``EXC_THRESHOLD``, ``POWER_LIMIT`` and ``INIT_ENERGY`` are given in the
-specification, section Stability monitor.
+specification, section Widths and formats.
 
 When writes take effect
 

@@ -371,9 +371,10 @@ The power windows are exponential averages over 64 samples of
 excitation window is the same average of channel ``c0`` and is compared with
 ``EXC_THRESHOLD``. Neither window is judged before it holds 64 samples.
 
-The rescue sequencer follows the recovery pattern of the duplicated
-switching control in the reference documents (section on recovery): detect,
-freeze, fall back to the last checked state, resume and log.
+The rescue sequencer follows the recovery pattern of duplicated switching
+control, which *Requirements of the PIM canceller block* (opening section)
+takes from its reference documents. It detects, freezes, falls back to the
+last checked state, resumes and logs the cause.
 
 - A failing sample is not committed. Adaptation freezes, the checked state is
   restored during the next sample (whose update is skipped and whose estimate
