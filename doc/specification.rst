@@ -32,7 +32,7 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
      - function
      - planned cells
    * - stream inputs
-     - two downlink inputs and the uplink input, each a registered ``tready`` with a skid register
+     - two downlink inputs and the uplink input, each an input register behind a registered ``tready``
      - 0.5k
    * - alignment lines
      - one 256x32 single-port memory per carrier, one write per downlink word and one paired read per uplink sample
@@ -415,7 +415,9 @@ pairs with word ``offset_k + n - delay_k``. The interface gives the exact
 rules, and the design reasons are these.
 
 - The estimate for sample n + 1 is formed during the update of sample n, so
-  its words are read at the start of that update. The write count is the
+  its words are read early in that update, 8 cycles after the transfer, by
+  which time a word accepted just before the transfer has reached the
+  memory. The write count is the
   index of the next word to be written, so with ``delay_k >= 2`` the word for
   n + 1 was written during update n - 1 at the latest, whatever the downlink
   phase. A delay of 1 would race the word of the current update.
