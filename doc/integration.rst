@@ -10,8 +10,10 @@ behaviour is in *Interface of the PIM canceller* and the design in
 Views
 -----
 
-``make`` builds every view from the repository and the installed tools. None
-of them is committed.
+The views below are built by the Makefile from the repository and the
+installed tools, and none of them is committed. At the time of writing the
+flow runs through placement, so only the bump map and the placed picture can
+be built. The views that need the routed block follow with routing.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,9 @@ Known limits
 
 - Carriers wider than about 1.5 MHz occupied bandwidth alias in the
   fifth-order channels and limit the suppression.
+- Narrow carriers need a longer filter memory. With 1.5 MHz carriers the
+  engine's synthetic run diverged at ``LAMBDA`` = 7 and stayed stable at 9,
+  so software should set ``LAMBDA`` to 9 or more for such carriers.
 - The delay of each carrier is 2 to 255 samples. A longer path delay must be
   taken up before the block.
 - After an overrun the block stays frozen until the downlink falls back
