@@ -147,7 +147,6 @@ module pimc_rescue #(
   always_ff @(posedge clk) begin
     if (rst || enable_start) begin
       mode_next <= MODE_UPDATE;
-      restart_pending <= 1'b0;
       mode_now <= MODE_UPDATE;
       ckpt_write_now <= 1'b0;
       fill_weights <= 3'd0;
@@ -165,15 +164,11 @@ module pimc_rescue #(
       missing_now <= 1'b0;
       overwritten_now <= 1'b0;
       if (restart_taken) begin
-        restart_pending <= restart_req && cfg_enable;
         ckpt_valid <= 1'b0;
         ckpt_count <= 8'd0;
         repeat_count <= 16'd0;
         state <= ST_INITIALISING;
       end else begin
-        if (restart_req && cfg_enable) begin
-          restart_pending <= 1'b1;
-        end
         if (repeat_count != 16'd0) begin
           repeat_count <= repeat_count - 16'd1;
         end
@@ -184,14 +179,8 @@ module pimc_rescue #(
     end else if (read_done) begin
       missing_now <= read_missing && !read_overwritten;
       overwritten_now <= read_overwritten;
-      if (restart_req && cfg_enable) begin
-        restart_pending <= 1'b1;
-      end
     end else if (slot_end) begin
       // decision
-      if (restart_req && cfg_enable) begin
-        restart_pending <= 1'b1;
-      end
       fill_weights <= fill_weights_new;
       fill_estimate <= fill_estimate_new;
       if (overwritten_now || ((mode_now == MODE_OVERRUN) && !recovered)) begin
@@ -231,8 +220,18 @@ module pimc_rescue #(
           end
         end
       end
+    end
+  end
+
+  // A request that arrives in the cycle in which a pending one is used is
+  // kept for the next slot.
+  always_ff @(posedge clk) begin
+    if (rst || enable_start) begin
+      restart_pending <= 1'b0;
     end else if (restart_req && cfg_enable) begin
       restart_pending <= 1'b1;
+    end else if (take_q && restart_taken) begin
+      restart_pending <= 1'b0;
     end
   end
 
