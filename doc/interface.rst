@@ -212,9 +212,9 @@ latched as ``offset_k``. Sample *n* then pairs with word
 ``DELAYk`` at the same transfer.
 
 - ``delay_k`` is 2 to 255. A value below 2 is written as 2.
-- The basis for sample *n + 1* is read at the start of the update of sample
-  *n*. With a delay of at least 2 its words are present whatever the
-  downlink phase, as long as the downlink has kept up.
+- The basis for sample *n + 1* is read early in the update of sample *n*,
+  8 cycles after its transfer. With a delay of at least 2 its words are
+  present whatever the downlink phase, as long as the downlink has kept up.
 - The pairing is latched only at the first transfer after enable. No cold
   restart, overrun or BIST re-latches it. To pair again with new delays,
   ``CTRL.enable`` is cleared and set.
@@ -254,11 +254,12 @@ event cause and raises the interrupt like any other cold restart. If one
 carrier is overwritten and the other is missing, the sample is handled as an
 overrun only.
 
-With the default pacing of the testbench (each carrier sends one word during
-every update and ``lead`` words ahead of sample 0), a carrier that sends *x*
-extra words is overwritten when ``x + delay_k >= 258`` and present when
-``x + delay_k <= 256``. At exactly 257 the outcome depends on the cycle in which
-the word of that update arrives, so test cases keep clear of it.
+With the default pacing of the testbench (``lead`` words ahead of sample 0,
+then one word of each carrier during every update), a carrier that is *x*
+words ahead of that pacing when a paired word is read gives an overrun when
+``x + delay_k >= 258`` and a present word when ``x + delay_k <= 256``. At
+exactly 257 the outcome depends on whether the word of that update arrives
+before the read, so test cases keep clear of it.
 
 Uplink stream
 -------------
