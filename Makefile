@@ -2,6 +2,7 @@
 # each stage's stamp is named after a hash of its inputs and of the stage before it.
 include flow/config.mk
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -18,8 +19,8 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_
         $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
         $(PLATFORM)/lef/fakeregfile_64x64.lef
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(RTL_FILES),)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(DESIGN_FILES),)
 $(error design.json lists no RTL files)
 endif
 
@@ -27,13 +28,13 @@ hash_files = $(shell cat $(1) | sha256sum | cut -c1-16)
 hash_chain = $(shell echo $(1) $(call hash_files,$(2)) | sha256sum | cut -c1-16)
 
 SETUP := flow/setup.tcl flow/rc.tcl flow/config.mk
-SYNTH_HASH := $(call hash_files,design.json $(RTL_FILES) flow/pimc_func.sdc flow/config.mk $(SYNTH_SCRIPT) tools/tools.mk)
+SYNTH_HASH := $(call hash_files,design.json $(DESIGN_FILES) flow/pimc_func.sdc flow/config.mk $(SYNTH_SCRIPT) tools/tools.mk)
 FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
 PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
 SCAN_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/scan.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call hash_chain,$(SCAN_HASH),$(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc)
 
-.PHONY: all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 \
+.PHONY: ci ci-bench all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 \
         early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -42,7 +43,7 @@ all: place libs bumps check picture
 $(STAMPS)/synth.$(SYNTH_HASH):
 	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/synth
 	@rm -f $(STAMPS)/synth.*
-	printf '%s\n' $(abspath $(RTL_FILES)) > $(OUT)/synth/files.txt
+	printf '%s\n' $(abspath $(DESIGN_FILES)) > $(OUT)/synth/files.txt
 	$(call synthesise,pimc,$(OUT)/synth/files.txt,flow/pimc_func.sdc,$(OUT)/synth,$(SYNTH_THREADS),$(SYNTH_PARAMETERS)) > $(LOGS)/synth.log 2>&1
 	tclsh flow/unit_counts.tcl $(OUT)/synth/pimc.v > $(OUT)/synth/unit_counts.txt
 	cat $(OUT)/synth/unit_counts.txt
@@ -91,8 +92,13 @@ check-m7: $(STAMPS)/place.$(PLACE_HASH)
 early: $(STAMPS)/place.$(PLACE_HASH) libs
 	signoff run signoff/pimc.toml --early $(OUT)/place.def --out $(OUT)/so-early -j 4
 
-# Synthesis and the flow through global placement, with the checks that gate a landing.
+# Synthesis and the flow through placement, with the checks that gate a landing.
 ci-flow: place check libs early
+
+ci-bench:
+	signoff run signoff/pimc.toml --only lock,design,bench
+
+ci: ci-bench ci-flow equiv
 
 # STAGES NOT WRITTEN YET
 cts route gds signoff:
