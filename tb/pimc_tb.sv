@@ -1037,7 +1037,11 @@ module pimc_tb;
   // failing sample was taken must leave IRQ at 1; one sent after that update ended must clear it.
   task automatic test_irq_race(input int first_sample);
     int sample;
+    int kept;
+    int cleared;
     sample = first_sample;
+    kept = 0;
+    cleared = 0;
     ring.write_reg(REG_REPEAT_WINDOW, 16'h0000);
     for (int trial = 0; trial < 24 && !aborted; trial++) begin
       int offset;
@@ -1080,8 +1084,13 @@ module pimc_tb;
       if (request_at > update_end_at && value !== 16'h0000)
         fail($sformatf("IRQ clear %0d cycles after the event did not clear", request_at - update_end_at));
       expect_irq_pin(value[0], "IRQ race");
+      if (value[0])
+        kept++;
+      else
+        cleared++;
       ring.write_reg(REG_IRQ, 16'h0001);
     end
+    $display("IRQ race: %0d trials left IRQ set, %0d cleared it", kept, cleared);
     ring.write_reg(REG_REPEAT_WINDOW, 16'h0040);
   endtask
 
