@@ -1,11 +1,9 @@
 // AXI4-Stream input register behind a registered tready, with an optional skid register.
 module pimc_stream_in #(
-  parameter bit SKID   = 1'b1,  // 0: the consumer takes every beat, so no skid register
-  parameter bit SINGLE = 1'b0   // tready falls after every transfer
+  parameter bit SKID = 1'b1     // 0: the consumer takes every beat, so no skid register
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        allow,    // low holds tready low from the next cycle
   input  logic [31:0] s_tdata,
   input  logic        s_tvalid,
   output logic        s_tready,
@@ -79,13 +77,13 @@ module pimc_stream_in #(
     a_taken: assert property (@(posedge clk) disable iff (rst) m_valid |-> m_ready);
   end
 
-  // Ready comes out of reset high, so with allow tied high tready is high
-  // from the first cycle after the reset is released.
+  // Ready comes out of reset high, so tready is high from the first cycle
+  // after the reset is released.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b1;
     end else begin
-      ready_q <= allow & ~(SINGLE & accept) & room;
+      ready_q <= room;
     end
   end
 

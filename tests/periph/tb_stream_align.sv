@@ -42,7 +42,7 @@ module tb_stream_align;
   logic        bist_fail;
 
   pimc_stream_in #(.SKID(1'b0)) u_stream (
-    .clk(clk), .rst(rst), .allow(1'b1),
+    .clk(clk), .rst(rst),
     .s_tdata(dl_tdata), .s_tvalid(dl_tvalid), .s_tready(dl_tready),
     .m_data(stage_data), .m_valid(stage_valid), .m_ready(line_ready)
   );
@@ -64,55 +64,12 @@ module tb_stream_align;
   logic [31:0] skid_out;
   logic        skid_out_valid;
   logic        skid_out_ready = 1'b0;
-  logic        skid_allow = 1'b1;
 
   pimc_stream_in u_skid (
-    .clk(clk), .rst(rst), .allow(skid_allow),
+    .clk(clk), .rst(rst),
     .s_tdata(skid_tdata), .s_tvalid(skid_tvalid), .s_tready(skid_tready),
     .m_data(skid_out), .m_valid(skid_out_valid), .m_ready(skid_out_ready)
   );
-
-  // ONE SAMPLE AT A TIME, AS ON THE UPLINK
-  logic [31:0] single_tdata = '0;
-  logic        single_tvalid = 1'b0;
-  logic        single_tready;
-  logic [31:0] single_out;
-  logic        single_out_valid;
-  logic        single_allow = 1'b0;
-  int          single_taken = 0;
-
-  pimc_stream_in #(.SKID(1'b0), .SINGLE(1'b1)) u_single (
-    .clk(clk), .rst(rst), .allow(single_allow),
-    .s_tdata(single_tdata), .s_tvalid(single_tvalid), .s_tready(single_tready),
-    .m_data(single_out), .m_valid(single_out_valid), .m_ready(1'b1)
-  );
-
-  // tready falls after each transfer and follows allow one cycle later
-  always @(posedge clk) begin
-    if (!rst && cycle > 4) begin
-      if (single_tvalid && single_tready) begin
-        single_taken++;
-        #0.05;
-        check("single tready after transfer", 32'(single_tready), 32'd0);
-      end else begin
-        automatic logic allowed = single_allow;
-        #0.05;
-        check("single tready follows allow", 32'(single_tready), 32'(allowed));
-      end
-    end
-  end
-
-  initial begin
-    @(negedge rst);
-    while (cycle < CYCLES / 4) begin
-      @(posedge clk);
-      #0.1;
-      single_tvalid = $urandom_range(1) == 0;
-      single_tdata = $urandom;
-      single_allow = $urandom_range(3) != 0 && !single_out_valid;
-    end
-    single_tvalid = 1'b0;
-  end
 
   // REFERENCE MODEL OF THE LINE
   logic [31:0] words [65536];
@@ -267,7 +224,6 @@ module tb_stream_align;
       @(posedge clk);
       #0.1;
       skid_out_ready = $urandom_range(2) != 0;
-      skid_allow = $urandom_range(7) != 0;
       if (!skid_tvalid || skid_tready) begin
         skid_tvalid = $urandom_range(1) == 0;
         skid_tdata = $urandom;
@@ -293,7 +249,7 @@ module tb_stream_align;
     check("skid drained", 32'(skid_sent.size()), 32'd0);
     $display("reads %0d (missing %0d, overwritten %0d), longest wait %0d cycles, words %0d",
              reads, missing_reads, overwritten_reads, max_wait, model_count);
-    if (single_taken < 1000 || missing_reads == 0 || overwritten_reads == 0 || model_count < 65536) begin
+    if (missing_reads == 0 || overwritten_reads == 0 || model_count < 65536) begin
       errors++;
       $display("FAIL stimulus did not reach every case");
     end
