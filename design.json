@@ -15,16 +15,49 @@
     "rtl/pimc_ring_cdc.sv",
     "rtl/pimc_regfile.sv",
     "rtl/pimc_mbist.sv",
+    "rtl/pimc_sample_ctrl.sv",
+    "rtl/pimc_monitor.sv",
+    "rtl/pimc_rescue.sv",
+    "rtl/pimc_engine_program.sv",
+    "rtl/pimc_sequencer.sv",
+    "rtl/pimc_recip.sv",
+    "rtl/pimc_scalar_norm.sv",
+    "rtl/pimc_scalar.sv",
+    "rtl/pimc_regressor.sv",
+    "rtl/pimc_lane.sv",
+    "rtl/pimc_engine.sv",
     "rtl/pimc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.085, "target_ns": 1.085},
-    {"port": "clk_ring", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_scan", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk_core",
+      "period_ns": 1.085,
+      "target_ns": 1.085
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pimc_tb",
     "files": [
@@ -35,7 +68,9 @@
       "tb/pimc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,9 +90,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pimc_model.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/pimc_func.sdc", "flow/pimc_shift.sdc"]},
-  "goal": {"figure": "bench_max_update_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/pimc_func.sdc",
+      "flow/pimc_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_update_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

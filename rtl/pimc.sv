@@ -247,7 +247,6 @@ module pimc #(
   pimc_stream_in #(.SKID(1'b0)) u_dl0_in (
     .clk      (core_clk),
     .rst      (core_rst),
-    .allow    (1'b1),
     .s_tdata  (dl0_tdata),
     .s_tvalid (dl0_tvalid),
     .s_tready (dl0_tready),
@@ -259,7 +258,6 @@ module pimc #(
   pimc_stream_in #(.SKID(1'b0)) u_dl1_in (
     .clk      (core_clk),
     .rst      (core_rst),
-    .allow    (1'b1),
     .s_tdata  (dl1_tdata),
     .s_tvalid (dl1_tvalid),
     .s_tready (dl1_tready),
@@ -318,53 +316,247 @@ module pimc #(
     .bist_fail      (macro_fail[1])
   );
 
-  // UPLINK
-  logic [31:0] ul_data;
-  logic        ul_valid;
-  logic        ul_allow;
-  logic        output_full;
+  // SAMPLE CONTROL
+  logic         basis_start;
+  logic [31:0]  basis_x0;
+  logic [31:0]  basis_x1;
+  logic         basis_zero;
+  logic         basis_valid;
+  logic [107:0] basis;
+  logic         eng_start;
+  logic [31:0]  eng_d;
+  logic         eng_run_predictors;
+  logic         eng_run_weights;
+  logic         eng_ckpt_write;
+  logic         eng_basis_valid;
+  logic         eng_commit;
+  logic         eng_restore;
+  logic         eng_init_cold;
+  logic         eng_init_predictors;
+  logic         eng_busy;
+  logic         eng_done;
+  logic [33:0]  eng_estimate;
+  logic [4:0]   eng_flags;
+  logic         out_take;
+  logic [31:0]  out_d;
+  logic         out_zero_estimate;
+  logic         out_full;
+  logic         line_rd_req;
+  logic [2:0]   slot_mode;
+  logic         slot_run_weights;
+  logic         slot_ckpt_write;
+  logic         slot_zero;
+  logic         decided;
+  logic         enable_start;
+  logic         take;
+  logic         read_done;
+  logic         read_missing;
+  logic         read_overwritten;
+  logic         slot_end;
+  logic [2:0]   slot_mode_taken;
+  logic         mon_sample;
+  logic [31:0]  mon_d;
+  logic         mon_zero;
+  logic         mon_basis_valid;
+  logic         mon_busy;
+  logic         clear_power;
+  logic         inject_taken;
+  logic [10:0]  verdict_cause;
+  logic         exc_low;
 
-  // One sample at a time, taken at once by the update, so no skid register.
-  pimc_stream_in #(.SKID(1'b0), .SINGLE(1'b1)) u_ul_in (
-    .clk      (core_clk),
-    .rst      (core_rst),
-    .allow    (ul_allow),
-    .s_tdata  (ul_in_tdata),
-    .s_tvalid (ul_in_tvalid),
-    .s_tready (ul_in_tready),
-    .m_data   (ul_data),
-    .m_valid  (ul_valid),
-    .m_ready  (1'b1)
+  assign line0_rd_req = line_rd_req;
+  assign line1_rd_req = line_rd_req;
+
+  pimc_sample_ctrl u_sample_ctrl (
+    .clk                 (core_clk),
+    .rst                 (core_rst),
+    .ul_in_tdata         (ul_in_tdata),
+    .ul_in_tvalid        (ul_in_tvalid),
+    .ul_in_tready        (ul_in_tready),
+    .cfg_enable          (cfg_enable),
+    .bist_busy           (bist_busy),
+    .cfg_delay0          (cfg_delay0),
+    .cfg_delay1          (cfg_delay1),
+    .wr_count0           (line0_count),
+    .wr_count1           (line1_count),
+    .rd_req              (line_rd_req),
+    .rd_index0           (line0_rd_index),
+    .rd_index1           (line1_rd_index),
+    .rd_done0            (line0_rd_done),
+    .rd_done1            (line1_rd_done),
+    .rd_data0            (line0_rd_data),
+    .rd_data1            (line1_rd_data),
+    .rd_missing0         (line0_missing),
+    .rd_missing1         (line1_missing),
+    .rd_overwritten0     (line0_overwritten),
+    .rd_overwritten1     (line1_overwritten),
+    .basis_start         (basis_start),
+    .basis_x0            (basis_x0),
+    .basis_x1            (basis_x1),
+    .basis_zero          (basis_zero),
+    .basis_valid         (basis_valid),
+    .eng_start           (eng_start),
+    .eng_d               (eng_d),
+    .eng_run_predictors  (eng_run_predictors),
+    .eng_run_weights     (eng_run_weights),
+    .eng_ckpt_write      (eng_ckpt_write),
+    .eng_basis_valid     (eng_basis_valid),
+    .eng_restore         (eng_restore),
+    .eng_init_cold       (eng_init_cold),
+    .eng_init_predictors (eng_init_predictors),
+    .eng_busy            (eng_busy),
+    .eng_done            (eng_done),
+    .out_take            (out_take),
+    .out_d               (out_d),
+    .out_zero_estimate   (out_zero_estimate),
+    .out_full            (out_full),
+    .sample_tick         (sample_tick),
+    .slot_mode           (slot_mode),
+    .slot_run_weights    (slot_run_weights),
+    .slot_ckpt_write     (slot_ckpt_write),
+    .slot_zero           (slot_zero),
+    .decided             (decided),
+    .enable_start        (enable_start),
+    .take                (take),
+    .read_done           (read_done),
+    .read_missing        (read_missing),
+    .read_overwritten    (read_overwritten),
+    .slot_end            (slot_end),
+    .slot_mode_taken     (slot_mode_taken),
+    .mon_sample          (mon_sample),
+    .mon_d               (mon_d),
+    .mon_zero            (mon_zero),
+    .mon_basis_valid     (mon_basis_valid),
+    .mon_busy            (mon_busy)
   );
 
+  // BASIS GENERATOR
+  pimc_basis u_basis (
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .test_en (scan_en),
+    .start   (basis_start),
+    .x0      (basis_x0),
+    .x1      (basis_x1),
+    .zero    (basis_zero),
+    .s0      (cfg_shift0),
+    .s1      (cfg_shift1),
+    .s2      (cfg_shift2),
+    .valid   (basis_valid),
+    .c       (basis)
+  );
+
+  // FILTER ENGINE
+  logic [2*LANES-1:0] engine_bist_fail;
+
+  pimc_engine #(.LANES(LANES)) u_engine (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .test_en          (scan_en),
+    .cfg_lambda_shift (cfg_lambda_shift),
+    .cfg_init_energy  (cfg_init_energy),
+    .cfg_gamma_min    (cfg_gamma_min),
+    .start            (eng_start),
+    .d                (eng_d),
+    .run_predictors   (eng_run_predictors),
+    .run_weights      (eng_run_weights),
+    .ckpt_write       (eng_ckpt_write),
+    .basis            (basis),
+    .basis_valid      (eng_basis_valid),
+    .commit           (eng_commit),
+    .restore          (eng_restore),
+    .init_cold        (eng_init_cold),
+    .init_predictors  (eng_init_predictors),
+    .busy             (eng_busy),
+    .done             (eng_done),
+    .estimate         (eng_estimate),
+    .flags            (eng_flags),
+    .bist_en          (bist_en),
+    .bist_rd          (bist_rd),
+    .bist_wr          (bist_wr),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_check       (bist_check),
+    .bist_clear       (bist_clear),
+    .bist_fail        (engine_bist_fail)
+  );
+
+  // BIST_FAIL has room for five lanes; bits of absent lanes read 0.
+  assign macro_fail[9:2] = 8'(engine_bist_fail);
+
+  // STABILITY MONITOR
+  pimc_monitor u_monitor (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .clear_all         (enable_start),
+    .clear_power       (clear_power),
+    .sample            (mon_sample),
+    .sample_d          (mon_d),
+    .sample_estimate   (eng_estimate),
+    .sample_zero       (mon_zero),
+    .basis_valid       (mon_basis_valid),
+    .basis_c0          (basis[35:0]),
+    .flags_valid       (eng_done),
+    .flags             (eng_flags),
+    .cfg_enable        (cfg_enable),
+    .cfg_exc_threshold (cfg_exc_threshold),
+    .cfg_power_limit   (cfg_power_limit),
+    .inject_req        (inject_req),
+    .inject_taken      (inject_taken),
+    .busy              (mon_busy),
+    .verdict_cause     (verdict_cause),
+    .exc_low           (exc_low)
+  );
+
+  // RESCUE SEQUENCER
+  pimc_rescue #(.LANES(LANES)) u_rescue (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .cfg_enable        (cfg_enable),
+    .cfg_adapt         (cfg_adapt),
+    .cfg_ckpt_interval (cfg_ckpt_interval),
+    .cfg_repeat_window (cfg_repeat_window),
+    .bist_busy         (bist_busy),
+    .restart_req       (restart_req),
+    .enable_start      (enable_start),
+    .take              (take),
+    .read_done         (read_done),
+    .read_missing      (read_missing),
+    .read_overwritten  (read_overwritten),
+    .slot_end          (slot_end),
+    .slot_mode_taken   (slot_mode_taken),
+    .slot_ckpt_taken   (eng_ckpt_write),
+    .verdict_cause     (verdict_cause),
+    .exc_low           (exc_low),
+    .slot_mode         (slot_mode),
+    .slot_run_weights  (slot_run_weights),
+    .slot_ckpt_write   (slot_ckpt_write),
+    .slot_zero         (slot_zero),
+    .decided           (decided),
+    .eng_commit        (eng_commit),
+    .inject_taken      (inject_taken),
+    .clear_power       (clear_power),
+    .ev_rollback       (ev_rollback),
+    .ev_restart        (ev_restart),
+    .ev_underrun       (ev_underrun),
+    .cause_set         (cause_set),
+    .st_state          (st_state),
+    .st_ckpt_valid     (st_ckpt_valid)
+  );
+
+  // OUTPUT STAGE
   pimc_output_stage u_output (
     .clk           (core_clk),
     .rst           (core_rst),
-    .take          (ul_valid),
-    .d             (ul_data),
-    .estimate      (34'd0),
-    .zero_estimate (1'b1),
+    .take          (out_take),
+    .d             (out_d),
+    .estimate      (eng_estimate),
+    .zero_estimate (out_zero_estimate),
     .m_data        (ul_out_tdata),
     .m_valid       (ul_out_tvalid),
     .m_ready       (ul_out_tready),
-    .full          (output_full)
+    .full          (out_full)
   );
-
-  assign ul_allow = ~ul_valid & ~output_full;
-
-  // FILTER NOT YET CONNECTED
-  assign line0_rd_req   = 1'b0;
-  assign line1_rd_req   = 1'b0;
-  assign line0_rd_index = '0;
-  assign line1_rd_index = '0;
-  assign macro_fail[9:2] = '0;
-  assign st_state       = bist_busy ? 3'd5 : 3'd0;
-  assign st_ckpt_valid  = 1'b0;
-  assign sample_tick    = ul_valid & cfg_enable;
-  assign ev_rollback    = 1'b0;
-  assign ev_restart     = 1'b0;
-  assign ev_underrun    = 1'b0;
-  assign cause_set      = '0;
 
   // SCAN
   // The chains are stitched in layout; the RTL only holds the ports.
