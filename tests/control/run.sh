@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/model/control
+build=build/model/control${ENGINE_RTL:+_other_engine}
 cases=${CASES:-tests/cases}
 mkdir -p "$build"
 
