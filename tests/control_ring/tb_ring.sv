@@ -242,6 +242,7 @@ module tb_ring;
   logic       hist_in_frame [HISTORY];
   logic [7:0] hist_out_data [HISTORY];
   logic       hist_out_frame [HISTORY];
+  logic       hist_ring_rst [HISTORY];  // ring reset as the node saw it at the edge
 
   int         resp_count = 0;
   int         resp_cycle [4096];
@@ -286,6 +287,7 @@ module tb_ring;
 
   always @(posedge clk_ring) begin
     ring_cycle++;
+    hist_ring_rst[ring_cycle % HISTORY] = rst_ring;
   end
 
   // RING DRIVER
@@ -557,18 +559,65 @@ module tb_ring;
   endtask
 
   // Frames for other nodes and bytes outside frames pass with one cycle of
-  // delay; requests lose one hop.
+  // delay; requests lose one hop. Core resets in the middle of the traffic
+  // change nothing, and the output is idle at every edge that the ring reset
+  // holds.
   task automatic test_pass_through();
     int start_cycle;
     int end_cycle;
-    int frame_position;
     logic [7:0] expect_data;
+    logic       expect_frame;
     logic [7:0] data;
-    int first_response;
+    int         ring_reset_edges;
+    int         count_before;
 
-    first_response = resp_count;
     @(negedge clk_ring);
     start_cycle = ring_cycle;
+    count_before = access_count;
+    fork
+      pass_through_stream();
+      begin
+        for (int r = 0; r < 6; r++) begin
+          #(($urandom_range(2000, 6000)) * 1ns);
+          if (r % 2 == 0) begin
+            rst_core_n = 1'b0;
+            #((CORE_MIN_RESET_PS + $urandom_range(0, 30000)) * 1ps);
+            rst_core_n = 1'b1;
+          end else begin
+            rst_ring_n = 1'b0;
+            #((RING_MIN_RESET_PS + $urandom_range(0, 30000)) * 1ps);
+            rst_ring_n = 1'b1;
+          end
+        end
+      end
+    join
+    ring_idle(2);
+    @(negedge clk_ring);
+    end_cycle = ring_cycle;
+
+    ring_reset_edges = 0;
+    for (int c = start_cycle; c < end_cycle - 1; c++) begin
+      data = hist_in_data[c % HISTORY];
+      expect_data = data;
+      expect_frame = hist_in_frame[c % HISTORY];
+      if (expect_frame && data[7]) begin
+        expect_data[5:0] = data[5:0] - 6'd1;
+      end
+      if (hist_ring_rst[(c + 1) % HISTORY]) begin
+        expect_data = 8'd0;
+        expect_frame = 1'b0;
+        ring_reset_edges++;
+      end
+      check(hist_out_data[(c + 1) % HISTORY] == expect_data && hist_out_frame[(c + 1) % HISTORY] == expect_frame,
+            $sformatf("pass-through at ring cycle %0d", c));
+    end
+    check(ring_reset_edges > 0, "ring resets fell inside the traffic");
+    check(access_count == count_before, "no access from forwarded frames");
+    model_reset();
+    $display("pass-through: %0d cycles checked, %0d of them in ring reset", end_cycle - start_cycle - 1, ring_reset_edges);
+  endtask
+
+  task automatic pass_through_stream();
     for (int i = 0; i < 3000; i++) begin
       case ($urandom_range(0, 5))
         0: ring_request($urandom_range(0, 1), 6'($urandom_range(1, 63)), 8'($urandom()), 16'($urandom()));
@@ -588,31 +637,7 @@ module tb_ring;
         default: ring_idle($urandom_range(1, 3));
       endcase
     end
-    ring_idle(2);
-    @(negedge clk_ring);
-    end_cycle = ring_cycle;
-
-    for (int c = start_cycle; c < end_cycle - 1; c++) begin
-      data = hist_in_data[c % HISTORY];
-      expect_data = data;
-      if (hist_in_frame[c % HISTORY] && data[7]) begin
-        expect_data[5:0] = data[5:0] - 6'd1;
-      end
-      check(hist_out_data[(c + 1) % HISTORY] == expect_data && hist_out_frame[(c + 1) % HISTORY] == hist_in_frame[c % HISTORY],
-            $sformatf("pass-through at ring cycle %0d", c));
-    end
-    check(access_count_at_idle(), "no access from forwarded frames");
-    $display("pass-through: %0d cycles checked", end_cycle - start_cycle - 1);
   endtask
-
-  int access_mark = 0;
-
-  function automatic bit access_count_at_idle();
-    bit same;
-    same = (access_count == access_mark);
-    access_mark = access_count;
-    return same;
-  endfunction
 
   task automatic test_status_and_events();
     logic [15:0] value;
@@ -1158,7 +1183,6 @@ module tb_ring;
     reset_both();
     test_defaults();
     test_read_write();
-    access_mark = access_count;
     test_pass_through();
     test_status_and_events();
     test_collisions();
