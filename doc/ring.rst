@@ -5,8 +5,8 @@ The register ring reaches the block through ``pimc_ring_node`` on
 ``clk_ring``. A request for this node crosses to ``clk_core`` by a four-phase
 handshake, whose core side is ``pimc_ring_cdc``, and is performed in one
 cycle by ``pimc_regfile``. ``pimc_mbist`` runs March C- on all ten macros
-and reports to the register file. Only the node, two synchronisers and the
-ring side of the handshake run on ``clk_ring``.
+and reports to the register file. Only the node, with its three
+synchronisers, runs on ``clk_ring``.
 
 .. code-block:: text
 
@@ -393,7 +393,8 @@ in Verilator from random flop values and in the simulator, for seeds 1 to 4.
 ``ring_late`` is the ring bench built with a synchroniser model whose first
 stage takes a changing bit one edge late at random, as a metastable flop
 that resolves to the old value would. All three were run so, and every run
-passed.
+passed. Seeds 5 to 24 were also run once in both simulators for the two ring
+benches and the BIST bench, and passed.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +404,7 @@ passed.
      - checks
      - result per seed
    * - ``tb_ring``
-     - no unknown output after reset, reset values of every address, every RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, sweeps of the core reset, the ring reset and both together, an access in the first cycle after each reset
+     - no unknown output after reset, reset values of every address, every RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames and with three core and three ring resets in the traffic, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, sweeps of the core reset, the ring reset and both together, an access in the first cycle after each reset
      - about 25,500 checks, 0 failed
    * - ``tb_ring`` with late synchronisers
      - the same, with the crossing's order of arrival varied by one edge on every synchroniser
