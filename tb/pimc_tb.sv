@@ -294,6 +294,7 @@ module pimc_tb;
   endtask
 
   bit aborted = 0;
+  bit stop_play = 0;              // ends the case player at the next edge, for a core reset in mid-traffic
 
   function automatic void abort(input string message);
     fail(message);
@@ -568,9 +569,7 @@ module pimc_tb;
   endtask
 
   // CASE PLAYER
-  // setup_case writes the registers and the lead, play_samples runs a range of samples. stop_play ends
-  // the player at the next edge, for a core reset in mid-traffic.
-  bit  stop_play = 0;
+  // setup_case writes the registers and the lead, play_samples runs a range of samples.
   int  case_samples = 0;
   bit  prepushed = 0;
   int  settle = 0;
@@ -1117,6 +1116,7 @@ module pimc_tb;
       begin
         wait_transfers(21);
         core_edges(draw(90));
+        $display("resets: ring reset %0d cycles after the transfer of sample 20", core_cycle - last_transfer_cycle);
         pulse_reset(0, 1, RESET_RING_MIN_NS);
         ring_recover();
         ring.expect_reg(REG_CTRL, reg_ctrl_of_case(), 16'hFFFF, "configuration after a ring reset");
@@ -1132,6 +1132,7 @@ module pimc_tb;
       begin
         wait_transfers(16);
         core_edges(draw(90));
+        $display("resets: core reset %0d cycles after the transfer of sample 15", core_cycle - last_transfer_cycle);
         stop_play = 1;
         pulse_reset(1, 0, RESET_CORE_MIN_NS);
       end
@@ -1190,6 +1191,14 @@ module pimc_tb;
   // The reset is asserted at each step of a ring access. Its outcome must match the table of the interface.
   task automatic test_reset_handshake();
     logic [15:0] value;
+    int kept_old;
+    int took_new;
+    int answered_done;
+    int answered_error;
+    kept_old = 0;
+    took_new = 0;
+    answered_done = 0;
+    answered_error = 0;
 
     // ring reset, in every clk_ring cycle from byte 0 to past the response
     for (int step = 0; step < 32 && !aborted; step++) begin
@@ -1221,7 +1230,13 @@ module pimc_tb;
                        old_value, new_value));
       if (step < 6 && value !== old_value)
         fail($sformatf("ring reset while the request arrived still wrote REPEAT_WINDOW (step %0d)", step));
+      if (value === new_value)
+        took_new++;
+      else
+        kept_old++;
     end
+    $display("resets: ring reset at 32 steps of a write: %0d kept the old value, %0d took the new one", kept_old,
+             took_new);
     ring.write_reg(REG_REPEAT_WINDOW, 16'h0040);
 
     // core reset, in every clk_core cycle of the access
@@ -1256,11 +1271,17 @@ module pimc_tb;
       else if (early && status != RING_ERROR)
         fail($sformatf("core reset before the request was complete (step %0d) answered with status %0d", step,
                        status));
+      if (!timed_out && status == RING_DONE)
+        answered_done++;
+      else if (!timed_out && status == RING_ERROR)
+        answered_error++;
       while (core_release_edges < TREADY_HIGH_EDGES || rst_core_n !== 1'b1)
         core_edge();
       ring_edges(RING_TAKE_CYCLES);
       ring.expect_reg(REG_GAMMA_MIN, 16'h0100, 16'hFFFF, $sformatf("core reset at step %0d", step));
     end
+    $display("resets: core reset at 150 steps of an access: %0d answered with status 0, %0d with status 1",
+             answered_done, answered_error);
   endtask
 
   // MEMORY BIST
