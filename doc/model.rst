@@ -219,7 +219,8 @@ Registers and sample boundaries
     on and drops the pairing.
 29. While disabled or in BIST a sample passes unchanged apart from
     saturation, is not counted, and reads no alignment line.
-    ``ul_in_tready`` is high again at least 16 cycles after such a transfer.
+    ``ul_in_tready`` is high again 16 cycles after such a transfer (sampled
+    at the clock edge of the transfer and at the edge where it is seen high).
 
 Model figures
 -------------
@@ -321,7 +322,8 @@ pimc_sample_ctrl
 ~~~~~~~~~~~~~~~~
 
 Parameters ``READ_WAIT`` (8, cycles from the transfer to the paired reads) and
-``IDLE_SLOT`` (16, slot length while disabled) keep their defaults.
+``IDLE_SLOT`` (16, cycles from a transfer to ``ul_in_tready`` high while
+disabled) keep their defaults.
 
 .. list-table::
    :header-rows: 1

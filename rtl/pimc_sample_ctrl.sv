@@ -1,7 +1,7 @@
 // Sample controller: uplink acceptance, pairing, paired reads and the per-sample slot.
 module pimc_sample_ctrl #(
   parameter int READ_WAIT = 8,    // cycles from the transfer to the paired reads
-  parameter int IDLE_SLOT = 16    // slot length while disabled
+  parameter int IDLE_SLOT = 16    // transfer to tready high while disabled
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -205,7 +205,7 @@ module pimc_sample_ctrl #(
     if (rst) begin
       idle_timer <= '0;
     end else if (transfer && (state == S_OFF)) begin
-      idle_timer <= IDLE_BITS'(IDLE_SLOT - 1);
+      idle_timer <= IDLE_BITS'(IDLE_SLOT - 2);
     end else if (idle_timer != '0) begin
       idle_timer <= idle_timer - 1'b1;
     end
