@@ -148,6 +148,8 @@ module pimc_mbist #(
     end
   end
 
+  a_one_operation: assert property (@(posedge clk) disable iff (rst) !(bist_rd && bist_wr));
+
   // RESULT
 
   always_ff @(posedge gclk) begin

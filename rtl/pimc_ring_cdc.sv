@@ -35,6 +35,8 @@ module pimc_ring_cdc (
 
   core_state_t state;
 
+  a_single_access: assert property (@(posedge clk) disable iff (rst) acc_valid |=> !acc_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= CORE_IDLE;

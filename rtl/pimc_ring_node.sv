@@ -142,6 +142,9 @@ module pimc_ring_node (
     end
   end
 
+  // The crossing bus changes only at a take, which waits until the request has fallen.
+  a_bus_held: assert property (@(posedge clk) disable iff (rst) $past(cdc_req) |-> $stable({cdc_write, cdc_addr, cdc_wdata}));
+
   // HANDSHAKE, RING SIDE
 
   always_ff @(posedge clk) begin

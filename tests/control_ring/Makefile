@@ -46,7 +46,7 @@ verilator:
 
 verilator-one:
 	@mkdir -p $(BUILD)/$(TEST)
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --assert \
 	    -j $(JOBS) --top-module $($(TEST)_TOP) -Mdir $(BUILD)/$(TEST)/verilator $($(TEST)_FILES) > $(BUILD)/$(TEST)/verilator.log 2>&1
 	@$(foreach seed,$(SEEDS),echo "== $(TEST) seed $(seed) (verilator)" && \
 	    $(BUILD)/$(TEST)/verilator/V$($(TEST)_TOP) +seed=$(seed) +verilator+seed+$(seed) +verilator+rand+reset+2 \
