@@ -477,11 +477,14 @@ Each module alone was synthesized at the slow corner (SS, 0.63 V, 100 C)
 with ideal clocks and wires: the register file has 1,256 cells and 193 ps of
 slack at 1.085 ns, the crossing 154 cells and 359 ps, the BIST controller
 218 cells and 541 ps, and the ring node 306 cells at 10 ns with 4.5 ns port
-budgets, met by 5.1 ns.
+budgets, met by 5.1 ns. Each of these four netlists was proven equivalent to
+its RTL, with the assertions left out of the reference.
 
 Not checked here:
 
 - A synchroniser that resolves more than one edge late is not modelled.
 - The BIST bench uses behavioural stand-ins of the wrappers. The real
   wrappers are exercised with this controller only by the top-level bench.
-- No run on a netlist.
+- No simulation of a netlist. The benches look at internal state of the
+  node and the crossing to classify the phase of an access, which a netlist
+  does not keep.
