@@ -13,6 +13,7 @@ module pimc_stream_sink
   logic [31:0] source_word[$];   // the uplink input of each expected word, for messages
   int          expected_index[$];
 
+  bit  active = 0;              // no word is judged before the first reset
   int  received = 0;
   bit  compare = 1;             // 0 counts the words without comparing them
   int  mismatches = 0;
@@ -34,35 +35,38 @@ module pimc_stream_sink
 
   // CHECK
   always @(posedge clk) begin
-    if (waiting && (tvalid !== 1'b1 || tdata !== waiting_data))
-      fail_rule("ul_out stable", $sformatf("ul_out: word %s withdrawn or changed to %s while tready was low",
-                                           hex_word(waiting_data), hex_word(tdata)));
-    waiting = 0;
+    if (active) begin
+      if (waiting && (tvalid !== 1'b1 || tdata !== waiting_data))
+        fail_rule("ul_out stable", $sformatf("ul_out: word %s withdrawn or changed to %s while tready was low",
+                                             hex_word(waiting_data), hex_word(tdata)));
+      waiting = 0;
 
-    if (tvalid === 1'b1 && tready === 1'b1) begin
-      if (expected.size() == 0) begin
-        fail($sformatf("ul_out: word %s without an uplink sample", hex_word(tdata)));
-      end else begin
-        if (compare && tdata !== expected[0]) begin
-          mismatches++;
-          if (mismatches <= mismatch_print_limit)
-            $display("MISMATCH ul_out sample %0d: got %s expected %s (ul_in %s)", expected_index[0],
-                     hex_word(tdata), hex_word(expected[0]), hex_word(source_word[0]));
-          fail_rule("ul_out data", $sformatf("ul_out sample %0d differs from the expected word", expected_index[0]));
+      if (tvalid === 1'b1 && tready === 1'b1) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("ul_out: word %s without an uplink sample", hex_word(tdata)));
+        end else begin
+          if (compare && tdata !== expected[0]) begin
+            mismatches++;
+            if (mismatches <= mismatch_print_limit)
+              $display("MISMATCH ul_out sample %0d: got %s expected %s (ul_in %s)", expected_index[0],
+                       hex_word(tdata), hex_word(expected[0]), hex_word(source_word[0]));
+            fail_rule("ul_out data", $sformatf("ul_out sample %0d differs from the expected word",
+                                               expected_index[0]));
+          end
+          if (expected_index[0] >= power_from) begin
+            output_power += sample_power(tdata);
+            input_power += sample_power(source_word[0]);
+            power_count++;
+          end
+          void'(expected.pop_front());
+          void'(source_word.pop_front());
+          void'(expected_index.pop_front());
         end
-        if (expected_index[0] >= power_from) begin
-          output_power += sample_power(tdata);
-          input_power += sample_power(source_word[0]);
-          power_count++;
-        end
-        void'(expected.pop_front());
-        void'(source_word.pop_front());
-        void'(expected_index.pop_front());
+        received++;
+      end else if (tvalid === 1'b1) begin
+        waiting = 1;
+        waiting_data = tdata;
       end
-      received++;
-    end else if (tvalid === 1'b1) begin
-      waiting = 1;
-      waiting_data = tdata;
     end
 
     if (hold_cycles > 0)

@@ -27,8 +27,8 @@ module pimc_tb;
   end
 
   // DEVICE UNDER TEST
-  logic        rst_core_n = 1'b1;
-  logic        rst_ring_n = 1'b1;
+  logic        rst_core_n = 1'b0;   // asserted from time 0, so nothing is judged from the random start
+  logic        rst_ring_n = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = 8'h00;
@@ -141,6 +141,7 @@ module pimc_tb;
   endfunction
 
   // CYCLE COUNT AND UPLINK TIMING
+  bit reset_judged = 0;           // no port is judged before the first reset has acted
   int core_cycle = 0;
   int ring_cycle = 0;
 
@@ -162,7 +163,7 @@ module pimc_tb;
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
 
-    if (rst_core_n === 1'b1) begin
+    if (rst_core_n === 1'b1 && reset_judged) begin
       if (out_presented && ul_out_tvalid !== 1'b1)
         fail_rule("ul_out hold", "ul_out_tvalid fell before its word was taken");
       if (!out_presented && ul_out_tvalid === 1'b1) begin
@@ -224,7 +225,6 @@ module pimc_tb;
   endfunction
 
   // RESET RULES
-  bit   reset_judged = 0;          // no port is judged before the first reset has acted
   int   core_reset_edges = 0;      // clk_core edges since rst_core_n fell
   int   core_release_edges = 1000; // clk_core edges since rst_core_n rose
   int   ring_reset_edges = 0;
@@ -339,6 +339,7 @@ module pimc_tb;
   task automatic reset_block();
     pulse_reset(1, 1, RESET_CORE_MIN_NS);
     reset_judged = 1;
+    ul_sink.active = 1;
     ring_recover();
     core_edges(TREADY_HIGH_EDGES);
   endtask
