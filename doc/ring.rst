@@ -195,8 +195,7 @@ that cycle. The following choices are made here.
   ignored while ``bist_busy`` is 1.
 
 The formats of the last three configuration registers are those of the
-specification (section Widths and formats). Their reset values are chosen
-as follows.
+specification (section Widths and formats). Their reset values are these.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +211,8 @@ as follows.
      - 0x0200
      - 2.0 in unsigned 8.8, so the output may carry twice the input power before a cold restart
    * - ``INIT_ENERGY``
-     - 0x0100
-     - 2^-8 in unsigned 0.16
+     - 0x0400
+     - 2^-6 in unsigned 0.16, the block model's start value
 
 Memory BIST
 -----------

@@ -78,7 +78,7 @@ module pimc_regfile (
   localparam logic [15:0] DEFAULT_GAMMA_MIN     = 16'h0100;
   localparam logic [15:0] DEFAULT_EXC_THRESHOLD = 16'h0010;
   localparam logic [15:0] DEFAULT_POWER_LIMIT   = 16'h0200;
-  localparam logic [15:0] DEFAULT_INIT_ENERGY   = 16'h0100;
+  localparam logic [15:0] DEFAULT_INIT_ENERGY   = 16'h0400;
 
   localparam logic [7:0] DELAY_MIN  = 8'd2;
   localparam logic [3:0] LAMBDA_MIN = 4'd3;

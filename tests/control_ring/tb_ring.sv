@@ -419,7 +419,7 @@ module tb_ring;
     model[8'h0C] = 16'h0100;
     model[8'h0D] = 16'h0010;
     model[8'h0E] = 16'h0200;
-    model[8'h0F] = 16'h0100;
+    model[8'h0F] = 16'h0400;
     for (int a = 8'h06; a <= 8'h0F; a++) begin
       model_rw[a] = 1'b1;
     end
