@@ -41,15 +41,28 @@ module pimc_monitor (
   assign diff_i = 18'(d_i) - 18'(estimate_i);
   assign diff_q = 18'(d_q) - 18'(estimate_q);
 
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -18'sd32768) begin
-      return 16'sh8000;
+  logic signed [15:0] out_sat_i;
+  logic signed [15:0] out_sat_q;
+
+  always_comb begin
+    if (diff_i > 18'sd32767) begin
+      out_sat_i = 16'sh7FFF;
+    end else if (diff_i < -18'sd32768) begin
+      out_sat_i = 16'sh8000;
     end else begin
-      return value[15:0];
+      out_sat_i = diff_i[15:0];
     end
-  endfunction
+  end
+
+  always_comb begin
+    if (diff_q > 18'sd32767) begin
+      out_sat_q = 16'sh7FFF;
+    end else if (diff_q < -18'sd32768) begin
+      out_sat_q = 16'sh8000;
+    end else begin
+      out_sat_q = diff_q[15:0];
+    end
+  end
 
   logic signed [17:0] in_i;
   logic signed [17:0] in_q;
@@ -67,8 +80,8 @@ module pimc_monitor (
     end else if (sample) begin
       in_i <= 18'(d_i);
       in_q <= 18'(d_q);
-      out_i <= 18'(sat16(diff_i));
-      out_q <= 18'(sat16(diff_q));
+      out_i <= 18'(out_sat_i);
+      out_q <= 18'(out_sat_q);
     end
   end
 

@@ -162,12 +162,12 @@ module pimc_sample_ctrl #(
           state_next = S_SETTLE;
         end
       end
-      S_SETTLE: begin
+      default: begin
+        // S_SETTLE, and any unused code
         if (!settle_wait && !eng_busy) begin
           state_next = enabled ? S_IDLE : S_OFF;
         end
       end
-      default: state_next = S_OFF;
     endcase
   end
 
