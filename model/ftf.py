@@ -19,6 +19,7 @@ EST_SHIFT = WEIGHT_FRAC + BASIS_FRAC    # estimate dot sum to uplink LSBs
 EST_BITS = 17
 
 MANT_BITS = 25          # scalar mantissa, signed, per part
+LANE_BITS = 18          # broadcast mantissa as the lanes see it
 EXP_MIN = -512          # scalar exponent range, 10-bit signed
 EXP_MAX = 511
 ADD_ALIGN_MAX = 30      # a smaller addend further down than this is dropped
@@ -74,22 +75,22 @@ ZERO = (0, 0, 0)
 ONE = (1 << (MANT_BITS - 2), 0, -(MANT_BITS - 2))
 
 
-def norm(re, im, e):
+def norm(re, im, e, bits=MANT_BITS):
     if re == 0 and im == 0:
         return ZERO
     width = max(signed_width(re), signed_width(im))
-    shift = width - MANT_BITS
+    shift = width - bits
     re = rshift_round(re, shift)
     im = rshift_round(im, shift)
     e += shift
-    if max(signed_width(re), signed_width(im)) > MANT_BITS:
+    if max(signed_width(re), signed_width(im)) > bits:
         re = rshift_round(re, 1)
         im = rshift_round(im, 1)
         e += 1
     if e < EXP_MIN:
         return ZERO
     if e > EXP_MAX:
-        top = (1 << (MANT_BITS - 1)) - 1
+        top = (1 << (bits - 1)) - 1
         re = top if re > 0 else (-top if re < 0 else 0)
         im = top if im > 0 else (-top if im < 0 else 0)
         e = EXP_MAX
@@ -177,8 +178,14 @@ def to_fixed(a, frac):
 
 
 # LANE OPERATIONS
+def to_lane(a):
+    """A broadcast scalar, rounded to the lane multiplier's width."""
+    return norm(a[0], a[1], a[2], LANE_BITS)
+
+
 def lane_update(addend, word, scalar, frac_shift=0, negate=False):
     """addend + word * scalar, one saturated word; word and addend share a unit."""
+    scalar = to_lane(scalar)
     shift = frac_shift - scalar[2]
     pr = word[0] * scalar[0] - word[1] * scalar[1]
     pi = word[0] * scalar[1] + word[1] * scalar[0]
@@ -343,7 +350,7 @@ class Engine:
             extended.append(t)
             a_new.append(u)
             overflow |= over_t or over_u
-        c_fixed, over_c = to_fixed(c, PRED_FRAC)
+        c_fixed, over_c = to_fixed(to_lane(c), PRED_FRAC)
         overflow |= over_c
 
         # forward energy

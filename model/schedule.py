@@ -6,13 +6,13 @@ command and each lane's memory port use per cycle for LANES 3, 4 and 5.
 """
 
 import argparse
-import sys
+import os
 
 # PIPELINE LATENCIES (cycles from issue until the result can be read)
-LAT_MUL = 4
-LAT_ADD = 4
-LAT_RECIP = 10
-LAT_NORMIN = 2
+LAT_MUL = 5
+LAT_ADD = 5
+LAT_RECIP = 11
+LAT_NORMIN = 3
 GATHER = 9          # lane op issue to the cycle its sum leaves the adder tree
 GAIN_WRITE = 5      # lane op issue to the first issue that reads its gain word
 MEM_WRITE = 6       # lane op issue to the cycle its memory write is presented
@@ -30,19 +30,22 @@ VEC_W = 6
 VEC_GAIN = 7
 
 # SCALAR REGISTERS
+# Every register is written by one unit only: the state that the adder
+# forms comes first, then the reciprocal's, then a pool of temporaries per unit.
 ALPHA = 0
 BETA = 3
-RALPHA = 6
-RBETA = 9
-GAMMA = 12
-GINV = 13
+GINV = 6
+RALPHA = 7
+RBETA = 10
+GAMMA = 13
 PERSISTENT = 14
 INITE = 58
 ZEROR = 60
 ONE = 61
 LOWLIM = 62
 GMIN = 63
-REGS = 48          # register file size; temporaries are 14 .. REGS-1
+POOL_UNITS = ("NORMIN", "MUL", "ADD", "RECIP")
+OWNER_CODE = {"NORMIN": 1, "MUL": 2, "ADD": 3, "RECIP": 4}
 
 # NORMIN SOURCES
 NIN_NEWEST = 0     # gather + newest word of the stage channel << 24, exponent -41
@@ -280,7 +283,7 @@ def build_init(lanes, keep_weights):
     for i in range(3):
         prog.scalar("RECIP", "ralpha%d" % i, ["la"], RALPHA + i, cls="always")
         prog.scalar("RECIP", "rbeta%d" % i, ["lb"], RBETA + i, cls="always")
-    prog.scalar("ADD", "gamma", [ONE, ZEROR], GAMMA, cls="always")
+    prog.scalar("RECIP", "gamma", [ONE], GAMMA, cls="always")
     prog.scalar("ADD", "ginv", [ONE, ZEROR], GINV, cls="always")
     prog.take_after = None
     prog.edot = None
@@ -457,7 +460,10 @@ def group_ready(prog, group, cycle):
 
 
 # REGISTER ALLOCATION
-def allocate(prog):
+def allocate(prog, pools=None):
+    """Interval colouring of the temporaries, one pool per producing unit.
+
+    Without pools it returns the number of registers each unit needs."""
     reads = {}
     for op in prog.ops:
         for src in op.srcs:
@@ -466,27 +472,47 @@ def allocate(prog):
     for group in prog.groups:
         if isinstance(group.bcast, str):
             reads.setdefault(group.bcast, []).append(group.start + len(group.slots) - 2)
-    intervals = []
+    intervals = {unit: [] for unit in POOL_UNITS}
     for name, op in prog.values.items():
         if isinstance(op.dst, int):
             continue
         begin = op.issue + op.latency() - 1
         end = max(reads.get(name, [begin]))
-        intervals.append((begin, end, name))
-    intervals.sort()
-    free_at = {}
+        intervals[op.unit].append((begin, end, name))
+    needed = {}
     assignment = {}
-    for begin, end, name in intervals:
-        for reg in range(PERSISTENT, REGS):
-            if free_at.get(reg, -1) < begin:
-                assignment[name] = reg
-                free_at[reg] = end
-                break
+    for unit in POOL_UNITS:
+        if pools is None:
+            first, size = 0, 64
         else:
-            raise RuntimeError("out of scalar registers at %s" % name)
+            first, size = pools[unit]
+        free_at = {}
+        for begin, end, name in sorted(intervals[unit]):
+            for reg in range(first, first + size):
+                if free_at.get(reg, -1) < begin:
+                    assignment[name] = reg
+                    free_at[reg] = end
+                    break
+            else:
+                raise RuntimeError("out of %s registers at %s" % (unit, name))
+        needed[unit] = len(free_at)
+    if pools is None:
+        return needed
     prog.assignment = assignment
-    prog.temps_used = max(assignment.values()) - PERSISTENT + 1 if assignment else 0
+    prog.temps_used = sum(size for _, size in pools.values())
     return prog
+
+
+def owners(pools):
+    table = {}
+    for k in range(ALPHA, RALPHA):
+        table[k] = OWNER_CODE["ADD"]
+    for k in range(RALPHA, PERSISTENT):
+        table[k] = OWNER_CODE["RECIP"]
+    for unit, (first, size) in pools.items():
+        for k in range(first, first + size):
+            table[k] = OWNER_CODE[unit]
+    return table
 
 
 def reg_index(prog, src):
@@ -570,9 +596,46 @@ def build_all(lanes):
     for builder in (build_update, build_restore, lambda n: build_init(n, False), lambda n: build_init(n, True)):
         prog = builder(lanes)
         schedule(prog)
-        allocate(prog)
         programs.append(prog)
+    sizes = {unit: 0 for unit in POOL_UNITS}
+    for prog in programs:
+        for unit, count in allocate(prog).items():
+            sizes[unit] = max(sizes[unit], count)
+    pools = {}
+    first = PERSISTENT
+    for unit in POOL_UNITS:
+        pools[unit] = (first, sizes[unit])
+        first += sizes[unit]
+    if first > INITE:
+        raise RuntimeError("%d scalar registers do not fit below the constants" % first)
+    for prog in programs:
+        allocate(prog, pools)
+        prog.pools = pools
+        prog.registers = first
     return programs
+
+
+def read_masks(programs):
+    """Registers that each read port of the scalar unit can select."""
+    masks = {port: 0 for port in ("mul_a", "mul_b", "add_a", "add_b", "rcp_a", "bc_reg")}
+    valid = {"mul_a": "mul_valid", "mul_b": "mul_valid", "add_a": "add_valid", "add_b": "add_valid",
+             "rcp_a": "rcp_valid", "bc_reg": "bc_valid"}
+    for prog in programs:
+        for value in microcode(prog):
+            fields = unpack_word(value)
+            for port, flag in valid.items():
+                if fields[flag] and fields[port] < INITE:
+                    masks[port] |= 1 << fields[port]
+    return masks
+
+
+def unpack_word(value):
+    fields = {}
+    position = 0
+    for name, width in FIELDS:
+        fields[name] = (value >> position) & ((1 << width) - 1)
+        position += width
+    return fields
 
 
 # REPORT
@@ -673,11 +736,56 @@ def write_rtl(path):
         handle.write("\n".join(lines) + "\n")
 
 
+def write_map(path):
+    lines = []
+    lines.append("// Scalar register map of the engine, generated by model/schedule.py --rtl from the schedule.")
+    lines.append("package pimc_engine_map;")
+    lines.append("")
+    tables = {lanes: build_all(lanes) for lanes in (3, 4, 5)}
+    lines.append("  // REGISTERS IN USE")
+    lines.append("  function automatic int registers(input int lanes);")
+    for lanes, programs in tables.items():
+        lines.append("    if (lanes == %d) return %d;" % (lanes, programs[0].registers))
+    lines.append("    return 0;")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // WRITING UNIT: 1 normaliser, 2 multiplier, 3 adder, 4 reciprocal")
+    lines.append("  function automatic int owner(input int lanes, input int index);")
+    for lanes, programs in tables.items():
+        table = owners(programs[0].pools)
+        for code in sorted(set(table.values())):
+            members = [k for k, v in table.items() if v == code]
+            ranges = []
+            for k in members:
+                if ranges and ranges[-1][1] == k - 1:
+                    ranges[-1][1] = k
+                else:
+                    ranges.append([k, k])
+            test = " || ".join("(index >= %d && index <= %d)" % (a, b) for a, b in ranges)
+            lines.append("    if (lanes == %d && (%s)) return %d;" % (lanes, test, code))
+    lines.append("    return 0;")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // READ PORTS")
+    for port in ("mul_a", "mul_b", "add_a", "add_b", "rcp_a", "bc_reg"):
+        lines.append("  function automatic logic [63:0] %s_reads(input int lanes);" % port)
+        for lanes, programs in tables.items():
+            mask = read_masks(programs)[port]
+            lines.append("    if (lanes == %d) return 64'h%016x;" % (lanes, mask))
+        lines.append("    return '0;")
+        lines.append("  endfunction")
+        lines.append("")
+    lines.append("endpackage")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--detail", type=int, default=0, help="print the update schedule for this LANES")
-    parser.add_argument("--rtl", help="write the program ROM to this file")
+    parser.add_argument("--rtl", help="write the program ROM to this file, and the register map beside it")
     args = parser.parse_args()
     if args.rtl:
         write_rtl(args.rtl)
+        write_map(os.path.join(os.path.dirname(args.rtl), "pimc_engine_map.sv"))
     report((3, 4, 5), args.detail)
