@@ -227,7 +227,7 @@ module pimc_engine #(
   // SCALAR UNIT
   logic [57*LANES-1:0] gather_re;
   logic [57*LANES-1:0] gather_im;
-  logic [59:0]         broadcast;
+  logic [45:0]         broadcast;
   logic [3:0]          scalar_flags;
 
   pimc_scalar #(.LANES(LANES)) u_scalar (
@@ -285,7 +285,7 @@ module pimc_engine #(
   logic                overflow_seen;
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [59:0] lane_broadcast;
+    logic [45:0] lane_broadcast;
 
     // second broadcast register, one per lane
     always_ff @(posedge lane_clk[j]) begin

@@ -21,7 +21,7 @@ module pimc_lane #(
 
   // operands, valid the cycle after issue
   input  logic [35:0] window_word,
-  input  logic [59:0] broadcast,       // {exp, im, re} from the scalar unit, one register before the lane
+  input  logic [45:0] broadcast,       // {exp, im, re} at 18 bits, registered for this lane
   input  logic [63:0] neighbour_in,    // gain word of slot 3 in lane INDEX-1
   output logic [63:0] neighbour_out,
 
@@ -121,8 +121,8 @@ module pimc_lane #(
   logic [1:0]         previous_stage;
   logic [63:0]        operand_a;
   logic [63:0]        operand_c;
-  logic signed [24:0] operand_b_re;
-  logic signed [24:0] operand_b_im;
+  logic signed [17:0] operand_b_re;
+  logic signed [17:0] operand_b_im;
   logic               use_broadcast;
   logic               is_dot1;
   logic               running1;
@@ -133,7 +133,7 @@ module pimc_lane #(
   logic               c_fixed_over;
 
   assign previous_stage = (stage1 == 2'd0) ? 2'd2 : stage1 - 2'd1;
-  assign broadcast_exp = broadcast[59:50];
+  assign broadcast_exp = broadcast[45:36];
   assign is_dot1 = (op1 == OP_FDOT) || (op1 == OP_BDOT) || (op1 == OP_EDOT);
 
   always_comb begin
@@ -201,11 +201,11 @@ module pimc_lane #(
 
   always_comb begin
     if (is_dot1) begin
-      operand_b_re = 25'(signed'(window_word[17:0]));
-      operand_b_im = 25'(signed'(window_word[35:18]));
+      operand_b_re = window_word[17:0];
+      operand_b_im = window_word[35:18];
     end else if (use_broadcast) begin
-      operand_b_re = broadcast[24:0];
-      operand_b_im = broadcast[49:25];
+      operand_b_re = broadcast[17:0];
+      operand_b_im = broadcast[35:18];
     end else begin
       operand_b_re = '0;
       operand_b_im = '0;
@@ -215,7 +215,7 @@ module pimc_lane #(
   assign shift_wide = ((op1 == OP_WUPD) ? 12'sd10 : 12'sd0) - 12'(broadcast_exp);
 
   // c at 2^-24 for slot 0 of lane 0, saturated to 32 bits
-  function automatic logic [32:0] to_word(input logic signed [24:0] mantissa, input logic signed [11:0] right);
+  function automatic logic [32:0] to_word(input logic signed [17:0] mantissa, input logic signed [11:0] right);
     logic signed [63:0] value;
     logic signed [63:0] wide;
     logic               over;
@@ -243,8 +243,8 @@ module pimc_lane #(
   logic [32:0] c_fixed_re;
   logic [32:0] c_fixed_im;
 
-  assign c_fixed_re = to_word(broadcast[24:0], -12'sd24 - 12'(broadcast_exp));
-  assign c_fixed_im = to_word(broadcast[49:25], -12'sd24 - 12'(broadcast_exp));
+  assign c_fixed_re = to_word(broadcast[17:0], -12'sd24 - 12'(broadcast_exp));
+  assign c_fixed_im = to_word(broadcast[35:18], -12'sd24 - 12'(broadcast_exp));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -261,10 +261,9 @@ module pimc_lane #(
 
   logic signed [31:0] a2_re;
   logic signed [31:0] a2_im;
-  logic signed [24:0] b2_re;
-  logic signed [24:0] b2_im;
+  logic signed [17:0] b2_re;
+  logic signed [17:0] b2_im;
   logic [63:0]        c2;
-  logic [63:0]        keep2;             // word for the checkpoint write
   logic [3:0]         op2;
   logic [1:0]         stage2;
   logic [2:0]         vec2;
@@ -283,7 +282,6 @@ module pimc_lane #(
       b2_re      <= '0;
       b2_im      <= '0;
       c2         <= '0;
-      keep2      <= '0;
       op2        <= '0;
       stage2     <= '0;
       vec2       <= '0;
@@ -300,7 +298,6 @@ module pimc_lane #(
       b2_re      <= operand_b_re;
       b2_im      <= operand_b_im;
       c2         <= operand_c;
-      keep2      <= operand_a;
       op2        <= op1;
       stage2     <= stage1;
       vec2       <= vec1;
@@ -315,18 +312,17 @@ module pimc_lane #(
   end
 
   // STAGE 2: PARTIAL PRODUCTS
-  // Each 32 x 25 product is split at bit 13 of the short operand so that a
+  // Each 32 x 18 product is split at bit 9 of the short operand so that a
   // stage holds about half a multiplier.
-  logic signed [45:0] rr_low;
-  logic signed [43:0] rr_high;
-  logic signed [45:0] ii_low;
-  logic signed [43:0] ii_high;
-  logic signed [45:0] ri_low;
-  logic signed [43:0] ri_high;
-  logic signed [45:0] ir_low;
-  logic signed [43:0] ir_high;
+  logic signed [41:0] rr_low;
+  logic signed [40:0] rr_high;
+  logic signed [41:0] ii_low;
+  logic signed [40:0] ii_high;
+  logic signed [41:0] ri_low;
+  logic signed [40:0] ri_high;
+  logic signed [41:0] ir_low;
+  logic signed [40:0] ir_high;
   logic [63:0]        c3;
-  logic [63:0]        keep3;
   logic [3:0]         op3;
   logic [1:0]         stage3;
   logic [2:0]         vec3;
@@ -349,7 +345,6 @@ module pimc_lane #(
       ir_low     <= '0;
       ir_high    <= '0;
       c3         <= '0;
-      keep3      <= '0;
       op3        <= '0;
       stage3     <= '0;
       vec3       <= '0;
@@ -361,16 +356,15 @@ module pimc_lane #(
       shift3     <= '0;
       live_bank3 <= 1'b0;
     end else begin
-      rr_low     <= a2_re * $signed({1'b0, b2_re[12:0]});
-      rr_high    <= a2_re * $signed(b2_re[24:13]);
-      ii_low     <= a2_im * $signed({1'b0, b2_im[12:0]});
-      ii_high    <= a2_im * $signed(b2_im[24:13]);
-      ri_low     <= a2_re * $signed({1'b0, b2_im[12:0]});
-      ri_high    <= a2_re * $signed(b2_im[24:13]);
-      ir_low     <= a2_im * $signed({1'b0, b2_re[12:0]});
-      ir_high    <= a2_im * $signed(b2_re[24:13]);
+      rr_low     <= a2_re * $signed({1'b0, b2_re[8:0]});
+      rr_high    <= a2_re * $signed(b2_re[17:9]);
+      ii_low     <= a2_im * $signed({1'b0, b2_im[8:0]});
+      ii_high    <= a2_im * $signed(b2_im[17:9]);
+      ri_low     <= a2_re * $signed({1'b0, b2_im[8:0]});
+      ri_high    <= a2_re * $signed(b2_im[17:9]);
+      ir_low     <= a2_im * $signed({1'b0, b2_re[8:0]});
+      ir_high    <= a2_im * $signed(b2_re[17:9]);
       c3         <= c2;
-      keep3      <= keep2;
       op3        <= op2;
       stage3     <= stage2;
       vec3       <= vec2;
@@ -385,12 +379,11 @@ module pimc_lane #(
   end
 
   // STAGE 3: PRODUCT
-  logic signed [57:0] product_re;
-  logic signed [57:0] product_im;
-  logic signed [57:0] p4_re;
-  logic signed [57:0] p4_im;
+  logic signed [50:0] product_re;
+  logic signed [50:0] product_im;
+  logic signed [50:0] p4_re;
+  logic signed [50:0] p4_im;
   logic [63:0]        c4;
-  logic [63:0]        keep4;
   logic [3:0]         op4;
   logic [1:0]         stage4;
   logic [2:0]         vec4;
@@ -401,15 +394,14 @@ module pimc_lane #(
   logic signed [11:0] shift4;
   logic               live_bank4;
 
-  assign product_re = ((58'(rr_high) <<< 13) + 58'(rr_low)) - ((58'(ii_high) <<< 13) + 58'(ii_low));
-  assign product_im = ((58'(ri_high) <<< 13) + 58'(ri_low)) + ((58'(ir_high) <<< 13) + 58'(ir_low));
+  assign product_re = ((51'(rr_high) <<< 9) + 51'(rr_low)) - ((51'(ii_high) <<< 9) + 51'(ii_low));
+  assign product_im = ((51'(ri_high) <<< 9) + 51'(ri_low)) + ((51'(ir_high) <<< 9) + 51'(ir_low));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       p4_re      <= '0;
       p4_im      <= '0;
       c4         <= '0;
-      keep4      <= '0;
       op4        <= '0;
       stage4     <= '0;
       vec4       <= '0;
@@ -423,7 +415,6 @@ module pimc_lane #(
       p4_re      <= negate3 ? -product_re : product_re;
       p4_im      <= negate3 ? -product_im : product_im;
       c4         <= c3;
-      keep4      <= keep3;
       op4        <= op3;
       stage4     <= stage3;
       vec4       <= vec3;
@@ -440,8 +431,8 @@ module pimc_lane #(
   logic signed [52:0] accumulator_re;
   logic signed [52:0] accumulator_im;
   logic               is_dot4;
-  logic signed [57:0] scaled_re;
-  logic signed [57:0] scaled_im;
+  logic signed [50:0] scaled_re;
+  logic signed [50:0] scaled_im;
   logic               scale_over;
 
   assign is_dot4 = (op4 == OP_FDOT) || (op4 == OP_BDOT) || (op4 == OP_EDOT);
@@ -451,16 +442,16 @@ module pimc_lane #(
       accumulator_re <= '0;
       accumulator_im <= '0;
     end else if (is_dot4) begin
-      accumulator_re <= (first4 ? 53'sd0 : accumulator_re) + p4_re[52:0];
-      accumulator_im <= (first4 ? 53'sd0 : accumulator_im) + p4_im[52:0];
+      accumulator_re <= (first4 ? 53'sd0 : accumulator_re) + 53'(p4_re);
+      accumulator_im <= (first4 ? 53'sd0 : accumulator_im) + 53'(p4_im);
     end
   end
 
-  function automatic logic signed [57:0] scale(input logic signed [57:0] value, input logic [5:0] right);
+  function automatic logic signed [50:0] scale(input logic signed [50:0] value, input logic [5:0] right);
     if (right == 6'd0) begin
       return value;
     end
-    return ((value >>> (right - 6'd1)) + 58'sd1) >>> 1;
+    return ((value >>> (right - 6'd1)) + 51'sd1) >>> 1;
   endfunction
 
   logic [5:0] shift_clamped;
@@ -470,8 +461,8 @@ module pimc_lane #(
   always_comb begin
     scale_over = 1'b0;
     if (shift4 < 0) begin
-      scaled_re = (p4_re == 0) ? 58'sd0 : ((p4_re > 0) ? 58'sh7FFFFFFF : -58'sh80000000);
-      scaled_im = (p4_im == 0) ? 58'sd0 : ((p4_im > 0) ? 58'sh7FFFFFFF : -58'sh80000000);
+      scaled_re = (p4_re == 0) ? 51'sd0 : ((p4_re > 0) ? 51'sh7FFFFFFF : -51'sh80000000);
+      scaled_im = (p4_im == 0) ? 51'sd0 : ((p4_im > 0) ? 51'sh7FFFFFFF : -51'sh80000000);
       scale_over = (p4_re != 0) || (p4_im != 0);
     end else begin
       scaled_re = scale(p4_re, shift_clamped);
@@ -479,11 +470,10 @@ module pimc_lane #(
     end
   end
 
-  logic signed [57:0] r5_re;
-  logic signed [57:0] r5_im;
+  logic signed [50:0] r5_re;
+  logic signed [50:0] r5_im;
   logic               r5_over;
   logic [63:0]        c5;
-  logic [63:0]        keep5;
   logic [3:0]         op5;
   logic [1:0]         stage5;
   logic [2:0]         vec5;
@@ -498,7 +488,6 @@ module pimc_lane #(
       r5_im      <= '0;
       r5_over    <= 1'b0;
       c5         <= '0;
-      keep5      <= '0;
       op5        <= '0;
       stage5     <= '0;
       vec5       <= '0;
@@ -511,7 +500,6 @@ module pimc_lane #(
       r5_im      <= scaled_im;
       r5_over    <= scale_over;
       c5         <= c4;
-      keep5      <= keep4;
       op5        <= op4;
       stage5     <= stage4;
       vec5       <= vec4;
@@ -523,8 +511,8 @@ module pimc_lane #(
   end
 
   // STAGE 5: ADD, SATURATE, WRITE GAIN
-  logic signed [58:0] sum_re;
-  logic signed [58:0] sum_im;
+  logic signed [51:0] sum_re;
+  logic signed [51:0] sum_im;
   logic signed [31:0] result_re;
   logic signed [31:0] result_im;
   logic               result_over;
@@ -533,24 +521,24 @@ module pimc_lane #(
   logic               writes_live5;
   logic               writes_ckpt5;
 
-  assign sum_re = 59'(signed'(c5[31:0])) + 59'(r5_re);
-  assign sum_im = 59'(signed'(c5[63:32])) + 59'(r5_im);
+  assign sum_re = 52'(signed'(c5[31:0])) + 52'(r5_re);
+  assign sum_im = 52'(signed'(c5[63:32])) + 52'(r5_im);
 
   always_comb begin
     result_over = r5_over;
-    if (sum_re > 59'sh7FFFFFFF) begin
+    if (sum_re > 52'sh7FFFFFFF) begin
       result_re = 32'sh7FFFFFFF;
       result_over = 1'b1;
-    end else if (sum_re < -59'sh80000000) begin
+    end else if (sum_re < -52'sh80000000) begin
       result_re = -32'sh80000000;
       result_over = 1'b1;
     end else begin
       result_re = sum_re[31:0];
     end
-    if (sum_im > 59'sh7FFFFFFF) begin
+    if (sum_im > 52'sh7FFFFFFF) begin
       result_im = 32'sh7FFFFFFF;
       result_over = 1'b1;
-    end else if (sum_im < -59'sh80000000) begin
+    end else if (sum_im < -52'sh80000000) begin
       result_im = -32'sh80000000;
       result_over = 1'b1;
     end else begin
@@ -628,13 +616,11 @@ module pimc_lane #(
       live_wr_data <= {result_im, result_re};
       ckpt_wr_en   <= writes_ckpt5;
       case (op5)
-        OP_WUPD: begin
-          ckpt_wr_addr <= {~ckpt_bank, 3'd7, slot5};
-          ckpt_wr_data <= keep5;
-        end
+        // The weight update saves the new weight and the estimate dot,
+        // which follows it, saves the final gain word of its slot.
         OP_EDOT: begin
-          ckpt_wr_addr <= {~ckpt_bank, 3'd6, slot5};
-          ckpt_wr_data <= keep5;
+          ckpt_wr_addr <= {~ckpt_bank, 3'd7, slot5};
+          ckpt_wr_data <= gain[2][slot5];
         end
         default: begin
           ckpt_wr_addr <= {~ckpt_bank, vec5, slot5};

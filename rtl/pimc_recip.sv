@@ -10,7 +10,7 @@ module pimc_recip (
   output logic [59:0] result
 );
 
-  localparam int DEPTH = 9;
+  localparam int DEPTH = 10;
 
   // SEED TABLE
   logic [12:0] seed_table [64];
@@ -131,12 +131,14 @@ module pimc_recip (
     end
   end
 
-  // STAGE J: NORMALISE
+  // STAGES J, K: NORMALISE
   logic signed [24:0] norm_re;
   logic signed [24:0] norm_im;
   logic signed [9:0]  norm_exp;
 
-  pimc_scalar_norm #(.WIDTH(28)) u_norm (
+  pimc_scalar_norm2 #(.WIDTH(28)) u_norm (
+    .clk     (clk),
+    .rst     (rst),
     .in_re   (y2_i),
     .in_im   (28'sd0),
     .in_exp  (-12'sd47 - 12'(exp_pipe[8])),
@@ -146,8 +148,8 @@ module pimc_recip (
   );
 
   // The register file takes the result at the end of this stage.
-  assign out_valid = valid_pipe[8];
-  assign out_dest = dest_pipe[8];
-  assign result = bad_pipe[8] ? {10'sd511, 25'sd0, 25'sh0FFFFFF} : {norm_exp, norm_im, norm_re};
+  assign out_valid = valid_pipe[9];
+  assign out_dest = dest_pipe[9];
+  assign result = bad_pipe[9] ? {10'sd511, 25'sd0, 25'sh0FFFFFF} : {norm_exp, norm_im, norm_re};
 
 endmodule

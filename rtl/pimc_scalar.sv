@@ -49,16 +49,19 @@ module pimc_scalar #(
   input  logic [107:0]         newest,
   input  logic [107:0]         oldest,
 
-  output logic [59:0]          broadcast,
+  output logic [45:0]          broadcast,        // {exp, im, re} at the lanes' 18-bit width
   output logic [33:0]          estimate,
   output logic [3:0]           flags
 );
 
-  localparam int REGS = 48;
+  localparam int REGS = pimc_engine_map::registers(LANES);
   localparam int PERSISTENT = 14;
+  localparam int OWN_NORMIN = 1;
+  localparam int OWN_MUL = 2;
+  localparam int OWN_ADD = 3;
+  localparam int OWN_RECIP = 4;
 
   localparam logic [5:0] R_INITE = 6'd58;
-  localparam logic [5:0] R_ZERO = 6'd60;
   localparam logic [5:0] R_ONE = 6'd61;
   localparam logic [5:0] R_LOWLIM = 6'd62;
   localparam logic [5:0] R_GMIN = 6'd63;
@@ -90,25 +93,52 @@ module pimc_scalar #(
 
   assign low_limit = {-10'sd24, 25'sd0, 25'sd16776960};   // 1 - 2^-16
 
-  function automatic logic [59:0] read(input logic [5:0] index);
+  // Each read port reaches only the registers that the program reads through it.
+  function automatic logic [59:0] read(input logic [5:0] index, input logic [63:0] reach);
+    logic [59:0] value;
+    value = '0;
+    for (int k = 0; k < REGS; k++) begin
+      if (reach[k] && index == 6'(k)) begin
+        value = regs[k];
+      end
+    end
     case (index)
-      R_INITE: return init_energy;
-      R_ZERO: return '0;
-      R_ONE: return {-10'sd23, 25'sd0, 25'sd8388608};
-      R_LOWLIM: return low_limit;
-      R_GMIN: return gamma_floor;
-      default: return (index < 6'(REGS)) ? regs[index] : '0;
+      R_INITE: value = init_energy;
+      R_ONE: value = {-10'sd23, 25'sd0, 25'sd8388608};
+      R_LOWLIM: value = low_limit;
+      R_GMIN: value = gamma_floor;
+      default: begin
+      end
     endcase
+    return value;
   endfunction
 
+  localparam logic [63:0] MUL_A_READS = pimc_engine_map::mul_a_reads(LANES);
+  localparam logic [63:0] MUL_B_READS = pimc_engine_map::mul_b_reads(LANES);
+  localparam logic [63:0] ADD_A_READS = pimc_engine_map::add_a_reads(LANES);
+  localparam logic [63:0] ADD_B_READS = pimc_engine_map::add_b_reads(LANES);
+  localparam logic [63:0] RCP_A_READS = pimc_engine_map::rcp_a_reads(LANES);
+  localparam logic [63:0] BC_READS = pimc_engine_map::bc_reg_reads(LANES);
+
   // BROADCAST
+  logic [59:0] broadcast_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      broadcast <= '0;
+      broadcast_word <= '0;
     end else if (bc_valid) begin
-      broadcast <= read(bc_reg);
+      broadcast_word <= read(bc_reg, BC_READS);
     end
   end
+
+  pimc_scalar_norm #(.WIDTH(25), .OUT_BITS(18)) u_norm_broadcast (
+    .in_re   (broadcast_word[24:0]),
+    .in_im   (broadcast_word[49:25]),
+    .in_exp  (12'(signed'(broadcast_word[59:50]))),
+    .out_re  (broadcast[17:0]),
+    .out_im  (broadcast[35:18]),
+    .out_exp (broadcast[45:36])
+  );
 
   // MULTIPLIER
   logic               mul_go;
@@ -125,8 +155,8 @@ module pimc_scalar #(
   logic [59:0]        mul_y;
 
   assign mul_go = mul_valid && (!mul_cls || stage_run);
-  assign mul_x = read(mul_a);
-  assign mul_y = read(mul_b);
+  assign mul_x = read(mul_a, MUL_A_READS);
+  assign mul_y = read(mul_b, MUL_B_READS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,8 +257,22 @@ module pimc_scalar #(
   end
 
   logic [59:0] mul_result;
+  logic        mvalid_d;
+  logic [5:0]  mdest_d;
 
-  pimc_scalar_norm #(.WIDTH(54)) u_norm_mul (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mvalid_d <= 1'b0;
+      mdest_d  <= '0;
+    end else begin
+      mvalid_d <= mvalid_c;
+      mdest_d  <= mdest_c;
+    end
+  end
+
+  pimc_scalar_norm2 #(.WIDTH(54)) u_norm_mul (
+    .clk     (clk),
+    .rst     (rst),
     .in_re   (mp_re),
     .in_im   (mp_im),
     .in_exp  (mexp_c),
@@ -254,8 +298,8 @@ module pimc_scalar #(
   logic signed [11:0] offset;
 
   assign add_go = add_valid && (!add_cls || stage_run);
-  assign add_x = read(add_a);
-  assign add_y = read(add_b);
+  assign add_x = read(add_a, ADD_A_READS);
+  assign add_y = read(add_b, ADD_B_READS);
 
   always_comb begin
     case (add_off)
@@ -414,8 +458,28 @@ module pimc_scalar #(
   end
 
   logic [59:0] add_result;
+  logic        avalid_d;
+  logic [5:0]  adest_d;
+  logic [1:0]  acmp_d;
+  logic        aenergy_d;
 
-  pimc_scalar_norm #(.WIDTH(58)) u_norm_add (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avalid_d  <= 1'b0;
+      adest_d   <= '0;
+      acmp_d    <= '0;
+      aenergy_d <= 1'b0;
+    end else begin
+      avalid_d  <= avalid_c;
+      adest_d   <= adest_c;
+      acmp_d    <= acmp_c;
+      aenergy_d <= aenergy_c;
+    end
+  end
+
+  pimc_scalar_norm2 #(.WIDTH(58)) u_norm_add (
+    .clk     (clk),
+    .rst     (rst),
     .in_re   (as_re),
     .in_im   (as_im),
     .in_exp  (aexp_c),
@@ -431,7 +495,7 @@ module pimc_scalar #(
   logic [59:0] rcp_x;
   logic [24:0] rcp_unused_im;          // the reciprocal takes the real part
 
-  assign rcp_x = read(rcp_a);
+  assign rcp_x = read(rcp_a, RCP_A_READS);
   assign rcp_unused_im = rcp_x[49:25];
 
   pimc_recip u_recip (
@@ -534,8 +598,22 @@ module pimc_scalar #(
   end
 
   logic [59:0] nin_result;
+  logic        nvalid_b;
+  logic [5:0]  ndest_b;
 
-  pimc_scalar_norm #(.WIDTH(58)) u_norm_nin (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nvalid_b <= 1'b0;
+      ndest_b  <= '0;
+    end else begin
+      nvalid_b <= nvalid_a;
+      ndest_b  <= ndest_a;
+    end
+  end
+
+  pimc_scalar_norm2 #(.WIDTH(58)) u_norm_nin (
+    .clk     (clk),
+    .rst     (rst),
     .in_re   (nn_re),
     .in_im   (nn_im),
     .in_exp  (nn_exp),
@@ -565,27 +643,36 @@ module pimc_scalar #(
   end
 
   // REGISTER WRITES
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < REGS; k++) begin
+  // A register has one writing unit, so it needs no write multiplexer.
+  for (genvar k = 0; k < REGS; k++) begin : g_reg
+    localparam int OWNER = pimc_engine_map::owner(LANES, k);
+    logic        write;
+    logic [59:0] value;
+
+    if (OWNER == OWN_NORMIN) begin : g_normin
+      assign write = nvalid_b && ndest_b == 6'(k);
+      assign value = nin_result;
+    end else if (OWNER == OWN_MUL) begin : g_mul
+      assign write = mvalid_d && mdest_d == 6'(k);
+      assign value = mul_result;
+    end else if (OWNER == OWN_ADD) begin : g_add
+      assign write = avalid_d && acmp_d == 2'd0 && adest_d == 6'(k);
+      assign value = add_result;
+    end else if (OWNER == OWN_RECIP) begin : g_recip
+      assign write = rcp_out_valid && rcp_out_dest == 6'(k);
+      assign value = rcp_result;
+    end else begin : g_none
+      assign write = 1'b0;
+      assign value = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
         regs[k] <= '0;
-      end
-    end else if (restore) begin
-      for (int k = 0; k < PERSISTENT; k++) begin
-        regs[k] <= checked[k];
-      end
-    end else begin
-      if (mvalid_c && mdest_c < 6'(REGS)) begin
-        regs[mdest_c] <= mul_result;
-      end
-      if (avalid_c && acmp_c == 2'd0 && adest_c < 6'(REGS)) begin
-        regs[adest_c] <= add_result;
-      end
-      if (rcp_out_valid && rcp_out_dest < 6'(REGS)) begin
-        regs[rcp_out_dest] <= rcp_result;
-      end
-      if (nvalid_a && ndest_a < 6'(REGS)) begin
-        regs[ndest_a] <= nin_result;
+      end else if (restore && k < PERSISTENT) begin
+        regs[k] <= checked[k % PERSISTENT];
+      end else if (write) begin
+        regs[k] <= value;
       end
     end
   end
@@ -612,20 +699,20 @@ module pimc_scalar #(
   always_ff @(posedge clk) begin
     if (rst || begin_update) begin
       flags <= '0;
-    end else if (avalid_c) begin
-      if (acmp_c == 2'd1 && check_re < 0) begin
+    end else if (avalid_d) begin
+      if (acmp_d == 2'd1 && check_re < 0) begin
         flags[0] <= 1'b1;
       end
-      if (acmp_c == 2'd2 && check_re <= 0) begin
+      if (acmp_d == 2'd2 && check_re <= 0) begin
         flags[0] <= 1'b1;
       end
-      if (acmp_c == 2'd3 && check_re > 0) begin
+      if (acmp_d == 2'd3 && check_re > 0) begin
         flags[3] <= 1'b1;
       end
-      if (aenergy_c && (check_re <= 0 || check_exp < -10'sd64)) begin
+      if (aenergy_d && (check_re <= 0 || check_exp < -10'sd64)) begin
         flags[1] <= 1'b1;
       end
-      if (aenergy_c && check_exp > 10'sd8) begin
+      if (aenergy_d && check_exp > 10'sd8) begin
         flags[2] <= 1'b1;
       end
     end
