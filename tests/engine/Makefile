@@ -8,9 +8,11 @@ LANES ?= 3 4 5
 -include $(ROOT)/tools/engine_sim.mk
 
 MODELS := $(RTL)/models/ICGx1_ASAP7_75t_L.sv $(RTL)/models/fakeregfile_64x64.sv
-DESIGN := $(RTL)/pimc_engine.sv $(RTL)/pimc_sequencer.sv $(RTL)/pimc_engine_program.sv \
-          $(RTL)/pimc_regressor.sv $(RTL)/pimc_scalar.sv $(RTL)/pimc_scalar_norm.sv \
-          $(RTL)/pimc_recip.sv $(RTL)/pimc_lane.sv $(RTL)/pimc_sram_rf.sv $(RTL)/pimc_clock_gate.sv
+DESIGN := $(RTL)/pimc_engine_map.sv $(RTL)/pimc_engine.sv $(RTL)/pimc_sequencer.sv \
+          $(RTL)/pimc_engine_program.sv $(RTL)/pimc_regressor.sv $(RTL)/pimc_scalar.sv \
+          $(RTL)/pimc_scalar_norm.sv $(RTL)/pimc_scalar_norm2.sv $(RTL)/pimc_scalar_shift.sv \
+          $(RTL)/pimc_scalar_round.sv $(RTL)/pimc_recip.sv $(RTL)/pimc_lane.sv \
+          $(RTL)/pimc_sram_rf.sv $(RTL)/pimc_clock_gate.sv
 FILES  := $(abspath tb_engine.sv) $(DESIGN) $(MODELS)
 
 .PHONY: all lint program vectors verilator simulator clean
@@ -25,13 +27,15 @@ lint:
 	@echo "lint: pimc_engine clean at LANES $(LANES)"
 
 # PROGRAM ROM
-# The committed ROM must equal the one the schedule generates.
+# The committed ROM and register map must equal the ones the schedule generates.
 program:
-	@mkdir -p $(BUILD)
-	@python3 $(ROOT)/model/schedule.py --rtl $(BUILD)/pimc_engine_program.sv > $(BUILD)/schedule.txt
-	@cmp -s $(BUILD)/pimc_engine_program.sv $(RTL)/pimc_engine_program.sv || \
-	    (echo "program: rtl/pimc_engine_program.sv differs from model/schedule.py --rtl"; exit 1)
-	@echo "program: ROM equal to the schedule"
+	@mkdir -p $(BUILD)/program
+	@python3 $(ROOT)/model/schedule.py --rtl $(BUILD)/program/pimc_engine_program.sv > $(BUILD)/program/schedule.txt
+	@for file in pimc_engine_program.sv pimc_engine_map.sv; do \
+	    cmp -s $(BUILD)/program/$$file $(RTL)/$$file || \
+	        (echo "program: rtl/$$file differs from model/schedule.py --rtl"; exit 1) || exit 1; \
+	done
+	@echo "program: ROM and register map equal to the schedule"
 
 # VECTORS
 vectors: $(foreach lanes,$(LANES),$(BUILD)/vectors_l$(lanes)/results.hex)
