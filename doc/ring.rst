@@ -190,9 +190,11 @@ that cycle. The following choices are made here.
   event records. ``CAUSE`` and ``IRQ`` are cleared only by software and the
   core reset.
 - ``bist_start`` is pulsed for a write with bist_start 1 and enable 0 while
-  enable is 0. ``restart_req`` and ``inject_req`` are pulsed for writes of
-  1, and inject is dropped when restart is written with it. All three are
-  ignored while ``bist_busy`` is 1.
+  enable is 0. ``restart_req`` and ``inject_req`` are pulsed for a write of
+  1 with enable 1 while enable is 1, so they are ignored while the filter is
+  disabled and in the writes that set or clear enable. Inject is dropped
+  when restart is written with it. All three are ignored while
+  ``bist_busy`` is 1.
 
 The formats of the last three configuration registers are those of the
 specification (section Widths and formats). Their reset values are these.

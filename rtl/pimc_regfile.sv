@@ -179,8 +179,8 @@ module pimc_regfile (
       inject_req <= 1'b0;
     end else begin
       bist_start <= write_ctrl && acc_wdata[2] && !acc_wdata[0] && !cfg_enable && !bist_busy;
-      restart_req <= write_ctrl && acc_wdata[3] && !bist_busy;
-      inject_req <= write_ctrl && acc_wdata[4] && !acc_wdata[3] && !bist_busy;
+      restart_req <= write_ctrl && acc_wdata[3] && acc_wdata[0] && cfg_enable && !bist_busy;
+      inject_req <= write_ctrl && acc_wdata[4] && !acc_wdata[3] && acc_wdata[0] && cfg_enable && !bist_busy;
     end
   end
 
