@@ -152,9 +152,10 @@ core leaves reset 3 core cycles after ``rst_core_n`` rises and its request
 synchroniser is held clear until then, so the core never takes a request
 that the ring side has already failed.
 
-After the release of ``rst_core_n`` the node sees the core out of reset
-within 3 ring cycles. A request whose byte 0 arrives 4 or more ring cycles
-after the release is therefore performed normally. After the release of
+After the release of ``rst_core_n`` the node sees the core out of reset by
+the fourth ring edge. A request is judged after its byte 3, so one whose
+byte 0 arrives 4 or more ring cycles after the release is performed
+normally. After the release of
 ``rst_ring_n`` the node takes a frame whose byte 0 arrives in its first
 cycle out of reset, which is 3 ring edges after the pin rises.
 
