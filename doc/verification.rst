@@ -203,59 +203,10 @@ a wait that exceeds 20,000 cycles or the watchdog ends it with ``BENCH FAIL``.
 Status
 ------
 
-We ran all twelve runs in Verilator (``signoff run --only design,bench``
-and the bench binary by hand) and in the simulator, on the RTL of commit
-07f981c and the cases then in ``tests/cases``. Both simulators print the same
-lines. The twelve runs take about 5 s together in Verilator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - run
-     - result
-     - first failing observation
-   * - ``workload``
-     - pass
-     -
-   * - ``back_to_back``
-     - pass
-     -
-   * - ``delay_limits``
-     - pass
-     -
-   * - ``rollback``
-     - pass
-     -
-   * - ``power_window``
-     - pass
-     -
-   * - ``muted``
-     - pass
-     -
-   * - ``stopped``
-     - pass
-     -
-   * - ``overrun``
-     - pass
-     -
-   * - ``ring``
-     - fail
-     - ``INIT_ENERGY`` reads 0x0100 after reset, the interface gives 0x0400 (the model's ``ring`` case reads 0x0400 too)
-   * - ``resets``
-     - fail
-     - the same ``INIT_ENERGY`` reset value, then ``ul_in_tready`` high again 17 cycles after a transfer while disabled, the interface gives 16
-   * - ``bist``
-     - fail
-     - ``ul_in_tready`` 17 cycles after a transfer while disabled or in BIST, where 16 is given. The case itself and the BIST results pass.
-   * - ``bist`` with a fault
-     - fail
-     - the same 17-cycle interval. BIST ends with ``STATUS`` 0x0020 and ``BIST_FAIL`` 0x002 as expected.
-
-The intervals are counted as for the latency: from the transfer edge to the
-first edge at which ``ul_in_tready`` is sampled high. The interface's "high
-again 16 cycles after the transfer" is read the same way as "rises exactly
-3 cycles after the transfer" for ``ul_out_tvalid``, which the RTL meets.
+We ran all twelve runs with ``signoff run --only design,bench`` (Verilator)
+and in the simulator on the RTL of commit 9d12642 and the cases then in
+``tests/cases``. Every run passes in both, and both print the same lines. The
+twelve runs take about 5 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +227,25 @@ again 16 cycles after the transfer" is read the same way as "rises exactly
      - 34.28
      - recorded
 
-Every run also passed, apart from the failures above, from a random start
-(``+verilator+rand+reset+2``) and from all ones (``+verilator+rand+reset+1``).
-Mutants, coverage and the netlist runs were not run here.
+On the first integrated RTL (commit 07f981c) three runs failed and were
+fixed in the RTL:
+
+- ``ring`` and ``resets``: ``INIT_ENERGY`` read 0x0100 after reset where the
+  interface gives 0x0400.
+- ``resets`` and both ``bist`` runs: while disabled or in BIST,
+  ``ul_in_tready`` was sampled high 17 edges after the transfer where the
+  interface gives 16.
+
+Intervals are counted as for the latency, from the transfer edge to the first
+edge at which the signal is sampled high. The resets run ended its handshake
+sweeps with both outcomes reached (10 of 32 ring resets kept the old value and
+22 took the new one; 57 of 150 core resets were answered with status 0 and 93
+with status 1), and the IRQ sweep of the ring run fell 17 times before and 7
+times after the event.
+
+Every run also passed from a random start (``+verilator+rand+reset+2``) and
+from all ones (``+verilator+rand+reset+1``). Mutants, coverage and the
+netlist runs were not run here.
 
 Not covered
 -----------
