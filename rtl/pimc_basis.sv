@@ -1,4 +1,4 @@
-// Basis generator: six complex products per sample on one pipelined multiplier.
+// Basis generator: six complex products per sample on one time-shared multiplier.
 module pimc_basis (
   input  logic         clk,
   input  logic         rst,
@@ -14,7 +14,7 @@ module pimc_basis (
   output logic [107:0] c
 );
 
-  localparam int LAST = 14;     // sequence step that writes c2
+  localparam int LAST = 20;     // sequence step that completes c2
 
   typedef struct packed {
     logic signed [17:0] im;
@@ -30,6 +30,7 @@ module pimc_basis (
   logic [2:0]         shift0_q;
   logic [2:0]         shift1_q;
   logic [2:0]         shift2_q;
+  complex18_t         p0_q;
   complex18_t         e0_q;
   complex18_t         e1_q;
   complex18_t         c0_q;
@@ -41,22 +42,23 @@ module pimc_basis (
   complex18_t         issue_a;
   complex18_t         issue_b;
   logic [4:0]         issue_shift;
-  complex18_t         op_a;
-  complex18_t         op_b;
+  logic signed [17:0] op_x;         // part = x * y -/+ z * w
+  logic signed [17:0] op_y;
+  logic signed [17:0] op_z;
+  logic signed [17:0] op_w;
+  logic               op_sub;
   logic [4:0]         op_shift;
-  logic signed [26:0] part_rr_lo;
-  logic signed [26:0] part_rr_hi;
-  logic signed [26:0] part_ii_lo;
-  logic signed [26:0] part_ii_hi;
-  logic signed [26:0] part_ri_lo;
-  logic signed [26:0] part_ri_hi;
-  logic signed [26:0] part_ir_lo;
-  logic signed [26:0] part_ir_hi;
+  logic signed [26:0] part_xy_lo;
+  logic signed [26:0] part_xy_hi;
+  logic signed [26:0] part_zw_lo;
+  logic signed [26:0] part_zw_hi;
+  logic               part_sub;
   logic [4:0]         part_shift;
-  logic signed [36:0] sum_re;
-  logic signed [36:0] sum_im;
+  logic signed [36:0] sum;
   logic [4:0]         sum_shift;
-  complex18_t         result;
+  logic signed [17:0] result;
+  logic signed [17:0] result_re;    // real part, one step ahead of the imaginary part
+  complex18_t         product;
 
   function automatic logic signed [17:0] negate_sat(input logic signed [17:0] value);
     if (value == -18'sd131072) begin
@@ -137,37 +139,38 @@ module pimc_basis (
   assign x1_wide = widen(x1_q);
 
   // OPERAND SCHEDULE
-  // A product issued at step k is in result during step k + 4, where the
-  // next dependent product can take it directly.
+  // Each product takes two steps, the real part on the odd step and the
+  // imaginary part on the even one. A product whose real part is issued at
+  // step k is complete in step k + 5.
   always_comb begin
     issue       = 1'b1;
     issue_a     = x0_wide;
     issue_b     = x0_wide;
     issue_shift = 5'd17;
     case (step)
-      5'd1: begin
+      5'd1, 5'd2: begin
         issue_a = x0_wide;
         issue_b = x0_wide;
       end
-      5'd2: begin
+      5'd3, 5'd4: begin
         issue_a = x0_wide;
         issue_b = conj(x0_wide);
       end
-      5'd3: begin
+      5'd5, 5'd6: begin
         issue_a = x1_wide;
         issue_b = conj(x1_wide);
       end
-      5'd5: begin
-        issue_a     = result;
+      5'd7, 5'd8: begin
+        issue_a     = p0_q;
         issue_b     = conj(x1_wide);
         issue_shift = 5'd17 - 5'(shift0_q);
       end
-      5'd9: begin
-        issue_a     = result;
+      5'd13, 5'd14: begin
+        issue_a     = c0_q;
         issue_b     = e0_q;
         issue_shift = 5'd17 - 5'(shift1_q);
       end
-      5'd10: begin
+      5'd15, 5'd16: begin
         issue_a     = c0_q;
         issue_b     = e1_q;
         issue_shift = 5'd17 - 5'(shift2_q);
@@ -180,12 +183,18 @@ module pimc_basis (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      op_a     <= '0;
-      op_b     <= '0;
+      op_x     <= '0;
+      op_y     <= '0;
+      op_z     <= '0;
+      op_w     <= '0;
+      op_sub   <= 1'b0;
       op_shift <= 5'd17;
     end else if (issue) begin
-      op_a     <= issue_a;
-      op_b     <= issue_b;
+      op_x     <= issue_a.re;
+      op_z     <= issue_a.im;
+      op_y     <= step[0] ? issue_b.re : issue_b.im;
+      op_w     <= step[0] ? issue_b.im : issue_b.re;
+      op_sub   <= step[0];
       op_shift <= issue_shift;
     end
   end
@@ -196,37 +205,32 @@ module pimc_basis (
   // stage, so a multiply spans two register stages.
   always_ff @(posedge gclk) begin
     if (rst) begin
-      part_rr_lo <= '0;
-      part_rr_hi <= '0;
-      part_ii_lo <= '0;
-      part_ii_hi <= '0;
-      part_ri_lo <= '0;
-      part_ri_hi <= '0;
-      part_ir_lo <= '0;
-      part_ir_hi <= '0;
+      part_xy_lo <= '0;
+      part_xy_hi <= '0;
+      part_zw_lo <= '0;
+      part_zw_hi <= '0;
+      part_sub   <= 1'b0;
       part_shift <= 5'd17;
     end else begin
-      part_rr_lo <= op_a.re * $signed({1'b0, op_b.re[8:0]});
-      part_rr_hi <= op_a.re * $signed(op_b.re[17:9]);
-      part_ii_lo <= op_a.im * $signed({1'b0, op_b.im[8:0]});
-      part_ii_hi <= op_a.im * $signed(op_b.im[17:9]);
-      part_ri_lo <= op_a.re * $signed({1'b0, op_b.im[8:0]});
-      part_ri_hi <= op_a.re * $signed(op_b.im[17:9]);
-      part_ir_lo <= op_a.im * $signed({1'b0, op_b.re[8:0]});
-      part_ir_hi <= op_a.im * $signed(op_b.re[17:9]);
+      part_xy_lo <= op_x * $signed({1'b0, op_y[8:0]});
+      part_xy_hi <= op_x * $signed(op_y[17:9]);
+      part_zw_lo <= op_z * $signed({1'b0, op_w[8:0]});
+      part_zw_hi <= op_z * $signed(op_w[17:9]);
+      part_sub   <= op_sub;
       part_shift <= op_shift;
     end
   end
 
-  // SUMS WITH ROUNDING
+  // SUM WITH ROUNDING
   always_ff @(posedge gclk) begin
     if (rst) begin
-      sum_re    <= '0;
-      sum_im    <= '0;
+      sum       <= '0;
       sum_shift <= 5'd17;
+    end else if (part_sub) begin
+      sum       <= ((37'(part_xy_hi) - 37'(part_zw_hi)) <<< 9) + 37'(part_xy_lo) - 37'(part_zw_lo) + (37'sd1 <<< (part_shift - 5'd1));
+      sum_shift <= part_shift;
     end else begin
-      sum_re    <= ((37'(part_rr_hi) - 37'(part_ii_hi)) <<< 9) + 37'(part_rr_lo) - 37'(part_ii_lo) + (37'sd1 <<< (part_shift - 5'd1));
-      sum_im    <= ((37'(part_ri_hi) + 37'(part_ir_hi)) <<< 9) + 37'(part_ri_lo) + 37'(part_ir_lo) + (37'sd1 <<< (part_shift - 5'd1));
+      sum       <= ((37'(part_xy_hi) + 37'(part_zw_hi)) <<< 9) + 37'(part_xy_lo) + 37'(part_zw_lo) + (37'sd1 <<< (part_shift - 5'd1));
       sum_shift <= part_shift;
     end
   end
@@ -234,16 +238,21 @@ module pimc_basis (
   // SHIFT AND SATURATE
   always_ff @(posedge gclk) begin
     if (rst) begin
-      result <= '0;
+      result    <= '0;
+      result_re <= '0;
     end else begin
-      result.re <= round_sat(sum_re, sum_shift);
-      result.im <= round_sat(sum_im, sum_shift);
+      result    <= round_sat(sum, sum_shift);
+      result_re <= result;
     end
   end
+
+  assign product.re = result_re;
+  assign product.im = result;
 
   // RESULTS
   always_ff @(posedge gclk) begin
     if (rst) begin
+      p0_q <= '0;
       e0_q <= '0;
       e1_q <= '0;
       c0_q <= '0;
@@ -251,11 +260,12 @@ module pimc_basis (
       c2_q <= '0;
     end else begin
       case (step)
-        5'd6: e0_q <= result;
-        5'd7: e1_q <= result;
-        5'd9: c0_q <= result;
-        5'd13: c1_q <= result;
-        5'd14: c2_q <= result;
+        5'd6: p0_q <= product;
+        5'd8: e0_q <= product;
+        5'd10: e1_q <= product;
+        5'd12: c0_q <= product;
+        5'd18: c1_q <= product;
+        5'd20: c2_q <= product;
         default: ;
       endcase
     end

@@ -4,7 +4,7 @@ module tb_basis;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 21;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
