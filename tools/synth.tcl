@@ -47,7 +47,7 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 file mkdir $out_dir/reports

@@ -11,6 +11,9 @@ SYNTH_VERSION = gatesyn --version
 pnr = laypnr -exit $(1)
 PNR_VERSION = laypnr -version
 
+# Settings of the tool's own for a flow stage, sourced by the stage when the variable is set.
+export PIMC_PLACE_HOOK := $(abspath tools/hooks/place.tcl)
+
 # LOG CHECKS
 # $(call check_pnr_log,LOG) fails on a constraint that matched nothing.
 check_pnr_log = tclsh tools/check_log.tcl $(1)
