@@ -32,7 +32,7 @@ SYNTH_HASH := $(call hash_files,design.json $(DESIGN_FILES) flow/pimc_func.sdc f
 FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
 PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
 SCAN_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/scan.tcl flow/scan_swap.tcl)
-PLACE_HASH := $(call hash_chain,$(SCAN_HASH),$(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc)
+PLACE_HASH := $(call hash_chain,$(SCAN_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
 .PHONY: ci ci-bench all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 \
         early ci-flow cts route gds signoff clean versions

@@ -14,6 +14,8 @@ global_placement -timing_driven -density 0.62
 source [file dirname [info script]]/scan_stitch.tcl
 
 # REPAIR
+# The tool setup may add settings of its own for this stage.
+if {[info exists ::env(PIMC_PLACE_HOOK)]} { source $::env(PIMC_PLACE_HOOK) }
 # The fanout bound makes repair build scan_en and the other wide nets as buffer trees.
 set_max_fanout 32 [current_design]
 estimate_parasitics -placement
