@@ -311,17 +311,13 @@ module pimc_lane #(
     end
   end
 
-  // STAGE 2: PARTIAL PRODUCTS
+  // STAGE 2: PRODUCTS
   // Each 32 x 18 product is split at bit 9 of the short operand so that a
   // stage holds about half a multiplier.
-  logic signed [41:0] rr_low;
-  logic signed [40:0] rr_high;
-  logic signed [41:0] ii_low;
-  logic signed [40:0] ii_high;
-  logic signed [41:0] ri_low;
-  logic signed [40:0] ri_high;
-  logic signed [41:0] ir_low;
-  logic signed [40:0] ir_high;
+  logic signed [49:0] rr;
+  logic signed [49:0] ii;
+  logic signed [49:0] ri;
+  logic signed [49:0] ir;
   logic [63:0]        c3;
   logic [3:0]         op3;
   logic [1:0]         stage3;
@@ -336,14 +332,10 @@ module pimc_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rr_low     <= '0;
-      rr_high    <= '0;
-      ii_low     <= '0;
-      ii_high    <= '0;
-      ri_low     <= '0;
-      ri_high    <= '0;
-      ir_low     <= '0;
-      ir_high    <= '0;
+      rr         <= '0;
+      ii         <= '0;
+      ri         <= '0;
+      ir         <= '0;
       c3         <= '0;
       op3        <= '0;
       stage3     <= '0;
@@ -356,14 +348,10 @@ module pimc_lane #(
       shift3     <= '0;
       live_bank3 <= 1'b0;
     end else begin
-      rr_low     <= a2_re * $signed({1'b0, b2_re[8:0]});
-      rr_high    <= a2_re * $signed(b2_re[17:9]);
-      ii_low     <= a2_im * $signed({1'b0, b2_im[8:0]});
-      ii_high    <= a2_im * $signed(b2_im[17:9]);
-      ri_low     <= a2_re * $signed({1'b0, b2_im[8:0]});
-      ri_high    <= a2_re * $signed(b2_im[17:9]);
-      ir_low     <= a2_im * $signed({1'b0, b2_re[8:0]});
-      ir_high    <= a2_im * $signed(b2_re[17:9]);
+      rr         <= a2_re * b2_re;
+      ii         <= a2_im * b2_im;
+      ri         <= a2_re * b2_im;
+      ir         <= a2_im * b2_re;
       c3         <= c2;
       op3        <= op2;
       stage3     <= stage2;
@@ -378,7 +366,7 @@ module pimc_lane #(
     end
   end
 
-  // STAGE 3: PRODUCT
+  // STAGE 3: COMPLEX SUM
   logic signed [50:0] product_re;
   logic signed [50:0] product_im;
   logic signed [50:0] p4_re;
@@ -394,8 +382,8 @@ module pimc_lane #(
   logic signed [11:0] shift4;
   logic               live_bank4;
 
-  assign product_re = ((51'(rr_high) <<< 9) + 51'(rr_low)) - ((51'(ii_high) <<< 9) + 51'(ii_low));
-  assign product_im = ((51'(ri_high) <<< 9) + 51'(ri_low)) + ((51'(ir_high) <<< 9) + 51'(ir_low));
+  assign product_re = 51'(rr) - 51'(ii);
+  assign product_im = 51'(ri) + 51'(ir);
 
   always_ff @(posedge clk) begin
     if (rst) begin

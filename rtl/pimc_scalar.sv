@@ -510,22 +510,28 @@ module pimc_scalar #(
   );
 
   // GATHER
+  // Two transport registers (the lane's own and this one), then one adder stage.
   logic signed [56:0] transport_re [LANES];
   logic signed [56:0] transport_im [LANES];
-  logic signed [56:0] pair_re [3];
-  logic signed [56:0] pair_im [3];
   logic signed [56:0] total_re;
   logic signed [56:0] total_im;
+  logic signed [56:0] sum_re;
+  logic signed [56:0] sum_im;
+
+  always_comb begin
+    sum_re = '0;
+    sum_im = '0;
+    for (int j = 0; j < LANES; j++) begin
+      sum_re = sum_re + transport_re[j];
+      sum_im = sum_im + transport_im[j];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int j = 0; j < LANES; j++) begin
         transport_re[j] <= '0;
         transport_im[j] <= '0;
-      end
-      for (int k = 0; k < 3; k++) begin
-        pair_re[k] <= '0;
-        pair_im[k] <= '0;
       end
       total_re <= '0;
       total_im <= '0;
@@ -534,14 +540,8 @@ module pimc_scalar #(
         transport_re[j] <= gather_re[57*j +: 57];
         transport_im[j] <= gather_im[57*j +: 57];
       end
-      for (int k = 0; k < 3; k++) begin
-        pair_re[k] <= ((2 * k) < LANES ? transport_re[(2 * k) % LANES] : 57'sd0)
-                    + ((2 * k + 1) < LANES ? transport_re[(2 * k + 1) % LANES] : 57'sd0);
-        pair_im[k] <= ((2 * k) < LANES ? transport_im[(2 * k) % LANES] : 57'sd0)
-                    + ((2 * k + 1) < LANES ? transport_im[(2 * k + 1) % LANES] : 57'sd0);
-      end
-      total_re <= pair_re[0] + pair_re[1] + pair_re[2];
-      total_im <= pair_im[0] + pair_im[1] + pair_im[2];
+      total_re <= sum_re;
+      total_im <= sum_im;
     end
   end
 
