@@ -17,8 +17,8 @@ synchronisers, runs on ``clk_ring``.
 Ring node
 ---------
 
-Every input byte is registered once, so the output is the input of the
-cycle before, changed as below. The node decides what to do with a frame at
+Each input byte is registered once. The output is the input of the cycle
+before, changed as below. The node decides what to do with a frame at
 its byte 0 and keeps that mode until byte 3. A frame marker always starts a
 new frame, so a frame cut short simply ends.
 
@@ -174,7 +174,7 @@ that cycle. The following choices are made here.
 - ``DELAY0`` and ``DELAY1`` below 2 are written as 2. ``LAMBDA`` outside 3 to
   10 is written as the nearer bound. Reads return the value written.
 - ``CKPT_INTERVAL`` reads back as written, and ``cfg_ckpt_interval`` gives 1
-  for a written 0, so the sequencer never sees 0.
+  for a written 0.
 - A write to a read-only register is ignored with status 0. An unmapped
   address (0x17, 0x19 to 0xFF) gives status 2, read data 0, and no write.
 - ``CAUSE`` bits are set by ``cause_set`` and cleared by writing 1. A bit set
@@ -220,11 +220,11 @@ specification (section Widths and formats). Their reset values are these.
 Memory BIST
 -----------
 
-``pimc_mbist`` drives one broadcast bus to every wrapper at one operation per
+``pimc_mbist`` drives one broadcast bus to all ten wrappers at one operation per
 cycle. It runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0) over addresses 0 to 255, first with data background 0 and then with
-background 1. Every read is sent with ``bist_check``, so each wrapper
-compares it one cycle later and keeps a sticky flag. The 64-word macros
+background 1. Each read carries ``bist_check``, and the wrapper compares it
+one cycle later and keeps a sticky flag. The 64-word macros
 ignore addresses 64 and above.
 
 .. list-table::
@@ -372,7 +372,7 @@ have these ports.
      - out
      - 1 (``bist_addr`` 8)
      - ``clk_core``
-     - broadcast BIST bus to every wrapper, from flops
+     - broadcast BIST bus to the wrappers, from flops
    * - ``macro_fail``
      - in
      - 10
@@ -394,7 +394,7 @@ The unit benches are in ``tests/control_ring`` and run with ``make`` there,
 in Verilator from random flop values and in the simulator, for seeds 1 to 4.
 ``ring_late`` is the ring bench built with a synchroniser model whose first
 stage takes a changing bit one edge late at random, as a metastable flop
-that resolves to the old value would. All three were run so, and every run
+that resolves to the old value would. All three were run so, and all runs
 passed. Seeds 5 to 24 were also run once in both simulators for the two ring
 benches and the BIST bench, and passed.
 
@@ -406,17 +406,17 @@ benches and the BIST bench, and passed.
      - checks
      - result per seed
    * - ``tb_ring``
-     - no unknown output after reset, reset values of every address, every RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames and with three core and three ring resets in the traffic, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, sweeps of the core reset, the ring reset and both together, an access in the first cycle after each reset
+     - no unknown output after reset, reset values of all addresses, each RW register with clamps, unmapped and read-only writes, pass-through and hop decrement cycle by cycle over 7,000 cycles with cut frames and with three core and three ring resets in the traffic, ``STATUS`` and ``BIST_FAIL`` inputs, counters, saturation, ``SAMPLES_HI`` capture, RW1C against an event in the same core cycle, enable clearing the counters, the ``CTRL`` pulses, collisions, random traffic, sweeps of the core reset, the ring reset and both together, an access in the first cycle after each reset
      - about 25,500 checks, 0 failed
    * - ``tb_ring`` with late synchronisers
-     - the same, with the crossing's order of arrival varied by one edge on every synchroniser
+     - the same, with the crossing's order of arrival varied by one edge on each synchroniser
      - about 25,500 checks, 0 failed
    * - ``tb_mbist``
      - the March sequence operation by operation, cycle count, a stuck-at, a rising-transition or an address-alias fault in each macro, two faults at once, start while busy, reset during a run, the idle clock gate, the test enable
      - 160 checks, 0 failed
 
 The clocks run at a random start phase, and the ring period is detuned by
-up to 7 ps per half cycle so that the phase slides through every value. Each
+up to 7 ps per half cycle so that the phase slides through all values. Each
 reset sweep asserts the reset, at its minimum length, at about 175 offsets:
 about 115 at 2 ns steps over the whole access and 60 at 0.2 ns steps after
 the request rises. In the sweep of both resets each is released after its
@@ -466,7 +466,7 @@ The counts below are from seed 1 in Verilator.
      - 36
 
 With an idle ring, byte 0 of the response left the node 10 ring cycles after
-request byte 3 arrived in every run with the plain synchronisers, and 10 to
+request byte 3 arrived in all runs with the plain synchronisers, and 10 to
 12 with the late ones (a byte passing through takes 1).
 
 The late synchronisers are needed to see the hazard that the two-cycle rule
