@@ -1,0 +1,75 @@
+Early sign-off of the constraints
+=================================
+
+``make early`` runs ``signoff run signoff/pimc.toml --early`` on the
+placed DEF. It judges the lock, taps, the SDC against the locked limits,
+that every port and endpoint is constrained, and that every exception
+has a reason and matches a path, in both modes.
+
+First run
+---------
+
+The first early run was on a netlist made to develop the floorplan
+before the RTL arrived (the block's ports and memories and some logic,
+kept under ``build/`` and never committed). It failed three checks:
+
+.. code-block:: text
+
+   FAIL  constrained  16 of 19 items passed
+           fail input_delay/func: 9 inputs have no set_input_delay: clk_scan, scan_in[0], ...
+           fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], ...
+           fail input_delay/shift: 2 inputs have no set_input_delay: clk_core, clk_ring
+   FAIL  sdc          20 of 22 items passed
+           fail input_delay/shift: dl0_tdata[0], ... and 108 more: no [[timing.port]] gives input_ns
+           fail output_delay/shift: dl0_tready, ... and 43 more: no [[timing.port]] gives output_ns
+   FAIL  exceptions   2 of 3 items passed
+
+The shift constraints had given every functional port the 4.5 ns test
+budget, which the limits do not cover, and the functional constraints
+left the scan ports and the scan clock open. We changed both files:
+
+- In functional mode ``clk_scan`` is held at 0 by case analysis, and the
+  scan ports keep a bound of one core period (``set_max_delay`` with a
+  hold false path), since no functional capture uses them.
+- In shift mode ``clk_core`` and ``clk_ring`` are held at 0, and the
+  functional ports keep a bound of one scan period in the same way.
+
+The exceptions item named the clock-to-clock bound from ``clk_ring`` to
+``clk_core``, which that netlist had no path for. On the real top level
+it matches the ring request and the held ring data.
+
+Later runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - cells
+     - lock
+     - placement
+     - sdc
+     - constrained
+     - exceptions
+     - time
+   * - top level before the engine
+     - 2,854
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - 20 s
+   * - whole block, run 1 of ``place_trial.rst``
+     - 156,140
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - 582 s
+
+Both end in ``SIGNOFF PARTIAL`` with every judged check passed. Two
+notes stay: the reset pins are timed by ``set_max_delay`` alone, as
+intended, and ``design.json`` lists ``flow/pimc_shift.sdc`` as a flow
+SDC beside the functional one, which the main mode does not read.
