@@ -242,12 +242,16 @@ the figures below.
    * - ``repeat``
      - rollback at sample 200, cold restart at sample 230 (cause 0x0440)
    * - ``power_window``
-     - cold restart at sample 300 (cause 0x0020)
+     - cold restart at sample 300 (cause 0x0020), then six rollbacks on the likelihood check (0x0001), each followed by a repeat restart (0x0041)
    * - ``overrun``
      - cold restart at sample 257 (cause 0x0100)
    * - ``ring``
      - rollback at sample 120 of the case, which is sample 80 after its enable
-   * - ``muted``, ``stopped``, ``delay_limits``, ``bist``, ``back_to_back``
+   * - ``stopped``
+     - 262 underruns, rollback at sample 404 on the energy floor (0x0002), repeat restart at 406 (0x0042)
+   * - ``delay_limits``
+     - rollback at sample 366 on lane overflow (0x0010), repeat restart at 387 (0x0050)
+   * - ``muted``, ``bist``, ``back_to_back``
      - none
 
 Unit bench

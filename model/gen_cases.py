@@ -273,7 +273,14 @@ def power_window():
     case.regs.append((CTRL, CTRL_RUN))
     case.ring_write(300, POWER_LIMIT, 0x0000)
     case.ring_write(340, POWER_LIMIT, model.POWER_LIMIT_RESET)
-    for addr in (RESTARTS, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE, CAUSE, POWER_LIMIT):
+    for addr in (RESTARTS, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE, CAUSE):
+        case.ring_read(399, addr)
+    case.ring_write(399, CAUSE, 0x07FF)
+
+    # the likelihood check against a GAMMA_MIN close to 1
+    case.ring_write(400, GAMMA_MIN, 0xFFF0)
+    case.ring_write(430, GAMMA_MIN, 0x0100)
+    for addr in (RESTARTS, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE, CAUSE, POWER_LIMIT, GAMMA_MIN):
         case.ring_read(499, addr)
     return case
 
@@ -295,12 +302,17 @@ def muted():
 
 
 def stopped():
-    case = Case("stopped", 107, 350)
+    case = Case("stopped", 107, 450)
     case.make_uplink()
     case.stop[0] = 200
     case.regs.append((CTRL, CTRL_RUN))
     for addr in (UNDERRUNS, CAUSE, IRQ, STATUS):
         case.ring_read(349, addr)
+
+    # With the basis at zero a short memory lets the energies fall to the floor.
+    case.ring_write(220, LAMBDA, 0x0003)
+    for addr in (UNDERRUNS, CAUSE, IRQ, STATUS, ROLLBACKS, RESTARTS, EVENT_CAUSE):
+        case.ring_read(449, addr)
     return case
 
 
@@ -319,7 +331,19 @@ def overrun():
 def delay_limits():
     case = Case("delay_limits", 109, 400, lead=256, delays=(2, 255))
     case.make_uplink()
+
+    # twelve times the PIM from sample 300 on drives the weights into saturation
+    louder = []
+    for n, word in enumerate(case.ul):
+        re, im = model.word_iq(word)
+        if n >= 300:
+            re = model.sat16(re * 12)
+            im = model.sat16(im * 12)
+        louder.append(model.iq_word(re, im))
+    case.ul = louder
     case.regs.append((CTRL, CTRL_RUN))
+    for addr in (CAUSE, ROLLBACKS, RESTARTS, EVENT_CAUSE):
+        case.ring_read(299, addr)
     for addr in (DELAY0, DELAY1, UNDERRUNS, RESTARTS):
         case.ring_read(399, addr)
     return case
