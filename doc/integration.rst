@@ -73,7 +73,7 @@ Bump map
 Bumps are 20 um squares on M9, centred at ``(25 + 50 i, 25 + 50 j)`` um from the
 lower-left corner of the die, VDD in even columns and VSS in odd ones. A site
 is used only where the whole square lies on the die. At the planned outline
-of about 150 x 107 um this gives six bumps, four VDD and two VSS. The bump
+(a die of about 164 x 118 um) this gives six bumps, four VDD and two VSS. The bump
 map view is the authority for the final outline. The package must land a
 bump on every site, because the grid is fed only there.
 

@@ -26,53 +26,77 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 50 15 15
 
    * - unit
      - function
      - planned cells
+     - first synthesis
    * - stream inputs
      - two downlink inputs and the uplink input, each an input register behind a registered ``tready``
      - 0.5k
+     - 0.1k
    * - alignment lines
      - one 256x32 single-port memory per carrier, one write per downlink word and one paired read per uplink sample
      - 0.4k, 2 macros
+     - 0.8k
    * - basis generator
      - one time-shared pipelined complex multiplier forming six products per sample, shift and saturation to 18-bit I/Q
      - 3.5k
+     - 5.0k
    * - regressor window
      - 3 channels x (TAPS + 1) complex 18-bit words in flops, and a checkpoint copy
      - 4k
+     - 4.5k
    * - lanes 0 to LANES-1
      - one complex multiply-accumulate per cycle each, the lane's slice of predictors and weights in two 64x64 1R1W memories, its gain slice in flops, a neighbour link to lane j+1
      - 4 x 7.5k, 8 macros
+     - 4 x 16.1k
    * - scalar unit
      - adder tree over the lane sums, pipelined multipliers, normaliser, reciprocal, energies and gamma
      - 6k
+     - 53.8k
    * - sequencer
      - the static per-sample schedule of lane and scalar operations
      - 1.5k
-   * - stability monitor and rescue sequencer
-     - per-sample checks, excitation and power windows, checkpoint commit, rollback, cold restart, event log
+     - 0.9k
+   * - stability monitor, rescue sequencer and sample controller
+     - per-sample checks, excitation and power windows, checkpoint commit, rollback, cold restart, event log, pairing and paired reads
      - 2k
+     - 3.3k
    * - output stage
      - ``sat16(ul_in - estimate)`` at a fixed latency of 3 cycles
      - 0.8k
+     - 0.4k
    * - ring node and register file
      - 8-bit register ring on ``clk_ring``, a request and acknowledge crossing, registers on ``clk_core``
      - 2k
+     - 1.5k
    * - memory BIST
      - one March C- controller on ``clk_core`` for all ten macros
      - 1.5k
+     - 0.2k
    * - clocks, resets, test
      - clock gate, clock mux, synchroniser and reset synchroniser wrappers
      - 0.3k
+     - 0.8k
+   * - total
+     -
+     - 52k
+     - 136.4k
 
-The planned total is about 52k cells after synthesis. Placement adds the
-clock tree and setup and hold repair. About 700 macro data inputs need hold
-buffers at the fast corner, so ``LANES`` = 4 may land at 56k to 58k placed
-cells and ``LANES`` = 3 near 50k. The first synthesis counts cells per unit
-and fixes ``LANES``.
+Placement adds the clock tree and setup and hold repair to the synthesised
+count. About 700 macro data inputs need hold buffers at the fast corner, so
+at the planned sizes ``LANES`` = 4 would land at 56k to 58k placed cells and
+``LANES`` = 3 near 50k.
+
+The first synthesis of the whole block (the run record *Synthesis: cells
+per unit*, at ``LANES`` = 4) gave 136,397 cells, 2.6 times the plan. The
+lanes are twice their planned size and the scalar unit nine times, and the
+block placed at 152,582 cells, above the specification's ceiling of 100,000.
+The lane and scalar unit sizes must come down before ``LANES`` is fixed
+from the counts. Until then the outline, bump and IR figures below are
+derived for the planned 50,000 placed cells.
 
 Widths and formats
 ------------------
@@ -673,9 +697,10 @@ Power grid and bumps
 --------------------
 
 Bumps stand at ``(25 + 50 i, 25 + 50 j)`` um from the lower-left corner of the
-die, VDD in even columns and VSS in odd ones. The bump map is written by a
-script from the outline and handed over as a view. At the planned outline of
-about 150 x 107 um this gives
+die, VDD in even columns and VSS in odd ones, and a site is used only where
+its whole 20 um square lies on the die. The bump map is written by a script
+from the outline and handed over as a view. At the planned outline (a die of
+about 164 x 118 um, section Derived sizes and margins) this gives
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +723,8 @@ about 150 x 107 um this gives
      - 2
 
 so VDD has four bumps and VSS two, and the rails are budgeted separately.
+The placement trial at the first synthesis's size (a die of 244 x 176 um)
+had 9 VDD and 6 VSS bumps.
 
 - Each bump is a block supply pin on M9, about 20 um square, built from M9
   straps no wider than the layer's 2 um maximum. Sign-off feeds each net
@@ -745,18 +772,20 @@ with a width to height of 1.4.
      - value
    * - macro area, 2 x 8.36 x 42.0 + 8 x 8.36 x 28.0
      - 2,575 um^2
-   * - cell area at 50k cells (planned, about 0.12 um^2 per cell)
-     - about 6,100 um^2
+   * - mean cell area, first synthesis (19,632 um^2 over 136,397 cells)
+     - 0.144 um^2
+   * - cell area at 50,000 cells
+     - about 7,200 um^2
    * - core area, (cells + macros) / 0.54
-     - about 16,050 um^2
+     - about 18,100 um^2
    * - core width, ``sqrt(1.4 A)``
-     - about 150 um
+     - about 159 um
    * - core height, ``sqrt(A / 1.4)``
-     - about 107 um
+     - about 114 um
 
 The floorplan script computes the outline from the synthesised area, rounds
 the width to the site and the height to the row, and adds a 2.16 um margin
-around the core for the edge pins. The outline joins the limits at RTL
+around the core for the edge pins, which gives a die of about 164 x 118 um. The outline joins the limits at RTL
 freeze.
 
 IR drop. The requirement is 3% per rail at 1.25 times peak-workload power.
@@ -767,7 +796,7 @@ Standard cells take about 15 to 20 mW at the peak workload and the macros
 take the fixed 11.2 mW (8 x 1.2 mW + 2 x 0.8 mW), about 30 mW or 43 mA per
 rail. VSS carries that current through two bumps (about 21 mA each) and VDD
 through four (about 11 mA each), and the farthest cell from a VSS bump is
-about twice as far as from a VDD bump. VSS therefore takes the larger share
+nearly twice as far as from a VDD bump. VSS therefore takes the larger share
 in the bumps and top metals.
 
 .. list-table::
