@@ -80,7 +80,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # Denser M5 straps over each memory reach its M4 supply pins and join the core M6 straps.
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0} -starts_with POWER
+# The grid's halo stays inside the 1 um row keep-out, so core straps still reach the rails beside each memory.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5} -starts_with POWER
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.92 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
