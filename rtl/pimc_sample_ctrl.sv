@@ -72,6 +72,9 @@ module pimc_sample_ctrl #(
   localparam logic [2:0] MODE_REINIT  = 3'd4;
   localparam logic [2:0] MODE_OVERRUN = 3'd5;
 
+  localparam int IDLE_BITS = $clog2(IDLE_SLOT);
+  localparam int READ_BITS = $clog2(READ_WAIT);
+
   typedef enum logic [2:0] {
     S_OFF,
     S_INIT,
@@ -88,9 +91,6 @@ module pimc_sample_ctrl #(
   logic ready_q;
   logic transfer;
   logic paired;
-  localparam int IDLE_BITS = $clog2(IDLE_SLOT);
-  localparam int READ_BITS = $clog2(READ_WAIT);
-
   logic [IDLE_BITS-1:0] idle_timer;
 
   assign enabled = cfg_enable && !bist_busy;
