@@ -27,6 +27,8 @@ module pimc_basis (
   logic [31:0]        x1_q;
   complex18_t         x0_wide;
   complex18_t         x1_wide;
+  complex18_t         x0_conj;
+  complex18_t         x1_conj;
   logic [2:0]         shift0_q;
   logic [2:0]         shift1_q;
   logic [2:0]         shift2_q;
@@ -56,43 +58,11 @@ module pimc_basis (
   logic [4:0]         part_shift;
   logic signed [36:0] sum;
   logic [4:0]         sum_shift;
+  logic signed [36:0] sum_shifted;
+  logic signed [17:0] sum_sat;
   logic signed [17:0] result;
   logic signed [17:0] result_re;    // real part, one step ahead of the imaginary part
   complex18_t         product;
-
-  function automatic logic signed [17:0] negate_sat(input logic signed [17:0] value);
-    if (value == -18'sd131072) begin
-      return 18'sd131071;
-    end else begin
-      return -value;
-    end
-  endfunction
-
-  function automatic complex18_t conj(input complex18_t value);
-    complex18_t out;
-    out.re = value.re;
-    out.im = negate_sat(value.im);
-    return out;
-  endfunction
-
-  function automatic logic signed [17:0] round_sat(input logic signed [36:0] value, input logic [4:0] shift);
-    logic signed [36:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 37'sd131071) begin
-      return 18'sd131071;
-    end else if (shifted < -37'sd131072) begin
-      return -18'sd131072;
-    end else begin
-      return shifted[17:0];
-    end
-  endfunction
-
-  function automatic complex18_t widen(input logic [31:0] word);
-    complex18_t out;
-    out.re = {word[15:0], 2'b00};
-    out.im = {word[31:16], 2'b00};
-    return out;
-  endfunction
 
   // CLOCK GATE
   pimc_clock_gate u_gate (
@@ -135,8 +105,17 @@ module pimc_basis (
     end
   end
 
-  assign x0_wide = widen(x0_q);
-  assign x1_wide = widen(x1_q);
+  assign x0_wide.re = {x0_q[15:0], 2'b00};
+  assign x0_wide.im = {x0_q[31:16], 2'b00};
+  assign x1_wide.re = {x1_q[15:0], 2'b00};
+  assign x1_wide.im = {x1_q[31:16], 2'b00};
+
+  // The imaginary parts come from 16-bit words shifted left by 2, so the
+  // negation saturates only for a word part of -32768.
+  assign x0_conj.re = x0_wide.re;
+  assign x0_conj.im = (x0_q[31:16] == 16'h8000) ? 18'sd131071 : -x0_wide.im;
+  assign x1_conj.re = x1_wide.re;
+  assign x1_conj.im = (x1_q[31:16] == 16'h8000) ? 18'sd131071 : -x1_wide.im;
 
   // OPERAND SCHEDULE
   // Each product takes two steps, the real part on the odd step and the
@@ -154,15 +133,15 @@ module pimc_basis (
       end
       5'd3, 5'd4: begin
         issue_a = x0_wide;
-        issue_b = conj(x0_wide);
+        issue_b = x0_conj;
       end
       5'd5, 5'd6: begin
         issue_a = x1_wide;
-        issue_b = conj(x1_wide);
+        issue_b = x1_conj;
       end
       5'd7, 5'd8: begin
         issue_a     = p0_q;
-        issue_b     = conj(x1_wide);
+        issue_b     = x1_conj;
         issue_shift = 5'd17 - 5'(shift0_q);
       end
       5'd13, 5'd14: begin
@@ -236,12 +215,24 @@ module pimc_basis (
   end
 
   // SHIFT AND SATURATE
+  assign sum_shifted = sum >>> sum_shift;
+
+  always_comb begin
+    if (sum_shifted > 37'sd131071) begin
+      sum_sat = 18'sd131071;
+    end else if (sum_shifted < -37'sd131072) begin
+      sum_sat = -18'sd131072;
+    end else begin
+      sum_sat = sum_shifted[17:0];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       result    <= '0;
       result_re <= '0;
     end else begin
-      result    <= round_sat(sum, sum_shift);
+      result    <= sum_sat;
       result_re <= result;
     end
   end

@@ -20,16 +20,8 @@ module pimc_output_stage (
   logic               diff_valid;
   logic signed [17:0] diff_i;
   logic signed [17:0] diff_q;
-
-  function automatic logic [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -18'sd32768) begin
-      return 16'h8000;
-    end else begin
-      return value[15:0];
-    end
-  endfunction
+  logic [15:0]        sat_i;
+  logic [15:0]        sat_q;
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -66,13 +58,33 @@ module pimc_output_stage (
   end
 
   // SATURATION AND HOLD
+  always_comb begin
+    if (diff_i > 18'sd32767) begin
+      sat_i = 16'h7fff;
+    end else if (diff_i < -18'sd32768) begin
+      sat_i = 16'h8000;
+    end else begin
+      sat_i = diff_i[15:0];
+    end
+  end
+
+  always_comb begin
+    if (diff_q > 18'sd32767) begin
+      sat_q = 16'h7fff;
+    end else if (diff_q < -18'sd32768) begin
+      sat_q = 16'h8000;
+    end else begin
+      sat_q = diff_q[15:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       m_valid <= 1'b0;
       m_data  <= '0;
     end else if (diff_valid) begin
       m_valid <= 1'b1;
-      m_data  <= {sat16(diff_q), sat16(diff_i)};
+      m_data  <= {sat_q, sat_i};
     end else if (m_ready) begin
       m_valid <= 1'b0;
     end
