@@ -89,6 +89,7 @@ module pimc_rescue #(
   logic        fail;
   logic        present;
   logic        recovered;
+  logic        overrun_hold;
   logic        repeat_hit;
   logic        cold_fail;
   logic [2:0]  fill_weights_new;
@@ -102,6 +103,7 @@ module pimc_rescue #(
   assign fail = (check_cause != 11'd0);
   assign present = !missing_now && !overwritten_now;
   assign recovered = (mode_now == MODE_OVERRUN) && present;
+  assign overrun_hold = overwritten_now || ((mode_now == MODE_OVERRUN) && !recovered);
   assign repeat_hit = (repeat_count != 16'd0);
   assign cold_fail = check_cause[CAUSE_POWER] || !ckpt_valid || repeat_hit;
 
@@ -183,7 +185,7 @@ module pimc_rescue #(
       // decision
       fill_weights <= fill_weights_new;
       fill_estimate <= fill_estimate_new;
-      if (overwritten_now || ((mode_now == MODE_OVERRUN) && !recovered)) begin
+      if (overrun_hold) begin
         mode_next <= MODE_OVERRUN;
         state <= ST_INITIALISING;
       end else if (recovered) begin
@@ -237,17 +239,6 @@ module pimc_rescue #(
 
   // ZERO ESTIMATE FOR THE NEXT SAMPLE
 
-  logic next_zeroing;
-
-  always_comb begin
-    next_zeroing = 1'b0;
-    if (overwritten_now || ((mode_now == MODE_OVERRUN) && !recovered)) begin
-      next_zeroing = 1'b1;
-    end else if (!recovered && fail) begin
-      next_zeroing = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst || enable_start) begin
       decided <= 1'b0;
@@ -255,7 +246,8 @@ module pimc_rescue #(
     end else begin
       decided <= slot_end;
       if (slot_end) begin
-        zero_next <= next_zeroing
+        zero_next <= overrun_hold
+                     || fail
                      || !((mode_now == MODE_UPDATE) || (mode_now == MODE_FROZEN))
                      || !present
                      || (fill_estimate_new != FILL_FULL);
@@ -291,17 +283,16 @@ module pimc_rescue #(
           ev_underrun <= 1'b1;
           cause_set[CAUSE_UNDERRUN] <= 1'b1;
         end
-      end else if (slot_end) begin
+      end else if (slot_end && !overrun_hold) begin
         inject_taken <= checked;
-        if (overwritten_now || ((mode_now == MODE_OVERRUN) && !recovered)) begin
-        end else if (recovered) begin
+        if (recovered) begin
           ev_restart <= 1'b1;
           cause_set[CAUSE_OVERRUN] <= 1'b1;
           clear_power <= 1'b1;
         end else if (fail) begin
           ev_rollback <= !cold_fail;
           ev_restart <= cold_fail;
-          cause_set <= check_cause | (11'(repeat_hit && cold_fail) << CAUSE_REPEAT);
+          cause_set <= check_cause | (11'(repeat_hit) << CAUSE_REPEAT);
           clear_power <= 1'b1;
         end else begin
           eng_commit <= checked && ckpt_write_now;
