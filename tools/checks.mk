@@ -24,19 +24,22 @@ FLOW_SDC_shift    ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
 
 RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
 
-.PHONY: checks checks-bad equiv equiv-bad xcheck xcheck-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
+.PHONY: checks checks-bad equiv equiv-bad xcheck xcheck-rtl xcheck-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
 
 checks: equiv xcheck scan figures clock-slew
 checks-bad: equiv-bad xcheck-bad scan-bad figures-bad clock-slew-bad
 
 # NETLIST UNDER CHECK
 # The latest layout is turned back into a netlist; before the first layout the synthesised netlist stands in.
-$(CHECKS_OUT)/netlist/layout.v: $(FLOW_LAYOUT_DEF) $(CHECKS_ROOT)/scripts/def_to_verilog.tcl
+# Each layout gets its own netlist file, named by a hash of its path, so a change of FLOW_DIR never reuses another.
+LAYOUT_NETLIST := $(CHECKS_OUT)/netlist/layout_$(shell echo $(abspath $(FLOW_LAYOUT_DEF)) | sha256sum | cut -c1-12).v
+
+$(LAYOUT_NETLIST): $(FLOW_LAYOUT_DEF) $(CHECKS_ROOT)/scripts/def_to_verilog.tcl
 	@test -n "$(FLOW_LAYOUT_DEF)" || { echo "CHECK netlist: FAIL no placed layout under $(FLOW_DIR)"; exit 1; }
 	mkdir -p $(dir $@)
 	DEF_FILE=$(FLOW_LAYOUT_DEF) NETLIST_FILE=$@ $(OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/def_to_verilog.tcl > $@.log 2>&1
 
-CHECK_NETLIST ?= $(if $(FLOW_LAYOUT_DEF),$(CHECKS_OUT)/netlist/layout.v,$(FLOW_SYNTH_NETLIST))
+CHECK_NETLIST ?= $(if $(FLOW_LAYOUT_DEF),$(LAYOUT_NETLIST),$(FLOW_SYNTH_NETLIST))
 CHECK_SCANNED  = $(shell grep -q 'SDFH' $(CHECK_NETLIST) 2>/dev/null && echo 1)
 
 # EQUIVALENCE
@@ -50,11 +53,12 @@ define equiv_run
 	rm -rf $(2) && mkdir -p $(2)/in/lib
 	cp $(addprefix $(PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(2)/in/lib/
 	if [ -d $(FLOW_SYNTH_STAGES) ]; then cp -r $(FLOW_SYNTH_STAGES) $(2)/in/stages; else mkdir $(2)/in/stages; fi
-	cd $(2) && gatesyn ref --top pimc $(addprefix --lib in/lib/,$(EQUIV_LIBS)) \
-	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v $(RTL_FILES) > ref.log 2>&1
+	cd $$(realpath $(2)) && gatesyn ref --top pimc $(addprefix --lib in/lib/,$(EQUIV_LIBS)) \
+	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v $(RTL_FILES) > ref.log 2>&1 || \
+	    { echo "CHECK $(3): FAIL the reference could not be written, see $(2)/ref.log"; exit 1; }
 	$(if $(4),$(PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/net.v --port scan_out,cp $(1) $(2)/in/net.v)
 	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_$(if $(4),scan,synth).yaml > $(2)/job.yaml
-	cd $(2) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict' run.log | tail -1; \
 	    if [ $$status -eq 0 ]; then echo "CHECK $(3): PASS $(notdir $(1)) equal to the RTL ($(if $(4),scan_en held at 0,functional))"; \
 	    else echo "CHECK $(3): FAIL $(notdir $(1)) exit $$status, see $(2)/run.log"; exit 1; fi
@@ -84,7 +88,7 @@ $(CELL_MODELS):
 	done
 
 # FOUR-STATE RESET
-SIM ?= poppy sim
+SIM ?= poppy sim --threads $(CHECK_THREADS)
 
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "CHECK xcheck: FAIL netlist $(CHECK_NETLIST) is missing"; exit 1; }
@@ -95,6 +99,14 @@ xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	    { grep -q '^CHECK xcheck' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log || echo "CHECK xcheck: FAIL the simulation did not finish (exit $$status)"; exit 1; }
 
 XCHECK_LOG ?= netlist
+
+# The same bench on the RTL, so that a netlist-only X stands out.
+xcheck-rtl:
+	mkdir -p $(CHECKS_OUT)/xcheck
+	$(SIM) $(RTL_FILES) $(CHECKS_ROOT)/rtl/models/ICGx1_ASAP7_75t_L.sv -F $(CHECKS_ROOT)/tools/sim/xcheck.f \
+	    > $(CHECKS_OUT)/xcheck/rtl.log 2>&1; status=$$?; \
+	    grep -h '^xcheck:\|^CHECK' $(CHECKS_OUT)/xcheck/rtl.log; \
+	    grep -q '^CHECK xcheck: PASS' $(CHECKS_OUT)/xcheck/rtl.log && [ $$status -eq 0 ]
 
 xcheck-bad: $(CHECK_NETLIST)
 	$(PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py reset_never_asserts $(CHECKS_OUT)/bad/reset_never_asserts.v --source $<
