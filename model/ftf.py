@@ -248,6 +248,7 @@ class Engine:
         return (0, 0)
 
     def init_predictors(self):
+        self.pending = None
         self._init_predictors()
         return (0, 0)
 
@@ -432,6 +433,8 @@ class Engine:
 
     # COMMANDS
     def update(self, d_word, channels, run_predictors, run_weights, ckpt_write):
+        # a commit applies only right after its checkpoint sample
+        self.pending = None
         flags = 0
         if run_predictors and self.transition:
             for i in range(3):
@@ -472,6 +475,7 @@ class Engine:
             self.pending = None
 
     def restore(self, channels):
+        self.pending = None
         if self.checked is not None:
             self._load(self.checked)
         self._take_basis(channels)

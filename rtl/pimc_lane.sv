@@ -240,23 +240,29 @@ module pimc_lane #(
     return {over, value[31:0]};
   endfunction
 
-  logic [32:0] c_fixed_re;
-  logic [32:0] c_fixed_im;
+  // Only lane 0 holds c; the other lanes take the word from their neighbour.
+  if (INDEX == 0) begin : g_first
+    logic [32:0] c_fixed_re;
+    logic [32:0] c_fixed_im;
 
-  assign c_fixed_re = to_word(broadcast[17:0], -12'sd24 - 12'(broadcast_exp));
-  assign c_fixed_im = to_word(broadcast[35:18], -12'sd24 - 12'(broadcast_exp));
+    assign c_fixed_re = to_word(broadcast[17:0], -12'sd24 - 12'(broadcast_exp));
+    assign c_fixed_im = to_word(broadcast[35:18], -12'sd24 - 12'(broadcast_exp));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      c_fixed      <= '0;
-      c_fixed_over <= 1'b0;
-    end else begin
-      c_fixed_over <= 1'b0;
-      if (INDEX == 0 && op1 == OP_EXTG && stage_run && slot1 == 2'((LENGTH - 1) % 4)) begin
-        c_fixed      <= {c_fixed_im[31:0], c_fixed_re[31:0]};
-        c_fixed_over <= c_fixed_re[32] | c_fixed_im[32];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        c_fixed      <= '0;
+        c_fixed_over <= 1'b0;
+      end else begin
+        c_fixed_over <= 1'b0;
+        if (op1 == OP_EXTG && stage_run && slot1 == 2'((LENGTH - 1) % 4)) begin
+          c_fixed      <= {c_fixed_im[31:0], c_fixed_re[31:0]};
+          c_fixed_over <= c_fixed_re[32] | c_fixed_im[32];
+        end
       end
     end
+  end else begin : g_other
+    assign c_fixed = '0;
+    assign c_fixed_over = 1'b0;
   end
 
   logic signed [31:0] a2_re;

@@ -80,6 +80,8 @@ def build(lanes, samples, seed, lambda_shift):
     restore_at = samples * 2 // 4
     reinit_at = samples * 3 // 4
     skip = set(range(samples // 3, samples // 3 + 3))
+    zero = set(range(samples // 6, samples // 6 + 4))
+    unchecked = set(range(samples * 5 // 8, samples * 5 // 8 + 3))
     while n < samples:
         if n == restore_at:
             run(RESTORE, channel=channels[n + 1])
@@ -91,8 +93,11 @@ def build(lanes, samples, seed, lambda_shift):
             filled = 0
         predictors = 0 if n in skip else 1
         weights = int(filled >= taps and n not in skip)
-        run(UPDATE, uplink[n], channels[n + 1], predictors, weights, 1)
+        basis_next = basis_gen.ZERO if n + 1 in zero else channels[n + 1]
+        run(UPDATE, uplink[n], basis_next, predictors, weights, int(n not in unchecked))
         run(COMMIT)
+        if n in unchecked:
+            run(COMMIT)
         filled += 1
         n += 1
     run(COLD)
