@@ -1,6 +1,7 @@
 {
   "top": "pimc",
   "files": [
+    "rtl/pimc_engine_map.sv",
     "rtl/pimc_clock_gate.sv",
     "rtl/pimc_clock_mux.sv",
     "rtl/pimc_sync.sv",
@@ -21,6 +22,9 @@
     "rtl/pimc_engine_program.sv",
     "rtl/pimc_sequencer.sv",
     "rtl/pimc_recip.sv",
+    "rtl/pimc_scalar_shift.sv",
+    "rtl/pimc_scalar_round.sv",
+    "rtl/pimc_scalar_norm2.sv",
     "rtl/pimc_scalar_norm.sv",
     "rtl/pimc_scalar.sv",
     "rtl/pimc_regressor.sv",
