@@ -31,10 +31,10 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/config.mk
 SYNTH_HASH := $(call hash_files,design.json $(DESIGN_FILES) flow/pimc_func.sdc flow/config.mk $(SYNTH_SCRIPT) tools/tools.mk)
 FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
 PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
-SCAN_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/scan.tcl flow/scan_swap.tcl)
-PLACE_HASH := $(call hash_chain,$(SCAN_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
+DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
+PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: ci ci-bench all synth floorplan pdn scan place libs bumps picture check check-floorplan check-m7 \
+.PHONY: ci ci-bench all synth floorplan pdn dft place libs bumps picture check check-floorplan check-m7 \
         early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -63,8 +63,8 @@ $(1): $(STAMPS)/$(1).$(2)
 endef
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_HASH),$(STAMPS)/synth.$(SYNTH_HASH)))
 $(eval $(call layout_stage,pdn,$(PDN_HASH),$(STAMPS)/floorplan.$(FLOORPLAN_HASH)))
-$(eval $(call layout_stage,scan,$(SCAN_HASH),$(STAMPS)/pdn.$(PDN_HASH)))
-$(eval $(call layout_stage,place,$(PLACE_HASH),$(STAMPS)/scan.$(SCAN_HASH)))
+$(eval $(call layout_stage,dft,$(DFT_HASH),$(STAMPS)/pdn.$(PDN_HASH)))
+$(eval $(call layout_stage,place,$(PLACE_HASH),$(STAMPS)/dft.$(DFT_HASH)))
 
 # MACRO LIBERTY FOR SIGN-OFF
 libs: $(OUT)/lib/fakeram7_256x32.lib $(OUT)/lib/fakeregfile_64x64.lib

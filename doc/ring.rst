@@ -394,8 +394,9 @@ The unit benches are in ``tests/control_ring`` and run with ``make`` there,
 in Verilator from random flop values and in the simulator, for seeds 1 to 4.
 ``ring_late`` is the ring bench built with a synchroniser model whose first
 stage takes a changing bit one edge late at random, as a metastable flop
-that resolves to the old value would. All three were run so, and all runs
-passed. Seeds 5 to 24 were also run once in both simulators for the two ring
+that resolves to the old value would. ``mbist_wrappers`` runs the BIST
+controller against the real memory wrappers and macro models. All four were
+run so, and all runs passed. Seeds 5 to 24 were also run once in both simulators for the two ring
 benches and the BIST bench, and passed.
 
 .. list-table::
@@ -414,6 +415,9 @@ benches and the BIST bench, and passed.
    * - ``tb_mbist``
      - the March sequence operation by operation, cycle count, a stuck-at, a rising-transition or an address-alias fault in each macro, two faults at once, start while busy, reset during a run, the idle clock gate, the test enable
      - 160 checks, 0 failed
+   * - ``tb_mbist_wrappers``
+     - a clean run, one stuck data bit in each of the ten macros in turn, a clean run again, with the cycle count of each run
+     - 24 checks, 0 failed
 
 The clocks run at a random start phase, and the ring period is detuned by
 up to 7 ps per half cycle so that the phase slides through all values. Each
@@ -485,8 +489,8 @@ its RTL, with the assertions left out of the reference.
 Not checked here:
 
 - A synchroniser that resolves more than one edge late is not modelled.
-- The BIST bench uses behavioural stand-ins of the wrappers. The real
-  wrappers are exercised with this controller only by the top-level bench.
+- The real wrappers are tested with stuck data bits only. The transition
+  and address faults are tested against the stand-ins.
 - No simulation of a netlist. The benches look at internal state of the
   node and the crossing to classify the phase of an access, which a netlist
   does not keep.

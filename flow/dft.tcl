@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
 read_db $out_dir/pdn.odb
 source [file dirname [info script]]/scan_swap.tcl
-write_db $out_dir/scan.odb
-write_def $out_dir/scan.def
+write_db $out_dir/dft.odb
+write_def $out_dir/dft.def

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $out_dir/scan.odb
+read_db $out_dir/dft.odb
 read_sdc [file dirname [info script]]/pimc_func.sdc
 # The flow times scan_en as a free input, so that shift paths get hold repair and the enable gets a buffer tree.
 unset_case_analysis [get_ports scan_en]

@@ -20,7 +20,12 @@ mbist_FILES := tb_mbist.sv bist_macro_standin.sv $(RTL)/pimc_mbist.sv $(RTL)/pim
                $(RTL)/models/ICGx1_ASAP7_75t_L.sv
 mbist_TOP   := tb_mbist
 
-TESTS := ring ring_late mbist
+mbist_wrappers_FILES := tb_mbist_wrappers.sv $(RTL)/pimc_mbist.sv $(RTL)/pimc_sram_sp.sv $(RTL)/pimc_sram_rf.sv \
+                        $(RTL)/pimc_clock_gate.sv $(RTL)/models/ICGx1_ASAP7_75t_L.sv $(RTL)/models/fakeram7_256x32.sv \
+                        $(RTL)/models/fakeregfile_64x64.sv
+mbist_wrappers_TOP   := tb_mbist_wrappers
+
+TESTS := ring ring_late mbist mbist_wrappers
 
 LINT_MODULES := pimc_ring_node pimc_ring_cdc pimc_regfile pimc_mbist
 LINT_FILES   := $(RTL)/pimc_ring_node.sv $(RTL)/pimc_ring_cdc.sv $(RTL)/pimc_regfile.sv $(RTL)/pimc_mbist.sv \
