@@ -396,8 +396,8 @@ in Verilator from random flop values and in the simulator, for seeds 1 to 4.
 stage takes a changing bit one edge late at random, as a metastable flop
 that resolves to the old value would. ``mbist_wrappers`` runs the BIST
 controller against the real memory wrappers and macro models. All four were
-run so, and all runs passed. Seeds 5 to 24 were also run once in both simulators for the two ring
-benches and the BIST bench, and passed.
+run so, and all runs passed. Seeds 5 to 24 were also run once in both
+simulators for the two ring benches and the BIST bench, and passed.
 
 .. list-table::
    :header-rows: 1
