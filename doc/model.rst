@@ -282,34 +282,27 @@ cover 3 to 23 cold restarts each.
 
    * - engine
      - cases
-     - Verilator, seeds 1 to 3
+     - Verilator
      - four-state simulator
    * - engine RTL
      - the ten cases
-     - nine pass, ``ring`` fails
-     - all fail: the engine's estimate is unknown from sample 5 on
+     - all pass, seeds 1 to 3
+     - all pass, seed 7
    * - engine RTL
      - 140 mixed cases
      - all pass
      - not run
    * - simplified
-     - the ten cases
-     - nine pass, ``ring`` fails
-     - the same as Verilator
-   * - simplified
-     - 120 mixed cases
+     - the ten cases and 120 mixed cases
      - all pass
-     - every fourth one run, all pass
+     - every fourth mixed case run, all pass
 
-``ring`` fails on the reset value of ``INIT_ENERGY``, which the register file
-gives as 0x0100 and the interface as 0x0400. In the four-state simulator the
-engine RTL reads register-file words that have not been written since reset.
-With only the register-file models started from random two-state contents,
-the same nine cases pass, so the unknown words do not change the result, but
-in four states they make the estimate and the flags unknown. With the engine RTL the longest
-slot, from the transfer to ``ul_in_tready`` high again, is 109 cycles. The
-mixed cases found one fault, in the bench itself: a burst ran past the end of
-the downlink file by up to seven words.
+With the engine RTL the longest slot, from the transfer to ``ul_in_tready``
+high again, is 107 cycles in this bench. The runs also found three faults,
+all fixed: the bench sent up to seven words past the end of the downlink
+file after a burst, the disabled slot was one cycle longer than the
+interface's 16, and the register file reset ``INIT_ENERGY`` to 0x0100
+against the interface's 0x0400.
 
 Control RTL ports
 -----------------
