@@ -17,8 +17,9 @@ holds is described in ``tests/cases/README.rst``.
 
 ::
 
-    python3 model/gen_cases.py            # write every case
-    python3 model/gen_cases.py --report   # print events and suppression_db
+    python3 model/gen_cases.py                  # write every case
+    python3 model/gen_cases.py --report         # print events and suppression_db
+    python3 model/gen_cases.py --trace rollback # print each slot of one case
 
 The sample slot
 ---------------

@@ -481,7 +481,18 @@ def main():
     parser.add_argument("--only", action="append")
     parser.add_argument("--out", default=CASES, help="folder for the cases")
     parser.add_argument("--random", type=int, default=0, help="write this many mixed cases instead")
+    parser.add_argument("--trace", metavar="CASE", help="print the slots of one case")
     args = parser.parse_args()
+    if args.trace:
+        case = {builder.__name__: builder for builder in BUILDERS}[args.trace]()
+        case.simulate()
+        for n, slot in enumerate(case.trace):
+            if not slot:
+                print(f"{n:5d} disabled")
+                continue
+            print(f"{n:5d} {slot['mode']:12s} in {case.ul[n]:08x} out {case.out[n]:08x} flags {slot['flags']:02x} "
+                  f"cause {slot['cause']:03x} missing {int(slot['missing'])} overwritten {int(slot['overwritten'])}")
+        return
     if args.random:
         for seed in range(args.random):
             case = random_case(seed)
