@@ -305,6 +305,38 @@ file after a burst, the disabled slot was one cycle longer than the
 interface's 16, and the register file reset ``INIT_ENERGY`` to 0x0100
 against the interface's 0x0400.
 
+Size and timing
+---------------
+
+Each control module was synthesized alone at SS 0.63 V 100 C with the LVT
+cells, with the uplink ports at their specified delays and the other inputs
+at 100 ps. All three also meet a 900 ps clock, so they hold at least 185 ps
+of margin on the 1.085 ns of ``clk_core`` before layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - registers
+     - latest path at 900 ps
+   * - ``pimc_monitor``
+     - 2,617
+     - 475
+     - window sum ``acc_out``
+   * - ``pimc_rescue``
+     - 354
+     - 65
+     - repeat counter
+   * - ``pimc_sample_ctrl``
+     - 767
+     - 163
+     - ``ul_in_tvalid`` to the pairing index
+
+The monitor is larger than the plan's 2k cells for monitor and rescue
+together, mostly for its 475 registers: the operands, partial products and
+window sums of the shared multiplier.
+
 Control RTL ports
 -----------------
 
