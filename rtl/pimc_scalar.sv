@@ -72,24 +72,39 @@ module pimc_scalar #(
   logic [59:0] init_energy;
   logic [59:0] gamma_floor;
   logic [59:0] low_limit;
+  logic [59:0] energy_norm;
+  logic [59:0] floor_norm;
 
+  // CONFIGURATION CONSTANTS
+  // The normalised register values are held in flops so that the register
+  // file's outputs do not reach the scalar units through a normaliser.
   pimc_scalar_norm #(.WIDTH(17)) u_norm_energy (
     .in_re   ({1'b0, cfg_init_energy}),
     .in_im   (17'sd0),
     .in_exp  (-12'sd16),
-    .out_re  (init_energy[24:0]),
-    .out_im  (init_energy[49:25]),
-    .out_exp (init_energy[59:50])
+    .out_re  (energy_norm[24:0]),
+    .out_im  (energy_norm[49:25]),
+    .out_exp (energy_norm[59:50])
   );
 
   pimc_scalar_norm #(.WIDTH(17)) u_norm_floor (
     .in_re   ({1'b0, cfg_gamma_min}),
     .in_im   (17'sd0),
     .in_exp  (-12'sd16),
-    .out_re  (gamma_floor[24:0]),
-    .out_im  (gamma_floor[49:25]),
-    .out_exp (gamma_floor[59:50])
+    .out_re  (floor_norm[24:0]),
+    .out_im  (floor_norm[49:25]),
+    .out_exp (floor_norm[59:50])
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_energy <= '0;
+      gamma_floor <= '0;
+    end else begin
+      init_energy <= energy_norm;
+      gamma_floor <= floor_norm;
+    end
+  end
 
   assign low_limit = {-10'sd24, 25'sd0, 25'sd16776960};   // 1 - 2^-16
 
