@@ -1147,6 +1147,31 @@ module pimc_tb;
     play_case(name);
 
     test_reset_handshake();
+    test_ring_in_core_reset();
+  endtask
+
+  // With the core held in reset the node still forwards frames and answers its own requests with status 1.
+  task automatic test_ring_in_core_reset();
+    logic [15:0] rdata;
+    logic [1:0] status;
+    bit timed_out;
+    rst_core_n = 1'b0;
+    clear_streams();
+    ring_edges(2);
+    ring.expect_forward({1'b1, 1'b1, 6'd3, REG_CTRL, 16'h0001});
+    ring.expect_forward({1'b0, 1'b0, 2'd0, 4'h0, REG_ID, 16'h5043});
+    ring.expect_loose_forward(8'h5A);
+    ring.access(1'b0, REG_ID, 16'h0000, rdata, status, timed_out);
+    if (!timed_out && (status != RING_ERROR || rdata !== 16'h0000))
+      fail($sformatf("read of ID in core reset: status %0d data %04h", status, rdata));
+    ring.access(1'b1, REG_GAMMA_MIN, 16'h1234, rdata, status, timed_out);
+    if (!timed_out && status != RING_ERROR)
+      fail($sformatf("write in core reset: status %0d", status));
+    rst_core_n = 1'b1;
+    while (core_release_edges < TREADY_HIGH_EDGES)
+      core_edge();
+    ring_edges(RING_TAKE_CYCLES);
+    ring.expect_reg(REG_GAMMA_MIN, 16'h0100, 16'hFFFF, "after a write in core reset");
   endtask
 
   function automatic logic [15:0] reg_ctrl_of_case();
