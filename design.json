@@ -78,18 +78,18 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=back_to_back",
-      "+test=delay_limits",
-      "+test=rollback",
-      "+test=repeat",
-      "+test=power_window",
-      "+test=overrun",
-      "+test=muted",
-      "+test=stopped",
-      "+test=ring",
-      "+test=resets",
-      "+test=bist +bist_fault=u_line1 +bist_expect=0002"
+      "+test=workload +seed=1",
+      "+test=back_to_back +seed=2",
+      "+test=delay_limits +seed=3",
+      "+test=rollback +case=rollback,repeat +seed=4",
+      "+test=power_window +seed=5",
+      "+test=muted +seed=6",
+      "+test=stopped +seed=7",
+      "+test=overrun +seed=8",
+      "+test=ring +seed=9",
+      "+test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=bist +seed=11",
+      "+test=bist +seed=12 +bist_fault=u_line1 +bist_expect=002"
     ]
   },
   "spec": "doc/specification.rst",
