@@ -329,9 +329,12 @@ Size and timing
 ---------------
 
 A quick synthesis of ``pimc_engine`` alone at the slow corner (1085 ps, 33
-ps uncertainty, 300 ps at the engine's ports) gave the cells below. The
-synthesis estimate meets the clock at every LANES value (by 4 ps at LANES 3
-and 0 ps at 4 and 5). The macros are not counted.
+ps uncertainty, 300 ps at the engine's ports, LVT with SLVT where needed)
+gave the cells below. The macros are not counted. By the synthesis estimate
+of the layout the clock is met at every LANES value, with no margin (0 ps at
+LANES 3 and 4, 1 ps at LANES 5). Before repair the worst path is the lane
+accumulator loop (-190 ps at LANES 4), which the synthesis mapped as a ripple
+adder behind a high-fanout clear.
 
 .. list-table::
    :header-rows: 1
@@ -341,34 +344,40 @@ and 0 ps at 4 and 5). The macros are not counted.
      - LANES 4
      - LANES 5
    * - lanes (all), with memory wrappers
-     - 39,600
-     - 53,500
-     - 65,000
+     - 39,300
+     - 52,000
+     - 65,100
    * - scalar unit with reciprocal
-     - 35,800
-     - 36,700
-     - 35,100
+     - 34,700
+     - 35,000
+     - 35,400
    * - regressor
      - 3,800
      - 4,500
      - 5,200
    * - sequencer and engine top
-     - 2,600
-     - 2,700
-     - 2,600
+     - 2,300
+     - 2,500
+     - 2,300
    * - total
-     - 81,800
-     - 97,400
-     - 108,000
+     - 80,100
+     - 94,000
+     - 108,100
    * - registers
-     - 13,900
-     - 16,300
-     - 18,700
+     - 14,000
+     - 16,400
+     - 18,800
+   * - SLVT share
+     - 9.9%
+     - 9.4%
+     - 9.2%
 
 This is about twice the size the plan gives the engine (lanes 7.5k each,
-scalar unit 6k). Most of it is in the lane multipliers and the gain flops,
-and in the scalar unit's 25-bit floating-point units, its 40 registers and
-their checkpoint copy.
+scalar unit 6k). A lane is about 13k cells, of which 2,000 are flops (the
+three gain banks alone are 768) and most of the rest is the four 32 x 18
+multipliers and the update path. The scalar unit's 25-bit floating-point
+multiplier, adder and reciprocal, its 40 registers with their checkpoint
+copy and the gather registers make up the other third.
 
 Verification
 ------------
