@@ -110,7 +110,9 @@ module pimc_reset_x_tb;
   int  failures;
   int  unknown_before;
 
+  // The RTL's assertions see only X before the first reset, so they are held off until both pins are released.
   initial begin
+    $assertoff(0, dut);
     #30.3;
     unknown_before = $countones(unknown);
     $display("xcheck: %0d of %0d outputs X or Z before the reset", unknown_before, OUTPUTS);
@@ -121,6 +123,7 @@ module pimc_reset_x_tb;
       #(CORE_RESET_NS) rst_core_n = 1'b1;
     join
     release_ns = $realtime;
+    $asserton(0, dut);
     watching = 1'b1;
     #(WATCH_NS);
     watching = 1'b0;
