@@ -4,9 +4,9 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_OUT  := $(realpath $(CHECKS_ROOT)/build)/checks
-PLATFORM    := $(FLOW_HOME)/platforms/asap7
-PYTHON      ?= python3
-OPENROAD    ?= openroad
+CHECKS_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+CHECKS_PYTHON      ?= python3
+CHECKS_OPENROAD    ?= openroad
 CHECK_THREADS ?= 4
 
 # FLOW RESULTS
@@ -22,7 +22,7 @@ FLOW_SPEF_fast    ?= $(FLOW_DIR)/route_fast.spef
 FLOW_SDC_func     ?= $(CHECKS_ROOT)/flow/pimc_func.sdc
 FLOW_SDC_shift    ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
 
-RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
+CHECKS_RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
 
 .PHONY: checks checks-bad equiv equiv-bad xcheck xcheck-rtl xcheck-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
 
@@ -37,7 +37,7 @@ LAYOUT_NETLIST := $(CHECKS_OUT)/netlist/layout_$(shell echo $(abspath $(FLOW_LAY
 $(LAYOUT_NETLIST): $(FLOW_LAYOUT_DEF) $(CHECKS_ROOT)/scripts/def_to_verilog.tcl
 	@test -n "$(FLOW_LAYOUT_DEF)" || { echo "CHECK netlist: FAIL no placed layout under $(FLOW_DIR)"; exit 1; }
 	mkdir -p $(dir $@)
-	DEF_FILE=$(FLOW_LAYOUT_DEF) NETLIST_FILE=$@ $(OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/def_to_verilog.tcl > $@.log 2>&1
+	DEF_FILE=$(FLOW_LAYOUT_DEF) NETLIST_FILE=$@ $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/def_to_verilog.tcl > $@.log 2>&1
 
 CHECK_NETLIST ?= $(if $(FLOW_LAYOUT_DEF),$(LAYOUT_NETLIST),$(FLOW_SYNTH_NETLIST))
 CHECK_SCANNED  = $(shell grep -q 'SDFH' $(CHECK_NETLIST) 2>/dev/null && echo 1)
@@ -51,12 +51,12 @@ EQUIV_LIBS := $(shell sed -n "s/^  - 'in\/lib\/\(.*\)'/\1/p" $(CHECKS_ROOT)/tool
 define equiv_run
 	@test -f $(1) || { echo "CHECK $(3): FAIL netlist $(1) is missing"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/in/lib
-	cp $(addprefix $(PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(2)/in/lib/
+	cp $(addprefix $(CHECKS_PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(2)/in/lib/
 	if [ -d $(FLOW_SYNTH_STAGES) ]; then cp -r $(FLOW_SYNTH_STAGES) $(2)/in/stages; else mkdir $(2)/in/stages; fi
 	cd $$(realpath $(2)) && gatesyn ref --top pimc $(addprefix --lib in/lib/,$(EQUIV_LIBS)) \
-	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v $(RTL_FILES) > ref.log 2>&1 || \
+	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v $(CHECKS_RTL_FILES) > ref.log 2>&1 || \
 	    { echo "CHECK $(3): FAIL the reference could not be written, see $(2)/ref.log"; exit 1; }
-	$(if $(4),$(PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/net.v --port scan_out,cp $(1) $(2)/in/net.v)
+	$(if $(4),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/net.v --port scan_out,cp $(1) $(2)/in/net.v)
 	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_$(if $(4),scan,synth).yaml > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict' run.log | tail -1; \
@@ -68,7 +68,7 @@ equiv: $(CHECK_NETLIST)
 	$(call equiv_run,$(CHECK_NETLIST),$(EQUIV_DIR),equiv,$(CHECK_SCANNED))
 
 equiv-bad: $(FLOW_SYNTH_NETLIST)
-	$(PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py flipped_gate $(CHECKS_OUT)/bad/flipped_gate.v --source $<
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py flipped_gate $(CHECKS_OUT)/bad/flipped_gate.v --source $<
 	if $(MAKE) -f $(CHECKS_ROOT)/tools/checks.mk equiv CHECK_NETLIST=$(CHECKS_OUT)/bad/flipped_gate.v EQUIV_DIR=$(CHECKS_OUT)/equiv_bad; \
 	    then echo "CHECK equiv-bad: FAIL the doctored netlist passed"; exit 1; \
 	    else echo "CHECK equiv-bad: PASS the doctored netlist was rejected"; fi
@@ -81,19 +81,19 @@ $(CELL_MODELS):
 	mkdir -p $(dir $@)
 	rm -f $@
 	for vt in L SL; do \
-	    for model in $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
+	    for model in $(CHECKS_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
 	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(dir $@)$${vt}_$$(basename $$model); \
 	        echo $(dir $@)$${vt}_$$(basename $$model) >> $@; \
 	    done; \
 	done
 
 # FOUR-STATE RESET
-SIM ?= poppy sim --threads $(CHECK_THREADS)
+CHECKS_SIM ?= poppy sim --threads $(CHECK_THREADS)
 
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "CHECK xcheck: FAIL netlist $(CHECK_NETLIST) is missing"; exit 1; }
 	mkdir -p $(CHECKS_OUT)/xcheck
-	$(SIM) -f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f > $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log 2>&1; status=$$?; \
+	$(CHECKS_SIM) -f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f > $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log 2>&1; status=$$?; \
 	    grep -h '^xcheck:\|^CHECK' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log; \
 	    grep -q '^CHECK xcheck: PASS' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log && [ $$status -eq 0 ] || \
 	    { grep -q '^CHECK xcheck' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log || echo "CHECK xcheck: FAIL the simulation did not finish (exit $$status)"; exit 1; }
@@ -103,13 +103,13 @@ XCHECK_LOG ?= netlist
 # The same bench on the RTL, so that a netlist-only X stands out.
 xcheck-rtl:
 	mkdir -p $(CHECKS_OUT)/xcheck
-	$(SIM) $(RTL_FILES) $(CHECKS_ROOT)/rtl/models/ICGx1_ASAP7_75t_L.sv -F $(CHECKS_ROOT)/tools/sim/xcheck.f \
+	$(CHECKS_SIM) $(CHECKS_RTL_FILES) $(CHECKS_ROOT)/rtl/models/ICGx1_ASAP7_75t_L.sv -F $(CHECKS_ROOT)/tools/sim/xcheck.f \
 	    > $(CHECKS_OUT)/xcheck/rtl.log 2>&1; status=$$?; \
 	    grep -h '^xcheck:\|^CHECK' $(CHECKS_OUT)/xcheck/rtl.log; \
 	    grep -q '^CHECK xcheck: PASS' $(CHECKS_OUT)/xcheck/rtl.log && [ $$status -eq 0 ]
 
 xcheck-bad: $(CHECK_NETLIST)
-	$(PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py reset_never_asserts $(CHECKS_OUT)/bad/reset_never_asserts.v --source $<
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py reset_never_asserts $(CHECKS_OUT)/bad/reset_never_asserts.v --source $<
 	if $(MAKE) -f $(CHECKS_ROOT)/tools/checks.mk xcheck CHECK_NETLIST=$(CHECKS_OUT)/bad/reset_never_asserts.v XCHECK_LOG=bad; \
 	    then echo "CHECK xcheck-bad: FAIL the doctored netlist passed"; exit 1; \
 	    else echo "CHECK xcheck-bad: PASS the doctored netlist was rejected"; fi
@@ -120,14 +120,14 @@ SCAN_LOG ?= netlist
 scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -n "$(CHECK_SCANNED)" || { echo "CHECK scan: FAIL $(CHECK_NETLIST) holds no scan flops"; exit 1; }
 	mkdir -p $(CHECKS_OUT)/scan
-	$(SIM) -f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/scan.f \
+	$(CHECKS_SIM) -f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/scan.f \
 	    $(if $(wildcard $(FLOW_SCAN_CHAINS)),+chains=$(FLOW_SCAN_CHAINS)) > $(CHECKS_OUT)/scan/$(SCAN_LOG).log 2>&1; status=$$?; \
 	    grep -h '^scan:\|^CHECK' $(CHECKS_OUT)/scan/$(SCAN_LOG).log; \
 	    grep -q '^CHECK scan: PASS' $(CHECKS_OUT)/scan/$(SCAN_LOG).log && [ $$status -eq 0 ] || \
 	    { grep -q '^CHECK scan' $(CHECKS_OUT)/scan/$(SCAN_LOG).log || echo "CHECK scan: FAIL the simulation did not finish (exit $$status)"; exit 1; }
 
 scan-bad: $(CHECK_NETLIST)
-	$(PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py broken_chain $(CHECKS_OUT)/bad/broken_chain.v --source $<
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py broken_chain $(CHECKS_OUT)/bad/broken_chain.v --source $<
 	if $(MAKE) -f $(CHECKS_ROOT)/tools/checks.mk scan CHECK_NETLIST=$(CHECKS_OUT)/bad/broken_chain.v SCAN_LOG=bad; \
 	    then echo "CHECK scan-bad: FAIL the doctored netlist passed"; exit 1; \
 	    else echo "CHECK scan-bad: PASS the doctored netlist was rejected"; fi
@@ -137,15 +137,15 @@ figures:
 	@test -n "$(FLOW_LAYOUT_DEF)" || { echo "CHECK figures: FAIL no placed layout under $(FLOW_DIR)"; exit 1; }
 	status=0; \
 	for check in utilisation vt_share size; do \
-	    $(PYTHON) $(CHECKS_ROOT)/scripts/check_$$check.py $(FLOW_LAYOUT_DEF) || status=1; \
+	    $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_$$check.py $(FLOW_LAYOUT_DEF) || status=1; \
 	done; exit $$status
 
 figures-bad:
 	status=0; \
 	for pair in utilisation:crowded_core vt_share:slvt_heavy size:oversized; do \
 	    check=$${pair%%:*}; layout=$(CHECKS_OUT)/bad/$${pair#*:}.def; \
-	    $(PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py $${pair#*:} $$layout; \
-	    if $(PYTHON) $(CHECKS_ROOT)/scripts/check_$$check.py $$layout; \
+	    $(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py $${pair#*:} $$layout; \
+	    if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_$$check.py $$layout; \
 	    then echo "CHECK $$check-bad: FAIL the doctored layout passed"; status=1; \
 	    else echo "CHECK $$check-bad: PASS the doctored layout was rejected"; fi; \
 	done; exit $$status
@@ -164,7 +164,7 @@ clock-slew:
 	        case $$mode in func) sdc=$(FLOW_SDC_func);; shift) sdc=$(FLOW_SDC_shift);; esac; \
 	        case $$corner in slow) spef=$(FLOW_SPEF_slow);; typical) spef=$(FLOW_SPEF_typical);; fast) spef=$(FLOW_SPEF_fast);; esac; \
 	        CLOCK_SLEW_DESIGN=$(FLOW_ROUTED_DEF) CLOCK_SLEW_SDC=$$sdc CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
-	        CLOCK_SLEW_SPEF=$$spef $(OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/check_clock_slew.tcl \
+	        CLOCK_SLEW_SPEF=$$spef $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/check_clock_slew.tcl \
 	            > $(CHECKS_OUT)/clock_slew/$${mode}_$${corner}.log 2>&1 || status=1; \
 	        grep -h '^CHECK' $(CHECKS_OUT)/clock_slew/$${mode}_$${corner}.log || \
 	            { echo "CHECK clock_slew_$${mode}_$$corner: FAIL the timer did not finish"; status=1; }; \
@@ -173,9 +173,9 @@ clock-slew:
 
 clock-slew-bad:
 	mkdir -p $(CHECKS_OUT)/bad
-	$(PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py weak_clock_tree $(CHECKS_OUT)/bad/weak_clock_tree.def
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py weak_clock_tree $(CHECKS_OUT)/bad/weak_clock_tree.def
 	if CLOCK_SLEW_DESIGN=$(CHECKS_OUT)/bad/weak_clock_tree.def CLOCK_SLEW_SDC=$(CHECKS_ROOT)/tests/checks/weak_clock_tree.sdc \
-	    CLOCK_SLEW_MODE=func CLOCK_SLEW_ESTIMATE=1 $(OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/check_clock_slew.tcl \
+	    CLOCK_SLEW_MODE=func CLOCK_SLEW_ESTIMATE=1 $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/check_clock_slew.tcl \
 	    > $(CHECKS_OUT)/bad/weak_clock_tree.log 2>&1; \
 	    then grep -h '^CHECK' $(CHECKS_OUT)/bad/weak_clock_tree.log; echo "CHECK clock_slew-bad: FAIL the doctored layout passed"; exit 1; \
 	    else grep -h '^CHECK' $(CHECKS_OUT)/bad/weak_clock_tree.log; echo "CHECK clock_slew-bad: PASS the doctored layout was rejected"; fi
