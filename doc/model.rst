@@ -122,9 +122,10 @@ Holds
 Checkpoints
 
 11. A checkpoint counter runs over the update slots. The slot writes the
-    checkpoint (``ckpt_write``) when the counter is 0, and the counter then
-    advances modulo ``max(1, CKPT_INTERVAL)``. The counter is set to 0 at
-    every rollback and cold start.
+    checkpoint (``ckpt_write``) when the counter is 0. The counter then
+    advances by one, or returns to 0 when the advanced value would reach
+    ``max(1, CKPT_INTERVAL)``, so a smaller interval written in mid-run takes
+    effect at once. The counter is set to 0 at every rollback and cold start.
 12. An update slot that writes the checkpoint and passes, and whose read
     found no overrun, commits it at the end of the slot
     (``STATUS.ckpt_valid`` = 1). A failing sample is never committed.

@@ -439,7 +439,7 @@ class Block:
             run_weights = self.adapt and self.fill_weights >= self.taps
             ckpt_write = self.ckpt_count == 0
             interval = max(1, self.config[CKPT_INTERVAL])
-            self.ckpt_count = (self.ckpt_count + 1) % interval
+            self.ckpt_count = 0 if self.ckpt_count + 1 >= interval else self.ckpt_count + 1
             self.estimate, flags = self.engine.update(d_word, channels, True, run_weights, ckpt_write)
         elif mode == FROZEN:
             self.estimate, _ = self.engine.update(d_word, channels, False, False, False)

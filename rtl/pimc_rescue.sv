@@ -175,7 +175,7 @@ module pimc_rescue #(
           repeat_count <= repeat_count - 16'd1;
         end
         if (slot_mode_taken == MODE_UPDATE) begin
-          ckpt_count <= (ckpt_count + 8'd1 == ckpt_interval) ? 8'd0 : ckpt_count + 8'd1;
+          ckpt_count <= (ckpt_count + 8'd1 >= ckpt_interval) ? 8'd0 : ckpt_count + 8'd1;
         end
       end
     end else if (read_done) begin
