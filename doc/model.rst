@@ -242,7 +242,7 @@ the figures below.
    * - ``rollback``
      - rollback at sample 200
    * - ``repeat``
-     - rollback at sample 200, cold restart at sample 230 (cause 0x0440)
+     - rollback at sample 200, cold restart at sample 230 (cause 0x0440), rollbacks at samples 322 and 333
    * - ``power_window``
      - cold restart at sample 300 (cause 0x0020), then six rollbacks on the likelihood check (0x0001), each followed by a repeat restart (0x0041)
    * - ``overrun``

@@ -249,6 +249,11 @@ def rollback():
     case.ring_read(210, STATUS)
     case.ring_write(300, IRQ, 0x0001)
     case.ring_write(300, CAUSE, 0x0400)
+
+    # weights held with CTRL.adapt at 0
+    case.ring_write(320, CTRL, 0x0001)
+    case.ring_read(320, CTRL)
+    case.ring_write(340, CTRL, CTRL_RUN)
     for addr in (STATUS, CAUSE, IRQ, ROLLBACKS, RESTARTS):
         case.ring_read(399, addr)
     return case
@@ -262,6 +267,15 @@ def repeat():
     case.ring_write(230, CTRL, 0x0013)
     for addr in (ROLLBACKS, RESTARTS, EVENT_SAMPLE, EVENT_CAUSE, CAUSE, STATUS):
         case.ring_read(230, addr)
+
+    # with the repeat rule off and a checkpoint every fourth sample, two
+    # close injects give two rollbacks to older states
+    case.ring_write(300, REPEAT_WINDOW, 0x0000)
+    case.ring_write(300, CKPT_INTERVAL, 0x0004)
+    case.ring_write(322, CTRL, 0x0013)
+    case.ring_write(333, CTRL, 0x0013)
+    for addr in (STATUS, ROLLBACKS, RESTARTS, EVENT_SAMPLE):
+        case.ring_read(333, addr)
     for addr in (STATUS, ROLLBACKS, RESTARTS):
         case.ring_read(399, addr)
     return case
@@ -293,6 +307,9 @@ def muted():
     case.make_uplink()
     case.regs.append((EXC_THRESHOLD, 0x0800))
     case.regs.append((CTRL, CTRL_RUN))
+    case.ring_write(450, CTRL, 0x000B)
+    for addr in (STATUS, RESTARTS):
+        case.ring_read(450, addr)
     for sample in (150, 420, 799):
         for addr in (STATUS, CAUSE, IRQ):
             case.ring_read(sample, addr)
@@ -446,7 +463,7 @@ def random_case(seed):
     case.regs.append((CTRL, CTRL_RUN))
     for _ in range(int(rng.integers(2, 8))):
         sample = int(rng.integers(1, 600))
-        choice = rng.integers(0, 7)
+        choice = rng.integers(0, 8)
         if choice == 0:
             case.ring_write(sample, CTRL, 0x0013)
         elif choice == 1:
@@ -460,8 +477,10 @@ def random_case(seed):
             case.ring_write(sample + int(rng.integers(1, 20)), CTRL, CTRL_RUN)
         elif choice == 5:
             case.at(BURST, sample, int(rng.integers(1, 300)))
-        else:
+        elif choice == 6:
             case.ring_write(sample, SHIFT, int(rng.integers(0, 0x800)) & 0x0777)
+        else:
+            case.ring_write(sample, CKPT_INTERVAL, int(rng.integers(0, 6)))
     if rng.random() < 0.3:
         k = int(rng.integers(0, 2))
         case.stop[k] = int(rng.integers(case.lead + 100, case.lead + 600))
