@@ -460,10 +460,26 @@ def group_ready(prog, group, cycle):
 
 
 # REGISTER ALLOCATION
-def allocate(prog, pools=None):
+def readers(prog):
+    """Read ports of the scalar unit through which each value is read."""
+    ports = {}
+    names = {"MUL": ("mul_a", "mul_b"), "ADD": ("add_a", "add_b"), "RECIP": ("rcp_a",)}
+    for op in prog.ops:
+        for position, src in enumerate(op.srcs):
+            if isinstance(src, str) and op.unit in names:
+                ports.setdefault(src, set()).add(names[op.unit][position])
+    for group in prog.groups:
+        if isinstance(group.bcast, str):
+            ports.setdefault(group.bcast, set()).add("bc_reg")
+    return ports
+
+
+def allocate(prog, pools=None, reach=None):
     """Interval colouring of the temporaries, one pool per producing unit.
 
-    Without pools it returns the number of registers each unit needs."""
+    Without pools it returns the number of registers each unit needs. With a
+    reach table it prefers a register that the value's read ports already
+    reach, which keeps the read multiplexers small."""
     reads = {}
     for op in prog.ops:
         for src in op.srcs:
@@ -472,6 +488,7 @@ def allocate(prog, pools=None):
     for group in prog.groups:
         if isinstance(group.bcast, str):
             reads.setdefault(group.bcast, []).append(group.start + len(group.slots) - 2)
+    ports = readers(prog)
     intervals = {unit: [] for unit in POOL_UNITS}
     for name, op in prog.values.items():
         if isinstance(op.dst, int):
@@ -488,13 +505,18 @@ def allocate(prog, pools=None):
             first, size = pools[unit]
         free_at = {}
         for begin, end, name in sorted(intervals[unit]):
-            for reg in range(first, first + size):
-                if free_at.get(reg, -1) < begin:
-                    assignment[name] = reg
-                    free_at[reg] = end
-                    break
-            else:
+            free = [reg for reg in range(first, first + size) if free_at.get(reg, -1) < begin]
+            if not free:
                 raise RuntimeError("out of %s registers at %s" % (unit, name))
+            if reach is not None:
+                free.sort(key=lambda reg: sum(reg not in reach.setdefault(port, set())
+                                              for port in ports.get(name, ())))
+            reg = free[0]
+            assignment[name] = reg
+            free_at[reg] = end
+            if reach is not None:
+                for port in ports.get(name, ()):
+                    reach.setdefault(port, set()).add(reg)
         needed[unit] = len(free_at)
     if pools is None:
         return needed
@@ -608,8 +630,9 @@ def build_all(lanes):
         first += sizes[unit]
     if first > INITE:
         raise RuntimeError("%d scalar registers do not fit below the constants" % first)
+    reach = {}
     for prog in programs:
-        allocate(prog, pools)
+        allocate(prog, pools, reach)
         prog.pools = pools
         prog.registers = first
     return programs

@@ -29,43 +29,43 @@ package pimc_engine_map;
   // READ PORTS
   function automatic logic [63:0] mul_a_reads(input int lanes);
     if (lanes == 3) return 64'h000000954157a000;
-    if (lanes == 4) return 64'h00000095c157a000;
-    if (lanes == 5) return 64'h000000956157a000;
+    if (lanes == 4) return 64'h000000954157a000;
+    if (lanes == 5) return 64'h000000954157a000;
     return '0;
   endfunction
 
   function automatic logic [63:0] mul_b_reads(input int lanes);
-    if (lanes == 3) return 64'h0000001877ffdf80;
-    if (lanes == 4) return 64'h00000018f7ffdf80;
-    if (lanes == 5) return 64'h0000001877ffdf80;
+    if (lanes == 3) return 64'h0000001877dfdf80;
+    if (lanes == 4) return 64'h0000001877dfdf80;
+    if (lanes == 5) return 64'h0000001877dfdf80;
     return '0;
   endfunction
 
   function automatic logic [63:0] add_a_reads(input int lanes);
-    if (lanes == 3) return 64'h000000a7e873207f;
+    if (lanes == 3) return 64'h000000a7e833207f;
     if (lanes == 4) return 64'h000000a7e833207f;
     if (lanes == 5) return 64'h000000a7e833207f;
     return '0;
   endfunction
 
   function automatic logic [63:0] add_b_reads(input int lanes);
-    if (lanes == 3) return 64'h0000005d6ef3003f;
-    if (lanes == 4) return 64'h0000005d6ef3003f;
-    if (lanes == 5) return 64'h0000005d6ef3003f;
+    if (lanes == 3) return 64'h000000554e83003f;
+    if (lanes == 4) return 64'h000000554e83003f;
+    if (lanes == 5) return 64'h000000554e83003f;
     return '0;
   endfunction
 
   function automatic logic [63:0] rcp_a_reads(input int lanes);
-    if (lanes == 3) return 64'h00000030e0000040;
-    if (lanes == 4) return 64'h00000030a0000040;
-    if (lanes == 5) return 64'h0000003060000040;
+    if (lanes == 3) return 64'h0000003020000040;
+    if (lanes == 4) return 64'h0000003000000040;
+    if (lanes == 5) return 64'h0000003000000040;
     return '0;
   endfunction
 
   function automatic logic [63:0] bc_reg_reads(input int lanes);
-    if (lanes == 3) return 64'h0000000067788000;
-    if (lanes == 4) return 64'h0000000063f88000;
-    if (lanes == 5) return 64'h00000000a3f88000;
+    if (lanes == 3) return 64'h0000000063780000;
+    if (lanes == 4) return 64'h0000000063780000;
+    if (lanes == 5) return 64'h0000000063780000;
     return '0;
   endfunction
 
