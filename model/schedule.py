@@ -435,8 +435,6 @@ def group_ready(prog, group, cycle):
             if here != slot:
                 continue
             if other.start is None:
-                if distance < 0:
-                    continue
                 return False
             if t < other.issue_of(there) + distance:
                 return False
