@@ -5,7 +5,7 @@ PIM canceller
 ASIC, a multichannel fast transversal RLS filter in ASAP7 at 921.6 MHz. The
 specification describes the design, and the interface is the contract for
 everything seen at the ports and registers. The unit notes go into the
-engine, the block model and the ring, and the verification plan lists the
+engine, the block model, the ring and the stream datapath, and the verification plan lists the
 bench runs.
 
 .. toctree::
@@ -16,6 +16,7 @@ bench runs.
    engine
    model
    ring
+   periph
    verification
    design_review
    integration

@@ -94,8 +94,10 @@ The first synthesis of the whole block (the run record *Synthesis: cells
 per unit*, at ``LANES`` = 4) gave 136,397 cells, 2.6 times the plan. The
 lanes are twice their planned size and the scalar unit nine times, and the
 block placed at 152,582 cells, above the specification's ceiling of 100,000.
-The lane and scalar unit sizes must come down before ``LANES`` is fixed
-from the counts. Until then the outline, bump and IR figures below are
+A later synthesis of the engine alone (*Filter engine*, section Size and
+timing) gives 94,000 cells at ``LANES`` = 4, about 13k per lane and 35k for
+the scalar unit, and 80,100 at ``LANES`` = 3. The lane and scalar unit sizes
+must come down further before ``LANES`` is fixed from the counts. Until then the outline, bump and IR figures below are
 derived for the planned 50,000 placed cells.
 
 Widths and formats
@@ -126,9 +128,12 @@ holds its I part in the low half of a word and its Q part in the high half.
    * - weights w
      - 32
      - uplink LSBs per unit basis, value = integer x 2^-14
+   * - scalar operand of a lane
+     - 18
+     - the scalar normalised again to an 18-bit mantissa, shared exponent
    * - lane product
-     - 58
-     - exact 32 x 25 complex product
+     - 51
+     - exact 32 x 18 complex product
    * - lane dot accumulator
      - 53
      - exact sum of four products
@@ -256,14 +261,14 @@ estimate dot on ``w(n-1)``). One lane operation is issued per cycle, and
 every lane runs it on its own four words, so each macro sees at most one
 read and one write per cycle.
 
-The lane pipeline is operand read, a register after the macro, two
-multiplier stages and a one-cycle accumulator. A dot sum leaves the adder
-tree 9 cycles after the issue of its last slot, and broadcast scalars pass
-two registers on the way back. The scalar unit has one multiplier, one
-adder, one reciprocal and one normaliser. The chain that bounds the update
+The lane pipeline is operand read, a register after the macro, the
+multiplier and a one-cycle accumulator, and broadcast scalars pass two
+registers on the way to the lanes. The scalar unit has one multiplier, one
+adder, one reciprocal and the normalisers. The chain that bounds the update
 runs through each stage's extended gain, its last element through the
 gather, and the gain update that the next stage's extended gain needs,
-about 18 cycles per stage.
+about 18 cycles per stage. The error dots of all three stages are issued
+first, and the predictor updates fill the gaps of the chain.
 
 The engine program is list-scheduled from the model for each ``LANES``
 value. The figures below include the cycle of ``done``.
@@ -276,23 +281,19 @@ value. The figures below include the cycle of ``done``.
      - LANES 4
      - LANES 5
    * - update
-     - 100
-     - 104
-     - 106
+     - 103
+     - 102
+     - 107
    * - restore
-     - 76
-     - 76
-     - 76
-   * - cold init
-     - 36
-     - 40
-     - 44
-   * - predictor re-init
-     - 36
-     - 40
-     - 44
+     - 75
+     - 75
+     - 75
+   * - cold init and predictor re-init
+     - 42
+     - 47
+     - 52
 
-At ``LANES`` = 4 the lanes are busy 80 of the 104 update cycles. The sample
+At ``LANES`` = 4 the lanes are busy 80 of the 102 update cycles. The sample
 controller adds the monitor verdict and the checkpoint commit before
 ``ul_in_tready`` rises, and the testbench measures the whole interval as
 ``update_cycles`` against the specification's 120. The requirements note that
@@ -345,7 +346,7 @@ checked state. Otherwise it is discarded. A restore copies the 32 checked
 words of each lane back, together with the lane gain, the scalar state and
 the window, so the restored gain always matches its window. The copy takes
 about 32 cycles, and the whole restore command, with the basis and the
-estimate, takes 76.
+estimate, takes 75.
 
 Each memory output is registered before use. All macros are reached through
 ``pimc_sram_sp`` and ``pimc_sram_rf``, which hold the BIST multiplexers and a
