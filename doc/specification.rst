@@ -186,7 +186,8 @@ part and saturates ``-(-2^17)`` to ``2^17 - 1``.
      - ``cmul18(c0, e1, 17 - s2)``
 
 ``s0``, ``s1`` and ``s2`` are the ``SHIFT`` fields. The six products go through
-one pipelined multiplier at a fixed latency of at most 24 cycles, and the
+one time-shared multiplier (two 18 x 18 real multipliers, two steps per
+complex product) at a fixed latency of 21 cycles, within the 24 allowed, and the
 result ``c(n+1)`` reaches the engine as a 108-bit word (channel i at bits
 ``[36i+35:36i]``, I in the low 18 bits).
 
