@@ -646,7 +646,8 @@ Memory BIST
 
 BIST is started by writing ``CTRL`` with bist_start 1 and enable 0. It runs a
 March C- test at speed on all ten macros, during which ``STATUS.state`` is 5
-and ``STATUS.bist_busy`` is 1. At the end bist_busy falls and bist_done rises,
+and ``STATUS.bist_busy`` is 1 for 5,128 ``clk_core`` cycles. At the end
+bist_busy falls and bist_done rises,
 bist_pass is 1 when no macro failed, and ``BIST_FAIL`` marks each failing
 macro. bist_done, bist_pass and ``BIST_FAIL`` hold until the next start or a
 core reset. The memory contents are undefined afterwards, and the next enable
