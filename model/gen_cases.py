@@ -495,13 +495,17 @@ BUILDERS = [workload, back_to_back, rollback, repeat, power_window, muted, stopp
 
 
 def main():
+    global LANES, TAPS
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--only", action="append")
     parser.add_argument("--out", default=CASES, help="folder for the cases")
     parser.add_argument("--random", type=int, default=0, help="write this many mixed cases instead")
     parser.add_argument("--trace", metavar="CASE", help="print the slots of one case")
+    parser.add_argument("--lanes", type=int, default=LANES, help="the block's LANES (3 to 5)")
     args = parser.parse_args()
+    LANES = args.lanes
+    TAPS = LANES + 1
     if args.trace:
         case = {builder.__name__: builder for builder in BUILDERS}[args.trace]()
         case.simulate()

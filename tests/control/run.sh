@@ -1,10 +1,11 @@
 #!/bin/bash
 # Usage: tests/control/run.sh [CASE...]
-# ENGINE_RTL and CASES may name another engine and case folder.
+# ENGINE_RTL and CASES may name another engine and case folder, LANES another lane count.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/model/control${ENGINE_RTL:+_other_engine}
+lanes=${LANES:-4}
+build=build/model/control${ENGINE_RTL:+_other_engine}_lanes$lanes
 cases=${CASES:-tests/cases}
 mkdir -p "$build"
 
@@ -22,7 +23,7 @@ if [ -n "${ENGINE_RTL:-}" ]; then
     sources+=($ENGINE_RTL)
 fi
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_control \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_control -GLANES="$lanes" \
     -Mdir "$build/obj" -o tb_control tests/control/tb_control.sv "${sources[@]}" > "$build/compile.log" 2>&1 \
     || { tail -30 "$build/compile.log"; exit 1; }
 

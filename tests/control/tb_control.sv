@@ -1,9 +1,10 @@
 // Unit bench of the sample control: runs one model case on the core-domain datapath.
 `timescale 1ps / 1ps
 
-module tb_control;
+module tb_control #(
+  parameter int LANES = 4
+);
 
-  localparam int LANES = 4;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_EVENTS = 512;
 
