@@ -266,8 +266,8 @@ both alignment lines, the basis generator, the engine and the output stage.
 The bench paces the downlink as ``tests/cases/README.rst`` describes, with
 a random phase per sample, and compares every ``ul_out`` word and every
 register read. ``ENGINE_RTL`` and ``CASES`` name another engine and case
-folder, and ``PIMC_ENGINE_MODEL`` lets ``gen_cases.py`` write matching cases
-for it. The ``bist`` case is left out because the bench holds BIST off.
+folder, ``LANES`` another lane count, and ``PIMC_ENGINE_MODEL`` lets
+``gen_cases.py`` write matching cases for another engine model. The ``bist`` case is left out because the bench holds BIST off.
 ``gen_cases.py --random N --out DIR`` writes N mixed cases of 600 samples
 with random delays, bursts, mutes, stopped carriers, injects, restarts,
 disables, ``POWER_LIMIT``, ``SHIFT`` and ``CKPT_INTERVAL`` values, for the
@@ -291,16 +291,20 @@ cover 3 to 23 cold restarts each.
      - all pass, seeds 1 to 3
      - all pass, seed 7
    * - engine RTL
-     - 140 mixed cases
+     - 150 mixed cases
+     - all pass
+     - not run
+   * - engine RTL, ``LANES`` 3 and 5
+     - the ten cases written with ``--lanes``
      - all pass
      - not run
    * - simplified
-     - the ten cases and 120 mixed cases
+     - the ten cases and 150 mixed cases
      - all pass
-     - every fourth mixed case run, all pass
+     - 30 of the mixed cases run, all pass
 
 With the engine RTL the longest slot, from the transfer to ``ul_in_tready``
-high again, is 107 cycles in this bench. The runs also found three faults,
+high again, is 108, 107 and 112 cycles in this bench at ``LANES`` 3, 4 and 5. The runs also found three faults,
 all fixed: the bench sent up to seven words past the end of the downlink
 file after a burst, the disabled slot was one cycle longer than the
 interface's 16, and the register file reset ``INIT_ENERGY`` to 0x0100
