@@ -695,6 +695,21 @@ The floorplan follows the data flow from west to east.
 Pin counts are small against the edges: 68 pins on the west edge, 68 on the
 east and 42 on the south.
 
+Clocking in the floorplan
+
+- ``clk_core`` and ``rst_core_n`` enter on the south edge at about a third
+  of its width, below the scalar unit, so the root of the core tree and its
+  clock mux sit near the middle of the lanes.
+- Each clock gate is placed with the logic it serves. The lane gates sit in
+  their lanes and the macro gates beside their macros, so every gated
+  subtree stays local and the shared tree above the gates is short.
+- ``clk_ring`` serves only the ring node, the ring side of the crossing
+  and the ring reset synchroniser, which sit beside the ring pins in the
+  south strip. Its tree is small and does not reach the datapath.
+- The stream ports are timed from the mean ``clk_core`` arrival, so the
+  stream registers on the west and east edges must see a latency close to
+  that mean. The tree is built with its skew bounded for this reason.
+
 Power grid and bumps
 --------------------
 
