@@ -96,8 +96,8 @@ module pimc_monitor (
   end
 
   // JOB SEQUENCE
-  // One multiplier serves both windows. The power job runs steps 0 to 13,
-  // the excitation job steps 0 to 6; a basis that arrives during the power
+  // One multiplier serves both windows. The power job runs steps 0 to 13 and
+  // the excitation job steps 0 to 6. A basis that arrives during the power
   // job waits for it.
 
   logic       power_job;
