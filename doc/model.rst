@@ -295,7 +295,7 @@ cover 3 to 23 cold restarts each.
      - all pass
      - not run
    * - engine RTL, ``LANES`` 3 and 5
-     - the ten cases written with ``--lanes``
+     - the ten cases and 40 mixed cases written with ``--lanes``
      - all pass
      - not run
    * - simplified
