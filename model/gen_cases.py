@@ -323,6 +323,8 @@ def stopped():
     case.make_uplink()
     case.stop[0] = 200
     case.regs.append((CTRL, CTRL_RUN))
+    case.at(HOLD_OUTPUT, 150, 200)
+    case.at(HOLD_OUTPUT, 250, 2000)
     for addr in (UNDERRUNS, CAUSE, IRQ, STATUS):
         case.ring_read(349, addr)
 
@@ -337,6 +339,9 @@ def overrun():
     case = Case("overrun", 108, 450, lead=208, delays=(200, 200))
     case.make_uplink()
     case.regs.append((CTRL, CTRL_RUN))
+    case.at(HOLD_OUTPUT, 100, 400)
+    case.at(HOLD_OUTPUT, 101, 3)
+    case.at(HOLD_OUTPUT, 102, 1)
     case.at(BURST, 250, 64)
     for addr in (CAUSE, STATUS):
         case.ring_read(252, addr)
