@@ -217,10 +217,17 @@ def build_update(lanes):
             if i > 0:
                 extg.after.append((groups["GUPD", i - 1], s, s, GAIN_WRITE))
                 fupd.after.append((groups["GUPD", i - 1], s, s, GAIN_WRITE))
-        if i == 2:
+        # The lanes hold the gain in two banks that alternate by stage, so
+        # the extended gain of stage i overwrites the gain of stage i - 2.
+        if i == 1:
             for s in ASC:
                 extg.after.append((groups["FUPD", 0], s, s, -4))
                 extg.after.append((groups["EXTG", 0], s, s, -4))
+        if i == 2:
+            for s in ASC:
+                extg.after.append((groups["FUPD", 1], s, s, -4))
+                extg.after.append((groups["BUPD", 0], s, s, -4))
+                extg.after.append((groups["EXTG", 1], s, s, -4))
 
     ge = prog.scalar("MUL", "ge", [GAMMA, "err"], "ge", cls="always")
     wupd = prog.lane("WUPD", VEC_W, DESC, bcast="ge", cls="weights")

@@ -138,6 +138,7 @@ module pimc_engine #(
   logic        live_bank;
   logic        ckpt_bank;
   logic        ckpt_pending;
+  logic        gain_parity;
   logic        commit_now;
   logic [31:0] sample;
 
@@ -148,11 +149,15 @@ module pimc_engine #(
       live_bank    <= 1'b0;
       ckpt_bank    <= 1'b0;
       ckpt_pending <= 1'b0;
+      gain_parity  <= 1'b0;
       transition   <= 1'b0;
       sample       <= '0;
     end else begin
       if (done) begin
         live_bank <= ~live_bank;
+      end
+      if (done && stage_run) begin
+        gain_parity <= ~gain_parity;
       end
       if (done && ckpt_run) begin
         ckpt_pending <= 1'b1;
@@ -310,6 +315,7 @@ module pimc_engine #(
       .ckpt_run       (ckpt_run),
       .live_bank      (live_bank),
       .ckpt_bank      (ckpt_bank),
+      .gain_parity    (gain_parity),
       .window_word    (lane_words[36*j +: 36]),
       .broadcast      (lane_broadcast),
       .neighbour_in   (neighbour[64*j +: 64]),

@@ -64,8 +64,8 @@ package pimc_engine_map;
 
   function automatic logic [63:0] bc_reg_reads(input int lanes);
     if (lanes == 3) return 64'h0000000063780000;
-    if (lanes == 4) return 64'h0000000063780000;
-    if (lanes == 5) return 64'h0000000063780000;
+    if (lanes == 4) return 64'h0000000023780000;
+    if (lanes == 5) return 64'h0000000023780000;
     return '0;
   endfunction
 

@@ -18,6 +18,7 @@ module pimc_lane #(
   input  logic        ckpt_run,
   input  logic        live_bank,       // bank holding state n-1
   input  logic        ckpt_bank,       // bank holding the checked state
+  input  logic        gain_parity,     // gain bank holding the last stage's gain
 
   // operands, valid the cycle after issue
   input  logic [35:0] window_word,
@@ -61,7 +62,9 @@ module pimc_lane #(
   localparam logic [3:0] OP_GCLEAR = 4'd14;
 
   // GAIN FLOPS
-  logic [63:0] gain [3][4];              // bank per stage, slot
+  // Two banks alternate by stage: stage 1 writes bank gain_parity, stages 0
+  // and 2 the other one, and each stage reads the bank the stage before wrote.
+  logic [63:0] gain [2][4];              // bank, slot
 
   // STAGE 0: ISSUE AND MEMORY READ
   logic        reads_live;
@@ -118,7 +121,9 @@ module pimc_lane #(
   end
 
   // STAGE 1: OPERAND SELECT
-  logic [1:0]         previous_stage;
+  logic               write_bank1;
+  logic               read_bank1;
+  logic               final_bank;
   logic [63:0]        operand_a;
   logic [63:0]        operand_c;
   logic signed [17:0] operand_b_re;
@@ -132,7 +137,9 @@ module pimc_lane #(
   logic [63:0]        c_fixed;
   logic               c_fixed_over;
 
-  assign previous_stage = (stage1 == 2'd0) ? 2'd2 : stage1 - 2'd1;
+  assign write_bank1 = gain_parity ^ (stage1 != 2'd1);
+  assign read_bank1 = gain_parity ^ (stage1 == 2'd1);
+  assign final_bank = stage_run ? ~gain_parity : gain_parity;
   assign broadcast_exp = broadcast[45:36];
   assign is_dot1 = (op1 == OP_FDOT) || (op1 == OP_BDOT) || (op1 == OP_EDOT);
 
@@ -148,7 +155,7 @@ module pimc_lane #(
   // lane 0 takes c, the first element of the extended gain.
   always_comb begin
     if (slot1 != 2'd0) begin
-      shifted_gain = gain[stage1][slot1 - 2'd1];
+      shifted_gain = gain[write_bank1][slot1 - 2'd1];
     end else if (INDEX == 0) begin
       shifted_gain = c_fixed;
     end else begin
@@ -156,7 +163,7 @@ module pimc_lane #(
     end
   end
 
-  assign neighbour_out = gain[stage1][3];
+  assign neighbour_out = gain[write_bank1][3];
 
   always_comb begin
     operand_a = live_rd_data;
@@ -164,11 +171,11 @@ module pimc_lane #(
     use_broadcast = 1'b0;
     case (op1)
       OP_EXTG: begin
-        operand_c = gain[previous_stage][slot1];
+        operand_c = gain[read_bank1][slot1];
         use_broadcast = 1'b1;
       end
       OP_FUPD: begin
-        operand_a = gain[previous_stage][slot1];
+        operand_a = gain[read_bank1][slot1];
         use_broadcast = stage_run;
       end
       OP_GUPD: begin
@@ -176,11 +183,11 @@ module pimc_lane #(
         use_broadcast = 1'b1;
       end
       OP_BUPD: begin
-        operand_a = gain[stage1][slot1];
+        operand_a = gain[write_bank1][slot1];
         use_broadcast = stage_run;
       end
       OP_WUPD: begin
-        operand_a = gain[2][slot1];
+        operand_a = gain[final_bank][slot1];
         use_broadcast = weights_run;
       end
       OP_RCOPY, OP_RGAIN: begin
@@ -511,6 +518,7 @@ module pimc_lane #(
   logic signed [31:0] result_im;
   logic               result_over;
   logic               masked;
+  logic               write_bank5;
   logic               writes_gain5;
   logic               writes_live5;
   logic               writes_ckpt5;
@@ -541,6 +549,7 @@ module pimc_lane #(
   end
 
   assign masked = (op5 == OP_GUPD) && ((4 * INDEX + int'(slot5)) >= LENGTH);
+  assign write_bank5 = gain_parity ^ (stage5 != 2'd1);
 
   always_comb begin
     case (op5)
@@ -560,24 +569,24 @@ module pimc_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int b = 0; b < 3; b++) begin
+      for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 4; s++) begin
           gain[b][s] <= '0;
         end
       end
     end else if (op1 == OP_GCLEAR) begin
-      for (int b = 0; b < 3; b++) begin
+      for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 4; s++) begin
           gain[b][s] <= '0;
         end
       end
     end else if (writes_gain5) begin
       if (op5 == OP_RGAIN) begin
-        gain[2][slot5] <= {result_im, result_re};
+        gain[gain_parity][slot5] <= {result_im, result_re};
       end else if (masked) begin
-        gain[stage5][slot5] <= '0;
+        gain[write_bank5][slot5] <= '0;
       end else begin
-        gain[stage5][slot5] <= {result_im, result_re};
+        gain[write_bank5][slot5] <= {result_im, result_re};
       end
     end
   end
@@ -614,7 +623,7 @@ module pimc_lane #(
         // which follows it, saves the final gain word of its slot.
         OP_EDOT: begin
           ckpt_wr_addr <= {~ckpt_bank, 3'd7, slot5};
-          ckpt_wr_data <= gain[2][slot5];
+          ckpt_wr_data <= gain[final_bank][slot5];
         end
         default: begin
           ckpt_wr_addr <= {~ckpt_bank, vec5, slot5};

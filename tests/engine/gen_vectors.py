@@ -80,6 +80,7 @@ def build(lanes, samples, seed, lambda_shift):
     restore_at = samples * 2 // 4
     reinit_at = samples * 3 // 4
     skip = set(range(samples // 3, samples // 3 + 3))
+    weights_only = {restore_at - 2, restore_at - 1}
     zero = set(range(samples // 6, samples // 6 + 4))
     unchecked = set(range(samples * 5 // 8, samples * 5 // 8 + 3))
     while n < samples:
@@ -91,7 +92,7 @@ def build(lanes, samples, seed, lambda_shift):
         if n == reinit_at:
             run(PREDICTORS)
             filled = 0
-        predictors = 0 if n in skip else 1
+        predictors = 0 if n in skip or n in weights_only else 1
         weights = int(filled >= taps and n not in skip)
         basis_next = basis_gen.ZERO if n + 1 in zero else channels[n + 1]
         run(UPDATE, uplink[n], basis_next, predictors, weights, int(n not in unchecked))
