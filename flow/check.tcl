@@ -69,15 +69,18 @@ foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-        verdict [expr {[$box xMin] == [$core xMin] && [$inst getOrient] eq "MY"}] \
-            "alignment memory $name on the west core edge, pins east ([$inst getOrient])"
+        set on_grid [expr {([$box yMin] % round(0.048 * $dbu)) == 0}]
+        verdict [expr {[$box xMin] == [$core xMin] && $on_grid && [$inst getOrient] eq "MY"}] \
+            "alignment memory $name on the west core edge with its pins on the M4 tracks, pins east ([$inst getOrient])"
         continue
     }
     regexp {lane\D*(\d+)} $name -> lane
     set role [expr {[regexp -nocase {ckpt|checkpoint} $name] ? "checkpoint" : "live"}]
     set orient [expr {$role eq "checkpoint" ? "MY" : "R0"}]
-    verdict [expr {[$box yMax] == [$core yMax] && [$inst getOrient] eq $orient}] \
-        "lane $lane $role memory on the north core edge, $orient ([$inst getOrient])"
+    set gap [expr {[$core yMax] - [$box yMax]}]
+    set on_grid [expr {([$box yMin] % round(0.048 * $dbu)) == 0}]
+    verdict [expr {$gap >= 0 && $gap < round(0.048 * $dbu) && $on_grid && [$inst getOrient] eq $orient}] \
+        "lane $lane $role memory on the north core edge ([um $gap] um below it) with its pins on the M4 tracks, $orient ([$inst getOrient])"
     dict set lanes $lane $role $box
 }
 set previous_right -1

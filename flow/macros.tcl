@@ -30,17 +30,25 @@ set align [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc snap {value step} { return [expr {$step * floor($value / $step + 1e-9)}] }
 
+# The memories' M4 pins sit 108 nm above their lower edge, so a memory whose lower edge is on the 48 nm grid
+# has its pins on the M4 tracks (offset 12 nm). Off the tracks the router finds no access point for any pin.
+# Snapping down to that grid leaves at most 47 nm between a memory and the core edge, where no row fits.
+set pin_grid 0.048
+
 # ALIGNMENT MEMORIES
 # Stacked on the west edge from the north corner, mirrored so that their pins face the basis generator.
+# Their height is a whole number of pin grid steps, so the lower one stays on the grid too.
+# A 0.96 um gap between them keeps the router's M4 wire to the upper memory's lowest pin clear of the lower memory.
+set align_gap 0.96
 set ram_width [um [[[lindex $align 0] getMaster] getWidth]]
 set ram_height [um [[[lindex $align 0] getMaster] getHeight]]
-if {[llength $align] * $ram_height > $core_top - $core_bottom} {
+if {[llength $align] * ($ram_height + $align_gap) > $core_top - $core_bottom} {
     error [format "macros: the alignment memories need %.2f um of core height, the core has %.2f um" \
-        [expr {[llength $align] * $ram_height}] [expr {$core_top - $core_bottom}]]
+        [expr {[llength $align] * ($ram_height + $align_gap)}] [expr {$core_top - $core_bottom}]]
 }
-set y $core_top
+set y [expr {[snap [expr {$core_top - $ram_height}] $pin_grid] + $ram_height + $align_gap}]
 foreach inst $align {
-    set y [expr {$y - $ram_height}]
+    set y [expr {$y - $ram_height - $align_gap}]
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
     puts [format "macros: %-40s MY at (%.3f, %.3f)" [$inst getName] $core_left $y]
 }
@@ -67,7 +75,7 @@ if {[llength $lanes] == 0} {
     set row_width [expr {[llength $lanes] * $lane_pitch}]
     # Centred east of the alignment column, so the scalar unit under the middle lanes sits near the core centre.
     set row_left [snap [expr {$align_right + ($room - $row_width) / 2}] 0.054]
-    set y [expr {$core_top - $rf_height}]
+    set y [snap [expr {$core_top - $rf_height}] $pin_grid]
     foreach lane $lanes {
         set x [expr {$row_left + $lane * $lane_pitch}]
         set ckpt [dict get $lane_ckpt $lane]
