@@ -170,8 +170,11 @@ read and one write per cycle.
 
 - Lane (``pimc_lane``): live memory with two banks of 28 words (state
   ``n-1`` is read, state ``n`` written), checkpoint memory with two banks of
-  32 words (28 state words and the four gain words), and the gain in three
-  banks of four words, one per stage. An operation issued in cycle ``t``
+  32 words (28 state words and the four gain words), and the gain in two
+  banks of four words. Stage 1 writes the bank that holds the last stage's
+  gain and stages 0 and 2 the other one, so each stage reads the bank the
+  stage before wrote; the engine flips this parity after an update whose
+  stages ran. An operation issued in cycle ``t``
   reads the memory in ``t``, registers the operands in ``t+1``, multiplies in
   ``t+2``, forms the complex sum in ``t+3``, accumulates or scales in
   ``t+4`` and adds and saturates in ``t+5``, which writes the gain. The
@@ -200,10 +203,11 @@ Schedule
 The chain that bounds an update is the extended gain of each stage, its last
 element through the gather, and the gain update that the next stage's
 extended gain needs, about 18 cycles per stage. The dots of all three stages
-come first, and the predictor updates fill the gaps of the chain. At LANES 4
-the lane operations start in these cycles (``python3 model/schedule.py
---detail 4`` prints every cycle with its scalar operations and memory
-ports):
+come first, and the predictor updates fill the gaps of the chain. Each read
+of a gain bank is placed ahead of the extended gain that overwrites it two
+stages later. At LANES 4 the lane operations start in these cycles
+(``python3 model/schedule.py --detail 4`` prints every cycle with its scalar
+operations and memory ports):
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +219,12 @@ ports):
        stage 2
    * - 20, 24, 28, 32
      - extended gain 0, backward dot 2, forward update 0, gain update 0
-   * - 38, 50, 56, 60, 64, 68
-     - extended gain 1, gain update 1, extended gain 2, forward update 1,
-       backward update 0, gain update 2
-   * - 72, 76, 83, 87, 91
-     - forward update 2, weight update, estimate dot, backward updates 1
-       and 2
+   * - 38, 50, 57, 61, 65
+     - extended gain 1, gain update 1, forward update 1, backward update 0,
+       extended gain 2
+   * - 69, 73, 77, 82, 89, 93
+     - forward update 2, backward update 1, gain update 2, weight update,
+       estimate dot, backward update 2
 
 .. list-table:: Cycles per command, including the cycle of ``done``
    :header-rows: 1
@@ -230,9 +234,9 @@ ports):
      - LANES 4
      - LANES 5
    * - update
-     - 103
-     - 102
-     - 107
+     - 104
+     - 104
+     - 104
    * - restore
      - 75
      - 75
@@ -331,10 +335,10 @@ Size and timing
 A quick synthesis of ``pimc_engine`` alone at the slow corner (1085 ps, 33
 ps uncertainty, 300 ps at the engine's ports, LVT with SLVT where needed)
 gave the cells below. The macros are not counted. By the synthesis estimate
-of the layout the clock is met at every LANES value, with no margin (0 ps at
-LANES 3 and 4, 1 ps at LANES 5). Before repair the worst path is the lane
-accumulator loop (-190 ps at LANES 4), which the synthesis mapped as a ripple
-adder behind a high-fanout clear.
+of the layout the clock is met with no margin (missed by 0 ps at LANES 3,
+met by 0 ps at LANES 4 and by 3 ps at LANES 5). Before repair the worst
+paths are the lane accumulator loop and the lane multiplier (-89 ps at
+LANES 4, about -200 ps at LANES 3 and 5).
 
 .. list-table::
    :header-rows: 1
@@ -344,38 +348,38 @@ adder behind a high-fanout clear.
      - LANES 4
      - LANES 5
    * - lanes (all), with memory wrappers
-     - 39,300
-     - 52,000
-     - 65,100
+     - 36,900
+     - 48,600
+     - 61,000
    * - scalar unit with reciprocal
-     - 34,700
-     - 35,000
-     - 35,400
+     - 34,600
+     - 34,800
+     - 35,100
    * - regressor
      - 3,800
      - 4,500
      - 5,200
    * - sequencer and engine top
      - 2,300
-     - 2,500
-     - 2,300
+     - 2,600
+     - 2,800
    * - total
-     - 80,100
-     - 94,000
-     - 108,100
+     - 77,600
+     - 90,500
+     - 104,100
    * - registers
-     - 14,000
-     - 16,400
-     - 18,800
+     - 13,200
+     - 15,400
+     - 17,500
    * - SLVT share
+     - 10.1%
      - 9.9%
-     - 9.4%
-     - 9.2%
+     - 10.0%
 
 This is about twice the size the plan gives the engine (lanes 7.5k each,
-scalar unit 6k). A lane is about 13k cells, of which 2,000 are flops (the
-three gain banks alone are 768) and most of the rest is the four 32 x 18
-multipliers and the update path. The scalar unit's 25-bit floating-point
+scalar unit 6k). A lane is about 12k cells, of which 1,760 are flops (512 of
+them the gain banks) and most of the rest is the four 32 x 18 multipliers
+and the update path. The scalar unit's 25-bit floating-point
 multiplier, adder and reciprocal, its 40 registers with their checkpoint
 copy and the gather registers make up the other third.
 
