@@ -78,11 +78,50 @@ foreach line [split [read $sdc_channel] "\n"] {
 close $sdc_channel
 
 # CLOCK NETWORK PINS
-# Every cell pin that a clock propagates through: tree buffers, clock gates, muxes and the clock pins they
-# reach. The port nets are seen at the mux inputs they drive.
+# Walk from each clock's source through every net to the loads, and on through every combinational cell (tree
+# buffers, inverters, the clock muxes) and through clock gates from CLK to GCLK. Flops, latches and macros end a
+# branch. The timer's own clock flag marks only the sinks, so it cannot be used for the tree.
+proc driven_nets {object} {
+    set nets [get_nets -quiet -of_objects $object]
+    if {$nets ne "" && $nets ne "NULL"} { return $nets }
+    # The timer gives no net for a top port, so the port's net is found by name in the database.
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $object]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return {} }
+    return [get_nets -quiet [[$bterm getNet] getName]]
+}
+
 set pins {}
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_clock]} { lappend pins $pin }
+set seen [dict create]
+set frontier {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend frontier $source }
+}
+while {[llength $frontier] > 0} {
+    set driver [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach net [driven_nets $driver] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set name [get_full_name $load]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            lappend pins $load
+            set cell [get_cells -of_objects $load]
+            set master [get_property $cell ref_name]
+            if {[string match ICG* $master]} {
+                if {[get_property $load lib_pin_name] ne "CLK"} continue
+            } elseif {[get_property $load is_register_clock] || [regexp {^(DFF|SDF|DHL|DLL)} $master]
+                      || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                continue
+            }
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+                set output_name [get_full_name $output]
+                if {[dict exists $seen $output_name]} continue
+                dict set seen $output_name 1
+                lappend pins $output
+                lappend frontier $output
+            }
+        }
+    }
 }
 if {[llength $pins] == 0} { finish 0 "no clock network found in mode $mode" }
 
