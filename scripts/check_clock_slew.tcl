@@ -1,7 +1,3 @@
-# Usage: CLOCK_SLEW_DESIGN=routed.def CLOCK_SLEW_SDC=flow/pimc_func.sdc CLOCK_SLEW_CORNER=slow
-#        CLOCK_SLEW_SPEF=routed_slow.spef openroad -exit scripts/check_clock_slew.tcl
-# One run covers one mode (its SDC) at one corner. CLOCK_SLEW_ESTIMATE=1 takes placement estimates
-# in place of SPEF, for a layout before routing.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set design $::env(CLOCK_SLEW_DESIGN)

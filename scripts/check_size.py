@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Placed standard-cell count of a DEF or netlist against the planned size and the limits' ceiling."""
 import argparse
 import sys
 
@@ -19,11 +18,9 @@ def main():
     ceiling = figures.read_limits(args.limits)["cells"]
 
     # Unplaced cells make the figure meaningless, so they fail the check outright.
-    unplaced = [name for name in layout.unplaced if layout.masters[name] in cells]
-    if layout.unplaced:
-        unplaced = [name for name in layout.unplaced
-                    if not figures.TAP_PATTERN.match(layout.masters[name])
-                    and not figures.FILL_PATTERN.match(layout.masters[name])]
+    unplaced = [name for name in layout.unplaced
+                if not figures.TAP_PATTERN.match(layout.masters[name])
+                and not figures.FILL_PATTERN.match(layout.masters[name])]
     deviation = 100.0 * (len(cells) - args.planned) / args.planned
     figure = f"{len(cells)} cells, {deviation:+.1f}% against the planned {args.planned}, ceiling {ceiling}"
     if unplaced:

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Core utilisation of a placed DEF: standard cells, taps and macros over the core box."""
 import argparse
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the placed standard cells of a DEF or netlist."""
 import argparse
 import sys
 

@@ -1,4 +1,3 @@
-# Usage: openroad -exit scripts/def_to_verilog.tcl (with DEF_FILE and NETLIST_FILE set)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,4 +1,3 @@
-"""Cell counts and areas read straight from a DEF or a Verilog netlist and the kit's LEF."""
 import os
 import re
 import tomllib

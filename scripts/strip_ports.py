@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with some output ports turned into internal wires."""
 import argparse
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the doctored inputs that each project check must reject."""
 import argparse
 import pathlib
 import random
