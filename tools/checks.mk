@@ -1,26 +1,26 @@
-# PROJECT CHECKS
-# Equivalence, four-state reset, scan shift and layout figures. The root Makefile includes this file and may
-# set the FLOW_* paths below; `make -f tools/checks.mk TARGET` runs a target alone with these defaults.
-
-CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_OUT  := $(realpath $(CHECKS_ROOT)/build)/checks
-CHECKS_PLATFORM    := $(FLOW_HOME)/platforms/asap7
-CHECKS_PYTHON      ?= python3
-CHECKS_OPENROAD    ?= openroad
-CHECK_THREADS ?= 4
+CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_OUT      := $(shell mkdir -p $(CHECKS_ROOT)/build/checks && realpath $(CHECKS_ROOT)/build/checks)
+ifeq ($(CHECKS_OUT),)
+$(error cannot make the build folder $(CHECKS_ROOT)/build/checks)
+endif
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECKS_PYTHON   ?= python3
+CHECKS_OPENROAD ?= openroad
+CHECK_THREADS   ?= 4
 
 # FLOW RESULTS
-FLOW_DIR          ?= $(CHECKS_ROOT)/build/flow
+# The root Makefile may set these before it includes this file.
+FLOW_DIR           ?= $(CHECKS_ROOT)/build/flow
 FLOW_SYNTH_NETLIST ?= $(FLOW_DIR)/synth/pimc.v
-FLOW_SYNTH_STAGES ?= $(FLOW_DIR)/synth/stages
-FLOW_LAYOUT_DEF   ?= $(firstword $(wildcard $(FLOW_DIR)/final.def $(FLOW_DIR)/route.def $(FLOW_DIR)/place.def))
-FLOW_SCAN_CHAINS  ?= $(FLOW_DIR)/reports/scan_chains.txt
-FLOW_ROUTED_DEF   ?= $(firstword $(wildcard $(FLOW_DIR)/final.def $(FLOW_DIR)/route.def))
-FLOW_SPEF_slow    ?= $(FLOW_DIR)/route_slow.spef
-FLOW_SPEF_typical ?= $(FLOW_DIR)/route_typical.spef
-FLOW_SPEF_fast    ?= $(FLOW_DIR)/route_fast.spef
-FLOW_SDC_func     ?= $(CHECKS_ROOT)/flow/pimc_func.sdc
-FLOW_SDC_shift    ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
+FLOW_SYNTH_STAGES  ?= $(FLOW_DIR)/synth/stages
+FLOW_LAYOUT_DEF    ?= $(firstword $(wildcard $(FLOW_DIR)/final.def $(FLOW_DIR)/route.def $(FLOW_DIR)/place.def))
+FLOW_SCAN_CHAINS   ?= $(FLOW_DIR)/reports/scan_chains.txt
+FLOW_ROUTED_DEF    ?= $(firstword $(wildcard $(FLOW_DIR)/final.def $(FLOW_DIR)/route.def))
+FLOW_SPEF_slow     ?= $(FLOW_DIR)/route_slow.spef
+FLOW_SPEF_typical  ?= $(FLOW_DIR)/route_typical.spef
+FLOW_SPEF_fast     ?= $(FLOW_DIR)/route_fast.spef
+FLOW_SDC_func      ?= $(CHECKS_ROOT)/flow/pimc_func.sdc
+FLOW_SDC_shift     ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
 
 CHECKS_RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
 
