@@ -324,10 +324,36 @@ the residual PIM power in the second half of 20,000 samples.
 Suppression settles within about 2,000 samples. With carriers of 1.5 MHz the
 three basis channels are close to collinear over the 128-sample memory of
 ``lambda = 1 - 2^-7``, and the numerical error of the recursions grows until
-the checks fire, in double precision as well. The monitor then rolls back
-and restarts. A longer memory (``LAMBDA`` of 9 or 10) keeps the filter
-converged in this case, with a few samples that fail the likelihood check.
-This is a known limit of the block.
+the checks fire, in double precision as well. A longer memory (``LAMBDA`` of
+9 or 10) keeps the filter converged in this case, with a few samples that
+fail the likelihood check.
+
+A rollback does not help here, because the checked state carries the same
+error, and the repeat rule then restarts cold and loses the weights. A
+predictor re-init keeps them. ``python3 model/ftf.py --reinit`` re-inits the
+predictors after every sample that fails flag 0 or 3 and holds the weights
+for ``TAPS`` samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, with ``--reinit``
+     - suppression
+     - predictor re-inits in 20,000 samples
+   * - LANES 4, carriers 1.5 MHz wide, ``LAMBDA`` = 7
+     - 55.1 dB
+     - 6
+   * - LANES 4, carriers 1.5 MHz wide, ``LAMBDA`` = 8
+     - 56.8 dB
+     - 3
+   * - LANES 4, carriers 3.8 MHz wide
+     - 56.2 dB
+     - 0
+
+So for narrow carriers the rescue should answer a failed likelihood or
+mismatch check with a predictor re-init, not a rollback. The engine already
+has the command (``init_predictors``). This is a known limit of the block
+until the rescue does so.
 
 Size and timing
 ---------------

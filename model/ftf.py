@@ -496,8 +496,12 @@ def _carrier(rng, count, bandwidth, amplitude):
     return [(int(r) & 0xFFFF) | ((int(i) & 0xFFFF) << 16) for r, i in zip(re, im)]
 
 
-def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, shifts=(2, 4, 4), report=True):
-    """Synthetic PIM on the three basis channels plus noise; returns suppression in dB."""
+def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, shifts=(2, 4, 4), report=True,
+                reinit=False):
+    """Synthetic PIM on the three basis channels plus noise; returns suppression in dB.
+
+    With reinit, a sample that fails the likelihood or mismatch check is
+    followed by a predictor re-init, and the weights wait TAPS samples."""
     import numpy as np
     sys.path.insert(0, __file__.rsplit("/", 1)[0])
     import basis as basis_gen
@@ -531,16 +535,27 @@ def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, s
     residual = np.zeros(samples, dtype=complex)
     flag_count = 0
     first_flag = None
+    reinits = 0
+    hold = 0
     for n in range(samples):
         estimate = engine.estimate
         out = complex(signed(d_words[n], 16) - estimate[0], signed(d_words[n] >> 16, 16) - estimate[1])
         residual[n] = out - noise[n]
-        _, flags = engine.update(d_words[n], channels[n + 1], True, n >= taps, True)
+        if reinit and hold < 0:
+            engine.init_predictors()
+            engine.update(d_words[n], channels[n + 1], False, False, False)
+            reinits += 1
+            hold = taps
+            continue
+        _, flags = engine.update(d_words[n], channels[n + 1], True, n >= taps and hold == 0, True)
         engine.commit()
+        hold = max(0, hold - 1)
         if flags:
             flag_count += 1
             if first_flag is None:
                 first_flag = (n, flags)
+            if reinit and flags & (FLAG_GAMMA | FLAG_MISMATCH):
+                hold = -1
     tail = slice(samples // 2, samples)
     power_pim = np.mean(np.abs(pim[tail]) ** 2)
     power_res = np.mean(np.abs(residual[tail]) ** 2)
@@ -554,6 +569,8 @@ def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, s
             s = 10 * np.log10(np.mean(np.abs(pim[part]) ** 2) / np.mean(np.abs(residual[part]) ** 2))
             print("  samples %6d..%6d  %5.1f dB" % (block, block + samples // 10 - 1, s))
         print("flagged samples %d, first %s" % (flag_count, first_flag))
+        if reinit:
+            print("predictor re-inits %d" % reinits)
         print("gamma %s alpha %s" % (engine.gamma, engine.alpha))
     return suppression, flag_count
 
@@ -566,5 +583,6 @@ if __name__ == "__main__":
     parser.add_argument("--bandwidth", type=float, default=0.5)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lambda-shift", type=int, default=7)
+    parser.add_argument("--reinit", action="store_true", help="re-init the predictors after a failed check")
     args = parser.parse_args()
-    convergence(args.samples, args.lanes, args.bandwidth, args.seed, args.lambda_shift)
+    convergence(args.samples, args.lanes, args.bandwidth, args.seed, args.lambda_shift, reinit=args.reinit)
