@@ -58,8 +58,8 @@ define equiv_run
 	    { echo "CHECK $(3): FAIL the reference could not be written, see $(2)/ref.log"; exit 1; }
 	$(if $(4),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/net.v --port scan_out,cp $(1) $(2)/in/net.v)
 	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_$(if $(4),scan,synth).yaml > $(2)/job.yaml
-	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    grep -h 'Verdict' run.log | tail -1; \
+	cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && \
+	    sed -n '/Verdict/p' run.log | tail -1 && \
 	    if [ $$status -eq 0 ]; then echo "CHECK $(3): PASS $(notdir $(1)) equal to the RTL ($(if $(4),scan_en held at 0,functional))"; \
 	    else echo "CHECK $(3): FAIL $(notdir $(1)) exit $$status, see $(2)/run.log"; exit 1; fi
 endef
@@ -90,23 +90,25 @@ $(CELL_MODELS):
 # FOUR-STATE RESET
 CHECKS_SIM ?= poppy sim --threads $(CHECK_THREADS)
 
+# $(call sim_check,NAME,LOG,ARGUMENTS): passes only when the bench printed its PASS line and the simulator exited 0.
+define sim_check
+	mkdir -p $(dir $(2))
+	$(CHECKS_SIM) $(3) > $(2) 2>&1 && status=0 || status=$$?; \
+	    sed -n '/^$(1):/p;/^CHECK/p' $(2); \
+	    if grep -q '^CHECK $(1): PASS' $(2) && [ $$status -eq 0 ]; then exit 0; fi; \
+	    grep -q '^CHECK $(1)' $(2) || echo "CHECK $(1): FAIL the simulation did not finish (exit $$status), see $(2)"; \
+	    exit 1
+endef
+
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "CHECK xcheck: FAIL netlist $(CHECK_NETLIST) is missing"; exit 1; }
-	mkdir -p $(CHECKS_OUT)/xcheck
-	$(CHECKS_SIM) -f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f > $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log 2>&1; status=$$?; \
-	    grep -h '^xcheck:\|^CHECK' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log; \
-	    grep -q '^CHECK xcheck: PASS' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log && [ $$status -eq 0 ] || \
-	    { grep -q '^CHECK xcheck' $(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log || echo "CHECK xcheck: FAIL the simulation did not finish (exit $$status)"; exit 1; }
+	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log,-f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f)
 
 XCHECK_LOG ?= netlist
 
 # The same bench on the RTL, so that a netlist-only X stands out.
 xcheck-rtl:
-	mkdir -p $(CHECKS_OUT)/xcheck
-	$(CHECKS_SIM) $(CHECKS_RTL_FILES) $(CHECKS_ROOT)/rtl/models/ICGx1_ASAP7_75t_L.sv -F $(CHECKS_ROOT)/tools/sim/xcheck.f \
-	    > $(CHECKS_OUT)/xcheck/rtl.log 2>&1; status=$$?; \
-	    grep -h '^xcheck:\|^CHECK' $(CHECKS_OUT)/xcheck/rtl.log; \
-	    grep -q '^CHECK xcheck: PASS' $(CHECKS_OUT)/xcheck/rtl.log && [ $$status -eq 0 ]
+	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/rtl.log,$(CHECKS_RTL_FILES) $(CHECKS_ROOT)/rtl/models/ICGx1_ASAP7_75t_L.sv -F $(CHECKS_ROOT)/tools/sim/xcheck.f)
 
 xcheck-bad: $(CHECK_NETLIST)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py reset_never_asserts $(CHECKS_OUT)/bad/reset_never_asserts.v --source $<
@@ -119,12 +121,8 @@ SCAN_LOG ?= netlist
 
 scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -n "$(CHECK_SCANNED)" || { echo "CHECK scan: FAIL $(CHECK_NETLIST) holds no scan flops"; exit 1; }
-	mkdir -p $(CHECKS_OUT)/scan
-	$(CHECKS_SIM) -f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/scan.f \
-	    $(if $(wildcard $(FLOW_SCAN_CHAINS)),+chains=$(FLOW_SCAN_CHAINS)) > $(CHECKS_OUT)/scan/$(SCAN_LOG).log 2>&1; status=$$?; \
-	    grep -h '^scan:\|^CHECK' $(CHECKS_OUT)/scan/$(SCAN_LOG).log; \
-	    grep -q '^CHECK scan: PASS' $(CHECKS_OUT)/scan/$(SCAN_LOG).log && [ $$status -eq 0 ] || \
-	    { grep -q '^CHECK scan' $(CHECKS_OUT)/scan/$(SCAN_LOG).log || echo "CHECK scan: FAIL the simulation did not finish (exit $$status)"; exit 1; }
+	$(call sim_check,scan,$(CHECKS_OUT)/scan/$(SCAN_LOG).log,-f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/scan.f \
+	    $(if $(wildcard $(FLOW_SCAN_CHAINS)),+chains=$(FLOW_SCAN_CHAINS)))
 
 scan-bad: $(CHECK_NETLIST)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py broken_chain $(CHECKS_OUT)/bad/broken_chain.v --source $<
