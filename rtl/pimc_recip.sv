@@ -117,16 +117,16 @@ module pimc_recip (
       seed_b    <= seed_a;
       t0_c      <= round_right((64'sd1 <<< 48) - (64'(p0_b) <<< 12), 23);
       seed_c    <= seed_b;
-      y1_d      <= round_right(64'($signed({1'b0, seed_c})) * 64'(t0_c), 12);
-      p1_low_e  <= $signed({1'b0, m_pipe[3]}) * $signed({1'b0, y1_d[12:0]});
-      p1_high_e <= $signed({1'b0, m_pipe[3]}) * $signed(y1_d[27:13]);
+      y1_d      <= round_right(64'(signed'({1'b0, seed_c})) * 64'(t0_c), 12);
+      p1_low_e  <= signed'({1'b0, m_pipe[3]}) * signed'({1'b0, y1_d[12:0]});
+      p1_high_e <= signed'({1'b0, m_pipe[3]}) * signed'(y1_d[27:13]);
       y1_e      <= y1_d;
       p1_f      <= (52'(p1_high_e) <<< 13) + 52'(p1_low_e);
       y1_f      <= y1_e;
       t1_g      <= round_right((64'sd1 <<< 48) - 64'(p1_f), 23);
       y1_g      <= y1_f;
-      y2_low_h  <= y1_g * $signed({1'b0, t1_g[12:0]});
-      y2_high_h <= y1_g * $signed(t1_g[27:13]);
+      y2_low_h  <= y1_g * signed'({1'b0, t1_g[12:0]});
+      y2_high_h <= y1_g * signed'(t1_g[27:13]);
       y2_i      <= round_right((64'(y2_high_h) <<< 13) + 64'(y2_low_h), 24);
     end
   end

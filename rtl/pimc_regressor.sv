@@ -104,7 +104,7 @@ module pimc_regressor #(
 
   always_comb begin
     case (op)
-      OP_FDOT: view = $signed({1'b0, vec[1:0]}) - 3'sd1;
+      OP_FDOT: view = signed'({1'b0, vec[1:0]}) - 3'sd1;
       OP_BDOT: view = 3'(vec - 3'd3);
       default: view = 3'sd2;
     endcase

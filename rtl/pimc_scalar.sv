@@ -228,14 +228,14 @@ module pimc_scalar #(
       mvalid_b <= 1'b0;
       mdest_b  <= '0;
     end else begin
-      rr_low   <= ma_re * $signed({1'b0, mb_re[12:0]});
-      rr_high  <= ma_re * $signed(mb_re[25:13]);
-      ii_low   <= ma_im * $signed({1'b0, mb_im[12:0]});
-      ii_high  <= ma_im * $signed(mb_im[25:13]);
-      ri_low   <= ma_re * $signed({1'b0, mb_im[12:0]});
-      ri_high  <= ma_re * $signed(mb_im[25:13]);
-      ir_low   <= ma_im * $signed({1'b0, mb_re[12:0]});
-      ir_high  <= ma_im * $signed(mb_re[25:13]);
+      rr_low   <= ma_re * signed'({1'b0, mb_re[12:0]});
+      rr_high  <= ma_re * signed'(mb_re[25:13]);
+      ii_low   <= ma_im * signed'({1'b0, mb_im[12:0]});
+      ii_high  <= ma_im * signed'(mb_im[25:13]);
+      ri_low   <= ma_re * signed'({1'b0, mb_im[12:0]});
+      ri_high  <= ma_re * signed'(mb_im[25:13]);
+      ir_low   <= ma_im * signed'({1'b0, mb_re[12:0]});
+      ir_high  <= ma_im * signed'(mb_re[25:13]);
       mexp_b   <= mexp_a;
       mreal_b  <= mreal_a;
       mneg_b   <= mneg_a;

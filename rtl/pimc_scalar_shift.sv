@@ -34,7 +34,7 @@ module pimc_scalar_shift #(
     end
   end
 
-  assign shift = $signed({1'b0, length}) - 8'(OUT_BITS - 1);
+  assign shift = signed'({1'b0, length}) - 8'(OUT_BITS - 1);
 
   // SHIFT
   assign wide_re = (SW + 1)'(in_re);
