@@ -60,7 +60,6 @@ CMP_NONE, CMP_LT, CMP_LE, CMP_GT = range(4)
 # MISC
 MISC_NONE, MISC_TAKE, MISC_RESTORE, MISC_CLEAR = range(4)
 
-PROGRAMS = ("update", "restore", "cold", "predictors")
 
 
 class Op:
@@ -79,12 +78,11 @@ class Op:
 
 
 class LaneGroup:
-    def __init__(self, op, vec, slots, bcast=None, cls="pred", send=None):
+    def __init__(self, op, vec, slots, bcast=None, send=None):
         self.op = op
         self.vec = vec
         self.slots = slots
         self.bcast = bcast
-        self.cls = cls
         self.send = send          # slot whose result goes to the gather
         self.start = None
         self.after = []           # (group, slot_here, slot_there, distance)
@@ -104,8 +102,6 @@ class Program:
         self.ops = []
         self.groups = []
         self.values = {}
-        self.misc = []            # (kind, after list)
-        self.persistent_readers = {}
 
     # BUILDERS
     def scalar(self, unit, name, srcs=(), dst=None, **fields):
@@ -115,8 +111,8 @@ class Program:
             self.values[dst] = op
         return op
 
-    def lane(self, op, vec, slots, bcast=None, cls="pred", send=None):
-        group = LaneGroup(op, vec, slots, bcast, cls, send)
+    def lane(self, op, vec, slots, bcast=None, send=None):
+        group = LaneGroup(op, vec, slots, bcast, send)
         self.groups.append(group)
         return group
 
@@ -230,8 +226,8 @@ def build_update(lanes):
                 extg.after.append((groups["EXTG", 1], s, s, -4))
 
     ge = prog.scalar("MUL", "ge", [GAMMA, "err"], "ge", cls="always")
-    wupd = prog.lane("WUPD", VEC_W, DESC, bcast="ge", cls="weights")
-    edot = prog.lane("EDOT", VEC_W, DESC, send=0, cls="always")
+    wupd = prog.lane("WUPD", VEC_W, DESC, bcast="ge")
+    edot = prog.lane("EDOT", VEC_W, DESC, send=0)
     for s in ASC:
         wupd.after.append((groups["GUPD", 2], s, s, GAIN_WRITE))
         edot.after.append((wupd, s, s, MEM_READ_AFTER))
@@ -239,8 +235,8 @@ def build_update(lanes):
     est.exact = (edot, 3 + GATHER)
     prog.take_after = [groups[k, i] for k in ("FDOT", "BDOT") for i in range(3)]
     prog.edot = edot
-    # chain groups first: the extended gain and gain update of each stage
-    # bound the sample, the dots and the predictor updates fill the gaps
+    # The extended gain and gain update of each stage bound the sample, so
+    # they come first and the dots and predictor updates fill the gaps.
     prog.order = [groups["FDOT", 0], groups["BDOT", 0],
                   groups["EXTG", 0], groups["GUPD", 0], groups["EXTG", 1], groups["GUPD", 1],
                   groups["EXTG", 2], groups["GUPD", 2], wupd, edot,
@@ -254,9 +250,9 @@ def build_restore(lanes):
     prog = Program(lanes, "restore")
     copies = []
     for vec in range(7):
-        copies.append(prog.lane("RCOPY", vec, DESC, cls="always"))
-    gain = prog.lane("RGAIN", VEC_GAIN, DESC, cls="always")
-    edot = prog.lane("EDOT", VEC_W, DESC, send=0, cls="always")
+        copies.append(prog.lane("RCOPY", vec, DESC))
+    gain = prog.lane("RGAIN", VEC_GAIN, DESC)
+    edot = prog.lane("EDOT", VEC_W, DESC, send=0)
     for s in ASC:
         edot.after.append((copies[VEC_W], s, s, MEM_READ_AFTER))
     est = prog.scalar("EST", "estimate", [], None, cls="always")
@@ -270,12 +266,12 @@ def build_restore(lanes):
 
 def build_init(lanes, keep_weights):
     prog = Program(lanes, "predictors" if keep_weights else "cold")
-    zeros = [prog.lane("ZERO", vec, DESC, cls="always") for vec in range(6)]
+    zeros = [prog.lane("ZERO", vec, DESC) for vec in range(6)]
     if keep_weights:
-        weights = prog.lane("MCOPY", VEC_W, DESC, cls="always")
+        weights = prog.lane("MCOPY", VEC_W, DESC)
     else:
-        weights = prog.lane("ZERO", VEC_W, DESC, cls="always")
-    clear = prog.lane("GCLEAR", VEC_GAIN, [0], cls="always")
+        weights = prog.lane("ZERO", VEC_W, DESC)
+    clear = prog.lane("GCLEAR", VEC_GAIN, [0])
     taps = prog.taps
     previous = INITE
     for k in range(taps):
@@ -305,7 +301,6 @@ def schedule(prog):
     lane_free = 0
     pending_groups = list(prog.order)
     pending_ops = list(prog.ops)
-    units_busy = {}
     limit = 400
 
     def value_ready(src, reader):
@@ -559,7 +554,6 @@ FIELDS = [
     ("nin_valid", 1), ("nin_src", 2), ("nin_stage", 2), ("nin_d", 6), ("nin_cls", 1),
     ("est_valid", 1), ("misc", 2), ("last", 1),
 ]
-CLS = {"always": 0, "pred": 1, "weights": 2, "ckpt": 3}
 
 
 def microcode(prog):
