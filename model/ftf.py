@@ -257,7 +257,6 @@ class Engine:
         self.b = [self._zero_vector() for _ in range(3)]
         self.gain = self._zero_vector()
         self.window = [[(0, 0)] * (self.taps + 1) for _ in range(3)]
-        self.dropped = [(0, 0)] * 3
         self.transition = False
         self.estimate = (0, 0)
         energy = norm(self.init_energy, 0, -16)
@@ -317,7 +316,6 @@ class Engine:
 
     def _take_basis(self, channels):
         for ch in range(3):
-            self.dropped[ch] = self.window[ch][-1]
             self.window[ch] = [tuple(channels[ch])] + self.window[ch][:-1]
         self.transition = True
 
