@@ -44,12 +44,12 @@ After stage 2 the weights take ``w = w + k gamma e`` with
 
 We feed the difference of the two backward errors back into the backward
 predictor only (factor 1.5 on the direct error). Feeding it into the gain's
-last element, as in the single-channel stabilised algorithm, diverged within
-a few hundred samples on the interleaved regressor in double-precision trials
-(run outside the model), while the form above kept the two errors equal to
-within 1e-15 over 40,000 samples of a single channel and within 1e-12 over
-16,000 samples of the interleaved regressor with 3.8 MHz carriers. The likelihood variable uses the direct backward error, so
-the reciprocal does not wait for the extended gain.
+last element instead diverged within a few hundred samples on the
+interleaved regressor in double-precision trials (run outside the model).
+The form above kept the two errors equal to within 1e-15 over 40,000 samples
+of a single channel and within 1e-12 over 16,000 samples of the interleaved
+regressor with 3.8 MHz carriers. The likelihood variable uses the direct
+backward error, so the reciprocal does not wait for the extended gain.
 
 The forward energies start at ``lambda^TAPS`` times ``INIT_ENERGY`` and the
 backward energies at ``INIT_ENERGY``. This is the exact prewindowed start of
