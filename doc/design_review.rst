@@ -6,7 +6,8 @@ any design work. Each row gives a failing case that was worked through, its
 severity, what changed and the run that keeps it covered. DR-1 to DR-12 are
 the findings on the plan. DR-13 to DR-17 came from a second pass over the
 stream, pairing and rescue rules once they were written into the interface.
-The bench runs are named as in *Verification of the PIM canceller*.
+DR-18 came from the engine's convergence runs and is still open. The bench
+runs are named as in *Verification of the PIM canceller*.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +103,8 @@ The bench runs are named as in *Verification of the PIM canceller*.
      - serious
      - The write count is the index of the next word to be written and the minimum delay is 2.
      - ``delay_limits`` run, with the downlink phase at delay 2 stepped through the whole update
+   * - DR-18
+     - With carriers of 1.5 MHz and the default ``LAMBDA`` of 7 the basis channels are nearly collinear, the recursion error grows until the likelihood and mismatch checks fire, and each rollback restores a state with the same error, so the repeat rule restarts cold and the weights are lost.
+     - serious
+     - Open. The engine's trial shows that a predictor re-init after such a failure keeps the weights and the suppression. Until the rescue sequencer does that, the specification lists ``LAMBDA`` of 9 or more for narrow carriers as a known limit.
+     - engine convergence run (*Filter engine*, section Convergence); no bench run yet

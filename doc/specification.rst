@@ -282,9 +282,9 @@ value. The figures below include the cycle of ``done``.
      - LANES 4
      - LANES 5
    * - update
-     - 103
-     - 102
-     - 107
+     - 104
+     - 104
+     - 104
    * - restore
      - 75
      - 75
@@ -294,7 +294,7 @@ value. The figures below include the cycle of ``done``.
      - 47
      - 52
 
-At ``LANES`` = 4 the lanes are busy 80 of the 102 update cycles. The sample
+The lanes are busy 80 of the 104 update cycles. The sample
 controller adds the monitor verdict and the checkpoint commit before
 ``ul_in_tready`` rises, and the testbench measures the whole interval as
 ``update_cycles`` against the specification's 120. The requirements note that
@@ -768,11 +768,16 @@ Known limits
 - Carriers wider than about 1.5 MHz occupied bandwidth alias in the
   fifth-order channels (section Basis generator).
 - Narrow carriers make the three basis channels nearly collinear over the
-  memory of the filter. In the engine's synthetic run (*Filter engine*,
-  section Convergence) carriers of 1.5 MHz with ``LAMBDA`` = 7 diverged after
-  about 7,700 samples and were caught by the mismatch check, while
-  ``LAMBDA`` = 9 stayed stable. Software should set ``LAMBDA`` to 9 or more
-  for such carriers. The monitor recovers in either case.
+  memory of the filter, and the numerical error of the recursions grows
+  until the checks fire. In the engine's synthetic run (*Filter engine*,
+  section Convergence) carriers of 1.5 MHz diverged at the default
+  ``LAMBDA`` of 7, while ``LAMBDA`` of 9 or 10 kept the filter converged with a
+  few failing samples. A rollback does not cure this, because the checked
+  state carries the same error, and the repeat rule then restarts cold and
+  loses the weights. A predictor re-init after such a failure kept the
+  weights and the suppression in the same run, but the rescue sequencer
+  does not do this yet (DR-18). Until it does, software should set
+  ``LAMBDA`` to 9 or more for narrow carriers.
 - After an overrun the filter stays frozen until the downlink falls back
   behind the paired reads.
 
