@@ -160,8 +160,9 @@ Known limits
 - Carriers wider than about 1.5 MHz occupied bandwidth alias in the
   fifth-order channels and limit the suppression.
 - Narrow carriers need a longer filter memory. With 1.5 MHz carriers the
-  engine's synthetic run diverged at ``LAMBDA`` = 7 and stayed stable at 9,
-  so software should set ``LAMBDA`` to 9 or more for such carriers.
+  engine's synthetic run diverged at the default ``LAMBDA`` of 7 and stayed
+  converged at 9 or 10, so software should set ``LAMBDA`` to 9 or more for
+  such carriers until the rescue sequencer handles the drift (DR-18).
 - The delay of each carrier is 2 to 255 samples. A longer path delay must be
   taken up before the block.
 - After an overrun the block stays frozen until the downlink falls back
