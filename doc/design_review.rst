@@ -97,7 +97,7 @@ runs are named as in *Verification of the PIM canceller*.
      - After a rollback the filter cancelled and trained on a window with missing samples.
      - moderate
      - After a restore the predictor and gain updates run, while the estimate is zero and the weights unchanged until the window holds TAPS consecutive samples.
-     - ``rollback`` run. The runs keep ``CKPT_INTERVAL`` at 1, so a restore from an older checkpoint is not run.
+     - ``rollback`` run, whose repeat case also rolls back with ``CKPT_INTERVAL`` = 4, so the restored checkpoint is older than the failing sample
    * - DR-17
      - With a delay of 1 the paired downlink word could still be on its way when the estimate was formed.
      - serious
