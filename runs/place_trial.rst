@@ -1,8 +1,8 @@
-Placement trials on the whole block
-===================================
+Placement of the whole block
+============================
 
-These runs placed the first whole-block netlist (``synthesis.rst``) with
-the committed flow: floorplan at 54% and 1.4:1, grid and bump pins, scan
+Runs 1 to 4 placed the first whole-block netlist (``synthesis.rst``) with
+the flow as committed at the time: floorplan at 54% and 1.4:1, grid and bump pins, scan
 swap, timing-driven global placement at a density of 0.62, stitching,
 repair and detailed placement. Timing is at SS with the 5% derates and
 the 33 ps setup uncertainty of ``flow/pimc_func.sdc``, with ideal clocks.
@@ -91,6 +91,39 @@ Diagnosis
   gave the same netlist and slack as high, so it is not used.
 - The placed size is 152,582 cells, over the specification's ceiling of
   100,000, and SLVT stays under 25%.
+
+Committed RTL
+-------------
+
+Run 5 is ``make`` on commit c2c2ac9, with the memories on the M4 pin
+grid (``route_trial.rst``). The core is 213.03 x 152.28 um (217.35 x
+156.60 um of die) for 14,931 um2 of cells and 2,575 um2 of memories, and
+the grid has 6 VDD and 6 VSS bump pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - synthesis cells
+     - placed cells
+     - WNS (ps)
+     - TNS (ns)
+     - SLVT
+     - utilisation
+   * - 5
+     - 103,083
+     - 111,238
+     - +38.9
+     - 0
+     - 6.0%
+     - 60.3%
+
+``runs/pimc_place.png`` is this placement, drawn by ``make picture``
+(``flow/picture.tcl``) with cells, memories and pins only.
+
+The worst setup path ends at ``u_engine.g_lane[1].u_lane.ii[48]``, in a
+lane multiplier. The placed size is still over the specification's
+ceiling of 100,000, which is the one item ``make check`` fails.
 
 Not checked
 -----------

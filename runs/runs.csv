@@ -1,7 +1,11 @@
 run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cells,record
 first-top,top level before the engine,floorplan failed,,,,,,2033,2775,place_trial.rst
-top-trial,top level before the engine at 6% utilisation,place,244.1,0.0,7.6,,,18335,2854,checks.rst
-block-1,whole block,place,-150.7,-371695,8.4,,,41135,156140,place_trial.rst
-block-2,whole block,place,-73.1,-127952,7.4,,,41135,152624,place_trial.rst
-block-3,whole block,place,-60.5,-104657,7.6,,,41135,152582,place_trial.rst
-block-4,whole block,place,-60.5,-104657,7.6,,,41135,152582,place_trial.rst
+top-trial,top level before the engine at 6% utilisation,place,244.1,0,7.6,,,18335,2854,checks.rst
+block-1,first whole block (default synthesis effort),place,-150.7,-371695,8.4,,,41135,156140,place_trial.rst
+block-2,first whole block (high synthesis effort),place,-73.1,-127952,7.4,,,41135,152624,place_trial.rst
+block-3,first whole block (high synthesis and repair effort),place,-60.5,-104657,7.6,,,41135,152582,place_trial.rst
+block-4,first whole block (top repair effort),place,-60.5,-104657,7.6,,,41135,152582,place_trial.rst
+route-1,committed RTL with fixed file list,detailed route stopped (pin access),,,,0,,33292,112552,route_trial.rst
+route-2,committed RTL with fixed file list,detailed route,,,,0,1,33292,112552,route_trial.rst
+route-3,committed RTL with fixed file list,detailed route,,,,0,0,33292,114203,route_trial.rst
+block-5,c2c2ac9,place,38.9,0,16.1,,,32440,111238,place_trial.rst

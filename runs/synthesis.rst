@@ -1,15 +1,11 @@
 Synthesis: cells per unit
 =========================
 
-The first synthesis of the whole block ran on the RTL with the engine in
-place (26 files, the top level instantiating ``pimc_engine`` at its default
-``LANES = 4``). At that point the engine files were committed and the top
-level and ``design.json`` that list them were not, so the run used the
-checkout's files as they stood. It used the project's synthesis script
-with SS libraries, LVT and SLVT, registers kept by name and polarity.
-
-Counts are by the first level of the instance names in the flat netlist
-(``flow/unit_counts.tcl``), at high effort, which the flow now uses.
+The block was synthesised from commit c2c2ac9 by ``make synth``: SS
+libraries, LVT and SLVT, registers kept by name and polarity, high
+effort, ``LANES = 4`` (the RTL's default). Counts are by the first level
+of the instance names in the flat netlist (``flow/unit_counts.tcl``,
+written to ``build/flow/synth/unit_counts.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -24,67 +20,74 @@ Counts are by the first level of the instance names in the flat netlist
      - 500
    * - alignment lines
      - ``u_line0``, ``u_line1``
-     - 834
+     - 831
      - 400
    * - basis generator
      - ``u_basis``
-     - 5,021
+     - 3,643
      - 3,500
    * - regressor window
      - ``u_engine.u_regressor``
-     - 4,529
+     - 4,423
      - 4,000
    * - lanes (4)
      - ``u_engine.g_lane[*]``
-     - 64,366
+     - 49,458
      - 30,000
    * - scalar unit
      - ``u_engine.u_scalar``
-     - 53,786
+     - 35,850
      - 6,000
    * - sequencer
      - ``u_engine.u_sequencer``
-     - 910
+     - 906
      - 1,500
    * - monitor, rescue, sample control
      - ``u_monitor``, ``u_rescue``, ``u_sample_ctrl``
-     - 3,286
+     - 3,417
      - 2,000
    * - output stage
      - ``u_output``
-     - 448
+     - 431
      - 800
    * - ring node, crossing, registers
      - ``u_ring_node``, ``u_ring_cdc``, ``u_regfile``
-     - 1,482
+     - 1,447
      - 2,000
    * - memory BIST
      - ``u_mbist``
-     - 207
+     - 196
      - 1,500
    * - resets, clock muxes and gates, top level
      - ``u_*_reset``, top
-     - 783
+     - 671
      - 300
    * - total
      -
-     - 136,397
+     - 103,083
      - 52,000
 
-The netlist has 20,942 registers and 14.9% of its cells are SLVT. The
-synthesis estimate misses the 1,085 ps clock by 127 ps at high effort and
-by 316 ps at the default effort (138,968 cells), in both cases on paths
-inside the scalar unit.
+The netlist has 17,527 registers, 9.4% of its cells are SLVT, and the
+synthesis estimate meets the 1,085 ps clock with 5 ps to spare.
+
+Earlier builds
+--------------
+
+The first whole-block synthesis ran on the engine RTL as first committed,
+with the top level that instantiates it still uncommitted in the
+checkout. It gave 138,968 cells at the default effort, 316 ps short of
+the clock, and 136,397 cells at high effort, 127 ps short, both on paths
+inside the scalar unit (lanes 64,366 cells, scalar unit 53,786). The RTL
+changes since then brought the block to the figures above.
 
 Decisions
 ---------
 
-- The block is 2.6 times its planned size. The lanes are 16,100 cells
-  each against 7,500 planned, and the scalar unit is nine times its plan.
-  By the plan's rule ``LANES = 3`` comes nearest 50,000 placed instances,
-  but it would still leave about 120,000 cells, above the specification's
-  ceiling of 100,000. The lane and scalar sizes have to come down before
-  ``LANES`` can be set from these counts.
-- Synthesis runs at high effort. It costs about a minute and took the
-  estimate from 316 ps to 127 ps short and the placed worst slack from
-  -151 ps to -73 ps (``place_trial.rst``).
+- The block is twice its planned size. Each lane is 12,400 cells against
+  7,500 planned, and the scalar unit six times its plan. By the plan's
+  rule ``LANES = 3`` would come nearest 50,000 placed instances, but at
+  about 91,000 cells it would still be far from it, so ``LANES`` stays at
+  the RTL's value until the lane and scalar sizes come down.
+- Synthesis runs at high effort. It costs about a minute and on the first
+  build took the estimate from 316 ps to 127 ps short and the placed worst
+  slack from -151 ps to -73 ps (``place_trial.rst``).
