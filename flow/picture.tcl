@@ -11,4 +11,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names true}
-save_image {*}$options -width 800 $::env(PIMC_IMAGE)
+save_image {*}$options -width 1000 $::env(PIMC_IMAGE)
