@@ -248,8 +248,9 @@ Top level
 
 The BIST bus is broadcast to all ten wrappers. ``BIST_FAIL`` bits 0 and 1
 come from the lines and bits 2 to 9 from the engine, whose bit 2j is lane j's
-live memory and bit 2j + 1 its checkpoint memory. Bits of lanes that a
-smaller ``LANES`` leaves out read 0. ``scan_out`` is tied low and the chains
+live memory and bit 2j + 1 its checkpoint memory. With ``LANES`` = 3 the
+bits of lane 3 read 0. ``BIST_FAIL`` has no room for a fifth lane, so
+``LANES`` = 5 would need a wider register and a wider BIST result. ``scan_out`` is tied low and the chains
 are stitched in layout.
 
 Every clock gate takes ``scan_en`` as its test enable.

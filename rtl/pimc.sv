@@ -481,7 +481,8 @@ module pimc #(
     .bist_fail        (engine_bist_fail)
   );
 
-  // BIST_FAIL has room for five lanes; bits of absent lanes read 0.
+  // BIST_FAIL has room for four lanes. With three the bits of lane 3 read 0,
+  // and five lanes would need a wider register.
   assign macro_fail[9:2] = 8'(engine_bist_fail);
 
   // STABILITY MONITOR
