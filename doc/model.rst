@@ -305,9 +305,8 @@ cover 3 to 23 cold restarts each.
 
 With the engine RTL the longest slot, from the transfer to ``ul_in_tready``
 high again, is 109 cycles in this bench at ``LANES`` 3, 4 and 5, leaving out
-the two cases that hold ``ul_out_tready`` low. The top-level testbench gives
-``update_cycles`` 110 for the same slot, counted to the edge at which it
-samples the ready. The runs also found three faults,
+the two cases that hold ``ul_out_tready`` low. The top-level testbench
+reports ``update_cycles`` 110 at ``LANES`` 4, counting one cycle more. The runs also found three faults,
 all fixed: the bench sent up to seven words past the end of the downlink
 file after a burst, the disabled slot was one cycle longer than the
 interface's 16, and the register file reset ``INIT_ENERGY`` to 0x0100
