@@ -1,5 +1,6 @@
 # The flow of the pimc block. Stages re-run when the content of their inputs changes:
 # each stage's stamp is named after a hash of its inputs and of the stage before it.
+# Every stage holds a lock on the build folder, so two make runs in one checkout never write a stage's files at once.
 include flow/config.mk
 include tools/tools.mk
 include tools/checks.mk
@@ -44,7 +45,7 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/synth
 	@rm -f $(STAMPS)/synth.*
 	printf '%s\n' $(abspath $(DESIGN_FILES)) > $(OUT)/synth/files.txt
-	$(call synthesise,pimc,$(OUT)/synth/files.txt,flow/pimc_func.sdc,$(OUT)/synth,$(SYNTH_THREADS),$(SYNTH_PARAMETERS)) > $(LOGS)/synth.log 2>&1
+	flock $(OUT)/.lock $(call synthesise,pimc,$(OUT)/synth/files.txt,flow/pimc_func.sdc,$(OUT)/synth,$(SYNTH_THREADS),$(SYNTH_PARAMETERS)) > $(LOGS)/synth.log 2>&1
 	tclsh flow/unit_counts.tcl $(OUT)/synth/pimc.v > $(OUT)/synth/unit_counts.txt
 	cat $(OUT)/synth/unit_counts.txt
 	touch $@
@@ -56,7 +57,7 @@ define layout_stage
 $(STAMPS)/$(1).$(2): $(3)
 	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/reports
 	@rm -f $(STAMPS)/$(1).*
-	$$(call pnr,flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	flock $(OUT)/.lock $$(call pnr,flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	$$(call check_pnr_log,$(LOGS)/$(1).log)
 	touch $$@
 $(1): $(STAMPS)/$(1).$(2)
