@@ -13,6 +13,7 @@ module pimc_ring_master
   int cycle = 0;           // clk_ring edges seen by the monitor
   bit lenient = 0;         // a reset may cut frames: note, do not fail
   int response_max = 0;    // longest request-to-response time seen, in clk_ring cycles
+  int response_limit = RING_RESPONSE_TIME;
 
   logic [31:0] frame_word[$];
   int          frame_stamp[$];
@@ -171,7 +172,7 @@ module pimc_ring_master
     if (!lenient) begin
       if (response_stamp - last_stamp > response_max)
         response_max = response_stamp - last_stamp;
-      if (response_stamp - last_stamp > RING_RESPONSE_TIME)
+      if (response_stamp - last_stamp > response_limit)
         fail_rule("ring response time", $sformatf("ring: response byte 0 %0d cycles after request byte 3",
                                                   response_stamp - last_stamp));
     end

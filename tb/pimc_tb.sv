@@ -5,6 +5,7 @@ module pimc_tb;
 
   // CLOCKS
   real period_ns = 1.085;
+  bit   core_clock_running = 1;   // cleared to show that test mode needs no clk_core
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   logic clk_scan = 1'b0;
@@ -12,7 +13,11 @@ module pimc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.085;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clock_running)
+        clk_core = ~clk_core;
+    end
   end
 
   // The ring clock starts at an odd phase, so its edges walk across the core cycle.
@@ -791,7 +796,25 @@ module pimc_tb;
       name = next_item(list);
       reset_block();
       play_case(name);
+      if (!aborted)
+        check_enable_clears();
     end
+  endtask
+
+  // Enabling again clears the counters and event records of the case, but not CAUSE or IRQ.
+  task automatic check_enable_clears();
+    logic [15:0] cause;
+    logic [15:0] pending;
+    ring.read_reg(REG_CAUSE, cause);
+    ring.read_reg(REG_IRQ, pending);
+    ring.write_reg(REG_CTRL, 16'h0000);
+    ring.expect_reg(REG_STATUS, 16'h0000, 16'h0007, "disabled after the case");
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT);
+    for (int r = int'(REG_SAMPLES_LO); r <= int'(REG_EVENT_CAUSE); r++)
+      ring.expect_reg(8'(r), 16'h0000, 16'hFFFF, "after enabling again");
+    ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after enabling again");
+    ring.expect_reg(REG_IRQ, pending, 16'hFFFF, "IRQ after enabling again");
+    ring.write_reg(REG_CTRL, 16'h0000);
   endtask
 
   task automatic expect_irq_pin(input logic expected, input string context_text);
@@ -906,6 +929,37 @@ module pimc_tb;
 
     test_ring_collisions();
     test_ring_events(ok);
+    test_scan_clock();
+  endtask
+
+  // In test mode both clock roots take clk_scan, so the register ring and file work with clk_core stopped.
+  task automatic test_scan_clock();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    ring.lenient = 1;
+    clear_streams();
+    ring_edges(4);
+    test_mode = 1'b1;
+    core_clock_running = 0;
+    ring_edges(2);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    ring_edges(RING_TAKE_CYCLES);
+    ring.settle(0);
+    ring.lenient = 0;
+    // The crossing's synchronisers now run at 100 MHz, so the functional response time does not apply.
+    ring.response_limit = 2 * RING_RESPONSE_TIME;
+    ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "test mode");
+    ring.write_reg(REG_REPEAT_WINDOW, 16'h2C3A);
+    ring.expect_reg(REG_REPEAT_WINDOW, 16'h2C3A, 16'hFFFF, "test mode");
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    ring.lenient = 1;
+    ring_edges(2);
+    test_mode = 1'b0;
+    core_clock_running = 1;
+    ring.response_limit = RING_RESPONSE_TIME;
+    reset_block();
   endtask
 
   // A second request while a response is due is dropped; a passing frame delays the response.
