@@ -68,20 +68,33 @@ $(eval $(call layout_stage,dft,$(DFT_HASH),$(STAMPS)/pdn.$(PDN_HASH)))
 $(eval $(call layout_stage,place,$(PLACE_HASH),$(STAMPS)/dft.$(DFT_HASH)))
 
 # MACRO LIBERTY FOR SIGN-OFF
-libs: $(OUT)/lib/fakeram7_256x32.lib $(OUT)/lib/fakeregfile_64x64.lib
-$(OUT)/lib/%.lib: flow/macro_lib.tcl
-	@mkdir -p $(OUT)/lib
-	tclsh flow/macro_lib.tcl $(PLATFORM)/lib/NLDM/$*.lib $@
+LIBS_HASH := $(call hash_files,flow/macro_lib.tcl $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
+libs: $(STAMPS)/libs.$(LIBS_HASH)
+$(STAMPS)/libs.$(LIBS_HASH):
+	@mkdir -p $(STAMPS) $(OUT)/lib
+	@rm -f $(STAMPS)/libs.*
+	for macro in fakeram7_256x32 fakeregfile_64x64; do \
+	    tclsh flow/macro_lib.tcl $(PLATFORM)/lib/NLDM/$$macro.lib $(OUT)/lib/$$macro.lib; \
+	done
+	touch $@
 
 # BUMP MAP
-bumps: $(OUT)/pimc_bumps.csv
-$(OUT)/pimc_bumps.csv: $(STAMPS)/floorplan.$(FLOORPLAN_HASH) flow/bump_map.tcl flow/bumps.tcl
-	tclsh flow/bump_map.tcl $(OUT)/floorplan.def $@
+BUMPS_HASH := $(call hash_chain,$(FLOORPLAN_HASH),flow/bump_map.tcl flow/bumps.tcl)
+bumps: $(STAMPS)/bumps.$(BUMPS_HASH)
+$(STAMPS)/bumps.$(BUMPS_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	@rm -f $(STAMPS)/bumps.*
+	tclsh flow/bump_map.tcl $(OUT)/floorplan.def $(OUT)/pimc_bumps.csv
+	touch $@
 
 # LAYOUT PICTURE
-picture: runs/pimc_place.png
-runs/pimc_place.png: $(STAMPS)/place.$(PLACE_HASH) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(OUT)/place.def PIMC_IMAGE=$(abspath $@) openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# The picture is committed in runs/ with the records that show it.
+PICTURE_HASH := $(call hash_chain,$(PLACE_HASH),flow/picture.tcl)
+picture: $(STAMPS)/picture.$(PICTURE_HASH)
+$(STAMPS)/picture.$(PICTURE_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	@rm -f $(STAMPS)/picture.*
+	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(OUT)/place.def PIMC_IMAGE=$(abspath runs/pimc_place.png) \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	touch $@
 
 # CHECKS
 check: check-floorplan check-m7
