@@ -171,8 +171,10 @@ instead, and we use it only for trials and the bad input.
 Results
 -------
 
-Runs of this session. The RTL was at ``d0a60fb`` for the full-block
-synthesis. Other inputs are named with their state.
+The main input is the flow's own run of 23:15 (synthesis of the RTL at
+``c24427a``, then floorplan, grid, scan swap, placement and stitch), copied
+to ``build/checks/flow_run/`` so that later runs of the flow do not change
+it under the checks. Trial inputs are named with their state.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +182,21 @@ synthesis. Other inputs are named with their state.
    * - check
      - input
      - result
+   * - utilisation
+     - flow run, ``place.def``
+     - PASS, 60.3%
+   * - SLVT share
+     - flow run, ``place.def``
+     - PASS, 6.7% (7,410 of 110,731)
+   * - placed size
+     - flow run, ``place.def``
+     - FAIL, 110,731 cells, +121.5% against 50,000, over the ceiling of 100,000
+   * - scan shift
+     - flow run, netlist from ``place.def``
+     - PASS, 8 chains, 17,413 flops (chains 0 to 6 of 2,477 to 2,479, chain 7 of 72), all lengths as reported
+   * - four-state reset
+     - flow run, netlist from ``place.def``
+     - PASS, 6 of 9 outputs X before the reset, all known after
    * - equivalence, functional
      - peripheral-only netlist (2,775 cells), synthesised here from the RTL before the engine was added
      - PASS in about 1 s
@@ -334,3 +351,14 @@ one of them:
   written as AND and OR. Written with kit cells (two INVx1 and one
   AO22x1 instantiated in the module) it is kept as written, which
   removes the path. That change belongs to the RTL and is open.
+
+On the whole block (``make`` after run 5 of ``place_trial.rst``) sign-off's
+``grid`` (7 items) and ``macros`` (11 items) pass on the placed DEF, and
+``crossings`` passes 9 of 10 items. The one failure is still the reset
+item, now through both reset pins:
+
+.. code-block:: text
+
+   fail reset/rst_core_n: rst_core_n reaches u_basis.u_gate.u_icg.ENA, which is no flip-flop,
+        rst_core_n reaches u_engine.g_lane[0].u_lane.u_ckpt.u_rgate.u_icg.ENA, which is no flip-flop,
+        ... and 15409 more

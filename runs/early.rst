@@ -68,8 +68,18 @@ Later runs
      - pass
      - pass
      - 582 s
+   * - whole block, ``make early`` after run 5
+     - 110,731
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - 358 s
 
-Both end in ``SIGNOFF PARTIAL`` with every judged check passed. Two
+All three end in ``SIGNOFF PARTIAL`` with every judged check passed. The
+last one ran on the placement that ``make early`` rebuilt after an RTL
+commit, so its cell count differs from run 5. Two
 notes stay: the reset pins are timed by ``set_max_delay`` alone, as
 intended, and ``design.json`` lists ``flow/pimc_shift.sdc`` as a flow
 SDC beside the functional one, which the main mode does not read.
