@@ -31,7 +31,7 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
    * - unit
      - function
      - planned cells
-     - first synthesis
+     - synthesis
    * - stream inputs
      - two downlink inputs and the uplink input, each an input register behind a registered ``tready``
      - 0.5k
@@ -43,19 +43,19 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
    * - basis generator
      - one time-shared pipelined complex multiplier forming six products per sample, shift and saturation to 18-bit I/Q
      - 3.5k
-     - 5.0k
+     - 3.6k
    * - regressor window
      - 3 channels x (TAPS + 1) complex 18-bit words in flops, and a checkpoint copy
      - 4k
-     - 4.5k
+     - 4.4k
    * - lanes 0 to LANES-1
      - one complex multiply-accumulate per cycle each, the lane's slice of predictors and weights in two 64x64 1R1W memories, its gain slice in flops, a neighbour link to lane j+1
      - 4 x 7.5k, 8 macros
-     - 4 x 16.1k
+     - 4 x 12.4k
    * - scalar unit
      - adder tree over the lane sums, pipelined multipliers, normaliser, reciprocal, energies and gamma
      - 6k
-     - 53.8k
+     - 35.9k
    * - sequencer
      - the static per-sample schedule of lane and scalar operations
      - 1.5k
@@ -63,7 +63,7 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
    * - stability monitor, rescue sequencer and sample controller
      - per-sample checks, excitation and power windows, checkpoint commit, rollback, cold restart, event log, pairing and paired reads
      - 2k
-     - 3.3k
+     - 3.4k
    * - output stage
      - ``sat16(ul_in - estimate)`` at a fixed latency of 3 cycles
      - 0.8k
@@ -71,7 +71,7 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
    * - ring node and register file
      - 8-bit register ring on ``clk_ring``, a request and acknowledge crossing, registers on ``clk_core``
      - 2k
-     - 1.5k
+     - 1.4k
    * - memory BIST
      - one March C- controller on ``clk_core`` for all ten macros
      - 1.5k
@@ -79,25 +79,22 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
    * - clocks, resets, test
      - clock gate, clock mux, synchroniser and reset synchroniser wrappers
      - 0.3k
-     - 0.8k
+     - 0.7k
    * - total
      -
      - 52k
-     - 136.4k
+     - 103.1k
 
 Placement adds the clock tree and setup and hold repair to the synthesised
 count. About 700 macro data inputs need hold buffers at the fast corner, so
 at the planned sizes ``LANES`` = 4 would land at 56k to 58k placed cells and
 ``LANES`` = 3 near 50k.
 
-The first synthesis of the whole block (the run record *Synthesis: cells
-per unit*, at ``LANES`` = 4) gave 136,397 cells, 2.6 times the plan. The
-lanes are twice their planned size and the scalar unit nine times, and the
-block placed at 152,582 cells, above the specification's ceiling of 100,000.
-A later synthesis of the engine alone (*Filter engine*, section Size and
-timing) gives 94,000 cells at ``LANES`` = 4, about 13k per lane and 35k for
-the scalar unit, and 80,100 at ``LANES`` = 3. The lane and scalar unit sizes
-must come down further before ``LANES`` is fixed from the counts. Until then the outline, bump and IR figures below are
+The synthesis column is the run record *Synthesis: cells per unit* at
+``LANES`` = 4. The block is twice its planned size, with each lane at 12,400
+cells and the scalar unit six times its plan, and it placed at 111,238
+cells, above the specification's ceiling of 100,000. The lane and scalar
+unit sizes must come down before ``LANES`` is fixed from the counts. Until then the outline, bump and IR figures below are
 derived for the planned 50,000 placed cells.
 
 Widths and formats
@@ -740,8 +737,8 @@ about 164 x 118 um, section Derived sizes and margins) this gives
      - 2
 
 so VDD has four bumps and VSS two, and the rails are budgeted separately.
-The placement trial at the first synthesis's size (a die of 244 x 176 um)
-had 9 VDD and 6 VSS bumps.
+The placement of the present netlist (a die of 217 x 157 um) has 6 VDD and
+6 VSS bumps.
 
 - Each bump is a block supply pin on M9, about 20 um square, built from M9
   straps no wider than the layer's 2 um maximum. Sign-off feeds each net
@@ -794,8 +791,8 @@ with a width to height of 1.4.
      - value
    * - macro area, 2 x 8.36 x 42.0 + 8 x 8.36 x 28.0
      - 2,575 um^2
-   * - mean cell area, first synthesis (19,632 um^2 over 136,397 cells)
-     - 0.144 um^2
+   * - mean cell area of the synthesised block (14,931 um^2 over 103,083 cells)
+     - 0.145 um^2
    * - cell area at 50,000 cells
      - about 7,200 um^2
    * - core area, (cells + macros) / 0.54
