@@ -141,6 +141,8 @@ tracks start 16 nm from the block's die origin, and the tracks at
 - The chip level must not route anything but its reserved buses on those
   tracks over the block. The other two of every three tracks belong to the
   block.
+- A routing trial of the present floorplan (run record *Routing trial:
+  memory pins and the M7 reservation*) left every reserved track empty.
 
 Test
 ----
