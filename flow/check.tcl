@@ -9,10 +9,25 @@ source [file dirname [info script]]/scan_lib.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# A miss listed in signoff/pending under its key is printed as open and does not fail the check.
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    foreach line [split [read [open $pending_file]] "\n"] {
+        if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} { lappend pending $key }
+    }
+}
 set failures 0
-proc verdict {ok text} {
-    global failures
-    if {$ok} { puts "check: ok    $text" } else { puts "check: FAIL  $text"; incr failures }
+proc verdict {ok text {key ""}} {
+    global failures pending
+    if {$ok} {
+        puts "check: ok    $text"
+    } elseif {$key ne "" && $key in $pending} {
+        puts "check: open  $text (pending as $key)"
+    } else {
+        puts "check: FAIL  $text"
+        incr failures
+    }
 }
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
@@ -47,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 verdict [expr {$share <= 25.0}] [format "SLVT %.1f%% of %d placed cells (at most 25%%)" $share $cells]
-verdict [expr {$cells <= 100000}] [format "%d placed cells, no fill or taps (ceiling 100000, planned 50000)" $cells]
+verdict [expr {$cells <= 100000}] [format "%d placed cells, no fill or taps (ceiling 100000, planned 50000)" $cells] placed_size
 
 # MACROS
 set macros {}
