@@ -1,6 +1,3 @@
-# The flow of the pimc block. Stages re-run when the content of their inputs changes:
-# each stage's stamp is named after a hash of its inputs and of the stage before it.
-# Every stage holds a lock on the build folder, so two make runs in one checkout never write a stage's files at once.
 include flow/config.mk
 include tools/tools.mk
 include tools/checks.mk
@@ -25,6 +22,10 @@ ifeq ($(DESIGN_FILES),)
 $(error design.json lists no RTL files)
 endif
 
+# STAGE HASHES
+# A stage re-runs when the content of its inputs changes, because its stamp is named after a hash of its inputs
+# and of the stage before it. Every stage holds a lock on the build folder, so two make runs in one
+# checkout never write a stage's files at once.
 hash_files = $(shell cat $(1) | sha256sum | cut -c1-16)
 hash_chain = $(shell echo $(1) $(call hash_files,$(2)) | sha256sum | cut -c1-16)
 

@@ -1,4 +1,4 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets; prints check: PASS or check: FAIL.
+# Usage: PIMC_DEF=LAYOUT.def openroad -exit flow/check.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              fakeram7_256x32.lef fakeregfile_64x64.lef} {

@@ -1,6 +1,6 @@
 # SYNTHESIS
 SYNTH_THREADS := 4
-# Parameter overrides for the top, as NAME=VALUE words; LANES keeps the RTL's own default while empty.
+# Parameter overrides for the top as NAME=VALUE words. While it is empty, LANES keeps the RTL's own default.
 SYNTH_PARAMETERS :=
 
 # FLOORPLAN

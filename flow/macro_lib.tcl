@@ -1,5 +1,4 @@
 # Usage: tclsh flow/macro_lib.tcl IN.lib OUT.lib
-# Drops every internal_power group and keeps all other groups, timing arcs included, line for line.
 lassign $argv in_file out_file
 
 set in [open $in_file r]

@@ -89,7 +89,7 @@ add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
 # BUMP PINS
-# Each bump becomes one pin shape set on M9: the straps of its net inside the 20 um pad.
+# Each bump becomes one pin made of the M9 straps of its net inside the 20 um pad.
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]

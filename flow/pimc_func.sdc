@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Functional mode: the clock muxes pass clk_core and clk_ring, and the reset synchronisers are not bypassed.
+# In functional mode the clock muxes pass clk_core and clk_ring and the reset synchronisers are not bypassed.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, so the clock gates follow their functional enables and the scan data inputs are idle.
 set_case_analysis 0 [get_ports scan_en]
@@ -63,7 +63,7 @@ set_max_delay 1085 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # CORE AND RING CROSSINGS
-# clk_core and clk_ring are asynchronous. Every crossing is a synchronised request, acknowledge or interrupt, or ring data held stable while the request is high, so one core period bounds each path and keeps the held data settled before the three-stage request synchroniser can see the request.
+# clk_core and clk_ring are asynchronous. Every crossing is a synchronised request, acknowledge or interrupt, or ring data held stable while the request is high, so one core period bounds each path and keeps the held data settled before the three-stage request synchroniser can see the request. The clocks get no clock groups, which would drop these bounds.
 set_max_delay 1085 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 1085 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The captured value is resolved by the synchroniser stages, not by a hold check between unrelated edges.

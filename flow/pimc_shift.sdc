@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode: both clock muxes select clk_scan, and the reset synchronisers pass the reset pins straight through.
+# In shift mode both clock muxes select clk_scan and the reset synchronisers pass the reset pins straight through.
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input and every clock gate is forced open by its test enable.
 set_case_analysis 1 [get_ports scan_en]

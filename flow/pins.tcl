@@ -1,5 +1,4 @@
 # PINS
-# West: downlink carriers below the alignment memories, carrier 0 above carrier 1.
 proc names {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -9,20 +8,22 @@ proc names {patterns} {
     }
     return [lsort -dictionary -unique $found]
 }
+
+# Downlink carriers on the west edge below the alignment memories, carrier 0 above carrier 1
 set west_top [expr {$align_bottom - 1.0}]
 set west_bottom [expr {$core_bottom + 1.0}]
 set west_middle [expr {($west_top + $west_bottom) / 2}]
 set_io_pin_constraint -pin_names [names {dl0_*}] -region left:$west_middle-$west_top -group -order
 set_io_pin_constraint -pin_names [names {dl1_*}] -region left:$west_bottom-$west_middle -group -order
 
-# East: uplink in above uplink out, below the lane memory row.
+# Uplink on the east edge below the lane memory row, input above output
 set east_top [expr {$lane_row_bottom - 1.0}]
 set east_bottom [expr {$core_bottom + 1.0}]
 set east_middle [expr {($east_top + $east_bottom) / 2}]
 set_io_pin_constraint -pin_names [names {ul_in_*}] -region right:$east_middle-$east_top -group -order
 set_io_pin_constraint -pin_names [names {ul_out_*}] -region right:$east_bottom-$east_middle -group -order
 
-# South, west to east: scan inputs and test controls, core clock and reset, register ring and interrupt, ring clock and reset, scan outputs.
+# South edge from west to east with scan inputs and test controls, core clock and reset, ring and interrupt, ring clock and reset, scan outputs
 set width [expr {$core_right - $core_left}]
 proc south {from to} {
     upvar core_left left width width

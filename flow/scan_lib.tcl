@@ -92,7 +92,7 @@ proc data_loads {net {gates 0}} {
     return $loads
 }
 
-# The stages of a synchroniser from its first stage: each stage's output reaches the next one's D alone.
+# The stages of a synchroniser from its first stage, where each stage's output reaches the next one's D alone.
 proc sync_group {first} {
     global domain
     set group [list $first]

@@ -1,5 +1,5 @@
 # SCAN STITCH
-# Eight chains by location: the ring flops make the last chain, the core flops are cut into seven strips by x.
+# Eight chains by location. The ring flops make the last chain and the core flops are cut into seven strips by x.
 # Each strip runs up its west half and down its east half, so it starts and ends near the south scan pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,7 +36,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders elements up the west half of a strip and down its east half; an element is placed by its first flop.
+# Orders elements up the west half of a strip and down its east half, each element taken at its first flop.
 proc u_order {elements} {
     set by_x [lsort -integer -index 1 [lmap element $elements { list $element [lindex [centre [lindex $element 0]] 0] }]]
     set half [expr {[llength $by_x] / 2}]

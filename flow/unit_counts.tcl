@@ -1,5 +1,4 @@
 # Usage: tclsh flow/unit_counts.tcl NETLIST.v
-# Counts the cells of a flat netlist by the first level of their instance names (second level too for the largest units).
 set in [open [lindex $argv 0]]
 set total 0
 array set level1 {}

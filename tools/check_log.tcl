@@ -1,5 +1,4 @@
 # Usage: tclsh tools/check_log.tcl LOG
-# Fails where the place-and-route log shows a constraint that matched nothing or an error.
 set log [lindex $argv 0]
 set patterns {
     {\[WARNING STA-\d+\].*(not found|does nothing|there is no clock)}

@@ -1,4 +1,4 @@
-# Arguments: top, file list, SDC, output folder, thread count, parameter overrides (name=value ...)
+# Usage: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR THREADS [NAME=VALUE ...]
 lassign $argv top file_list sdc_file out_dir threads
 set params [lrange $argv 5 end]
 
@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # LIBRARIES
-# LVT comes first, so it sets the units and gives the flops and tie cells; SLVT is only offered for late paths.
+# LVT comes first, so it sets the units and gives the flops and tie cells. SLVT is offered for late paths.
 foreach vt {LVT SLVT} {
     read_liberty [list \
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \

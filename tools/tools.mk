@@ -1,5 +1,3 @@
-# Tool commands for the root Makefile. Nothing outside tools/ names a tool.
-
 # SYNTHESIS
 # $(call synthesise,TOP,FILE_LIST,SDC,OUT_DIR,THREADS,PARAMETERS)
 SYNTH_SCRIPT := tools/synth.tcl
