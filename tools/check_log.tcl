@@ -2,6 +2,7 @@
 set log [lindex $argv 0]
 set patterns {
     {\[WARNING STA-\d+\].*(not found|does nothing|there is no clock)}
+    {\[SDC-002\]}
     {\[ERROR }
 }
 set found 0

@@ -13,5 +13,5 @@ PNR_VERSION = laypnr -version
 export PIMC_PLACE_HOOK := $(abspath tools/hooks/place.tcl)
 
 # LOG CHECKS
-# $(call check_pnr_log,LOG) fails on a constraint that matched nothing.
-check_pnr_log = tclsh tools/check_log.tcl $(1)
+# $(call check_log,LOG) fails on a constraint that matched nothing, in a synthesis or a layout log.
+check_log = tclsh tools/check_log.tcl $(1)
