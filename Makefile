@@ -47,6 +47,7 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 	@rm -f $(STAMPS)/synth.*
 	printf '%s\n' $(abspath $(DESIGN_FILES)) > $(OUT)/synth/files.txt
 	flock $(OUT)/.lock $(call synthesise,pimc,$(OUT)/synth/files.txt,flow/pimc_func.sdc,$(OUT)/synth,$(SYNTH_THREADS),$(SYNTH_PARAMETERS)) > $(LOGS)/synth.log 2>&1
+	$(call check_log,$(LOGS)/synth.log)
 	tclsh flow/unit_counts.tcl $(OUT)/synth/pimc.v > $(OUT)/synth/unit_counts.txt
 	cat $(OUT)/synth/unit_counts.txt
 	touch $@
@@ -59,7 +60,7 @@ $(STAMPS)/$(1).$(2): $(3)
 	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/reports
 	@rm -f $(STAMPS)/$(1).*
 	flock $(OUT)/.lock $$(call pnr,flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
-	$$(call check_pnr_log,$(LOGS)/$(1).log)
+	$$(call check_log,$(LOGS)/$(1).log)
 	touch $$@
 $(1): $(STAMPS)/$(1).$(2)
 endef
