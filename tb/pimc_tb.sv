@@ -1007,6 +1007,17 @@ module pimc_tb;
         fail("no response while another frame passed");
     end
     ring.expect_quiet("after a passing frame");
+
+    // a frame that arrives while the response leaves is dropped
+    fork
+      ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "read with a frame arriving during its response");
+      begin
+        wait (ring.rx_count == 1);
+        ring.send_frame({1'b1, 1'b1, 6'd2, 8'h44, 16'h7E81}, stamp, last_stamp);
+      end
+    join
+    ring_edges(6);
+    ring.expect_quiet("after a frame sent into a response");
   endtask
 
   // RW1C bits, the interrupt, the counters and the event records, on workload traffic.
@@ -1202,6 +1213,23 @@ module pimc_tb;
 
     test_reset_handshake();
     test_ring_in_core_reset();
+    test_frame_in_ring_reset();
+  endtask
+
+  // A frame that arrives while the node is in reset is lost.
+  task automatic test_frame_in_ring_reset();
+    int first_stamp;
+    int last_stamp;
+    rst_ring_n = 1'b0;
+    ring.lenient = 1;
+    ring_edges(1);
+    ring.send_frame({1'b1, 1'b0, 6'd2, 8'h21, 16'h0F0F}, first_stamp, last_stamp);
+    ring_edges(2);
+    rst_ring_n = 1'b1;
+    ring_recover();
+    ring_edges(6);
+    ring.expect_quiet("after a frame sent in ring reset");
+    ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "after a frame sent in ring reset");
   endtask
 
   // With the core held in reset the node still forwards frames and answers its own requests with status 1.
