@@ -3,8 +3,8 @@ Verification of the PIM canceller
 
 The top-level testbench ``pimc_tb`` drives ``pimc`` only at its ports and
 judges it against *Interface of the PIM canceller* and the expected outputs
-of the reference model. It was written from those documents and from the
-case format in ``tests/cases/README.rst``, without reference to the RTL. The
+of the reference model. Every expected value comes from those documents and
+from the case format in ``tests/cases/README.rst``, never from the RTL. The
 same bench runs in Verilator (``--binary --timing``) and in the simulator
 named in ``tools/README.rst``.
 
@@ -32,8 +32,8 @@ Testbench
 
 ``clk_core`` takes its period from ``+period_ns`` (1.085 ns by default).
 ``clk_ring`` and ``clk_scan`` run at 10 ns, started 3.7 ns and 1.3 ns after
-time 0, so the ring edges walk across the core cycle. ``test_mode`` and
-``scan_en`` stay at 0. Stimulus changes at falling edges and the monitors
+time 0, so the ring edges walk across the core cycle. ``scan_en`` stays at 0,
+and ``test_mode`` is 0 except in one step of the ring run. Stimulus changes at falling edges and the monitors
 sample at rising edges, so no race with gated clocks inside the device can
 move a transfer.
 
@@ -242,11 +242,12 @@ fixed in the RTL:
   interface gives 16.
 
 Intervals are counted as for the latency, from the transfer edge to the first
-edge at which the signal is sampled high. The resets run ended its handshake
-sweeps with both outcomes reached (10 of 32 ring resets kept the old value and
-22 took the new one; 57 of 150 core resets were answered with status 0 and 93
-with status 1), and the IRQ sweep of the ring run fell 17 times before and 7
-times after the event.
+edge at which the signal is sampled high.
+
+Both handshake sweeps of the resets run reached both outcomes. Of the 32 ring
+resets, 10 left the old value and 22 the new one. Of the 150 core resets, 57
+were answered with status 0 and 93 with status 1. The IRQ sweep of the ring
+run left the bit set 17 times and cleared it 7 times.
 
 Every run also passed from a random start (``+verilator+rand+reset+2``) and
 from all ones (``+verilator+rand+reset+1``). Mutants, coverage and the

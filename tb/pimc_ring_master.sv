@@ -10,10 +10,9 @@ module pimc_ring_master
   input  logic       ring_out_frame
 );
 
-  int cycle = 0;           // clk_ring edges seen by the monitor
-  bit lenient = 0;         // a reset may cut frames: note, do not fail
-  int response_max = 0;    // longest request-to-response time seen, in clk_ring cycles
-  int response_limit = RING_RESPONSE_TIME;
+  int cycle = 0;                            // clk_ring edges seen by the monitor
+  bit lenient = 0;                          // set while a reset may cut frames, which are then not judged
+  int response_limit = RING_RESPONSE_TIME;  // clk_ring cycles from request byte 3 to response byte 0
 
   logic [31:0] frame_word[$];
   int          frame_stamp[$];
@@ -170,8 +169,6 @@ module pimc_ring_master
     response = frame_word.pop_front();
     response_stamp = frame_stamp.pop_front();
     if (!lenient) begin
-      if (response_stamp - last_stamp > response_max)
-        response_max = response_stamp - last_stamp;
       if (response_stamp - last_stamp > response_limit)
         fail_rule("ring response time", $sformatf("ring: response byte 0 %0d cycles after request byte 3",
                                                   response_stamp - last_stamp));
