@@ -126,10 +126,10 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
     +test=workload +seed=1
     +test=back_to_back +seed=2
     +test=delay_limits +seed=3
-    +test=rollback +case=rollback,repeat +seed=4
+    +test=rollback +case=rollback,repeat +replay +seed=4
     +test=power_window +seed=5
     +test=muted +seed=6
-    +test=stopped +seed=7
+    +test=stopped +replay +seed=7
     +test=overrun +seed=8
     +test=ring +seed=9
     +test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
@@ -153,7 +153,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - ``DELAY0`` = 2 and ``DELAY1`` = 255 with a lead of 256. Samples are offered every 120 cycles, and the downlink word of sample n goes out at cycle ``(7 n + 37 k) mod 112`` of the period for carrier k, so the phase at delay 2 steps through the whole update.
      - DR-5, DR-17
    * - ``rollback``
-     - The ``rollback`` case (inject before sample 200, one rollback, restore hold, ``EVENT_*``, ``IRQ`` and ``CAUSE`` clearing), then the ``repeat`` case (second inject inside ``REPEAT_WINDOW``, cold restart with ``CAUSE.repeat``).
+     - The ``rollback`` case (inject before sample 200, one rollback, restore hold, ``EVENT_*``, ``IRQ`` and ``CAUSE`` clearing), then the ``repeat`` case (second inject inside ``REPEAT_WINDOW``, cold restart with ``CAUSE.repeat``). Each case is played a second time after the enable check, without a reset, and must give the same outputs, because a new enable starts the filter cold and pairs again.
      - DR-3, DR-16
    * - ``power_window``
      - ``POWER_LIMIT`` = 0 before sample 300: the armed power window trips once and restarts cold with ``CAUSE`` bit 5.
@@ -162,7 +162,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - Carrier 1 sends zero words 216 to 515 with ``EXC_THRESHOLD`` = 0x0800: freeze without interrupt, weights kept, predictor re-init when the carrier returns.
      - DR-4, DR-14
    * - ``stopped``
-     - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt.
+     - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt. The case is then played a second time after a new enable, without a reset, which shows that no underrun state outlives the enable.
      - DR-5, DR-15
    * - ``overrun``
      - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept.
@@ -195,6 +195,8 @@ Plusargs
      - the model cases to play, in order, each from a reset
    * - ``+samples=N``
      - plays only the first N samples of each case
+   * - ``+replay``
+     - after the enable check, clears ``CAUSE`` and ``IRQ`` and plays each case again without a reset
    * - ``+seed=N``
      - seed of the bench's own random numbers (gaps, phases, backpressure, reset points)
    * - ``+watchdog_us=N``

@@ -126,6 +126,7 @@ module pimc_tb;
   string       test_name = "workload";
   int          seed = 1;
   int          sample_limit = 0;          // 0 plays every sample of a case
+  bit          replay = 0;                // play each case a second time after a new enable
   logic [31:0] random_state = 32'h1;
 
   bit back_to_back = 0;                   // next uplink sample waits with tvalid high
@@ -798,6 +799,12 @@ module pimc_tb;
       play_case(name);
       if (!aborted)
         check_enable_clears();
+      if (!aborted && replay) begin
+        ring.write_reg(REG_CAUSE, 16'hFFFF);
+        ring.write_reg(REG_IRQ, 16'hFFFF);
+        $display("case %s: played again after a new enable, without a reset", name);
+        play_case(name);
+      end
     end
   endtask
 
@@ -1526,6 +1533,7 @@ module pimc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("samples=%d", sample_limit));
+    replay = $test$plusargs("replay");
     random_state = seed_state(seed, 0);
     ul_sink.random_state = seed_state(seed, 1);
     $display("pimc_tb: test %s, seed %0d, clk_core period %.3f ns", test_name, seed, period_ns);
