@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesised cells and the macros at 54% and has a width to height of 1.4.
+# The core holds the synthesised cells and the macros at CORE_UTILISATION, with a width to height of CORE_ASPECT.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,7 +26,8 @@ set row_height 0.270
 set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILISATION)}]
 set core_width [expr {$site_width * round(sqrt($core_target * $::env(CORE_ASPECT)) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
-# The margin gives the edge pins room outside the macros that sit on the core edge.
+# A margin of eight rows keeps the rows on the platform's M2 track pattern and gives the edge pins room
+# outside the memories that sit on the core edge.
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
