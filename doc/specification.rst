@@ -565,7 +565,7 @@ core reset through its synchroniser and drop a raised request before the
 core leaves reset, otherwise the core would take that request after the
 release and perform an access that the ring has already failed. The request
 synchroniser in the core is held in reset meanwhile, so it cannot pass the
-request early. The deepest core pipelines (the 24-stage basis multiplier, the
+request early. The deepest core pipelines (the 21-cycle basis generator, the
 lane pipelines and the 120-cycle sample schedule) add nothing, because every
 stage resets at the same edge and no pipeline restarts on its own after the
 release.
@@ -642,7 +642,8 @@ flops.
 - The scan ports stand in the RTL with ``scan_out`` tied low and are
   reported as inserted.
 
-A simulation shifts a pattern through every chain on the final netlist.
+A scan shift simulation through every chain on the final netlist is part of
+sign-off.
 
 Memory BIST
 -----------
