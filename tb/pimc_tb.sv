@@ -800,6 +800,10 @@ module pimc_tb;
       if (!aborted)
         check_enable_clears();
       if (!aborted && replay) begin
+        // A case leaves the registers that its scenario wrote, so every one goes back to its reset value.
+        for (int i = 0; i < REGISTER_COUNT; i++)
+          if (register_mask(register_addr(i)) != 16'h0 && register_addr(i) != REG_CTRL)
+            ring.write_reg(register_addr(i), register_reset(register_addr(i)));
         ring.write_reg(REG_CAUSE, 16'hFFFF);
         ring.write_reg(REG_IRQ, 16'hFFFF);
         $display("case %s: played again after a new enable, without a reset", name);
