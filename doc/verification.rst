@@ -196,7 +196,7 @@ Plusargs
    * - ``+samples=N``
      - plays only the first N samples of each case
    * - ``+replay``
-     - after the enable check, clears ``CAUSE`` and ``IRQ`` and plays each case again without a reset
+     - after the enable check, writes every configuration register with its reset value, clears ``CAUSE`` and ``IRQ``, and plays each case again without a reset
    * - ``+seed=N``
      - seed of the bench's own random numbers (gaps, phases, backpressure, reset points)
    * - ``+watchdog_us=N``
