@@ -83,3 +83,11 @@ commit, so its cell count differs from run 5. Two
 notes stay: the reset pins are timed by ``set_max_delay`` alone, as
 intended, and ``design.json`` lists ``flow/pimc_shift.sdc`` as a flow
 SDC beside the functional one, which the main mode does not read.
+
+In CI
+-----
+
+``make ci-flow`` runs synthesis, the four layout stages, ``make check``
+and this early run. From a changed RTL it took 7 minutes (6 of them in
+the early run) and ended in ``SIGNOFF PARTIAL`` with all five judged
+checks passed.
