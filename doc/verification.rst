@@ -211,9 +211,9 @@ Status
 ------
 
 We ran all twelve runs with ``signoff run --only design,bench`` (Verilator)
-and in the simulator on the RTL of commit 9d12642 and the cases then in
-``tests/cases``. Every run passes in both, and both print the same lines. The
-twelve runs take about 5 s together in Verilator.
+and in the simulator on commit 371e92b (RTL of 4a31558, cases of 46d18d9).
+Every run passes in both, and both print the same lines. The twelve runs
+take about 5 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
