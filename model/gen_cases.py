@@ -17,7 +17,7 @@ from pimc_model import (  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-LANES = 4
+LANES = 3
 TAPS = LANES + 1
 
 SAMPLE_RATE_MHZ = 7.68

@@ -1,6 +1,6 @@
 // Uplink passive-intermodulation canceller, top level.
 module pimc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
