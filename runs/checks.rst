@@ -318,6 +318,12 @@ also fails if a DEF routing track lies on a reserved track.
 Floorplan and scan
 ~~~~~~~~~~~~~~~~~~
 
+On the placement of the CI run in ``early.rst`` the script passes, with
+the placed size printed as open because ``signoff/pending`` lists it.
+The scan enable reaches 18,453 pins through a tree that repair builds
+with a fanout bound of 32. It spreads over the die and is 26 buffers
+deep at its longest branch, far inside the 10 ns shift period.
+
 On the placement of run 1 the script fails only on the placed size
 (156,140 cells against the ceiling of 100,000). With the orientation of
 ``u_line0.u_sram.u_macro`` changed from MY to R0 in a copy of the DEF it
