@@ -2,9 +2,7 @@
 // AXI4-Stream source of the testbench, sending queued words in order.
 module pimc_stream_source
   import pimc_tb_pkg::*;
-#(
-  parameter string NAME = "source"
-) (
+(
   input  logic        clk,
   output logic [31:0] tdata,
   output logic        tvalid,
@@ -12,10 +10,8 @@ module pimc_stream_source
 );
 
   logic [31:0] pending[$];
-  int burst_limit = MAX_DOWNLINK_BURST;   // transfers in a row before one idle cycle; 0 for no limit
+  int burst_limit = MAX_DOWNLINK_BURST;   // transfers in a row before one idle cycle
   int sent = 0;                           // transfers since the last clear
-  int last_transfer = 0;                  // core cycle of the last transfer
-  int cycle = 0;
 
   int  run = 0;
   bit  stalled = 0;
@@ -27,13 +23,11 @@ module pimc_stream_source
 
   // The data of a stalled transfer must hold, so only an idle or accepted source picks the next word.
   always @(posedge clk) begin
-    cycle = cycle + 1;
     stalled = 0;
     if (tvalid === 1'b1 && tready === 1'b1) begin
       void'(pending.pop_front());
       sent++;
       run++;
-      last_transfer = cycle;
     end else if (tvalid === 1'b1) begin
       stalled = 1;
     end else begin
@@ -43,7 +37,7 @@ module pimc_stream_source
 
   always @(negedge clk) begin
     if (!stalled) begin
-      if (pending.size() != 0 && (burst_limit == 0 || run < burst_limit)) begin
+      if (pending.size() != 0 && run < burst_limit) begin
         tvalid = 1'b1;
         tdata = pending[0];
       end else begin

@@ -94,21 +94,21 @@ module pimc_tb;
     .ring_out_frame (ring_out_frame)
   );
 
-  pimc_stream_source #(.NAME("dl0")) dl0_source (
+  pimc_stream_source dl0_source (
     .clk    (clk_core),
     .tdata  (dl0_tdata),
     .tvalid (dl0_tvalid),
     .tready (dl0_tready)
   );
 
-  pimc_stream_source #(.NAME("dl1")) dl1_source (
+  pimc_stream_source dl1_source (
     .clk    (clk_core),
     .tdata  (dl1_tdata),
     .tvalid (dl1_tvalid),
     .tready (dl1_tready)
   );
 
-  pimc_stream_source #(.NAME("ul_in")) ul_source (
+  pimc_stream_source ul_source (
     .clk    (clk_core),
     .tdata  (ul_in_tdata),
     .tvalid (ul_in_tvalid),
@@ -846,7 +846,7 @@ module pimc_tb;
     logic [15:0] patterns[5] = '{16'hFFFF, 16'h0000, 16'h5A5A, 16'hA5A5, 16'h0F0F};
     bit ok;
 
-    // reset values, the first access taken as soon as the node allows
+    // reset values
     for (int i = 0; i < REGISTER_COUNT; i++)
       ring.expect_reg(register_addr(i), register_reset(register_addr(i)), 16'hFFFF, "reset value");
 
@@ -888,7 +888,7 @@ module pimc_tb;
       end
     end
 
-    // every configuration register at once, so that no two decode alike
+    // all configuration registers at once
     for (int i = 0; i < REGISTER_COUNT; i++) begin
       logic [7:0] addr;
       addr = register_addr(i);
@@ -916,7 +916,7 @@ module pimc_tb;
         ring.write_reg(addr, register_reset(addr));
     end
 
-    // CTRL: adapt is stored, the command bits read 0, bist_start with enable is ignored
+    // CTRL stores adapt and ignores bist_start with enable
     ring.write_reg(REG_CTRL, CTRL_ADAPT);
     ring.expect_reg(REG_CTRL, CTRL_ADAPT, 16'hFFFF, "CTRL adapt");
     ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_BIST);
@@ -973,7 +973,7 @@ module pimc_tb;
     reset_block();
   endtask
 
-  // A second request while a response is due is dropped; a passing frame delays the response.
+  // A second request while a response is due is dropped, and a passing frame delays the response.
   task automatic test_ring_collisions();
     int first_stamp;
     int last_stamp;
@@ -1080,7 +1080,7 @@ module pimc_tb;
     if (value < 16'd57 || value > 16'd59)
       fail($sformatf("EVENT_SAMPLE %0d for an inject written before sample 56", value));
 
-    // RW1C: 0 keeps, 1 clears its own bit only
+    // RW1C writes of 0 and 1
     ring.write_reg(REG_CAUSE, 16'h0000);
     ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after writing 0");
     ring.write_reg(REG_CAUSE, 16'h0001 << CAUSE_INJECTED);
@@ -1110,7 +1110,7 @@ module pimc_tb;
   endtask
 
   // The IRQ clear is swept across the event of an injected failure. A clear whose response left before the
-  // failing sample was taken must leave IRQ at 1; one sent after that update ended must clear it.
+  // failing sample was taken must leave IRQ at 1, and one sent after that update ended must clear it.
   task automatic test_irq_race(input int first_sample);
     int sample;
     int kept;
@@ -1183,7 +1183,7 @@ module pimc_tb;
     // first access and first transfer after the reset of both
     check_first_after_core_reset();
 
-    // ring reset alone in mid-traffic: the case carries on
+    // ring reset alone in mid-traffic
     reset_block();
     setup_case(name, ok);
     if (!ok)
@@ -1201,7 +1201,7 @@ module pimc_tb;
     join
     finish_case(name);
 
-    // core reset alone in mid-traffic: defaults, disabled, then the case again from its start
+    // core reset alone in mid-traffic
     reset_block();
     setup_case(name, ok);
     fork

@@ -34,15 +34,8 @@ package pimc_tb_pkg;
   localparam logic [15:0] CTRL_RESTART = 16'h0008;
   localparam logic [15:0] CTRL_INJECT = 16'h0010;
 
-  localparam int STATE_DISABLED     = 0;
-  localparam int STATE_INITIALISING = 1;
-  localparam int STATE_RUNNING      = 2;
-  localparam int STATE_LOW_EXC      = 3;
-  localparam int STATE_RESTORING    = 4;
-  localparam int STATE_BIST         = 5;
+  localparam int STATE_BIST = 5;
 
-  localparam int CAUSE_UNDERRUN = 7;
-  localparam int CAUSE_OVERRUN  = 8;
   localparam int CAUSE_INJECTED = 10;
 
   localparam logic [1:0] RING_DONE     = 2'd0;
@@ -130,7 +123,6 @@ package pimc_tb_pkg;
   endfunction
 
   // TIMING RULES
-  localparam int MAX_UPDATE_CYCLES   = 120;
   localparam int UPLINK_LATENCY      = 3;
   localparam int MAX_DOWNLINK_BURST  = 8;
   localparam int RING_RESPONSE_LIMIT = 64;    // clk_ring cycles the master waits for a response
