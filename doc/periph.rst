@@ -329,3 +329,11 @@ Open items
   level. It stays because the wrapper's contract includes it.
 - The 257-word boundary of ``rd_overwritten`` is tested only in the unit
   bench, because the top-level cases keep clear of it.
+- A mutation run of the whole bench left three survivors in these units.
+  The middle flop of the ring reset synchroniser stuck at 0 only releases
+  the ring one cycle earlier. An inverted ``bist_addr[7]`` in the register
+  file's range check moves the 64 visited addresses from 0 to 63 to 128 to
+  191, which alias to the same words, so the March still covers every word.
+  ``test_mode`` stuck at 0 in a clock mux shows only in shift mode, which no
+  bench run uses. The scan shift simulation on the netlist covers that
+  path.
