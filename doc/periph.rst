@@ -335,5 +335,5 @@ Open items
   file's range check moves the 64 visited addresses from 0 to 63 to 128 to
   191, which alias to the same words, so the March still covers every word.
   ``test_mode`` stuck at 0 in a clock mux shows only in shift mode, which no
-  bench run uses. The scan shift simulation on the netlist covers that
-  path.
+  bench run uses. The scan shift simulation on the netlist is the check for
+  that path, and we have not run it here.
