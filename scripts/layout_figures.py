@@ -14,7 +14,7 @@ DEFAULT_LEFS = [
 DEFAULT_LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "pimc.limits.toml"
 
 # CELL CLASSES
-# Taps and the row-end cells are both TAPCELL masters in this kit; fill and decap carry no logic.
+# Taps and the row-end cells are both TAPCELL masters in this kit. Fill and decap carry no logic.
 TAP_PATTERN = re.compile(r"^TAPCELL")
 FILL_PATTERN = re.compile(r"^(FILLER|DECAP)")
 SLVT_PATTERN = re.compile(r"_ASAP7_75t_SL$")

@@ -7,7 +7,7 @@ module pimc_scan_tb;
   parameter int PATTERN_EXTRA = 256;
 
   // CLOCKS
-  // Only clk_scan runs in shift mode; the functional clocks are held low.
+  // Only clk_scan runs in shift mode, and the functional clocks are held low.
   logic clk_scan = 1'b0;
 
   initial forever #5.0 clk_scan = ~clk_scan;
