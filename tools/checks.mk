@@ -30,7 +30,7 @@ checks: equiv xcheck scan figures clock-slew
 checks-bad: equiv-bad xcheck-bad scan-bad figures-bad clock-slew-bad
 
 # NETLIST UNDER CHECK
-# The latest layout is turned back into a netlist; before the first layout the synthesised netlist stands in.
+# The latest layout is turned back into a netlist. Before the first layout the synthesised netlist stands in.
 # Each layout gets its own netlist file, named by a hash of its path, so a change of FLOW_DIR never reuses another.
 LAYOUT_NETLIST := $(CHECKS_OUT)/netlist/layout_$(shell echo $(abspath $(FLOW_LAYOUT_DEF)) | sha256sum | cut -c1-12).v
 
