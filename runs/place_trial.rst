@@ -118,12 +118,36 @@ the grid has 6 VDD and 6 VSS bump pins.
      - 6.0%
      - 60.3%
 
-``runs/pimc_place.png`` is this placement, drawn by ``make picture``
-(``flow/picture.tcl``) with cells, memories and pins only.
-
 The worst setup path ends at ``u_engine.g_lane[1].u_lane.ii[48]``, in a
 lane multiplier. The placed size is still over the specification's
 ceiling of 100,000, which is the one item ``make check`` fails.
+
+Run 6 is ``make`` on commit aa154a6, after the RTL was set to
+``LANES = 3``. The core is 197.86 x 141.21 um (202.18 x 145.53 um of
+die) for 12,993 um2 of cells and 2,107 um2 of memories, and the grid has
+6 VDD and 6 VSS bump pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - synthesis cells
+     - placed cells
+     - WNS (ps)
+     - TNS (ns)
+     - SLVT
+     - utilisation
+   * - 6
+     - 89,530
+     - 95,005
+     - +56.8
+     - 0
+     - 9.7%
+     - 59.9%
+
+``make check`` passes on it, and ``runs/pimc_place.png`` is this
+placement, drawn by ``make picture`` (``flow/picture.tcl``) with cells,
+memories and pins only.
 
 Not checked
 -----------

@@ -1,11 +1,11 @@
 Synthesis: cells per unit
 =========================
 
-The block was synthesised from commit c2c2ac9 by ``make synth``: SS
+The block was synthesised from commit c2c2ac9 by ``make synth`` with SS
 libraries, LVT and SLVT, registers kept by name and polarity, high
-effort, ``LANES = 4`` (the RTL's default). Counts are by the first level
-of the instance names in the flat netlist (``flow/unit_counts.tcl``,
-written to ``build/flow/synth/unit_counts.txt``).
+effort and ``LANES = 4`` (the RTL's default then). Counts are by the
+first level of the instance names in the flat netlist
+(``flow/unit_counts.tcl``, written to ``build/flow/synth/unit_counts.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +80,50 @@ the clock, and 136,397 cells at high effort, 127 ps short, both on paths
 inside the scalar unit (lanes 64,366 cells, scalar unit 53,786). The RTL
 changes since then brought the block to the figures above.
 
+Lane count
+----------
+
+We synthesised and placed the same RTL at each lane count (``LANES = 5``
+by a parameter override in a scratch build, the others as the RTL's
+default). The RTL was then set to ``LANES = 3`` (commit 30ce00b), and
+``make`` on commit aa154a6 gave the first row again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - synthesis cells
+     - placed cells
+     - placed WNS (ps)
+     - core (um)
+   * - 3
+     - 89,530
+     - 95,005
+     - +56.8
+     - 197.86 x 141.21
+   * - 4
+     - 103,083
+     - 111,238
+     - +38.9
+     - 213.03 x 152.28
+   * - 5
+     - 116,127
+     - 123,239
+     - +26.6
+     - 227.18 x 162.27
+
+At ``LANES = 3`` the lanes take 37,396 cells and the scalar unit 35,158.
+Each lane adds about 13,300 cells, so no lane count comes near the
+planned 50,000, and only ``LANES = 3`` stays under the specification's
+ceiling of 100,000 placed cells.
+
 Decisions
 ---------
 
-- The block is twice its planned size. Each lane is 12,400 cells against
-  7,500 planned, and the scalar unit six times its plan. By the plan's
-  rule ``LANES = 3`` would come nearest 50,000 placed instances, but at
-  about 91,000 cells it would still be far from it, so ``LANES`` stays at
-  the RTL's value until the lane and scalar sizes come down.
+- ``LANES = 3`` is the count nearest 50,000 placed instances, as the
+  plan's rule asks. The block is still about twice its planned size,
+  because each lane is 12,400 cells against 7,500 planned and the scalar
+  unit six times its plan.
 - Synthesis runs at high effort. It costs about a minute and on the first
   build took the estimate from 316 ps to 127 ps short and the placed worst
   slack from -151 ps to -73 ps (``place_trial.rst``).
