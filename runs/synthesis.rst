@@ -83,10 +83,11 @@ changes since then brought the block to the figures above.
 Lane count
 ----------
 
-We synthesised and placed the same RTL at each lane count (``LANES = 5``
-by a parameter override in a scratch build, the others as the RTL's
-default). The RTL was then set to ``LANES = 3`` (commit 30ce00b), and
-``make`` on commit aa154a6 gave the first row again.
+We synthesised and placed the RTL at three and five lanes by a
+parameter override in a scratch build, and the four-lane row is run 5 of
+``place_trial.rst``, which ran before these. The RTL was then set to
+``LANES = 3`` (commit 30ce00b), and ``make`` on commit aa154a6 gave the
+first row again, cell for cell.
 
 .. list-table::
    :header-rows: 1
