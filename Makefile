@@ -36,7 +36,7 @@ PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: ci ci-bench all synth floorplan pdn dft place libs bumps picture check check-floorplan check-m7 \
+.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture check check-floorplan check-m7 \
         early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -87,6 +87,11 @@ $(STAMPS)/bumps.$(BUMPS_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	@rm -f $(STAMPS)/bumps.*
 	tclsh flow/bump_map.tcl $(OUT)/floorplan.def $(OUT)/pimc_bumps.csv
 	touch $@
+
+# HAND-OFF VIEWS
+# The committed bump map must equal the one built from the current outline.
+handoff-bumps: $(STAMPS)/bumps.$(BUMPS_HASH)
+	cmp $(OUT)/pimc_bumps.csv views/pimc_bumps.csv
 
 # LAYOUT PICTURE
 # The picture is committed in runs/ with the records that show it.

@@ -24,6 +24,10 @@ name = "fakeregfile_64x64"
 lib = { typical = "build/flow/lib/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+[[rebuilt]]
+committed = "views/pimc_bumps.csv"
+built = "build/flow/pimc_bumps.csv"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
