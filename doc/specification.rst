@@ -10,7 +10,8 @@ these blocks, one per receive path.
 
 The block is flat, in the ASAP7 PDK, and runs its core at 921.6 MHz
 (``clk_core``, 1.085 ns), exactly 120 cycles per uplink sample at 7.68 MSPS.
-It holds about 50,000 placed cells and ten SRAM macros. What is seen at the
+It was planned at about 50,000 placed cells and ten SRAM macros, and is
+built with ``LANES`` = 3, which gives 95,005 placed cells and eight macros. What is seen at the
 ports and registers is fixed in *Interface of the PIM canceller*, and this
 document does not repeat it. The engine and the bit-exact model are
 described in *Filter engine* and *Block model and sample control*.
@@ -18,11 +19,13 @@ described in *Filter engine* and *Block model and sample control*.
 Units
 -----
 
-``LANES`` is 3 to 5 and is set from the first synthesis and placement to
-come nearest 50,000 placed cells. ``TAPS = LANES + 1`` taps per channel give
-a filter length ``L = 3 * TAPS``, and ``ceil(L / LANES)`` is 4 at every
-allowed value, so each lane holds 4 words of every vector (lane j holds
-elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
+``LANES`` is 3 to 5 and is set from synthesis and placement to come nearest
+50,000 placed cells. ``TAPS = LANES + 1`` taps per channel give a filter
+length ``L = 3 * TAPS``, and ``ceil(L / LANES)`` is 4 at every allowed value,
+so each lane holds 4 words of every vector (lane j holds elements 4j to
+4j+3). The block is built with ``LANES`` = 3, so TAPS is 4 and L is 12. The
+plan below is at ``LANES`` = 4, and the synthesis column is the run record
+*Synthesis: cells per unit* at ``LANES`` = 4, where the units were counted.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +76,7 @@ elements 4j to 4j+3). The sizes below are planned at ``LANES`` = 4.
      - 2k
      - 1.4k
    * - memory BIST
-     - one March C- controller on ``clk_core`` for all ten macros
+     - one March C- controller on ``clk_core`` for every macro
      - 1.5k
      - 0.2k
    * - clocks, resets, test
@@ -90,11 +93,33 @@ count. About 700 macro data inputs need hold buffers at the fast corner, so
 at the planned sizes ``LANES`` = 4 would land at 56k to 58k placed cells and
 ``LANES`` = 3 near 50k.
 
-The synthesis column is the run record *Synthesis: cells per unit* at
-``LANES`` = 4. The block is twice its planned size, with each lane at 12,400
-cells and the scalar unit six times its plan, and it placed at 111,238
-cells, above the specification's ceiling of 100,000. The lane and scalar
-unit sizes must come down before ``LANES`` is fixed from the counts. Until then the outline, bump and IR figures below are
+The block is twice its planned size, with each lane at about 12,400 cells
+and the scalar unit six times its plan. Each lane adds about 13,300 placed
+cells, so no lane count comes near 50,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - synthesis cells
+     - placed cells
+     - placed WNS at SS (ps)
+   * - 3
+     - 89,530
+     - 95,005
+     - +56.8
+   * - 4
+     - 103,083
+     - 111,238
+     - +38.9
+   * - 5
+     - 116,127
+     - 123,239
+     - +26.6
+
+``LANES`` = 3 is the count nearest 50,000 and the only one under the
+specification's ceiling of 100,000 placed cells, so it was chosen. The
+lanes then take 37,396 cells and the scalar unit 35,158. Until then the outline, bump and IR figures below are
 derived for the planned 50,000 placed cells.
 
 Widths and formats
@@ -315,7 +340,7 @@ Memories
      - 8.36 x 42.0
      - alignment line per carrier, one 16-bit I/Q sample per word
    * - ``fakeregfile_64x64``
-     - 8
+     - 2 per lane, 6 at ``LANES`` = 3
      - 8.36 x 28.0
      - per lane, a live memory and a checkpoint memory, one complex value per word
 
@@ -648,8 +673,8 @@ sign-off.
 Memory BIST
 -----------
 
-One March C- controller on ``clk_core`` drives a broadcast bus to all ten
-macro wrappers. The March runs the elements up w0, up r0 w1, up r1 w0, down
+One March C- controller on ``clk_core`` drives a broadcast bus to every
+macro wrapper (eight at ``LANES`` = 3). The March runs the elements up w0, up r0 w1, up r1 w0, down
 r0 w1, down r1 w0 and up r0 over 256 addresses, twice (data background 0,
 then 1). The 64-word macros ignore addresses 64 and above. Each read is
 compared in its wrapper, which keeps a sticky fail flag.
@@ -664,16 +689,16 @@ Floorplan
 
 .. code-block:: text
 
-                    north
-   +-----------------------------------------------------------+
-   |    [C0]  [L0][C1]  [L1][C2]  [L2][C3]  [L3]                |  lane memories
-   | A0 |  lane 0  |  lane 1  |  lane 2  |  lane 3  |           |
-   | A1 |======= window, gather and broadcast band =======|  out  |
-   |basis           scalar unit, sequencer               | stage |
-   |                monitor, rescue                      |       |
-   |     ring node, registers, crossings, BIST, resets, muxes     |
-   +-----------------------------------------------------------+
-     west: dl0_, dl1_     south: ring_, irq_, test, clocks     east: ul_in_, ul_out_
+                          north
+   +---------------------------------------------------+
+   |    [C0]  [L0][C1]  [L1][C2]  [L2]                 |  lane memories
+   | A0 |   lane 0   |   lane 1   |   lane 2   |       |
+   | A1 |======= window, gather, broadcast ====| out   |
+   |basis       scalar unit, sequencer         | stage |
+   |            monitor, rescue                |       |
+   |  ring node, registers, crossings, BIST, resets    |
+   +---------------------------------------------------+
+     west: dl0_, dl1_    south: ring_, irq_, test, clocks    east: ul_in_, ul_out_
 
 The floorplan follows the data flow from west to east.
 
@@ -714,8 +739,8 @@ Power grid and bumps
 Bumps stand at ``(25 + 50 i, 25 + 50 j)`` um from the lower-left corner of the
 die, VDD in even columns and VSS in odd ones, and a site is used only where
 its whole 20 um square lies on the die. The bump map is written by a script
-from the outline and handed over as a view. At the planned outline (a die of
-about 164 x 118 um, section Derived sizes and margins) this gives
+from the outline and handed over as a view. On the die of 202.18 x 145.53 um
+(section Derived sizes and margins) this gives
 
 .. list-table::
    :header-rows: 1
@@ -723,30 +748,37 @@ about 164 x 118 um, section Derived sizes and margins) this gives
    * - column
      - x (um)
      - net
-     - bumps (y = 25, 75 um)
+     - bumps (y = 25, 75, 125 um)
    * - 0
      - 25
      - VDD
-     - 2
+     - 3
    * - 1
      - 75
      - VSS
-     - 2
+     - 3
    * - 2
      - 125
      - VDD
-     - 2
+     - 3
+   * - 3
+     - 175
+     - VSS
+     - 3
 
-so VDD has four bumps and VSS two, and the rails are budgeted separately.
-The placement of the present netlist (a die of 217 x 157 um) has 6 VDD and
-6 VSS bumps.
+so each rail has six bumps. The plan's outline of about 150 x 107 um had
+only three columns and two rows, which left VSS with two bumps against four
+on VDD, and the grid and the IR allocation were first laid out for that
+case.
 
 - Each bump is a block supply pin on M9, about 20 um square, built from M9
   straps no wider than the layer's 2 um maximum. Sign-off feeds each net
   over these pins.
 - M1 and M2 carry the rails, M5 and M6 the straps. M8 and M9 carry power only
-  and are dense, with about two thirds of their width on VSS, which has half
-  the bumps.
+  and are dense. M9 carries one net under each bump column and VSS
+  elsewhere, and M8 has two VSS straps to each VDD strap. That bias was
+  needed when VSS had half the bumps, and with equal bump counts it is kept
+  as margin on VSS.
 - M7 straps lie only between reserved tracks and are single-track, 32 nm
   wide, because a wider M7 wire needs 72 nm spacing, which does not fit
   between two reserved tracks.
@@ -783,61 +815,71 @@ Derived sizes and margins
 -------------------------
 
 Outline. The core holds the cell area and the macro area at 54% utilisation
-with a width to height of 1.4.
+with a width to height of 1.4. The figures are those of the placement at
+``LANES`` = 3 (run record *Placement of the whole block*, run 6).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - macro area, 2 x 8.36 x 42.0 + 8 x 8.36 x 28.0
-     - 2,575 um^2
-   * - mean cell area of the synthesised block (14,931 um^2 over 103,083 cells)
-     - 0.145 um^2
-   * - cell area at 50,000 cells
-     - about 7,200 um^2
-   * - core area, (cells + macros) / 0.54
-     - about 18,100 um^2
-   * - core width, ``sqrt(1.4 A)``
-     - about 159 um
-   * - core height, ``sqrt(A / 1.4)``
-     - about 114 um
+   * - macro area, 2 x 8.36 x 42.0 + 6 x 8.36 x 28.0
+     - 2,107 um^2
+   * - cell area after synthesis (89,530 cells, 0.145 um^2 each)
+     - 12,993 um^2
+   * - core area A, (cells + macros) / 0.54
+     - 27,963 um^2
+   * - core width, ``sqrt(1.4 A)``, rounded to the site
+     - 197.86 um
+   * - core height, ``sqrt(A / 1.4)``, rounded to the row
+     - 141.21 um
+   * - die, with a 2.16 um margin on every side for the edge pins
+     - 202.18 x 145.53 um
 
-The floorplan script computes the outline from the synthesised area, rounds
-the width to the site and the height to the row, and adds a 2.16 um margin
-around the core for the edge pins, which gives a die of about 164 x 118 um. The outline joins the limits at RTL
-freeze.
+At the planned 50,000 cells the same rule gives a core of about
+159 x 114 um. The outline joins the limits at RTL freeze.
 
 IR drop. The requirement is 3% per rail at 1.25 times peak-workload power.
 Static drop is linear in current, so this equals 2.4% at 1.0 times, and the
 limit is set so. At the 0.7 V supply that is 16.8 mV per rail.
 
-Standard cells take about 15 to 20 mW at the peak workload and the macros
-take the fixed 11.2 mW (8 x 1.2 mW + 2 x 0.8 mW), about 30 mW or 43 mA per
-rail. VSS carries that current through two bumps (about 21 mA each) and VDD
-through four (about 11 mA each), and the farthest cell from a VSS bump is
-nearly twice as far as from a VDD bump. VSS therefore takes the larger share
-in the bumps and top metals.
+The plan put standard cells at about 15 to 20 mW at the peak workload for
+50,000 cells and the macros at a fixed 11.2 mW, about 30 mW or 43 mA per
+rail. VSS then carried that current through two bumps (about 21 mA each)
+and VDD through four (about 11 mA each), and the farthest cell from a VSS
+bump was nearly twice as far as from a VDD bump, so VSS took the larger
+share in the bumps and top metals. At ``LANES`` = 3 the macros take 8.8 mW
+(6 x 1.2 mW + 2 x 0.8 mW). Scaled by the placed cell count, the cells take
+about 30 to 40 mW, which is an estimate until the power check runs on the
+final netlist. That is about 55 to 70 mA per rail, or about 9 to 12 mA per
+bump on either rail, and the two rails now see the same bump geometry, so
+each gets the mean of the plan's two shares.
 
 .. list-table::
    :header-rows: 1
 
    * - part of the path
-     - VSS (mV)
-     - VDD (mV)
+     - plan, VSS (mV)
+     - plan, VDD (mV)
+     - ``LANES`` = 3, each rail (mV)
    * - bumps, M8 and M9
      - 10.0
      - 6.0
+     - 8.0
    * - M7 to M5
      - 3.0
      - 4.0
+     - 3.5
    * - M1 and M2 rails
      - 2.0
      - 3.0
+     - 2.5
    * - margin
      - 1.8
      - 3.8
+     - 2.8
    * - total (2.4% of 0.7 V)
+     - 16.8
      - 16.8
      - 16.8
 
