@@ -76,8 +76,8 @@ runs are named as in *Verification of the PIM canceller*.
    * - DR-12
      - Hold repair on about 700 macro inputs adds more than the 3k cells allowed between synthesis and placement, so LANES = 4 may land near 57k placed cells.
      - moderate
-     - LANES is chosen from the first synthesis and placement to come nearest 50,000 placed cells. The locked cell count stays a ceiling at twice that.
-     - cell count per unit at first synthesis, placed-size script
+     - LANES is chosen from synthesis and placement to come nearest 50,000 placed cells, and the locked cell count stays a ceiling at twice that. The lanes and scalar unit came out at twice their planned size, so LANES = 3 was chosen at 95,005 placed cells, the only count under the ceiling.
+     - run record *Synthesis: cells per unit* (LANES 3 to 5), placed-size check in ``make check``
    * - DR-13
      - Re-latching the pairing after an overrun pairs old uplink samples with current writes, which misaligns the carriers for good (10 stalled sample periods at delay 250).
      - serious

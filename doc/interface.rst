@@ -493,7 +493,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``BIST_FAIL``
      - RO
      - 0
-     - ``[9:0]`` one bit per macro: 0 and 1 the alignment lines, 2 + 2j lane j live memory, 3 + 2j lane j checkpoint memory
+     - ``[9:0]`` one bit per macro: 0 and 1 the alignment lines, 2 + 2j lane j live memory, 3 + 2j lane j checkpoint memory; bits of absent lanes read 0 (bits 8 and 9 at ``LANES`` = 3)
 
 Addresses 0x17 and 0x19 to 0xFF are unmapped. The formats of
 ``EXC_THRESHOLD``, ``POWER_LIMIT`` and ``INIT_ENERGY`` are given in the
@@ -645,7 +645,7 @@ Memory BIST
 -----------
 
 BIST is started by writing ``CTRL`` with bist_start 1 and enable 0. It runs a
-March C- test at speed on all ten macros, during which ``STATUS.state`` is 5
+March C- test at speed on every macro (eight at ``LANES`` = 3), during which ``STATUS.state`` is 5
 and ``STATUS.bist_busy`` is 1 for 5,128 ``clk_core`` cycles. At the end
 bist_busy falls and bist_done rises,
 bist_pass is 1 when no macro failed, and ``BIST_FAIL`` marks each failing
