@@ -72,9 +72,10 @@ Bump map
 
 Bumps are 20 um squares on M9, centred at ``(25 + 50 i, 25 + 50 j)`` um from the
 lower-left corner of the die, VDD in even columns and VSS in odd ones. A site
-is used only where the whole square lies on the die. At the planned outline
-(a die of about 164 x 118 um) this gives six bumps, four VDD and two VSS. The bump
-map view is the authority for the final outline. The package must land a
+is used only where the whole square lies on the die. The die of
+202.18 x 145.53 um at ``LANES`` = 3 has four columns and three rows, six
+VDD and six VSS bumps. The bump map view is the authority for the final
+outline. The package must land a
 bump on every site, because the grid is fed only there.
 
 Clocks and resets
@@ -103,8 +104,10 @@ uplink and 480 ps of output delay on both. The ring and test ports have
 the same ``clk_core`` tree. The block's own tree is built inside it, and
 the chip level balances only to the ``clk_core`` pin.
 
-The resets reach only the reset synchronisers, each within one core period
-of the pin. No other logic sees them unsynchronised.
+The resets are meant to reach only the reset synchronisers, each within one
+core period of the pin. In the present netlist the synthesised test-mode
+bypass of the synchroniser still lets the pins reach the reset logic of the
+flops, which is listed as open in ``signoff/pending``.
 
 Power
 -----
@@ -113,12 +116,15 @@ The block has one supply pair, VDD and VSS, fed only through its M9 bump
 pins. M8 and M9 carry power only. There is no power switch and no second
 domain.
 
-- Peak-workload power is about 30 mW (standard cells about 15 to 20 mW, the
-  macros a fixed 11.2 mW), about 43 mA per rail at 0.7 V. The IR report gives
-  the measured figure.
-- The block meets 3% static drop per rail at 1.25 times that power, measured
-  from its own bumps. The drop in the package and the chip up to the bumps
-  adds to it, so the chip level must budget its own share on top.
+- Peak-workload power is estimated at about 40 to 50 mW (standard cells
+  about 30 to 40 mW scaled from the plan by cell count, the macros a fixed
+  8.8 mW), about 55 to 70 mA per rail at 0.7 V. The power and IR checks on
+  the final netlist have not run yet, and their report will replace this
+  estimate.
+- The block is designed for 3% static drop per rail at 1.25 times that
+  power, measured from its own bumps. The drop in the package and the chip
+  up to the bumps adds to it, so the chip level must budget its own share on
+  top.
 - Clock gating stops the lanes, scalar unit, basis generator, BIST and the
   macro clocks when they are idle.
 
