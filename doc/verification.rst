@@ -168,7 +168,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept.
      - DR-5, DR-13
    * - ``ring``
-     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response, a frame that arrives while a response leaves dropped. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, and enable clearing the counters but not ``CAUSE`` or ``IRQ``. Then, with both resets released in test mode and ``clk_core`` stopped, a read of ``ID`` and a write and read-back of ``REPEAT_WINDOW`` show that both clock roots take ``clk_scan`` (the 16-cycle response time is not held there). Last, the model's ``ring`` case.
+     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response, a frame that arrives while a response leaves dropped. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, enable clearing the counters but not ``CAUSE`` or a pending ``IRQ``, and a core reset that takes ``irq_divergence`` low within 3 ``clk_ring`` cycles. Then, with both resets released in test mode and ``clk_core`` stopped, a read of ``ID`` and a write and read-back of ``REPEAT_WINDOW`` show that both clock roots take ``clk_scan`` (the 16-cycle response time is not held there). Last, the model's ``ring`` case.
      - DR-8
    * - ``resets``
      - Both resets together at 40 ns from a random start. After a core reset an uplink sample waiting through it is taken at the first edge with ``tready`` high and leaves unchanged, and a request whose byte 0 arrives 4 ``clk_ring`` edges after the release reads ``ID``. A ring reset of 20 ns inside an update of sample 20: the case goes on and every output still matches. A core reset of 40 ns inside an update of sample 15: every register at its reset value, 12 samples pass unchanged with both carriers streaming, then the case again from its start. Last, a ring reset at each of 32 half-cycle steps of a ``REPEAT_WINDOW`` write (the register holds the old or the new value, the old one when the reset came while the request arrived), a core reset at each of 150 ``clk_core`` steps of a read or write (a response always arrives, status 1 with read data 0 or status 0 with the right data, status 1 when the reset came before the request was complete, reset values after), with the core held in reset, frames and loose bytes forwarded while a read and a write of this node are answered with status 1, and a frame sent during a ring reset lost.

@@ -1037,6 +1037,7 @@ module pimc_tb;
     logic [15:0] cause;
     logic [15:0] events;
     string name;
+    int sample;
 
     if (!$value$plusargs("case=%s", name))
       name = "workload";
@@ -1095,7 +1096,13 @@ module pimc_tb;
     ring.expect_reg(REG_IRQ, 16'h0000, 16'hFFFF, "IRQ after clearing");
     expect_irq_pin(1'b0, "after clearing IRQ");
 
-    test_irq_race(60);
+    sample = 60;
+    test_irq_race(sample);
+
+    // an event left pending for the enable check and the core reset below
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_INJECT);
+    play_samples(sample, sample + 3);
+    ring.expect_reg(REG_IRQ, 16'h0001, 16'hFFFF, "after the last injected failure");
 
     // enable clears the counters and records, not CAUSE or IRQ
     ring.read_reg(REG_CAUSE, cause);
@@ -1107,15 +1114,21 @@ module pimc_tb;
     ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after enable");
     ring.expect_reg(REG_IRQ, value, 16'hFFFF, "IRQ after enable");
     ul_sink.compare = 1;
+
+    // a core reset returns IRQ to 0, and the pin follows
+    expect_irq_pin(1'b1, "before a core reset");
+    rst_core_n = 1'b0;
+    clear_streams();
+    expect_irq_pin(1'b0, "in core reset");
+    rst_core_n = 1'b1;
+    reset_block();
   endtask
 
   // The IRQ clear is swept across the event of an injected failure. A clear whose response left before the
   // failing sample was taken must leave IRQ at 1, and one sent after that update ended must clear it.
-  task automatic test_irq_race(input int first_sample);
-    int sample;
+  task automatic test_irq_race(inout int sample);
     int kept;
     int cleared;
-    sample = first_sample;
     kept = 0;
     cleared = 0;
     ring.write_reg(REG_REPEAT_WINDOW, 16'h0000);
