@@ -58,6 +58,11 @@ Every signal wire on M7 lies 64 nm or 128 nm from a reserved track, on
 the two tracks the router was given, and ``flow/check_m7.py`` passes on
 the routed DEF.
 
+The same trial on the placement of run 6 in ``place_trial.rst``
+(``LANES = 3``, 95,005 cells) also routed with no violation, used 12.5%
+of M7, and left all 1,053 reserved tracks empty (14,918 M7 shapes
+checked).
+
 Not checked
 -----------
 
