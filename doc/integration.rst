@@ -11,9 +11,11 @@ Views
 -----
 
 The views below are built by the Makefile from the repository and the
-installed tools, and none of them is committed. At the time of writing the
-flow runs through placement, so only the bump map and the placed picture can
-be built. The views that need the routed block follow with routing.
+installed tools. Only the bump map is committed (``views/pimc_bumps.csv``,
+written by ``flow/bump_map.tcl``), and a hand-off check fails when it differs
+from the map that the current outline gives. At the time of writing the flow
+runs through placement, so the views that need the routed block follow with
+routing.
 
 .. list-table::
    :header-rows: 1
