@@ -12,3 +12,4 @@ block-5,c2c2ac9,place,38.9,0,16.1,,,32440,111238,place_trial.rst
 lanes-5,30ce00b with LANES=5,place,26.6,0,7.7,,,36864,123239,synthesis.rst
 block-6,aa154a6 (LANES=3),place,56.8,0,7.9,,,27939,95005,place_trial.rst
 route-4,aa154a6 (LANES=3),detailed route,,,,0,0,27939,95005,route_trial.rst
+ir-1,aa154a6 (LANES=3),placement with a trial clock tree,,,,,,27939,95005,ir_trial.rst
