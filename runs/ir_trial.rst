@@ -41,9 +41,10 @@ Results
      - a clock buffer near (195, 48) um
      - a clock buffer near (134, 141) um
 
-The estimated power is 46.5 mW at TT (22.3 mW in flops, 14.3 mW in
-logic, 8.8 mW in the clock tree), half again the plan's 30 mW, because
-the block is twice its planned size.
+The cells draw an estimated 45.4 mW at TT (22.3 mW in flops, 14.3 mW in
+logic, 8.8 mW in the clock tree), and with the memories' 8.8 mW the
+analysis carried about 54 mW, against the plan's 30 mW, because the
+block is twice its planned size.
 
 Not checked
 -----------
@@ -52,4 +53,4 @@ The activity is not the workload's, the layer resistances are the flow's
 estimates rather than sign-off's, and the clock tree is a trial one. The
 figures show that the grid is connected on both rails and that the drop
 sits well inside the limit at this power. At the limit's 2.4%, VDD would
-allow about 1.5 times this power.
+allow about 1.5 times this current.
