@@ -34,7 +34,8 @@ set m7_first_free 0.080
 set m7_offset [expr {$m7_first_free + $m7_group * ceil(($core_left - $m7_first_free) / $m7_group) - $core_left}]
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {28 * $m7_group}] -offset $m7_offset
 
-# M8 runs dense with two VSS straps to each VDD strap, because VSS has half as many bumps as VDD.
+# M8 runs dense with two VSS straps to each VDD strap. VSS never has more bump columns than VDD, and at the
+# planned outline it has half the bumps.
 # Straps stay under 1 um wide, where the spacing table asks for 0.5 um instead of 1 um.
 set wide 0.98
 set gap 0.54

@@ -8,7 +8,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $out_dir/reports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.62
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
