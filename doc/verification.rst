@@ -252,8 +252,19 @@ were answered with status 0 and 93 with status 1. The IRQ sweep of the ring
 run left the bit set 17 times and cleared it 7 times.
 
 Every run also passed from a random start (``+verilator+rand+reset+2``) and
-from all ones (``+verilator+rand+reset+1``). Mutants, coverage and the
-netlist runs were not run here.
+from all ones (``+verilator+rand+reset+1``).
+
+``signoff run --only coverage`` passed on commit 8bf8ecf. The uncovered
+branches are mostly saturation paths (basis, lane words, scalar rounding,
+output) that no case reaches, and ``CKPT_INTERVAL`` = 0.
+
+``signoff run --only mutants`` on commit 8bf8ecf failed the bar for all
+modules with 19 of 30 caught (26 needed) and passed it for control logic.
+Two survivors of an earlier draw led to checks that now catch them (the
+enable check after each case, and the test-mode clock check), and one of this
+draw to the replay (a pairing that was not latched again after a new enable).
+Rerun by hand against the same mutated design, the current runs catch 20 of
+the 30. The survivors left are listed under Not covered.
 
 Not covered
 -----------
@@ -273,3 +284,15 @@ Not covered
   not driven. Scan shift is covered by its own simulation of the chains.
 - ``SAMPLES_HI`` and the saturation of the counters need 65,536 samples, far
   more than a run can afford.
+- No case drives the datapath into saturation, so mutants of the lane
+  overflow flag and scale limit, the basis limit and the scalar rounding
+  limits survive. A case with full-scale carriers and large ``SHIFT`` values
+  would reach them.
+- A mutant that releases the ring reset synchroniser two edges early
+  survives, because the interface fixes only that frames arriving 4 or more
+  ``clk_ring`` cycles after the release are taken.
+- Survivors in the ring crossing (an acknowledge or access in a state that a
+  request shorter than one ``clk_ring`` cycle would reach), the BIST address
+  range of the register-file wrapper, reset values of pipeline registers that
+  are written before use, and zero tests of the normalisers on single high
+  bits change nothing that the ports can show in a short run.
