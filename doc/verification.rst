@@ -58,10 +58,13 @@ offers the uplink samples in order. For every sample it
 - holds ``ul_out_tready`` low for kind 4 entries and makes the kind 5 reads
   once the update has ended.
 
-After the last output the bench clears and sets ``CTRL.enable``. ``SAMPLES``,
+After the last output the bench clears ``CTRL.enable``, writes restart and
+inject while disabled, and sets enable again in a write that also carries
+restart and inject. Both commands must be ignored. ``SAMPLES``,
 ``ROLLBACKS``, ``RESTARTS``, ``UNDERRUNS``, ``EVENT_SAMPLE`` and
 ``EVENT_CAUSE`` must then read 0, and ``CAUSE`` and ``IRQ`` their values from
-the end of the case.
+the end of the case. In the runs with ``+replay`` a command that was kept
+would also show in the second play.
 
 Every ``ul_out`` word is compared with ``ul_out.hex``. The first ten
 mismatches are printed with the input word, and the run stops after 20.

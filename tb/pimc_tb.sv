@@ -820,7 +820,12 @@ module pimc_tb;
     ring.read_reg(REG_IRQ, pending);
     ring.write_reg(REG_CTRL, 16'h0000);
     ring.expect_reg(REG_STATUS, 16'h0000, 16'h0007, "disabled after the case");
-    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT);
+
+    // restart and inject are ignored while disabled and in the write that sets enable, which a replay shows
+    ring.write_reg(REG_CTRL, CTRL_RESTART | CTRL_INJECT);
+    ring.expect_reg(REG_CTRL, 16'h0000, 16'hFFFF, "restart and inject while disabled");
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_RESTART | CTRL_INJECT);
+    ring.expect_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT, 16'hFFFF, "restart and inject with enable");
     for (int r = int'(REG_SAMPLES_LO); r <= int'(REG_EVENT_CAUSE); r++)
       ring.expect_reg(8'(r), 16'h0000, 16'hFFFF, "after enabling again");
     ring.expect_reg(REG_CAUSE, cause, 16'hFFFF, "CAUSE after enabling again");
