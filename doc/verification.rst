@@ -130,14 +130,14 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
     +test=back_to_back +seed=2
     +test=delay_limits +seed=3
     +test=rollback +case=rollback,repeat +replay +seed=4
-    +test=power_window +seed=5
-    +test=muted +seed=6
+    +test=windows +case=power_window,muted +seed=5
     +test=stopped +replay +seed=7
     +test=overrun +seed=8
     +test=ring +seed=9
     +test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
     +test=bist +seed=11
     +test=bist +seed=12 +bist_fault=u_line1 +bist_expect=002
+    +test=bist +seed=13 +bist_fault=u_ckpt +bist_fault_bit=37 +bist_fault_value=0 +bist_expect=2a8
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +158,9 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
    * - ``rollback``
      - The ``rollback`` case (inject before sample 200, one rollback, restore hold, ``EVENT_*``, ``IRQ`` and ``CAUSE`` clearing), then the ``repeat`` case (second inject inside ``REPEAT_WINDOW``, cold restart with ``CAUSE.repeat``). Each case is played a second time after the enable check, without a reset, and must give the same outputs, because a new enable starts the filter cold and pairs again.
      - DR-3, DR-16
-   * - ``power_window``
-     - ``POWER_LIMIT`` = 0 before sample 300: the armed power window trips once and restarts cold with ``CAUSE`` bit 5.
-     - DR-3
-   * - ``muted``
-     - Carrier 1 sends zero words 216 to 515 with ``EXC_THRESHOLD`` = 0x0800: freeze without interrupt, weights kept, predictor re-init when the carrier returns.
-     - DR-4, DR-14
+   * - ``windows``
+     - The ``power_window`` case (``POWER_LIMIT`` = 0 before sample 300, the armed power window trips once and restarts cold with ``CAUSE`` bit 5), then the ``muted`` case (carrier 1 sends zero words 216 to 515 with ``EXC_THRESHOLD`` = 0x0800, freeze without interrupt, weights kept, predictor re-init when the carrier returns).
+     - DR-3, DR-4, DR-14
    * - ``stopped``
      - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt. The case is then played a second time after a new enable, without a reset, which shows that no underrun state outlives the enable.
      - DR-5, DR-15
@@ -180,7 +177,10 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - The model's ``bist`` case (BIST before sample 8 with both carriers streaming, ``STATUS`` = 0x0060 and ``BIST_FAIL`` = 0, enable before sample 408, underruns for samples 1 to 8, every output). Then a core reset during BIST (``STATUS`` and ``BIST_FAIL`` back to 0), a second BIST to the end with both carriers and the uplink streaming, a ``CTRL`` write while BIST runs (the value is taken, the command bits ignored), and ``bist_start`` with enable ignored.
      - DR-6, DR-9
    * - ``bist`` with a fault
-     - The memory model of the second alignment line gets a stuck data bit through ``+bist_fault``. BIST must end with bist_pass 0 and ``BIST_FAIL`` exactly 0x002.
+     - The memory model of the second alignment line gets data bit 0 stuck at 1 through ``+bist_fault``. BIST must end with bist_pass 0 and ``BIST_FAIL`` exactly 0x002.
+     - DR-9
+   * - ``bist`` with four faults
+     - The four lane checkpoint memories get data bit 37 stuck at 0. ``BIST_FAIL`` must be exactly 0x2A8 (bits 3, 5, 7 and 9), which also checks the bit of each lane. The value follows ``LANES``.
      - DR-9
 
 Plusargs
@@ -204,8 +204,8 @@ Plusargs
      - seed of the bench's own random numbers (gaps, phases, backpressure, reset points)
    * - ``+watchdog_us=N``
      - simulated time after which the run fails (2000 us by default)
-   * - ``+bist_fault=NAME``, ``+bist_expect=HEX``
-     - the memory model's fault hook, and the ``BIST_FAIL`` value that it must give
+   * - ``+bist_fault=NAME``, ``+bist_fault_bit=N``, ``+bist_fault_value=V``, ``+bist_expect=HEX``
+     - the memory models' fault hook (a stuck data bit in every macro whose path contains NAME), and the ``BIST_FAIL`` value that it must give
 
 A run passes when it ends with ``BENCH PASS``. Any error, a missing case file,
 a wait that exceeds 20,000 cycles or the watchdog ends it with ``BENCH FAIL``.
