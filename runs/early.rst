@@ -91,3 +91,14 @@ In CI
 and this early run. From a changed RTL it took 7 minutes (6 of them in
 the early run) and ended in ``SIGNOFF PARTIAL`` with all five judged
 checks passed.
+
+After a clock tree
+------------------
+
+The flow has no clock tree stage yet. On the placement of run 6 in
+``place_trial.rst`` we built a trial tree in a scratch session, set
+``clock_tree_built`` and sourced ``flow/pimc_func.sdc`` a second time.
+Both port references then named a register clock pin near the mean
+arrival, and the uplink paths kept their margin (406 ps from
+``ul_in_tdata[0]`` and 352 ps to ``ul_out_tdata[0]``). Worst setup slack
+was +6 ps and worst hold slack -55 ps, with no repair after the tree.
