@@ -142,6 +142,24 @@ foreach bterm [$block getBTerms] {
 }
 verdict 1 "pins by edge: $sides"
 
+# Interfaces in data-flow order along their edges
+proc centre_of {pattern axis} {
+    set sum 0.0
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set sum [expr {$sum + ($axis eq "x" ? [$box xCenter] : [$box yCenter])}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+verdict [expr {[centre_of dl0_* y] > [centre_of dl1_* y]}] "downlink carrier 0 above carrier 1 on the west edge"
+verdict [expr {[centre_of ul_in_* y] > [centre_of ul_out_* y]}] "uplink input above uplink output on the east edge"
+set south {scan_in* clk_core ring_* clk_ring scan_out*}
+set positions [lmap pattern $south { centre_of $pattern x }]
+verdict [expr {$positions eq [lsort -real $positions]}] "south edge from west to east: $south"
+
 # SUPPLY PINS
 foreach net_name {VDD VSS} {
     set bterm [$block findBTerm $net_name]
