@@ -118,11 +118,12 @@ The block has one supply pair, VDD and VSS, fed only through its M9 bump
 pins. M8 and M9 carry power only. There is no power switch and no second
 domain.
 
-- Peak-workload power is estimated at about 40 to 50 mW (standard cells
-  about 30 to 40 mW scaled from the plan by cell count, the macros a fixed
-  8.8 mW), about 55 to 70 mA per rail at 0.7 V. The power and IR checks on
-  the final netlist have not run yet, and their report will replace this
-  estimate.
+- Peak-workload power is estimated at about 54 mW (standard cells 45.4 mW
+  at TT from an IR trial on the placed grid with guessed activity, the
+  macros a fixed 8.8 mW), about 77 mA per rail at 0.7 V. That trial gave a
+  worst static drop of 1.56% on VDD and 1.24% on VSS. The power and IR checks
+  on the final netlist have not run yet, and their report will replace these
+  estimates.
 - The block is designed for 3% static drop per rail at 1.25 times that
   power, measured from its own bumps. The drop in the package and the chip
   up to the bumps adds to it, so the chip level must budget its own share on

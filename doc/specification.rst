@@ -849,11 +849,11 @@ rail. VSS then carried that current through two bumps (about 21 mA each)
 and VDD through four (about 11 mA each), and the farthest cell from a VSS
 bump was nearly twice as far as from a VDD bump, so VSS took the larger
 share in the bumps and top metals. At ``LANES`` = 3 the macros take 8.8 mW
-(6 x 1.2 mW + 2 x 0.8 mW). Scaled by the placed cell count, the cells take
-about 30 to 40 mW, which is an estimate until the power check runs on the
-final netlist. That is about 55 to 70 mA per rail, or about 9 to 12 mA per
-bump on either rail, and the two rails now see the same bump geometry, so
-each gets the mean of the plan's two shares.
+(6 x 1.2 mW + 2 x 0.8 mW), and an IR trial on the placed grid (run record
+*IR-drop trial on the placed grid*) estimated the cells at 45.4 mW at TT,
+about 54 mW in all or 77 mA per rail. That is about 13 mA per bump on either
+rail, and the two rails now see the same bump geometry, so each gets the
+mean of the plan's two shares.
 
 .. list-table::
    :header-rows: 1
@@ -883,8 +883,10 @@ each gets the mean of the plan's two shares.
      - 16.8
      - 16.8
 
-The first full pass measures both rails and moves strap widths, not the
-total of the allocation. The kit's Liberty gives the macros a placeholder
+The trial, with guessed activity and a trial clock tree, gave a worst
+drop of 10.9 mV (1.56%) on VDD and 8.7 mV (1.24%) on VSS. These are
+estimates. The first full pass on the final netlist measures both rails and
+moves strap widths, not the total of the allocation. The kit's Liberty gives the macros a placeholder
 clock energy of about 5 mW per 64x64 at 921.6 MHz. The flow therefore hands
 sign-off a run-time copy of each macro's Liberty with the internal power
 groups removed and every timing arc unchanged, so that each macro counts
