@@ -32,12 +32,12 @@ runs are named as in *Verification of the PIM canceller*.
      - After a rollback the restored gain and predictors belong to an older window, so gamma leaves (0, 1] and every rollback turns into a cold restart. A power-window failure trips only after bad weights are committed.
      - serious
      - The window and the lane gain are checkpointed and restored with the rest. A power-window failure restarts cold, the power window is cleared at each rollback and a cold restart invalidates the checkpoint.
-     - ``rollback`` run (rollback and repeat cases), ``power_window`` run
+     - ``rollback`` run (rollback and repeat cases), ``windows`` run (power window case)
    * - DR-4
      - With one carrier off every basis channel is zero, the energies decay below the floor after about 9,000 samples, and the block rolls back and restarts forever with the interrupt raised.
      - serious
      - An excitation check freezes adaptation without rollback or interrupt and keeps the weights. The predictors are re-initialised when excitation returns.
-     - ``muted`` run
+     - ``windows`` run (muted case)
    * - DR-5
      - The block waited for a missing downlink word with ``ul_in_tready`` low, so a stopped carrier blocked the receive path. An overrun left the pairing 256 samples off, pairing was defined twice and small delays stalled the uplink.
      - serious
@@ -62,7 +62,7 @@ runs are named as in *Verification of the PIM canceller*.
      - BIST on the single-port alignment memories collides with downlink writes, which either corrupt the March test or are dropped unseen.
      - moderate
      - BIST owns every macro port while it runs. Downlink words are accepted and discarded, and the filter starts cold at the next enable.
-     - ``bist`` runs (both carriers streaming, and with a memory fault), BIST run on the final netlist
+     - ``bist`` runs (both carriers streaming, a fault in an alignment line, faults in every lane checkpoint memory), BIST run on the final netlist
    * - DR-10
      - ``update_cycles`` counted stalls that the block does not cause (output backpressure, a late downlink word, a reset), so the goal failed in those runs.
      - moderate
@@ -87,7 +87,7 @@ runs are named as in *Verification of the PIM canceller*.
      - The restart after low excitation reset the gain but left a full window, so the first update failed the backward-error check.
      - serious
      - The same re-init clears the window and keeps the weights. The estimate is zero and the weight update off until TAPS new samples have entered.
-     - ``muted`` run
+     - ``windows`` run (muted case)
    * - DR-15
      - Skipping the whole update on an underrun separated the gain from its window.
      - serious
