@@ -137,7 +137,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
     +test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
     +test=bist +seed=11
     +test=bist +seed=12 +bist_fault=u_line1 +bist_expect=002
-    +test=bist +seed=13 +bist_fault=u_ckpt +bist_fault_bit=37 +bist_fault_value=0 +bist_expect=2a8
+    +test=bist +seed=13 +bist_fault=u_ckpt +bist_fault_bit=37 +bist_fault_value=0 +bist_expect=0a8
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,8 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
    * - ``bist`` with a fault
      - The memory model of the second alignment line gets data bit 0 stuck at 1 through ``+bist_fault``. BIST must end with bist_pass 0 and ``BIST_FAIL`` exactly 0x002.
      - DR-9
-   * - ``bist`` with four faults
-     - The four lane checkpoint memories get data bit 37 stuck at 0. ``BIST_FAIL`` must be exactly 0x2A8 (bits 3, 5, 7 and 9), which also checks the bit of each lane. The value follows ``LANES``.
+   * - ``bist`` with lane faults
+     - Every lane checkpoint memory gets data bit 37 stuck at 0. At ``LANES`` = 3 ``BIST_FAIL`` must be exactly 0x0A8 (bits 3, 5 and 7), which also checks the bit of each lane. The expected value follows ``LANES``.
      - DR-9
 
 Plusargs
@@ -214,9 +214,10 @@ Status
 ------
 
 We ran all twelve runs with ``signoff run --only design,bench`` (Verilator)
-and in the simulator on commit 371e92b (RTL of 4a31558, cases of 46d18d9).
-Every run passes in both, and both print the same lines. The twelve runs
-take about 5 s together in Verilator.
+and in the simulator on commit c5dc9fb (RTL and cases of 30ce00b, at
+``LANES`` = 3). Every run passes in both, and both print the same lines. The
+twelve runs take about 5 s together in Verilator. The same runs, with the
+earlier run list, also passed at ``LANES`` = 4 on the RTL of 4a31558.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ take about 5 s together in Verilator.
      - 0 in every run
      - 0
    * - ``suppression_db``
-     - 34.28
+     - 34.23 (34.28 at ``LANES`` = 4)
      - recorded
 
 On the first integrated RTL (commit 07f981c) three runs failed and were
@@ -281,8 +282,9 @@ Not covered
   where the two may meet either result is accepted. Outside it, a lost event
   or a clear without effect is an error.
 - DR-2 asks for bench runs at ``LANES`` 3 and 5. The bench may not override
-  parameters, and the model writes its cases for one ``LANES`` value, so these
-  runs do not exist yet.
+  parameters, and the model writes its cases for one ``LANES`` value, so
+  ``LANES`` = 5 has not been run. ``LANES`` = 4 and 3 were each run with the
+  cases of that value.
 - ``test_mode`` is set once, with ``scan_en`` at 0, and the scan ports are
   not driven. Scan shift is covered by its own simulation of the chains.
 - ``SAMPLES_HI`` and the saturation of the counters need 65,536 samples, far
