@@ -238,8 +238,8 @@ earlier run list, also passed at ``LANES`` = 4 on the RTL of 4a31558.
      - 34.23 (34.28 at ``LANES`` = 4)
      - recorded
 
-On the first integrated RTL (commit 07f981c) three runs failed and were
-fixed in the RTL:
+On the first integrated RTL (commit 07f981c) four runs failed, and both
+causes were fixed in the RTL:
 
 - ``ring`` and ``resets``: ``INIT_ENERGY`` read 0x0100 after reset where the
   interface gives 0x0400.
@@ -296,8 +296,9 @@ Not covered
 - A mutant that releases the ring reset synchroniser two edges early
   survives, because the interface fixes only that frames arriving 4 or more
   ``clk_ring`` cycles after the release are taken.
-- Survivors in the ring crossing (an acknowledge or access in a state that a
-  request shorter than one ``clk_ring`` cycle would reach), the BIST address
-  range of the register-file wrapper, reset values of pipeline registers that
-  are written before use, and zero tests of the normalisers on single high
-  bits change nothing that the ports can show in a short run.
+- For the other survivors we found no port behaviour that would show them in
+  a short run: the ring crossing's acknowledge and access in its idle and
+  access states (they seem to need a request shorter than one ``clk_ring``
+  cycle), the BIST address range of the register-file wrapper, reset values
+  of pipeline registers, and zero tests of the normalisers on single high
+  bits.
