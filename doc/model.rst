@@ -229,8 +229,9 @@ Model figures
 
 ``--report`` prints the events of each case, numbered from the pairing
 transfer, and the workload's suppression, taken as ``10 log10`` of the uplink input power over the output
-power for samples 1000 to 1499. With the engine model as committed it gives
-the figures below.
+power for samples 1000 to 1499. With the engine model as committed and
+``LANES`` = 3 it gives the figures below. At ``LANES`` 4 and 5 the workload
+gives 34.3 and 34.4 dB.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,7 @@ the figures below.
    * - case
      - events in the model
    * - ``workload``
-     - none, ``suppression_db`` 34.3
+     - none, ``suppression_db`` 34.2
    * - ``rollback``
      - rollback at sample 200
    * - ``repeat``
@@ -250,9 +251,9 @@ the figures below.
    * - ``ring``
      - rollback at sample 120 of the case, which is sample 80 after its enable
    * - ``stopped``
-     - 262 underruns, rollback at sample 404 on the energy floor (0x0002), repeat restart at 406 (0x0042)
+     - 262 underruns, rollback at sample 192 on the likelihood check (0x0001), repeat restart at 194 (0x0041), rollback at 400 on the energy floor (0x0002), repeat restart at 402 (0x0042)
    * - ``delay_limits``
-     - rollback at sample 366 on lane overflow (0x0010), repeat restart at 387 (0x0050)
+     - rollback at sample 386 on lane overflow (0x0010), repeat restart at 396 (0x0050)
    * - ``muted``, ``bist``, ``back_to_back``
      - none
 
@@ -266,8 +267,10 @@ both alignment lines, the basis generator, the engine and the output stage.
 The bench paces the downlink as ``tests/cases/README.rst`` describes, with
 a random phase per sample, and compares every ``ul_out`` word and every
 register read. ``ENGINE_RTL`` and ``CASES`` name another engine and case
-folder, ``LANES`` another lane count, and ``PIMC_ENGINE_MODEL`` lets
-``gen_cases.py`` write matching cases for another engine model. The ``bist`` case is left out because the bench holds BIST off.
+folder, ``LANES`` another lane count (3 by default, as the block), and
+``PIMC_ENGINE_MODEL`` lets ``gen_cases.py`` write matching cases for another
+engine model. The ``bist`` case is left out because the bench holds BIST
+off.
 ``gen_cases.py --random N --out DIR`` writes N mixed cases of 600 samples
 with random delays, bursts, mutes, stopped carriers, injects, restarts,
 disables, ``POWER_LIMIT``, ``SHIFT`` and ``CKPT_INTERVAL`` values, for the
@@ -286,19 +289,19 @@ cover 3 to 23 cold restarts each.
      - cases
      - Verilator
      - four-state simulator
-   * - engine RTL
+   * - engine RTL, ``LANES`` 3
      - the ten cases
      - all pass, seeds 1 to 3
      - all pass, seed 7
-   * - engine RTL
+   * - engine RTL, ``LANES`` 3
      - 150 mixed cases
      - all pass
      - not run
-   * - engine RTL, ``LANES`` 3 and 5
+   * - engine RTL, ``LANES`` 4 and 5
      - the ten cases and 40 mixed cases written with ``--lanes``
      - all pass
      - not run
-   * - simplified
+   * - simplified, ``LANES`` 4
      - the ten cases and 150 mixed cases
      - all pass
      - 30 of the mixed cases run, all pass
@@ -306,8 +309,8 @@ cover 3 to 23 cold restarts each.
 With the engine RTL the longest slot, from the transfer to ``ul_in_tready``
 high again, is 109 cycles in this bench at ``LANES`` 3, 4 and 5, leaving out
 the two cases that hold ``ul_out_tready`` low. The top-level testbench
-reports ``update_cycles`` 110 at ``LANES`` 4, counting one cycle more. The runs also found three faults,
-all fixed: the bench sent up to seven words past the end of the downlink
+reports ``update_cycles`` 110 for it, counting one cycle more. The runs also
+found three faults, all fixed: the bench sent up to seven words past the end of the downlink
 file after a burst, the disabled slot was one cycle longer than the
 interface's 16, and the register file reset ``INIT_ENERGY`` to 0x0100
 against the interface's 0x0400.

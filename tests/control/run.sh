@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-lanes=${LANES:-4}
+lanes=${LANES:-3}
 build=build/model/control${ENGINE_RTL:+_other_engine}_lanes$lanes
 cases=${CASES:-tests/cases}
 mkdir -p "$build"

@@ -2,7 +2,7 @@
 `timescale 1ps / 1ps
 
 module tb_control #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 );
 
   localparam int MAX_WORDS = 4096;
