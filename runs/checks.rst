@@ -205,7 +205,7 @@ it under the checks. Trial inputs are named with their state.
      - PASS with ``scan_en`` = 0, in about 2 s
    * - equivalence, functional
      - full-block netlist (108,362 cells, 18,430 registers), synthesised here at ``d0a60fb``
-     - see below
+     - FAIL, no answer (exit 2) after 3.8 min, see below
    * - four-state reset
      - RTL at ``d0a60fb``
      - PASS, 9 outputs known for 2 us after release
@@ -231,13 +231,70 @@ it under the checks. Trial inputs are named with their state.
      - placed flow trial of the full block
      - FAIL, 156,140 cells, +212.3% against 50,000, over the ceiling of 100,000
    * - clock slew
+     - placed peripheral-only trial with a clock tree, routed and extracted here (one SPEF for all three corners)
+     - PASS in both modes at all corners, 859 clock pins in ``func`` and 847 in ``shift``, worst 39.5 ps (slow), 30.1 ps (typical), 26.9 ps (fast)
+   * - clock slew
      - the flow's placed stand-in top with a trial clock tree built here, placement estimates, ``func``
-     - FAIL, 18 of 5,125 clock pins over 60 ps at slow (worst 138.7 ps), 18 at typical (97.1 ps), 17 at fast (75.7 ps), all of them macro clock pins
+     - FAIL, 25 of 7,599 clock pins over 60 ps at slow (worst 179.1 ps), 25 at typical (120.6 ps), 24 at fast (89.1 ps), all of them the four leaf buffers of the lane memories and the memory clock pins they drive
 
-The figure scripts agree with the flow's own placement report on the same
-trial (156,140 cells, 13.1% SLVT, 61.4%). The slew trial shows that the
-check separates pins. The macro clock pins carry 25 fF each in the memory
-Liberty, and a tree that treats them as ordinary sinks leaves them slow.
+Full-block equivalence
+~~~~~~~~~~~~~~~~~~~~~~
+
+The proof of the full block ends without an answer, so the check fails.
+We tried four settings on the same netlist, and each ended with "no
+relation between the registers was found":
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - time
+     - registers of the RTL without partner
+   * - power-up of the netlist as some power-up of the RTL (the committed job)
+     - 3.8 min
+     - 29, and 5 that reach no output
+   * - registers alike after a few cycles
+     - 4 min
+     - the same
+   * - both after 8 cycles of both resets
+     - 19 min
+     - the same
+   * - the same, registers without reset free after it
+     - 18 min
+     - the same
+
+The 29 bits are registers that synthesis removed because no output
+depends on them, although the RTL reads them:
+
+- ``u_monitor.limit_low[7:0]`` and ``u_monitor.limit_scaled[7:0]``. The
+  limit is compared against ``acc_out << 8``, whose low 8 bits are zero,
+  so its own low 8 bits never decide the comparison, and ``limit_low``
+  only feeds them.
+- ``u_engine.u_scalar.u_recip.y2_low_h[12:0]``. They are added below the
+  13 zero bits of ``y2_high_h <<< 13``, so they make no carry, and the
+  rounding keeps bits 23 and up.
+- The 5 others are top bits that the truncation of ``p1_f`` and ``y2_i``
+  drops (``p1_high_e[39:38]``, ``p1_f[51]``, ``y2_high_h[40:39]``).
+
+In a copy of the RTL under ``build/checks/`` with exactly these bits
+removed, every register pairs (18,456 on each side), but the proof still
+ends without an answer after 4.5 min, with 75,064 compare points left
+undecided once the synthesis hints ran out. So the unread bits are one
+cause and not the only one. The RTL itself was not changed.
+
+Other findings
+~~~~~~~~~~~~~~
+
+- The figure scripts agree with the flow's own placement reports on both
+  full-block layouts (110,731 and 156,140 cells, 6.7% and 13.1% SLVT,
+  60.3% and 61.4%).
+- Each memory clock pin loads 25 fF in the memory Liberty. On the
+  stand-in trial tree, the leaf buffers that drive the lane memories miss
+  60 ps by up to 119 ps, while all other 7,574 pins pass. The tree must
+  size the gate or buffer in front of every memory clock pin for that load.
+- The clock muxes of the routed trial are OA222 cells with ``clk_func``
+  on two inputs, so the clock path passes a general logic cell. The check
+  includes those pins.
 
 Bad inputs
 ----------
