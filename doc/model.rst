@@ -247,7 +247,7 @@ gives 34.3 and 34.4 dB.
    * - ``power_window``
      - cold restart at sample 300 (cause 0x0020), then six rollbacks on the likelihood check (0x0001), each followed by a repeat restart (0x0041)
    * - ``overrun``
-     - cold restart at sample 257 (cause 0x0100)
+     - cold restart at sample 257 (cause 0x0100), then with the saturated basis a power-window restart at 353 (0x0020) and a rollback at 356 (0x0001)
    * - ``ring``
      - rollback at sample 120 of the case, which is sample 80 after its enable
    * - ``stopped``

@@ -345,6 +345,9 @@ def overrun():
     case.at(BURST, 250, 64)
     for addr in (CAUSE, STATUS):
         case.ring_read(252, addr)
+
+    # the largest basis gains saturate most basis words from here on
+    case.ring_write(350, SHIFT, 0x0777)
     for addr in (RESTARTS, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE, CAUSE, IRQ, STATUS):
         case.ring_read(449, addr)
     return case
