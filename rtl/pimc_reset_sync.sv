@@ -9,6 +9,8 @@ module pimc_reset_sync #(
 );
 
   logic [STAGES-1:0] chain;
+  logic              rst_pin;    // inverted reset pin for the bypass
+  logic              functional; // inverted test_mode
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -18,8 +20,28 @@ module pimc_reset_sync #(
     end
   end
 
+  // TEST-MODE BYPASS
   // In shift mode the reset pin drives the domain directly, so the tester
-  // controls every reset without clocking the chain.
-  assign rst = test_mode ? ~rst_n : chain[STAGES-1];
+  // controls every reset without clocking the chain. The select is built from
+  // kit cells (INVx1_ASAP7_75t_L, AO22x1_ASAP7_75t_L) because synthesis folded
+  // a behavioural select into one OA222 with rst_n on two inputs, and one of
+  // them reached rst with test_mode at 0.
+  INVx1_ASAP7_75t_L u_pin_inv (
+    .A (rst_n),
+    .Y (rst_pin)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (functional),
+    .B2 (chain[STAGES-1]),
+    .Y  (rst)
+  );
 
 endmodule
