@@ -121,9 +121,14 @@ ci-bench:
 
 ci: ci-bench ci-flow equiv
 
-# STAGES NOT WRITTEN YET
-cts route gds signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2; exit 1
+# CLOCK TREES TO GDS
+include flow/backend.mk
+
+# SIGN-OFF
+# From a clean checkout this builds the layout to GDS, then runs the whole sign-off and the project's own
+# checks on the final layout. Both always run, and either one failing fails the target.
+signoff: gds libs bumps
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)

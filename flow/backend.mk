@@ -1,0 +1,66 @@
+# BACK END
+# Clock trees, routing, final views and GDS, from the placement under $(OUT). Stamps follow the same hash
+# chain as the stages through placement.
+BACKEND_OUT := build/backend
+BACKEND_STAMPS := $(BACKEND_OUT)/stamps
+BACKEND_LOGS := $(BACKEND_OUT)/logs
+export PIMC_BACKEND_OUT := $(abspath $(BACKEND_OUT))
+
+# The tool setup's own settings for these stages, sourced by each stage when its variable is set.
+export PIMC_CTS_HOOK := $(abspath tools/hooks/cts.tcl)
+export PIMC_ROUTE_HOOK := $(abspath tools/hooks/route.tcl)
+
+BACKEND_SETUP := flow/corners.tcl flow/rc.tcl flow/pimc_func.sdc
+CTS_HASH := $(call hash_chain,$(PLACE_HASH),$(BACKEND_SETUP) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl)
+ROUTE_HASH := $(call hash_chain,$(CTS_HASH),$(BACKEND_SETUP) flow/route.tcl tools/hooks/route.tcl)
+FINAL_HASH := $(call hash_chain,$(ROUTE_HASH),$(BACKEND_SETUP) flow/finish.tcl)
+GDS_HASH := $(call hash_chain,$(FINAL_HASH),flow/gds.py)
+
+.PHONY: cts route final gds signoff-run signoff-checks route-picture
+
+# $(call backend_stage,NAME,SCRIPT,HASH,PREVIOUS_STAMP)
+define backend_stage
+$(BACKEND_STAMPS)/$(1).$(3): $(4)
+	@mkdir -p $(BACKEND_STAMPS) $(BACKEND_LOGS) $(BACKEND_OUT)/reports
+	@rm -f $(BACKEND_STAMPS)/$(1).*
+	flock $(BACKEND_OUT)/.lock $$(call pnr,flow/$(2).tcl) > $(BACKEND_LOGS)/$(1).log 2>&1 || { tail -20 $(BACKEND_LOGS)/$(1).log; exit 1; }
+	$$(call check_log,$(BACKEND_LOGS)/$(1).log)
+	touch $$@
+$(1): $(BACKEND_STAMPS)/$(1).$(3)
+endef
+$(eval $(call backend_stage,cts,cts,$(CTS_HASH),$(STAMPS)/place.$(PLACE_HASH)))
+$(eval $(call backend_stage,route,route,$(ROUTE_HASH),$(BACKEND_STAMPS)/cts.$(CTS_HASH)))
+$(eval $(call backend_stage,final,finish,$(FINAL_HASH),$(BACKEND_STAMPS)/route.$(ROUTE_HASH)))
+
+# The reserved M7 tracks must stay empty after routing too.
+$(BACKEND_STAMPS)/route-m7.$(ROUTE_HASH): $(BACKEND_STAMPS)/route.$(ROUTE_HASH)
+	@rm -f $(BACKEND_STAMPS)/route-m7.*
+	python3 flow/check_m7.py $(BACKEND_OUT)/route.def $(LEFS) | tee $(BACKEND_LOGS)/check_m7.log
+	touch $@
+final: $(BACKEND_STAMPS)/route-m7.$(ROUTE_HASH)
+
+# GDS
+gds: $(BACKEND_STAMPS)/gds.$(GDS_HASH)
+$(BACKEND_STAMPS)/gds.$(GDS_HASH): $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(BACKEND_STAMPS)/route-m7.$(ROUTE_HASH)
+	@rm -f $(BACKEND_STAMPS)/gds.*
+	python3 flow/gds.py $(BACKEND_OUT)/final.def $(BACKEND_OUT)/pimc.gds > $(BACKEND_LOGS)/gds.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
+	touch $@
+
+# ROUTED PICTURE
+# The picture is committed in runs/ with the records that show it.
+route-picture: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
+	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(BACKEND_OUT)/final.def PIMC_IMAGE=$(abspath runs/pimc_route.png) \
+	    openroad -exit flow/route_picture.tcl > $(BACKEND_LOGS)/route_picture.log 2>&1
+
+# SIGN-OFF
+# The whole run empties its own folder, so it gets one of its own.
+SIGNOFF_OUT := $(BACKEND_OUT)/signoff
+SIGNOFF_JOBS := 4
+signoff-run: gds libs bumps
+	signoff run signoff/pimc.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# The project's own checks on the final layout.
+signoff-checks: final
+	$(MAKE) -f tools/checks.mk checks FLOW_DIR=$(abspath $(OUT)) FLOW_LAYOUT_DEF=$(abspath $(BACKEND_OUT)/final.def) \
+	    FLOW_ROUTED_DEF=$(abspath $(BACKEND_OUT)/final.def) FLOW_SPEF_slow=$(abspath $(BACKEND_OUT)/final.spef) \
+	    FLOW_SPEF_typical=$(abspath $(BACKEND_OUT)/final.spef) FLOW_SPEF_fast=$(abspath $(BACKEND_OUT)/final.spef)

@@ -1,0 +1,59 @@
+source [file dirname [info script]]/corners.tcl
+read_db $place_dir/place.odb
+read_sdc $flow_dir/pimc_func.sdc
+# Repair times scan_en as a free input, as placement did, so that shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+source $flow_dir/rc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $out_dir/reports
+set block [ord::get_db_block]
+
+if {[info exists ::env(PIMC_CTS_HOOK)]} { source $::env(PIMC_CTS_HOOK) }
+
+# MEMORY CLOCK GATES
+# Each memory clock pin loads 25 fF behind a gate of its own, and an ICGx1 drives that with too slow an edge
+# for the 60 ps limit, so those gates take the x4 size of the same cell.
+set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gclk getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            $inst swapMaster $gate_x4
+            break
+        }
+    }
+}
+
+# CLOCK TREES
+# The roots are the clock muxes, which placement left beside the clock pins on the south edge. clk_scan reaches
+# both muxes from its own pin, so in shift mode it drives the same trees. Leaves are clustered tightly because
+# every ASAP7 clock pin must stay under 60 ps of slew at typical.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -max_slew 40 -max_skew 40 -apply_ndr half
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_sdc $flow_dir/pimc_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew > $out_dir/reports/cts_skew.txt
+
+# REPAIR
+# Hold is padded to 15 ps at the fast corner, because the memory inputs need about 50 ps of hold and routing
+# takes a few ps back.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+source $flow_dir/report.tcl
+report_stage cts
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def

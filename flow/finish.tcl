@@ -1,0 +1,26 @@
+source [file dirname [info script]]/corners.tcl
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/pimc_func.sdc
+source $flow_dir/rc.tcl
+
+# SUPPLIES AND CHECKS
+global_connect
+check_placement -verbose
+check_antennas -report_file $out_dir/reports/final_antenna.rpt
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which would drop the router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner reads the same SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+foreach corner {slow fast} {
+    puts [format "final: %s setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
