@@ -13,9 +13,10 @@ Views
 The views below are built by the Makefile from the repository and the
 installed tools. Only the bump map is committed (``views/pimc_bumps.csv``,
 written by ``flow/bump_map.tcl``), and a hand-off check fails when it differs
-from the map that the current outline gives. At the time of writing the flow
-runs through placement, so the views that need the routed block follow with
-routing.
+from the map that the current outline gives. The Makefile has a target for
+every stage up to GDS. At the time of writing only placement and a routing
+trial have run records, so the views that need the routed block have not
+yet been built and checked.
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +107,11 @@ uplink and 480 ps of output delay on both. The ring and test ports have
 the same ``clk_core`` tree. The block's own tree is built inside it, and
 the chip level balances only to the ``clk_core`` pin.
 
-The resets are meant to reach only the reset synchronisers, each within one
-core period of the pin. In the present netlist the synthesised test-mode
-bypass of the synchroniser still lets the pins reach the reset logic of the
-flops, which is listed as open in ``signoff/pending``.
+The resets reach only the reset synchronisers, each within one core period
+of the pin. An earlier netlist let the pins reach the reset logic of the
+flops through the synthesised test-mode bypass. The synchroniser now builds
+that bypass from instantiated kit cells, and the item stays open in
+``signoff/pending`` until the crossing check confirms the fix.
 
 Power
 -----
