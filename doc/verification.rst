@@ -262,13 +262,12 @@ from all ones (``+verilator+rand+reset+1``).
 branches are mostly saturation paths (basis, lane words, scalar rounding,
 output) that no case reaches, and ``CKPT_INTERVAL`` = 0.
 
-``signoff run --only mutants`` on commit 8bf8ecf failed the bar for all
-modules with 19 of 30 caught (26 needed) and passed it for control logic.
-Two survivors of an earlier draw led to checks that now catch them (the
-enable check after each case, and the test-mode clock check), and one of this
-draw to the replay (a pairing that was not latched again after a new enable).
-Rerun by hand against the same mutated design, the current runs catch 20 of
-the 30. The survivors left are listed under Not covered.
+``signoff run --only mutants`` on commit c5dc9fb failed the bar for all
+modules with 20 of 30 caught (26 needed), and passed it for control logic
+with 18 of 20. Survivors of earlier draws led to three checks that now catch
+them: the enable check after each case, the test-mode clock check, and the
+replay (a pairing that was not latched again after a new enable). The
+survivors left are listed under Not covered.
 
 Not covered
 -----------
