@@ -299,5 +299,6 @@ Not covered
   a short run: the ring crossing's acknowledge and access in its idle and
   access states (they seem to need a request shorter than one ``clk_ring``
   cycle), the BIST address range of the register-file wrapper, reset values
-  of pipeline registers, and zero tests of the normalisers on single high
-  bits.
+  of pipeline registers, a pipeline address in the reciprocal, zero tests of
+  the normalisers on single high bits, and an alignment-line read request
+  held high (the reads only repeat).
