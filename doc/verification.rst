@@ -215,7 +215,8 @@ Status
 
 We ran all twelve runs with ``signoff run --only design,bench`` (Verilator)
 and in the simulator on commit c5dc9fb (RTL and cases of 30ce00b, at
-``LANES`` = 3). Every run passes in both, and both print the same lines. The
+``LANES`` = 3), and again with signoff on the RTL of 20bcbfb. Every run
+passes, and both simulators print the same lines. The
 twelve runs take about 5 s together in Verilator. The same runs, with the
 earlier run list, also passed at ``LANES`` = 4 on the RTL of 4a31558.
 
