@@ -81,15 +81,15 @@
       "+test=workload +seed=1",
       "+test=back_to_back +seed=2",
       "+test=delay_limits +seed=3",
-      "+test=rollback +case=rollback,repeat +seed=4",
-      "+test=power_window +seed=5",
-      "+test=muted +seed=6",
-      "+test=stopped +seed=7",
+      "+test=rollback +case=rollback,repeat +replay +seed=4",
+      "+test=windows +case=power_window,muted +seed=5",
+      "+test=stopped +replay +seed=7",
       "+test=overrun +seed=8",
       "+test=ring +seed=9",
       "+test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=bist +seed=11",
-      "+test=bist +seed=12 +bist_fault=u_line1 +bist_expect=002"
+      "+test=bist +seed=12 +bist_fault=u_line1 +bist_expect=002",
+      "+test=bist +seed=13 +bist_fault=u_ckpt +bist_fault_bit=37 +bist_fault_value=0 +bist_expect=0a8"
     ]
   },
   "spec": "doc/specification.rst",
