@@ -59,8 +59,8 @@ SIGNOFF_JOBS := 4
 signoff-run: gds libs bumps
 	signoff run signoff/pimc.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
-# The project's own checks on the final layout.
+# The project's own checks on the final layout, each run to its end.
 signoff-checks: final
-	$(MAKE) -f tools/checks.mk checks FLOW_DIR=$(abspath $(OUT)) FLOW_LAYOUT_DEF=$(abspath $(BACKEND_OUT)/final.def) \
+	$(MAKE) -k -f tools/checks.mk checks CHECKS_OUT=$(abspath $(BACKEND_OUT)/checks) FLOW_DIR=$(abspath $(OUT)) FLOW_LAYOUT_DEF=$(abspath $(BACKEND_OUT)/final.def) \
 	    FLOW_ROUTED_DEF=$(abspath $(BACKEND_OUT)/final.def) FLOW_SPEF_slow=$(abspath $(BACKEND_OUT)/final.spef) \
 	    FLOW_SPEF_typical=$(abspath $(BACKEND_OUT)/final.spef) FLOW_SPEF_fast=$(abspath $(BACKEND_OUT)/final.spef)

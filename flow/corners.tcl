@@ -28,3 +28,20 @@ foreach {corner code} {slow SS fast FF} {
 
 # CELLS THE FLOW MAY ADD
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDFL* DHL* DLL*}
+
+# SHIFT MODE
+# Repair and reports time both modes at once. The functional constraints must be read with -mode func first,
+# and the shift mode gets scenes of its own before its constraints, so that its port budgets follow the tree.
+proc read_modes {flow_dir} {
+    read_sdc -mode func $flow_dir/pimc_func.sdc
+    set_mode func
+    # Repair times scan_en as a free input, so that shift paths get hold repair.
+    unset_case_analysis [get_ports scan_en]
+    set_mode shift
+    foreach {scene code} {shift_slow SS shift_fast FF} {
+        set libraries [lmap library [get_libs *_${code}_*] { get_name $library }]
+        define_scene $scene -mode shift -liberty [concat $libraries fakeram7_256x32 fakeregfile_64x64]
+    }
+    read_sdc -mode shift $flow_dir/pimc_shift.sdc
+    set_mode func
+}

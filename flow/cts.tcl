@@ -1,6 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 read_db $place_dir/place.odb
-read_sdc $flow_dir/pimc_func.sdc
+read_sdc -mode func $flow_dir/pimc_func.sdc
 # Repair times scan_en as a free input, as placement did, so that shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 source $flow_dir/rc.tcl
@@ -9,6 +9,21 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
 if {[info exists ::env(PIMC_CTS_HOOK)]} { source $::env(PIMC_CTS_HOOK) }
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. buffer_ports leaves out ports under case analysis and clock
+# ports, so clk_scan and the test controls are buffered by hand. clk_core and clk_ring get their trees.
+buffer_ports -inputs -outputs
+foreach name {clk_scan test_mode} {
+    set net [[$block findBTerm $name] getNet]
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
+    }
+    if {!$plain} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_buffer -net_name ${name}_buffered
+    }
+}
 
 # MEMORY CLOCK GATES
 # Each memory clock pin loads 25 fF behind a gate of its own, and an ICGx1 drives that with too slow an edge
@@ -35,15 +50,16 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -max_slew 40 -max_skew 40 -apply_ndr half
 set_propagated_clock [all_clocks]
 
-# PORT BUDGETS ON THE TREE
+# BOTH MODES ON THE TREE
+# Port budgets are read again against the built tree. In shift mode clk_scan drives the short ring tree and the
+# core tree together, so ring-to-core paths, which are crossings in functional mode, get a hold check there.
 set ::clock_tree_built 1
-read_sdc $flow_dir/pimc_func.sdc
-unset_case_analysis [get_ports scan_en]
+read_modes $flow_dir
 estimate_parasitics -placement
 report_clock_skew > $out_dir/reports/cts_skew.txt
 
 # REPAIR
-# Hold is padded to 15 ps at the fast corner, because the memory inputs need about 50 ps of hold and routing
+# Hold is padded to 15 ps at every scene, because the memory inputs need about 50 ps of hold and routing
 # takes a few ps back.
 repair_design
 repair_timing -setup -setup_margin 10
@@ -54,6 +70,9 @@ check_placement -verbose
 # REPORTS
 source $flow_dir/report.tcl
 report_stage cts
+foreach scene {slow fast shift_slow shift_fast} {
+    puts [format "cts: %s setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
 
 write_db $out_dir/cts.odb
 write_def $out_dir/cts.def

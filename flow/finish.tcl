@@ -1,7 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 read_db $out_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $flow_dir/pimc_func.sdc
+read_modes $flow_dir
 source $flow_dir/rc.tcl
 
 # SUPPLIES AND CHECKS
@@ -20,7 +20,6 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
-foreach corner {slow fast} {
-    puts [format "final: %s setup %.1f ps, hold %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+foreach scene {slow fast shift_slow shift_fast} {
+    puts [format "final: %s setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }

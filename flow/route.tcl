@@ -1,8 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 read_db $out_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc $flow_dir/pimc_func.sdc
-unset_case_analysis [get_ports scan_en]
+read_modes $flow_dir
 source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 
@@ -16,8 +15,9 @@ if {[info exists ::env(PIMC_ROUTE_HOOK)]} { source $::env(PIMC_ROUTE_HOOK) }
 # GLOBAL ROUTE
 global_route -congestion_report_file $out_dir/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+foreach scene {slow fast shift_slow shift_fast} {
+    puts [format "groute: %s setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
