@@ -197,6 +197,9 @@ it under the checks. Trial inputs are named with their state.
    * - four-state reset
      - flow run, netlist from ``place.def``
      - PASS, 6 of 9 outputs X before the reset, all known after
+   * - equivalence, scan
+     - flow run, netlist from ``place.def``, against the RTL it was synthesised from
+     - FAIL, no answer (exit 2) after 8 min, 256 RTL register bits without partner, see below
    * - equivalence, functional
      - peripheral-only netlist (2,775 cells), synthesised here from the RTL before the engine was added
      - PASS in about 1 s
@@ -278,9 +281,26 @@ depends on them, although the RTL reads them:
 
 In a copy of the RTL under ``build/checks/`` with exactly these bits
 removed, every register pairs (18,456 on each side), but the proof still
-ends without an answer after 4.5 min, with 75,064 compare points left
-undecided once the synthesis hints ran out. So the unread bits are one
-cause and not the only one. The RTL itself was not changed.
+ends without an answer, after 4.5 min in the committed setting and after
+19 min from both resets. In both runs 75,064 compare points were left
+undecided once the synthesis hints ran out of budget. So the unread bits
+are one cause and not the only one. The RTL itself was not changed.
+
+The flow's own placed netlist (RTL at ``c24427a``) ends the same way after
+8 min. There 256 RTL register bits have no partner (17,587 registers in
+the RTL against 17,445 in the netlist): ``u_monitor.limit_low`` and
+``limit_scaled`` as above, and the split partial products of the scalar
+unit (``rr_low``, ``rr_high``, ``ii_low``, ``ii_high``, ``ri_low``,
+``ri_high``, ``ir_low`` and ``ir_high``).
+
+We see two ways to a proof of the full block, and neither is in our
+files:
+
+- The RTL drops the register bits that no output depends on, or
+  synthesis keeps them, so that every register pairs.
+- The proof runs unit by unit (lanes, scalar unit, sequencer, monitor),
+  each with its own synthesis hints, which needs the units kept as
+  modules in a synthesis run for the check.
 
 Other findings
 ~~~~~~~~~~~~~~
@@ -332,14 +352,13 @@ Each row was run through its ``-bad`` target and was rejected.
 Not yet run
 -----------
 
-- Equivalence, reset and scan on the flow's own placed netlist of the
-  current RTL. The trial layouts above were built from older RTL, so the
-  proof against the current RTL could not be made on them.
-- Clock slew on a routed layout with SPEF. The flow stops at placement, so
-  this check cannot pass yet and ``make -f tools/checks.mk clock-slew``
-  fails on the missing routed DEF.
-- The figures on a layout of the size the specification plans. The only
-  full-block layout is over the cell ceiling.
+- A passing equivalence of the full block. The check fails on every
+  full-block netlist so far, for the reasons above.
+- Clock slew on a routed full-block layout with SPEF per corner. The flow
+  stops at placement, so ``make -f tools/checks.mk clock-slew`` fails on
+  the missing routed DEF.
+- The figures on a layout of the size the specification plans. Both
+  full-block layouts are over the cell ceiling.
 
 Floorplan, scan and M7 reservation
 ----------------------------------
