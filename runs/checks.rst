@@ -3,12 +3,12 @@ Project checks
 
 These are the checks the block needs beyond sign-off: equivalence of the
 netlist to the RTL, a four-state reset simulation, a scan-shift simulation,
-and figures read from the layout. The flow's own floorplan, scan and M7
-checks are recorded in the last section. Each one prints a single line
+and figures read from the layout. Each check prints a single line
 ``CHECK name: PASS|FAIL figure`` and exits non-zero on a miss, a missing
 input or a run that did not finish. The targets are in ``tools/checks.mk``
 (``make -f tools/checks.mk TARGET``), and the tools that run them are named
-in ``tools/README.rst``. Output goes to ``build/checks/``.
+in ``tools/README.rst``. Output goes to ``build/checks/``. The flow's own
+floorplan, scan and M7 checks are recorded in the last section.
 
 Every check has a bad input, written by ``tests/checks/make_bad_inputs.py``
 from the real netlist or as a small synthetic DEF, and a ``TARGET-bad`` make
@@ -171,10 +171,10 @@ instead, and we use it only for trials and the bad input.
 Results
 -------
 
-The main input is the flow's own run of 23:15 (synthesis of the RTL at
-``c24427a``, then floorplan, grid, scan swap, placement and stitch), copied
-to ``build/checks/flow_run/`` so that later runs of the flow do not change
-it under the checks. Trial inputs are named with their state.
+The main input is the flow's own placed run of the RTL at ``c24427a``
+(synthesis, floorplan, grid, scan swap, placement and stitch), copied to
+``build/checks/flow_run/`` so that later runs of the flow do not change it
+under the checks. Trial inputs are named with their state.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ it under the checks. Trial inputs are named with their state.
      - full-block netlist at ``d0a60fb``
      - PASS, 5 of 9 outputs X before the reset, all known after
    * - four-state reset
-     - placed flow trial of the full block (156,140 cells, RTL of about 22:35, since changed)
+     - an earlier placed flow trial of the full block (156,140 cells, RTL since changed)
      - PASS
    * - scan shift
      - the same placed flow trial
