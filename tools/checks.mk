@@ -61,7 +61,8 @@ define equiv_run
 	cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && \
 	    sed -n '/Verdict/p' run.log | tail -1 && \
 	    if [ $$status -eq 0 ]; then echo "CHECK $(3): PASS $(notdir $(1)) equal to the RTL ($(if $(4),scan_en held at 0,functional))"; \
-	    else echo "CHECK $(3): FAIL $(notdir $(1)) exit $$status, see $(2)/run.log"; exit 1; fi
+	    else sed -n '/diagnosis: registers without partner/p' run.log | cut -c1-300; \
+	    echo "CHECK $(3): FAIL $(notdir $(1)) exit $$status, see $(2)/run.log"; exit 1; fi
 endef
 
 equiv: $(CHECK_NETLIST)
