@@ -40,13 +40,13 @@ def main():
             cell_area += area
 
     utilisation = 100.0 * (cell_area + tap_area + macro_area) / core_area
-    print(f"utilisation: cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, macros {macro_area:.1f} um2, "
-          f"core {core_area:.1f} um2")
     low = args.start - args.below
     high = args.start + args.growth
     passed = low <= utilisation <= high
     return figures.report("utilisation", passed,
-                          f"{utilisation:.1f}% (start {args.start:.0f}%, allowed {low:.0f} to {high:.0f}%)")
+                          f"{utilisation:.1f}% (start {args.start:.0f}%, allowed {low:.0f} to {high:.0f}%), "
+                          f"cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, macros {macro_area:.1f} um2, "
+                          f"core {core_area:.1f} um2")
 
 
 if __name__ == "__main__":
