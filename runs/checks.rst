@@ -338,7 +338,7 @@ Each row was run through its ``-bad`` target and was rejected.
      - ``CHECK scan: FAIL 2 faults over 8 chains`` (marker never seen, length differs from the report)
    * - utilisation
      - ``crowded_core``: 2,000 inverters in a 10.8 x 10.1 um core
-     - ``CHECK utilisation: FAIL 81.1% (start 54%, allowed 53 to 62%)``
+     - ``CHECK utilisation: FAIL 81.1% (start 54%, allowed 53 to 62%), cells 87.5 um2, taps 0.0 um2, macros 0.0 um2, core 107.9 um2``
    * - SLVT share
      - ``slvt_heavy``: 2,000 inverters, 40% SLVT
      - ``CHECK vt_share: FAIL 40.0% SLVT (800 of 2000 cells, limit 25%)``
