@@ -968,6 +968,7 @@ module pimc_tb;
     ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "test mode");
     ring.write_reg(REG_REPEAT_WINDOW, 16'h2C3A);
     ring.expect_reg(REG_REPEAT_WINDOW, 16'h2C3A, 16'hFFFF, "test mode");
+    test_scan_ring_reset();
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     ring.lenient = 1;
@@ -976,6 +977,41 @@ module pimc_tb;
     core_clock_running = 1;
     ring.response_limit = RING_RESPONSE_TIME;
     reset_block();
+  endtask
+
+  // With both domains on clk_scan a ring reset can cut the crossing's request after a single cycle, shorter than
+  // any functional clk_ring cycle. The reset is swept over every clk_scan cycle of a write, and the access that
+  // follows each cut must still be answered with status 0 and the old or the new value.
+  task automatic test_scan_ring_reset();
+    logic [15:0] value;
+    for (int step = 0; step < 16 && !aborted; step++) begin
+      logic [15:0] old_value;
+      logic [15:0] new_value;
+      logic [15:0] rdata;
+      logic [1:0] status;
+      bit timed_out;
+      old_value = 16'h2C3A + 16'(step);
+      new_value = 16'h5100 | 16'(step);
+      ring.write_reg(REG_REPEAT_WINDOW, old_value);
+      ring.lenient = 1;
+      fork
+        ring.access(1'b1, REG_REPEAT_WINDOW, new_value, rdata, status, timed_out, 24);
+        begin
+          repeat (step + 1)
+            @(negedge clk_scan);
+          rst_ring_n = 1'b0;
+          #25.0;
+          rst_ring_n = 1'b1;
+        end
+      join
+      ring_edges(RING_TAKE_CYCLES);
+      ring.settle(0);
+      ring.lenient = 0;
+      ring.access(1'b0, REG_REPEAT_WINDOW, 16'h0000, value, status, timed_out);
+      if (!timed_out && (status != RING_DONE || (value !== old_value && value !== new_value)))
+        fail($sformatf("test mode: ring reset at step %0d, then REPEAT_WINDOW read %04h with status %0d", step,
+                       value, status));
+    end
   endtask
 
   // A second request while a response is due is dropped, and a passing frame delays the response.
@@ -1243,6 +1279,7 @@ module pimc_tb;
     test_reset_handshake();
     test_ring_in_core_reset();
     test_frame_in_ring_reset();
+    test_ring_release();
   endtask
 
   // A frame that arrives while the node is in reset is lost.
@@ -1259,6 +1296,38 @@ module pimc_tb;
     ring_edges(6);
     ring.expect_quiet("after a frame sent in ring reset");
     ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "after a frame sent in ring reset");
+  endtask
+
+  // The ring reset synchroniser releases the node on the third clk_ring edge after the pin rises. A frame for the
+  // next node whose byte 0 is taken at that edge is lost, and one taken at the edge after it is forwarded. Bytes
+  // 1 to 3 are zero, so they are idle bytes whatever the node makes of them.
+  task automatic test_ring_release();
+    for (int edge_index = 2; edge_index <= RING_TAKE_CYCLES && !aborted; edge_index++) begin
+      int first_stamp;
+      int last_stamp;
+      @(negedge clk_ring);
+      rst_ring_n = 1'b0;
+      ring.lenient = 1;
+      ring_edges(3);
+      @(negedge clk_ring);
+      rst_ring_n = 1'b1;
+      ring.settle(0);
+      ring.lenient = 0;
+      repeat (edge_index - 2)
+        @(negedge clk_ring);
+      ring.send_frame({1'b1, 1'b0, 6'd1, 8'h00, 16'h0000}, first_stamp, last_stamp);
+      ring_edges(4);
+      if (edge_index < RING_TAKE_CYCLES) begin
+        if (ring.frame_word.size() != 0)
+          fail($sformatf("ring: a frame taken at edge %0d after the ring reset release was forwarded", edge_index));
+      end else if (ring.frame_word.size() != 1 || ring.frame_word[0] !== 32'h8000_0000 ||
+                   ring.frame_stamp[0] != first_stamp + 1) begin
+        fail($sformatf("ring: a frame taken at edge %0d after the ring reset release was not forwarded",
+                       edge_index));
+      end
+      ring.flush();
+    end
+    ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "after the ring reset release steps");
   endtask
 
   // With the core held in reset the node still forwards frames and answers its own requests with status 1.
