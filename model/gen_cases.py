@@ -454,6 +454,25 @@ def bist():
     return case
 
 
+def exact_basis():
+    case = Case("exact_basis", 113, 300, shift=0x0007)
+
+    # Carriers 4096 and 8192 (1 - j) with s0 = 7 give the channel 0 basis
+    # 2^16 (1 + j) exactly. It lands in the first stage update after each cold
+    # start, where the predictors are zero, so the forward error is an exact
+    # power of two and its energy a single high bit in the scalar multiplier.
+    for sample in (1, 102, 202):
+        case.dl[0][case.lead + sample - case.delays[0]] = model.iq_word(4096, 0)
+        case.dl[1][case.lead + sample - case.delays[1]] = model.iq_word(8192, -8192)
+    case.make_uplink()
+    case.regs.append((CTRL, CTRL_RUN))
+    case.ring_write(100, CTRL, 0x000B)
+    case.ring_write(200, CTRL, 0x000B)
+    for addr in (STATUS, CAUSE, RESTARTS, ROLLBACKS, EVENT_SAMPLE, EVENT_CAUSE):
+        case.ring_read(299, addr)
+    return case
+
+
 def random_case(seed):
     """Mixed events for the unit bench: injects, restarts, bursts, mutes, stops and register writes."""
     rng = np.random.default_rng(1000 + seed)
@@ -499,7 +518,7 @@ def random_case(seed):
 
 
 BUILDERS = [workload, back_to_back, rollback, repeat, power_window, muted, stopped, overrun,
-            delay_limits, ring, bist]
+            delay_limits, ring, bist, exact_basis]
 
 
 def main():
