@@ -25,19 +25,12 @@ foreach name {clk_scan test_mode} {
     }
 }
 
-# MEMORY CLOCK GATES
-# Each memory clock pin loads 25 fF behind a gate of its own, and an ICGx1 drives that with too slow an edge
-# for the 60 ps limit, so those gates take the x4 size of the same cell.
+# CLOCK GATES
+# Every gate drives either a memory clock pin (25 fF) or the top of a subtree, and an ICGx1 gives too slow an
+# edge there for the 60 ps limit, so all gates take the x4 size of the same cell.
 set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gclk [[$inst findITerm GCLK] getNet]
-    foreach iterm [$gclk getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            $inst swapMaster $gate_x4
-            break
-        }
-    }
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_x4 }
 }
 
 # CLOCK TREES
@@ -59,11 +52,14 @@ estimate_parasitics -placement
 report_clock_skew > $out_dir/reports/cts_skew.txt
 
 # REPAIR
-# Hold is padded to 15 ps at every scene, because the memory inputs need about 50 ps of hold and routing
-# takes a few ps back.
+# Hold is padded to 10 ps at every scene, because routing takes a few ps back. Stitched scan neighbours
+# need most of the hold cells, so the kit's HB delay cells are allowed for hold alone, which
+# takes far fewer cells than chains of the smallest buffer.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10
+set_dont_use {HB*}
 detailed_placement
 check_placement -verbose
 

@@ -9,13 +9,16 @@ top_name = "pimc"
 
 # TECHNOLOGY
 # The platform's .lyt gives the layer map. Its LEF paths count from the DEF's folder, so the LEFs are named here
-# with full paths, or the signal vias would be lost with only a warning.
+# with full paths, or the signal vias would be lost with only a warning. The cell LEFs are read too, because
+# a flipped instance is only put in its place when the reader knows the cell's size.
 tech = db.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
 lef_dir = os.path.join(platform, "lef")
 options.lefdef_config.lef_files = [
     os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
+    os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
     os.path.join(lef_dir, "fakeram7_256x32.lef"),
     os.path.join(lef_dir, "fakeregfile_64x64.lef"),
 ]
@@ -27,8 +30,8 @@ layout = db.Layout()
 layout.read(def_path, options)
 
 # CELL LAYOUTS
-# The DEF reader leaves a placeholder with an outline for every standard cell. Each is emptied, so that the
-# cell holds exactly the kit's layout once its GDS is read.
+# The DEF reader draws every standard cell from its LEF. Each is emptied, so that the cell holds exactly the
+# kit's layout once its GDS is read.
 macros = {"fakeram7_256x32", "fakeregfile_64x64"}
 top = layout.cell(top_name)
 for index in top.called_cells():

@@ -23,7 +23,9 @@ foreach scene {slow fast shift_slow shift_fast} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8
+set_dont_use {HB*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/route_congestion_repair.rpt
 
