@@ -1,9 +1,16 @@
 include = "signoff/pimc.limits.toml"
 design = "design.json"
+patience = 3
+
+# The flow's build folders; make passes its own with -D.
+[vars]
+flow = "build/flow"
+backend = "build/backend"
 
 [files]
-synth = "build/flow/synth/pimc.v"
-def = "build/flow/place.def"
+synth = "$flow/synth/pimc.v"
+def = "$backend/final.def"
+gds = "$backend/pimc.gds"
 
 [[mode]]
 name = "func"
@@ -16,17 +23,17 @@ sdc = ["flow/pimc_shift.sdc"]
 # The kit ships one typical view of each memory; these copies drop its placeholder internal power and keep every arc.
 [[macro]]
 name = "fakeram7_256x32"
-lib = { typical = "build/flow/lib/fakeram7_256x32.lib" }
+lib = { typical = "$flow/lib/fakeram7_256x32.lib" }
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-lib = { typical = "build/flow/lib/fakeregfile_64x64.lib" }
+lib = { typical = "$flow/lib/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[rebuilt]]
 committed = "views/pimc_bumps.csv"
-built = "build/flow/pimc_bumps.csv"
+built = "$flow/pimc_bumps.csv"
 
 [[inserted]]
 hold = { scan_en = 0 }
