@@ -984,6 +984,10 @@ module pimc_tb;
   // follows each cut must still be answered with status 0 and the old or the new value.
   task automatic test_scan_ring_reset();
     logic [15:0] value;
+    int kept_old;
+    int took_new;
+    kept_old = 0;
+    took_new = 0;
     for (int step = 0; step < 16 && !aborted; step++) begin
       logic [15:0] old_value;
       logic [15:0] new_value;
@@ -1011,7 +1015,13 @@ module pimc_tb;
       if (!timed_out && (status != RING_DONE || (value !== old_value && value !== new_value)))
         fail($sformatf("test mode: ring reset at step %0d, then REPEAT_WINDOW read %04h with status %0d", step,
                        value, status));
+      if (value === new_value)
+        took_new++;
+      else
+        kept_old++;
     end
+    $display("ring: ring reset in test mode at 16 steps of a write: %0d kept the old value, %0d took the new one",
+             kept_old, took_new);
   endtask
 
   // A second request while a response is due is dropped, and a passing frame delays the response.
