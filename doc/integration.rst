@@ -14,9 +14,11 @@ The views below are built by the Makefile from the repository and the
 installed tools. Only the bump map is committed (``views/pimc_bumps.csv``,
 written by ``flow/bump_map.tcl``), and a hand-off check fails when it differs
 from the map that the current outline gives. The Makefile has a target for
-every stage up to GDS. At the time of writing only placement and a routing
-trial have run records, so the views that need the routed block have not
-yet been built and checked.
+every stage up to GDS, and the flow has reached a routed and streamed
+layout without router violations (run record *Clock trees and routing of
+the whole block*). The block is not signed off. Its routed size of 104,150
+cells is above the specification's ceiling of 100,000, and the other views
+have not yet been checked against it.
 
 .. list-table::
    :header-rows: 1
