@@ -17,8 +17,8 @@ from the map that the current outline gives. The Makefile has a target for
 every stage up to GDS, and the flow has reached a routed and streamed
 layout without router violations (run record *Clock trees and routing of
 the whole block*). The block is not signed off. Its routed size of 104,150
-cells is above the specification's ceiling of 100,000, and the other views
-have not yet been checked against it.
+cells is above the specification's ceiling of 100,000, and the hand-off
+views built from that layout have not been checked yet.
 
 .. list-table::
    :header-rows: 1

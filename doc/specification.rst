@@ -122,8 +122,8 @@ specification's ceiling of 100,000 placed cells, so it was chosen. The
 lanes then take 37,396 cells and the scalar unit 35,158. The clock trees,
 port buffers and hold repair add about 8,400 cells, and the routed block
 (run record *Clock trees and routing of the whole block*, run 3) holds
-104,150, which is above the ceiling. Most of the addition is 7,289 hold
-cells in front of scan inputs and macro pins. Until then the outline, bump and IR figures below are
+104,150, which is above the ceiling. Most of the addition is the 7,289
+hold cells. Until then the outline, bump and IR figures below are
 derived for the planned 50,000 placed cells.
 
 Widths and formats
