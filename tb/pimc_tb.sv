@@ -32,8 +32,8 @@ module pimc_tb;
   end
 
   // DEVICE UNDER TEST
-  logic        rst_core_n = 1'b0;   // asserted from time 0, so nothing is judged from the random start
-  logic        rst_ring_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = 8'h00;
@@ -55,6 +55,14 @@ module pimc_tb;
   logic [7:0]  ring_out_data;
   logic        ring_out_frame;
   logic        irq_divergence;
+
+  // Both resets fall before the first clock edge. A level that is low from time 0 gives the synchronisers no
+  // edge, and from a random start they could release the domains for one edge before the clock sets them.
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+  end
 
   pimc dut (
     .clk_core       (clk_core),
