@@ -33,7 +33,9 @@ Testbench
 ``clk_core`` takes its period from ``+period_ns`` (1.085 ns by default).
 ``clk_ring`` and ``clk_scan`` run at 10 ns, started 3.7 ns and 1.3 ns after
 time 0, so the ring edges walk across the core cycle. ``scan_en`` stays at 0,
-and ``test_mode`` is 0 except in one step of the ring run. Stimulus changes at falling edges and the monitors
+and ``test_mode`` is 0 except in one step of the ring run. Both reset pins
+fall at 0.1 ns, before the first edge of any clock, so the reset
+synchronisers are set from any start state. Stimulus changes at falling edges and the monitors
 sample at rising edges, so no race with gated clocks inside the device can
 move a transfer.
 
@@ -132,7 +134,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
     +test=rollback +case=rollback,repeat +replay +seed=4
     +test=windows +case=power_window,muted +seed=5
     +test=stopped +replay +seed=7
-    +test=overrun +seed=8
+    +test=overrun +case=overrun,exact_basis +seed=8
     +test=ring +seed=9
     +test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
     +test=bist +seed=11
@@ -165,13 +167,13 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt. The case is then played a second time after a new enable, without a reset, which shows that no underrun state outlives the enable.
      - DR-5, DR-15
    * - ``overrun``
-     - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept.
+     - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept. Then the ``exact_basis`` case, whose channel 0 basis is exactly 2^16 (1 + j) in the first stage update after the enable and after two requested restarts, so the forward error and its energy are exact powers of two.
      - DR-5, DR-13
    * - ``ring``
-     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response, a frame that arrives while a response leaves dropped. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, enable clearing the counters but not ``CAUSE`` or a pending ``IRQ``, and a core reset that takes ``irq_divergence`` low within 3 ``clk_ring`` cycles. Then, with both resets released in test mode and ``clk_core`` stopped, a read of ``ID`` and a write and read-back of ``REPEAT_WINDOW`` show that both clock roots take ``clk_scan`` (the 16-cycle response time is not held there). Last, the model's ``ring`` case.
+     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response, a frame that arrives while a response leaves dropped. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, enable clearing the counters but not ``CAUSE`` or a pending ``IRQ``, and a core reset that takes ``irq_divergence`` low within 3 ``clk_ring`` cycles. Then, with both resets released in test mode and ``clk_core`` stopped, a read of ``ID`` and a write and read-back of ``REPEAT_WINDOW`` show that both clock roots take ``clk_scan`` (the 16-cycle response time is not held there). In test mode a ring reset is also asserted in each of 16 ``clk_scan`` cycles of a ``REPEAT_WINDOW`` write. Because both domains then share one clock, a cut can leave the crossing a request that lasts a single core cycle, which no functional ring reset can. Each following read must be answered with status 0 and the old or the new value. Last, the model's ``ring`` case.
      - DR-8
    * - ``resets``
-     - Both resets together at 40 ns from a random start. After a core reset an uplink sample waiting through it is taken at the first edge with ``tready`` high and leaves unchanged, and a request whose byte 0 arrives 4 ``clk_ring`` edges after the release reads ``ID``. A ring reset of 20 ns inside an update of sample 20: the case goes on and every output still matches. A core reset of 40 ns inside an update of sample 15: every register at its reset value, 12 samples pass unchanged with both carriers streaming, then the case again from its start. Last, a ring reset at each of 32 half-cycle steps of a ``REPEAT_WINDOW`` write (the register holds the old or the new value, the old one when the reset came while the request arrived), a core reset at each of 150 ``clk_core`` steps of a read or write (a response always arrives, status 1 with read data 0 or status 0 with the right data, status 1 when the reset came before the request was complete, reset values after), with the core held in reset, frames and loose bytes forwarded while a read and a write of this node are answered with status 1, and a frame sent during a ring reset lost.
+     - Both resets together at 40 ns from a random start. After a core reset an uplink sample waiting through it is taken at the first edge with ``tready`` high and leaves unchanged, and a request whose byte 0 arrives 4 ``clk_ring`` edges after the release reads ``ID``. A ring reset of 20 ns inside an update of sample 20: the case goes on and every output still matches. A core reset of 40 ns inside an update of sample 15: every register at its reset value, 12 samples pass unchanged with both carriers streaming, then the case again from its start. Last, a ring reset at each of 32 half-cycle steps of a ``REPEAT_WINDOW`` write (the register holds the old or the new value, the old one when the reset came while the request arrived), a core reset at each of 150 ``clk_core`` steps of a read or write (a response always arrives, status 1 with read data 0 or status 0 with the right data, status 1 when the reset came before the request was complete, reset values after), with the core held in reset, frames and loose bytes forwarded while a read and a write of this node are answered with status 1, and a frame sent during a ring reset lost. Last, the release of the ring reset synchroniser on the third ``clk_ring`` edge after the pin rises: a frame for the next node whose byte 0 is taken at the second or third edge is lost, and one taken at the fourth edge is forwarded one cycle later.
      - DR-6, DR-8
    * - ``bist``
      - The model's ``bist`` case (BIST before sample 8 with both carriers streaming, ``STATUS`` = 0x0060 and ``BIST_FAIL`` = 0, enable before sample 408, underruns for samples 1 to 8, every output). Then a core reset during BIST (``STATUS`` and ``BIST_FAIL`` back to 0), a second BIST to the end with both carriers and the uplink streaming, a ``CTRL`` write while BIST runs (the value is taken, the command bits ignored), and ``bist_start`` with enable ignored.
@@ -214,10 +216,9 @@ Status
 ------
 
 We ran all twelve runs with ``signoff run --only design,bench`` (Verilator)
-and in the simulator on commit c5dc9fb (RTL and cases of 30ce00b, at
-``LANES`` = 3), and again with signoff on the RTL of 20bcbfb. Every run
-passes, and both simulators print the same lines. The
-twelve runs take about 5 s together in Verilator. The same runs, with the
+and in the simulator on commit 9f3b389 (RTL of 20bcbfb, at ``LANES`` = 3).
+Every run passes, and both simulators print the same lines. The twelve runs
+take about 6 s together in Verilator. The same runs, with the
 earlier run list, also passed at ``LANES`` = 4 on the RTL of 4a31558.
 
 .. list-table::
@@ -254,21 +255,103 @@ edge at which the signal is sampled high.
 Both handshake sweeps of the resets run reached both outcomes. Of the 32 ring
 resets, 10 left the old value and 22 the new one. Of the 150 core resets, 57
 were answered with status 0 and 93 with status 1. The IRQ sweep of the ring
-run left the bit set 17 times and cleared it 7 times.
+run left the bit set 17 times and cleared it 7 times, and its test-mode ring
+reset sweep left the old value 7 times and the new one 9 times.
 
-Every run also passed from a random start (``+verilator+rand+reset+2``) and
-from all ones (``+verilator+rand+reset+1``).
+On commit 9f3b389 every run also passed from four random starts
+(``+verilator+rand+reset+2`` with four ``+verilator+seed`` values each) and
+from all ones (``+verilator+rand+reset+1``), 96 runs in all. Before that
+commit the reset pins were low from time 0, which gives the synchronisers no
+falling edge. Two random starts then stopped at the first ``clk_core`` edge
+on the BIST controller's assertion ``a_one_operation``, because the core
+domain was not yet in reset. The bench now drives both pins low at 0.1 ns.
 
 ``signoff run --only coverage`` passed on commit 8bf8ecf. The uncovered
 branches are mostly saturation paths (basis, lane words, scalar rounding,
 output) that no case reaches, and ``CKPT_INTERVAL`` = 0.
 
-``signoff run --only mutants`` on commit c5dc9fb failed the bar for all
-modules with 20 of 30 caught (26 needed), and passed it for control logic
-with 18 of 20. Survivors of earlier draws led to three checks that now catch
-them: the enable check after each case, the test-mode clock check, and the
-replay (a pairing that was not latched again after a new enable). The
-survivors left are listed under Not covered.
+``signoff run --only mutants`` on commit e9f48cc failed the bar for all
+modules with 24 of 30 caught (26 needed), and passed it for control logic
+with 18 of 20. Survivors of earlier draws led to the enable check after each
+case, the test-mode clock check and the replay (a pairing that was not
+latched again after a new enable).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10
+
+   * - run of ``signoff run --only mutants``
+     - all modules
+     - control logic
+   * - commit c5dc9fb
+     - 20 of 30
+     - 18 of 20
+   * - commit 0c2d967 (RTL of 20bcbfb), the current draw
+     - 21 of 30
+     - 18 of 20
+   * - commit e9f48cc
+     - 24 of 30
+     - 18 of 20
+
+Three checks were added for survivors of the current draw, and each catches one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - mutant
+     - change
+     - caught by
+   * - 8
+     - ``pimc_scalar_shift.sv:26``, zero test of the multiplier normaliser with ``in_re[47]`` stuck at 0
+     - ``exact_basis`` in the ``overrun`` run: the forward energy of the first stage update after the enable is exactly 2^47 in the normaliser, which the mutant takes for zero. Samples 5 and 6 differ.
+   * - 11
+     - ``pimc_ring_cdc.sv:68``, acknowledge set when the request has already fallen in ``CORE_ACCESS``
+     - the test-mode ring reset sweep of the ``ring`` run: the acknowledge stays high and every later access gets no response
+   * - 14
+     - ``pimc_reset_sync.sv:15``, ``chain[1]`` of the ring reset synchroniser stuck at 0
+     - the release check of the ``resets`` run: frames taken at the second and third edge after the release are forwarded
+
+Survivors
+^^^^^^^^^
+
+For these survivors of the run on commit e9f48cc we found no port behaviour
+that can show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 17
+     - ``pimc_sram_rf.sv:36``, BIST range check of lane 0's checkpoint memory with ``bist_addr[7]`` inverted
+     - The March then acts on addresses 128 to 191 in place of 0 to 63. These alias onto the same 64 words in the same order, so the same faults are found in the same number of cycles, and the contents after BIST are undefined anyway.
+   * - 19
+     - ``pimc_scalar_norm2.sv:39``, zero flag of the adder normaliser never set
+     - A sum of exactly zero then leaves with a zero mantissa and a nonzero exponent in place of the canonical zero. The adder bypasses a zero operand by its mantissa and a product with it is zero, so that exponent is not used again. We found no sum that is exactly zero and reaches an exponent check.
+   * - 28
+     - ``pimc_lane.sv:467``, lane 0 overflow on a negative scale shift stuck at 0
+     - A negative shift needs a broadcast scalar of 2^17 or more. In the model only the forward stage's conversion factor reaches that. Lane 0 converts that same factor to a fixed-point word in the same sample, which saturates and raises the same lane flag.
+   * - 30
+     - ``pimc_lane.sv:466``, lane 0 saturated value on a negative scale shift
+     - Such a sample always fails the lane overflow check, so its results are dropped by the rollback or the cold restart, and the sample after it passes with a zero estimate.
+   * - 31
+     - reciprocal, the reset of stage 7 of the bad-input flag pipeline written to stage 3
+     - Stage 7 keeps its start value through the reset but leaves the pipeline two cycles after the release. The valid pipeline is reset, so the stale flag is never taken, and no reciprocal can be issued that early because the filter needs an enable over the ring.
+   * - 33
+     - ``pimc_lane.sv:292``, lane 0 operand register ``b2_re`` without reset
+     - The register is loaded in every cycle, so it is defined one cycle after the reset, before any operation can read it.
+   * - 91 (control)
+     - ``pimc_sample_ctrl.sv:314``, alignment-line read request stuck at 1
+     - The paired read is only repeated.
+   * - 110 (control)
+     - ``pimc_ring_cdc.sv:55``, access issued in every idle cycle of the crossing's core side
+     - The repeated access carries the bus of the last access. The ``exact_basis`` case leaves a restart write as the last access for 100 samples, and the run still passes with this mutant.
+
+The bar for all modules is missed by two mutants (80% against 85%), and
+``signoff run --only mutants`` fails on it.
 
 Not covered
 -----------
@@ -285,21 +368,12 @@ Not covered
   parameters, and the model writes its cases for one ``LANES`` value, so
   ``LANES`` = 5 has not been run. ``LANES`` = 4 and 3 were each run with the
   cases of that value.
-- ``test_mode`` is set once, with ``scan_en`` at 0, and the scan ports are
-  not driven. Scan shift is covered by its own simulation of the chains.
+- ``test_mode`` is set in one step of the ``ring`` run only, with ``scan_en``
+  at 0, and the scan ports are not driven. Scan shift is covered by its own
+  simulation of the chains.
 - ``SAMPLES_HI`` and the saturation of the counters need 65,536 samples, far
   more than a run can afford.
-- No case drives the datapath into saturation, so mutants of the lane
-  overflow flag and scale limit, the basis limit and the scalar rounding
-  limits survive. A case with full-scale carriers and large ``SHIFT`` values
-  would reach them.
-- A mutant that releases the ring reset synchroniser two edges early
-  survives, because the interface fixes only that frames arriving 4 or more
-  ``clk_ring`` cycles after the release are taken.
-- For the other survivors we found no port behaviour that would show them in
-  a short run: the ring crossing's acknowledge and access in its idle and
-  access states (they seem to need a request shorter than one ``clk_ring``
-  cycle), the BIST address range of the register-file wrapper, reset values
-  of pipeline registers, a pipeline address in the reciprocal, zero tests of
-  the normalisers on single high bits, and an alignment-line read request
-  held high (the reads only repeat).
+- The basis and the weights saturate in ``overrun`` and ``delay_limits``,
+  but no case reaches the rounding limits of the scalar normalisers, and a
+  lane overflow on a negative shift always comes with the overflow of the
+  forward conversion factor (survivors 28 and 30).
