@@ -1316,9 +1316,9 @@ module pimc_tb;
     ring.expect_reg(REG_ID, 16'h5043, 16'hFFFF, "after a frame sent in ring reset");
   endtask
 
-  // The ring reset synchroniser releases the node on the third clk_ring edge after the pin rises. A frame for the
-  // next node whose byte 0 is taken at that edge is lost, and one taken at the edge after it is forwarded. Bytes
-  // 1 to 3 are zero, so they are idle bytes whatever the node makes of them.
+  // The ring reset synchroniser releases the node on the third clk_ring edge after the pin rises, so a frame for
+  // the next node whose byte 0 is taken at the second or third edge is lost and one taken at the fourth is
+  // forwarded. Bytes 1 to 3 are zero, which makes them idle bytes whatever the node does with them.
   task automatic test_ring_release();
     for (int edge_index = 2; edge_index <= RING_TAKE_CYCLES && !aborted; edge_index++) begin
       int first_stamp;
