@@ -270,9 +270,9 @@ domain was not yet in reset. The bench now drives both pins low at 0.1 ns.
 branches are mostly saturation paths (basis, lane words, scalar rounding,
 output) that no case reaches, and ``CKPT_INTERVAL`` = 0.
 
-``signoff run --only mutants`` on commit e9f48cc failed the bar for all
-modules with 24 of 30 caught (26 needed), and passed it for control logic
-with 18 of 20. Survivors of earlier draws led to the enable check after each
+``signoff run --only mutants`` on commit e9f48cc, and again on 139c6ff with
+the resets at 0.1 ns, failed the bar for all modules with 24 of 30 caught
+(26 needed), and passed it for control logic with 18 of 20. Survivors of earlier draws led to the enable check after each
 case, the test-mode clock check and the replay (a pairing that was not
 latched again after a new enable).
 
@@ -289,7 +289,7 @@ latched again after a new enable).
    * - commit 0c2d967 (RTL of 20bcbfb), the current draw
      - 21 of 30
      - 18 of 20
-   * - commit e9f48cc
+   * - commits e9f48cc and 139c6ff
      - 24 of 30
      - 18 of 20
 
@@ -315,7 +315,7 @@ Three checks were added for survivors of the current draw, and each catches one.
 Survivors
 ^^^^^^^^^
 
-For these survivors of the run on commit e9f48cc we found no port behaviour
+Both runs left the same survivors, and for these we found no port behaviour
 that can show them.
 
 .. list-table::
