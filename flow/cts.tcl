@@ -11,17 +11,29 @@ set block [ord::get_db_block]
 if {[info exists ::env(PIMC_CTS_HOOK)]} { source $::env(PIMC_CTS_HOOK) }
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own. buffer_ports leaves out ports under case analysis and clock
-# ports, so clk_scan and the test controls are buffered by hand. clk_core and clk_ring get their trees.
+# Every switching port gets a buffer of its own. buffer_ports leaves out ports under case analysis, clock
+# ports and ports that placement had already buffered, and later repair may remove such a buffer, so each
+# input without one gets it by hand and every port buffer is kept by dont_touch. clk_core and clk_ring
+# get their trees.
 buffer_ports -inputs -outputs
-foreach name {clk_scan test_mode} {
-    set net [[$block findBTerm $name] getNet]
-    set plain 1
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in {clk_core clk_ring} || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set plain 1
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
+        }
+        if {!$plain} {
+            set base [regsub -all {[][]} $name _]
+            insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${base}_buffer \
+                -net_name ${base}_buffered
+        }
     }
-    if {!$plain} {
-        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_buffer -net_name ${name}_buffered
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
     }
 }
 
@@ -40,7 +52,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -max_slew 40 -max_skew 40 -apply_ndr half
+    -max_slew 30 -max_skew 40 -apply_ndr half
 set_propagated_clock [all_clocks]
 
 # BOTH MODES ON THE TREE
