@@ -117,9 +117,13 @@ early: $(STAMPS)/place.$(PLACE_HASH) libs
 ci-flow: place check libs early
 
 ci-bench:
-	signoff run signoff/pimc.toml --only lock,design,bench
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j 8
 
-ci: ci-bench ci-flow equiv
+# Project checks whose misses stand in signoff/pending under a key without a colon.
+ci-checks: place
+	scripts/listed_check.sh equiv $(MAKE) equiv
+
+ci: ci-bench ci-flow ci-checks
 
 # CLOCK TREES TO GDS
 include flow/backend.mk
