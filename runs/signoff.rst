@@ -4,10 +4,9 @@ First whole sign-off of the routed block
 We ran ``signoff run signoff/pimc.toml --record`` with ``-j 4`` on run 4
 of ``backend.rst`` (flow commit 3ae03d1, RTL 20bcbfb, ``LANES = 3``),
 built by ``make gds`` into ``build/backend``. The run was stopped after
-about 50 minutes, while the DRC deck had covered 45 of its 63 windows and
-the mutant runs were still going, so that every file could be
-committed in time. It therefore gave no verdict, and ``runs/signoff.csv``
-was not written. ``runs/signoff_excerpt.txt`` holds the printed lines.
+about 55 minutes, while the mutant runs were still going, so that every
+file could be committed in time. It therefore gave no verdict, and
+``runs/signoff.csv`` was not written. ``runs/signoff_excerpt.txt`` holds the printed lines.
 
 Results
 -------
@@ -34,7 +33,7 @@ Results
    * - antenna
      - N/A, the kit has no antenna rules
    * - drc
-     - not finished, and markers of rules outside the stock list were already found
+     - fail, 7 markers of V7.M7.EN.1 (pending)
    * - mutants, levels, goals, faults, record
      - not finished
 
@@ -79,38 +78,21 @@ placed cells at 62.6% utilisation and 4.4% SLVT.
 DRC
 ---
 
-In the 45 finished windows the deck reported these rules that are not on
-the sign-off's list of rules that stock blocks break:
+The deck ran on 63 of the die's 315 windows. Of its markers, 38,687 lie
+in 14 rules that stock blocks break too and are not judged. One rule is
+judged and fails:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - rule
-     - markers
-     - example (um)
-   * - GCUT.AUX.1
-     - 152
-     - 134.24, 58.43
-   * - M4.W.5
-     - 66
-     - 95.71, 12.19
-   * - V1.M2.EN.2
-     - 10
-     - 145.12, 56.65
-   * - M3.A.1
-     - 6
-     - 138.89, 58.92
-   * - M2.A.1
-     - 3
-     - 106.58, 104.40
+   fail rule/V7.M7.EN.1: 7 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+        at (131.28, 2.23) in pimc, (125.90, 2.23) in pimc, (104.40, 2.23) in pimc and 4 more
 
-The router's own check on the same layout found no violation, so these
-come from rules that the technology LEF does not give the router (wire
-width on M4, minimum area on M2 and M3, via enclosure) and from the gate
-cut layer of abutting cells. They were not diagnosed further, and no ECO
-was made for them, so ``flow/eco.tcl`` was not written. The drc check
-would fail on them, which is why no pending row stands for it yet: the
-full list and counts need a finished run.
+All seven lie at the south ends of the single-track M7 supply straps,
+where the grid's M7-M8 via array (``via7_8_32_980_13_1_78_78``, enclosure
+0 nm on two sides) meets the strap end. The router places no V7, so the
+fix belongs in the grid's via rule at the strap ends, not in an ECO on
+the routed database, and ``flow/eco.tcl`` was not written. The row
+``pimc:drc:rule/V7.M7.EN.1`` stands in ``signoff/pending``.
 
 Project checks
 --------------
@@ -140,7 +122,8 @@ Project checks
 Open
 ----
 
-- Finish a whole run (it needs more than 50 minutes at ``-j 4``),
-  record ``runs/signoff.csv`` with ``--record``, and list or mend every
-  drc rule above.
+- Finish a whole run (it needs more than 55 minutes at ``-j 4``, most of
+  it in drc and mutants) and record ``runs/signoff.csv`` with
+  ``--record``.
+- The V7 enclosure at the south ends of the M7 supply straps.
 - The size and utilisation misses of the project checks (``backend.rst``).
