@@ -15,5 +15,5 @@ route-4,aa154a6 (LANES=3),detailed route,,,,0,0,27939,95005,route_trial.rst
 ir-1,aa154a6 (LANES=3),placement with a trial clock tree,,,,,,27939,95005,ir_trial.rst
 backend-1,20bcbfb (flow 18e9af4),routed; sign-off timing only,47.9,0,-118.3,0,0,28016,105952,backend.rst
 backend-2,20bcbfb (flow aff5eab),routed and streamed; sign-off stopped after lvs,32.3,0,7.5,0,0,28016,108709,backend.rst
-backend-3,20bcbfb (flow b41f67b),routed and streamed; sign-off stopped in drc,46.1,0,9.5,0,0,28016,104150,backend.rst
-signoff-1,20bcbfb (flow 3ae03d1),routed and streamed; whole sign-off stopped in mutants (7 drc markers),60.0,0,9.9,0,7,28016,105046,signoff.rst
+backend-3,20bcbfb (flow b41f67b),routed and streamed; sign-off stopped in drc and mutants,46.1,0,9.5,0,0,28016,104150,backend.rst
+signoff-1,20bcbfb (flow 3ae03d1),routed and streamed; whole sign-off FAIL on drc (7 markers),60.0,0,9.9,0,7,28016,105046,signoff.rst

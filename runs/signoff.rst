@@ -3,10 +3,10 @@ First whole sign-off of the routed block
 
 We ran ``signoff run signoff/pimc.toml --record`` with ``-j 4`` on run 4
 of ``backend.rst`` (flow commit 3ae03d1, RTL 20bcbfb, ``LANES = 3``),
-built by ``make gds`` into ``build/backend``. The run was stopped after
-about 55 minutes, while the mutant runs were still going, so that every
-file could be committed in time. It therefore gave no verdict, and
-``runs/signoff.csv`` was not written. ``runs/signoff_excerpt.txt`` holds the printed lines.
+built by ``make gds`` into ``build/backend``. It took 59 minutes and
+ended ``SIGNOFF FAIL``: 27 checks passed, drc failed, mutants stayed open
+on its pending row, and ``runs/signoff.csv`` was written with 18
+figures. ``runs/signoff_excerpt.txt`` holds the printed lines.
 
 Results
 -------
@@ -34,8 +34,12 @@ Results
      - N/A, the kit has no antenna rules
    * - drc
      - fail, 7 markers of V7.M7.EN.1 (pending)
-   * - mutants, levels, goals, faults, record
-     - not finished
+   * - goals
+     - pass
+   * - mutants
+     - open, 24 of 30 caught (80%, bar 85%), on its pending row
+   * - levels, faults, record
+     - N/A (no hardened block, no fault run listed, figures recorded for the first time)
 
 Slack per mode and corner, from the sign-off timing reports:
 
@@ -71,9 +75,14 @@ Slack per mode and corner, from the sign-off timing reports:
      - +5,314.3
      - +9.9
 
-TNS is 0 in every mode and corner. The static drop is 1.26% on VDD and
-0.77% on VSS against the specification's 2.4%. The layout has 105,046
-placed cells at 62.6% utilisation and 4.4% SLVT.
+TNS is 0 in every mode and corner. Power at the workload is 46.4 mW
+(internal 23.4, switching 12.9, leakage 1.2, of which clock 7.0 and
+memories 9.9). The static drop is 1.26% (8.9 mV) on VDD and 0.77% on VSS
+against the specification's 2.4%. The layout has 90,056 synthesised and
+105,046 placed cells at 62.6% utilisation and 4.4% SLVT, with 624 mm of
+signal wire (none on M1, M8 or M9) and 1,111,762 vias. Clock latency is
+315 ps, register slew 22.6 ps at typical and port-register skew 176 ps
+within the clocks check's bounds.
 
 DRC
 ---
@@ -92,7 +101,10 @@ where the grid's M7-M8 via array (``via7_8_32_980_13_1_78_78``, enclosure
 0 nm on two sides) meets the strap end. The router places no V7, so the
 fix belongs in the grid's via rule at the strap ends, not in an ECO on
 the routed database, and ``flow/eco.tcl`` was not written. The row
-``pimc:drc:rule/V7.M7.EN.1`` stands in ``signoff/pending``.
+``pimc:drc:rule/V7.M7.EN.1`` was added to ``signoff/pending`` while the
+run was going, after its drc result, so this run still counts drc as
+failed. With the row the verdict should read OPEN, which no run has
+confirmed yet.
 
 Project checks
 --------------
@@ -122,8 +134,7 @@ Project checks
 Open
 ----
 
-- Finish a whole run (it needs more than 55 minutes at ``-j 4``, most of
-  it in drc and mutants) and record ``runs/signoff.csv`` with
-  ``--record``.
+- A second whole run with the drc row in place, to confirm the OPEN
+  verdict and compare against ``runs/signoff.csv``.
 - The V7 enclosure at the south ends of the M7 supply straps.
 - The size and utilisation misses of the project checks (``backend.rst``).
