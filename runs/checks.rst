@@ -50,8 +50,8 @@ Equivalence
 ``make -f tools/checks.mk equiv`` proves the latest netlist equal to the RTL
 of ``design.json`` (top ``pimc``). The reference is written from the RTL
 files with the SS Liberty of both threshold flavours and the two macro
-views, and the macros are compared at their pins. The job files are
-``tools/eqcheck/pimc_synth.yaml`` and ``tools/eqcheck/pimc_scan.yaml``.
+views, and the macros are compared at their pins. The job files, one for
+a functional and one for a scanned netlist, are in ``tools/``.
 
 - All three clocks are listed, so the guard against pulses on clocks and
   resets is off. Glitches and clock-domain crossings are therefore not
