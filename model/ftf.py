@@ -494,19 +494,14 @@ def _carrier(rng, count, bandwidth, amplitude):
     return [(int(r) & 0xFFFF) | ((int(i) & 0xFFFF) << 16) for r, i in zip(re, im)]
 
 
-def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, shifts=(2, 4, 4), report=True,
-                reinit=False):
-    """Synthetic PIM on the three basis channels plus noise; returns suppression in dB.
-
-    With reinit, a sample that fails the likelihood or mismatch check is
-    followed by a predictor re-init, and the weights wait TAPS samples."""
+def synthetic(samples, lanes, bandwidth, seed, shifts):
+    """Carriers, basis, PIM, noise and uplink words of the synthetic case."""
     import numpy as np
     sys.path.insert(0, __file__.rsplit("/", 1)[0])
     import basis as basis_gen
 
     rng = np.random.default_rng(seed)
-    taps = lanes + 1
-    length = 3 * taps
+    length = 3 * (lanes + 1)
     x0 = _carrier(rng, samples + 1, bandwidth, 0.3)
     x1 = _carrier(rng, samples + 1, bandwidth, 0.3)
     channels = [basis_gen.basis(w0, w1, *shifts) for w0, w1 in zip(x0, x1)]
@@ -527,6 +522,21 @@ def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, s
         re = int(np.clip(np.round(v.real), -32768, 32767))
         im = int(np.clip(np.round(v.imag), -32768, 32767))
         d_words.append((re & 0xFFFF) | ((im & 0xFFFF) << 16))
+    return x0, x1, channels, pim, noise, d_words
+
+
+def convergence(samples=20000, lanes=4, bandwidth=0.5, seed=1, lambda_shift=7, shifts=(2, 4, 4), report=True,
+                reinit=False):
+    """Synthetic PIM on the three basis channels plus noise; returns suppression in dB.
+
+    With reinit, a sample that fails the likelihood or mismatch check is
+    committed and followed by a predictor re-init, and the weights wait TAPS
+    samples. The rescue sequencer restores first, which the block model's
+    convergence run follows."""
+    import numpy as np
+
+    taps = lanes + 1
+    _, _, channels, pim, noise, d_words = synthetic(samples, lanes, bandwidth, seed, shifts)
 
     engine = Engine(lanes=lanes, lambda_shift=lambda_shift)
     engine.restore(channels[0])

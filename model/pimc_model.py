@@ -84,6 +84,9 @@ CAUSE_OVERRUN = 1 << 8
 CAUSE_EXCITATION = 1 << 9
 CAUSE_INJECTED = 1 << 10
 
+# A rollback for these causes alone is followed by a predictor re-init.
+CAUSE_DRIFT = CAUSE_GAMMA | CAUSE_BACKWARD
+
 # STATUS STATES
 ST_DISABLED = 0
 ST_INITIALISING = 1
@@ -247,6 +250,7 @@ class Block:
         self.ckpt_valid = False
         self.ckpt_count = 0
         self.repeat_count = 0
+        self.reinit_next = False
         self.estimate = (0, 0)
         self.state = ST_INITIALISING
 
@@ -483,6 +487,8 @@ class Block:
             fail = cause != 0
 
         # decision
+        reinit = self.reinit_next and mode == RESTORE
+        self.reinit_next = False
         if overwritten or (mode == OVERRUN_WAIT and not recovered):
             self.mode_next = OVERRUN_WAIT
             self.state = ST_INITIALISING
@@ -507,6 +513,7 @@ class Block:
                 self.ckpt_count = 0
                 self.mode_next = RESTORE
                 self.state = ST_RESTORING
+                self.reinit_next = (cause & ~CAUSE_DRIFT) == 0
         else:
             if mode == UPDATE and ckpt_write:
                 self.engine.commit()
@@ -518,6 +525,8 @@ class Block:
             elif self.state == ST_FROZEN:
                 self.mode_next = REINIT
                 self.state = ST_INITIALISING
+            elif reinit:
+                self.mode_next = REINIT
             else:
                 self.mode_next = UPDATE
                 if self.fill_estimate >= self.taps:
@@ -537,5 +546,65 @@ class Block:
             "missing": missing,
             "overwritten": overwritten,
             "ckpt_write": ckpt_write,
+            "zero": zero,
         }
         return out_word
+
+
+# CONVERGENCE RUN
+def convergence(samples=20000, lanes=3, bandwidth=0.5, seed=1, lambda_shift=7, shifts=(2, 4, 4), report=True):
+    """The engine's synthetic case through the whole block, rescue included; returns suppression in dB."""
+    import numpy as np
+
+    x0, x1, _, pim, noise, d_words = ftf.synthetic(samples, lanes, bandwidth, seed, shifts)
+    block = Block(lanes=lanes)
+    block.write(LAMBDA, lambda_shift)
+    block.write(SHIFT, shifts[0] | (shifts[1] << 4) | (shifts[2] << 8))
+    block.write(CTRL, 0x0003)
+
+    # With the default delay of 2 and two lead words, uplink sample n pairs
+    # with downlink word n + 1, as in the engine's own run.
+    for word0, word1 in zip(x0[:2], x1[:2]):
+        block.downlink(0, word0)
+        block.downlink(1, word1)
+    residual = np.zeros(samples, dtype=complex)
+    estimated = np.zeros(samples, dtype=bool)
+    slots = {}
+    for n in range(samples):
+        re, im = word_iq(block.uplink(d_words[n]))
+        residual[n] = complex(re, im) - noise[n]
+        estimated[n] = not block.last["zero"]
+        mode = block.last["mode"]
+        slots[mode] = slots.get(mode, 0) + 1
+        if n + 2 < len(x0):
+            block.downlink(0, x0[n + 2])
+            block.downlink(1, x1[n + 2])
+
+    tail = slice(samples // 2, samples)
+    suppression = 10 * np.log10(np.mean(np.abs(pim[tail]) ** 2) / np.mean(np.abs(residual[tail]) ** 2))
+    kept = np.flatnonzero(estimated[tail]) + samples // 2
+    suppression_kept = 10 * np.log10(np.mean(np.abs(pim[kept]) ** 2) / np.mean(np.abs(residual[kept]) ** 2))
+    if report:
+        print("samples %d lanes %d bandwidth %.3f lambda 1-2^-%d" % (samples, lanes, bandwidth, lambda_shift))
+        print("suppression %.1f dB over the second half" % suppression)
+        print("suppression %.1f dB over its %d samples with an estimate" % (suppression_kept, len(kept)))
+        for first in range(0, samples, samples // 10):
+            part = slice(first, first + samples // 10)
+            s = 10 * np.log10(np.mean(np.abs(pim[part]) ** 2) / np.mean(np.abs(residual[part]) ** 2))
+            print("  samples %6d..%6d  %5.1f dB" % (first, first + samples // 10 - 1, s))
+        print("rollbacks %d cold restarts %d" % (block.rollbacks, block.restarts))
+        print("slots %s" % ", ".join("%s %d" % item for item in sorted(slots.items())))
+        print("cause 0x%04x, first events %s" % (block.cause, block.log[:8]))
+    return suppression, block
+
+
+if __name__ == "__main__":
+    import argparse
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--samples", type=int, default=20000)
+    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--bandwidth", type=float, default=0.5)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lambda-shift", type=int, default=7)
+    args = parser.parse_args()
+    convergence(args.samples, args.lanes, args.bandwidth, args.seed, args.lambda_shift)
