@@ -54,6 +54,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -max_slew 30 -max_skew 40 -apply_ndr half
 set_propagated_clock [all_clocks]
+source $flow_dir/scan_reorder.tcl
 
 # BOTH MODES ON THE TREE
 # Port budgets are read again against the built tree. In shift mode clk_scan drives the short ring tree and the

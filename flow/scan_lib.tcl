@@ -113,3 +113,18 @@ proc sync_group {first} {
 proc sync_first {inst} {
     return [expr {[first_stage $inst] && [llength [sync_group $inst]] > 1}]
 }
+
+# CLOCK GROUPS
+# Keeps the order of the elements but puts those whose first flop shares a clock net together, groups in the
+# order of their first element, and returns the flops.
+proc clock_grouped {elements} {
+    set groups {}
+    foreach element $elements {
+        dict lappend groups [[[lindex $element 0] findITerm CLK] getNet] $element
+    }
+    set flops {}
+    dict for {net members} $groups {
+        foreach element $members { lappend flops {*}$element }
+    }
+    return $flops
+}

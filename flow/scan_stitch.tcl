@@ -37,14 +37,14 @@ proc centre {inst} {
 }
 
 # Orders elements up the west half of a strip and down its east half, each element taken at its first flop.
+# Neighbours on different clock-gate branches arrive up to 70 ps apart and each such link needs hold cells, so
+# the elements of one gate follow each other, gates in the order in which the path first meets them.
 proc u_order {elements} {
     set by_x [lsort -integer -index 1 [lmap element $elements { list $element [lindex [centre [lindex $element 0]] 0] }]]
     set half [expr {[llength $by_x] / 2}]
     set west [lsort -integer -index 1 [lmap item [lrange $by_x 0 [expr {$half - 1}]] { list [lindex $item 0] [lindex [centre [lindex $item 0 0]] 1] }]]
     set east [lsort -integer -decreasing -index 1 [lmap item [lrange $by_x $half end] { list [lindex $item 0] [lindex [centre [lindex $item 0 0]] 1] }]]
-    set flops {}
-    foreach item [concat $west $east] { lappend flops {*}[lindex $item 0] }
-    return $flops
+    return [clock_grouped [lmap item [concat $west $east] { lindex $item 0 }]]
 }
 
 # CHAIN ORDER

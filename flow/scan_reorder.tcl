@@ -1,0 +1,96 @@
+# SCAN REORDER
+# Once the tree is built, each chain is reordered so that the flops of one leaf follow each other, leaves in
+# the order in which the placed chain first meets them. Links between leaves are where hold cells go.
+# Chains keep their flops, their first and last element and the order of every synchroniser's stages.
+set block [ord::get_db_block]
+source [file dirname [info script]]/scan_lib.tcl
+flop_domains $block
+
+# The SI loads of a net, with the buffers that repair put on the way in path_buffers.
+proc si_loads {net} {
+    global path_buffers
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $inst
+        } elseif {[is_buffer $inst]} {
+            lappend path_buffers $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[si_loads [$out getNet]] }
+            }
+        }
+    }
+    return $loads
+}
+
+proc clock_net {inst} { return [[$inst findITerm CLK] getNet] }
+
+set moved 0
+set links_before 0
+set links_after 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    # CURRENT ORDER
+    set flops {}
+    set loads [si_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set path_buffers {}
+    while {[llength $loads] == 1} {
+        set inst [lindex $loads 0]
+        lappend flops $inst
+        set loads [si_loads [[$inst findITerm QN] getNet]]
+    }
+    if {[llength $loads] > 1} { error "scan_reorder: chain $chain forks after [[lindex $flops end] getName]" }
+    set inner_buffers $path_buffers
+
+    # ELEMENTS
+    # A synchroniser moves as one element. The first and the last element stay in place.
+    set elements {}
+    set index 0
+    while {$index < [llength $flops]} {
+        set inst [lindex $flops $index]
+        set length [expr {[sync_first $inst] ? [llength [sync_group $inst]] : 1}]
+        lappend elements [lrange $flops $index [expr {$index + $length - 1}]]
+        incr index $length
+    }
+    if {[llength $elements] > 2} {
+        set middle [clock_grouped [lrange $elements 1 end-1]]
+        set order [concat [lindex $elements 0] $middle [lindex $elements end]]
+    } else {
+        set order $flops
+    }
+    if {[lsort $order] ne [lsort $flops]} { error "scan_reorder: chain $chain changed its flops" }
+
+    # RESTITCH
+    for {set k 1} {$k < [llength $order]} {incr k} {
+        set inst [lindex $order $k]
+        set previous [lindex $order [expr {$k - 1}]]
+        if {[clock_net [lindex $flops $k]] ne [clock_net [lindex $flops [expr {$k - 1}]]]} { incr links_before }
+        if {[clock_net $inst] ne [clock_net $previous]} { incr links_after }
+        set previous_net [[$previous findITerm QN] getNet]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne $previous_net} {
+            $si disconnect
+            $si connect $previous_net
+            incr moved
+        }
+    }
+
+    # UNLOADED BUFFERS
+    # Buffers that only fed moved scan inputs now drive nothing, and go, the last of a string first.
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach buffer [lsort -unique $inner_buffers] {
+            if {[info exists gone($buffer)]} continue
+            set output [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }] 0]
+            if {$output ne "" && $output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+            if {$output ne "" && $output ne "NULL"} { odb::dbNet_destroy $output }
+            set gone($buffer) 1
+            odb::dbInst_destroy $buffer
+            set removed 1
+        }
+    }
+    puts [format "scan_reorder: chain %d, %d flops" $chain [llength $order]]
+}
+puts "scan_reorder: $moved scan inputs moved, links between clock nets $links_before before and $links_after after, [array size gone] buffers removed"
