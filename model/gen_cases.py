@@ -569,5 +569,36 @@ def main():
             case.write(args.out)
 
 
+# CASES FOR THE LANE CHECKS
+def negative_shift():
+    case = Case("negative_shift", 114, 100, shift=0x0070)
+    for k in range(2):
+        case.dl[k] = [0] * len(case.dl[k])
+
+    # The channel 1 word of 0.25 at sample 20 enters with LAMBDA at 10 and
+    # leaves at sample 24 with LAMBDA at 3. The backward energy has fallen too
+    # far for it, so 1/gamma turns negative in stage 1 and gamma saturates.
+    # The channel 0 word of 2^-17 at sample 24 puts the only gain words in
+    # lane 0, so the backward update overflows on a negative shift there alone.
+    entry, leave = 20, 24
+    case.dl[0][case.lead + entry - case.delays[0]] = model.iq_word(32767, 0)
+    case.dl[1][case.lead + entry - case.delays[1]] = model.iq_word(64, 0)
+    case.dl[0][case.lead + leave - case.delays[0]] = model.iq_word(128, 0)
+    case.dl[1][case.lead + leave - case.delays[1]] = model.iq_word(22500, 0)
+    noise = case.rng.standard_normal((case.samples, 2)) * NOISE_RMS
+    case.ul = [model.iq_word(int(round(re)), int(round(im))) for re, im in noise]
+
+    case.regs += [(LAMBDA, 10), (EXC_THRESHOLD, 0), (CTRL, 0x0001)]
+    case.ring_write(entry + 1, LAMBDA, 3)
+    for addr in (CAUSE, EVENT_CAUSE, ROLLBACKS, RESTARTS, STATUS):
+        case.ring_read(leave, addr)
+    for addr in (CAUSE, EVENT_CAUSE, ROLLBACKS, RESTARTS, STATUS):
+        case.ring_read(case.samples - 1, addr)
+    return case
+
+
+BUILDERS.append(negative_shift)
+
+
 if __name__ == "__main__":
     main()
