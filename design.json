@@ -84,7 +84,7 @@
       "+test=rollback +case=rollback,repeat +replay +seed=4",
       "+test=windows +case=power_window,muted +seed=5",
       "+test=stopped +replay +seed=7",
-      "+test=overrun +case=overrun,exact_basis +seed=8",
+      "+test=overrun +case=overrun,exact_basis,negative_shift +seed=8",
       "+test=ring +seed=9",
       "+test=resets +case=back_to_back +samples=160 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=bist +seed=11",
