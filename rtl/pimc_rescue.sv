@@ -59,6 +59,9 @@ module pimc_rescue #(
   localparam int CAUSE_OVERRUN    = 8;
   localparam int CAUSE_EXCITATION = 9;
 
+  // A rollback for these causes alone is followed by a predictor re-init.
+  localparam logic [10:0] CAUSE_DRIFT = 11'h009;
+
   logic [2:0]  mode_next;
   logic        restart_pending;
   logic [2:0]  mode_now;
@@ -68,6 +71,7 @@ module pimc_rescue #(
   logic        ckpt_valid;
   logic [7:0]  ckpt_count;
   logic [15:0] repeat_count;
+  logic        reinit_next;        // re-init after the restore slot
   logic [2:0]  state;
   logic        zero_next;
   logic        missing_now;
@@ -92,6 +96,7 @@ module pimc_rescue #(
   logic        overrun_hold;
   logic        repeat_hit;
   logic        cold_fail;
+  logic        drift_fail;
   logic [2:0]  fill_weights_new;
   logic [2:0]  fill_estimate_new;
   logic [2:0]  fill_weights_base;
@@ -106,6 +111,7 @@ module pimc_rescue #(
   assign overrun_hold = overwritten_now || ((mode_now == MODE_OVERRUN) && !recovered);
   assign repeat_hit = (repeat_count != 16'd0);
   assign cold_fail = check_cause[CAUSE_POWER] || !ckpt_valid || repeat_hit;
+  assign drift_fail = ((check_cause & ~CAUSE_DRIFT) == 11'd0);
 
   assign basis_entered = (mode_now == MODE_UPDATE) || (mode_now == MODE_FROZEN) || (mode_now == MODE_RESTORE);
   assign fill_weights_base = (mode_now == MODE_RESTORE) ? 3'd0 : fill_weights;
@@ -156,6 +162,7 @@ module pimc_rescue #(
       ckpt_valid <= 1'b0;
       ckpt_count <= 8'd0;
       repeat_count <= 16'd0;
+      reinit_next <= 1'b0;
       state <= ST_INITIALISING;
       missing_now <= 1'b0;
       overwritten_now <= 1'b0;
@@ -185,6 +192,7 @@ module pimc_rescue #(
       // decision
       fill_weights <= fill_weights_new;
       fill_estimate <= fill_estimate_new;
+      reinit_next <= 1'b0;
       if (overrun_hold) begin
         mode_next <= MODE_OVERRUN;
         state <= ST_INITIALISING;
@@ -205,6 +213,7 @@ module pimc_rescue #(
         state <= ST_RESTORING;
         ckpt_count <= 8'd0;
         repeat_count <= cfg_repeat_window;
+        reinit_next <= drift_fail;
       end else begin
         if (checked && ckpt_write_now) begin
           ckpt_valid <= 1'b1;
@@ -215,6 +224,8 @@ module pimc_rescue #(
         end else if (state == ST_FROZEN) begin
           mode_next <= MODE_REINIT;
           state <= ST_INITIALISING;
+        end else if (reinit_next && (mode_now == MODE_RESTORE)) begin
+          mode_next <= MODE_REINIT;
         end else begin
           mode_next <= MODE_UPDATE;
           if (fill_estimate_new == FILL_FULL) begin
