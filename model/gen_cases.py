@@ -597,7 +597,25 @@ def negative_shift():
     return case
 
 
-BUILDERS.append(negative_shift)
+# A CHECK FAILURE OF DRIFT ALONE
+def drift():
+    case = Case("drift", 227, 300)
+    case.make_uplink()
+    case.regs.append((CTRL, CTRL_RUN))
+
+    # The likelihood check fails by itself at sample 105, so the rollback is
+    # followed by a predictor re-init and the weights are kept.
+    failing = 105
+    for addr in (STATUS, CAUSE, IRQ, ROLLBACKS, RESTARTS, EVENT_SAMPLE, EVENT_CAUSE):
+        case.ring_read(failing, addr)
+    for sample in range(failing + 1, failing + TAPS + 4):
+        case.ring_read(sample, STATUS)
+    for addr in (STATUS, CAUSE, IRQ, ROLLBACKS, RESTARTS):
+        case.ring_read(case.samples - 1, addr)
+    return case
+
+
+BUILDERS.extend([negative_shift, drift])
 
 
 if __name__ == "__main__":
