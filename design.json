@@ -81,7 +81,7 @@
       "+test=workload +seed=1",
       "+test=back_to_back +seed=2",
       "+test=delay_limits +seed=3",
-      "+test=rollback +case=rollback,repeat +replay +seed=4",
+      "+test=rollback +case=rollback,repeat,drift +replay +seed=4",
       "+test=windows +case=power_window,muted +seed=5",
       "+test=stopped +replay +seed=7",
       "+test=overrun +case=overrun,exact_basis,negative_shift +seed=8",
