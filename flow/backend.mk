@@ -64,3 +64,23 @@ signoff-checks: final
 	$(MAKE) -k -f tools/checks.mk checks CHECKS_OUT=$(abspath $(BACKEND_OUT)/checks) FLOW_DIR=$(abspath $(OUT)) FLOW_LAYOUT_DEF=$(abspath $(BACKEND_OUT)/final.def) \
 	    FLOW_ROUTED_DEF=$(abspath $(BACKEND_OUT)/final.def) FLOW_SPEF_slow=$(abspath $(BACKEND_OUT)/final.spef) \
 	    FLOW_SPEF_typical=$(abspath $(BACKEND_OUT)/final.spef) FLOW_SPEF_fast=$(abspath $(BACKEND_OUT)/final.spef)
+
+# HAND-OFF VIEWS
+# GDS, abstract, one timing model a corner, netlist, parasitics, constraints and the bump map, in one folder.
+# Each timing model is written in a session of its own.
+VIEWS_OUT := $(BACKEND_OUT)/handoff
+export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
+VIEW_CORNERS := slow typical fast
+.PHONY: handoff
+handoff: $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_CORNERS))) gds bumps
+	cp $(BACKEND_OUT)/pimc.gds flow/pimc_func.sdc flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
+	cp $(BACKEND_OUT)/final.v $(VIEWS_OUT)/pimc.v
+	cp $(BACKEND_OUT)/final.spef $(VIEWS_OUT)/pimc.spef
+	python3 flow/abstract_m7.py $(VIEWS_OUT)/pimc_blocked.lef $(VIEWS_OUT)/pimc.lef
+	ls -l $(VIEWS_OUT)
+$(VIEWS_OUT)/pimc_views.sdc: flow/pimc_func.sdc
+	@mkdir -p $(VIEWS_OUT)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views.sdc flow/views.tcl flow/rc.tcl flow/abstract_m7.py
+	PIMC_VIEW_CORNER=$* $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
+	$(call check_log,$(BACKEND_LOGS)/views_$*.log)

@@ -215,4 +215,5 @@ def main():
     print("check_m7: PASS")
 
 
-main()
+if __name__ == "__main__":
+    main()
