@@ -130,9 +130,10 @@ include flow/backend.mk
 
 # SIGN-OFF
 # From a clean checkout this builds the layout to GDS, then runs the whole sign-off and the project's own
-# checks on the final layout. Both always run, and either one failing fails the target.
+# checks on the final layout, and writes the hand-off views. All three always run, and any one failing fails
+# the target.
 signoff: gds libs bumps
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) handoff || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)
