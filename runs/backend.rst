@@ -88,6 +88,14 @@ Runs
      - +7.7, shift +10.3
      - 0
      - 62.6%
+   * - 5
+     - chains grouped by clock gate and then by leaf, eleven V7 rows
+     - 99,618
+     - 2,619
+     - +43.7
+     - +8.1, shift +10.1
+     - 0
+     - 61.2%
 
 Runs 1 and 3 are timed by sign-off, runs 2 and 4 by the router on the
 extracted layout. On run 3 the two agreed within 0.1 ps on functional
@@ -128,16 +136,70 @@ every port buffer with dont_touch, buffers any input still without one,
 and aims the tree at 30 ps, which brought the worst clock pin at SS to
 55.4 ps.
 
+Run 5: scan order and strap-end vias
+------------------------------------
+
+On run 4, 5,722 of the 8,090 hold cells sat in front of scan inputs. Of
+the 15,353 links between stitched neighbours, 3,522 joined flops on
+different clock-gate branches, and 2,856 of those had hold cells
+(3,345 cells). Another 2,374 links within one gate's tree had 2,377
+cells, on neighbours that hang on different leaves.
+
+- ``flow/scan_stitch.tcl`` keeps the U path of each strip but takes the
+  elements of one clock net together, in the order in which the path
+  first meets them. Before the tree, the clock net of a flop is its
+  gate's output.
+- ``flow/scan_reorder.tcl`` runs in the clock-tree stage after the tree
+  is built and before repair. It regroups each chain by leaf net the same
+  way, keeping the chain's flops, its first and last element and every
+  synchroniser's stages in order. It moved 8,679 scan inputs, and links
+  between clock nets fell from 8,782 to 1,053.
+
+The same run carries the grid fix for the seven V7.M7.EN.1 markers of
+the first whole sign-off (``runs/signoff.rst``). The grid trims each M7
+strap at the edge of the last M8 strap that it reaches, and the 13 rows
+of the M7-M8 via array left 6 nm of M7 beyond the end cut. With
+``-max_rows 11`` the end cut sits 84 nm inside the strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5
+   * - links between clock nets in the chains
+     - 8,782 (after placement)
+     - 1,053
+   * - hold cells, all
+     - 8,090
+     - 2,619
+   * - hold cells in front of scan inputs
+     - 5,722
+     - 773
+   * - placed cells
+     - 105,046
+     - 99,618
+   * - utilisation
+     - 62.6%
+     - 61.2%
+   * - setup SS, router on the extracted layout
+     - +51.3 ps
+     - +43.7 ps
+   * - V7.M7.EN.1 markers in sign-off's drc
+     - 7
+     - 0
+
+Run 5 was built on the RTL of 20bcbfb with the flow of f0bd129. On it,
+``signoff run --only drc,lvs`` passed lvs (7 of 7) and found no judged
+drc marker in its 63 windows, the same windows that held the seven
+markers. The project's size and utilisation checks pass on it
+(99,618 cells against 100,000, 61.2% against 62%). The whole sign-off
+was not run on run 5, because the RTL changes for DR-18 follow.
+
 Open
 ----
 
-- The project's size check counts every placed cell, clock and hold
-  cells too, and run 4 has 105,046 against the specification's ceiling
-  of 100,000. Placement alone has 96,648. The back end adds 1,012 clock
-  buffers, 144 port buffers and 8,090 hold cells, and repair takes out
-  about 850 of the placement's buffers. Hold cells would
-  fall most if the chains were stitched within each clock-gate branch,
-  which is a change to the scan stitching.
-- Utilisation is 62.6% against the check's 62%.
+- Run 5 passes the size check by 382 cells. The size follows the RTL,
+  so the margin is small.
 - The clock trees are built on the functional mode only. Shift mode is
   timed and repaired on the same trees.

@@ -17,3 +17,4 @@ backend-1,20bcbfb (flow 18e9af4),routed; sign-off timing only,47.9,0,-118.3,0,0,
 backend-2,20bcbfb (flow aff5eab),routed and streamed; sign-off stopped after lvs,32.3,0,7.5,0,0,28016,108709,backend.rst
 backend-3,20bcbfb (flow b41f67b),routed and streamed; sign-off stopped in drc and mutants,46.1,0,9.5,0,0,28016,104150,backend.rst
 signoff-1,20bcbfb (flow 3ae03d1),routed and streamed; whole sign-off FAIL on drc (7 markers),60.0,0,9.9,0,7,28016,105046,signoff.rst
+backend-5,20bcbfb (flow f0bd129),routed and streamed; sign-off drc and lvs pass,43.7,0,8.1,0,0,28016,99618,backend.rst
