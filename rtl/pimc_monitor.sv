@@ -290,8 +290,10 @@ module pimc_monitor (
 
   // POWER RATIO
 
-  logic [31:0] limit_low;
-  logic [37:0] limit_scaled;
+  // The limit is compared against acc_out << 8, whose low 8 bits are zero,
+  // so the limit's own low 8 bits are not kept.
+  logic [23:0] limit_low;         // product bits 31:8
+  logic [29:0] limit_scaled;      // limit bits 37:8
   logic        power_trip;
 
   always_ff @(posedge clk) begin
@@ -301,9 +303,9 @@ module pimc_monitor (
       power_trip <= 1'b0;
     end else if (power_job) begin
       case (step)
-        4'd11: limit_low <= product[31:0];
-        4'd12: limit_scaled <= (38'(product[21:0]) << 16) + 38'(limit_low);
-        4'd13: power_trip <= (power_count == WINDOW_FULL) && ((38'(acc_out) << 8) > limit_scaled);
+        4'd11: limit_low <= product[31:8];
+        4'd12: limit_scaled <= (30'(product[21:0]) << 8) + 30'(limit_low);
+        4'd13: power_trip <= (power_count == WINDOW_FULL) && (30'(acc_out) > limit_scaled);
         default: ;
       endcase
     end
