@@ -47,10 +47,12 @@ module pimc_recip (
   logic signed [27:0] y1_d;
 
   // STAGES E, F: M * Y1
+  // Only the bits that reach t1_g are kept, because the rounding there
+  // truncates to bit 50 of 2 - M Y1.
   logic signed [37:0] p1_low_e;
-  logic signed [39:0] p1_high_e;
+  logic signed [37:0] p1_high_e;
   logic signed [27:0] y1_e;
-  logic signed [51:0] p1_f;
+  logic signed [50:0] p1_f;
   logic signed [27:0] y1_f;
 
   // STAGE G: 2 - M Y1
@@ -58,9 +60,15 @@ module pimc_recip (
   logic signed [27:0] y1_g;
 
   // STAGES H, I: Y2
-  logic signed [41:0] y2_low_h;
-  logic signed [40:0] y2_high_h;
+  // The low product's bits 12:0 lie below the zero bits of the shifted high
+  // product and make no carry, and the high product's bits above 38 lie above
+  // the rounded result, so neither is kept.
+  logic signed [41:0] y2_low_full;
+  logic signed [28:0] y2_low_h;       // y2_low_full >>> 13
+  logic signed [38:0] y2_high_h;
   logic signed [27:0] y2_i;
+
+  assign y2_low_full = y1_g * signed'({1'b0, t1_g[12:0]});
 
   logic [23:0]        m_pipe   [DEPTH];
   logic signed [9:0]  exp_pipe [DEPTH];
@@ -121,13 +129,13 @@ module pimc_recip (
       p1_low_e  <= signed'({1'b0, m_pipe[3]}) * signed'({1'b0, y1_d[12:0]});
       p1_high_e <= signed'({1'b0, m_pipe[3]}) * signed'(y1_d[27:13]);
       y1_e      <= y1_d;
-      p1_f      <= (52'(p1_high_e) <<< 13) + 52'(p1_low_e);
+      p1_f      <= (51'(p1_high_e) <<< 13) + 51'(p1_low_e);
       y1_f      <= y1_e;
       t1_g      <= round_right((64'sd1 <<< 48) - 64'(p1_f), 23);
       y1_g      <= y1_f;
-      y2_low_h  <= y1_g * signed'({1'b0, t1_g[12:0]});
+      y2_low_h  <= 29'(y2_low_full >>> 13);
       y2_high_h <= y1_g * signed'(t1_g[27:13]);
-      y2_i      <= round_right((64'(y2_high_h) <<< 13) + 64'(y2_low_h), 24);
+      y2_i      <= round_right((64'(y2_high_h) + 64'(y2_low_h)) <<< 13, 24);
     end
   end
 
