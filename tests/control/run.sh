@@ -28,7 +28,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
     || { tail -30 "$build/compile.log"; exit 1; }
 
 if [ $# -eq 0 ]; then
-    set -- rescue workload back_to_back rollback repeat power_window muted stopped overrun delay_limits ring exact_basis
+    set -- rescue workload back_to_back rollback repeat power_window muted stopped overrun delay_limits ring exact_basis \
+        negative_shift
 fi
 
 failed=0
