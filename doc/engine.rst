@@ -330,9 +330,9 @@ fail the likelihood check.
 
 A rollback does not help here, because the checked state carries the same
 error, and the repeat rule then restarts cold and loses the weights. A
-predictor re-init keeps them. ``python3 model/ftf.py --reinit`` re-inits the
-predictors after every sample that fails flag 0 or 3 and holds the weights
-for ``TAPS`` samples:
+predictor re-init keeps them. ``python3 model/ftf.py --reinit`` commits every
+sample that fails flag 0 or 3, re-inits the predictors in the next one and
+holds the weights for ``TAPS`` samples:
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +350,58 @@ for ``TAPS`` samples:
      - 56.2 dB
      - 0
 
-So for narrow carriers the rescue should answer a failed likelihood or
-mismatch check with a predictor re-init, not a rollback. The engine already
-has the command (``init_predictors``). This is a known limit of the block
-until the rescue does so.
+The rescue sequencer now answers such a failure with a rollback followed
+by a predictor re-init (specification, section Stability monitor and rescue
+sequencer). The failing sample is not committed, the restored state is
+re-initialised, and the checkpoints, the repeat rule and the power window
+all apply. ``python3 model/pimc_model.py`` runs the synthetic case above
+through the block model with that rule, with ``SHIFT`` at 0x0442, ``CTRL``
+at 3 and the other registers at their defaults. The rows below are at
+LANES 3 and 20,000 samples, with ``--bandwidth 0.2`` for 1.5 MHz and
+``--bandwidth 0.5`` for 3.8 MHz. The previous rule (rollback only) was run
+with the block model as it stood before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - carriers, ``LAMBDA``, rule
+     - suppression
+     - over the samples with an estimate
+     - rollbacks
+     - re-inits
+     - cold restarts
+   * - 1.5 MHz, 7, rollback only
+     - 24.6 dB
+     - 26.1 dB
+     - 15
+     - 0
+     - 5
+   * - 1.5 MHz, 7, rollback and re-init
+     - 40.7 dB
+     - 55.5 dB
+     - 12
+     - 12
+     - 0
+   * - 1.5 MHz, 9, rollback and re-init
+     - 49.7 dB
+     - 59.2 dB
+     - 3
+     - 3
+     - 0
+   * - 3.8 MHz, 7, either rule
+     - 56.1 dB
+     - 56.1 dB
+     - 0
+     - 0
+     - 0
+
+Every failure in these runs was on the likelihood check alone. Each rescue
+passes 6 samples with a zero estimate (the restore, the re-init and
+``TAPS`` samples of fill), and a plain rollback passes 4. Those samples
+carry the whole PIM, so they dominate the suppression over the second half,
+and the column over the samples with an estimate shows the filter itself.
+With the re-init the weights survive every rescue and no cold restart is
+needed, so ``LAMBDA`` of 9 is no longer required for narrow carriers.
 
 Size and timing
 ---------------

@@ -553,7 +553,7 @@ Filter states
    * - 4
      - restoring
      - from a rollback until the window holds TAPS samples taken after the
-       restore
+       restore, or after the re-init that follows it
    * - 5
      - BIST
      - ``STATUS.bist_busy`` is 1
@@ -569,6 +569,13 @@ sample that passes becomes the checked state when it is a checkpoint sample
   samples, the filter rolls back. Sample *n* + 1 passes with a zero estimate
   while the checked state is restored in its slot, and the estimate stays zero
   until the window holds TAPS samples taken after the restore.
+- When the cause of such a rollback holds only ``CAUSE[0]`` and ``CAUSE[3]``,
+  the slot of sample *n* + 2 re-initialises the predictors from the restored
+  weights, as when excitation returns. Its sample also passes with a zero
+  estimate, and the estimate stays zero and the weights unchanged until the
+  window holds TAPS samples taken after the re-init. The re-init has no
+  counter of its own, and it follows every rollback whose ``EVENT_CAUSE``
+  holds only these bits.
 - A failure of sample *m* less than ``REPEAT_WINDOW`` samples after the last
   rolled-back sample *n* (*m* - *n* < ``REPEAT_WINDOW``) restarts cold and sets
   ``CAUSE.repeat``. A value of 0 turns the repeat rule off.
@@ -622,6 +629,10 @@ Requests that meet
      - a failing sample is never committed; its bank is discarded and the restore takes the last committed bank
    * - Second failure during the restore hold
      - the repeat rule applies as for any failure
+   * - Second failure after a rollback with re-init
+     - the repeat rule counts from the rolled-back sample as for any rollback, so a failure of sample *n* + 3 to *n* + ``REPEAT_WINDOW`` - 1 restarts cold
+   * - ``CTRL.restart`` between a rollback and its restore
+     - the cold restart takes the restore slot, and no re-init follows
    * - ``CTRL.enable`` cleared while restoring, initialising or frozen for overrun
      - disabled from the next sample on
    * - Downlink write and the paired read in the same cycle

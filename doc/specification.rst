@@ -434,6 +434,14 @@ last checked state, resumes and logs the cause.
   updates run, but the estimate stays zero and the weights unchanged until
   the window holds TAPS consecutive new samples, because the restored window
   and the new samples are not consecutive.
+- A failure on the likelihood or backward-mismatch check alone (cause bits 0
+  and 3, no other bit) comes from drift in the recursions, which the checked
+  state carries as well (DR-18). Its rollback is therefore followed by one
+  predictor re-init slot, the same one that is used when excitation returns.
+  The predictors, gain, energies, gamma and window start afresh, the restored
+  weights are kept, and the estimate stays zero with the weights held until
+  TAPS new samples have entered. Every other failure rolls back without a
+  re-init.
 - A second failure within ``REPEAT_WINDOW`` samples of a rollback restarts
   cold (``CAUSE.repeat``).
 - A failing power window restarts cold, because by the time it trips the
@@ -441,6 +449,14 @@ last checked state, resumes and logs the cause.
   cleared at every rollback and cold restart.
 - A failure with no valid checkpoint restarts cold.
 - Every rollback and cold restart records the cause and sets ``IRQ[0]``.
+
+The repeat window counts from the rolled-back sample, with or without a
+re-init. The restore and re-init slots run no check, so the window already
+covers every checked sample after the re-init, and ``REPEAT_WINDOW`` keeps
+one meaning for every rollback. A drift that returns within the window shows
+that the re-init has not cured it, and the requirements then ask for a cold
+restart. Starting the window after the re-init would only move its end by
+two samples.
 
 A cold start sets w = 0, a = b = 0, the gain to 0, gamma to 1,
 ``beta_i = INIT_ENERGY`` and ``alpha_i = lambda^TAPS INIT_ENERGY``, clears the
@@ -803,15 +819,20 @@ Known limits
   fifth-order channels (section Basis generator).
 - Narrow carriers make the three basis channels nearly collinear over the
   memory of the filter, and the numerical error of the recursions grows
-  until the checks fire. In the engine's synthetic run (*Filter engine*,
-  section Convergence) carriers of 1.5 MHz diverged at the default
-  ``LAMBDA`` of 7, while ``LAMBDA`` of 9 or 10 kept the filter converged with a
-  few failing samples. A rollback does not cure this, because the checked
-  state carries the same error, and the repeat rule then restarts cold and
-  loses the weights. A predictor re-init after such a failure kept the
-  weights and the suppression in the same run, but the rescue sequencer
-  does not do this yet (DR-18). Until it does, software should set
-  ``LAMBDA`` to 9 or more for narrow carriers.
+  until the likelihood or mismatch check fires. The rescue answers with a
+  rollback and a predictor re-init, which keeps the weights. In the block
+  model's run of the synthetic case (*Filter engine*, section Convergence)
+  carriers of 1.5 MHz at the default ``LAMBDA`` of 7 took 12 such rescues in
+  20,000 samples and no cold restart. Each rescue passes 6 samples with a
+  zero estimate, and these set the mean suppression of that run (40.7 dB,
+  against 55.5 dB over the samples with an estimate). A ``LAMBDA`` of 9 makes
+  the rescues rarer but is not needed to keep the filter converged.
+- A likelihood failure in the first few updates after a cold start is also
+  answered by a re-init, which returns the predictors to the same young
+  state, so the next failure is a repeat and restarts cold. With a basis
+  that saturates (the bench case ``overrun`` after ``SHIFT`` = 0x0777) this
+  went on for 66 samples and 10 cold restarts before the filter settled,
+  where a rollback alone had settled at once.
 - After an overrun the filter stays frozen until the downlink falls back
   behind the paired reads.
 
