@@ -84,7 +84,8 @@ CAUSE_OVERRUN = 1 << 8
 CAUSE_EXCITATION = 1 << 9
 CAUSE_INJECTED = 1 << 10
 
-# A rollback for these causes alone is followed by a predictor re-init.
+# A rollback of a running filter for these causes alone is followed by a
+# predictor re-init.
 CAUSE_DRIFT = CAUSE_GAMMA | CAUSE_BACKWARD
 
 # STATUS STATES
@@ -489,6 +490,7 @@ class Block:
         # decision
         reinit = self.reinit_next and mode == RESTORE
         self.reinit_next = False
+        running = self.state == ST_RUNNING
         if overwritten or (mode == OVERRUN_WAIT and not recovered):
             self.mode_next = OVERRUN_WAIT
             self.state = ST_INITIALISING
@@ -513,7 +515,7 @@ class Block:
                 self.ckpt_count = 0
                 self.mode_next = RESTORE
                 self.state = ST_RESTORING
-                self.reinit_next = (cause & ~CAUSE_DRIFT) == 0
+                self.reinit_next = running and (cause & ~CAUSE_DRIFT) == 0
         else:
             if mode == UPDATE and ckpt_write:
                 self.engine.commit()
