@@ -59,7 +59,8 @@ module pimc_rescue #(
   localparam int CAUSE_OVERRUN    = 8;
   localparam int CAUSE_EXCITATION = 9;
 
-  // A rollback for these causes alone is followed by a predictor re-init.
+  // A rollback of a running filter for these causes alone is followed by a
+  // predictor re-init.
   localparam logic [10:0] CAUSE_DRIFT = 11'h009;
 
   logic [2:0]  mode_next;
@@ -213,7 +214,7 @@ module pimc_rescue #(
         state <= ST_RESTORING;
         ckpt_count <= 8'd0;
         repeat_count <= cfg_repeat_window;
-        reinit_next <= drift_fail;
+        reinit_next <= drift_fail && (state == ST_RUNNING);
       end else begin
         if (checked && ckpt_write_now) begin
           ckpt_valid <= 1'b1;
