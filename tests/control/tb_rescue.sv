@@ -459,9 +459,11 @@ module tb_rescue;
     plan[180] = 11'h401;
     plan[210] = 11'h011;
 
-    // no valid checkpoint after a requested restart, and the power window
+    // no valid checkpoint after a requested restart, the power window, and a
+    // filter that is not yet running again
     plan[241] = 11'h001;
     plan[270] = 11'h021;
+    plan[273] = 11'h001;
 
     // a requested restart in the slot that would have restored
     plan[290] = 11'h001;
@@ -505,8 +507,10 @@ module tb_rescue;
     expect_event(241, 16'd7, 16'd2, 16'h0001, 16'h0001, 16'h0001);
     run_until(270);
     expect_event(270, 16'd7, 16'd3, 16'h0021, 16'h0021, 16'h0001);
+    run_until(273);
+    expect_event(273, 16'd8, 16'd3, 16'h0001, 16'h0001, 16'h000C);
     run_until(290);
-    expect_event(290, 16'd8, 16'd3, 16'h0001, 16'h0001, 16'h000C);
+    expect_event(290, 16'd9, 16'd3, 16'h0001, 16'h0001, 16'h000C);
     reg_write(ADDR_CTRL, 16'h000B);
     run_until(SAMPLES - 1);
 
@@ -526,7 +530,9 @@ module tb_rescue;
     expect_restore_only(210);
     slot_expect(240, MODE_COLD, 1'b0, 1'b0);
     expect_cold(241);
-    expect_cold(270);
+    slot_expect(271, MODE_COLD, 1'b1, 1'b0);
+    slot_expect(272, MODE_UPDATE, 1'b1, 1'b0);
+    expect_restore_only(273);
     slot_expect(291, MODE_COLD, 1'b1, 1'b0);
     slot_expect(292, MODE_UPDATE, 1'b1, 1'b0);
     for (int n = 0; n < SAMPLES; n++) begin
