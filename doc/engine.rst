@@ -350,9 +350,9 @@ holds the weights for ``TAPS`` samples:
      - 56.2 dB
      - 0
 
-The rescue sequencer now answers such a failure with a rollback followed
-by a predictor re-init (specification, section Stability monitor and rescue
-sequencer). The failing sample is not committed, the restored state is
+The rescue sequencer now answers such a failure of a running filter with a
+rollback followed by a predictor re-init (specification, section Stability
+monitor and rescue sequencer). The failing sample is not committed, the restored state is
 re-initialised, and the checkpoints, the repeat rule and the power window
 all apply. ``python3 model/pimc_model.py`` runs the synthetic case above
 through the block model with that rule, with ``SHIFT`` at 0x0442, ``CTRL``

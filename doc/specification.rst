@@ -434,14 +434,21 @@ last checked state, resumes and logs the cause.
   updates run, but the estimate stays zero and the weights unchanged until
   the window holds TAPS consecutive new samples, because the restored window
   and the new samples are not consecutive.
-- A failure on the likelihood or backward-mismatch check alone (cause bits 0
-  and 3, no other bit) comes from drift in the recursions, which the checked
-  state carries as well (DR-18). Its rollback is therefore followed by one
-  predictor re-init slot, the same one that is used when excitation returns.
-  The predictors, gain, energies, gamma and window start afresh, the restored
-  weights are kept, and the estimate stays zero with the weights held until
-  TAPS new samples have entered. Every other failure rolls back without a
-  re-init.
+- A running filter that fails the likelihood or backward-mismatch check
+  alone (cause bits 0 and 3, no other bit) has drifted in its recursions,
+  and the checked state carries the same drift (DR-18). Its rollback is
+  therefore followed by one predictor re-init slot, the same one that is
+  used when excitation returns. The predictors, gain, energies, gamma and
+  window start afresh, the restored weights are kept, and the estimate stays
+  zero with the weights held until TAPS new samples have entered. Every
+  other rollback is made without a re-init.
+- A filter that is still initialising or restoring has not run long enough
+  to drift, so such a failure there rolls back alone, to a checkpoint that
+  its predictors have already passed. A re-init would only return them to
+  the same young state. In the bench case ``overrun``, where a saturating
+  basis makes young predictors fail, a re-init at that point gave 10 cold
+  restarts in 66 samples in the block model, while the rollback alone
+  settles at once.
 - A second failure within ``REPEAT_WINDOW`` samples of a rollback restarts
   cold (``CAUSE.repeat``).
 - A failing power window restarts cold, because by the time it trips the
@@ -827,12 +834,6 @@ Known limits
   zero estimate, and these set the mean suppression of that run (40.7 dB,
   against 55.5 dB over the samples with an estimate). A ``LAMBDA`` of 9 makes
   the rescues rarer but is not needed to keep the filter converged.
-- A likelihood failure in the first few updates after a cold start is also
-  answered by a re-init, which returns the predictors to the same young
-  state, so the next failure is a repeat and restarts cold. With a basis
-  that saturates (the bench case ``overrun`` after ``SHIFT`` = 0x0777) this
-  went on for 66 samples and 10 cold restarts before the filter settled,
-  where a rollback alone had settled at once.
 - After an overrun the filter stays frozen until the downlink falls back
   behind the paired reads.
 
