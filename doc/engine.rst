@@ -352,9 +352,9 @@ holds the weights for ``TAPS`` samples:
 
 The rescue sequencer now answers such a failure of a running filter with a
 rollback followed by a predictor re-init (specification, section Stability
-monitor and rescue sequencer). The failing sample is not committed, the restored state is
-re-initialised, and the checkpoints, the repeat rule and the power window
-all apply. ``python3 model/pimc_model.py`` runs the synthetic case above
+monitor and rescue sequencer). The failing sample is not committed, the
+restored state is re-initialised, and the checkpoints, the repeat rule and
+the power window all apply. ``python3 model/pimc_model.py`` runs the synthetic case above
 through the block model with that rule, with ``SHIFT`` at 0x0442, ``CTRL``
 at 3 and the other registers at their defaults. The rows below are at
 LANES 3 and 20,000 samples, with ``--bandwidth 0.2`` for 1.5 MHz and

@@ -572,10 +572,9 @@ sample that passes becomes the checked state when it is a checkpoint sample
 - When the cause of such a rollback holds only ``CAUSE[0]`` and ``CAUSE[3]``,
   and ``STATUS.state`` was running (2) before sample *n*, the slot of sample
   *n* + 2 re-initialises the predictors from the restored weights, as when
-  excitation returns. Its sample also passes with a zero
-  estimate, and the estimate stays zero and the weights unchanged until the
-  window holds TAPS samples taken after the re-init. The re-init has no
-  counter of its own.
+  excitation returns. Its sample also passes with a zero estimate, and the
+  estimate stays zero and the weights unchanged until the window holds TAPS
+  samples taken after the re-init. The re-init has no counter of its own.
 - A failure of sample *m* less than ``REPEAT_WINDOW`` samples after the last
   rolled-back sample *n* (*m* - *n* < ``REPEAT_WINDOW``) restarts cold and sets
   ``CAUSE.repeat``. A value of 0 turns the repeat rule off.
