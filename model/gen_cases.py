@@ -603,9 +603,10 @@ def drift():
     case.make_uplink()
     case.regs.append((CTRL, CTRL_RUN))
 
-    # The likelihood check fails by itself at sample 105, so the rollback is
-    # followed by a predictor re-init and the weights are kept.
+    # The likelihood check fails by itself at sample 105 of a running filter,
+    # so the rollback is followed by a predictor re-init and the weights are kept.
     failing = 105
+    case.ring_read(failing - 1, STATUS)
     for addr in (STATUS, CAUSE, IRQ, ROLLBACKS, RESTARTS, EVENT_SAMPLE, EVENT_CAUSE):
         case.ring_read(failing, addr)
     for sample in range(failing + 1, failing + TAPS + 4):
