@@ -6,7 +6,7 @@ any design work. Each row gives a failing case that was worked through, its
 severity, what changed and the run that keeps it covered. DR-1 to DR-12 are
 the findings on the plan. DR-13 to DR-17 came from a second pass over the
 stream, pairing and rescue rules once they were written into the interface.
-DR-18 came from the engine's convergence runs and is still open. The bench
+DR-18 came from the engine's convergence runs. The bench
 runs are named as in *Verification of the PIM canceller*.
 
 .. list-table::

@@ -330,9 +330,10 @@ fail the likelihood check.
 
 A rollback does not help here, because the checked state carries the same
 error, and the repeat rule then restarts cold and loses the weights. A
-predictor re-init keeps them. ``python3 model/ftf.py --reinit`` commits every
-sample that fails flag 0 or 3, re-inits the predictors in the next one and
-holds the weights for ``TAPS`` samples:
+predictor re-init keeps them. ``python3 model/ftf.py --lanes 4 --bandwidth 0.2
+--reinit`` (with ``--lambda-shift 8`` and ``--bandwidth 0.5`` for the other
+rows) commits every sample that fails flag 0 or 3, re-inits the predictors in
+the next one and holds the weights for ``TAPS`` samples:
 
 .. list-table::
    :header-rows: 1
@@ -341,11 +342,11 @@ holds the weights for ``TAPS`` samples:
      - suppression
      - predictor re-inits in 20,000 samples
    * - LANES 4, carriers 1.5 MHz wide, ``LAMBDA`` = 7
-     - 55.1 dB
-     - 6
+     - 54.4 dB
+     - 9
    * - LANES 4, carriers 1.5 MHz wide, ``LAMBDA`` = 8
-     - 56.8 dB
-     - 3
+     - 56.9 dB
+     - 5
    * - LANES 4, carriers 3.8 MHz wide
      - 56.2 dB
      - 0

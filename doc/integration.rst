@@ -174,10 +174,12 @@ Known limits
 
 - Carriers wider than about 1.5 MHz occupied bandwidth alias in the
   fifth-order channels and limit the suppression.
-- Narrow carriers need a longer filter memory. With 1.5 MHz carriers the
-  engine's synthetic run diverged at the default ``LAMBDA`` of 7 and stayed
-  converged at 9 or 10, so software should set ``LAMBDA`` to 9 or more for
-  such carriers until the rescue sequencer handles the drift (DR-18).
+- With narrow carriers the recursions drift until the likelihood or
+  mismatch check fails, and each such failure costs a rollback, a predictor
+  re-init and 6 samples with a zero estimate (DR-18). With 1.5 MHz carriers
+  the block model's synthetic run at the default ``LAMBDA`` of 7 had 12 of
+  them in 20,000 samples, and at 9 it had 3. Software may raise ``LAMBDA``
+  for such carriers to make them rarer.
 - The delay of each carrier is 2 to 255 samples. A longer path delay must be
   taken up before the block.
 - After an overrun the block stays frozen until the downlink falls back

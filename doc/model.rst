@@ -180,6 +180,8 @@ Rescue sequencer
       ``CAUSE.repeat`` joins the cause), and a restore slot otherwise.
     - The excitation is low: frozen, and ``CAUSE.low_excitation`` is set.
     - The filter was frozen: re-init.
+    - The slot was a restore for a failure of a running filter whose cause
+      holds only the gamma and backward-mismatch bits: re-init.
     - Otherwise: update.
 
 22. The repeat rule applies to a failure of sample *m* when the last
