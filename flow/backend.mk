@@ -56,8 +56,10 @@ route-picture: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
 # The whole run empties its own folder, so it gets one of its own.
 SIGNOFF_OUT := $(BACKEND_OUT)/signoff
 SIGNOFF_JOBS := 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS :=
 signoff-run: gds libs bumps
-	signoff run signoff/pimc.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	signoff run signoff/pimc.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final layout, each run to its end.
 signoff-checks: final
