@@ -86,3 +86,9 @@ $(VIEWS_OUT)/pimc_views.sdc: flow/pimc_func.sdc
 $(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views.sdc flow/views.tcl flow/rc.tcl flow/abstract_m7.py
 	PIMC_VIEW_CORNER=$* $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
+
+# IR MAP
+# The static drop of both rails from the whole sign-off's IR run, as the picture committed in runs/.
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv 0.7 runs/pimc_ir.png
