@@ -1157,6 +1157,7 @@ module pimc_tb;
 
     sample = 60;
     test_irq_race(sample);
+    test_inject_sweep(sample);
 
     // an event left pending for the enable check and the core reset below
     ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_INJECT);
@@ -1181,6 +1182,58 @@ module pimc_tb;
     expect_irq_pin(1'b0, "in core reset");
     rst_core_n = 1'b1;
     reset_block();
+  endtask
+
+  // An inject written at every phase of an update must fail exactly one checked sample. A REPEAT_WINDOW
+  // of 4 turns a second failure into a cold restart, which the counters show.
+  task automatic test_inject_sweep(inout int sample);
+    int single;
+    int lost;
+    single = 0;
+    lost = 0;
+    ring.write_reg(REG_REPEAT_WINDOW, 16'h0004);
+    for (int trial = 0; trial < 66 && !aborted; trial++) begin
+      logic [15:0] rollbacks_before;
+      logic [15:0] restarts_before;
+      logic [15:0] rollbacks_after;
+      logic [15:0] restarts_after;
+      int request_at;
+      int transfer_at;
+
+      play_samples(sample, sample + 4);
+      sample += 4;
+      ring.read_reg(REG_ROLLBACKS, rollbacks_before);
+      ring.read_reg(REG_RESTARTS, restarts_before);
+      request_at = 0;
+      transfer_at = 0;
+      fork
+        begin
+          core_edges(2 * trial);
+          request_at = core_cycle;
+          ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_INJECT);
+        end
+        begin
+          play_samples(sample, sample + 1);
+          transfer_at = last_transfer_cycle;
+        end
+      join
+      sample += 1;
+      play_samples(sample, sample + 4);
+      sample += 4;
+      ring.read_reg(REG_ROLLBACKS, rollbacks_after);
+      ring.read_reg(REG_RESTARTS, restarts_after);
+
+      if (restarts_after != restarts_before || rollbacks_after - rollbacks_before > 16'd1)
+        fail($sformatf("inject %0d cycles after a transfer gave %0d rollbacks and %0d restarts",
+                       request_at - transfer_at, rollbacks_after - rollbacks_before,
+                       restarts_after - restarts_before));
+      else if (rollbacks_after == rollbacks_before)
+        lost++;
+      else
+        single++;
+    end
+    $display("inject sweep: %0d trials failed one sample, %0d lost the inject", single, lost);
+    ring.write_reg(REG_REPEAT_WINDOW, 16'h0040);
   endtask
 
   // The IRQ clear is swept across the event of an injected failure. A clear whose response left before the
