@@ -620,6 +620,10 @@ Requests that meet
      - the restart is made and the inject is dropped
    * - ``CTRL.inject`` on a sample that also fails a real check
      - one rollback with both cause bits set
+   * - ``CTRL.inject`` in the cycle in which a sample is judged
+     - the inject fails the next checked sample after it, so it is never lost
+   * - Two ``CTRL.inject`` writes before one checked sample
+     - one failure
    * - Check failure and power window failure on the same sample
      - a cold restart with both cause bits set
    * - Low excitation on a sample that fails a check

@@ -325,6 +325,7 @@ module pimc_monitor (
 
   logic [4:0] flags_held;
   logic       inject_pending;
+  logic       inject_late;       // request in the verdict cycle
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -334,12 +335,22 @@ module pimc_monitor (
     end
   end
 
+  // The verdict takes the pending inject one cycle before inject_taken arrives. A request in that cycle
+  // was not seen by the verdict, so it stays pending for the next checked sample.
+  always_ff @(posedge clk) begin
+    if (rst || clear_all || !cfg_enable) begin
+      inject_late <= 1'b0;
+    end else begin
+      inject_late <= inject_req;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear_all || !cfg_enable) begin
       inject_pending <= 1'b0;
     end else if (inject_req) begin
       inject_pending <= 1'b1;
-    end else if (inject_taken) begin
+    end else if (inject_taken && !inject_late) begin
       inject_pending <= 1'b0;
     end
   end
