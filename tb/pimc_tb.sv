@@ -1188,9 +1188,9 @@ module pimc_tb;
   // of 4 turns a second failure into a cold restart, which the counters show.
   task automatic test_inject_sweep(inout int sample);
     int single;
-    int lost;
+    int trials;
     single = 0;
-    lost = 0;
+    trials = 0;
     ring.write_reg(REG_REPEAT_WINDOW, 16'h0004);
     for (int trial = 0; trial < 66 && !aborted; trial++) begin
       logic [15:0] rollbacks_before;
@@ -1223,16 +1223,18 @@ module pimc_tb;
       ring.read_reg(REG_ROLLBACKS, rollbacks_after);
       ring.read_reg(REG_RESTARTS, restarts_after);
 
+      trials++;
       if (restarts_after != restarts_before || rollbacks_after - rollbacks_before > 16'd1)
         fail($sformatf("inject %0d cycles after a transfer gave %0d rollbacks and %0d restarts",
                        request_at - transfer_at, rollbacks_after - rollbacks_before,
                        restarts_after - restarts_before));
       else if (rollbacks_after == rollbacks_before)
-        lost++;
+        fail($sformatf("inject %0d cycles after a transfer was lost, no sample failed",
+                       request_at - transfer_at));
       else
         single++;
     end
-    $display("inject sweep: %0d trials failed one sample, %0d lost the inject", single, lost);
+    $display("inject sweep: %0d of %0d trials failed one sample", single, trials);
     ring.write_reg(REG_REPEAT_WINDOW, 16'h0040);
   endtask
 
