@@ -170,7 +170,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept. Then the ``exact_basis`` case, whose channel 0 basis is exactly 2^16 (1 + j) in the first stage update after the enable and after two requested restarts, so the forward error and its energy are exact powers of two. Last, the ``negative_shift`` case, with silent carriers apart from two samples, ``LAMBDA`` = 10 and then 3, ``EXC_THRESHOLD`` = 0 and adaptation off. The channel 1 word of 0.25 that enters at sample 20 leaves at sample 24 against a backward energy that has fallen too far, so 1/gamma turns negative and gamma saturates while only lane 0 holds gain words. ``CAUSE`` and ``EVENT_CAUSE`` must read 0x001D after sample 24 (bits 0, 2, 3 and 4), and ``CAUSE`` 0x005D at the end, after the cold restart of the repeat rule at sample 26.
      - DR-5, DR-13
    * - ``ring``
-     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response, a frame that arrives while a response leaves dropped. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, a ``CTRL.inject`` write swept in 2-cycle steps across 66 phases of an update (each write must fail at most one checked sample, and with ``REPEAT_WINDOW`` = 4 a second failure would restart cold), enable clearing the counters but not ``CAUSE`` or a pending ``IRQ``, and a core reset that takes ``irq_divergence`` low within 3 ``clk_ring`` cycles. Then, with both resets released in test mode and ``clk_core`` stopped, a read of ``ID`` and a write and read-back of ``REPEAT_WINDOW`` show that both clock roots take ``clk_scan`` (the 16-cycle response time is not held there). In test mode a ring reset is also asserted in each of 16 ``clk_scan`` cycles of a ``REPEAT_WINDOW`` write. Because both domains then share one clock, a cut can leave the crossing a request that lasts a single core cycle, which no functional ring reset can. Each following read must be answered with status 0 and the old or the new value. Last, the model's ``ring`` case.
+     - Every register's reset value, every unmapped test address (0x17, 0x19, 0x1A, 0x1F, 0x20, 0x3F, 0x40, 0x7F, 0x80, 0xA5, 0xFE, 0xFF) for status 2 and no effect, writes to read-only registers, five patterns through every RW register with its mask and the ``LAMBDA`` and ``DELAY`` clamps, all registers written at once against aliasing, ``bist_start`` with enable ignored, forwarding of requests (hop less one), responses and loose bytes one cycle later, a second request behind a pending response dropped, a frame passing a pending response, a frame that arrives while a response leaves dropped. Then on workload traffic: ``SAMPLES``, a requested restart that counts nothing, an injected failure with ``CAUSE``, ``IRQ``, ``EVENT_*`` and the pin, RW1C writes of 0 and 1, the ``IRQ`` clear swept across 24 injected events, a ``CTRL.inject`` write swept in 2-cycle steps across 66 phases of an update (each write must fail exactly one checked sample, so a lost inject is an error, and with ``REPEAT_WINDOW`` = 4 a second failure would restart cold), enable clearing the counters but not ``CAUSE`` or a pending ``IRQ``, and a core reset that takes ``irq_divergence`` low within 3 ``clk_ring`` cycles. Then, with both resets released in test mode and ``clk_core`` stopped, a read of ``ID`` and a write and read-back of ``REPEAT_WINDOW`` show that both clock roots take ``clk_scan`` (the 16-cycle response time is not held there). In test mode a ring reset is also asserted in each of 16 ``clk_scan`` cycles of a ``REPEAT_WINDOW`` write. Because both domains then share one clock, a cut can leave the crossing a request that lasts a single core cycle, which no functional ring reset can. Each following read must be answered with status 0 and the old or the new value. Last, the model's ``ring`` case.
      - DR-8
    * - ``resets``
      - Both resets together at 40 ns from a random start. After a core reset an uplink sample waiting through it is taken at the first edge with ``tready`` high and leaves unchanged, and a request whose byte 0 arrives 4 ``clk_ring`` edges after the release reads ``ID``. A ring reset of 20 ns inside an update of sample 20: the case goes on and every output still matches. A core reset of 40 ns inside an update of sample 15: every register at its reset value, 12 samples pass unchanged with both carriers streaming, then the case again from its start. Last, a ring reset at each of 32 half-cycle steps of a ``REPEAT_WINDOW`` write (the register holds the old or the new value, the old one when the reset came while the request arrived), a core reset at each of 150 ``clk_core`` steps of a read or write (a response always arrives, status 1 with read data 0 or status 0 with the right data, status 1 when the reset came before the request was complete, reset values after), with the core held in reset, frames and loose bytes forwarded while a read and a write of this node are answered with status 1, and a frame sent during a ring reset lost. Last, the release of the ring reset synchroniser on the third ``clk_ring`` edge after the pin rises: a frame for the next node whose byte 0 is taken at the second or third edge is lost, and one taken at the fourth edge is forwarded one cycle later.
@@ -215,11 +215,13 @@ a wait that exceeds 20,000 cycles or the watchdog ends it with ``BENCH FAIL``.
 Status
 ------
 
-We ran all twelve runs with ``signoff run --only design,bench`` (Verilator)
-and in the simulator on commit 9289204, at ``LANES`` = 3. Every run passes,
-and both simulators print the same lines. The twelve runs take 6.2 s
-together in Verilator. Earlier run lists passed in the same way on commit
-9f3b389, and at ``LANES`` = 4 on the RTL of 4a31558.
+We ran all twelve runs with ``signoff run --only lock,design,bench,coverage``
+(Verilator) and in the simulator on commit 2a6b4a4, at ``LANES`` = 3. Every
+run passes, and both simulators print the same lines apart from the scope
+that the memory models name in their fault message. The twelve runs take
+9.3 s together in Verilator, one after the other from one build. Earlier run
+lists passed in the same way on commits 9289204 and 9f3b389, and at
+``LANES`` = 4 on the RTL of 4a31558.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +268,8 @@ falling edge. Two random starts then stopped at the first ``clk_core`` edge
 on the BIST controller's assertion ``a_one_operation``, because the core
 domain was not yet in reset. The bench now drives both pins low at 0.1 ns.
 
-``signoff run --only coverage`` passed on commit 8bf8ecf. The uncovered
+``signoff run --only coverage`` passed on commit 8bf8ecf, and again on
+2a6b4a4 with 99.6 % of lines and 98.5 % of branches covered. The uncovered
 branches are mostly saturation paths (basis, lane words, scalar rounding,
 output) that no case reaches, and ``CKPT_INTERVAL`` = 0.
 
@@ -381,8 +384,8 @@ What we tried in this attempt:
   more, which the ``negative_shift`` case sets up by hand. It catches 28, and
   in it 30 changes only words that the rollback drops.
 - For 91 and 110 ring writes were swept across the phases of an update. The
-  sweep catches 110 and found the lost inject below. 91 changes nothing that
-  the interface fixes.
+  sweep catches 110 and found the lost inject described below. 91 changes
+  nothing that the interface fixes.
 - 17, 31, 33 and 99 were worked through the RTL, as in the table.
 
 The bar for all modules is missed by one mutant (25 of 30, 83% against
@@ -391,15 +394,35 @@ The bar for all modules is missed by one mutant (25 of 30, 83% against
 Lost inject
 ^^^^^^^^^^^
 
-The inject sweep also shows a breach of the interface. When the inject
-request from the register file arrives in the cycle in which a sample's
-verdict is taken, that sample passes, and the taken pulse of the next cycle
-clears the pending inject that the request has just set, so no sample fails.
-The interface has ``CTRL.inject`` fail the next checked sample. The ring run
-lost 1 of its 66 trials this way, and a sweep in single-cycle steps, run once
-outside the bench, lost 5 of 131. The sweep counts these trials and prints
-them but does not fail on them, so that the runs keep passing until the
-monitor is changed.
+The inject sweep also showed a breach of the interface. When the inject
+request from the register file arrived in the cycle in which a sample's
+verdict was taken, that sample passed, and the taken pulse of the next cycle
+cleared the pending inject that the request had just set, so no sample
+failed. The ring run lost 1 of its 66 trials this way, and a sweep in
+single-cycle steps, run once outside the bench, lost 5 of 131.
+
+Commit 1f139a3 fixed the monitor. A request in the verdict cycle now stays
+pending, and the taken pulse clears the bit only when no request came in
+that cycle. The interface (section Requests that meet) has such an inject
+fail the next checked sample, so it is never lost. Since commit 2a6b4a4 the
+sweep reports a trial in which no sample fails as an error, as it already
+did for a write that fails two samples.
+
+We checked that the sweep catches the old behaviour. The bench was built in
+Verilator from the design's file list with ``rtl/pimc_monitor.sv`` taken from
+the parent of 1f139a3, and the ring run (``+test=ring +seed=9``) was played
+against it and against the current RTL. The simulator gave the same lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - monitor
+     - ring run
+   * - parent of 1f139a3
+     - ``ERROR 136638.7 ns: inject 54 cycles after a transfer was lost, no sample failed``, ``inject sweep: 65 of 66 trials failed one sample``, ``BENCH FAIL (1 errors)``
+   * - 1f139a3 (current)
+     - ``inject sweep: 66 of 66 trials failed one sample``, ``BENCH PASS``
 
 Not covered
 -----------
@@ -425,5 +448,3 @@ Not covered
   but no case reaches the rounding limits of the scalar normalisers. A lane
   overflow on a negative shift is reached only in ``negative_shift``, in the
   backward update of lane 0.
-- An inject whose request meets the verdict of a sample is lost, and the
-  inject sweep counts it without failing (see Lost inject).
