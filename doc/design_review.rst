@@ -107,4 +107,4 @@ runs are named as in *Verification of the PIM canceller*.
      - With carriers of 1.5 MHz and the default ``LAMBDA`` of 7 the basis channels are nearly collinear, the recursion error grows until the likelihood and mismatch checks fire, and each rollback restores a state with the same error, so the repeat rule restarts cold and the weights are lost.
      - serious
      - A rollback of a running filter whose cause holds only the likelihood and mismatch bits is followed by a predictor re-init from the restored weights. Every other failure and the repeat rule are unchanged, and the repeat window still counts from the rollback. In the block model's convergence run at ``LAMBDA`` 7 the 1.5 MHz case takes 12 rescues and no cold restart, where the rollback alone restarted cold 5 times.
-     - block model convergence run (``python3 model/pimc_model.py --bandwidth 0.2``, *Filter engine*, section Convergence); bench run ``windows`` (case ``power_window``: restore, re-init, then a repeat that restarts cold); ``tests/control/tb_rescue.sv``
+     - block model convergence run (``python3 model/pimc_model.py --bandwidth 0.2``, *Filter engine*, section Convergence); bench run ``windows`` (case ``power_window``: restore, re-init, then a repeat that restarts cold); bench run ``rollback`` (case ``drift``: a likelihood failure of a running filter at sample 105, restore and re-init with the weights kept, no restart); ``tests/control/tb_rescue.sv``
