@@ -48,31 +48,49 @@ CHECK_SCANNED  = $(shell grep -q 'SDFH' $(CHECK_NETLIST) 2>/dev/null && echo 1)
 EQUIV_DIR  := $(CHECKS_OUT)/equiv
 EQUIV_LIBS := $(shell sed -n "s/^  - 'in\/lib\/\(.*\)'/\1/p" $(CHECKS_ROOT)/tools/eqcheck/pimc_synth.yaml)
 
+# The reference is written from the RTL of design.json. EQUIV_RTL_COMMIT takes design.json and rtl/ from a
+# commit instead, for a layout whose RTL has moved on since synthesis.
+EQUIV_RTL_COMMIT ?=
+EQUIV_RTL_LIST = $(CHECKS_PYTHON) -c "import json; print(' '.join('rtl/' + f for f in json.load(open('rtl/design.json'))['files']))"
+
+# The hints must come from the synthesis run that made the netlist under check, so a missing stage
+# folder fails the check instead of running without them.
 define equiv_run
 	@test -f $(1) || { echo "CHECK $(3): FAIL netlist $(1) is missing"; exit 1; }
+	@test -f $(FLOW_SYNTH_STAGES)/hints.lec || { echo "CHECK $(3): FAIL no synthesis hints in $(FLOW_SYNTH_STAGES)"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/in/lib
 	cp $(addprefix $(CHECKS_PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(2)/in/lib/
-	if [ -d $(FLOW_SYNTH_STAGES) ]; then cp -r $(FLOW_SYNTH_STAGES) $(2)/in/stages; else mkdir $(2)/in/stages; fi
+	cp -r $(FLOW_SYNTH_STAGES) $(2)/in/stages
+	$(if $(EQUIV_RTL_COMMIT),mkdir $(2)/rtl && git -C $(CHECKS_ROOT) archive $(EQUIV_RTL_COMMIT) design.json rtl | tar -x -C $(2)/rtl)
 	cd $$(realpath $(2)) && gatesyn ref --top pimc $(addprefix --lib in/lib/,$(EQUIV_LIBS)) \
-	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v $(CHECKS_RTL_FILES) > ref.log 2>&1 || \
+	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v \
+	    $(if $(EQUIV_RTL_COMMIT),$$($(EQUIV_RTL_LIST)),$(CHECKS_RTL_FILES)) > ref.log 2>&1 || \
 	    { echo "CHECK $(3): FAIL the reference could not be written, see $(2)/ref.log"; exit 1; }
 	$(if $(4),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/net.v --port scan_out,cp $(1) $(2)/in/net.v)
 	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_$(if $(4),scan,synth).yaml > $(2)/job.yaml
-	cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && \
+	cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && echo $$status > status && \
 	    sed -n '/Verdict/p' run.log | tail -1 && \
 	    if [ $$status -eq 0 ]; then echo "CHECK $(3): PASS $(notdir $(1)) equal to the RTL ($(if $(4),scan_en held at 0,functional))"; \
-	    else sed -n '/diagnosis: registers without partner/p' run.log | cut -c1-300; \
+	    else sed -n '/diagnosis: registers without partner/p;/diagnosis: points that differ/p' run.log | cut -c1-300; \
 	    echo "CHECK $(3): FAIL $(notdir $(1)) exit $$status, see $(2)/run.log"; exit 1; fi
 endef
 
 equiv: $(CHECK_NETLIST)
 	$(call equiv_run,$(CHECK_NETLIST),$(EQUIV_DIR),equiv,$(CHECK_SCANNED))
 
-equiv-bad: $(FLOW_SYNTH_NETLIST)
+# A found difference (1) and no answer (2) both reject the doctored netlist, and the line tells which. An exit
+# of 3 and up means the checker refused the job or did not run, so nothing was judged.
+equiv-bad: $(CHECK_NETLIST)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py flipped_gate $(CHECKS_OUT)/bad/flipped_gate.v --source $<
+	rm -f $(CHECKS_OUT)/equiv_bad/status
 	if $(MAKE) -f $(CHECKS_ROOT)/tools/checks.mk equiv CHECK_NETLIST=$(CHECKS_OUT)/bad/flipped_gate.v EQUIV_DIR=$(CHECKS_OUT)/equiv_bad; \
-	    then echo "CHECK equiv-bad: FAIL the doctored netlist passed"; exit 1; \
-	    else echo "CHECK equiv-bad: PASS the doctored netlist was rejected"; fi
+	    then echo "CHECK equiv-bad: FAIL the doctored netlist passed"; exit 1; fi; \
+	status=$$(cat $(CHECKS_OUT)/equiv_bad/status 2>/dev/null); \
+	case "$$status" in \
+	    1) echo "CHECK equiv-bad: PASS the doctored netlist was rejected, a difference was found";; \
+	    2) echo "CHECK equiv-bad: PASS the doctored netlist was rejected, with no answer";; \
+	    *) echo "CHECK equiv-bad: FAIL the doctored netlist was not judged (exit $${status:-none})"; exit 1;; \
+	esac
 
 # CELL MODELS
 # The kit ships RVT models only, so run-time copies are renamed to the LVT and SLVT cell names the netlist uses.
