@@ -243,64 +243,141 @@ under the checks. Trial inputs are named with their state.
 Full-block equivalence
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The proof of the full block ends without an answer, so the check fails.
-We tried four settings on the same netlist, and each ended with "no
-relation between the registers was found":
+The placed and the routed netlist of the full block are proved equal to
+the RTL. On the flow's placement of the RTL at ``1f139a3`` (96,402
+instances without taps and fill, 15,385 storage cells, eight macros
+compared at their pins) ``make -f tools/checks.mk equiv`` passes in 42 s on
+4 threads, with ``scan_en`` held at 0. The routed layout of the same run
+(100,610 instances) passes in 52 s.
+
+The proof was undecided because of an x in the reference. The lane sum
+normaliser of the scalar unit selects its word from ``newest`` or
+``oldest`` by ``nin_stage`` (``rtl/pimc_scalar.sv``). With three lanes both
+vectors are 108 bits wide, while ``nin_stage`` has two bits, so
+``nin_stage`` = 3 reads past the end and the RTL gives x. Synthesis puts a
+fixed value there. The job asked the netlist to agree with every value
+such an x could take, which no netlist can do once the x reaches a
+register. The hint step from the synthesis stages therefore failed at
+``u_engine.u_scalar.nn_re`` and ``nn_im`` (from bit 24 up, where the selected
+word is added) and used up the share of the budget given to the hints.
+None of the 62,554 compare points was decided, and the search without
+hints then found no relation between the registers. The reference writer
+lists the read among its findings, and for such findings the reference is
+meant to be read with an x as any value.
+
+Both job files in ``tools/eqcheck/`` now read an x of the reference as any
+value. The rest of the method is unchanged. The whole block is proved in
+one job, registers are compared freely, the hints are the stages of the
+synthesis run that made the netlist, and all three clocks are listed.
+
+- The 34 register bits that no output reads (``u_monitor.limit_low`` and
+  ``limit_scaled[7:0]``, and ``y2_low_h``, ``y2_high_h[40:39]``,
+  ``p1_high_e[39:38]`` and ``p1_f[51]`` of ``u_recip``) are not a cause. The
+  checker leaves them out of the register relation and still finds the
+  proof, on netlists made before the RTL dropped them in ``279b978`` and
+  ``cd2e33c``.
+- The hints are needed. Without them the same job ends with no answer
+  after 2.3 min, with 394 RTL registers left without a partner. A missing
+  stage folder now fails the check, where it used to run without hints.
 
 .. list-table::
    :header-rows: 1
 
-   * - setting
+   * - netlist
+     - RTL
+     - job
      - time
-     - registers of the RTL without partner
-   * - power-up of the netlist as some power-up of the RTL (the committed job)
-     - 3.8 min
-     - 29, and 5 that reach no output
-   * - registers alike after a few cycles
-     - 4 min
+     - result
+   * - placed, flow run at ``e596721``
+     - ``e596721``
+     - every value of an x must be matched (the job before the fix)
+     - 12.8 min
+     - no answer (exit 2), 62,554 points undecided
+   * - synthesised, same run
+     - ``e596721``
      - the same
-   * - both after 8 cycles of both resets
-     - 19 min
-     - the same
-   * - the same, registers without reset free after it
-     - 18 min
-     - the same
+     - 3.5 min
+     - no answer (exit 2)
+   * - synthesised, same run
+     - ``e596721``
+     - x as any value
+     - 39 s
+     - equal
+   * - placed, flow run at ``e596721``
+     - ``e596721``
+     - x as any value
+     - 43 s
+     - equal
+   * - placed, flow run at ``e596721``
+     - ``e596721``
+     - x as any value, no hints
+     - 2.3 min
+     - no answer (exit 2)
+   * - placed, flow run at ``06b0ee2``
+     - ``06b0ee2``
+     - ``make equiv``
+     - 45 s
+     - PASS
+   * - placed, flow run at ``06b0ee2``
+     - ``06b0ee2``
+     - both resets held for 8 cycles first, 2 threads
+     - 1.2 min
+     - equal
+   * - placed, flow run at ``06b0ee2``
+     - ``37d6e8f``
+     - ``make equiv``
+     - 4.3 min
+     - FAIL, no answer (exit 2)
+   * - synthesised here with ``tools/synth.tcl``
+     - ``1f139a3``
+     - ``make equiv`` before any layout
+     - 40 s
+     - PASS
+   * - placed, flow run at ``1f139a3``
+     - ``1f139a3``, the working tree
+     - ``make equiv``
+     - 42 s
+     - PASS
+   * - routed, flow run at ``1f139a3``
+     - ``1f139a3``
+     - ``make equiv`` on ``final.def``
+     - 52 s
+     - PASS
 
-The 29 bits are registers that synthesis removed because no output
-depends on them, although the RTL reads them:
+Runs used 4 threads unless noted. The lines that the records rest on are
+in ``tools/eqcheck/full_block.txt``.
 
-- ``u_monitor.limit_low[7:0]`` and ``u_monitor.limit_scaled[7:0]``. The
-  limit is compared against ``acc_out << 8``, whose low 8 bits are zero,
-  so its own low 8 bits never decide the comparison, and ``limit_low``
-  only feeds them.
-- ``u_engine.u_scalar.u_recip.y2_low_h[12:0]``. They are added below the
-  13 zero bits of ``y2_high_h <<< 13``, so they make no carry, and the
-  rounding keeps bits 23 and up.
-- The 5 others are top bits that the truncation of ``p1_f`` and ``y2_i``
-  drops (``p1_high_e[39:38]``, ``p1_f[51]``, ``y2_high_h[40:39]``).
+A layout of older RTL fails against the working tree, as it must. The
+placement of ``06b0ee2`` (its synthesis stamp matches the hash of that
+tree) was checked against ``37d6e8f``, after the unread bits had been
+removed and the rescue sequencer had changed. It ended with no answer
+rather than a found difference. We take this to be because the change
+shows only after a drift rollback, far from any reset state. Against its
+own RTL it passes. ``EQUIV_RTL_COMMIT`` writes the reference from a named
+commit for such a layout.
 
-In a copy of the RTL under ``build/checks/`` with exactly these bits
-removed, every register pairs (18,456 on each side), but the proof still
-ends without an answer, after 4.5 min in the committed setting and after
-19 min from both resets. In both runs 75,064 compare points were left
-undecided once the synthesis hints ran out of budget. So the unread bits
-are one cause and not the only one. The RTL itself was not changed.
+The doctored netlist of ``equiv-bad`` (the first AND2x2 of the
+``06b0ee2`` placement made an OR2x2) is rejected with no answer after
+15 min (exit 2). That gate decides the state of the sample controller
+from ``settle_wait`` and the sequencer's ``running``, so a difference needs
+the sequencer to run. With both resets
+held first, the search stopped at its 900 s budget (2 threads). In a
+second doctored copy the cell that drives ``dl0_tready`` is made an OR2x2,
+and the checker finds the difference at ``dl0_tready`` in 4.5 min (exit 1,
+2 threads). So the job finds a difference that shows at a port soon after
+reset, while the deeper one was left open. ``equiv-bad`` now prints which
+of the two it saw, and it fails when the checker did not judge the
+netlist.
 
-The flow's own placed netlist (RTL at ``c24427a``) ends the same way after
-8 min. There 256 RTL register bits have no partner (17,587 registers in
-the RTL against 17,445 in the netlist): ``u_monitor.limit_low`` and
-``limit_scaled`` as above, and the split partial products of the scalar
-unit (``rr_low``, ``rr_high``, ``ii_low``, ``ii_high``, ``ri_low``,
-``ri_high``, ``ir_low`` and ``ir_high``).
+The pass leaves out:
 
-We see two ways to a proof of the full block, and neither is in our
-files:
-
-- The RTL drops the register bits that no output depends on, or
-  synthesis keeps them, so that every register pairs.
-- The proof runs unit by unit (lanes, scalar unit, sequencer, monitor),
-  each with its own synthesis hints, which needs the units kept as
-  modules in a synthesis run for the check.
+- The value of the read past the end of ``newest`` and ``oldest``. Any
+  netlist value passes there, and the simulator gives x. With four lanes
+  the index covers the vectors exactly, and a guard on ``nin_stage`` in the
+  RTL would remove the x at three lanes, so that the job could again ask
+  for every value of an x to be matched.
+- Glitches, crossings and the shift path, as described in the section
+  Equivalence.
 
 Other findings
 ~~~~~~~~~~~~~~
