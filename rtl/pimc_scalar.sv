@@ -570,15 +570,20 @@ module pimc_scalar #(
   logic signed [17:0] word_re;
   logic signed [17:0] word_im;
 
+  logic [1:0]         word_stage;
+
   assign nin_go = nin_valid && (!nin_cls || stage_run);
+
+  // The window has three channels, so stage code 3 reads channel 0 rather than past the end of the word.
+  assign word_stage = (nin_stage == 2'd3) ? 2'd0 : nin_stage;
 
   always_comb begin
     if (nin_src == 2'd0) begin
-      word_re = newest[36*nin_stage +: 18];
-      word_im = newest[36*nin_stage + 18 +: 18];
+      word_re = newest[36*word_stage +: 18];
+      word_im = newest[36*word_stage + 18 +: 18];
     end else begin
-      word_re = oldest[36*nin_stage +: 18];
-      word_im = oldest[36*nin_stage + 18 +: 18];
+      word_re = oldest[36*word_stage +: 18];
+      word_im = oldest[36*word_stage + 18 +: 18];
     end
   end
 
