@@ -345,7 +345,7 @@ synthesis run that made the netlist, and all three clocks are listed.
      - PASS
 
 Runs used 4 threads unless noted. The lines that the records rest on are
-in ``tools/eqcheck/full_block.txt``.
+in ``tools/logs/equiv_full_block.txt``.
 
 A layout of older RTL fails against the working tree, as it must. The
 placement of ``06b0ee2`` (its synthesis stamp matches the hash of that
