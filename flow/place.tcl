@@ -8,7 +8,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $out_dir/reports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement keeps none of its own buffers and sizes. Kept, they were about 4,600 cells that the
+# repair after it mostly did not need.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
@@ -16,8 +18,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 # REPAIR
 # The tool setup may add settings of its own for this stage.
 if {[info exists ::env(PIMC_PLACE_HOOK)]} { source $::env(PIMC_PLACE_HOOK) }
-# The fanout bound makes repair build scan_en and the other wide nets as buffer trees.
-set_max_fanout 32 [current_design]
+# The fanout bound makes repair build scan_en and the other wide nets as buffer trees. At 32 it also split
+# some 1,000 ordinary nets that met timing.
+set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
