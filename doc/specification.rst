@@ -975,3 +975,12 @@ reset on ``tready``.
 
 The internal figures are the period less the external delay, the setup
 uncertainty and about 30 ps of setup and derate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9b2c1ab. The outline of that RTL is a die of
+202.122 x 145.530 um with a core of 197.802 x 141.210 um, and the sign-off
+configuration holds later layouts to that die and core area. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed with that reason in the run records.

@@ -89,3 +89,14 @@ scheme = "synchroniser"
 from = ["u_regfile.irq"]
 stages = 2
 reason = "IRQ[0] into clk_ring as irq_divergence"
+
+# OUTLINE AT RTL FREEZE
+# The outline of the frozen RTL (9b2c1ab) is 202.122 x 145.530 um with a core of 197.802 x 141.210 um, and
+# a later layout may not grow it.
+[[goal]]
+figure = "die_area_um2"
+max = 29415
+
+[[goal]]
+figure = "core_area_um2"
+max = 27932
