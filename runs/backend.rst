@@ -96,6 +96,14 @@ Runs
      - +8.1, shift +10.1
      - 0
      - 61.2%
+   * - 6
+     - placer keeps none of its buffers, fanout bound 64 (RTL 9b2c1ab)
+     - 97,958
+     - 3,677
+     - +27.3
+     - +9.7, shift +8.9
+     - 0
+     - 61.7%
 
 Runs 1 and 3 are timed by sign-off, runs 2 and 4 by the router on the
 extracted layout. On run 3 the two agreed within 0.1 ps on functional
@@ -196,10 +204,83 @@ markers. The project's size and utilisation checks pass on it
 (99,618 cells against 100,000, 61.2% against 62%). The whole sign-off
 was not run on run 5, because the RTL changes for DR-18 follow.
 
+Run 6: size after the last RTL changes
+---------------------------------------
+
+The DR-18 re-init (RTL 37d6e8f) routed at 98,591 cells. The monitor fix
+for the lost inject added one flop and a gate (RTL 1f139a3), and the
+same flow then gave 100,602 cells, over the ceiling of 100,000. The
+synthesised netlists differ by 165 cells. Placement differed by 1,661,
+and repair rebuilt more logic behind the tree, so the spread between two
+near-equal netlists is about 2,000 cells. A margin of a few hundred cells
+does not hold.
+
+We counted the cells of the 100,602-cell layout by the step that made
+them. Timing-driven placement had kept 4,677 buffers of its own, and the
+fanout bound of 32 had split 1,048 nets with 1,188 buffers. Hold cells
+were 2,969. Of these, 428 stood in front of scan inputs. Most of the rest
+pad the copies into the checkpoint flops of the scalar unit and the
+regressor (843 and 437 cells). Those flops hang on the checkpoint clock
+gate, whose subtree the tree builder clocks about 30 ps later than the
+scalar unit's at FF, and a copy has no logic to absorb that.
+
+We tried each candidate on the same placement or RTL, judging by cells
+and setup slack at the router's final timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - cells
+     - hold cells
+     - setup SS (ps)
+   * - flow of run 5 on RTL 1f139a3
+     - 100,602
+     - 2,969
+     - +48.0
+   * - no logic rebuilt in setup repair behind the tree
+     - 99,876
+     - 3,134
+     - +32.4
+   * - the same with a 25 ps skew bound on the tree
+     - 100,103
+     - 3,406
+     - +34.1
+   * - the same with the tree evened out after it was built
+     - 100,764
+     - 3,103
+     - +29.4
+   * - no rebuilt logic, placer keeps none of its buffers
+     - 99,487
+     - 3,897
+     - +26.5
+   * - the same with a fanout bound of 64
+     - 97,053
+     - 3,345
+     - +32.6
+   * - run 6 on RTL 9b2c1ab: placer keeps none of its buffers, fanout bound 64
+     - 97,958
+     - 3,677
+     - +27.3
+   * - run 6 with no logic rebuilt in setup repair
+     - 97,740
+     - 3,613
+     - +18.2
+
+The tighter skew bound and the evened tree both made hold worse, so the
+tree settings stay as in run 5. The option that stops repair from
+rebuilding logic belongs to the router alone and cost setup slack on
+RTL 9b2c1ab, so run 6 leaves it out. ``flow/place.tcl`` now keeps none of
+the timing-driven placer's buffers (``-keep_resize_below_overflow 0``)
+and bounds fanout at 64. Run 6 is the layout of the final sign-off
+(``runs/signoff.rst``). The checkpoint copies still take about 1,300 hold
+cells, and a closer balance of the checkpoint gate's subtree is the next
+place to take cells from.
+
 Open
 ----
 
-- Run 5 passes the size check by 382 cells. The size follows the RTL,
-  so the margin is small.
+- Run 6 passes the size check by 2,042 cells, about the spread seen
+  between two near-equal netlists.
 - The clock trees are built on the functional mode only. Shift mode is
   timed and repaired on the same trees.

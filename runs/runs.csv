@@ -18,3 +18,4 @@ backend-2,20bcbfb (flow aff5eab),routed and streamed; sign-off stopped after lvs
 backend-3,20bcbfb (flow b41f67b),routed and streamed; sign-off stopped in drc and mutants,46.1,0,9.5,0,0,28016,104150,backend.rst
 signoff-1,20bcbfb (flow 3ae03d1),routed and streamed; whole sign-off FAIL on drc (7 markers),60.0,0,9.9,0,7,28016,105046,signoff.rst
 backend-5,20bcbfb (flow f0bd129),routed and streamed; sign-off drc and lvs pass,43.7,0,8.1,0,0,28016,99618,backend.rst
+backend-6,9b2c1ab (flow 4da0983),routed and streamed; final sign-off layout,27.3,0,9.7,0,0,27932,97958,backend.rst
