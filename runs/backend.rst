@@ -220,7 +220,7 @@ them. Timing-driven placement had kept 4,677 buffers of its own, and the
 fanout bound of 32 had split 1,048 nets with 1,188 buffers. Hold cells
 were 2,969. Of these, 428 stood in front of scan inputs. Most of the rest
 pad the copies into the checkpoint flops of the scalar unit and the
-regressor (843 and 437 cells). Those flops hang on the checkpoint clock
+regressor (843 and 437 cells in run 6). Those flops hang on the checkpoint clock
 gate, whose subtree the tree builder clocks about 30 ps later than the
 scalar unit's at FF, and a copy has no logic to absorb that.
 
@@ -273,9 +273,9 @@ rebuilding logic belongs to the router alone and cost setup slack on
 RTL 9b2c1ab, so run 6 leaves it out. ``flow/place.tcl`` now keeps none of
 the timing-driven placer's buffers (``-keep_resize_below_overflow 0``)
 and bounds fanout at 64. Run 6 is the layout of the final sign-off
-(``runs/signoff.rst``). The checkpoint copies still take about 1,300 hold
-cells, and a closer balance of the checkpoint gate's subtree is the next
-place to take cells from.
+(``runs/signoff.rst``). In run 6 the checkpoint copies take about 1,300
+hold cells and the scan inputs 1,053, and a closer balance of the
+checkpoint gate's subtree is the next place to take cells from.
 
 Open
 ----
