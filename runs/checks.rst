@@ -265,8 +265,10 @@ hints then found no relation between the registers. The reference writer
 lists the read among its findings, and for such findings the reference is
 meant to be read with an x as any value.
 
-Both job files in ``tools/eqcheck/`` now read an x of the reference as any
-value. The rest of the method is unchanged. The whole block is proved in
+Both job files in ``tools/eqcheck/`` read an x of the reference as any
+value until the RTL guard described at the end of this section, and ask
+again for every value of an x to be matched since. The rest of the method
+is unchanged. The whole block is proved in
 one job, registers are compared freely, the hints are the stages of the
 synthesis run that made the netlist, and all three clocks are listed.
 
@@ -371,13 +373,14 @@ netlist.
 
 The pass leaves out:
 
-- The value of the read past the end of ``newest`` and ``oldest``. Any
-  netlist value passes there, and the simulator gives x. With four lanes
-  the index covers the vectors exactly, and a guard on ``nin_stage`` in the
-  RTL would remove the x at three lanes, so that the job could again ask
-  for every value of an x to be matched.
 - Glitches, crossings and the shift path, as described in the section
   Equivalence.
+
+The read past the end of ``newest`` and ``oldest`` was then removed from
+the RTL (9b2c1ab: stage code 3, which is never issued, reads channel 0).
+With no x left in the reference the job files ask again for every value of
+an x to be matched (``golden_x: free``), and the placed netlist of
+9b2c1ab proved equal to its RTL in 37 s (4 threads).
 
 Other findings
 ~~~~~~~~~~~~~~
