@@ -13,10 +13,11 @@ export PIMC_ROUTE_HOOK := $(abspath tools/hooks/route.tcl)
 BACKEND_SETUP := flow/corners.tcl flow/rc.tcl flow/pimc_func.sdc
 CTS_HASH := $(call hash_chain,$(PLACE_HASH),$(BACKEND_SETUP) flow/cts.tcl flow/scan_lib.tcl flow/scan_reorder.tcl flow/report.tcl tools/hooks/cts.tcl)
 ROUTE_HASH := $(call hash_chain,$(CTS_HASH),$(BACKEND_SETUP) flow/route.tcl tools/hooks/route.tcl)
-FINAL_HASH := $(call hash_chain,$(ROUTE_HASH),$(BACKEND_SETUP) flow/finish.tcl)
+ECO_HASH := $(call hash_chain,$(ROUTE_HASH),$(BACKEND_SETUP) flow/eco.tcl)
+FINAL_HASH := $(call hash_chain,$(ECO_HASH),$(BACKEND_SETUP) flow/finish.tcl)
 GDS_HASH := $(call hash_chain,$(FINAL_HASH),flow/gds.py)
 
-.PHONY: cts route final gds signoff-run signoff-checks route-picture
+.PHONY: cts route eco final gds signoff-run signoff-checks route-picture
 
 # $(call backend_stage,NAME,SCRIPT,HASH,PREVIOUS_STAMP)
 define backend_stage
@@ -30,18 +31,20 @@ $(1): $(BACKEND_STAMPS)/$(1).$(3)
 endef
 $(eval $(call backend_stage,cts,cts,$(CTS_HASH),$(STAMPS)/place.$(PLACE_HASH)))
 $(eval $(call backend_stage,route,route,$(ROUTE_HASH),$(BACKEND_STAMPS)/cts.$(CTS_HASH)))
-$(eval $(call backend_stage,final,finish,$(FINAL_HASH),$(BACKEND_STAMPS)/route.$(ROUTE_HASH)))
+# The ECO stage mends the last misses on the routed database.
+$(eval $(call backend_stage,eco,eco,$(ECO_HASH),$(BACKEND_STAMPS)/route.$(ROUTE_HASH)))
+$(eval $(call backend_stage,final,finish,$(FINAL_HASH),$(BACKEND_STAMPS)/eco.$(ECO_HASH)))
 
-# The reserved M7 tracks must stay empty after routing too.
-$(BACKEND_STAMPS)/route-m7.$(ROUTE_HASH): $(BACKEND_STAMPS)/route.$(ROUTE_HASH)
+# The reserved M7 tracks must stay empty after routing and the ECO too.
+$(BACKEND_STAMPS)/route-m7.$(ECO_HASH): $(BACKEND_STAMPS)/eco.$(ECO_HASH)
 	@rm -f $(BACKEND_STAMPS)/route-m7.*
-	python3 flow/check_m7.py $(BACKEND_OUT)/route.def $(LEFS) | tee $(BACKEND_LOGS)/check_m7.log
+	python3 flow/check_m7.py $(BACKEND_OUT)/eco.def $(LEFS) | tee $(BACKEND_LOGS)/check_m7.log
 	touch $@
-final: $(BACKEND_STAMPS)/route-m7.$(ROUTE_HASH)
+final: $(BACKEND_STAMPS)/route-m7.$(ECO_HASH)
 
 # GDS
 gds: $(BACKEND_STAMPS)/gds.$(GDS_HASH)
-$(BACKEND_STAMPS)/gds.$(GDS_HASH): $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(BACKEND_STAMPS)/route-m7.$(ROUTE_HASH)
+$(BACKEND_STAMPS)/gds.$(GDS_HASH): $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(BACKEND_STAMPS)/route-m7.$(ECO_HASH)
 	@rm -f $(BACKEND_STAMPS)/gds.*
 	python3 flow/gds.py $(BACKEND_OUT)/final.def $(BACKEND_OUT)/pimc.gds > $(BACKEND_LOGS)/gds.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
 	touch $@

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_modes $flow_dir
 source $flow_dir/rc.tcl
