@@ -10,15 +10,21 @@ behaviour is in *Interface of the PIM canceller* and the design in
 Views
 -----
 
-The views below are built by the Makefile from the repository and the
-installed tools. Only the bump map is committed (``views/pimc_bumps.csv``,
-written by ``flow/bump_map.tcl``), and a hand-off check fails when it differs
-from the map that the current outline gives. The Makefile has a target for
-every stage up to GDS, and the flow has reached a routed and streamed
-layout without router violations (run record *Clock trees and routing of
-the whole block*). The block is not signed off. Its routed size of 104,150
-cells is above the specification's ceiling of 100,000, and the hand-off
-views built from that layout have not been checked yet.
+``make handoff`` writes the views below into ``build/backend/handoff/``
+from the routed layout, and ``make signoff`` ends with it. Only the bump map
+is committed (``views/pimc_bumps.csv``, written by ``flow/bump_map.tcl``),
+and a hand-off check fails when it differs from the map that the current
+outline gives. The block is not signed off (see the README for what is
+open).
+
+- Each timing model is written in a session that holds only its corner's
+  libraries, from the functional constraints without the input driving
+  cell, so that the fast model carries fast clock-to-output delays and the
+  chip level adds its own drivers once.
+- The abstract blocks every layer that the block uses over its whole area
+  and is then cut open along the reserved M7 tracks
+  (``flow/abstract_m7.py``), so the chip level can route on those tracks
+  only.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +36,7 @@ views built from that layout have not been checked yet.
    * - LEF
      - abstract with pins, M9 bump pins, obstructions and the reserved M7 tracks left open
    * - Liberty
-     - timing model at SS, TT and FF, in ``func`` and ``shift``
+     - timing model at SS, TT and FF in ``func`` (``pimc_slow.lib``, ``pimc_typical.lib``, ``pimc_fast.lib``)
    * - netlist
      - the final Verilog netlist with scan chains and macros as instances
    * - SPEF
@@ -78,7 +84,7 @@ Bump map
 Bumps are 20 um squares on M9, centred at ``(25 + 50 i, 25 + 50 j)`` um from the
 lower-left corner of the die, VDD in even columns and VSS in odd ones. A site
 is used only where the whole square lies on the die. The die of
-202.18 x 145.53 um at ``LANES`` = 3 has four columns and three rows, six
+202.12 x 145.53 um at ``LANES`` = 3 has four columns and three rows, six
 VDD and six VSS bumps. The bump map view is the authority for the final
 outline. The package must land a
 bump on every site, because the grid is fed only there.
@@ -110,10 +116,9 @@ the same ``clk_core`` tree. The block's own tree is built inside it, and
 the chip level balances only to the ``clk_core`` pin.
 
 The resets reach only the reset synchronisers, each within one core period
-of the pin. An earlier netlist let the pins reach the reset logic of the
-flops through the synthesised test-mode bypass. The synchroniser now builds
-that bypass from instantiated kit cells, and the item stays open in
-``signoff/pending`` until the crossing check confirms the fix.
+of the pin. The synchronisers build their test-mode bypass from
+instantiated kit cells, and sign-off's crossing check passes on the routed
+layout.
 
 Power
 -----
@@ -122,12 +127,12 @@ The block has one supply pair, VDD and VSS, fed only through its M9 bump
 pins. M8 and M9 carry power only. There is no power switch and no second
 domain.
 
-- Peak-workload power is estimated at about 54 mW (standard cells 45.4 mW
-  at TT from an IR trial on the placed grid with guessed activity, the
-  macros a fixed 8.8 mW), about 77 mA per rail at 0.7 V. That trial gave a
-  worst static drop of 1.56% on VDD and 1.24% on VSS. The power and IR checks
-  on the final netlist have not run yet, and their report will replace these
-  estimates.
+- Sign-off puts the block at 46.4 mW on the peak workload at TT (internal
+  23.4, switching 13.0, leakage 1.2, of which clock 7.1 and memories 9.9),
+  about 66 mA per rail at 0.7 V. The static drop at that power is 1.51% on
+  VDD and 0.80% on VSS, fed over the bump pins alone (``runs/signoff.rst``,
+  map in ``runs/pimc_ir.png``). The memories count only their fixed figures
+  from the specification, so both are estimates.
 - The block is designed for 3% static drop per rail at 1.25 times that
   power, measured from its own bumps. The drop in the package and the chip
   up to the bumps adds to it, so the chip level must budget its own share on

@@ -11,8 +11,8 @@ these blocks, one per receive path.
 The block is flat, in the ASAP7 PDK, and runs its core at 921.6 MHz
 (``clk_core``, 1.085 ns), exactly 120 cycles per uplink sample at 7.68 MSPS.
 It was planned at about 50,000 placed cells and ten SRAM macros, and is
-built with ``LANES`` = 3, which gives 95,005 placed cells and eight macros. What is seen at the
-ports and registers is fixed in *Interface of the PIM canceller*, and this
+built with ``LANES`` = 3, which gives 97,958 cells on the routed layout and
+eight macros. What is seen at the ports and registers is fixed in *Interface of the PIM canceller*, and this
 document does not repeat it. The engine and the bit-exact model are
 described in *Filter engine* and *Block model and sample control*.
 
@@ -119,12 +119,12 @@ cells, so no lane count comes near 50,000.
 
 ``LANES`` = 3 is the count nearest 50,000 and the only one under the
 specification's ceiling of 100,000 placed cells, so it was chosen. The
-lanes then take 37,396 cells and the scalar unit 35,158. The clock trees,
-port buffers and hold repair add about 8,400 cells, and the routed block
-(run record *Clock trees and routing of the whole block*, run 3) holds
-104,150, which is above the ceiling. Most of the addition is the 7,289
-hold cells. Until then the outline, bump and IR figures below are
-derived for the planned 50,000 placed cells.
+lanes then take 37,396 cells and the scalar unit 35,158. On the frozen RTL
+the routed block (run record *Clock trees and routing of the whole block*,
+run 6) holds 97,958 cells, of which 3,677 are hold cells, under the
+ceiling by about 2%. The table above comes from the trial placements that
+chose ``LANES``, before the scan, tree and placement changes of the later
+runs.
 
 Widths and formats
 ------------------
@@ -766,7 +766,7 @@ Power grid and bumps
 Bumps stand at ``(25 + 50 i, 25 + 50 j)`` um from the lower-left corner of the
 die, VDD in even columns and VSS in odd ones, and a site is used only where
 its whole 20 um square lies on the die. The bump map is written by a script
-from the outline and handed over as a view. On the die of 202.18 x 145.53 um
+from the outline and handed over as a view. On the die of 202.12 x 145.53 um
 (section Derived sizes and margins) this gives
 
 .. list-table::
@@ -841,8 +841,8 @@ Derived sizes and margins
 -------------------------
 
 Outline. The core holds the cell area and the macro area at 54% utilisation
-with a width to height of 1.4. The figures are those of the placement at
-``LANES`` = 3 (run record *Placement of the whole block*, run 6).
+with a width to height of 1.4. The figures are those of the floorplan of
+the frozen RTL at ``LANES`` = 3 (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -851,16 +851,16 @@ with a width to height of 1.4. The figures are those of the placement at
      - value
    * - macro area, 2 x 8.36 x 42.0 + 6 x 8.36 x 28.0
      - 2,107 um^2
-   * - cell area after synthesis (89,530 cells, 0.145 um^2 each)
-     - 12,993 um^2
+   * - cell area after synthesis (89,344 cells, 0.145 um^2 each)
+     - 12,982 um^2
    * - core area A, (cells + macros) / 0.54
-     - 27,963 um^2
+     - 27,942 um^2
    * - core width, ``sqrt(1.4 A)``, rounded to the site
-     - 197.86 um
+     - 197.80 um
    * - core height, ``sqrt(A / 1.4)``, rounded to the row
      - 141.21 um
    * - die, with a 2.16 um margin on every side for the edge pins
-     - 202.18 x 145.53 um
+     - 202.12 x 145.53 um
 
 At the planned 50,000 cells the same rule gives a core of about
 159 x 114 um. The outline joins the limits at RTL freeze.
