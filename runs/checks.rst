@@ -265,7 +265,7 @@ hints then found no relation between the registers. The reference writer
 lists the read among its findings, and for such findings the reference is
 meant to be read with an x as any value.
 
-Both job files in ``tools/eqcheck/`` read an x of the reference as any
+Both equivalence job files in ``tools/`` read an x of the reference as any
 value until the RTL guard described at the end of this section, and ask
 again for every value of an x to be matched since. The rest of the method
 is unchanged. The whole block is proved in
