@@ -171,6 +171,39 @@ instead, and we use it only for trials and the bad input.
 Results
 -------
 
+Final layout
+~~~~~~~~~~~~
+
+``make signoff-checks`` ran every check on the routed layout of sign-off
+run signoff-4 (commit 435e209, RTL frozen at 9b2c1ab, ``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equivalence, scan
+     - PASS, the routed netlist equal to the RTL with ``scan_en`` = 0, every x of the reference matched in every value
+   * - four-state reset
+     - PASS, 9 outputs known for 2,000 ns after release at 70.3 ns
+   * - scan shift
+     - PASS, 8 chains, 15,358 flops, longest 2,185, all lengths as reported
+   * - utilisation
+     - PASS, 61.7%
+   * - SLVT share
+     - PASS, 3.2% (3,139 of 97,958)
+   * - size
+     - PASS, 97,958 cells against the ceiling of 100,000
+   * - clock slew
+     - PASS in both modes at SS, TT and FF, 17,574 clock pins in ``func``, worst 53.9 ps at SS, 44.0 ps at TT, 40.2 ps at FF
+
+The same run without the ECO stage (signoff-3) failed the clock-slew check
+at SS with 61.6 ps on two pins of the scalar unit's gated tree, and passed
+the others.
+
+Earlier inputs
+~~~~~~~~~~~~~~
+
 The main input is the flow's own placed run of the RTL at ``c24427a``
 (synthesis, floorplan, grid, scan swap, placement and stitch), copied to
 ``build/checks/flow_run/`` so that later runs of the flow do not change it
@@ -410,6 +443,9 @@ Each row was run through its ``-bad`` target and was rejected.
    * - equivalence
      - ``flipped_gate``: the first AND2x2 of the peripheral-only netlist made an OR2x2
      - ``CHECK equiv: FAIL flipped_gate.v exit 1`` (not equivalent)
+   * - equivalence
+     - ``flipped_gate`` on the full block's placed netlist (the gate sits in the sample controller's state logic)
+     - rejected with no answer (exit 2) after 15 min, see Full-block equivalence
    * - four-state reset
      - ``reset_never_asserts``: the set pins of the core reset synchroniser tied high
      - ``CHECK xcheck: FAIL 2 of 9 outputs X or Z after release at 70.3 ns`` (``ul_out_tdata`` at 71 ns, ``irq_divergence`` at 99 ns)
@@ -432,13 +468,10 @@ Each row was run through its ``-bad`` target and was rejected.
 Not yet run
 -----------
 
-- A passing equivalence of the full block. The check fails on every
-  full-block netlist so far, for the reasons above.
-- Clock slew on a routed full-block layout with SPEF per corner. The flow
-  stops at placement, so ``make -f tools/checks.mk clock-slew`` fails on
-  the missing routed DEF.
-- The figures on a layout of the size the specification plans. Both
-  full-block layouts are over the cell ceiling.
+- A bad input for equivalence on the full block that the checker finds
+  unequal within the committed budget. The doctored gate of ``equiv-bad``
+  needs the sequencer to run before it shows, and the checker ends
+  without an answer, which fails the check but shows no difference.
 
 Floorplan, scan and M7 reservation
 ----------------------------------

@@ -19,3 +19,6 @@ backend-3,20bcbfb (flow b41f67b),routed and streamed; sign-off stopped in drc an
 signoff-1,20bcbfb (flow 3ae03d1),routed and streamed; whole sign-off FAIL on drc (7 markers),60.0,0,9.9,0,7,28016,105046,signoff.rst
 backend-5,20bcbfb (flow f0bd129),routed and streamed; sign-off drc and lvs pass,43.7,0,8.1,0,0,28016,99618,backend.rst
 backend-6,9b2c1ab (flow 4da0983),routed and streamed; final sign-off layout,27.3,0,9.7,0,0,27932,97958,backend.rst
+signoff-2,37d6e8f (flow de4cf5a),routed and streamed; whole sign-off OPEN (mutants),31.9,0,10.2,0,0,27916,98591,signoff.rst
+signoff-3,9b2c1ab (flow a1413e3),routed and streamed; whole sign-off OPEN (mutants); own clock-slew check 61.6 ps at SS,33.6,0,12.3,0,0,27932,97958,signoff.rst
+signoff-4,9b2c1ab (flow 435e209),ECO on the routed database; whole sign-off OPEN (mutants); all own checks pass,33.6,0,12.6,0,0,27932,97958,signoff.rst

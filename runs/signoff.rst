@@ -1,15 +1,48 @@
-First whole sign-off of the routed block
-========================================
+Whole sign-off of the routed block
+==================================
 
-We ran ``signoff run signoff/pimc.toml --record`` with ``-j 4`` on run 4
-of ``backend.rst`` (flow commit 3ae03d1, RTL 20bcbfb, ``LANES = 3``),
-built by ``make gds`` into ``build/backend``. It took 59 minutes and
-ended ``SIGNOFF FAIL``: 27 checks passed, drc failed, mutants stayed open
-on its pending row, and ``runs/signoff.csv`` was written with 18
-figures. ``runs/signoff_excerpt.txt`` holds the printed lines.
+The deciding run is signoff-4: ``make signoff SIGNOFF_FLAGS=--record`` in
+a checkout with an empty build folder, on commit 435e209 (RTL frozen at
+9b2c1ab, ``LANES`` = 3). It built the layout from synthesis through the
+ECO stage to GDS, ran ``signoff run signoff/pimc.toml`` with ``-j 4``, the
+project's own checks and the hand-off views, and took 64 minutes. The
+verdict is ``SIGNOFF OPEN``: 28 checks pass, and the mutant check fails on
+its pending row. ``runs/signoff.csv`` holds its 18 figures and
+``runs/signoff_excerpt.txt`` the printed lines.
 
-Results
--------
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - run
+     - layout
+     - result
+   * - signoff-1
+     - RTL 20bcbfb, flow 3ae03d1
+     - FAIL on drc, seven V7.M7.EN.1 markers at the M7 strap ends; the project's size and utilisation checks failed (105,046 cells, 62.6%)
+   * - signoff-2
+     - RTL 37d6e8f (DR-18 re-init), flow de4cf5a, a clone without the locked files, so lock was N/A
+     - OPEN, 27 checks pass, mutants open at 25 of 30; setup +31.9 ps at SS, hold +10.2 ps at FF
+   * - signoff-3
+     - RTL 9b2c1ab, flow a1413e3 (run 6 of ``backend.rst``), ``make signoff``
+     - OPEN, 28 checks pass, mutants open; the project's clock-slew check failed with 61.6 ps at SS on two inputs of the scalar unit's gated tree
+   * - signoff-4
+     - the same with the ECO stage (435e209)
+     - OPEN, 28 checks pass, mutants open; every project check passes
+
+Signoff-3 and signoff-4 differ only by the ECO stage
+(``flow/eco.tcl``). It extracts the routed database, sizes up by one step
+the driver of every clock net whose slowest load is over 54 ps at SS, and
+routes again the nets of the cells that changed or moved. Here it sized up
+three trunk buffers (BUFx12f to BUFx16f) and routed 26 nets again, and
+the router found no violation. The worst tree pin at SS went from 61.6 ps
+to 53.9 ps, and sign-off's figures moved by under 1 ps of slack.
+
+Results of signoff-4
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +54,23 @@ Results
    * - equiv, rtl, crossings
      - pass
    * - lvs
-     - pass (7 of 7)
+     - pass (7 of 7), no open in 105,336 nets, no short
    * - routing
-     - pass, no router marker, no open or short
+     - pass, no router violation, nothing above M7 but the grid
    * - slack, clocks, electrical, corners, parasitics
      - pass
    * - sdc, constrained, exceptions
      - pass
    * - bench, coverage, power, ir, gatesim
-     - pass
-   * - antenna
-     - N/A, the kit has no antenna rules
+     - pass (coverage 99.6% of lines, 98.4% of branches; gatesim on the synthesised and the final netlist, BIST runs included)
    * - drc
-     - fail, 7 markers of V7.M7.EN.1 (pending)
+     - pass, no judged marker in 63 of 315 windows
    * - goals
-     - pass
+     - pass (6 of 6, the frozen outline among them)
    * - mutants
-     - open, 24 of 30 caught (80%, bar 85%), on its pending row
-   * - levels, faults, record
-     - N/A (no hardened block, no fault run listed, figures recorded for the first time)
+     - open on its pending row, 25 of 30 over all modules (bar 26), 18 of 20 in control logic
+   * - antenna, levels, faults, frozen, record
+     - N/A (the kit has no antenna rules, no hardened block, no fault listed, nothing frozen, figures recorded anew)
 
 Slack per mode and corner, from the sign-off timing reports:
 
@@ -52,89 +83,88 @@ Slack per mode and corner, from the sign-off timing reports:
      - hold (ps)
    * - func
      - SS
-     - +60.0
-     - +20.6
+     - +33.6
+     - +30.3
    * - func
      - TT
-     - +236.3
-     - +15.0
+     - +215.1
+     - +21.3
    * - func
      - FF
-     - +296.2
-     - +9.9
+     - +280.2
+     - +12.6
    * - shift
      - SS
-     - +5,212.4
-     - +24.3
+     - +5,216.3
+     - +30.3
    * - shift
      - TT
-     - +5,278.3
-     - +15.0
+     - +5,284.2
+     - +21.3
    * - shift
      - FF
-     - +5,314.3
-     - +9.9
+     - +5,321.6
+     - +13.2
 
-TNS is 0 in every mode and corner. Power at the workload is 46.4 mW
-(internal 23.4, switching 12.9, leakage 1.2, of which clock 7.0 and
-memories 9.9). The static drop is 1.26% (8.9 mV) on VDD and 0.77% on VSS
-against the specification's 2.4%. The layout has 90,056 synthesised and
-105,046 placed cells at 62.6% utilisation and 4.4% SLVT, with 624 mm of
-signal wire (none on M1, M8 or M9) and 1,111,762 vias. Clock latency is
-315 ps, register slew 22.6 ps at typical and port-register skew 176 ps
-within the clocks check's bounds.
+TNS is 0 in every mode and corner. The worst setup path at SS runs inside
+the basis generator's multiplier (``u_basis.op_y[10]`` to
+``u_basis.part_xy_hi[25]``), and the worst hold at FF is the downlink input
+``dl0_tdata[3]`` into its first register. Port-register skew is at most
+7.9 ps against 54 ps, and the register clock slew at TT at most 21.8 ps.
 
-DRC
----
+Power at the workload is 46.4 mW at TT (internal 23.4, switching 13.0,
+leakage 1.2, of which clock 7.1 and memories 9.9). The static drop is 1.51%
+(10.6 mV) on VDD and 0.80% (5.6 mV) on VSS against the specification's
+2.4%, fed over the 78 M9 pin shapes of each rail's bumps.
+``runs/pimc_ir.png`` (``make ir-map``) shows both rails on one scale. The
+worst VDD drop sits in the north-east corner, which is farthest from the
+VDD bump columns at x = 25 um and 125 um. The memories count only their
+fixed figures, so power and drop are estimates.
 
-The deck ran on 63 of the die's 315 windows. Of its markers, 38,687 lie
-in 14 rules that stock blocks break too and are not judged. One rule is
-judged and fails:
+The layout has 89,344 synthesised and 97,958 placed cells at 61.7%
+utilisation and 3.2% SLVT, with 625 mm of signal wire (none on M1, M8 or
+M9) and 1,098,180 vias.
 
-.. code-block:: text
+DRC sampling
+------------
 
-   fail rule/V7.M7.EN.1: 7 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
-        at (131.28, 2.23) in pimc, (125.90, 2.23) in pimc, (104.40, 2.23) in pimc and 4 more
-
-All seven lie at the south ends of the single-track M7 supply straps,
-where the grid's M7-M8 via array (``via7_8_32_980_13_1_78_78``, enclosure
-0 nm on two sides) meets the strap end. The router places no V7, so the
-fix belongs in the grid's via rule at the strap ends, not in an ECO on
-the routed database, and ``flow/eco.tcl`` was not written. The row
-``pimc:drc:rule/V7.M7.EN.1`` was added to ``signoff/pending`` while the
-run was going, after its drc result, so this run still counts drc as
-failed. With the row the verdict should read OPEN, which no run has
-confirmed yet.
+The deck runs on 63 of the die's 315 windows of 10 um, drawn by a seed.
+On the layout of run 5 a run with ``--seed 2`` checked 63 other windows and
+also found no judged marker, so 126 windows of that layout were seen
+clean. On the layout of signoff-4 only the default 63 were checked. Of the markers, 39,884 lie in 15 rules that stock blocks break too
+and are not judged.
 
 Project checks
 --------------
 
-``make signoff-checks`` on the same final layout:
+``make signoff-checks`` on the same final layout, every check with its
+bad input as in ``runs/checks.rst``:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - equivalence
-     - fail: ends with no answer (exit 2), already pending as ``equiv``
+   * - equivalence of the routed netlist to the RTL
+     - pass, ``scan_en`` held at 0
    * - four-state reset
      - pass, 9 outputs known for 2,000 ns after release
    * - scan shift
-     - pass, 8 chains, 15,356 flops, longest 2,185
+     - pass, 8 chains, 15,358 flops, longest 2,185
    * - utilisation
-     - fail: 62.6% against 62%, pending as ``utilisation``
+     - pass, 61.7% (53 to 62%)
    * - SLVT share
-     - pass, 4.4%
+     - pass, 3.2%
    * - size
-     - fail: 105,046 cells against 100,000, pending as ``size``
-   * - clock-tree slew
-     - pass in both modes at every corner, worst 55.4 ps at SS
+     - pass, 97,958 cells against 100,000
+   * - clock-tree slew, both modes at SS, TT and FF
+     - pass, worst 53.9 ps at SS (signoff-3 without the ECO: 61.6 ps, fail)
+   * - M7 reservation on the routed and the ECO layout
+     - pass
 
 Open
 ----
 
-- A second whole run with the drc row in place, to confirm the OPEN
-  verdict and compare against ``runs/signoff.csv``.
-- The V7 enclosure at the south ends of the M7 supply straps.
-- The size and utilisation misses of the project checks (``backend.rst``).
+- The mutant bar (pending row ``pimc:mutants:all``).
+- DRC is sampled, and 252 of the 315 windows of the final layout have not
+  been checked.
