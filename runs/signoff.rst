@@ -131,7 +131,10 @@ DRC sampling
 The deck runs on 63 of the die's 315 windows of 10 um, drawn by a seed.
 On the layout of run 5 a run with ``--seed 2`` checked 63 other windows and
 also found no judged marker, so 126 windows of that layout were seen
-clean. On the layout of signoff-4 only the default 63 were checked. Of the markers, 39,884 lie in 15 rules that stock blocks break too
+clean. On the layout of signoff-4, ``signoff run --only drc`` with
+``--seed 2`` and ``--seed 3`` drew two more sets of 63 windows, and
+neither found a judged marker. The draws may overlap, so at most 189 of
+the 315 windows were checked. Of the markers, 39,884 lie in 15 rules that stock blocks break too
 and are not judged.
 
 Project checks
@@ -166,5 +169,5 @@ Open
 ----
 
 - The mutant bar (pending row ``pimc:mutants:all``).
-- DRC is sampled, and 252 of the 315 windows of the final layout have not
-  been checked.
+- DRC is sampled, and at least 126 of the 315 windows of the final layout
+  have not been checked.
