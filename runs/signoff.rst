@@ -134,7 +134,7 @@ also found no judged marker, so 126 windows of that layout were seen
 clean. On the layout of signoff-4, ``signoff run --only drc`` with
 ``--seed 2`` and ``--seed 3`` drew two more sets of 63 windows, and
 neither found a judged marker. The draws may overlap, so at most 189 of
-the 315 windows were checked. Of the markers, 39,884 lie in 15 rules that stock blocks break too
+the 315 windows were checked. In the main run, 39,884 markers lie in 15 rules that stock blocks break too
 and are not judged.
 
 Project checks
