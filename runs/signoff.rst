@@ -129,9 +129,8 @@ DRC sampling
 ------------
 
 The deck runs on 63 of the die's 315 windows of 10 um, drawn by a seed.
-On the layout of run 5 a run with ``--seed 2`` checked 63 other windows and
-also found no judged marker, so 126 windows of that layout were seen
-clean. On the layout of signoff-4, ``signoff run --only drc`` with
+On the layout of run 5 a run with ``--seed 2`` checked 63 more windows and
+also found no judged marker. On the layout of signoff-4, ``signoff run --only drc`` with
 ``--seed 2`` and ``--seed 3`` drew two more sets of 63 windows, and
 neither found a judged marker. The draws may overlap, so at most 189 of
 the 315 windows were checked. In the main run, 39,884 markers lie in 15 rules that stock blocks break too
