@@ -81,3 +81,7 @@ max = 0
 figure = "uplink_latency_over_runs_spread_cycles"
 value = "bench_max_uplink_latency_cycles - bench_min_uplink_latency_cycles"
 max = 0
+
+[[goal]]                       # outline at RTL freeze: 1.4:1 at 54% starting utilisation, die 202.122 x 145.530 um
+figure = "die_area_um2"
+max = 29415

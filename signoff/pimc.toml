@@ -90,13 +90,9 @@ from = ["u_regfile.irq"]
 stages = 2
 reason = "IRQ[0] into clk_ring as irq_divergence"
 
-# OUTLINE AT RTL FREEZE
-# The outline of the frozen RTL (9b2c1ab) is 202.122 x 145.530 um with a core of 197.802 x 141.210 um, and
-# a later layout may not grow it.
-[[goal]]
-figure = "die_area_um2"
-max = 29415
-
+# CORE AT RTL FREEZE
+# The specification's limits hold the die area; the core of the frozen RTL (9b2c1ab) is 197.802 x 141.210 um,
+# and a later layout may not grow it.
 [[goal]]
 figure = "core_area_um2"
 max = 27932
