@@ -39,6 +39,12 @@ set core_top [um [$core yMax]]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 # OUTLINE AND UTILISATION
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+verdict [expr {abs($die_aspect - 1.4) < 0.001}] [format "die %.3f x %.3f um, width to height %.4f (1.4)" \
+    $die_width $die_height $die_aspect]
 set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
 verdict [expr {abs($aspect - 1.4) < 0.01}] [format "core %.2f x %.2f um, width to height %.3f (1.4)" \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]

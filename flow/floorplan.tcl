@@ -26,17 +26,23 @@ set row_height 0.270
 set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILISATION)}]
 set core_width [expr {$site_width * round(sqrt($core_target * $::env(CORE_ASPECT)) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
-# A margin of eight rows keeps the rows on the platform's M2 track pattern and gives the edge pins room
-# outside the memories that sit on the core edge.
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The die is 1.4:1 around the core. Side margins of 2.16 um and a bottom margin of six rows keep the rows on
+# the platform's track patterns and give the edge pins room outside the memories on the core edge. The top
+# edge has no pins, so the top margin takes what the ratio leaves.
+set die_aspect 1.4
+set side_margin 2.16
+set bottom_margin 1.62
+set die_width [expr {$core_width + 2 * $side_margin}]
+set die_height [expr {round(1000 * $die_width / $die_aspect) / 1000.0}]
+if {$die_height - $core_height - $bottom_margin < 1.0} {
+    error [format "floorplan: a %.3f um die leaves the core no top margin" $die_height]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -core_area [list $side_margin $bottom_margin [expr {$side_margin + $core_width}] [expr {$bottom_margin + $core_height}]]
 
 # TRACKS
 source $platform/openRoad/make_tracks.tcl
