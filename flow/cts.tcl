@@ -8,6 +8,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
+set hold_repair_options {}
 if {[info exists ::env(PIMC_CTS_HOOK)]} { source $::env(PIMC_CTS_HOOK) }
 
 # PORT BUFFERS
@@ -54,6 +55,51 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -max_slew 30 -max_skew 40 -apply_ndr half
 set_propagated_clock [all_clocks]
+
+# CHECKPOINT GATE
+# The checkpoint registers copy the scalar unit's and the regressor's registers, and are copied back on a
+# rollback, with a single gate or two between them. Their gate and the scalar unit's gate drive separate
+# subtrees, so 5% OCV on about 85 ps of uncommon clock path leaves a window of a few ps in which both
+# directions meet the hold margin, and the builder may miss it (1,300 hold cells on the copies in run 6). Both
+# gates are hung on one net, and the delay cell in front of the checkpoint gate is chosen that leaves the
+# fewest copy and restore ends under the margin at FF.
+set scalar_clock [[$block findInst u_engine.u_scalar_gate.u_icg] findITerm CLK]
+set checkpoint_clock [[$block findInst u_engine.u_ckpt_gate.u_icg] findITerm CLK]
+set scalar_net [$scalar_clock getNet]
+if {[$checkpoint_clock getNet] ne $scalar_net} {
+    puts "cts: checkpoint gate moved from [[$checkpoint_clock getNet] getName] to [$scalar_net getName]"
+    $checkpoint_clock disconnect
+    $checkpoint_clock connect $scalar_net
+}
+set copy_pins [get_pins {u_engine.u_scalar.checked*/D u_engine.u_regressor.checked*/D \
+                         u_engine.u_scalar.regs*/D u_engine.u_regressor.window*/D}]
+set gate_pin [get_pins u_engine.u_ckpt_gate.u_icg/CLK]
+set gate_box [[$block findInst u_engine.u_ckpt_gate.u_icg] getBBox]
+set gate_location [list [expr {[$gate_box xMin] / double([$block getDbUnitsPerMicron])}] \
+                       [expr {[$gate_box yMin] / double([$block getDbUnitsPerMicron])}]]
+proc ends_under_margin {pins} {
+    estimate_parasitics -placement
+    set count 0
+    foreach pin $pins { if {[get_property $pin slack_min] < 10} { incr count } }
+    return $count
+}
+set best_cell none
+set best_count [ends_under_margin $copy_pins]
+puts "cts: checkpoint gate without delay cell, $best_count copy and restore ends under 10 ps"
+foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+              BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $gate_pin -location $gate_location \
+        -buffer_name checkpoint_clock_delay -net_name checkpoint_clock_delayed]
+    set count [ends_under_margin $copy_pins]
+    puts "cts: checkpoint gate behind $cell, $count copy and restore ends under 10 ps"
+    if {$count < $best_count} { set best_count $count; set best_cell $cell }
+    remove_buffers $delay
+}
+if {$best_cell ne "none"} {
+    insert_buffer -buffer_cell $best_cell -load_pins $gate_pin -location $gate_location \
+        -buffer_name checkpoint_clock_delay -net_name checkpoint_clock_delayed
+}
+puts "cts: checkpoint gate delay cell $best_cell, $best_count copy and restore ends under 10 ps"
 source $flow_dir/scan_reorder.tcl
 
 # BOTH MODES ON THE TREE
@@ -71,7 +117,7 @@ report_clock_skew > $out_dir/reports/cts_skew.txt
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use {HB*}
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 # M8 and M9 carry the supply grid only. M1 is left to the cell pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+set hold_repair_options {}
 if {[info exists ::env(PIMC_ROUTE_HOOK)]} { source $::env(PIMC_ROUTE_HOOK) }
 
 # GLOBAL ROUTE
@@ -24,7 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 set_dont_use {HB*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/route_congestion_repair.rpt
