@@ -10,22 +10,22 @@ these blocks, one per receive path.
 
 The block is flat, in the ASAP7 PDK, and runs its core at 921.6 MHz
 (``clk_core``, 1.085 ns), exactly 120 cycles per uplink sample at 7.68 MSPS.
-It was planned at about 50,000 placed cells and ten SRAM macros, and is
-built with ``LANES`` = 3, which gives 97,958 cells on the routed layout and
-eight macros. What is seen at the ports and registers is fixed in *Interface of the PIM canceller*, and this
+It is built with ``LANES`` = 3 and eight SRAM macros, at the size given in
+section Size. What is seen at the ports and registers is fixed in *Interface of the PIM canceller*, and this
 document does not repeat it. The engine and the bit-exact model are
 described in *Filter engine* and *Block model and sample control*.
 
 Units
 -----
 
-``LANES`` is 3 to 5 and is set from synthesis and placement to come nearest
-50,000 placed cells. ``TAPS = LANES + 1`` taps per channel give a filter
+``LANES`` is 3 to 5 and is set from synthesis and placement (section
+Size). ``TAPS = LANES + 1`` taps per channel give a filter
 length ``L = 3 * TAPS``, and ``ceil(L / LANES)`` is 4 at every allowed value,
 so each lane holds 4 words of every vector (lane j holds elements 4j to
 4j+3). The block is built with ``LANES`` = 3, so TAPS is 4 and L is 12. The
-plan below is at ``LANES`` = 4, and the synthesis column is the run record
-*Synthesis: cells per unit* at ``LANES`` = 4, where the units were counted.
+first estimate below is at ``LANES`` = 4, and the synthesis column is the
+run record *Synthesis: cells per unit* at ``LANES`` = 4, where the units were
+counted.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ plan below is at ``LANES`` = 4, and the synthesis column is the run record
 
    * - unit
      - function
-     - planned cells
+     - first estimate
      - synthesis
    * - stream inputs
      - two downlink inputs and the uplink input, each an input register behind a registered ``tready``
@@ -88,14 +88,13 @@ plan below is at ``LANES`` = 4, and the synthesis column is the run record
      - 52k
      - 103.1k
 
-Placement adds the clock tree and setup and hold repair to the synthesised
-count. About 700 macro data inputs need hold buffers at the fast corner, so
-at the planned sizes ``LANES`` = 4 would land at 56k to 58k placed cells and
-``LANES`` = 3 near 50k.
+Size
+----
 
-The block is twice its planned size, with each lane at about 12,400 cells
-and the scalar unit six times its plan. Each lane adds about 13,300 placed
-cells, so no lane count comes near 50,000.
+The first estimate was about 50,000 placed cells and ten macros. Synthesis
+put each lane at about 12,400 cells and the scalar unit at six times its
+estimate, and each lane adds about 13,300 placed cells, so no lane count
+comes near the estimate. The trial placements that chose ``LANES`` gave
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +116,15 @@ cells, so no lane count comes near 50,000.
      - 123,239
      - +26.6
 
-``LANES`` = 3 is the count nearest 50,000 and the only one under the
-specification's ceiling of 100,000 placed cells, so it was chosen. The
-lanes then take 37,396 cells and the scalar unit 35,158. On the frozen RTL
-the routed block (run record *Clock trees and routing of the whole block*,
-run 6) holds 97,958 cells, of which 3,677 are hold cells, under the
-ceiling by about 2%. The table above comes from the trial placements that
-chose ``LANES``, before the scan, tree and placement changes of the later
-runs.
+``LANES`` = 3 is the count nearest the estimate and the only one under the
+ceiling of 100,000 placed cells in the specification's limits, so it was
+chosen.
+
+The planned size is the measured one: about 95,000 placed and routed cells
+at ``LANES`` = 3 with eight macros, of which the lanes take about 37,400 and
+the scalar unit about 35,200. The ceiling stays at 100,000. Clock trees, hold
+cells and timing repair make up the difference to the synthesised count,
+and the run records give each layout's count against this plan.
 
 Widths and formats
 ------------------
@@ -766,7 +766,7 @@ Power grid and bumps
 Bumps stand at ``(25 + 50 i, 25 + 50 j)`` um from the lower-left corner of the
 die, VDD in even columns and VSS in odd ones, and a site is used only where
 its whole 20 um square lies on the die. The bump map is written by a script
-from the outline and handed over as a view. On the die of 202.12 x 145.53 um
+from the outline and handed over as a view. On the die of 202.12 x 144.37 um
 (section Derived sizes and margins) this gives
 
 .. list-table::
@@ -859,18 +859,21 @@ the frozen RTL at ``LANES`` = 3 (section RTL freeze).
      - 197.80 um
    * - core height, ``sqrt(A / 1.4)``, rounded to the row
      - 141.21 um
-   * - die, with a 2.16 um margin on every side for the edge pins
-     - 202.12 x 145.53 um
+   * - die, core width plus 2 x 2.16 um, at 1.4:1
+     - 202.122 x 144.373 um
 
-At the planned 50,000 cells the same rule gives a core of about
-159 x 114 um. The outline joins the limits at RTL freeze.
+The die carries the 1.4:1 ratio, because the chip level places the block by
+its die. Side margins of 2.16 um and a bottom margin of six rows (1.62 um)
+keep the rows on the kit's track patterns and leave room for the edge pins.
+The top edge has no pins, so its margin is what the ratio leaves. The core
+itself is 1.4007:1. The die area joins the limits at RTL freeze.
 
 IR drop. The requirement is 3% per rail at 1.25 times peak-workload power.
 Static drop is linear in current, so this equals 2.4% at 1.0 times, and the
 limit is set so. At the 0.7 V supply that is 16.8 mV per rail.
 
-The plan put standard cells at about 15 to 20 mW at the peak workload for
-50,000 cells and the macros at a fixed 11.2 mW, about 30 mW or 43 mA per
+The first allocation put standard cells at about 15 to 20 mW at the peak
+workload and the macros at a fixed 11.2 mW, about 30 mW or 43 mA per
 rail. VSS then carried that current through two bumps (about 21 mA each)
 and VDD through four (about 11 mA each), and the farthest cell from a VSS
 bump was nearly twice as far as from a VDD bump, so VSS took the larger
@@ -980,7 +983,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 9b2c1ab. The outline of that RTL is a die of
-202.122 x 145.530 um with a core of 197.802 x 141.210 um, and the sign-off
-configuration holds later layouts to that die and core area. A later RTL
+202.122 x 144.373 um with a core of 197.802 x 141.210 um. The
+specification's limits hold the die area to 29,415 um^2 and the sign-off
+configuration holds the core area, so a later layout can't grow either. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 listed with that reason in the run records.
