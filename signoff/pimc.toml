@@ -96,3 +96,53 @@ reason = "IRQ[0] into clk_ring as irq_divergence"
 [[goal]]
 figure = "core_area_um2"
 max = 27932
+
+# DESIGN REVIEW FAULTS
+# Each patch puts back the failing case of one serious finding, and the run named is the one that covers it.
+[[fault]]
+patch = "tests/faults/lane_link_missing.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/rollback_keeps_window.patch"
+fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
+
+[[fault]]
+patch = "tests/faults/rollback_keeps_gain.patch"
+fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
+
+[[fault]]
+patch = "tests/faults/power_trip_rolls_back.patch"
+fails = "bench:run/test=windows,case=power_window,muted,seed=5"
+
+[[fault]]
+patch = "tests/faults/no_excitation_check.patch"
+fails = "bench:run/test=windows,case=power_window,muted,seed=5"
+
+[[fault]]
+patch = "tests/faults/underrun_stalls_uplink.patch"
+fails = "bench:run/test=stopped,replay,seed=7"
+
+[[fault]]
+patch = "tests/faults/tready_open_in_reset.patch"
+fails = "bench:run/test=resets,case=back_to_back,samples=160,seed=10,verilator+rand+reset+2,verilator+seed+10"
+
+[[fault]]
+patch = "tests/faults/overrun_relatches_pairing.patch"
+fails = "bench:run/test=overrun,case=overrun,exact_basis,negative_shift,seed=8"
+
+[[fault]]
+patch = "tests/faults/reinit_keeps_window.patch"
+fails = "bench:run/test=windows,case=power_window,muted,seed=5"
+
+[[fault]]
+patch = "tests/faults/underrun_skips_update.patch"
+fails = "bench:run/test=stopped,replay,seed=7"
+
+[[fault]]
+patch = "tests/faults/pairing_one_late.patch"
+fails = "bench:run/test=delay_limits,seed=3"
+
+[[fault]]
+patch = "tests/faults/drift_rollback_without_reinit.patch"
+fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
