@@ -126,8 +126,8 @@ xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 XCHECK_LOG ?= netlist
 
 # The same bench on the RTL, so that a netlist-only X stands out.
-xcheck-rtl:
-	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/rtl.log,$(CHECKS_RTL_FILES) $(CHECKS_ROOT)/rtl/models/ICGx1_ASAP7_75t_L.sv -F $(CHECKS_ROOT)/tools/sim/xcheck.f)
+xcheck-rtl: $(CELL_MODELS)
+	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/rtl.log,-f $(CELL_MODELS) $(CHECKS_RTL_FILES) -F $(CHECKS_ROOT)/tools/sim/xcheck.f)
 
 xcheck-bad: $(CHECK_NETLIST)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py reset_never_asserts $(CHECKS_OUT)/bad/reset_never_asserts.v --source $<
