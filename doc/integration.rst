@@ -1,178 +1,593 @@
 Integration notes
 =================
 
-``pimc`` is a flat hard block in the ASAP7 PDK. It is placed once per
-uplink receive path, eight times on the front-end ASIC. These notes cover
-what the chip level needs to place, connect, power and time it. The port
-behaviour is in *Interface of the PIM canceller* and the design in
-*Specification of the PIM canceller*.
+``pimc`` is a flat hard block in the ASAP7 PDK. The front-end ASIC places
+it eight times, once per uplink receive path. Each copy has one supply
+pair fed from its own M9 bumps, three clocks, two resets, the downlink
+streams on its west edge, the uplink on its east edge and the register
+ring, clocks and test ports on its south edge. Port behaviour is fixed in
+*Interface of the PIM canceller* and the design in *Specification of the
+PIM canceller*.
 
-Views
------
+The final layout takes a new outline (section Outline). Every other figure
+in these notes comes from the whole sign-off run signoff-4 (``make
+signoff`` on commit 435e209, RTL 9b2c1ab, run record *Whole sign-off of the
+routed block*) unless the text names another source, and will be replaced
+by the figures of the final run. Signoff-4 ended open on the mutant bar,
+so the block is not signed off.
 
-``make handoff`` writes the views below into ``build/backend/handoff/``
-from the routed layout, and ``make signoff`` ends with it. Only the bump map
-is committed (``views/pimc_bumps.csv``, written by ``flow/bump_map.tcl``),
-and a hand-off check fails when it differs from the map that the current
-outline gives. The block is not signed off (see the README for what is
-open).
+Outline
+-------
 
-- Each timing model is written in a session that holds only its corner's
-  libraries, from the functional constraints without the input driving
-  cell, so that the fast model carries fast clock-to-output delays and the
-  chip level adds its own drivers once.
-- The abstract blocks every layer that the block uses over its whole area
-  and is then cut open along the reserved M7 tracks
-  (``flow/abstract_m7.py``), so the chip level can route on those tracks
-  only.
+The die of the final layout is exactly 1.4:1. The core and its x origin
+are those of signoff-4, so the bump sites, the south pins and the reserved
+M7 tracks stay where they were. Signoff-4 itself was routed on a die of
+202.122 x 145.530 um with the core centred.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the routed block with the kit's cells and macros merged
-   * - LEF
-     - abstract with pins, M9 bump pins, obstructions and the reserved M7 tracks left open
-   * - Liberty
-     - timing model at SS, TT and FF in ``func`` (``pimc_slow.lib``, ``pimc_typical.lib``, ``pimc_fast.lib``)
-   * - netlist
-     - the final Verilog netlist with scan chains and macros as instances
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - one constraint file per mode (``func``, ``shift``)
-   * - bump map
-     - a CSV of bump name, net, centre and size on M9, from the outline
-   * - IR report
-     - static drop per rail at the peak workload
-   * - MBIST result
-     - the log of the BIST run on the final netlist
+   * - item
+     - value
+   * - die
+     - 202.122 x 144.373 um, origin at (0, 0)
+   * - core
+     - 197.802 x 141.210 um, lower-left corner at (2.16, 1.62) um
+   * - core to die edge
+     - 2.16 um west and east, 1.62 um south, 1.543 um north
+   * - memories
+     - two ``fakeram7_256x32`` on the west core edge, six ``fakeregfile_64x64`` along the north core edge
+   * - signal layers
+     - M1 to M7 (M1 carries cell pins only)
+   * - supply layers
+     - M8 and M9 carry power only
+   * - orientations
+     - R0 and MX
 
-The macro views are the kit's typical-only abstracts, so every timing and
-power figure that depends on them is an estimate. The block's constraints
-derate the macro arcs by 10% for that reason.
+Placement rules for the chip level:
 
-Pins and sides
---------------
+- The reserved M7 tracks lie at ``x = 0.016 + 0.192 k`` um from the
+  block's die origin. The block's x origin must therefore be a multiple of
+  192 nm from the origin of the chip's reserved tracks.
+- R180 and MY mirror the tracks about the vertical centre line. That keeps
+  them on the grid only if the die width less 32 nm is a multiple of
+  192 nm, and at 202.122 um it is not (106 nm over), so R0 and MX are the
+  only supported orientations. MX puts the south pins on the north side.
+- Every bump site must land on a package bump (section Bumps and supply).
+  Because 50 um is not a multiple of 192 nm, x origins that meet both this
+  and the M7 rule lie 600 um apart, so the chip's bump grid and its
+  reserved tracks must be laid out together.
+
+Pins
+----
+
+The positions below are those of signoff-4's abstract. The south pins
+keep them in the final outline, while the west and east pins move with the
+core's y origin and are given by the final abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - layers
-     - ports, in order
+     - layer
+     - ports, from south to north or from west to east
+     - signoff-4 position (um)
    * - west
-     - M4, M6
-     - ``dl0_*`` above ``dl1_*``, below the alignment memories
+     - M4
+     - ``dl1_tdata``, ``dl1_tready``, ``dl1_tvalid`` (bottom), then ``dl0_*``
+     - y 27.08 to 30.25 and 54.16 to 57.32
    * - east
-     - M4, M6
-     - ``ul_in_*`` above ``ul_out_*``, below the lane memory row
+     - M4
+     - ``ul_out_tdata``, ``ul_out_tready``, ``ul_out_tvalid`` (bottom), then ``ul_in_tdata``, ``ul_in_tready``, ``ul_in_tvalid``
+     - y 55.50 to 61.93
    * - south
      - M5
-     - from west to east: ``scan_in*``, ``scan_en``, ``test_mode``, ``clk_scan``, then ``clk_core`` and ``rst_core_n``, then ``ring_*`` and ``irq_divergence``, then ``clk_ring`` and ``rst_ring_n``, then ``scan_out*``
+     - ``clk_scan``, ``scan_en``, ``scan_in[7:0]``, ``test_mode``
+     - x 44.65 to 45.61
+   * - south
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - x 61.55 to 61.64
+   * - south
+     - M5
+     - ``irq_divergence``, ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``
+     - x 91.21 to 92.94
+   * - south
+     - M5
+     - ``clk_ring``, ``rst_ring_n``
+     - x 150.54 to 150.64
+   * - south
+     - M5
+     - ``scan_out[7:0]``
+     - x 170.80 to 171.47
    * - north
      - none
-     - the lane memories sit on this edge
+     - the lane memories sit against this edge
+     -
 
-Pins are placed 2 um clear of the corners.
+There are 68 pins on the west edge, 68 on the east and 42 on the south.
+Every switching port passes through a port buffer inside the block.
 
-Bump map
---------
-
-Bumps are 20 um squares on M9, centred at ``(25 + 50 i, 25 + 50 j)`` um from the
-lower-left corner of the die, VDD in even columns and VSS in odd ones. A site
-is used only where the whole square lies on the die. The die of
-202.12 x 145.53 um at ``LANES`` = 3 has four columns and three rows, six
-VDD and six VSS bumps. The bump map view is the authority for the final
-outline. The package must land a
-bump on every site, because the grid is fed only there.
-
-Clocks and resets
------------------
+The stream and ring budgets count from the mean arrival of the port's
+clock at the block's registers (section Clocks), not from the clock pin.
+The streams must therefore come from and go to registers of the
+neighbouring blocks on the same ``clk_core`` tree. Port-register skew in
+signoff-4 was at most 7.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - requirement
+   * - ports
+     - clock
+     - external delay, max
+     - external delay, min
+   * - ``dl0_tdata``, ``dl0_tvalid``, ``dl1_tdata``, ``dl1_tvalid``
+     - ``clk_core``
+     - 540 ps
+     - 0
+   * - ``dl0_tready``, ``dl1_tready``
+     - ``clk_core``
+     - 480 ps
+     - 0
+   * - ``ul_in_tdata``, ``ul_in_tvalid``, ``ul_out_tready``
+     - ``clk_core``
+     - 430 ps
+     - 0
+   * - ``ul_in_tready``, ``ul_out_tdata``, ``ul_out_tvalid``
+     - ``clk_core``
+     - 480 ps
+     - 0
+   * - ``ring_in_*``, ``ring_out_*``, ``irq_divergence``
+     - ``clk_ring``
+     - 4.5 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - ``clk_scan``
+     - 4.5 ns
+     - 0
+   * - ``rst_core_n``, ``rst_ring_n``
+     - none
+     - asynchronous, 1.085 ns from pin to the synchronisers inside
+     -
+   * - ``test_mode``, ``scan_en``
+     - none
+     - constant in each mode (section Modes and scan)
+     -
+
+Sign-off timed the block with 33 ps of setup and 8 ps of hold
+uncertainty on every clock and a 5% derate. The chip's jitter and skew
+up to the clock pins must fit inside that uncertainty.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - mean register arrival in signoff-4, SS / TT / FF (ps)
+     - pin load in signoff-4's SS model (fF)
    * - ``clk_core``
-     - 921.6 MHz, 120 times the uplink sample rate, uncertainty 33 ps setup and 8 ps hold
+     - 921.6 MHz (1.085 ns), 120 times the uplink rate of 7.68 MSPS
+     - the tree that also clocks the downlink sources, the receive decimator and the fronthaul framer
+     - 308 / 230 / 186
+     - 2.6
    * - ``clk_ring``
      - 100 MHz, asynchronous to ``clk_core``
+     - the register ring's clock, shared with the neighbouring ring nodes
+     - 191 / 143 / 117
+     - 10.2
    * - ``clk_scan``
-     - 100 MHz, used only with ``test_mode`` at 1
-   * - ``rst_core_n``, ``rst_ring_n``
-     - asserted asynchronously, low for at least the minimum length in the interface, released in any order
-   * - ``test_mode``
-     - static, 0 in functional operation
+     - 100 MHz, shift mode only
+     - the tester
+     - 307 / 229 / 184 (shift mode)
+     - 0.9
 
-The stream ports are timed against the mean arrival of ``clk_core`` at the
-block's registers, with 540 ps of input delay on the downlink, 430 ps on the
-uplink and 480 ps of output delay on both. The ring and test ports have
-4.5 ns. The streams must come from registers in the neighbouring blocks on
-the same ``clk_core`` tree. The block's own tree is built inside it, and
-the chip level balances only to the ``clk_core`` pin.
+Each clock tree is built inside the block from a clock mux beside the
+south pins. In shift mode ``clk_scan`` drives both trees, and the tester
+holds ``clk_core`` and ``clk_ring`` low. In functional mode ``clk_scan``
+is held low. ``irq_divergence`` is a level synchronised to ``clk_ring``.
 
-The resets reach only the reset synchronisers, each within one core period
-of the pin. The synchronisers build their test-mode bypass from
-instantiated kit cells, and sign-off's crossing check passes on the routed
-layout.
+Resets
+------
 
-Power
------
+Both resets are asserted asynchronously and released through a
+three-stage synchroniser in their own clock, so the chip can release them
+at any phase and in any order. Each must be held low for at least the
+length below, which *Specification of the PIM canceller* (section
+Resets) derives.
 
-The block has one supply pair, VDD and VSS, fed only through its M9 bump
-pins. M8 and M9 carry power only. There is no power switch and no second
-domain.
+.. list-table::
+   :header-rows: 1
 
-- Sign-off puts the block at 46.4 mW on the peak workload at TT (internal
-  23.4, switching 13.0, leakage 1.2, of which clock 7.1 and memories 9.9),
-  about 66 mA per rail at 0.7 V. The static drop at that power is 1.51% on
-  VDD and 0.80% on VSS, fed over the bump pins alone (``runs/signoff.rst``,
-  map in ``runs/pimc_ir.png``). The memories count only their fixed figures
-  from the specification, so both are estimates.
-- The block is designed for 3% static drop per rail at 1.25 times that
-  power, measured from its own bumps. The drop in the package and the chip
-  up to the bumps adds to it, so the chip level must budget its own share on
-  top.
-- Clock gating stops the lanes, scalar unit, basis generator, BIST and the
-  macro clocks when they are idle.
+   * - reset
+     - minimum low time
+     - clears
+   * - ``rst_core_n``
+     - 40 ns (4 ``clk_ring`` cycles)
+     - the datapath, streams, status and register file
+   * - ``rst_ring_n``
+     - 20 ns (2 ``clk_ring`` cycles)
+     - the ring node only
+
+Both clocks must run during a reset for it to reach the synchronous
+flops. A ring request whose byte 0 arrives 4 or more ``clk_ring``
+cycles after the release of either reset is performed normally.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - SDC
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` and ``clk_ring`` running, ``clk_scan`` low
+     - ``pimc_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan`` at 100 MHz, ``clk_core`` and ``clk_ring`` low
+     - ``pimc_shift.sdc``
+
+The block has full scan on eight chains from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 hold the core flops and chain 7 the ring
+flops, so no chain crosses between the two trees. In shift mode each
+reset synchroniser output follows its reset pin, so the tester holds
+both domain resets directly. The reset synchroniser flops are not
+scanned. ``scan_en`` is also the test enable of every clock gate, and
+its buffer tree is inside the block.
+
+Every ASAP7 scan flop has only a QN output, so a chain of odd length
+inverts. The lengths of signoff-4 (``make signoff-checks``, scan-shift
+simulation of the routed netlist) are below. The final run stitches again
+and reports its own lengths in the flow's chain report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops in signoff-4
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 5
+     - core
+     - 2,183 each
+     - inverted
+   * - 2, 4, 6
+     - core
+     - 2,184 each
+     - equal
+   * - 3
+     - core
+     - 2,185
+     - inverted
+   * - 7
+     - ring
+     - 72
+     - equal
+
+The chains hold 15,358 flops. A full load takes 2,185 ``clk_scan``
+cycles, 21.9 us at 100 MHz.
+
+Only shift is constrained and simulated. ``scan_en`` is a constant in both
+SDCs, so a capture cycle (``test_mode`` 1, ``scan_en`` 0) is not timed,
+and no pattern set has been generated.
+
+Bumps and supply
+----------------
+
+The block has one supply pair, VDD and VSS, with no power switch and no
+second domain. Bumps are 20 um squares on M9, centred at ``(25 + 50 i,
+25 + 50 j)`` um from the lower-left corner of the die, VDD in even columns
+and VSS in odd ones. A site is used only where the whole square lies on
+the die. Both the signoff-4 die and the final die give the same twelve
+sites (``views/pimc_bumps.csv``, written by ``flow/bump_map.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - net
+     - bumps at y (um)
+   * - 0
+     - 25
+     - VDD
+     - 25, 75, 125
+   * - 1
+     - 75
+     - VSS
+     - 25, 75, 125
+   * - 2
+     - 125
+     - VDD
+     - 25, 75, 125
+   * - 3
+     - 175
+     - VSS
+     - 25, 75, 125
+
+Each bump is a supply pin of 13 M9 straps, 78 shapes per rail in all.
+The grid is fed only through these pins, so the package must land a bump
+on every site.
 
 M7 reservation
 --------------
 
-Every third M7 track is left free of all block metal, signal and supply, for
-the chip level's antenna-path buses. M7 is vertical with a 64 nm pitch, its
-tracks start 16 nm from the block's die origin, and the tracks at
-``x = 0.016 + 0.192 k`` um are the reserved ones. The LEF leaves them open.
+Every third M7 track is free of all block metal, signal and supply, for
+the chip level's antenna-path buses. M7 is vertical with a 64 nm pitch.
+Its tracks start 16 nm from the block's die origin, and the tracks at
+``x = 0.016 + 0.192 k`` um are reserved, 1,053 of them across the die.
+The block's M7 straps are single-track and lie between reserved tracks.
 
-- The block must be placed so that its x origin lies on a multiple of
-  192 nm from the chip's M7 track origin, or the reserved tracks will not
-  line up with the chip's.
-- Orientations R0 and MX keep the reserved tracks in place. R180 and MY
-  mirror them about the block's vertical centre line, which keeps them on the
-  grid only if the die width minus 32 nm is a multiple of 192 nm. The
-  floorplan does not guarantee that, so R0 and MX are the supported
-  orientations.
-- The chip level must not route anything but its reserved buses on those
-  tracks over the block. The other two of every three tracks belong to the
-  block.
-- A routing trial of the present floorplan (run record *Routing trial:
-  memory pins and the M7 reservation*) left every reserved track empty.
+- The chip level may route only its reserved buses on those tracks over
+  the block. The other two tracks of every three belong to the block.
+- The abstract blocks M7 over the whole block except along the reserved
+  tracks, each opening 0.048 um to either side of the track centre.
+- ``flow/check_m7.py`` found no M7 shape on a reserved track in the routed
+  layout of signoff-4 (36,105 M7 shapes checked), and the abstract of
+  that run leaves all 1,053 tracks open.
 
-Test
-----
+Software set-up
+---------------
 
-- Full scan on eight chains, shifted at 100 MHz on ``clk_scan`` with
-  ``test_mode`` at 1. Chains 0 to 6 hold the core flops and chain 7 the ring
-  flops. ``scan_en`` is also the test enable of every clock gate, so it needs
-  a buffer tree at the chip level that meets 100 MHz.
-- Each reset synchroniser output follows its reset pin in shift mode, so the
-  tester controls both domain resets directly.
-- Memory BIST is started and read over the register ring while the filter is
-  disabled. It takes about 5.6 us.
+The eight copies can share one register ring, with ``ring_out`` of each
+copy feeding ``ring_in`` of the next. A request with hop count *n* is
+taken by the *n*-th node after the sender, counted from 0, and ``ID``
+reads 0x5043 in every copy. Software brings each copy up in this order.
+
+#. Release both resets and wait 4 ``clk_ring`` cycles before the first
+   request.
+#. Run memory BIST if required (section Memory BIST).
+#. Write the registers in the table below. ``CTRL.enable`` must still be 0.
+#. Start both downlink carriers. Before the first uplink sample after the
+   enable, carrier *k* must have delivered at least ``DELAYk`` - 1 words
+   since the core reset or the last BIST.
+#. Write ``CTRL`` = 0x0003 (enable and adapt). ``adapt`` resets to 0,
+   which holds the weights. The pairing is latched at the next uplink
+   transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - reset value
+     - set before enable
+     - workload run
+   * - ``DELAY0``, ``DELAY1``
+     - 0x06, 0x07
+     - 0x0002
+     - path delay of each carrier in uplink samples, 2 to 255
+     - 0x0005, 0x0009
+   * - ``SHIFT``
+     - 0x09
+     - 0x0000
+     - gain shift of each basis channel
+     - 0x0331
+   * - ``LAMBDA``
+     - 0x08
+     - 0x0007
+     - forgetting factor (see Known limits)
+     - 0x0007
+   * - ``INIT_ENERGY``
+     - 0x0F
+     - 0x0400
+     - initial predictor energies
+     - 0x0400
+   * - ``CKPT_INTERVAL``, ``REPEAT_WINDOW``, ``GAMMA_MIN``, ``EXC_THRESHOLD``, ``POWER_LIMIT``
+     - 0x0A to 0x0E
+     - 0x0001, 0x0040, 0x0100, 0x0010, 0x0200
+     - checkpoint interval and monitor limits
+     - reset values
+
+The last column gives the writes of the testbench's ``workload`` run,
+which is also signoff-4's power workload. ``DELAY0`` and ``DELAY1`` take
+effect only at a pairing, so a new delay needs ``CTRL.enable`` cleared
+and set again.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test at speed on all eight macros while the filter
+is disabled.
+
+#. With ``CTRL.enable`` at 0, write ``CTRL`` = 0x0004 (bist_start).
+#. ``STATUS`` reads state 5 with ``bist_busy`` set for 5,128 ``clk_core``
+   cycles (5.56 us). Poll ``STATUS`` until ``bist_done`` (bit 5) is set.
+#. ``bist_pass`` (bit 6) is 1 when every macro passed. Otherwise
+   ``BIST_FAIL`` (0x18) has one bit set for each failing macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_FAIL`` bit
+     - macro
+   * - 0, 1
+     - alignment lines ``u_line0``, ``u_line1``
+   * - 2, 4, 6
+     - live memory of lanes 0, 1, 2
+   * - 3, 5, 7
+     - checkpoint memory of lanes 0, 1, 2
+   * - 8, 9
+     - read 0 at ``LANES`` = 3
+
+During BIST the downlink words are accepted and discarded, and uplink
+samples pass with a zero estimate. The memory contents are undefined
+afterwards and the next enable starts the filter cold. A core reset stops
+BIST and clears its result.
+
+Signoff-4 ran the ``bist`` bench cases on the routed netlist (gatesim,
+four runs each from three random start states and all ones). The faults
+were injected in the memory models, because the macros have no netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``STATUS``
+     - ``BIST_FAIL``
+   * - no fault
+     - 0x0060 (done, pass)
+     - 0x000
+   * - data bit 0 of ``u_line1`` stuck at 1
+     - 0x0020 (done, fail)
+     - 0x002
+   * - data bit 37 of every checkpoint memory stuck at 0
+     - 0x0020 (done, fail)
+     - 0x0A8
+
+Power and IR drop
+-----------------
+
+Signoff-4 computed power at TT on the routed layout with the activity of
+the ``workload`` run (seed 1, 186.1 us, ``clk_core`` at 1.086 ns). The
+memories count only their fixed figures from the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+   * - sequential
+     - 17.3
+   * - combinational
+     - 12.0
+   * - clock tree
+     - 7.1
+   * - memories
+     - 9.9
+   * - total, one copy
+     - 46.4 (of which leakage 1.2)
+
+One copy then draws about 66 mA per rail at 0.7 V, and eight copies about
+371 mW. The requirement is 3% static drop per rail at 1.25 times this
+power, measured from the block's own bumps, which is 2.4% at the workload
+power because static drop is linear in current. The drop in the package
+and the chip up to the bumps comes on top and is the chip level's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst static drop in signoff-4, at 46.4 mW
+     - worst point (um)
+     - at 1.25 times, scaled
+     - limit at 1.25 times
+   * - VDD
+     - 1.51% (10.6 mV)
+     - (192.3, 108.8)
+     - 1.89%
+     - 3%
+   * - VSS
+     - 0.80% (5.58 mV)
+     - (113.6, 140.9)
+     - 1.00%
+     - 3%
+
+The sign-off IR run fed each rail over its 78 M9 pin shapes with ideal
+supplies. The 1.25 times column is the signoff-4 drop scaled, not a
+separate run, and no mean drop was recorded. Clock gating stops the
+lanes, scalar unit, basis generator, BIST and macro clocks when they are
+idle.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/backend/handoff/`` from the
+routed layout, and ``make signoff`` ends with it. Only the bump map is
+committed (``views/pimc_bumps.csv``), and sign-off fails when the map
+from the current outline differs from it. For the final run the set is
+extended to the files below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+   * - ``pimc.gds``
+     - the routed block with the kit's cells merged. The memory cells are empty because the kit has no layout for them
+   * - ``pimc.def``
+     - the routed layout with outline, pins, bump pins and the M7 track grid that leaves out the reserved tracks
+   * - ``pimc.lef``
+     - the abstract with signal pins, six M9 bump pins per rail and every used layer blocked over the block, M7 opened along the reserved tracks
+   * - ``pimc_func_ss.lib``, ``pimc_func_tt.lib``, ``pimc_func_ff.lib``
+     - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``pimc_shift_ss.lib``, ``pimc_shift_ff.lib``
+     - timing models of mode ``shift`` at SS and FF
+   * - ``pimc.v``
+     - the final netlist with stitched chains and the memories as instances
+   * - ``pimc.spef``
+     - parasitics of the routed block, one extraction for all corners
+   * - ``pimc_func.sdc``, ``pimc_shift.sdc``
+     - the block's constraints of each mode
+   * - ``pimc_bumps.csv``
+     - bump name, net, centre, size and layer
+   * - ``pimc_ir.txt``
+     - worst and mean static drop per rail at the workload power and at 1.25 times, against 3%
+   * - ``pimc_mbist.txt``
+     - pass flag of each macro, cycles from start to done, and the ``BIST_FAIL`` bit of the injected-fault run
+
+Each timing model is written in a session that holds only its own
+corner, so the FF model carries fast clock-to-output delays. The
+constraints it is written from have no input driving cell, because the
+chip level drives the ports with its own cells and would otherwise count
+a driver twice. Path exceptions written with ``-to`` are not carried into
+the models, and at the ports of mode ``func`` this touches only
+``scan_out``. The models carry no power data, so chip power comes from
+the previous section.
+
+``make handoff`` checks the set before it ends:
+
+- the abstract against the DEF (outline, pins) and the bump map
+- each Liberty model in a harness against the routed block's own timing
+  at its corner and mode
+- the netlist against the one that was proved equal to the RTL, and the
+  SPEF against every net of that netlist
+
+Both SDC files take the mean clock arrival from a procedure that the
+sign-off installs (``sdc.tcl``), so they can be read only where it is
+installed.
+
+Signoff-4 wrote the GDS, the abstract, the three ``func`` models (then
+named ``pimc_slow.lib``, ``pimc_typical.lib`` and ``pimc_fast.lib``), the
+netlist, the SPEF, both SDC files and the bump map. The DEF, the
+``shift`` models, the IR and BIST files and the three checks above are
+new for the final run and have not run yet.
+
+Estimates and open items
+------------------------
+
+- The memories are the kit's placeholder macros with typical-only
+  timing views and abstracts. Every timing figure that passes through them
+  is an estimate, and the block's SDCs derate their arcs by 10% for that
+  reason. DRC and LVS took them as black boxes at their LEF pins.
+- Power and IR drop count only the memories' fixed power, and the
+  activity came from a run without cell delays, so glitch power is left
+  out. Both are estimates.
+- One RC extraction serves the SS and FF corners.
+- The session that wrote signoff-4's SS model timed an internal
+  ``clk_core`` path (into ``u_engine.u_scalar.as_re[56]``) at -9.6 ps,
+  where sign-off found +33.6 ps as the worst setup slack at SS. The
+  difference is not explained yet. The model check of ``make handoff``
+  will compare each model with the block's own timing.
+- Capture mode is not constrained and no scan pattern set exists
+  (section Modes and scan).
+- Sign-off's DRC checks a sample of the die's 10 um windows. On
+  signoff-4's layout at most 189 of the 315 windows were checked, over
+  three seeds.
+- The final outline changes the die height and the core's y origin, so
+  placement, routing, the views and every figure above are redone in the
+  final run.
 
 Known limits
 ------------
@@ -180,19 +595,15 @@ Known limits
 - Carriers wider than about 1.5 MHz occupied bandwidth alias in the
   fifth-order channels and limit the suppression.
 - With narrow carriers the recursions drift until the likelihood or
-  mismatch check fails, and each such failure costs a rollback, a predictor
-  re-init and 6 samples with a zero estimate (DR-18). With 1.5 MHz carriers
-  the block model's synthetic run at the default ``LAMBDA`` of 7 had 12 of
-  them in 20,000 samples, and at 9 it had 3. Software may raise ``LAMBDA``
-  for such carriers to make them rarer.
-- The delay of each carrier is 2 to 255 samples. A longer path delay must be
-  taken up before the block.
+  mismatch check fails, and each such failure costs a rollback, a
+  predictor re-init and 6 samples with a zero estimate. In the block
+  model's synthetic run with 1.5 MHz carriers this happened 12 times in
+  20,000 samples at the default ``LAMBDA`` of 7 (*Specification of the
+  PIM canceller*, section Known limits). A ``LAMBDA`` of 9 makes it rarer.
+- The delay of each carrier is 2 to 255 samples. A longer path delay must
+  be taken up before the block.
 - After an overrun the block stays frozen until the downlink falls back
-  behind the paired read. If it never does, the only way back is to clear and
-  set ``CTRL.enable``.
-- Underruns and the low-excitation freeze raise no interrupt. Software sees
-  them in ``CAUSE`` and ``UNDERRUNS``.
-- BIST runs only while the filter is disabled and discards the downlink
-  traffic meanwhile.
-- Timing and power figures that involve the macros rest on typical-only
-  abstract views and are estimates.
+  behind the paired read. If it never does, only clearing and setting
+  ``CTRL.enable`` recovers it.
+- Underruns and the low-excitation freeze raise no interrupt. Software
+  sees them in ``CAUSE`` and ``UNDERRUNS``.
