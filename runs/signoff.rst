@@ -95,15 +95,15 @@ Slack per mode and corner, from the sign-off timing reports:
      - +12.6
    * - shift
      - SS
-     - +5,216.3
+     - +5,187.2
      - +30.3
    * - shift
      - TT
-     - +5,284.2
+     - +5,272.7
      - +21.3
    * - shift
      - FF
-     - +5,321.6
+     - +5,320.7
      - +13.2
 
 TNS is 0 in every mode and corner. The worst setup path at SS runs inside
@@ -133,7 +133,7 @@ On the layout of run 5 a run with ``--seed 2`` checked 63 more windows and
 also found no judged marker. On the layout of signoff-4, ``signoff run --only drc`` with
 ``--seed 2`` and ``--seed 3`` drew two more sets of 63 windows, and
 neither found a judged marker. The draws may overlap, so at most 189 of
-the 315 windows were checked. In the main run, 39,884 markers lie in 15 rules that stock blocks break too
+the 315 windows were checked. In the main run, 39,869 markers lie in 15 rules that stock blocks break too
 and are not judged.
 
 Project checks
