@@ -133,3 +133,30 @@ RTL change can show, has none, and the column says why.
      - A rollback of a running filter whose cause holds only the likelihood and mismatch bits is followed by a predictor re-init from the restored weights. Every other failure and the repeat rule are unchanged, and the repeat window still counts from the rollback. In the block model's convergence run at ``LAMBDA`` 7 the 1.5 MHz case takes 12 rescues and no cold restart, where the rollback alone restarted cold 5 times.
      - block model convergence run (``python3 model/pimc_model.py --bandwidth 0.2``, *Filter engine*, section Convergence); bench run ``windows`` (case ``power_window``: restore, re-init, then a repeat that restarts cold); bench run ``rollback`` (case ``drift``: a likelihood failure of a running filter at sample 105, restore and re-init with the weights kept, no restart); ``tests/control/tb_rescue.sv``
      - ``drift_rollback_without_reinit`` (``rollback``)
+
+Review of the landed layout
+---------------------------
+
+The routed layout of the frozen RTL (signoff-4) was read once more against
+the requirements. Each finding is answered in the flow, the specification or
+the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - ID
+     - finding
+     - answer
+   * - R-1
+     - About 1,300 hold cells padded the copies into the checkpoint flops, because the checkpoint gate's subtree and the scalar unit's were built apart and the tree builder left the copies' clock a few ps late.
+     - The tree stage hangs the checkpoint gate on the scalar unit's gate net and picks the delay cell in front of it that leaves no copy or restore end under the hold margin, and hold repair pads only ends under the margin. The copies now take 24 hold cells and the block 1,320 in all (run record *Clock trees and routing of the whole block*, run 7).
+   * - R-2
+     - The die was 1.389:1 while the core was 1.4007:1, and the chip level sees the die.
+     - The die itself is 1.4:1 (202.122 x 144.373 um) around the unchanged core, with a bottom margin of six rows and the top margin set by the ratio (*Specification of the PIM canceller*, section Derived sizes and margins). The bump sites do not move. The floorplan check holds both ratios.
+   * - R-3
+     - The specification still planned 50,000 cells in places.
+     - The planned size is the measured one, about 95,000 routed cells at ``LANES`` = 3 with eight macros, and is stated once (*Specification of the PIM canceller*, section Size). The ceiling of 100,000 is unchanged, and the size check compares with the plan.
+   * - R-4
+     - The size and utilisation checks passed by 2% and 0.3% of their bars, within the spread between two near-equal netlists.
+     - Run 7 passes the size check by 5,021 cells (5.0%) and the utilisation check by 1.0 point (61.0% against 62%). The spread seen between two near-equal netlists is about 2,000 cells (run 6), so both now hold against it.
