@@ -1632,6 +1632,78 @@ module pimc_tb;
       fail("+bist_fault given without +bist_expect");
   endtask
 
+  // LATE PAIRED WORD
+  // Carrier 0 falls one word behind, and the missing word arrives 12 cycles after the next transfer while carrier 1
+  // writes a burst of 8. Each carrier's memory has its own port, so carrier 0 is read 8 cycles after the transfer
+  // and its word is an underrun, although it is written before carrier 1 is read.
+  localparam int LATE_LEAD = 4;
+  localparam int LATE_SAMPLE = 6;        // update in which the word arrives late
+  localparam int LATE_SAMPLES = 12;
+  localparam int LATE_CYCLE = 12;        // transfer edge of the late word after the uplink transfer
+  localparam int BURST_CYCLE = 6;        // first transfer edge of the burst
+
+  task automatic test_late_word();
+    int sent[2];
+    int stall;
+    logic [15:0] underruns;
+    logic [15:0] cause;
+    reset_block();
+    clear_streams();
+    stall = ul_sink.stall_percent;
+    ul_sink.stall_percent = 0;
+    ul_sink.compare = 0;
+    ring.write_reg(REG_DELAY0, 16'd2);
+    ring.write_reg(REG_DELAY1, 16'd2);
+    ring.write_reg(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT);
+    for (int k = 0; k < LATE_LEAD; k++) begin
+      dl0_source.push(next_random(random_state));
+      dl1_source.push(next_random(random_state));
+    end
+    sent = '{LATE_LEAD, LATE_LEAD};
+    wait_downlink_idle();
+    core_edges(PAIRING_GAP);
+
+    for (int n = 0; n < LATE_SAMPLES && !aborted; n++) begin
+      logic [31:0] word;
+      word = next_random(random_state);
+      wait_uplink_ready();
+      core_edges(draw(4));
+      offer_sample(n, word, word);
+      wait_transfers(n + 1);
+
+      if (n == LATE_SAMPLE) begin
+        core_edges(BURST_CYCLE - 1);
+        for (int k = 0; k < MAX_DOWNLINK_BURST; k++)
+          dl1_source.push(next_random(random_state));
+        sent[1] += MAX_DOWNLINK_BURST;
+        core_edges(LATE_CYCLE - BURST_CYCLE);
+        dl0_source.push(next_random(random_state));
+        dl0_source.push(next_random(random_state));
+        sent[0] += 2;
+      end else begin
+        if (sent[0] <= LATE_LEAD + n && n != LATE_SAMPLE - 1) begin
+          dl0_source.push(next_random(random_state));
+          sent[0]++;
+        end
+        if (sent[1] <= LATE_LEAD + n) begin
+          dl1_source.push(next_random(random_state));
+          sent[1]++;
+        end
+      end
+      wait_downlink_idle();
+    end
+    drain_output();
+
+    ring.read_reg(REG_UNDERRUNS, underruns);
+    ring.read_reg(REG_CAUSE, cause);
+    $display("late word of carrier 0: UNDERRUNS %04h, CAUSE %04h", underruns, cause);
+    if (underruns !== 16'd1 || cause[7] !== 1'b1)
+      fail("late word of carrier 0: expected exactly one underrun and CAUSE bit 7");
+    ring.write_reg(REG_CTRL, 16'h0000);
+    ul_sink.compare = 1;
+    ul_sink.stall_percent = stall;
+  endtask
+
   task automatic run_test(input string name);
     string fault;
     reset_block();
@@ -1669,6 +1741,12 @@ module pimc_tb;
           test_cases("bist");
           test_bist_reset();
         end
+      end
+      "stopped": begin
+        ul_sink.stall_percent = 25;
+        uplink_gap_max = 6;
+        test_cases("stopped");
+        test_late_word();
       end
       default: begin
         ul_sink.stall_percent = 25;
