@@ -164,7 +164,7 @@ Signoff runs the bench once for each line of ``tb/runs.txt`` and adds
      - The ``power_window`` case (``POWER_LIMIT`` = 0 before sample 300, the armed power window trips once and restarts cold with ``CAUSE`` bit 5), then the ``muted`` case (carrier 1 sends zero words 216 to 515 with ``EXC_THRESHOLD`` = 0x0800, freeze without interrupt, weights kept, predictor re-init when the carrier returns).
      - DR-3, DR-4, DR-14
    * - ``stopped``
-     - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt. The case is then played a second time after a new enable, without a reset, which shows that no underrun state outlives the enable.
+     - Carrier 0 stops at word 200: the uplink keeps flowing with a zero estimate, ``UNDERRUNS`` and ``CAUSE`` bit 7 count, no interrupt. The case is then played a second time after a new enable, without a reset, which shows that no underrun state outlives the enable. Last, the late word: from a reset, carrier 0 sends a missing word 12 edges after an uplink transfer while carrier 1 writes a burst of 8, and exactly one underrun must be counted.
      - DR-5, DR-15
    * - ``overrun``
      - Delays 200, a burst of 64 words before sample 250: samples 251 to 257 find their words overwritten, sample 257 restarts cold with ``CAUSE`` bit 8, the pairing is kept. Then the ``exact_basis`` case, whose channel 0 basis is exactly 2^16 (1 + j) in the first stage update after the enable and after two requested restarts, so the forward error and its energy are exact powers of two. Last, the ``negative_shift`` case, with silent carriers apart from two samples, ``LAMBDA`` = 10 and then 3, ``EXC_THRESHOLD`` = 0 and adaptation off. The channel 1 word of 0.25 that enters at sample 20 leaves at sample 24 against a backward energy that has fallen too far, so 1/gamma turns negative and gamma saturates while only lane 0 holds gain words. ``CAUSE`` and ``EVENT_CAUSE`` must read 0x001D after sample 24 (bits 0, 2, 3 and 4), and ``CAUSE`` 0x005D at the end, after the cold restart of the repeat rule at sample 26.
@@ -279,6 +279,9 @@ domain was not yet in reset. The bench now drives both pins low at 0.1 ns.
 branches are mostly saturation paths (basis, lane words, scalar rounding,
 output) that no case reaches, and ``CKPT_INTERVAL`` = 0.
 
+Mutants
+^^^^^^^
+
 ``signoff run --only mutants`` on commit e9f48cc, and again on 139c6ff with
 the resets at 0.1 ns, failed the bar for all modules with 24 of 30 caught
 (26 needed), and passed it for control logic with 18 of 20. Survivors of
@@ -308,9 +311,18 @@ the ``negative_shift`` case and the inject sweep.
    * - commit 9289204, with the inject sweep, the current draw
      - 25 of 30
      - 18 of 20
+   * - signoff-4 (commit 435e209)
+     - 25 of 30
+     - 18 of 20
+   * - commit 1104c64 with ``patience`` = 20, not committed
+     - 25 of 30
+     - 18 of 20
+   * - commit 74ada48, with the late word
+     - 25 of 30
+     - 19 of 20
 
 Over all modules the survivors of 139c6ff are drawn again. In control logic
-the re-init rule brought in mutant 99. Five checks were added for survivors,
+the re-init rule brought in mutant 99. Six checks were added for survivors,
 and each catches one.
 
 .. list-table::
@@ -335,15 +347,18 @@ and each catches one.
    * - 110 (control)
      - ``pimc_ring_cdc.sv:55``, the access issued again in every cycle while the synchronised request is high
      - the inject sweep of the ``ring`` run: where the repeats of one inject write straddle the verdict of a sample, two samples fail and the second restarts cold (13 of 66 trials)
+   * - 91 (control)
+     - ``pimc_sample_ctrl.sv:314``, alignment-line read request stuck at 1
+     - the late word of the ``stopped`` run: ``UNDERRUNS`` reads 0 in place of 1 and ``CAUSE`` bit 7 stays clear (see Fourth attempt)
 
 Survivors
-^^^^^^^^^
+~~~~~~~~~
 
-This was our third attempt at the survivors of this bench. For each one we
+We have made four attempts at the survivors of this bench. In each we
 followed the change through the RTL and the model, looking for an input
 sequence, a register setting, a saturating case or a reset after which some
-port differs in some cycle. Mutants 28 and 110 gave way. For the seven below
-we found no such behaviour.
+port differs in some cycle. Mutants 28 and 110 gave way in the third attempt
+and 91 in the fourth. For the six below we found no such behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +382,11 @@ we found no such behaviour.
    * - 33
      - ``pimc_lane.sv:292``, lane 0 operand register ``b2_re`` loaded during reset
      - The register is loaded in every cycle, and in reset its input is 0 from the second cycle on. Its first product after a reset meets an ``a2`` operand that the reset has cleared, so it is 0 as without the mutant.
-   * - 91 (control)
-     - ``pimc_sample_ctrl.sv:314``, alignment-line read request stuck at 1
-     - The lines then read the paired word in every cycle without a write, and the word taken is the one read two cycles before the normal read. That differs only for a downlink word written 8 or 9 cycles after the uplink transfer. The interface gives the read 8 cycles after the transfer and a write within 4 cycles of the downlink transfer, so a word transferred 5 to 8 cycles after the uplink transfer may go either way, and a downlink that keeps up has written the paired word one update earlier.
    * - 99 (control)
      - ``pimc_rescue.sv:229``, ``state[2]`` set in the branch that schedules the re-init after a restore
      - That branch is taken only in the restore slot of a drift rollback, where the state is already restoring (4), so bit 2 is set anyway.
 
-What we tried in this attempt:
+What we tried in the third attempt:
 
 - Mutant 19 was built into a copy of the engine model, where a zero sum
   keeps its aligned exponent less 24, and all fourteen cases were played
@@ -390,12 +402,99 @@ What we tried in this attempt:
   more, which the ``negative_shift`` case sets up by hand. It catches 28, and
   in it 30 changes only words that the rollback drops.
 - For 91 and 110 ring writes were swept across the phases of an update. The
-  sweep catches 110 and found the lost inject described below. 91 changes
-  nothing that the interface fixes.
+  sweep catches 110 and found the lost inject described below, but it
+  does not catch 91.
 - 17, 31, 33 and 99 were worked through the RTL, as in the table.
 
-The bar for all modules is missed by one mutant (25 of 30, 83% against
-85%), and ``signoff run --only mutants`` fails on it.
+Fourth attempt
+~~~~~~~~~~~~~~
+
+In the sign-off a mutant that survives the bench goes to two proofs. One
+asks whether it changes only what the set-aside rule covers, the other
+whether it changes any output. We read both logs of every survivor of
+signoff-4. No proof showed a change at an output. The output proof ended
+without a verdict every time: it runs under a CPU limit of 20 s, and its log
+is empty, with no result line. The set-aside proof found a change outside the
+rule at frame 12 for mutant 17 and reached its own limit of 30 s for the
+other six.
+
+We then set ``patience`` = 20 in place of 3 in a working copy of commit
+1104c64 and ran ``signoff run signoff/pimc.toml --only mutants -j 4`` once.
+It took 8 min 44 s of wall time and 1,936 s of CPU. Both proofs kept their
+limits of 20 s and 30 s, so ``patience`` does not reach them, and every
+verdict was the same as in signoff-4. The setting was not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - mutant
+     - output proof, signoff-4 and ``patience`` = 20
+     - result of the fourth attempt
+   * - 17
+     - no verdict within 20 s
+     - survives. The set-aside proof shows that the BIST accesses of the memory move in time, which no port shows.
+   * - 19
+     - no verdict within 20 s
+     - survives, as in the table above
+   * - 30
+     - no verdict within 20 s
+     - survives, as in the table above
+   * - 31
+     - no verdict within 20 s
+     - survives. The result is taken only with its valid bit, so the stale flag is never used.
+   * - 33
+     - no verdict within 20 s
+     - survives. A core reset of a single cycle, which only test mode can give, also clears ``a2`` in that cycle, so the next product is still 0.
+   * - 91 (control)
+     - no verdict within 20 s
+     - caught by the late word, below
+   * - 99 (control)
+     - no verdict within 20 s
+     - survives, as in the table above
+
+The third attempt judged 91 against an uplink transfer alone. Each alignment
+line has its own memory port, and a line whose read is over holds its result
+until both lines have reported. With the mutant a line reads again in every
+cycle without a write until that point. If carrier 1 is writing a burst when
+the read is due, carrier 1 is read late, and carrier 0's result then follows
+writes made after its own read. The interface (sections Downlink streams and
+Pairing) reads each carrier's word 8 cycles after the uplink transfer, behind
+the writes of that carrier only, so a word transferred after that read is an
+underrun.
+
+The ``stopped`` run now ends with this step. From a reset, with both delays
+at 2 and a lead of 4, carrier 0 skips its word in the update of sample 5. In
+the update of sample 6 carrier 1 sends 8 words back to back from the 6th edge
+after the uplink transfer, and carrier 0 sends the missing word at the 12th
+edge and its next word at the 13th. Twelve samples are played with the output
+compare off, and ``UNDERRUNS`` must then read 1 with ``CAUSE`` bit 7 set.
+
+We chose the edges with a sweep run once outside the bench, with the late
+word at edges 8 to 16 and the burst starting at edges 2 to 9. The RTL still
+counts a word transferred at the 9th edge and reports an underrun from the
+10th edge on. With the burst at the 6th edge the mutant misses the underrun
+for a late word at edges 10 to 13. The 12th edge is therefore 3 edges clear
+of the RTL's own limit and 4 clear of the interface's read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``stopped`` run (``+test=stopped +replay +seed=7``)
+     - last lines
+   * - RTL in Verilator (sign-off bench check on 74ada48) and in the simulator
+     - ``late word of carrier 0: UNDERRUNS 0001, CAUSE 0080``, ``BENCH PASS``
+   * - mutant 91, ``mutants/runs/91.log.cmd`` of the run on 74ada48
+     - ``late word of carrier 0: UNDERRUNS 0000, CAUSE 0000``, ``ERROR 127948.7 ns: late word of carrier 0: expected exactly one underrun and CAUSE bit 7``, ``BENCH FAIL (1 errors)``
+
+The step adds 12 samples, and the run took 0.52 s in Verilator in that
+sign-off run. Its ``signoff run --only design,bench,mutants`` took 506 s and
+caught 25 of 30 over all modules and 19 of 20 in control logic.
+
+The bar for all modules is still missed by one mutant (25 of 30, 83% against
+85%), and ``signoff run --only mutants`` fails on it. Control logic passes
+with 19 of 20.
 
 Lost inject
 ^^^^^^^^^^^
