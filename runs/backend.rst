@@ -277,10 +277,124 @@ and bounds fanout at 64. Run 6 is the layout of the final sign-off
 hold cells and the scan inputs 1,053, and a closer balance of the
 checkpoint gate's subtree is the next place to take cells from.
 
+Run 7: the checkpoint gate's subtree
+-------------------------------------
+
+Run 6 spent 932 hold cells on the copies into the checkpoint flops. We
+timed the clock pins of every checkpoint flop against the register it
+copies (FF, early arrival, after the tree). The checkpoint flops came 1.1
+ps after their sources on average, so the tree was not far off. What left no
+room is the uncommon path. The checkpoint gate and the scalar unit's gate
+drive subtrees of their own, about 85 ps each, and 5% OCV on both sides
+takes about 9 ps that the common-path credit cannot give back. Copies
+(a single OAI22) and restores (an OA332 and an inverter) then meet the 10
+ps hold margin together only inside a window of a few ps.
+
+Trial trees without hold repair showed where that window lies. With the
+checkpoint flops shifted against their sources in steps of 2 ps, the ends
+under the margin were
+
+.. code-block:: text
+
+   shift (ps)        -6   -4   -2    0   +2   +4   +6
+   copies             0    0    1   33  164  328  504
+   restores         277   94   21    2    0    0    0
+
+The tree stage now hangs the checkpoint gate on the net that clocks the
+scalar unit's gate, tries no delay cell and each buffer size in front of it,
+and keeps the one that leaves the fewest copy and restore ends under the
+margin (``flow/cts.tcl``). On run 7 that was a BUFx6f with no end under the
+margin, at a mean offset of -2.0 ps (10% to 90% of the pairs within -5.6
+and +1.1 ps).
+
+Hold repair itself added to the count. With the default it also pads ends
+that already meet the margin narrowly: at the tree stage of run 7 it put 322
+cells on copies that met 10 ps, and on global routes of run 6 it found 9
+ends under 8 ps and inserted 1,413 cells, most of them in front of scan
+inputs whose flops share a leaf. The stage hooks now ask it to pad only the
+ends under the margin (``tools/hooks``). The die also became 1.4:1 in this
+run (design review R-2), which changed the placement slightly.
+
+Run 7 was built on RTL 9b2c1ab with the flow of b9bcde6 and read by
+sign-off (``signoff run --only slack,electrical,clocks``,
+``--only power,ir`` and ``--only drc,lvs,routing,placement,grid,macros``,
+all passing) and by the project's checks (all passing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 6 (signoff-4)
+     - run 7
+   * - cells (size check)
+     - 97,958
+     - 94,979
+   * - hold cells
+     - 3,677
+     - 1,320
+   * - on checkpoint copies / restores
+     - 932 / 52
+     - 24 / 0
+   * - on scan inputs
+     - 1,488
+     - 184
+   * - on memory pins
+     - 478
+     - 407
+   * - on port and crossing registers
+     - 265
+     - 243
+   * - on lane-to-scalar transport
+     - 191
+     - 222
+   * - other
+     - 271
+     - 240
+   * - utilisation
+     - 61.7%
+     - 61.0%
+   * - SLVT share
+     - 3.2%
+     - 10.0%
+   * - setup func SS / TT / FF (ps)
+     - +33.6 / +215.1 / +280.2
+     - +43.5 / +261.4 / +317.3
+   * - hold func SS / TT / FF (ps)
+     - +30.3 / +21.3 / +12.6
+     - +16.9 / +10.9 / +5.0
+   * - setup shift SS / TT / FF (ps)
+     - +5,187.2 / +5,272.7 / +5,320.7
+     - +5,104.0 / +5,207.2 / +5,267.0
+   * - hold shift SS / TT / FF (ps)
+     - +30.3 / +21.3 / +13.2
+     - +16.9 / +10.9 / +5.0
+   * - clock-pin slew, worst at SS (project check)
+     - 53.9 ps
+     - 55.2 ps
+   * - power at the workload, TT / of it clock
+     - 46.4 / 7.1 mW
+     - 46.7 / 7.2 mW
+   * - static drop VDD / VSS
+     - 1.51% / 0.80%
+     - 1.58% / 0.79%
+
+The size check now passes by 5,021 cells (5.0%) and the utilisation check
+by 1.0 point, against a spread of about 2,000 cells between two near-equal
+netlists (run 6). Hold at FF is thinner, because the padding above the
+margin is gone. The worst hold end is a lane-to-scalar transport register,
+whose lane gate and the scalar unit's gate sit on different tree nets, at
++5.0 ps after the 8 ps hold uncertainty. The SLVT share rose at placement
+already (9,321 SLVT cells after placement on the new outline, 5,643 in run
+6), and we did not trace the placer's choice further. Power rose by 0.3 mW,
+mostly internal and leakage, while the clock took about the same. The scan inputs' hold cells
+did not come back: 184 in run 7 against 1,488 in run 6. The chains stay
+grouped by clock leaf.
+
 Open
 ----
 
-- Run 6 passes the size check by 2,042 cells, about the spread seen
-  between two near-equal netlists.
+- The lane gates and the scalar unit's gate still sit on different tree
+  nets, and the lane-to-scalar transport registers take 222 hold cells and
+  the worst hold slack at FF (+5.0 ps in run 7).
 - The clock trees are built on the functional mode only. Shift mode is
   timed and repaired on the same trees.
