@@ -553,3 +553,21 @@ Not covered
   but no case reaches the rounding limits of the scalar normalisers. A lane
   overflow on a negative shift is reached only in ``negative_shift``, in the
   backward update of lane 0.
+- The clock-gate half of DR-6 (the engine's gates open during reset) has no
+  planted fault, because no bench run fails without it. All twelve runs pass
+  with the ``| rst`` terms taken out of the scalar, checkpoint and lane gate
+  enables, and the four-state reset bench on the RTL
+  (``make -f tools/checks.mk xcheck-rtl``) passes as well, because the
+  registers behind those gates never reach a control output within its
+  2,000 ns window.
+
+Planted faults
+--------------
+
+Each serious review finding that a bench run covers has a deliberate bug in
+``tests/faults/`` that re-creates the fault in the RTL, and sign-off's
+``faults`` check plants each one in a copy of the project and requires the
+named run to fail (*Design review*, fault column). The twelve faults are
+all caught, in 2 min 42 s at ``-j 4`` (``signoff run --only faults`` on
+commit 25f4bce). A harmless patch that swaps the two terms of
+``ul_in_tready`` was tried once and made the check fail, as it must.
