@@ -221,7 +221,7 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[chain_loads [$out getNet]] }
             }
@@ -234,7 +234,7 @@ proc chain_ports {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend ports {*}[chain_ports [$out getNet]] }
             }
@@ -303,7 +303,7 @@ proc tree {net depth} {
         if {![$iterm isInputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { tree [$out getNet] [expr {$depth + 1}] }
             }

@@ -23,7 +23,7 @@ proc clock_roots {net} {
 }
 
 proc is_flop {inst} { return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] }
-proc is_buffer {inst} { return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] }
+proc is_buffer {inst} { return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] }
 
 # Fills domain(inst) with core or ring for every flop of the block.
 proc flop_domains {block} {
