@@ -71,23 +71,32 @@ signoff-checks: final
 	    FLOW_SPEF_typical=$(abspath $(BACKEND_OUT)/final.spef) FLOW_SPEF_fast=$(abspath $(BACKEND_OUT)/final.spef)
 
 # HAND-OFF VIEWS
-# GDS, abstract, one timing model a corner, netlist, parasitics, constraints and the bump map, in one folder.
-# Each timing model is written in a session of its own.
+# GDS, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, in one
+# folder. Each timing model is written in a session of its own.
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
+VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-.PHONY: handoff
-handoff: $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_CORNERS))) gds bumps
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
+
+.PHONY: handoff handoff-views
+
+handoff: handoff-views
+	ls -l $(VIEWS_OUT)
+
+handoff-views: $(VIEW_LIBS) gds bumps
 	cp $(BACKEND_OUT)/pimc.gds flow/pimc_func.sdc flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
 	cp $(BACKEND_OUT)/final.v $(VIEWS_OUT)/pimc.v
 	cp $(BACKEND_OUT)/final.spef $(VIEWS_OUT)/pimc.spef
 	python3 flow/abstract_m7.py $(VIEWS_OUT)/pimc_blocked.lef $(VIEWS_OUT)/pimc.lef
-	ls -l $(VIEWS_OUT)
-$(VIEWS_OUT)/pimc_views.sdc: flow/pimc_func.sdc
+$(VIEWS_OUT)/pimc_views_%.sdc: flow/pimc_%.sdc
 	@mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@
-$(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views.sdc flow/views.tcl flow/rc.tcl flow/abstract_m7.py
-	PIMC_VIEW_CORNER=$* $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
+$(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views_func.sdc $(VIEWS_OUT)/pimc_views_shift.sdc \
+                         flow/views.tcl flow/rc.tcl flow/abstract_m7.py
+	PIMC_VIEW_MODE=$(firstword $(subst _, ,$*)) PIMC_VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	    $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
 
 # IR MAP

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir $::env(PIMC_BACKEND_OUT)
 set views_dir $::env(PIMC_VIEWS_OUT)
+set mode $::env(PIMC_VIEW_MODE)
 set corner $::env(PIMC_VIEW_CORNER)
 set_thread_count $::env(PIMC_THREADS)
 
@@ -25,19 +26,20 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $out_dir/final.odb
 
 # TIMING
-# The constraints are the functional ones without the input driving cell, because the top level drives the
-# ports with its own cells and a driver in the view would be counted twice.
+# The constraints are the mode's own without the input driving cell, because the top level drives the ports
+# with its own cells and a driver in the view would be counted twice.
 set ::clock_tree_built 1
-read_sdc $views_dir/pimc_views.sdc
+read_sdc $views_dir/pimc_views_$mode.sdc
 source [file dirname [info script]]/rc.tcl
 read_spef $out_dir/final.spef
 set_propagated_clock [all_clocks]
-report_checks -path_delay min_max -format end > $views_dir/pimc_$corner.checks.txt
-write_timing_model -library_name pimc_$corner -cell_name pimc $views_dir/pimc_$corner.lib
+set name pimc_${mode}_$corner
+report_checks -path_delay min_max -format end > $views_dir/$name.checks.txt
+write_timing_model -library_name $name -cell_name pimc $views_dir/$name.lib
 
 # ABSTRACT
-# Written once, from the slow session, with every layer in use blocked over the whole block. The M7 block is
-# then cut open along the reserved tracks.
-if {$corner eq "slow"} {
+# Written once, from the functional slow session, with every layer in use blocked over the whole block. The M7
+# block is then cut open along the reserved tracks.
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/pimc_blocked.lef
 }
