@@ -72,7 +72,7 @@ signoff-checks: final
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, in one
-# folder. Each timing model is written in a session of its own.
+# folder, each checked. Each timing model is written in a session of its own.
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
 VIEW_MODES := func shift
@@ -80,10 +80,13 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-bad
 
+# The checks all run, and any one of them failing fails the target.
 handoff: handoff-views
-	ls -l $(VIEWS_OUT)
+	status=0; \
+	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
+	ls -l $(VIEWS_OUT); exit $$status
 
 handoff-views: $(VIEW_LIBS) gds bumps
 	cp $(BACKEND_OUT)/pimc.gds flow/pimc_func.sdc flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
@@ -98,6 +101,23 @@ $(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc
 	PIMC_VIEW_MODE=$(firstword $(subst _, ,$*)) PIMC_VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
+
+# BAD INPUTS
+# Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected.
+BAD_OUT := $(BACKEND_OUT)/checks/handoff_bad
+bad_make = python3 tests/checks/make_bad_inputs.py $(1) $(BAD_OUT)/$(2) --source $(3)
+reject = if $(2); then echo "CHECK $(1)-bad: FAIL the doctored input passed"; status=1; \
+         else echo "CHECK $(1)-bad: PASS the doctored input was rejected"; fi
+
+handoff-bad:
+	rm -rf $(BAD_OUT) && mkdir -p $(BAD_OUT)
+	$(call bad_make,blocked_m7_track,blocked_m7_track.lef,$(VIEWS_OUT)/pimc.lef)
+	$(call bad_make,moved_pin,moved_pin.lef,$(VIEWS_OUT)/pimc.lef)
+	status=0; \
+	for kind in blocked_m7_track moved_pin; do \
+	    $(call reject,abstract_$$kind,python3 scripts/check_abstract.py $(BAD_OUT)/$$kind.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv); \
+	done; \
+	exit $$status
 
 # IR MAP
 # The static drop of both rails from the whole sign-off's IR run, as the picture committed in runs/.

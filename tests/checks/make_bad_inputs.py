@@ -36,6 +36,33 @@ def broken_chain(netlist: str) -> str:
     return result
 
 
+# HAND-OFF VIEW DOCTORS
+
+def blocked_m7_track(lef: str) -> str:
+    """Cover one reserved M7 track in the middle of the block with an obstruction."""
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
+    obs = re.search(r"^  OBS\n.*?^    LAYER M7 ;\n", lef, re.S | re.M)
+    if not size or not obs:
+        sys.exit("make_bad_inputs: no SIZE or M7 obstruction in the abstract")
+    width, height = float(size.group(1)), float(size.group(2))
+    track = 0.016 + 0.192 * round(width / 2 / 0.192)
+    rect = "     RECT  %.3f 0 %.3f %.3f ;\n" % (track - 0.05, track + 0.05, height)
+    return lef[:obs.end()] + rect + lef[obs.end():]
+
+
+def moved_pin(lef: str) -> str:
+    """Mirror the first pin on the west edge onto the east edge."""
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
+    pin = re.search(r"^  PIN \S+\n.*?RECT\s+0 ([\d.]+) ([\d.]+) ([\d.]+) ;", lef, re.S | re.M)
+    if not size or not pin:
+        sys.exit("make_bad_inputs: no pin on the west edge of the abstract")
+    width = float(size.group(1))
+    depth = float(pin.group(2))
+    moved = "RECT  %.3f %s %.3f %s ;" % (width - depth, pin.group(1), width, pin.group(3))
+    start = pin.group(0).rindex("RECT") + pin.start()
+    return lef[:start] + moved + lef[pin.end():]
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -95,10 +122,12 @@ def weak_clock_tree(flops: int = 400) -> str:
     return "\n".join(lines)
 
 
-NETLIST_DOCTORS = {
+TEXT_DOCTORS = {
     "reset_never_asserts": reset_never_asserts,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
+    "blocked_m7_track": blocked_m7_track,
+    "moved_pin": moved_pin,
 }
 
 LAYOUTS = {
@@ -111,15 +140,15 @@ LAYOUTS = {
 
 def main() -> None:
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=sorted(NETLIST_DOCTORS) + sorted(LAYOUTS))
+    parser.add_argument("kind", choices=sorted(TEXT_DOCTORS) + sorted(LAYOUTS))
     parser.add_argument("output")
-    parser.add_argument("--source", help="netlist to doctor")
+    parser.add_argument("--source", help="netlist or view to doctor")
     args = parser.parse_args()
 
-    if args.kind in NETLIST_DOCTORS:
+    if args.kind in TEXT_DOCTORS:
         if not args.source:
             sys.exit(f"make_bad_inputs: {args.kind} needs --source")
-        text = NETLIST_DOCTORS[args.kind](pathlib.Path(args.source).read_text())
+        text = TEXT_DOCTORS[args.kind](pathlib.Path(args.source).read_text())
     else:
         text = LAYOUTS[args.kind]()
     output = pathlib.Path(args.output)
