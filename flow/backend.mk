@@ -86,6 +86,7 @@ VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
 handoff: handoff-views
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
+	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
 	ls -l $(VIEWS_OUT); exit $$status
 
 handoff-views: $(VIEW_LIBS) gds bumps
@@ -113,10 +114,14 @@ handoff-bad:
 	rm -rf $(BAD_OUT) && mkdir -p $(BAD_OUT)
 	$(call bad_make,blocked_m7_track,blocked_m7_track.lef,$(VIEWS_OUT)/pimc.lef)
 	$(call bad_make,moved_pin,moved_pin.lef,$(VIEWS_OUT)/pimc.lef)
+	$(call bad_make,flipped_gate,flipped_gate.v,$(VIEWS_OUT)/pimc.v)
+	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
 	status=0; \
 	for kind in blocked_m7_track moved_pin; do \
 	    $(call reject,abstract_$$kind,python3 scripts/check_abstract.py $(BAD_OUT)/$$kind.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv); \
 	done; \
+	$(call reject,netlist_flipped_gate,python3 scripts/check_netlist_spef.py $(BAD_OUT)/flipped_gate.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv); \
+	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
 	exit $$status
 
 # IR MAP

@@ -63,6 +63,16 @@ def moved_pin(lef: str) -> str:
     return lef[:start] + moved + lef[pin.end():]
 
 
+def dropped_spef_net(spef: str) -> str:
+    """Remove the parasitics of the port net dl0_tvalid."""
+    mapped = re.search(r"^(\*\d+) dl0_tvalid$", spef, re.M)
+    name = mapped.group(1) if mapped else "dl0_tvalid"
+    net = re.search(r"^\*D_NET " + re.escape(name) + r" .*?^\*END\n", spef, re.S | re.M)
+    if not net:
+        sys.exit("make_bad_inputs: no parasitics of dl0_tvalid")
+    return spef[:net.start()] + spef[net.end():]
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -128,6 +138,7 @@ TEXT_DOCTORS = {
     "broken_chain": broken_chain,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
+    "dropped_spef_net": dropped_spef_net,
 }
 
 LAYOUTS = {
