@@ -71,22 +71,28 @@ signoff-checks: final
 	    FLOW_SPEF_typical=$(abspath $(BACKEND_OUT)/final.spef) FLOW_SPEF_fast=$(abspath $(BACKEND_OUT)/final.spef)
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, in one
-# folder, each checked. Each timing model is written in a session of its own.
+# GDS, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, with the
+# IR report, in one folder. Each timing model is written in a session of its own.
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
+SUPPLY_V := 0.7
 
 .PHONY: handoff handoff-views handoff-bad
 
-# The checks all run, and any one of them failing fails the target.
+# The checks all run, and any one of them failing fails the target. Reports of an earlier run are removed
+# first, so a check that cannot run leaves none behind.
 handoff: handoff-views
+	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
+	python3 scripts/ir_report.py $(SIGNOFF_OUT) $(SUPPLY_V) $(VIEWS_OUT)/pimc_ir.txt || status=1; \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SUPPLY_V) \
+	    $(VIEWS_OUT)/pimc_ir.png || status=1; \
 	ls -l $(VIEWS_OUT); exit $$status
 
 handoff-views: $(VIEW_LIBS) gds bumps
@@ -116,12 +122,17 @@ handoff-bad:
 	$(call bad_make,moved_pin,moved_pin.lef,$(VIEWS_OUT)/pimc.lef)
 	$(call bad_make,flipped_gate,flipped_gate.v,$(VIEWS_OUT)/pimc.v)
 	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
+	$(call bad_make,ir_unreadable,ir_unreadable,$(SIGNOFF_OUT))
+	$(call bad_make,ir_deep_drop,ir_deep_drop,$(SIGNOFF_OUT))
 	status=0; \
 	for kind in blocked_m7_track moved_pin; do \
 	    $(call reject,abstract_$$kind,python3 scripts/check_abstract.py $(BAD_OUT)/$$kind.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv); \
 	done; \
 	$(call reject,netlist_flipped_gate,python3 scripts/check_netlist_spef.py $(BAD_OUT)/flipped_gate.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
+	for kind in ir_unreadable ir_deep_drop; do \
+	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
+	done; \
 	exit $$status
 
 # IR MAP

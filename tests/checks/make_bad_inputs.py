@@ -3,6 +3,7 @@ import argparse
 import pathlib
 import random
 import re
+import shutil
 import sys
 
 SITE_WIDTH = 54      # nm, asap7sc7p5t
@@ -73,6 +74,39 @@ def dropped_spef_net(spef: str) -> str:
     return spef[:net.start()] + spef[net.end():]
 
 
+# SIGN-OFF OUTPUT DOCTORS
+# Each writes a folder with the parts of a sign-off output that one report reads, changed in one place.
+
+def copy_parts(source: pathlib.Path, output: pathlib.Path, patterns: list) -> None:
+    for pattern in patterns:
+        found = sorted(source.glob(pattern))
+        if not found:
+            sys.exit(f"make_bad_inputs: nothing matches {pattern} in {source}")
+        for path in found:
+            target = output / path.relative_to(source)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copyfile(path, target)
+
+
+def ir_unreadable(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Spoil the voltage of the tenth VDD node, so the line cannot be read."""
+    copy_parts(source, output, ["report.json", "ir/*.log", "ir/*.voltage.csv"])
+    path = output / "ir" / "VDD.voltage.csv"
+    lines = path.read_text().split("\n")
+    lines[10] = lines[10].rsplit(",", 1)[0] + ",0.69x"
+    path.write_text("\n".join(lines))
+
+
+def ir_deep_drop(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Lower one VDD node by 20 mV, past the limit once scaled to 1.25 times the power."""
+    copy_parts(source, output, ["report.json", "ir/*.log", "ir/*.voltage.csv"])
+    path = output / "ir" / "VDD.voltage.csv"
+    lines = path.read_text().split("\n")
+    head, volts = lines[10].rsplit(",", 1)
+    lines[10] = "%s,%.6f" % (head, float(volts) - 0.020)
+    path.write_text("\n".join(lines))
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -141,6 +175,11 @@ TEXT_DOCTORS = {
     "dropped_spef_net": dropped_spef_net,
 }
 
+FOLDER_DOCTORS = {
+    "ir_unreadable": ir_unreadable,
+    "ir_deep_drop": ir_deep_drop,
+}
+
 LAYOUTS = {
     "crowded_core": lambda: inverter_def(2000, 0.0, 10.8, 10.1),       # about 80% utilisation
     "slvt_heavy": lambda: inverter_def(2000, 0.40, 20.0, 20.0),        # 40% SLVT
@@ -151,11 +190,20 @@ LAYOUTS = {
 
 def main() -> None:
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=sorted(TEXT_DOCTORS) + sorted(LAYOUTS))
+    parser.add_argument("kind", choices=sorted(TEXT_DOCTORS) + sorted(FOLDER_DOCTORS) + sorted(LAYOUTS))
     parser.add_argument("output")
-    parser.add_argument("--source", help="netlist or view to doctor")
+    parser.add_argument("--source", help="netlist, view or sign-off output folder to doctor")
     args = parser.parse_args()
 
+    if args.kind in FOLDER_DOCTORS:
+        if not args.source:
+            sys.exit(f"make_bad_inputs: {args.kind} needs --source")
+        output = pathlib.Path(args.output)
+        if output.exists():
+            shutil.rmtree(output)
+        FOLDER_DOCTORS[args.kind](pathlib.Path(args.source), output)
+        print(f"make_bad_inputs: {args.kind} written to {output}")
+        return
     if args.kind in TEXT_DOCTORS:
         if not args.source:
             sys.exit(f"make_bad_inputs: {args.kind} needs --source")
