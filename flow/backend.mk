@@ -72,7 +72,7 @@ signoff-checks: final
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, with the
-# IR report, in one folder. Each timing model is written in a session of its own.
+# IR report and the MBIST result, in one folder. Each timing model is written in a session of its own.
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
 VIEW_MODES := func shift
@@ -86,13 +86,14 @@ SUPPLY_V := 0.7
 # The checks all run, and any one of them failing fails the target. Reports of an earlier run are removed
 # first, so a check that cannot run leaves none behind.
 handoff: handoff-views
-	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png
+	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png $(VIEWS_OUT)/pimc_mbist.txt
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_OUT) $(SUPPLY_V) $(VIEWS_OUT)/pimc_ir.txt || status=1; \
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SUPPLY_V) \
 	    $(VIEWS_OUT)/pimc_ir.png || status=1; \
+	python3 scripts/mbist_result.py $(SIGNOFF_OUT) . $(VIEWS_OUT)/pimc_mbist.txt || status=1; \
 	ls -l $(VIEWS_OUT); exit $$status
 
 handoff-views: $(VIEW_LIBS) gds bumps
@@ -124,6 +125,7 @@ handoff-bad:
 	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
 	$(call bad_make,ir_unreadable,ir_unreadable,$(SIGNOFF_OUT))
 	$(call bad_make,ir_deep_drop,ir_deep_drop,$(SIGNOFF_OUT))
+	$(call bad_make,mbist_silent_fault,mbist_silent_fault,$(SIGNOFF_OUT))
 	status=0; \
 	for kind in blocked_m7_track moved_pin; do \
 	    $(call reject,abstract_$$kind,python3 scripts/check_abstract.py $(BAD_OUT)/$$kind.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv); \
@@ -133,6 +135,7 @@ handoff-bad:
 	for kind in ir_unreadable ir_deep_drop; do \
 	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
 	done; \
+	$(call reject,mbist_silent_fault,python3 scripts/mbist_result.py $(BAD_OUT)/mbist_silent_fault . $(BAD_OUT)/mbist.txt); \
 	exit $$status
 
 # IR MAP

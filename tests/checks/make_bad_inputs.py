@@ -107,6 +107,19 @@ def ir_deep_drop(source: pathlib.Path, output: pathlib.Path) -> None:
     path.write_text("\n".join(lines))
 
 
+def mbist_silent_fault(source: pathlib.Path, output: pathlib.Path) -> None:
+    """A fault-injected BIST run whose BIST_FAIL stayed at zero."""
+    copy_parts(source, output, ["report.json", "gatesim/final/flatten.log.cmd", "gatesim/final/run.test=bist,*"])
+    logs = sorted((output / "gatesim" / "final").glob("run.test=bist,*bist_fault=*.log"))
+    if not logs:
+        sys.exit("make_bad_inputs: no fault-injected BIST run")
+    text = logs[0].read_text()
+    text, count = re.subn(r"^BIST: STATUS \w+, BIST_FAIL \w+$", "BIST: STATUS 0060, BIST_FAIL 000", text, flags=re.M)
+    if count == 0:
+        sys.exit("make_bad_inputs: no BIST line in " + str(logs[0]))
+    logs[0].write_text(text)
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -178,6 +191,7 @@ TEXT_DOCTORS = {
 FOLDER_DOCTORS = {
     "ir_unreadable": ir_unreadable,
     "ir_deep_drop": ir_deep_drop,
+    "mbist_silent_fault": mbist_silent_fault,
 }
 
 LAYOUTS = {
