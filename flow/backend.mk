@@ -81,7 +81,7 @@ VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)
 VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
 SUPPLY_V := 0.7
 
-.PHONY: handoff handoff-views handoff-bad
+.PHONY: handoff handoff-views handoff-models handoff-bad $(addprefix handoff-model-,$(VIEW_MODELS))
 
 # The checks all run, and any one of them failing fails the target. Reports of an earlier run are removed
 # first, so a check that cannot run leaves none behind.
@@ -89,6 +89,7 @@ handoff: handoff-views
 	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png $(VIEWS_OUT)/pimc_mbist.txt
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
+	$(MAKE) --no-print-directory -k -j $(MODEL_JOBS) handoff-models || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_OUT) $(SUPPLY_V) $(VIEWS_OUT)/pimc_ir.txt || status=1; \
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SUPPLY_V) \
@@ -110,8 +111,37 @@ $(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc
 	    $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
 
+# TIMING MODEL CHECK
+# Each model is timed as one cell between flops in a small harness, and the routed block from the hand-off
+# netlist, SPEF and the same constraints at the same corner. Both sessions run in OpenSTA.
+MODELS_OUT := $(BACKEND_OUT)/checks/timing_models
+# A model may be at most this much optimistic, or pessimistic, against the routed block on any port.
+MODELS_OPTIMISTIC_PS := 6
+MODELS_PESSIMISTIC_PS := 20
+MODEL_JOBS := 3
+
+# $(call model_check,MODEL,LIBERTY,WORK_DIR)
+define model_check
+	rm -rf $(3) && mkdir -p $(3)
+	export MODELS_MODE=$(firstword $(subst _, ,$(1))) MODELS_CORNER=$(lastword $(subst _, ,$(1))) MODELS_WORK=$(abspath $(3)) \
+	    MODELS_OPTIMISTIC_PS=$(MODELS_OPTIMISTIC_PS) MODELS_PESSIMISTIC_PS=$(MODELS_PESSIMISTIC_PS) MODELS_LIB=$(abspath $(2)) \
+	    MODELS_SDC=$(abspath $(VIEWS_OUT))/pimc_views_$(firstword $(subst _, ,$(1))).sdc \
+	    MODELS_NETLIST=$(abspath $(VIEWS_OUT)/pimc.v) MODELS_SPEF=$(abspath $(VIEWS_OUT)/pimc.spef); \
+	MODELS_ROLE=harness sta -no_splash -exit scripts/check_timing_models.tcl > $(3)/harness.log 2>&1 && \
+	MODELS_ROLE=block sta -no_splash -exit scripts/check_timing_models.tcl > $(3)/block.log 2>&1 && status=0 || status=1; \
+	grep -h '^timing_model: [a-z]*_\(in\|out\) ' $(3)/block.log 2>/dev/null || true; \
+	grep -h '^CHECK' $(3)/harness.log $(3)/block.log 2>/dev/null || \
+	    echo "CHECK timing_model_$(1): FAIL the timer did not finish, see $(3)"; \
+	exit $$status
+endef
+
+handoff-models: $(addprefix handoff-model-,$(VIEW_MODELS))
+$(addprefix handoff-model-,$(VIEW_MODELS)): handoff-model-%: $(VIEWS_OUT)/pimc_%.lib
+	$(call model_check,$*,$<,$(MODELS_OUT)/$*)
+
 # BAD INPUTS
-# Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected.
+# Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected, and the
+# timing model only when the miss is found on the doctored port.
 BAD_OUT := $(BACKEND_OUT)/checks/handoff_bad
 bad_make = python3 tests/checks/make_bad_inputs.py $(1) $(BAD_OUT)/$(2) --source $(3)
 reject = if $(2); then echo "CHECK $(1)-bad: FAIL the doctored input passed"; status=1; \
@@ -123,6 +153,7 @@ handoff-bad:
 	$(call bad_make,moved_pin,moved_pin.lef,$(VIEWS_OUT)/pimc.lef)
 	$(call bad_make,flipped_gate,flipped_gate.v,$(VIEWS_OUT)/pimc.v)
 	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
+	$(call bad_make,skewed_model,pimc_func_slow.lib,$(VIEWS_OUT)/pimc_func_slow.lib)
 	$(call bad_make,ir_unreadable,ir_unreadable,$(SIGNOFF_OUT))
 	$(call bad_make,ir_deep_drop,ir_deep_drop,$(SIGNOFF_OUT))
 	$(call bad_make,mbist_silent_fault,mbist_silent_fault,$(SIGNOFF_OUT))
@@ -132,11 +163,17 @@ handoff-bad:
 	done; \
 	$(call reject,netlist_flipped_gate,python3 scripts/check_netlist_spef.py $(BAD_OUT)/flipped_gate.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
+	$(call reject,timing_model_skewed,$(MAKE) --no-print-directory handoff-model-bad || \
+	    ! grep -q 'latest_in .* to +[1-9][0-9.]* (dl0_tvalid) ps' $(BAD_OUT)/timing_model/block.log); \
 	for kind in ir_unreadable ir_deep_drop; do \
 	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
 	done; \
 	$(call reject,mbist_silent_fault,python3 scripts/mbist_result.py $(BAD_OUT)/mbist_silent_fault . $(BAD_OUT)/mbist.txt); \
 	exit $$status
+
+.PHONY: handoff-model-bad
+handoff-model-bad:
+	$(call model_check,func_slow,$(BAD_OUT)/pimc_func_slow.lib,$(BAD_OUT)/timing_model)
 
 # IR MAP
 # The static drop of both rails from the whole sign-off's IR run, as the picture committed in runs/.

@@ -74,6 +74,20 @@ def dropped_spef_net(spef: str) -> str:
     return spef[:net.start()] + spef[net.end():]
 
 
+def skewed_model(lib: str) -> str:
+    """Make the setup constraint of dl0_tvalid 20 ps looser than characterised."""
+    pin = re.search(r'pin\("dl0_tvalid"\) \{.*?timing_type : setup_rising;(.*?)\n      \}', lib, re.S)
+    if not pin:
+        sys.exit("make_bad_inputs: no setup arc on dl0_tvalid")
+
+    def looser(values):
+        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda n: "%.2f" % (float(n.group(0)) - 20), values.group(1))
+        return 'values("' + numbers + '")'
+
+    body = re.sub(r'values\("(.*?)"\)', looser, pin.group(1), flags=re.S)
+    return lib[:pin.start(1)] + body + lib[pin.end(1):]
+
+
 # SIGN-OFF OUTPUT DOCTORS
 # Each writes a folder with the parts of a sign-off output that one report reads, changed in one place.
 
@@ -186,6 +200,7 @@ TEXT_DOCTORS = {
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
+    "skewed_model": skewed_model,
 }
 
 FOLDER_DOCTORS = {
