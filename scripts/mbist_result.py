@@ -106,7 +106,8 @@ def main():
         "",
         "Gate-level simulation of the bench's bist case (March C-, at speed on clk_core) from the sign-off run in",
         os.path.abspath(folder) + ", check gatesim " + gatesim.get("status", "none") + ".",
-        "Commit: %s (every tracked input of the run matches it)" % commit,
+        "Commit: %s, checked out when this result was written. Every tracked input of the run" % commit,
+        "has the content it has at this commit.",
         "Netlist: %s" % os.path.abspath(netlist),
         "Netlist sha256: %s" % sha256(netlist),
     ]
