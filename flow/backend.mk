@@ -75,9 +75,9 @@ signoff-checks: final
 # IR report and the MBIST result, in one folder. Each timing model is written in a session of its own.
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
-VIEW_MODES := func shift
-VIEW_CORNERS := slow typical fast
-VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+# Shift is timed at the two corners that bound it. A shift model at TT was optimistic by 8.7 ps on the earliest
+# clock-to-output of scan_out[7] against the routed block, so it is not handed off.
+VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
 VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
 SUPPLY_V := 0.7
 
