@@ -557,3 +557,156 @@ item, now through both reset pins:
    fail reset/rst_core_n: rst_core_n reaches u_basis.u_gate.u_icg.ENA, which is no flip-flop,
         rst_core_n reaches u_engine.g_lane[0].u_lane.u_ckpt.u_rgate.u_icg.ENA, which is no flip-flop,
         ... and 15409 more
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/backend/handoff/`` and then
+runs the checks and reports below, all of them to their end. Any one that
+misses or cannot run fails the target, and ``make signoff`` ends with it.
+The targets are in the hand-off section of ``flow/backend.mk``.
+``make handoff-bad`` runs each check on a doctored copy of its input,
+written by ``tests/checks/make_bad_inputs.py``, and passes only when every
+copy is rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - script
+     - compares
+     - fails on
+   * - ``scripts/check_abstract.py``
+     - ``pimc.lef`` against the routed DEF and ``pimc_bumps.csv``. The size
+       must equal the die area. Every DEF pin must be a LEF pin with the
+       same direction, layers, edge and shapes, and VDD and VSS must have
+       the DEF's shapes. Every M9 shape of a supply pin must lie in a bump
+       square of its own net, and each bump must be covered over 90% of its
+       side. No M7 obstruction or pin may come within 48 nm of a reserved
+       track (``x = 0.016 + 0.192 k`` um).
+     - any difference over 0.5 nm, a missing or extra pin, a stray M9
+       shape, a covered track
+   * - ``scripts/check_timing_models.tcl``
+     - each Liberty model against the routed block, per port group and
+       corner (see below)
+     - over 6 ps optimistic or 20 ps pessimistic on any port, a port
+       timed on one side only
+   * - ``scripts/check_netlist_spef.py``
+     - ``pimc.v`` against the netlist that the equivalence check proved
+       (``build/backend/checks/equiv/in/net.v``, exit status 0), after
+       sorting statements and pin connections and with ``scan_out``
+       stripped as in the proof. Every net of ``pimc.v`` on two or more
+       pins must have a ``*D_NET`` in ``pimc.spef``.
+     - any statement that differs, a failed or missing proof, a net
+       without parasitics
+   * - ``scripts/ir_report.py``
+     - writes ``pimc_ir.txt`` from the sign-off's ``ir/`` folder and
+       ``report.json``, with ``pimc_ir.png`` from ``scripts/ir_map.py``
+     - a missing or unreadable file or figure, a rail over 3% of 0.7 V
+       at 1.25 times the power
+   * - ``scripts/mbist_result.py``
+     - writes ``pimc_mbist.txt`` from the gate-level BIST runs on the
+       final netlist (``gatesim/final``)
+     - missing logs, a clean run with a failing macro, a fault run whose
+       ``BIST_FAIL`` differs from its expected bits, run inputs that
+       differ from the checked-out commit
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is checked in two OpenSTA sessions (``sta``) at its own corner.
+The harness instantiates the model as one cell, drives every input from a
+kit flop and captures every output in one, on the mode's clocks. It takes
+the clocks, uncertainty, case analysis and overall derates of the mode's
+SDC, loads each output net with 5 fF and propagates the clocks. The
+second session reads the hand-off netlist, SPEF and the same SDC that the
+model was written from, with each input port at the slew that the
+harness flop gives the model pin. For every port of the mode's groups it
+compares:
+
+- inputs: the latest arrival that setup allows (arrival plus setup slack)
+  and the earliest that hold allows (arrival minus hold slack),
+- outputs: the latest and the earliest data arrival after the clock edge.
+
+Functional models are compared on the downlink, uplink and ring groups,
+shift models on ``scan_in`` and ``scan_out``. The first comparison, at SS
+in ``func``, found the model's hold requirements 2 to 14 ps pessimistic
+and its clock-to-output times within 5.2 ps. We allow 6 ps of optimism and
+20 ps of pessimism on any port.
+
+Three things must hold at the chip level for the models to give these
+results:
+
+- The clocks must be propagated. With ideal clocks OpenSTA subtracts the
+  model's clock tree latency, and at SS every input requirement moved by
+  282 to 324 ps and clock-to-output by up to 361 ps.
+- The model's delay arcs carry no derate, while its setup and hold values
+  do, so the chip level must apply the block's 0.95 and 1.05 derates.
+- The kit's clock gates qualify their clock arc with their enables, and
+  OpenSTA drops that arc under the shift mode's case analysis, so no flop
+  behind a gate is clocked. The block session reads copies of the
+  sequential Liberty without that condition, as sign-off's own timing
+  does.
+
+A shift model at TT was also written and checked. Its earliest
+clock-to-output on ``scan_out[7]`` was 8.7 ps later than the block's, so
+it was optimistic beyond the limit, and it is not handed off. Shift is
+handed off at SS and FF.
+
+Results
+~~~~~~~
+
+The results come from the hand-off run: the final layout of signoff-4
+rebuilt in a clean clone with ``make gds libs bumps`` (the same
+``final.def``, sha256 ``1f8deeed70c9...``), then ``signoff run
+signoff/pimc.toml --only ir,gatesim -j 4`` into ``build/backend/signoff``
+(both checks pass), the equivalence check of ``tools/checks.mk`` on
+``final.def`` (PASS) and ``make handoff`` (exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - abstract
+     - PASS, 202.122 x 145.530 um, 178 signal pins, 12 bumps, 1,053 reserved M7 tracks open
+   * - timing models, ``func`` at SS, TT, FF
+     - PASS, 155 ports each, optimism at most +5.2 ps (``dl0_tready``, SS), pessimism at most 13.9 ps (hold of ``ul_in_tdata[9]``, SS)
+   * - timing models, ``shift`` at SS, FF
+     - PASS, 16 ports each, optimism at most +5.1 ps (earliest clock-to-output of ``scan_out[7]``, FF)
+   * - netlist and SPEF
+     - PASS, ``pimc.v`` is the proved netlist, 105,334 nets, all in the SPEF but 275 on a single pin (unused cell outputs, which have no wire)
+   * - IR report
+     - PASS, worst static drop 10.57 mV (1.51%) on VDD and 5.58 mV (0.80%) on VSS at 46.4 mW, 1.89% and 1.00% at 1.25 times
+   * - MBIST result
+     - PASS, every macro passes from all four start states, and the faults injected into ``u_line1`` and into the checkpoint memories raise bit 1 and bits 3, 5 and 7 of ``BIST_FAIL``
+
+The IR run of this partial sign-off has no power check, so the report
+takes the power from the IR log (46.40 mW). The memories count only their
+fixed figures, so the drop is an estimate. The bench prints ``STATUS``
+and ``BIST_FAIL`` after BIST has ended but not the cycles from start to
+done, so the MBIST result does not give them.
+
+``make handoff-bad`` rejected every doctored input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - line printed
+   * - ``blocked_m7_track``: one reserved M7 track covered in the middle of the abstract
+     - ``reserved M7 track at x = 101.008 um is covered by a shape from 100.958 to 101.058 um``
+   * - ``moved_pin``: the first west pin mirrored to the east edge
+     - ``pin dl0_tdata[0] is on the west side in the DEF and on the east side in the abstract``
+   * - ``flipped_gate`` on ``pimc.v``
+     - ``CHECK netlist_spef: FAIL ... is not the netlist proved in build/backend/checks/equiv (2 statements differ)``
+   * - ``dropped_spef_net``: the parasitics of ``dl0_tvalid`` removed
+     - ``CHECK netlist_spef: FAIL 1 of 105334 nets of build/backend/handoff/pimc.v are not in ...``
+   * - ``skewed_model``: the setup of ``dl0_tvalid`` 20 ps looser in the SS ``func`` model
+     - ``downlink_in latest_in ... optimism -0.3 (dl0_tdata[27]) to +19.8 (dl0_tvalid) ps``
+   * - ``ir_unreadable``: one VDD voltage made unreadable
+     - ``CHECK ir_report: FAIL .../VDD.voltage.csv line 11 cannot be read``
+   * - ``ir_deep_drop``: one VDD node 20 mV lower
+     - ``CHECK ir_report: FAIL over 3% of the supply: VDD 28.76 mV at 1.25 times the power``
+   * - ``mbist_silent_fault``: a fault run with ``BIST_FAIL`` 000
+     - ``test=bist,seed=12,bist_fault=u_line1,bist_expect=002 from ones: BIST_FAIL 000, expected 002``
