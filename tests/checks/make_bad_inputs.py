@@ -3,6 +3,7 @@ import argparse
 import pathlib
 import random
 import re
+import shutil
 import sys
 
 SITE_WIDTH = 54      # nm, asap7sc7p5t
@@ -34,6 +35,103 @@ def broken_chain(netlist: str) -> str:
     if count != 1:
         sys.exit("make_bad_inputs: chain 3 has no single head flop")
     return result
+
+
+# HAND-OFF VIEW DOCTORS
+
+def blocked_m7_track(lef: str) -> str:
+    """Cover one reserved M7 track in the middle of the block with an obstruction."""
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
+    obs = re.search(r"^  OBS\n.*?^    LAYER M7 ;\n", lef, re.S | re.M)
+    if not size or not obs:
+        sys.exit("make_bad_inputs: no SIZE or M7 obstruction in the abstract")
+    width, height = float(size.group(1)), float(size.group(2))
+    track = 0.016 + 0.192 * round(width / 2 / 0.192)
+    rect = "     RECT  %.3f 0 %.3f %.3f ;\n" % (track - 0.05, track + 0.05, height)
+    return lef[:obs.end()] + rect + lef[obs.end():]
+
+
+def moved_pin(lef: str) -> str:
+    """Mirror the first pin on the west edge onto the east edge."""
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
+    pin = re.search(r"^  PIN \S+\n.*?RECT\s+0 ([\d.]+) ([\d.]+) ([\d.]+) ;", lef, re.S | re.M)
+    if not size or not pin:
+        sys.exit("make_bad_inputs: no pin on the west edge of the abstract")
+    width = float(size.group(1))
+    depth = float(pin.group(2))
+    moved = "RECT  %.3f %s %.3f %s ;" % (width - depth, pin.group(1), width, pin.group(3))
+    start = pin.group(0).rindex("RECT") + pin.start()
+    return lef[:start] + moved + lef[pin.end():]
+
+
+def dropped_spef_net(spef: str) -> str:
+    """Remove the parasitics of the port net dl0_tvalid."""
+    mapped = re.search(r"^(\*\d+) dl0_tvalid$", spef, re.M)
+    name = mapped.group(1) if mapped else "dl0_tvalid"
+    net = re.search(r"^\*D_NET " + re.escape(name) + r" .*?^\*END\n", spef, re.S | re.M)
+    if not net:
+        sys.exit("make_bad_inputs: no parasitics of dl0_tvalid")
+    return spef[:net.start()] + spef[net.end():]
+
+
+def skewed_model(lib: str) -> str:
+    """Make the setup constraint of dl0_tvalid 20 ps looser than characterised."""
+    pin = re.search(r'pin\("dl0_tvalid"\) \{.*?timing_type : setup_rising;(.*?)\n      \}', lib, re.S)
+    if not pin:
+        sys.exit("make_bad_inputs: no setup arc on dl0_tvalid")
+
+    def looser(values):
+        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda n: "%.2f" % (float(n.group(0)) - 20), values.group(1))
+        return 'values("' + numbers + '")'
+
+    body = re.sub(r'values\("(.*?)"\)', looser, pin.group(1), flags=re.S)
+    return lib[:pin.start(1)] + body + lib[pin.end(1):]
+
+
+# SIGN-OFF OUTPUT DOCTORS
+# Each writes a folder with the parts of a sign-off output that one report reads, changed in one place.
+
+def copy_parts(source: pathlib.Path, output: pathlib.Path, patterns: list) -> None:
+    for pattern in patterns:
+        found = sorted(source.glob(pattern))
+        if not found:
+            sys.exit(f"make_bad_inputs: nothing matches {pattern} in {source}")
+        for path in found:
+            target = output / path.relative_to(source)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copyfile(path, target)
+
+
+def ir_unreadable(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Spoil the voltage of the tenth VDD node, so the line cannot be read."""
+    copy_parts(source, output, ["report.json", "ir/*.log", "ir/*.voltage.csv"])
+    path = output / "ir" / "VDD.voltage.csv"
+    lines = path.read_text().split("\n")
+    lines[10] = lines[10].rsplit(",", 1)[0] + ",0.69x"
+    path.write_text("\n".join(lines))
+
+
+def ir_deep_drop(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Lower one VDD node by 20 mV, past the limit once scaled to 1.25 times the power."""
+    copy_parts(source, output, ["report.json", "ir/*.log", "ir/*.voltage.csv"])
+    path = output / "ir" / "VDD.voltage.csv"
+    lines = path.read_text().split("\n")
+    head, volts = lines[10].rsplit(",", 1)
+    lines[10] = "%s,%.6f" % (head, float(volts) - 0.020)
+    path.write_text("\n".join(lines))
+
+
+def mbist_silent_fault(source: pathlib.Path, output: pathlib.Path) -> None:
+    """A fault-injected BIST run whose BIST_FAIL stayed at zero."""
+    copy_parts(source, output, ["report.json", "gatesim/final/flatten.log.cmd", "gatesim/final/run.test=bist,*"])
+    logs = sorted((output / "gatesim" / "final").glob("run.test=bist,*bist_fault=*.log"))
+    if not logs:
+        sys.exit("make_bad_inputs: no fault-injected BIST run")
+    text = logs[0].read_text()
+    text, count = re.subn(r"^BIST: STATUS \w+, BIST_FAIL \w+$", "BIST: STATUS 0060, BIST_FAIL 000", text, flags=re.M)
+    if count == 0:
+        sys.exit("make_bad_inputs: no BIST line in " + str(logs[0]))
+    logs[0].write_text(text)
 
 
 # SYNTHETIC LAYOUTS
@@ -95,10 +193,20 @@ def weak_clock_tree(flops: int = 400) -> str:
     return "\n".join(lines)
 
 
-NETLIST_DOCTORS = {
+TEXT_DOCTORS = {
     "reset_never_asserts": reset_never_asserts,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
+    "blocked_m7_track": blocked_m7_track,
+    "moved_pin": moved_pin,
+    "dropped_spef_net": dropped_spef_net,
+    "skewed_model": skewed_model,
+}
+
+FOLDER_DOCTORS = {
+    "ir_unreadable": ir_unreadable,
+    "ir_deep_drop": ir_deep_drop,
+    "mbist_silent_fault": mbist_silent_fault,
 }
 
 LAYOUTS = {
@@ -111,15 +219,24 @@ LAYOUTS = {
 
 def main() -> None:
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=sorted(NETLIST_DOCTORS) + sorted(LAYOUTS))
+    parser.add_argument("kind", choices=sorted(TEXT_DOCTORS) + sorted(FOLDER_DOCTORS) + sorted(LAYOUTS))
     parser.add_argument("output")
-    parser.add_argument("--source", help="netlist to doctor")
+    parser.add_argument("--source", help="netlist, view or sign-off output folder to doctor")
     args = parser.parse_args()
 
-    if args.kind in NETLIST_DOCTORS:
+    if args.kind in FOLDER_DOCTORS:
         if not args.source:
             sys.exit(f"make_bad_inputs: {args.kind} needs --source")
-        text = NETLIST_DOCTORS[args.kind](pathlib.Path(args.source).read_text())
+        output = pathlib.Path(args.output)
+        if output.exists():
+            shutil.rmtree(output)
+        FOLDER_DOCTORS[args.kind](pathlib.Path(args.source), output)
+        print(f"make_bad_inputs: {args.kind} written to {output}")
+        return
+    if args.kind in TEXT_DOCTORS:
+        if not args.source:
+            sys.exit(f"make_bad_inputs: {args.kind} needs --source")
+        text = TEXT_DOCTORS[args.kind](pathlib.Path(args.source).read_text())
     else:
         text = LAYOUTS[args.kind]()
     output = pathlib.Path(args.output)
