@@ -1567,7 +1567,10 @@ module pimc_tb;
   // Starts BIST from the ring and streams both carriers and the uplink until it ends.
   task automatic run_bist(output logic [15:0] status, output logic [15:0] fails);
     int polls;
+    int start_cycle;
+    int done_cycle;
     ring.write_reg(REG_CTRL, CTRL_BIST);
+    start_cycle = core_cycle;
     status = 16'h0010;
     fork
       begin
@@ -1585,6 +1588,7 @@ module pimc_tb;
         end
         if (status[4])
           abort("BIST does not end");
+        done_cycle = core_cycle;
       end
       stream_unchanged(60, 1);
     join
@@ -1592,6 +1596,8 @@ module pimc_tb;
     ring.read_reg(REG_STATUS, status);
     ring.read_reg(REG_BIST_FAIL, fails);
     $display("BIST: STATUS %04h, BIST_FAIL %03h", status, fails);
+    $display("BIST: done seen %0d core cycles after the start write, at status read %0d", done_cycle - start_cycle,
+             polls);
   endtask
 
   // A core reset stops BIST and clears its flags; a second BIST then runs to the end.
