@@ -43,7 +43,11 @@ def read_run(path):
     status, fails = (int(v, 16) for v in found[-1])
     passed = re.search(r"^BENCH PASS$", text, re.M) is not None
     faults = re.findall(r"^fault: (\S+) data bit (\d+) stuck at (\d)$", text, re.M)
-    return status, fails, passed, faults, len(found)
+    timing = re.findall(r"^BIST: done seen (\d+) core cycles after the start write, at status read (\d+)$", text, re.M)
+    if not timing:
+        fail("%s has no BIST cycle line" % path)
+    cycles = tuple(int(v) for v in timing[-1])
+    return status, fails, passed, faults, len(found), cycles
 
 
 def main():
@@ -91,11 +95,11 @@ def main():
         config, start = name.rsplit(".", 1)
         expected = re.search(r"bist_expect=([0-9a-fA-F]+)", config)
         fault = re.search(r"bist_fault=([^,]+)", config)
-        status, fails, passed, faults, lines = read_run(path)
+        status, fails, passed, faults, lines, cycles = read_run(path)
         command = open(path + ".cmd").read() if os.path.isfile(path + ".cmd") else ""
         if "+test=bist" not in command.split():
             fail("%s.cmd does not show a BIST run" % path)
-        row = (config, start, status, fails, passed, faults, lines)
+        row = (config, start, status, fails, passed, faults, lines, cycles)
         (faulted if fault else clean).append((row, int(expected.group(1), 16) if expected else None))
     if not clean or not faulted:
         fail("the runs hold %d clean and %d fault-injected BIST runs, and both kinds are needed" % (len(clean), len(faulted)))
@@ -123,13 +127,15 @@ def main():
             row = next(r for r, _ in clean if r[1] == start)
             flags.append("%-6d" % (0 if row[3] >> bit & 1 else 1))
         lines.append("%-3d %-26s %s" % (bit, macro, " ".join(flags)))
-    for (config, start, status, fails, passed, _, _), _ in clean:
+    lines.append("%-3s %-26s %s" % ("", "cycles to done (at most)", " ".join(
+        "%-6d" % next(r for r, _ in clean if r[1] == start)[7][0] for start in starts)))
+    for (config, start, status, fails, passed, _, _, _), _ in clean:
         if fails or not status & STATUS_DONE or not status & STATUS_PASS or not passed:
             misses.append("%s from %s: STATUS %04x, BIST_FAIL %03x, bench %s" % (config, start, status, fails,
                                                                                "passed" if passed else "failed"))
     lines += ["", "Runs with an injected stuck data bit:", ""]
     lines.append("%-60s %-6s %-7s %-10s %s" % ("run", "start", "STATUS", "BIST_FAIL", "bits that rose"))
-    for (config, start, status, fails, passed, faults, _), expected in faulted:
+    for (config, start, status, fails, passed, faults, _, _), expected in faulted:
         risen = [b for b in range(16) if fails >> b & 1]
         names = ", ".join("%d (%s)" % (b, MACROS[b] if b < len(MACROS) else "no macro") for b in risen) or "none"
         lines.append("%-60s %-6s %-7s %-10s %s" % (config, start, "%04x" % status, "%03x" % fails, names))
@@ -140,8 +146,10 @@ def main():
                                                                        "%03x" % expected if expected is not None else "none"))
     lines += [
         "",
-        "The bench reads STATUS and BIST_FAIL over the register ring once BIST has ended and does not print the",
-        "cycle count from start to done, so these logs do not give it.",
+        "The bench polls STATUS over the register ring, so the cycles to done are those from the write that",
+        "starts BIST to the status read that first saw it done, an upper bound. The reads come about %d core"
+        % max(row[7][0] // max(row[7][1], 1) for row, _ in clean),
+        "cycles apart, so BIST ends at most that much earlier.",
         "",
     ]
     with open(out, "w") as stream:
