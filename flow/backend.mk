@@ -71,7 +71,7 @@ signoff-checks: final
 	    FLOW_SPEF_typical=$(abspath $(BACKEND_OUT)/final.spef) FLOW_SPEF_fast=$(abspath $(BACKEND_OUT)/final.spef)
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, with the
+# GDS, DEF, abstract, timing models per mode and corner, netlist, parasitics, constraints and the bump map, with the
 # IR report and the MBIST result, in one folder. Each timing model is written in a session of its own.
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
@@ -100,6 +100,7 @@ handoff: handoff-views
 handoff-views: $(VIEW_LIBS) gds bumps
 	cp $(BACKEND_OUT)/pimc.gds flow/pimc_func.sdc flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
 	cp $(BACKEND_OUT)/final.v $(VIEWS_OUT)/pimc.v
+	cp $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc.def
 	cp $(BACKEND_OUT)/final.spef $(VIEWS_OUT)/pimc.spef
 	python3 flow/abstract_m7.py $(VIEWS_OUT)/pimc_blocked.lef $(VIEWS_OUT)/pimc.lef
 $(VIEWS_OUT)/pimc_views_%.sdc: flow/pimc_%.sdc
