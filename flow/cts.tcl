@@ -56,13 +56,14 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -max_slew 30 -max_skew 40 -apply_ndr half
 set_propagated_clock [all_clocks]
 
-# CHECKPOINT GATE
-# The checkpoint registers copy the scalar unit's and the regressor's registers, and are copied back on a
-# rollback, with a single gate or two between them. Their gate and the scalar unit's gate drive separate
-# subtrees, so 5% OCV on about 85 ps of uncommon clock path leaves a window of a few ps in which both
-# directions meet the hold margin, and the builder may miss it (1,300 hold cells on the copies in run 6). Both
-# gates are hung on one net, and the delay cell in front of the checkpoint gate is chosen that leaves the
-# fewest copy and restore ends under the margin at FF.
+# GATED SUBTREES
+# Registers behind different clock gates of clk_core exchange data with little or no logic between them: the
+# checkpoint copies and restores of the scalar unit and the regressor, and the lane-to-scalar transport. Each
+# gate drives a subtree of its own, so 5% OCV on about 85 ps of uncommon clock path leaves a window of a few
+# ps in which both directions meet the hold margin, and the builder may miss it (1,300 hold cells on the
+# checkpoint copies in run 6). The checkpoint gate is hung on the net of the scalar unit's gate. Then each
+# gate in turn gets the delay cell in front of it, or none, that leaves the fewest register ends under the
+# hold margin at FF, as long as setup at SS loses no more than 5 ps.
 set scalar_clock [[$block findInst u_engine.u_scalar_gate.u_icg] findITerm CLK]
 set checkpoint_clock [[$block findInst u_engine.u_ckpt_gate.u_icg] findITerm CLK]
 set scalar_net [$scalar_clock getNet]
@@ -71,35 +72,37 @@ if {[$checkpoint_clock getNet] ne $scalar_net} {
     $checkpoint_clock disconnect
     $checkpoint_clock connect $scalar_net
 }
-set copy_pins [get_pins {u_engine.u_scalar.checked*/D u_engine.u_regressor.checked*/D \
-                         u_engine.u_scalar.regs*/D u_engine.u_regressor.window*/D}]
-set gate_pin [get_pins u_engine.u_ckpt_gate.u_icg/CLK]
-set gate_box [[$block findInst u_engine.u_ckpt_gate.u_icg] getBBox]
-set gate_location [list [expr {[$gate_box xMin] / double([$block getDbUnitsPerMicron])}] \
-                       [expr {[$gate_box yMin] / double([$block getDbUnitsPerMicron])}]]
+set register_ends [get_pins -hierarchical {*/D */SI}]
 proc ends_under_margin {pins} {
     estimate_parasitics -placement
     set count 0
     foreach pin $pins { if {[get_property $pin slack_min] < 10} { incr count } }
     return $count
 }
-set best_cell none
-set best_count [ends_under_margin $copy_pins]
-puts "cts: checkpoint gate without delay cell, $best_count copy and restore ends under 10 ps"
-foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-              BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
-    set delay [insert_buffer -buffer_cell $cell -load_pins $gate_pin -location $gate_location \
-        -buffer_name checkpoint_clock_delay -net_name checkpoint_clock_delayed]
-    set count [ends_under_margin $copy_pins]
-    puts "cts: checkpoint gate behind $cell, $count copy and restore ends under 10 ps"
-    if {$count < $best_count} { set best_count $count; set best_cell $cell }
-    remove_buffers $delay
+set dbu [$block getDbUnitsPerMicron]
+foreach gate {u_engine.u_ckpt_gate.u_icg u_engine.g_lane_gate[0].u_gate.u_icg u_engine.g_lane_gate[1].u_gate.u_icg
+              u_engine.g_lane_gate[2].u_gate.u_icg u_basis.u_gate.u_icg} {
+    set gate_pin [get_pins $gate/CLK]
+    set gate_box [[$block findInst $gate] getBBox]
+    set gate_location [list [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}]]
+    set best_cell none
+    set best_count [ends_under_margin $register_ends]
+    set start_count $best_count
+    set start_setup [worst_slack -max]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+        set delay [insert_buffer -buffer_cell $cell -load_pins $gate_pin -location $gate_location \
+            -buffer_name gate_clock_delay -net_name gate_clock_delayed]
+        set count [ends_under_margin $register_ends]
+        if {$count < $best_count && [worst_slack -max] >= $start_setup - 5} { set best_count $count; set best_cell $cell }
+        remove_buffers $delay
+    }
+    if {$best_cell ne "none"} {
+        insert_buffer -buffer_cell $best_cell -load_pins $gate_pin -location $gate_location \
+            -buffer_name gate_clock_delay -net_name gate_clock_delayed
+    }
+    puts "cts: $gate behind $best_cell, register ends under 10 ps from $start_count to $best_count"
 }
-if {$best_cell ne "none"} {
-    insert_buffer -buffer_cell $best_cell -load_pins $gate_pin -location $gate_location \
-        -buffer_name checkpoint_clock_delay -net_name checkpoint_clock_delayed
-}
-puts "cts: checkpoint gate delay cell $best_cell, $best_count copy and restore ends under 10 ps"
 source $flow_dir/scan_reorder.tcl
 
 # BOTH MODES ON THE TREE
