@@ -390,11 +390,73 @@ mostly internal and leakage, while the clock took about the same. The scan input
 did not come back: 184 in run 7 against 1,488 in run 6. The chains stay
 grouped by clock leaf.
 
+Run 8: chain 6 and the other gated subtrees
+--------------------------------------------
+
+The floorplan check in CI failed on the placement of run 7: chain 6 ended
+after 942 flops. Placement repair had put a CKINVDCx20 on the scan output
+of ``u_engine.u_scalar.ma_re[9]``, and the chain tracing in the scan
+reorder and in the check followed BUF, INV and HB cells only. The chain
+still shifted (the scan simulation passed), but the reorder after the tree
+left 1,242 flops of it in placement order. Both now follow the kit's clock
+inverters too (36b73d0). Run 8a is run 7 with that fix.
+
+Run 8a then had the worst hold at FF on the lane-to-scalar transport,
+whose lane gates sit on other tree nets than the scalar unit's gate, and
+222 hold cells there. The step of run 7 is now made for every gate that
+drives such exchanges: the checkpoint gate, the three lane gates and the
+basis generator's gate, each in turn. Its measure is the count of all
+register D and SI ends under the 10 ps margin at FF, and a delay cell is
+only kept if setup at SS loses no more than 5 ps. In run 8b this took the
+ends under the margin before hold repair from 1,597 to 993:
+
+.. code-block:: text
+
+   cts: u_engine.u_ckpt_gate.u_icg behind BUFx6f_ASAP7_75t_L, register ends under 10 ps from 1597 to 1244
+   cts: u_engine.g_lane_gate[0].u_gate.u_icg behind BUFx12f_ASAP7_75t_L, register ends under 10 ps from 1244 to 1190
+   cts: u_engine.g_lane_gate[1].u_gate.u_icg behind BUFx12f_ASAP7_75t_L, register ends under 10 ps from 1190 to 1143
+   cts: u_engine.g_lane_gate[2].u_gate.u_icg behind BUFx8_ASAP7_75t_L, register ends under 10 ps from 1143 to 1084
+   cts: u_basis.u_gate.u_icg behind BUFx8_ASAP7_75t_L, register ends under 10 ps from 1084 to 993
+
+Both were read by ``signoff run --only slack`` and run 8a also by the
+project's checks (all passing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - run 8a
+     - run 8b
+   * - cells
+     - 94,979
+     - 95,035
+     - 94,585
+   * - hold cells
+     - 1,320
+     - 1,223
+     - 911
+   * - on scan inputs / transport / copies
+     - 184 / 222 / 24
+     - 95 / 215 / 4
+     - 111 / 20 / 32
+   * - setup func SS (ps)
+     - +43.5
+     - +49.7
+     - +45.4
+   * - hold func SS / TT / FF (ps)
+     - +16.9 / +10.9 / +5.0
+     - +18.8 / +12.8 / +2.7
+     - +21.9 / +13.6 / +5.0
+
+Run 8b's flow (9f40395) is the one of the final sign-off. Its worst hold
+at FF is a lane memory's data input, no longer a register exchange.
+
 Open
 ----
 
-- The lane gates and the scalar unit's gate still sit on different tree
-  nets, and the lane-to-scalar transport registers take 222 hold cells and
-  the worst hold slack at FF (+5.0 ps in run 7).
+- The gate delay cells are chosen on placement parasitics at the tree
+  stage. Routing moves the hold slack by a few ps, and the margin at FF is
+  about 5 ps at sign-off, with the 8 ps hold uncertainty on top.
 - The clock trees are built on the functional mode only. Shift mode is
   timed and repaired on the same trees.
