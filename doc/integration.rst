@@ -506,8 +506,7 @@ Hand-off views
 ``make handoff`` writes the views into ``build/backend/handoff/`` from the
 routed layout, and ``make signoff`` ends with it. Only the bump map is
 committed (``views/pimc_bumps.csv``), and sign-off fails when the map
-from the current outline differs from it. For the final run the set is
-extended to the files below.
+from the current outline differs from it.
 
 .. list-table::
    :header-rows: 1
@@ -520,22 +519,24 @@ extended to the files below.
      - the routed layout with outline, pins, bump pins and the M7 track grid that leaves out the reserved tracks
    * - ``pimc.lef``
      - the abstract with signal pins, six M9 bump pins per rail and every used layer blocked over the block, M7 opened along the reserved tracks
-   * - ``pimc_func_ss.lib``, ``pimc_func_tt.lib``, ``pimc_func_ff.lib``
-     - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
-   * - ``pimc_shift_ss.lib``, ``pimc_shift_ff.lib``
-     - timing models of mode ``shift`` at SS and FF
+   * - ``pimc_func_slow.lib``, ``pimc_func_typical.lib``, ``pimc_func_fast.lib``
+     - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), cell ``pimc``
+   * - ``pimc_shift_slow.lib``, ``pimc_shift_fast.lib``
+     - timing models of mode ``shift`` at SS and FF. A TT shift model was 8.7 ps optimistic on the earliest clock-to-output of ``scan_out[7]`` against the routed block and is not handed off
    * - ``pimc.v``
      - the final netlist with stitched chains and the memories as instances
    * - ``pimc.spef``
      - parasitics of the routed block, one extraction for all corners
    * - ``pimc_func.sdc``, ``pimc_shift.sdc``
      - the block's constraints of each mode
+   * - ``pimc_views_func.sdc``, ``pimc_views_shift.sdc``
+     - the same without the input driving cell, from which the models were written
    * - ``pimc_bumps.csv``
      - bump name, net, centre, size and layer
-   * - ``pimc_ir.txt``
-     - worst and mean static drop per rail at the workload power and at 1.25 times, against 3%
+   * - ``pimc_ir.txt``, ``pimc_ir.png``
+     - worst and mean static drop per rail, where the worst lies, at the workload power and at 1.25 times against 3%, and the drop map
    * - ``pimc_mbist.txt``
-     - pass flag of each macro, cycles from start to done, and the ``BIST_FAIL`` bit of the injected-fault run
+     - pass flag of each macro from four start states, the cycles from the start write to the status read that saw BIST done, the ``BIST_FAIL`` bits of the injected-fault runs, and the netlist and commit they ran on
 
 Each timing model is written in a session that holds only its own
 corner, so the FF model carries fast clock-to-output delays. The
@@ -544,25 +545,31 @@ chip level drives the ports with its own cells and would otherwise count
 a driver twice. Path exceptions written with ``-to`` are not carried into
 the models, and at the ports of mode ``func`` this touches only
 ``scan_out``. The models carry no power data, so chip power comes from
-the previous section.
+the previous section. The chip level must time the models with propagated
+clocks, because with ideal clocks the timer takes the model's tree latency
+off and moves every input requirement by about 300 ps at SS. The models'
+delay arcs carry no derate, so the chip level applies the block's 5% OCV
+(0.95 early, 1.05 late) to them, as it does to its own cells.
 
-``make handoff`` checks the set before it ends:
+``make handoff`` checks the set before it ends, and each check was seen
+to reject a doctored copy of its input (``make handoff-bad``,
+*Project checks*, section Hand-off views):
 
-- the abstract against the DEF (outline, pins) and the bump map
-- each Liberty model in a harness against the routed block's own timing
-  at its corner and mode
+- the abstract against the DEF (size equal to the die, every pin with the
+  same direction, layers, edge and shapes), the bump map (every M9 shape in
+  a bump square of its own net) and the reserved M7 tracks
+- each Liberty model as one cell between flops in OpenSTA against the
+  routed block's own timing of the same ports at its corner and mode, at
+  most 6 ps optimistic and 20 ps pessimistic
 - the netlist against the one that was proved equal to the RTL, and the
-  SPEF against every net of that netlist
+  SPEF against every net of that netlist on two or more pins
+- the IR report against 3% of the supply per rail at 1.25 times the
+  power, and the BIST result against the expected pass flags and
+  ``BIST_FAIL`` bits
 
 Both SDC files take the mean clock arrival from a procedure that the
 sign-off installs (``sdc.tcl``), so they can be read only where it is
 installed.
-
-Signoff-4 wrote the GDS, the abstract, the three ``func`` models (then
-named ``pimc_slow.lib``, ``pimc_typical.lib`` and ``pimc_fast.lib``), the
-netlist, the SPEF, both SDC files and the bump map. The DEF, the
-``shift`` models, the IR and BIST files and the three checks above are
-new for the final run and have not run yet.
 
 Estimates and open items
 ------------------------
