@@ -582,11 +582,17 @@ Estimates and open items
   activity came from a run without cell delays, so glitch power is left
   out. Both are estimates.
 - One RC extraction serves the SS and FF corners.
-- The session that wrote signoff-4's SS model timed an internal
-  ``clk_core`` path (into ``u_engine.u_scalar.as_re[56]``) at -9.6 ps,
-  where sign-off found +33.6 ps as the worst setup slack at SS. The
-  difference is not explained yet. The model check of ``make handoff``
-  will compare each model with the block's own timing.
+- Each model has a ``.checks.txt`` beside it, the worst internal paths
+  of the session that wrote it. At SS it shows a setup miss of about 14 ps
+  on a full-adder chain of the scalar unit (``u_engine.u_scalar.as_im[56]``
+  on the layout of run 8b), where sign-off and the router's own timing with
+  both modes loaded give +35 to +45 ps on the same path. The launch and
+  capture clocks are the same in both sessions, and the difference lies in
+  the delays of the full adders, which the router's timer gives 5 to 10 ps
+  longer each in a session without modes. We have not traced it further.
+  The models' port timing agrees with OpenSTA's timing of the routed block
+  within the model check's limits, so the models themselves are not
+  affected.
 - Capture mode is not constrained and no scan pattern set exists
   (section Modes and scan).
 - Sign-off's DRC checks a sample of the die's 10 um windows. On
