@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-# Proves, for each mutant number given, whether the mutated design differs
-# from the original at any output, from a start of zeros, with Yosys and ABC.
-# Usage: scripts/prove_mutant.py --run MUTANTS_DIR --out DIR [--budget S] [--jobs N] NUMBER...
-# Exit 0 only when every mutant is proved equivalent.
 import argparse
 import concurrent.futures
 import csv
@@ -82,7 +78,7 @@ rename pimc {name}
 """
 
 
-def run_logged(command, log, cwd, limit_s):
+def run_logged(command, log, cwd):
     start = time.monotonic()
     with open(log, "w") as f:
         proc = subprocess.Popen(command, cwd=cwd, stdout=f, stderr=subprocess.STDOUT,
@@ -102,7 +98,7 @@ def build_reference(out_dir, width):
     with open(os.path.join(out_dir, "gold.ys"), "w") as f:
         f.write(script)
     code, _, _ = run_logged(["yosys", "-q", "-l", "gold.log", "gold.ys"],
-                            os.path.join(out_dir, "gold.out"), out_dir, None)
+                            os.path.join(out_dir, "gold.out"), out_dir)
     if code != 0 or not os.path.exists(os.path.join(out_dir, "gold.il")):
         sys.exit(f"prove_mutant: the reference model failed, see {out_dir}/gold.log")
 
@@ -133,7 +129,7 @@ write_aiger -zinit {work}/miter.aig
         f.write(script)
     code, model_s, model_cpu = run_logged(["yosys", "-q", "-l", os.path.join(work, "miter.log"),
                                            os.path.join(work, "miter.ys")],
-                                          os.path.join(work, "miter.out"), out_dir, None)
+                                          os.path.join(work, "miter.out"), out_dir)
     if code != 0 or not os.path.exists(os.path.join(work, "miter.aig")):
         return number, "error", f"miter not built (exit {code})", model_s, model_cpu
 
@@ -143,19 +139,19 @@ write_aiger -zinit {work}/miter.aig
            f"dprove -v -T {left}")
     code, proof_s, proof_cpu = run_logged(["timeout", "--signal=KILL", str(left + 30),
                                            "yosys-abc", "-c", abc],
-                                          os.path.join(work, "proof.log"), work, None)
+                                          os.path.join(work, "proof.log"), work)
     seconds, cpu = model_s + proof_s, model_cpu + proof_cpu
     log = open(os.path.join(work, "proof.log")).read()
     if code == 137 or code == -9:
         return number, "undecided", f"budget of {budget_s} s reached", seconds, cpu
     if code != 0:
         return number, "error", f"ABC exit {code}", seconds, cpu
-    frame = re.search(r"(?:asserted|failed) in frame (\d+)|[Ff]rame (\d+)", log)
-    if re.search(r"Networks are equivalent|Property proved|UNSAT", log) and "NOT EQUIVALENT" not in log:
-        return number, "equivalent", "no output differs in any reachable state", seconds, cpu
-    if re.search(r"NOT EQUIVALENT|Property failed|was asserted|SAT\b.*counter", log):
-        step = next((g for g in frame.groups() if g), "?") if frame else "?"
+    if re.search(r"was asserted in frame|networks are not equivalent", log, re.I):
+        frame = re.search(r"asserted in frame (\d+)", log)
+        step = frame.group(1) if frame else "?"
         return number, "differs", f"an output differs at step {step}", seconds, cpu
+    if re.search(r"Networks are equivalent|Property proved", log):
+        return number, "equivalent", "no output differs in any reachable state", seconds, cpu
     if re.search(r"UNDECIDED|undecided|Timeout|[Tt]ime ?out", log):
         return number, "undecided", f"no verdict within {budget_s} s", seconds, cpu
     return number, "error", "no result line in the ABC log", seconds, cpu
@@ -200,6 +196,7 @@ def main():
         writer = csv.writer(f)
         writer.writerow(["number", "verdict", "detail", "wall_s", "cpu_s", "bench"])
         writer.writerows(results)
+    # undecided and error fail as a difference does
     failed = [r[0] for r in results if r[1] != "equivalent"]
     if failed:
         print(f"PROVE_MUTANT FAIL: not proved equivalent: {' '.join(map(str, failed))}")
