@@ -496,6 +496,73 @@ The bar for all modules is still missed by one mutant (25 of 30, 83% against
 85%), and ``signoff run --only mutants`` fails on it. Control logic passes
 with 19 of 20.
 
+Own output proof
+~~~~~~~~~~~~~~~~
+
+Because the sign-off output proof cannot give a verdict within its fixed
+limit, we wrote our own. ``scripts/prove_mutant.py`` (``make -f
+tests/mutant_proofs.mk mutant-proofs``) takes the mutated design that a
+sign-off mutants run writes, builds one copy with no mutant and one with the
+mutant on, and joins them in a sequential miter with Yosys. Every input,
+clock and reset is free and shared by both copies. Each clock edge is an
+event of the model (Yosys ``clk2fflogic``), so the clocks may run in any
+order and the clock gates are kept as latches. The macros are cut out: their
+outputs become shared inputs and their inputs are compared as outputs, so a
+change at a macro pin counts as a difference. Every register starts at zero.
+ABC then runs signal correspondence and ``dprove`` (BMC, induction,
+interpolation and PDR). A mutant ends as equivalent, as differs with the
+step of the first difference, or as undecided when its budget of 900 s of
+wall time runs out. Only equivalent passes.
+
+We ran the script at commit d74205c on 2026-12-24, on the mutated design of
+the ``patience`` = 20 run, with four mutants at a time. The miter has 572
+inputs, 59,471 registers and 775,000 AND nodes, and signal correspondence
+removes only about 3,100 registers, so the two copies are hardly merged and
+induction has little to work on. No survivor was decided. BMC found no
+difference in the first 15 to 18 steps (a step is one clock event, not a
+clock cycle) before its conflict or frame limit. The wall time includes
+about two minutes of miter building.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 54
+
+   * - mutant
+     - verdict
+     - wall time
+     - note
+   * - 17
+     - undecided
+     - 929 s
+     - no difference in 15 steps of BMC
+   * - 19
+     - undecided
+     - 929 s
+     - no difference in 17 steps of BMC
+   * - 30
+     - undecided
+     - 930 s
+     - no difference in 17 steps of BMC
+   * - 31
+     - undecided
+     - 930 s
+     - no difference in 17 steps of BMC
+   * - 33
+     - undecided
+     - 929 s
+     - no difference in 17 steps of BMC
+   * - 99 (control)
+     - undecided
+     - 929 s
+     - no difference in 18 steps of BMC
+
+Mutant 5, which the bench catches, is the check's bad input. ``make -f
+tests/mutant_proofs.mk mutant-proofs-bad`` ran it through the same proof,
+which reported a difference at step 1 and failed as it must (336 s at
+d74205c, and 318 s again at 4f07bea, which changed only how the log is read).
+The proof of every survivor is therefore still open, and an undecided
+mutant counts as a survivor here as it does in the sign-off.
+
 Lost inject
 ^^^^^^^^^^^
 
