@@ -25,3 +25,4 @@ signoff-4,9b2c1ab (flow 435e209),ECO on the routed database; whole sign-off OPEN
 backend-7,9b2c1ab (flow b9bcde6),routed and streamed; checkpoint gate on the scalar gate net behind a chosen delay cell; 1.4:1 die; sign-off slack/power/ir/drc passing,43.5,0,5.0,0,0,27932,94979,backend.rst
 backend-8a,9b2c1ab (flow 36b73d0),routed and streamed; chain tracing through clock inverters; sign-off slack passing,49.7,0,2.7,0,0,27932,95035,backend.rst
 backend-8b,9b2c1ab (flow 9f40395),routed and streamed; checkpoint lane and basis gates each behind a chosen delay cell; sign-off slack passing,45.4,0,5.0,0,0,27932,94585,backend.rst
+signoff-5,9b2c1ab (flow 9f40395),make signoff from an empty build; whole sign-off OPEN (mutants); all own and hand-off checks pass,45.4,0,5.0,0,0,27932,94585,signoff.rst

@@ -1,14 +1,16 @@
 Whole sign-off of the routed block
 ==================================
 
-The deciding run is signoff-4: ``make signoff SIGNOFF_FLAGS=--record`` in
-a checkout with an empty build folder, on commit 435e209 (RTL frozen at
-9b2c1ab, ``LANES`` = 3). It built the layout from synthesis through the
-ECO stage to GDS, ran ``signoff run signoff/pimc.toml`` with ``-j 4``, the
-project's own checks and the hand-off views, and took 64 minutes. The
-verdict is ``SIGNOFF OPEN``: 28 checks pass, and the mutant check fails on
-its pending row. ``runs/signoff.csv`` holds its 18 figures and
-``runs/signoff_excerpt.txt`` the printed lines.
+The deciding run is signoff-5: ``make signoff SIGNOFF_FLAGS=--record`` in
+the main checkout with an empty build folder, on the flow of commit 9f40395
+(RTL frozen at 9b2c1ab, ``LANES`` = 3, the layout of run 8b in
+``backend.rst``). It built the layout from synthesis through the ECO stage
+to GDS, ran ``signoff run signoff/pimc.toml`` with ``-j 4``, the project's
+own checks and the hand-off views with their checks, and took 102 minutes.
+The verdict is ``SIGNOFF OPEN``: 29 checks pass, and the mutant check fails
+on its pending row. ``runs/signoff.csv`` holds its 18 figures and
+``runs/signoff_excerpt.txt`` the printed lines. The records of signoff-4
+follow for comparison.
 
 Runs
 ----
@@ -32,6 +34,9 @@ Runs
    * - signoff-4
      - the same with the ECO stage (435e209)
      - OPEN, 28 checks pass, mutants open; every project check passes
+   * - signoff-5
+     - RTL 9b2c1ab, flow 9f40395: 1.4:1 die, gated subtrees balanced by delay cells, hold repair only under the margin, twelve planted faults
+     - OPEN, 29 checks pass, mutants open (25 of 30, 19 of 20 in control logic); every project check and every hand-off check passes
 
 Signoff-3 and signoff-4 differ only by the ECO stage
 (``flow/eco.tcl``). It extracts the routed database, sizes up by one step
@@ -40,6 +45,66 @@ routes again the nets of the cells that changed or moved. Here it sized up
 three trunk buffers (BUFx12f to BUFx16f) and routed 26 nets again, and
 the router found no violation. The worst tree pin at SS went from 61.6 ps
 to 53.9 ps, and sign-off's figures moved by under 1 ps of slack.
+
+Results of signoff-5
+--------------------
+
+Every check but mutants passes in both modes at every corner, and faults
+passes with all twelve planted bugs caught (246 s). Coverage is 99.6% of
+lines and 98.4% of branches. DRC found no judged marker in its 63 windows,
+and 40,009 markers in the rules that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +45.4
+     - +21.9
+   * - func
+     - TT
+     - +235.6
+     - +13.6
+   * - func
+     - FF
+     - +293.6
+     - +5.0
+   * - shift
+     - SS
+     - +5,095.2
+     - +21.9
+   * - shift
+     - TT
+     - +5,207.5
+     - +13.6
+   * - shift
+     - FF
+     - +5,269.4
+     - +5.0
+
+TNS is 0 everywhere. The worst setup path at SS runs through the scalar
+unit's adder into ``u_engine.u_scalar.as_im[56]``, and the worst hold at FF
+is the data input of lane 1's live memory. Power at the workload is 46.6 mW
+at TT (internal 23.6, switching 13.0, leakage 1.2, of which clock 7.2 and
+memories 9.9). The static drop is 1.55% (10.9 mV) on VDD and 0.78% (5.5
+mV) on VSS against 2.4%, and 1.94% and 0.98% at 1.25 times the power
+against 3%. The layout has 89,344 synthesised and 94,585 placed cells at
+60.9% utilisation and 10.1% SLVT, 622 mm of signal wire and 1,090,945
+vias.
+
+The project's checks on the same layout all pass: equivalence of the
+routed netlist, four-state reset, scan shift through 8 chains of 15,358
+flops, utilisation, SLVT share, size, clock-tree slew (53.4 ps worst, at
+SS) and the M7 reservation. The hand-off checks pass too: the abstract
+(202.122 x 144.373 um, 178 signal pins, 12 bumps, 1,053 reserved tracks
+open), five timing models against the routed block, the netlist and SPEF,
+the IR report and the BIST result (every macro passes from four start
+states, done seen within 5,350 core cycles, and the injected faults raise
+``BIST_FAIL`` 002 and 0a8).
 
 Results of signoff-4
 --------------------
