@@ -150,7 +150,7 @@ the run records.
      - answer
    * - R-1
      - About 1,300 hold cells padded the copies into the checkpoint flops, because the checkpoint gate's subtree and the scalar unit's were built apart and the tree builder left the copies' clock a few ps late.
-     - The tree stage hangs the checkpoint gate on the scalar unit's gate net and picks the delay cell in front of it that leaves no copy or restore end under the hold margin, and hold repair pads only ends under the margin. The copies now take 24 hold cells and the block 1,320 in all (run record *Clock trees and routing of the whole block*, run 7).
+     - The tree stage hangs the checkpoint gate on the scalar unit's gate net, and gives the checkpoint, lane and basis gates each the delay cell in front of it that leaves the fewest register ends under the hold margin. Hold repair pads only ends under the margin. The copies now take 32 hold cells and the block 911 in all (run record *Clock trees and routing of the whole block*, runs 7 and 8, and signoff-5).
    * - R-2
      - The die was 1.389:1 while the core was 1.4007:1, and the chip level sees the die.
      - The die itself is 1.4:1 (202.122 x 144.373 um) around the unchanged core, with a bottom margin of six rows and the top margin set by the ratio (*Specification of the PIM canceller*, section Derived sizes and margins). The bump sites do not move. The floorplan check holds both ratios.
@@ -159,4 +159,4 @@ the run records.
      - The planned size is the measured one, about 95,000 routed cells at ``LANES`` = 3 with eight macros, and is stated once (*Specification of the PIM canceller*, section Size). The ceiling of 100,000 is unchanged, and the size check compares with the plan.
    * - R-4
      - The size and utilisation checks passed by 2% and 0.3% of their bars, within the spread between two near-equal netlists.
-     - Run 7 passes the size check by 5,021 cells (5.0%) and the utilisation check by 1.0 point (61.0% against 62%). The spread seen between two near-equal netlists is about 2,000 cells (run 6), so both now hold against it.
+     - Signoff-5's layout passes the size check by 5,415 cells (5.4%) and the utilisation check by 1.1 points (60.9% against 62%). The spread seen between two near-equal netlists is about 2,000 cells (run 6), so both now hold against it.
