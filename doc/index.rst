@@ -20,3 +20,4 @@ verification plan lists the bench runs.
    verification
    design_review
    integration
+   release
