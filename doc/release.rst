@@ -7,7 +7,8 @@ Release 1.0
 Release 1.0 is the full-size ``pimc`` block at ``LANES`` = 3 with eight
 SRAM macros, RTL frozen at 9b2c1ab, routed in ASAP7 and handed off as one
 layout. It is **not signed off**. The whole sign-off ends ``SIGNOFF OPEN``
-on the mutant bar alone, and the release run RELEASE_RESULT
+on the mutant bar alone. The verdict of the release run stands in the run
+record *Whole sign-off of the routed block*, section Release run.
 
 Contents
 ~~~~~~~~

@@ -235,3 +235,10 @@ Open
 - The mutant bar (pending row ``pimc:mutants:all``).
 - DRC is sampled, and at least 126 of the 315 windows of the final layout
   have not been checked.
+
+Release run
+-----------
+
+``signoff run signoff/pimc.toml --release --out build/signoff-release -j 4``
+was started on the layout of signoff-5 at commit 28fbb80. Its verdict is
+added here when it ends.
