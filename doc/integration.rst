@@ -9,20 +9,21 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-The final layout takes a new outline (section Outline). Every other figure
-in these notes comes from the whole sign-off run signoff-4 (``make
-signoff`` on commit 435e209, RTL 9b2c1ab, run record *Whole sign-off of the
-routed block*) unless the text names another source, and will be replaced
-by the figures of the final run. Signoff-4 ended open on the mutant bar,
-so the block is not signed off.
+The outline, power, IR drop and hand-off views in these notes come from
+the whole sign-off run signoff-5 of release 1.0 (``make signoff`` on the
+flow of 9f40395, RTL 9b2c1ab, run record *Whole sign-off of the routed
+block*). Pin positions, clock arrivals and chain lengths are those of the
+earlier run signoff-4 on the same RTL, as the text says where they are
+given. Both runs ended open on the mutant bar, so the block is not signed
+off.
 
 Outline
 -------
 
-The die of the final layout is exactly 1.4:1. The core and its x origin
-are those of signoff-4, so the bump sites, the south pins and the reserved
-M7 tracks stay where they were. Signoff-4 itself was routed on a die of
-202.122 x 145.530 um with the core centred.
+The die of signoff-5 is exactly 1.4:1. The core and its x origin are
+those of signoff-4, so the bump sites and the reserved M7 tracks stay
+where they were. Signoff-4 itself was routed on a die of 202.122 x
+145.530 um with the core centred.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +62,10 @@ Placement rules for the chip level:
 Pins
 ----
 
-The positions below are those of signoff-4's abstract. The south pins
-keep them in the final outline, while the west and east pins move with the
-core's y origin and are given by the final abstract.
+The positions below are those of signoff-4's abstract. In signoff-5 the
+west pins lie 0.576 um lower and the east pins 0.480 um lower, with the
+core's y origin, and eight south pins 0.192 um further east. The hand-off
+abstract gives the exact positions.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +250,8 @@ its buffer tree is inside the block.
 
 Every ASAP7 scan flop has only a QN output, so a chain of odd length
 inverts. The lengths of signoff-4 (``make signoff-checks``, scan-shift
-simulation of the routed netlist) are below. The final run stitches again
-and reports its own lengths in the flow's chain report.
+simulation of the routed netlist) are below. Signoff-5's scan simulation
+found the same eight chains, 15,358 flops and a longest chain of 2,185.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +428,12 @@ samples pass with a zero estimate. The memory contents are undefined
 afterwards and the next enable starts the filter cold. A core reset stops
 BIST and clears its result.
 
-Signoff-4 ran the ``bist`` bench cases on the routed netlist (gatesim,
-four runs each from three random start states and all ones). The faults
-were injected in the memory models, because the macros have no netlist.
+Signoff-5 ran the ``bist`` bench cases on the routed netlist (gatesim,
+four runs each from three random start states and all ones), with the
+results below in every run. The faults were injected in the memory
+models, because the macros have no netlist. The bench saw BIST done 5,350
+core cycles after the write that started it, at its 19th status read, so
+BIST takes at most that long (``pimc_mbist.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +454,7 @@ were injected in the memory models, because the macros have no netlist.
 Power and IR drop
 -----------------
 
-Signoff-4 computed power at TT on the routed layout with the activity of
+Signoff-5 computed power at TT on the routed layout with the activity of
 the ``workload`` run (seed 1, 186.1 us, ``clk_core`` at 1.086 ns). The
 memories count only their fixed figures from the specification.
 
@@ -459,18 +464,18 @@ memories count only their fixed figures from the specification.
    * - group
      - power (mW)
    * - sequential
-     - 17.3
+     - 17.4
    * - combinational
-     - 12.0
+     - 12.1
    * - clock tree
-     - 7.1
+     - 7.2
    * - memories
      - 9.9
    * - total, one copy
-     - 46.4 (of which leakage 1.2)
+     - 46.6 (of which leakage 1.2)
 
-One copy then draws about 66 mA per rail at 0.7 V, and eight copies about
-371 mW. The requirement is 3% static drop per rail at 1.25 times this
+One copy then draws about 67 mA per rail at 0.7 V, and eight copies about
+373 mW. The requirement is 3% static drop per rail at 1.25 times this
 power, measured from the block's own bumps, which is 2.4% at the workload
 power because static drop is linear in current. The drop in the package
 and the chip up to the bumps comes on top and is the chip level's share.
@@ -479,24 +484,27 @@ and the chip up to the bumps comes on top and is the chip level's share.
    :header-rows: 1
 
    * - rail
-     - worst static drop in signoff-4, at 46.4 mW
+     - worst static drop in signoff-5, at 46.6 mW
+     - mean drop
      - worst point (um)
      - at 1.25 times, scaled
      - limit at 1.25 times
    * - VDD
-     - 1.51% (10.6 mV)
-     - (192.3, 108.8)
-     - 1.89%
+     - 1.55% (10.9 mV)
+     - 0.55% (3.8 mV)
+     - (188.6, 118.5)
+     - 1.94%
      - 3%
    * - VSS
-     - 0.80% (5.58 mV)
-     - (113.6, 140.9)
-     - 1.00%
+     - 0.78% (5.5 mV)
+     - 0.29% (2.0 mV)
+     - (49.0, 117.7)
+     - 0.98%
      - 3%
 
 The sign-off IR run fed each rail over its 78 M9 pin shapes with ideal
-supplies. The 1.25 times column is the signoff-4 drop scaled, not a
-separate run, and no mean drop was recorded. Clock gating stops the
+supplies. The 1.25 times column is the signoff-5 drop scaled, not a
+separate run, because static drop is linear in current (``pimc_ir.txt``). Clock gating stops the
 lanes, scalar unit, basis generator, BIST and macro clocks when they are
 idle.
 
@@ -598,9 +606,6 @@ Estimates and open items
 - Sign-off's DRC checks a sample of the die's 10 um windows. On
   signoff-4's layout at most 189 of the 315 windows were checked, over
   three seeds.
-- The final outline changes the die height and the core's y origin, so
-  placement, routing, the views and every figure above are redone in the
-  final run.
 
 Known limits
 ------------
