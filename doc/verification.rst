@@ -223,11 +223,12 @@ that the memory models name in their fault message. The twelve runs take
 lists passed in the same way on commits 9289204 and 9f3b389, and at
 ``LANES`` = 4 on the RTL of 4a31558.
 
-The whole sign-off run signoff-4 (commit 435e209, RTL frozen at 9b2c1ab,
+The whole sign-off run signoff-5 (flow of 9f40395, RTL frozen at 9b2c1ab,
 ``runs/signoff.rst``) ran the twelve runs on the RTL, passed them on the
 synthesised and the final netlist from three random starts and from all
-ones, reached 99.6% of lines and 98.4% of branches, and caught 25 of 30
-mutants over all modules and 18 of 20 in control logic.
+ones, reached 99.6% of lines and 98.4% of branches, caught 25 of 30
+mutants over all modules and 19 of 20 in control logic, and caught all
+twelve planted faults.
 
 .. list-table::
    :header-rows: 1
