@@ -683,9 +683,18 @@ signoff/pimc.toml --only ir,gatesim -j 4`` into ``build/backend/signoff``
 
 The IR run of this partial sign-off has no power check, so the report
 takes the power from the IR log (46.40 mW). The memories count only their
-fixed figures, so the drop is an estimate. The bench prints ``STATUS``
-and ``BIST_FAIL`` after BIST has ended but not the cycles from start to
-done, so the MBIST result does not give them.
+fixed figures, so the drop is an estimate. The bench printed only
+``STATUS`` and ``BIST_FAIL`` at the time. It now also prints the core
+cycles from the write that starts BIST to the status read that saw it
+done, and the MBIST result gives them.
+
+On the layout of signoff-5, ``make handoff`` as part of ``make signoff``
+passed every check: the abstract (202.122 x 144.373 um, 178 signal pins,
+12 bumps, 1,053 reserved tracks open), the five timing models, the
+netlist and SPEF, the IR report (VDD 1.55% and VSS 0.78% at 46.64 mW,
+1.94% and 0.98% at 1.25 times) and the MBIST result (done within 5,350
+core cycles from every start state). ``make handoff-bad`` was run again on
+that layout afterwards and rejected all eight doctored inputs.
 
 ``make handoff-bad`` rejected every doctored input:
 
