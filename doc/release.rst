@@ -7,8 +7,11 @@ Release 1.0
 Release 1.0 is the full-size ``pimc`` block at ``LANES`` = 3 with eight
 SRAM macros, RTL frozen at 9b2c1ab, routed in ASAP7 and handed off as one
 layout. It is **not signed off**. The whole sign-off ends ``SIGNOFF OPEN``
-on the mutant bar alone. The verdict of the release run stands in the run
-record *Whole sign-off of the routed block*, section Release run.
+on the mutant bar alone, and ``signoff run --release`` on the same layout
+ends ``SIGNOFF FAIL`` with 30 checks passed and the mutant check failed
+alone (run record *Whole sign-off of the routed block*, section Release
+run). ``bash .ci/run`` passes on the release commit in a fresh clone with
+an empty ``HOME``.
 
 Contents
 ~~~~~~~~

@@ -26,3 +26,4 @@ backend-7,9b2c1ab (flow b9bcde6),routed and streamed; checkpoint gate on the sca
 backend-8a,9b2c1ab (flow 36b73d0),routed and streamed; chain tracing through clock inverters; sign-off slack passing,49.7,0,2.7,0,0,27932,95035,backend.rst
 backend-8b,9b2c1ab (flow 9f40395),routed and streamed; checkpoint lane and basis gates each behind a chosen delay cell; sign-off slack passing,45.4,0,5.0,0,0,27932,94585,backend.rst
 signoff-5,9b2c1ab (flow 9f40395),make signoff from an empty build; whole sign-off OPEN (mutants); all own and hand-off checks pass,45.4,0,5.0,0,0,27932,94585,signoff.rst
+release-1.0,9b2c1ab (layout of signoff-5; commit 28fbb80),signoff run --release: FAIL on mutants alone; 30 checks pass,45.4,0,5.0,0,0,27932,94585,signoff.rst

@@ -240,5 +240,17 @@ Release run
 -----------
 
 ``signoff run signoff/pimc.toml --release --out build/signoff-release -j 4``
-was started on the layout of signoff-5 at commit 28fbb80. Its verdict is
-added here when it ends.
+ran on the layout of signoff-5 at commit 28fbb80 in 64 minutes. It ended
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3650 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 192 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+
+At a release nothing may be open, so the mutant miss on its pending row
+fails the run. It is the only failing check, at the same 25 of 30, and
+every other check passed, the record among them (the figures within 2% of
+signoff-5's). The release goes on from this layout, not signed off.
