@@ -36,7 +36,7 @@ PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture check check-floorplan check-m7 \
+.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture check check-floorplan check-m7 \
         early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -102,6 +102,14 @@ $(STAMPS)/picture.$(PICTURE_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(OUT)/place.def PIMC_IMAGE=$(abspath runs/pimc_place.png) \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	touch $@
+
+# UNIT PICTURE
+# The placement with every cell coloured by its unit. UNITS_DEF and UNITS_TITLE draw another placed DEF,
+# named in the picture by the run that made it, without building this one.
+UNITS_DEF := $(OUT)/place.def
+UNITS_TITLE := placement in $(OUT)
+units-picture: $(if $(filter $(OUT)/place.def,$(UNITS_DEF)),$(STAMPS)/place.$(PLACE_HASH))
+	python3 flow/units_picture.py $(UNITS_DEF) runs/pimc_units.png "$(UNITS_TITLE)" $(LEFS)
 
 # CHECKS
 check: check-floorplan check-m7
