@@ -38,8 +38,8 @@ ENGINE_TOP, BLOCK_TOP, REPAIR, PHYSICAL = 9, 10, 11, 12
 PHYSICAL_MASTERS = ("TAPCELL", "FILLER", "DECAP")
 
 MACRO_LABELS = [
-    (r"g_lane\[(\d)\]\.u_lane\.u_live\.", "lane {} live"),
-    (r"g_lane\[(\d)\]\.u_lane\.u_ckpt\.", "lane {} ckpt"),
+    (r"g_lane\[(\d)\]\.u_lane\.u_live\.", "l{} live"),
+    (r"g_lane\[(\d)\]\.u_lane\.u_ckpt\.", "l{} ckpt"),
     (r"u_line(\d)\.", "line {} sram"),
 ]
 
@@ -201,7 +201,7 @@ def main():
         die_image[top + 3:bottom - 3, left + 3:right - 3] = colour * 0.8 + 255 * 0.2
         label = next((text.format(match.group(1)) for pattern, text in MACRO_LABELS
                       for match in [re.search(pattern, name)] if match), name)
-        put_text(die_image, label, (left + right) // 2, (top + bottom) // 2, 18, (0, 0, 0), vertical=True,
+        put_text(die_image, label, (left + right) // 2, (top + bottom) // 2, 20, (0, 0, 0), vertical=True,
                  centre=True)
 
     # PAGE

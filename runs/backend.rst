@@ -452,6 +452,18 @@ project's checks (all passing).
 Run 8b's flow (9f40395) is the one of the final sign-off. Its worst hold
 at FF is a lane memory's data input, no longer a register exchange.
 
+Placement by unit
+-----------------
+
+``runs/pimc_units.png`` is release 1.0's placement (the placed DEF of run
+signoff-5) with every cell coloured by its RTL unit, the eight macros
+labelled and the cell count of each unit in the legend. It was drawn by
+``make units-picture`` (``flow/units_picture.py``) with ``UNITS_DEF`` set
+to that DEF. The 2,806 cells shown as clock tree and repair are the
+placement's repair buffers, because the tree and hold cells are added
+later. Lane 1 is placed in two parts: 5,321 of its 12,268 cells lie west
+of x = 60 um beside lane 0, and the rest lie under its own memories.
+
 Open
 ----
 
