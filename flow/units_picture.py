@@ -32,9 +32,9 @@ UNITS = [
     ("engine top level", (255, 187, 120), ["u_engine."]),
     ("block top level", (152, 223, 138), []),
     ("clock tree and repair", (70, 70, 70), []),
-    ("taps and end caps", (205, 205, 205), []),
+    ("taps, end caps, fill", (205, 205, 205), []),
 ]
-ENGINE_TOP, BLOCK_TOP, REPAIR, PHYSICAL = 9, 10, 11, 12
+BLOCK_TOP, REPAIR, PHYSICAL = 10, 11, 12
 PHYSICAL_MASTERS = ("TAPCELL", "FILLER", "DECAP")
 
 MACRO_LABELS = [
@@ -130,7 +130,6 @@ def put_text(image, string, x, y, height, colour, vertical=False, centre=False):
     patch = image[y:y + rows, x:x + columns]
     alpha = mask[:patch.shape[0], :patch.shape[1], None]
     patch[:] = patch * (1 - alpha) + numpy.array(colour) * alpha
-    return columns
 
 
 def write_png(path, image):
