@@ -273,9 +273,11 @@ module pimc_lane #(
   end
 
   logic signed [31:0] a2_re;
-  logic signed [31:0] a2_im;
+  logic signed [32:0] a2_sum;          // a_re + a_im
+  logic signed [32:0] a2_diff;         // a_im - a_re
   logic signed [17:0] b2_re;
   logic signed [17:0] b2_im;
+  logic signed [18:0] b2_sum;          // b_re + b_im
   logic [63:0]        c2;
   logic [3:0]         op2;
   logic [1:0]         stage2;
@@ -291,9 +293,11 @@ module pimc_lane #(
   always_ff @(posedge clk) begin
     if (rst) begin
       a2_re      <= '0;
-      a2_im      <= '0;
+      a2_sum     <= '0;
+      a2_diff    <= '0;
       b2_re      <= '0;
       b2_im      <= '0;
+      b2_sum     <= '0;
       c2         <= '0;
       op2        <= '0;
       stage2     <= '0;
@@ -307,9 +311,11 @@ module pimc_lane #(
       live_bank2 <= 1'b0;
     end else begin
       a2_re      <= operand_a[31:0];
-      a2_im      <= operand_a[63:32];
+      a2_sum     <= 33'(signed'(operand_a[31:0])) + 33'(signed'(operand_a[63:32]));
+      a2_diff    <= 33'(signed'(operand_a[63:32])) - 33'(signed'(operand_a[31:0]));
       b2_re      <= operand_b_re;
       b2_im      <= operand_b_im;
+      b2_sum     <= 19'(operand_b_re) + 19'(operand_b_im);
       c2         <= operand_c;
       op2        <= op1;
       stage2     <= stage1;
@@ -325,12 +331,13 @@ module pimc_lane #(
   end
 
   // STAGE 2: PRODUCTS
-  // Each 32 x 18 product is split at bit 9 of the short operand so that a
-  // stage holds about half a multiplier.
-  logic signed [49:0] rr;
-  logic signed [49:0] ii;
-  logic signed [49:0] ri;
-  logic signed [49:0] ir;
+  // Three real products give the complex one: with k = a_re * (b_re + b_im),
+  // the real part is k - b_im * (a_re + a_im) and the imaginary part is
+  // k + b_re * (a_im - a_re). Every product is kept whole, so the sums are
+  // exact and equal to the four-product form.
+  logic signed [50:0] common3;
+  logic signed [50:0] re_term3;
+  logic signed [50:0] im_term3;
   logic [63:0]        c3;
   logic [3:0]         op3;
   logic [1:0]         stage3;
@@ -345,10 +352,9 @@ module pimc_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rr         <= '0;
-      ii         <= '0;
-      ri         <= '0;
-      ir         <= '0;
+      common3    <= '0;
+      re_term3   <= '0;
+      im_term3   <= '0;
       c3         <= '0;
       op3        <= '0;
       stage3     <= '0;
@@ -361,10 +367,9 @@ module pimc_lane #(
       shift3     <= '0;
       live_bank3 <= 1'b0;
     end else begin
-      rr         <= a2_re * b2_re;
-      ii         <= a2_im * b2_im;
-      ri         <= a2_re * b2_im;
-      ir         <= a2_im * b2_re;
+      common3    <= a2_re * b2_sum;
+      re_term3   <= a2_sum * b2_im;
+      im_term3   <= a2_diff * b2_re;
       c3         <= c2;
       op3        <= op2;
       stage3     <= stage2;
@@ -395,8 +400,8 @@ module pimc_lane #(
   logic signed [11:0] shift4;
   logic               live_bank4;
 
-  assign product_re = 51'(rr) - 51'(ii);
-  assign product_im = 51'(ri) + 51'(ir);
+  assign product_re = common3 - re_term3;
+  assign product_im = common3 + im_term3;
 
   always_ff @(posedge clk) begin
     if (rst) begin

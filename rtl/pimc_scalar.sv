@@ -157,10 +157,14 @@ module pimc_scalar #(
 
   // MULTIPLIER
   logic               mul_go;
+  logic signed [25:0] x_im;
+  logic signed [25:0] y_im;
   logic signed [25:0] ma_re;
-  logic signed [25:0] ma_im;
+  logic signed [26:0] ma_sum;          // a_re + a_im
+  logic signed [26:0] ma_diff;         // a_im - a_re
   logic signed [25:0] mb_re;
   logic signed [25:0] mb_im;
+  logic signed [26:0] mb_sum;          // b_re + b_im
   logic signed [11:0] mexp_a;
   logic               mreal_a;
   logic               mneg_a;
@@ -172,13 +176,17 @@ module pimc_scalar #(
   assign mul_go = mul_valid && (!mul_cls || stage_run);
   assign mul_x = read(mul_a, MUL_A_READS);
   assign mul_y = read(mul_b, MUL_B_READS);
+  assign x_im = mul_mode[0] ? -26'(signed'(mul_x[49:25])) : 26'(signed'(mul_x[49:25]));
+  assign y_im = mul_mode[1] ? -26'(signed'(mul_y[49:25])) : 26'(signed'(mul_y[49:25]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ma_re    <= '0;
-      ma_im    <= '0;
+      ma_sum   <= '0;
+      ma_diff  <= '0;
       mb_re    <= '0;
       mb_im    <= '0;
+      mb_sum   <= '0;
       mexp_a   <= '0;
       mreal_a  <= 1'b0;
       mneg_a   <= 1'b0;
@@ -186,9 +194,11 @@ module pimc_scalar #(
       mdest_a  <= '0;
     end else begin
       ma_re    <= 26'(signed'(mul_x[24:0]));
-      ma_im    <= mul_mode[0] ? -26'(signed'(mul_x[49:25])) : 26'(signed'(mul_x[49:25]));
+      ma_sum   <= 27'(signed'(mul_x[24:0])) + 27'(x_im);
+      ma_diff  <= 27'(x_im) - 27'(signed'(mul_x[24:0]));
       mb_re    <= 26'(signed'(mul_y[24:0]));
-      mb_im    <= mul_mode[1] ? -26'(signed'(mul_y[49:25])) : 26'(signed'(mul_y[49:25]));
+      mb_im    <= y_im;
+      mb_sum   <= 27'(signed'(mul_y[24:0])) + 27'(y_im);
       mexp_a   <= 12'(signed'(mul_x[59:50])) + 12'(signed'(mul_y[59:50]));
       mreal_a  <= mul_mode[2];
       mneg_a   <= mul_mode[3];
@@ -197,15 +207,15 @@ module pimc_scalar #(
     end
   end
 
-  // Partial products split at bit 13 of the second operand.
-  logic signed [39:0] rr_low;
-  logic signed [38:0] rr_high;
-  logic signed [39:0] ii_low;
-  logic signed [38:0] ii_high;
-  logic signed [39:0] ri_low;
-  logic signed [38:0] ri_high;
-  logic signed [39:0] ir_low;
-  logic signed [38:0] ir_high;
+  // Three real products as in the lanes: k = a_re * (b_re + b_im), the real
+  // part k - b_im * (a_re + a_im), the imaginary part k + b_re * (a_im - a_re).
+  // Each is split at bit 13 of its 26-bit operand.
+  logic signed [40:0] common_low;
+  logic signed [39:0] common_high;
+  logic signed [40:0] re_term_low;
+  logic signed [39:0] re_term_high;
+  logic signed [40:0] im_term_low;
+  logic signed [39:0] im_term_high;
   logic signed [11:0] mexp_b;
   logic               mreal_b;
   logic               mneg_b;
@@ -214,28 +224,24 @@ module pimc_scalar #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rr_low   <= '0;
-      rr_high  <= '0;
-      ii_low   <= '0;
-      ii_high  <= '0;
-      ri_low   <= '0;
-      ri_high  <= '0;
-      ir_low   <= '0;
-      ir_high  <= '0;
+      common_low   <= '0;
+      common_high  <= '0;
+      re_term_low  <= '0;
+      re_term_high <= '0;
+      im_term_low  <= '0;
+      im_term_high <= '0;
       mexp_b   <= '0;
       mreal_b  <= 1'b0;
       mneg_b   <= 1'b0;
       mvalid_b <= 1'b0;
       mdest_b  <= '0;
     end else begin
-      rr_low   <= ma_re * signed'({1'b0, mb_re[12:0]});
-      rr_high  <= ma_re * signed'(mb_re[25:13]);
-      ii_low   <= ma_im * signed'({1'b0, mb_im[12:0]});
-      ii_high  <= ma_im * signed'(mb_im[25:13]);
-      ri_low   <= ma_re * signed'({1'b0, mb_im[12:0]});
-      ri_high  <= ma_re * signed'(mb_im[25:13]);
-      ir_low   <= ma_im * signed'({1'b0, mb_re[12:0]});
-      ir_high  <= ma_im * signed'(mb_re[25:13]);
+      common_low   <= mb_sum * signed'({1'b0, ma_re[12:0]});
+      common_high  <= mb_sum * signed'(ma_re[25:13]);
+      re_term_low  <= ma_sum * signed'({1'b0, mb_im[12:0]});
+      re_term_high <= ma_sum * signed'(mb_im[25:13]);
+      im_term_low  <= ma_diff * signed'({1'b0, mb_re[12:0]});
+      im_term_high <= ma_diff * signed'(mb_re[25:13]);
       mexp_b   <= mexp_a;
       mreal_b  <= mreal_a;
       mneg_b   <= mneg_a;
@@ -252,8 +258,8 @@ module pimc_scalar #(
   logic               mvalid_c;
   logic [5:0]         mdest_c;
 
-  assign mprod_re = ((54'(rr_high) <<< 13) + 54'(rr_low)) - ((54'(ii_high) <<< 13) + 54'(ii_low));
-  assign mprod_im = mreal_b ? 54'sd0 : (((54'(ri_high) <<< 13) + 54'(ri_low)) + ((54'(ir_high) <<< 13) + 54'(ir_low)));
+  assign mprod_re = ((54'(common_high) <<< 13) + 54'(common_low)) - ((54'(re_term_high) <<< 13) + 54'(re_term_low));
+  assign mprod_im = mreal_b ? 54'sd0 : (((54'(common_high) <<< 13) + 54'(common_low)) + ((54'(im_term_high) <<< 13) + 54'(im_term_low)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
