@@ -747,7 +747,7 @@ def main():
         return 1
 
     columns = ["cells", "flops", "area_um2", "macros", "macro_area_um2", "scan_mux_um2",
-               "internal_mw", "switching_mw", "leakage_mw", "total_mw", "flop_internal_mw", "clock_tree_mw"]
+               "internal_mw", "switching_mw", "leakage_mw", "total_mw", "flop_internal_mw", "flop_total_mw", "clock_tree_mw"]
     rows = defaultdict(lambda: dict.fromkeys(columns, 0.0))
     clock_rows = ("clock-tree buffers", "clock gates", "clock logic")
     clock_tree_total = 0.0
@@ -779,6 +779,7 @@ def main():
             row[column] += value * 1e3
         if kind in ("flop", "latch"):
             row["flop_internal_mw"] += values[0] * 1e3
+            row["flop_total_mw"] += values[3] * 1e3
         if count.row[instance.name] in clock_rows:
             sinks = count.gate_sinks(instance) if kind == "gate" else count.clock_sinks.get(instance.name, Counter())
             total = sum(sinks.values())
