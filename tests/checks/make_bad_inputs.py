@@ -21,6 +21,15 @@ def reset_never_asserts(netlist: str) -> str:
     return result
 
 
+def closed_clock_gate(netlist: str) -> str:
+    """Tie the enable of lane 1's clock gate low, as its enable would be in reset without the reset term."""
+    pattern = re.compile(r"(\\u_engine\.g_lane_gate\[1\]\.u_gate\.u_icg\s*\((?:[^;]*?))\.ENA\([^)]*\)", re.S)
+    result, count = pattern.subn(r"\1.ENA(1'b0)", netlist)
+    if count != 1:
+        sys.exit("make_bad_inputs: no single clock gate of lane 1 found")
+    return result
+
+
 def flipped_gate(netlist: str) -> str:
     """Turn the first two-input AND into an OR, a one-gate logic change."""
     result, count = re.subn(r"\bAND2x2_ASAP7_75t_(L|SL)\b", r"OR2x2_ASAP7_75t_\1", netlist, count=1)
@@ -195,6 +204,7 @@ def weak_clock_tree(flops: int = 400) -> str:
 
 TEXT_DOCTORS = {
     "reset_never_asserts": reset_never_asserts,
+    "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
     "blocked_m7_track": blocked_m7_track,
