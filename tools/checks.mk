@@ -24,10 +24,10 @@ FLOW_SDC_shift     ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
 
 CHECKS_RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
 
-.PHONY: checks checks-bad equiv equiv-bad xcheck xcheck-rtl xcheck-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
+.PHONY: checks checks-bad equiv equiv-bad xcheck xcheck-rtl xcheck-bad xcheck-gate-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
 
 checks: equiv xcheck scan figures clock-slew
-checks-bad: equiv-bad xcheck-bad scan-bad figures-bad clock-slew-bad
+checks-bad: equiv-bad xcheck-bad xcheck-gate-bad scan-bad figures-bad clock-slew-bad
 
 # NETLIST UNDER CHECK
 # The latest layout is turned back into a netlist. Before the first layout the synthesised netlist stands in.
@@ -119,9 +119,11 @@ define sim_check
 	    exit 1
 endef
 
+# The bench must find as many clock gates as the netlist holds kit gate cells.
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "CHECK xcheck: FAIL netlist $(CHECK_NETLIST) is missing"; exit 1; }
-	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log,-f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f)
+	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log,-f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f \
+	    +gates=$$(grep -cE '^\s*ICG\w+_ASAP7_75t_S?L\s' $(CHECK_NETLIST)))
 
 XCHECK_LOG ?= netlist
 
@@ -134,6 +136,16 @@ xcheck-bad: $(CHECK_NETLIST)
 	if $(MAKE) -f $(CHECKS_ROOT)/tools/checks.mk xcheck CHECK_NETLIST=$(CHECKS_OUT)/bad/reset_never_asserts.v XCHECK_LOG=bad; \
 	    then echo "CHECK xcheck-bad: FAIL the doctored netlist passed"; exit 1; \
 	    else echo "CHECK xcheck-bad: PASS the doctored netlist was rejected"; fi
+
+# Only a rejection that names the closed gate counts.
+xcheck-gate-bad: $(CHECK_NETLIST)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py closed_clock_gate $(CHECKS_OUT)/bad/closed_clock_gate.v --source $<
+	rm -f $(CHECKS_OUT)/xcheck/gate_bad.log
+	if $(MAKE) -f $(CHECKS_ROOT)/tools/checks.mk xcheck CHECK_NETLIST=$(CHECKS_OUT)/bad/closed_clock_gate.v XCHECK_LOG=gate_bad; \
+	    then echo "CHECK xcheck-gate-bad: FAIL the doctored netlist passed"; exit 1; \
+	elif grep -q '^CHECK xcheck: FAIL clock gate [^ ]*g_lane_gate\[1\]\.u_gate\.u_icg closed in reset' $(CHECKS_OUT)/xcheck/gate_bad.log; \
+	    then echo "CHECK xcheck-gate-bad: PASS the doctored netlist was rejected at the gate of lane 1"; \
+	else echo "CHECK xcheck-gate-bad: FAIL the doctored netlist failed, but not at the gate of lane 1"; exit 1; fi
 
 # SCAN SHIFT
 SCAN_LOG ?= netlist
