@@ -146,3 +146,11 @@ fails = "bench:run/test=delay_limits,seed=3"
 [[fault]]
 patch = "tests/faults/drift_rollback_without_reinit.patch"
 fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
+
+# The bench runs pass without the reset term of a clock gate, so the four-state reset check on the RTL
+# is the test that covers the gate half of DR-6.
+[[fault]]
+name = "ckpt_gate_without_reset"
+patch = "tests/faults/ckpt_gate_without_reset.patch"
+command = "make -f tools/checks.mk xcheck-rtl"
+says = "CHECK xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset"
