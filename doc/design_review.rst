@@ -10,10 +10,10 @@ DR-18 came from the engine's convergence runs. The bench
 runs are named as in *Verification of the PIM canceller*.
 
 The fault column names the deliberate bug that puts a failing case back into
-the RTL, with the bench run that must fail on it. The patches are kept in
-``tests/faults`` and the sign-off faults check plants every one of them in a
-copy of the project. A finding that is moderate, or that no bench run or small
-RTL change can show, has none, and the column says why.
+the RTL, with the bench run or check that must fail on it. The patches are
+kept in ``tests/faults`` and the sign-off faults check plants every one of
+them in a copy of the project. A finding that is moderate, or that no bench
+run or small RTL change can show, has none, and the column says why.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +59,8 @@ RTL change can show, has none, and the column says why.
      - Synchronous resets never reach flops behind closed clock gates, and a ``tready`` flop is still high in the first cycle of reset, so a transfer lands in reset.
      - serious
      - Each gate is enabled by its function OR the synchronised reset. Every ``tready`` is ANDed with the asynchronously asserted reset. The minimum reset lengths cover the synchroniser, the gate latch and the ring crossing.
-     - ``resets`` run (each reset alone in mid-traffic, both together from a random start, the first access after each), ``bist`` run (core reset during BIST), four-state reset check on the final netlist
-     - ``tready_open_in_reset`` (``resets``). The clock-gate half has none, because engine gates without the reset term passed all twelve bench runs.
+     - ``resets`` run (each reset alone in mid-traffic, both together from a random start, the first access after each), ``bist`` run (core reset during BIST), four-state reset check on the RTL and the final netlist (every clock gate open in the core reset)
+     - ``tready_open_in_reset`` (``resets``) and ``ckpt_gate_without_reset`` (four-state reset check on the RTL, because engine gates without the reset term pass all twelve bench runs)
    * - DR-7
      - VSS has two bumps at 150 x 107 um, and with the Liberty's placeholder clock energy added to the fixed macro power the block reaches about 58 mW, so VSS drops about 16 mV in the bumps and M8/M9 alone.
      - serious
@@ -138,8 +138,8 @@ Review of the landed layout
 ---------------------------
 
 The routed layout of the frozen RTL (signoff-4) was read once more against
-the requirements. Each finding is answered in the flow, the specification or
-the run records.
+the requirements. Each finding is answered in the flow, the specification,
+the checks or the run records.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,6 @@ the run records.
    * - R-4
      - The size and utilisation checks passed by 2% and 0.3% of their bars, within the spread between two near-equal netlists.
      - Signoff-5's layout passes the size check by 5,415 cells (5.4%) and the utilisation check by 1.1 points (60.9% against 62%). The spread seen between two near-equal netlists is about 2,000 cells (run 6), so both now hold against it.
+   * - R-6
+     - Release 1.0 had no run and no planted fault that failed when a clock gate's enable loses its reset term, the clock-gate half of DR-6 (serious). Without the term the flops behind a closed gate keep their power-up state through the reset, and neither the twelve bench runs nor the four-state reset check saw it, because those flops reach no port within either.
+     - The four-state reset check watches every clock-gate cell in the RTL and in the netlist, and fails unless each gated clock pulses at every core edge from the third edge after ``rst_core_n`` falls until it rises. The failure names the gate (*Verification of the PIM canceller*, section Clock gates in reset). The planted fault ``ckpt_gate_without_reset`` takes the term out of the checkpoint gate, and the faults check requires ``make -f tools/checks.mk xcheck-rtl`` to fail on it. ``xcheck-gate-bad`` requires the check to reject a netlist with lane 1's gate tied closed.

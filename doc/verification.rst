@@ -597,6 +597,91 @@ against it and against the current RTL. The simulator gave the same lines.
    * - 1f139a3 (current)
      - ``inject sweep: 66 of 66 trials failed one sample``, ``BENCH PASS``
 
+Clock gates in reset
+--------------------
+
+No bench run sees a clock gate that stays closed in reset. All twelve runs
+pass with the ``| rst`` terms taken out of the scalar, checkpoint and lane
+gate enables, because the registers behind those gates never reach a port
+before the case has written them. The four-state reset check covers the
+clock-gate half of DR-6 instead (``make -f tools/checks.mk xcheck-rtl`` on
+the RTL, ``xcheck`` on a netlist).
+
+Its bench binds a watcher into every clock-gate cell of the kit. The RTL
+instantiates the cell inside ``pimc_clock_gate``, so the same check runs on
+the RTL and on any netlist. Every gate of the block is clocked from
+``clk_core`` (the ring node is not gated). The window opens at the third
+``clk_core`` edge after ``rst_core_n`` falls, which allows one edge for the
+phase of the assertion and one for the gate latch (*Specification of the
+PIM canceller*, section Resets), and closes when the pin rises. At each core
+edge in the window every gated clock must be high 0.25 ns later. The watcher
+follows ``clk_core`` and not the gate's own clock pin, so a gate behind a
+closed gate fails too and is reported as without a clock. The check names
+the gate that is closed::
+
+    CHECK xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset (1 of 21 gates closed, 0 more without a clock)
+
+On a netlist the make rule counts the gate cells, and the check also fails
+when the bench watched another number of gates (a run on the RTL told to
+expect 22 printed ``21 clock gates watched, 22 in the netlist`` and
+failed). Before commit 6b7e9e4 the
+bench judged the nine outputs alone, and ``xcheck-rtl`` passed on the RTL
+without the reset terms.
+
+We ran the check at commit ec916e9. Each run watched 21 gates at 35 core
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input
+     - result
+   * - RTL (``xcheck-rtl``)
+     - pass, 21 gates open
+   * - signoff-5, the release 1.0 layout: synthesised netlist, final netlist written by the router, netlist from the final DEF
+     - pass, 21 gates open, in each
+   * - RTL with ``ckpt_gate_without_reset`` applied
+     - fails at ``u_engine.u_ckpt_gate.u_icg``, enable 0
+   * - final netlist of signoff-5 with the enable of lane 1's gate tied low (``make -f tools/checks.mk xcheck-gate-bad``)
+     - fails at ``u_engine.g_lane_gate[1].u_gate.u_icg``, and the four memory gates of lane 1 are without a clock
+
+Each of the eight gate instantiations in the RTL was also run once with its
+reset term taken out, in copies outside the repository. Every run failed
+and named a gate of that module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - enable without ``rst``
+     - gates closed
+     - first gate named
+   * - ``pimc_basis`` ``u_gate``
+     - 1
+     - ``u_basis.u_gate``
+   * - ``pimc_engine`` ``u_scalar_gate``
+     - 1
+     - ``u_engine.u_scalar_gate``
+   * - ``pimc_engine`` ``u_ckpt_gate``
+     - 1
+     - ``u_engine.u_ckpt_gate``
+   * - ``pimc_engine`` lane ``u_gate``
+     - 3, and 12 without a clock
+     - ``u_engine.g_lane_gate[0].u_gate``
+   * - ``pimc_mbist`` ``u_clock_gate``
+     - 1
+     - ``u_mbist.u_clock_gate``
+   * - ``pimc_sram_rf`` ``u_rgate``
+     - 6
+     - ``u_engine.g_lane[0].u_lane.u_live.u_rgate``
+   * - ``pimc_sram_rf`` ``u_wgate``
+     - 6
+     - ``u_engine.g_lane[0].u_lane.u_live.u_wgate``
+   * - ``pimc_sram_sp`` ``u_gate``
+     - 2
+     - ``u_line0.u_sram.u_gate``
+
 Not covered
 -----------
 
@@ -621,13 +706,10 @@ Not covered
   but no case reaches the rounding limits of the scalar normalisers. A lane
   overflow on a negative shift is reached only in ``negative_shift``, in the
   backward update of lane 0.
-- The clock-gate half of DR-6 (the engine's gates open during reset) has no
-  planted fault, because no bench run fails without it. All twelve runs pass
-  with the ``| rst`` terms taken out of the scalar, checkpoint and lane gate
-  enables, and the four-state reset bench on the RTL
-  (``make -f tools/checks.mk xcheck-rtl``) passes as well, because the
-  registers behind those gates never reach a control output within its
-  2,000 ns window.
+- The four-state check holds every clock gate open through the core reset,
+  but it does not look at the flops behind a gate. A flop behind an open
+  gate that lacks its reset branch is left to the bench runs and to the
+  outputs of that check.
 
 Planted faults
 --------------
@@ -639,3 +721,11 @@ named run to fail (*Design review*, fault column). The twelve faults are
 all caught, in 2 min 42 s at ``-j 4`` (``signoff run --only faults`` on
 commit 25f4bce). A harmless patch that swaps the two terms of
 ``ul_in_tready`` was tried once and made the check fail, as it must.
+
+The thirteenth, ``ckpt_gate_without_reset``, takes the reset term out of
+the checkpoint gate's enable. Its entry runs ``make -f tools/checks.mk
+xcheck-rtl`` in the patched copy, which must fail and print the line of
+section Clock gates in reset. ``signoff run --only faults -j 4`` on commit
+ec916e9 passed all 13 entries in 175 s. The clean copy passed the check, and
+for this entry it reported ``the command exited with 2 and printed 'CHECK
+xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset'``.

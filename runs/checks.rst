@@ -100,6 +100,12 @@ A run in which no output was X before the reset is reported as a failure,
 because it was not four-state. ``make -f tools/checks.mk xcheck-rtl`` runs
 the same bench on the RTL.
 
+Since commit 6b7e9e4 the bench also requires every clock gate to pass
+``clk_core`` at each core edge while ``rst_core_n`` is held, and names a gate
+that does not (*Verification of the PIM canceller*, section Clock gates in
+reset). On signoff-5's final netlist it watched 21 gates at 35 core edges
+and passed (commit ec916e9).
+
 Scan shift
 ----------
 
@@ -449,6 +455,9 @@ Each row was run through its ``-bad`` target and was rejected.
    * - four-state reset
      - ``reset_never_asserts``: the set pins of the core reset synchroniser tied high
      - ``CHECK xcheck: FAIL 2 of 9 outputs X or Z after release at 70.3 ns`` (``ul_out_tdata`` at 71 ns, ``irq_divergence`` at 99 ns)
+   * - four-state reset
+     - ``closed_clock_gate``: the enable of lane 1's clock gate tied low in signoff-5's final netlist (commit ec916e9)
+     - ``CHECK xcheck: FAIL clock gate u_engine.g_lane_gate[1].u_gate.u_icg closed in reset (1 of 21 gates closed, 4 more without a clock)``
    * - scan shift
      - ``broken_chain``: the head of chain 3 tied low
      - ``CHECK scan: FAIL 2 faults over 8 chains`` (marker never seen, length differs from the report)
@@ -472,6 +481,12 @@ Not yet run
   unequal within the committed budget. The doctored gate of ``equiv-bad``
   needs the sequencer to run before it shows, and the checker ends
   without an answer, which fails the check but shows no difference.
+- ``xcheck-bad`` on signoff-5's netlists. In the final netlist and in the
+  netlist from the final DEF the set pins of the core reset synchroniser
+  are driven by a buffered net (``net22777`` in the final netlist), not by
+  ``rst_core_n``, so ``reset_never_asserts`` stops with ``no core reset
+  synchroniser flop found`` and the target fails before the simulation
+  (commit ec916e9).
 
 Floorplan, scan and M7 reservation
 ----------------------------------
