@@ -11,6 +11,8 @@ PNR_VERSION = laypnr -version
 
 # Settings of the tool's own for a flow stage, sourced by the stage when the variable is set.
 export PIMC_PLACE_HOOK := $(abspath tools/hooks/place.tcl)
+# The same for the sessions that write the timing models.
+export PIMC_VIEWS_HOOK := $(abspath tools/hooks/views.tcl)
 
 # LOG CHECKS
 # $(call check_log,LOG) fails on a constraint that matched nothing, in a synthesis or a layout log.
