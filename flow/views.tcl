@@ -33,6 +33,7 @@ read_sdc $views_dir/pimc_views_$mode.sdc
 source [file dirname [info script]]/rc.tcl
 read_spef $out_dir/final.spef
 set_propagated_clock [all_clocks]
+if {[info exists ::env(PIMC_VIEWS_HOOK)]} { source $::env(PIMC_VIEWS_HOOK) }
 set name pimc_${mode}_$corner
 report_checks -path_delay min_max -format end > $views_dir/$name.checks.txt
 write_timing_model -library_name $name -cell_name pimc $views_dir/$name.lib
