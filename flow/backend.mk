@@ -107,7 +107,7 @@ $(VIEWS_OUT)/pimc_views_%.sdc: flow/pimc_%.sdc
 	@mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@
 $(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views_func.sdc $(VIEWS_OUT)/pimc_views_shift.sdc \
-                         flow/views.tcl flow/rc.tcl flow/abstract_m7.py
+                         flow/views.tcl flow/rc.tcl flow/abstract_m7.py $(PIMC_VIEWS_HOOK)
 	PIMC_VIEW_MODE=$(firstword $(subst _, ,$*)) PIMC_VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
