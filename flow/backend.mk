@@ -79,6 +79,7 @@ export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
 # clock-to-output of scan_out[7] against the routed block, so it is not handed off.
 VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
 VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
+VIEW_CHECKS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .checks.txt,$(VIEW_MODELS)))
 SUPPLY_V := 0.7
 
 .PHONY: handoff handoff-views handoff-models handoff-bad $(addprefix handoff-model-,$(VIEW_MODELS))
@@ -90,6 +91,7 @@ handoff: handoff-views
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
 	$(MAKE) --no-print-directory -k -j $(MODEL_JOBS) handoff-models || status=1; \
+	python3 scripts/check_model_sessions.py $(VIEW_CHECKS) || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_OUT) $(SUPPLY_V) $(VIEWS_OUT)/pimc_ir.txt || status=1; \
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SUPPLY_V) \
@@ -155,6 +157,7 @@ handoff-bad:
 	$(call bad_make,flipped_gate,flipped_gate.v,$(VIEWS_OUT)/pimc.v)
 	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
 	$(call bad_make,skewed_model,pimc_func_slow.lib,$(VIEWS_OUT)/pimc_func_slow.lib)
+	$(call bad_make,violated_session,pimc_func_slow.checks.txt,$(VIEWS_OUT)/pimc_func_slow.checks.txt)
 	$(call bad_make,ir_unreadable,ir_unreadable,$(SIGNOFF_OUT))
 	$(call bad_make,ir_deep_drop,ir_deep_drop,$(SIGNOFF_OUT))
 	$(call bad_make,mbist_silent_fault,mbist_silent_fault,$(SIGNOFF_OUT))
@@ -166,6 +169,7 @@ handoff-bad:
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,timing_model_skewed,$(MAKE) --no-print-directory handoff-model-bad || \
 	    ! grep -q 'latest_in .* to +[1-9][0-9.]* (dl0_tvalid) ps' $(BAD_OUT)/timing_model/block.log); \
+	$(call reject,model_session_violated,python3 scripts/check_model_sessions.py $(BAD_OUT)/pimc_func_slow.checks.txt); \
 	for kind in ir_unreadable ir_deep_drop; do \
 	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
 	done; \

@@ -88,6 +88,20 @@ def skewed_model(lib: str) -> str:
     return lib[:pin.start(1)] + body + lib[pin.end(1):]
 
 
+def violated_session(checks: str) -> str:
+    """Give the worst core setup end of a model session's report 40 ps less slack, which leaves it violated."""
+    line = re.search(r"^max_delay/setup group clk_core\n(?:.*\n)*?(.*) (-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$",
+                     checks, re.M)
+    if not line:
+        sys.exit("make_bad_inputs: no core setup end in the report")
+    actual = float(line.group(2)) + 40
+    slack = float(line.group(3)) - 40
+    if slack >= 0:
+        sys.exit("make_bad_inputs: the core setup end keeps a positive slack")
+    changed = "%s %7.2f %7.2f (VIOLATED)" % (line.group(1), actual, slack)
+    return checks[:line.start(1)] + changed + checks[line.end():]
+
+
 # SIGN-OFF OUTPUT DOCTORS
 # Each writes a folder with the parts of a sign-off output that one report reads, changed in one place.
 
@@ -201,6 +215,7 @@ TEXT_DOCTORS = {
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
     "skewed_model": skewed_model,
+    "violated_session": violated_session,
 }
 
 FOLDER_DOCTORS = {
