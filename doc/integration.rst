@@ -569,6 +569,8 @@ to reject a doctored copy of its input (``make handoff-bad``,
 - each Liberty model as one cell between flops in OpenSTA against the
   routed block's own timing of the same ports at its corner and mode, at
   most 6 ps optimistic and 20 ps pessimistic
+- the end report of every model session, which must show no negative
+  slack
 - the netlist against the one that was proved equal to the RTL, and the
   SPEF against every net of that netlist on two or more pins
 - the IR report against 3% of the supply per rail at 1.25 times the
@@ -591,16 +593,20 @@ Estimates and open items
   out. Both are estimates.
 - One RC extraction serves the SS and FF corners.
 - Each model has a ``.checks.txt`` beside it, the worst internal paths
-  of the session that wrote it. At SS it shows a setup miss of about 14 ps
-  on a full-adder chain of the scalar unit (``u_engine.u_scalar.as_im[56]``
-  on the layout of run 8b), where sign-off and the router's own timing with
-  both modes loaded give +35 to +45 ps on the same path. The launch and
-  capture clocks are the same in both sessions, and the difference lies in
-  the delays of the full adders, which the router's timer gives 5 to 10 ps
-  longer each in a session without modes. We have not traced it further.
-  The models' port timing agrees with OpenSTA's timing of the routed block
-  within the model check's limits, so the models themselves are not
-  affected.
+  of the session that wrote it. In release 1.0's hand-off the SS
+  ``func`` report shows a setup miss of 14.44 ps on
+  ``u_engine.u_scalar.as_im[56]``, where sign-off gives +45.4 ps. The
+  router's timer had added 5 to 9 ps to each of seven sign-extension
+  adders on that path, taking their inputs to switch together, which
+  OpenSTA does not do. The model sessions now turn this off. Rewritten on
+  signoff-5's layout, the report gives +38.6 ps on that end and +35.8 ps
+  worst, as OpenROAD does on the hand-off SPEF. The remaining 9.6 ps
+  against sign-off come from the parasitics, because the hand-off SPEF
+  is the router's extraction and sign-off extracts the layout anew.
+  The addition had also made the models up to 15.9 ps pessimistic at
+  some ports. A model written before this change is still usable but
+  pessimistic, and its ``.checks.txt`` must not be read as a miss
+  (*Hand-off timing models against sign-off*).
 - Capture mode is not constrained and no scan pattern set exists
   (section Modes and scan).
 - Sign-off's DRC checks a sample of the die's 10 um windows. On

@@ -591,6 +591,10 @@ copy is rejected.
        corner (see below)
      - over 6 ps optimistic or 20 ps pessimistic on any port, a port
        timed on one side only
+   * - ``scripts/check_model_sessions.py``
+     - the end report (``.checks.txt``) of each model session, every setup
+       and hold end in it
+     - a negative slack, a line it cannot read, a missing report or side
    * - ``scripts/check_netlist_spef.py``
      - ``pimc.v`` against the netlist that the equivalence check proved
        (``build/backend/checks/equiv/in/net.v``, exit status 0), after
@@ -696,6 +700,13 @@ netlist and SPEF, the IR report (VDD 1.55% and VSS 0.78% at 46.64 mW,
 core cycles from every start state). ``make handoff-bad`` was run again on
 that layout afterwards and rejected all eight doctored inputs.
 
+The five models were then rewritten on the same layout with joint
+switching off in the model sessions (*Hand-off timing models against
+sign-off*). ``make handoff-models`` passed all five, the new end-report
+check passed on their reports and failed on signoff-5's own
+(``pimc_func_slow.checks.txt setup -14.44 ps``), and ``make handoff-bad``
+rejected all nine doctored inputs.
+
 ``make handoff-bad`` rejected every doctored input:
 
 .. list-table::
@@ -713,6 +724,8 @@ that layout afterwards and rejected all eight doctored inputs.
      - ``CHECK netlist_spef: FAIL 1 of 105334 nets of build/backend/handoff/pimc.v are not in ...``
    * - ``skewed_model``: the setup of ``dl0_tvalid`` 20 ps looser in the SS ``func`` model
      - ``downlink_in latest_in ... optimism -0.3 (dl0_tdata[27]) to +19.8 (dl0_tvalid) ps``
+   * - ``violated_session``: the worst core setup end of the SS ``func`` end report made 40 ps later
+     - ``CHECK model_sessions: FAIL pimc_func_slow.checks.txt setup -4.24 ps at u_engine.g_lane[2].u_lane.ri[37]$_SDFF_PP0_/D``
    * - ``ir_unreadable``: one VDD voltage made unreadable
      - ``CHECK ir_report: FAIL .../VDD.voltage.csv line 11 cannot be read``
    * - ``ir_deep_drop``: one VDD node 20 mV lower
