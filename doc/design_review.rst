@@ -161,5 +161,5 @@ the run records. R-5 came from the hand-off views of signoff-5.
      - The size and utilisation checks passed by 2% and 0.3% of their bars, within the spread between two near-equal netlists.
      - Signoff-5's layout passes the size check by 5,415 cells (5.4%) and the utilisation check by 1.1 points (60.9% against 62%). The spread seen between two near-equal netlists is about 2,000 cells (run 6), so both now hold against it.
    * - R-5
-     - The end report beside the ``func`` SS model of release 1.0 shows ``u_engine.u_scalar.as_im[56]`` at -14.44 ps, VIOLATED, where sign-off reads +45.4 ps. The router's timer, in the model session with ``scan_en`` held at 0, adds 5.0 to 9.3 ps to each of the seven sign-extension adders at the top of that path for inputs that it takes to switch together, which OpenSTA does not do. Moderate: no path of the layout misses, but a hand-off file carried a false violation, and the same addition made the models' port timing up to 15.9 ps pessimistic.
+     - The end report beside the ``func`` SS model of release 1.0 shows ``u_engine.u_scalar.as_im[56]`` at -14.44 ps, VIOLATED, where sign-off reads +45.4 ps. The router's timer, in the model session with ``scan_en`` held at 0, adds 5.0 to 9.3 ps to each of the seven sign-extension adders at the top of that path for inputs that it takes to change at the same time, which OpenSTA does not do. Moderate: no path of the layout misses, but a hand-off file carried a false violation, and the same addition made the models' port timing up to 15.9 ps pessimistic.
      - The model sessions turn joint switching off through their tool hook, so they time each gate input on its own as sign-off does. Rewritten on signoff-5's layout, the report gives +38.64 ps on ``as_im[56]`` and +35.76 ps worst, and OpenROAD on the same SPEF gives +38.72 and +35.77 ps. The remaining 9.6 ps to sign-off come from the router's extraction, which the hand-off keeps. All five model checks pass, with pessimism now at most 1.3 ps and optimism at most 5.6 ps. ``make handoff`` now fails on any negative slack in the end reports, and ``make handoff-bad`` feeds it a report with a violated end (run record *Hand-off timing models against sign-off*).

@@ -597,7 +597,7 @@ Estimates and open items
   ``func`` report shows a setup miss of 14.44 ps on
   ``u_engine.u_scalar.as_im[56]``, where sign-off gives +45.4 ps. The
   router's timer had added 5.0 to 9.3 ps to each of seven sign-extension
-  adders on that path, taking their inputs to switch together, which
+  adders on that path, taking their inputs to change at the same time, which
   OpenSTA does not do. The model sessions now turn this off. Rewritten on
   signoff-5's layout, the report gives +38.6 ps on that end and +35.8 ps
   worst, as OpenROAD does on the hand-off SPEF. The remaining 9.6 ps

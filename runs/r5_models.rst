@@ -65,9 +65,9 @@ Cause
 -----
 
 ``report_dcalc`` on the full adders of the path shows the cause. In the
-model session the router adds a delay to an arc when it finds that inputs
-of the gate carry one signal and may switch together. OpenSTA has no such
-model. On ``u_engine.u_scalar._47633_`` (``FAx1``, ``CI`` falling to
+model session the router adds a delay to an arc when it sees the same
+value reach two inputs of the gate, and so takes them to change at once.
+OpenSTA has no such model. On ``u_engine.u_scalar._47633_`` (``FAx1``, ``CI`` falling to
 ``CON`` rising) the table gives 37.96 ps, the router adds 6.82 ps, and the
 1.05 derate makes 39.86 + 7.16 = 47.02 ps. The addition is on the seven
 adders from bit 50 to bit 56 (``_47633_`` to ``_48116_``) only. One input
@@ -240,7 +240,7 @@ Open
   models were left on the router's extraction.
 - The link to ``scan_en`` rests on the shared D net of the sign-extension
   registers and on the run that lifts the case analysis. How the router
-  finds inputs that carry one signal was not traced further.
+  decides that two inputs take the same value was not traced further.
 - ``make handoff`` was not run as a whole, because its GDS and bump
   prerequisites would rebuild the layout. The five views rules, the model
   check and the bad inputs ran through ``make``, and the new check ran by
