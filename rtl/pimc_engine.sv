@@ -239,6 +239,7 @@ module pimc_engine #(
     .clk              (scalar_clk),
     .ckpt_clk         (ckpt_clk),
     .rst              (rst),
+    .test_en          (test_en),
     .cfg_lambda_shift (cfg_lambda_shift),
     .cfg_init_energy  (cfg_init_energy),
     .cfg_gamma_min    (cfg_gamma_min),

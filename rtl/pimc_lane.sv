@@ -572,27 +572,37 @@ module pimc_lane #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int s = 0; s < 4; s++) begin
-          gain[b][s] <= '0;
+  // Each gain word has a clock gate of its own that opens for a reset, a
+  // clear or a write of that word, so the words hold without a multiplexer.
+  logic        gain_bank5;
+  logic        gain_clear;
+  logic [63:0] gain_value;
+
+  assign gain_bank5 = (op5 == OP_RGAIN) ? gain_parity : write_bank5;
+  assign gain_clear = rst || (op1 == OP_GCLEAR);
+  assign gain_value = (op5 != OP_RGAIN && masked) ? 64'd0 : {result_im, result_re};
+
+  for (genvar b = 0; b < 2; b++) begin : g_gain_bank
+    for (genvar s = 0; s < 4; s++) begin : g_gain_word
+      logic        gain_clk;
+      logic [63:0] word;
+
+      pimc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (gain_clear | (writes_gain5 && gain_bank5 == 1'(b) && slot5 == 2'(s))),
+        .test_en (test_en),
+        .gclk    (gain_clk)
+      );
+
+      always_ff @(posedge gain_clk) begin
+        if (gain_clear) begin
+          word <= '0;
+        end else begin
+          word <= gain_value;
         end
       end
-    end else if (op1 == OP_GCLEAR) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int s = 0; s < 4; s++) begin
-          gain[b][s] <= '0;
-        end
-      end
-    end else if (writes_gain5) begin
-      if (op5 == OP_RGAIN) begin
-        gain[gain_parity][slot5] <= {result_im, result_re};
-      end else if (masked) begin
-        gain[write_bank5][slot5] <= '0;
-      end else begin
-        gain[write_bank5][slot5] <= {result_im, result_re};
-      end
+
+      assign gain[b][s] = word;
     end
   end
 

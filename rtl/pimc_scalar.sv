@@ -5,6 +5,7 @@ module pimc_scalar #(
   input  logic                 clk,
   input  logic                 ckpt_clk,         // checkpoint path, runs only at a commit
   input  logic                 rst,
+  input  logic                 test_en,
   input  logic [3:0]           cfg_lambda_shift,
   input  logic [15:0]          cfg_init_energy,
   input  logic [15:0]          cfg_gamma_min,
@@ -669,11 +670,15 @@ module pimc_scalar #(
   end
 
   // REGISTER WRITES
-  // A register has one writing unit, so it needs no write multiplexer.
+  // A register has one writing unit, so it needs no write multiplexer. Each
+  // register has a clock gate of its own that opens only for a reset, a
+  // restore or its unit's write, so it takes no hold multiplexer either.
   for (genvar k = 0; k < REGS; k++) begin : g_reg
     localparam int OWNER = pimc_engine_map::owner(LANES, k);
     logic        write;
     logic [59:0] value;
+    logic        reg_clk;
+    logic [59:0] stored;
 
     if (OWNER == OWN_NORMIN) begin : g_normin
       assign write = nvalid_b && ndest_b == 6'(k);
@@ -692,15 +697,24 @@ module pimc_scalar #(
       assign value = '0;
     end
 
-    always_ff @(posedge clk) begin
+    pimc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst | (restore && k < PERSISTENT) | write),
+      .test_en (test_en),
+      .gclk    (reg_clk)
+    );
+
+    always_ff @(posedge reg_clk) begin
       if (rst) begin
-        regs[k] <= '0;
+        stored <= '0;
       end else if (restore && k < PERSISTENT) begin
-        regs[k] <= checked[k % PERSISTENT];
-      end else if (write) begin
-        regs[k] <= value;
+        stored <= checked[k % PERSISTENT];
+      end else begin
+        stored <= value;
       end
     end
+
+    assign regs[k] = stored;
   end
 
   always_ff @(posedge ckpt_clk) begin
