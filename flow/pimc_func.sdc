@@ -3,6 +3,8 @@ create_clock -name clk_core -period 1085 [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The memories have typical views only, so hold at their inputs is checked with 10 ps more than elsewhere.
+set_clock_uncertainty -hold 18 [get_pins -hierarchical {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 
 # MODE
 # In functional mode the clock muxes pass clk_core and clk_ring and the reset synchronisers are not bypassed.

@@ -2,6 +2,8 @@
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The memories have typical views only, so hold at their inputs is checked with 10 ps more than elsewhere.
+set_clock_uncertainty -hold 18 [get_pins -hierarchical {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 
 # MODE
 # In shift mode both clock muxes select clk_scan and the reset synchronisers pass the reset pins straight through.
