@@ -63,6 +63,28 @@ set report [open $out_dir/reports/scan_chains.txt w]
 puts $report "chain domain length first last"
 for {set chain 0} {$chain < $chains} {incr chain} {
     set flops [lindex $order $chain]
+
+    # The chain ends on its flop nearest the scan_out pin. Grouped by clock gate, a chain's last flops could
+    # otherwise lie in the lanes at the north edge, across the die from the south scan pins.
+    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest -1
+    set nearest_distance 0
+    for {set k 0} {$k < [llength $flops]} {incr k} {
+        set inst [lindex $flops $k]
+        if {[info exists grouped($inst)]} continue
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+            set nearest $k
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest >= 0} {
+        set flops [concat [lreplace $flops $nearest $nearest] [list [lindex $flops $nearest]]]
+    }
+
     # A first stage with no later stage of its own moves from the end of the chain to its start.
     if {[sync_first [lindex $flops end]] && [llength $flops] > 1} {
         set flops [concat [list [lindex $flops end]] [lrange $flops 0 end-1]]
