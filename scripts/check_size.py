@@ -10,7 +10,7 @@ def main():
     parser.add_argument("design", help="placed DEF or flat Verilog netlist")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (default: the kit's)")
     parser.add_argument("--limits", help="limits file (default: signoff/pimc.limits.toml)")
-    parser.add_argument("--planned", type=int, default=95000)
+    parser.add_argument("--planned", type=int, default=89500)
     args = parser.parse_args()
 
     layout, macros = figures.read_design(args.design, args.lef)

@@ -91,11 +91,11 @@ stages = 2
 reason = "IRQ[0] into clk_ring as irq_divergence"
 
 # CORE AT RTL FREEZE
-# The specification's limits hold the die area; the core of the frozen RTL (9b2c1ab) is 197.802 x 141.210 um,
-# and a later layout may not grow it.
+# The specification's limits hold the die area as a ceiling; the core of release 1.1's frozen RTL is
+# 192.456 x 137.430 um, and a later layout may not grow it.
 [[goal]]
 figure = "core_area_um2"
-max = 27932
+max = 26450
 
 # DESIGN REVIEW FAULTS
 # Each patch puts back the failing case of one serious finding, and the run named is the one that covers it.
