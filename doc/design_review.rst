@@ -166,3 +166,42 @@ the checks or the run records. R-5 came from the hand-off views of signoff-5.
    * - R-6
      - Release 1.0 had no run and no planted fault that failed when a clock gate's enable loses its reset term, the clock-gate half of DR-6 (serious). Without the term the flops behind a closed gate keep their power-up state through the reset, and neither the twelve bench runs nor the four-state reset check saw it, because those flops reach no port within either.
      - The four-state reset check watches every clock-gate cell in the RTL and in the netlist, and fails unless each gated clock pulses at every core edge from the third edge after ``rst_core_n`` falls until it rises. The failure names the gate (*Verification of the PIM canceller*, section Clock gates in reset). The planted fault ``ckpt_gate_without_reset`` takes the term out of the checkpoint gate, and the faults check requires ``make -f tools/checks.mk xcheck-rtl`` to fail on it. ``xcheck-gate-bad`` requires the check to reject a netlist with lane 1's gate tied closed.
+   * - R-7
+     - Hold at FF met by +5.0 ps at a lane memory's data input in release 1.0, where the memories have typical views only, so their hold need at FF is an estimate.
+     - Both modes' constraints put 18 ps of hold uncertainty on the memory clock pins, 10 ps more than elsewhere, so repair and sign-off alike hold the memory inputs to at least +10 ps against the specification's 8 ps. Other registers keep their margin.
+   * - R-8
+     - The README said that release 1.0 is tagged ``release-1.0``, and the landed repository holds no tag.
+     - Releases are named by commit and message alone, in the README's table of releases with the whole sign-off run, its verdict and the command that rebuilds each one.
+   * - R-9
+     - The placement picture shows no units, so the floorplan's data flow cannot be read from it.
+     - ``make units-picture`` draws a placed layout with every cell coloured by its unit, the memories labelled and a legend of cell counts (``flow/units_picture.py``). The picture of each release's placement stands beside the routed picture in ``runs/``.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan of release 1.1 (area and power recovery of the engine) was
+reviewed against the requirements and release 1.0's design before any RTL
+changed. The findings and their answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - ID
+     - finding
+     - answer
+   * - DR-19
+     - Moving the reciprocal's Newton steps to the shared multiplier lengthens stage 2's chain of two reciprocals in series, so the update would need about 124 cycles at a latency of 21 and 144 at 31, against 120.
+     - The reciprocal stays its own unit with its latency unchanged. Neither change of release 1.1 adds a stage, the program ROM equals the schedule's unchanged output (``make -C tests/engine program``), and the bench measures 110 update cycles as in release 1.0.
+   * - DR-20
+     - The Newton steps are not exact on the shared multiplier, because the register format drops a bit of ``2 - m y0`` for about half of all inputs.
+     - Not taken. The two changes that were taken are exact by construction (run record *Engine area and power recovery*, section Recovery plan), and the engine unit bench matches the model word for word at ``LANES`` 3, 4 and 5.
+   * - DR-21
+     - Three of the planned candidates were already in release 1.0, and sharing read ports or normalisers conflicts with the program, which the scheduler would not see.
+     - The candidates come from a count of the engine by part (``scripts/part_count.py``, same record, section Count). No change shares a read port or a normaliser, so the schedule needed no model of them as limited resources.
+   * - DR-22
+     - A cut of 20,000 cells would take the die under 189 um wide, lose the third bump row and the fourth (VSS) column, and leave VSS two bumps at up to 33 mA each.
+     - The cut is about 5,000 routed cells. The die of release 1.1 is 196.776 x 140.554 um at the same 54% and 1.4:1 rule, so all twelve sites stay whole, the bump map is unchanged and no IR trial was needed (*Specification of the PIM canceller*, section Derived sizes and margins). Sign-off measures both rails at the new outline.
+   * - DR-23
+     - New survivors in the changed RTL can be answered only by a counted run of the locked top-level bench.
+     - The mutant check ran on each candidate before it landed, with its own output folder, and drew 25 of 30 caught over all modules and 19 of 20 in control logic for both, as at release 1.0, with the same six survivors. No candidate was chosen or dropped for its figure (run record *Engine area and power recovery*).

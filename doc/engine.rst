@@ -84,7 +84,7 @@ Formats
      - 18-bit signed mantissa per part, shared exponent
      - broadcast
    * - lane product
-     - 32 x 18 complex, exact (51 bits per part)
+     - 32 x 18 complex, exact (51 bits per part), from three real products
      - lane
    * - lane dot sum
      - exact sum of four products (53 bits per part)
@@ -452,9 +452,12 @@ LANES 4, about -200 ps at LANES 3 and 5).
      - 10.0%
 
 This is about twice the size the plan gives the engine (lanes 7.5k each,
-scalar unit 6k). A lane is about 12k cells, of which 1,760 are flops (512 of
-them the gain banks) and most of the rest is the four 32 x 18 multipliers
-and the update path. The scalar unit's 25-bit floating-point
+scalar unit 6k). A lane of release 1.0 was about 12k cells, of which 1,760
+are flops (512 of them the gain banks) and most of the rest is the four
+32 x 18 multipliers and the update path. Release 1.1 forms each complex
+product from three real multipliers and gates the gain words and the
+scalar registers one by one, which takes a lane to about 11.7k cells and
+the scalar unit to 31.8k (run record *Engine area and power recovery*). The scalar unit's 25-bit floating-point
 multiplier, adder and reciprocal, its 40 registers with their checkpoint
 copy and the gather registers make up the other third.
 

@@ -120,9 +120,13 @@ comes near the estimate. The trial placements that chose ``LANES`` gave
 ceiling of 100,000 placed cells in the specification's limits, so it was
 chosen.
 
-The planned size is the measured one: about 95,000 placed and routed cells
-at ``LANES`` = 3 with eight macros, of which the lanes take about 37,400 and
-the scalar unit about 35,200. The ceiling stays at 100,000. Clock trees, hold
+The planned size is the measured one. Release 1.0 was about 95,000 placed
+and routed cells at ``LANES`` = 3 with eight macros. Release 1.1 takes the
+complex products to three real multipliers and gives the held registers of
+the scalar unit and the lanes their own clock gates (run record *Engine
+area and power recovery*), and is about 89,500 routed cells, of which the
+lanes take about 35,000 and the scalar unit about 31,800 after synthesis.
+The ceiling stays at 100,000. Clock trees, hold
 cells and timing repair make up the difference to the synthesised count,
 and the run records give each layout's count against this plan.
 
@@ -290,7 +294,13 @@ read and one write per cycle.
 
 The lane pipeline is operand read, a register after the macro, the
 multiplier and a one-cycle accumulator, and broadcast scalars pass two
-registers on the way to the lanes. The scalar unit has one multiplier, one
+registers on the way to the lanes. Every complex product, in the lanes and
+in the scalar unit, takes three real multipliers: with
+``k = a_re (b_re + b_im)`` the real part is ``k - b_im (a_re + a_im)`` and
+the imaginary part ``k + b_re (a_im - a_re)``. The three pre-adds are
+formed in the operand registers with one bit more than their operands, and
+each product is kept whole, so the result equals the four-product form bit
+for bit and no stage is added. The scalar unit has one multiplier, one
 adder, one reciprocal and the normalisers. The chain that bounds the update
 runs through each stage's extended gain, its last element through the
 gather, and the gain update that the next stage's extended gain needs,
@@ -564,7 +574,11 @@ each through a ``pimc_sync``.
 
 Clock gates (``pimc_clock_gate`` around the kit's ICG) are placed per lane,
 for the scalar unit, the basis generator, BIST, the checkpoint path and each
-macro clock pin. Each gate's enable is its functional enable OR the domain's
+macro clock pin. Inside these, each of the scalar unit's 40 registers and
+each of the eight gain words of a lane has a gate of its own, enabled by a
+reset, a restore or clear, or a write of that register, so the register
+holds without a multiplexer and its clock stops between writes. The block
+has 85 gates. Each gate's enable is its functional enable OR the domain's
 synchronised reset, so the synchronous reset reaches the gated flops. The
 gate's test enable is ``scan_en``.
 
@@ -842,7 +856,7 @@ Derived sizes and margins
 
 Outline. The core holds the cell area and the macro area at 54% utilisation
 with a width to height of 1.4. The figures are those of the floorplan of
-the frozen RTL at ``LANES`` = 3 (section RTL freeze).
+the frozen RTL of release 1.1 at ``LANES`` = 3 (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -851,22 +865,31 @@ the frozen RTL at ``LANES`` = 3 (section RTL freeze).
      - value
    * - macro area, 2 x 8.36 x 42.0 + 6 x 8.36 x 28.0
      - 2,107 um^2
-   * - cell area after synthesis (89,344 cells, 0.145 um^2 each)
-     - 12,982 um^2
+   * - cell area after synthesis (83,408 cells, 0.146 um^2 each)
+     - 12,177 um^2
    * - core area A, (cells + macros) / 0.54
-     - 27,942 um^2
+     - 26,451 um^2
    * - core width, ``sqrt(1.4 A)``, rounded to the site
-     - 197.80 um
+     - 192.46 um
    * - core height, ``sqrt(A / 1.4)``, rounded to the row
-     - 141.21 um
+     - 137.43 um
    * - die, core width plus 2 x 2.16 um, at 1.4:1
-     - 202.122 x 144.373 um
+     - 196.776 x 140.554 um
 
 The die carries the 1.4:1 ratio, because the chip level places the block by
 its die. Side margins of 2.16 um and a bottom margin of six rows (1.62 um)
 keep the rows on the kit's track patterns and leave room for the edge pins.
 The top edge has no pins, so its margin is what the ratio leaves. The core
-itself is 1.4007:1. The die area joins the limits at RTL freeze.
+itself is 1.4004:1. The die area of release 1.0 (29,415 um^2) stands in the
+limits as a ceiling, and release 1.1's die is 27,657 um^2.
+
+Bumps. A bump site needs its whole 20 um square on the die, so the third
+row (y = 125 um) needs a die 135 um high and the fourth column (x = 175 um,
+VSS) one 185 um wide. Release 1.1's die of 196.776 x 140.554 um keeps all
+twelve sites of release 1.0, six per rail in two columns each, at the same
+positions from the die's lower-left corner. No site is cut by the die
+edge, so the IR trial that a die under 189 um wide would need was not
+required.
 
 IR drop. The requirement is 3% per rail at 1.25 times peak-workload power.
 Static drop is linear in current, so this equals 2.4% at 1.0 times, and the
@@ -982,9 +1005,15 @@ uncertainty and about 30 ps of setup and derate.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9b2c1ab. The outline of that RTL is a die of
-202.122 x 144.373 um with a core of 197.802 x 141.210 um. The
-specification's limits hold the die area to 29,415 um^2 and the sign-off
-configuration holds the core area, so a later layout can't grow either. A later RTL
+Release 1.0 froze the RTL at commit 9b2c1ab, with a die of 202.122 x
+144.373 um and a core of 197.802 x 141.210 um. Release 1.1 lifted the
+freeze for two exact changes from the count of the engine by part (run
+record *Engine area and power recovery*): the three-multiplier complex
+products (a96eda1) and the clock gates of the held registers (0e12984).
+The RTL is frozen again at commit 0e12984. Its outline is a die of 196.776
+x 140.554 um with a core of 192.456 x 137.430 um. The specification's limits
+hold the die area to release 1.0's 29,415 um^2 as a ceiling and the sign-off
+configuration holds the core area to release 1.1's, so a later layout can't
+grow either. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 listed with that reason in the run records.

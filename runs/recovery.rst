@@ -293,3 +293,139 @@ Open
 - Repair buffers (1.251 mW) and hold cells are not attributed to parts.
 - The shared rows were not split further, and only lane 0's were looked at
   cell by cell.
+
+Recovery plan
+-------------
+
+The count puts the engine's area in its multipliers (the lanes' 13,148
+cells and the scalar unit's 6,749, 21.7% of the block's cell area) and its
+power in flops that are clocked through every cycle of an update: the
+scalar register file (2,400 flops, 3.66 mW of clock power with its share of
+the tree) and the lanes' gain words (1,536 flops, 2.38 mW), against a
+block of 46.6 mW. A candidate is taken only if it is exact, which here
+means the same integer at every register and port in every cycle, with no
+change of rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - candidate
+     - estimate from the count
+     - schedule cost
+     - why it is exact
+   * - A. three real products per complex product, in the lanes (four 32 x 18) and in the scalar unit (four 25 x 25, split at bit 13)
+     - a quarter of the multiplier cells, less one 33-bit and one 19-bit pre-add per lane and three 27-bit pre-adds in the scalar unit: about 3,000 cells, 450 um2 and 1.5 mW
+     - none: the pre-adds sit in the operand registers, whose stage had 225 ps (lanes) and 112 ps (scalar) of setup slack at SS in release 1.0, so no stage or latency changes and the program is unchanged
+     - with ``k = a_re (b_re + b_im)`` the real part is ``k - b_im (a_re + a_im)`` and the imaginary part ``k + b_re (a_im - a_re)``, an integer identity. Each pre-add has one more bit, each product is kept whole and the sums are formed at the old widths, which hold the true result, so every bit of ``product_re``, ``product_im``, ``mprod_re`` and ``mprod_im`` is unchanged
+   * - B. a clock gate for each scalar register and each lane gain word, in place of its hold multiplexer
+     - the hold multiplexers of 3,936 flops (about 3,900 cells and 400 um2), and most of 6.0 mW of clock power, less the power of 64 small gates
+     - none: the gates' enables are the writes that the registers already decode, and the gated flops load in the same cycles
+     - a gated register takes its D input exactly in the cycles where the enable flop did (a reset, a restore or clear, or a write of that word) and holds otherwise. Every gate's enable holds the synchronised reset, as every gate of release 1.0 does
+   * - operand isolation of the lane multipliers while the lane is idle
+     - no saving found: the operand select already drives the short operand to zero for every issue that uses no product, so an idle lane's products are constant, and outside the update the lane's own clock gate stops it
+     - an AND gate on the critical multiplier input
+     - not taken
+   * - a clock gate for each channel of the regressor window and its checkpoint copy
+     - 1,080 flops, 0.54 mW (1.2% of the block)
+     - none
+     - exact, but not taken in this release: the window's copy and restore against the checkpoint flops is the zero-logic pair whose hold window R-1 closed by balancing the gates, and new gates on one side of it would open that window again
+   * - sharing a normaliser or a register read port between units
+     - one normaliser is about 1,450 cells
+     - the program reads up to six registers in one cycle and issues the multiplier and the adder together 19 times per update, so sharing adds cycles on the chain
+     - not taken, so ``model/schedule.py`` needs no model of read ports or normalisers as limited resources
+   * - the reciprocal on the shared multiplier
+     - 6,038 cells
+     - stage 2's chain puts two reciprocals in series, and a latency of 21 gives about 124 cycles (DR-19)
+     - not exact (DR-20) and not taken: the reciprocal stays its own unit with its latency unchanged
+
+Candidates A and B fit the update budget with no change of the program, so
+the update stays at 110 cycles and the uplink latency at 3. Together they
+are far over the 3% of cells and of power that makes the RTL part of the
+release worth doing, so both were taken.
+
+Synthesis of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run count-2 is ``scripts/part_count.py`` on the synthesis netlist of
+commit 0e12984 (candidates A and B), against count-1a. The part table
+names both releases' registers. Rows that moved by fewer than 30 cells are
+left out.
+
+.. csv-table::
+   :header: "part", "1.0 cells", "1.1 cells", "change", "1.0 um2", "1.1 um2"
+   :widths: 40, 10, 10, 10, 10, 10
+
+   "lanes, multipliers", 13148, 10533, -2615, 1853.8, 1445.7
+   "lanes, operand select (with the pre-adds)", 3780, 5532, +1752, 579.2, 780.3
+   "lanes, gain flops", 4115, 2537, -1578, 746.0, 563.6
+   "lanes, clock gate enables", 0, 49, +49, 0.0, 4.4
+   "scalar, multiplier (with the pre-adds)", 6749, 5890, -859, 965.1, 830.3
+   "scalar, multiplier normaliser", 1412, 1287, -125, 160.7, 144.8
+   "scalar, register file", 7280, 3622, -3658, 1139.1, 817.1
+   "scalar, checkpoint copy", 1685, 2329, +644, 368.5, 378.0
+   "scalar, read multiplexers", 3586, 3740, +154, 481.4, 498.2
+   "scalar, shared", 79, 689, +610, 5.1, 31.9
+   "scalar, clock gate enables", 0, 76, +76, 0.0, 6.7
+   "clock gates", 21, 85, +64, 5.5, 22.3
+   "block", 89344, 83408, -5936, 12982.2, 12176.9
+
+Candidate A alone (commit a96eda1) took synthesis from 89,352 to 87,645
+instances and placement from 92,454 to 91,019 cells. The checkpoint copy and
+the scalar unit's shared row grew because the restore multiplexer, which
+release 1.0 merged into the register file's hold multiplexer, is now a cell
+of its own that the count gives to the copy or to both.
+
+Checks of each candidate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate was checked before the next was written, with the engine
+unit bench against the model at ``LANES`` 3, 4 and 5 (``make -C
+tests/engine lint program verilator``: 405 results equal to the model at
+each count, the ROM equal to the schedule's), the locked top-level bench
+(``signoff run --only lock,design,bench``: 17 of 17 items, 110 update
+cycles, latency 3, 34.23 dB) and the mutant check in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - synthesis cells
+     - placed cells
+     - placed WNS SS (ps)
+     - mutants, all modules
+     - mutants, control
+   * - release 1.0 (signoff-5)
+     - f1f3a61
+     - 89,352
+     - 92,454
+     - +61.0
+     - 25 of 30
+     - 19 of 20
+   * - mutants-c1
+     - a96eda1 (A)
+     - 87,645
+     - 91,019
+     - +51.4
+     - 25 of 30
+     - 19 of 20
+   * - mutants-c2
+     - 0e12984 (A and B)
+     - 83,416
+     - 85,803
+     - +50.2
+     - 25 of 30
+     - 19 of 20
+
+Both draws left the same six survivors as release 1.0 (the BIST address
+compare of a lane wrapper, the adder normaliser's zero flag, a saturation
+constant of the lane scaling, a constant of the reciprocal's error pipe, a
+lane wrapper's reset and a state bit of the rescue sequencer), renumbered
+in the second draw. Synthesis and placement counts are instances with the
+eight macros. The placed WNS is with ideal clocks. Power of the placed
+netlists was estimated with ``flow/placed_power.tcl`` from the workload
+activity of a sign-off power run on each placement, but a placed netlist
+has no clock tree, so the flops' clock power that candidate B removes is
+not seen there (combinational power 12.1, 11.1 and 10.8 mW for the three
+placements). The routed layout's sign-off power decides.
