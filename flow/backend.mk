@@ -157,6 +157,7 @@ handoff-bad:
 	$(call bad_make,flipped_gate,flipped_gate.v,$(VIEWS_OUT)/pimc.v)
 	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
 	$(call bad_make,skewed_model,pimc_func_slow.lib,$(VIEWS_OUT)/pimc_func_slow.lib)
+	$(call bad_make,early_output_model,early/pimc_func_slow.lib,$(VIEWS_OUT)/pimc_func_slow.lib)
 	$(call bad_make,violated_session,pimc_func_slow.checks.txt,$(VIEWS_OUT)/pimc_func_slow.checks.txt)
 	$(call bad_make,ir_unreadable,ir_unreadable,$(SIGNOFF_OUT))
 	$(call bad_make,ir_deep_drop,ir_deep_drop,$(SIGNOFF_OUT))
@@ -169,6 +170,8 @@ handoff-bad:
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,timing_model_skewed,$(MAKE) --no-print-directory handoff-model-bad || \
 	    ! grep -q 'latest_in .* to +[1-9][0-9.]* (dl0_tvalid) ps' $(BAD_OUT)/timing_model/block.log); \
+	$(call reject,timing_model_early_output,$(MAKE) --no-print-directory handoff-model-bad-output || \
+	    ! grep -q 'clock_to_out_max .* to +[1-9][0-9.]* (ul_out_tvalid) ps' $(BAD_OUT)/timing_model_output/block.log); \
 	$(call reject,model_session_violated,python3 scripts/check_model_sessions.py $(BAD_OUT)/pimc_func_slow.checks.txt); \
 	for kind in ir_unreadable ir_deep_drop; do \
 	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
@@ -176,9 +179,11 @@ handoff-bad:
 	$(call reject,mbist_silent_fault,python3 scripts/mbist_result.py $(BAD_OUT)/mbist_silent_fault . $(BAD_OUT)/mbist.txt); \
 	exit $$status
 
-.PHONY: handoff-model-bad
+.PHONY: handoff-model-bad handoff-model-bad-output
 handoff-model-bad:
 	$(call model_check,func_slow,$(BAD_OUT)/pimc_func_slow.lib,$(BAD_OUT)/timing_model)
+handoff-model-bad-output:
+	$(call model_check,func_slow,$(BAD_OUT)/early/pimc_func_slow.lib,$(BAD_OUT)/timing_model_output)
 
 # IR MAP
 # The static drop of both rails from the whole sign-off's IR run, as the picture committed in runs/.

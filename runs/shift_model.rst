@@ -150,14 +150,26 @@ Result
 ------
 
 Neither the model session nor the layout causes the miss, so neither was
-changed. The check stays failing on this layout. To correct it, the
-harness role of ``scripts/check_timing_models.tcl`` would have to take,
-at each model output, the latest and earliest arrival over both
-transitions (for example with ``-rise_through`` and ``-fall_through``),
-as the block role already does in effect. With that measure and the
-figures above, the worst ``scan_out`` optimism at SS would be +1.3 ps
-(``scan_out[4]``, min). The check has not been
-changed, and that figure has not been run through it.
+changed. The check itself compared a rising output on one side with a
+falling one on the other, so its measure of outputs was corrected: both
+roles now time each output for each transition apart and keep the latest
+and the earliest arrival (``extreme_arrival`` in
+``scripts/check_timing_models.tcl``). The bars of 6 ps optimistic and
+20 ps pessimistic are unchanged. On the same layout and models all five
+checks then pass:
+
+.. code-block:: text
+
+   timing_model: scan_out     clock_to_out_max block    539.4  model    540.6  optimism  -1.2 (scan_out[7]) to  -0.9 (scan_out[1]) ps
+   timing_model: scan_out     clock_to_out_min block    390.3  model    391.5  optimism  +0.8 (scan_out[7]) to  +1.3 (scan_out[4]) ps
+   CHECK timing_model_shift_slow: PASS 16 ports, no value over 6 ps optimistic or 20 ps pessimistic against the routed block
+
+Every output of every model now lies within 1.5 ps of the block, about
+1 ps of it from the harness flop's D pin on the 5 fF load. The doctored
+model ``early_output_model`` (every clock-to-output arc of
+``ul_out_tvalid`` 10 ps fast) is rejected with ``+9.4 (ul_out_tvalid)``
+on ``clock_to_out_max``, and ``make handoff-bad`` now holds it beside the
+doctored input arc.
 
 Runs
 ----

@@ -64,6 +64,26 @@ proc worst {side args} {
     list [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] $slack $points
 }
 
+# The latest (max) or earliest (min) arrival at a pin over both transitions. The worst path alone can take
+# the other transition, because the capture flop's setup and hold times differ between a rising and a
+# falling D, so each transition is timed apart and the extreme arrival kept.
+proc extreme_arrival {side kind pin} {
+    set best ""
+    foreach edge {rise fall} {
+        set found [worst $side -${edge}_$kind [get_pins_or_ports $pin]]
+        if {![llength $found]} continue
+        set at [arrival_at [lindex $found 3] $pin]
+        if {$at eq ""} continue
+        if {$best eq "" || ($side eq "max" && $at > $best) || ($side eq "min" && $at < $best)} { set best $at }
+    }
+    return $best
+}
+
+proc get_pins_or_ports {name} {
+    set pins [get_pins -quiet $name]
+    return [expr {[llength $pins] ? $pins : [get_ports $name]}]
+}
+
 proc arrival_at {points pin} {
     foreach point $points {
         if {[get_full_name [get_property $point pin]] eq $pin} { return [get_property $point arrival] }
@@ -229,15 +249,11 @@ dict for {group spec} $groups {
             lappend results [list $group $port setup $latest $earliest]
         } else {
             if {$role eq "harness"} {
-                set late [worst max -through [get_pins $pin]]
-                set early [worst min -through [get_pins $pin]]
-                set latest [expr {[llength $late] ? [arrival_at [lindex $late 3] $pin] : ""}]
-                set earliest [expr {[llength $early] ? [arrival_at [lindex $early 3] $pin] : ""}]
+                set latest [extreme_arrival max through $pin]
+                set earliest [extreme_arrival min through $pin]
             } else {
-                set late [worst max -to [get_ports $port]]
-                set early [worst min -to [get_ports $port]]
-                set latest [expr {[llength $late] ? [lindex $late 1] : ""}]
-                set earliest [expr {[llength $early] ? [lindex $early 1] : ""}]
+                set latest [extreme_arrival max to $port]
+                set earliest [extreme_arrival min to $port]
             }
             if {$latest eq "" || $earliest eq ""} {
                 lappend misses "$port has no constrained path at $pin"

@@ -97,6 +97,20 @@ def skewed_model(lib: str) -> str:
     return lib[:pin.start(1)] + body + lib[pin.end(1):]
 
 
+def early_output_model(lib: str) -> str:
+    """Make every clock-to-output arc of ul_out_tvalid 10 ps faster than characterised, both transitions."""
+    pin = re.search(r'pin\("ul_out_tvalid"\) \{(.*?)\n    \}', lib, re.S)
+    if not pin or "cell_rise" not in pin.group(1):
+        sys.exit("make_bad_inputs: no clock-to-output arc on ul_out_tvalid")
+
+    def earlier(table):
+        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda n: "%.2f" % (float(n.group(0)) - 10), table.group(2))
+        return table.group(1) + 'values("' + numbers + '")'
+
+    body = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*)values\("(.*?)"\)', earlier, pin.group(1), flags=re.S)
+    return lib[:pin.start(1)] + body + lib[pin.end(1):]
+
+
 def violated_session(checks: str) -> str:
     """Give the worst core setup end of a model session's report 40 ps less slack, which leaves it violated."""
     line = re.search(r"^max_delay/setup group clk_core\n(?:.*\n)*?(.*) (-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$",
@@ -225,6 +239,7 @@ TEXT_DOCTORS = {
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
     "skewed_model": skewed_model,
+    "early_output_model": early_output_model,
     "violated_session": violated_session,
 }
 
