@@ -128,6 +128,7 @@ ci: ci-bench ci-flow ci-checks
 # CLOCK TREES TO GDS
 include flow/backend.mk
 include tests/mutant_proofs.mk
+include tests/equiv/equiv.mk
 
 # SIGN-OFF
 # From a clean checkout this builds the layout to GDS, then runs the whole sign-off and the project's own
