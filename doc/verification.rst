@@ -639,3 +639,92 @@ named run to fail (*Design review*, fault column). The twelve faults are
 all caught, in 2 min 42 s at ``-j 4`` (``signoff run --only faults`` on
 commit 25f4bce). A harmless patch that swaps the two terms of
 ``ul_in_tready`` was tried once and made the check fail, as it must.
+
+Exact changes of release 1.1
+----------------------------
+
+Release 1.1 forms the complex products of the lanes and of the scalar unit
+from three real products in place of four, with pre-added operands
+(``a_re + a_im``, ``a_im - a_re``, ``b_re + b_im``) registered one bit wider.
+Behaviour must not change in any bit. ``make equiv-parts`` checks this
+formally for each multiplier against release 1.0 (commit f1f3a61), and
+``make equiv-parts-bad`` runs the same check on planted changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 15 15
+
+   * - part
+     - inputs
+     - outputs
+     - release 1.0
+     - release 1.1
+   * - lane
+     - ``operand_a``, ``operand_b_re``, ``operand_b_im``, ``clk``, ``rst``
+     - ``product_re``, ``product_im``
+     - 4 ``$mul``, 8 registers
+     - 3 ``$mul``, 9 registers
+   * - scalar
+     - ``mul_x``, ``mul_y``, ``mul_mode``, ``clk``, ``rst``
+     - ``mprod_re``, ``mprod_im``, ``mp_re``, ``mp_im``
+     - 8 ``$mul``, 18 registers
+     - 6 ``$mul``, 18 registers
+
+How the check is built:
+
+- The release file is written from the repository history into the build
+  folder at run time, with its module renamed, and the working-tree file is
+  read beside it. Both are elaborated by Yosys ``read_slang`` at
+  ``LANES`` = 3 (``INDEX`` = 0 for the lane). The SRAM wrapper of the lane
+  and the normalisers and reciprocal of the scalar unit are black boxes,
+  because they lie outside the part.
+- After ``proc``, ``flatten`` and ``memory``, the part is the intersection of
+  the forward cone of its inputs and the backward cone of its outputs, the
+  backward cone stopped at the input wires, and ``submod`` moves it into a
+  module of its own. The script stops unless each part has exactly the ports
+  and the ``$mul`` and register counts of the table.
+- ``miter -equiv`` joins the two parts, every register starts at 0 (the
+  value its reset gives it in both releases), and SBY proves the miter in
+  ``mode prove`` at depth 4 with ``smtbmc z3``. The multipliers stay
+  word-level.
+
+Status
+^^^^^^
+
+The proof is not closed. In the record run (``EQUIV_TIMEOUT=120`` on commit
+fa66446 with the working-tree RTL) both parts ended without a verdict, so
+``equiv-parts`` prints FAIL for both. Figures in the table below are the
+total time of each run, Yosys included. A first lane run without a time limit had no verdict
+after 30 min and was stopped. z3 does not rewrite the sign extension of a
+registered pre-add into the sum of the extended operands, and without that
+the product identity is a bit-level problem. A stand-alone query of the lane
+identity stayed open for 40 s in each of four z3 settings and closed in
+0.03 s only when the pre-adds were written at the product width and
+simplified to a sum of monomials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - input
+     - result
+   * - ``lane``
+     - working tree
+     - TIMEOUT after 120 s (126.8 s in all), FAIL
+   * - ``scalar``
+     - working tree
+     - TIMEOUT after 120 s (133.3 s in all), FAIL
+   * - ``lane-narrow``
+     - ``b2_sum`` one bit short, so the pre-add wraps
+     - FAIL, counterexample in the base case, 4.5 s
+   * - ``lane-swap``
+     - ``re_term3`` takes ``b2_re`` in place of ``b2_im``
+     - FAIL, the part checks stop the script (``b2_im`` leaves the cone)
+   * - ``scalar-narrow``
+     - ``ma_sum`` one bit short
+     - TIMEOUT after 120 s, not rejected by the proof
+
+The part does not depend on ``LANES`` or ``INDEX``, but only ``LANES`` = 3
+and ``INDEX`` = 0 were run. A run that crashes, cannot parse or runs out of
+time prints FAIL.
