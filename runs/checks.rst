@@ -100,6 +100,12 @@ A run in which no output was X before the reset is reported as a failure,
 because it was not four-state. ``make -f tools/checks.mk xcheck-rtl`` runs
 the same bench on the RTL.
 
+Since commit 6b7e9e4 the bench also requires every clock gate to pass
+``clk_core`` at each core edge while ``rst_core_n`` is held, and names a gate
+that does not (*Verification of the PIM canceller*, section Clock gates in
+reset). On signoff-5's final netlist it watched 21 gates at 35 core edges
+and passed (commit ec916e9).
+
 Scan shift
 ----------
 
@@ -449,6 +455,9 @@ Each row was run through its ``-bad`` target and was rejected.
    * - four-state reset
      - ``reset_never_asserts``: the set pins of the core reset synchroniser tied high
      - ``CHECK xcheck: FAIL 2 of 9 outputs X or Z after release at 70.3 ns`` (``ul_out_tdata`` at 71 ns, ``irq_divergence`` at 99 ns)
+   * - four-state reset
+     - ``closed_clock_gate``: the enable of lane 1's clock gate tied low in signoff-5's final netlist (commit ec916e9)
+     - ``CHECK xcheck: FAIL clock gate u_engine.g_lane_gate[1].u_gate.u_icg closed in reset (1 of 21 gates closed, 4 more without a clock)``
    * - scan shift
      - ``broken_chain``: the head of chain 3 tied low
      - ``CHECK scan: FAIL 2 faults over 8 chains`` (marker never seen, length differs from the report)
@@ -472,6 +481,12 @@ Not yet run
   unequal within the committed budget. The doctored gate of ``equiv-bad``
   needs the sequencer to run before it shows, and the checker ends
   without an answer, which fails the check but shows no difference.
+- ``xcheck-bad`` on signoff-5's netlists. In the final netlist and in the
+  netlist from the final DEF the set pins of the core reset synchroniser
+  are driven by a buffered net (``net22777`` in the final netlist), not by
+  ``rst_core_n``, so ``reset_never_asserts`` stops with ``no core reset
+  synchroniser flop found`` and the target fails before the simulation
+  (commit ec916e9).
 
 Floorplan, scan and M7 reservation
 ----------------------------------
@@ -591,6 +606,10 @@ copy is rejected.
        corner (see below)
      - over 6 ps optimistic or 20 ps pessimistic on any port, a port
        timed on one side only
+   * - ``scripts/check_model_sessions.py``
+     - the end report (``.checks.txt``) of each model session, every setup
+       and hold end in it
+     - a negative slack, a line it cannot read, a missing report or side
    * - ``scripts/check_netlist_spef.py``
      - ``pimc.v`` against the netlist that the equivalence check proved
        (``build/backend/checks/equiv/in/net.v``, exit status 0), after
@@ -696,6 +715,13 @@ netlist and SPEF, the IR report (VDD 1.55% and VSS 0.78% at 46.64 mW,
 core cycles from every start state). ``make handoff-bad`` was run again on
 that layout afterwards and rejected all eight doctored inputs.
 
+The five models were then rewritten on the same layout with joint
+switching off in the model sessions (*Hand-off timing models against
+sign-off*). ``make handoff-models`` passed all five, the new end-report
+check passed on their reports and failed on signoff-5's own
+(``pimc_func_slow.checks.txt setup -14.44 ps``), and ``make handoff-bad``
+rejected all nine doctored inputs.
+
 ``make handoff-bad`` rejected every doctored input:
 
 .. list-table::
@@ -713,6 +739,8 @@ that layout afterwards and rejected all eight doctored inputs.
      - ``CHECK netlist_spef: FAIL 1 of 105334 nets of build/backend/handoff/pimc.v are not in ...``
    * - ``skewed_model``: the setup of ``dl0_tvalid`` 20 ps looser in the SS ``func`` model
      - ``downlink_in latest_in ... optimism -0.3 (dl0_tdata[27]) to +19.8 (dl0_tvalid) ps``
+   * - ``violated_session``: the worst core setup end of the SS ``func`` end report made 40 ps later
+     - ``CHECK model_sessions: FAIL pimc_func_slow.checks.txt setup -4.24 ps at u_engine.g_lane[2].u_lane.ri[37]$_SDFF_PP0_/D``
    * - ``ir_unreadable``: one VDD voltage made unreadable
      - ``CHECK ir_report: FAIL .../VDD.voltage.csv line 11 cannot be read``
    * - ``ir_deep_drop``: one VDD node 20 mV lower

@@ -21,6 +21,15 @@ def reset_never_asserts(netlist: str) -> str:
     return result
 
 
+def closed_clock_gate(netlist: str) -> str:
+    """Tie the enable of lane 1's clock gate low, as its enable would be in reset without the reset term."""
+    pattern = re.compile(r"(\\u_engine\.g_lane_gate\[1\]\.u_gate\.u_icg\s*\((?:[^;]*?))\.ENA\([^)]*\)", re.S)
+    result, count = pattern.subn(r"\1.ENA(1'b0)", netlist)
+    if count != 1:
+        sys.exit("make_bad_inputs: no single clock gate of lane 1 found")
+    return result
+
+
 def flipped_gate(netlist: str) -> str:
     """Turn the first two-input AND into an OR, a one-gate logic change."""
     result, count = re.subn(r"\bAND2x2_ASAP7_75t_(L|SL)\b", r"OR2x2_ASAP7_75t_\1", netlist, count=1)
@@ -86,6 +95,20 @@ def skewed_model(lib: str) -> str:
 
     body = re.sub(r'values\("(.*?)"\)', looser, pin.group(1), flags=re.S)
     return lib[:pin.start(1)] + body + lib[pin.end(1):]
+
+
+def violated_session(checks: str) -> str:
+    """Give the worst core setup end of a model session's report 40 ps less slack, which leaves it violated."""
+    line = re.search(r"^max_delay/setup group clk_core\n(?:.*\n)*?(.*) (-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$",
+                     checks, re.M)
+    if not line:
+        sys.exit("make_bad_inputs: no core setup end in the report")
+    actual = float(line.group(2)) + 40
+    slack = float(line.group(3)) - 40
+    if slack >= 0:
+        sys.exit("make_bad_inputs: the core setup end keeps a positive slack")
+    changed = "%s %7.2f %7.2f (VIOLATED)" % (line.group(1), actual, slack)
+    return checks[:line.start(1)] + changed + checks[line.end():]
 
 
 # SIGN-OFF OUTPUT DOCTORS
@@ -195,12 +218,14 @@ def weak_clock_tree(flops: int = 400) -> str:
 
 TEXT_DOCTORS = {
     "reset_never_asserts": reset_never_asserts,
+    "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
     "skewed_model": skewed_model,
+    "violated_session": violated_session,
 }
 
 FOLDER_DOCTORS = {
