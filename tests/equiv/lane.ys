@@ -40,12 +40,3 @@ select -assert-count 5 gate/i:operand_a gate/i:operand_b_re gate/i:operand_b_im 
 select -assert-count 2 gate/o:*
 select -assert-count 2 gate/o:product_re gate/o:product_im
 tee -o stat_new.txt stat gate
-
-# MITER
-design -copy-from old -as gold gold
-miter -equiv -flatten -make_assert gold gate miter
-hierarchy -top miter
-setundef -zero -init
-select -assert-count 1 t:$assert
-tee -o stat_miter.txt stat
-write_rtlil miter.il

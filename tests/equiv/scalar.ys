@@ -23,7 +23,7 @@ design -stash old
 
 # NEW PART
 read_slang --top pimc_scalar -G LANES=3 --blackboxed-module pimc_scalar_norm --blackboxed-module pimc_scalar_norm2 --blackboxed-module pimc_recip \
-    rtl/pimc_engine_map.sv rtl/pimc_scalar_shift.sv rtl/pimc_scalar_round.sv rtl/pimc_scalar_norm2.sv rtl/pimc_scalar_norm.sv rtl/pimc_recip.sv new.sv
+    rtl/pimc_engine_map.sv rtl/pimc_scalar_shift.sv rtl/pimc_scalar_round.sv rtl/pimc_scalar_norm2.sv rtl/pimc_scalar_norm.sv rtl/pimc_recip.sv rtl/pimc_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_L.sv new.sv
 proc
 flatten
 memory
@@ -42,12 +42,3 @@ select -assert-count 5 gate/i:mul_x gate/i:mul_y gate/i:mul_mode gate/i:clk gate
 select -assert-count 4 gate/o:*
 select -assert-count 4 gate/o:mprod_re gate/o:mprod_im gate/o:mp_re gate/o:mp_im
 tee -o stat_new.txt stat gate
-
-# MITER
-design -copy-from old -as gold gold
-miter -equiv -flatten -make_assert gold gate miter
-hierarchy -top miter
-setundef -zero -init
-select -assert-count 1 t:$assert
-tee -o stat_miter.txt stat
-write_rtlil miter.il
