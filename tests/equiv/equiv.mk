@@ -14,7 +14,7 @@ equiv-parts:
 equiv-parts-bad:
 	status=0; for run in lane:swap lane:narrow scalar:narrow scalar:split; do \
 	    part=$${run%:*}; change=$${run#*:}; \
-	    line=$$(EQUIV_TIMEOUT=$(EQUIV_TIMEOUT) tests/equiv/prove_part.sh $$part $$change | head -1); \
+	    line=$$(EQUIV_TIMEOUT=$(EQUIV_TIMEOUT) tests/equiv/prove_part.sh $$part $$change | head -1) || true; \
 	    echo "$$line"; \
 	    case "$$line" in \
 	      *"FAIL $$part-$$change, proof ended FAIL"*) echo "CHECK equiv-parts-bad: PASS $$part-$$change rejected by the proof" ;; \
@@ -39,7 +39,7 @@ equiv-parts-sim:
 equiv-parts-sim-bad:
 	status=0; for run in lane:swap lane:narrow scalar:narrow scalar:split scalar:sum26; do \
 	    part=$${run%:*}; change=$${run#*:}; \
-	    line=$$(EQUIV_VECTORS=$(EQUIV_VECTORS) EQUIV_SEED=$(EQUIV_SEED) tests/equiv/simulate_part.sh $$part $$change | head -1); \
+	    line=$$(EQUIV_VECTORS=$(EQUIV_VECTORS) EQUIV_SEED=$(EQUIV_SEED) tests/equiv/simulate_part.sh $$part $$change | head -1) || true; \
 	    echo "$$line"; \
 	    case "$$change:$$line" in \
 	      sum26:*"PASS $$part-$$change,"*) echo "CHECK equiv-parts-sim-bad: PASS $$part-$$change is no fault and shows no difference" ;; \
