@@ -208,3 +208,26 @@ clock-slew-bad:
 	    > $(CHECKS_OUT)/bad/weak_clock_tree.log 2>&1; \
 	    then grep -h '^CHECK' $(CHECKS_OUT)/bad/weak_clock_tree.log; echo "CHECK clock_slew-bad: FAIL the doctored layout passed"; exit 1; \
 	    else grep -h '^CHECK' $(CHECKS_OUT)/bad/weak_clock_tree.log; echo "CHECK clock_slew-bad: PASS the doctored layout was rejected"; fi
+
+# MULTIPLIER PARTS
+# The parts come from make equiv-parts-sim, release 1.0 as the reference and the synthesised new part as
+# the netlist. Only exit 0 passes, and exit 2 (no answer) fails like a difference.
+EQUIV_PART     ?= lane
+EQUIV_PART_DIR := $(CHECKS_OUT)/equiv-part-$(EQUIV_PART)
+EQUIV_PART_SRC := $(CHECKS_ROOT)/build/equiv-sim/$(EQUIV_PART)
+
+.PHONY: equiv-part-checker
+
+equiv-part-checker:
+	@test -f $(EQUIV_PART_SRC)/parts_new.v || { echo "CHECK equiv-part-checker: FAIL no parts in $(EQUIV_PART_SRC), run make equiv-parts-sim"; exit 1; }
+	rm -rf $(EQUIV_PART_DIR) && mkdir -p $(EQUIV_PART_DIR)/in/lib
+	cp $(addprefix $(CHECKS_PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(EQUIV_PART_DIR)/in/lib/
+	cp $(EQUIV_PART_SRC)/parts_old.v $(EQUIV_PART_SRC)/parts_new.v $(EQUIV_PART_DIR)/in/
+	cd $(EQUIV_PART_DIR) && gatesyn ref --top gold -o in/ref.v in/parts_old.v > ref.log 2>&1 && \
+	    gatesyn --top gate $(addprefix --lib in/lib/,$(EQUIV_LIBS)) -o in/net.v in/parts_new.v > synth.log 2>&1 || \
+	    { echo "CHECK equiv-part-checker: FAIL $(EQUIV_PART) could not be prepared, see $(EQUIV_PART_DIR)"; exit 1; }
+	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_part.yaml > $(EQUIV_PART_DIR)/job.yaml
+	cd $(EQUIV_PART_DIR) && { timeout 900 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && \
+	    sed -n '/Verdict/p' run.log | tail -1 && \
+	    if [ $$status -eq 0 ]; then echo "CHECK equiv-part-checker: PASS $(EQUIV_PART) equal to release 1.0"; \
+	    else echo "CHECK equiv-part-checker: FAIL $(EQUIV_PART) exit $$status, see $(EQUIV_PART_DIR)/run.log"; exit 1; fi
