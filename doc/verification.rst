@@ -736,9 +736,10 @@ Exact changes of release 1.1
 Release 1.1 forms the complex products of the lanes and of the scalar unit
 from three real products in place of four, with pre-added operands
 (``a_re + a_im``, ``a_im - a_re``, ``b_re + b_im``) registered one bit wider.
-Behaviour must not change in any bit. ``make equiv-parts`` checks this
-formally for each multiplier against release 1.0 (commit f1f3a61), and
-``make equiv-parts-bad`` runs the same check on planted changes.
+Behaviour must not change in any bit. ``make equiv-parts`` tries to prove
+this for each multiplier against release 1.0 (commit f1f3a61). The proof is
+open, so ``make equiv-parts-sim`` simulates both releases' parts side by
+side as supporting evidence. It is not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -760,61 +761,153 @@ formally for each multiplier against release 1.0 (commit f1f3a61), and
      - 8 ``$mul``, 18 registers
      - 6 ``$mul``, 18 registers
 
-How the check is built:
+Extraction
+^^^^^^^^^^
 
 - The release file is written from the repository history into the build
   folder at run time, with its module renamed, and the working-tree file is
   read beside it. Both are elaborated by Yosys ``read_slang`` at
   ``LANES`` = 3 (``INDEX`` = 0 for the lane). The SRAM wrapper of the lane
   and the normalisers and reciprocal of the scalar unit are black boxes,
-  because they lie outside the part.
+  because they lie outside the part. The clock gates of the current RTL
+  are read but lie outside the part.
 - After ``proc``, ``flatten`` and ``memory``, the part is the intersection of
   the forward cone of its inputs and the backward cone of its outputs, the
   backward cone stopped at the input wires, and ``submod`` moves it into a
-  module of its own. The script stops unless each part has exactly the ports
-  and the ``$mul`` and register counts of the table.
-- ``miter -equiv`` joins the two parts, every register starts at 0 (the
-  value its reset gives it in both releases), and SBY proves the miter in
-  ``mode prove`` at depth 4 with ``smtbmc z3``. The multipliers stay
-  word-level.
+  module of its own (``tests/equiv/lane.ys``, ``tests/equiv/scalar.ys``).
+  The script stops unless each part has exactly the ports and the ``$mul``
+  and register counts of the table.
+- For the proof, ``tests/equiv/miter.ys`` joins the two parts with
+  ``miter -equiv``, every register starts at 0 (the value its reset gives
+  it in both releases), and SBY proves the miter in ``mode prove`` at depth
+  4 with ``smtbmc z3``. For the simulation, ``tests/equiv/write_parts.ys``
+  writes the two extracted parts as Verilog, and Verilator builds them with
+  a wrapper that compares every output on every cycle.
 
-Status
-^^^^^^
-
-The proof is not closed. In the record run (``EQUIV_TIMEOUT=120`` on commit
-fa66446 with the working-tree RTL) both parts ended without a verdict, so
-``equiv-parts`` prints FAIL for both. Figures in the table below are the
-total time of each run, Yosys included. A first lane run without a time limit had no verdict
-after 30 min and was stopped. z3 does not rewrite the sign extension of a
-registered pre-add into the sum of the extended operands, and without that
-the product identity is a bit-level problem. A stand-alone query of the lane
-identity stayed open for 40 s in each of four z3 settings and closed in
-0.03 s only when the pre-adds were written at the product width and
-simplified to a sum of monomials.
+Planted changes
+^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 18 50 32
 
-   * - run
-     - input
-     - result
-   * - ``lane``
-     - working tree
-     - TIMEOUT after 120 s (126.8 s in all), FAIL
-   * - ``scalar``
-     - working tree
-     - TIMEOUT after 120 s (133.3 s in all), FAIL
-   * - ``lane-narrow``
-     - ``b2_sum`` one bit short, so the pre-add wraps
-     - FAIL, counterexample in the base case, 4.5 s
+   * - name
+     - change to the working-tree RTL
+     - expected
    * - ``lane-swap``
      - ``re_term3`` takes ``b2_re`` in place of ``b2_im``
-     - FAIL, the part checks stop the script (``b2_im`` leaves the cone)
+     - rejected
+   * - ``lane-narrow``
+     - ``b2_sum`` one bit short, so the pre-add wraps
+     - rejected
    * - ``scalar-narrow``
+     - ``ma_diff`` one bit short, which wraps only for ``a_im`` = 2^24 (the
+       conjugate of the most negative value) and ``a_re`` = -2^24
+     - rejected
+   * - ``scalar-split``
+     - the low half of ``ma_re`` in ``common_low`` read as signed
+     - rejected
+   * - ``scalar-sum26``
      - ``ma_sum`` one bit short
-     - TIMEOUT after 120 s, not rejected by the proof
+     - no difference
 
-The part does not depend on ``LANES`` or ``INDEX``, but only ``LANES`` = 3
+``ma_sum`` needs only 26 bits, because both addends are 25-bit values (the
+conjugated one reaches +2^24 at most), so ``scalar-sum26`` is no fault. An
+earlier version of the check planted it as its scalar fault, which no check
+could reject. ``ma_diff`` does need 27 bits, and ``scalar-narrow`` now
+narrows it.
+
+Status of the proof
+^^^^^^^^^^^^^^^^^^^
+
+The proof is open. z3 does not rewrite the sign extension of a registered
+pre-add into the sum of the extended operands, and without that the product
+identity is a bit-level problem. A stand-alone query of the lane identity
+closed in 0.03 s only when the pre-adds were written at the product width
+and simplified to a sum of monomials. Two further ways were looked at:
+
+- A two-step proof, a bit-level step for each pre-add register and a
+  word-level step with the pre-adds widened to the product width, was not
+  built. It would not be enough alone, because release 1.0 also registers
+  its products at their own width (50 bits in the lane, 39 and 40 bits in
+  the scalar unit) and sign-extends them to the output width, which needs a
+  range fact on each product. The scalar unit also splits ``mb_re`` and
+  ``mb_im`` in release 1.0 but ``ma_re``, ``mb_im`` and ``mb_re`` in
+  release 1.1, which needs a further step that joins the halves.
+- The equivalence checker was given the release 1.0 lane part as reference
+  and the synthesised release 1.1 lane part as netlist, in mode reset with
+  ``rst`` held for two cycles and a budget of 600 s
+  (``make -f tools/checks.mk equiv-part-checker EQUIV_PART=lane`` at 4
+  threads, commit 057632a, *Tools*, section Files). It ended without an
+  answer (exit 2) after 562 s, with no relation found between the two sets
+  of registers, so the target fails. The scalar part was not tried.
+
+Every run below was timed and had a time limit. Times include Yosys and the
+Verilator build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - run
+     - commit
+     - result
+   * - ``make equiv-parts EQUIV_TIMEOUT=120``
+     - 708dce5
+     - lane TIMEOUT after 120 s (123.3 s), scalar TIMEOUT (126.6 s), both
+       FAIL, make exits 2, 250 s in all
+   * - ``make equiv-parts-bad EQUIV_TIMEOUT=120``
+     - e4d87b8
+     - ``lane-swap`` stopped by the part checks, ``lane-narrow`` FAIL with a
+       counterexample (1.9 s), ``scalar-split`` FAIL with a counterexample
+       (5.0 s), ``scalar-narrow`` TIMEOUT (126.3 s) and not rejected, so the
+       target fails (exit 2, 135 s)
+
+Simulation
+^^^^^^^^^^
+
+``make equiv-parts-sim`` drives both extracted parts of each unit with the
+same operands on every cycle and counts the cycles on which any output
+differs (``tests/equiv/parts_tb.cpp``). Only a count of 0 passes. Each run
+applies:
+
+- every combination of five values per operand (most negative, most
+  positive, 0, +1 and -1): 625 vectors for the lane (``a_re``, ``a_im``,
+  ``b_re``, ``b_im``), and 10,000 for the scalar unit, where the four
+  25-bit operand halves of ``mul_x`` and ``mul_y`` are taken with each of
+  the 16 values of ``mul_mode`` and random exponent bits;
+- then ``EQUIV_VECTORS`` random vectors (10 million by default, seed
+  ``EQUIV_SEED`` = 1), with ``rst`` asserted on one cycle in 4,096 on
+  average, so that both parts are also compared through their resets.
+
+The operands are uniform, so random vectors rarely reach the carries of
+the extreme values, and the extreme set covers those. No vector was aimed
+at the bit-13 split of the scalar unit other than by its extreme and random
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - run
+     - commit
+     - result
+   * - ``make equiv-parts-sim``
+     - 708dce5
+     - lane PASS, 10,000,625 vectors, 0 differences (8.9 s); scalar PASS,
+       10,010,000 vectors, 0 differences (12.2 s); 21.5 s in all
+   * - ``make equiv-parts-sim-bad``
+     - e4d87b8
+     - ``lane-swap`` stopped by the part checks; ``lane-narrow`` 2,499,734
+       differences; ``scalar-narrow`` 160; ``scalar-split`` 7,504,801;
+       ``scalar-sum26`` 0, as it must; target PASS, 41.5 s
+
+The 160 differences of ``scalar-narrow`` all fall in the extreme set. The
+same run with 100,000 random vectors gave the same 160, so the random
+vectors found none of them. A first run of ``make equiv-parts-sim-bad``
+stopped after its first planted change, because the make shell runs with
+``-e`` and ``pipefail``, and e4d87b8 fixed the targets.
+
+The parts do not depend on ``LANES`` or ``INDEX``, but only ``LANES`` = 3
 and ``INDEX`` = 0 were run. A run that crashes, cannot parse or runs out of
 time prints FAIL.
