@@ -27,3 +27,7 @@ backend-8a,9b2c1ab (flow 36b73d0),routed and streamed; chain tracing through clo
 backend-8b,9b2c1ab (flow 9f40395),routed and streamed; checkpoint lane and basis gates each behind a chosen delay cell; sign-off slack passing,45.4,0,5.0,0,0,27932,94585,backend.rst
 signoff-5,9b2c1ab (flow 9f40395),make signoff from an empty build; whole sign-off OPEN (mutants); all own and hand-off checks pass,45.4,0,5.0,0,0,27932,94585,signoff.rst
 release-1.0,9b2c1ab (layout of signoff-5; commit 28fbb80),signoff run --release: FAIL on mutants alone; 30 checks pass,45.4,0,5.0,0,0,27932,94585,signoff.rst
+place-c1,a96eda1 (three-product multipliers),placed,51.4,0,,,,27363,91019,recovery.rst
+place-c2,0e12984 (and per-register clock gates),placed,50.2,0,,,,26449,85803,recovery.rst
+backend-9a,0e12984 (flow 622d8f5),routed and streamed; memory inputs with 18 ps hold uncertainty; sign-off slack passing,42.2,0,4.0,0,0,26449,89542,release_1_1.rst
+backend-9b,0e12984 (flow ea3aedb),routed and streamed; chains end nearest their scan_out pins; hand-off model check fails shift SS by 7.5 ps,,,,0,0,26449,,release_1_1.rst
