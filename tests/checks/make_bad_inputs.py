@@ -14,7 +14,8 @@ ROW_HEIGHT = 270
 
 def reset_never_asserts(netlist: str) -> str:
     """Tie the set pin of the core reset synchroniser high, so the core domain is never reset."""
-    pattern = re.compile(r"(\\u_core_reset\.chain\[\d\]\S*\s*\((?:[^;]*?))\.SETN\(rst_core_n\)", re.S)
+    # Placement buffers the reset pin, so the set pin is matched on whatever net drives it.
+    pattern = re.compile(r"(\\u_core_reset\.chain\[\d\]\S*\s*\((?:[^;]*?))\.SETN\([^)]*\)", re.S)
     result, count = pattern.subn(r"\1.SETN(1'b1)", netlist)
     if count == 0:
         sys.exit("make_bad_inputs: no core reset synchroniser flop found")
