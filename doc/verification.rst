@@ -911,3 +911,38 @@ stopped after its first planted change, because the make shell runs with
 The parts do not depend on ``LANES`` or ``INDEX``, but only ``LANES`` = 3
 and ``INDEX`` = 0 were run. A run that crashes, cannot parse or runs out of
 time prints FAIL.
+
+Clock gates of the held registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second change of release 1.1 gives each scalar register and each lane
+gain word a clock gate enabled by the conditions under which it loaded
+before, and drops its hold multiplexer. The whole block keeps its ports and
+latency, so we asked the equivalence checker to prove the synthesis of the
+RTL at 0e12984 equal to the RTL at a96eda1, which differs from it by this
+change alone (``make -f tools/checks.mk equiv`` with ``EQUIV_RTL_COMMIT``).
+The register names differ between the two, so a second run took the
+netlist with its register instances renamed to a96eda1's names
+(``g_reg[k].stored[b]`` to ``regs[k][b]``, ``g_gain_bank[b].g_gain_word[s].word[i]``
+to ``gain[b][64 s + i]``), a renaming that changes no logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - names as synthesised, mode replace
+     - no answer (exit 2) after about 14 minutes, 7,936 registers without a partner
+   * - the same, mode reset (both resets low for 8 cycles) and mode settled
+     - no answer (exit 2), no relation found between the registers
+   * - renamed netlist, mode replace and mode reset
+     - no answer (exit 2), no relation found between the registers
+
+So this change is not proved against its predecessor either, and stands
+in the same pending row. What does hold it: the equivalence of every
+netlist of release 1.1 to its own RTL (the project's check and sign-off's
+equiv and rtl checks), the engine unit bench, which matches all 405 results
+of the model at ``LANES`` 3, 4 and 5, the locked top-level bench with its
+twelve runs, and the four-state reset check, which sees all 85 gates open
+through the reset.
