@@ -9,21 +9,100 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-The outline, power, IR drop and hand-off views in these notes come from
-the whole sign-off run signoff-5 of release 1.0 (``make signoff`` on the
-flow of 9f40395, RTL 9b2c1ab, run record *Whole sign-off of the routed
-block*). Pin positions, clock arrivals and chain lengths are those of the
-earlier run signoff-4 on the same RTL, as the text says where they are
-given. Both runs ended open on the mutant bar, so the block is not signed
-off.
+These notes describe release 1.1. Its outline, pin positions, clock
+arrivals, scan chains, power, IR drop and hand-off views come from the
+whole sign-off run signoff-6 (``make signoff`` from an empty build on
+commit 3183f78, RTL frozen at 0e12984). Signoff-6 ended ``SIGNOFF
+OPEN`` with one open item, the mutant bar (25 of 30 caught against 85%),
+so the block is not signed off. Figures of release 1.0 are given only
+where they are compared, and come from its sign-off run signoff-5 unless
+another run is named.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps the ports, their behaviour and budgets, the clocks,
+resets, modes and the register map of release 1.0. Its RTL forms each
+complex product with three real multipliers and gives every scalar
+register and every lane gain word a clock gate of its own, and the layout
+follows the smaller netlist. For the chip level this changes the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.0 (signoff-5)
+     - release 1.1 (signoff-6)
+   * - die
+     - 202.122 x 144.373 um
+     - 196.776 x 140.554 um, 5.346 um narrower and 3.819 um lower
+   * - core
+     - 197.802 x 141.210 um, lower-left corner at (2.16, 1.62) um
+     - 192.456 x 137.430 um, lower-left corner at (2.16, 1.62) um
+   * - west pins, y
+     - ``dl1_*`` 26.51 to 29.68 um, ``dl0_*`` 53.58 to 56.75 um
+     - ``dl1_*`` 24.59 to 27.76 um (1.92 um lower), ``dl0_*`` 49.84 to 53.00 um (3.74 um lower)
+   * - east pins, y
+     - 55.02 to 61.45 um
+     - 53.10 to 59.53 um (1.92 um lower)
+   * - south pins, x
+     - scan inputs and test controls 44.65 to 45.61, ``clk_core`` and ``rst_core_n`` 61.55 to 61.64, ring and interrupt 91.21 to 92.94, ``clk_ring`` and ``rst_ring_n`` 150.54 to 150.64, ``scan_out`` 170.99 to 171.66 um
+     - 43.50 to 44.46 (1.15 um west), 59.92 to 60.01 (1.63 um west), 138.83 to 140.56 (47.62 um east), 146.51 to 146.60 (4.03 um west), 165.80 to 166.48 um (5.18 um west)
+   * - bump map
+     - twelve 20 um M9 sites, six per rail
+     - unchanged, every site at the same position from the die's lower-left corner
+   * - reserved M7 tracks
+     - 1,053
+     - 1,025, on the same grid from the die origin
+   * - power at the workload, TT
+     - 46.6 mW, of which clock tree 7.2 mW
+     - 40.2 mW, of which clock tree 5.4 mW
+   * - worst static drop at the workload power
+     - VDD 1.55%, VSS 0.78%
+     - VDD 1.31%, VSS 0.72%
+   * - clock gates
+     - 21
+     - 85, the 64 new ones behind the lane and scalar gates
+   * - hold at the memory inputs
+     - 8 ps of uncertainty, +5.0 ps at FF
+     - 18 ps of uncertainty on the memory clock pins in both modes, +4.0 ps at FF against it (+14.0 ps against 8 ps)
+   * - scan chains
+     - six of the seven core chains end in the lanes, longest 2,185 flops
+     - each chain ends on its flop nearest its ``scan_out`` pin, longest 2,186 flops
+
+Every pin group keeps its edge, layer and order. The floorplan gives each
+group a range of its edge, set from the core and the memories (the ring
+group 0.45 to 0.75 of the core width from the west), and the router places
+the pins within it, so the positions follow the outline and can move with
+any new layout. The ring group now lies near the east end of its range,
+where it lay at the west end in release 1.0.
+
+The chip level must take the new timing models. Port timing moved with
+the new tree and netlist, and the largest moves in the model check's own
+measure at SS are these:
+
+- ``dl0_tready`` and ``dl1_tready`` have their latest clock-to-output
+  62.7 ps later (626.5 ps), and the uplink outputs theirs 81.3 ps earlier
+  (560.6 ps).
+- The latest clock-to-output of ``scan_out`` is 192.2 ps earlier
+  (539.4 ps), because each chain now ends near its pin (ea3aedb).
+- The clock pin loads and mean register arrivals changed (section Clocks).
+
+The model check itself now times each output for each transition apart
+(section Hand-off views). The port budgets, the clocks' uncertainty and
+derate and the constraints of both modes are unchanged, apart from the
+hold uncertainty at the memory clock pins, which does not reach a port.
 
 Outline
 -------
 
-The die of signoff-5 is exactly 1.4:1. The core and its x origin are
-those of signoff-4, so the bump sites and the reserved M7 tracks stay
-where they were. Signoff-4 itself was routed on a die of 202.122 x
-145.530 um with the core centred.
+The core holds the cells and memories of the frozen RTL at 54%
+utilisation, and the die around it is 1.4:1 with release 1.0's side and
+bottom margins (*Specification of the PIM canceller*, section Derived
+sizes and margins). The bump sites and the reserved M7 tracks are counted
+from the die origin, so they keep their positions.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +110,11 @@ where they were. Signoff-4 itself was routed on a die of 202.122 x
    * - item
      - value
    * - die
-     - 202.122 x 144.373 um, origin at (0, 0)
+     - 196.776 x 140.554 um, origin at (0, 0)
    * - core
-     - 197.802 x 141.210 um, lower-left corner at (2.16, 1.62) um
+     - 192.456 x 137.430 um, lower-left corner at (2.16, 1.62) um
    * - core to die edge
-     - 2.16 um west and east, 1.62 um south, 1.543 um north
+     - 2.16 um west and east, 1.62 um south, 1.504 um north
    * - memories
      - two ``fakeram7_256x32`` on the west core edge, six ``fakeregfile_64x64`` along the north core edge
    * - signal layers
@@ -52,7 +131,7 @@ Placement rules for the chip level:
   192 nm from the origin of the chip's reserved tracks.
 - R180 and MY mirror the tracks about the vertical centre line. That keeps
   them on the grid only if the die width less 32 nm is a multiple of
-  192 nm, and at 202.122 um it is not (106 nm over), so R0 and MX are the
+  192 nm, and at 196.776 um it is not (136 nm over), so R0 and MX are the
   only supported orientations. MX puts the south pins on the north side.
 - Every bump site must land on a package bump (section Bumps and supply).
   Because 50 um is not a multiple of 192 nm, x origins that meet both this
@@ -62,10 +141,8 @@ Placement rules for the chip level:
 Pins
 ----
 
-The positions below are those of signoff-4's abstract. In signoff-5 the
-west pins lie 0.576 um lower and the east pins 0.480 um lower, with the
-core's y origin, and eight south pins 0.192 um further east. The hand-off
-abstract gives the exact positions.
+The positions below are the pin centres of signoff-6's abstract, which
+match the routed DEF. The hand-off abstract gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -73,35 +150,35 @@ abstract gives the exact positions.
    * - edge
      - layer
      - ports, from south to north or from west to east
-     - signoff-4 position (um)
+     - position in signoff-6 (um)
    * - west
      - M4
      - ``dl1_tdata``, ``dl1_tready``, ``dl1_tvalid`` (bottom), then ``dl0_*``
-     - y 27.08 to 30.25 and 54.16 to 57.32
+     - y 24.59 to 27.76 and 49.84 to 53.00
    * - east
      - M4
      - ``ul_out_tdata``, ``ul_out_tready``, ``ul_out_tvalid`` (bottom), then ``ul_in_tdata``, ``ul_in_tready``, ``ul_in_tvalid``
-     - y 55.50 to 61.93
+     - y 53.10 to 59.53
    * - south
      - M5
      - ``clk_scan``, ``scan_en``, ``scan_in[7:0]``, ``test_mode``
-     - x 44.65 to 45.61
+     - x 43.50 to 44.46
    * - south
      - M5
      - ``clk_core``, ``rst_core_n``
-     - x 61.55 to 61.64
+     - x 59.92 to 60.01
    * - south
      - M5
      - ``irq_divergence``, ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``
-     - x 91.21 to 92.94
+     - x 138.83 to 140.56
    * - south
      - M5
      - ``clk_ring``, ``rst_ring_n``
-     - x 150.54 to 150.64
+     - x 146.51 to 146.60
    * - south
      - M5
      - ``scan_out[7:0]``
-     - x 170.80 to 171.47
+     - x 165.80 to 166.48
    * - north
      - none
      - the lane memories sit against this edge
@@ -113,8 +190,9 @@ Every switching port passes through a port buffer inside the block.
 The stream and ring budgets count from the mean arrival of the port's
 clock at the block's registers (section Clocks), not from the clock pin.
 The streams must therefore come from and go to registers of the
-neighbouring blocks on the same ``clk_core`` tree. Port-register skew in
-signoff-4 was at most 7.9 ps at SS.
+neighbouring blocks on the same ``clk_core`` tree. In signoff-6 the
+``clk_core`` port registers lie at most 17.6 ps from the mean arrival
+at SS.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +235,9 @@ signoff-4 was at most 7.9 ps at SS.
      -
 
 Sign-off timed the block with 33 ps of setup and 8 ps of hold
-uncertainty on every clock and a 5% derate. The chip's jitter and skew
-up to the clock pins must fit inside that uncertainty.
+uncertainty on every clock (18 ps of hold at the memory clock pins,
+section Estimates and open items) and a 5% derate. The chip's jitter and
+skew up to the clock pins must fit inside that uncertainty.
 
 Clocks
 ------
@@ -169,28 +248,41 @@ Clocks
    * - clock
      - frequency
      - source
-     - mean register arrival in signoff-4, SS / TT / FF (ps)
-     - pin load in signoff-4's SS model (fF)
+     - mean register arrival in signoff-6, SS / TT / FF (ps)
+     - pin load in signoff-6's SS model (fF)
    * - ``clk_core``
      - 921.6 MHz (1.085 ns), 120 times the uplink rate of 7.68 MSPS
      - the tree that also clocks the downlink sources, the receive decimator and the fronthaul framer
-     - 308 / 230 / 186
-     - 2.6
+     - 334 / 248 / 199
+     - 2.5
    * - ``clk_ring``
      - 100 MHz, asynchronous to ``clk_core``
      - the register ring's clock, shared with the neighbouring ring nodes
-     - 191 / 143 / 117
-     - 10.2
+     - 173 / 128 / 102
+     - 9.4
    * - ``clk_scan``
      - 100 MHz, shift mode only
      - the tester
-     - 307 / 229 / 184 (shift mode)
-     - 0.9
+     - 335 / 248 / 198 (shift mode)
+     - 2.2
 
 Each clock tree is built inside the block from a clock mux beside the
 south pins. In shift mode ``clk_scan`` drives both trees, and the tester
 holds ``clk_core`` and ``clk_ring`` low. In functional mode ``clk_scan``
 is held low. ``irq_divergence`` is a level synchronised to ``clk_ring``.
+
+All 85 clock gates of the block are on the ``clk_core`` tree, and the ring
+node is not gated. Release 1.0's 21 gates remain: one per lane, one for the
+scalar unit and regressor, one for the checkpoint copies, and those of the
+basis generator, BIST and each macro clock pin. Release 1.1 adds 64 gates
+behind the lane and scalar gates, one for each of the scalar unit's 40
+registers and each lane's eight gain words, which stop those registers
+between their writes. A register gate passes a clock only while the gate
+above it is open as well. Every gate also opens on the synchronised core
+reset and on ``scan_en``, so the chip level must keep ``clk_core``
+running while ``rst_core_n`` is low (section Resets) and hold ``scan_en``
+at 1 through the whole of shift mode. The four-state reset check saw all
+85 gates open through the reset on signoff-6's netlist.
 
 Resets
 ------
@@ -246,38 +338,38 @@ flops, so no chain crosses between the two trees. In shift mode each
 reset synchroniser output follows its reset pin, so the tester holds
 both domain resets directly. The reset synchroniser flops are not
 scanned. ``scan_en`` is also the test enable of every clock gate, and
-its buffer tree is inside the block.
+its buffer tree is inside the block (section Clocks).
 
-Every ASAP7 scan flop has only a QN output, so a chain of odd length
-inverts. The lengths of signoff-4 (``make signoff-checks``, scan-shift
-simulation of the routed netlist) are below. Signoff-5's scan simulation
-found the same eight chains, 15,358 flops and a longest chain of 2,185.
+Each chain ends on its flop nearest its ``scan_out`` pin. Every ASAP7
+scan flop has only a QN output, so a chain of odd length inverts. The
+lengths below are those of signoff-6's scan-shift simulation of the
+routed netlist (``make signoff-checks``).
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - domain
-     - flops in signoff-4
+     - flops in signoff-6
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 5
+   * - 0, 1, 3, 5
      - core
      - 2,183 each
      - inverted
-   * - 2, 4, 6
+   * - 4, 6
      - core
      - 2,184 each
      - equal
-   * - 3
+   * - 2
      - core
-     - 2,185
-     - inverted
+     - 2,186
+     - equal
    * - 7
      - ring
      - 72
      - equal
 
-The chains hold 15,358 flops. A full load takes 2,185 ``clk_scan``
+The chains hold 15,358 flops. A full load takes 2,186 ``clk_scan``
 cycles, 21.9 us at 100 MHz.
 
 Only shift is constrained and simulated. ``scan_en`` is a constant in both
@@ -291,8 +383,9 @@ The block has one supply pair, VDD and VSS, with no power switch and no
 second domain. Bumps are 20 um squares on M9, centred at ``(25 + 50 i,
 25 + 50 j)`` um from the lower-left corner of the die, VDD in even columns
 and VSS in odd ones. A site is used only where the whole square lies on
-the die. Both the signoff-4 die and the final die give the same twelve
-sites (``views/pimc_bumps.csv``, written by ``flow/bump_map.tcl``).
+the die. Release 1.1's smaller die keeps the same twelve sites as release
+1.0, and the bump map is unchanged (``views/pimc_bumps.csv``, written by
+``flow/bump_map.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +421,7 @@ M7 reservation
 Every third M7 track is free of all block metal, signal and supply, for
 the chip level's antenna-path buses. M7 is vertical with a 64 nm pitch.
 Its tracks start 16 nm from the block's die origin, and the tracks at
-``x = 0.016 + 0.192 k`` um are reserved, 1,053 of them across the die.
+``x = 0.016 + 0.192 k`` um are reserved, 1,025 of them across the die.
 The block's M7 straps are single-track and lie between reserved tracks.
 
 - The chip level may route only its reserved buses on those tracks over
@@ -336,8 +429,8 @@ The block's M7 straps are single-track and lie between reserved tracks.
 - The abstract blocks M7 over the whole block except along the reserved
   tracks, each opening 0.048 um to either side of the track centre.
 - ``flow/check_m7.py`` found no M7 shape on a reserved track in the routed
-  layout of signoff-4 (36,105 M7 shapes checked), and the abstract of
-  that run leaves all 1,053 tracks open.
+  layout of signoff-6 (23,453 M7 shapes checked), and the abstract of
+  that run leaves all 1,025 tracks open.
 
 Software set-up
 ---------------
@@ -393,7 +486,7 @@ reads 0x5043 in every copy. Software brings each copy up in this order.
      - reset values
 
 The last column gives the writes of the testbench's ``workload`` run,
-which is also signoff-4's power workload. ``DELAY0`` and ``DELAY1`` take
+which is also signoff-6's power workload. ``DELAY0`` and ``DELAY1`` take
 effect only at a pairing, so a new delay needs ``CTRL.enable`` cleared
 and set again.
 
@@ -428,12 +521,14 @@ samples pass with a zero estimate. The memory contents are undefined
 afterwards and the next enable starts the filter cold. A core reset stops
 BIST and clears its result.
 
-Signoff-5 ran the ``bist`` bench cases on the routed netlist (gatesim,
+Signoff-6 ran the ``bist`` bench cases on the routed netlist (gatesim,
 four runs each from three random start states and all ones), with the
 results below in every run. The faults were injected in the memory
-models, because the macros have no netlist. The bench saw BIST done 5,350
-core cycles after the write that started it, at its 19th status read, so
-BIST takes at most that long (``pimc_mbist.txt``).
+models, because the macros have no netlist. The bench saw BIST done
+5,350 core cycles after the write that started it, as in release 1.0, so
+BIST takes at most that long (``pimc_mbist.txt``). The bench polls
+``STATUS`` over the ring about 281 core cycles apart, so BIST ends up to
+that much earlier.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +549,7 @@ BIST takes at most that long (``pimc_mbist.txt``).
 Power and IR drop
 -----------------
 
-Signoff-5 computed power at TT on the routed layout with the activity of
+Signoff-6 computed power at TT on the routed layout with the activity of
 the ``workload`` run (seed 1, 186.1 us, ``clk_core`` at 1.086 ns). The
 memories count only their fixed figures from the specification.
 
@@ -464,49 +559,53 @@ memories count only their fixed figures from the specification.
    * - group
      - power (mW)
    * - sequential
-     - 17.4
+     - 14.0
    * - combinational
-     - 12.1
+     - 10.9
    * - clock tree
-     - 7.2
+     - 5.4
    * - memories
      - 9.9
    * - total, one copy
-     - 46.6 (of which leakage 1.2)
+     - 40.2 (of which leakage 1.2)
 
-One copy then draws about 67 mA per rail at 0.7 V, and eight copies about
-373 mW. The requirement is 3% static drop per rail at 1.25 times this
-power, measured from the block's own bumps, which is 2.4% at the workload
-power because static drop is linear in current. The drop in the package
-and the chip up to the bumps comes on top and is the chip level's share.
+One copy then draws about 57 mA per rail at 0.7 V, and eight copies about
+322 mW. Release 1.0 drew 46.6 mW on the same workload (sequential 17.4,
+combinational 12.1, clock tree 7.2 and memories 9.9 mW), so most of the
+saving lies in the flops and the clock tree. The requirement is 3% static
+drop per rail at 1.25 times the workload power, measured from the block's
+own bumps, which is 2.4% at the workload power because static drop is
+linear in current. The drop in the package and the chip up to the bumps
+comes on top and is the chip level's share.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst static drop in signoff-5, at 46.6 mW
+     - worst static drop in signoff-6, at 40.2 mW
      - mean drop
      - worst point (um)
      - at 1.25 times, scaled
      - limit at 1.25 times
    * - VDD
-     - 1.55% (10.9 mV)
-     - 0.55% (3.8 mV)
-     - (188.6, 118.5)
-     - 1.94%
+     - 1.31% (9.2 mV)
+     - 0.46% (3.2 mV)
+     - (182.6, 107.7)
+     - 1.64%
      - 3%
    * - VSS
-     - 0.78% (5.5 mV)
-     - 0.29% (2.0 mV)
-     - (49.0, 117.7)
-     - 0.98%
+     - 0.72% (5.0 mV)
+     - 0.25% (1.8 mV)
+     - (147.6, 136.6)
+     - 0.90%
      - 3%
 
 The sign-off IR run fed each rail over its 78 M9 pin shapes with ideal
-supplies. The 1.25 times column is the signoff-5 drop scaled, not a
-separate run, because static drop is linear in current (``pimc_ir.txt``). Clock gating stops the
-lanes, scalar unit, basis generator, BIST and macro clocks when they are
-idle.
+supplies. The 1.25 times column is the signoff-6 drop scaled, not a
+separate run, because static drop is linear in current (``pimc_ir.txt``).
+Clock gating stops the lanes, scalar unit, basis generator, BIST and macro
+clocks when they are idle, and each scalar register and lane gain word
+between its writes.
 
 Hand-off views
 --------------
@@ -530,7 +629,7 @@ from the current outline differs from it.
    * - ``pimc_func_slow.lib``, ``pimc_func_typical.lib``, ``pimc_func_fast.lib``
      - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), cell ``pimc``
    * - ``pimc_shift_slow.lib``, ``pimc_shift_fast.lib``
-     - timing models of mode ``shift`` at SS and FF. A TT shift model was 8.7 ps optimistic on the earliest clock-to-output of ``scan_out[7]`` against the routed block and is not handed off
+     - timing models of mode ``shift`` at SS and FF. No TT shift model is handed off: on signoff-4's layout one was 8.7 ps optimistic on the earliest clock-to-output of ``scan_out[7]``, and none was checked on release 1.1's layout
    * - ``pimc.v``
      - the final netlist with stitched chains and the memories as instances
    * - ``pimc.spef``
@@ -546,18 +645,18 @@ from the current outline differs from it.
    * - ``pimc_mbist.txt``
      - pass flag of each macro from four start states, the cycles from the start write to the status read that saw BIST done, the ``BIST_FAIL`` bits of the injected-fault runs, and the netlist and commit they ran on
 
-Each timing model is written in a session that holds only its own
-corner, so the FF model carries fast clock-to-output delays. The
-constraints it is written from have no input driving cell, because the
-chip level drives the ports with its own cells and would otherwise count
-a driver twice. Path exceptions written with ``-to`` are not carried into
-the models, and at the ports of mode ``func`` this touches only
-``scan_out``. The models carry no power data, so chip power comes from
-the previous section. The chip level must time the models with propagated
-clocks, because with ideal clocks the timer takes the model's tree latency
-off and moves every input requirement by about 300 ps at SS. The models'
-delay arcs carry no derate, so the chip level applies the block's 5% OCV
-(0.95 early, 1.05 late) to them, as it does to its own cells.
+Each timing model is written in a session that holds only its own corner,
+so the FF model carries fast clock-to-output delays. The constraints it is
+written from have no input driving cell, because the chip level drives the
+ports with its own cells and would otherwise count a driver twice. Path
+exceptions written with ``-to`` are not carried into the models, and at
+the ports of mode ``func`` this touches only ``scan_out``. The models
+carry no power data, so chip power comes from the previous section. The
+chip level must time the models with propagated clocks, because with ideal
+clocks the timer takes the model's tree latency off, which moves every
+input requirement by about the mean register arrival (section Clocks). The
+models' delay arcs carry no derate, so the chip level applies the block's
+5% OCV (0.95 early, 1.05 late) to them, as it does to its own cells.
 
 ``make handoff`` checks the set before it ends, and each check was seen
 to reject a doctored copy of its input (``make handoff-bad``,
@@ -568,7 +667,14 @@ to reject a doctored copy of its input (``make handoff-bad``,
   a bump square of its own net) and the reserved M7 tracks
 - each Liberty model as one cell between flops in OpenSTA against the
   routed block's own timing of the same ports at its corner and mode, at
-  most 6 ps optimistic and 20 ps pessimistic
+  most 6 ps optimistic and 20 ps pessimistic. Each output is timed for
+  each transition apart on both sides, because the harness flop's setup
+  and hold times differ between a rising and a falling input and would
+  otherwise pick a different transition than the block (*Shift model at
+  SS against the routed block*). A model with one output's
+  clock-to-output arcs made 10 ps fast is among the rejected inputs. In
+  signoff-6 every port of all five models lies within 2.4 ps of the
+  block (at most 2.4 ps optimistic and 1.4 ps pessimistic)
 - the end report of every model session, which must show no negative
   slack
 - the netlist against the one that was proved equal to the RTL, and the
@@ -588,30 +694,32 @@ Estimates and open items
   timing views and abstracts. Every timing figure that passes through them
   is an estimate, and the block's SDCs derate their arcs by 10% for that
   reason. DRC and LVS took them as black boxes at their LEF pins.
+- For the same reason both modes' SDCs put 18 ps of hold uncertainty on
+  the memory clock pins, 10 ps more than on every other register (R-7 of
+  *Design review*, section Review of the landed layout). In signoff-6 the
+  memory inputs hold by at least +4.0 ps at FF against that uncertainty,
+  so by +14.0 ps against the specification's 8 ps. The worst is an
+  address input of the alignment memory in ``u_line1`` and is also the
+  block's worst hold, in both modes. In release 1.0, with 8 ps, the worst
+  memory input held by +5.0 ps.
 - Power and IR drop count only the memories' fixed power, and the
   activity came from a run without cell delays, so glitch power is left
   out. Both are estimates.
 - One RC extraction serves the SS and FF corners.
 - Each model has a ``.checks.txt`` beside it, the worst internal paths
-  of the session that wrote it. In release 1.0's hand-off the SS
-  ``func`` report shows a setup miss of 14.44 ps on
-  ``u_engine.u_scalar.as_im[56]``, where sign-off gives +45.4 ps. The
-  router's timer had added 5.0 to 9.3 ps to each of seven sign-extension
-  adders on that path, taking their inputs to change at the same time, which
-  OpenSTA does not do. The model sessions now turn this off. Rewritten on
-  signoff-5's layout, the report gives +38.6 ps on that end and +35.8 ps
-  worst, as OpenROAD does on the hand-off SPEF. The remaining 9.6 ps
-  against sign-off come from the parasitics, because the hand-off SPEF
-  is the router's extraction and sign-off extracts the layout anew.
-  The addition had also made the models up to 15.9 ps pessimistic at
-  some ports. A model written before this change is still usable but
-  pessimistic, and its ``.checks.txt`` must not be read as a miss
-  (*Hand-off timing models against sign-off*).
+  of the session that wrote it. The model sessions time each gate input
+  on its own, as sign-off does (R-5 of *Design review*, and *Hand-off
+  timing models against sign-off*). In signoff-6's hand-off the SS
+  ``func`` report gives +34.6 ps worst setup on
+  ``u_basis.part_zw_hi[26]``, where sign-off gives +43.0 ps on the same
+  end. Release 1.0 had a gap of the same size (9.6 ps) and traced it to
+  the parasitics, because the hand-off SPEF is the router's extraction
+  and sign-off extracts the layout anew. The gap of release 1.1 was not
+  traced again.
 - Capture mode is not constrained and no scan pattern set exists
   (section Modes and scan).
-- Sign-off's DRC checks a sample of the die's 10 um windows. On
-  signoff-4's layout at most 189 of the 315 windows were checked, over
-  three seeds.
+- Sign-off's DRC checks a sample of the die's 10 um windows. Signoff-6
+  checked 60 of the 300 windows of release 1.1's die.
 
 Known limits
 ------------
