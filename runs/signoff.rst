@@ -1,16 +1,79 @@
 Whole sign-off of the routed block
 ==================================
 
-The deciding run is signoff-5: ``make signoff SIGNOFF_FLAGS=--record`` in
-the main checkout with an empty build folder, on the flow of commit 9f40395
-(RTL frozen at 9b2c1ab, ``LANES`` = 3, the layout of run 8b in
-``backend.rst``). It built the layout from synthesis through the ECO stage
-to GDS, ran ``signoff run signoff/pimc.toml`` with ``-j 4``, the project's
-own checks and the hand-off views with their checks, and took 102 minutes.
-The verdict is ``SIGNOFF OPEN``: 29 checks pass, and the mutant check fails
-on its pending row. ``runs/signoff.csv`` holds its 18 figures and
-``runs/signoff_excerpt.txt`` the printed lines. The records of signoff-4
-follow for comparison.
+The deciding run of release 1.1 is signoff-6: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 3183f78 with an empty
+build folder (RTL frozen at 0e12984, ``LANES`` = 3). It built the layout
+from synthesis through the ECO stage to GDS, ran ``signoff run
+signoff/pimc.toml`` with ``-j 4``, the project's own checks and the hand-off
+views with their checks, and took 71 minutes. The verdict is ``SIGNOFF
+OPEN``: 28 checks pass, the mutant check fails on its pending row, and lock
+was not applicable because the clone had no locked files beside it. Lock
+passes in the release run on the same layout, from the main checkout.
+``runs/signoff.csv`` holds its 18 figures and ``runs/signoff_excerpt.txt``
+the printed lines. Release 1.0's deciding run was signoff-5, whose records
+follow.
+
+Results of signoff-6
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - signoff-5 (release 1.0)
+     - signoff-6 (release 1.1)
+   * - setup at SS, ``func`` / ``shift``
+     - +45.4 / +5,095.2 ps
+     - +43.0 / +5,196.2 ps
+   * - hold at SS / TT / FF (both modes)
+     - +21.9 / +13.6 / +5.0 ps
+     - +20.3 / +12.9 / +4.0 ps
+   * - worst hold at FF at a memory input, against 8 ps of uncertainty
+     - +5.0 ps
+     - +14.0 ps (checked against 18 ps, R-7)
+   * - worst hold at FF elsewhere
+     - +6.8 ps
+     - +6.1 ps, a gain word's scan input
+   * - power at the workload, TT
+     - 46.6 mW
+     - 40.2 mW
+   * - clock / sequential / combinational power
+     - 7.2 / 17.4 / 12.1 mW
+     - 5.4 / 14.0 / 10.9 mW
+   * - static drop VDD / VSS
+     - 1.55% / 0.78%
+     - 1.31% / 0.72%
+   * - routed cells / cell area
+     - 94,585 / 14,793 um2
+     - 90,866 / 14,120 um2
+   * - die / core
+     - 202.122 x 144.373 / 197.802 x 141.210 um
+     - 196.776 x 140.554 / 192.456 x 137.430 um
+   * - wire length
+     - 621,554 um
+     - 568,208 um
+   * - coverage, lines / branches
+     - 99.6% / 98.4%
+     - 99.7% / 98.4%
+   * - mutants, all / control
+     - 25 of 30 / 19 of 20
+     - 25 of 30 / 19 of 20
+   * - planted faults caught
+     - 12 of 12
+     - 13 of 13
+
+The worst hold at FF of the run, +4.0 ps, is at the address input of an
+alignment memory, checked against 18 ps of uncertainty, so +14.0 ps against
+the specification's 8 ps. Every project check and every hand-off check of
+the same ``make signoff`` passed (``runs/signoff_excerpt.txt``): the
+equivalence of the routed netlist to the RTL, the four-state reset check
+with all 85 clock gates open in reset, scan shift through 8 chains,
+utilisation 61.7% (bar 62%), SLVT 6.0%, size 90,866 cells, clock-tree slew
+at most 53.9 ps at SS, the abstract with 1,025 reserved M7 tracks open, all
+five timing models, the model sessions, netlist and SPEF, the IR report and
+the BIST result.
 
 Runs
 ----
