@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 takes area and switching power out of the filter engine
+without changing one bit of the block's behaviour, and re-derives the
+outline from the smaller synthesis. Ports, register map, programming,
+update budget (110 cycles), uplink latency (3 cycles) and the rescue
+behaviour are those of release 1.0. It is **not signed off**, for the same
+mutant bar as release 1.0. The whole sign-off run signoff-6 (``make
+signoff`` from an empty build on 3183f78, RTL frozen at 0e12984) ends
+``SIGNOFF OPEN`` on that bar alone, and ``signoff run --release`` on its
+layout ends RELEASEVERDICT (run record *Whole sign-off of the routed
+block*, section Release run).
+
+What changed in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every complex product of the lanes and of the scalar unit takes three
+  real multipliers with exact pre- and post-adds in place of four.
+- Each of the scalar unit's 40 registers and each of the eight gain words of
+  a lane has a clock gate of its own in place of its hold multiplexer, so
+  the block has 85 clock gates in place of 21. Every gate opens during the
+  core reset.
+- Hold at the memory inputs is held to 10 ps more than elsewhere in both
+  modes, because the memories' views are typical-only.
+- Each scan chain ends on its flop nearest its ``scan_out`` pin.
+
+What the chip level sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - die, origin at (0, 0)
+     - 202.122 x 144.373 um
+     - 196.776 x 140.554 um
+   * - core
+     - 197.802 x 141.210 um
+     - 192.456 x 137.430 um, the same corner at (2.16, 1.62) um
+   * - pins
+     - order and edges of *Integration notes*, section Pins
+     - the same order and edges at new positions (*Integration notes*, section Changes from release 1.0)
+   * - bump map
+     - twelve 20 um sites on M9, six per rail
+     - unchanged, at the same positions from the die's lower-left corner
+   * - reserved M7 tracks left open
+     - 1,053
+     - 1,025
+   * - power at the peak workload, TT (memories at their fixed 8.8 mW)
+     - 46.6 mW
+     - 40.2 mW
+   * - static drop VDD / VSS at that power
+     - 1.55% / 0.78%
+     - 1.31% / 0.72%
+   * - timing models
+     - ``func`` at SS, TT, FF and ``shift`` at SS, FF
+     - the same set, rewritten from the new layout; each port within 2.4 ps of the routed block
+   * - routed cells
+     - 94,585
+     - 90,866
+
+The timing models are written with the router's joint-switching delay
+off, as sign-off times, so the end report beside each model no longer
+shows the false setup miss of release 1.0 (R-5). The model check now times
+each output for each transition apart.
+
+Figures
+~~~~~~~
+
+All from signoff-6 (``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, ``func`` and ``shift``
+     - +43.0 ps, +5,196.2 ps
+   * - hold at SS, TT and FF
+     - +20.3, +12.9, +4.0 ps (memory inputs against 18 ps, +14.0 ps against 8 ps)
+   * - power at the workload, TT
+     - 40.2 mW, of which clock tree 5.4 and memories 9.9 (estimate)
+   * - static drop VDD and VSS
+     - 1.31% and 0.72% (1.64% and 0.90% at 1.25 times the power, limit 3%)
+   * - cells, of them hold cells
+     - 90,866 and 1,830, at 61.7% utilisation and 6.0% SLVT
+   * - coverage
+     - 99.7% of lines, 98.4% of branches
+   * - mutants
+     - 25 of 30 over all modules (bar 26), 19 of 20 in control logic
+   * - planted faults caught
+     - 13 of 13
+
+Open
+~~~~
+
+- The mutant bar over all modules, missed by one mutant as in release 1.0.
+  The locked bench takes no new run, sign-off's survivor proof stops at its
+  fixed 20 s CPU limit, and our own proof left all six survivors undecided.
+- The equivalence of each change against its predecessor is not proved;
+  the multipliers are simulated against release 1.0's on 10 million random
+  and every extreme operand pair with no difference (*Verification of the
+  PIM canceller*, section Exact changes of release 1.1).
+
 Release 1.0
 -----------
 

@@ -124,8 +124,10 @@ The planned size is the measured one. Release 1.0 was about 95,000 placed
 and routed cells at ``LANES`` = 3 with eight macros. Release 1.1 takes the
 complex products to three real multipliers and gives the held registers of
 the scalar unit and the lanes their own clock gates (run record *Engine
-area and power recovery*), and is about 89,500 routed cells, of which the
-lanes take about 35,000 and the scalar unit about 31,800 after synthesis.
+area and power recovery*). Its planned size is about 89,500 routed cells,
+from the first route of the frozen RTL, and signoff-6 routed 90,866. The
+lanes take about 35,000 cells and the scalar unit about 31,800 after
+synthesis.
 The ceiling stays at 100,000. Clock trees, hold
 cells and timing repair make up the difference to the synthesised count,
 and the run records give each layout's count against this plan.
