@@ -321,6 +321,20 @@ the ``negative_shift`` case and the inject sweep.
    * - commit 74ada48, with the late word
      - 25 of 30
      - 19 of 20
+   * - release 1.1, mutants-c1 (RTL a96eda1) and mutants-c2 (RTL 0e12984)
+     - 25 of 30
+     - 19 of 20
+   * - signoff-6 (RTL 0e12984)
+     - 25 of 30
+     - 19 of 20
+
+Release 1.1's RTL changes redraw the mutants, since the draw follows each
+expression's text, and the locked bench counts alone. Both changes drew the
+same six survivors as release 1.0 (18, 20, 29, 30, 32 and 99 in the new
+numbering). Our sequential proof (``make mutant-proofs`` on mutants-c2's
+draw, 900 s each, 3 at a time, 31 minutes) left all six undecided, and
+``make mutant-proofs-bad`` found mutant 6 (``u_line0.s_valid`` stuck at 0,
+caught by the bench) to differ at step 1, as it must.
 
 Over all modules the survivors of 139c6ff are drawn again. In control logic
 the re-init rule brought in mutant 99. Six checks were added for survivors,
