@@ -139,6 +139,39 @@ them by that much.
      - 25 of 30 / 19 of 20
      - 25 of 30 / 19 of 20
 
+Hold cells by the part at whose registers they end (count-1b and count-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0
+     - release 1.1
+   * - lane memory wrappers (memory inputs)
+     - 414
+     - 775
+   * - scalar register file
+     - 15
+     - 488
+   * - ring crossing
+     - 86
+     - 109
+   * - regressor
+     - 4
+     - 79
+   * - stream inputs and alignment lines
+     - 132
+     - 161
+   * - all others
+     - 260
+     - 218
+   * - in all
+     - 911
+     - 1,830
+
+The memory wrappers' share grew with the 10 ps of extra hold margin at the
+memory inputs (R-7), and the register file's with the restore paths.
+
 The block lost 3,719 routed cells (3.9%) and 673 um2 of cell area (4.5%),
 and 6.4 mW of power (13.7%, 17% of the standard cells' own power). Hold
 cells doubled, mostly on the restore paths into the gated scalar registers
