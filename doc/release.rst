@@ -12,7 +12,7 @@ behaviour are those of release 1.0. It is **not signed off**, for the same
 mutant bar as release 1.0. The whole sign-off run signoff-6 (``make
 signoff`` from an empty build on 3183f78, RTL frozen at 0e12984) ends
 ``SIGNOFF OPEN`` on that bar alone, and ``signoff run --release`` on its
-layout ends RELEASEVERDICT (run record *Whole sign-off of the routed
+layout ends ``SIGNOFF FAIL`` with 30 checks passed and the mutant check failed alone (run record *Whole sign-off of the routed
 block*, section Release run).
 
 What changed in the design

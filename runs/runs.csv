@@ -31,3 +31,5 @@ place-c1,a96eda1 (three-product multipliers),placed,51.4,0,,,,27363,91019,recove
 place-c2,0e12984 (and per-register clock gates),placed,50.2,0,,,,26449,85803,recovery.rst
 backend-9a,0e12984 (flow 622d8f5),routed and streamed; memory inputs with 18 ps hold uncertainty; sign-off slack passing,42.2,0,4.0,0,0,26449,89542,release_1_1.rst
 backend-9b,0e12984 (flow ea3aedb),routed and streamed; chains end nearest their scan_out pins; hand-off model check fails shift SS by 7.5 ps,,,,0,0,26449,,release_1_1.rst
+signoff-6,0e12984 (flow 3183f78),make signoff from an empty build in a clean clone; whole sign-off OPEN (mutants); all own and hand-off checks pass,43.0,0,4.0,0,0,26449,90866,signoff.rst
+release-1.1,0e12984 (layout of signoff-6; commit d971b87),signoff run --release: FAIL on mutants alone; 30 checks pass,43.0,0,4.0,0,0,26449,90866,signoff.rst

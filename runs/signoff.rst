@@ -302,6 +302,31 @@ Open
 Release run
 -----------
 
+Release 1.1
+~~~~~~~~~~~
+
+``signoff run signoff/pimc.toml --release -D flow=... -D backend=...`` ran
+from the main checkout at commit d971b87 on the layout of signoff-6, with
+its own output folder and ``-j 4``, in 56 minutes. The inputs of the build
+at d971b87 equal those of 3183f78. It ended
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 3078 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 258 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+
+As at release 1.0, the mutant miss on its pending row is the only failing
+check, at the same 25 of 30, and every other check passed, lock and the
+record against signoff-6's figures among them. Release 1.1 goes on from
+this layout, not signed off.
+
+Release 1.0
+~~~~~~~~~~~
+
 ``signoff run signoff/pimc.toml --release --out build/signoff-release -j 4``
 ran on the layout of signoff-5 at commit 28fbb80 in 64 minutes. It ended
 
