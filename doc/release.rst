@@ -4,6 +4,10 @@ Release notes
 Release 1.1
 -----------
 
+Release 1.1 is the commit whose message begins "Release 1.1". Its layout is
+that of signoff-6, built from 3183f78, and later commits change only
+documents and records.
+
 Release 1.1 takes area and switching power out of the filter engine
 without changing one bit of the block's behaviour, and re-derives the
 outline from the smaller synthesis. Ports, register map, programming,
