@@ -34,9 +34,9 @@ SYNTH_HASH := $(call hash_files,$(DESIGN_FILES) flow/pimc_func.sdc flow/config.m
 FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
 PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
-PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
+PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture check check-floorplan check-m7 \
+.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan check-floorplan-bad check-m7 \
         early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -111,11 +111,23 @@ UNITS_TITLE := placement in $(OUT)
 units-picture: $(if $(filter $(OUT)/place.def,$(UNITS_DEF)),$(STAMPS)/place.$(PLACE_HASH))
 	python3 flow/units_picture.py $(UNITS_DEF) runs/pimc_units.png "$(UNITS_TITLE)" $(LEFS)
 
+# NET LENGTHS
+# Half-perimeter length of the gather and broadcast nets and of all nets, on the placement or another DEF.
+NET_LENGTHS_DEF := $(OUT)/place.def
+net-lengths: $(if $(filter $(OUT)/place.def,$(NET_LENGTHS_DEF)),$(STAMPS)/place.$(PLACE_HASH))
+	PIMC_DEF=$(NET_LENGTHS_DEF) openroad -exit flow/net_lengths.tcl 2>&1 | grep '^net_lengths:'
+
 # CHECKS
-check: check-floorplan check-m7
+check: check-floorplan check-floorplan-bad check-m7
 check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
 	PIMC_DEF=$(OUT)/place.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep '^check:'
 	grep -q '^check: PASS' $(LOGS)/check_floorplan.log
+# The same check on a placement with one scalar unit cell moved out of its fence must fail.
+check-floorplan-bad: $(STAMPS)/place.$(PLACE_HASH)
+	python3 tests/checks/make_bad_inputs.py unit_outside_region $(OUT)/bad/unit_outside_region.def --source $(OUT)/place.def
+	if PIMC_DEF=$(OUT)/bad/unit_outside_region.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan_bad.log | grep -q '^check: PASS'; \
+	    then echo "CHECK check-floorplan-bad: FAIL the doctored placement passed"; exit 1; \
+	    else grep '^check: FAIL  unit' $(LOGS)/check_floorplan_bad.log; echo "CHECK check-floorplan-bad: PASS the doctored placement was rejected"; fi
 check-m7: $(STAMPS)/place.$(PLACE_HASH)
 	python3 flow/check_m7.py $(OUT)/place.def $(LEFS)
 early: $(STAMPS)/place.$(PLACE_HASH) libs

@@ -320,6 +320,46 @@ tree [[$block findBTerm scan_en] getNet] 0
 verdict [expr {$tree_depth >= 2 && $tree_fanout <= 64}] \
     "scan_en reaches $tree_leaves pins over $tree_depth buffer levels, at most $tree_fanout loads a net (64)"
 
+# UNIT REGIONS
+# Each lane, the regressor and the scalar unit have a fence, and every cell of the unit by its hierarchical
+# name lies inside it. None may lie outside: the fence holds every member, and the tree and repair cells that
+# stay outside carry no unit name.
+set fenced [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_engine\.g_lane(?:_gate)?\[(\d+)\]\.} $name -> lane]} {
+        dict lappend fenced lane_$lane $inst
+    } elseif {[regexp {^u_engine\.u_scalar(?:_gate)?\.} $name]} {
+        dict lappend fenced scalar $inst
+    } elseif {[string match u_engine.u_regressor.* $name]} {
+        dict lappend fenced regressor $inst
+    }
+}
+foreach unit [lsort [dict keys $fenced]] {
+    set region [$block findRegion $unit]
+    if {$region eq "NULL"} {
+        verdict 0 "unit $unit has no region"
+        continue
+    }
+    set boxes [$region getBoundaries]
+    set outside 0
+    foreach inst [dict get $fenced $unit] {
+        set cell [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+            if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { incr outside }
+    }
+    verdict [expr {$outside == 0 && [$region getRegionType] eq "EXCLUSIVE"}] \
+        "unit $unit: $outside of [llength [dict get $fenced $unit]] cells outside its [string tolower [$region getRegionType]] region of [llength $boxes] boxes"
+}
+
 if {$failures} {
     puts "check: FAIL ($failures)"
 } else {

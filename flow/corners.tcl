@@ -45,3 +45,6 @@ proc read_modes {flow_dir} {
     read_sdc -mode shift $flow_dir/pimc_shift.sdc
     set_mode func
 }
+
+# FENCED UNITS
+source [file dirname [info script]]/region_cells.tcl

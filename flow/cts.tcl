@@ -122,6 +122,7 @@ repair_timing -setup -setup_margin 10
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use {HB*}
+join_region_groups
 detailed_placement
 check_placement -verbose
 

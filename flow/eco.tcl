@@ -47,6 +47,7 @@ if {[llength $resized] > 0} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
     remove_fillers
     global_route -start_incremental
+    join_region_groups
     detailed_placement
     set touched [dict create]
     foreach inst [$block getInsts] {

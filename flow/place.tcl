@@ -7,6 +7,10 @@ source [file dirname [info script]]/rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $out_dir/reports
 
+# UNIT REGIONS
+source [file dirname [info script]]/regions.tcl
+source [file dirname [info script]]/region_cells.tcl
+
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps none of its own buffers and sizes. Kept, they were about 4,600 cells that the
 # repair after it mostly did not need.
@@ -24,6 +28,7 @@ set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+join_region_groups
 detailed_placement
 improve_placement
 check_placement -verbose

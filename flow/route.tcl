@@ -27,6 +27,7 @@ repair_timing -setup -setup_margin 5
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 set_dont_use {HB*}
+join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/route_congestion_repair.rpt
 

@@ -49,6 +49,17 @@ def broken_chain(netlist: str) -> str:
 
 # HAND-OFF VIEW DOCTORS
 
+# LAYOUT DOCTORS
+
+def unit_outside_region(layout: str) -> str:
+    """Move the first cell of the scalar unit to the south-west corner of the die, outside its fence."""
+    pattern = re.compile(r"^(\s*- u_engine\.u_scalar\.\S+ \S+ .*?\+ PLACED \( )-?\d+ -?\d+( \))", re.M)
+    result, count = pattern.subn(r"\g<1>2160 1620\2", layout, count=1)
+    if count != 1:
+        sys.exit("make_bad_inputs: no placed cell of the scalar unit found")
+    return result
+
+
 def blocked_m7_track(lef: str) -> str:
     """Cover one reserved M7 track in the middle of the block with an obstruction."""
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)
@@ -236,6 +247,7 @@ TEXT_DOCTORS = {
     "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
+    "unit_outside_region": unit_outside_region,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
