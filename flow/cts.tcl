@@ -9,6 +9,7 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
 set hold_repair_options {}
+set setup_repair_options {}
 if {[info exists ::env(PIMC_CTS_HOOK)]} { source $::env(PIMC_CTS_HOOK) }
 
 # PORT BUFFERS
@@ -50,10 +51,12 @@ foreach inst [$block getInsts] {
 # The roots are the clock muxes, which placement left beside the clock pins on the south edge. clk_scan reaches
 # both muxes from its own pin, so in shift mode it drives the same trees. Leaves are clustered tightly because
 # every ASAP7 clock pin must stay under 60 ps of slew at typical.
+set fences [lift_regions]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -max_slew 30 -max_skew 40 -apply_ndr half
+restore_regions $fences
 set_propagated_clock [all_clocks]
 
 # GATED SUBTREES
@@ -118,7 +121,7 @@ report_clock_skew > $out_dir/reports/cts_skew.txt
 # need most of the hold cells, so the kit's HB delay cells are allowed for hold alone, which
 # takes far fewer cells than chains of the smallest buffer.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}$setup_repair_options
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use {HB*}

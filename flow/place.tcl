@@ -21,13 +21,14 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # REPAIR
 # The tool setup may add settings of its own for this stage.
+set setup_repair_options {}
 if {[info exists ::env(PIMC_PLACE_HOOK)]} { source $::env(PIMC_PLACE_HOOK) }
 # The fanout bound makes repair build scan_en and the other wide nets as buffer trees. At 32 it also split
 # some 1,000 ordinary nets that met timing.
 set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 {*}$setup_repair_options
 join_region_groups
 detailed_placement
 improve_placement
