@@ -761,6 +761,80 @@ The floorplan follows the data flow from west to east.
 Pin counts are small against the edges: 68 pins on the west edge, 68 on the
 east and 42 on the south.
 
+Unit regions
+
+From release 1.2 the lanes, the regressor and the scalar unit are placed in
+fenced regions in the topology of the drawing above. A fence keeps its
+members inside and every other cell outside, in global and detailed
+placement alike. ``flow/regions.tcl`` finds each unit by its hierarchical
+name and computes its boxes from the core outline and the memory positions,
+so another outline or lane count follows.
+
+- Each box holds its unit's cells after the scan swap (scan flops
+  included), with 6.2% on top for the tree, repair and hold cells that
+  release 1.1 added between the scan swap and the final layout (13,296 to
+  14,120 um^2), at no more than the placement density of 0.62. The script
+  stops on a box that would be fuller, and on a remainder outside the
+  fences that would be.
+- The lanes share a band across the core east of the alignment memories.
+  At the height of the memory row each lane owns the strip from its
+  checkpoint memory to its live memory, split where one lane's live memory
+  abuts the next lane's checkpoint memory, so lanes 0 and 2 take the strips
+  at the ends of the row. Below the row a common depth is shared out across
+  the band from the west, in proportion to what each lane still needs.
+- The regressor band runs under the whole lane band, because the regressor
+  broadcasts to every lane.
+- The scalar unit is one box under the regressor band, centred on the lane
+  band so that the gather from each lane is of about equal length. Its
+  width follows from its area and the depth left above the south band.
+- The south band holds control, the ring node, register file, crossing,
+  BIST and resets in front of the ring pins. These units, the basis
+  generator and alignment lines beside the alignment memories and the
+  output stage at the east edge stay free, because placement keeps each of
+  them in one piece.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - boxes (x0, y0, x1, y1 in um)
+     - cells after the scan swap
+     - area with share
+     - free area of the boxes
+   * - ``lane_0``
+     - 11.556, 109.890, 84.166, 139.050 and 11.556, 79.380, 65.178, 109.890
+     - 1,854 um^2
+     - 1,969 um^2
+     - 3,176 um^2
+   * - ``lane_1``
+     - 84.166, 109.890, 120.866, 139.050 and 65.178, 79.380, 145.908, 109.890
+     - 1,743 um^2
+     - 1,851 um^2
+     - 2,986 um^2
+   * - ``lane_2``
+     - 120.866, 109.890, 194.616, 139.050 and 145.908, 79.380, 194.616, 109.890
+     - 1,758 um^2
+     - 1,867 um^2
+     - 3,059 um^2
+   * - ``regressor``
+     - 11.556, 71.820, 194.616, 79.380
+     - 798 um^2
+     - 847 um^2
+     - 1,384 um^2
+   * - ``scalar``
+     - 28.512, 12.150, 177.660, 71.820
+     - 5,194 um^2
+     - 5,516 um^2
+     - 8,900 um^2
+
+The lane band is thus 59.7 um deep, the regressor band 7.6 um and the
+scalar unit 149.1 um wide and 59.7 um deep, over a south band of 10.5 um.
+The cells outside the fences fill what remains to 0.47. Note that the tree
+builder keeps its buffers out of every fence, so the clock tree stage takes
+the fences off for the tree alone and puts them back with the same boxes
+and members before any repair. A cell that a tree or repair step places in
+a box joins that region before each legalisation.
+
 Clocking in the floorplan
 
 - ``clk_core`` and ``rst_core_n`` enter on the south edge at about a third
