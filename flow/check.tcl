@@ -327,7 +327,7 @@ verdict [expr {$tree_depth >= 2 && $tree_fanout <= 64}] \
 set fenced [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_engine\.g_lane(?:_gate)?\[(\d+)\]\.} $name -> lane]} {
         dict lappend fenced lane_$lane $inst

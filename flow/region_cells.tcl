@@ -11,7 +11,7 @@ proc join_region_groups {} {
     if {$regions eq {}} return
     set joined 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
         lassign [$inst getLocation] x y
         foreach {boxes group} $regions {
             foreach box $boxes {

@@ -37,7 +37,7 @@ set units [dict create]
 set lane_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_engine\.g_lane(?:_gate)?\[(\d+)\]\.} $name -> lane]} {
         set unit lane_$lane
@@ -152,7 +152,7 @@ dict set regions regressor [list [list $band_left $regressor_bottom $core_right 
 set south_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^(u_engine\.u_sequencer|u_sample_ctrl|u_monitor|u_rescue|u_ring_node|u_ring_cdc|u_regfile|u_mbist|u_core_reset|u_ring_reset)\.} $name]
         || ([string match u_engine.* $name] && ![regexp {^u_engine\.(g_lane|u_scalar|u_regressor)} $name])
@@ -211,7 +211,7 @@ dict for {unit boxes} $regions {
 set free_cells 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst getGroup] ne "NULL"} continue
     set free_cells [expr {$free_cells + double([$master getWidth]) * [$master getHeight]}]
 }
 set outside [expr {[free_area $core_left $core_bottom $core_right $core_top] - $boxes_free}]
