@@ -14,6 +14,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_belo
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/spares.tcl
 
 # REPAIR
 # The tool setup may add settings of its own for this stage.

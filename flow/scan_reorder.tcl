@@ -13,7 +13,9 @@ proc si_loads {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {[string match spare_* [$inst getName]]} {
+            error "scan_reorder: spare cell [$inst getName] is on a scan path"
+        } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads $inst
         } elseif {[is_buffer $inst]} {
             lappend path_buffers $inst
@@ -93,4 +95,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     puts [format "scan_reorder: chain %d, %d flops" $chain [llength $order]]
 }
+set spares 0
+foreach inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { incr spares } }
+puts "scan_reorder: $spares spare cells left off the chains"
 puts "scan_reorder: $moved scan inputs moved, links between clock nets $links_before before and $links_after after, [array size gone] buffers removed"

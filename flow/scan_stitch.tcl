@@ -11,9 +11,10 @@ flop_domains $block
 
 # SYNCHRONISER GROUPS
 # The stages of each synchroniser stay together and in order, so every stage but the last feeds only the next stage.
+# Spare cells (spare_*) are never stitched.
 set elements {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     if {![info exists domain($inst)]} { error "scan_stitch: [$inst getName] is reached by neither clk_core nor clk_ring" }
     if {[sync_first $inst]} {
         set group [sync_group $inst]
@@ -23,7 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists grouped($inst)]} { lappend elements [list $inst] }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] && ![info exists grouped($inst)]} {
+        lappend elements [list $inst]
+    }
 }
 set core_elements {}
 set ring_elements {}
