@@ -37,7 +37,7 @@ DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.t
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
 .PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture check check-floorplan check-m7 \
-        early ci-flow cts route gds signoff clean versions
+        early ci-flow cts route gds signoff clean versions check-floorplan-bad
 
 all: place libs bumps check picture
 
@@ -116,6 +116,16 @@ check: check-floorplan check-m7
 check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
 	PIMC_DEF=$(OUT)/place.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep '^check:'
 	grep -q '^check: PASS' $(LOGS)/check_floorplan.log
+# A flop of the logic without scan must fail the check. The doctored layout renames a spare flop.
+check-floorplan-bad: $(STAMPS)/place.$(PLACE_HASH)
+	mkdir -p $(OUT)/bad
+	python3 tests/checks/make_bad_inputs.py unscanned_flop $(OUT)/bad/unscanned_flop.def --source $(OUT)/place.def
+	PIMC_DEF=$(OUT)/bad/unscanned_flop.def openroad -exit flow/check.tcl > $(LOGS)/check_floorplan_bad.log 2>&1 || true
+	grep '^check: FAIL' $(LOGS)/check_floorplan_bad.log || true
+	if grep -q '^check: FAIL  1 DFFHQN flops left without scan' $(LOGS)/check_floorplan_bad.log && \
+	    grep -q '^check: FAIL (' $(LOGS)/check_floorplan_bad.log; \
+	    then echo "CHECK check-floorplan-bad: PASS the doctored layout was rejected for its flop without scan"; \
+	    else echo "CHECK check-floorplan-bad: FAIL the doctored layout was not rejected for its flop without scan"; exit 1; fi
 check-m7: $(STAMPS)/place.$(PLACE_HASH)
 	python3 flow/check_m7.py $(OUT)/place.def $(LEFS)
 early: $(STAMPS)/place.$(PLACE_HASH) libs

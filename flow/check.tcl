@@ -60,12 +60,15 @@ verdict [expr {$utilisation >= 54.0 && $utilisation <= 70.0}] [format "utilisati
 # SIZE AND THRESHOLD MIX
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     incr cells
     if {[string match *_SL $name]} { incr slvt }
+    if {[string match spare_* [$inst getName]]} { incr spares }
 }
+puts "check:       $spares spare cells among the placed cells"
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 verdict [expr {$share <= 25.0}] [format "SLVT %.1f%% of %d placed cells (at most 25%%)" $share $cells]
 verdict [expr {$cells <= 100000}] [format "%d placed cells, no fill or taps (ceiling 100000, planned 50000)" $cells] placed_size
@@ -288,11 +291,19 @@ foreach inst $flops {
     }
 }
 verdict [expr {$broken == 0}] "$groups synchronisers shift stage after stage ($broken out of order)"
+# Spare flops (spare_*) carry no scan and are counted apart.
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQN} [[$inst getMaster] getName]]} { incr plain }
+    if {![regexp {^DFFHQN} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        if {$plain < 5} { puts "check:       [$inst getName] is a DFFHQN flop and no spare" }
+        incr plain
+    }
 }
-verdict [expr {$plain == 0}] "$plain DFFHQN flops left without scan"
+verdict [expr {$plain == 0}] "$plain DFFHQN flops left without scan, besides $spare_flops spare flops"
 
 # SCAN ENABLE TREE
 proc tree {net depth} {

@@ -22,7 +22,9 @@ def main():
                 if not figures.TAP_PATTERN.match(layout.masters[name])
                 and not figures.FILL_PATTERN.match(layout.masters[name])]
     deviation = 100.0 * (len(cells) - args.planned) / args.planned
-    figure = f"{len(cells)} cells, {deviation:+.1f}% against the planned {args.planned}, ceiling {ceiling}"
+    spares = len(figures.spare_cells(layout))
+    figure = (f"{len(cells)} cells, {deviation:+.1f}% against the planned {args.planned}, ceiling {ceiling}, "
+              f"{spares} spare cells among them")
     if unplaced:
         return figures.report("size", False, f"{figure}, {len(unplaced)} unplaced")
     return figures.report("size", 0 < len(cells) <= ceiling, figure)

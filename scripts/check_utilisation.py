@@ -27,7 +27,8 @@ def main():
     cell_area = 0.0
     tap_area = 0.0
     macro_area = 0.0
-    for master in layout.masters.values():
+    spare_area = 0.0
+    for name, master in layout.masters.items():
         if figures.FILL_PATTERN.match(master):
             continue
         lef = macros[master]
@@ -38,15 +39,20 @@ def main():
             tap_area += area
         else:
             cell_area += area
+            if figures.SPARE_PATTERN.match(name):
+                spare_area += area
 
     utilisation = 100.0 * (cell_area + tap_area + macro_area) / core_area
+    without_spares = 100.0 * (cell_area - spare_area + tap_area + macro_area) / core_area
+    spares = len(figures.spare_cells(layout))
     low = args.start - args.below
     high = args.start + args.growth
     passed = low <= utilisation <= high
     return figures.report("utilisation", passed,
                           f"{utilisation:.1f}% (start {args.start:.0f}%, allowed {low:.0f} to {high:.0f}%), "
                           f"cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, macros {macro_area:.1f} um2, "
-                          f"core {core_area:.1f} um2")
+                          f"core {core_area:.1f} um2, {spares} spare cells of {spare_area:.1f} um2 "
+                          f"({without_spares:.2f}% without them)")
 
 
 if __name__ == "__main__":

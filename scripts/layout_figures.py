@@ -18,6 +18,8 @@ DEFAULT_LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "pimc.limi
 TAP_PATTERN = re.compile(r"^TAPCELL")
 FILL_PATTERN = re.compile(r"^(FILLER|DECAP)")
 SLVT_PATTERN = re.compile(r"_ASAP7_75t_SL$")
+# Spare cells for metal-only changes are known by their instance name.
+SPARE_PATTERN = re.compile(r"^spare_")
 
 
 @dataclass
@@ -109,6 +111,11 @@ def read_design(path, lefs=None):
     if str(path).endswith(".def"):
         return read_def(path, sites), macros
     return read_netlist(path), macros
+
+
+def spare_cells(layout):
+    """Instance names of the spare cells."""
+    return [name for name in layout.masters if SPARE_PATTERN.match(name)]
 
 
 def standard_cells(layout, macros):

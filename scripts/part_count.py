@@ -21,6 +21,9 @@ FILL_PATTERN = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SCAN_PINS = {"SE", "SI"}
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 
+# Spare cells for metal-only changes carry no logic of a unit, and stand in a row of their own.
+SPARE_PATTERN = re.compile(r"^spare_")
+
 # Cells the layout adds are known by their name prefix, checked in this order.
 ADDED_ROWS = [
     ("clock-tree buffers", re.compile(r"^(clkbuf_|clkload|gate_clock_delay|clk_scan_buffer)")),
@@ -426,6 +429,9 @@ class Count:
             unit_name = self.unit_of(module)
             unit = self.unit_table.get(unit_name)
             added = next((row for row, pattern in ADDED_ROWS if pattern.match(name)), None)
+            if SPARE_PATTERN.match(name):
+                self.row[name] = "spare cells"
+                continue
             if kind == "fill":
                 self.row[name] = "tap, fill and decap"
             elif kind == "gate":
@@ -833,6 +839,8 @@ def main():
           f"{int(total['macros'])} macros, {int(total['flops'])} flops, "
           f"cell area {sum(count.masters[instance.master].area for instance in cells):.2f} um2, "
           f"macro area {total['macro_area_um2']:.2f} um2, scan multiplexers {total['scan_mux_um2']:.2f} um2")
+    spares = [instance for instance in count.instances if SPARE_PATTERN.match(instance.name)]
+    print(f"spare cells {len(spares)}, area {sum(count.masters[instance.master].area for instance in spares):.2f} um2")
     print(f"shared cells {int(sum(count.shared.values()))}, cells reaching no register {len(count.unreached)}, "
           f"registers outside the part table {int(sum(row['flops'] for name, row in rows.items() if name.endswith('other registers')))}")
     if hold:

@@ -47,6 +47,27 @@ def broken_chain(netlist: str) -> str:
     return result
 
 
+# LAYOUT DOCTORS
+
+def unscanned_flop(layout: str) -> str:
+    """Rename the first spare flop, so that it stands as a flop of the logic without scan."""
+    match = re.search(r"^\s*- (spare_\w+_flop) DFFHQN", layout, re.M)
+    if not match:
+        sys.exit("make_bad_inputs: no spare flop in the layout")
+    return re.sub(rf"\b{match.group(1)}\b", "u_stray_flop", layout)
+
+
+def lost_spare(spares: str) -> str:
+    """Drop the first spare cell of a stage's spare list and put a larger master on the second."""
+    lines = spares.splitlines(keepends=True)
+    if len(lines) < 2:
+        sys.exit("make_bad_inputs: fewer than two spare cells in the list")
+    second = re.sub(r"x1_ASAP7|x2_ASAP7", "x3_ASAP7", lines[1], count=1)
+    if second == lines[1]:
+        second = lines[1].replace("_ASAP7_75t_L", "_ASAP7_75t_SL", 1)
+    return second + "".join(lines[2:])
+
+
 # HAND-OFF VIEW DOCTORS
 
 def blocked_m7_track(lef: str) -> str:
@@ -236,6 +257,8 @@ TEXT_DOCTORS = {
     "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
+    "unscanned_flop": unscanned_flop,
+    "lost_spare": lost_spare,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
