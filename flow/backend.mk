@@ -55,6 +55,27 @@ route-picture: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
 	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(BACKEND_OUT)/final.def PIMC_IMAGE=$(abspath runs/pimc_route.png) \
 	    openroad -exit flow/route_picture.tcl > $(BACKEND_LOGS)/route_picture.log 2>&1
 
+# SPARE CELLS
+# Every spare cell of the placement must reach the final layout with its master and its dont_touch.
+SPARES_OUT := $(BACKEND_OUT)/checks/spares
+SPARE_STAGES := $(OUT)/place $(BACKEND_OUT)/cts $(BACKEND_OUT)/groute $(BACKEND_OUT)/route $(BACKEND_OUT)/eco $(BACKEND_OUT)/final
+.PHONY: spares-check spares-check-bad
+spares-check: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
+	mkdir -p $(SPARES_OUT)
+	rm -f $(SPARES_OUT)/*.txt
+	for stage in $(SPARE_STAGES); do \
+	    PIMC_SPARE_DB=$$stage.odb PIMC_SPARE_LIST=$(SPARES_OUT)/$$(basename $$stage).txt \
+	        $(call pnr,flow/spare_count.tcl) > $(SPARES_OUT)/$$(basename $$stage).log 2>&1 || \
+	        { tail -5 $(SPARES_OUT)/$$(basename $$stage).log; exit 1; }; \
+	done
+	python3 scripts/check_spares.py $(addprefix $(SPARES_OUT)/,$(addsuffix .txt,$(notdir $(SPARE_STAGES))))
+
+spares-check-bad:
+	python3 tests/checks/make_bad_inputs.py lost_spare $(SPARES_OUT)/bad/final.txt --source $(SPARES_OUT)/final.txt
+	if python3 scripts/check_spares.py $(SPARES_OUT)/place.txt $(SPARES_OUT)/bad/final.txt; \
+	    then echo "CHECK spares-bad: FAIL the doctored list passed"; exit 1; \
+	    else echo "CHECK spares-bad: PASS the doctored list was rejected"; fi
+
 # SIGN-OFF
 # The whole run empties its own folder, so it gets one of its own.
 SIGNOFF_OUT := $(BACKEND_OUT)/signoff
@@ -105,6 +126,7 @@ handoff-views: $(VIEW_LIBS) gds bumps
 	cp $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc.def
 	cp $(BACKEND_OUT)/final.spef $(VIEWS_OUT)/pimc.spef
 	python3 flow/abstract_m7.py $(VIEWS_OUT)/pimc_blocked.lef $(VIEWS_OUT)/pimc.lef
+	python3 scripts/spare_list.py $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_spares.csv
 $(VIEWS_OUT)/pimc_views_%.sdc: flow/pimc_%.sdc
 	@mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP|fake)")
+
+
+def read_components(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no COMPONENTS section")
+    components = []
+    for entry in section.group(1).split(";"):
+        entry = entry.strip()
+        if not entry:
+            continue
+        match = COMPONENT.match(entry)
+        if not match:
+            if entry.split()[1].startswith("spare_"):
+                raise ValueError(f"spare cell not placed: {entry[:80]}")
+            continue
+        name, master, x, y, orient = match.groups()
+        components.append((name, master, int(x) / units, int(y) / units, orient))
+    return components
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", help="final DEF of the block")
+    parser.add_argument("output", help="spare list to write (CSV)")
+    parser.add_argument("--rst", help="also write the group table in reStructuredText")
+    args = parser.parse_args()
+
+    try:
+        components = read_components(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"spare_list: FAIL {error}")
+        return 1
+    spares = [item for item in components if SPARE.match(item[0].replace("\\", ""))]
+    if not spares:
+        print(f"spare_list: FAIL no spare cell in {args.def_file}")
+        return 1
+
+    groups = defaultdict(list)
+    for name, master, x, y, orient in spares:
+        column, row, kind = SPARE.match(name).groups()
+        groups[(int(column), int(row))].append((kind, name, master, x, y, orient))
+    with open(args.output, "w") as out:
+        out.write(f"# spare cells of pimc, written by scripts/spare_list.py from {Path(args.def_file).name}\n")
+        out.write("# place is the lower left corner of the cell in um from the die origin\n")
+        out.write("group,kind,name,master,x_um,y_um,orientation\n")
+        for key in sorted(groups):
+            for kind, name, master, x, y, orient in sorted(groups[key], key=lambda item: (item[3], item[4])):
+                out.write(f"{key[0]}_{key[1]},{kind},{name},{master},{x:.3f},{y:.3f},{orient}\n")
+
+    # Distance from each logic cell to the nearest group centre
+    centres = {key: (sum(c[3] for c in cells) / len(cells), sum(c[4] for c in cells) / len(cells))
+               for key, cells in groups.items()}
+    worst = (0.0, None)
+    for name, master, x, y, orient in components:
+        if SPARE.match(name) or SKIPPED.match(master):
+            continue
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        if distance > worst[0]:
+            worst = (distance, name)
+    print(f"spare_list: {len(spares)} spare cells in {len(groups)} groups written to {args.output}")
+    print(f"spare_list: every logic cell within {worst[0]:.1f} um of a group centre, farthest {worst[1]}")
+
+    if args.rst:
+        with open(args.rst, "w") as out:
+            out.write(f".. Written by scripts/spare_list.py from {Path(args.def_file).name}.\n\n")
+            out.write(".. list-table::\n   :header-rows: 1\n\n")
+            out.write("   * - group\n     - centre x, y (um)\n     - cells\n     - span (um)\n")
+            for key in sorted(groups):
+                cells = groups[key]
+                cx, cy = centres[key]
+                xs = [c[3] for c in cells]
+                ys = [c[4] for c in cells]
+                out.write(f"   * - spare_{key[0]}_{key[1]}\n     - {cx:.1f}, {cy:.1f}\n     - {len(cells)}\n"
+                          f"     - {max(xs) - min(xs):.1f} x {max(ys) - min(ys):.1f}\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
