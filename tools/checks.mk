@@ -119,9 +119,11 @@ define sim_check
 	    exit 1
 endef
 
-# The bench must find as many clock gates as the netlist holds kit gate cells.
+# The bench must find as many clock gates as the netlist holds kit gate cells. Spare cells (spare_*) drive no
+# port and no gate, so a spare flop that stays X in reset is not a finding, and they are only counted.
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "CHECK xcheck: FAIL netlist $(CHECK_NETLIST) is missing"; exit 1; }
+	@echo "xcheck: $$(grep -cE '^\s*\w+_ASAP7_75t_S?L\s+spare_' $(CHECK_NETLIST) || true) spare cells in $(notdir $(CHECK_NETLIST))"
 	$(call sim_check,xcheck,$(CHECKS_OUT)/xcheck/$(XCHECK_LOG).log,-f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/xcheck.f \
 	    +gates=$$(grep -cE '^\s*ICG\w+_ASAP7_75t_S?L\s' $(CHECK_NETLIST)))
 
