@@ -367,6 +367,8 @@ class Count:
 
     def classify(self, instance):
         master = self.masters[instance.master]
+        if SPARE_PATTERN.match(instance.name):
+            return "spare"
         if master.block:
             return "macro"
         if FLOP_PATTERN.match(instance.master):
