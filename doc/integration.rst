@@ -642,6 +642,8 @@ from the current outline differs from it.
      - bump name, net, centre, size and layer
    * - ``pimc_ir.txt``, ``pimc_ir.png``
      - worst and mean static drop per rail, where the worst lies, at the workload power and at 1.25 times against 3%, and the drop map
+   * - ``pimc_spares.csv``
+     - every spare cell with its group, kind, master, place and orientation (section Spare cells)
    * - ``pimc_mbist.txt``
      - pass flag of each macro from four start states, the cycles from the start write to the status read that saw BIST done, the ``BIST_FAIL`` bits of the injected-fault runs, and the netlist and commit they ran on
 
@@ -686,6 +688,143 @@ to reject a doctored copy of its input (``make handoff-bad``,
 Both SDC files take the mean clock arrival from a procedure that the
 sign-off installs (``sdc.tcl``), so they can be read only where it is
 installed.
+
+Spare cells
+-----------
+
+Release 1.2 adds 35 groups of spare cells for metal-only changes after
+hand-off. The figures of this section come from the layout run spares-a
+(*Spare cells of release 1.2*), which was not followed by a whole
+sign-off run. Each group holds one cell of each kind below, in LVT, with one
+high and one low tie cell of its own. Every spare input is tied and every
+spare output is open. A change cuts an input from its tie net, joins it
+to the logic, and joins the output where it is needed, on metal and via
+layers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - inputs tied to
+     - use
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - ``D`` and ``CLK`` low
+     - register, output ``QN`` (no scan)
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_L``
+     - high
+     - two-input NAND
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_L``
+     - low
+     - two-input NOR
+   * - ``inv_a``, ``inv_b``
+     - ``INVx1_ASAP7_75t_L``
+     - low
+     - inverters
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - low
+     - buffer
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - low
+     - AND-OR, or with an inverter a 2:1 multiplexer
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - low
+     - OR-AND-invert
+   * - ``tie_hi``, ``tie_lo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - none
+     - drive the group's nets ``spare_<column>_<row>_high`` and ``_low``
+
+The kit has no 2:1 multiplexer. One is made of ``ao22`` and ``inv_a``.
+The select drives ``B2`` directly and ``A2`` through the inverter, and the
+data inputs go to ``A1`` (select low) and ``B1`` (select high).
+
+Every spare is named ``spare_<column>_<row>_<kind>``. The groups stand on
+a grid of seven columns and five rows over the core, 27.49 um apart in
+both directions, counted from the south-west corner of the core. Each
+group fills about 4 um of one or two rows near its grid point. A point
+whose group would come within 2 um of a memory moves along its row to
+the nearest clear place, so the top row lies in the channels between
+the lane memories. In the final layout every logic cell lies within
+20.2 um of a group centre. The centres below are in um from the die
+origin.
+
+.. Written by scripts/spare_list.py from final.def.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+     - column 4
+     - column 5
+     - column 6
+   * - 4
+     - 14.4, 125.0
+     - 43.9, 125.7
+     - 70.7, 125.5
+     - 98.4, 125.5
+     - 133.1, 125.2
+     - 144.7, 125.5
+     - 180.3, 125.5
+   * - 3
+     - 15.8, 97.8
+     - 43.1, 97.9
+     - 70.6, 97.7
+     - 97.9, 97.8
+     - 126.1, 97.6
+     - 152.7, 97.7
+     - 180.0, 97.7
+   * - 2
+     - 14.8, 70.4
+     - 43.4, 70.2
+     - 69.5, 69.6
+     - 98.2, 70.6
+     - 124.8, 70.4
+     - 153.1, 70.1
+     - 180.7, 69.4
+   * - 1
+     - 15.4, 42.2
+     - 42.7, 43.1
+     - 70.7, 42.8
+     - 98.5, 43.0
+     - 125.5, 42.8
+     - 153.1, 42.5
+     - 181.6, 42.3
+   * - 0
+     - 14.9, 15.4
+     - 43.7, 15.0
+     - 70.5, 14.9
+     - 98.3, 15.0
+     - 125.4, 15.1
+     - 153.8, 15.1
+     - 181.0, 14.6
+
+The hand-off file ``pimc_spares.csv`` lists every spare with its group,
+kind, name, master, lower-left corner in um from the die origin and
+orientation. It is written from the final DEF by
+``scripts/spare_list.py``, which also writes the table above. The same
+cells are in ``pimc.def`` and ``pimc.v`` under their names.
+
+Every spare but the flops is marked dont_touch in the layout database,
+so placement, the clock tree, repair and the ECO stage keep it as it is.
+The spare flops are left without dont_touch, because the clock tree
+builder stops on a dont_touch flop, and their clock pins are tied low so
+that no tree reaches them. ``make spares-check`` lists the spares of
+each stage's database from placement to the final layout and fails on
+one that is lost, resized or rewired. The flops carry no scan and are
+left off the chains, and the project's checks count every cell named
+``spare_`` apart from the logic.
 
 Estimates and open items
 ------------------------

@@ -74,18 +74,19 @@ def main():
     print(f"spare_list: {len(spares)} spare cells in {len(groups)} groups written to {args.output}")
     print(f"spare_list: every logic cell within {worst[0]:.1f} um of a group centre, farthest {worst[1]}")
 
+    # Group centres as a grid, north row first
     if args.rst:
+        columns = sorted({key[0] for key in groups})
+        rows = sorted({key[1] for key in groups}, reverse=True)
         with open(args.rst, "w") as out:
             out.write(f".. Written by scripts/spare_list.py from {Path(args.def_file).name}.\n\n")
-            out.write(".. list-table::\n   :header-rows: 1\n\n")
-            out.write("   * - group\n     - centre x, y (um)\n     - cells\n     - span (um)\n")
-            for key in sorted(groups):
-                cells = groups[key]
-                cx, cy = centres[key]
-                xs = [c[3] for c in cells]
-                ys = [c[4] for c in cells]
-                out.write(f"   * - spare_{key[0]}_{key[1]}\n     - {cx:.1f}, {cy:.1f}\n     - {len(cells)}\n"
-                          f"     - {max(xs) - min(xs):.1f} x {max(ys) - min(ys):.1f}\n")
+            out.write(".. list-table::\n   :header-rows: 1\n   :stub-columns: 1\n\n")
+            out.write("   * - row\n" + "".join(f"     - column {column}\n" for column in columns))
+            for row in rows:
+                out.write(f"   * - {row}\n")
+                for column in columns:
+                    centre = centres.get((column, row))
+                    out.write(f"     - {centre[0]:.1f}, {centre[1]:.1f}\n" if centre else "     - none\n")
     return 0
 
 
