@@ -150,10 +150,11 @@ include tests/equiv/equiv.mk
 
 # SIGN-OFF
 # From a clean checkout this builds the layout to GDS, then runs the whole sign-off and the project's own
-# checks on the final layout, and writes the hand-off views. All three always run, and any one failing fails
-# the target.
+# checks on the final layout with the spare count of every stage, and writes the hand-off views. All of them
+# always run, and any one failing fails the target.
 signoff: gds libs bumps
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) handoff || status=1; exit $$status
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) spares-check || status=1; \
+	    $(MAKE) handoff || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)
