@@ -242,10 +242,10 @@ that reaches no output:
      - 14,273 of 15,381
    * - crossings
      - 53 crossings, 0 registers with a switching clock pin outside the SDC's clocks
-     - 10 of 10 items passed
+     - the same
    * - lvs
      - 0 opens in 97,393 nets, 0 shorts, 0 cells that differ between the GDS and the database
-     - 7 of 7 items passed
+     - 0 opens in 97,450 nets, 0 shorts, 0 cells that differ
 
 The register counts of equiv and rtl equal signoff-6's, so the 35 spare
 flops are not among the compared registers. Their outputs are read by
