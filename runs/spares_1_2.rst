@@ -199,7 +199,9 @@ and at placement:
     CHECK xcheck: PASS 9 outputs known for 2000 ns after release at 70.3 ns (2041 samples), 85 clock gates open in reset
     CHECK scan: PASS 8 chains, 15358 flops, longest 2186
     CHECK utilisation: PASS 62.0% (start 54%, allowed 53 to 62%), ... 350 spare cells of 33.7 um2 (61.85% without them)
+    CHECK vt_share: PASS 3.1% SLVT (2785 of 91235 cells, limit 25%)
     CHECK size: PASS 91235 cells, +1.9% against the planned 89500, ceiling 100000, 350 spare cells among them
+    CHECK clock_slew_func_slow: PASS worst 51.0 ps at clkbuf_leaf_132_u_engine__1265_/A, limit 60 ps (default), 0 of 18142 clock pins over, SPEF
 
 Each new check was seen to fail on a doctored input:
 ``make check-floorplan-bad`` renames a spare flop, and the floorplan
@@ -255,12 +257,35 @@ spares' supply pins like any other net.
 
 No ``[[allow]]`` entry was added, because no check needed one.
 
+A second partial run took slack, electrical and placement on the same
+layout, to see that the spares cost no timing:
+
+::
+
+    PASS  placement    4 of 4 items passed, 24 s
+    PASS  electrical   13 of 13 items passed, 709 s
+    PASS  slack        42 of 42 items passed, 710 s
+    figures: die_area_um2=27658 core_area_um2=26449 cell_area_um2=14188 period_ns=1.085 setup_slack_ns=0.054098 hold_slack_ns=0.004387
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, mode ``func``
+     - signoff-6
+     - spares-a
+   * - setup at SS
+     - +43.0 ps
+     - +54.1 ps
+   * - hold at SS / TT / FF
+     - +20.3 / +12.9 / +4.0 ps
+     - +9.8 / +6.9 / +4.4 ps
+
 Not run
 -------
 
-- No whole sign-off run, so slack, clocks, electrical, routing, DRC,
-  power and IR were not judged with spares. The flow's own timing is in
-  the table above.
+- No whole sign-off run. Of the checks not named above, clocks, routing,
+  antenna, DRC, power, IR and gate-level simulation were not run with
+  spares.
 - ``make handoff`` was not run. The spare list was written from the final
   DEF by ``scripts/spare_list.py`` alone, and the timing models, the
   abstract and their checks were not rebuilt.
