@@ -123,7 +123,8 @@ Results
 
 Release 1.1's figures come from its final layout (signoff-6, as copied
 into this build), those of release 1.2 from spares-a (``make gds`` with
-four threads, placement to GDS in 9 minutes). Utilisation counts cells,
+four threads on commit 2bef816, placement to GDS in 9 minutes; no input
+of a layout stage has changed since). Utilisation counts cells,
 taps and memories over the core, as ``scripts/check_utilisation.py``
 does. Timing is the flow's own report at the final stage, not sign-off's.
 
