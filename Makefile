@@ -34,10 +34,10 @@ SYNTH_HASH := $(call hash_files,$(DESIGN_FILES) flow/pimc_func.sdc flow/config.m
 FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
 PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
-PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
+PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan check-floorplan-bad check-m7 \
-        early ci-flow cts route gds signoff clean versions
+.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
+        check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
 
@@ -122,12 +122,24 @@ check: check-floorplan check-floorplan-bad check-m7
 check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
 	PIMC_DEF=$(OUT)/place.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep '^check:'
 	grep -q '^check: PASS' $(LOGS)/check_floorplan.log
-# The same check on a placement with one scalar unit cell moved out of its fence must fail.
-check-floorplan-bad: $(STAMPS)/place.$(PLACE_HASH)
+# The same check must fail on a placement with one scalar unit cell moved out of its fence, and on one with a
+# flop of the logic left without scan.
+check-floorplan-bad: check-floorplan-region-bad check-floorplan-scan-bad
+check-floorplan-region-bad: $(STAMPS)/place.$(PLACE_HASH)
 	python3 tests/checks/make_bad_inputs.py unit_outside_region $(OUT)/bad/unit_outside_region.def --source $(OUT)/place.def
-	if PIMC_DEF=$(OUT)/bad/unit_outside_region.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan_bad.log | grep -q '^check: PASS'; \
-	    then echo "CHECK check-floorplan-bad: FAIL the doctored placement passed"; exit 1; \
-	    else grep '^check: FAIL  unit' $(LOGS)/check_floorplan_bad.log; echo "CHECK check-floorplan-bad: PASS the doctored placement was rejected"; fi
+	if PIMC_DEF=$(OUT)/bad/unit_outside_region.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan_region_bad.log | grep -q '^check: PASS'; \
+	    then echo "CHECK check-floorplan-region-bad: FAIL the doctored placement passed"; exit 1; \
+	    else grep '^check: FAIL  unit' $(LOGS)/check_floorplan_region_bad.log; echo "CHECK check-floorplan-region-bad: PASS the doctored placement was rejected"; fi
+# The doctored layout renames a spare flop, so it counts as a flop of the logic.
+check-floorplan-scan-bad: $(STAMPS)/place.$(PLACE_HASH)
+	mkdir -p $(OUT)/bad
+	python3 tests/checks/make_bad_inputs.py unscanned_flop $(OUT)/bad/unscanned_flop.def --source $(OUT)/place.def
+	PIMC_DEF=$(OUT)/bad/unscanned_flop.def openroad -exit flow/check.tcl > $(LOGS)/check_floorplan_scan_bad.log 2>&1 || true
+	grep '^check: FAIL' $(LOGS)/check_floorplan_scan_bad.log || true
+	if grep -q '^check: FAIL  1 DFFHQN flops left without scan' $(LOGS)/check_floorplan_scan_bad.log && \
+	    grep -q '^check: FAIL (' $(LOGS)/check_floorplan_scan_bad.log; \
+	    then echo "CHECK check-floorplan-scan-bad: PASS the doctored layout was rejected for its flop without scan"; \
+	    else echo "CHECK check-floorplan-scan-bad: FAIL the doctored layout was not rejected for its flop without scan"; exit 1; fi
 check-m7: $(STAMPS)/place.$(PLACE_HASH)
 	python3 flow/check_m7.py $(OUT)/place.def $(LEFS)
 early: $(STAMPS)/place.$(PLACE_HASH) libs
@@ -152,10 +164,11 @@ include tests/equiv/equiv.mk
 
 # SIGN-OFF
 # From a clean checkout this builds the layout to GDS, then runs the whole sign-off and the project's own
-# checks on the final layout, and writes the hand-off views. All three always run, and any one failing fails
-# the target.
+# checks on the final layout with the spare count of every stage, and writes the hand-off views. All of them
+# always run, and any one failing fails the target.
 signoff: gds libs bumps
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) handoff || status=1; exit $$status
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) spares-check || status=1; \
+	    $(MAKE) handoff || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)
