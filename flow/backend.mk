@@ -142,6 +142,43 @@ handoff-models: $(addprefix handoff-model-,$(VIEW_MODELS))
 $(addprefix handoff-model-,$(VIEW_MODELS)): handoff-model-%: $(VIEWS_OUT)/pimc_%.lib
 	$(call model_check,$*,$<,$(MODELS_OUT)/$*)
 
+# MODEL GAP
+# The worst core setup end of the functional SS model session is timed again with sign-off's inputs and
+# settings taken over one at a time, each step in a session of its own, and last in OpenSTA as sign-off runs
+# it. The last step must give sign-off's slack. TRACE_SIGNOFF names the whole sign-off run to compare with.
+# A session that fails leaves no trace line, which the table then reports.
+GAP_OUT := $(BACKEND_OUT)/checks/model_gap
+TRACE_SIGNOFF := $(SIGNOFF_OUT)
+GAP_STEPS := model parasitics memories cells driver order analysis def
+GAP_END = awk '/^max_delay\/setup group clk_core/ { found = 1 } found && / \((MET|VIOLATED)\)$$/ { print $$1; exit }' \
+    $(VIEWS_OUT)/pimc_func_slow.checks.txt
+GAP_TIMER = openroad -no_splash -no_init -threads $(PIMC_THREADS) -exit scripts/trace_model_gap.tcl
+GAP_ASIDES := --aside model_unhooked model --aside def_underated def --aside timer_underated timer
+
+.PHONY: model-gap model-gap-bad
+model-gap: $(VIEWS_OUT)/pimc_func_slow.lib
+	rm -rf $(GAP_OUT) && mkdir -p $(GAP_OUT)
+	end=$$($(GAP_END)); test -n "$$end" || { echo "CHECK model_gap: FAIL no core setup end in the model session's report"; exit 1; }; \
+	export TRACE_END="$$end" TRACE_SIGNOFF=$(abspath $(TRACE_SIGNOFF)) TRACE_WORK=$(abspath $(GAP_OUT)); \
+	steps=""; \
+	for step in $(GAP_STEPS); do \
+	    steps="$$steps $$step"; TRACE_STEPS="$$steps" $(call pnr,scripts/trace_model_gap.tcl) > $(GAP_OUT)/$$step.log 2>&1 || true; \
+	done; \
+	TRACE_STEPS="$$steps nohook timer" $(GAP_TIMER) > $(GAP_OUT)/timer.log 2>&1 || true; \
+	TRACE_STEPS="model nohook" TRACE_LABEL=model_unhooked $(call pnr,scripts/trace_model_gap.tcl) > $(GAP_OUT)/model_unhooked.log 2>&1 || true; \
+	TRACE_STEPS="$$steps underated" TRACE_LABEL=def_underated $(call pnr,scripts/trace_model_gap.tcl) > $(GAP_OUT)/def_underated.log 2>&1 || true; \
+	TRACE_STEPS="$$steps nohook timer underated" TRACE_LABEL=timer_underated $(GAP_TIMER) > $(GAP_OUT)/timer_underated.log 2>&1 || true; \
+	python3 scripts/model_gap_table.py $(GAP_OUT) $(TRACE_SIGNOFF) "$$end" $(GAP_STEPS) timer $(GAP_ASIDES) | tee $(GAP_OUT)/table.txt
+
+# The same table against a sign-off report whose slack on the end was moved by 5 ps must fail.
+model-gap-bad:
+	rm -rf $(BAD_OUT)/moved_signoff_slack
+	python3 tests/checks/make_bad_inputs.py moved_signoff_slack $(BAD_OUT)/moved_signoff_slack --source $(TRACE_SIGNOFF)
+	end=$$($(GAP_END)); \
+	if python3 scripts/model_gap_table.py $(GAP_OUT) $(BAD_OUT)/moved_signoff_slack "$$end" $(GAP_STEPS) timer; then \
+	    echo "CHECK model_gap-bad: FAIL the doctored input passed"; exit 1; \
+	else echo "CHECK model_gap-bad: PASS the doctored input was rejected"; fi
+
 # BAD INPUTS
 # Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected, and the
 # timing model only when the miss is found on the doctored port.

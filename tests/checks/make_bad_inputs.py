@@ -172,6 +172,18 @@ def mbist_silent_fault(source: pathlib.Path, output: pathlib.Path) -> None:
     logs[0].write_text(text)
 
 
+def moved_signoff_slack(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Give the worst core setup end of sign-off's SS functional report 5 ps more slack."""
+    copy_parts(source, output, ["timing/func/SS/setup.rpt"])
+    path = output / "timing" / "func" / "SS" / "setup.rpt"
+    text = path.read_text()
+    block = re.search(r"^Path Group: clk_core\n(?:.*\n)*?\s*(-?\d+\.\d+)(\s+slack \((?:MET|VIOLATED)\))$", text, re.M)
+    if not block:
+        sys.exit("make_bad_inputs: no core setup slack in sign-off's report")
+    moved = "%.4f" % (float(block.group(1)) + 0.005)
+    path.write_text(text[:block.start(1)] + moved + text[block.end(1):])
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -248,6 +260,7 @@ FOLDER_DOCTORS = {
     "ir_unreadable": ir_unreadable,
     "ir_deep_drop": ir_deep_drop,
     "mbist_silent_fault": mbist_silent_fault,
+    "moved_signoff_slack": moved_signoff_slack,
 }
 
 LAYOUTS = {
