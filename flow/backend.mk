@@ -103,13 +103,17 @@ handoff-views: $(VIEW_LIBS) gds bumps
 	cp $(BACKEND_OUT)/pimc.gds flow/pimc_func.sdc flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
 	cp $(BACKEND_OUT)/final.v $(VIEWS_OUT)/pimc.v
 	cp $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc.def
-	cp $(BACKEND_OUT)/final.spef $(VIEWS_OUT)/pimc.spef
 	python3 flow/abstract_m7.py $(VIEWS_OUT)/pimc_blocked.lef $(VIEWS_OUT)/pimc.lef
 $(VIEWS_OUT)/pimc_views_%.sdc: flow/pimc_%.sdc
 	@mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@
+# The hand-off parasitics are extracted in OpenROAD as sign-off extracts them, one file for every corner.
+$(VIEWS_OUT)/pimc.spef: $(BACKEND_STAMPS)/final.$(FINAL_HASH) flow/extract.tcl
+	@mkdir -p $(VIEWS_OUT)
+	PIMC_DEF=$(abspath $(BACKEND_OUT)/final.def) PIMC_SPEF=$(abspath $@) openroad -no_splash -no_init -exit flow/extract.tcl \
+	    > $(BACKEND_LOGS)/extract.log 2>&1 || { tail -20 $(BACKEND_LOGS)/extract.log; exit 1; }
 $(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views_func.sdc $(VIEWS_OUT)/pimc_views_shift.sdc \
-                         flow/views.tcl flow/rc.tcl flow/abstract_m7.py $(PIMC_VIEWS_HOOK)
+                         $(VIEWS_OUT)/pimc.spef flow/views.tcl flow/rc.tcl flow/abstract_m7.py $(PIMC_VIEWS_HOOK)
 	PIMC_VIEW_MODE=$(firstword $(subst _, ,$*)) PIMC_VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
@@ -153,7 +157,7 @@ GAP_STEPS := model parasitics memories cells driver order analysis def
 GAP_END = awk '/^max_delay\/setup group clk_core/ { found = 1 } found && / \((MET|VIOLATED)\)$$/ { print $$1; exit }' \
     $(VIEWS_OUT)/pimc_func_slow.checks.txt
 GAP_TIMER = openroad -no_splash -no_init -threads $(PIMC_THREADS) -exit scripts/trace_model_gap.tcl
-GAP_ASIDES := --aside model_unhooked model --aside def_underated def --aside timer_underated timer
+GAP_ASIDES := --aside model_unhooked model --aside model_router_rc model --aside def_underated def --aside timer_underated timer
 
 .PHONY: model-gap model-gap-bad
 model-gap: $(VIEWS_OUT)/pimc_func_slow.lib
@@ -166,6 +170,7 @@ model-gap: $(VIEWS_OUT)/pimc_func_slow.lib
 	done; \
 	TRACE_STEPS="$$steps nohook timer" $(GAP_TIMER) > $(GAP_OUT)/timer.log 2>&1 || true; \
 	TRACE_STEPS="model nohook" TRACE_LABEL=model_unhooked $(call pnr,scripts/trace_model_gap.tcl) > $(GAP_OUT)/model_unhooked.log 2>&1 || true; \
+	TRACE_STEPS="model router_rc" TRACE_LABEL=model_router_rc $(call pnr,scripts/trace_model_gap.tcl) > $(GAP_OUT)/model_router_rc.log 2>&1 || true; \
 	TRACE_STEPS="$$steps underated" TRACE_LABEL=def_underated $(call pnr,scripts/trace_model_gap.tcl) > $(GAP_OUT)/def_underated.log 2>&1 || true; \
 	TRACE_STEPS="$$steps nohook timer underated" TRACE_LABEL=timer_underated $(GAP_TIMER) > $(GAP_OUT)/timer_underated.log 2>&1 || true; \
 	python3 scripts/model_gap_table.py $(GAP_OUT) $(TRACE_SIGNOFF) "$$end" $(GAP_STEPS) timer $(GAP_ASIDES) | tee $(GAP_OUT)/table.txt

@@ -31,7 +31,8 @@ read_db $out_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $views_dir/pimc_views_$mode.sdc
 source [file dirname [info script]]/rc.tcl
-read_spef $out_dir/final.spef
+# The parasitics are the hand-off's, extracted as sign-off extracts them.
+read_spef $views_dir/pimc.spef
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PIMC_VIEWS_HOOK)]} { source $::env(PIMC_VIEWS_HOOK) }
 set name pimc_${mode}_$corner

@@ -62,9 +62,10 @@ if {[step def]} {
 }
 
 # CONSTRAINTS AND PARASITICS
-# The model session reads the SDC before the router's parasitics. Sign-off reads its own extraction before
+# The model session reads the SDC before the hand-off's parasitics. Sign-off reads its own extraction before
 # and again after the SDC, whose port budgets ask for clock arrivals.
-set spef $out_dir/final.spef
+set spef $views_dir/pimc.spef
+if {[step router_rc]} { set spef $out_dir/final.spef }
 if {[step parasitics]} { set spef $signoff_dir/parasitics/SS.spef }
 if {![file exists $spef]} { fail "no parasitics at $spef" }
 if {[step order]} { read_spef $spef }
