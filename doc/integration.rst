@@ -633,7 +633,7 @@ from the current outline differs from it.
    * - ``pimc.v``
      - the final netlist with stitched chains and the memories as instances
    * - ``pimc.spef``
-     - parasitics of the routed block, one extraction for all corners
+     - parasitics of the routed block, extracted as sign-off extracts them, one extraction for all corners
    * - ``pimc_func.sdc``, ``pimc_shift.sdc``
      - the block's constraints of each mode
    * - ``pimc_views_func.sdc``, ``pimc_views_shift.sdc``
@@ -672,9 +672,9 @@ to reject a doctored copy of its input (``make handoff-bad``,
   and hold times differ between a rising and a falling input and would
   otherwise pick a different transition than the block (*Shift model at
   SS against the routed block*). A model with one output's
-  clock-to-output arcs made 10 ps fast is among the rejected inputs. In
-  signoff-6 every port of all five models lies within 2.4 ps of the
-  block (at most 2.4 ps optimistic and 1.4 ps pessimistic)
+  clock-to-output arcs made 10 ps fast is among the rejected inputs. On
+  signoff-6's layout every port of all five models lies within 1.8 ps of
+  the block (at most 1.8 ps optimistic and 1.3 ps pessimistic)
 - the end report of every model session, which must show no negative
   slack
 - the netlist against the one that was proved equal to the RTL, and the
@@ -708,14 +708,21 @@ Estimates and open items
 - One RC extraction serves the SS and FF corners.
 - Each model has a ``.checks.txt`` beside it, the worst internal paths
   of the session that wrote it. The model sessions time each gate input
-  on its own, as sign-off does (R-5 of *Design review*, and *Hand-off
-  timing models against sign-off*). In signoff-6's hand-off the SS
-  ``func`` report gives +34.6 ps worst setup on
-  ``u_basis.part_zw_hi[26]``, where sign-off gives +43.0 ps on the same
-  end. Release 1.0 had a gap of the same size (9.6 ps) and traced it to
-  the parasitics, because the hand-off SPEF is the router's extraction
-  and sign-off extracts the layout anew. The gap of release 1.1 was not
-  traced again.
+  on its own, as sign-off does (R-5 of *Design review*), and read the
+  hand-off SPEF, which is extracted as sign-off extracts the layout. On
+  signoff-6's layout the SS ``func`` report gives +42.9 ps worst setup on
+  ``u_basis.part_zw_hi[26]``, 0.04 ps less than sign-off gives on the
+  same end, and the FF report gives +4.1 ps worst hold against
+  sign-off's +4.0 ps. The models first handed off with release 1.1 were
+  written from the router's own extraction, which carries 11% more
+  capacitance than sign-off's. Their SS report read +34.6 ps on that
+  end, and the whole 8.4 ps came from the parasitics (*Model end report
+  against sign-off on release 1.1*). Those models were also up to 2.3 ps
+  late on the earliest clock-to-output (``ring_out`` at SS), so they were
+  optimistic for hold at the chip level, and the chip level must take
+  the models written from sign-off's extraction. Ends that start or end
+  at a port still differ from sign-off by the input driving cell, which
+  the models leave to the chip level.
 - Capture mode is not constrained and no scan pattern set exists
   (section Modes and scan).
 - Sign-off's DRC checks a sample of the die's 10 um windows. Signoff-6
