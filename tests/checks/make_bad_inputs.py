@@ -113,15 +113,13 @@ def early_output_model(lib: str) -> str:
 
 
 def violated_session(checks: str) -> str:
-    """Give the worst core setup end of a model session's report 40 ps less slack, which leaves it violated."""
+    """Give the worst core setup end of a model session's report a slack of -10 ps, whatever it had."""
     line = re.search(r"^max_delay/setup group clk_core\n(?:.*\n)*?(.*) (-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$",
                      checks, re.M)
     if not line:
         sys.exit("make_bad_inputs: no core setup end in the report")
-    actual = float(line.group(2)) + 40
-    slack = float(line.group(3)) - 40
-    if slack >= 0:
-        sys.exit("make_bad_inputs: the core setup end keeps a positive slack")
+    slack = -10.0
+    actual = float(line.group(2)) + float(line.group(3)) - slack
     changed = "%s %7.2f %7.2f (VIOLATED)" % (line.group(1), actual, slack)
     return checks[:line.start(1)] + changed + checks[line.end():]
 
