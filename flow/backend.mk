@@ -211,9 +211,9 @@ handoff-bad:
 	$(call reject,netlist_flipped_gate,python3 scripts/check_netlist_spef.py $(BAD_OUT)/flipped_gate.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,timing_model_skewed,$(MAKE) --no-print-directory handoff-model-bad || \
-	    ! grep -q 'latest_in .* to +[1-9][0-9.]* (dl0_tvalid) ps' $(BAD_OUT)/timing_model/block.log); \
+	    ! grep -q 'latest_in .* to *+[1-9][0-9.]* (dl0_tvalid) ps' $(BAD_OUT)/timing_model/block.log); \
 	$(call reject,timing_model_early_output,$(MAKE) --no-print-directory handoff-model-bad-output || \
-	    ! grep -q 'clock_to_out_max .* to +[1-9][0-9.]* (ul_out_tvalid) ps' $(BAD_OUT)/timing_model_output/block.log); \
+	    ! grep -q 'clock_to_out_max .* to *+[1-9][0-9.]* (ul_out_tvalid) ps' $(BAD_OUT)/timing_model_output/block.log); \
 	$(call reject,model_session_violated,python3 scripts/check_model_sessions.py $(BAD_OUT)/pimc_func_slow.checks.txt); \
 	for kind in ir_unreadable ir_deep_drop; do \
 	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
