@@ -630,6 +630,17 @@ copy is rejected.
        ``BIST_FAIL`` differs from its expected bits, run inputs that
        differ from the checked-out commit
 
+``make model-gap`` stands apart from ``make handoff``. It times the
+worst SS ``func`` setup end of the model session again, in one session a
+step, each step taking over one more of sign-off's inputs or settings,
+and the last in OpenROAD as sign-off runs it
+(``scripts/trace_model_gap.tcl``). ``scripts/model_gap_table.py`` prints
+the table and fails on a step without a figure, a line it cannot read, an
+end that sign-off's SS setup report does not hold, or a last step more
+than 0.1 ps from sign-off's slack on that end. ``make model-gap-bad``
+gives it a copy of that report with the slack moved by 5 ps, which it must
+reject (*Model end report against sign-off on release 1.1*).
+
 Timing models
 ~~~~~~~~~~~~~
 

@@ -247,6 +247,22 @@ After the fix ``make model-gap`` (commit 6a38b96) passes:
 (``the last step (timer) gives +43.0 ps where sign-off reports
 +48.0 ps``).
 
+Bad inputs
+----------
+
+``make handoff-bad`` on the new views first failed twice, neither time in
+a check. The doctor of ``violated_session`` took 40 ps off the worst SS
+setup end, and at +42.94 ps the end stayed positive, so the doctor now
+sets it to -10 ps. The model with doctored outputs was rejected
+(``ul_out_tvalid`` +9.3 ps optimistic), but the target's pattern wanted
+one space before the figure, which the check prints padded to five
+characters below 10 ps, so the pattern now takes any number. After both
+changes all ten doctored inputs were rejected (6 min 53 s). The netlist
+and SPEF doctors were rejected there because this build folder holds no
+equivalence proof, and by hand against signoff-6's proof folder they were
+rejected for their own faults (``2 statements differ``, ``1 of 97448
+nets ... are not in`` the doctored SPEF).
+
 Not run
 -------
 
@@ -255,4 +271,5 @@ Not run
   worst slack of each end report. The SS session's worst hold lies on
   ``clk_ring`` from the input port ``ring_in_data[1]``, at +17.75 ps,
   because the views SDC has no input driving cell.
-- ``make handoff-bad`` and ``make ci`` were not run after the change.
+- ``make ci`` was not run after the change, since it stops at placement
+  and touches none of the changed files.
