@@ -82,9 +82,9 @@ count them alike. Both propagate the clocks and remove reconvergence
 pessimism. The driving cell makes the launch clock 9.0 ps later and the
 capture clock about 7 ps later, both on the common part of the tree, and
 the reconvergence credit (45.52 against 43.47 ps) takes the difference
-back. The port budgets do not reach a register-to-register end. Without its hook the model session gives
-+34.06 ps, so the hook's joint-switching setting is worth 0.53 ps here
-and moves the session towards sign-off.
+back. The port budgets do not reach a register-to-register end. Without
+its hook the model session gives +34.06 ps, so the hook's joint-switching
+setting is worth 0.53 ps here and moves the session towards sign-off.
 
 Parasitics
 ----------
@@ -142,8 +142,9 @@ The hand-off parasitics ``pimc.spef`` are now extracted in OpenROAD from
 platform's RC file (``flow/extract.tcl``, about a minute), and every
 model session reads them (commit 6a38b96). The router's ``final.spef``
 still serves the layout stages and the project's own checks. The cause
-lay in which extraction the hand-off took, not in a timer, because
-sign-off is the reference that the chip level reads.
+lay in the hand-off's choice of extraction, not in either timer, and we
+fixed it there because the chip level reads the models against
+sign-off.
 
 ``make handoff`` was run on signoff-6's layout after the fix, with
 ``SIGNOFF_OUT`` on signoff-6's run folder for the IR and BIST reports.
@@ -256,7 +257,7 @@ setup end, and at +42.94 ps the end stayed positive, so the doctor now
 sets it to -10 ps. The model with doctored outputs was rejected
 (``ul_out_tvalid`` +9.3 ps optimistic), but the target's pattern wanted
 one space before the figure, which the check prints padded to five
-characters below 10 ps, so the pattern now takes any number. After both
+characters below 10 ps, so the pattern now takes any number of spaces. After both
 changes all ten doctored inputs were rejected (6 min 53 s). The netlist
 and SPEF doctors were rejected there because this build folder holds no
 equivalence proof, and by hand against signoff-6's proof folder they were
