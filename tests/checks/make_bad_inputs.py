@@ -145,15 +145,13 @@ def early_output_model(lib: str) -> str:
 
 
 def violated_session(checks: str) -> str:
-    """Give the worst core setup end of a model session's report 40 ps less slack, which leaves it violated."""
+    """Give the worst core setup end of a model session's report a slack of -10 ps, whatever it had."""
     line = re.search(r"^max_delay/setup group clk_core\n(?:.*\n)*?(.*) (-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$",
                      checks, re.M)
     if not line:
         sys.exit("make_bad_inputs: no core setup end in the report")
-    actual = float(line.group(2)) + 40
-    slack = float(line.group(3)) - 40
-    if slack >= 0:
-        sys.exit("make_bad_inputs: the core setup end keeps a positive slack")
+    slack = -10.0
+    actual = float(line.group(2)) + float(line.group(3)) - slack
     changed = "%s %7.2f %7.2f (VIOLATED)" % (line.group(1), actual, slack)
     return checks[:line.start(1)] + changed + checks[line.end():]
 
@@ -202,6 +200,18 @@ def mbist_silent_fault(source: pathlib.Path, output: pathlib.Path) -> None:
     if count == 0:
         sys.exit("make_bad_inputs: no BIST line in " + str(logs[0]))
     logs[0].write_text(text)
+
+
+def moved_signoff_slack(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Give the worst core setup end of sign-off's SS functional report 5 ps more slack."""
+    copy_parts(source, output, ["timing/func/SS/setup.rpt"])
+    path = output / "timing" / "func" / "SS" / "setup.rpt"
+    text = path.read_text()
+    block = re.search(r"^Path Group: clk_core\n(?:.*\n)*?\s*(-?\d+\.\d+)(\s+slack \((?:MET|VIOLATED)\))$", text, re.M)
+    if not block:
+        sys.exit("make_bad_inputs: no core setup slack in sign-off's report")
+    moved = "%.4f" % (float(block.group(1)) + 0.005)
+    path.write_text(text[:block.start(1)] + moved + text[block.end(1):])
 
 
 # SYNTHETIC LAYOUTS
@@ -283,6 +293,7 @@ FOLDER_DOCTORS = {
     "ir_unreadable": ir_unreadable,
     "ir_deep_drop": ir_deep_drop,
     "mbist_silent_fault": mbist_silent_fault,
+    "moved_signoff_slack": moved_signoff_slack,
 }
 
 LAYOUTS = {
