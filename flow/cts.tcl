@@ -9,6 +9,7 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
 set hold_repair_options {}
+set setup_repair_options {}
 if {[info exists ::env(PIMC_CTS_HOOK)]} { source $::env(PIMC_CTS_HOOK) }
 
 # PORT BUFFERS
@@ -46,6 +47,97 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_x4 }
 }
 
+# GATE COPIES
+# A restore or checkpoint path runs between a register behind the scalar unit's gate and its checked copy
+# behind the checkpoint gate. Each register group of the scalar file (a gate of its own behind the scalar gate)
+# and each channel of the regressor's window gets a copy of both gates, placed among its flops, and the two
+# copies of a group later hang on one leaf net, so that the uncommon clock path of these paths starts at
+# the copies. Other loads stay on the original gates.
+set scalar_gate [$block findInst u_engine.u_scalar_gate.u_icg]
+set checkpoint_gate [$block findInst u_engine.u_ckpt_gate.u_icg]
+set scalar_clock_net [[$scalar_gate findITerm GCLK] getNet]
+set checkpoint_clock_net [[$checkpoint_gate findITerm GCLK] getNet]
+
+proc copy_gate {gate name x y} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    [$copy findITerm GCLK] connect [odb::dbNet_create $block ${name}_gclk]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+proc move_clock_pins {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xMin]}]
+        set y [expr {$y + [$box yMin]}]
+    }
+    return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
+}
+
+# Loads of the two gated clocks, sorted into groups by register name.
+foreach iterm [$checkpoint_clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^u_engine\.u_scalar\.checked\\?\[(\d+)\\?\]} $name -> k]} {
+        lappend checkpoint_loads(reg$k) $iterm
+    } elseif {[regexp {^u_engine\.u_regressor\.checked\\?\[(\d+)\\?\]} $name -> ch]} {
+        lappend checkpoint_loads(window$ch) $iterm
+    }
+}
+foreach iterm [$scalar_clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^u_engine\.u_scalar\.g_reg\\?\[(\d+)\\?\]\.u_gate\.u_icg$} $name -> k]} {
+        lappend scalar_loads(reg$k) $iterm
+    } elseif {[regexp {^u_engine\.u_regressor\.(window|dropped)\\?\[(\d+)\\?\]} $name -> word ch]} {
+        lappend scalar_loads(window$ch) $iterm
+    }
+}
+set grouped 0
+foreach group [array names checkpoint_loads] { incr grouped [llength $checkpoint_loads($group)] }
+set checkpoint_left [expr {[llength [$checkpoint_clock_net getITerms]] - 1 - $grouped}]
+set gate_groups {}
+foreach group [lsort -dictionary [array names checkpoint_loads]] {
+    if {![info exists scalar_loads($group)]} { error "cts: checkpoint group $group has no scalar loads" }
+    set group_flops $checkpoint_loads($group)
+    foreach iterm $scalar_loads($group) {
+        set gate [$iterm getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            lappend group_flops {*}[lmap load [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        } else {
+            lappend group_flops $iterm
+        }
+    }
+    lassign [centre $group_flops] x y
+    set scalar_copy [copy_gate $scalar_gate u_engine.u_scalar_gate.u_icg_$group $x $y]
+    move_clock_pins $scalar_loads($group) [[$scalar_copy findITerm GCLK] getNet]
+    # With nothing else on it, the original checkpoint gate serves the first group.
+    if {$checkpoint_left == 0 && [llength $gate_groups] == 0} {
+        set checkpoint_copy $checkpoint_gate
+        $checkpoint_copy setLocation $x $y
+    } else {
+        set checkpoint_copy [copy_gate $checkpoint_gate u_engine.u_ckpt_gate.u_icg_$group $x $y]
+        move_clock_pins $checkpoint_loads($group) [[$checkpoint_copy findITerm GCLK] getNet]
+    }
+    foreach iterm $scalar_loads($group) {
+        set gate [$iterm getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} { $gate setLocation $x $y }
+    }
+    lappend gate_groups [list $scalar_copy $checkpoint_copy]
+}
+puts "cts: [llength $gate_groups] groups with copies of the scalar and checkpoint gates, $checkpoint_left other pins on the checkpoint gate"
+detailed_placement
+
 # CLOCK TREES
 # The roots are the clock muxes, which placement left beside the clock pins on the south edge. clk_scan reaches
 # both muxes from its own pin, so in shift mode it drives the same trees. Leaves are clustered tightly because
@@ -57,43 +149,65 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 
 # GATED SUBTREES
-# Registers behind different clock gates of clk_core exchange data with little or no logic between them: the
-# checkpoint copies and restores of the scalar unit and the regressor, and the lane-to-scalar transport. Each
-# gate drives a subtree of its own, so 5% OCV on about 85 ps of uncommon clock path leaves a window of a few
-# ps in which both directions meet the hold margin, and the builder may miss it (1,300 hold cells on the
-# checkpoint copies in run 6). The checkpoint gate is hung on the net of the scalar unit's gate. Then each
-# gate in turn gets the delay cell in front of it, or none, that leaves the fewest register ends under the
-# hold margin at FF, as long as setup at SS loses no more than 5 ps.
-set scalar_clock [[$block findInst u_engine.u_scalar_gate.u_icg] findITerm CLK]
-set checkpoint_clock [[$block findInst u_engine.u_ckpt_gate.u_icg] findITerm CLK]
-set scalar_net [$scalar_clock getNet]
-if {[$checkpoint_clock getNet] ne $scalar_net} {
-    puts "cts: checkpoint gate moved from [[$checkpoint_clock getNet] getName] to [$scalar_net getName]"
-    $checkpoint_clock disconnect
-    $checkpoint_clock connect $scalar_net
+# The tree builder gives each gate copy a branch of its own. The checkpoint copy of each group is hung on the
+# net of the group's scalar copy (and the original checkpoint gate, while it keeps other loads, on that of the
+# scalar gate), so that the two clocks part only at the copies.
+proc share_clock {leader follower} {
+    set net [[$leader findITerm CLK] getNet]
+    set clock [$follower findITerm CLK]
+    if {[$clock getNet] ne $net} {
+        puts "cts: [$follower getName] moved from [[$clock getNet] getName] to [$net getName]"
+        $clock disconnect
+        $clock connect $net
+    }
 }
-set register_ends [get_pins -hierarchical {*/D */SI}]
+if {$checkpoint_left > 0} { share_clock $scalar_gate $checkpoint_gate }
+foreach pair $gate_groups { share_clock {*}$pair }
+
+# A register of the scalar file sits behind its own gate as well, one gate deeper than its checked copy. Each
+# group's checkpoint copy therefore gets the delay cell in front of it, or none, that leaves the fewest of the
+# group's data inputs under the hold margin at FF, as long as setup at SS loses no more than 5 ps. Scan inputs
+# are left out because the chains are reordered after this.
+proc group_ends {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDF* $master] || [string match DFF* $master]} {
+                lappend pins [get_pins [$load getName]/D]
+            } else {
+                foreach out [$load getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+            }
+        }
+    }
+    return $pins
+}
 proc ends_under_margin {pins} {
     estimate_parasitics -placement
     set count 0
     foreach pin $pins { if {[get_property $pin slack_min] < 10} { incr count } }
     return $count
 }
-set dbu [$block getDbUnitsPerMicron]
-foreach gate {u_engine.u_ckpt_gate.u_icg u_engine.g_lane_gate[0].u_gate.u_icg u_engine.g_lane_gate[1].u_gate.u_icg
-              u_engine.g_lane_gate[2].u_gate.u_icg u_basis.u_gate.u_icg} {
-    set gate_pin [get_pins $gate/CLK]
-    set gate_box [[$block findInst $gate] getBBox]
+proc best_delay {gate_name pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gate_pin [get_pins $gate_name/CLK]
+    set gate_box [[$block findInst $gate_name] getBBox]
     set gate_location [list [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}]]
     set best_cell none
-    set best_count [ends_under_margin $register_ends]
+    set best_count [ends_under_margin $pins]
     set start_count $best_count
     set start_setup [worst_slack -max]
     foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
         set delay [insert_buffer -buffer_cell $cell -load_pins $gate_pin -location $gate_location \
             -buffer_name gate_clock_delay -net_name gate_clock_delayed]
-        set count [ends_under_margin $register_ends]
+        set count [ends_under_margin $pins]
         if {$count < $best_count && [worst_slack -max] >= $start_setup - 5} { set best_count $count; set best_cell $cell }
         remove_buffers $delay
     }
@@ -101,8 +215,23 @@ foreach gate {u_engine.u_ckpt_gate.u_icg u_engine.g_lane_gate[0].u_gate.u_icg u_
         insert_buffer -buffer_cell $best_cell -load_pins $gate_pin -location $gate_location \
             -buffer_name gate_clock_delay -net_name gate_clock_delayed
     }
-    puts "cts: $gate behind $best_cell, register ends under 10 ps from $start_count to $best_count"
+    puts "cts: $gate_name behind $best_cell, register ends under 10 ps from $start_count to $best_count"
 }
+foreach pair $gate_groups {
+    lassign $pair scalar_copy checkpoint_copy
+    set pins [concat [group_ends $scalar_copy] [group_ends $checkpoint_copy]]
+    best_delay [$checkpoint_copy getName] $pins
+}
+
+# Registers behind other gates of clk_core also exchange data with little logic between them (the
+# lane-to-scalar transport). Each of these gates in turn gets the delay cell in front of it, or none, that
+# leaves the fewest register ends under the hold margin at FF, as long as setup at SS loses no more than 5 ps.
+set register_ends [get_pins -hierarchical {*/D */SI}]
+foreach gate {u_engine.g_lane_gate[0].u_gate.u_icg u_engine.g_lane_gate[1].u_gate.u_icg
+              u_engine.g_lane_gate[2].u_gate.u_icg u_basis.u_gate.u_icg} {
+    best_delay $gate $register_ends
+}
+
 source $flow_dir/scan_reorder.tcl
 
 # BOTH MODES ON THE TREE
@@ -111,6 +240,84 @@ source $flow_dir/scan_reorder.tcl
 set ::clock_tree_built 1
 read_modes $flow_dir
 estimate_parasitics -placement
+
+# MEMORY CLOCKS
+# The memory inputs carry 10 ps more hold uncertainty than the flops, so each memory gate is hung higher up
+# its branch of the tree, by as much as the hold of the memory's inputs at FF asks for. An earlier memory clock
+# takes setup time from both the inputs and the gate's enable, so the move is bounded by their SS setup slack,
+# less the 25 ps aim and 25 ps kept for routing and repair.
+proc clock_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "cts: no driver on clock net [$net getName]"
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+}
+proc worst_slack_of {pins kind} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_$kind]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+set memory_report [open $out_dir/reports/cts_memory_clocks.txt w]
+puts $memory_report [format "%-44s %-5s %9s %9s %9s %9s %9s" memory pin input_ss enable_ss hold_ff moved_ff moved_ss]
+foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    foreach clock_pin {clk rclk wclk} {
+        set clock [$memory findITerm $clock_pin]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set inputs {}
+        foreach iterm [$memory getITerms] {
+            set port [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $port in {clk rclk wclk}} continue
+            if {($clock_pin eq "rclk" && ![string match r* $port]) || ($clock_pin eq "wclk" && ![string match w* $port])} continue
+            lappend inputs [get_pins [$memory getName]/$port]
+        }
+        set gate [clock_source [$clock getNet]]
+        while {![string match ICG* [[$gate getMaster] getName]]} { set gate [clock_source [input_net $gate]] }
+        set gate_clock [get_pins [$gate getName]/CLK]
+        set input_setup [worst_slack_of $inputs max]
+        set enable_setup [worst_slack_of [get_pins [$gate getName]/ENA] max]
+        set hold [worst_slack_of $inputs min]
+        set budget [expr {min($input_setup, $enable_setup) - 50.0}]
+        set wanted [expr {10.0 - $hold}]
+        set fast [get_property $gate_clock arrival_min_rise]
+        set slow [get_property $gate_clock arrival_max_rise]
+
+        # Candidates are the inputs of the clock buffers above the gate, nearest first.
+        set chosen ""
+        set driver [clock_source [[$gate findITerm CLK] getNet]]
+        while {[string match BUF* [[$driver getMaster] getName]] && $wanted > 0} {
+            set net [input_net $driver]
+            set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+            if {$pin eq ""} break
+            set earlier [expr {$fast - [get_property $pin arrival_min_rise]}]
+            set cost [expr {$slow - [get_property $pin arrival_max_rise]}]
+            if {$cost > $budget} break
+            set chosen [list $net $earlier $cost]
+            if {$earlier >= $wanted} break
+            set driver [clock_source $net]
+        }
+        if {$chosen eq ""} {
+            set chosen [list "" 0.0 0.0]
+        } else {
+            set gate_clock_iterm [$gate findITerm CLK]
+            $gate_clock_iterm disconnect
+            $gate_clock_iterm connect [lindex $chosen 0]
+        }
+        puts $memory_report [format "%-44s %-5s %9.1f %9.1f %9.1f %9.1f %9.1f" [$memory getName] $clock_pin \
+            $input_setup $enable_setup $hold [lindex $chosen 1] [lindex $chosen 2]]
+    }
+}
+close $memory_report
+puts "cts: memory clocks\n[read [open $out_dir/reports/cts_memory_clocks.txt]]"
+estimate_parasitics -placement
 report_clock_skew > $out_dir/reports/cts_skew.txt
 
 # REPAIR
@@ -118,7 +325,7 @@ report_clock_skew > $out_dir/reports/cts_skew.txt
 # need most of the hold cells, so the kit's HB delay cells are allowed for hold alone, which
 # takes far fewer cells than chains of the smallest buffer.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}$setup_repair_options
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use {HB*}

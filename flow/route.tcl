@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set hold_repair_options {}
+set setup_repair_options {}
 if {[info exists ::env(PIMC_ROUTE_HOOK)]} { source $::env(PIMC_ROUTE_HOOK) }
 
 # GLOBAL ROUTE
@@ -23,7 +24,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 {*}$setup_repair_options
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 set_dont_use {HB*}
