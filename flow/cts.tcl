@@ -164,6 +164,40 @@ proc share_clock {leader follower} {
 if {$checkpoint_left > 0} { share_clock $scalar_gate $checkpoint_gate }
 foreach pair $gate_groups { share_clock {*}$pair }
 
+# The checked copy of a group spreads over up to 46 um, and the builder hangs all its leaf buffers on one
+# root buffer. That star net reached 67 ps of slew at SS once routed, which sizing the root could not mend, so
+# a root with more than four leaves is split in two at the same level. The copy of the root stays beside it,
+# because the gate drives both and an ICG cannot be sized up by the later stages.
+proc split_root {gate} {
+    set block [ord::get_db_block]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gate_net getITerms] {
+        set root [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$root getMaster] getName]]} continue
+        set root_output [lindex [lmap pin [$root getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+        set root_net [$root_output getNet]
+        set leaves [lmap pin [$root_net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $leaves] <= 4} continue
+        set leaves [lsort -command {apply {{a b} {
+            expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+        }}} $leaves]
+        set half [expr {[llength $leaves] / 2}]
+        set moved [lrange $leaves $half end]
+        set name [$root getName]_split
+        set copy [odb::dbInst_create $block [$root getMaster] $name]
+        [lindex [lmap pin [$copy getITerms] { expr {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL" ? $pin : [continue]} }] 0] connect $gate_net
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [lindex [lmap pin [$copy getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] connect $net
+        move_clock_pins $moved $net
+        set box [$root getBBox]
+        $copy setLocation [$box xMin] [$box yMin]
+        $copy setPlacementStatus PLACED
+        puts "cts: [$root getName] split, [llength $moved] of [llength $leaves] leaves moved to $name"
+    }
+}
+foreach pair $gate_groups { split_root [lindex $pair 1] }
+
 # A register of the scalar file sits behind its own gate as well, one gate deeper than its checked copy. Each
 # group's checkpoint copy therefore gets the delay cell in front of it, or none, that leaves the fewest of the
 # group's data inputs under the hold margin at FF, as long as setup at SS loses no more than 5 ps. Scan inputs
@@ -316,7 +350,9 @@ foreach memory [$block getInsts] {
     }
 }
 close $memory_report
-puts "cts: memory clocks\n[read [open $out_dir/reports/cts_memory_clocks.txt]]"
+set memory_report [open $out_dir/reports/cts_memory_clocks.txt]
+puts "cts: memory clocks\n[read $memory_report]"
+close $memory_report
 estimate_parasitics -placement
 report_clock_skew > $out_dir/reports/cts_skew.txt
 
