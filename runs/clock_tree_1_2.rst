@@ -49,8 +49,12 @@ Fix
 - A register still sits one gate deeper than its copy. Each checkpoint copy
   therefore gets the delay buffer in front of it, or none, that leaves the
   fewest of the group's data inputs under the hold margin at FF, for at
-  most 5 ps of setup at SS. Run 3 chose BUFx2 to BUFx6f for 9 of the 17
+  most 5 ps of setup at SS. Run 5 chose BUFx2 to BUFx6f for 9 of the 17
   groups and none for the regressor's channels.
+- The builder hangs all leaf buffers of a checkpoint copy on one root
+  buffer, and a group's flops spread over up to 46 um. A root with more
+  than four leaves is split in two at the same level, and the copy of the
+  root stays beside it.
 - Each memory gate is hung higher up its branch of the tree, by as much as
   its inputs' hold at FF asks for (10 ps less their hold slack) and at most
   as far as the SS setup slack of the inputs and of the gate's enable
@@ -108,12 +112,12 @@ SPEF (both modes, ps). The hold slack counts the 18 ps of uncertainty.
 
 Every memory has at least 334 ps at SS on its inputs and 314 ps on its
 enable, so setup does not bound the move. The flow reads the same figures
-again on the new tree before hold repair (at least 354 and 241 ps in run
-3), where the hold of the inputs decides. In run 3 it moved the six write
+again on the new tree before hold repair (at least 354 and 240 ps in run
+5), where the hold of the inputs decides. In run 5 it moved the six write
 clocks of the lane memories by 30 to 46 ps at FF (59 to 92 ps at SS), the
 live read clocks of lanes 0, 1 and 2 by 45, 26 and 17 ps, and the
 alignment lines by 17 and 14 ps. The three checkpoint read clocks, whose
-inputs already held by 15 to 42 ps, stayed.
+inputs already held by 15 to 43 ps, stayed.
 
 Setup repair and rewritten cells (R-12)
 ---------------------------------------
@@ -132,14 +136,15 @@ it.
 The cells are not needed. With the repair limited to failing paths and
 kept from rebuilding logic after the tree, and kept from rebuilding logic
 on the global routes, run 3 mended the same two ends by resizing 11 cells
-and has no rewritten cell. Setup at SS after the tree is +31.5 ps against
-+25.4 ps, and +34.1 ps on the routed layout against +29.2 ps. The repair's
-tables for releases 1.0, 1.1 and 1.2 are kept with the tools' log
+and has no rewritten cell, nor has any later run. Setup at SS after the
+tree is +31.5 ps in run 3 and +28.2 ps in run 5, against +25.4 ps. The
+repair's tables for releases 1.0, 1.1 and 1.2 are kept with the tools' log
 excerpts.
 
 Note that the rewrite had also brought the SLVT share down from the
-placement's 11.5% to 6.0%. Without it the routed layout has 12.0% SLVT,
-within the 25% limit, and its leakage is higher.
+placement's 11.5% to 6.0%. Without it the routed layout of run 5 has
+12.9% SLVT, within the 25% limit. Sign-off's power check on run 3 gave
+40.58 mW against 40.17 mW for the first route of release 1.1.
 
 Runs
 ----
@@ -149,20 +154,31 @@ Runs
   rewritten cell, but the repair resized 14,465 cells and added 727
   buffers.
 - Run 2: as run 1, with the repair after the tree limited to failing
-  paths. At the tree: +27.8 ps, 624 hold cells. Routed: +32.9 ps at SS,
-  +0.6 ps at FF, 766 hold cells, and 440 rewritten cells from the global
-  routing stage. The delay trial per group counted scan inputs as well and
-  chose no delay for 15 of 17 groups, which left 64 hold cells on the
-  restore paths at the tree.
-- Run 3: as run 2, with the delay trial on data inputs alone and the
-  global routing stage's repair also kept from rebuilding logic. This is
-  the flow of this record.
+  paths. At the tree: +27.8 ps, 624 hold cells. Routed: 766 hold cells,
+  440 rewritten cells from the global routing stage, sign-off +41.6 ps at
+  SS and +3.1 ps at FF. The delay trial per group counted scan inputs as
+  well and chose no delay for 15 of 17 groups, which left 64 hold cells on
+  the restore paths at the tree.
+- Run 3: the delay trial on data inputs alone, and the global routing
+  stage's repair also kept from rebuilding logic. Routed: 770 hold cells,
+  6 at the data inputs of the registers and copies, sign-off +48.0 ps at
+  SS and +5.0 ps at FF. The project's clock-slew check failed at SS in both
+  modes: 67.2 ps at the leaf buffers under the checkpoint copy of group 13,
+  3 pins over 60 ps, although the ECO stage had sized their root up.
+- Run 4: roots with more than four leaves split in two, each copy placed
+  among its leaves. The gate then drove both roots over about 20 um, and
+  the check failed again at SS with 62.3 ps at a root's input (3 pins).
+  Sign-off +29.2 ps at SS and +0.4 ps at FF.
+- Run 5: the split roots stay beside each other. This is the flow of this
+  record.
 
 Results
 -------
 
-Release 1.1 is the layout of signoff-6. Run 3 is the flow of the commits
-that this record belongs to, routed with ``make gds``.
+Release 1.1 is the layout of signoff-6. Run 5 is the flow of the commits
+that this record belongs to, routed with ``make gds``. Setup and hold
+after the tree are the stage log's, routed setup and hold are sign-off's
+slack check.
 
 .. list-table::
    :header-rows: 1
@@ -170,51 +186,57 @@ that this record belongs to, routed with ``make gds``.
 
    * - figure
      - release 1.1
-     - release 1.2, run 3
+     - release 1.2, run 5
    * - setup at SS after the tree / routed
-     - +25.4 / +29.2 ps
-     - +31.5 / +34.1 ps
+     - +25.4 / +43.0 ps
+     - +28.2 / +35.2 ps
    * - hold at FF after the tree / routed, both modes
-     - +10.2 / +3.1 ps
-     - +10.1 / +4.6 ps
-   * - hold at FF at the memory inputs, routed, against 18 ps
-     - +4.5 ps
-     - +5.0 ps
+     - +10.2 / +4.0 ps
+     - +10.1 / +2.1 ps
+   * - hold at FF at the memory inputs, routed, against 8 ps
+     - +14.0 ps
+     - +12.1 ps
+   * - clock-pin slew at SS, routed, worst
+     - 53.0 ps (run 9a)
+     - 58.2 ps
    * - restore skew at FF, routed, scalar unit (worst / mean)
      - +20.9 / +7.7 ps
-     - +13.9 / +1.4 ps
+     - +13.4 / +3.1 ps
    * - checkpoint skew at FF, routed, scalar unit (worst / mean)
      - +0.9 / -7.7 ps
-     - +10.6 / -1.4 ps
+     - +9.6 / -3.1 ps
    * - restore skew at FF, routed, regressor (worst / mean)
      - +8.6 / +2.1 ps
-     - +4.0 / +0.7 ps
+     - +6.0 / +3.1 ps
    * - hold cells after the tree / routed
      - 1,729 / 1,830
-     - 555 / 770
+     - 563 / 720
    * - hold cells at the data inputs of the registers and copies
      - 478 scalar, 11 regressor
-     - 6 scalar, 0 regressor
+     - 8 scalar, 0 regressor
    * - hold cells at the scan inputs of the registers and copies
      - 40 scalar, 4 regressor
-     - 115 scalar, 11 regressor
+     - 116 scalar, 10 regressor
    * - rewritten cells (``remap*``)
      - 8,205
      - 0
    * - routed cells / cell area
      - 90,866 / 14,120 um2
-     - 88,123 / 13,925 um2
+     - 87,739 / 13,919 um2
    * - clock gates
      - 85
      - 118
    * - SLVT share
      - 6.0%
-     - 12.0%
+     - 12.9%
 
-Skew is the capture clock's arrival less the launch clock's at FF, over
-the 840 register bits of the scalar unit's restore and checkpoint paths
-and the 540 and 432 bits of the regressor's. Hold cells are counted at the
-pin where their path ends (``scripts/clock_paths.tcl``).
+Skew and hold cells at the registers come from ``scripts/clock_paths.tcl``
+on each final database with its SPEF. Skew is
+the capture clock's arrival less the launch clock's at FF, over the 840
+register bits of the scalar unit's restore and checkpoint paths and the
+540 and 432 bits of the regressor's. Hold cells are counted at the pin
+where their path ends. The memory-input hold counts the 18 ps of
+uncertainty.
 
 Hold cells by the part at whose registers they end
 (``scripts/part_count.py`` on each final netlist, rows as in the record of
@@ -225,72 +247,87 @@ release 1.1, with the checkpoint copy taken out of all others):
 
    * - part
      - release 1.1
-     - release 1.2, run 3
+     - release 1.2, run 5
    * - lane memory wrappers (memory inputs)
      - 775
-     - 44
+     - 34
    * - scalar register file
      - 488
      - 35
    * - scalar checkpoint copy
      - 30
-     - 86
+     - 89
    * - ring crossing
      - 109
-     - 109
+     - 110
    * - regressor
      - 79
-     - 110
+     - 96
    * - stream inputs and alignment lines
      - 161
-     - 178
+     - 153
    * - all others
      - 188
-     - 208
+     - 203
    * - in all
      - 1,830
-     - 770
+     - 720
 
-Lines from the reports of run 3:
+Lines from the reports of run 5:
 
 .. code-block:: text
 
    cts: 17 groups with copies of the scalar and checkpoint gates, 0 other pins on the checkpoint gate
-   cts: u_engine.u_ckpt_gate.u_icg_reg9 behind BUFx4_ASAP7_75t_L, register ends under 10 ps from 34 to 1
-   cts: slow setup 31.5 ps, hold 18.3 ps
-   cts: fast setup 272.9 ps, hold 10.1 ps
-   final: slow setup 34.1 ps, hold 14.0 ps
-   final: fast setup 295.9 ps, hold 4.6 ps
-   final: shift_slow setup 5162.2 ps, hold 15.7 ps
-   final: shift_fast setup 5295.8 ps, hold 4.6 ps
+   cts: clkbuf_0_u_engine_u_ckpt_gate_u_icg_reg13_gclk split, 4 of 8 leaves moved to clkbuf_0_u_engine_u_ckpt_gate_u_icg_reg13_gclk_split
+   cts: u_engine.u_ckpt_gate.u_icg_reg9 behind BUFx4_ASAP7_75t_L, register ends under 10 ps from 26 to 1
+   cts: slow setup 28.2 ps, hold 16.7 ps
+   cts: fast setup 279.4 ps, hold 10.1 ps
+   CHECK clock_slew_func_slow: PASS worst 58.2 ps at u_engine.g_lane[2].u_lane.u_ckpt.u_wgate.u_icg/CLK, limit 60 ps (default), 0 of 18394 clock pins over, SPEF
+   PASS  slack        42 of 42 items passed, 783 s
+   figures: period_ns=1.085 setup_slack_ns=0.035197 hold_slack_ns=0.002088
+   hold/func/FF 0.002088 ns (at least 0), u_mbist.bist_addr[5]$_SDFF_PP0_/QN to u_engine.g_lane[1].u_lane.u_ckpt.u_macro/raddr_in[5]
+   PASS  electrical   13 of 13 items passed, 782 s
 
 Aims
 ----
 
-- Hold cells on the restore and checkpoint paths: 6 at the data inputs,
+- Hold cells on the restore and checkpoint paths: 8 at the data inputs,
   within the aim of 19. The scan links of the same flops took 126, up from
   44. The chains run through several groups, and each group's copies now
   hang on a leaf of their own, so a link between groups sees the skew of
   two branches. A chain order that keeps a group's flops together, or one
   scan leaf for each pair of copies, is the next step.
-- Memory inputs: 44 hold cells at the lane memories against 775, and
-  31 + 17 in the alignment lines against 37 + 31. Hold at FF is +5.0 ps
-  against the 18 ps of uncertainty (+23 ps against 8 ps), so the aim of
-  +10 ps against 8 ps is met.
-- Hold at FF is +4.6 ps elsewhere in both modes, setup at SS +34.1 ps, met.
-- The regressor's part took 110 hold cells against 79. None end at the
-  data inputs of its window or copy, and 11 at their scan inputs. Of the
-  rest, 81 end at the data inputs of ``held``, which takes the basis from
-  the basis gate's registers (30 at the tree stage of release 1.1), and 18
-  at the scan inputs of ``held`` and ``lane_words``. The basis gate's delay
-  trial chose no delay. This was not traced further.
+- Memory inputs: 34 hold cells at the lane memories against 775, and
+  8 + 14 in the alignment lines against 37 + 31. The block's worst hold at
+  FF is at a memory input (``raddr_in[5]`` of lane 1's checkpoint memory,
+  from the memory test's address), +2.1 ps against the 18 ps of
+  uncertainty, that is +12.1 ps against 8 ps. The aim of +10 ps is met,
+  with 1.9 ps less than release 1.1.
+- Setup at SS: +28.2 ps after the tree and +35.2 ps routed (aim +25).
+  The routed figure moved between +29.2 and +48.0 ps over runs 2 to 5,
+  with the same tree scripts, because the repair on the global routes
+  sizes thousands of cells.
+- Hold elsewhere, both modes: at least +2.1 ps at FF routed, the block's
+  worst being the memory input above (aim positive). The flow's own final
+  report read -0.5 ps at FF in mode func, which sign-off does not confirm.
+- Clock-pin slew: 58.2 ps at SS, under 60 ps in both modes at every corner
+  (the project's clock-slew check on run 5). Note that it is 5 ps over
+  release 1.1 and close to the limit.
+- The regressor's part took 96 hold cells against 79. None end at the
+  data inputs of its window or copy, and 10 at their scan inputs. In run 3,
+  whose counts were much the same, 81 of the rest ended at the data inputs
+  of ``held``, which takes the basis from the basis gate's registers (30 at
+  the tree stage of release 1.1). The basis gate's delay trial chose no
+  delay. This was not traced further.
 
 Not run or left open
 --------------------
 
-- Sign-off's slack and electrical checks on run 3, and its rtl check on
-  run 2: see below.
-- Power was not measured, and the higher SLVT share will raise leakage.
+- Sign-off's equiv check passed on the routed layouts of runs 2, 3 and 5.
+  Its rtl check passed on run 2 (1,109 of 47,105 compare points rest on
+  random cycles, ``u_basis.part_xy_hi`` and others) and was not run on
+  run 5, which differs by delay and split buffers only.
+- Power was measured on run 3 only, not on run 5.
 - No placement with fenced units was tried. The scripts find the gates,
   groups and memories by name and connection, not by place.
 - The whole sign-off run was not made.
