@@ -61,7 +61,8 @@ Fix
   allows, less the 25 ps aim and 25 ps for routing and repair. The stage
   writes its choice to ``reports/cts_memory_clocks.txt``.
 - The equivalence check proves the copies as clock enables. Sign-off's
-  equiv check passed on run 2's routed layout, which has the same copies.
+  equiv check passed on the routed layouts of runs 2, 3 and 5, and its rtl
+  check on runs 2 and 5.
 
 Memory slack before the choice
 ------------------------------
@@ -143,8 +144,9 @@ excerpts.
 
 Note that the rewrite had also brought the SLVT share down from the
 placement's 11.5% to 6.0%. Without it the routed layout of run 5 has
-12.9% SLVT, within the 25% limit. Sign-off's power check on run 3 gave
-40.58 mW against 40.17 mW for the first route of release 1.1.
+12.9% SLVT, within the 25% limit. Sign-off's power check gave 40.58 mW
+on run 3 and 40.67 mW on run 5, against 40.17 mW for the first route of
+release 1.1 (run 9a) and 40.2 mW for signoff-6.
 
 Runs
 ----
@@ -323,11 +325,11 @@ Aims
 Not run or left open
 --------------------
 
-- Sign-off's equiv check passed on the routed layouts of runs 2, 3 and 5.
-  Its rtl check passed on run 2 (1,109 of 47,105 compare points rest on
-  random cycles, ``u_basis.part_xy_hi`` and others) and was not run on
-  run 5, which differs by delay and split buffers only.
-- Power was measured on run 3 only, not on run 5.
+- Sign-off's equiv check passed on the routed layouts of runs 2, 3 and 5,
+  and its rtl check on runs 2 and 5. In both rtl runs 1,109 and 1,110 of
+  47,105 compare points rest on random cycles (``u_basis.part_xy_hi`` and
+  others), which was not compared with release 1.1.
+- Power rose by about 0.5 mW, which was not broken down by part.
 - No placement with fenced units was tried. The scripts find the gates,
   groups and memories by name and connection, not by place.
 - The whole sign-off run was not made.
