@@ -9,11 +9,12 @@ export PIMC_BACKEND_OUT := $(abspath $(BACKEND_OUT))
 # The tool setup's own settings for these stages, sourced by each stage when its variable is set.
 export PIMC_CTS_HOOK := $(abspath tools/hooks/cts.tcl)
 export PIMC_ROUTE_HOOK := $(abspath tools/hooks/route.tcl)
+export PIMC_ECO_HOOK := $(abspath tools/hooks/eco.tcl)
 
 BACKEND_SETUP := flow/corners.tcl flow/region_cells.tcl flow/rc.tcl flow/pimc_func.sdc
 CTS_HASH := $(call hash_chain,$(PLACE_HASH),$(BACKEND_SETUP) flow/cts.tcl flow/scan_lib.tcl flow/scan_reorder.tcl flow/report.tcl tools/hooks/cts.tcl)
 ROUTE_HASH := $(call hash_chain,$(CTS_HASH),$(BACKEND_SETUP) flow/route.tcl tools/hooks/route.tcl)
-ECO_HASH := $(call hash_chain,$(ROUTE_HASH),$(BACKEND_SETUP) flow/eco.tcl)
+ECO_HASH := $(call hash_chain,$(ROUTE_HASH),$(BACKEND_SETUP) flow/eco.tcl tools/hooks/eco.tcl)
 FINAL_HASH := $(call hash_chain,$(ECO_HASH),$(BACKEND_SETUP) flow/finish.tcl)
 GDS_HASH := $(call hash_chain,$(FINAL_HASH),flow/gds.py)
 

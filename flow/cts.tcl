@@ -86,13 +86,33 @@ proc centre {iterms} {
     return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
 }
 
-# Loads of the two gated clocks, sorted into groups by register name.
+# Loads of the two gated clocks, sorted into groups by register name. The regressor's band spans the core, so
+# each of its channels is cut along the band into parts of at most 45 um, each with copies of its own. Whole,
+# a channel's checked copy hung on one star net of 180 um, which reached 107 ps of slew at SS.
+set band_left {}
+set band_right {}
+foreach net [list $checkpoint_clock_net $scalar_clock_net] {
+    foreach iterm [$net getITerms] {
+        if {![string match u_engine.u_regressor.* [[$iterm getInst] getName]]} continue
+        set x [[[$iterm getInst] getBBox] xMin]
+        if {$band_left eq "" || $x < $band_left} { set band_left $x }
+        if {$band_right eq "" || $x > $band_right} { set band_right $x }
+    }
+}
+set part_width [expr {round(45.0 * [$block getDbUnitsPerMicron])}]
+set parts [expr {max(1, int(ceil(double($band_right - $band_left + 1) / $part_width)))}]
+set part_width [expr {($band_right - $band_left + 1) / double($parts)}]
+proc band_part {iterm} {
+    global band_left part_width
+    return [expr {int(([[[$iterm getInst] getBBox] xMin] - $band_left) / $part_width)}]
+}
+puts "cts: each regressor channel in $parts parts along its band"
 foreach iterm [$checkpoint_clock_net getITerms] {
     set name [[$iterm getInst] getName]
     if {[regexp {^u_engine\.u_scalar\.checked\\?\[(\d+)\\?\]} $name -> k]} {
         lappend checkpoint_loads(reg$k) $iterm
     } elseif {[regexp {^u_engine\.u_regressor\.checked\\?\[(\d+)\\?\]} $name -> ch]} {
-        lappend checkpoint_loads(window$ch) $iterm
+        lappend checkpoint_loads(window${ch}_[band_part $iterm]) $iterm
     }
 }
 foreach iterm [$scalar_clock_net getITerms] {
@@ -100,8 +120,21 @@ foreach iterm [$scalar_clock_net getITerms] {
     if {[regexp {^u_engine\.u_scalar\.g_reg\\?\[(\d+)\\?\]\.u_gate\.u_icg$} $name -> k]} {
         lappend scalar_loads(reg$k) $iterm
     } elseif {[regexp {^u_engine\.u_regressor\.(window|dropped)\\?\[(\d+)\\?\]} $name -> word ch]} {
-        lappend scalar_loads(window$ch) $iterm
+        lappend scalar_loads(window${ch}_[band_part $iterm]) $iterm
     }
+}
+# A part with checked flops but no window flops joins the nearest part of its channel that has both.
+foreach group [array names checkpoint_loads] {
+    if {[info exists scalar_loads($group)] || ![regexp {^window(\d+)_(\d+)$} $group -> ch part]} continue
+    set best ""
+    foreach other [array names scalar_loads "window${ch}_*"] {
+        regexp {_(\d+)$} $other -> other_part
+        if {![info exists checkpoint_loads($other)]} continue
+        if {$best eq "" || abs($other_part - $part) < abs($best_part - $part)} { set best $other; set best_part $other_part }
+    }
+    if {$best eq ""} { error "cts: checkpoint group $group has no scalar loads" }
+    lappend checkpoint_loads($best) {*}$checkpoint_loads($group)
+    unset checkpoint_loads($group)
 }
 set grouped 0
 foreach group [array names checkpoint_loads] { incr grouped [llength $checkpoint_loads($group)] }

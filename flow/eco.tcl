@@ -5,46 +5,12 @@ read_modes $flow_dir
 source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 
-# CLOCK SLEW AT SS
-# The tree is built for 30 ps at the timer's corner, but a few long trunk nets of the gated trees still come
-# close to 60 ps at SS once routed. The driver of every clock net whose slowest load is over the aim is
-# sized up, which keeps the branches balanced where a new buffer would delay one of them.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/eco_route.spef
-read_spef $out_dir/eco_route.spef
-set aim 54.0
-set larger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set resized {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} continue
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} { set worst $slew }
-    }
-    set outputs [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
-    if {$worst <= $aim || [llength $outputs] != 1} continue
-    set driver [$block findInst [get_full_name [get_cells -of_objects [lindex $outputs 0]]]]
-    set master [[$driver getMaster] getName]
-    set step [lsearch -exact $larger $master]
-    if {$step < 0 || $step == [llength $larger] - 1} {
-        puts [format "eco: %s has %.1f ps at SS behind %s, which has no larger size" [$net getName] $worst $master]
-        continue
-    }
-    set bigger [lindex $larger [expr {$step + 1}]]
-    $driver swapMaster [[ord::get_db] findMaster $bigger]
-    lappend resized [$driver getName]
-    puts [format "eco: %s %.1f ps at SS, %s from %s to %s" [$net getName] $worst [$driver getName] $master $bigger]
-}
-puts "eco: [llength $resized] clock drivers sized up"
-
 # LEGALISE AND ROUTE AGAIN
-# Fillers make room for the larger cells, and the nets of every cell that moved are routed again.
-if {[llength $resized] > 0} {
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+# Fillers make room for the larger and the new cells, and the nets of every cell that moved, came in or was
+# sized are routed again.
+proc route_again {before changed} {
+    global out_dir
+    set block [ord::get_db_block]
     remove_fillers
     global_route -start_incremental
     join_region_groups
@@ -52,7 +18,7 @@ if {[llength $resized] > 0} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && $name ni $resized} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && $name ni $changed} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -73,6 +39,132 @@ if {[llength $resized] > 0} {
     check_placement -verbose
     detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
 }
+
+proc locations {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    return $before
+}
+
+# CLOCK SLEW AT SS
+# The tree is built for 30 ps at the timer's corner, but long trunk nets of the gated trees still come close to
+# 60 ps at SS once routed. The driver of every clock net whose slowest load is over the aim is sized up, which
+# keeps the branches balanced where a new buffer would delay one of them.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco_route.spef
+read_spef $out_dir/eco_route.spef
+set aim 50.0
+set dbu [$block getDbUnitsPerMicron]
+
+# A clock gate has no larger size, so a gate whose net stays over the aim gets a buffer beside it for the whole
+# net. A buffer of the largest size is split: a copy beside the far half of its loads takes them over. With the
+# fenced units of release 1.2 the lane gates' nets reach the memory gates at the north edge, and the basis
+# generator's tree spreads along the west and south edges. Each round times the block again with the new
+# cells, up to four rounds.
+proc mend_clock_slew {aim} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set larger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set changed {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set sta_net [get_nets -quiet [$net getName]]
+            if {$sta_net eq ""} continue
+            set worst 0.0
+            set loads [get_pins -quiet -of_objects $sta_net -filter "direction==input"]
+            foreach pin $loads {
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} { set worst $slew }
+            }
+            set outputs [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+            if {$worst <= $aim || [llength $outputs] != 1} continue
+            set driver [$block findInst [get_full_name [get_cells -of_objects [lindex $outputs 0]]]]
+            set master [[$driver getMaster] getName]
+            set step [lsearch -exact $larger $master]
+            incr count
+            if {[string match ICG* $master]} {
+                set box [$driver getBBox]
+                set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+                insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location $location \
+                    -buffer_name gate_slew_buffer -net_name gate_slew_buffered
+                puts [format "eco: %s %.1f ps at SS behind %s, buffered" [$net getName] $worst [$driver getName]]
+            } elseif {$step == [llength $larger] - 1 && [llength $loads] >= 2} {
+                set iterms [lmap pin $loads {
+                    [$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [lindex [split [get_full_name $pin] /] end]
+                }]
+                set box [$driver getBBox]
+                set far [lsort -real -decreasing -index 0 [lmap iterm $iterms {
+                    set load [[$iterm getInst] getBBox]
+                    list [expr {abs([$load xMin] - [$box xMin]) + abs([$load yMin] - [$box yMin])}] $iterm
+                }]]
+                set moved [lmap entry [lrange $far 0 [expr {[llength $far] / 2 - 1}]] { lindex $entry 1 }]
+                set name [$driver getName]_far
+                set copy [odb::dbInst_create $block [$driver getMaster] $name]
+                [$copy findITerm A] connect [[$driver findITerm A] getNet]
+                set copy_net [odb::dbNet_create $block ${name}_net]
+                $copy_net setSigType CLOCK
+                [$copy findITerm Y] connect $copy_net
+                set x 0
+                set y 0
+                foreach iterm $moved {
+                    set load [[$iterm getInst] getBBox]
+                    incr x [$load xMin]
+                    incr y [$load yMin]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+                $copy setPlacementStatus PLACED
+                puts [format "eco: %s %.1f ps at SS behind %s, %d far loads moved to %s" [$net getName] $worst [$driver getName] [llength $moved] $name]
+            } elseif {$step >= 0 && $step < [llength $larger] - 1} {
+                set bigger [lindex $larger [expr {$step + 1}]]
+                $driver swapMaster [[ord::get_db] findMaster $bigger]
+                lappend changed [$driver getName]
+                puts [format "eco: %s %.1f ps at SS, %s from %s to %s" [$net getName] $worst [$driver getName] $master $bigger]
+            } else {
+                incr count -1
+                puts [format "eco: %s has %.1f ps at SS behind %s, left as it is" [$net getName] $worst $master]
+            }
+        }
+        if {$count == 0} break
+    }
+    return [list $changed $round]
+}
+
+# Up to three passes, because the nets routed again after a pass move the slews of their neighbours. The aim
+# keeps 10 ps below the limit for the difference between the wires timed here and those routed again.
+foreach pass {1 2 3} {
+    set before [locations]
+    set cells_before [llength [$block getInsts]]
+    lassign [mend_clock_slew $aim] resized rounds
+    set added [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "eco: pass $pass, [llength $resized] clock drivers sized up, $added cells added"
+    if {[llength $resized] == 0 && $added == 0} break
+    route_again $before $resized
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/eco_route.spef
+    read_spef $out_dir/eco_route.spef
+}
+
+# HOLD ON THE ROUTED WIRES
+# Detailed routing and the clock drivers sized above moved some clock arrivals after the repair on global
+# routes, which left zero-logic scan links a few ps under hold at FF (run eco-1 of release 1.2). They are
+# padded here, timed on the wires extracted again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco_route.spef
+read_spef $out_dir/eco_route.spef
+set hold_repair_options {}
+if {[info exists ::env(PIMC_ECO_HOOK)]} { source $::env(PIMC_ECO_HOOK) }
+set before [locations]
+set cells_before [llength [$block getInsts]]
+unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 3 {*}$hold_repair_options
+set_dont_use {HB*}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $added hold cells added"
+if {$added > 0} { route_again $before {} }
 
 write_db $out_dir/eco.odb
 write_def $out_dir/eco.def
