@@ -1,0 +1,2 @@
+# Hold repair pads only the ends under the margin, as on global routes.
+set hold_repair_options {-hold_missed_only}
