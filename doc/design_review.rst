@@ -205,3 +205,67 @@ changed. The findings and their answers:
    * - DR-23
      - New survivors in the changed RTL can be answered only by a counted run of the locked top-level bench.
      - The mutant check ran on each candidate before it landed, with its own output folder, and drew 25 of 30 caught over all modules and 19 of 20 in control logic for both, as at release 1.0, with the same six survivors. No candidate was chosen or dropped for its figure (run record *Engine area and power recovery*).
+
+Review of release 1.1
+---------------------
+
+The landed release 1.1 (signoff-6) was read as a block owner's reviewer
+would. The findings and their answers in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - ID
+     - finding
+     - answer
+   * - R-10
+     - No unit is placed by plan. The scalar unit, a third of the block's cells, lands in two parts on either side of the control and ring logic, and the regressor sits west of the lanes instead of under them.
+     - The lanes, the regressor and the scalar unit are fenced in the plan's topology (*Specification of the PIM canceller*, section Floorplan, Unit regions), each in one piece in ``runs/pimc_units.png``. The floorplan check holds every cell of each fenced unit inside its region and rejects a doctored placement (``make check-floorplan-region-bad``). The cost in wire length is recorded in the run record *Release 1.2 layout runs*.
+   * - R-11
+     - The per-register clock gates of release 1.1 hang on subtrees of their own, so the restore and checkpoint paths took 488 hold cells against 15, and the block's hold cells doubled to 1,830.
+     - The scalar and checkpoint gates are copied for each register group and each part of a regressor channel, placed among their flops and hung on one leaf net, and each memory gate is hung higher up the tree within its setup slack (run record *Clock tree of release 1.2*). Hold cells and skew on the restore paths are in the run record *Release 1.2 layout runs*.
+   * - R-12
+     - Repair rewrote 8,205 cells of release 1.1 under names of its own, 9% of the block, against 140 in release 1.0, and the count leaves them unattributed.
+     - They came from the setup repair after the tree, which two ends 3 ps under its margin set off and which then rebuilt 6,422 cones of logic for slack the timing did not need. Setup repair at every stage now rebuilds no logic, and after the tree it changes only cells of failing paths. The routed layout of release 1.2 has no such cell (run record *Clock tree of release 1.2*, section R-12).
+   * - R-13
+     - The end report beside the SS ``func`` timing model gave +34.6 ps where sign-off gave +43.0 ps on the same end, and the gap was untraced.
+     - All of it came from the router's extraction, which carries 11% more capacitance than sign-off's. The hand-off SPEF and every model session now take OpenROAD's extraction, as sign-off does, and the SS report reads within 0.04 ps of sign-off's on release 1.1's layout (run record *Hand-off timing models against sign-off, the gap*). ``make model-gap`` repeats the trace on any layout and fails on a doctored report.
+   * - R-14
+     - The block carries no spare cells, so any change after hand-off costs base layers.
+     - 35 groups of spare cells on a grid over the core, sized within the room the utilisation bar leaves (run record *Spare cells of release 1.2*). Their kinds, names and places are in the hand-off list ``pimc_spares.csv`` and in *Integration notes*, section Spare cells.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2 was reviewed against the requirements and release
+1.1's layout before the layout changed. The findings and their answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - ID
+     - finding
+     - answer
+   * - DR-24
+     - Spares at 1% of cell area (141 um2) do not fit the 72.8 um2 that the 62% utilisation bar leaves on release 1.1's layout, even with the hold cells back to release 1.0's count.
+     - The spares take 33.7 um2 (350 cells, one high and one low tie cell per group), and the insertion stops if the projected final utilisation would come within 0.1 point of the bar. The utilisation check passes on the placed and the final DEF (run record *Release 1.2 layout runs*).
+   * - DR-25
+     - A box under each lane's memories alone is too shallow, the scalar unit under the lane row gets too little area, and the tool's regions are fences that legalise new cells outside them.
+     - The lanes form a full-width band with lanes 0 and 2 in the strips beside the memory row, the regressor band lies below and the scalar unit below that. Boxes are sized from each unit's area with its share of tree, repair and hold cells at no more than the placement density, and the script prints each unit's area against its box and stops on a fuller one. New cells in a box join its region before each legalisation. Two further faults were found on the way: the tree builder keeps its buffers out of every fence (the tree stage now lifts the fences for the tree alone), and tie cells were left out of their unit's region.
+   * - DR-26
+     - One aim of 911 hold cells in all would leave the memory wrappers fewer cells for more margin, and no record showed the setup slack that an earlier memory clock takes.
+     - Separate aims for the restore paths and the memory inputs. The SS setup slack of every memory's inputs and gate enable was read on release 1.1's database before any memory clock moved (run record *Clock tree of release 1.2*, memory slack table).
+   * - DR-27
+     - The scan stitch stops on a scan flop that no clock reaches, and the floorplan check requires every flop on a chain, so spare flops with tied clocks would fail CI.
+     - Spares carry the prefix ``spare_`` and are inserted after the stitch. The stitch, the chain reorder, and the floorplan, scan, size, part-count, utilisation and four-state checks skip or count them by that prefix and print the count. ``make check-floorplan-scan-bad`` shows the check still rejects a flop of the logic without scan.
+   * - DR-28
+     - The kit has no 2:1 multiplexer, so a spare list that names one finds no master.
+     - A multiplexer is an AO22 with an inverter. The insertion script prints each master it places.
+
+The review also read sign-off's handling of spares. On the spare layout
+its structure, equiv, rtl, crossings and lvs checks pass with no
+``[[allow]]`` entry, and the equiv and rtl checks compare the same
+registers as on release 1.1's layout (run record *Spare cells of release
+1.2*).
