@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit whose message begins "Release 1.2". Its layout
+is that of signoff-7, built from 48c558a, and later commits change only
+documents, records and the pending rows.
+
+Release 1.2 lays out the RTL of release 1.1 again. Ports, register map,
+programming, update budget (110 cycles), uplink latency (3 cycles), the
+rescue behaviour, the outline, pin positions and order, the bump map, the
+grid's straps and the M7 reservation are those of release 1.1. It is **not
+signed off**. The whole sign-off run signoff-7 ended ``SIGNOFF FAIL``, with 27 checks passed, DRC failed on two V7 enclosure markers of the grid (listed since) and the mutant check open on its pending row.
+The release run (``signoff run --release``) was not run on this layout for lack of time.
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The lanes, the regressor and the scalar unit are placed in fenced
+  regions in the plan's topology, each in one piece.
+- The scalar and checkpoint gates are copied for each checkpointed
+  register group and each part of the regressor's window, and the memory
+  gates hang higher up the tree within their setup slack. Hold cells fell
+  from 1,830 to 906.
+- Setup repair no longer rewrites logic (8,205 rewritten cells in release
+  1.1, none now).
+- The ECO stage mends clock-pin slew and the last hold misses on the
+  routed wires.
+- 350 spare cells in 35 groups, listed in ``pimc_spares.csv``.
+- The timing models and ``pimc.spef`` are written from sign-off's
+  extraction.
+
+What the chip level sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - die, core, pins, bumps, reserved M7 tracks
+     - 196.776 x 140.554 um, 192.456 x 137.430 um, *Integration notes*, twelve sites, 1,025
+     - unchanged
+   * - power at the peak workload, TT (memories at their fixed 8.8 mW)
+     - 40.2 mW
+     - 41.1 mW, of which clock tree 5.9 mW
+   * - static drop VDD / VSS at that power
+     - 1.31% / 0.72%
+     - 1.45% / 0.82%
+   * - timing models
+     - from the router's extraction, up to 8.4 ps pessimistic in setup and 2.3 ps optimistic in hold
+     - from sign-off's extraction, each port within the model check's bounds
+   * - spare cells
+     - none
+     - 350, kinds, names and places in ``pimc_spares.csv`` (*Integration notes*, section Spare cells)
+
+The chip level must take the new timing models and SPEF.
+
+Figures
+~~~~~~~
+
+All from signoff-7 (``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, ``func`` and ``shift``
+     - +45.4 ps, +5,175.3 ps
+   * - hold at SS, TT and FF
+     - +17.2, +8.7, +2.3 ps (memory inputs against 18 ps)
+   * - power at the workload, TT
+     - 41.1 mW, of which clock tree 5.9 and memories 9.9 (estimate)
+   * - static drop VDD and VSS
+     - 1.45% and 0.82% (1.81% and 1.03% at 1.25 times the power, limit 3%)
+   * - cells, of them hold cells and spares
+     - 89,160, of them 906 hold cells and 350 spares, at 61.5% utilisation and 11.2% SLVT
+   * - coverage
+     - 99.7% of lines, 98.4% of branches
+   * - mutants
+     - 25 of 30 over all modules (bar 26), 19 of 20 in control logic
+   * - planted faults caught
+     - 13 of 13
+
+Open
+~~~~
+
+- The mutant bar over all modules, missed by one mutant as in releases 1.0
+  and 1.1, on its ``tool:`` row.
+- The equivalence checker gives no answer on the routed netlist with the
+  gate copies (pending row ``equiv-routed``), and the hand-off check of the
+  netlist and SPEF fails with it. Sign-off's equiv and rtl checks pass.
+- The equivalence of release 1.1's changes against their predecessors is
+  not proved.
+- DRC: two V7.M7.EN.1 markers at the north ends of two M7 straps, in the
+  grid of release 1.1. The fix (seven V7 rows) waits for a layout that
+  closes with it (pending row ``pimc:drc:rule/V7.M7.EN.1``).
+
 Release 1.1
 -----------
 
@@ -49,7 +148,7 @@ What the chip level sees
      - 192.456 x 137.430 um, the same corner at (2.16, 1.62) um
    * - pins
      - order and edges of *Integration notes*, section Pins
-     - the same order and edges at new positions (*Integration notes*, section Changes from release 1.0)
+     - the same order and edges at new positions (*Integration notes*, section Changes from release 1.0 to release 1.1)
    * - bump map
      - twelve 20 um sites on M9, six per rail
      - unchanged, at the same positions from the die's lower-left corner
