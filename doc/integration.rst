@@ -9,17 +9,60 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-These notes describe release 1.1. Its outline, pin positions, clock
-arrivals, scan chains, power, IR drop and hand-off views come from the
-whole sign-off run signoff-6 (``make signoff`` from an empty build on
-commit 3183f78, RTL frozen at 0e12984). Signoff-6 ended ``SIGNOFF
-OPEN`` with one open item, the mutant bar (25 of 30 caught against 85%),
-so the block is not signed off. Figures of release 1.0 are given only
-where they are compared, and come from its sign-off run signoff-5 unless
-another run is named.
+These notes describe release 1.2. Its outline, pin positions, bump map
+and power grid are those of release 1.1. Clock arrivals, scan chains,
+power, IR drop and hand-off views come from the whole sign-off run
+signoff-7 (``make signoff`` from an empty build on commit 48c558a, RTL
+frozen at 0e12984), which ended ``SIGNOFF FAIL`` on two V7 enclosure markers of the grid, listed since, with the mutant bar open, so the block is not signed off.
+Figures of earlier releases are given only where they are compared, and
+come from their sign-off runs signoff-6 (release 1.1) and signoff-5
+(release 1.0) unless another run is named.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+Release 1.2 lays out the same RTL again. The ports, their behaviour and
+budgets, clocks, resets, modes, register map, outline, pin positions and
+order, bump map, grid and M7 reservation are those of release 1.1. For
+the chip level this changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.1 (signoff-6)
+     - release 1.2 (signoff-7)
+   * - placement
+     - free, the scalar unit in two parts
+     - lanes, regressor and scalar unit in fenced regions (*Specification of the PIM canceller*, section Floorplan)
+   * - spare cells
+     - none
+     - 350 in 35 groups on a 27.5 um grid (section Spare cells)
+   * - clock gates
+     - 85
+     - 136, the copies of the scalar and checkpoint gates for each register group and regressor part, on the ``clk_core`` tree
+   * - power at the workload, TT
+     - 40.2 mW, of which clock tree 5.4 mW
+     - 41.1 mW, of which clock tree 5.9 mW
+   * - worst static drop at the workload power
+     - VDD 1.31%, VSS 0.72%
+     - VDD 1.45%, VSS 0.82%
+   * - routed cells, of them hold cells
+     - 90,866 and 1,830
+     - 89,168 and 906, with 350 spares
+   * - timing models
+     - written from the router's extraction
+     - written from sign-off's extraction, as ``pimc.spef`` is (section Hand-off views)
+
+The chip level must take the new timing models and SPEF. The models of
+release 1.1 were written from the router's own extraction, which carries
+11% more capacitance than sign-off's, so their setup slack was up to
+8.4 ps pessimistic and their earliest clock-to-output up to 2.3 ps late,
+which is optimistic for hold at the top level.
+
+Changes from release 1.0 to release 1.1
+---------------------------------------
 
 Release 1.1 keeps the ports, their behaviour and budgets, the clocks,
 resets, modes and the register map of release 1.0. Its RTL forms each
@@ -142,7 +185,7 @@ Pins
 ----
 
 The positions below are the pin centres of signoff-6's abstract, which
-match the routed DEF. The hand-off abstract gives the exact shapes.
+match the routed DEF. Release 1.2 keeps every pin where it was. The hand-off abstract gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -248,41 +291,46 @@ Clocks
    * - clock
      - frequency
      - source
-     - mean register arrival in signoff-6, SS / TT / FF (ps)
-     - pin load in signoff-6's SS model (fF)
+     - mean register arrival in signoff-7, SS / TT / FF (ps)
+     - pin load in signoff-7's SS model (fF)
    * - ``clk_core``
      - 921.6 MHz (1.085 ns), 120 times the uplink rate of 7.68 MSPS
      - the tree that also clocks the downlink sources, the receive decimator and the fronthaul framer
-     - 334 / 248 / 199
+     - 343 / 256 / 207
      - 2.5
    * - ``clk_ring``
      - 100 MHz, asynchronous to ``clk_core``
      - the register ring's clock, shared with the neighbouring ring nodes
-     - 173 / 128 / 102
-     - 9.4
+     - 162 / 119 / 95
+     - 10.4
    * - ``clk_scan``
      - 100 MHz, shift mode only
      - the tester
-     - 335 / 248 / 198 (shift mode)
-     - 2.2
+     - 340 / 253 / 205 (shift mode)
+     - 0.7
 
 Each clock tree is built inside the block from a clock mux beside the
 south pins. In shift mode ``clk_scan`` drives both trees, and the tester
 holds ``clk_core`` and ``clk_ring`` low. In functional mode ``clk_scan``
 is held low. ``irq_divergence`` is a level synchronised to ``clk_ring``.
 
-All 85 clock gates of the block are on the ``clk_core`` tree, and the ring
-node is not gated. Release 1.0's 21 gates remain: one per lane, one for the
-scalar unit and regressor, one for the checkpoint copies, and those of the
-basis generator, BIST and each macro clock pin. Release 1.1 adds 64 gates
-behind the lane and scalar gates, one for each of the scalar unit's 40
-registers and each lane's eight gain words, which stop those registers
-between their writes. A register gate passes a clock only while the gate
-above it is open as well. Every gate also opens on the synchronised core
-reset and on ``scan_en``, so the chip level must keep ``clk_core``
-running while ``rst_core_n`` is low (section Resets) and hold ``scan_en``
-at 1 through the whole of shift mode. The four-state reset check saw all
-85 gates open through the reset on signoff-6's netlist.
+All 136 clock gates of the block are on the ``clk_core`` tree, and the
+ring node is not gated. Release 1.0's 21 gates remain: one per lane, one
+for the scalar unit and regressor, one for the checkpoint copies, and
+those of the basis generator, BIST and each macro clock pin. Release 1.1
+added 64 gates behind the lane and scalar gates, one for each of the
+scalar unit's 40 registers and each lane's eight gain words, which stop
+those registers between their writes. Release 1.2 copies the scalar gate
+and the checkpoint gate for each of the 14 checkpointed register groups
+and each of 12 parts of the regressor's window (51 copies), placed among
+their flops, so that a register and its checked copy part only at the
+copies. A copy has the inputs of the gate it copies. A register gate
+passes a clock only while the gate above it is open as well. Every gate
+also opens on the synchronised core reset and on ``scan_en``, so the chip
+level must keep ``clk_core`` running while ``rst_core_n`` is low (section
+Resets) and hold ``scan_en`` at 1 through the whole of shift mode. The
+four-state reset check saw every gate open through the reset on
+signoff-7's netlist.
 
 Resets
 ------
@@ -342,7 +390,7 @@ its buffer tree is inside the block (section Clocks).
 
 Each chain ends on its flop nearest its ``scan_out`` pin. Every ASAP7
 scan flop has only a QN output, so a chain of odd length inverts. The
-lengths below are those of signoff-6's scan-shift simulation of the
+lengths below are those of signoff-7's scan-shift simulation of the
 routed netlist (``make signoff-checks``).
 
 .. list-table::
@@ -350,7 +398,7 @@ routed netlist (``make signoff-checks``).
 
    * - chain
      - domain
-     - flops in signoff-6
+     - flops in signoff-7
      - ``scan_out`` against ``scan_in``
    * - 0, 1, 3, 5
      - core
@@ -582,26 +630,26 @@ comes on top and is the chip level's share.
    :header-rows: 1
 
    * - rail
-     - worst static drop in signoff-6, at 40.2 mW
+     - worst static drop in signoff-7, at 41.1 mW
      - mean drop
      - worst point (um)
      - at 1.25 times, scaled
      - limit at 1.25 times
    * - VDD
-     - 1.31% (9.2 mV)
-     - 0.46% (3.2 mV)
-     - (182.6, 107.7)
-     - 1.64%
+     - 1.45% (10.1 mV)
+     - 0.47% (3.3 mV)
+     - (190.0, 112.1)
+     - 1.81%
      - 3%
    * - VSS
-     - 0.72% (5.0 mV)
-     - 0.25% (1.8 mV)
-     - (147.6, 136.6)
-     - 0.90%
+     - 0.82% (5.8 mV)
+     - 0.27% (1.9 mV)
+     - (147.6, 124.7)
+     - 1.03%
      - 3%
 
 The sign-off IR run fed each rail over its 78 M9 pin shapes with ideal
-supplies. The 1.25 times column is the signoff-6 drop scaled, not a
+supplies. The 1.25 times column is the signoff-7 drop scaled, not a
 separate run, because static drop is linear in current (``pimc_ir.txt``).
 Clock gating stops the lanes, scalar unit, basis generator, BIST and macro
 clocks when they are idle, and each scalar register and lane gain word

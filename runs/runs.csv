@@ -33,3 +33,16 @@ backend-9a,0e12984 (flow 622d8f5),routed and streamed; memory inputs with 18 ps 
 backend-9b,0e12984 (flow ea3aedb),routed and streamed; chains end nearest their scan_out pins; hand-off model check fails shift SS by 7.5 ps,,,,0,0,26449,,release_1_1.rst
 signoff-6,0e12984 (flow 3183f78),make signoff from an empty build in a clean clone; whole sign-off OPEN (mutants); all own and hand-off checks pass,43.0,0,4.0,0,0,26449,90866,signoff.rst
 release-1.1,0e12984 (layout of signoff-6; commit d971b87),signoff run --release: FAIL on mutants alone; 30 checks pass,43.0,0,4.0,0,0,26449,90866,signoff.rst
+place-1,0e12984 (flow e16ba63 draft),place; fences for lanes regressor and a 140 um scalar unit; control and ring squeezed into 6.5 um,39.8,0,,0.0966,,26449,,release_1_2.rst
+place-2,0e12984 (flow e16ba63),place; south band and scalar width from its area; every unit in one piece; half perimeter 560.7 mm,44.7,0,,0.0972,,26449,,release_1_2.rst
+place-3,0e12984 (trial of e16ba63),place; regressor and scalar fenced and lanes free; lane 1 in two parts,34.4,0,,,,26449,,release_1_2.rst
+place-4,0e12984 (flow 4082b74),place; tie cells counted in their units; largest displacement 132 to 31 um; half perimeter 516.4 mm,35.3,0,,0.0972,,26449,,release_1_2.rst
+cts-1,0e12984 (flow e16ba63),clock tree on fences; 8605 clock buffers and 558 ps skew; 104008 cells at 70.5%,26.1,0,1.1,,,26449,104008,release_1_2.rst
+cts-2,0e12984 (flow dbafc98),clock tree with fences lifted for the builder; 1265 buffers; 92025 cells at 62.2% with rewritten logic,42.9,0,1.1,,,26449,92025,release_1_2.rst
+route-1,0e12984 (flow 485725d),routed; no rewritten logic; sign-off hold -1.2 ps at FF and two hold cells over slew and capacitance,27.5,0,-1.2,0,0,26449,,release_1_2.rst
+eco-1,0e12984 (flow d5512a5),routed with gate copies per group; sign-off hold -5.6 ps on one scan link,44.7,0,-5.6,0,0,26449,,release_1_2.rst
+eco-2,0e12984 (flow 68cac91 draft),ECO pads hold on routed wires; sign-off slack and electrical pass; project clock slew 106.6 ps,44.7,0,3.0,0,0,26449,,release_1_2.rst
+eco-3,0e12984 (flow 68cac91 draft),regressor channels in 45 um parts; sign-off slack passes; project clock slew 84.2 ps,49.5,0,3.9,0,0,26449,,release_1_2.rst
+eco-4,0e12984 (flow 68cac91),ECO mends clock slew in timed passes; sign-off slack and electrical pass; clock slew 56.1 ps,45.4,0,2.3,0,0,26449,89168,release_1_2.rst
+signoff-7,0e12984 (flow 48c558a),make signoff from an empty build in a clean clone; whole sign-off FAIL on two grid DRC markers (listed since) with mutants open; own equiv no answer,45.4,0,2.3,0,2,26449,89160,signoff.rst
+signoff-8,0e12984 (flow 96d4ae3),make signoff with seven V7 rows; stopped in the ECO stage's clock-slew pass; grid change taken back,,,,,,26449,,signoff.rst

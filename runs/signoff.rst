@@ -1,6 +1,84 @@
 Whole sign-off of the routed block
 ==================================
 
+The deciding run of release 1.2 is signoff-7: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 48c558a with an empty
+build folder (RTL frozen at 0e12984, ``LANES`` = 3). It built the layout
+from synthesis through the ECO stage to GDS, ran ``signoff run
+signoff/pimc.toml`` with ``-j 4``, the project's own checks and the
+hand-off views with their checks, and took 96 minutes, with other runs on
+the machine. The verdict is ``SIGNOFF FAIL``: 27 checks pass, the mutant
+check fails on its pending row, and DRC failed on two markers that were not
+listed when the run started. ``runs/signoff_excerpt.txt`` holds the
+printed lines.
+
+Results of signoff-7
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, ``func`` SS / TT / FF
+     - +45.4 / +214.4 / +279.0 ps
+   * - setup, ``shift`` SS
+     - +5,175.3 ps
+   * - hold, both modes, SS / TT / FF
+     - +17.2 / +8.7 / +2.3 ps
+   * - power at the workload, TT
+     - 41.07 mW, clock tree 5.94 mW, memories 9.94 mW
+   * - static drop VDD / VSS
+     - 1.45% / 0.82%
+   * - placed cells, utilisation
+     - 89,160, 61.5%
+   * - routed wire
+     - 643,102 um, no router violation
+   * - DRC
+     - 2 judged markers (V7.M7.EN.1) in 60 of 300 windows, 40,217 markers in rules that stock blocks break too
+   * - coverage
+     - 99.7% of lines, 98.4% of branches
+   * - mutants
+     - 25 of 30 over all modules, 19 of 20 in control logic
+
+The two DRC markers sit at (39.89, 139.04) and (45.26, 139.04) um, at the
+top ends of two M7 straps. The north M8 strap is cut by the core edge to
+0.589 um, and pdngen puts eight rows of V7 cuts in it, which leave 6 nm of
+M7 beyond the last row against 11 nm. The grid is that of release 1.1
+(identical special nets in both final DEFs), so release 1.1 had the same
+markers in windows that its sample did not draw. The rule is listed in
+``signoff/pending`` with this cause.
+
+The project's own checks of the same ``make signoff`` pass but two. The
+equivalence checker gives no answer on the routed netlist (exit 2 after
+900 s): the 51 copies of the scalar and checkpoint gates have no partner in
+the reference, and a run with its ``cloned_gates`` setting on
+signoff-7's netlist ended the same way. The hand-off check of netlist and
+SPEF rests on that proof and fails with it. Sign-off's own equiv and rtl
+checks pass on the same netlist. Both are listed (``equiv-routed``). The
+four-state reset check (136 clock gates open in reset), scan shift through
+8 chains of 15,358 flops, utilisation 61.5% (61.42% without spares),
+SLVT 11.2%, size 89,160, clock-tree slew 56.1 ps at SS, the spares through
+every stage, the abstract, all five timing models, the model sessions, the
+IR report and the BIST result pass.
+
+Signoff-8 (not a deciding run)
+------------------------------
+
+Signoff-8 was ``make signoff`` from an empty build on 96d4ae3, which puts
+at most seven V7 rows into each M7 and M8 crossing to clear the two
+markers. The new grid changed the routing enough that the ECO stage's
+clock-slew pass, on its second round, split a root buffer whose net it had
+just buffered and stopped (``invalid command name "NULL"`` in
+``flow/eco.tcl``). No whole run was left in the session, so the grid
+change was taken back (5dfaf17) and the release stays on signoff-7's
+layout. The release run was not run on that layout either.
+
+DRC with further draws
+----------------------
+
+@DRCSEEDS@
+
 The deciding run of release 1.1 is signoff-6: ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of commit 3183f78 with an empty
 build folder (RTL frozen at 0e12984, ``LANES`` = 3). It built the layout

@@ -26,7 +26,7 @@ SPARE_PATTERN = re.compile(r"^spare_")
 
 # Cells the layout adds are known by their name prefix, checked in this order.
 ADDED_ROWS = [
-    ("clock-tree buffers", re.compile(r"^(clkbuf_|clkload|gate_clock_delay|clk_scan_buffer)")),
+    ("clock-tree buffers", re.compile(r"^(clkbuf_|clkload|gate_clock_delay|gate_slew_buffer|clk_scan_buffer)")),
     ("hold cells", re.compile(r"^hold")),
     ("repair buffers", re.compile(r"^(load_slew|rebuffer|fanout|split|input|output|max_length|wire|test_mode_buffer)\d*")),
     ("repair logic (remap)", re.compile(r"^remap\d+$")),

@@ -1,0 +1,350 @@
+Release 1.2 layout runs
+=======================
+
+Release 1.2 lays out the RTL frozen at 0e12984 again, on the outline, pins,
+bumps, grid and M7 reservation of release 1.1. It places the lanes, the
+regressor and the scalar unit in fenced regions, builds the clock tree for
+the gated registers, adds spare cells, and mends the last clock-slew and
+hold misses in the ECO stage. The clock tree and the spares have records of
+their own (*Clock tree of release 1.2*, *Spare cells of release 1.2*), and
+the model gap of R-13 is in *Hand-off timing models against sign-off, the
+gap*. The runs here are those on the fenced placement. Each started from
+the synthesis and scan swap of release 1.1, which the frozen RTL leaves
+unchanged.
+
+Placement trials
+----------------
+
+Each trial was judged at placement against release 1.1's placement
+(signoff-6). Half perimeters come from ``make net-lengths``, the placed
+power from ``flow/placed_power.tcl`` with the workload activity of
+signoff-6 (standard cells only, estimated wires, no clock tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - regions
+     - half perimeter, all / gather / broadcast (um)
+     - final overflow
+     - WNS at SS, ideal clocks
+     - result
+   * - release 1.1
+     - none
+     - 466,953 / 2,329 / 3,082
+     - 0.0986
+     - +46.0 ps
+     - scalar unit in two parts, regressor west of the lanes
+   * - place-1
+     - lanes, regressor, scalar unit 140 um wide
+     - 556,588 / n.r. / n.r.
+     - 0.0966
+     - +39.8 ps
+     - control and ring squeezed into a 6.5 um strip, ring strung along it
+   * - place-2
+     - as place-1, south band, scalar width from its area
+     - 560,682 / 9,245 / 2,991
+     - 0.0972
+     - +44.7 ps
+     - every unit in one piece; placed power 19.3 against 18.9 mW
+   * - place-3
+     - regressor and scalar unit only
+     - 514,707 / 8,090 / 2,830
+     - n.r.
+     - +34.4 ps
+     - lane 1 in two parts, one beside the scalar unit at the east edge
+   * - place-4
+     - as place-2, tie cells in their units
+     - 516,361 / n.r. / n.r.
+     - 0.0972
+     - +35.3 ps
+     - largest displacement 132 to 31 um
+   * - release 1.2
+     - as place-4, spares, setup repair without rewritten logic
+     - 516,469 / 9,226 / 2,957
+     - 0.0972
+     - +46.6 ps
+     - every unit in one piece (``runs/pimc_units.png``)
+
+(n.r.: not read for that run.)
+
+Place-1 gave the scalar unit the plan's 140 um and left control and the
+ring only the 6.5 um under it. Place-2 keeps a south band sized from the
+control, ring and top-level cells at the placement density, and the scalar
+unit's width follows from its area and the depth left, 149.1 um.
+
+Legalisation of place-2 moved 265 lane cells by more than 5 um and some by
+up to 132 um. The global placer keeps each member inside its region's
+bounding box, and the lane regions are two boxes each, so lane cells landed
+in a neighbour's box and were moved out later. Most of the distance came
+from the tie cells on the lane memories' inputs: the region scripts counted
+only cells of class CORE, so the tie cells were not members and were
+legalised 60 um away, outside every fence. With tie cells counted
+(place-4) the largest move is 31 um and the half perimeter fell by 44 mm.
+Place-3 left the lanes free to measure what their fences cost. It saves
+only 1.7 mm, and lane 1 then splits, so the lanes keep their fences.
+
+The fences cost wire. At the final placement the half perimeter is 10.6%
+over release 1.1's, and the gather nets from the lanes into the scalar
+unit are four times as long (9.2 against 2.3 mm), because the scalar unit
+is now one piece under the regressor band and collects from all three
+lanes across the band, where release 1.1 split it so that each part sat
+beside a lane. The broadcast nets are as long as before. The routed length
+is 642 mm against 568 mm.
+
+Clock tree on fences (cts-1, cts-2)
+-----------------------------------
+
+The first tree on the fenced placement, with release 1.1's tree scripts,
+had 8,605 clock buffers on ``clk_core`` for 15,304 sinks (release 1.1:
+1,363), 558 ps of skew and 661 mm of clock wire, and the stage ended with
+104,008 cells at 70.5% utilisation.
+
+::
+
+    [INFO CTS-0018]     Created 8605 clock buffers.
+    [INFO CTS-0901]  Latency 47.9 - 605.8 ps, skew 557.9 ps, largest slew at a register 422.7 ps, wire 661368 um
+
+With the regions made inclusive the builder still gave 832 ps of skew, and
+with no region at all it gave 1,293 buffers and 31 ps. The builder keeps
+its buffers out of every fence. The tree stage therefore lifts the fences
+for the tree alone and restores them with the same boxes and members
+before any repair (cts-2: 1,265 buffers, 39 mm of clock wire). Every later
+legalisation runs with the fences in force, and new cells join the region
+they are placed in.
+
+Setup repair without rewritten logic
+------------------------------------
+
+On the fenced placement, setup repair that rewrites cones of logic at every
+stage took the tree stage to 62.2% utilisation with 18,069 rewritten cells,
+over the project's bar of 62% before any spare. Keeping it to sizing,
+buffering and threshold swaps at every stage ended the tree stage at 61.3%
+with no rewritten cell, for 32 ps less setup at SS there (+19.2 against
++51.1 ps). The tree stage later limits its repair to failing paths as well
+(R-12, record *Clock tree of release 1.2*).
+
+Routed runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - sign-off slack and electrical (SS setup, FF hold)
+     - clock-pin slew at SS, project check
+   * - route-1
+     - fences, release 1.1's tree, no rewritten logic
+     - +27.5 ps, -1.2 ps; slew and capacitance over on two hold cells
+     - n.r.
+   * - eco-1
+     - gate copies per register group, memory clocks moved
+     - +44.7 ps, -5.6 ps on one scan link
+     - n.r.
+   * - eco-2
+     - ECO pads hold on the routed wires
+     - +44.7 ps, +3.0 ps, passes; power 41.1 mW
+     - 106.6 ps, 42 pins over
+   * - eco-3
+     - regressor channels cut into parts of 45 um
+     - +49.5 ps, +3.9 ps, passes
+     - 84.2 ps, 27 pins over
+   * - eco-4
+     - ECO mends clock slew in timed passes
+     - +45.4 ps, +2.3 ps, passes
+     - 56.1 ps, none over
+
+Route-1 missed hold at FF by 1.2 ps on a scan input of the scalar unit, and
+two hold cells broke the slew and capacitance limits. Eco-1 took the gate
+copies of the clock-tree work. Its one miss was a zero-logic scan link
+from ``checked[1][28]`` to ``checked[10][41]``, two checkpoint groups on
+different leaves, that detailed routing left 5.6 ps under at FF after the
+repair on global routes. The ECO stage now pads hold again on the
+extracted wires of the routed database.
+
+Eco-2 passed sign-off's slack and electrical checks but failed the
+project's clock-slew check. The regressor band is 183 um wide, so each of
+its three channels hung its checked copy on a star net across the band
+(106.6 ps). Cutting each channel into four parts of at most 45 um, each
+with its own gate copies, brought that down. The rest were long nets from
+the lane gates to the memory gates at the north edge, the checkpoint
+copies' root buffers and the basis generator's tree along the west and
+south edges. The ECO stage now mends every clock net over 50 ps at SS in
+up to three timed passes: the driver one size up, a buffer behind a clock
+gate (which has no larger size), or a copy of a largest buffer beside the
+far half of its loads. Eco-4 passes at 56.1 ps in both modes at every
+corner.
+
+::
+
+    eco: pass 1, 52 clock drivers sized up, 24 cells added
+    eco: pass 2, 13 clock drivers sized up, 7 cells added
+    eco: pass 3, 0 clock drivers sized up, 4 cells added
+    eco: 59 hold cells added
+
+Signoff-7 against release 1.1
+-----------------------------
+
+Signoff-7 (``make signoff`` from an empty build in a clean clone of
+48c558a) rebuilt the layout of eco-4 bit for bit (the same final DEF) and
+is the deciding run of release 1.2 (run record *Whole sign-off of the
+routed block*). Cells, area and power by part come from
+``scripts/part_count.py`` on each release's routed netlist with a power
+table of ``flow/placed_power.tcl`` from its own sign-off workload activity
+(standard cells at TT, without the memories' fixed figures). Skew and hold
+cells by end come from ``scripts/clock_paths.tcl`` on each final database
+with its SPEF, and half perimeters from ``make net-lengths`` on each final
+DEF. Release 1.1's rewritten cells are a row of their own, so its lanes'
+and scalar unit's rows understate them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (signoff-6)
+     - release 1.2 (signoff-7)
+   * - routed cells / cell area
+     - 90,866 / 14,120 um2
+     - 89,160 / 14,072 um2
+   * - lanes, cells / mW
+     - 32,760 / 14.49
+     - 35,327 / 15.62
+   * - scalar unit, cells / mW
+     - 29,316 / 6.17
+     - 31,875 / 6.58
+   * - regressor, cells / mW
+     - 3,516 / 1.04
+     - 3,722 / 1.06
+   * - rewritten by repair, cells / mW
+     - 8,205 / 1.21
+     - 0
+   * - repair buffers, cells / mW
+     - 1,670 / 0.51
+     - 2,552 / 0.67
+   * - hold cells / um2
+     - 1,830 / 149.2
+     - 906 / 71.6
+   * - spare cells / um2
+     - none
+     - 350 / 33.7
+   * - clock-tree buffers, cells / mW
+     - 1,386 / 5.54
+     - 1,485 / 5.99
+   * - clock gates, cells / mW
+     - 85 / 0.05
+     - 136 / 0.14
+   * - standard cells in all, mW (table above)
+     - 31.92
+     - 32.74
+   * - power at the workload, TT (sign-off)
+     - 40.2 mW, clock tree 5.4 mW
+     - 41.1 mW, clock tree 5.9 mW
+   * - utilisation (bar 62%)
+     - 61.7%
+     - 61.5% (61.4% without spares)
+   * - SLVT share
+     - 6.0%
+     - 11.2%
+   * - half perimeter, all / gather / broadcast (final DEF)
+     - 494,335 / 2,478 / 2,988 um
+     - 564,967 / 9,143 / 3,054 um
+   * - routed wire (router)
+     - 568,206 um
+     - 641,954 um
+   * - static drop VDD / VSS
+     - 1.31% / 0.72%
+     - 1.45% / 0.82%
+   * - setup ``func`` SS / TT / FF
+     - +43.0 / +212.3 / +279.1 ps
+     - +45.4 / +214.4 / +279.0 ps
+   * - setup ``shift`` SS
+     - +5,196.2 ps
+     - +5,175.3 ps
+   * - hold SS / TT / FF, both modes
+     - +20.3 / +12.9 / +4.0 ps
+     - +17.2 / +8.7 / +2.3 ps
+   * - clock-pin slew at SS, worst (project check)
+     - 53.9 ps
+     - 56.1 ps
+   * - restore skew at FF, scalar unit, max / mean / min
+     - +20.9 / +7.7 / -0.9 ps
+     - +12.8 / -8.7 / -26.3 ps
+   * - restore skew at FF, regressor, max / mean / min
+     - +8.6 / +2.1 / -0.6 ps
+     - +6.8 / -3.5 / -39.0 ps
+   * - mutants, all / control
+     - 25 of 30 / 19 of 20
+     - 25 of 30 / 19 of 20
+
+Hold cells by the place where they end (``scripts/clock_paths.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - release 1.1
+     - release 1.2
+     - aim
+   * - scalar registers and copies, data (restore and checkpoint)
+     - 478
+     - 97
+     - 19 with the regressor
+   * - regressor window and copy, data
+     - 11
+     - 60
+     - see above
+   * - scalar registers and copies, scan
+     - 40
+     - 176
+     -
+   * - regressor window and copy, scan
+     - 4
+     - 40
+     -
+   * - memory inputs
+     - 870
+     - 30
+     - at most 775
+   * - ring crossing
+     - 116
+     - 117
+     -
+   * - all others
+     - 311
+     - 386
+     -
+   * - in all
+     - 1,830
+     - 906
+     - about 1,280
+
+(Release 1.1's 775 memory-input cells of its own record counted only the
+lane wrappers; this script counts the alignment lines too.)
+
+The hold aims at the memory inputs and in all are met, and setup at SS
+keeps +45.4 ps against an aim of +25 ps. Hold at FF is +2.3 ps, positive
+but under release 1.1's, and the memory inputs hold by at least +6.9 ps
+against their 18 ps, so +16.9 ps against the specification's 8 ps. The aim
+of 19 hold cells on the restore and checkpoint paths is missed with 157.
+On the fenced placement a register group's flops spread over its part of
+the box, so the copies' subtrees and the registers' own reach different
+leaves, and the skew now spreads both ways (+12.8 to -26.3 ps in the
+scalar unit). The scan links between groups take 216 cells for the same
+reason. Reordering the chains within each group is the next step, and
+was not tried.
+
+Power rose by 0.8 mW in the standard cells: 0.5 mW in the clock tree and
+gate copies, 0.2 mW in repair buffers on the longer wires, and the rest in
+the units, while the hold cells gave 0.3 mW back.
+
+Not run or left open:
+
+- The release run on signoff-7's layout, for lack of time.
+- The grid fix for the two DRC markers (seven V7 rows) is not in the
+  release, because the only layout built with it stopped in the ECO stage
+  (signoff-8).
+- The equivalence checker gives no answer on the routed netlist with gate
+  copies.
+- The unit picture draws the spare cells with the block's top level.
