@@ -904,7 +904,10 @@ Estimates and open items
   written from the router's own extraction, which carries 11% more
   capacitance than sign-off's. Their SS report read +34.6 ps on that
   end, and the whole 8.4 ps came from the parasitics (*Model end report
-  against sign-off on release 1.1*). Those models were also up to 2.3 ps
+  against sign-off on release 1.1*). On release 1.2's layout (signoff-7)
+  ``make model-gap`` takes the SS ``func`` report's worst end
+  (``u_basis.part_zw_lo[26]``) from +45.36 ps to sign-off's +45.40 ps, and
+  the router's extraction would have given +37.50 ps on the same end. Those models were also up to 2.3 ps
   late on the earliest clock-to-output (``ring_out`` at SS), so they were
   optimistic for hold at the chip level, and the chip level must take
   the models written from sign-off's extraction. Ends that start or end

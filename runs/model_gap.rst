@@ -274,3 +274,22 @@ Not run
   because the views SDC has no input driving cell.
 - ``make ci`` was not run after the change, since it stops at placement
   and touches none of the changed files.
+
+Release 1.2
+-----------
+
+``make model-gap`` on signoff-7's layout and hand-off views, against
+signoff-7's sign-off output:
+
+::
+
+    step                  slack  change   arrival    crpr  uncert   setup
+    model                +45.36            1299.8    28.3    33.0    17.4
+    parasitics           +45.36   +0.00    1299.8    28.3    33.0    17.4
+    timer                +45.40   +0.03    1309.3    31.7    33.0    17.4
+    model_router_rc      +37.50   -7.86    1309.7    28.3    33.0    17.1   (against model)
+    CHECK model_gap: PASS the steps take model +45.4 ps to timer +45.4 ps, sign-off reports +45.4 ps
+
+The models of release 1.2 read sign-off's extraction, so the parasitics
+step changes nothing, and the end report lies 0.04 ps from sign-off. The
+router's extraction would again have made the model 7.9 ps pessimistic.
