@@ -77,7 +77,33 @@ layout. The release run was not run on that layout either.
 DRC with further draws
 ----------------------
 
-@DRCSEEDS@
+Sign-off's drc check ran twice more on signoff-7's layout, each with its
+own output folder and seed (``--only drc --seed 2`` and ``--seed 3``).
+Each draw checked 60 of the die's 300 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - judged markers
+     - where
+     - markers in rules that stock blocks break too
+   * - signoff-7 (default seed)
+     - 2, V7.M7.EN.1
+     - (39.89, 139.04), (45.26, 139.04)
+     - 40,217 in 16 rules
+   * - seed 2
+     - 8, V7.M7.EN.1
+     - (23.76, 139.04), (29.14, 139.04), (158.16, 139.04) and 5 more
+     - 35,626 in 17 rules
+   * - seed 3
+     - 3, V7.M7.EN.1
+     - (158.16, 139.04), (163.54, 139.04), (93.65, 139.04)
+     - 37,811 in 16 rules
+
+Every judged marker of the three draws is the same rule at the top end of
+an M7 strap (y = 139.04 um), so the cause above holds across the die, and
+no other rule is judged in any drawn window.
 
 The deciding run of release 1.1 is signoff-6: ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of commit 3183f78 with an empty
