@@ -13,7 +13,7 @@ programming, update budget (110 cycles), uplink latency (3 cycles), the
 rescue behaviour, the outline, pin positions and order, the bump map, the
 grid's straps and the M7 reservation are those of release 1.1. It is **not
 signed off**. The whole sign-off run signoff-7 ended ``SIGNOFF FAIL``, with 27 checks passed, DRC failed on two V7 enclosure markers of the grid (listed since) and the mutant check open on its pending row.
-The release run (``signoff run --release``) was not run on this layout for lack of time.
+The release run (``signoff run --release``) was not run on this layout for lack of time. ``bash .ci/run`` passed in a fresh clone with an empty ``HOME`` on 9ce0d59.
 
 What changed in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
