@@ -1,4 +1,4 @@
-# Usage: PIMC_SPARE_DB=STAGE.odb PIMC_SPARE_LIST=STAGE.txt laypnr -exit flow/spare_count.tcl
+# Usage: PIMC_SPARE_DB=STAGE.odb PIMC_SPARE_LIST=STAGE.txt, run as a script of the layout tool (see tools/README.rst)
 read_db $::env(PIMC_SPARE_DB)
 set block [ord::get_db_block]
 
