@@ -6,7 +6,7 @@ Release 1.2
 
 Release 1.2 is the commit whose message begins "Release 1.2". Its layout
 is that of signoff-7, built from 48c558a, and later commits change only
-documents, records and the pending rows.
+documents, records, the pending rows and one usage comment.
 
 Release 1.2 lays out the RTL of release 1.1 again. Ports, register map,
 programming, update budget (110 cycles), uplink latency (3 cycles), the
