@@ -76,8 +76,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The deck wants 45 nm between V6 cuts, and pdngen's default array packs them 34 nm apart.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # The grid trims each M7 strap at the edge of the last M8 strap it meets, and V7 needs 11 nm of M7 beyond the
-# cut along the strap. Eleven rows leave 84 nm at each edge of an M8 strap, where thirteen left 6 nm.
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 11
+# cut along the strap. Eleven rows leave 84 nm at each edge of a whole M8 strap, but the north strap is cut by
+# the core edge to 0.589 um, where eight rows left 6 nm (V7.M7.EN.1 in signoff-7). Seven rows leave 44 nm there.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 7
 # The default V8 array breaks the GDS wire check, so its cuts are spread out.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
