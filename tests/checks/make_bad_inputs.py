@@ -47,6 +47,15 @@ def broken_chain(netlist: str) -> str:
     return result
 
 
+def copy_gate_enable(netlist: str) -> str:
+    """Put the enable of the first checkpoint gate copy on its scan enable's net, so it gates by another term."""
+    pattern = re.compile(r"(\\u_engine\.u_ckpt_gate\.u_icg_\S+\s*\((?:[^;]*?)\.ENA\()([^)]*)(\)(?:[^;]*?)\.SE\()([^)]*)\)", re.S)
+    result, count = pattern.subn(r"\1\4\3\4)", netlist, count=1)
+    if count != 1:
+        sys.exit("make_bad_inputs: no copy of the checkpoint gate found")
+    return result
+
+
 # LAYOUT DOCTORS
 
 def unscanned_flop(layout: str) -> str:
@@ -278,6 +287,7 @@ TEXT_DOCTORS = {
     "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
     "broken_chain": broken_chain,
+    "copy_gate_enable": copy_gate_enable,
     "unit_outside_region": unit_outside_region,
     "unscanned_flop": unscanned_flop,
     "lost_spare": lost_spare,
