@@ -24,10 +24,10 @@ FLOW_SDC_shift     ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
 
 CHECKS_RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
 
-.PHONY: checks checks-bad equiv equiv-bad xcheck xcheck-rtl xcheck-bad xcheck-gate-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
+.PHONY: checks checks-bad equiv equiv-bad gate-copies-bad xcheck xcheck-rtl xcheck-bad xcheck-gate-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
 
 checks: equiv xcheck scan figures clock-slew
-checks-bad: equiv-bad xcheck-bad xcheck-gate-bad scan-bad figures-bad clock-slew-bad
+checks-bad: equiv-bad gate-copies-bad xcheck-bad xcheck-gate-bad scan-bad figures-bad clock-slew-bad
 
 # NETLIST UNDER CHECK
 # The latest layout is turned back into a netlist. Before the first layout the synthesised netlist stands in.
@@ -45,6 +45,9 @@ CHECK_SCANNED  = $(shell grep -q 'SDFH' $(CHECK_NETLIST) 2>/dev/null && echo 1)
 # EQUIVALENCE
 # The checker refuses inputs in its working folder and paths through a link, so everything is copied one
 # folder down under the real build path. A scanned netlist runs with scan_en held at 0 and without scan_out.
+# The copies of a clock gate that the clock tree stage makes have no partner in the RTL: each is shown to have
+# the same CLK, ENA and SE sources as its original and then stands in the proof as a buffer from the
+# original's output (scripts/merge_gate_copies.py), so the proof covers the registers behind it.
 EQUIV_DIR  := $(CHECKS_OUT)/equiv
 EQUIV_LIBS := $(shell sed -n "s/^  - 'in\/lib\/\(.*\)'/\1/p" $(CHECKS_ROOT)/tools/eqcheck/pimc_synth.yaml)
 
@@ -66,7 +69,10 @@ define equiv_run
 	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v \
 	    $(if $(EQUIV_RTL_COMMIT),$$($(EQUIV_RTL_LIST)),$(CHECKS_RTL_FILES)) > ref.log 2>&1 || \
 	    { echo "CHECK $(3): FAIL the reference could not be written, see $(2)/ref.log"; exit 1; }
-	$(if $(4),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/net.v --port scan_out,cp $(1) $(2)/in/net.v)
+	$(if $(4),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/layout.v --port scan_out,cp $(1) $(2)/in/layout.v)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/merge_gate_copies.py $(2)/in/layout.v $(2)/in/net.v > $(2)/gate_copies.log || \
+	    { cat $(2)/gate_copies.log; echo "CHECK $(3): FAIL the gate copies of $(notdir $(1)) do not match their originals"; exit 1; }
+	cut -c1-300 $(2)/gate_copies.log
 	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_$(if $(4),scan,synth).yaml > $(2)/job.yaml
 	cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && echo $$status > status && \
 	    sed -n '/Verdict/p' run.log | tail -1 && \
@@ -77,6 +83,14 @@ endef
 
 equiv: $(CHECK_NETLIST)
 	$(call equiv_run,$(CHECK_NETLIST),$(EQUIV_DIR),equiv,$(CHECK_SCANNED))
+
+# A copy whose enable is moved to its scan enable's net must stop the check before the proof.
+gate-copies-bad: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_OUT)/bad
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py copy_gate_enable $(CHECKS_OUT)/bad/copy_gate_enable.v --source $<
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/merge_gate_copies.py $(CHECKS_OUT)/bad/copy_gate_enable.v $(CHECKS_OUT)/bad/copy_gate_enable_merged.v; \
+	    then echo "CHECK gate-copies-bad: FAIL the doctored netlist passed"; exit 1; \
+	    else echo "CHECK gate-copies-bad: PASS the doctored netlist was rejected"; fi
 
 # A found difference (1) and no answer (2) both reject the doctored netlist, and the line tells which. An exit
 # of 3 and up means the checker refused the job or did not run, so nothing was judged.
