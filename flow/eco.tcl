@@ -59,17 +59,41 @@ set dbu [$block getDbUnitsPerMicron]
 # A clock gate has no larger size, so a gate whose net stays over the aim gets a buffer beside it for the whole
 # net. A buffer of the largest size is split: a copy beside the far half of its loads takes them over. With the
 # fenced units of release 1.2 the lane gates' nets reach the memory gates at the north edge, and the basis
-# generator's tree spreads along the west and south edges. Each round times the block again with the new
-# cells, up to four rounds.
+# generator's tree spreads along the west and south edges. A driver sized up keeps its wires, so its net is
+# timed again in the next round, up to four rounds. A net that got a buffer or lost loads to a copy has no
+# extracted wires until it is routed again, and the estimate that stands in for them is far off (a net of
+# 51.7 ps read 189.6 ps after two splits in run signoff-8, and a name given twice stopped that run). Such
+# nets, the nets behind them and those of the new cells are left alone until the next pass has routed and
+# extracted them, and every new name is checked to be unused.
+proc unused_name {block name} {
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"} { return $name }
+    for {set k 2} {1} {incr k} {
+        if {[$block findInst $name$k] eq "NULL" && [$block findNet $name$k] eq "NULL"} { return $name$k }
+    }
+}
+
+# A copy adds a load and, placed among its loads, wire to the net in front of the buffer. Where a buffer drives
+# that net, a later pass can size it up, and the copy goes to the middle of the loads it takes over. Where a
+# clock gate or the clock select (OA222x2) drives it, which have no larger size, the copy stays beside the
+# buffer: placed among its loads, the select's own net reached 114 ps in run eco-5 of release 1.2.
+proc buffer_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [string match BUF* [[[$iterm getInst] getMaster] getName]] }
+    }
+    return 0
+}
+
 proc mend_clock_slew {aim} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set larger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     set changed {}
+    set unsettled [dict create]
+    set nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else continue }]
     for {set round 1} {$round <= 4} {incr round} {
         set count 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} continue
+        foreach net $nets {
+            if {[dict exists $unsettled [$net getName]]} continue
             set sta_net [get_nets -quiet [$net getName]]
             if {$sta_net eq ""} continue
             set worst 0.0
@@ -81,18 +105,33 @@ proc mend_clock_slew {aim} {
             set outputs [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
             if {$worst <= $aim || [llength $outputs] != 1} continue
             set driver [$block findInst [get_full_name [get_cells -of_objects [lindex $outputs 0]]]]
+            if {$driver eq "NULL"} { error "eco: no driver found for clock net [$net getName]" }
+            # A driver whose input net is left for the next pass gets an estimated input slew: so does its net.
+            set upstream 0
+            foreach iterm [$driver getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm isInputSignal] && $input ne "NULL" && [dict exists $unsettled [$input getName]]} { set upstream 1 }
+            }
+            if {$upstream} {
+                dict set unsettled [$net getName] 1
+                continue
+            }
             set master [[$driver getMaster] getName]
             set step [lsearch -exact $larger $master]
             incr count
             if {[string match ICG* $master]} {
                 set box [$driver getBBox]
                 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+                set buffer_net [unused_name $block gate_slew_buffered]
                 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location $location \
-                    -buffer_name gate_slew_buffer -net_name gate_slew_buffered
+                    -buffer_name [unused_name $block gate_slew_buffer] -net_name $buffer_net
+                dict set unsettled [$net getName] 1
                 puts [format "eco: %s %.1f ps at SS behind %s, buffered" [$net getName] $worst [$driver getName]]
             } elseif {$step == [llength $larger] - 1 && [llength $loads] >= 2} {
                 set iterms [lmap pin $loads {
-                    [$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [lindex [split [get_full_name $pin] /] end]
+                    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                    if {$load eq "NULL"} { error "eco: no cell found for load [get_full_name $pin]" }
+                    $load findITerm [lindex [split [get_full_name $pin] /] end]
                 }]
                 set box [$driver getBBox]
                 set far [lsort -real -decreasing -index 0 [lmap iterm $iterms {
@@ -100,10 +139,10 @@ proc mend_clock_slew {aim} {
                     list [expr {abs([$load xMin] - [$box xMin]) + abs([$load yMin] - [$box yMin])}] $iterm
                 }]]
                 set moved [lmap entry [lrange $far 0 [expr {[llength $far] / 2 - 1}]] { lindex $entry 1 }]
-                set name [$driver getName]_far
+                set name [unused_name $block [$driver getName]_far]
                 set copy [odb::dbInst_create $block [$driver getMaster] $name]
                 [$copy findITerm A] connect [[$driver findITerm A] getNet]
-                set copy_net [odb::dbNet_create $block ${name}_net]
+                set copy_net [odb::dbNet_create $block [unused_name $block ${name}_net]]
                 $copy_net setSigType CLOCK
                 [$copy findITerm Y] connect $copy_net
                 set x 0
@@ -115,8 +154,15 @@ proc mend_clock_slew {aim} {
                     $iterm disconnect
                     $iterm connect $copy_net
                 }
-                $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+                if {[buffer_driven [[$driver findITerm A] getNet]]} {
+                    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+                } else {
+                    $copy setLocation [$box xMin] [$box yMin]
+                }
                 $copy setPlacementStatus PLACED
+                # The input net gains a load, so it is left for the next pass as well.
+                dict set unsettled [$net getName] 1
+                dict set unsettled [[[$driver findITerm A] getNet] getName] 1
                 puts [format "eco: %s %.1f ps at SS behind %s, %d far loads moved to %s" [$net getName] $worst [$driver getName] [llength $moved] $name]
             } elseif {$step >= 0 && $step < [llength $larger] - 1} {
                 set bigger [lindex $larger [expr {$step + 1}]]
@@ -125,6 +171,7 @@ proc mend_clock_slew {aim} {
                 puts [format "eco: %s %.1f ps at SS, %s from %s to %s" [$net getName] $worst [$driver getName] $master $bigger]
             } else {
                 incr count -1
+                dict set unsettled [$net getName] 1
                 puts [format "eco: %s has %.1f ps at SS behind %s, left as it is" [$net getName] $worst $master]
             }
         }
@@ -133,9 +180,26 @@ proc mend_clock_slew {aim} {
     return [list $changed $round]
 }
 
-# Up to three passes, because the nets routed again after a pass move the slews of their neighbours. The aim
-# keeps 10 ps below the limit for the difference between the wires timed here and those routed again.
-foreach pass {1 2 3} {
+proc worst_clock_slew {} {
+    set worst 0.0
+    set where none
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew; set where [get_full_name $pin] }
+        }
+    }
+    return [format "%.1f ps at %s" $worst $where]
+}
+
+# Up to six passes, because the nets routed again after a pass move the slews of their neighbours, and a net
+# buffered or split in one pass is timed on its new wires only in the next. The aim keeps 10 ps below the limit
+# for the difference between the wires timed here and those routed again.
+puts "eco: worst clock slew at SS before the passes [worst_clock_slew]"
+foreach pass {1 2 3 4 5 6} {
     set before [locations]
     set cells_before [llength [$block getInsts]]
     lassign [mend_clock_slew $aim] resized rounds
@@ -146,12 +210,15 @@ foreach pass {1 2 3} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out_dir/eco_route.spef
     read_spef $out_dir/eco_route.spef
+    puts "eco: worst clock slew at SS after pass $pass [worst_clock_slew]"
 }
 
 # HOLD ON THE ROUTED WIRES
 # Detailed routing and the clock drivers sized above moved some clock arrivals after the repair on global
 # routes, which left zero-logic scan links a few ps under hold at FF (run eco-1 of release 1.2). They are
-# padded here, timed on the wires extracted again.
+# padded here, timed on the wires extracted again. The margin is 6 ps: with 3 ps, sign-off's own extraction
+# left a restore path at +0.9 ps at FF (run eco-7 of release 1.2), and flat timing at the chip
+# level can read a block's inner hold some ps worse than the block alone.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco_route.spef
 read_spef $out_dir/eco_route.spef
@@ -160,7 +227,7 @@ if {[info exists ::env(PIMC_ECO_HOOK)]} { source $::env(PIMC_ECO_HOOK) }
 set before [locations]
 set cells_before [llength [$block getInsts]]
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 3 {*}$hold_repair_options
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
 set_dont_use {HB*}
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "eco: $added hold cells added"
