@@ -114,6 +114,9 @@ def main():
     pieces.append(text[last:])
     open(target, "w").write("".join(pieces))
     originals = sorted({original for _, original, _, _ in copies})
+    if not copies:
+        print("merge_gate_copies: no gate copies, the netlist is written unchanged")
+        return 0
     print(f"merge_gate_copies: {len(copies)} gate copies of {len(originals)} gates have the same CLK, ENA and SE "
           f"sources as their originals and stand as buffers from them: {', '.join(originals)}")
     return 0
