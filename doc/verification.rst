@@ -960,3 +960,35 @@ equiv and rtl checks), the engine unit bench, which matches all 405 results
 of the model at ``LANES`` 3, 4 and 5, the locked top-level bench with its
 twelve runs, and the four-state reset check, which sees all 85 gates open
 through the reset.
+
+Routed netlist with gate copies
+-------------------------------
+
+From release 1.2 the clock tree stage copies the scalar unit's gate and
+the checkpoint gate once for each register group and regressor part (51
+copies of two gates, ``flow/cts.tcl``). The RTL has one instance of each,
+so the equivalence checker found no partner for the copies, and on
+signoff-7's routed netlist it ended with no answer (exit 2 after 15
+minutes), with and without its setting for cloned gates. With that setting
+and the resets named as well (both low for 16 cycles), and with clock gates
+read as enables, it had not finished after 15 minutes of a 30-minute
+budget, and the two runs were stopped once the method below had passed.
+
+The project's equivalence check now runs ``scripts/merge_gate_copies.py``
+between the netlist and the proof. It finds each copy by its name (the
+original's name with a suffix), traces CLK, ENA and SE of the copy and of
+the original back through buffers and hold delay cells to the first net
+that no buffer drives, and requires the same net for all three pins and
+the same cell. A copy's output is then the same function of the same
+signals as the original's at every cycle, and the script writes the copy as
+a buffer from the original's output, so that the proof pairs the one gate
+with the RTL's and covers every register behind a copy. Any copy whose pins
+trace elsewhere stops the check before the proof. On the seven-row
+layout's routed netlist (run eco-8) the script matched all 51 copies and
+the proof passed in 46 s. ``make -f tools/checks.mk gate-copies-bad``
+moves the enable of the first checkpoint copy to its scan enable's net, and
+the script rejects it (``u_icg_reg1/ENA comes from scan_en``). The
+placed netlist, which CI proves, has no copies and passes unchanged.
+
+The script takes the kit's ``BUFx*`` and ``HB*xp67`` cells for buffers by
+their names and reads no Liberty, so it relies on the kit's naming.

@@ -29,12 +29,13 @@ UNITS = [
                                   "u_output.", "u_dl0_in.", "u_dl1_in."]),
     ("ring", (140, 86, 75), ["u_ring_node.", "u_ring_cdc.", "u_regfile.", "u_mbist.", "u_core_reset.",
                              "u_ring_reset."]),
+    ("spare cells", (255, 230, 0), ["spare_"]),
     ("engine top level", (255, 187, 120), ["u_engine."]),
     ("block top level", (152, 223, 138), []),
     ("clock tree and repair", (70, 70, 70), []),
     ("taps, end caps, fill", (205, 205, 205), []),
 ]
-BLOCK_TOP, REPAIR, PHYSICAL = 10, 11, 12
+BLOCK_TOP, REPAIR, PHYSICAL = 11, 12, 13
 PHYSICAL_MASTERS = ("TAPCELL", "FILLER", "DECAP")
 
 MACRO_LABELS = [

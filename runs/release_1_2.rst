@@ -183,6 +183,81 @@ corner.
     eco: pass 3, 0 clock drivers sized up, 4 cells added
     eco: 59 hold cells added
 
+Seven-row grid and the mended ECO stage (eco-5 to eco-8)
+-------------------------------------------------------
+
+Signoff-7 failed DRC on V7.M7.EN.1 at the north ends of the M7 straps
+(run record *Whole sign-off of the routed block*). The north M8 strap is
+cut by the core edge to 0.589 um, and eight rows of V7 cuts leave 6 nm of
+M7 beyond the last row where the rule wants 11 nm. With at most seven
+rows (``flow/pdn.tcl``) 44 nm are left. The layout rebuilt with that grid
+(signoff-8) stopped in the ECO stage's clock-slew pass, for two reasons
+found in its log: a net split in one round was timed again in the next on
+estimated wires (a net of 51.7 ps read 189.6 ps after two splits), and a
+second split of the same buffer asked for a name already taken, which
+the database refused. The runs below start from signoff-8's routed
+database, the seven-row grid's, and change only the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change to the ECO stage
+     - sign-off slack (SS setup, FF hold)
+     - clock-pin slew at SS, project check
+   * - eco-5
+     - each net mended once a pass on extracted wires, nets behind a
+       changed net wait for the next pass, new names checked, up to four
+       passes
+     - +35.1 ps, +2.2 ps
+     - 128.1 ps at the root of the scan and ring clock tree, 3 pins over
+   * - eco-6
+     - no split of a largest buffer whose input net a clock gate or the
+       clock select drives
+     - not run
+     - 80.4 ps in the stage's own timing, on a scalar group's root net
+   * - eco-7
+     - such a buffer split with its copy beside it, the others' copies
+       among their loads; up to six passes
+     - +35.1 ps, +0.9 ps
+     - 50.0 ps, none over
+   * - eco-8
+     - hold padded to 6 ps in place of 3 ps
+     - +35.1 ps, +4.3 ps
+     - 50.0 ps, none over
+
+In eco-5 the root buffer of the tree behind the clock select (an OA222x2
+that picks the scan or the core clock) was split, and the copy placed
+among the loads it took over drew a long wire from the select, which has
+no larger size: the select's net reached 114 ps and the copy's input
+128 ps. Eco-6 refused such splits, and the scalar groups' root nets,
+which a gate copy drives, stayed over. Eco-7 splits them with the copy
+beside the buffer, so the gate or select sees two inputs close by. The
+stage's log of eco-8:
+
+::
+
+    eco: worst clock slew at SS before the passes 104.2 ps
+    eco: pass 1, 57 clock drivers sized up, 12 cells added
+    eco: pass 2, 12 clock drivers sized up, 6 cells added
+    eco: pass 3, 5 clock drivers sized up, 8 cells added
+    eco: pass 4, 3 clock drivers sized up, 3 cells added
+    eco: pass 5, 0 clock drivers sized up, 1 cells added
+    eco: pass 6, 1 clock drivers sized up, 0 cells added
+    eco: worst clock slew at SS after pass 6 49.9 ps
+    eco: 59 hold cells added
+
+Eco-7's hold at FF was +0.9 ps, on a restore path of the scalar unit:
+the stage padded hold to 3 ps on its own extraction, which reads a few ps
+better than sign-off's. Eco-8 pads to 6 ps, which also leaves the chip
+level's flat timing some room. Setup at SS is +35.1 ps in all four runs,
+on the reciprocal's ``t1_g`` to ``y2_low_h`` path, 10.3 ps under
+signoff-7's on the same RTL. The grid is read by every later stage, and
+already the placed DEF differs from signoff-7's; the loss was not traced
+further.
+On eco-8's layout sign-off's DRC (its default windows) finds no marker of
+V7.M7.EN.1.
+
 Signoff-7 against release 1.1
 -----------------------------
 
