@@ -46,6 +46,48 @@ proc locations {} {
     return $before
 }
 
+# INPUT PORT BUFFERS
+# A data input whose first cell stands far from its pin puts the wire between on the chip level's driver, and
+# the block's timing model carries that load and the slow edge it gives: in signoff-9 the first buffer of
+# ul_in_tvalid stood 67 um from its pin, the port took 10.4 fF, and the SS model's hold constraint at that
+# edge read 6.2 ps under the block's own. Each data input whose farthest load lies over 20 um from its pin
+# gets a buffer beside the pin, inside the core, which takes all of the port's loads.
+set port_reach 20.0
+set dbu [$block getDbUnitsPerMicron]
+set before [locations]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+        if {$distance > $reach} { set reach $distance }
+    }
+    if {$reach <= $port_reach * $dbu} continue
+    # The clock tree stage keeps every port buffer by dont_touch, also one that repair had placed far away; it
+    # is freed for the insertion and held again with the new buffer.
+    set held [lmap iterm [$net getITerms] { expr {[[$iterm getInst] isDoNotTouch] ? [get_cells [[$iterm getInst] getName]] : [continue]} }]
+    foreach cell $held { unset_dont_touch $cell }
+    set x [expr {min(max($px, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max($py, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffered
+    set buffers [lmap iterm [$net getITerms] { get_cells [[$iterm getInst] getName] }]
+    if {[llength $buffers] != 1} { error "eco: input [$bterm getName] has [llength $buffers] loads after buffering" }
+    foreach cell [concat $held $buffers] { set_dont_touch $cell }
+    incr port_buffers
+    puts [format "eco: input %s reached %.1f um from its pin, buffered beside it" [$bterm getName] [expr {$reach / double($dbu)}]]
+}
+if {$port_buffers > 0} { route_again $before {} }
+
 # CLOCK SLEW AT SS
 # The tree is built for 30 ps at the timer's corner, but long trunk nets of the gated trees still come close to
 # 60 ps at SS once routed. The driver of every clock net whose slowest load is over the aim is sized up, which
