@@ -124,7 +124,9 @@ def main():
     if len(sys.argv) != 4:
         fail("usage: check_netlist_spef.py NETLIST.v PARASITICS.spef EQUIV_DIR")
     netlist_path, spef_path, equiv_dir = sys.argv[1:]
-    proved_path = os.path.join(equiv_dir, "in", "net.v")
+    # The proof reads in/net.v, in which each clock-gate copy stands as a buffer from its original; in/layout.v is
+    # the netlist before that step, whose copies were matched to their originals first (merge_gate_copies.py).
+    proved_path = os.path.join(equiv_dir, "in", "layout.v")
     status_path = os.path.join(equiv_dir, "status")
     for path in (netlist_path, spef_path, proved_path, status_path):
         if not os.path.isfile(path):
