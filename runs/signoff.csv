@@ -3,17 +3,17 @@ pimc,bench_suppression_db,34.23
 pimc,bench_update_cycles,110
 pimc,bench_uplink_latency_cycles,3
 pimc,bench_uplink_latency_spread_cycles,0
-pimc,cell_area_um2,14072.2
+pimc,cell_area_um2,14060.7
 pimc,core_area_um2,26449.2
 pimc,die_area_um2,27657.7
 pimc,excepted_endpoints,31034
 pimc,exceptions,21
-pimc,hold_slack_ns,0.002326
+pimc,hold_slack_ns,0.004267
 pimc,max_delays_ns,11.085
 pimc,period_ns,1.085
-pimc,power_mw,41.0707
-pimc,setup_slack_ns,0.045396
+pimc,power_mw,40.9336
+pimc,setup_slack_ns,0.035119
 pimc,synth_cells,83408
 pimc,timed_endpoints,62732
 pimc,uplink_latency_over_runs_spread_cycles,0
-pimc,wire_length_um,643102
+pimc,wire_length_um,642916
