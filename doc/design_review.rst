@@ -224,13 +224,13 @@ would. The findings and their answers in release 1.2:
      - The lanes, the regressor and the scalar unit are fenced in the plan's topology (*Specification of the PIM canceller*, section Floorplan, Unit regions), each in one piece in ``runs/pimc_units.png``. The floorplan check holds every cell of each fenced unit inside its region and rejects a doctored placement (``make check-floorplan-region-bad``). The cost in wire length is recorded in the run record *Release 1.2 layout runs*.
    * - R-11
      - The per-register clock gates of release 1.1 hang on subtrees of their own, so the restore and checkpoint paths took 488 hold cells against 15, and the block's hold cells doubled to 1,830.
-     - The scalar and checkpoint gates are copied for each register group and each part of a regressor channel, placed among their flops and hung on one leaf net, and each memory gate is hung higher up the tree within its setup slack (run record *Clock tree of release 1.2*). Hold cells fell from 1,830 to 906 and the memory inputs' from 870 to 30, but the restore and checkpoint paths keep 157 against the aim of 19 on the fenced placement, where a group's flops spread over its box (run record *Release 1.2 layout runs*).
+     - The scalar and checkpoint gates are copied for each register group and each part of a regressor channel, placed among their flops and hung on one leaf net, and each memory gate is hung higher up the tree within its setup slack (run record *Clock tree of release 1.2*). Hold cells fell from 1,830 to 919 and the memory inputs' from 870 to 17 (signoff-10's layout; 906 and 30 on the first layout), but the restore and checkpoint paths keep 215 against the aim of 19 on the fenced placement, where a group's flops spread over its box (run record *Release 1.2 layout runs*).
    * - R-12
      - Repair rewrote 8,205 cells of release 1.1 under names of its own, 9% of the block, against 140 in release 1.0, and the count leaves them unattributed.
      - They came from the setup repair after the tree, which two ends 3 ps under its margin set off and which then rebuilt 6,422 cones of logic for slack the timing did not need. Setup repair at every stage now rebuilds no logic, and after the tree it changes only cells of failing paths. The routed layout of release 1.2 has no such cell (run record *Clock tree of release 1.2*, section R-12).
    * - R-13
      - The end report beside the SS ``func`` timing model gave +34.6 ps where sign-off gave +43.0 ps on the same end, and the gap was untraced.
-     - All of it came from the router's extraction, which carries 11% more capacitance than sign-off's. The hand-off SPEF and every model session now take OpenROAD's extraction, as sign-off does, and the SS report reads within 0.04 ps of sign-off's on release 1.1's layout and on release 1.2's (+45.36 against +45.40 ps, signoff-7) (run record *Hand-off timing models against sign-off, the gap*). ``make model-gap`` repeats the trace on any layout and fails on a doctored report.
+     - All of it came from the router's extraction, which carries 11% more capacitance than sign-off's. The hand-off SPEF and every model session now take OpenROAD's extraction, as sign-off does, and the SS report reads within 0.04 ps of sign-off's on release 1.1's layout and on release 1.2's (+45.36 against +45.40 ps on the first layout, signoff-7; +35.10 against +35.12 ps on signoff-10's) (run record *Hand-off timing models against sign-off, the gap*). ``make model-gap`` repeats the trace on any layout and fails on a doctored report.
    * - R-14
      - The block carries no spare cells, so any change after hand-off costs base layers.
      - 35 groups of spare cells on a grid over the core, sized within the room the utilisation bar leaves (run record *Spare cells of release 1.2*). Their kinds, names and places are in the hand-off list ``pimc_spares.csv`` and in *Integration notes*, section Spare cells.

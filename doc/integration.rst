@@ -12,8 +12,10 @@ PIM canceller*.
 These notes describe release 1.2. Its outline, pin positions, bump map
 and power grid are those of release 1.1. Clock arrivals, scan chains,
 power, IR drop and hand-off views come from the whole sign-off run
-signoff-7 (``make signoff`` from an empty build on commit 48c558a, RTL
-frozen at 0e12984), which ended ``SIGNOFF FAIL`` on two V7 enclosure markers of the grid, listed since, with the mutant bar open, so the block is not signed off.
+signoff-10 (``make signoff`` from an empty build on commit 658509e, RTL
+frozen at 0e12984), which ended ``SIGNOFF OPEN`` with the mutant bar
+alone open, so the block is not signed off. Every project and hand-off
+check of that run passes.
 Figures of earlier releases are given only where they are compared, and
 come from their sign-off runs signoff-6 (release 1.1) and signoff-5
 (release 1.0) unless another run is named.
@@ -32,7 +34,7 @@ the chip level this changes the following.
 
    * - item
      - release 1.1 (signoff-6)
-     - release 1.2 (signoff-7)
+     - release 1.2 (signoff-10)
    * - placement
      - free, the scalar unit in two parts
      - lanes, regressor and scalar unit in fenced regions (*Specification of the PIM canceller*, section Floorplan)
@@ -44,13 +46,19 @@ the chip level this changes the following.
      - 136, the copies of the scalar and checkpoint gates for each register group and regressor part, on the ``clk_core`` tree
    * - power at the workload, TT
      - 40.2 mW, of which clock tree 5.4 mW
-     - 41.1 mW, of which clock tree 5.9 mW
+     - 40.9 mW, of which clock tree 5.8 mW
    * - worst static drop at the workload power
      - VDD 1.31%, VSS 0.72%
-     - VDD 1.45%, VSS 0.82%
+     - VDD 1.59%, VSS 1.03%
    * - routed cells, of them hold cells
      - 90,866 and 1,830
-     - 89,168 and 906, with 350 spares
+     - 89,132 and 919, with 350 spares
+   * - power grid
+     - eight V7 rows in the north M8 strap, which break V7.M7.EN.1 at the strap ends
+     - at most seven V7 rows in each M7 and M8 crossing, straps unchanged
+   * - input ports
+     - ``ul_in_tvalid`` drove 10.4 fF of wire up to its first buffer (the same structure as signoff-9's)
+     - every data input drives a buffer beside its pin, so ``ul_in_tvalid`` takes 0.9 fF
    * - timing models
      - written from the router's extraction
      - written from sign-off's extraction, as ``pimc.spef`` is (section Hand-off views)
@@ -291,22 +299,22 @@ Clocks
    * - clock
      - frequency
      - source
-     - mean register arrival in signoff-7, SS / TT / FF (ps)
-     - pin load in signoff-7's SS model (fF)
+     - mean register arrival in signoff-10, SS / TT / FF (ps)
+     - pin load in signoff-10's SS model (fF)
    * - ``clk_core``
      - 921.6 MHz (1.085 ns), 120 times the uplink rate of 7.68 MSPS
      - the tree that also clocks the downlink sources, the receive decimator and the fronthaul framer
-     - 343 / 256 / 207
+     - 343 / 258 / 210
      - 2.5
    * - ``clk_ring``
      - 100 MHz, asynchronous to ``clk_core``
      - the register ring's clock, shared with the neighbouring ring nodes
-     - 162 / 119 / 95
-     - 10.4
+     - 165 / 121 / 97
+     - 10.3
    * - ``clk_scan``
      - 100 MHz, shift mode only
      - the tester
-     - 340 / 253 / 205 (shift mode)
+     - 340 / 256 / 208 (shift mode)
      - 0.7
 
 Each clock tree is built inside the block from a clock mux beside the
@@ -330,7 +338,7 @@ also opens on the synchronised core reset and on ``scan_en``, so the chip
 level must keep ``clk_core`` running while ``rst_core_n`` is low (section
 Resets) and hold ``scan_en`` at 1 through the whole of shift mode. The
 four-state reset check saw every gate open through the reset on
-signoff-7's netlist.
+signoff-10's netlist.
 
 Resets
 ------
@@ -390,7 +398,7 @@ its buffer tree is inside the block (section Clocks).
 
 Each chain ends on its flop nearest its ``scan_out`` pin. Every ASAP7
 scan flop has only a QN output, so a chain of odd length inverts. The
-lengths below are those of signoff-7's scan-shift simulation of the
+lengths below are those of signoff-10's scan-shift simulation of the
 routed netlist (``make signoff-checks``).
 
 .. list-table::
@@ -398,7 +406,7 @@ routed netlist (``make signoff-checks``).
 
    * - chain
      - domain
-     - flops in signoff-7
+     - flops in signoff-10
      - ``scan_out`` against ``scan_in``
    * - 0, 1, 3, 5
      - core
@@ -597,7 +605,7 @@ that much earlier.
 Power and IR drop
 -----------------
 
-Signoff-6 computed power at TT on the routed layout with the activity of
+Signoff-10 computed power at TT on the routed layout with the activity of
 the ``workload`` run (seed 1, 186.1 us, ``clk_core`` at 1.086 ns). The
 memories count only their fixed figures from the specification.
 
@@ -605,22 +613,30 @@ memories count only their fixed figures from the specification.
    :header-rows: 1
 
    * - group
-     - power (mW)
+     - release 1.1 (signoff-6), mW
+     - release 1.2 (signoff-10), mW
    * - sequential
      - 14.0
+     - 14.2
    * - combinational
      - 10.9
+     - 11.0
    * - clock tree
      - 5.4
+     - 5.8
    * - memories
+     - 9.9
      - 9.9
    * - total, one copy
      - 40.2 (of which leakage 1.2)
+     - 40.9 (of which leakage 1.3)
 
-One copy then draws about 57 mA per rail at 0.7 V, and eight copies about
-322 mW. Release 1.0 drew 46.6 mW on the same workload (sequential 17.4,
+One copy then draws about 58 mA per rail at 0.7 V, and eight copies about
+327 mW. Release 1.0 drew 46.6 mW on the same workload (sequential 17.4,
 combinational 12.1, clock tree 7.2 and memories 9.9 mW), so most of the
-saving lies in the flops and the clock tree. The requirement is 3% static
+saving of release 1.1 lies in the flops and the clock tree; release 1.2
+spends 0.7 mW of it again on the gate copies and the longer wires of its
+fenced placement. The requirement is 3% static
 drop per rail at 1.25 times the workload power, measured from the block's
 own bumps, which is 2.4% at the workload power because static drop is
 linear in current. The drop in the package and the chip up to the bumps
@@ -630,26 +646,26 @@ comes on top and is the chip level's share.
    :header-rows: 1
 
    * - rail
-     - worst static drop in signoff-7, at 41.1 mW
+     - worst static drop in signoff-10, at 40.9 mW
      - mean drop
      - worst point (um)
      - at 1.25 times, scaled
      - limit at 1.25 times
    * - VDD
-     - 1.45% (10.1 mV)
-     - 0.47% (3.3 mV)
-     - (190.0, 112.1)
-     - 1.81%
+     - 1.59% (11.1 mV)
+     - 0.48% (3.3 mV)
+     - (57.1, 119.1)
+     - 1.98%
      - 3%
    * - VSS
-     - 0.82% (5.8 mV)
+     - 1.03% (7.2 mV)
      - 0.27% (1.9 mV)
-     - (147.6, 124.7)
-     - 1.03%
+     - (147.9, 122.0)
+     - 1.29%
      - 3%
 
 The sign-off IR run fed each rail over its 78 M9 pin shapes with ideal
-supplies. The 1.25 times column is the signoff-7 drop scaled, not a
+supplies. The 1.25 times column is the signoff-10 drop scaled, not a
 separate run, because static drop is linear in current (``pimc_ir.txt``).
 Clock gating stops the lanes, scalar unit, basis generator, BIST and macro
 clocks when they are idle, and each scalar register and lane gain word
@@ -724,7 +740,11 @@ to reject a doctored copy of its input (``make handoff-bad``,
   SS against the routed block*). A model with one output's
   clock-to-output arcs made 10 ps fast is among the rejected inputs. On
   signoff-6's layout every port of all five models lies within 1.8 ps of
-  the block (at most 1.8 ps optimistic and 1.3 ps pessimistic)
+  the block (at most 1.8 ps optimistic and 1.3 ps pessimistic), and on
+  signoff-10's within 1.5 ps (at most 1.5 ps optimistic and 1.4 ps
+  pessimistic). On signoff-9's layout, before the input port buffers of
+  the ECO stage, the SS ``func`` model was 6.2 ps optimistic on the hold
+  constraint of ``ul_in_tvalid``, and the check failed it
 - the end report of every model session, which must show no negative
   slack
 - the netlist against the one that was proved equal to the RTL, and the
@@ -904,10 +924,14 @@ Estimates and open items
   written from the router's own extraction, which carries 11% more
   capacitance than sign-off's. Their SS report read +34.6 ps on that
   end, and the whole 8.4 ps came from the parasitics (*Model end report
-  against sign-off on release 1.1*). On release 1.2's layout (signoff-7)
+  against sign-off on release 1.1*). On release 1.2's first layout (signoff-7)
   ``make model-gap`` takes the SS ``func`` report's worst end
   (``u_basis.part_zw_lo[26]``) from +45.36 ps to sign-off's +45.40 ps, and
-  the router's extraction would have given +37.50 ps on the same end. Those models were also up to 2.3 ps
+  the router's extraction would have given +37.50 ps on the same end. On
+  signoff-10's layout it takes the worst end
+  (``u_engine.u_scalar.u_recip.y2_low_h[20]``) from +35.10 ps to
+  sign-off's +35.12 ps, where the router's extraction would have given
+  +25.52 ps (*Hand-off timing models against sign-off, the gap*). Those models were also up to 2.3 ps
   late on the earliest clock-to-output (``ring_out`` at SS), so they were
   optimistic for hold at the chip level, and the chip level must take
   the models written from sign-off's extraction. Ends that start or end
@@ -916,7 +940,10 @@ Estimates and open items
 - Capture mode is not constrained and no scan pattern set exists
   (section Modes and scan).
 - Sign-off's DRC checks a sample of the die's 10 um windows. Signoff-6
-  checked 60 of the 300 windows of release 1.1's die.
+  checked 60 of the 300 windows of release 1.1's die, and signoff-10 60
+  of release 1.2's, with no judged marker; two further draws (seeds 2 and 3) on signoff-10's
+  layout found none either, in 141 distinct windows over the three draws
+  (``runs/signoff.rst``, section DRC with further draws).
 
 Known limits
 ------------

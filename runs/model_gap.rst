@@ -293,3 +293,20 @@ signoff-7's sign-off output:
 The models of release 1.2 read sign-off's extraction, so the parasitics
 step changes nothing, and the end report lies 0.04 ps from sign-off. The
 router's extraction would again have made the model 7.9 ps pessimistic.
+
+``make model-gap`` on signoff-10's layout and hand-off views, against
+signoff-10's sign-off output (7 minutes):
+
+::
+
+    model gap on u_engine.u_scalar.u_recip.y2_low_h[20]$_SDFF_PP0_/D, ps
+    step                  slack  change   arrival    crpr  uncert   setup
+    model                +35.10            1328.9    38.5    33.0    22.8
+    parasitics           +35.10   +0.00    1328.9    38.5    33.0    22.8
+    timer                +35.12   +0.02    1338.2    41.8    33.0    22.8
+    model_router_rc      +25.52   -9.58    1341.0    38.5    33.0    22.8   (against model)
+    CHECK model_gap: PASS the steps take model +35.1 ps to timer +35.1 ps, sign-off reports +35.1 ps
+
+On the seven-row layout the model session's worst SS ``func`` end is the
+same as sign-off's, and the report lies 0.02 ps from it. The router's
+extraction would have made it 9.6 ps pessimistic.

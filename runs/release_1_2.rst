@@ -225,6 +225,11 @@ database, the seven-row grid's, and change only the ECO stage.
      - hold padded to 6 ps in place of 3 ps
      - +35.1 ps, +4.3 ps
      - 50.0 ps, none over
+   * - eco-9
+     - a buffer beside the pin of each data input whose farthest load lies
+       over 20 um away
+     - +35.1 ps, +4.3 ps
+     - 49.9 ps in the stage's own timing
 
 In eco-5 the root buffer of the tree behind the clock select (an OA222x2
 that picks the scan or the core clock) was split, and the copy placed
@@ -258,16 +263,36 @@ further.
 On eco-8's layout sign-off's DRC (its default windows) finds no marker of
 V7.M7.EN.1.
 
-Signoff-7 against release 1.1
------------------------------
+Eco-8's layout was the first whole run of the seven-row grid (signoff-9,
+run record *Whole sign-off of the routed block*). Its SS ``func`` timing
+model failed the model check on one port: the hold constraint of
+``ul_in_tvalid`` read 230.7 ps where the routed block needs 236.9 ps, 6.2
+ps optimistic against the check's 6 ps. Placement's repair had put that
+port's only buffer 67 um from its pin, so the port carried 10.4 fF of
+wire and the model's harness drove it with a 137 ps edge, where the
+model's table bends. The clock tree stage keeps every port buffer by
+dont_touch, so no later repair moved it. Eco-9 puts a buffer beside the
+pin of each data input whose farthest load lies over 20 um away
+(``ul_in_tvalid``, ``scan_en`` and ``scan_in[6]``), held by dont_touch
+with the old one. The port then takes a 32 ps edge, and the model is
+within 1.5 ps of the block at every input. Slack, hold cells and clock
+slew stay as in eco-8.
 
-Signoff-7 (``make signoff`` from an empty build in a clean clone of
-48c558a) rebuilt the layout of eco-4 bit for bit (the same final DEF) and
+Release 1.2 against release 1.1
+-------------------------------
+
+Signoff-10 (``make signoff`` from an empty build in a clean clone of
+658509e) rebuilt the layout of eco-9 bit for bit (the same final DEF) and
 is the deciding run of release 1.2 (run record *Whole sign-off of the
-routed block*). Cells, area and power by part come from
-``scripts/part_count.py`` on each release's routed netlist with a power
-table of ``flow/placed_power.tcl`` from its own sign-off workload activity
-(standard cells at TT, without the memories' fixed figures). Skew and hold
+routed block*). Signoff-7, on 48c558a, rebuilt eco-4 and was the deciding
+run of the first layout, which failed DRC on the grid. Cells, area and
+power by part come from ``scripts/part_count.py`` on each release's
+routed netlist. Its power table for signoff-6 and signoff-7 came from
+``flow/placed_power.tcl`` with each run's sign-off workload activity, and
+for signoff-10 from sign-off's own table of instance power, which adds up
+to the reported total to the microwatt (standard cells at TT, without the
+memories' fixed figures); on signoff-9's layout the two tables differ by
+0.04 mW in all. Skew and hold
 cells by end come from ``scripts/clock_paths.tcl`` on each final database
 with its SPEF, and half perimeters from ``make net-lengths`` on each final
 DEF. Release 1.1's rewritten cells are a row of their own, so its lanes'
@@ -275,81 +300,106 @@ and scalar unit's rows understate them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - figure
      - release 1.1 (signoff-6)
-     - release 1.2 (signoff-7)
+     - release 1.2, first layout (signoff-7)
+     - release 1.2 (signoff-10)
    * - routed cells / cell area
      - 90,866 / 14,120 um2
      - 89,160 / 14,072 um2
+     - 89,132 / 14,061 um2
    * - lanes, cells / mW
      - 32,760 / 14.49
      - 35,327 / 15.62
+     - 35,327 / 15.48
    * - scalar unit, cells / mW
      - 29,316 / 6.17
      - 31,875 / 6.58
+     - 31,875 / 6.50
    * - regressor, cells / mW
      - 3,516 / 1.04
      - 3,722 / 1.06
+     - 3,722 / 1.04
    * - rewritten by repair, cells / mW
      - 8,205 / 1.21
+     - 0
      - 0
    * - repair buffers, cells / mW
      - 1,670 / 0.51
      - 2,552 / 0.67
+     - 2,549 / 0.66
    * - hold cells / um2
      - 1,830 / 149.2
      - 906 / 71.6
+     - 919 / 74.7
    * - spare cells / um2
      - none
+     - 350 / 33.7
      - 350 / 33.7
    * - clock-tree buffers, cells / mW
      - 1,386 / 5.54
      - 1,485 / 5.99
+     - 1,444 / 5.68
    * - clock gates, cells / mW
      - 85 / 0.05
      - 136 / 0.14
+     - 136 / 0.15
    * - standard cells in all, mW (table above)
      - 31.92
      - 32.74
+     - 32.13 (sign-off's table)
    * - power at the workload, TT (sign-off)
      - 40.2 mW, clock tree 5.4 mW
      - 41.1 mW, clock tree 5.9 mW
+     - 40.9 mW, clock tree 5.8 mW
    * - utilisation (bar 62%)
      - 61.7%
      - 61.5% (61.4% without spares)
+     - 61.5% (61.37% without spares)
    * - SLVT share
      - 6.0%
      - 11.2%
+     - 13.7%
    * - half perimeter, all / gather / broadcast (final DEF)
      - 494,335 / 2,478 / 2,988 um
      - 564,967 / 9,143 / 3,054 um
+     - 564,684 / 9,139 / 3,032 um
    * - routed wire (router)
      - 568,206 um
      - 641,954 um
+     - 642,916 um
    * - static drop VDD / VSS
      - 1.31% / 0.72%
      - 1.45% / 0.82%
+     - 1.59% / 1.03%
    * - setup ``func`` SS / TT / FF
      - +43.0 / +212.3 / +279.1 ps
      - +45.4 / +214.4 / +279.0 ps
+     - +35.1 / +208.6 / +276.4 ps
    * - setup ``shift`` SS
      - +5,196.2 ps
      - +5,175.3 ps
+     - +5,173.5 ps
    * - hold SS / TT / FF, both modes
      - +20.3 / +12.9 / +4.0 ps
      - +17.2 / +8.7 / +2.3 ps
+     - +14.0 / +10.8 / +4.3 ps
    * - clock-pin slew at SS, worst (project check)
      - 53.9 ps
      - 56.1 ps
+     - 49.9 ps
    * - restore skew at FF, scalar unit, max / mean / min
      - +20.9 / +7.7 / -0.9 ps
      - +12.8 / -8.7 / -26.3 ps
+     - +8.9 / -7.1 / -27.0 ps
    * - restore skew at FF, regressor, max / mean / min
      - +8.6 / +2.1 / -0.6 ps
      - +6.8 / -3.5 / -39.0 ps
+     - +5.6 / -4.0 / -38.1 ps
    * - mutants, all / control
+     - 25 of 30 / 19 of 20
      - 25 of 30 / 19 of 20
      - 25 of 30 / 19 of 20
 
@@ -360,66 +410,81 @@ Hold cells by the place where they end (``scripts/clock_paths.tcl``):
 
    * - end
      - release 1.1
+     - release 1.2, first layout
      - release 1.2
      - aim
    * - scalar registers and copies, data (restore and checkpoint)
      - 478
      - 97
+     - 117
      - 19 with the regressor
    * - regressor window and copy, data
      - 11
      - 60
+     - 98
      - see above
    * - scalar registers and copies, scan
      - 40
      - 176
+     - 153
      -
    * - regressor window and copy, scan
      - 4
      - 40
+     - 59
      -
    * - memory inputs
      - 870
      - 30
+     - 17
      - at most 775
    * - ring crossing
      - 116
      - 117
+     - 111
      -
    * - all others
      - 311
      - 386
+     - 364
      -
    * - in all
      - 1,830
      - 906
+     - 919
      - about 1,280
 
 (Release 1.1's 775 memory-input cells of its own record counted only the
 lane wrappers; this script counts the alignment lines too.)
 
 The hold aims at the memory inputs and in all are met, and setup at SS
-keeps +45.4 ps against an aim of +25 ps. Hold at FF is +2.3 ps, positive
-but under release 1.1's, and the memory inputs hold by at least +6.9 ps
-against their 18 ps, so +16.9 ps against the specification's 8 ps. The aim
-of 19 hold cells on the restore and checkpoint paths is missed with 157.
-On the fenced placement a register group's flops spread over its part of
-the box, so the copies' subtrees and the registers' own reach different
-leaves, and the skew now spreads both ways (+12.8 to -26.3 ps in the
-scalar unit). The scan links between groups take 216 cells for the same
-reason. Reordering the chains within each group is the next step, and
-was not tried.
+keeps +35.1 ps against an aim of +25 ps. Hold at FF is +4.3 ps, and the
+memory inputs hold by at least +11.3 ps against their 18 ps
+(``scripts/clock_paths.tcl`` on the router's SPEF), so +21.3 ps against
+the specification's 8 ps. The aim of 19 hold cells on the restore and
+checkpoint paths is missed with 215 (157 in the first layout). On the
+fenced placement a register group's flops spread over its part of the
+box, so the copies' subtrees and the registers' own reach different
+leaves, and the skew spreads both ways (+8.9 to -27.0 ps in the scalar
+unit, +5.6 to -38.1 ps in the regressor). The scan links between groups
+take 212 cells for the same reason. Reordering the chains and the leaves
+by register group is the next step, and was not tried. The seven-row
+layout's tree and routing differ from the first layout's from the grid
+on, which moved 58 more hold cells onto these paths and 13 off the memory
+inputs.
 
-Power rose by 0.8 mW in the standard cells: 0.5 mW in the clock tree and
-gate copies, 0.2 mW in repair buffers on the longer wires, and the rest in
-the units, while the hold cells gave 0.3 mW back.
+Power fell by 0.14 mW against the first layout, most of it in the clock tree (5.94 to 5.83 mW in sign-off's
+figure), which has 41 fewer buffers after the mended ECO passes. Against
+release 1.1 the block draws 0.7 mW more in sign-off's figure (40.93
+against 40.2 mW). By the table, the clock tree, the gate copies and the
+repair buffers take 0.39 mW more (6.49 against 6.10 mW), and the lanes,
+the scalar unit and the regressor 0.11 mW more once release 1.1's
+rewritten cells are counted with them (23.02 against 22.91 mW); the two
+columns' power tables come from different scripts, as said above. Static drop rose with the seven-row V7 arrays,
+from 1.45% to 1.59% on VDD and from 0.82% to 1.03% on VSS, within 2.4%.
 
 Not run or left open:
 
-- The release run on signoff-7's layout, for lack of time.
-- The grid fix for the two DRC markers (seven V7 rows) is not in the
-  release, because the only layout built with it stopped in the ECO stage
-  (signoff-8).
-- The equivalence checker gives no answer on the routed netlist with gate
-  copies.
-- The unit picture draws the spare cells with the block's top level.
+- The restore-path aim above.
+- The unit picture of release 1.1 draws no spare cells, since it had none;
+  release 1.2's draws them in a colour of their own.

@@ -46,3 +46,11 @@ eco-3,0e12984 (flow 68cac91 draft),regressor channels in 45 um parts; sign-off s
 eco-4,0e12984 (flow 68cac91),ECO mends clock slew in timed passes; sign-off slack and electrical pass; clock slew 56.1 ps,45.4,0,2.3,0,0,26449,89168,release_1_2.rst
 signoff-7,0e12984 (flow 48c558a),make signoff from an empty build in a clean clone; whole sign-off FAIL on two grid DRC markers (listed since) with mutants open; own equiv no answer,45.4,0,2.3,0,2,26449,89160,signoff.rst
 signoff-8,0e12984 (flow 96d4ae3),make signoff with seven V7 rows; stopped in the ECO stage's clock-slew pass; grid change taken back,,,,,,26449,,signoff.rst
+mut13,0e12984 (flow 2ddf8dc),signoff --only mutants again; the same six survivors under the proofs' CPU limits (20 s and 26 s),,,,,,,,signoff.rst
+eco-5,0e12984 (flow 96d4ae3 grid),ECO from signoff-8's routed database; each net once a pass; sign-off slack passes; project clock slew 128.1 ps at the clock select's tree,35.1,0,2.2,0,0,26449,,release_1_2.rst
+eco-6,0e12984 (flow 96d4ae3 grid),no split ahead of a gate or the clock select; 80.4 ps in the stage's own timing; not signed off,,,,,,26449,,release_1_2.rst
+eco-7,0e12984 (flow 96d4ae3 grid),such buffers split beside themselves; six passes; sign-off slack passes; clock slew 50.0 ps,35.1,0,0.9,0,0,26449,,release_1_2.rst
+eco-8,0e12984 (flow ac29a0f),hold padded to 6 ps; sign-off slack passes; DRC default windows clean; routed netlist proved,35.1,0,4.3,0,0,26449,89129,release_1_2.rst
+signoff-9,0e12984 (flow f16dd5a),make signoff from an empty build in a clean clone; SIGNOFF OPEN on mutants; SS func model 6.2 ps optimistic at ul_in_tvalid and the netlist check against the wrong file failed,35.1,0,4.3,0,0,26449,89129,signoff.rst
+eco-9,0e12984 (flow 46d3137),buffers beside the pins of ul_in_tvalid scan_en and scan_in[6]; sign-off slack passes; model check passes,35.1,0,4.3,0,0,26449,89132,release_1_2.rst
+signoff-10,0e12984 (flow 658509e),make signoff from an empty build in a clean clone; SIGNOFF OPEN on mutants alone; every project and hand-off check passes; DRC seeds 2 and 3 clean,35.1,0,4.3,0,0,26449,89132,signoff.rst
