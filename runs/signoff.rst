@@ -1,19 +1,142 @@
 Whole sign-off of the routed block
 ==================================
 
-The deciding run of release 1.2 is signoff-7: ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of commit 48c558a with an empty
+The deciding run of release 1.2 is signoff-10: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 658509e with an empty
 build folder (RTL frozen at 0e12984, ``LANES`` = 3). It built the layout
 from synthesis through the ECO stage to GDS, ran ``signoff run
 signoff/pimc.toml`` with ``-j 4``, the project's own checks and the
-hand-off views with their checks, and took 96 minutes, with other runs on
-the machine. The verdict is ``SIGNOFF FAIL``: 27 checks pass, the mutant
-check fails on its pending row, and DRC failed on two markers that were not
-listed when the run started. ``runs/signoff_excerpt.txt`` holds the
-printed lines.
+hand-off views with their checks, and took 79 minutes. Its final DEF
+is that of run eco-9. The verdict is ``SIGNOFF OPEN``: 28 checks pass,
+the mutant check fails on its pending row, and lock, frozen, antenna,
+levels and record were not applicable (lock because the clone had no
+locked files beside it). Every project and hand-off check passes.
+``runs/signoff.csv`` holds its 18 figures and ``runs/signoff_excerpt.txt``
+the printed lines.
+
+Results of signoff-10
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, ``func`` SS / TT / FF
+     - +35.1 / +208.6 / +276.4 ps
+   * - setup, ``shift`` SS
+     - +5,173.5 ps
+   * - hold, both modes, SS / TT / FF
+     - +14.0 / +10.8 / +4.3 ps
+   * - power at the workload, TT
+     - 40.93 mW, clock tree 5.83 mW, memories 9.94 mW
+   * - static drop VDD / VSS
+     - 1.59% (11.1 mV) / 1.03% (7.2 mV)
+   * - placed cells, utilisation
+     - 89,132, 61.5%
+   * - routed wire
+     - 642,916 um, 1,022,088 vias, no router violation
+   * - DRC
+     - no judged marker in 60 of 300 windows, 37,348 markers in 16 rules that stock blocks break too
+   * - coverage
+     - 99.7% of lines, 98.4% of branches
+   * - mutants
+     - 25 of 30 over all modules, 19 of 20 in control logic
+   * - planted faults
+     - 13 of 13
+
+The layout differs from signoff-9's only by the three input port buffers
+of run eco-9 and the wires they moved. Its slack is within 1.3 ps of
+signoff-9's at every corner (setup at TT, on an input path from
+``dl0_tvalid``, moved most) and its power within 0.01 mW. The default DRC
+draw takes the same 60 windows as signoff-9's, one of
+which, (38.5, 130.6) to (46.4, 139.1) um (``scripts/drc_windows.py``),
+holds both places where signoff-7 found the V7.M7.EN.1 markers, (39.89,
+139.04) and (45.26, 139.04) um; nothing is judged there now. The worst
+setup end is the reciprocal's ``t1_g[1]`` to ``y2_low_h[20]``, and the
+worst hold end a regressor word into lane 2's ``b2_re[0]`` at FF.
+
+The project's own checks of the same ``make signoff`` all pass: the
+equivalence of the routed netlist to the RTL (51 gate copies matched to
+their originals, then proved), the four-state reset check (136 clock gates
+open in reset), scan shift through 8 chains of 15,358 flops, utilisation
+61.5% (61.37% without spares), SLVT 13.7%, size 89,132, clock-tree slew
+49.9 ps at SS, and the spares through every stage. So do the hand-off
+checks: the abstract, all five timing models (within 1.5 ps of the block
+at every port), the model sessions, the netlist against the proved one
+and the SPEF against it, the IR report (1.98% and 1.29% at 1.25 times the
+power) and the BIST result.
+
+Signoff-9 (not the deciding run)
+--------------------------------
+
+Signoff-9 was ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit f16dd5a with an empty build folder, the first whole run of the
+seven-row grid, 83 minutes. Its final DEF is that of run eco-8, bit for
+bit. Sign-off ended ``SIGNOFF OPEN``: 28 checks passed and the mutant
+check failed on its pending row. Two hand-off checks failed, so it was not
+taken as the deciding run:
+
+- The SS ``func`` timing model was 6.2 ps optimistic on the hold
+  constraint of ``ul_in_tvalid`` (230.7 against the block's 236.9 ps,
+  bound 6 ps). Placement's repair had put the port's only buffer 67 um
+  from its pin (run eco-9 in ``runs/release_1_2.rst``).
+- The netlist check compared the hand-off netlist with the proof's input,
+  in which the gate copies already stood as buffers (102 statements
+  differ). It now compares with the netlist before that step.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, ``func`` SS / TT / FF
+     - +35.1 / +209.9 / +276.2 ps
+   * - setup, ``shift`` SS
+     - +5,173.6 ps
+   * - hold, both modes, SS / TT / FF
+     - +14.0 / +10.8 / +4.3 ps
+   * - power at the workload, TT
+     - 40.93 mW, clock tree 5.83 mW, memories 9.94 mW
+   * - static drop VDD / VSS
+     - 1.59% (11.1 mV) / 1.03% (7.2 mV)
+   * - placed cells, utilisation
+     - 89,129, 61.5%
+   * - routed wire
+     - 642,916 um, 1,022,061 vias, no router violation
+   * - DRC
+     - no judged marker in 60 of 300 windows, 37,339 markers in 16 rules that stock blocks break too
+   * - coverage
+     - 99.7% of lines, 98.4% of branches
+   * - mutants
+     - 25 of 30 over all modules, 19 of 20 in control logic
+   * - planted faults
+     - 13 of 13
+
+One of the 60 windows, (38.5, 130.6) to (46.4, 139.1) um
+(``scripts/drc_windows.py``), holds both places where signoff-7 found the
+V7.M7.EN.1 markers, (39.89, 139.04) and (45.26, 139.04) um, and finds
+nothing there now. The worst setup end is the reciprocal's ``t1_g[1]`` to
+``y2_low_h[20]``, and the worst hold end a regressor word into lane 2's
+``b2_re[0]`` at FF.
+
+The project's own checks of the same ``make signoff`` passed: the
+equivalence of the routed netlist to the RTL (51 gate copies matched to
+their originals, then proved), the four-state reset check (136 clock gates
+open in reset), scan shift through 8 chains of 15,358 flops, utilisation
+61.5% (61.37% without spares), SLVT 13.7%, size 89,129, clock-tree slew
+50.0 ps at SS and the spares through every stage. Of the hand-off checks
+all but the two above passed.
 
 Results of signoff-7
 --------------------
+
+Signoff-7 was the first deciding run of release 1.2: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 48c558a with an empty
+build folder, 96 minutes. It ended ``SIGNOFF FAIL``: 27 checks passed, the
+mutant check failed on its pending row, and DRC failed on two markers that
+were not listed when the run started.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +194,52 @@ markers. The new grid changed the routing enough that the ECO stage's
 clock-slew pass, on its second round, split a root buffer whose net it had
 just buffered and stopped (``invalid command name "NULL"`` in
 ``flow/eco.tcl``). No whole run was left in the session, so the grid
-change was taken back (5dfaf17) and the release stays on signoff-7's
-layout. The release run was not run on that layout either.
+change was taken back (5dfaf17) and the release stayed on signoff-7's
+layout for that session. The grid change came back in d1c0708 with the
+ECO stage mended (runs eco-5 to eco-8 in ``runs/release_1_2.rst``), and
+signoff-9 is built with both.
 
 DRC with further draws
 ----------------------
+
+Signoff-10's layout
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drc check ran twice more on signoff-10's layout, each with its
+own output folder and seed (``--only drc --seed 2`` and ``--seed 3``,
+``-j 4``, about 10 minutes each). Each draw checked 60 of the die's 300
+windows; ``scripts/drc_windows.py`` on the three folders lists the
+windows' boxes and counts 141 distinct windows, 6 of them along the top of
+the core where the north strap ends lie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - judged markers
+     - windows at the top of the core (um)
+     - markers in rules that stock blocks break too
+   * - signoff-10 (default seed)
+     - none
+     - x 38.5 to 46.4
+     - 37,348 in 16 rules
+   * - seed 2
+     - none
+     - x 18.5 to 36.6, 107.1 to 111.5, 158.6 to 168.3, 166.4 to 183.6
+     - 33,329 in 17 rules
+   * - seed 3
+     - none
+     - x 93.5 to 99.9, 158.6 to 168.3
+     - 35,344 in 16 rules
+
+The windows at the top of the core hold the places of signoff-7's
+V7.M7.EN.1 markers at x = 23.76, 29.14, 39.89, 45.26, 93.65 and 163.54 um
+(y = 139.04 um), so the seven-row grid is checked where the eight-row one
+failed, and no rule is judged in any drawn window. The boxes are those of
+the clipped shapes, so they are good to about 0.5 um.
+
+Signoff-7's layout
+~~~~~~~~~~~~~~~~~~
 
 Sign-off's drc check ran twice more on signoff-7's layout, each with its
 own output folder and seed (``--only drc --seed 2`` and ``--seed 3``).
@@ -405,6 +569,30 @@ Open
 
 Release run
 -----------
+
+Release 1.2
+~~~~~~~~~~~
+
+``signoff run signoff/pimc.toml --release -D flow=... -D backend=...`` ran
+from the main checkout at commit 4c2c410 on the layout of signoff-10, with
+its own output folder and ``-j 4``, in 69 minutes, beside the two DRC
+draws and CI for part of the time. The inputs of the build at 4c2c410
+equal those of 658509e. It ended
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3055 s
+   PASS  gatesim      24 of 24 items passed, 3325 s
+   FAIL  mutants      1 of 2 items passed, 3694 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 209 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+
+The release bars allow no open item, so the mutant bar, open in the
+whole run, fails here; every other check passes, lock and record among
+them, and the figures equal signoff-10's.
 
 Release 1.1
 ~~~~~~~~~~~
