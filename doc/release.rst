@@ -4,16 +4,22 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit whose message begins "Release 1.2". Its layout
-is that of signoff-7, built from 48c558a, and later commits change only
-documents, records, the pending rows and one usage comment.
+Release 1.2 is the last commit whose message begins "Release 1.2". Its
+layout is that of signoff-10, built from 658509e, and later commits change
+only documents, records and pictures. An earlier commit with that message
+(3e89e18) recorded signoff-7's layout, which failed DRC on the grid; it
+stays buildable from its commit, and is superseded by this one.
 
 Release 1.2 lays out the RTL of release 1.1 again. Ports, register map,
 programming, update budget (110 cycles), uplink latency (3 cycles), the
-rescue behaviour, the outline, pin positions and order, the bump map, the
-grid's straps and the M7 reservation are those of release 1.1. It is **not
-signed off**. The whole sign-off run signoff-7 ended ``SIGNOFF FAIL``, with 27 checks passed, DRC failed on two V7 enclosure markers of the grid (listed since) and the mutant check open on its pending row.
-The release run (``signoff run --release``) was not run on this layout for lack of time. ``bash .ci/run`` passed in a fresh clone with an empty ``HOME`` on 9ce0d59.
+rescue behaviour, the outline, pin positions and order, the bump map and
+the M7 reservation are those of release 1.1; the grid keeps its straps and
+puts at most seven rows of V7 cuts into each M7 and M8 crossing. It is
+**not signed off**, for the mutant bar alone. The whole sign-off run
+signoff-10 ended ``SIGNOFF OPEN``: 28 checks passed and the mutant check
+failed on its pending row, and every project and hand-off check passed.
+The release run on the same layout ended ``SIGNOFF FAIL`` with 30 checks passed and the mutant check failed alone (release runs allow nothing open; lock passes there). ``bash .ci/run``
+passed in a fresh clone with an empty ``HOME`` on 4c2c410 (17 minutes); later commits change only documents and records.
 
 What changed in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -23,11 +29,14 @@ What changed in the layout
 - The scalar and checkpoint gates are copied for each checkpointed
   register group and each part of the regressor's window, and the memory
   gates hang higher up the tree within their setup slack. Hold cells fell
-  from 1,830 to 906.
+  from 1,830 to 919.
 - Setup repair no longer rewrites logic (8,205 rewritten cells in release
   1.1, none now).
 - The ECO stage mends clock-pin slew and the last hold misses on the
-  routed wires.
+  routed wires, and buffers each data input beside its pin where its first
+  cell stood far away (``ul_in_tvalid``, ``scan_en``, ``scan_in[6]``).
+- Seven rows of V7 cuts in each M7 and M8 crossing, which clear the V7
+  enclosure at the north strap ends.
 - 350 spare cells in 35 groups, listed in ``pimc_spares.csv``.
 - The timing models and ``pimc.spef`` are written from sign-off's
   extraction.
@@ -46,13 +55,16 @@ What the chip level sees
      - unchanged
    * - power at the peak workload, TT (memories at their fixed 8.8 mW)
      - 40.2 mW
-     - 41.1 mW, of which clock tree 5.9 mW
+     - 40.9 mW, of which clock tree 5.8 mW
    * - static drop VDD / VSS at that power
      - 1.31% / 0.72%
-     - 1.45% / 0.82%
+     - 1.59% / 1.03%
    * - timing models
      - from the router's extraction, up to 8.4 ps pessimistic in setup and 2.3 ps optimistic in hold
      - from sign-off's extraction, each port within the model check's bounds
+   * - input ports
+     - ``ul_in_tvalid`` took 10.4 fF of wire up to its first buffer (signoff-9; the same structure in 1.1)
+     - every data input drives a buffer beside its pin
    * - spare cells
      - none
      - 350, kinds, names and places in ``pimc_spares.csv`` (*Integration notes*, section Spare cells)
@@ -62,7 +74,7 @@ The chip level must take the new timing models and SPEF.
 Figures
 ~~~~~~~
 
-All from signoff-7 (``runs/signoff.rst``).
+All from signoff-10 (``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -70,15 +82,15 @@ All from signoff-7 (``runs/signoff.rst``).
    * - figure
      - value
    * - setup at SS, ``func`` and ``shift``
-     - +45.4 ps, +5,175.3 ps
+     - +35.1 ps, +5,173.5 ps
    * - hold at SS, TT and FF
-     - +17.2, +8.7, +2.3 ps (memory inputs against 18 ps)
+     - +14.0, +10.8, +4.3 ps (memory inputs against 18 ps)
    * - power at the workload, TT
-     - 41.1 mW, of which clock tree 5.9 and memories 9.9 (estimate)
+     - 40.9 mW, of which clock tree 5.8 and memories 9.9 (estimate)
    * - static drop VDD and VSS
-     - 1.45% and 0.82% (1.81% and 1.03% at 1.25 times the power, limit 3%)
+     - 1.59% and 1.03% (1.98% and 1.29% at 1.25 times the power, limit 3%)
    * - cells, of them hold cells and spares
-     - 89,160, of them 906 hold cells and 350 spares, at 61.5% utilisation and 11.2% SLVT
+     - 89,132, of them 919 hold cells and 350 spares, at 61.5% utilisation and 13.7% SLVT
    * - coverage
      - 99.7% of lines, 98.4% of branches
    * - mutants
@@ -91,14 +103,10 @@ Open
 
 - The mutant bar over all modules, missed by one mutant as in releases 1.0
   and 1.1, on its ``tool:`` row.
-- The equivalence checker gives no answer on the routed netlist with the
-  gate copies (pending row ``equiv-routed``), and the hand-off check of the
-  netlist and SPEF fails with it. Sign-off's equiv and rtl checks pass.
 - The equivalence of release 1.1's changes against their predecessors is
   not proved.
-- DRC: two V7.M7.EN.1 markers at the north ends of two M7 straps, in the
-  grid of release 1.1. The fix (seven V7 rows) waits for a layout that
-  closes with it (pending row ``pimc:drc:rule/V7.M7.EN.1``).
+- The aim of 19 hold cells on the restore and checkpoint paths is missed
+  (215 hold cells, limited by the spread of each register group over its fence).
 
 Release 1.1
 -----------
