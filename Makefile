@@ -159,6 +159,7 @@ ci: ci-bench ci-flow ci-checks
 
 # CLOCK TREES TO GDS
 include flow/backend.mk
+include eco/irq_mask.mk
 include tests/mutant_proofs.mk
 include tests/equiv/equiv.mk
 
