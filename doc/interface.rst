@@ -172,7 +172,7 @@ Ports
      - 1
      - ``clk_ring``
      - south
-     - sticky divergence interrupt, synchronised to ``clk_ring``
+     - divergence interrupt, a level synchronised to ``clk_ring`` (see Divergence interrupt)
 
 Downlink streams
 ----------------
@@ -387,13 +387,13 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x0001
-     -
+     - 0x0002
+     - 0x0002 in release 1.3, 0x0001 in release 1.2
    * - 0x02
      - ``CTRL``
      - RW
      - 0x0000
-     - ``[0]`` enable, ``[1]`` adapt (0 holds the weights), ``[2]`` bist_start (write 1 while enable is 0, reads 0), ``[3]`` restart (write 1 requests a cold restart, reads 0), ``[4]`` inject (write 1 makes the monitor fail the next checked sample, reads 0)
+     - ``[0]`` enable, ``[1]`` adapt (0 holds the weights), ``[2]`` bist_start (write 1 while enable is 0, reads 0), ``[3]`` restart (write 1 requests a cold restart, reads 0), ``[4]`` inject (write 1 makes the monitor fail the next checked sample, reads 0), and in release 1.3 ``[5]`` mask set (write 1 sets ``irq_mask``, reads ``irq_mask``), ``[6]`` mask clear (write 1 clears ``irq_mask`` and wins over bit 5, reads 0)
    * - 0x03
      - ``STATUS``
      - RO
@@ -408,7 +408,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``IRQ``
      - RW1C
      - 0x0000
-     - ``[0]`` divergence pending, drives ``irq_divergence``
+     - ``[0]`` divergence pending, drives ``irq_divergence`` (in release 1.3 through the mask and the line register)
    * - 0x06
      - ``DELAY0``
      - RW
@@ -599,6 +599,62 @@ are kept and used. When the power returns, the predictors, gain, energies,
 gamma and the window are re-initialised, and the estimate is zero until the
 window holds TAPS new samples.
 
+Divergence interrupt
+--------------------
+
+``IRQ[0]`` is set by the rollbacks and cold restarts of the section above
+(a restart requested through ``CTRL.restart`` sets nothing) and is cleared
+by writing 1 to bit 0 of ``IRQ``. ``irq_divergence`` is a level in
+``clk_ring`` that follows it. In release 1.2 the pin is ``IRQ[0]`` through a
+two-stage synchroniser.
+
+Release 1.3 adds ``irq_mask``, which holds the pin low and leaves ``IRQ[0]``
+alone. ``IRQ[0]`` is set, read and cleared exactly as in release 1.2 whatever
+the mask. A line register in ``clk_core`` holds ``IRQ[0]`` and not
+``irq_mask``, and ``irq_divergence`` is the line register through the same
+two-stage synchroniser. Clearing the mask while ``IRQ[0]`` is set therefore
+raises the pin, and setting the mask while the pin is high drops it.
+
+The mask is written through bits 5 and 6 of ``CTRL``, a set and clear pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTRL[6]`` written
+     - ``CTRL[5]`` written
+     - ``irq_mask`` after the write
+   * - 0
+     - 0
+     - unchanged
+   * - 0
+     - 1
+     - 1
+   * - 1
+     - 0
+     - 0
+   * - 1
+     - 1
+     - 0 (the clear wins)
+
+- Bits 0 to 4 keep their release 1.2 meaning in every such write, so a write
+  of 0x0023 sets the mask and writes enable and adapt to 1.
+- A read of ``CTRL`` returns ``irq_mask`` in bit 5 and 0 in bit 6.
+- Only these bits and the core reset change the mask. A ring reset, a
+  change of ``CTRL.enable`` and BIST leave it as it is.
+- Software written for release 1.2 writes 0 to bits 5 and 6, so a driver in
+  that style that disables, enables, restarts or starts BIST through
+  ``CTRL`` never undoes the mask.
+- ``VERSION`` reads 0x0002 in release 1.3 and 0x0001 in release 1.2, so that
+  software can tell whether the mask exists before it writes bits 5 and 6. In
+  release 1.2 both bits are ignored and read 0.
+- The reference model does not see the mask, because it models the filter
+  outputs and not the interrupt line.
+
+``irq_divergence`` rises or falls within 1 ``clk_core`` cycle plus 3
+``clk_ring`` cycles of the ``clk_core`` edge at which ``IRQ[0]`` or
+``irq_mask`` changes. In release 1.2 the bound is 3 ``clk_ring`` cycles from
+the change of ``IRQ[0]``. The pin in each reset is given in section Resets.
+
 Requests that meet
 ------------------
 
@@ -646,6 +702,12 @@ Requests that meet
      - ignored
    * - ``CTRL`` write while BIST runs
      - the register takes the value, bist_start, restart and inject are ignored, and an enable is held until BIST ends; the filter then starts cold and pairs at the next uplink transfer
+   * - ``CTRL`` write with bit 5 or 6 while BIST runs (release 1.3)
+     - the mask is set or cleared as in any other write
+   * - Rollback or cold restart while ``irq_mask`` is 1 (release 1.3)
+     - ``IRQ[0]`` is set and the pin stays low; the pin rises when the mask is cleared, unless ``IRQ[0]`` has been cleared first
+   * - Mask write in the cycle in which a rollback or cold restart sets ``IRQ[0]`` (release 1.3)
+     - the line register takes both new values at the next ``clk_core`` edge, so a mask set in that cycle keeps the pin low and a mask cleared in it lets the pin rise
    * - BIST against downlink traffic
      - words accepted and discarded, ``dl0_tready`` and ``dl1_tready`` stay high
    * - BIST against uplink traffic
@@ -702,8 +764,8 @@ derived in the specification (section Resets).
      - frames are forwarded as usual; a request for this node is answered with status 1
      - idle bytes from the second ``clk_ring`` edge after the assertion; frames that arrive during the reset are lost
    * - ``irq_divergence``
-     - falls within 3 ``clk_ring`` cycles, because ``IRQ`` returns to 0
-     - low during the reset, then follows ``IRQ[0]`` again
+     - falls within 1 ``clk_core`` cycle plus 3 ``clk_ring`` cycles of the assertion, because ``IRQ``, ``irq_mask`` and the line register return to 0 (within 3 ``clk_ring`` cycles in release 1.2, where the pin follows ``IRQ`` alone)
+     - low during the reset, then follows the line register again (``IRQ[0]`` in release 1.2), with ``irq_mask`` and ``IRQ`` kept
    * - configuration and filtering
      - registers return to their reset values and the filter is disabled
      - kept; filtering continues

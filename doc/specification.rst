@@ -569,7 +569,7 @@ each through a ``pimc_sync``.
      - ``clk_core``
      - ``clk_ring``
      - 2
-   * - ``IRQ[0]`` to ``irq_divergence``
+   * - interrupt line register (``IRQ[0]`` and not ``irq_mask``) to ``irq_divergence``, in release 1.2 ``IRQ[0]`` itself
      - ``clk_core``
      - ``clk_ring``
      - 2
@@ -653,13 +653,16 @@ Each reset alone
 
 - ``rst_core_n`` clears the datapath, the streams, the status and the
   register file, so the configuration returns to its defaults and the filter
-  is disabled. Samples in the stream registers and the output stage are lost.
+  is disabled. In release 1.3 this includes ``irq_mask`` and the interrupt
+  line register. Samples in the stream registers and the output stage are lost.
   The alignment memory contents stay but the write counts restart at zero.
   The ring node keeps forwarding frames and answers accesses for this node
   with status error until it sees the core out of reset.
 - ``rst_ring_n`` clears only the ring node. The configuration, the filter and
-  the streams go on. A frame passing through the node is lost, and
-  ``irq_divergence`` is low until the synchroniser has passed ``IRQ[0]`` again.
+  the streams go on, and in release 1.3 ``irq_mask`` is kept. A frame passing
+  through the node is lost, and ``irq_divergence`` is low until the
+  synchroniser has passed the interrupt line register again (``IRQ[0]`` in
+  release 1.2).
 - Both together behave as the core reset, and the order of the two releases
   is free.
 
@@ -667,6 +670,57 @@ The outcome of an access in each phase of the handshake is tabled in the
 interface. In every phase an access is performed once or not at all, because
 the core performs it in one cycle on the synchronised request and only a
 request seen high by the core is performed.
+
+Interrupt mask
+--------------
+
+Release 1.3 adds a mask of the divergence interrupt. It is made as a
+metal-only change on release 1.2's routed database with its spare cells.
+Apart from the mask, the delay of its line and ``VERSION`` the block
+behaves as release 1.2. The interface gives the register bits and the pin
+(section Divergence interrupt).
+
+- ``CTRL`` gains a set and clear pair for the new ``irq_mask``. A write with
+  bit 5 at 1 sets the mask, a write with bit 6 at 1 clears it, and a write
+  with both bits at 0 leaves it unchanged. A write with both bits at 1
+  clears it. Bits 0 to 4 keep their release 1.2 meaning in every such write,
+  so a write of 0x23 sets the mask and writes enable and adapt to 1.
+- A read of ``CTRL`` returns the mask in bit 5 and 0 in bit 6. Bits 0 and 1
+  read enable and adapt as before, and the other bits read 0.
+- ``IRQ[0]`` is set, read and cleared exactly as in release 1.2 whatever the
+  mask.
+- A new core register, the line register, holds ``IRQ[0]`` and not
+  ``irq_mask``. ``irq_divergence`` is the line register through the existing
+  two-stage synchroniser in ``clk_ring``. Clearing the mask while ``IRQ[0]``
+  is set raises the line, and setting the mask while the line is high drops
+  it.
+- ``VERSION`` reads 0x0002 (0x0001 in release 1.2), so that software can tell
+  whether the mask exists before it writes bits 5 and 6.
+- The reference model does not see the mask, because it models the filter
+  outputs and not the interrupt line.
+
+The mask is a set and clear pair, not a plain read-write bit, because
+software of release 1.2 writes 0 to bits 5 and 6 and would clear a plain
+bit. With the pair, a driver in that style that disables, enables, restarts
+or starts BIST through ``CTRL`` never undoes the mask (DR-29 of *Design
+review*, section Review of the release 1.3 plan).
+
+The line has a register of its own so that the synchroniser samples a flop
+and never the gate that combines ``IRQ[0]`` with the mask. That register
+costs one ``clk_core`` cycle. A change of ``IRQ[0]`` or ``irq_mask`` at a
+``clk_core`` edge reaches the line register at the next edge. The first
+synchroniser stage may then miss one ``clk_ring`` edge to the phase, and
+the two stages take two more. ``irq_divergence`` therefore rises or falls
+within 1 ``clk_core`` cycle plus 3 ``clk_ring`` cycles of that edge (31.1
+ns), where release 1.2 gave 3 ``clk_ring`` cycles from the change of
+``IRQ[0]``.
+
+Resets. The core reset clears ``irq_mask``, ``IRQ`` and the line register
+at the same edge, so ``irq_divergence`` falls within 1 ``clk_core`` cycle
+plus 3 ``clk_ring`` cycles of the assertion. The ring reset alone does not
+touch the mask. ``irq_divergence`` is low during a ring reset and follows
+the line register again after it. Neither register adds to the minimum reset lengths
+of section Resets.
 
 Modes
 -----
@@ -1093,3 +1147,8 @@ configuration holds the core area to release 1.1's, so a later layout can't
 grow either. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 listed with that reason in the run records.
+
+Release 1.3 leaves the frozen sources as they are. Its one change, the
+interrupt mask (section Interrupt mask), is kept as a patch of the RTL that
+the build applies to a copy of the sources, so that the frozen sources
+still rebuild release 1.2 exactly.
