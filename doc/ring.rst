@@ -159,9 +159,27 @@ normally. After the release of
 ``rst_ring_n`` the node takes a frame whose byte 0 arrives in its first
 cycle out of reset, which is 3 ring edges after the pin rises.
 
-``irq_divergence`` is ``IRQ[0]`` through a two-stage ``pimc_sync`` in the
-node. A core reset clears it within 3 ring cycles, and a ring reset holds it
-low until the synchroniser has passed ``IRQ[0]`` again.
+Interrupt line
+--------------
+
+``irq_divergence`` is the node's ``irq_core`` input through a two-stage
+``pimc_sync``. In release 1.2 that input is ``IRQ[0]`` itself. In release
+1.3 it is the register file's line register, which holds ``IRQ[0]`` and not
+``irq_mask`` and is loaded at every ``clk_core`` edge, so the synchroniser
+samples a flop and never the gate that applies the mask.
+
+.. code-block:: text
+
+   IRQ[0] -----\
+                AND --> line register --> irq_core --> u_irq_sync --> irq_divergence
+   irq_mask --o/         (clk_core)                    (clk_ring, 2 stages)
+
+A change of ``IRQ[0]`` or of the mask reaches the pin within 1 core cycle
+plus 3 ring cycles, against 3 ring cycles from ``IRQ[0]`` in release 1.2. A
+core reset clears ``IRQ[0]``, the mask and the line register at one edge,
+so the pin falls within the same bound of the assertion. A ring reset holds
+the pin low until the synchroniser has passed the line register again, and
+leaves the mask and ``IRQ[0]`` as they are.
 
 Register file
 -------------
@@ -180,6 +198,11 @@ that cycle. The following choices are made here.
 - ``CAUSE`` bits are set by ``cause_set`` and cleared by writing 1. A bit set
   in the cycle of the clear stays set. ``IRQ[0]`` is set by ``ev_rollback``
   or ``ev_restart`` in the same way.
+- In release 1.3 every ``CTRL`` write with ``acc_wdata[6]`` at 1 clears
+  ``irq_mask``, and one with ``acc_wdata[5]`` at 1 and bit 6 at 0 sets it,
+  whatever the enable and ``bist_busy``. The read data of ``CTRL`` carries
+  the mask in bit 5. The line register takes ``IRQ[0]`` and not
+  ``irq_mask`` at every edge, and the core reset clears both.
 - ``SAMPLES`` is 32 bits and saturates. A read of ``SAMPLES_LO`` captures
   the high half, which ``SAMPLES_HI`` then returns. ``ROLLBACKS``,
   ``RESTARTS`` and ``UNDERRUNS`` are 16 bits and saturate.
@@ -261,8 +284,9 @@ Module ports
 
 ``pimc_regfile`` has the ports of the block's internal interfaces
 (``acc_*`` from the crossing, ``cfg_*`` and the three pulses to the datapath,
-status, events and BIST result in, ``irq`` out). The other three modules
-have these ports.
+status, events and BIST result in, and the interrupt out). The interrupt
+port is ``irq``, which is ``IRQ[0]``, in release 1.2 and ``irq_line``, the
+line register, in release 1.3. The other three modules have these ports.
 
 .. list-table::
    :header-rows: 1
@@ -307,12 +331,12 @@ have these ports.
      - in
      - 1
      - ``clk_core``
-     - ``IRQ[0]``
+     - the interrupt line register (``IRQ[0]`` in release 1.2)
    * - ``irq_divergence``
      - out
      - 1
      - ``clk_ring``
-     - ``IRQ[0]`` synchronised
+     - ``irq_core`` synchronised
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +512,10 @@ its RTL, with the assertions left out of the reference.
 
 Not checked here:
 
+- Release 1.3's register file. The benches and module figures above were
+  made before it, and no run of the unit benches on it is recorded. The
+  ring bench connects the register file's ``irq`` port and expects
+  ``VERSION`` 0x0001, so it needs changing before it can check the mask.
 - A synchroniser that resolves more than one edge late is not modelled.
 - The real wrappers are tested with stuck data bits only. The transition
   and address faults are tested against the stand-ins.
