@@ -269,3 +269,74 @@ its structure, equiv, rtl, crossings and lvs checks pass with no
 ``[[allow]]`` entry, and the equiv and rtl checks compare the same
 registers as on release 1.1's layout (run record *Spare cells of release
 1.2*).
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3, the interrupt mask made as a metal-only change on
+release 1.2's routed database (*Specification of the PIM canceller*,
+section Interrupt mask), was reviewed against the requirements and release
+1.2's layout before the change was made. Each row names the runs that
+cover it. None of their results is recorded yet, and each is added with the
+run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-29
+     - With the mask as a plain read-write bit of ``CTRL``, the controller sets it by writing 0x23. A driver of release 1.2 then disables and re-enables the path by writing 0x00 and 0x03, with 0 in bit 5, so the mask is gone and the next cold restart raises the line inside the masked window. A read-modify-write of ``CTRL`` by two owners over the slow ring handshake races in the same way.
+     - serious
+     - Bits 5 and 6 of ``CTRL`` are a set and clear pair. A write with 0 in both leaves the mask unchanged, and a write with 1 in both clears it.
+     - The directed bench run ``+test=irq_mask``, in which writes in the style of release 1.2 while the mask is set keep the line low, with a write that sets both bits. The fault patch ``eco/faults/irq_mask_plain_bit.patch`` puts back the plain bit and must fail that run.
+   * - DR-30
+     - The reset and ``scan_en`` nets nearest the register file are tree trunks that run north on M7. Incremental routing reroutes a tapped net whole, so with M7 closed such a trunk loses its M7 segments, and with M7 open it gains new ones. Either way the frozen M7 and V6 layers fail at sign-off, and the count of rerouted nets outgrows its goal.
+     - serious
+     - The ECO taps only leaf branches whose routed shapes lie on M1 to M6, as read from the start's DEF, and routes only its own nets with M7 closed. After routing it compares M7, M8, M9 and V6 to V8 with the start and stops on any difference. Each tapped net is counted whole.
+     - The ECO script's layer comparison, sign-off's frozen check on the ECO layout, and the ``nets_rerouted`` goal.
+   * - DR-31
+     - The frozen start is the database that make rebuilds, so a rebuild that differs from signoff-10's would be compared with itself.
+     - serious
+     - A fingerprint of signoff-10's base layers is committed (``eco/release_1_2_base.txt``, written by ``scripts/base_fingerprint.py``), and make stops before the ECO when the rebuilt start does not match it.
+     - The fingerprint step in ``make signoff``, which must fail on a doctored database (``make eco-base-bad``).
+   * - DR-32
+     - The used spares keep the ``spare_`` prefix, which release 1.2's stitch record, scan and floorplan checks and spare count skip. The grown chain then reads two flops short or the full-scan check ignores them, the spare count still counts them, and the equivalence run cannot pair the spare-named flops, one of which may store its value inverted, with the RTL's register names.
+     - serious
+     - The ECO script writes a table of the used spares, each with its name, the RTL register or gate it stands for, and its phase. Every check, the spare count, the hand-off list and the equivalence runs read that table.
+     - Scan shift through the grown chain, the scan check on the ECO layout with a listed spare left unstitched as its bad input, and the equivalence of the ECO netlist.
+
+The review left one risk that no row removes. The two new flops put two
+more clock pins on a ``clk_core`` leaf net, which changes that leaf's slew
+and the skew of its other flops, so the ECO reads both again after the
+change.
+
+Open for the next base-layer release
+------------------------------------
+
+These findings need changes to the base layers, so release 1.3 leaves them
+open. Each figure names the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - ID
+     - finding
+     - answer
+   * - R-15
+     - The restore and checkpoint paths take 215 hold cells against the aim of 19. The chains and leaves were not reordered by register group.
+     - Open. 215 hold cells on those paths in signoff-10's layout.
+   * - R-16
+     - Setup at SS fell 10.3 ps from signoff-7 to signoff-10 after the seven-row V7 grid, and the loss was not traced.
+     - Open. +45.4 ps in signoff-7 and +35.1 ps in signoff-10.
+   * - R-17
+     - Hold at FF of +4.3 ps may not cover the 4 to 6 ps that flat chip timing can take from a block's hold.
+     - Open. +4.3 ps at FF in signoff-10.
+   * - R-18
+     - The spare flops are non-scan ``DFFHQNx1`` cells without reset, so each new register costs a scan multiplexer made of spare gates.
+     - Open. 35 spare flops, none with scan or reset (*Integration notes*, section Spare cells). The next base-layer release should carry scan flops among its spares.
