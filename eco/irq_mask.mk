@@ -38,3 +38,70 @@ $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH): $(ECO_STAMPS)/src.$(ECO_SRC_HASH) $(STAMP
 	python3 eco/cell_delta.py $(OUT)/synth/pimc.v $(ECO_OUT)/synth/pimc.v | tee $(ECO_OUT)/synth/cell_delta.txt
 	touch $@
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+
+# LAYOUT ECO
+# The edit runs on release 1.2's final database once its base layers match the fingerprint. The ECO's nets
+# are then routed in rounds: each round routes them in a scratch session, splices them into the edited DEF,
+# compares the frozen layers with the start and checks the routing of the whole layout. A violation beside an
+# ECO wire makes its neighbour's segments longer in the next round; four rounds without a clean check fail.
+export PIMC_ECO_OUT := $(abspath $(ECO_OUT))
+ECO_LEFS := $(LEFS)
+ECO_EDIT_HASH := $(call hash_chain,$(FINAL_HASH),eco/irq_mask.tcl flow/corners.tcl flow/region_cells.tcl)
+ECO_ROUTE_HASH := $(call hash_chain,$(ECO_EDIT_HASH),eco/irq_mask_route.tcl eco/irq_mask_check.tcl eco/splice_def.py \
+    eco/def_patches.py eco/drc_neighbours.py)
+ECO_FINAL_HASH := $(call hash_chain,$(ECO_ROUTE_HASH),eco/irq_mask_final.tcl flow/corners.tcl flow/rc.tcl flow/pimc_func.sdc flow/pimc_shift.sdc)
+ECO_GDS_HASH := $(call hash_chain,$(ECO_FINAL_HASH),flow/gds.py)
+ECO_ROUNDS := 1 2 3 4
+
+.PHONY: eco-edit eco-route eco-final eco-gds eco-start-drc
+
+$(ECO_STAMPS)/edit.$(ECO_EDIT_HASH): $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(ECO_STAMPS)/base.$(ECO_BASE_HASH)
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
+	@rm -f $(ECO_STAMPS)/edit.*
+	$(call pnr,eco/irq_mask.tcl) > $(ECO_LOGS)/edit.log 2>&1 || { tail -20 $(ECO_LOGS)/edit.log; exit 1; }
+	grep '^eco: [0-9]* nets changed' $(ECO_LOGS)/edit.log
+	python3 eco/def_patches.py $(ECO_OUT)/edit.def $(ECO_OUT)/patches.txt
+	touch $@
+eco-edit: $(ECO_STAMPS)/edit.$(ECO_EDIT_HASH)
+
+# The start's own routing check, against which the ECO's is read.
+$(ECO_OUT)/start_drc.rpt: $(BACKEND_STAMPS)/final.$(FINAL_HASH) eco/irq_mask_check.tcl
+	@mkdir -p $(ECO_LOGS)
+	PIMC_ECO_CHECK_DEF=$(abspath $(BACKEND_OUT)/final.def) PIMC_ECO_CHECK_REPORT=$(abspath $@) \
+	    $(call pnr,eco/irq_mask_check.tcl) > $(ECO_LOGS)/start_check.log 2>&1 || { tail -20 $(ECO_LOGS)/start_check.log; exit 1; }
+eco-start-drc: $(ECO_OUT)/start_drc.rpt
+
+$(ECO_STAMPS)/route.$(ECO_ROUTE_HASH): $(ECO_STAMPS)/edit.$(ECO_EDIT_HASH) $(ECO_OUT)/start_drc.rpt
+	@rm -f $(ECO_STAMPS)/route.*
+	: > $(ECO_OUT)/neighbour_nets.txt
+	for round in $(ECO_ROUNDS); do \
+	    $(call pnr,eco/irq_mask_route.tcl) > $(ECO_LOGS)/route_$$round.log 2>&1 || { tail -20 $(ECO_LOGS)/route_$$round.log; exit 1; }; \
+	    grep '^eco_route:' $(ECO_LOGS)/route_$$round.log; \
+	    python3 eco/splice_def.py $(ECO_OUT)/edit.def $(ECO_OUT)/scratch.def $(ECO_OUT)/eco_nets.txt $(BACKEND_OUT)/final.def \
+	        $(ECO_OUT)/final.def $(ECO_LEFS) | tee $(ECO_LOGS)/splice_$$round.log || exit 1; \
+	    PIMC_ECO_CHECK_DEF=$(PIMC_ECO_OUT)/final.def PIMC_ECO_CHECK_REPORT=$(PIMC_ECO_OUT)/final_drc.rpt \
+	        $(call pnr,eco/irq_mask_check.tcl) > $(ECO_LOGS)/check_$$round.log 2>&1 || { tail -20 $(ECO_LOGS)/check_$$round.log; exit 1; }; \
+	    status=0; python3 eco/drc_neighbours.py $(ECO_OUT)/final_drc.rpt $(ECO_OUT)/eco_nets.txt $(ECO_OUT)/start_drc.rpt \
+	        $(ECO_OUT)/neighbour_nets.txt || status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "eco: routed clean in round $$round"; touch $@; exit 0; fi; \
+	    if [ $$status -ne 1 ]; then exit 1; fi; \
+	done; echo "eco: FAIL violations beside the ECO's wires after $(words $(ECO_ROUNDS)) rounds"; exit 1
+eco-route: $(ECO_STAMPS)/route.$(ECO_ROUTE_HASH)
+
+# The layout's database, netlist and parasitics, with timing, the ECO's paths and the two clock leaves, and
+# the same report on the start.
+$(ECO_STAMPS)/final.$(ECO_FINAL_HASH): $(ECO_STAMPS)/route.$(ECO_ROUTE_HASH)
+	@rm -f $(ECO_STAMPS)/final.*
+	PIMC_ECO_PHASE=start $(call pnr,eco/irq_mask_final.tcl) > $(ECO_LOGS)/final_start.log 2>&1 || { tail -20 $(ECO_LOGS)/final_start.log; exit 1; }
+	PIMC_ECO_PHASE=eco $(call pnr,eco/irq_mask_final.tcl) > $(ECO_LOGS)/final.log 2>&1 || { tail -20 $(ECO_LOGS)/final.log; exit 1; }
+	$(call check_log,$(ECO_LOGS)/final.log)
+	grep -q 'Number of violations = 0\.' $(ECO_LOGS)/final.log || { echo "eco: FAIL the final layout's routing check found violations"; exit 1; }
+	cat $(ECO_OUT)/timing_eco.txt
+	touch $@
+eco-final: $(ECO_STAMPS)/final.$(ECO_FINAL_HASH)
+
+$(ECO_STAMPS)/gds.$(ECO_GDS_HASH): $(ECO_STAMPS)/final.$(ECO_FINAL_HASH)
+	@rm -f $(ECO_STAMPS)/gds.*
+	python3 flow/gds.py $(ECO_OUT)/final.def $(ECO_OUT)/pimc.gds > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	touch $@
+eco-gds: $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
