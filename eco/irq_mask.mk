@@ -39,6 +39,37 @@ $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH): $(ECO_STAMPS)/src.$(ECO_SRC_HASH) $(STAMP
 	touch $@
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
 
+# RELEASE 1.2 BASE
+# The ECO starts from the rebuilt final layout of release 1.2, which must match the committed fingerprint of
+# signoff-10's layout in every cell, pin shape and the die area.
+ECO_BASE := eco/release_1_2_base.txt
+ECO_BASE_HASH := $(call hash_files,$(wildcard $(BACKEND_OUT)/final.def) scripts/base_fingerprint.py $(ECO_BASE))
+ECO_BASE_STAMP := $(ECO_BASE_STAMP)
+
+.PHONY: eco-base eco-base-bad
+$(ECO_BASE_STAMP): $(BACKEND_STAMPS)/final.$(FINAL_HASH)
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
+	@rm -f $(ECO_STAMPS)/base.*
+	python3 scripts/base_fingerprint.py $(BACKEND_OUT)/final.def --compare $(ECO_BASE) | tee $(ECO_LOGS)/base.log
+	touch $@
+eco-base: $(ECO_BASE_STAMP)
+
+# A copy with one filler cell moved by a site, and one with a pin shape moved, must each fail.
+eco-base-bad:
+	@mkdir -p $(ECO_OUT)/bad
+	status=0; \
+	for kind in moved_filler:components moved_pin_shape:pin_shapes; do \
+	    layout=$(ECO_OUT)/bad/$${kind%%:*}.def; \
+	    python3 tests/checks/make_bad_inputs.py $${kind%%:*} $$layout --source $(BACKEND_OUT)/final.def; \
+	    if python3 scripts/base_fingerprint.py $$layout --compare $(ECO_BASE) > $(ECO_LOGS)/base_$${kind%%:*}.log; then \
+	        echo "CHECK eco-base-bad: FAIL the layout with a $${kind%%:*} passed"; status=1; \
+	    elif grep -q "^eco-base: $${kind#*:}:" $(ECO_LOGS)/base_$${kind%%:*}.log; then \
+	        grep -h '^eco-base\|^CHECK' $(ECO_LOGS)/base_$${kind%%:*}.log; \
+	        echo "CHECK eco-base-bad: PASS the layout with a $${kind%%:*} was rejected on its $${kind#*:}"; \
+	    else cat $(ECO_LOGS)/base_$${kind%%:*}.log; echo "CHECK eco-base-bad: FAIL the layout with a $${kind%%:*} failed elsewhere"; status=1; fi; \
+	    rm -f $$layout; \
+	done; exit $$status
+
 # LAYOUT ECO
 # The edit runs on release 1.2's final database once its base layers match the fingerprint. The ECO's nets
 # are then routed in rounds: each round routes them in a scratch session, splices them into the edited DEF,
@@ -55,7 +86,7 @@ ECO_ROUNDS := 1 2 3 4
 
 .PHONY: eco-edit eco-route eco-final eco-gds eco-start-drc
 
-$(ECO_STAMPS)/edit.$(ECO_EDIT_HASH): $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(ECO_STAMPS)/base.$(ECO_BASE_HASH)
+$(ECO_STAMPS)/edit.$(ECO_EDIT_HASH): $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(ECO_BASE_STAMP)
 	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
 	@rm -f $(ECO_STAMPS)/edit.*
 	$(call pnr,eco/irq_mask.tcl) > $(ECO_LOGS)/edit.log 2>&1 || { tail -20 $(ECO_LOGS)/edit.log; exit 1; }

@@ -77,6 +77,27 @@ def lost_spare(spares: str) -> str:
     return second + "".join(lines[2:])
 
 
+def moved_filler(layout: str) -> str:
+    """Move the first filler cell one site east."""
+    pattern = re.compile(r"^(\s*- FILLER_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", re.M)
+    result, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + SITE_WIDTH}{m.group(3)}", layout, count=1)
+    if count != 1:
+        sys.exit("make_bad_inputs: no placed filler cell found")
+    return result
+
+
+def moved_pin_shape(layout: str) -> str:
+    """Move the shape of the first signal pin 48 nm east, one M5 track, keeping its placement."""
+    pins = re.search(r"^PINS \d+ ;\n", layout, re.M)
+    pattern = re.compile(r"^(\s*- (?!VDD |VSS )\S+ \+ NET .*?\+ LAYER \S+ \( )(-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", re.M | re.S)
+    match = pattern.search(layout, pins.end()) if pins else None
+    if not match:
+        sys.exit("make_bad_inputs: no signal pin shape found")
+    x1, y1, x2, y2 = (int(value) for value in match.groups()[1:])
+    moved = f"{match.group(1)}{x1 + 48} {y1} ) ( {x2 + 48} {y2} )"
+    return layout[:match.start()] + moved + layout[match.end():]
+
+
 # HAND-OFF VIEW DOCTORS
 
 # LAYOUT DOCTORS
@@ -291,6 +312,8 @@ TEXT_DOCTORS = {
     "unit_outside_region": unit_outside_region,
     "unscanned_flop": unscanned_flop,
     "lost_spare": lost_spare,
+    "moved_filler": moved_filler,
+    "moved_pin_shape": moved_pin_shape,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
