@@ -44,7 +44,7 @@ eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
 # signoff-10's layout in every cell, pin shape and the die area.
 ECO_BASE := eco/release_1_2_base.txt
 ECO_BASE_HASH := $(call hash_files,$(wildcard $(BACKEND_OUT)/final.def) scripts/base_fingerprint.py $(ECO_BASE))
-ECO_BASE_STAMP := $(ECO_BASE_STAMP)
+ECO_BASE_STAMP := $(ECO_STAMPS)/base.$(ECO_BASE_HASH)
 
 .PHONY: eco-base eco-base-bad
 $(ECO_BASE_STAMP): $(BACKEND_STAMPS)/final.$(FINAL_HASH)
@@ -136,3 +136,19 @@ $(ECO_STAMPS)/gds.$(ECO_GDS_HASH): $(ECO_STAMPS)/final.$(ECO_FINAL_HASH)
 	python3 flow/gds.py $(ECO_OUT)/final.def $(ECO_OUT)/pimc.gds > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 	touch $@
 eco-gds: $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
+
+# DESIGN REVIEW FAULTS ON THE PATCHED COPY
+# Release 1.2's fault patches name the frozen RTL; the ECO's sign-off plants them in the patched copy.
+ECO_FAULTS := $(notdir $(wildcard tests/faults/*.patch))
+.PHONY: eco-faults
+eco-faults: $(addprefix $(ECO_OUT)/faults/,$(ECO_FAULTS))
+$(ECO_OUT)/faults/%.patch: tests/faults/%.patch
+	@mkdir -p $(dir $@)
+	sed -e 's#^\(---\|+++\) \([ab]\)/rtl/#\1 \2/$(ECO_SRC)/rtl/#' $< > $@
+
+# SIGN-OFF OF THE ECO
+ECO_SIGNOFF_OUT := $(ECO_OUT)/signoff
+.PHONY: eco-signoff-run
+eco-signoff-run: eco-gds eco-synth eco-src eco-faults libs bumps
+	signoff run signoff/pimc_irq_mask.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) -D eco=$(ECO_OUT) \
+	    --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
