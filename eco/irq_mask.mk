@@ -152,3 +152,19 @@ ECO_SIGNOFF_OUT := $(ECO_OUT)/signoff
 eco-signoff-run: eco-gds eco-synth eco-src eco-faults libs bumps
 	signoff run signoff/pimc_irq_mask.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) -D eco=$(ECO_OUT) \
 	    --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# HAND-OFF VIEWS OF THE ECO
+# Release 1.2's hand-off rules run on the ECO's folder in place of the back end's. Its final layout and GDS are
+# that stage's results there, so their stamps are taken as made. The spare list is then written again without
+# the used spares, and the abstract must equal release 1.2's.
+ECO_VIEWS_OUT := $(ECO_OUT)/handoff
+.PHONY: eco-handoff
+eco-handoff: eco-gds
+	status=0; \
+	$(MAKE) --no-print-directory handoff BACKEND_OUT=$(ECO_OUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	    -o $(ECO_OUT)/stamps/final.$(FINAL_HASH) -o $(ECO_OUT)/stamps/gds.$(GDS_HASH) \
+	    -o $(ECO_OUT)/stamps/route-m7.$(ECO_HASH) || status=1; \
+	python3 scripts/spare_list.py $(ECO_OUT)/final.def $(ECO_VIEWS_OUT)/pimc_spares.csv \
+	    --used-spares $(ECO_OUT)/spares_used.csv || status=1; \
+	python3 eco/compare_abstract.py $(ECO_VIEWS_OUT)/pimc.lef $(VIEWS_OUT)/pimc.lef || status=1; \
+	exit $$status

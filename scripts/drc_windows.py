@@ -5,7 +5,10 @@ Each drc output folder holds one GDS clip per drawn window (windowN.gds). This p
 and how many distinct windows the draws checked together and how many of them reach the top of the core, where the
 north strap ends lie. A folder without windows, or a window that cannot be read, fails (exit 1).
 
-usage: $PYTHON_EXE scripts/drc_windows.py DRC_DIR [DRC_DIR ...]
+With --cover SHAPES (one shape a line: a name, a layer and its box in um), it also reports which of those
+shapes lie wholly inside the windows drawn, and fails while any does not.
+
+usage: $PYTHON_EXE scripts/drc_windows.py [--cover SHAPES] DRC_DIR [DRC_DIR ...]
 """
 import pathlib
 import re
@@ -41,12 +44,16 @@ def windows(folder):
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    cover = None
+    if arguments[:1] == ["--cover"] and len(arguments) > 1:
+        cover, arguments = arguments[1], arguments[2:]
+    if not arguments:
         print(__doc__)
         return 2
     seen = set()
     try:
-        draws = [(folder, windows(folder)) for folder in sys.argv[1:]]
+        draws = [(folder, windows(folder)) for folder in arguments]
     except (OSError, ValueError, RuntimeError) as error:
         print(f"drc_windows: FAIL {error}")
         return 1
@@ -59,7 +66,38 @@ def main():
     north = sum(1 for box in seen if box[3] > top_edge - 5)
     print(f"drc_windows: {len(seen)} distinct windows over {len(draws)} draws, {north} of them within 5 um of the "
           f"highest window edge (y = {top_edge} um)")
-    return 0
+    if cover is None:
+        return 0
+
+    # COVERAGE
+    scale = 1000
+    drawn = db.Region()
+    for left, bottom, right, top in seen:
+        drawn.insert(db.Box(round(left * scale), round(bottom * scale), round(right * scale), round(top * scale)))
+    drawn.merge()
+    shapes = []
+    for line in open(cover):
+        fields = line.split()
+        if len(fields) != 6:
+            print(f"drc_windows: FAIL unreadable shape line: {line.strip()}")
+            return 1
+        name, layer, *box = fields
+        shapes.append((name, layer, [float(value) for value in box]))
+    if not shapes:
+        print(f"drc_windows: FAIL no shapes in {cover}")
+        return 1
+    missed = []
+    for name, layer, (left, bottom, right, top) in shapes:
+        shape = db.Region(db.Box(round(left * scale), round(bottom * scale), round(right * scale), round(top * scale)))
+        if not (shape - drawn).is_empty():
+            missed.append((name, layer, left, bottom, right, top))
+    nets = {name for name, _, _ in shapes}
+    missed_nets = {row[0] for row in missed}
+    print(f"drc_windows: {len(shapes) - len(missed)} of {len(shapes)} shapes of {len(nets)} nets inside the windows drawn, "
+          f"{len(nets) - len(missed_nets)} nets wholly")
+    for name, layer, left, bottom, right, top in missed[:20]:
+        print(f"  outside: {name} {layer} ({left}, {bottom}) to ({right}, {top})")
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":
