@@ -168,12 +168,13 @@ include tests/mutant_proofs.mk
 include tests/equiv/equiv.mk
 
 # SIGN-OFF
-# From a clean checkout this builds the layout to GDS, then runs the whole sign-off and the project's own
-# checks on the final layout with the spare count of every stage, and writes the hand-off views. All of them
-# always run, and any one failing fails the target.
+# From a clean checkout this builds release 1.2's layout to GDS, then runs its whole sign-off and the project's
+# own checks on the final layout with the spare count of every stage, and writes the hand-off views. Release
+# 1.3's ECO then starts from that layout, once it matches the fingerprint, and gets the same (eco-signoff). All
+# of them always run, and any one failing fails the target.
 signoff: gds libs bumps
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) spares-check || status=1; \
-	    $(MAKE) handoff || status=1; exit $$status
+	    $(MAKE) handoff || status=1; $(MAKE) eco-signoff || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)

@@ -154,17 +154,57 @@ eco-signoff-run: eco-gds eco-synth eco-src eco-faults libs bumps
 	    --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS OF THE ECO
-# Release 1.2's hand-off rules run on the ECO's folder in place of the back end's. Its final layout and GDS are
-# that stage's results there, so their stamps are taken as made. The spare list is then written again without
-# the used spares, and the abstract must equal release 1.2's.
+# Release 1.2's hand-off rules run on the ECO's folder in place of the back end's, with its checks. The ECO's
+# final layout and GDS are the back end's results there, so those stamps are never made in that folder (make -o,
+# which a sub-make does not inherit, so each one is given here). The spare list is written without the used
+# spares, and the abstract must equal release 1.2's.
 ECO_VIEWS_OUT := $(ECO_OUT)/handoff
+ECO_VIEW_CHECKS := $(addprefix $(ECO_VIEWS_OUT)/pimc_,$(addsuffix .checks.txt,$(VIEW_MODELS)))
+ECO_AS_BACKEND = $(MAKE) --no-print-directory BACKEND_OUT=$(ECO_OUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+    -o $(ECO_OUT)/stamps/final.$(FINAL_HASH) -o $(ECO_OUT)/stamps/gds.$(GDS_HASH) -o $(ECO_OUT)/stamps/route-m7.$(ECO_HASH)
 .PHONY: eco-handoff
-eco-handoff: eco-gds
+eco-handoff: eco-gds bumps
+	rm -f $(ECO_VIEWS_OUT)/pimc_ir.txt $(ECO_VIEWS_OUT)/pimc_ir.png $(ECO_VIEWS_OUT)/pimc_mbist.txt
 	status=0; \
-	$(MAKE) --no-print-directory handoff BACKEND_OUT=$(ECO_OUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	    -o $(ECO_OUT)/stamps/final.$(FINAL_HASH) -o $(ECO_OUT)/stamps/gds.$(GDS_HASH) \
-	    -o $(ECO_OUT)/stamps/route-m7.$(ECO_HASH) || status=1; \
+	$(ECO_AS_BACKEND) handoff-views || status=1; \
 	python3 scripts/spare_list.py $(ECO_OUT)/final.def $(ECO_VIEWS_OUT)/pimc_spares.csv \
 	    --used-spares $(ECO_OUT)/spares_used.csv || status=1; \
+	python3 scripts/check_abstract.py $(ECO_VIEWS_OUT)/pimc.lef $(ECO_OUT)/final.def $(ECO_VIEWS_OUT)/pimc_bumps.csv || status=1; \
 	python3 eco/compare_abstract.py $(ECO_VIEWS_OUT)/pimc.lef $(VIEWS_OUT)/pimc.lef || status=1; \
+	$(ECO_AS_BACKEND) -k -j $(MODEL_JOBS) handoff-models || status=1; \
+	python3 scripts/check_model_sessions.py $(ECO_VIEW_CHECKS) || status=1; \
+	python3 scripts/check_netlist_spef.py $(ECO_VIEWS_OUT)/pimc.v $(ECO_VIEWS_OUT)/pimc.spef $(ECO_OUT)/checks/equiv || status=1; \
+	python3 scripts/ir_report.py $(ECO_SIGNOFF_OUT) $(SUPPLY_V) $(ECO_VIEWS_OUT)/pimc_ir.txt || status=1; \
+	python3 scripts/ir_map.py $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv $(SUPPLY_V) \
+	    $(ECO_VIEWS_OUT)/pimc_ir.png || status=1; \
+	python3 scripts/mbist_result.py $(ECO_SIGNOFF_OUT) . $(ECO_VIEWS_OUT)/pimc_mbist.txt || status=1; \
+	ls -l $(ECO_VIEWS_OUT); exit $$status
+
+# BAD INPUTS OF THE ECO'S OWN CHECKS
+# The layer comparison, the abstract comparison, the window coverage and the reading of the routing check must
+# each reject a doctored input.
+ECO_BAD := $(ECO_OUT)/bad
+.PHONY: eco-own-bad
+eco-own-bad:
+	@mkdir -p $(ECO_BAD)
+	python3 eco/make_bad.py m7_wire $(ECO_BAD)/m7_wire.def --source $(ECO_OUT)/final.def
+	python3 eco/make_bad.py moved_pin $(ECO_BAD)/moved_pin.lef --source $(ECO_VIEWS_OUT)/pimc.lef
+	python3 eco/make_bad.py far_shape $(ECO_BAD)/far_shape.txt --source $(ECO_OUT)/eco_shapes.txt
+	python3 eco/make_bad.py new_violation $(ECO_BAD)/new_violation.rpt --source $(ECO_OUT)/final_drc.rpt
+	status=0; \
+	$(call reject,splice_def_m7_wire,python3 eco/splice_def.py --compare $(BACKEND_OUT)/final.def $(ECO_BAD)/m7_wire.def $(ECO_LEFS)); \
+	$(call reject,abstract_1_2_moved_pin,python3 eco/compare_abstract.py $(ECO_BAD)/moved_pin.lef $(VIEWS_OUT)/pimc.lef); \
+	$(call reject,drc_cover_far_shape,$(PYTHON_EXE) scripts/drc_windows.py --cover $(ECO_BAD)/far_shape.txt $(ECO_SIGNOFF_OUT)/drc); \
+	cp $(ECO_OUT)/neighbour_nets.txt $(ECO_BAD)/neighbour_nets.txt; \
+	$(call reject,drc_neighbours_new_violation,python3 eco/drc_neighbours.py $(ECO_BAD)/new_violation.rpt $(ECO_OUT)/eco_nets.txt \
+	    $(ECO_OUT)/start_drc.rpt $(ECO_BAD)/neighbour_nets.txt); \
 	exit $$status
+
+# RELEASE 1.3 SIGN-OFF
+# After release 1.2's sign-off: the ECO from the fingerprinted base, its whole sign-off, the project's checks on
+# its layout and its hand-off views. All of them run, and any one failing fails the target.
+.PHONY: eco-signoff
+eco-signoff:
+	status=0; $(MAKE) eco-gds || exit 1; \
+	$(MAKE) eco-signoff-run || status=1; $(MAKE) -k eco-checks || status=1; $(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-own-bad || status=1; exit $$status
