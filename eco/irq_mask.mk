@@ -208,3 +208,24 @@ eco-signoff:
 	status=0; $(MAKE) eco-gds || exit 1; \
 	$(MAKE) eco-signoff-run || status=1; $(MAKE) -k eco-checks || status=1; $(MAKE) eco-handoff || status=1; \
 	$(MAKE) eco-own-bad || status=1; exit $$status
+
+# PICTURE
+# The ECO's layout with its nets and used spares highlighted, whole and around the register file, committed in
+# runs/ with the records that show it.
+.PHONY: eco-picture
+eco-picture: eco-final
+	tail -n +2 $(ECO_OUT)/spares_used.csv | cut -d, -f1 > $(ECO_OUT)/picture_cells.txt
+	printf 'source %s\nexit\n' $(abspath eco/irq_mask_picture.tcl) > $(ECO_OUT)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(ECO_OUT)/final.def PIMC_ECO_NETS=$(ECO_OUT)/eco_nets.txt \
+	    PIMC_ECO_CELLS=$(ECO_OUT)/picture_cells.txt PIMC_IMAGE=$(abspath runs/pimc_irq_mask.png) \
+	    PIMC_IMAGE_DETAIL=$(abspath runs/pimc_irq_mask_detail.png) openroad -gui $(ECO_OUT)/picture.tcl \
+	    > $(ECO_LOGS)/picture.log 2>&1
+	! grep 'Failed to write image' $(ECO_LOGS)/picture.log
+
+# RECORDS
+# The table of changed nets and the ECO's table of used spares, committed in runs/ with the run that made them.
+.PHONY: eco-records
+eco-records: eco-final
+	python3 eco/net_record.py $(BACKEND_OUT)/final.def $(ECO_OUT)/final.def $(ECO_OUT)/eco_nets.txt \
+	    $(ECO_OUT)/spares_used.csv runs/release_1_3_nets.rst
+	cp $(ECO_OUT)/spares_used.csv runs/release_1_3_spares.csv

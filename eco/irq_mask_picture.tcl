@@ -20,5 +20,6 @@ foreach layer {M8 M9 Pad V8 V9} {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false}
-save_image {*}$options -width 1400 $::env(PIMC_IMAGE)
+# A whole-die image without -area is not written in this mode, so both images name their area.
 save_image {*}$options -area {60 0 160 50} -width 1400 $::env(PIMC_IMAGE_DETAIL)
+save_image {*}$options -area {0 0 196.776 140.554} -width 1400 $::env(PIMC_IMAGE)

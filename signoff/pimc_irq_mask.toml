@@ -141,3 +141,67 @@ min = 0.0341
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.0033
+
+# DESIGN REVIEW FAULTS
+# Each patch puts back the failing case of one serious finding, and the run named is the one that covers it.
+# Release 1.2's patches are planted in the patched copy (make eco-faults). The ring run holds the directed checks
+# of the mask, since sign-off takes twelve runs at most.
+[[fault]]
+patch = "eco/faults/irq_mask_plain_bit.patch"
+fails = "bench:run/test=ring,seed=9"
+
+[[fault]]
+patch = "$eco/faults/lane_link_missing.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "$eco/faults/rollback_keeps_window.patch"
+fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
+
+[[fault]]
+patch = "$eco/faults/rollback_keeps_gain.patch"
+fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
+
+[[fault]]
+patch = "$eco/faults/power_trip_rolls_back.patch"
+fails = "bench:run/test=windows,case=power_window,muted,seed=5"
+
+[[fault]]
+patch = "$eco/faults/no_excitation_check.patch"
+fails = "bench:run/test=windows,case=power_window,muted,seed=5"
+
+[[fault]]
+patch = "$eco/faults/underrun_stalls_uplink.patch"
+fails = "bench:run/test=stopped,replay,seed=7"
+
+[[fault]]
+patch = "$eco/faults/tready_open_in_reset.patch"
+fails = "bench:run/test=resets,case=back_to_back,samples=160,seed=10,verilator+rand+reset+2,verilator+seed+10"
+
+[[fault]]
+patch = "$eco/faults/overrun_relatches_pairing.patch"
+fails = "bench:run/test=overrun,case=overrun,exact_basis,negative_shift,seed=8"
+
+[[fault]]
+patch = "$eco/faults/reinit_keeps_window.patch"
+fails = "bench:run/test=windows,case=power_window,muted,seed=5"
+
+[[fault]]
+patch = "$eco/faults/underrun_skips_update.patch"
+fails = "bench:run/test=stopped,replay,seed=7"
+
+[[fault]]
+patch = "$eco/faults/pairing_one_late.patch"
+fails = "bench:run/test=delay_limits,seed=3"
+
+[[fault]]
+patch = "$eco/faults/drift_rollback_without_reinit.patch"
+fails = "bench:run/test=rollback,case=rollback,repeat,drift,replay,seed=4"
+
+# The bench runs pass without the reset term of a clock gate, so the four-state reset check on the RTL
+# is the test that covers the gate half of DR-6.
+[[fault]]
+name = "ckpt_gate_without_reset"
+patch = "$eco/faults/ckpt_gate_without_reset.patch"
+command = "make -f tools/checks.mk xcheck-rtl CHECKS_DESIGN=build/irq_mask/src/design.json"
+says = "CHECK xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset"
