@@ -229,3 +229,90 @@ eco-records: eco-final
 	python3 eco/net_record.py $(BACKEND_OUT)/final.def $(ECO_OUT)/final.def $(ECO_OUT)/eco_nets.txt \
 	    $(ECO_OUT)/spares_used.csv runs/release_1_3_nets.rst
 	cp $(ECO_OUT)/spares_used.csv runs/release_1_3_spares.csv
+
+# STAND-IN LAYOUT
+# Until the ECO's layout exists, the checks that read its table run on a stand-in made from release 1.2's final
+# database: two spare flops take over two registers of release 1.2, one in each phase, on one chain.
+STAND_IN := $(ECO_OUT)/stand_in
+STAND_IN_TRUE := u_regfile.cfg_adapt
+STAND_IN_INVERTED := u_regfile.cfg_power_limit[9]
+STAND_IN_GROUPS := spare_4_0 spare_3_0
+
+.PHONY: eco-stand-in
+eco-stand-in: $(STAND_IN)/final.def
+$(STAND_IN)/final.def: $(BACKEND_STAMPS)/final.$(FINAL_HASH) tests/checks/eco_stand_in.tcl
+	rm -rf $(STAND_IN) && mkdir -p $(STAND_IN)
+	STAND_IN_DB=$(BACKEND_OUT)/final.odb STAND_IN_CHAINS=$(OUT)/reports/scan_chains.txt STAND_IN_OUT=$(STAND_IN) \
+	    STAND_IN_TRUE='$(STAND_IN_TRUE)' STAND_IN_INVERTED='$(STAND_IN_INVERTED)' STAND_IN_GROUPS='$(STAND_IN_GROUPS)' \
+	    $(call pnr,tests/checks/eco_stand_in.tcl) > $(STAND_IN)/stand_in.log 2>&1 || { tail -20 $(STAND_IN)/stand_in.log; exit 1; }
+	grep '^stand_in:' $(STAND_IN)/stand_in.log
+
+# CHECKS WITH THE TABLE OF USED SPARES
+# ECO_LAYOUT is the folder of the ECO's layout: final.def, final.odb, spares_used.csv and scan_chains.txt. The
+# floorplan and scan check reads the table through PIMC_USED_SPARES, and the checks write into the folder's checks/.
+ECO_LAYOUT := $(ECO_OUT)
+ECO_TABLE = $(abspath $(ECO_LAYOUT))/spares_used.csv
+ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
+ECO_CHECK_TARGETS := eco-check-floorplan
+ECO_BAD_TARGETS := $(addsuffix -bad,$(ECO_CHECK_TARGETS))
+
+.PHONY: eco-checks eco-checks-bad $(ECO_CHECK_TARGETS) $(ECO_BAD_TARGETS) eco-stand-in-checks eco-stand-in-checks-bad
+eco-checks:
+	status=0; for check in $(ECO_CHECK_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+eco-checks-bad:
+	status=0; for check in $(ECO_BAD_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+STAND_IN_CHECKS := ECO_LAYOUT=$(STAND_IN)
+eco-stand-in-checks: eco-stand-in
+	$(MAKE) --no-print-directory eco-checks $(STAND_IN_CHECKS)
+eco-stand-in-checks-bad: eco-stand-in
+	$(MAKE) --no-print-directory eco-checks-bad $(STAND_IN_CHECKS)
+
+eco_layout_given = @test -f $(ECO_LAYOUT)/final.def -a -f $(ECO_TABLE) || \
+    { echo "CHECK $(1): FAIL no ECO layout or table of used spares in $(ECO_LAYOUT)"; exit 1; }
+
+# FLOORPLAN AND SCAN CHECK
+# The check was written for the placement. Release 1.2's final layout already fails its fence lines, on the
+# memories' tie cells and the scalar gate's copies that later stages add, so the ECO's layout may fail only what
+# release 1.2's final layout fails, line for line.
+ECO_BASE_CHECK := $(ECO_OUT)/checks/base_check.log
+$(ECO_BASE_CHECK): $(ECO_BASE_STAMP) flow/check.tcl
+	@mkdir -p $(dir $@)
+	PIMC_DEF=$(BACKEND_OUT)/final.def openroad -exit flow/check.tcl > $@.part 2>&1 || true
+	grep -q '^check: \(PASS\|FAIL (\)' $@.part || { echo "CHECK eco-check-floorplan: FAIL the check of release 1.2's final layout did not finish"; exit 1; }
+	mv $@.part $@
+
+# $(call eco_floorplan,NAME,DEF,LOG)
+define eco_floorplan
+	@mkdir -p $(dir $(3))
+	PIMC_DEF=$(2) PIMC_USED_SPARES=$(ECO_TABLE) openroad -exit flow/check.tcl > $(3) 2>&1 || true
+	grep '^check: FAIL  ' $(3) | grep -vxF -f <(grep '^check: FAIL  ' $(ECO_BASE_CHECK)) > $(3).new || true
+	grep '^check:       spare_\|^check: .*table of used spares\|^check: .*DFFHQN flops left' $(3) || true
+	if ! grep -q '^check: \(PASS\|FAIL (\)' $(3); then echo "CHECK $(1): FAIL the check did not finish, see $(3)"; exit 1; \
+	elif [ -s $(3).new ]; then cat $(3).new; \
+	    echo "CHECK $(1): FAIL $$(grep -c . $(3).new) lines fail that pass on release 1.2's final layout"; exit 1; \
+	else echo "CHECK $(1): PASS $(notdir $(2)) with its table fails nothing that passes on release 1.2's final layout"; fi
+endef
+
+eco-check-floorplan: $(ECO_BASE_CHECK)
+	$(call eco_layout_given,eco-check-floorplan)
+	$(call eco_floorplan,eco-check-floorplan,$(ECO_LAYOUT)/final.def,$(ECO_CHECKS)/check.log)
+
+# A listed AO22 whose A2 is moved to a tie net, and a scan input no longer taken from a listed flop's QN, must
+# each leave a listed flop without scan.
+eco-check-floorplan-bad: $(ECO_BASE_CHECK)
+	status=0; \
+	for kind in mux_off_chain scan_input_bypassed; do \
+	    rm -rf $(ECO_CHECKS)/bad/$$kind; \
+	    python3 tests/checks/make_bad_inputs.py $$kind $(ECO_CHECKS)/bad/$$kind --source $(ECO_LAYOUT) || { status=1; continue; }; \
+	    log=$(ECO_CHECKS)/bad/$$kind.log; \
+	    if $(MAKE) --no-print-directory eco-check-floorplan ECO_LAYOUT=$(ECO_CHECKS)/bad/$$kind > $$log 2>&1; then \
+	        echo "CHECK eco-check-floorplan-bad: FAIL the layout with $$kind passed"; status=1; \
+	    elif grep -q '^check: FAIL  [1-9][0-9]* DFFHQN flops left without scan' $$log && \
+	         grep -q '^check:       spare_\S* (.*) is a listed spare flop on no chain' $$log; then \
+	        grep -h '^check: FAIL  \|^check:       spare_' $$log | awk '!seen[$$0]++'; \
+	        echo "CHECK eco-check-floorplan-bad: PASS the layout with $$kind was rejected for a listed flop without scan"; \
+	    else grep '^check\|^CHECK' $$log | tail -20; \
+	        echo "CHECK eco-check-floorplan-bad: FAIL the layout with $$kind failed, but not for a listed flop"; status=1; fi; \
+	    rm -f $(ECO_CHECKS)/bad/$$kind/final.def; \
+	done; exit $$status

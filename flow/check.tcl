@@ -1,4 +1,4 @@
-# Usage: PIMC_DEF=LAYOUT.def openroad -exit flow/check.tcl
+# Usage: PIMC_DEF=LAYOUT.def [PIMC_USED_SPARES=TABLE.csv] openroad -exit flow/check.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              fakeram7_256x32.lef fakeregfile_64x64.lef} {
@@ -214,8 +214,101 @@ foreach script [glob [file dirname [info script]]/*.tcl] {
 verdict [expr {[llength $layer_settings] > 0 && [lsort -unique $layer_settings] eq "M7"}] \
     "signal routing layers of the flow end at [lsort -unique $layer_settings] (M7)"
 
+# USED SPARES
+# PIMC_USED_SPARES names an ECO's table of the spares it used (name,master,implements,phase). A listed spare is
+# logic, and a listed flop must sit on a chain through its listed scan mux. Without the table every spare_* cell
+# is a spare.
+set used [dict create]
+if {[info exists ::env(PIMC_USED_SPARES)] && $::env(PIMC_USED_SPARES) ne ""} {
+    set table $::env(PIMC_USED_SPARES)
+    if {[catch {open $table} channel]} {
+        verdict 0 "table of used spares $table cannot be read"
+    } else {
+        set lines [split [string trimright [read $channel] "\n"] "\n"]
+        close $channel
+        set wrong 0
+        if {[lindex $lines 0] ne "name,master,implements,phase"} {
+            puts "check:       $table begins '[lindex $lines 0]', not name,master,implements,phase"
+            incr wrong
+        }
+        package require csv
+        foreach line [lrange $lines 1 end] {
+            set fields [expr {[csv::iscomplete $line] ? [csv::split $line] : {}}]
+            lassign $fields name master implements phase
+            set inst [$block findInst $name]
+            set flop [string match DFFHQN* $master]
+            if {[llength $fields] != 4 || ![regexp {^spare_\d+_\d+_\w+$} $name] || $inst eq "NULL"
+                || [[$inst getMaster] getName] ne $master || $implements eq ""
+                || ($flop && $phase ni {true inverted}) || (!$flop && $phase ne "-") || [dict exists $used $name]} {
+                if {$wrong < 5} { puts "check:       table row '$line' is unreadable or unlike the layout" }
+                incr wrong
+                continue
+            }
+            dict set used $name [list $implements $phase]
+        }
+        verdict [expr {$wrong == 0 && [dict size $used] > 0}] \
+            "table of used spares: [dict size $used] spares listed, $wrong rows unreadable or unlike the layout"
+    }
+}
+proc listed {inst} { return [dict exists $::used [$inst getName]] }
+
+# Nets of scan_en through buffers (1) and its complement through inverters (0)
+proc scan_enable_nets {net polarity} {
+    global scan_enable
+    if {[info exists scan_enable($net)]} return
+    set scan_enable($net) $polarity
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set next $polarity
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            set next [expr {!$polarity}]
+        } else continue
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { scan_enable_nets [$out getNet] $next }
+        }
+    }
+}
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+proc driver_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+proc scan_enabled {net} { return [expr {$net ne "NULL" && [info exists ::scan_enable($net)] && $::scan_enable($net)}] }
+
+# A listed AO22 is a scan mux when A1 is scan_en, B1 comes from a listed inverter of scan_en, and Y drives only
+# the D pin of a listed flop. It returns the flop, or sets mux_fault($mux) and returns nothing.
+proc scan_mux {mux} {
+    global mux_fault
+    set inverter [driver_of [pin_net $mux B1]]
+    set loads {}
+    set output [pin_net $mux Y]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    }
+    set flop [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    if {![scan_enabled [pin_net $mux A1]]} {
+        set mux_fault($mux) "A1 of [$mux getName] is not on scan_en"
+    } elseif {$inverter eq "" || ![listed $inverter] || ![string match INV* [[$inverter getMaster] getName]]
+              || ![scan_enabled [pin_net $inverter A]]} {
+        set mux_fault($mux) "B1 of [$mux getName] does not come from a listed inverter of scan_en"
+    } elseif {$flop eq "" || ![listed $flop] || ![string match DFFHQN* [[$flop getMaster] getName]]
+              || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        set mux_fault($mux) "Y of [$mux getName] does not drive the D pin of a listed flop alone"
+    } else {
+        return $flop
+    }
+    return ""
+}
+
 # SCAN CHAINS
-# Buffers and inverters that repair puts into a chain are followed like wire.
+# Buffers and inverters that repair puts into a chain are followed like wire. A listed flop follows the element
+# whose QN drives A2 of its scan mux.
 proc chain_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -224,6 +317,9 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads $inst
+        } elseif {[string match AO22* $master] && [[$iterm getMTerm] getName] eq "A2" && [listed $inst]} {
+            set flop [scan_mux $inst]
+            if {$flop ne ""} { lappend loads $flop }
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[chain_loads [$out getNet]] }
@@ -246,9 +342,12 @@ proc chain_ports {net} {
     return $ports
 }
 flop_domains $block
+scan_enable_nets [[$block findBTerm scan_en] getNet] 1
 set flops {}
+set listed_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {[string match DFFHQN* [[$inst getMaster] getName]] && [listed $inst]} { lappend listed_flops $inst }
 }
 set on_chain 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -263,18 +362,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {[info exists seen($last)]} break
         set seen($last) $chain
         set position($last) [list $chain $length]
-        lappend domains $domain($last)
+        lappend domains [expr {[info exists domain($last)] ? $domain($last) : "unclocked"}]
         incr length
         set net [[$last findITerm QN] getNet]
     }
     set ends [expr {"scan_out\[$chain\]" in [chain_ports $net]}]
     set domains [lsort -unique $domains]
     set first [expr {$last eq "" ? 0 : [sync_first $last]}]
-    verdict [expr {$ends && $length > 0 && [llength $domains] == 1 && !$first}] \
+    set complete($chain) [expr {$ends && $length > 0 && [llength $domains] == 1 && !$first}]
+    verdict $complete($chain) \
         "chain $chain: $length flops, $domains, ends on scan_out\[$chain\]: $ends, last is a synchroniser first stage: $first"
     incr on_chain $length
 }
-verdict [expr {$on_chain == [llength $flops]}] "$on_chain of [llength $flops] scan flops on a chain"
+set scanned [expr {[llength $flops] + [llength $listed_flops]}]
+verdict [expr {$on_chain == $scanned}] [expr {[dict size $used] ?
+    "$on_chain of $scanned scan flops and listed spare flops on a chain" : "$on_chain of $scanned scan flops on a chain"}]
 set groups 0
 set broken 0
 foreach inst $flops {
@@ -291,19 +393,44 @@ foreach inst $flops {
     }
 }
 verdict [expr {$broken == 0}] "$groups synchronisers shift stage after stage ($broken out of order)"
-# Spare flops (spare_*) carry no scan and are counted apart.
+# Spare flops (spare_*) carry no scan and are counted apart. A listed spare flop is a flop of the logic, scanned
+# only on a complete chain.
 set plain 0
 set spare_flops 0
+set listed_scanned 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQN} [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![listed $inst]} {
         incr spare_flops
+    } elseif {[listed $inst]} {
+        set register [lindex [dict get $used [$inst getName]] 0]
+        set mux [driver_of [pin_net $inst D]]
+        set source [expr {$mux eq "" ? "" : [driver_of [pin_net $mux A2]]}]
+        if {[info exists position($inst)] && $complete([lindex $position($inst) 0])} {
+            puts "check:       [$inst getName] ($register) on chain [lindex $position($inst) 0] at [lindex $position($inst) 1] through [$mux getName]"
+            incr listed_scanned
+            continue
+        } elseif {[info exists position($inst)]} {
+            set why "its chain [lindex $position($inst) 0] does not reach its scan output"
+        } elseif {$mux eq "" || ![listed $mux] || ![string match AO22* [[$mux getMaster] getName]]} {
+            set why "its D does not come from a listed AO22"
+        } elseif {[info exists mux_fault($mux)]} {
+            set why $mux_fault($mux)
+        } elseif {$source eq "" || [string match TIE* [[$source getMaster] getName]]} {
+            set why "A2 of [$mux getName] takes [expr {$source eq "" ? "no driver" : [$source getName]}], not a chain element"
+        } else {
+            set why "no chain from a scan input reaches it"
+        }
+        puts "check:       [$inst getName] ($register) is a listed spare flop on no chain: $why"
+        incr plain
     } else {
         if {$plain < 5} { puts "check:       [$inst getName] is a DFFHQN flop and no spare" }
         incr plain
     }
 }
-verdict [expr {$plain == 0}] "$plain DFFHQN flops left without scan, besides $spare_flops spare flops"
+verdict [expr {$plain == 0}] [expr {[dict size $used] ?
+    "$plain DFFHQN flops left without scan, besides $spare_flops spare flops and $listed_scanned listed spare flops on their chains" :
+    "$plain DFFHQN flops left without scan, besides $spare_flops spare flops"}]
 
 # SCAN ENABLE TREE
 proc tree {net depth} {

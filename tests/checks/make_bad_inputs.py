@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import csv
+import io
 import pathlib
 import random
 import re
@@ -244,6 +246,93 @@ def moved_signoff_slack(source: pathlib.Path, output: pathlib.Path) -> None:
     path.write_text(text[:block.start(1)] + moved + text[block.end(1):])
 
 
+# ECO LAYOUT DOCTORS
+# Each copies an ECO's layout folder (final.def, spares_used.csv, scan_chains.txt) with one connection of the DEF
+# moved to the tie-low net of a listed spare's group.
+
+def used_spares(source: pathlib.Path) -> list:
+    return table_rows((source / "spares_used.csv").read_text())[1]
+
+
+def nets_section(layout: str) -> tuple:
+    start = re.search(r"^NETS \d+ ;$", layout, re.M)
+    end = re.search(r"^END NETS$", layout, re.M)
+    if not start or not end:
+        sys.exit("make_bad_inputs: no NETS section in the layout")
+    return start.end(), end.start()
+
+
+def net_holding(layout: str, inst: str, pin: str) -> str:
+    start, end = nets_section(layout)
+    at = layout.find(f" ( {inst} {pin} )", start, end)
+    if at < 0:
+        return ""
+    return re.match(r"\s*- (\S+)", layout[layout.rfind("\n    - ", start, at):]).group(1)
+
+
+def move_pin(layout: str, inst: str, pin: str, net: str) -> str:
+    start, end = nets_section(layout)
+    connection = f" ( {inst} {pin} )"
+    at = layout.find(connection, start, end)
+    target = re.compile(r"^    - " + re.escape(net) + r" ", re.M).search(layout, start, end)
+    if at < 0 or not target:
+        sys.exit(f"make_bad_inputs: no pin {inst}/{pin} or no net {net} in the layout")
+    layout = layout[:at] + layout[at + len(connection):]
+    insert = target.end() - 1 if target.end() < at else target.end() - 1 - len(connection)
+    return layout[:insert] + connection + layout[insert:]
+
+
+def copy_eco_layout(source: pathlib.Path, output: pathlib.Path, layout: str) -> None:
+    output.mkdir(parents=True)
+    (output / "final.def").write_text(layout)
+    for name in ("spares_used.csv", "scan_chains.txt"):
+        shutil.copyfile(source / name, output / name)
+
+
+def tie_net(spare: str) -> str:
+    return re.match(r"^(spare_\d+_\d+)_", spare).group(1) + "_low"
+
+
+def mux_off_chain(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Move A2 of the first listed AO22 to its group's tie-low net, so that its flop is cut off the chain."""
+    layout = (source / "final.def").read_text()
+    muxes = [row[0] for row in used_spares(source) if row[1].startswith("AO22") and net_holding(layout, row[0], "A2")]
+    if not muxes:
+        sys.exit("make_bad_inputs: no listed AO22 with its A2 connected")
+    copy_eco_layout(source, output, move_pin(layout, muxes[0], "A2", tie_net(muxes[0])))
+
+
+def scan_input_bypassed(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Move the scan input that a listed flop's QN drives to the flop's group's tie-low net."""
+    layout = (source / "final.def").read_text()
+    start, end = nets_section(layout)
+    for name, master, _, _ in used_spares(source):
+        net = net_holding(layout, name, "QN") if master.startswith("DFFHQN") else ""
+        if not net:
+            continue
+        line = re.compile(r"^    - " + re.escape(net) + r" (.*)$", re.M).search(layout, start, end).group(1)
+        scan_input = re.search(r"\( (\S+) SI \)", line)
+        if scan_input:
+            copy_eco_layout(source, output, move_pin(layout, scan_input.group(1), "SI", tie_net(name)))
+            return
+    sys.exit("make_bad_inputs: no listed flop drives a scan input")
+
+
+# TABLE OF USED SPARES DOCTORS
+
+def table_rows(table: str) -> tuple:
+    rows = list(csv.reader(table.splitlines()))
+    if len(rows) < 2 or rows[0] != ["name", "master", "implements", "phase"]:
+        sys.exit("make_bad_inputs: no table of used spares")
+    return rows[0], [row for row in rows[1:] if row]
+
+
+def write_table(header: list, rows: list) -> str:
+    text = io.StringIO()
+    csv.writer(text, lineterminator="\n").writerows([header] + rows)
+    return text.getvalue()
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -327,6 +416,8 @@ FOLDER_DOCTORS = {
     "ir_deep_drop": ir_deep_drop,
     "mbist_silent_fault": mbist_silent_fault,
     "moved_signoff_slack": moved_signoff_slack,
+    "mux_off_chain": mux_off_chain,
+    "scan_input_bypassed": scan_input_bypassed,
 }
 
 LAYOUTS = {
