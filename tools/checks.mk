@@ -52,27 +52,44 @@ EQUIV_DIR  := $(CHECKS_OUT)/equiv
 EQUIV_LIBS := $(shell sed -n "s/^  - 'in\/lib\/\(.*\)'/\1/p" $(CHECKS_ROOT)/tools/eqcheck/pimc_synth.yaml)
 
 # The reference is written from the RTL of design.json. EQUIV_RTL_COMMIT takes design.json and rtl/ from a
-# commit instead, for a layout whose RTL has moved on since synthesis.
+# commit instead, for a layout whose RTL has moved on since synthesis. EQUIV_DESIGN names another design.json,
+# whose files are named from the project's root (the ECO's patched copy), and EQUIV_HINTS the stage folder of
+# the synthesis of that RTL.
 EQUIV_RTL_COMMIT ?=
+EQUIV_DESIGN ?= $(CHECKS_ROOT)/design.json
+EQUIV_RTL_FILES ?= $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))"))
+EQUIV_HINTS ?= $(FLOW_SYNTH_STAGES)
+
+# USED SPARES
+# USED_SPARES names an ECO's table of used spares. The proof then gives each listed flop the name of its register
+# in EQUIV_NAMES, the netlist synthesised from the reference RTL, with inverters for a flop of phase inverted
+# (scripts/name_used_spares.py).
+USED_SPARES ?=
+EQUIV_NAMES ?= $(FLOW_SYNTH_NETLIST)
 EQUIV_RTL_LIST = $(CHECKS_PYTHON) -c "import json; print(' '.join('rtl/' + f for f in json.load(open('rtl/design.json'))['files']))"
 
 # The hints must come from the synthesis run that made the netlist under check, so a missing stage
 # folder fails the check instead of running without them.
 define equiv_run
 	@test -f $(1) || { echo "CHECK $(3): FAIL netlist $(1) is missing"; exit 1; }
-	@test -f $(FLOW_SYNTH_STAGES)/hints.lec || { echo "CHECK $(3): FAIL no synthesis hints in $(FLOW_SYNTH_STAGES)"; exit 1; }
+	@test -f $(EQUIV_HINTS)/hints.lec || { echo "CHECK $(3): FAIL no synthesis hints in $(EQUIV_HINTS)"; exit 1; }
+	$(if $(USED_SPARES),@test -f $(USED_SPARES) -a -f $(EQUIV_NAMES) || \
+	    { echo "CHECK $(3): FAIL no table $(USED_SPARES) or no netlist $(EQUIV_NAMES) to name its flops"; exit 1; })
 	rm -rf $(2) && mkdir -p $(2)/in/lib
 	cp $(addprefix $(CHECKS_PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(2)/in/lib/
-	cp -r $(FLOW_SYNTH_STAGES) $(2)/in/stages
+	cp -r $(EQUIV_HINTS) $(2)/in/stages
 	$(if $(EQUIV_RTL_COMMIT),mkdir $(2)/rtl && git -C $(CHECKS_ROOT) archive $(EQUIV_RTL_COMMIT) design.json rtl | tar -x -C $(2)/rtl)
 	cd $$(realpath $(2)) && gatesyn ref --top pimc $(addprefix --lib in/lib/,$(EQUIV_LIBS)) \
 	    $(if $(4),--remove-port scan_out) --findings in/ref.findings -o in/ref.v \
-	    $(if $(EQUIV_RTL_COMMIT),$$($(EQUIV_RTL_LIST)),$(CHECKS_RTL_FILES)) > ref.log 2>&1 || \
+	    $(if $(EQUIV_RTL_COMMIT),$$($(EQUIV_RTL_LIST)),$(EQUIV_RTL_FILES)) > ref.log 2>&1 || \
 	    { echo "CHECK $(3): FAIL the reference could not be written, see $(2)/ref.log"; exit 1; }
 	$(if $(4),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/strip_ports.py $(1) $(2)/in/layout.v --port scan_out,cp $(1) $(2)/in/layout.v)
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/merge_gate_copies.py $(2)/in/layout.v $(2)/in/net.v > $(2)/gate_copies.log || \
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/merge_gate_copies.py $(2)/in/layout.v $(2)/in/$(if $(USED_SPARES),merged,net).v > $(2)/gate_copies.log || \
 	    { cat $(2)/gate_copies.log; echo "CHECK $(3): FAIL the gate copies of $(notdir $(1)) do not match their originals"; exit 1; }
 	cut -c1-300 $(2)/gate_copies.log
+	$(if $(USED_SPARES),$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/name_used_spares.py $(2)/in/merged.v $(2)/in/net.v \
+	    --used-spares $(USED_SPARES) --names $(EQUIV_NAMES) || \
+	    { echo "CHECK $(3): FAIL the used spares of $(notdir $(1)) do not match $(notdir $(USED_SPARES))"; exit 1; })
 	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_$(if $(4),scan,synth).yaml > $(2)/job.yaml
 	cd $$(realpath $(2)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && echo $$status > status && \
 	    sed -n '/Verdict/p' run.log | tail -1 && \
@@ -164,10 +181,12 @@ xcheck-gate-bad: $(CHECK_NETLIST)
 	else echo "CHECK xcheck-gate-bad: FAIL the doctored netlist failed, but not at the gate of lane 1"; exit 1; fi
 
 # SCAN SHIFT
+# With an ECO's table (USED_SPARES) the chain record of the ECO's layout must be given.
 SCAN_LOG ?= netlist
 
 scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	@test -n "$(CHECK_SCANNED)" || { echo "CHECK scan: FAIL $(CHECK_NETLIST) holds no scan flops"; exit 1; }
+	$(if $(USED_SPARES),@test -f "$(FLOW_SCAN_CHAINS)" || { echo "CHECK scan: FAIL no chain record $(FLOW_SCAN_CHAINS)"; exit 1; })
 	$(call sim_check,scan,$(CHECKS_OUT)/scan/$(SCAN_LOG).log,-f $(CELL_MODELS) $(CHECK_NETLIST) -F $(CHECKS_ROOT)/tools/sim/scan.f \
 	    $(if $(wildcard $(FLOW_SCAN_CHAINS)),+chains=$(FLOW_SCAN_CHAINS)))
 
