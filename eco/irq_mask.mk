@@ -249,12 +249,17 @@ $(STAND_IN)/final.def: $(BACKEND_STAMPS)/final.$(FINAL_HASH) tests/checks/eco_st
 
 # CHECKS WITH THE TABLE OF USED SPARES
 # ECO_LAYOUT is the folder of the ECO's layout: final.def, final.odb, spares_used.csv and scan_chains.txt. The
-# floorplan and scan check reads the table through PIMC_USED_SPARES, and the checks write into the folder's checks/.
+# checks read the table through PIMC_USED_SPARES (floorplan and scan check) and USED_SPARES (tools/checks.mk),
+# and write into the folder's checks/.
 ECO_LAYOUT := $(ECO_OUT)
 ECO_TABLE = $(abspath $(ECO_LAYOUT))/spares_used.csv
 ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
-ECO_CHECK_TARGETS := eco-check-floorplan
+ECO_CHECK_TARGETS := eco-check-floorplan eco-scan
 ECO_BAD_TARGETS := $(addsuffix -bad,$(ECO_CHECK_TARGETS))
+
+eco_checks_mk = $(MAKE) --no-print-directory -f tools/checks.mk $(1) CHECKS_OUT=$(ECO_CHECKS) \
+    FLOW_LAYOUT_DEF=$(abspath $(ECO_LAYOUT))/final.def FLOW_SCAN_CHAINS=$(abspath $(ECO_LAYOUT))/scan_chains.txt \
+    USED_SPARES=$(ECO_TABLE) $(2)
 
 .PHONY: eco-checks eco-checks-bad $(ECO_CHECK_TARGETS) $(ECO_BAD_TARGETS) eco-stand-in-checks eco-stand-in-checks-bad
 eco-checks:
@@ -316,3 +321,23 @@ eco-check-floorplan-bad: $(ECO_BASE_CHECK)
 	        echo "CHECK eco-check-floorplan-bad: FAIL the layout with $$kind failed, but not for a listed flop"; status=1; fi; \
 	    rm -f $(ECO_CHECKS)/bad/$$kind/final.def; \
 	done; exit $$status
+
+# SCAN SHIFT
+# The bench reads the lengths from the ECO's chain record, and every element inverts once, so the record gives
+# the inversion as well. With release 1.2's record the grown chain must fail.
+eco-scan:
+	$(call eco_layout_given,eco-scan)
+	$(call eco_checks_mk,scan)
+
+eco-scan-bad:
+	$(call eco_layout_given,eco-scan-bad)
+	mkdir -p $(ECO_CHECKS)/scan; status=0; $(call eco_checks_mk,scan-bad) || status=1; \
+	if $(call eco_checks_mk,scan,FLOW_SCAN_CHAINS=$(abspath $(OUT))/reports/scan_chains.txt SCAN_LOG=release_record) \
+	    > $(ECO_CHECKS)/scan/release_record.make.log 2>&1; then \
+	    echo "CHECK eco-scan-bad: FAIL the ECO's netlist passed with release 1.2's chain record"; status=1; \
+	elif grep -q '^scan: chain [0-9]* is [0-9]* flops long, the stitch reports' $(ECO_CHECKS)/scan/release_record.log; then \
+	    grep -h '^scan: chain [0-9]* is\|^CHECK' $(ECO_CHECKS)/scan/release_record.log; \
+	    echo "CHECK eco-scan-bad: PASS the ECO's netlist was rejected with release 1.2's chain record"; \
+	else tail -5 $(ECO_CHECKS)/scan/release_record.make.log; \
+	    echo "CHECK eco-scan-bad: FAIL the ECO's netlist failed with release 1.2's record, but not on a length"; status=1; fi; \
+	exit $$status

@@ -44,6 +44,17 @@ def flipped_gate(netlist: str) -> str:
 def broken_chain(netlist: str) -> str:
     """Cut chain 3 at its head by tying the first scan input low."""
     result, count = re.subn(r"\.SI\(scan_in\[3\]\)", ".SI(1'b0)", netlist)
+    # A routed netlist has input and hold buffers behind the port, which are followed to the head flop.
+    net = "scan_in[3]"
+    for _ in range(16):
+        if count:
+            break
+        buffer = re.search(r"^\s*(?:BUF|HB)\w+\s+\S+\s*\(\.A\(" + re.escape(net) + r"\s*\),\s*\.Y\((\\\S+ |[^()\s]+)\s*\)\);",
+                           netlist, re.M)
+        if not buffer:
+            break
+        net = buffer.group(1).strip()
+        result, count = re.subn(r"\.SI\(" + re.escape(net) + r"\s*\)", ".SI(1'b0)", netlist)
     if count != 1:
         sys.exit("make_bad_inputs: chain 3 has no single head flop")
     return result
