@@ -249,12 +249,13 @@ $(STAND_IN)/final.def: $(BACKEND_STAMPS)/final.$(FINAL_HASH) tests/checks/eco_st
 
 # CHECKS WITH THE TABLE OF USED SPARES
 # ECO_LAYOUT is the folder of the ECO's layout: final.def, final.odb, spares_used.csv and scan_chains.txt. The
-# checks read the table through PIMC_USED_SPARES (floorplan and scan check) and USED_SPARES (tools/checks.mk),
-# and write into the folder's checks/.
+# checks read the table through PIMC_USED_SPARES (floorplan and scan check), USED_SPARES (tools/checks.mk) and
+# --used-spares (spare count and spare list), and write into the folder's checks/.
 ECO_LAYOUT := $(ECO_OUT)
 ECO_TABLE = $(abspath $(ECO_LAYOUT))/spares_used.csv
 ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
-ECO_CHECK_TARGETS := eco-check-floorplan eco-scan
+ECO_MOST_SPARES := 40
+ECO_CHECK_TARGETS := eco-check-floorplan eco-scan eco-spares eco-spare-list
 ECO_BAD_TARGETS := $(addsuffix -bad,$(ECO_CHECK_TARGETS))
 
 eco_checks_mk = $(MAKE) --no-print-directory -f tools/checks.mk $(1) CHECKS_OUT=$(ECO_CHECKS) \
@@ -341,3 +342,59 @@ eco-scan-bad:
 	else tail -5 $(ECO_CHECKS)/scan/release_record.make.log; \
 	    echo "CHECK eco-scan-bad: FAIL the ECO's netlist failed with release 1.2's record, but not on a length"; status=1; fi; \
 	exit $$status
+
+# SPARE COUNT
+# Release 1.2's placement and final layout, then the ECO's final database, which the table is read against.
+ECO_SPARE_LISTS = $(ECO_CHECKS)/spares/place.txt $(ECO_CHECKS)/spares/final.txt $(ECO_CHECKS)/spares/eco_final.txt
+eco-spares:
+	$(call eco_layout_given,eco-spares)
+	@test -f $(ECO_LAYOUT)/final.odb || { echo "CHECK spares: FAIL no ECO database $(ECO_LAYOUT)/final.odb"; exit 1; }
+	mkdir -p $(ECO_CHECKS)/spares && rm -f $(ECO_SPARE_LISTS)
+	for stage in place:$(OUT)/place.odb final:$(BACKEND_OUT)/final.odb eco_final:$(ECO_LAYOUT)/final.odb; do \
+	    PIMC_SPARE_DB=$${stage#*:} PIMC_SPARE_LIST=$(ECO_CHECKS)/spares/$${stage%%:*}.txt \
+	        $(call pnr,flow/spare_count.tcl) > $(ECO_CHECKS)/spares/$${stage%%:*}.log 2>&1 || \
+	        { tail -5 $(ECO_CHECKS)/spares/$${stage%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/check_spares.py $(ECO_SPARE_LISTS) --used-spares $(ECO_TABLE) --most-used $(ECO_MOST_SPARES)
+
+# A used spare left out of the table, a listed spare that the layout lacks, and 41 used spares must each fail.
+eco-spares-bad:
+	mkdir -p $(ECO_CHECKS)/bad
+	status=0; \
+	for kind in unlisted_used_spare:'used and not listed' absent_used_spare:'listed and not found'; do \
+	    python3 tests/checks/make_bad_inputs.py $${kind%%:*} $(ECO_CHECKS)/bad/$${kind%%:*}.csv --source $(ECO_TABLE); \
+	    if python3 scripts/check_spares.py $(ECO_SPARE_LISTS) --used-spares $(ECO_CHECKS)/bad/$${kind%%:*}.csv \
+	        > $(ECO_CHECKS)/bad/$${kind%%:*}.log; then \
+	        echo "CHECK eco-spares-bad: FAIL the table with $${kind%%:*} passed"; status=1; \
+	    elif grep -q "^spares:   $${kind#*:}: " $(ECO_CHECKS)/bad/$${kind%%:*}.log; then \
+	        grep -h "^spares:   $${kind#*:}: \|^CHECK" $(ECO_CHECKS)/bad/$${kind%%:*}.log | cut -c1-200; \
+	        echo "CHECK eco-spares-bad: PASS the table with $${kind%%:*} was rejected"; \
+	    else cat $(ECO_CHECKS)/bad/$${kind%%:*}.log; echo "CHECK eco-spares-bad: FAIL the table with $${kind%%:*} failed elsewhere"; status=1; fi; \
+	done; \
+	rm -rf $(ECO_CHECKS)/bad/overused && mkdir -p $(ECO_CHECKS)/bad/overused_source && \
+	cp $(ECO_CHECKS)/spares/eco_final.txt $(ECO_CHECKS)/bad/overused_source/final.txt && \
+	cp $(ECO_TABLE) $(ECO_CHECKS)/bad/overused_source/ && \
+	python3 tests/checks/make_bad_inputs.py overused_spares $(ECO_CHECKS)/bad/overused --source $(ECO_CHECKS)/bad/overused_source; \
+	if python3 scripts/check_spares.py $(ECO_CHECKS)/spares/place.txt $(ECO_CHECKS)/spares/final.txt $(ECO_CHECKS)/bad/overused/final.txt \
+	    --used-spares $(ECO_CHECKS)/bad/overused/spares_used.csv --most-used $(ECO_MOST_SPARES) > $(ECO_CHECKS)/bad/overused.log; then \
+	    echo "CHECK eco-spares-bad: FAIL 41 used spares passed"; status=1; \
+	elif grep -q '^CHECK spares_used: FAIL 41 ' $(ECO_CHECKS)/bad/overused.log; then \
+	    grep -h '^CHECK' $(ECO_CHECKS)/bad/overused.log; echo "CHECK eco-spares-bad: PASS 41 used spares were rejected"; \
+	else cat $(ECO_CHECKS)/bad/overused.log; echo "CHECK eco-spares-bad: FAIL 41 used spares failed elsewhere"; status=1; fi; \
+	exit $$status
+
+# HAND-OFF SPARE LIST
+eco-spare-list:
+	$(call eco_layout_given,eco-spare-list)
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/spare_list.py $(ECO_LAYOUT)/final.def $(ECO_CHECKS)/pimc_spares.csv --used-spares $(ECO_TABLE)
+	! grep -qf <(tail -n +2 $(ECO_TABLE) | cut -d, -f1 | sed 's/.*/,&,/') $(ECO_CHECKS)/pimc_spares.csv || \
+	    { echo "spare_list: FAIL a used spare is still on the list"; exit 1; }
+
+eco-spare-list-bad:
+	mkdir -p $(ECO_CHECKS)/bad
+	python3 tests/checks/make_bad_inputs.py wrong_master_used_spare $(ECO_CHECKS)/bad/wrong_master_used_spare.csv --source $(ECO_TABLE)
+	if python3 scripts/spare_list.py $(ECO_LAYOUT)/final.def $(ECO_CHECKS)/bad/pimc_spares.csv \
+	    --used-spares $(ECO_CHECKS)/bad/wrong_master_used_spare.csv; \
+	    then echo "CHECK eco-spare-list-bad: FAIL the table with a wrong master passed"; exit 1; \
+	    else echo "CHECK eco-spare-list-bad: PASS the table with a wrong master was rejected"; fi

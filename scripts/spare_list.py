@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import math
 import re
 import sys
@@ -32,19 +33,41 @@ def read_components(path):
     return components
 
 
+def read_used(path, components):
+    """Names of the spares that an ECO's table lists, each of which must stand in the layout with its master."""
+    masters = {name: master for name, master, _, _, _ in components}
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    if not rows or rows[0] != ["name", "master", "implements", "phase"]:
+        raise ValueError(f"{path} does not begin with the header name,master,implements,phase")
+    used = set()
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 4 or not SPARE.match(row[0]) or row[0] in used:
+            raise ValueError(f"{path}:{number}: unreadable row {','.join(row)}")
+        if masters.get(row[0]) != row[1]:
+            raise ValueError(f"{path}:{number}: {row[0]} is {masters.get(row[0], 'not placed')} in the layout, "
+                             f"the table says {row[1]}")
+        used.add(row[0])
+    if not used:
+        raise ValueError(f"{path} lists no spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="final DEF of the block")
     parser.add_argument("output", help="spare list to write (CSV)")
     parser.add_argument("--rst", help="also write the group table in reStructuredText")
+    parser.add_argument("--used-spares", help="an ECO's table of used spares, which are left out as logic")
     args = parser.parse_args()
 
     try:
         components = read_components(args.def_file)
+        used = read_used(args.used_spares, components) if args.used_spares else set()
     except (OSError, ValueError) as error:
         print(f"spare_list: FAIL {error}")
         return 1
-    spares = [item for item in components if SPARE.match(item[0].replace("\\", ""))]
+    spares = [item for item in components if SPARE.match(item[0].replace("\\", "")) and item[0] not in used]
     if not spares:
         print(f"spare_list: FAIL no spare cell in {args.def_file}")
         return 1
@@ -66,12 +89,13 @@ def main():
                for key, cells in groups.items()}
     worst = (0.0, None)
     for name, master, x, y, orient in components:
-        if SPARE.match(name) or SKIPPED.match(master):
+        if (SPARE.match(name) and name not in used) or SKIPPED.match(master):
             continue
         distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
         if distance > worst[0]:
             worst = (distance, name)
-    print(f"spare_list: {len(spares)} spare cells in {len(groups)} groups written to {args.output}")
+    print(f"spare_list: {len(spares)} spare cells in {len(groups)} groups written to {args.output}"
+          + (f", {len(used)} used spares of {Path(args.used_spares).name} left out" if used else ""))
     print(f"spare_list: every logic cell within {worst[0]:.1f} um of a group centre, farthest {worst[1]}")
 
     # Group centres as a grid, north row first

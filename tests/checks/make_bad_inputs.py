@@ -344,6 +344,52 @@ def write_table(header: list, rows: list) -> str:
     return text.getvalue()
 
 
+def unlisted_used_spare(table: str) -> str:
+    """Drop the first gate from the table, so that a used spare is not listed."""
+    header, rows = table_rows(table)
+    gates = [row for row in rows if row[3] == "-"]
+    if not gates:
+        sys.exit("make_bad_inputs: no gate in the table")
+    return write_table(header, [row for row in rows if row is not gates[0]])
+
+
+def absent_used_spare(table: str) -> str:
+    """List the first spare under the name of a group that the layout does not have."""
+    header, rows = table_rows(table)
+    rows[0][0] = re.sub(r"^spare_\d+_\d+_", "spare_99_99_", rows[0][0])
+    return write_table(header, rows)
+
+
+def wrong_master_used_spare(table: str) -> str:
+    """Give the first spare of the table a larger master than it has."""
+    header, rows = table_rows(table)
+    rows[0][1] = re.sub(r"x1_ASAP7|x2_ASAP7", "x3_ASAP7", rows[0][1], count=1)
+    return write_table(header, rows)
+
+
+def overused_spares(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Connect unlisted spares in the ECO's spare list and list them, until 41 spares are used."""
+    header, rows = table_rows((source / "spares_used.csv").read_text())
+    listed = {row[0] for row in rows}
+    lines = (source / "final.txt").read_text().splitlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(listed) >= 41:
+            break
+        if words[0] in listed or words[1].startswith("TIE"):
+            continue
+        pins = [pin.split(":")[0] for pin in words[4].split(",")]
+        lines[index] = " ".join(words[:4] + [",".join(f"{pin}:{words[0]}_{pin}" for pin in pins)])
+        flop = words[1].startswith("DFFHQN")
+        rows.append([words[0], words[1], f"u_extra.{words[0]}" if flop else "extra gate", "true" if flop else "-"])
+        listed.add(words[0])
+    if len(listed) < 41:
+        sys.exit("make_bad_inputs: fewer than 41 spares to use")
+    output.mkdir(parents=True)
+    (output / "final.txt").write_text("\n".join(lines) + "\n")
+    (output / "spares_used.csv").write_text(write_table(header, rows))
+
+
 # SYNTHETIC LAYOUTS
 
 def def_header(width_nm: int, height_nm: int, rows: int, sites: int) -> list:
@@ -414,6 +460,9 @@ TEXT_DOCTORS = {
     "lost_spare": lost_spare,
     "moved_filler": moved_filler,
     "moved_pin_shape": moved_pin_shape,
+    "unlisted_used_spare": unlisted_used_spare,
+    "absent_used_spare": absent_used_spare,
+    "wrong_master_used_spare": wrong_master_used_spare,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
@@ -429,6 +478,7 @@ FOLDER_DOCTORS = {
     "moved_signoff_slack": moved_signoff_slack,
     "mux_off_chain": mux_off_chain,
     "scan_input_bypassed": scan_input_bypassed,
+    "overused_spares": overused_spares,
 }
 
 LAYOUTS = {
