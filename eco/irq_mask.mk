@@ -255,12 +255,16 @@ ECO_LAYOUT := $(ECO_OUT)
 ECO_TABLE = $(abspath $(ECO_LAYOUT))/spares_used.csv
 ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
 ECO_MOST_SPARES := 40
-ECO_CHECK_TARGETS := eco-check-floorplan eco-scan eco-spares eco-spare-list
+ECO_CHECK_TARGETS := eco-check-floorplan eco-scan eco-spares eco-spare-list eco-equiv
 ECO_BAD_TARGETS := $(addsuffix -bad,$(ECO_CHECK_TARGETS))
 
+# The proof's reference is the patched RTL, with the hints and register names of its synthesis.
+ECO_EQUIV = EQUIV_DESIGN=$(abspath $(ECO_SRC))/design.json EQUIV_HINTS=$(abspath $(ECO_OUT))/synth/stages \
+    EQUIV_NAMES=$(abspath $(ECO_OUT))/synth/pimc.v
+ECO_EQUIV_NEEDS = $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
 eco_checks_mk = $(MAKE) --no-print-directory -f tools/checks.mk $(1) CHECKS_OUT=$(ECO_CHECKS) \
     FLOW_LAYOUT_DEF=$(abspath $(ECO_LAYOUT))/final.def FLOW_SCAN_CHAINS=$(abspath $(ECO_LAYOUT))/scan_chains.txt \
-    USED_SPARES=$(ECO_TABLE) $(2)
+    USED_SPARES=$(ECO_TABLE) $(ECO_EQUIV) $(2)
 
 .PHONY: eco-checks eco-checks-bad $(ECO_CHECK_TARGETS) $(ECO_BAD_TARGETS) eco-stand-in-checks eco-stand-in-checks-bad
 eco-checks:
@@ -268,7 +272,9 @@ eco-checks:
 eco-checks-bad:
 	status=0; for check in $(ECO_BAD_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-STAND_IN_CHECKS := ECO_LAYOUT=$(STAND_IN)
+# The stand-in's proof is against release 1.2's RTL, whose registers it holds.
+STAND_IN_CHECKS := ECO_LAYOUT=$(STAND_IN) ECO_EQUIV_NEEDS= \
+    ECO_EQUIV="EQUIV_DESIGN=$(abspath design.json) EQUIV_HINTS=$(abspath $(OUT))/synth/stages EQUIV_NAMES=$(abspath $(OUT))/synth/pimc.v"
 eco-stand-in-checks: eco-stand-in
 	$(MAKE) --no-print-directory eco-checks $(STAND_IN_CHECKS)
 eco-stand-in-checks-bad: eco-stand-in
@@ -398,3 +404,21 @@ eco-spare-list-bad:
 	    --used-spares $(ECO_CHECKS)/bad/wrong_master_used_spare.csv; \
 	    then echo "CHECK eco-spare-list-bad: FAIL the table with a wrong master passed"; exit 1; \
 	    else echo "CHECK eco-spare-list-bad: PASS the table with a wrong master was rejected"; fi
+
+# EQUIVALENCE
+# A flop whose phase is given wrongly must leave the proof without a pass, as a difference (1) or no answer (2).
+eco-equiv: $(ECO_EQUIV_NEEDS)
+	$(call eco_layout_given,eco-equiv)
+	$(call eco_checks_mk,equiv)
+
+eco-equiv-bad: $(ECO_EQUIV_NEEDS)
+	mkdir -p $(ECO_CHECKS)/bad
+	python3 tests/checks/make_bad_inputs.py phase_flipped $(ECO_CHECKS)/bad/phase_flipped.csv --source $(ECO_TABLE)
+	rm -f $(ECO_CHECKS)/equiv_bad/status
+	if $(call eco_checks_mk,equiv,USED_SPARES=$(ECO_CHECKS)/bad/phase_flipped.csv EQUIV_DIR=$(ECO_CHECKS)/equiv_bad); \
+	    then echo "CHECK eco-equiv-bad: FAIL the table with a flipped phase passed"; exit 1; fi; \
+	case "$$(cat $(ECO_CHECKS)/equiv_bad/status 2>/dev/null)" in \
+	    1) echo "CHECK eco-equiv-bad: PASS the table with a flipped phase was rejected, a difference was found";; \
+	    2) echo "CHECK eco-equiv-bad: PASS the table with a flipped phase was rejected, with no answer";; \
+	    *) echo "CHECK eco-equiv-bad: FAIL the table with a flipped phase was not judged"; exit 1;; \
+	esac

@@ -367,6 +367,16 @@ def wrong_master_used_spare(table: str) -> str:
     return write_table(header, rows)
 
 
+def phase_flipped(table: str) -> str:
+    """Give the first flop of phase inverted the phase true, or the first flop of phase true the phase inverted."""
+    header, rows = table_rows(table)
+    flops = [row for row in rows if row[3] == "inverted"] or [row for row in rows if row[3] == "true"]
+    if not flops:
+        sys.exit("make_bad_inputs: no flop in the table")
+    flops[0][3] = "true" if flops[0][3] == "inverted" else "inverted"
+    return write_table(header, rows)
+
+
 def overused_spares(source: pathlib.Path, output: pathlib.Path) -> None:
     """Connect unlisted spares in the ECO's spare list and list them, until 41 spares are used."""
     header, rows = table_rows((source / "spares_used.csv").read_text())
@@ -463,6 +473,7 @@ TEXT_DOCTORS = {
     "unlisted_used_spare": unlisted_used_spare,
     "absent_used_spare": absent_used_spare,
     "wrong_master_used_spare": wrong_master_used_spare,
+    "phase_flipped": phase_flipped,
     "blocked_m7_track": blocked_m7_track,
     "moved_pin": moved_pin,
     "dropped_spef_net": dropped_spef_net,
