@@ -992,3 +992,97 @@ placed netlist, which CI proves, has no copies and passes unchanged.
 
 The script takes the kit's ``BUFx*`` and ``HB*xp67`` cells for buffers by
 their names and reads no Liberty, so it relies on the kit's naming.
+
+Checks of the ECO layout
+------------------------
+
+Release 1.3 is made on release 1.2's final database with spare cells, on
+metal and via layers alone. Next to its layout in ``build/irq_mask`` the
+ECO script writes the chain record and a table of the spares it used
+(``spares_used.csv``): the spare's name and master, the register or gate it
+stands for, and for a flop its phase. A flop of phase ``true`` holds its
+register's value as every flop of the block does, and one of phase
+``inverted`` holds the complement, so that its QN is the register. A listed
+spare is logic and every other spare is still a spare (DR-32). The checks
+read the table only when they are given it, so release 1.2 is checked as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - check
+     - table given as
+     - with the table
+   * - floorplan and scan, ``flow/check.tcl``
+     - ``PIMC_USED_SPARES``
+     - A listed flop is a flop of the logic. It must sit on a chain that ends on its scan output, after the element whose QN drives A2 of its listed AO22. A1 of that AO22 must be on ``scan_en`` through buffers, B1 must come from a listed inverter of ``scan_en``, and Y must drive the flop's D alone. Unlisted spare flops are counted as spares.
+   * - scan shift, ``make -f tools/checks.mk scan``
+     - ``USED_SPARES``, with the record as ``FLOW_SCAN_CHAINS``
+     - The record must exist. The bench reads each chain's length from it, and since every element inverts once, the length gives the inversion too.
+   * - spare count, ``scripts/check_spares.py``
+     - ``--used-spares``, ``--most-used``
+     - The last list (the ECO's database) must hold every placed spare as placed, with its master, tie nets and dont_touch, or listed with its master. A rewired spare that is not listed, an unlisted spare whose dont_touch changed, and a listed spare that is missing, still tied or of another master all fail. ``CHECK spares_used`` fails above 40 used spares.
+   * - hand-off spare list, ``scripts/spare_list.py``
+     - ``--used-spares``
+     - Listed spares are left out of the list, and each must stand in the layout with its master.
+   * - equivalence, ``make -f tools/checks.mk equiv``
+     - ``USED_SPARES``, with ``EQUIV_DESIGN``, ``EQUIV_HINTS`` and ``EQUIV_NAMES`` for the patched copy
+     - ``scripts/name_used_spares.py`` renames each listed flop to its register's name in the synthesised netlist of the reference RTL (``u_regfile.irq_mask$_SDFFE_PP0P_``). A flop of phase ``inverted`` gets an inverter on its D, so that it holds the register's value, and one on its QN, so that its loads see what they saw before.
+
+``make eco-checks`` runs all five on the ECO's layout and ``make
+eco-checks-bad`` feeds each a doctored input. The floorplan check was
+written for the placement, and on release 1.2's own final layout it already
+fails its fence lines, on 49 tie cells of the memories and the 12 copies of
+the scalar gate that the later stages add. The ECO's layout may therefore
+fail only the lines that release 1.2's final layout fails, word for word.
+Before the ECO's layout existed, the checks ran on a stand-in made from
+release 1.2's final database by connections alone (``make
+eco-stand-in-checks``). In it two spare flops take over ``cfg_adapt`` and
+``cfg_power_limit[9]``, one in each phase, behind AO22 muxes on chain 4.
+
+A proof without the renaming ended without an answer on the stand-in (exit
+2). With it, and with the phase of ``cfg_power_limit[9]`` given correctly,
+the stand-in was proved equal to release 1.2's RTL.
+
+Results
+~~~~~~~
+
+The ECO layout was built with ``make eco-final`` from the scripts of commit
+e03d9d6 on signoff-10's final database (44 nets changed, routed clean in
+round 1, 18 spares listed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - check
+     - ECO layout (stand-in)
+     - doctored input
+   * - base fingerprint, ``make eco-base``
+     - pass on signoff-10's final DEF (182,767 components, 334 pin shapes). A rebuild from placement at 4 threads gave a byte-equal final DEF.
+     - a filler moved one site and a pin shape moved one track are each rejected
+   * - floorplan and scan
+     - pass: ``irq_line`` at 68 and ``irq_mask`` at 69 on chain 3 (stand-in: 111 and 112 on chain 4), 0 DFFHQN flops left without scan
+     - A2 of ``spare_3_0_ao22`` on its tie net, and the scan input after ``spare_4_0_flop`` on a tie net, both leave 2 listed flops without scan
+   * - scan shift
+     - pass, chain 3 2185 flops long and inverting (stand-in: chain 4, 2186)
+     - release 1.2's record fails on chain 3 (2185 against 2183), and a cut chain head fails
+   * - spare count
+     - **fail**: 18 of 350 used, but 299 unused spares lost dont_touch (stand-in: pass, 8 used)
+     - a dropped row, a spare of no group and 41 used spares are each rejected
+   * - spare list
+     - pass, 332 spares listed (stand-in: 342)
+     - a row with a larger master is rejected
+   * - equivalence
+     - pass against the patched RTL, ``irq_line`` inverted and ``irq_mask`` true (stand-in: pass against release 1.2's RTL)
+     - the inverted flop given as ``true``: no answer (exit 2), on the stand-in within a minute and on the ECO layout when the 1800 s budget ran out with 344 points undecided
+
+The ECO's final database is read back from its spliced DEF, which carries
+no dont_touch, so the spare count fails on the final database. On the
+edited database (``edit.odb``) the same count passes. The ECO's chain
+record writes the first and last flop of chain 3 in braces and without
+their escapes. The bench reads only the first three fields, so scan shift
+is not affected. A wrong phase ends the proof without an answer rather than
+with a difference, after the whole budget on the ECO layout. The stand-in
+is not routed, so it serves none of the timing or routing checks.
