@@ -22,7 +22,10 @@ FLOW_SPEF_fast     ?= $(FLOW_DIR)/route_fast.spef
 FLOW_SDC_func      ?= $(CHECKS_ROOT)/flow/pimc_func.sdc
 FLOW_SDC_shift     ?= $(CHECKS_ROOT)/flow/pimc_shift.sdc
 
-CHECKS_RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
+# CHECKS_DESIGN names another design.json whose files are named from the project's root, such as an ECO's
+# patched copy.
+CHECKS_DESIGN ?= $(CHECKS_ROOT)/design.json
+CHECKS_RTL_FILES := $(addprefix $(CHECKS_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))"))
 
 .PHONY: checks checks-bad equiv equiv-bad gate-copies-bad xcheck xcheck-rtl xcheck-bad xcheck-gate-bad scan scan-bad figures figures-bad clock-slew clock-slew-bad
 
