@@ -189,6 +189,7 @@ eco-own-bad:
 	@mkdir -p $(ECO_BAD)
 	python3 eco/make_bad.py m7_wire $(ECO_BAD)/m7_wire.def --source $(ECO_OUT)/final.def
 	python3 eco/make_bad.py moved_pin $(ECO_BAD)/moved_pin.lef --source $(ECO_VIEWS_OUT)/pimc.lef
+	python3 eco/eco_shapes.py $(ECO_OUT)/final.def $(ECO_OUT)/eco_nets.txt $(ECO_OUT)/eco_shapes.txt
 	python3 eco/make_bad.py far_shape $(ECO_BAD)/far_shape.txt --source $(ECO_OUT)/eco_shapes.txt
 	python3 eco/make_bad.py new_violation $(ECO_BAD)/new_violation.rpt --source $(ECO_OUT)/final_drc.rpt
 	status=0; \
@@ -257,6 +258,8 @@ ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
 ECO_MOST_SPARES := 40
 ECO_CHECK_TARGETS := eco-check-floorplan eco-scan eco-spares eco-spare-list eco-equiv
 ECO_BAD_TARGETS := $(addsuffix -bad,$(ECO_CHECK_TARGETS))
+# Release 1.2's checks that need no table, run on the ECO's layout; their bad inputs are release 1.2's.
+ECO_LAYOUT_CHECKS := eco-xcheck eco-figures eco-clock-slew eco-m7
 
 # The proof's reference is the patched RTL, with the hints and register names of its synthesis.
 ECO_EQUIV = EQUIV_DESIGN=$(abspath $(ECO_SRC))/design.json EQUIV_HINTS=$(abspath $(ECO_OUT))/synth/stages \
@@ -268,7 +271,8 @@ eco_checks_mk = $(MAKE) --no-print-directory -f tools/checks.mk $(1) CHECKS_OUT=
 
 .PHONY: eco-checks eco-checks-bad $(ECO_CHECK_TARGETS) $(ECO_BAD_TARGETS) eco-stand-in-checks eco-stand-in-checks-bad
 eco-checks:
-	status=0; for check in $(ECO_CHECK_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	status=0; for check in $(ECO_CHECK_TARGETS) $(ECO_LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 eco-checks-bad:
 	status=0; for check in $(ECO_BAD_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
@@ -422,3 +426,36 @@ eco-equiv-bad: $(ECO_EQUIV_NEEDS)
 	    2) echo "CHECK eco-equiv-bad: PASS the table with a flipped phase was rejected, with no answer";; \
 	    *) echo "CHECK eco-equiv-bad: FAIL the table with a flipped phase was not judged"; exit 1;; \
 	esac
+
+# FOUR-STATE RESET, FIGURES, CLOCK SLEW AND M7 RESERVATION ON THE ECO'S LAYOUT
+.PHONY: $(ECO_LAYOUT_CHECKS)
+eco-xcheck:
+	$(call eco_layout_given,eco-xcheck)
+	$(call eco_checks_mk,xcheck)
+eco-figures:
+	$(call eco_layout_given,eco-figures)
+	$(call eco_checks_mk,figures)
+eco-clock-slew:
+	$(call eco_layout_given,eco-clock-slew)
+	$(call eco_checks_mk,clock-slew,FLOW_ROUTED_DEF=$(abspath $(ECO_LAYOUT))/final.def \
+	    FLOW_SPEF_slow=$(abspath $(ECO_LAYOUT))/final.spef FLOW_SPEF_typical=$(abspath $(ECO_LAYOUT))/final.spef \
+	    FLOW_SPEF_fast=$(abspath $(ECO_LAYOUT))/final.spef)
+eco-m7:
+	$(call eco_layout_given,eco-m7)
+	python3 flow/check_m7.py $(ECO_LAYOUT)/final.def $(LEFS)
+
+# DRC DRAWS OVER THE ECO'S WIRES
+# Sign-off's DRC checks a fifth of the die's windows a draw. These further draws, each in a folder of its own,
+# together with the sign-off run's hold every wire and via of the ECO's nets (make eco-drc-cover). They take
+# about ten minutes each and are not part of make signoff.
+ECO_DRC_SEEDS := 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26
+.PHONY: eco-drc-draws eco-drc-cover
+eco-drc-draws: eco-gds
+	for seed in $(ECO_DRC_SEEDS); do \
+	    signoff run signoff/pimc_irq_mask.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) -D eco=$(ECO_OUT) --only drc \
+	        --seed $$seed --out $(ECO_OUT)/drc-seed$$seed -j $(SIGNOFF_JOBS) | tail -4 || exit 1; \
+	done
+eco-drc-cover: eco-final
+	python3 eco/eco_shapes.py $(ECO_OUT)/final.def $(ECO_OUT)/eco_nets.txt $(ECO_OUT)/eco_shapes.txt
+	$(PYTHON_EXE) scripts/drc_windows.py --cover $(ECO_OUT)/eco_shapes.txt $(wildcard $(ECO_SIGNOFF_OUT)/drc) \
+	    $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_OUT)/drc-seed$(seed)/drc)

@@ -226,7 +226,7 @@ set lines [split [string trim [read $record]] "\n"]
 close $record
 set record [open $eco_dir/scan_chains.txt w]
 foreach line $lines {
-    if {[lindex $line 0] eq "3"} { set line [lreplace $line 2 2 [expr {[lindex $line 2] + 2}]] }
+    if {[regexp {^3 (\S+) (\d+) (.*)$} $line -> domain length rest]} { set line "3 $domain [expr {$length + 2}] $rest" }
     puts $record $line
 }
 close $record

@@ -17,6 +17,21 @@ source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 
 if {$phase eq "eco"} {
+    # A DEF carries no dont_touch, so the unused spares and the tie nets get theirs back as the spare stage
+    # set them. Spare flops stay free, and a spare of the table is logic.
+    set used [dict create]
+    foreach line [lrange [split [string trim [read [open $eco_dir/spares_used.csv]]] "\n"] 1 end] {
+        dict set used [lindex [split $line ,] 0] 1
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name] && ![dict exists $used $name] && ![string match *_flop $name]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+    }
     check_placement -verbose
     check_antennas -report_file $eco_dir/antenna.rpt
     detailed_route -check_only -output_drc $eco_dir/final_drc.rpt -verbose 1
