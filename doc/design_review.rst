@@ -293,7 +293,7 @@ run that made it.
      - With the mask as a plain read-write bit of ``CTRL``, the controller sets it by writing 0x23. A driver of release 1.2 then disables and re-enables the path by writing 0x00 and 0x03, with 0 in bit 5, so the mask is gone and the next cold restart raises the line inside the masked window. A read-modify-write of ``CTRL`` by two owners over the slow ring handshake races in the same way.
      - serious
      - Bits 5 and 6 of ``CTRL`` are a set and clear pair. A write with 0 in both leaves the mask unchanged, and a write with 1 in both clears it.
-     - The directed bench run ``+test=irq_mask``, in which writes in the style of release 1.2 while the mask is set keep the line low, with a write that sets both bits. The fault patch ``eco/faults/irq_mask_plain_bit.patch`` puts back the plain bit and must fail that run.
+     - The directed checks of the mask, in which writes in the style of release 1.2 while the mask is set keep the line low, with a write that sets both bits. They run inside the ring run of the patched copy (``+test=ring +seed=9``), since sign-off takes twelve runs at most, and alone as ``+test=irq_mask``. The fault patch ``eco/faults/irq_mask_plain_bit.patch`` puts back the plain bit and must fail the ring run.
    * - DR-30
      - The reset and ``scan_en`` nets nearest the register file are tree trunks that run north on M7. Incremental routing reroutes a tapped net whole, so with M7 closed such a trunk loses its M7 segments, and with M7 open it gains new ones. Either way the frozen M7 and V6 layers fail at sign-off, and the count of rerouted nets outgrows its goal.
      - serious

@@ -20,6 +20,69 @@ Figures of earlier releases are given only where they are compared, and
 come from their sign-off runs signoff-6 (release 1.1) and signoff-5
 (release 1.0) unless another run is named.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 masks the divergence interrupt (``CTRL`` bits 5 and 6, the line
+register, VERSION 0x0002; *Interface of the PIM canceller*). It is a
+metal-only ECO on release 1.2's layout: every cell, pin shape, the outline,
+the clock tree but two new sinks, and the wires and vias of M7, M8, M9 and
+V6 to V8 are release 1.2's, so a chip that holds release 1.2's base layers
+takes release 1.3 by new metal and via masks from M1 to M6 and V1 to V5.
+The layout's own figures are in *Release 1.3 ECO runs* and its sign-off in
+*Sign-off runs*.
+
+The ECO uses 18 spare cells of the groups ``spare_2_0``, ``spare_3_0``,
+``spare_4_0`` and ``spare_5_0`` (south edge, x = 67 to 155 um), which keep
+their names. The hand-off spare list ``pimc_spares.csv`` of release 1.3
+leaves them out and lists the 332 others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - implements
+   * - ``spare_3_0_flop``
+     - ``u_regfile.irq_line``, stored inverted (its ``QN`` is the line)
+   * - ``spare_4_0_flop``
+     - ``u_regfile.irq_mask``, stored true (its ``QN`` is not the mask)
+   * - ``spare_3_0_ao22``, ``spare_3_0_inv_a``, ``spare_4_0_ao22``, ``spare_4_0_inv_a``
+     - the two registers' scan multiplexers and scan enable complements
+   * - ``spare_3_0_nor``, ``spare_3_0_inv_b``, ``spare_4_0_nand``
+     - the line register's next value
+   * - ``spare_4_0_nor``, ``spare_5_0_nand``, ``spare_5_0_ao22``
+     - the mask's next value (set, clear, hold, reset)
+   * - ``spare_2_0_nor``, ``spare_2_0_ao22``
+     - CTRL bit 5 read-back ahead of ``acc_rdata[5]``
+   * - ``spare_3_0_nand``, ``spare_3_0_oai21``, ``spare_4_0_oai21``, ``spare_4_0_inv_b``
+     - VERSION 0x0002 (bit 0 cleared, bit 1 set)
+
+The ECO changes 44 nets: 18 new, 19 existing nets tapped and 7 tie nets of
+the used groups. *Release 1.3 ECO runs* lists each with the pins it gained
+and lost and its new wire on every layer. The tapped nets include two
+``clk_core`` leaves (``clknet_leaf_86__0938_`` and
+``clknet_leaf_60__0938_``, one new sink each), two ``scan_en`` leaves
+(``net18104``, ``net18023``) and two reset leaves (``net17601``,
+``net17323``). Scan chain 3 grows by two flops to 2,185 and still inverts;
+the two registers sit after ``u_regfile.cfg_shift2[1]``, line register
+first. The test program that loads or unloads chain 3 must take the two
+new positions.
+
+The chip level must redo:
+
+- flat timing with release 1.3's netlist, SPEF and timing models, since
+  the two leaves, the read path of ``acc_rdata`` and the synchroniser's
+  input changed (the block's figures are in *Sign-off runs*);
+- the interrupt's delay: ``irq_divergence`` now follows ``IRQ[0]`` and the
+  mask one ``clk_core`` cycle later than in release 1.2, within
+  1 ``clk_core`` plus 3 ``clk_ring`` cycles of the changing edge;
+- its scan patterns for chain 3, and any software that reads VERSION;
+- LVS and DRC of the chip with release 1.3's GDS.
+
+The abstract, pins, bump map, outline and M7 reservation are release 1.2's
+(the abstract is compared pin by pin and shape by shape in ``make
+eco-handoff``).
+
 Changes from release 1.1
 ------------------------
 

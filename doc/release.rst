@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the last commit whose message begins "Release 1.3". It adds
+a mask of the divergence interrupt, so that the chip's interrupt
+controller can hold one receive path's line low while it reconfigures or
+tests that path, and still read and clear ``IRQ[0]``. The change is a
+metal-only ECO (``irq_mask``) on release 1.2's layout, which is its
+start: make rebuilds release 1.2 from its frozen RTL, bench, constraints
+and flow, checks the rebuilt final layout against the committed
+fingerprint of signoff-10's base layers, and applies the ECO to it. Every
+cell, pin, the outline, the clock tree but its two new sinks and the
+wires of M7, M8, M9 and V6 to V8 are release 1.2's.
+
+What changed in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``CTRL`` bit 5 sets ``irq_mask`` and bit 6 clears it, clear winning when
+  both are 1; zeros leave it alone, so release 1.2's writes never undo it.
+  Bit 5 reads the mask and bit 6 reads 0. The core reset clears it.
+- ``irq_divergence`` is the line register (``IRQ[0]`` and not the mask)
+  through the ring node's two-stage synchroniser. It follows ``IRQ[0]``
+  and the mask within 1 ``clk_core`` plus 3 ``clk_ring`` cycles, one
+  ``clk_core`` cycle later than release 1.2's line followed ``IRQ[0]``.
+- ``VERSION`` reads 0x0002.
+- ``IRQ[0]``, every other register, the filter and the streams behave as
+  in release 1.2.
+
+The RTL and bench change is ``eco/irq_mask.patch`` on a copy of the frozen
+sources (``make eco-src``). The patched bench runs release 1.2's twelve
+locked runs. The ring run also holds the directed checks of the mask,
+since sign-off takes twelve runs at most. Two locked runs read
+``VERSION`` and expect 0x0002 in the copy: the ring run (seven reads) and
+the reset run (the register sweep after a core reset).
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 18 spare cells of four groups beside the register file hold the two
+  registers, their scan multiplexers (chain 3, two flops longer), the
+  mask's logic, the CTRL read-back and the VERSION value
+  (*Integration notes*, section Release 1.3 ECO).
+- 44 nets are routed: 18 new ones, 19 existing nets tapped on M1 to M6
+  and 7 tie nets of the used groups. No cell was added, removed, moved or
+  resized.
+- The hand-off spare list leaves out the used spares; the abstract, pins,
+  bumps, outline and M7 reservation are release 1.2's.
+
+The chip level must take release 1.3's netlist, SPEF, timing models and
+GDS, redo flat timing and its chain 3 patterns, and allow for the line's
+extra ``clk_core`` cycle.
+
 Release 1.2
 -----------
 

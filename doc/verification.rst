@@ -744,6 +744,62 @@ ec916e9 passed all 13 entries in 175 s. The clean copy passed the check, and
 for this entry it reported ``the command exited with 2 and printed 'CHECK
 xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset'``.
 
+Release 1.3 bench
+-----------------
+
+Release 1.3's bench is the copy that ``eco/irq_mask.patch`` makes beside
+the patched RTL (``make eco-src``); ``tb/`` and ``tests/cases`` stay as
+they are. It runs the same twelve lines. Sign-off takes twelve runs at
+most, so the directed checks of the interrupt mask run at the end of the
+ring run (``+test=ring +seed=9``) and can also be run alone as
+``+test=irq_mask``. Each check compares the ports with the
+specification's outcome:
+
+- an event while masked sets ``IRQ[0]`` and keeps the line low;
+- writes in release 1.2's style while masked (disable, enable, restart,
+  BIST start) keep the mask and the line low (DR-29);
+- clearing the mask with ``IRQ[0]`` pending raises the line, and setting it
+  while the line is high drops it, each timed in ``clk_core`` and
+  ``clk_ring`` cycles from the write's core edge against the bound of
+  1 ``clk_core`` plus 3 ``clk_ring`` cycles;
+- a write with bits 5 and 6 both at 1 clears the mask;
+- a mask write swept in single ``clk_core`` steps across the cycle in
+  which the hardware sets ``IRQ[0]`` leaves ``IRQ[0]`` set and the line at
+  the mask's final value;
+- the read-back of ``CTRL`` (bit 5 the mask, bit 6 zero) and ``VERSION``;
+- a core reset alone and a ring reset alone with the mask set, each in
+  mid-traffic, and an access in the first cycle after each reset.
+
+The copy expects ``VERSION`` 0x0002 in two locked runs. The ring run reads
+it seven times (as a reset value, after a write, beside the configuration
+writes and in the collision response), and the ring case's two reads come
+from the copy's own model, regenerated. The reset run reads it in the
+register sweep after a core reset. With release 1.2's bench on the patched
+RTL exactly these two runs fail, on those reads. The ring case writes
+``CTRL`` with 0xFFE2, both bits set, and still reads 0x0002 back, since
+clear wins.
+
+Every timed case measured 1 ``clk_core`` plus 2 ``clk_ring`` cycles. The
+bench cannot see at the ports in which core edge a write is performed, so
+it takes the fourth ``clk_core`` edge after the ``clk_ring`` edge that
+follows the request's last byte, one edge earlier than the RTL performs it,
+which makes the check one ``clk_core`` cycle stricter than the
+specification. Ring writes land about 1 ns after a ``clk_ring`` edge in
+every run, so the bound is checked at that phase only: a line slowed by 20
+``clk_core`` cycles was caught and one slowed by 12 passed. Changes of
+``IRQ[0]`` caused by an event have no visible edge and are checked by level
+alone. The sweep across the event cycle is aimed at this RTL's latencies
+and fails loudly if they move. The directed part adds about 51,000
+``clk_core`` cycles and 0.3 s to the ring run.
+
+The fault ``eco/faults/irq_mask_plain_bit.patch`` turns the mask into a
+plain read-write bit; the ring run fails on it with 19 errors and passes
+without it. Other injected changes (set winning over clear, a mask without
+effect on the line, a mask that the core reset keeps, ``VERSION`` 0x0001,
+bit 6 reading the mask) were each caught in a trial run and are not kept.
+Release 1.2's thirteen faults are planted in the copy as well, so the ECO's
+configuration has fourteen.
+
 Exact changes of release 1.1
 ----------------------------
 
