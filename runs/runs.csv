@@ -54,3 +54,11 @@ eco-8,0e12984 (flow ac29a0f),hold padded to 6 ps; sign-off slack passes; DRC def
 signoff-9,0e12984 (flow f16dd5a),make signoff from an empty build in a clean clone; SIGNOFF OPEN on mutants; SS func model 6.2 ps optimistic at ul_in_tvalid and the netlist check against the wrong file failed,35.1,0,4.3,0,0,26449,89129,signoff.rst
 eco-9,0e12984 (flow 46d3137),buffers beside the pins of ul_in_tvalid scan_en and scan_in[6]; sign-off slack passes; model check passes,35.1,0,4.3,0,0,26449,89132,release_1_2.rst
 signoff-10,0e12984 (flow 658509e),make signoff from an empty build in a clean clone; SIGNOFF OPEN on mutants alone; every project and hand-off check passes; DRC seeds 2 and 3 clean,35.1,0,4.3,0,0,26449,89132,signoff.rst
+eco13-1,0e12984 with eco/irq_mask.patch (ECO on 658509e's layout),metal-only ECO; held nets as special wires without their metal patches; 33 violations beside ECO wires in the whole layout,,,,0,33,26449,89132,release_1_3.rst
+eco13-2,as eco13-1,every held segment 0.031 um longer; 68 violations and pins blocked,,,,0,68,26449,89132,release_1_3.rst
+eco13-3,as eco13-1,neighbours left regular; stopped by the layer comparison (36 M7 and V6 shapes of a reset trunk lost),,,,0,,26449,89132,release_1_3.rst
+eco13-4,as eco13-1,neighbours' segments longer in rounds; 6 violations left in four rounds,,,,0,6,26449,89132,release_1_3.rst
+eco13-5,as eco13-1,metal patches held; 2 violations at adjacent OA332 pins on two nets,,,,0,2,26449,89132,release_1_3.rst
+eco13-6,as eco13-1,the other pin of the pair; 2 violations,,,,0,2,26449,89132,release_1_3.rst
+eco13-7,as eco13-1,both pins on one new net; routed clean in round 1; 44 nets; frozen layers equal to the start,35.1,0,4.3,0,0,26449,89132,release_1_3.rst
+signoff-eco-a,as eco13-7 (configuration of 74019fb in the working build),make eco-signoff-run; SIGNOFF FAIL on mutants (tool: row) and record (no row yet); 30 checks pass; every ECO check and hand-off check passes,35.1,0,4.3,0,0,26449,89132,signoff.rst
