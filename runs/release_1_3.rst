@@ -203,7 +203,8 @@ each about ten minutes) and listed their windows with
 ``scripts/drc_windows.py --cover`` against the ECO's wire and via shapes
 (``eco/eco_shapes.py``). Three draws held 57% of the shapes, nine held 84%,
 and the sixteen held all 2,185 shapes of the 41 routed ECO nets, in 262
-distinct windows. Each draw found no judged marker. The draws ran on the
+distinct windows (``runs/release_1_3_drc_windows.txt``, which lists every
+window of every draw). Each draw found no judged marker. The draws ran on the
 layout of the working build, whose final DEF is byte-equal to that of
 signoff-11 (see *Sign-off runs*); its GDS equals that run's but for the
 cells' dates (``eco/gds_same.py``).
