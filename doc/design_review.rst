@@ -277,8 +277,7 @@ The plan of release 1.3, the interrupt mask made as a metal-only change on
 release 1.2's routed database (*Specification of the PIM canceller*,
 section Interrupt mask), was reviewed against the requirements and release
 1.2's layout before the change was made. Each row names the runs that
-cover it. None of their results is recorded yet, and each is added with the
-run that made it.
+cover it, and their results follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -310,10 +309,29 @@ run that made it.
      - The ECO script writes a table of the used spares, each with its name, the RTL register or gate it stands for, and its phase. Every check, the spare count, the hand-off list and the equivalence runs read that table.
      - Scan shift through the grown chain, the scan check on the ECO layout with a listed spare left unstitched as its bad input, and the equivalence of the ECO netlist.
 
+Results, all from the deciding run signoff-11 unless another run is
+named: DR-29's fault fails the ring run with 19 errors and the clean copy
+passes it (sign-off's faults check, 14 of 14). DR-30: every tapped net lay
+on M1 to M6; the splice's comparison found the 36,475 shapes of M7, M8, M9
+and V6 to V8 equal to the start, sign-off's frozen check found no change on
+those layers, and 44 nets were rerouted against the goal of 60; in run
+eco13-3 the comparison stopped a reset trunk that had lost its M7 wires.
+DR-31: the rebuilt final DEF of release 1.2 matched the fingerprint (and is
+byte-equal to signoff-10's), and ``make eco-base-bad`` rejected a moved
+filler and a moved pin shape. DR-32: scan shift passes through chain 3 at
+2,185 flops and fails with release 1.2's record, the floorplan and scan
+check rejects a listed flop left off its chain, the spare count reads 18
+used and 332 still spares, and the routed netlist is proved equal to the
+patched RTL with the used flops named after their registers (``make
+eco-checks`` and ``make eco-checks-bad``, *Verification of the PIM
+canceller*, section Checks of the ECO layout).
+
 The review left one risk that no row removes. The two new flops put two
 more clock pins on a ``clk_core`` leaf net, which changes that leaf's slew
 and the skew of its other flops, so the ECO reads both again after the
-change.
+change: the two leaves' worst slew rose from 28.7 and 29.6 ps to 31.8 and
+32.0 ps, and the spread of their sinks' arrivals stayed under 1 ps at SS
+and FF (*Release 1.3 ECO runs*).
 
 Open for the next base-layer release
 ------------------------------------

@@ -9,7 +9,10 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-These notes describe release 1.2. Its outline, pin positions, bump map
+These notes describe release 1.2 and, in the section Release 1.3 ECO,
+what release 1.3 changes on it; release 1.3's figures come from the whole
+sign-off run signoff-11 and equal release 1.2's where that section says
+nothing else. Release 1.2's outline, pin positions, bump map
 and power grid are those of release 1.1. Clock arrivals, scan chains,
 power, IR drop and hand-off views come from the whole sign-off run
 signoff-10 (``make signoff`` from an empty build on commit 658509e, RTL
@@ -72,7 +75,9 @@ The chip level must redo:
 
 - flat timing with release 1.3's netlist, SPEF and timing models, since
   the two leaves, the read path of ``acc_rdata`` and the synchroniser's
-  input changed (the block's figures are in *Sign-off runs*);
+  input changed (the block's own slack is unchanged, +35.1 ps setup at SS
+  and +4.3 ps hold at FF in signoff-11, but the leaves' slew rose by up to
+  3.1 ps);
 - the interrupt's delay: ``irq_divergence`` now follows ``IRQ[0]`` and the
   mask one ``clk_core`` cycle later than in release 1.2, within
   1 ``clk_core`` plus 3 ``clk_ring`` cycles of the changing edge;

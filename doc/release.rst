@@ -53,6 +53,54 @@ The chip level must take release 1.3's netlist, SPEF, timing models and
 GDS, redo flat timing and its chain 3 patterns, and allow for the line's
 extra ``clk_core`` cycle.
 
+Release 1.3 is **not signed off**, for the mutant bar alone. The whole
+sign-off run signoff-11 (``make signoff`` from an empty build in a clean
+clone of ba9450c) rebuilt release 1.2 byte for byte, matched the
+fingerprint, and ended release 1.3's sign-off ``SIGNOFF OPEN``: 29 checks
+passed and the mutant check failed on its pending row. Every project and
+hand-off check of the ECO's layout passed. The release run on the same layout had not
+ended when this was written.
+
+Figures
+~~~~~~~
+
+All from signoff-11 (``runs/signoff.rst``) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, ``func`` and ``shift``
+     - +35.1 ps, +5,173.5 ps (release 1.2: the same)
+   * - hold at SS, TT and FF
+     - +14.0, +10.8, +4.3 ps (release 1.2: the same)
+   * - power at the workload, TT
+     - 40.94 mW, of which clock tree 5.83 mW (release 1.2: 40.93 and 5.83)
+   * - static drop VDD and VSS
+     - 1.59% and 1.03% (1.98% and 1.29% at 1.25 times the power)
+   * - cells; spares used
+     - 89,132, unchanged; 18 of 350
+   * - nets rerouted; new wire
+     - 44; 1,038 um on M2 to M6 (``runs/release_1_3_nets.rst``)
+   * - DRC
+     - no judged marker in the run's draw and sixteen further draws whose 262 windows hold every ECO wire (``runs/release_1_3.rst``)
+   * - coverage of the patched copy
+     - 99.7% of lines, 98.4% of branches
+   * - mutants
+     - 25 of 30 over all modules (bar 26), 19 of 20 in control logic
+   * - planted faults caught
+     - 14 of 14
+
+Open
+~~~~
+
+- The mutant bar over all modules, missed by one mutant as in releases 1.0
+  to 1.2, on its ``tool:`` row in both configurations.
+- The equivalence of release 1.1's changes against their predecessors is
+  not proved.
+- R-15 to R-18 of the design review need new base layers and stay open.
+
 Release 1.2
 -----------
 

@@ -133,8 +133,8 @@ Against release 1.2
 -------------------
 
 Release 1.2's figures are those of signoff-10, release 1.3's those of the
-ECO's sign-off run signoff-eco-a (``make eco-signoff-run`` in the working
-build), on the same base layers. The leaves' slew and spread of arrival
+deciding run signoff-11, on the same base layers (the working build's run
+signoff-eco-a gave the same figures). The leaves' slew and spread of arrival
 come from the ECO's final session (``timing_start.txt`` and
 ``timing_eco.txt``, the router's extraction).
 
@@ -191,7 +191,7 @@ The worst ECO path sits far from every limit: the line register's D input
 has +550 ps of setup at SS and +10.4 ps of hold at FF, the mask's +411 and
 +46.0 ps (router's extraction). The mask's QN runs from x = 69 to 155 um
 to five loads, and its slew at the read-back NOR2 is the block's worst,
-259 ps at SS against the limit of 320 ps (signoff-eco-a, electrical
+259 ps at SS against the limit of 320 ps (signoff-11, electrical
 check); a spare buffer was not spent on it.
 
 DRC windows

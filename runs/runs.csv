@@ -61,4 +61,5 @@ eco13-4,as eco13-1,neighbours' segments longer in rounds; 6 violations left in f
 eco13-5,as eco13-1,metal patches held; 2 violations at adjacent OA332 pins on two nets,,,,0,2,26449,89132,release_1_3.rst
 eco13-6,as eco13-1,the other pin of the pair; 2 violations,,,,0,2,26449,89132,release_1_3.rst
 eco13-7,as eco13-1,both pins on one new net; routed clean in round 1; 44 nets; frozen layers equal to the start,35.1,0,4.3,0,0,26449,89132,release_1_3.rst
-signoff-eco-a,as eco13-7 (configuration of 74019fb in the working build),make eco-signoff-run; SIGNOFF FAIL on mutants (tool: row) and record (no row yet); 30 checks pass; every ECO check and hand-off check passes,35.1,0,4.3,0,0,26449,89132,signoff.rst
+signoff-eco-a,as eco13-7 (configuration of 74019fb in the working build),make eco-signoff-run; SIGNOFF FAIL on mutants (tool: row) and record (no row yet); 30 checks pass; every ECO check and hand-off check passes in the working build,35.1,0,4.3,0,0,26449,89132,signoff.rst
+signoff-11,0e12984 with eco/irq_mask.patch (flow ba9450c),make signoff from an empty build in a clean clone; release 1.2 rebuilt byte for byte and SIGNOFF OPEN on mutants; fingerprint matched; release 1.3 SIGNOFF OPEN on mutants alone with 29 checks passed; every ECO and hand-off check passes,35.1,0,4.3,0,0,26449,89132,signoff.rst

@@ -17,3 +17,21 @@ pimc,synth_cells,83408
 pimc,timed_endpoints,62732
 pimc,uplink_latency_over_runs_spread_cycles,0
 pimc,wire_length_um,642916
+pimc_irq_mask,bench_suppression_db,34.23
+pimc_irq_mask,bench_update_cycles,110
+pimc_irq_mask,bench_uplink_latency_cycles,3
+pimc_irq_mask,bench_uplink_latency_spread_cycles,0
+pimc_irq_mask,cell_area_um2,14060.7
+pimc_irq_mask,core_area_um2,26449.2
+pimc_irq_mask,die_area_um2,27657.7
+pimc_irq_mask,excepted_endpoints,31038
+pimc_irq_mask,exceptions,21
+pimc_irq_mask,hold_slack_ns,0.004267
+pimc_irq_mask,max_delays_ns,11.085
+pimc_irq_mask,period_ns,1.085
+pimc_irq_mask,power_mw,40.9389
+pimc_irq_mask,setup_slack_ns,0.035119
+pimc_irq_mask,synth_cells,83762
+pimc_irq_mask,timed_endpoints,62738
+pimc_irq_mask,uplink_latency_over_runs_spread_cycles,0
+pimc_irq_mask,wire_length_um,643519

@@ -1,6 +1,78 @@
 Whole sign-off of the routed block
 ==================================
 
+Release 1.3 (signoff-11)
+------------------------
+
+The deciding run of release 1.3 is signoff-11: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit ba9450c with an empty
+build folder. It rebuilt release 1.2 from its frozen sources, signed it
+off with ``signoff/pimc.toml``, ran the project's checks and the hand-off
+views on it, checked the rebuilt final layout against the fingerprint of
+signoff-10's (``CHECK eco-base: PASS``), applied the ECO, signed the
+result off with ``signoff/pimc_irq_mask.toml`` and ran the ECO's checks,
+hand-off views and the bad inputs of its own checks. It took
+167 minutes, and every target passed.
+
+- Release 1.2's part: the rebuilt final DEF is byte-equal to signoff-10's
+  (sha256 652cfcf6...), and every figure of its report equals signoff-10's
+  but the RTL simulation time. The verdict is ``SIGNOFF OPEN`` as in
+  signoff-10: 28 checks pass and mutants fail on their pending row, and
+  every project and hand-off check passes again.
+- Release 1.3's part: ``SIGNOFF OPEN``. 29 checks pass in both modes at
+  every corner, the mutant check fails on its pending row
+  (``pimc_irq_mask:mutants:all``, the same six survivors as release 1.2),
+  and lock (no locked files beside the clone), antenna, levels and record
+  (written, not compared) were not applicable. ``runs/signoff.csv`` now
+  holds the 18 figures of each configuration, and
+  ``runs/signoff_excerpt_1_3.txt`` the printed lines.
+- The ECO's final DEF is byte-equal to that of the working build
+  (signoff-eco-a, eco13-7), and its GDS equal to it but for the cells'
+  dates (``eco/gds_same.py``), so the sixteen further DRC draws of
+  ``runs/release_1_3.rst`` were made on this layout.
+
+Results of signoff-11, release 1.3
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - 13 of 13: base layers, ports, pins, pin order, outline and clock tree unchanged (the two spare flops excepted), no change on M7, M8, M9, V6, V7 or V8; cells added, removed, moved and resized 0, nets rerouted 44
+   * - equiv, rtl
+     - every register's next state, clock and reset proved equal to the patched RTL's synthesis, the inverted line register included, and rtl passes against the patched RTL
+   * - crossings
+     - 10 of 10, with the line register ``spare_3_0_flop`` as the interrupt's synchroniser source
+   * - slack, clocks, electrical
+     - setup at SS, TT, FF +35.1, +208.6, +276.5 ps; hold +14.0, +10.8, +4.3 ps; worst slew 259 ps at ``spare_2_0_nor/B`` against 320 ps
+   * - power, ir
+     - 40.94 mW at the workload (clock tree 5.83 mW); VDD 1.59%, VSS 1.03%
+   * - bench, coverage, gatesim
+     - twelve runs of the patched copy pass (the ring run with the directed checks of the mask); 99.7% of lines, 98.4% of branches; BIST on the final netlist passes
+   * - drc, lvs
+     - no judged marker in the run's 60 windows; LVS passes
+   * - goals
+     - 13 of 13, among them no cell added, removed, moved or resized, 44 nets rerouted against at most 60, setup at SS +35.1 ps against at least +34.1 ps and hold at FF +4.3 ps against at least +3.3 ps
+   * - faults
+     - 14 of 14, the plain-bit mask of DR-29 and release 1.2's thirteen planted in the patched copy
+   * - mutants
+     - 25 of 30 over all modules against 26 (pending), 19 of 20 in control logic
+
+
+Signoff-eco-a (not the deciding run)
+------------------------------------
+
+Signoff-eco-a was ``make eco-signoff-run`` in the working build on the
+configuration of 74019fb, the first whole run of the ECO's configuration.
+It ended ``SIGNOFF FAIL`` with 30 checks passed: mutants failed on the
+pending row and record had no row of ``pimc_irq_mask``, since the run was
+not recorded. Its figures are those of signoff-11.
+
+Release 1.2
+-----------
+
 The deciding run of release 1.2 is signoff-10: ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of commit 658509e with an empty
 build folder (RTL frozen at 0e12984, ``LANES`` = 3). It built the layout
