@@ -58,8 +58,9 @@ sign-off run signoff-11 (``make signoff`` from an empty build in a clean
 clone of ba9450c) rebuilt release 1.2 byte for byte, matched the
 fingerprint, and ended release 1.3's sign-off ``SIGNOFF OPEN``: 29 checks
 passed and the mutant check failed on its pending row. Every project and
-hand-off check of the ECO's layout passed. The release run on the same layout had not
-ended when this was written.
+hand-off check of the ECO's layout passed. The release run on the same layout ended
+``SIGNOFF FAIL`` with 31 checks passed and the mutant check failed alone
+(release runs allow nothing open; lock and record pass there).
 
 Figures
 ~~~~~~~

@@ -61,6 +61,11 @@ Results of signoff-11, release 1.3
      - 25 of 30 over all modules against 26 (pending), 19 of 20 in control logic
 
 
+Release run
+~~~~~~~~~~~
+
+After signoff-11, ``signoff run signoff/pimc_irq_mask.toml --release`` on the same layout, from the main checkout, ended ``SIGNOFF FAIL`` with 31 checks passed, lock and record among them, and the mutant check failed alone (release runs allow nothing open; 77 minutes). It read signoff-11's build (``-D flow``, ``-D backend`` and ``-D eco`` pointing into the clean clone) and the ``runs/signoff.csv`` that signoff-11 wrote. Lock compared the locked testbench, cases and limits and passed, and record found every figure within its bound.
+
 Signoff-eco-a (not the deciding run)
 ------------------------------------
 
