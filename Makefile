@@ -36,7 +36,7 @@ PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: handoff-bumps ci ci-bench ci-eco-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
+.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
         check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -151,30 +151,24 @@ ci-flow: place check libs early
 ci-bench:
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j 8
 
-# Release 1.3's patched copy runs every locked run and its directed run of the mask.
-ci-eco-bench: eco-src
-	signoff run signoff/pimc_irq_mask.toml --only lock,design,bench --out build/signoff/ci-eco-bench -j 8
-
 # Project checks whose misses stand in signoff/pending under a key without a colon.
 ci-checks: place
 	scripts/listed_check.sh equiv $(MAKE) equiv
 
-ci: ci-bench ci-eco-bench ci-flow ci-checks
+ci: ci-bench ci-flow ci-checks
 
 # CLOCK TREES TO GDS
 include flow/backend.mk
-include eco/irq_mask.mk
 include tests/mutant_proofs.mk
 include tests/equiv/equiv.mk
 
 # SIGN-OFF
-# From a clean checkout this builds release 1.2's layout to GDS, then runs its whole sign-off and the project's
-# own checks on the final layout with the spare count of every stage, and writes the hand-off views. Release
-# 1.3's ECO then starts from that layout, once it matches the fingerprint, and gets the same (eco-signoff). All
-# of them always run, and any one failing fails the target.
+# From a clean checkout this builds the layout to GDS, then runs its whole sign-off and the project's own
+# checks on the final layout with the spare count of every stage, and writes the hand-off views. All of them
+# always run, and any one failing fails the target.
 signoff: gds libs bumps
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) spares-check || status=1; \
-	    $(MAKE) handoff || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+	    $(MAKE) handoff || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)

@@ -273,7 +273,7 @@ class Block:
         if addr == ID:
             return 0x5043
         if addr == VERSION:
-            return 0x0001
+            return 0x0002
         if addr == CTRL:
             return int(self.enable) | (int(self.adapt) << 1)
         if addr == STATUS:

@@ -189,7 +189,7 @@ module pimc #(
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),
     .bist_fail         (bist_result),
-    .irq               (irq_core)
+    .irq_line          (irq_core)
   );
 
   // MEMORY BIST

@@ -86,9 +86,9 @@ reason = "the core domain's synchronised reset tells the ring side that the core
 # INTERRUPT
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.irq"]
+from = ["u_regfile.irq_line"]
 stages = 2
-reason = "IRQ[0] into clk_ring as irq_divergence"
+reason = "the line register (IRQ[0] and not irq_mask) into clk_ring as irq_divergence"
 
 # CORE AT RTL FREEZE
 # The specification's limits hold the die area as a ceiling; the core of release 1.1's frozen RTL is
@@ -97,8 +97,32 @@ reason = "IRQ[0] into clk_ring as irq_divergence"
 figure = "core_area_um2"
 max = 26450
 
+# SETUP AND HOLD
+# Setup at SS in func stays at least release 1.2's +35.1 ps (signoff-10). Flat timing at the chip level can take
+# 4 to 6 ps from a block's hold, so every hold path keeps +6 ps in both modes at every corner, the worst of them
+# and the two FF figures each.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0351
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
 # DESIGN REVIEW FAULTS
 # Each patch puts back the failing case of one serious finding, and the run named is the one that covers it.
+[[fault]]
+patch = "tests/faults/irq_mask_plain_bit.patch"
+fails = "bench:run/test=ring,seed=9"
+
 [[fault]]
 patch = "tests/faults/lane_link_missing.patch"
 fails = "bench:run/test=workload,seed=1"

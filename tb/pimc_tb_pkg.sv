@@ -33,6 +33,8 @@ package pimc_tb_pkg;
   localparam logic [15:0] CTRL_BIST   = 16'h0004;
   localparam logic [15:0] CTRL_RESTART = 16'h0008;
   localparam logic [15:0] CTRL_INJECT = 16'h0010;
+  localparam logic [15:0] CTRL_MASK_SET   = 16'h0020;
+  localparam logic [15:0] CTRL_MASK_CLEAR = 16'h0040;
 
   localparam int STATE_BIST = 5;
 
@@ -86,7 +88,7 @@ package pimc_tb_pkg;
   function automatic logic [15:0] register_reset(input logic [7:0] addr);
     case (addr)
       REG_ID:            return 16'h5043;
-      REG_VERSION:       return 16'h0001;
+      REG_VERSION:       return 16'h0002;
       REG_DELAY0:        return 16'h0002;
       REG_DELAY1:        return 16'h0002;
       REG_LAMBDA:        return 16'h0007;
@@ -131,7 +133,7 @@ package pimc_tb_pkg;
   localparam int RING_TAKE_CYCLES    = 4;     // clk_ring edges from a reset release to the first byte 0 taken
   localparam int TREADY_LOW_EDGES    = 2;     // clk_core edges after the core reset release with tready still low
   localparam int TREADY_HIGH_EDGES   = 5;     // by this edge after the release tready must be high
-  localparam int IRQ_FOLLOW_CYCLES   = 3;     // clk_ring cycles for irq_divergence to follow IRQ[0]
+  localparam int IRQ_FOLLOW_CYCLES   = 3;     // clk_ring cycles after one clk_core cycle for irq_divergence to follow
 
   localparam real RESET_CORE_MIN_NS = 40.0;
   localparam real RESET_RING_MIN_NS = 20.0;
