@@ -37,7 +37,7 @@ DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.t
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
 .PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
-        check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions
+        check-outline check-outline-bad check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
 
@@ -118,7 +118,17 @@ net-lengths: $(if $(filter $(OUT)/place.def,$(NET_LENGTHS_DEF)),$(STAMPS)/place.
 	PIMC_DEF=$(NET_LENGTHS_DEF) openroad -exit flow/net_lengths.tcl 2>&1 | grep '^net_lengths:'
 
 # CHECKS
-check: check-floorplan check-floorplan-bad check-m7
+check: check-outline check-outline-bad check-floorplan check-floorplan-bad check-m7
+# The die, the rows and every signal pin must equal the outline the chip holds (flow/held_outline.txt, written by
+# scripts/held_outline.py from release 1.2's floorplan), and a placement with one pin moved a track must fail.
+check-outline: $(STAMPS)/place.$(PLACE_HASH)
+	python3 scripts/held_outline.py $(OUT)/place.def --compare flow/held_outline.txt
+check-outline-bad: $(STAMPS)/place.$(PLACE_HASH)
+	@mkdir -p $(OUT)/bad
+	python3 tests/checks/make_bad_inputs.py moved_signal_pin $(OUT)/bad/moved_signal_pin.def --source $(OUT)/place.def
+	if python3 scripts/held_outline.py $(OUT)/bad/moved_signal_pin.def --compare flow/held_outline.txt; \
+	    then echo "CHECK check-outline-bad: FAIL the layout with a moved pin passed"; exit 1; \
+	    else echo "CHECK check-outline-bad: PASS the layout with a moved pin was rejected"; fi
 check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
 	PIMC_DEF=$(OUT)/place.def openroad -exit flow/check.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep '^check:'
 	grep -q '^check: PASS' $(LOGS)/check_floorplan.log

@@ -4,8 +4,9 @@ SYNTH_THREADS := 4
 SYNTH_PARAMETERS :=
 
 # FLOORPLAN
-export CORE_UTILISATION := 0.54
-export CORE_ASPECT := 1.4
+# Die width and height, and the core's left and bottom offsets, width and height, in um (release 1.2's outline).
+export PIMC_DIE := 196.776 140.554
+export PIMC_CORE := 2.16 1.62 192.456 137.430
 
 # PLACEMENT
 export PLACE_DENSITY := 0.62

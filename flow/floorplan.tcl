@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesised cells and the macros at CORE_UTILISATION, with a width to height of CORE_ASPECT.
+# The chip holds the outline of release 1.2, whose core came from the synthesised cells and the macros at 54% and
+# a width to height of 1.4, with a 1.4:1 die around it. The outline and the pins placed from it therefore stay
+# as they are, and the netlist's starting utilisation at that outline is printed for the record.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,24 +23,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set site_width 0.054
-set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILISATION)}]
-set core_width [expr {$site_width * round(sqrt($core_target * $::env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
-# The die is 1.4:1 around the core. Side margins of 2.16 um and a bottom margin of six rows keep the rows on
-# the platform's track patterns and give the edge pins room outside the memories on the core edge. The top
-# edge has no pins, so the top margin takes what the ratio leaves.
-set die_aspect 1.4
-set side_margin 2.16
-set bottom_margin 1.62
-set die_width [expr {$core_width + 2 * $side_margin}]
-set die_height [expr {round(1000 * $die_width / $die_aspect) / 1000.0}]
-if {$die_height - $core_height - $bottom_margin < 1.0} {
-    error [format "floorplan: a %.3f um die leaves the core no top margin" $die_height]
-}
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+lassign $::env(PIMC_DIE) die_width die_height
+lassign $::env(PIMC_CORE) side_margin bottom_margin core_width core_height
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um, utilisation %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -111,6 +111,15 @@ def moved_pin_shape(layout: str) -> str:
     return layout[:match.start()] + moved + layout[match.end():]
 
 
+def moved_signal_pin(layout: str) -> str:
+    """Move the south pin clk_core one M5 track (48 nm) east along the edge."""
+    pattern = re.compile(r"^(\s*- clk_core \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", re.M | re.S)
+    result, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + 48}{m.group(3)}", layout, count=1)
+    if count != 1:
+        sys.exit("make_bad_inputs: no placed pin clk_core found")
+    return result
+
+
 # HAND-OFF VIEW DOCTORS
 
 # LAYOUT DOCTORS
@@ -470,6 +479,7 @@ TEXT_DOCTORS = {
     "lost_spare": lost_spare,
     "moved_filler": moved_filler,
     "moved_pin_shape": moved_pin_shape,
+    "moved_signal_pin": moved_signal_pin,
     "unlisted_used_spare": unlisted_used_spare,
     "absent_used_spare": absent_used_spare,
     "wrong_master_used_spare": wrong_master_used_spare,
