@@ -7,7 +7,7 @@ set db [ord::get_db]
 set core [$block getCoreArea]
 
 set spare_kinds {
-    flop  DFFHQNx1_ASAP7_75t_L
+    flop  SDFHx1_ASAP7_75t_L
     nand  NAND2x1_ASAP7_75t_L
     nor   NOR2x1_ASAP7_75t_L
     inv_a INVx1_ASAP7_75t_L
@@ -98,8 +98,9 @@ if {$projected > $bar - $margin} {
 
 # INSERTION
 # Each group stands in one row from its point eastward, and detailed placement legalises it. Inputs go to the
-# group's tie cells and outputs stay open. Spare flops stay free of dont_touch, which stops the clock tree builder
-# (ODB-0370), and their clock pins are tied low.
+# group's tie cells and outputs stay open. The flop is the logic's own mux-scan kind with its scan enable and
+# scan input tied low like its data, so that a register made from it joins a chain by metal alone. Spare flops
+# stay free of dont_touch, which stops the clock tree builder (ODB-0370), and their clock pins are tied low.
 set row_height [[$db findMaster INVx1_ASAP7_75t_L] getHeight]
 set placed {}
 foreach point $points {
