@@ -461,7 +461,8 @@ verdict [expr {$tree_depth >= 2 && $tree_fanout <= 64}] \
 # UNIT REGIONS
 # Each lane, the regressor and the scalar unit have a fence, and every cell of the unit by its hierarchical
 # name lies inside it. None may lie outside: the fence holds every member, and the tree and repair cells that
-# stay outside carry no unit name.
+# stay outside carry no unit name. The tree stage's copies of the scalar gate for the regressor's window parts
+# clock regressor flops alone and belong to the regressor.
 set fenced [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -469,6 +470,8 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_engine\.g_lane(?:_gate)?\[(\d+)\]\.} $name -> lane]} {
         dict lappend fenced lane_$lane $inst
+    } elseif {[string match u_engine.u_scalar_gate.u_icg_window* $name]} {
+        dict lappend fenced regressor $inst
     } elseif {[regexp {^u_engine\.u_scalar(?:_gate)?\.} $name]} {
         dict lappend fenced scalar $inst
     } elseif {[string match u_engine.u_regressor.* $name]} {

@@ -1,5 +1,19 @@
-# A cell that a tree or a repair step adds in a fenced region joins that region's group before each
-# legalisation. Left out, it would be moved outside the fence, away from the pins it was placed for.
+# The unit a cell belongs to by its name, or "" for a cell of no fenced unit. A lane's own clock gate goes with
+# its lane and the scalar unit's gates with the scalar unit, but a copy of the scalar gate that the tree stage
+# makes for a part of the regressor's window clocks regressor flops alone, so it goes with the regressor.
+proc unit_of {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^u_engine\.g_lane(?:_gate)?\[(\d+)\]\.} $name -> lane]} { return lane_$lane }
+    if {[string match u_engine.u_scalar_gate.u_icg_window* $name]} { return regressor }
+    if {[regexp {^u_engine\.u_scalar(?:_gate)?\.} $name]} { return scalar }
+    if {[string match u_engine.u_regressor.* $name]} { return regressor }
+    return ""
+}
+
+# A cell that a tree or a repair step adds joins the group of its unit before each legalisation, and a cell of
+# no unit the group of the region it was placed in. Left out, a unit's cell (the memories' tie cells, a gate
+# copy) would be legalised outside its fence, and a free cell inside a fence would be moved out of it, away from
+# the pins it was placed for.
 proc join_region_groups {} {
     set block [ord::get_db_block]
     set regions {}
@@ -9,9 +23,16 @@ proc join_region_groups {} {
         lappend regions [$region getBoundaries] [lindex $groups 0]
     }
     if {$regions eq {}} return
+    set by_name 0
     set joined 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        set unit [unit_of [$inst getName]]
+        if {$unit ne "" && [$block findGroup $unit] ne "NULL"} {
+            [$block findGroup $unit] addInst $inst
+            incr by_name
+            continue
+        }
         lassign [$inst getLocation] x y
         foreach {boxes group} $regions {
             foreach box $boxes {
@@ -24,12 +45,9 @@ proc join_region_groups {} {
             if {[$inst getGroup] ne "NULL"} break
         }
     }
-    puts "region_cells: $joined cells joined the group of the region they were placed in"
+    puts "region_cells: $by_name cells joined the group of their unit, $joined the group of the region they were placed in"
 }
 
-# The tree builder keeps its buffers out of every fence, which left a register tree of 8,600 buffers and
-# 560 ps of skew on the fenced placement. The fences are therefore taken off for the tree alone and put back
-# with the same boxes and members, before any repair or legalisation.
 proc lift_regions {} {
     set block [ord::get_db_block]
     set saved {}
