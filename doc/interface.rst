@@ -388,12 +388,12 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``VERSION``
      - RO
      - 0x0002
-     - 0x0002 in release 1.3, 0x0001 in release 1.2
+     - 0x0002 from release 1.3 on, 0x0001 in release 1.2
    * - 0x02
      - ``CTRL``
      - RW
      - 0x0000
-     - ``[0]`` enable, ``[1]`` adapt (0 holds the weights), ``[2]`` bist_start (write 1 while enable is 0, reads 0), ``[3]`` restart (write 1 requests a cold restart, reads 0), ``[4]`` inject (write 1 makes the monitor fail the next checked sample, reads 0), and in release 1.3 ``[5]`` mask set (write 1 sets ``irq_mask``, reads ``irq_mask``), ``[6]`` mask clear (write 1 clears ``irq_mask`` and wins over bit 5, reads 0)
+     - ``[0]`` enable, ``[1]`` adapt (0 holds the weights), ``[2]`` bist_start (write 1 while enable is 0, reads 0), ``[3]`` restart (write 1 requests a cold restart, reads 0), ``[4]`` inject (write 1 makes the monitor fail the next checked sample, reads 0), and from release 1.3 on ``[5]`` mask set (write 1 sets ``irq_mask``, reads ``irq_mask``), ``[6]`` mask clear (write 1 clears ``irq_mask`` and wins over bit 5, reads 0)
    * - 0x03
      - ``STATUS``
      - RO
@@ -408,7 +408,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``IRQ``
      - RW1C
      - 0x0000
-     - ``[0]`` divergence pending, drives ``irq_divergence`` (in release 1.3 through the mask and the line register)
+     - ``[0]`` divergence pending, drives ``irq_divergence`` (from release 1.3 on through the mask and the line register)
    * - 0x06
      - ``DELAY0``
      - RW
@@ -608,11 +608,13 @@ by writing 1 to bit 0 of ``IRQ``. ``irq_divergence`` is a level in
 ``clk_ring`` that follows it. In release 1.2 the pin is ``IRQ[0]`` through a
 two-stage synchroniser.
 
-Release 1.3 adds ``irq_mask``, which holds the pin low and leaves ``IRQ[0]``
-alone. ``IRQ[0]`` is set, read and cleared exactly as in release 1.2 whatever
-the mask. A line register in ``clk_core`` holds ``IRQ[0]`` and not
-``irq_mask``, and ``irq_divergence`` is the line register through the same
-two-stage synchroniser. Clearing the mask while ``IRQ[0]`` is set therefore
+From release 1.3 on the block has ``irq_mask``, which holds the pin low and
+leaves ``IRQ[0]`` alone. Release 1.3 made it on metal over release 1.2's
+layout, and release 1.4 has the same mask in its RTL. ``IRQ[0]`` is set,
+read and cleared exactly as in release 1.2 whatever the mask. A line
+register in ``clk_core`` holds ``IRQ[0]`` and not ``irq_mask``, and
+``irq_divergence`` is the line register through the same two-stage
+synchroniser. Clearing the mask while ``IRQ[0]`` is set therefore
 raises the pin, and setting the mask while the pin is high drops it.
 
 The mask is written through bits 5 and 6 of ``CTRL``, a set and clear pair.
@@ -644,9 +646,9 @@ The mask is written through bits 5 and 6 of ``CTRL``, a set and clear pair.
 - Software written for release 1.2 writes 0 to bits 5 and 6, so a driver in
   that style that disables, enables, restarts or starts BIST through
   ``CTRL`` never undoes the mask.
-- ``VERSION`` reads 0x0002 in release 1.3 and 0x0001 in release 1.2, so that
-  software can tell whether the mask exists before it writes bits 5 and 6. In
-  release 1.2 both bits are ignored and read 0.
+- ``VERSION`` reads 0x0002 from release 1.3 on and 0x0001 in release 1.2,
+  so that software can tell whether the mask exists before it writes bits 5
+  and 6. In release 1.2 both bits are ignored and read 0.
 - The reference model does not see the mask, because it models the filter
   outputs and not the interrupt line.
 
@@ -702,11 +704,11 @@ Requests that meet
      - ignored
    * - ``CTRL`` write while BIST runs
      - the register takes the value, bist_start, restart and inject are ignored, and an enable is held until BIST ends; the filter then starts cold and pairs at the next uplink transfer
-   * - ``CTRL`` write with bit 5 or 6 while BIST runs (release 1.3)
+   * - ``CTRL`` write with bit 5 or 6 while BIST runs (from release 1.3)
      - the mask is set or cleared as in any other write
-   * - Rollback or cold restart while ``irq_mask`` is 1 (release 1.3)
+   * - Rollback or cold restart while ``irq_mask`` is 1 (from release 1.3)
      - ``IRQ[0]`` is set and the pin stays low; the pin rises when the mask is cleared, unless ``IRQ[0]`` has been cleared first
-   * - Mask write in the cycle in which a rollback or cold restart sets ``IRQ[0]`` (release 1.3)
+   * - Mask write in the cycle in which a rollback or cold restart sets ``IRQ[0]`` (from release 1.3)
      - the line register takes both new values at the next ``clk_core`` edge, so a mask set in that cycle keeps the pin low and a mask cleared in it lets the pin rise
    * - BIST against downlink traffic
      - words accepted and discarded, ``dl0_tready`` and ``dl1_tready`` stay high

@@ -653,16 +653,17 @@ Each reset alone
 
 - ``rst_core_n`` clears the datapath, the streams, the status and the
   register file, so the configuration returns to its defaults and the filter
-  is disabled. In release 1.3 this includes ``irq_mask`` and the interrupt
-  line register. Samples in the stream registers and the output stage are lost.
-  The alignment memory contents stay but the write counts restart at zero.
-  The ring node keeps forwarding frames and answers accesses for this node
-  with status error until it sees the core out of reset.
-- ``rst_ring_n`` clears only the ring node. The configuration, the filter and
-  the streams go on, and in release 1.3 ``irq_mask`` is kept. A frame passing
-  through the node is lost, and ``irq_divergence`` is low until the
-  synchroniser has passed the interrupt line register again (``IRQ[0]`` in
-  release 1.2).
+  is disabled. From release 1.3 on this includes ``irq_mask`` and the
+  interrupt line register. Samples in the stream registers and the output
+  stage are lost. The alignment memory contents stay but the write counts
+  restart at zero. The ring node keeps forwarding frames and answers
+  accesses for this node with status error until it sees the core out of
+  reset.
+- ``rst_ring_n`` clears only the ring node. The configuration, the filter
+  and the streams go on, and ``irq_mask`` (from release 1.3 on) is kept. A
+  frame passing through the node is lost, and ``irq_divergence`` is low
+  until the synchroniser has passed the interrupt line register again
+  (``IRQ[0]`` in release 1.2).
 - Both together behave as the core reset, and the order of the two releases
   is free.
 
@@ -674,11 +675,12 @@ request seen high by the core is performed.
 Interrupt mask
 --------------
 
-Release 1.3 adds a mask of the divergence interrupt. It is made as a
-metal-only change on release 1.2's routed database with its spare cells.
-Apart from the mask, the delay of its line and ``VERSION`` the block
-behaves as release 1.2. The interface gives the register bits and the pin
-(section Divergence interrupt).
+The divergence interrupt has a mask. Release 1.3 added it as a metal-only
+change on release 1.2's routed database with its spare cells. Release 1.4
+has it in the RTL (section RTL freeze) and behaves as release 1.3 at every
+port and register. Apart from the mask, the delay of its line and
+``VERSION`` the block behaves as release 1.2. The interface gives the
+register bits and the pin (section Divergence interrupt).
 
 - ``CTRL`` gains a set and clear pair for the new ``irq_mask``. A write with
   bit 5 at 1 sets the mask, a write with bit 6 at 1 clears it, and a write
@@ -986,7 +988,9 @@ Derived sizes and margins
 
 Outline. The core holds the cell area and the macro area at 54% utilisation
 with a width to height of 1.4. The figures are those of the floorplan of
-the frozen RTL of release 1.1 at ``LANES`` = 3 (section RTL freeze).
+the frozen RTL of release 1.1 at ``LANES`` = 3. From release 1.4 on they
+are fixed settings of the floorplan and no longer follow the netlist
+(section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -1135,20 +1139,31 @@ uncertainty and about 30 ps of setup and derate.
 RTL freeze
 ----------
 
+The RTL is frozen at commit b274d7f. It is the RTL of 0e12984 with
+release 1.3's interrupt mask folded in (section Interrupt mask), and has
+no other change. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed with that reason in the run
+records.
+
 Release 1.0 froze the RTL at commit 9b2c1ab, with a die of 202.122 x
 144.373 um and a core of 197.802 x 141.210 um. Release 1.1 lifted the
 freeze for two exact changes from the count of the engine by part (run
 record *Engine area and power recovery*): the three-multiplier complex
 products (a96eda1) and the clock gates of the held registers (0e12984).
-The RTL is frozen again at commit 0e12984. Its outline is a die of 196.776
-x 140.554 um with a core of 192.456 x 137.430 um. The specification's limits
-hold the die area to release 1.0's 29,415 um^2 as a ceiling and the sign-off
-configuration holds the core area to release 1.1's, so a later layout can't
-grow either. A later RTL
-change needs a reason from a report, a review or a failing test, and is
-listed with that reason in the run records.
+The RTL was then frozen at commit 0e12984, with a die of 196.776 x
+140.554 um and a core of 192.456 x 137.430 um. The specification's limits
+hold the die area to release 1.0's 29,415 um^2 as a ceiling and the
+sign-off configuration holds the core area to release 1.1's, so a later
+layout can't grow either.
 
-Release 1.3 leaves the frozen sources as they are. Its one change, the
-interrupt mask (section Interrupt mask), is kept as a patch of the RTL that
-the build applies to a copy of the sources, so that the frozen sources
-still rebuild release 1.2 exactly.
+Release 1.3 left those sources as they were and kept the mask as a patch
+that its build applied to a copy, so that the frozen sources still rebuilt
+release 1.2 exactly. Release 1.4 applies that patch to the register file,
+the top, the model, the testbench and the ring case, and lays the block
+out again from synthesis. Synthesis of b274d7f gives 83,770 cells against
+release 1.2's 83,416, as release 1.3's reference synthesis did. At 54% that
+would give a larger core and move every south pin, so from release 1.4 on
+the outline no longer follows the netlist. The floorplan takes the die and
+core of 0e12984 as fixed settings, and every pin keeps its place, layer and
+order, so that the chip level can take the new base into the same
+footprint.
