@@ -725,6 +725,73 @@ Not covered
   gate that lacks its reset branch is left to the bench runs and to the
   outputs of that check.
 
+Known weaknesses
+----------------
+
+These are not misses of a check, but a reader of the figures should know
+them. Release 1.4's layout is not made yet, so the items of release 1.2's
+layout are given with their figures from signoff-10 and signoff-11, and
+release 1.4 answers several of them (*Design review*, section Open for
+the next base-layer release).
+
+In the sources:
+
+- The comment on ``irq_core`` in ``rtl/pimc_ring_node.sv`` still calls
+  the input ``IRQ[0]``, while from release 1.3 on it carries the line
+  register (``IRQ[0]`` and not ``irq_mask``). The fold-in took release
+  1.3's patch with no other change to the RTL, so the comment stays until
+  the next RTL change.
+- The directed checks of the mask run inside the ring run, since sign-off
+  takes twelve runs at most. They are not a run of their own.
+- The directed bench measures the line's delay from a core edge that it
+  infers from the ring's timing, one edge early, and at one phase of the
+  ring writes only (section Interrupt mask bench).
+- The routed netlist's proof rests on a script that matches the gate
+  copies to their originals by their names and by tracing through cells
+  it takes for buffers by their names (section Routed netlist with gate
+  copies).
+- The block is about 1.8 times its first estimate of 50,000 cells and has
+  eight macros (*Specification of the PIM canceller*, section Size).
+- Figures that rest on the memories' typical-only views are estimates.
+- Sign-off's DRC checks a sample of the die's windows, 60 of 300 a draw.
+
+In release 1.2's layout, which release 1.3 keeps:
+
+- Setup at SS is +35.1 ps, 10.3 ps under signoff-7's on the same RTL,
+  after the grid change, and the loss was not traced (R-16).
+- Hold at FF is +4.3 ps at sign-off. The ECO stage pads hold to 6 ps on
+  its own extraction, which reads a few ps better than sign-off's (R-17).
+- The restore and checkpoint paths take 215 hold cells against an aim of
+  19, because a group's flops spread over its part of the fence and the
+  copies' subtrees and the registers' own reach different leaves (skew at
+  FF from -27.0 to +8.9 ps in the scalar unit). The scan links between
+  groups take 212 for the same reason (R-15).
+- The spare flops have no scan, so a new register needs a scan
+  multiplexer of spare gates (R-18).
+- The floorplan check fails its fence lines on the final layout (49
+  memory tie cells and 12 scalar gate copies that later stages add).
+- Static drop rose with the seven-row V7 arrays from 1.45% to 1.59% on
+  VDD and from 0.82% to 1.03% on VSS, within the 2.4% limit.
+- The fences cost wire. The placed half perimeter is 10.6% over release
+  1.1's and the gather nets from the lanes are four times as long,
+  because the scalar unit is one piece collecting from all three lanes.
+- SLVT is 13.7% against release 1.1's 6.0%, since repair no longer
+  rewrites logic.
+- Utilisation is 61.5% against the project's bar of 62%.
+
+In release 1.3's ECO:
+
+- The spare mapping was found by hand from the netlist's existing nets.
+  The equivalence checks prove it.
+- The mask's QN drives five loads over 86 um. Its slew at the read-back
+  gate, 259 ps at SS, is the block's worst against the limit of 320 ps.
+- The ECO's layout passes the floorplan check when it fails only the
+  fence lines that release 1.2's final layout fails.
+- The ECO's DRC coverage rests on sixteen further draws made on the
+  layout of the working build, whose final DEF is byte-equal to the
+  deciding run's. Release 1.2's layout outside the ECO's windows was
+  checked only in release 1.2's draws.
+
 Planted faults
 --------------
 
@@ -744,14 +811,16 @@ ec916e9 passed all 13 entries in 175 s. The clean copy passed the check, and
 for this entry it reported ``the command exited with 2 and printed 'CHECK
 xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset'``.
 
-Release 1.3 bench
------------------
+Interrupt mask bench
+--------------------
 
-Release 1.3's bench is the copy that ``eco/irq_mask.patch`` makes beside
-the patched RTL (``make eco-src``); ``tb/`` and ``tests/cases`` stay as
-they are. It runs the same twelve lines. Sign-off takes twelve runs at
-most, so the directed checks of the interrupt mask run at the end of the
-ring run (``+test=ring +seed=9``) and can also be run alone as
+The directed checks of the interrupt mask are part of the locked bench
+from release 1.4 on. Release 1.3 ran them in a copy of the bench that its
+patch made beside the patched RTL, and release 1.4 takes that copy into
+``tb/`` as it stood, except that it reads its cases from ``tests/cases``
+(DR-34 of *Design review*). It runs the same twelve lines. Sign-off takes
+twelve runs at most, so the directed checks run at the end of the ring
+run (``+test=ring +seed=9``) and can also be run alone as
 ``+test=irq_mask``. Each check compares the ports with the
 specification's outcome:
 
@@ -770,10 +839,10 @@ specification's outcome:
 - a core reset alone and a ring reset alone with the mask set, each in
   mid-traffic, and an access in the first cycle after each reset.
 
-The copy expects ``VERSION`` 0x0002 in two locked runs. The ring run reads
-it seven times (as a reset value, after a write, beside the configuration
-writes and in the collision response), and the ring case's two reads come
-from the copy's own model, regenerated. The reset run reads it in the
+The bench expects ``VERSION`` 0x0002 in two locked runs. The ring run
+reads it seven times (as a reset value, after a write, beside the
+configuration writes and in the collision response), and the ring case's
+two reads come from the model, regenerated with the new value. The reset run reads it in the
 register sweep after a core reset. With release 1.2's bench on the patched
 RTL exactly these two runs fail, on those reads. The ring case writes
 ``CTRL`` with 0xFFE2, both bits set, and still reads 0x0002 back, since
@@ -792,13 +861,14 @@ alone. The sweep across the event cycle is aimed at this RTL's latencies
 and fails loudly if they move. The directed part adds about 51,000
 ``clk_core`` cycles and 0.3 s to the ring run.
 
-The fault ``eco/faults/irq_mask_plain_bit.patch`` turns the mask into a
-plain read-write bit; the ring run fails on it with 19 errors and passes
-without it. Other injected changes (set winning over clear, a mask without
-effect on the line, a mask that the core reset keeps, ``VERSION`` 0x0001,
-bit 6 reading the mask) were each caught in a trial run and are not kept.
-Release 1.2's thirteen faults are planted in the copy as well, so the ECO's
-configuration has fourteen.
+The fault ``irq_mask_plain_bit`` turns the mask into a plain read-write
+bit. In release 1.3 it patched the copy, and the ring run failed on it
+with 19 errors and passed without it. From release 1.4 on it patches the
+register file in ``tests/faults``, beside release 1.2's thirteen, so the
+sign-off configuration has fourteen. Other injected changes (set winning
+over clear, a mask without effect on the line, a mask that the core reset
+keeps, ``VERSION`` 0x0001, bit 6 reading the mask) were each caught in a
+trial run on release 1.3's copy and are not kept.
 
 Exact changes of release 1.1
 ----------------------------
@@ -1051,6 +1121,9 @@ their names and reads no Liberty, so it relies on the kit's naming.
 
 Checks of the ECO layout
 ------------------------
+
+This section records release 1.3. Its make targets left the tree with
+b274d7f and run from release 1.3's commit.
 
 Release 1.3 is made on release 1.2's final database with spare cells, on
 metal and via layers alone. Next to its layout in ``build/irq_mask`` the
