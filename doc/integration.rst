@@ -9,11 +9,14 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-These notes describe release 1.2 and, in the section Release 1.3 ECO,
-what release 1.3 changes on it; release 1.3's figures come from the whole
-sign-off run signoff-11 and equal release 1.2's where that section says
-nothing else. Release 1.2's outline, pin positions, bump map
-and power grid are those of release 1.1. Clock arrivals, scan chains,
+These notes describe release 1.2's layout, which release 1.3 keeps under
+its metal-only ECO. Release 1.4 lays the block out again on a new base at
+the same outline and pins, and section Release 1.4 says what the chip
+level redoes for it and what it keeps. Its figures will come from its
+deciding run. Release 1.3's figures come from the whole sign-off run
+signoff-11 and equal release 1.2's where section Release 1.3 ECO says
+nothing else. Release 1.2's outline, pin positions, bump map and power
+grid are those of release 1.1. Clock arrivals, scan chains,
 power, IR drop and hand-off views come from the whole sign-off run
 signoff-10 (``make signoff`` from an empty build on commit 658509e, RTL
 frozen at 0e12984), which ended ``SIGNOFF OPEN`` with the mutant bar
@@ -23,8 +26,54 @@ Figures of earlier releases are given only where they are compared, and
 come from their sign-off runs signoff-6 (release 1.1) and signoff-5
 (release 1.0) unless another run is named.
 
+Release 1.4
+-----------
+
+Release 1.4 has the interrupt mask of release 1.3 in its RTL and is laid
+out again from synthesis, so it is a new base for the chip's next
+base-layer tapeout. Its ports, their behaviour and budgets, the register
+map, ``VERSION`` (0x0002) and the interrupt's delay are release 1.3's
+(*Interface of the PIM canceller*).
+
+The chip level keeps:
+
+- the outline, die 196.776 x 140.554 um and core 192.456 x 137.430 um at
+  the same offsets (section Outline);
+- every pin at the same place, layer and order (section Pins), which the
+  floorplan holds as fixed settings, with the abstract compared pin by pin
+  with release 1.3's;
+- the bump map (section Bumps and supply) and the M7 reservation (section
+  M7 reservation).
+
+The chip level must redo everything else for the new base:
+
+- take the new views (GDS, DEF, abstract, netlist, SPEF, the five timing
+  models, SDC, spare list, IR report and BIST result) from release 1.4's
+  hand-off, since every cell, wire, clock tree and scan chain is new;
+- flat timing with the new netlist, SPEF and models. The block's goal is
+  a hold slack of at least +6 ps at every corner and in both modes
+  (measured: TODO-FIGURE), so that flat chip timing can take 4 to 6 ps
+  of it;
+- DRC and LVS of the block's area with release 1.4's GDS;
+- its scan patterns, since the chains are stitched anew;
+- its power budget and the drop up to the bumps, from release 1.4's
+  power figure.
+
+The block's own ECO history does not carry over. Release 1.3's ECO, its
+used spares and its changed nets belong to release 1.2's base layers
+alone. A later metal ECO on release 1.4 starts from release 1.4's base
+fingerprint. Release 1.4's spare flops are mux-scan flops
+(``SDFHx1_ASAP7_75t_L``) with scan input and scan enable tied low like
+their other inputs, so a new register joins a chain through its own scan
+pins without a multiplexer of spare gates.
+
+Release 1.4's figures: TODO-FIGURE.
+
 Release 1.3 ECO
 ---------------
+
+This section is kept as the history of release 1.3. Its netlist, spares
+and nets do not apply to release 1.4.
 
 Release 1.3 masks the divergence interrupt (``CTRL`` bits 5 and 6, the line
 register, VERSION 0x0002; *Interface of the PIM canceller*). It is a
@@ -961,6 +1010,52 @@ each stage's database from placement to the final layout and fails on
 one that is lost, resized or rewired. The flops carry no scan and are
 left off the chains, and the project's checks count every cell named
 ``spare_`` apart from the logic.
+
+Make targets
+------------
+
+``make signoff`` builds the block from a clean checkout and ends with the
+hand-off views. The other targets build or check one part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make ci``
+     - the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis and the flow through placement with its floorplan, scan and M7 checks, the early sign-off on the placed DEF, and the equivalence of the placed netlist to the RTL
+   * - ``make``
+     - synthesis, floorplan, grid, scan, placement, the bump map, the memory Liberty copies, the checks and the layout picture
+   * - ``make gds``
+     - clock trees, routing, the ECO stage, fill, the final DEF, netlist and SPEF, and the GDS
+   * - ``make handoff``
+     - the hand-off views in ``build/backend/handoff``
+   * - ``make signoff``
+     - everything above from a clean checkout, then ``signoff run signoff/pimc.toml``, the project's own checks, the spare count of every stage and the hand-off views with their checks; ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``
+   * - ``make handoff-bad``
+     - each hand-off check run on a doctored input, which it must reject
+   * - ``make spares-check``, ``make spares-check-bad``
+     - the spares of each stage's database from placement to the final layout, which fails on one that is lost, resized or rewired, and the same on a list with a lost spare
+   * - ``make model-gap TRACE_SIGNOFF=RUN``
+     - the worst SS ``func`` setup end of the model session timed again step by step towards sign-off run ``RUN``, with a table that must end on sign-off's slack; ``make model-gap-bad`` feeds it a doctored sign-off report
+   * - ``make net-lengths``
+     - half perimeter of the gather and broadcast nets and of all nets (``NET_LENGTHS_DEF`` for another DEF)
+   * - ``make check-floorplan-bad``
+     - the floorplan check on a placement with a unit cell out of its fence and one with a flop of the logic without scan, both of which it must reject
+   * - ``make units-picture``, ``make route-picture``
+     - ``runs/pimc_units.png``, a placement coloured by unit with cell counts (``UNITS_DEF`` and ``UNITS_TITLE`` draw another placed DEF), and ``runs/pimc_route.png`` from the final DEF
+   * - ``make equiv-parts``, ``make equiv-parts-sim``
+     - the proof and the simulation of the three-product multipliers against release 1.0's, with ``-bad`` targets for their doctored parts
+   * - ``python3 scripts/part_count.py``
+     - cells, flops, area and power of a netlist by part (``scripts/part_count.txt``)
+   * - ``make mutant-proofs``
+     - the own sequential proof of the mutant survivors of a sign-off run
+   * - ``make ir-map``
+     - the IR map picture ``runs/pimc_ir.png`` from the sign-off's IR run
+   * - ``$PYTHON_EXE scripts/drc_windows.py DIR ...``
+     - the boxes of the windows that sign-off's DRC draws checked, and how many distinct windows several draws cover
+   * - ``python3 model/gen_cases.py``
+     - regenerates the bench cases in ``tests/cases`` from the bit-exact model
 
 Estimates and open items
 ------------------------
