@@ -1,6 +1,135 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is TODO-FIGURE (the commit whose message begins "Release
+1.4"). It folds release 1.3's interrupt mask into the RTL and lays the
+block out again from synthesis, so that the chip's next base-layer tapeout
+takes a new base from the block. Function, register map and ``VERSION``
+(0x0002) are release 1.3's, so software sees no difference. The new base
+is also used to answer the review findings on release 1.2's layout that
+release 1.3 left open (R-15 to R-18 of *Design review*).
+
+What changed in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL is frozen again at b274d7f. Release 1.3's patch is applied to
+  the register file, the top, the model, the testbench and the ring case
+  with no other change (*Specification of the PIM canceller*, section RTL
+  freeze). The line register stays a core flop ahead of the ring
+  synchroniser and is the interrupt crossing's source in the sign-off
+  configuration.
+- The locked bench is release 1.3's patched bench, which reads its cases
+  from ``tests/cases`` (DR-34). The directed checks of the mask still run
+  inside the ring run, and DR-29's fault is written against the register
+  file.
+- Release 1.3's patch, its sign-off configuration and its make rules
+  left the tree. Release 1.3 rebuilds from its own commit.
+- The proof that the new RTL equals release 1.3's patched copy:
+  TODO-FIGURE. The mutant draw of the new RTL: TODO-FIGURE.
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, the core and every pin keep release 1.2's place, layer and order.
+The floorplan is to take them as fixed settings, because the folded-in netlist
+would otherwise give a larger core and move every south pin (DR-33). The
+new netlist's starting utilisation at that outline is TODO-FIGURE.
+
+Hold must keep +6 ps at every corner and in both modes at sign-off, so
+that flat chip timing can take 4 to 6 ps from it (R-17), and setup at SS
+must keep at least release 1.2's +35.1 ps. Both are goals of the sign-off
+configuration. Measured: TODO-FIGURE.
+
+The restore and checkpoint paths are put on shared clock leaves (R-15).
+The aims are at most 60 hold cells on those data paths, at most 106 on
+scan links and no more than release 1.2's 919 in all, the +6 ps margin
+included. Measured: TODO-FIGURE.
+
+The setup loss of release 1.2 is to be traced against signoff-7's
++45.4 ps (R-16). Cause and fix: TODO-FIGURE.
+
+The 350 spare cells in 35 groups keep their grid and kinds, but the spare
+flops become the block's own mux-scan flop (``SDFHx1_ASAP7_75t_L``) with
+scan input and scan enable tied like their other inputs, so that a new
+register can join a chain by metal alone (R-18, DR-35). Measured:
+TODO-FIGURE.
+
+Every cell, the cells that later stages add included, is to lie in its
+unit's fence, so that the floorplan check passes on the final layout with
+no line excepted. Measured: TODO-FIGURE.
+
+The fingerprint of release 1.4's base layers is written from the deciding
+run as the start of the next metal ECO: TODO-FIGURE.
+
+What the chip level sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - die, core, pins, bumps, reserved M7 tracks
+     - 196.776 x 140.554 um, 192.456 x 137.430 um, *Integration notes*, twelve sites, 1,025
+     - held; abstract against release 1.3's: TODO-FIGURE
+   * - base layers
+     - release 1.2's, with the ECO on M1 to M6
+     - new from synthesis
+   * - spare cells
+     - 332 left, spare flops without scan
+     - TODO-FIGURE, spare flops with mux scan
+   * - scan chains
+     - chain 3 of 2,185 flops, the others as release 1.2
+     - TODO-FIGURE
+   * - power at the workload, TT
+     - 40.94 mW
+     - TODO-FIGURE (aim at most 40.94 mW, DR-37)
+
+The chip level must redo everything that depends on the base layers
+(*Integration notes*, section Release 1.4).
+
+Its sign-off verdict is TODO-FIGURE. The deciding run has not been made.
+
+Figures
+~~~~~~~
+
+All from TODO-FIGURE unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, ``func`` and ``shift``
+     - TODO-FIGURE (release 1.3: +35.1 ps, +5,173.5 ps)
+   * - hold in both modes at SS, TT and FF
+     - TODO-FIGURE (release 1.3: +14.0, +10.8, +4.3 ps)
+   * - hold cells on restore and checkpoint paths, on scan links, in all
+     - TODO-FIGURE (release 1.3: 215, 212, 919 on release 1.2's layout)
+   * - power at the workload, TT, and the new netlist's share
+     - TODO-FIGURE (release 1.3: 40.94 mW)
+   * - static drop VDD and VSS
+     - TODO-FIGURE (release 1.3: 1.59% and 1.03%)
+   * - cells, of them hold cells and spares
+     - TODO-FIGURE (release 1.3: 89,132, 919 and 350)
+   * - coverage
+     - TODO-FIGURE
+   * - mutants
+     - TODO-FIGURE
+   * - planted faults caught
+     - TODO-FIGURE
+
+Open
+~~~~
+
+- TODO-FIGURE: what the deciding run leaves open.
+- The equivalence of release 1.1's changes against their predecessors is
+  not proved.
+
 Release 1.3
 -----------
 
@@ -394,3 +523,55 @@ Not run
 - A capture-mode constraint set and scan patterns.
 - Hand-off views at a chip level: the models were checked in a small
   harness against the block's own timing, not in a chip.
+
+Closed work
+-----------
+
+This is the work that the releases up to 1.3 closed, with the run or
+target that showed it. Release 1.3's make targets named here left the
+tree with b274d7f and run from release 1.3's commit.
+
+- The full-size RTL at ``LANES`` = 3 with its bit-exact model, frozen at
+  0e12984 from release 1.1 to release 1.3 and again at b274d7f for
+  release 1.4 (*Specification of the PIM canceller*, section RTL freeze).
+- The review findings DR-1 to DR-32 and R-1 to R-14 (*Design review*).
+- The top-level testbench with twelve runs under 40 s, locked since
+  release 1.0, release 1.3's patched copy with the directed checks of the
+  mask inside the ring run, the unit benches, fourteen planted faults, the
+  constraints of both modes, and the flow from synthesis through an ECO
+  stage on the routed database to a streamed GDS.
+- Release 1.2's layout work, which release 1.3 keeps: fenced units, gate
+  copies for each register group, setup repair without rewritten logic,
+  350 spare cells, seven rows of V7 cuts and the ECO stage (*Release 1.2
+  layout runs*).
+- Release 1.3's ECO: the base fingerprint step ahead of it (``make
+  eco-base``, which rejects a moved filler and a moved pin shape), 18
+  spares with their table, routing of the ECO's nets alone with the
+  frozen layers compared after routing, and a routing check of the whole
+  layout (*Release 1.3 ECO runs*).
+- The project's own checks on release 1.3's layout, all passing in the
+  working build: the equivalence of the routed netlist to the patched RTL
+  (used spare flops named after their registers, the line register
+  inverted), the four-state reset check, scan shift through the grown
+  chain, the floorplan and scan check with the table of used spares, the
+  spare count (18 used, at most 40), utilisation, SLVT share, size,
+  clock-tree slew and the M7 reservation (``make eco-checks``).
+- The hand-off views of releases 1.2 and 1.3, built and checked by ``make
+  handoff`` and ``make eco-handoff`` (*Integration notes*, section
+  Hand-off views): GDS, DEF, the abstract (release 1.3's equal to release
+  1.2's pin by pin), Liberty for ``func`` at SS, TT and FF and for
+  ``shift`` at SS and FF, netlist, SPEF, SDC, bump map, the spare list
+  (332 in release 1.3), the IR report and the BIST result. All five
+  timing models passed the model check within 1.5 ps of the block at
+  every port.
+- ``bash .ci/run`` (``make ci``, then with the patched copy's bench)
+  passed in a fresh clone with an empty ``HOME`` on ba9450c in 15 minutes.
+  Later commits of release 1.3 change only documents, records and the
+  pending row's text.
+- Commits after 3183f78 up to the release 1.1 commit change only
+  documents, records, the pending row, the reset doctor of ``xcheck-bad``
+  and the release notes. Commits after 48c558a up to 3e89e18 change only
+  documents, records, the pending rows and the part count's classes, and
+  no input of the build (the grid change of 96d4ae3 is taken back in
+  5dfaf17). Commits after 658509e up to the last release 1.2 commit change
+  only documents, records and the committed pictures.
