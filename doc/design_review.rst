@@ -333,11 +333,68 @@ change: the two leaves' worst slew rose from 28.7 and 29.6 ps to 31.8 and
 32.0 ps, and the spread of their sinks' arrivals stayed under 1 ps at SS
 and FF (*Release 1.3 ECO runs*).
 
+Review of the release 1.4 plan
+------------------------------
+
+The plan of release 1.4, the interrupt mask folded into the RTL and the
+block laid out again on a new base at release 1.2's outline and pins, was
+reviewed against the requirements, the records of releases 1.2 and 1.3,
+release 1.3's patch and make rules, the floorplan, pin, spare and check
+scripts, both sign-off configurations and the locked files. Nothing was
+run for the review. Each row names the runs that cover it, and a run that
+is still to come is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - The floorplan derives the core from the synthesised cell area at 54%. The folded-in netlist has 354 more cells (83,770 against 83,416, about 52 um2), which gives a core of 192.780 x 137.700 um (26,546 um2) and a die of 197.100 x 140.786 um. The core-area goal of at most 26,450 um2 fails, and the south pins, placed by fractions of the core width, all move, so the abstract no longer equals release 1.3's.
+     - serious
+     - The floorplan takes release 1.2's core and die as fixed settings and prints the new netlist's starting utilisation at that outline. The floorplan check in CI compares the die and every pin position with the held ones.
+     - The floorplan check in CI with a bad input that it must reject, the abstract compared pin by pin with release 1.3's and the core-area goal, all to be run in the deciding run.
+   * - DR-34
+     - Release 1.3's bench reads its cases from the build copy that only release 1.3's make rules made. Locked as it stood, and with those rules gone, every run that loads a case fails in a fresh clone (workload, back-to-back, delay limits, rollback, windows, stopped, overrun, ring, resets), and so do coverage, mutants and the gate-level runs. DR-29's fault patch edits the build copy and no longer applies.
+     - serious
+     - The locked bench is release 1.3's patched bench reading ``tests/cases`` (b274d7f). DR-29's fault is written again against the register file and still must fail the ring run.
+     - ``signoff run --only lock,design,bench`` in CI, and sign-off's faults check with the plain-bit fault of DR-29 in ``signoff/pimc.toml``. CI on the release commit is to be run with the deciding run.
+   * - DR-35
+     - With mux-scan (``SDFH``) spares, the kept readers of a table of used spares still take only ``DFFHQN`` spares for flops. A next ECO's inverted-phase row is refused, the proof's naming script stops on it, and the scan check wants an AO22 ahead of every used flop. On release 1.4's own layout the check counts the 35 unstitched spare flops as scan flops off every chain.
+     - moderate
+     - The readers take ``SDFH`` spares with their phase, chained through their own scan pins, and an unused spare flop counts as a spare. Each reader passes a good stand-in made on release 1.4's layout and fails its bad input.
+     - The floorplan and scan check on release 1.4's final layout, to be run in the deciding run, and the used-spare checks on a stand-in with their bad inputs, to be run on release 1.4's layout.
+   * - DR-36
+     - Once the lock holds the bench with the mask, ``make signoff`` on an older release's commit compares its own bench with the new lock, and its lock check fails in every configuration, while the README promised a rebuild with its verdict.
+     - moderate
+     - The README and the release notes say that releases 1.0 to 1.3 rebuild their databases, views and sign-off from their commits, and that their lock check fails against the locked bench, which expects ``VERSION`` 0x0002.
+     - The README's release table. No run.
+   * - DR-37
+     - A power cap at release 1.3's 40.94 mW leaves no room for the folded-in netlist's 354 cells (about 0.13 mW at signoff-10's power per cell), while two layouts of the same RTL in release 1.2 already differed by 0.17 mW.
+     - moderate
+     - Power is an aim, not a goal. The new netlist's own share is measured on the placed netlist, and a miss is recorded with its cause.
+     - Power in the before-and-after table against release 1.3 and the new netlist's share on the placed netlist, both to be run in the deciding run.
+
+Results so far, all on b274d7f in a clone, which holds no locked files
+beside it, so lock was not applicable there. DR-34: ``signoff run --only
+lock,design,bench`` passed 14 of 14 design items and 17 of 17 bench items
+(run d14-signoff-bench), and ``signoff run --only faults`` caught 14 of 14
+faults, the plain-bit mask of DR-29 by the ring run with 19 errors (run
+d14-signoff-faults, 626 s at ``-j 2``). The lock check, CI on the release
+commit and the covering runs of DR-33, DR-35 and DR-37 are to be run in
+the deciding run. Release 1.4's figures: TODO-FIGURE.
+
 Open for the next base-layer release
 ------------------------------------
 
 These findings need changes to the base layers, so release 1.3 leaves them
-open. Each figure names the run that made it.
+open. Release 1.4 takes them up on its new base, and they stay open until
+its deciding run shows their figures. Each figure names the run that made
+it.
 
 .. list-table::
    :header-rows: 1
@@ -348,13 +405,13 @@ open. Each figure names the run that made it.
      - answer
    * - R-15
      - The restore and checkpoint paths take 215 hold cells against the aim of 19. The chains and leaves were not reordered by register group.
-     - Open. 215 hold cells on those paths in signoff-10's layout.
+     - Open. 215 hold cells on those paths in signoff-10's layout. Release 1.4 places a register bit and its copy together, clusters the leaves by register group beside the gate copy and orders the chains by group, with the aims of at most 60 hold cells on those paths, at most 106 on scan links and at most 919 in all: TODO-FIGURE.
    * - R-16
      - Setup at SS fell 10.3 ps from signoff-7 to signoff-10 after the seven-row V7 grid, and the loss was not traced.
-     - Open. +45.4 ps in signoff-7 and +35.1 ps in signoff-10.
+     - Open. +45.4 ps in signoff-7 and +35.1 ps in signoff-10. Release 1.4 traces the loss against signoff-7's paths and fixes it at its cause, within the bump map, the IR limit and the V7 rule, with the aim of +45.4 ps: TODO-FIGURE.
    * - R-17
      - Hold at FF of +4.3 ps may not cover the 4 to 6 ps that flat chip timing can take from a block's hold.
-     - Open. +4.3 ps at FF in signoff-10.
+     - Open. +4.3 ps at FF in signoff-10. Release 1.4 holds +6 ps at every corner and in both modes as a goal of the sign-off configuration, with the ECO stage's padding target set from the measured gap between its extraction and sign-off's: TODO-FIGURE.
    * - R-18
      - The spare flops are non-scan ``DFFHQNx1`` cells without reset, so each new register costs a scan multiplexer made of spare gates.
-     - Open. 35 spare flops, none with scan or reset (*Integration notes*, section Spare cells). The next base-layer release should carry scan flops among its spares.
+     - Open. 35 spare flops, none with scan or reset (*Integration notes*, section Spare cells). Release 1.4's spare flops are mux-scan ``SDFHx1_ASAP7_75t_L`` cells with scan input and enable tied, 35 of them in the same 35 groups of 350 spares, still without reset (DR-35): TODO-FIGURE.
