@@ -865,7 +865,9 @@ The fault ``irq_mask_plain_bit`` turns the mask into a plain read-write
 bit. In release 1.3 it patched the copy, and the ring run failed on it
 with 19 errors and passed without it. From release 1.4 on it patches the
 register file in ``tests/faults``, beside release 1.2's thirteen, so the
-sign-off configuration has fourteen. Other injected changes (set winning
+sign-off configuration has fourteen. On b274d7f sign-off's faults check
+caught all fourteen, this one by the ring run with 19 errors (run
+d14-signoff-faults). Other injected changes (set winning
 over clear, a mask without effect on the line, a mask that the core reset
 keeps, ``VERSION`` 0x0001, bit 6 reading the mask) were each caught in a
 trial run on release 1.3's copy and are not kept.
