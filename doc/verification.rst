@@ -1177,7 +1177,7 @@ A proof without the renaming ended without an answer on the stand-in (exit
 the stand-in was proved equal to release 1.2's RTL.
 
 Results
-~~~~~~~
+^^^^^^^
 
 The ECO layout was built with ``make eco-final`` from the scripts of commit
 e03d9d6 on signoff-10's final database (44 nets changed, routed clean in
