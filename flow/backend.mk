@@ -207,6 +207,42 @@ model-gap-bad:
 	    echo "CHECK model_gap-bad: FAIL the doctored input passed"; exit 1; \
 	else echo "CHECK model_gap-bad: PASS the doctored input was rejected"; fi
 
+# RESTORE AND CHECKPOINT PAIRS
+# Every restore and checkpoint pair of the scalar unit's file and the regressor's window on a final database with
+# its SPEF: the gate, leaf and clock arrival of each end at FF, where the two clock paths part, the distances and
+# the hold cells on the data path, with a table per group and a summary. PAIRS_DB and PAIRS_SPEF name another
+# layout. Fails when it finds no pairs, or a pair without a clock path.
+PAIRS_OUT := $(BACKEND_OUT)/checks/restore_pairs
+PAIRS_DB := $(BACKEND_OUT)/final.odb
+PAIRS_SPEF := $(BACKEND_OUT)/final.spef
+PAIRS_LAYOUT := $(if $(filter $(BACKEND_OUT)/final.odb,$(PAIRS_DB)),$(BACKEND_STAMPS)/final.$(FINAL_HASH))
+# $(call pairs_run,DB,FOLDER), both absolute
+pairs_run = PAIRS_DB=$(1) PAIRS_SPEF=$(abspath $(PAIRS_SPEF)) PAIRS_OUT=$(2) \
+    $(call pnr,scripts/restore_pairs.tcl) > $(2)/restore_pairs.log 2>&1
+
+.PHONY: restore-pairs restore-pairs-bad
+restore-pairs: $(PAIRS_LAYOUT)
+	rm -rf $(PAIRS_OUT) && mkdir -p $(PAIRS_OUT)
+	$(call pairs_run,$(abspath $(PAIRS_DB)),$(abspath $(PAIRS_OUT))) || { grep '^restore_pairs:' $(PAIRS_OUT)/restore_pairs.log; tail -5 $(PAIRS_OUT)/restore_pairs.log; exit 1; }
+	grep '^restore_pairs:' $(PAIRS_OUT)/restore_pairs.log
+	python3 scripts/restore_pairs_summary.py $(PAIRS_OUT) --title "$(PAIRS_DB) with $(PAIRS_SPEF)"
+
+# The same run on a database whose checked copies were renamed must find no pairs, and on one whose first checked
+# copy lost its clock net must stop at that copy.
+restore-pairs-bad: $(PAIRS_LAYOUT)
+	rm -rf $(PAIRS_OUT)/bad
+	status=0; \
+	for case in "renamed_copies:no scalar restore pairs found" "unclocked_copy:checked.* has no clock net"; do \
+	    kind=$${case%%:*}; folder=$(abspath $(PAIRS_OUT))/bad/$$kind; mkdir -p $$folder; \
+	    BAD_DB=$(abspath $(PAIRS_DB)) BAD_KIND=$$kind BAD_OUT=$$folder/final.odb \
+	        $(call pnr,tests/checks/restore_pairs_bad.tcl) > $$folder/doctor.log 2>&1 || { tail -5 $$folder/doctor.log; exit 1; }; \
+	    if $(call pairs_run,$$folder/final.odb,$$folder); then \
+	        echo "CHECK restore_pairs-bad $$kind: FAIL the doctored database passed"; status=1; \
+	    elif grep "^restore_pairs: FAIL .*$${case#*:}" $$folder/restore_pairs.log; then \
+	        echo "CHECK restore_pairs-bad $$kind: PASS the doctored database was rejected"; \
+	    else tail -3 $$folder/restore_pairs.log; echo "CHECK restore_pairs-bad $$kind: FAIL rejected for another reason"; status=1; fi; \
+	done; exit $$status
+
 # BAD INPUTS
 # Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected, and the
 # timing model only when the miss is found on the doctored port.
