@@ -243,6 +243,40 @@ restore-pairs-bad: $(PAIRS_LAYOUT)
 	    else tail -3 $$folder/restore_pairs.log; echo "CHECK restore_pairs-bad $$kind: FAIL rejected for another reason"; status=1; fi; \
 	done; exit $$status
 
+# EXTRACTION GAP
+# Hold slack at every end in each scene of the flow, from a session that reads the final database and extracts
+# as the ECO stage does, against a sign-off run's slack on the same ends (GAP_SIGNOFF). A second session times
+# the same database on sign-off's own parasitics, which splits the gap into extraction and timer.
+EXTRACTION_OUT := $(BACKEND_OUT)/checks/extraction_gap
+GAP_DB := $(BACKEND_OUT)/final.odb
+GAP_SIGNOFF := $(SIGNOFF_OUT)
+GAP_ENDS := 300
+# $(call gap_session,FOLDER,SPEF)
+gap_session = mkdir -p $(1) && GAP_DB=$(abspath $(GAP_DB)) GAP_OUT=$(abspath $(1)) GAP_SPEF=$(2) \
+    $(call pnr,scripts/extraction_gap.tcl) > $(1)/session.log 2>&1 || { tail -5 $(1)/session.log; exit 1; }
+
+.PHONY: extraction-gap extraction-gap-bad
+extraction-gap: $(if $(filter $(BACKEND_OUT)/final.odb,$(GAP_DB)),$(BACKEND_STAMPS)/final.$(FINAL_HASH))
+	rm -rf $(EXTRACTION_OUT)/flow $(EXTRACTION_OUT)/timer
+	$(call gap_session,$(EXTRACTION_OUT)/flow,)
+	$(call gap_session,$(EXTRACTION_OUT)/timer,$(abspath $(GAP_SIGNOFF))/parasitics/FF.spef)
+	grep -h '^extraction_gap:' $(EXTRACTION_OUT)/flow/session.log $(EXTRACTION_OUT)/timer/session.log
+	python3 scripts/extraction_gap.py $(EXTRACTION_OUT)/flow/hold.tsv $(GAP_SIGNOFF) --timer $(EXTRACTION_OUT)/timer/hold.tsv \
+	    --count $(GAP_ENDS) | tee $(EXTRACTION_OUT)/table.txt
+
+# The comparer must reject a sign-off report with a hold line it cannot read, and one whose FF ends it cannot match.
+extraction-gap-bad:
+	test -f $(EXTRACTION_OUT)/flow/hold.tsv || { echo "CHECK extraction_gap-bad: FAIL no flow slacks, run make extraction-gap"; exit 1; }
+	status=0; \
+	for kind in unreadable_signoff_hold renamed_signoff_ends; do \
+	    rm -rf $(EXTRACTION_OUT)/bad/$$kind; \
+	    python3 tests/checks/make_bad_inputs.py $$kind $(EXTRACTION_OUT)/bad/$$kind --source $(GAP_SIGNOFF); \
+	    if python3 scripts/extraction_gap.py $(EXTRACTION_OUT)/flow/hold.tsv $(EXTRACTION_OUT)/bad/$$kind --count $(GAP_ENDS) \
+	        > $(EXTRACTION_OUT)/bad/$$kind.txt; then \
+	        echo "CHECK extraction_gap-bad $$kind: FAIL the doctored report passed"; status=1; \
+	    else grep '^CHECK' $(EXTRACTION_OUT)/bad/$$kind.txt; echo "CHECK extraction_gap-bad $$kind: PASS the doctored report was rejected"; fi; \
+	done; exit $$status
+
 # BAD INPUTS
 # Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected, and the
 # timing model only when the miss is found on the doctored port.

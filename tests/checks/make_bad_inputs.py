@@ -257,6 +257,39 @@ def moved_signoff_slack(source: pathlib.Path, output: pathlib.Path) -> None:
     path.write_text(text[:block.start(1)] + moved + text[block.end(1):])
 
 
+def worst_hold_line(lines: list) -> int:
+    holds = [at for at, line in enumerate(lines) if line.startswith("slack\tmin\t")]
+    if not holds:
+        sys.exit("make_bad_inputs: no hold slack in sign-off's FF functional facts")
+    return min(holds, key=lambda at: float(lines[at].split("\t")[4]))
+
+
+def unreadable_signoff_hold(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Spoil the slack of the worst hold end in sign-off's FF functional facts, so the line cannot be read."""
+    copy_parts(source, output, ["timing/*/*/sta.tsv"])
+    path = output / "timing" / "func" / "FF" / "sta.tsv"
+    lines = path.read_text().split("\n")
+    at = worst_hold_line(lines)
+    fields = lines[at].split("\t")
+    fields[4] += "x"
+    lines[at] = "\t".join(fields)
+    path.write_text("\n".join(lines))
+
+
+def renamed_signoff_ends(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Give every hold end of sign-off's FF functional facts a name that the layout does not hold."""
+    copy_parts(source, output, ["timing/*/*/sta.tsv"])
+    path = output / "timing" / "func" / "FF" / "sta.tsv"
+    lines = path.read_text().split("\n")
+    worst_hold_line(lines)
+    for at, line in enumerate(lines):
+        if line.startswith("slack\tmin\t"):
+            fields = line.split("\t")
+            fields[5] = "renamed_" + fields[5]
+            lines[at] = "\t".join(fields)
+    path.write_text("\n".join(lines))
+
+
 # ECO LAYOUT DOCTORS
 # Each copies an ECO's layout folder (final.def, spares_used.csv, scan_chains.txt) with one connection of the DEF
 # moved to the tie-low net of a listed spare's group.
@@ -487,6 +520,8 @@ FOLDER_DOCTORS = {
     "ir_deep_drop": ir_deep_drop,
     "mbist_silent_fault": mbist_silent_fault,
     "moved_signoff_slack": moved_signoff_slack,
+    "unreadable_signoff_hold": unreadable_signoff_hold,
+    "renamed_signoff_ends": renamed_signoff_ends,
     "mux_off_chain": mux_off_chain,
     "scan_input_bypassed": scan_input_bypassed,
     "overused_spares": overused_spares,
