@@ -1038,6 +1038,10 @@ hand-off views. The other targets build or check one part of it.
      - the spares of each stage's database from placement to the final layout, which fails on one that is lost, resized or rewired, and the same on a list with a lost spare
    * - ``make model-gap TRACE_SIGNOFF=RUN``
      - the worst SS ``func`` setup end of the model session timed again step by step towards sign-off run ``RUN``, with a table that must end on sign-off's slack; ``make model-gap-bad`` feeds it a doctored sign-off report
+   * - ``make restore-pairs``
+     - every restore and checkpoint pair of the scalar file and the regressor's window on the final database with its SPEF (``PAIRS_DB`` and ``PAIRS_SPEF`` for another layout): gate copies, leaves, clock arrivals at FF, where the clock paths part, distances and hold cells, per pair and per group in ``build/backend/checks/restore_pairs``, with a summary; ``make restore-pairs-bad`` runs it on a database without the checked copies' names and on one with a copy left unclocked, both of which it must reject
+   * - ``make extraction-gap GAP_SIGNOFF=RUN``
+     - hold slack at every end of each flow scene, extracted as the ECO stage extracts and again on sign-off's own parasitics, against sign-off run ``RUN`` on the same ends (the 300 worst of each side per mode and corner), in ``build/backend/checks/extraction_gap/table.txt``; ``make extraction-gap-bad`` feeds the comparer a sign-off report with an unreadable hold line and one with renamed ends, both of which it must reject
    * - ``make net-lengths``
      - half perimeter of the gather and broadcast nets and of all nets (``NET_LENGTHS_DEF`` for another DEF)
    * - ``make check-floorplan-bad``
