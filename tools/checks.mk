@@ -126,6 +126,30 @@ equiv-bad: $(CHECK_NETLIST)
 	    *) echo "CHECK equiv-bad: FAIL the doctored netlist was not judged (exit $${status:-none})"; exit 1;; \
 	esac
 
+# NETLIST AGAINST NETLIST
+# Two netlists synthesised by the same script from RTL that should be equal, such as a release's patched copy
+# and the tree it was folded into. Registers are paired by name with every pin equal, so no hints are needed.
+# The status file keeps the exit for the bad-input targets, which must see a difference (1).
+EQUIV_GOLD_NETLIST  ?=
+EQUIV_NETLISTS_DIR  ?= $(CHECKS_OUT)/equiv_netlists
+EQUIV_NETLISTS_NAME ?= equiv-netlists
+
+.PHONY: equiv-netlists
+
+equiv-netlists:
+	@test -f "$(EQUIV_GOLD_NETLIST)" || { echo "CHECK $(EQUIV_NETLISTS_NAME): FAIL golden netlist '$(EQUIV_GOLD_NETLIST)' is missing"; exit 1; }
+	@test -f "$(CHECK_NETLIST)" || { echo "CHECK $(EQUIV_NETLISTS_NAME): FAIL netlist '$(CHECK_NETLIST)' is missing"; exit 1; }
+	rm -rf $(EQUIV_NETLISTS_DIR) && mkdir -p $(EQUIV_NETLISTS_DIR)/in/lib
+	cp $(addprefix $(CHECKS_PLATFORM)/lib/NLDM/,$(EQUIV_LIBS)) $(EQUIV_NETLISTS_DIR)/in/lib/
+	cp $(EQUIV_GOLD_NETLIST) $(EQUIV_NETLISTS_DIR)/in/gold.v
+	cp $(CHECK_NETLIST) $(EQUIV_NETLISTS_DIR)/in/net.v
+	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(CHECKS_ROOT)/tools/eqcheck/pimc_netlists.yaml > $(EQUIV_NETLISTS_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_NETLISTS_DIR)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } && \
+	    echo $$status > status && sed -n '/Verdict/p' run.log | tail -1 && \
+	    if [ $$status -eq 0 ]; then echo "CHECK $(EQUIV_NETLISTS_NAME): PASS $(CHECK_NETLIST) equal to $(EQUIV_GOLD_NETLIST), register by register"; \
+	    else sed -n '/diagnosis: points that differ/p;/diagnosis: suspect/p' run.log | cut -c1-300; \
+	    echo "CHECK $(EQUIV_NETLISTS_NAME): FAIL $(CHECK_NETLIST) against $(EQUIV_GOLD_NETLIST) exit $$status, see $(EQUIV_NETLISTS_DIR)/run.log"; exit 1; fi
+
 # CELL MODELS
 # The kit ships RVT models only, so run-time copies are renamed to the LVT and SLVT cell names the netlist uses.
 CELL_MODELS := $(CHECKS_OUT)/models/cells.f
