@@ -41,6 +41,15 @@ def flipped_gate(netlist: str) -> str:
     return result
 
 
+def mask_reset_set(rtl: str) -> str:
+    """Give the interrupt mask a reset value of 1, a one-register change of the register file."""
+    pattern = re.compile(r"(if \(rst\) begin\s*\n\s*irq_mask <= )1'b0;")
+    result, count = pattern.subn(r"\g<1>1'b1;", rtl)
+    if count != 1:
+        sys.exit("make_bad_inputs: no single reset of irq_mask found")
+    return result
+
+
 def broken_chain(netlist: str) -> str:
     """Cut chain 3 at its head by tying the first scan input low."""
     result, count = re.subn(r"\.SI\(scan_in\[3\]\)", ".SI(1'b0)", netlist)
@@ -463,6 +472,7 @@ TEXT_DOCTORS = {
     "reset_never_asserts": reset_never_asserts,
     "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
+    "mask_reset_set": mask_reset_set,
     "broken_chain": broken_chain,
     "copy_gate_enable": copy_gate_enable,
     "unit_outside_region": unit_outside_region,
