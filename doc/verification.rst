@@ -1142,3 +1142,133 @@ their escapes. The bench reads only the first three fields, so scan shift
 is not affected. A wrong phase ends the proof without an answer rather than
 with a difference, after the whole budget on the ECO layout. The stand-in
 is not routed, so it serves none of the timing or routing checks.
+
+Release 1.4 fold-in
+-------------------
+
+Release 1.4 takes release 1.3's interrupt mask into ``rtl/`` (commit
+b274d7f). Release 1.3's RTL is a patched copy, the frozen RTL of 0e12984
+with release 1.3's patch applied, so we proved the new tree equal to that
+copy before laying it out again.
+
+``make equiv-fold`` builds the copy from git objects (``git archive
+0e12984`` and ``git show eb2b407:eco/irq_mask.patch``), so it runs from a
+clean checkout. It synthesises the copy by the same rule as ``make
+synth``, compares ``rtl/`` and the file list of ``design.json`` with the
+copy's, prints both cell counts and runs two proofs:
+
+- the working tree's synthesised netlist against the copy's, with every
+  register paired by name and all of its pins equal;
+- the working tree's netlist against the reference written from the copy's
+  RTL, as ``make equiv`` runs it.
+
+``make equiv-fold-bad`` must find two doctored inputs different. One is
+the working tree's netlist with one AND turned into an OR. The other is a
+copy of release 1.3's RTL whose interrupt mask resets to 1, synthesised by
+the same rule. The reset value is part of a register's synthesised name, so
+the doctored mask has no partner by name and the proof ends without an
+answer rather than with a difference. That counts as found only where the
+verdict names the data of ``u_regfile.irq_mask`` as differing.
+
+We ran both targets in a clean clone of 9c82b39 with an empty build folder
+(run equiv-fold)::
+
+    make equiv-fold
+    make equiv-fold-bad
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - result (equiv-fold)
+   * - ``rtl/`` against the patched copy
+     - identical, 33 files line for line, and the same file list
+   * - netlist against the copy's netlist
+     - equal, register by register
+   * - netlist against the copy's RTL
+     - equal
+   * - one AND made an OR
+     - found different
+   * - interrupt mask reset to 1
+     - found different at ``u_regfile.irq_mask``, with no answer (exit 2)
+   * - wall time
+     - 1.7 min for ``make equiv-fold`` with both syntheses, 56 s for ``make equiv-fold-bad``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - synthesised netlist
+     - cells
+     - run
+   * - release 1.2
+     - 83,416
+     - signoff-11
+   * - release 1.3's patched copy, the ECO's reference
+     - 83,770
+     - signoff-11
+   * - release 1.4
+     - 83,770
+     - equiv-fold
+
+Both netlists of equiv-fold are byte for byte the same as the ECO's
+reference netlist of signoff-11, whose sources equal the patched copy (we
+compared them once with ``cmp`` and ``diff -r``). The register-by-register
+proof is therefore trivial, and the proof against the copy's RTL is the one
+that carries weight. The target compares the working tree, so a later
+change of ``rtl/`` is expected to fail it.
+
+The mutant draw follows the RTL, so we ran it again on b274d7f (run mut14,
+14 minutes)::
+
+    signoff run signoff/pimc.toml --only mutants --out RUN -j 3
+
+It drew the same mutants with the same verdicts as mut13 on release 1.2's
+RTL. Only line numbers in the register file moved, and some caught mutants
+were first caught by another bench run. The bar for all modules is still
+missed by one mutant, and its pending row now cites mut14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 30
+
+   * - draw
+     - caught (mut14)
+     - bar
+     - others
+   * - all modules
+     - 25 of 30 (83.3%)
+     - 85%
+     - 3 proved equivalent, 1 set aside
+   * - control logic
+     - 19 of 20 (95%)
+     - 70%
+     - 2 proved equivalent
+
+The survivors are 18, 20, 29, 30, 32 and 99 (control), as in mut13. Every
+proof command of the check runs under a fixed CPU limit of 20 s for the
+output proof and 26 s for the spread proof, with ``patience`` = 3 in the
+configuration, and the output proof of every survivor left an empty log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - survivor
+     - spread proof in mut14
+   * - 18
+     - reaches an output in frame 12 (frame 13 in mut13), which no run of the locked bench shows
+   * - 20
+     - empty log
+   * - 29
+     - stops unfinished after 10.0 s of search
+   * - 30
+     - stops unfinished after 23.2 s of search
+   * - 32
+     - stops unfinished after 3.0 s of search
+   * - 99
+     - stops unfinished after 11.7 s of search
+
+Neither the design nor the draw was changed. We did not run our own
+sequential proof (``make mutant-proofs``) on mut14's draw.
