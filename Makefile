@@ -34,7 +34,7 @@ SYNTH_HASH := $(call hash_files,$(DESIGN_FILES) flow/pimc_func.sdc flow/config.m
 FLOORPLAN_HASH := $(call hash_chain,$(SYNTH_HASH),$(SETUP) flow/floorplan.tcl flow/m7_tracks.tcl flow/macros.tcl flow/pins.tcl flow/pimc_func.sdc)
 PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps.tcl)
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
-PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
+PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/restore_pairs.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
 .PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
         check-outline check-outline-bad check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions

@@ -15,6 +15,7 @@ source [file dirname [info script]]/region_cells.tcl
 # Timing-driven placement keeps none of its own buffers and sizes. Kept, they were about 4,600 cells that the
 # repair after it mostly did not need.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+source [file dirname [info script]]/restore_pairs.tcl
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
