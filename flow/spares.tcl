@@ -68,12 +68,12 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # UTILISATION STOP
 # The stop compares the final utilisation that the spares lead to: the area now, before repair, plus the spares,
-# plus the 3.11 points that the tree, repair, hold and ECO cells added from this point to the final layout of
-# release 1.1 (58.62% to 61.73%). It keeps 0.1 point (26 um2, about 360 hold buffers) under the 62% bar for
-# a placement that needs more of them.
+# plus the 2.76 points that the tree, repair, hold and ECO cells added from this point to the final layout of
+# release 1.2 (58.74% to 61.50%, signoff-10). It keeps 0.1 point (26 um2, about 360 hold buffers) under the 62%
+# bar for a placement that needs more of them.
 set bar 62.0
 set margin 0.1
-set growth 3.11
+set growth 2.76
 proc master_area {master} { return [expr {double([$master getWidth]) * [$master getHeight]}] }
 set used 0.0
 foreach inst [$block getInsts] {
