@@ -200,39 +200,149 @@ proc share_clock {leader follower} {
 if {$checkpoint_left > 0} { share_clock $scalar_gate $checkpoint_gate }
 foreach pair $gate_groups { share_clock {*}$pair }
 
-# The checked copy of a group spreads over up to 46 um, and the builder hangs all its leaf buffers on one
-# root buffer. That star net reached 67 ps of slew at SS once routed, which sizing the root could not mend, so
-# a root with more than four leaves is split in two at the same level. The copy of the root stays beside it,
-# because the gate drives both and an ICG cannot be sized up by the later stages.
-proc split_root {gate} {
-    set block [ord::get_db_block]
-    set gate_net [[$gate findITerm GCLK] getNet]
-    foreach iterm [$gate_net getITerms] {
-        set root [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$root getMaster] getName]]} continue
-        set root_output [lindex [lmap pin [$root getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
-        set root_net [$root_output getNet]
-        set leaves [lmap pin [$root_net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-        if {[llength $leaves] <= 4} continue
-        set leaves [lsort -command {apply {{a b} {
-            expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
-        }}} $leaves]
-        set half [expr {[llength $leaves] / 2}]
-        set moved [lrange $leaves $half end]
-        set name [$root getName]_split
-        set copy [odb::dbInst_create $block [$root getMaster] $name]
-        [lindex [lmap pin [$copy getITerms] { expr {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL" ? $pin : [continue]} }] 0] connect $gate_net
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [lindex [lmap pin [$copy getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] connect $net
-        move_clock_pins $moved $net
-        set box [$root getBBox]
-        $copy setLocation [$box xMin] [$box yMin]
-        $copy setPlacementStatus PLACED
-        puts "cts: [$root getName] split, [llength $moved] of [llength $leaves] leaves moved to $name"
+# GROUP SUBTREES
+# A register bit and its checked copy stand side by side, but the builder gives the group's live flops and its
+# copies two unrelated subtrees, whose leaves differ in depth and place: in release 1.2 (signoff-10) the skew of
+# a restore pair spread from -39.8 to +39.7 ps at FF, 8 ps of it (one standard deviation) from the subtrees
+# below the two gates, and 197 hold cells went on these paths. Both subtrees of a group are therefore built
+# again by one rule. The live flops are split by position into clusters of at most 12, each copy joins the
+# cluster of the bit it restores, and each cluster gets one leaf buffer on each side at the same place. Each
+# side's leaves hang on one buffer beside its gate, so the two clock paths of a pair part only at the gates.
+set cluster_size 12
+proc clock_sinks {net} {
+    set sinks {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+            lappend buffers $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lassign [clock_sinks [$out getNet]] more_sinks more_buffers
+                    lappend sinks {*}$more_sinks
+                    lappend buffers {*}$more_buffers
+                }
+            }
+        } else {
+            lappend sinks $iterm
+        }
     }
+    return [list $sinks $buffers]
 }
-foreach pair $gate_groups { split_root [lindex $pair 1] }
+proc live_gate {scalar_copy} {
+    lassign [clock_sinks [[$scalar_copy findITerm GCLK] getNet]] sinks
+    set gates [lsort -unique [lmap iterm $sinks { expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]} }]]
+    if {[llength $gates] == 0} { return $scalar_copy }
+    if {[llength $gates] == 1 && [llength $sinks] == 1} { return [lindex $gates 0] }
+    error "cts: [$scalar_copy getName] drives [llength $gates] gates and [llength $sinks] pins"
+}
+proc partner_key {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_engine\.u_scalar\.g_reg\[(\d+)\]\.stored\[(\d+)\]} $name -> k bit]} { return scalar,$k,$bit }
+    if {[regexp {^u_engine\.u_scalar\.checked\[(\d+)\]\[(\d+)\]} $name -> k bit]} { return scalar,$k,$bit }
+    if {[regexp {^u_engine\.u_regressor\.(?:window|checked)\[(\d+)\]\[(\d+)\]\[(\d+)\]} $name -> ch d bit]} { return regressor,$ch,$d,$bit }
+    return ""
+}
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Splits the pins at the median of the longer side of their box until no part holds more than the size.
+proc split_by_position {iterms size} {
+    if {[llength $iterms] <= $size} { return [list $iterms] }
+    set xs [lmap iterm $iterms { lindex [cell_centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $iterms { lindex [cell_centre [$iterm getInst]] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [cell_centre [$a getInst]] $axis] - [lindex [cell_centre [$b getInst]] $axis]}
+    }} $axis] $iterms]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_position [lrange $sorted 0 $half-1] $size] [split_by_position [lrange $sorted $half end] $size]]
+}
+proc new_clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+proc rebuild_group_trees {name live_gate copy_gate size} {
+    set block [ord::get_db_block]
+    set row [[lindex [$block getRows] 0] getSite]
+    set row_height [$row getHeight]
+    foreach side {live copy} gate [list $live_gate $copy_gate] {
+        set net [[$gate findITerm GCLK] getNet]
+        lassign [clock_sinks $net] sinks buffers
+        foreach iterm $sinks { $iterm disconnect }
+        foreach buffer $buffers {
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { odb::dbNet_destroy [$iterm getNet] }
+            }
+            odb::dbInst_destroy $buffer
+        }
+        set side_sinks($side) $sinks
+        lassign [cell_centre $gate] x y
+        set top($side) [new_clock_buffer BUFx12f_ASAP7_75t_L clock_${name}_${side} $net $x [expr {$y + $row_height}]]
+    }
+    set clusters [split_by_position $side_sinks(live) $size]
+    set index 0
+    foreach cluster $clusters {
+        foreach iterm $cluster { set cluster_of([partner_key [$iterm getInst]]) $index }
+        incr index
+    }
+    set members [dict create]
+    foreach iterm $side_sinks(copy) {
+        set key [partner_key [$iterm getInst]]
+        if {[info exists cluster_of($key)]} {
+            dict lappend members $cluster_of($key) $iterm
+            continue
+        }
+        lassign [cell_centre [$iterm getInst]] cx cy
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach cluster $clusters {
+            lassign [cell_centre [[lindex $cluster 0] getInst]] lx ly
+            set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+            if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+            incr index
+        }
+        dict lappend members $best $iterm
+    }
+    set index 0
+    foreach cluster $clusters {
+        set x 0
+        set y 0
+        foreach iterm $cluster {
+            lassign [cell_centre [$iterm getInst]] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set x [expr {$x / [llength $cluster]}]
+        set y [expr {$y / [llength $cluster]}]
+        set leaf [new_clock_buffer BUFx4_ASAP7_75t_L clock_${name}_live_$index $top(live) $x $y]
+        foreach iterm $cluster { $iterm connect $leaf }
+        if {[dict exists $members $index]} {
+            set leaf [new_clock_buffer BUFx4_ASAP7_75t_L clock_${name}_copy_$index $top(copy) $x [expr {$y + $row_height}]]
+            foreach iterm [dict get $members $index] { $iterm connect $leaf }
+        }
+        incr index
+    }
+    puts "cts: group $name rebuilt, [llength $side_sinks(live)] live and [llength $side_sinks(copy)] copy pins in [llength $clusters] clusters"
+}
+foreach pair $gate_groups {
+    lassign $pair scalar_copy checkpoint_copy
+    regexp {_(reg\d+|window\d+_\d+)$} [$scalar_copy getName] -> group
+    rebuild_group_trees $group [live_gate $scalar_copy] $checkpoint_copy $cluster_size
+}
+join_region_groups
+detailed_placement
 
 # A register of the scalar file sits behind its own gate as well, one gate deeper than its checked copy. Each
 # group's checkpoint copy therefore gets the delay cell in front of it, or none, that leaves the fewest of the
