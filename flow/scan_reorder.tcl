@@ -1,7 +1,9 @@
 # SCAN REORDER
-# Once the tree is built, each chain is reordered so that the flops of one leaf follow each other, leaves in
-# the order in which the placed chain first meets them. Links between leaves are where hold cells go.
-# Chains keep their flops, their first and last element and the order of every synchroniser's stages.
+# Once the tree is built, each chain is reordered so that the flops of one leaf follow each other. A link into
+# a leaf that the clock reaches later than the one before needs hold cells, so leaves follow each other from
+# the latest clock arrival at FF to the earliest: the next leaf is the nearest of those within 2 ps of the latest
+# one left, so that no link steps more than 2 ps later. Chains keep their flops, their first and last element
+# and the order of every synchroniser's stages.
 set block [ord::get_db_block]
 source [file dirname [info script]]/scan_lib.tcl
 flop_domains $block
@@ -28,6 +30,43 @@ proc si_loads {net} {
 }
 
 proc clock_net {inst} { return [[$inst findITerm CLK] getNet] }
+
+proc arrival_ordered {elements} {
+    set groups [dict create]
+    foreach element $elements { dict lappend groups [clock_net [lindex $element 0]] $element }
+    set left {}
+    dict for {net members} $groups {
+        set arrival 1e9
+        set x 0
+        set y 0
+        foreach element $members {
+            set flop [lindex $element 0]
+            set arrival [expr {min($arrival, [get_property [get_pins [$flop getName]/CLK] arrival_min_rise])}]
+            lassign [$flop getLocation] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        lappend left [list $arrival [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members]
+    }
+    set flops {}
+    lassign [[lindex $elements 0 0] getLocation] at_x at_y
+    while {[llength $left]} {
+        set latest [tcl::mathfunc::max {*}[lmap group $left { lindex $group 0 }]]
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach group $left {
+            lassign $group arrival x y
+            set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+            if {$arrival >= $latest - 2.0 && ($best < 0 || $distance < $best_distance)} { set best $index; set best_distance $distance }
+            incr index
+        }
+        lassign [lindex $left $best] arrival at_x at_y members
+        set left [lreplace $left $best $best]
+        foreach element $members { lappend flops {*}$element }
+    }
+    return $flops
+}
 
 set moved 0
 set links_before 0
@@ -56,7 +95,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         incr index $length
     }
     if {[llength $elements] > 2} {
-        set middle [clock_grouped [lrange $elements 1 end-1]]
+        set middle [arrival_ordered [lrange $elements 1 end-1]]
         set order [concat [lindex $elements 0] $middle [lindex $elements end]]
     } else {
         set order $flops
