@@ -98,8 +98,8 @@ read_spef $out_dir/eco_route.spef
 set aim 50.0
 set dbu [$block getDbUnitsPerMicron]
 
-# A clock gate has no larger size, so a gate whose net stays over the aim gets a buffer beside it for the whole
-# net. A buffer of the largest size is split: a copy beside the far half of its loads takes them over. With the
+# A clock gate has no larger size, nor has the clock select (OA222x2), so such a driver whose net stays over the
+# aim gets a buffer beside it for the whole net. A buffer of the largest size is split: a copy beside the far half of its loads takes them over. With the
 # fenced units of release 1.2 the lane gates' nets reach the memory gates at the north edge, and the basis
 # generator's tree spreads along the west and south edges. A driver sized up keeps its wires, so its net is
 # timed again in the next round, up to four rounds. A net that got a buffer or lost loads to a copy has no
@@ -161,7 +161,7 @@ proc mend_clock_slew {aim} {
             set master [[$driver getMaster] getName]
             set step [lsearch -exact $larger $master]
             incr count
-            if {[string match ICG* $master]} {
+            if {[string match ICG* $master] || [string match OA222* $master]} {
                 set box [$driver getBBox]
                 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
                 set buffer_net [unused_name $block gate_slew_buffered]
@@ -258,9 +258,10 @@ foreach pass {1 2 3 4 5 6} {
 # HOLD ON THE ROUTED WIRES
 # Detailed routing and the clock drivers sized above moved some clock arrivals after the repair on global
 # routes, which left zero-logic scan links a few ps under hold at FF (run eco-1 of release 1.2). They are
-# padded here, timed on the wires extracted again. The margin is 6 ps: with 3 ps, sign-off's own extraction
-# left a restore path at +0.9 ps at FF (run eco-7 of release 1.2), and flat timing at the chip
-# level can read a block's inner hold some ps worse than the block alone.
+# padded here, timed on the wires extracted again. Sign-off must read at least +6 ps at every end for flat
+# timing at the chip level, and on release 1.2's layout this stage's extraction read hold at FF up to 3.8 ps
+# better than sign-off's on the same ends (mean 0.7 ps over the 300 worst, make extraction-gap on signoff-11),
+# so the margin is 10 ps.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco_route.spef
 read_spef $out_dir/eco_route.spef
@@ -269,7 +270,7 @@ if {[info exists ::env(PIMC_ECO_HOOK)]} { source $::env(PIMC_ECO_HOOK) }
 set before [locations]
 set cells_before [llength [$block getInsts]]
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 6 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use {HB*}
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "eco: $added hold cells added"
