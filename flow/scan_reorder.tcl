@@ -1,9 +1,9 @@
 # SCAN REORDER
-# Once the tree is built, each chain is reordered so that the flops of one leaf follow each other. A link into
-# a leaf that the clock reaches later than the one before needs hold cells, so leaves follow each other from
-# the latest clock arrival at FF to the earliest: the next leaf is the nearest of those within 2 ps of the latest
-# one left, so that no link steps more than 2 ps later. Chains keep their flops, their first and last element
-# and the order of every synchroniser's stages.
+# Once the tree is built, each chain is reordered so that the flops of one leaf follow each other, and the
+# leaves of one clock gate, nearest first. A link into a gate that the clock reaches later than the one before
+# needs hold cells, so gates follow each other from the latest clock arrival at FF to the earliest: the next
+# gate is the nearest of those within 2 ps of the latest one left. Chains keep their flops, their first and
+# last element and the order of every synchroniser's stages.
 set block [ord::get_db_block]
 source [file dirname [info script]]/scan_lib.tcl
 flop_domains $block
@@ -31,39 +31,84 @@ proc si_loads {net} {
 
 proc clock_net {inst} { return [[$inst findITerm CLK] getNet] }
 
+# The clock gate, or else the root, above a leaf net.
+proc gate_above {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} { return $net }
+        set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    }
+}
+
+proc nearest_first {items at_x at_y} {
+    set ordered {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach item $items {
+            lassign $item x y
+            set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+            incr index
+        }
+        lassign [lindex $items $best] at_x at_y
+        lappend ordered [lindex $items $best]
+        set items [lreplace $items $best $best]
+    }
+    return $ordered
+}
+
 proc arrival_ordered {elements} {
-    set groups [dict create]
-    foreach element $elements { dict lappend groups [clock_net [lindex $element 0]] $element }
-    set left {}
-    dict for {net members} $groups {
-        set arrival 1e9
+    set leaves [dict create]
+    foreach element $elements { dict lappend leaves [clock_net [lindex $element 0]] $element }
+    set gates [dict create]
+    dict for {net members} $leaves {
+        set arrival ""
         set x 0
         set y 0
         foreach element $members {
             set flop [lindex $element 0]
-            set arrival [expr {min($arrival, [get_property [get_pins [$flop getName]/CLK] arrival_min_rise])}]
+            set pin_arrival [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]
+            if {![string is double -strict $pin_arrival] || $pin_arrival > 1e6} {
+                error "scan_reorder: no clock arrival at [$flop getName]/CLK ($pin_arrival)"
+            }
+            set arrival [expr {$arrival eq "" ? $pin_arrival : min($arrival, $pin_arrival)}]
             lassign [$flop getLocation] fx fy
             incr x $fx
             incr y $fy
         }
-        lappend left [list $arrival [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members]
+        dict lappend gates [gate_above $net] [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $arrival $members]
     }
+    set left {}
+    dict for {gate leaf_list} $gates {
+        set arrival [tcl::mathfunc::min {*}[lmap leaf $leaf_list { lindex $leaf 2 }]]
+        set x [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ 0 {*}[lmap leaf $leaf_list { lindex $leaf 0 }]] / double([llength $leaf_list])}]]}]
+        set y [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ 0 {*}[lmap leaf $leaf_list { lindex $leaf 1 }]] / double([llength $leaf_list])}]]}]
+        lappend left [list $arrival $x $y $leaf_list]
+    }
+    global arrival_span
+    set arrival_span [list [tcl::mathfunc::min {*}[lmap gate $left { lindex $gate 0 }]] [tcl::mathfunc::max {*}[lmap gate $left { lindex $gate 0 }]] [llength $left] [dict size $leaves]]
     set flops {}
     lassign [[lindex $elements 0 0] getLocation] at_x at_y
     while {[llength $left]} {
-        set latest [tcl::mathfunc::max {*}[lmap group $left { lindex $group 0 }]]
+        set latest [tcl::mathfunc::max {*}[lmap gate $left { lindex $gate 0 }]]
         set best -1
         set best_distance 0
         set index 0
-        foreach group $left {
-            lassign $group arrival x y
+        foreach gate $left {
+            lassign $gate arrival x y
             set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
             if {$arrival >= $latest - 2.0 && ($best < 0 || $distance < $best_distance)} { set best $index; set best_distance $distance }
             incr index
         }
-        lassign [lindex $left $best] arrival at_x at_y members
+        set leaf_list [lindex $left $best 3]
         set left [lreplace $left $best $best]
-        foreach element $members { lappend flops {*}$element }
+        foreach leaf [nearest_first $leaf_list $at_x $at_y] {
+            lassign $leaf at_x at_y arrival members
+            foreach element $members { lappend flops {*}$element }
+        }
     }
     return $flops
 }
@@ -132,7 +177,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set removed 1
         }
     }
-    puts [format "scan_reorder: chain %d, %d flops" $chain [llength $order]]
+    puts [format "scan_reorder: chain %d, %d flops, %d gates and %d leaves, gate arrivals at FF %.1f to %.1f ps" \
+        $chain [llength $order] [lindex $arrival_span 2] [lindex $arrival_span 3] [lindex $arrival_span 0] [lindex $arrival_span 1]]
 }
 set spares 0
 foreach inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { incr spares } }
