@@ -177,8 +177,8 @@ include tests/equiv/equiv.mk
 # checks on the final layout with the spare count of every stage, and writes the hand-off views. All of them
 # always run, and any one failing fails the target.
 signoff: gds libs bumps
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) spares-check || status=1; \
-	    $(MAKE) handoff || status=1; exit $$status
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) signoff-checks || status=1; $(MAKE) check-final || status=1; \
+	    $(MAKE) spares-check || status=1; $(MAKE) handoff || status=1; exit $$status
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION)

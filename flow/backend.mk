@@ -56,6 +56,15 @@ route-picture: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
 	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(BACKEND_OUT)/final.def PIMC_IMAGE=$(abspath runs/pimc_route.png) \
 	    openroad -exit flow/route_picture.tcl > $(BACKEND_LOGS)/route_picture.log 2>&1
 
+# FLOORPLAN AND SCAN CHECK OF THE FINAL LAYOUT
+# The placement's check again on the final layout, where every cell that a later stage added must stand in its
+# unit's fence too. No line may be left open on a pending key.
+.PHONY: check-final
+check-final: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
+	PIMC_DEF=$(BACKEND_OUT)/final.def openroad -exit flow/check.tcl 2>&1 | tee $(BACKEND_LOGS)/check_final.log | grep '^check:'
+	grep -q '^check: PASS' $(BACKEND_LOGS)/check_final.log
+	if grep -q '^check: open' $(BACKEND_LOGS)/check_final.log; then echo "CHECK check-final: FAIL a line is left open"; exit 1; fi
+
 # SPARE CELLS
 # Every spare cell of the placement must reach the final layout with its master and its dont_touch.
 SPARES_OUT := $(BACKEND_OUT)/checks/spares
@@ -107,11 +116,14 @@ SUPPLY_V := 0.7
 .PHONY: handoff handoff-views handoff-models handoff-bad $(addprefix handoff-model-,$(VIEW_MODELS))
 
 # The checks all run, and any one of them failing fails the target. Reports of an earlier run are removed
-# first, so a check that cannot run leaves none behind.
+# first, so a check that cannot run leaves none behind. The chip holds the pins, so the abstract's size and pins
+# must equal release 1.3's (views/abstract_pins_1_3.txt, written by scripts/abstract_pins.py from signoff-11's
+# hand-off abstract).
 handoff: handoff-views
 	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png $(VIEWS_OUT)/pimc_mbist.txt
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
+	python3 scripts/abstract_pins.py $(VIEWS_OUT)/pimc.lef --compare views/abstract_pins_1_3.txt || status=1; \
 	$(MAKE) --no-print-directory -k -j $(MODEL_JOBS) handoff-models || status=1; \
 	python3 scripts/check_model_sessions.py $(VIEW_CHECKS) || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
@@ -301,6 +313,7 @@ handoff-bad:
 	for kind in blocked_m7_track moved_pin; do \
 	    $(call reject,abstract_$$kind,python3 scripts/check_abstract.py $(BAD_OUT)/$$kind.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv); \
 	done; \
+	$(call reject,abstract_pins_moved_pin,python3 scripts/abstract_pins.py $(BAD_OUT)/moved_pin.lef --compare views/abstract_pins_1_3.txt); \
 	$(call reject,netlist_flipped_gate,python3 scripts/check_netlist_spef.py $(BAD_OUT)/flipped_gate.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,timing_model_skewed,$(MAKE) --no-print-directory handoff-model-bad || \
