@@ -43,3 +43,23 @@ foreach inst [get_cells *] {
         $internal $switching $leakage $total]
 }
 close $out
+
+# ANNOTATED PINS
+# A pin that the activity file does not name takes activity propagated from its inputs. PIMC_ACTIVITY_PINS
+# counts, for every instance, its signal pins and those that took their activity from the file.
+if {[info exists ::env(PIMC_ACTIVITY_PINS)]} {
+    set out [open $::env(PIMC_ACTIVITY_PINS) w]
+    puts $out "instance\tpins\tannotated"
+    foreach inst [get_cells *] {
+        set pins 0
+        set annotated 0
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[get_property $pin direction] ni {input output bidirect}} continue
+            if {[get_nets -quiet -of_objects $pin] eq ""} continue
+            incr pins
+            if {[lindex [get_property $pin activity] 2] eq "user"} { incr annotated }
+        }
+        puts $out [format "%s\t%d\t%d" [get_full_name $inst] $pins $annotated]
+    }
+    close $out
+}
