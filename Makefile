@@ -117,6 +117,69 @@ NET_LENGTHS_DEF := $(OUT)/place.def
 net-lengths: $(if $(filter $(OUT)/place.def,$(NET_LENGTHS_DEF)),$(STAMPS)/place.$(PLACE_HASH))
 	PIMC_DEF=$(NET_LENGTHS_DEF) openroad -exit flow/net_lengths.tcl 2>&1 | grep '^net_lengths:'
 
+# POWER SHARE
+# Power at TT of the register file and of the whole block in two placed or routed DEFs, with the workload activity
+# of one sign-off power run. The first reading takes the activity file by pin name. Synthesis numbers its cells
+# afresh in every netlist, so in a netlist other than the simulated one most of those names stand on other gates.
+# The second reading gives each net of either layout the activity of the simulated netlist's net with the same
+# logic function, found by simulating both on random patterns, and propagates the rest, so both layouts are read
+# alike. SHARE_BEFORE_DEF has no default, and SHARE_ACTIVITY defaults to this build's own sign-off activity. The
+# four sessions run side by side on one thread each, about three minutes.
+SHARE_OUT := $(OUT)/power_share
+SHARE_BEFORE_DEF :=
+SHARE_AFTER_DEF := $(OUT)/place.def
+SHARE_ACTIVITY = $(SIGNOFF_OUT)/activity/activity.tcl
+SHARE_LIBS := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*)
+SHARE_INPUTS = $(abspath $(SHARE_BEFORE_DEF)) $(abspath $(SHARE_AFTER_DEF)) $(abspath $(SHARE_ACTIVITY))
+# $(call share_session,DEF,ACTIVITY,NAME)
+share_session = PIMC_DEF=$(1) PIMC_ACTIVITY=$(2) PIMC_MACRO_LIBS=$(abspath $(OUT)/lib) \
+    PIMC_POWER_REPORT=$(abspath $(SHARE_OUT))/$(3).txt PIMC_POWER_TABLE=$(abspath $(SHARE_OUT))/$(3).tsv \
+    PIMC_ACTIVITY_PINS=$(abspath $(SHARE_OUT))/$(3)_pins.tsv \
+    openroad -no_splash -no_init -threads 1 -exit flow/placed_power.tcl > $(SHARE_OUT)/$(3).log 2>&1
+
+.PHONY: power-share power-share-bad
+power-share: libs $(if $(filter $(OUT)/place.def,$(SHARE_AFTER_DEF)),$(STAMPS)/place.$(PLACE_HASH))
+	test -n "$(SHARE_BEFORE_DEF)" || { echo "power_share: FAIL SHARE_BEFORE_DEF names no layout"; exit 1; }
+	rm -rf $(SHARE_OUT) && mkdir -p $(SHARE_OUT)
+	python3 scripts/power_share.py inputs $(SHARE_INPUTS) --out $(SHARE_OUT) --lef $(LEFS) --lib $(SHARE_LIBS)
+	pids=""; \
+	for side in before after; do \
+	    if [ $$side = before ]; then layout=$(abspath $(SHARE_BEFORE_DEF)); else layout=$(abspath $(SHARE_AFTER_DEF)); fi; \
+	    $(call share_session,$$layout,$(abspath $(SHARE_ACTIVITY)),$${side}_whole) & pids="$$pids $$!"; \
+	    $(call share_session,$$layout,$(abspath $(SHARE_OUT))/activity_$$side.tcl,$${side}_matched) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 3 $(SHARE_OUT)/*.log; echo "power_share: FAIL a power session stopped"; exit 1; fi
+	python3 scripts/power_share.py table $(SHARE_INPUTS) --out $(SHARE_OUT) | tee $(SHARE_OUT)/table.txt
+
+# The target must stop without an activity file, without a DEF, and on a layout whose register file was renamed;
+# the table must stop on a power table that lost its last rows, as a session that crashed would leave it.
+power-share-bad: libs
+	rm -rf $(SHARE_OUT)/bad && mkdir -p $(SHARE_OUT)/bad
+	test -f $(SHARE_OUT)/after_matched.tsv || { echo "CHECK power_share-bad: FAIL no power tables, run make power-share"; exit 1; }
+	python3 tests/checks/make_bad_inputs.py renamed_register_file $(SHARE_OUT)/bad/renamed.def --source $(SHARE_AFTER_DEF)
+	mkdir -p $(SHARE_OUT)/bad/truncated
+	cp $(SHARE_OUT)/*.tsv $(SHARE_OUT)/bad/truncated/
+	head -n 1000 $(SHARE_OUT)/after_matched.tsv > $(SHARE_OUT)/bad/truncated/after_matched.tsv
+	status=0; \
+	for case in "no_activity:SHARE_ACTIVITY=$(SHARE_OUT)/bad/none.tcl:none.tcl: missing" \
+	            "no_layout:SHARE_BEFORE_DEF=$(SHARE_OUT)/bad/none.def:none.def: missing" \
+	            "renamed_register_file:SHARE_AFTER_DEF=$(SHARE_OUT)/bad/renamed.def:no u_regfile cell"; do \
+	    kind=$${case%%:*}; rest=$${case#*:}; setting=$${rest%%:*}; expected=$${rest#*:}; \
+	    if $(MAKE) --no-print-directory power-share SHARE_BEFORE_DEF=$(SHARE_BEFORE_DEF) $$setting \
+	        SHARE_OUT=$(SHARE_OUT)/bad/$$kind > $(SHARE_OUT)/bad/$$kind.log 2>&1; then \
+	        echo "CHECK power_share-bad $$kind: FAIL the bad input passed"; status=1; \
+	    elif grep "^power_share: FAIL .*$$expected" $(SHARE_OUT)/bad/$$kind.log; then \
+	        echo "CHECK power_share-bad $$kind: PASS the bad input was rejected"; \
+	    else tail -n 3 $(SHARE_OUT)/bad/$$kind.log; echo "CHECK power_share-bad $$kind: FAIL rejected for another reason"; status=1; fi; \
+	done; \
+	if python3 scripts/power_share.py table $(SHARE_INPUTS) --out $(SHARE_OUT)/bad/truncated \
+	    > $(SHARE_OUT)/bad/truncated.log; then echo "CHECK power_share-bad truncated_table: FAIL the bad input passed"; status=1; \
+	elif grep '^power_share: FAIL .*instances against' $(SHARE_OUT)/bad/truncated.log; then \
+	    echo "CHECK power_share-bad truncated_table: PASS the bad input was rejected"; \
+	else tail -n 3 $(SHARE_OUT)/bad/truncated.log; echo "CHECK power_share-bad truncated_table: FAIL rejected for another reason"; status=1; fi; \
+	exit $$status
+
 # CHECKS
 check: check-outline check-outline-bad check-floorplan check-floorplan-bad check-m7
 # The die, the rows and every signal pin must equal the outline the chip holds (flow/held_outline.txt, written by

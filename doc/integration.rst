@@ -1046,6 +1046,8 @@ hand-off views. The other targets build or check one part of it.
      - release 1.3's patched copy built from git objects and synthesised, ``rtl/`` compared with it line for line, and the working tree's netlist proved equal to the copy's netlist and RTL; ``make equiv-fold-bad`` must find a netlist with one gate changed and a copy with one register's reset changed different (*Verification of the PIM canceller*, section Release 1.4 fold-in)
    * - ``make net-lengths``
      - half perimeter of the gather and broadcast nets and of all nets (``NET_LENGTHS_DEF`` for another DEF)
+   * - ``make power-share SHARE_BEFORE_DEF=DEF SHARE_ACTIVITY=FILE``
+     - power at TT of the register file and of every unit in ``DEF`` and in the placement (``SHARE_AFTER_DEF`` for another layout) with the workload activity of a sign-off power run, read once by pin name and once by net matched on its logic function, in ``build/flow/power_share/table.txt``; ``make power-share-bad`` runs it without an activity file, without a DEF and on a layout without register file cells, and the table on a power table that lost its last rows, all of which it must reject
    * - ``make check-floorplan-bad``
      - the floorplan check on a placement with a unit cell out of its fence and one with a flop of the logic without scan, both of which it must reject
    * - ``make units-picture``, ``make route-picture``

@@ -129,6 +129,14 @@ def moved_signal_pin(layout: str) -> str:
     return result
 
 
+def renamed_register_file(layout: str) -> str:
+    """Rename every cell of the register file, so that the layout holds no u_regfile cell."""
+    result, count = re.subn(r"\bu_regfile\.", "x_regfile.", layout)
+    if count == 0:
+        sys.exit("make_bad_inputs: no cell of the register file found")
+    return result
+
+
 # HAND-OFF VIEW DOCTORS
 
 # LAYOUT DOCTORS
@@ -523,6 +531,7 @@ TEXT_DOCTORS = {
     "moved_filler": moved_filler,
     "moved_pin_shape": moved_pin_shape,
     "moved_signal_pin": moved_signal_pin,
+    "renamed_register_file": renamed_register_file,
     "unlisted_used_spare": unlisted_used_spare,
     "absent_used_spare": absent_used_spare,
     "wrong_master_used_spare": wrong_master_used_spare,
