@@ -354,8 +354,10 @@ def matched_entries(masters, nets, values, pins, known, entries):
         for inst, pin in ends:
             if inst != "PIN" and pin in pins[masters[inst]]:
                 written[f"{inst}.{pin}"] = (density, 1.0 - duty if flipped else duty)
+    # A pin on a matched net keeps that net's activity. A scan input, say, may be named in the file with its
+    # flop's neighbour in the other netlist's chain.
     for key, value in entries.items():
-        if named(key):
+        if named(key) and key not in written:
             written[key] = value
     return written, matched
 
