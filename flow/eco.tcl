@@ -255,6 +255,36 @@ foreach pass {1 2 3 4 5 6} {
     puts "eco: worst clock slew at SS after pass $pass [worst_clock_slew]"
 }
 
+# SETUP ON THE ROUTED WIRES
+# The routed paths come out up to 20 ps apart from one layout to the next (release 1.4's trial layouts read
+# +23.0 and +42.2 ps here after changes to the scan order alone), and this stage's timer reads setup at SS 7 to
+# 10 ps under sign-off's on the same layout. Paths under the margin are sized again on the extracted wires: on
+# trial layout t14-5 a margin of 35 ps sized 33 cells for +42.3 ps at sign-off, and on t14-6 45 ps sized 114
+# for +50.7 ps, over the +35.1 ps goal by more than that spread and over signoff-7's +45.4 ps.
+set setup_margin 45
+set setup_repair_options {}
+if {[info exists ::env(PIMC_ECO_HOOK)]} { source $::env(PIMC_ECO_HOOK) }
+set before [locations]
+set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+puts [format "eco: setup at SS before repair %.1f ps" [worst_slack -max -scene slow]]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} { lappend resized $name }
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: setup repair sized [llength $resized] cells and added $added"
+if {[llength $resized] > 0 || $added != 0} {
+    route_again $before $resized
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/eco_route.spef
+    read_spef $out_dir/eco_route.spef
+}
+puts [format "eco: setup at SS after repair %.1f ps" [worst_slack -max -scene slow]]
+
 # HOLD ON THE ROUTED WIRES
 # Detailed routing and the clock drivers sized above moved some clock arrivals after the repair on global
 # routes, which left zero-logic scan links a few ps under hold at FF (run eco-1 of release 1.2). They are
