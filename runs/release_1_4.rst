@@ -1,0 +1,174 @@
+Release 1.4 layout runs
+=======================
+
+Release 1.4 lays the block out again from synthesis. The RTL is release 1.3's
+with the interrupt mask folded in (frozen at b274d7f), and synthesis gives
+83,770 cells, as release 1.3's reference synthesis did (release 1.2:
+83,416). The outline, the pins, the bump map, the grid and the M7
+reservation are release 1.2's. Each trial below was built with eight
+threads from the same synthesis, and judged at global route and on the
+stage's own timing of the final layout before any sign-off run. Hold
+cells by end come from ``scripts/clock_paths.tcl`` on each final database
+with its SPEF, the pair analysis from ``make restore-pairs``.
+
+Causes read on release 1.2
+--------------------------
+
+Restore and checkpoint pairs (R-15). ``make restore-pairs`` on signoff-10's
+final layout lists 2,652 pairs, 177 of them with hold cells on their data
+path (197 cells, 215 with the regressor's other data ends). Every pair's
+two clock paths part at the net that both gate copies of its group hang on,
+and the two flops of a pair stand 2.0 um apart on average. The skew comes
+from below the copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, path
+     - pairs with hold cells
+     - hold cells
+     - skew, standard deviation
+     - of it from the gate copies
+     - within the groups
+   * - scalar, restore
+     - 0
+     - 0
+     - 7.0 ps
+     - 1.8 ps
+     - 5.9 ps
+   * - scalar, checkpoint
+     - 117
+     - 117
+     - 7.0 ps
+     - 1.8 ps
+     - 5.9 ps
+   * - regressor, restore
+     - 17
+     - 17
+     - 8.4 ps
+     - 3.2 ps
+     - 4.7 ps
+   * - regressor, checkpoint
+     - 43
+     - 63
+     - 8.3 ps
+     - 3.3 ps
+     - 4.5 ps
+
+In the scalar unit each 60-bit register and its copies spread over about
+75 x 48 um of the fence, on 6 to 11 leaves a side, and the arrivals within
+a group span 4 to 22 ps. The checkpoint copies' delay cells put the mean
+skew at +7.1 ps, so all 117 cells sit on checkpoint paths. In the regressor
+the eight leaf buffers that the tree stage split off under the copies of
+``window2_1`` and ``window2_2`` stand 42 to 73 um from their flops, outside
+every fence. The 37 checkpoint pairs behind them carry 57 of the 80 cells
+and the skews of about 38 ps.
+
+Extraction gap (R-17). ``make extraction-gap`` on the same layout against
+signoff-11 compares the ECO stage's own extraction with sign-off's on
+sign-off's 300 worst hold ends of each mode and corner. At FF the stage
+reads hold +0.7 ps better on average and up to +3.8 ps (func and shift
+alike), almost all of it from the extraction; at SS the mean gap is +0.4 to
++0.6 ps and the largest +6.5 ps, on ends with more than 12 ps of hold. The
+11 ends under 6 ps at sign-off all read 6 ps or more in the stage, the
+worst +6.8 against +4.3 ps. The stage's padding target is therefore 10 ps
+(6 ps and the 3.8 ps gap at FF).
+
+Setup loss (R-16). TODO-FIGURE
+
+Trial layouts
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against the run before
+     - global route: WNS / hold (ps), overflow
+     - final, stage timing: setup SS / hold FF (ps)
+     - hold cells: restore and checkpoint data / scan links / in all
+     - restore skew at FF, min to max, scalar / regressor (ps)
+   * - release 1.2 (signoff-10)
+     -
+     - +21.1 / +8.4, 0
+     - +25.3 / +6.3
+     - 215 / 212 / 919
+     - -27.0 to +8.9 / -38.1 to +5.6
+   * - t14-1
+     - folded-in netlist at the held outline, mux-scan spares, named cells joined to their fences, copies moved beside their registers
+     - +18.4 / +8.5, 0
+     - +22.3 / +6.2
+     - 243 / 223 / 1,010
+     - -24.6 to +14.1 / -38.9 to +9.1
+   * - t14-2
+     - both subtrees of each register group built by one rule
+     - +22.4 / +7.0, 0
+     - +29.7 / +6.3
+     - 23 / 207 / 799
+     - -10.9 to +20.1 / -18.7 to +5.8
+   * - t14-3
+     - scan leaves ordered by clock arrival; ECO hold margin 10 ps; buffer at the clock select
+     - +31.9 / +8.2, 0
+     - +42.2 / +10.2
+     - 35 / 284 / 979
+     - -8.6 to +18.2 / -20.1 to +6.1
+   * - t14-4
+     - scan leaves grouped by clock gate, gates ordered by arrival
+     - +17.9 / +8.6, 0
+     - +23.0 / +10.1 (sign-off +32.7 / +8.4)
+     - 36 / 101 / 755
+     - -6.2 to +20.6 / -23.2 to +3.9
+   * - t14-5
+     - ECO setup repair at 35 ps
+     - as t14-4
+     - +34.9 / +10.1 (sign-off +42.3 / +8.4)
+     - 36 / 101 / 756
+     - as t14-4
+   * - t14-6
+     - ECO setup repair at 45 ps
+     - as t14-4
+     - +44.8 / +10.1 (sign-off +50.7 / +8.4)
+     - as t14-5
+     - as t14-4
+   * - t14-7
+     - pins placed at their held places
+     - +22.8 / +8.4, 0
+     - +41.5 / +10.1 (sign-off +48.8 / +8.9)
+     - 52 / 101 / 608
+     - -9.6 to +20.1 / -9.7 to +6.3
+
+t14-1 moved each checked copy beside its register after global placement,
+but they already stood 1.4 um apart on average there, and the hold cells
+stayed where release 1.2 had them: moving the copies was not the cure.
+
+t14-2 rebuilds the two subtrees of every register group after the tree
+builder: the live flops are split by position into clusters of at most
+12, each copy joins the cluster of the bit it restores, each cluster gets a
+leaf buffer on each side at the same place, and each side's leaves hang on
+one buffer beside its gate. The hold cells on the restore and checkpoint
+data paths fell from 243 to 23, and in all from 1,010 to 799.
+
+The scan links stayed at 207 cells. t14-3 ordered each chain's leaves by
+their early clock arrival at FF, latest first, which made the scalar unit's
+links worse (248 cells): a link between leaves of two gates also carries
+the 5% derate on both uncommon paths, which the nominal arrivals do not
+show, and the order left the leaves of one gate scattered along the chain.
+t14-4 keeps the leaves of one gate together, nearest first, and orders the
+gates by arrival, so only the few links between gates cross an uncommon
+path. The scan links took 101 cells (88 scalar, 13 regressor).
+
+t14-3 and t14-4 differ only in the scan order, yet the stage's final setup
+at SS read +42.2 and +23.0 ps, and sign-off read +32.7 ps on t14-4, under the
++35.1 ps goal. The ECO stage therefore repairs setup on the extracted wires
+before it pads hold. At a 35 ps margin it sized 33 cells (+42.3 ps at
+sign-off), at 45 ps 114 cells (+50.7 ps), with utilisation unchanged at
+61.7% and the SLVT share at 10.5%.
+
+The abstract of t14-6 failed its comparison with release 1.3's on 53 pin
+shapes: with the folded-in netlist the pin placer had put the ring group
+50 um further west within its region of the south edge (``ring_in_data[0]``
+at 88.9 against 138.9 um). The outline check had been run on release 1.2's
+layouts only. From t14-7 every signal pin is placed at its held place,
+layer and size, and the floorplan passes ``make check-outline``.
+
+TODO-FIGURE deciding run.
