@@ -146,7 +146,7 @@ check-floorplan-scan-bad: $(STAMPS)/place.$(PLACE_HASH)
 	python3 tests/checks/make_bad_inputs.py unscanned_flop $(OUT)/bad/unscanned_flop.def --source $(OUT)/place.def
 	PIMC_DEF=$(OUT)/bad/unscanned_flop.def openroad -exit flow/check.tcl > $(LOGS)/check_floorplan_scan_bad.log 2>&1 || true
 	grep '^check: FAIL' $(LOGS)/check_floorplan_scan_bad.log || true
-	if grep -q '^check: FAIL  1 DFFHQN flops left without scan' $(LOGS)/check_floorplan_scan_bad.log && \
+	if grep -q '^check: FAIL  1 flops of the logic left without scan' $(LOGS)/check_floorplan_scan_bad.log && \
 	    grep -q '^check: FAIL (' $(LOGS)/check_floorplan_scan_bad.log; \
 	    then echo "CHECK check-floorplan-scan-bad: PASS the doctored layout was rejected for its flop without scan"; \
 	    else echo "CHECK check-floorplan-scan-bad: FAIL the doctored layout was not rejected for its flop without scan"; exit 1; fi

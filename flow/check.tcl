@@ -216,8 +216,8 @@ verdict [expr {[llength $layer_settings] > 0 && [lsort -unique $layer_settings] 
 
 # USED SPARES
 # PIMC_USED_SPARES names an ECO's table of the spares it used (name,master,implements,phase). A listed spare is
-# logic, and a listed flop must sit on a chain through its listed scan mux. Without the table every spare_* cell
-# is a spare.
+# logic, and a listed flop is a flop of the logic, chained through its own SI and SE like any scan flop. Every
+# spare_* cell that the table does not list is a spare, and without the table all of them are.
 set used [dict create]
 if {[info exists ::env(PIMC_USED_SPARES)] && $::env(PIMC_USED_SPARES) ne ""} {
     set table $::env(PIMC_USED_SPARES)
@@ -236,7 +236,7 @@ if {[info exists ::env(PIMC_USED_SPARES)] && $::env(PIMC_USED_SPARES) ne ""} {
             set fields [expr {[csv::iscomplete $line] ? [csv::split $line] : {}}]
             lassign $fields name master implements phase
             set inst [$block findInst $name]
-            set flop [string match DFFHQN* $master]
+            set flop [regexp {^(SDF|DFF)} $master]
             if {[llength $fields] != 4 || ![regexp {^spare_\d+_\d+_\w+$} $name] || $inst eq "NULL"
                 || [[$inst getMaster] getName] ne $master || $implements eq ""
                 || ($flop && $phase ni {true inverted}) || (!$flop && $phase ne "-") || [dict exists $used $name]} {
@@ -251,6 +251,7 @@ if {[info exists ::env(PIMC_USED_SPARES)] && $::env(PIMC_USED_SPARES) ne ""} {
     }
 }
 proc listed {inst} { return [dict exists $::used [$inst getName]] }
+proc unused_spare {inst} { return [expr {[string match spare_* [$inst getName]] && ![listed $inst]}] }
 
 # Nets of scan_en through buffers (1) and its complement through inverters (0)
 proc scan_enable_nets {net polarity} {
@@ -281,34 +282,9 @@ proc driver_of {net} {
 }
 proc scan_enabled {net} { return [expr {$net ne "NULL" && [info exists ::scan_enable($net)] && $::scan_enable($net)}] }
 
-# A listed AO22 is a scan mux when A1 is scan_en, B1 comes from a listed inverter of scan_en, and Y drives only
-# the D pin of a listed flop. It returns the flop, or sets mux_fault($mux) and returns nothing.
-proc scan_mux {mux} {
-    global mux_fault
-    set inverter [driver_of [pin_net $mux B1]]
-    set loads {}
-    set output [pin_net $mux Y]
-    if {$output ne "NULL"} {
-        foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
-    }
-    set flop [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
-    if {![scan_enabled [pin_net $mux A1]]} {
-        set mux_fault($mux) "A1 of [$mux getName] is not on scan_en"
-    } elseif {$inverter eq "" || ![listed $inverter] || ![string match INV* [[$inverter getMaster] getName]]
-              || ![scan_enabled [pin_net $inverter A]]} {
-        set mux_fault($mux) "B1 of [$mux getName] does not come from a listed inverter of scan_en"
-    } elseif {$flop eq "" || ![listed $flop] || ![string match DFFHQN* [[$flop getMaster] getName]]
-              || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
-        set mux_fault($mux) "Y of [$mux getName] does not drive the D pin of a listed flop alone"
-    } else {
-        return $flop
-    }
-    return ""
-}
-
 # SCAN CHAINS
-# Buffers and inverters that repair puts into a chain are followed like wire. A listed flop follows the element
-# whose QN drives A2 of its scan mux.
+# Buffers and inverters that repair puts into a chain are followed like wire. An unused spare flop on a chain
+# net is a load like any other, so it breaks the chain there.
 proc chain_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -317,9 +293,6 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads $inst
-        } elseif {[string match AO22* $master] && [[$iterm getMTerm] getName] eq "A2" && [listed $inst]} {
-            set flop [scan_mux $inst]
-            if {$flop ne ""} { lappend loads $flop }
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[chain_loads [$out getNet]] }
@@ -344,10 +317,8 @@ proc chain_ports {net} {
 flop_domains $block
 scan_enable_nets [[$block findBTerm scan_en] getNet] 1
 set flops {}
-set listed_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
-    if {[string match DFFHQN* [[$inst getMaster] getName]] && [listed $inst]} { lappend listed_flops $inst }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![unused_spare $inst]} { lappend flops $inst }
 }
 set on_chain 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -374,9 +345,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         "chain $chain: $length flops, $domains, ends on scan_out\[$chain\]: $ends, last is a synchroniser first stage: $first"
     incr on_chain $length
 }
-set scanned [expr {[llength $flops] + [llength $listed_flops]}]
-verdict [expr {$on_chain == $scanned}] [expr {[dict size $used] ?
-    "$on_chain of $scanned scan flops and listed spare flops on a chain" : "$on_chain of $scanned scan flops on a chain"}]
+verdict [expr {$on_chain == [llength $flops]}] [expr {[dict size $used] ?
+    "$on_chain of [llength $flops] scan flops, listed spare flops among them, on a chain" :
+    "$on_chain of [llength $flops] scan flops on a chain"}]
 set groups 0
 set broken 0
 foreach inst $flops {
@@ -393,44 +364,49 @@ foreach inst $flops {
     }
 }
 verdict [expr {$broken == 0}] "$groups synchronisers shift stage after stage ($broken out of order)"
-# Spare flops (spare_*) carry no scan and are counted apart. A listed spare flop is a flop of the logic, scanned
-# only on a complete chain.
-set plain 0
+
+# FULL SCAN
+# Every flop of the logic, a listed spare flop among them, must be a scan flop on a complete chain with its SE on
+# scan_en. Unused spare flops of either kind carry no scan and are counted apart.
+set unscanned 0
 set spare_flops 0
 set listed_scanned 0
 foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQN} [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]] && ![listed $inst]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DFFHQN)} $master]} continue
+    if {[unused_spare $inst]} {
         incr spare_flops
-    } elseif {[listed $inst]} {
-        set register [lindex [dict get $used [$inst getName]] 0]
-        set mux [driver_of [pin_net $inst D]]
-        set source [expr {$mux eq "" ? "" : [driver_of [pin_net $mux A2]]}]
-        if {[info exists position($inst)] && $complete([lindex $position($inst) 0])} {
-            puts "check:       [$inst getName] ($register) on chain [lindex $position($inst) 0] at [lindex $position($inst) 1] through [$mux getName]"
-            incr listed_scanned
-            continue
-        } elseif {[info exists position($inst)]} {
-            set why "its chain [lindex $position($inst) 0] does not reach its scan output"
-        } elseif {$mux eq "" || ![listed $mux] || ![string match AO22* [[$mux getMaster] getName]]} {
-            set why "its D does not come from a listed AO22"
-        } elseif {[info exists mux_fault($mux)]} {
-            set why $mux_fault($mux)
-        } elseif {$source eq "" || [string match TIE* [[$source getMaster] getName]]} {
-            set why "A2 of [$mux getName] takes [expr {$source eq "" ? "no driver" : [$source getName]}], not a chain element"
-        } else {
-            set why "no chain from a scan input reaches it"
-        }
-        puts "check:       [$inst getName] ($register) is a listed spare flop on no chain: $why"
-        incr plain
-    } else {
-        if {$plain < 5} { puts "check:       [$inst getName] is a DFFHQN flop and no spare" }
-        incr plain
+        continue
     }
+    set chained [expr {[info exists position($inst)] && $complete([lindex $position($inst) 0])}]
+    set enabled [scan_enabled [pin_net $inst SE]]
+    if {[string match SDFH* $master] && $chained && $enabled} {
+        if {[listed $inst]} {
+            lassign [dict get $used [$inst getName]] register phase
+            puts "check:       [$inst getName] ($register, $phase) on chain [lindex $position($inst) 0] at [lindex $position($inst) 1]"
+            incr listed_scanned
+        }
+        continue
+    }
+    if {![string match SDFH* $master]} {
+        set why "it is a $master, which has no scan input"
+    } elseif {[info exists position($inst)] && !$chained} {
+        set why "its chain [lindex $position($inst) 0] is not complete"
+    } elseif {!$chained} {
+        set source [driver_of [pin_net $inst SI]]
+        set why [expr {$source eq "" ? "its SI has no driver" : [string match TIE* [[$source getMaster] getName]] ?
+            "its SI is tied by [$source getName]" : "its SI comes from [$source getName], which no chain reaches"}]
+    } else {
+        set why "its SE is not on scan_en"
+    }
+    if {[listed $inst] || $unscanned < 5} {
+        puts "check:       [$inst getName][expr {[listed $inst] ? " (listed spare flop)" : ""}] without scan: $why"
+    }
+    incr unscanned
 }
-verdict [expr {$plain == 0}] [expr {[dict size $used] ?
-    "$plain DFFHQN flops left without scan, besides $spare_flops spare flops and $listed_scanned listed spare flops on their chains" :
-    "$plain DFFHQN flops left without scan, besides $spare_flops spare flops"}]
+verdict [expr {$unscanned == 0}] [expr {[dict size $used] ?
+    "$unscanned flops of the logic left without scan, besides $spare_flops unused spare flops; $listed_scanned listed spare flops scanned" :
+    "$unscanned flops of the logic left without scan, besides $spare_flops spare flops"}]
 
 # SCAN ENABLE TREE
 proc tree {net depth} {

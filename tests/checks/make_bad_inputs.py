@@ -73,7 +73,7 @@ def copy_gate_enable(netlist: str) -> str:
 
 def unscanned_flop(layout: str) -> str:
     """Rename the first spare flop, so that it stands as a flop of the logic without scan."""
-    match = re.search(r"^\s*- (spare_\w+_flop) DFFHQN", layout, re.M)
+    match = re.search(r"^\s*- (spare_\w+_flop) (?:SDFH|DFFHQN)", layout, re.M)
     if not match:
         sys.exit("make_bad_inputs: no spare flop in the layout")
     return re.sub(rf"\b{match.group(1)}\b", "u_stray_flop", layout)
@@ -267,8 +267,8 @@ def moved_signoff_slack(source: pathlib.Path, output: pathlib.Path) -> None:
 
 
 # ECO LAYOUT DOCTORS
-# Each copies an ECO's layout folder (final.def, spares_used.csv, scan_chains.txt) with one connection of the DEF
-# moved to the tie-low net of a listed spare's group.
+# The folder of an ECO's layout holds final.def, spares_used.csv and scan_chains.txt. A doctored copy has one
+# connection of the DEF moved to the tie-low net of a listed spare's group, or one row more in the table.
 
 def used_spares(source: pathlib.Path) -> list:
     return table_rows((source / "spares_used.csv").read_text())[1]
@@ -313,29 +313,26 @@ def tie_net(spare: str) -> str:
     return re.match(r"^(spare_\d+_\d+)_", spare).group(1) + "_low"
 
 
-def mux_off_chain(source: pathlib.Path, output: pathlib.Path) -> None:
-    """Move A2 of the first listed AO22 to its group's tie-low net, so that its flop is cut off the chain."""
+def used_flop_off_chain(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Move the scan input of the first listed flop to its group's tie-low net, so that the flop leaves the chain."""
     layout = (source / "final.def").read_text()
-    muxes = [row[0] for row in used_spares(source) if row[1].startswith("AO22") and net_holding(layout, row[0], "A2")]
-    if not muxes:
-        sys.exit("make_bad_inputs: no listed AO22 with its A2 connected")
-    copy_eco_layout(source, output, move_pin(layout, muxes[0], "A2", tie_net(muxes[0])))
+    flops = [row[0] for row in used_spares(source) if row[3] != "-" and net_holding(layout, row[0], "SI")]
+    if not flops:
+        sys.exit("make_bad_inputs: no listed flop with its SI connected")
+    copy_eco_layout(source, output, move_pin(layout, flops[0], "SI", tie_net(flops[0])))
 
 
-def scan_input_bypassed(source: pathlib.Path, output: pathlib.Path) -> None:
-    """Move the scan input that a listed flop's QN drives to the flop's group's tie-low net."""
-    layout = (source / "final.def").read_text()
-    start, end = nets_section(layout)
-    for name, master, _, _ in used_spares(source):
-        net = net_holding(layout, name, "QN") if master.startswith("DFFHQN") else ""
-        if not net:
-            continue
-        line = re.compile(r"^    - " + re.escape(net) + r" (.*)$", re.M).search(layout, start, end).group(1)
-        scan_input = re.search(r"\( (\S+) SI \)", line)
-        if scan_input:
-            copy_eco_layout(source, output, move_pin(layout, scan_input.group(1), "SI", tie_net(name)))
-            return
-    sys.exit("make_bad_inputs: no listed flop drives a scan input")
+def unused_spare_listed(source: pathlib.Path, output: pathlib.Path) -> None:
+    """List the first spare flop that the table leaves out as a used flop of phase true, though it is still tied."""
+    header, rows = table_rows((source / "spares_used.csv").read_text())
+    listed = {row[0] for row in rows}
+    flops = re.findall(r"^\s*- (spare_\d+_\d+_\w+) ((?:SDFH|DFFHQN)\w+) ", (source / "final.def").read_text(), re.M)
+    unused = [(name, master) for name, master in flops if name not in listed]
+    if not unused:
+        sys.exit("make_bad_inputs: no unused spare flop in the layout")
+    rows.append([unused[0][0], unused[0][1], "u_unused.register", "true"])
+    output.mkdir(parents=True)
+    (output / "spares_used.csv").write_text(write_table(header, rows))
 
 
 # TABLE OF USED SPARES DOCTORS
@@ -399,7 +396,7 @@ def overused_spares(source: pathlib.Path, output: pathlib.Path) -> None:
             continue
         pins = [pin.split(":")[0] for pin in words[4].split(",")]
         lines[index] = " ".join(words[:4] + [",".join(f"{pin}:{words[0]}_{pin}" for pin in pins)])
-        flop = words[1].startswith("DFFHQN")
+        flop = words[1].startswith(("SDFH", "DFFHQN"))
         rows.append([words[0], words[1], f"u_extra.{words[0]}" if flop else "extra gate", "true" if flop else "-"])
         listed.add(words[0])
     if len(listed) < 41:
@@ -497,8 +494,8 @@ FOLDER_DOCTORS = {
     "ir_deep_drop": ir_deep_drop,
     "mbist_silent_fault": mbist_silent_fault,
     "moved_signoff_slack": moved_signoff_slack,
-    "mux_off_chain": mux_off_chain,
-    "scan_input_bypassed": scan_input_bypassed,
+    "used_flop_off_chain": used_flop_off_chain,
+    "unused_spare_listed": unused_spare_listed,
     "overused_spares": overused_spares,
 }
 
