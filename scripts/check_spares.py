@@ -7,6 +7,7 @@ from collections import Counter
 from pathlib import Path
 
 KIND = re.compile(r"^spare_\d+_\d+_(\w+)$")
+FLOP = re.compile(r"^(SDF|DFF)")
 
 
 def read_list(path):
@@ -29,6 +30,8 @@ def read_table(path):
     for number, row in enumerate(rows[1:], 2):
         if len(row) != 4 or not KIND.match(row[0]) or not row[2] or row[0] in listed:
             raise ValueError(f"{path}:{number}: unreadable row {','.join(row)}")
+        if row[3] not in (("true", "inverted") if FLOP.match(row[1]) else ("-",)):
+            raise ValueError(f"{path}:{number}: phase {row[3]} for a {row[1]}")
         listed[row[0]] = row[1]
     if not listed:
         raise ValueError(f"{path} lists no spare")

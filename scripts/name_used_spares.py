@@ -17,7 +17,7 @@ import sys
 from merge_gate_copies import INSTANCE, PIN, clean, read, verilog
 
 HEADER = ["name", "master", "implements", "phase"]
-FLOP = re.compile(r"^DFFHQN\w+$")
+FLOP = re.compile(r"^(SDFH|DFFHQN)\w+$")
 INVERTER = "INVx1_ASAP7_75t_L"
 
 

@@ -33,6 +33,27 @@ def read_components(path):
     return components
 
 
+def read_wiring(path):
+    """Signal nets on the pins of every spare cell, from the NETS section."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no NETS section")
+    wiring = defaultdict(set)
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)\b", entry.group(2)):
+            continue
+        for inst in re.findall(r"\(\s*(spare_\d+_\d+_\w+)\s+\S+\s*\)", entry.group(2).split("+")[0]):
+            wiring[inst].add(entry.group(1))
+    return wiring
+
+
+def tied(name, nets):
+    """An unused spare has its pins on its group's tie nets alone, or open."""
+    group = SPARE.match(name)
+    return nets <= {f"spare_{group.group(1)}_{group.group(2)}_high", f"spare_{group.group(1)}_{group.group(2)}_low"}
+
+
 def read_used(path, components):
     """Names of the spares that an ECO's table lists, each of which must stand in the layout with its master."""
     masters = {name: master for name, master, _, _, _ in components}
@@ -63,6 +84,7 @@ def main():
 
     try:
         components = read_components(args.def_file)
+        wiring = read_wiring(args.def_file)
         used = read_used(args.used_spares, components) if args.used_spares else set()
     except (OSError, ValueError) as error:
         print(f"spare_list: FAIL {error}")
@@ -70,6 +92,18 @@ def main():
     spares = [item for item in components if SPARE.match(item[0].replace("\\", "")) and item[0] not in used]
     if not spares:
         print(f"spare_list: FAIL no spare cell in {args.def_file}")
+        return 1
+
+    # A spare on the list must still be tied, and a listed one must not be.
+    rewired = sorted(name for name, *_ in spares if not tied(name, wiring[name]))
+    still_tied = sorted(name for name in used if tied(name, wiring[name]))
+    for name in rewired[:5]:
+        print(f"spare_list:   used and not listed: {name} on {' '.join(sorted(wiring[name]))}")
+    for name in still_tied[:5]:
+        print(f"spare_list:   listed and still tied: {name}")
+    if rewired or still_tied:
+        print(f"spare_list: FAIL {len(rewired)} spares wired into the logic would stand on the list, "
+              f"{len(still_tied)} listed spares are still tied")
         return 1
 
     groups = defaultdict(list)
