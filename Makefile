@@ -171,6 +171,7 @@ ci: ci-bench ci-flow ci-checks
 include flow/backend.mk
 include tests/mutant_proofs.mk
 include tests/equiv/equiv.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # From a clean checkout this builds the layout to GDS, then runs its whole sign-off and the project's own

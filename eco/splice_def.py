@@ -1,16 +1,16 @@
 """Splice the ECO nets' routing into the edited DEF, and compare the frozen layers with the start.
 
-    splice_def.py EDIT_DEF SCRATCH_DEF NETS START_DEF OUT_DEF LEF...
-    splice_def.py --compare START_DEF LAYOUT_DEF LEF...
+    splice_def.py EDIT_DEF SCRATCH_DEF NETS START_DEF OUT_DEF --frozen LAYER,... --lef LEF...
+    splice_def.py --compare START_DEF LAYOUT_DEF --frozen LAYER,... --lef LEF...
 
 The ECO nets' entries of the routed scratch session replace theirs in the edited DEF. The layout then must
-hold exactly the start's wires and vias on M7, M8 and M9 and the cuts V6, V7 and V8 (their metal included),
-in every net, regular and special, or the script fails.
+hold exactly the start's wires and vias on the frozen metal and cut layers (a via's metal included), in every
+net, regular and special, or the script fails.
 """
+import argparse
 import re
 import sys
 
-FROZEN = {"M7", "M8", "M9", "V6", "V7", "V8"}
 STATEMENT = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b")
 
 
@@ -44,7 +44,7 @@ def via_layers(lefs, def_text):
     return layers
 
 
-def frozen_shapes(text, vias):
+def frozen_shapes(text, vias, frozen):
     shapes = set()
     for name in ("NETS", "SPECIALNETS"):
         for net, entry in entries(text, name).items():
@@ -55,32 +55,47 @@ def frozen_shapes(text, vias):
                 touched = {tokens[0]}
                 for token in tokens[1:]:
                     touched |= vias.get(token, set())
-                if touched & FROZEN:
+                if touched & frozen:
                     shapes.add((name, net, " ".join(tokens)))
     return shapes
 
 
-def compare(start_text, layout_text, lefs):
+def compare(start_text, layout_text, lefs, frozen):
     vias = via_layers(lefs, start_text)
-    before, after = frozen_shapes(start_text, vias), frozen_shapes(layout_text, vias)
+    before, after = frozen_shapes(start_text, vias, frozen), frozen_shapes(layout_text, vias, frozen)
     lost, gained = sorted(before - after), sorted(after - before)
     for kind, rows in (("lost", lost), ("gained", gained)):
         for section_name, net, shape in rows[:10]:
             print(f"splice_def: {kind} {section_name} {net} {shape[:120]}")
     if lost or gained:
-        print(f"splice_def: FAIL {len(lost)} shapes lost and {len(gained)} gained on {', '.join(sorted(FROZEN))}")
+        print(f"splice_def: FAIL {len(lost)} shapes lost and {len(gained)} gained on {', '.join(sorted(frozen))}")
         return False
-    print(f"splice_def: PASS {len(before)} shapes on {', '.join(sorted(FROZEN))} equal to the start")
+    if not before:
+        print(f"splice_def: FAIL the start has no shape on {', '.join(sorted(frozen))}")
+        return False
+    print(f"splice_def: PASS {len(before)} shapes on {', '.join(sorted(frozen))} equal to the start")
     return True
 
 
 def main():
-    if sys.argv[1] == "--compare":
-        start, layout = open(sys.argv[2]).read(), open(sys.argv[3]).read()
-        sys.exit(0 if compare(start, layout, sys.argv[4:]) else 1)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layouts", nargs="+", help="EDIT SCRATCH NETS START OUT, or START LAYOUT with --compare")
+    parser.add_argument("--compare", action="store_true", help="only compare the frozen layers of two layouts")
+    parser.add_argument("--frozen", required=True, help="metal and cut layers that must stay as in the start")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEFs, for the via layers")
+    args = parser.parse_args()
+    frozen = set(args.frozen.replace(",", " ").split())
+    if len(args.layouts) != (2 if args.compare else 5) or not frozen:
+        parser.error("wrong number of layouts or no frozen layer")
+    known = {name for path in args.lef for name in re.findall(r"^LAYER (\S+)\s*$", open(path).read(), re.M)}
+    if frozen - known:
+        sys.exit(f"splice_def: FAIL {', '.join(sorted(frozen - known))} is no layer of the LEFs")
 
-    edit_path, scratch_path, nets_path, start_path, out_path = sys.argv[1:6]
-    lefs = sys.argv[6:]
+    if args.compare:
+        start, layout = (open(path).read() for path in args.layouts)
+        sys.exit(0 if compare(start, layout, args.lef, frozen) else 1)
+
+    edit_path, scratch_path, nets_path, start_path, out_path = args.layouts
     edit, scratch = open(edit_path).read(), open(scratch_path).read()
     names = open(nets_path).read().split()
     routed = entries(scratch, "NETS")
@@ -100,7 +115,7 @@ def main():
     with open(out_path, "w") as out:
         out.write(layout)
     print(f"splice_def: {len(names)} nets spliced into {out_path}")
-    sys.exit(0 if compare(open(start_path).read(), layout, lefs) else 1)
+    sys.exit(0 if compare(open(start_path).read(), layout, args.lef, frozen) else 1)
 
 
 main()

@@ -166,7 +166,7 @@ def main():
     try:
         lines = fingerprint(args.def_file)
     except (OSError, IndexError, Unreadable) as error:
-        print(f"CHECK eco-base: FAIL {args.def_file} cannot be read: {error or 'it ends inside an entry'}")
+        print(f"CHECK base-compare: FAIL {args.def_file} cannot be read: {error or 'it ends inside an entry'}")
         return 1
     if args.output:
         source = args.source or Path(args.def_file).name
@@ -178,7 +178,7 @@ def main():
     try:
         wanted = read_fingerprint(args.compare)
     except OSError as error:
-        print(f"CHECK eco-base: FAIL {error}")
+        print(f"CHECK base-compare: FAIL {error}")
         return 1
     found = {(" ".join(line.split()[:2]) if line.startswith("master ") else line.split()[0]): line for line in lines}
     differences = 0
@@ -186,12 +186,12 @@ def main():
         if wanted.get(key) != found.get(key):
             differences += 1
             if differences <= 10:
-                print(f"eco-base: {key}: {found.get(key, 'none')} where the base has {wanted.get(key, 'none')}")
+                print(f"base-compare: {key}: {found.get(key, 'none')} where the base has {wanted.get(key, 'none')}")
     summary = ", ".join(line.rsplit(" ", 1)[0] for line in lines if line.split()[0] in ("components", "pin_shapes"))
     if differences:
-        print(f"CHECK eco-base: FAIL {args.def_file} differs from the base {args.compare} in {differences} line{'s' if differences > 1 else ''}")
+        print(f"CHECK base-compare: FAIL {args.def_file} differs from the base {args.compare} in {differences} line{'s' if differences > 1 else ''}")
         return 1
-    print(f"CHECK eco-base: PASS {args.def_file} matches the base {args.compare} ({summary})")
+    print(f"CHECK base-compare: PASS {args.def_file} matches the base {args.compare} ({summary})")
     return 0
 
 
