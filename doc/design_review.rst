@@ -324,7 +324,7 @@ check rejects a listed flop left off its chain, the spare count reads 18
 used and 332 still spares, and the routed netlist is proved equal to the
 patched RTL with the used flops named after their registers (``make
 eco-checks`` and ``make eco-checks-bad``, *Verification of the PIM
-canceller*, section Checks of the ECO layout).
+canceller*, section Checks of an ECO layout).
 
 The review left one risk that no row removes. The two new flops put two
 more clock pins on a ``clk_core`` leaf net, which changes that leaf's slew

@@ -1049,19 +1049,27 @@ placed netlist, which CI proves, has no copies and passes unchanged.
 The script takes the kit's ``BUFx*`` and ``HB*xp67`` cells for buffers by
 their names and reads no Liberty, so it relies on the kit's naming.
 
-Checks of the ECO layout
-------------------------
+Checks of an ECO layout
+-----------------------
 
-Release 1.3 is made on release 1.2's final database with spare cells, on
-metal and via layers alone. Next to its layout in ``build/irq_mask`` the
-ECO script writes the chain record and a table of the spares it used
-(``spares_used.csv``): the spare's name and master, the register or gate it
-stands for, and for a flop its phase. A flop of phase ``true`` holds its
-register's value as every flop of the block does, and one of phase
-``inverted`` holds the complement, so that its QN is the register. A listed
-spare is logic and every other spare is still a spare (DR-32). The checks
-read the table only when they are given it, so release 1.2 is checked as
-before.
+A metal-only ECO is made on its release's final database with spare cells.
+Next to its layout the ECO writes its chain record and a table of the
+spares it used (``spares_used.csv``): the spare's name and master, the
+register or gate it stands for, and for a flop its phase. A flop of phase
+``true`` holds its register's value as every flop of the block does, so its
+QN is the register's complement. One of phase ``inverted`` holds the
+complement, so that its QN is the register. A listed spare is logic and
+every other spare is still a spare (DR-32). The checks read the table only
+when they are given it, so a layout without an ECO is checked as before.
+
+From release 1.4 on the spare flops are ``SDFHx1``, the scan flop of the
+logic, with SI and SE tied low like D and CLK. A register made from one
+joins a chain by metal alone: its SI takes the previous element's QN, its
+QN drives the next element's SI, and its SE goes on a net of the
+``scan_en`` tree. Release 1.3's spare flops were ``DFFHQNx1`` and needed an
+AO22 of spare gates ahead of D. The checks no longer follow such a
+multiplexer, so release 1.3's layout is checked from its own commit
+(eb2b407).
 
 .. list-table::
    :header-rows: 1
@@ -1072,38 +1080,74 @@ before.
      - with the table
    * - floorplan and scan, ``flow/check.tcl``
      - ``PIMC_USED_SPARES``
-     - A listed flop is a flop of the logic. It must sit on a chain that ends on its scan output, after the element whose QN drives A2 of its listed AO22. A1 of that AO22 must be on ``scan_en`` through buffers, B1 must come from a listed inverter of ``scan_en``, and Y must drive the flop's D alone. Unlisted spare flops are counted as spares.
+     - An unlisted spare flop, ``SDFH`` or ``DFFHQN``, is counted as a spare and not as a scan flop. A listed flop is a flop of the logic: it must be a scan flop that its SI puts on a complete chain, with its SE on ``scan_en`` through buffers, as every chained flop must. A listed flop without a scan input fails.
    * - scan shift, ``make -f tools/checks.mk scan``
      - ``USED_SPARES``, with the record as ``FLOW_SCAN_CHAINS``
      - The record must exist. The bench reads each chain's length from it, and since every element inverts once, the length gives the inversion too.
    * - spare count, ``scripts/check_spares.py``
      - ``--used-spares``, ``--most-used``
-     - The last list (the ECO's database) must hold every placed spare as placed, with its master, tie nets and dont_touch, or listed with its master. A rewired spare that is not listed, an unlisted spare whose dont_touch changed, and a listed spare that is missing, still tied or of another master all fail. ``CHECK spares_used`` fails above 40 used spares.
+     - The last list (the ECO's database) must hold every placed spare as placed, with its master, tie nets and dont_touch, or listed with its master. A rewired spare that is not listed, an unlisted spare whose dont_touch changed, and a listed spare that is missing, still tied or of another master all fail, and so does a flop row without the phase ``true`` or ``inverted``. ``CHECK spares_used`` fails above 40 used spares.
    * - hand-off spare list, ``scripts/spare_list.py``
      - ``--used-spares``
-     - Listed spares are left out of the list, and each must stand in the layout with its master.
+     - Listed spares are left out of the list, and each must stand in the layout with its master. Every spare on the list must have its pins on its group's tie nets alone and every listed spare must not, so a used spare that the table leaves out stops the list. Without the table this holds for every spare.
    * - equivalence, ``make -f tools/checks.mk equiv``
-     - ``USED_SPARES``, with ``EQUIV_DESIGN``, ``EQUIV_HINTS`` and ``EQUIV_NAMES`` for the patched copy
-     - ``scripts/name_used_spares.py`` renames each listed flop to its register's name in the synthesised netlist of the reference RTL (``u_regfile.irq_mask$_SDFFE_PP0P_``). A flop of phase ``inverted`` gets an inverter on its D, so that it holds the register's value, and one on its QN, so that its loads see what they saw before.
+     - ``USED_SPARES``, with ``EQUIV_DESIGN``, ``EQUIV_HINTS`` and ``EQUIV_NAMES`` for another reference
+     - ``scripts/name_used_spares.py`` renames each listed flop to its register's name in the synthesised netlist of the reference RTL. A flop of phase ``inverted`` gets an inverter on its D, so that it holds the register's value, and one on its QN, so that its loads see what they saw before. The proof holds ``scan_en`` at 0, so SI plays no part.
 
-``make eco-checks`` runs all five on the ECO's layout and ``make
-eco-checks-bad`` feeds each a doctored input. The floorplan check was
-written for the placement, and on release 1.2's own final layout it already
-fails its fence lines, on 49 tie cells of the memories and the 12 copies of
-the scalar gate that the later stages add. The ECO's layout may therefore
-fail only the lines that release 1.2's final layout fails, word for word.
-Before the ECO's layout existed, the checks ran on a stand-in made from
-release 1.2's final database by connections alone (``make
-eco-stand-in-checks``). In it two spare flops take over ``cfg_adapt`` and
-``cfg_power_limit[9]``, one in each phase, behind AO22 muxes on chain 4.
+``make eco-checks`` runs all five on the layout in ``ECO_LAYOUT``
+(``build/eco`` unless given), and ``make eco-checks-bad`` feeds each a
+doctored input, which it must reject:
 
-A proof without the renaming ended without an answer on the stand-in (exit
-2). With it, and with the phase of ``cfg_power_limit[9]`` given correctly,
-the stand-in was proved equal to release 1.2's RTL.
+- floorplan and scan: the SI of the first listed flop moved to its group's
+  tie net must leave that flop without scan;
+- scan shift: the netlist of the same copy must fail to shift, and the
+  ECO's netlist must fail on a chain's length with the start's record;
+- spare count: an unused spare flop listed as used, a used gate left out of
+  the table and 41 used spares;
+- spare list: a used gate left out of the table must be found wired into
+  the logic;
+- equivalence: a flop's phase flipped must end in a difference or without
+  an answer.
 
-Results
-~~~~~~~
+Until an ECO's layout exists the checks run on a stand-in made from the
+final database by connections alone (``make eco-stand-in-checks`` and
+``eco-stand-in-checks-bad``, script ``eco/stand_in.tcl``). Two neighbouring
+register flops of one core chain are taken over by the spare flops of the
+two groups nearest them, the first in phase ``true`` and the second in
+phase ``inverted`` with two spare inverters, and the spares are stitched
+between them. The registers' own flops stay on the chain under other names,
+so that the proof pairs each register with its spare. The stand-in takes
+only registers whose nets carry no wire above the ECO's top routing layer,
+so that ``make eco-stand-in-route`` can route its changed nets as an ECO's.
 
+Base fingerprint and routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An ECO starts from the rebuilt final layout of its release. ``make
+base-compare`` compares ``build/backend/final.def`` with the committed
+fingerprint of the deciding run's final DEF (``eco/release_1_4_base.txt``):
+a hash of every component's placement, a hash of every pin shape, the cells
+by master and the die. It fails while that file is missing. ``make
+base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint of the
+final DEF. ``make base-compare-bad`` moves one filler cell by a site and one
+pin shape by a track, and each must fail on its own line of the
+fingerprint alone, against the fingerprint of the layout it was made from.
+
+``make eco-route`` routes the nets of ``ECO_NETS`` alone in a scratch
+session from the edited DEF ``ECO_EDIT``, with every other net held as
+special wires and the router's metal patches. It routes between the two
+layers of ``ECO_LAYERS`` (M2 and M6), splices the nets into the edited DEF,
+compares the layers of ``ECO_FROZEN`` (M7 to M9 and V6 to V8) with the
+start, and checks the routing of the whole layout, in up to four rounds.
+``make eco-route-bad`` adds a segment on M7 to a routed net, which the
+comparison must reject, and a violation between two held nets to the
+routing check, which its reading must reject.
+
+Results on release 1.3's layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These ran with the rules of eb2b407, on ``DFFHQNx1`` spare flops with AO22
+multiplexers.
 The ECO layout was built with ``make eco-final`` from the scripts of commit
 e03d9d6 on signoff-10's final database (44 nets changed, routed clean in
 round 1, 18 spares listed).
@@ -1142,3 +1186,48 @@ their escapes. The bench reads only the first three fields, so scan shift
 is not affected. A wrong phase ends the proof without an answer rather than
 with a difference, after the whole budget on the ECO layout. The stand-in
 is not routed, so it serves none of the timing or routing checks.
+
+Results on release 1.4's layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These ran on a final layout built at 4 threads from the tree of d701bb4,
+with one change in the working copy: the spare insertion's stop had its
+margin of 0.1 point set to 0, because at d701bb4 the placement stops there
+(61.96% projected against the 61.9% that the stop allows). The final layout
+came to 61.7% utilisation. No run of the committed flow has reached a
+final layout at d701bb4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - check
+     - stand-in
+     - doctored input
+   * - floorplan and scan, without the table
+     - pass on the placement and the final layout, 35 spare flops counted apart (the check of d701bb4 failed the placement with 15,360 of 15,395 scan flops on a chain)
+     - a renamed spare flop is one flop of the logic left without scan
+   * - floorplan and scan
+     - pass: ``spare_4_4_flop`` (``word[57]`` of lane 2's gain bank 1, true) at 2168 and ``spare_5_4_flop`` (``word[49]``, inverted) at 2169 on chain 5, 33 unused spare flops
+     - the listed flop with its SI on the tie net is left without scan
+   * - scan shift
+     - pass, chain 5 2186 flops long and non-inverting
+     - the doctored copy fails (marker not seen on chain 5); the start's record fails on chain 5 (2186 against 2184)
+   * - spare count
+     - pass, 4 of 350 used
+     - the unused flop listed, the dropped gate and 41 used spares are each rejected
+   * - spare list
+     - pass, 346 spares listed
+     - the dropped gate is found wired into the logic
+   * - equivalence
+     - pass against the project's RTL with the two flops named
+     - the inverted flop given as ``true``: no answer (exit 2) when the 1,800 s budget ran out
+   * - base fingerprint
+     - ``base-compare`` fails, no committed fingerprint yet
+     - the moved filler and the moved pin shape are each rejected on their own line
+   * - routing of the stand-in's 13 changed nets
+     - routed clean in round 1, 37,902 shapes on M7 to M9 and V6 to V8 equal to the start
+     - the M7 segment and the foreign violation are each rejected
+
+A wrong phase ends the proof without an answer rather than with a
+difference, as it did on release 1.3's layout.
