@@ -725,6 +725,73 @@ Not covered
   gate that lacks its reset branch is left to the bench runs and to the
   outputs of that check.
 
+Known weaknesses
+----------------
+
+These are not misses of a check, but a reader of the figures should know
+them. Release 1.4's layout is not made yet, so the items of release 1.2's
+layout are given with their figures from signoff-10 and signoff-11, and
+release 1.4 answers several of them (*Design review*, section Open for
+the next base-layer release).
+
+In the sources:
+
+- The comment on ``irq_core`` in ``rtl/pimc_ring_node.sv`` still calls
+  the input ``IRQ[0]``, while from release 1.3 on it carries the line
+  register (``IRQ[0]`` and not ``irq_mask``). The fold-in took release
+  1.3's patch with no other change to the RTL, so the comment stays until
+  the next RTL change.
+- The directed checks of the mask run inside the ring run, since sign-off
+  takes twelve runs at most. They are not a run of their own.
+- The directed bench measures the line's delay from a core edge that it
+  infers from the ring's timing, one edge early, and at one phase of the
+  ring writes only (section Interrupt mask bench).
+- The routed netlist's proof rests on a script that matches the gate
+  copies to their originals by their names and by tracing through cells
+  it takes for buffers by their names (section Routed netlist with gate
+  copies).
+- The block is about 1.8 times its first estimate of 50,000 cells and has
+  eight macros (*Specification of the PIM canceller*, section Size).
+- Figures that rest on the memories' typical-only views are estimates.
+- Sign-off's DRC checks a sample of the die's windows, 60 of 300 a draw.
+
+In release 1.2's layout, which release 1.3 keeps:
+
+- Setup at SS is +35.1 ps, 10.3 ps under signoff-7's on the same RTL,
+  after the grid change, and the loss was not traced (R-16).
+- Hold at FF is +4.3 ps at sign-off. The ECO stage pads hold to 6 ps on
+  its own extraction, which reads a few ps better than sign-off's (R-17).
+- The restore and checkpoint paths take 215 hold cells against an aim of
+  19, because a group's flops spread over its part of the fence and the
+  copies' subtrees and the registers' own reach different leaves (skew at
+  FF from -27.0 to +8.9 ps in the scalar unit). The scan links between
+  groups take 212 for the same reason (R-15).
+- The spare flops have no scan, so a new register needs a scan
+  multiplexer of spare gates (R-18).
+- The floorplan check fails its fence lines on the final layout (49
+  memory tie cells and 12 scalar gate copies that later stages add).
+- Static drop rose with the seven-row V7 arrays from 1.45% to 1.59% on
+  VDD and from 0.82% to 1.03% on VSS, within the 2.4% limit.
+- The fences cost wire. The placed half perimeter is 10.6% over release
+  1.1's and the gather nets from the lanes are four times as long,
+  because the scalar unit is one piece collecting from all three lanes.
+- SLVT is 13.7% against release 1.1's 6.0%, since repair no longer
+  rewrites logic.
+- Utilisation is 61.5% against the project's bar of 62%.
+
+In release 1.3's ECO:
+
+- The spare mapping was found by hand from the netlist's existing nets.
+  The equivalence checks prove it.
+- The mask's QN drives five loads over 86 um. Its slew at the read-back
+  gate, 259 ps at SS, is the block's worst against the limit of 320 ps.
+- The ECO's layout passes the floorplan check when it fails only the
+  fence lines that release 1.2's final layout fails.
+- The ECO's DRC coverage rests on sixteen further draws made on the
+  layout of the working build, whose final DEF is byte-equal to the
+  deciding run's. Release 1.2's layout outside the ECO's windows was
+  checked only in release 1.2's draws.
+
 Planted faults
 --------------
 
@@ -744,14 +811,16 @@ ec916e9 passed all 13 entries in 175 s. The clean copy passed the check, and
 for this entry it reported ``the command exited with 2 and printed 'CHECK
 xcheck: FAIL clock gate u_engine.u_ckpt_gate.u_icg closed in reset'``.
 
-Release 1.3 bench
------------------
+Interrupt mask bench
+--------------------
 
-Release 1.3's bench is the copy that ``eco/irq_mask.patch`` makes beside
-the patched RTL (``make eco-src``); ``tb/`` and ``tests/cases`` stay as
-they are. It runs the same twelve lines. Sign-off takes twelve runs at
-most, so the directed checks of the interrupt mask run at the end of the
-ring run (``+test=ring +seed=9``) and can also be run alone as
+The directed checks of the interrupt mask are part of the locked bench
+from release 1.4 on. Release 1.3 ran them in a copy of the bench that its
+patch made beside the patched RTL, and release 1.4 takes that copy into
+``tb/`` as it stood, except that it reads its cases from ``tests/cases``
+(DR-34 of *Design review*). It runs the same twelve lines. Sign-off takes
+twelve runs at most, so the directed checks run at the end of the ring
+run (``+test=ring +seed=9``) and can also be run alone as
 ``+test=irq_mask``. Each check compares the ports with the
 specification's outcome:
 
@@ -770,10 +839,10 @@ specification's outcome:
 - a core reset alone and a ring reset alone with the mask set, each in
   mid-traffic, and an access in the first cycle after each reset.
 
-The copy expects ``VERSION`` 0x0002 in two locked runs. The ring run reads
-it seven times (as a reset value, after a write, beside the configuration
-writes and in the collision response), and the ring case's two reads come
-from the copy's own model, regenerated. The reset run reads it in the
+The bench expects ``VERSION`` 0x0002 in two locked runs. The ring run
+reads it seven times (as a reset value, after a write, beside the
+configuration writes and in the collision response), and the ring case's
+two reads come from the model, regenerated with the new value. The reset run reads it in the
 register sweep after a core reset. With release 1.2's bench on the patched
 RTL exactly these two runs fail, on those reads. The ring case writes
 ``CTRL`` with 0xFFE2, both bits set, and still reads 0x0002 back, since
@@ -792,13 +861,16 @@ alone. The sweep across the event cycle is aimed at this RTL's latencies
 and fails loudly if they move. The directed part adds about 51,000
 ``clk_core`` cycles and 0.3 s to the ring run.
 
-The fault ``eco/faults/irq_mask_plain_bit.patch`` turns the mask into a
-plain read-write bit; the ring run fails on it with 19 errors and passes
-without it. Other injected changes (set winning over clear, a mask without
-effect on the line, a mask that the core reset keeps, ``VERSION`` 0x0001,
-bit 6 reading the mask) were each caught in a trial run and are not kept.
-Release 1.2's thirteen faults are planted in the copy as well, so the ECO's
-configuration has fourteen.
+The fault ``irq_mask_plain_bit`` turns the mask into a plain read-write
+bit. In release 1.3 it patched the copy, and the ring run failed on it
+with 19 errors and passed without it. From release 1.4 on it patches the
+register file in ``tests/faults``, beside release 1.2's thirteen, so the
+sign-off configuration has fourteen. On b274d7f sign-off's faults check
+caught all fourteen, this one by the ring run with 19 errors (run
+d14-signoff-faults). Other injected changes (set winning
+over clear, a mask without effect on the line, a mask that the core reset
+keeps, ``VERSION`` 0x0001, bit 6 reading the mask) were each caught in a
+trial run on release 1.3's copy and are not kept.
 
 Exact changes of release 1.1
 ----------------------------
@@ -1049,8 +1121,105 @@ placed netlist, which CI proves, has no copies and passes unchanged.
 The script takes the kit's ``BUFx*`` and ``HB*xp67`` cells for buffers by
 their names and reads no Liberty, so it relies on the kit's naming.
 
-Checks of an ECO layout
------------------------
+Checks of the ECO layout
+------------------------
+
+This section records release 1.3. Its make targets left the tree with
+b274d7f and run from release 1.3's commit.
+
+Release 1.3 is made on release 1.2's final database with spare cells, on
+metal and via layers alone. Next to its layout in ``build/irq_mask`` the
+ECO script writes the chain record and a table of the spares it used
+(``spares_used.csv``): the spare's name and master, the register or gate it
+stands for, and for a flop its phase. A flop of phase ``true`` holds its
+register's value as every flop of the block does, and one of phase
+``inverted`` holds the complement, so that its QN is the register. A listed
+spare is logic and every other spare is still a spare (DR-32). The checks
+read the table only when they are given it, so release 1.2 is checked as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - check
+     - table given as
+     - with the table
+   * - floorplan and scan, ``flow/check.tcl``
+     - ``PIMC_USED_SPARES``
+     - A listed flop is a flop of the logic. It must sit on a chain that ends on its scan output, after the element whose QN drives A2 of its listed AO22. A1 of that AO22 must be on ``scan_en`` through buffers, B1 must come from a listed inverter of ``scan_en``, and Y must drive the flop's D alone. Unlisted spare flops are counted as spares.
+   * - scan shift, ``make -f tools/checks.mk scan``
+     - ``USED_SPARES``, with the record as ``FLOW_SCAN_CHAINS``
+     - The record must exist. The bench reads each chain's length from it, and since every element inverts once, the length gives the inversion too.
+   * - spare count, ``scripts/check_spares.py``
+     - ``--used-spares``, ``--most-used``
+     - The last list (the ECO's database) must hold every placed spare as placed, with its master, tie nets and dont_touch, or listed with its master. A rewired spare that is not listed, an unlisted spare whose dont_touch changed, and a listed spare that is missing, still tied or of another master all fail. ``CHECK spares_used`` fails above 40 used spares.
+   * - hand-off spare list, ``scripts/spare_list.py``
+     - ``--used-spares``
+     - Listed spares are left out of the list, and each must stand in the layout with its master.
+   * - equivalence, ``make -f tools/checks.mk equiv``
+     - ``USED_SPARES``, with ``EQUIV_DESIGN``, ``EQUIV_HINTS`` and ``EQUIV_NAMES`` for the patched copy
+     - ``scripts/name_used_spares.py`` renames each listed flop to its register's name in the synthesised netlist of the reference RTL (``u_regfile.irq_mask$_SDFFE_PP0P_``). A flop of phase ``inverted`` gets an inverter on its D, so that it holds the register's value, and one on its QN, so that its loads see what they saw before.
+
+``make eco-checks`` runs all five on the ECO's layout and ``make
+eco-checks-bad`` feeds each a doctored input. The floorplan check was
+written for the placement, and on release 1.2's own final layout it already
+fails its fence lines, on 49 tie cells of the memories and the 12 copies of
+the scalar gate that the later stages add. The ECO's layout may therefore
+fail only the lines that release 1.2's final layout fails, word for word.
+Before the ECO's layout existed, the checks ran on a stand-in made from
+release 1.2's final database by connections alone (``make
+eco-stand-in-checks``). In it two spare flops take over ``cfg_adapt`` and
+``cfg_power_limit[9]``, one in each phase, behind AO22 muxes on chain 4.
+
+A proof without the renaming ended without an answer on the stand-in (exit
+2). With it, and with the phase of ``cfg_power_limit[9]`` given correctly,
+the stand-in was proved equal to release 1.2's RTL.
+
+Results
+^^^^^^^
+
+The ECO layout was built with ``make eco-final`` from the scripts of commit
+e03d9d6 on signoff-10's final database (44 nets changed, routed clean in
+round 1, 18 spares listed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - check
+     - ECO layout (stand-in)
+     - doctored input
+   * - base fingerprint, ``make eco-base``
+     - pass on signoff-10's final DEF (182,767 components, 334 pin shapes). A rebuild from placement at 4 threads gave a byte-equal final DEF.
+     - a filler moved one site and a pin shape moved one track are each rejected
+   * - floorplan and scan
+     - pass: ``irq_line`` at 68 and ``irq_mask`` at 69 on chain 3 (stand-in: 111 and 112 on chain 4), 0 DFFHQN flops left without scan
+     - A2 of ``spare_3_0_ao22`` on its tie net, and the scan input after ``spare_4_0_flop`` on a tie net, both leave 2 listed flops without scan
+   * - scan shift
+     - pass, chain 3 2185 flops long and inverting (stand-in: chain 4, 2186)
+     - release 1.2's record fails on chain 3 (2185 against 2183), and a cut chain head fails
+   * - spare count
+     - **fail**: 18 of 350 used, but 299 unused spares lost dont_touch (stand-in: pass, 8 used)
+     - a dropped row, a spare of no group and 41 used spares are each rejected
+   * - spare list
+     - pass, 332 spares listed (stand-in: 342)
+     - a row with a larger master is rejected
+   * - equivalence
+     - pass against the patched RTL, ``irq_line`` inverted and ``irq_mask`` true (stand-in: pass against release 1.2's RTL)
+     - the inverted flop given as ``true``: no answer (exit 2), on the stand-in within a minute and on the ECO layout when the 1800 s budget ran out with 344 points undecided
+
+The ECO's final database is read back from its spliced DEF, which carries
+no dont_touch, so the spare count fails on the final database. On the
+edited database (``edit.odb``) the same count passes. The ECO's chain
+record writes the first and last flop of chain 3 in braces and without
+their escapes. The bench reads only the first three fields, so scan shift
+is not affected. A wrong phase ends the proof without an answer rather than
+with a difference, after the whole budget on the ECO layout. The stand-in
+is not routed, so it serves none of the timing or routing checks.
+
+Checks of an ECO layout from release 1.4
+----------------------------------------
 
 A metal-only ECO is made on its release's final database with spare cells.
 Next to its layout the ECO writes its chain record and a table of the
@@ -1067,9 +1236,9 @@ logic, with SI and SE tied low like D and CLK. A register made from one
 joins a chain by metal alone: its SI takes the previous element's QN, its
 QN drives the next element's SI, and its SE goes on a net of the
 ``scan_en`` tree. Release 1.3's spare flops were ``DFFHQNx1`` and needed an
-AO22 of spare gates ahead of D. The checks no longer follow such a
-multiplexer, so release 1.3's layout is checked from its own commit
-(eb2b407).
+AO22 of spare gates ahead of D (section Checks of the ECO layout). The
+checks no longer follow such a multiplexer, so release 1.3's layout is
+checked from its own commit (eb2b407).
 
 .. list-table::
    :header-rows: 1
@@ -1143,50 +1312,6 @@ start, and checks the routing of the whole layout, in up to four rounds.
 comparison must reject, and a violation between two held nets to the
 routing check, which its reading must reject.
 
-Results on release 1.3's layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-These ran with the rules of eb2b407, on ``DFFHQNx1`` spare flops with AO22
-multiplexers.
-The ECO layout was built with ``make eco-final`` from the scripts of commit
-e03d9d6 on signoff-10's final database (44 nets changed, routed clean in
-round 1, 18 spares listed).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - check
-     - ECO layout (stand-in)
-     - doctored input
-   * - base fingerprint, ``make eco-base``
-     - pass on signoff-10's final DEF (182,767 components, 334 pin shapes). A rebuild from placement at 4 threads gave a byte-equal final DEF.
-     - a filler moved one site and a pin shape moved one track are each rejected
-   * - floorplan and scan
-     - pass: ``irq_line`` at 68 and ``irq_mask`` at 69 on chain 3 (stand-in: 111 and 112 on chain 4), 0 DFFHQN flops left without scan
-     - A2 of ``spare_3_0_ao22`` on its tie net, and the scan input after ``spare_4_0_flop`` on a tie net, both leave 2 listed flops without scan
-   * - scan shift
-     - pass, chain 3 2185 flops long and inverting (stand-in: chain 4, 2186)
-     - release 1.2's record fails on chain 3 (2185 against 2183), and a cut chain head fails
-   * - spare count
-     - **fail**: 18 of 350 used, but 299 unused spares lost dont_touch (stand-in: pass, 8 used)
-     - a dropped row, a spare of no group and 41 used spares are each rejected
-   * - spare list
-     - pass, 332 spares listed (stand-in: 342)
-     - a row with a larger master is rejected
-   * - equivalence
-     - pass against the patched RTL, ``irq_line`` inverted and ``irq_mask`` true (stand-in: pass against release 1.2's RTL)
-     - the inverted flop given as ``true``: no answer (exit 2), on the stand-in within a minute and on the ECO layout when the 1800 s budget ran out with 344 points undecided
-
-The ECO's final database is read back from its spliced DEF, which carries
-no dont_touch, so the spare count fails on the final database. On the
-edited database (``edit.odb``) the same count passes. The ECO's chain
-record writes the first and last flop of chain 3 in braces and without
-their escapes. The bench reads only the first three fields, so scan shift
-is not affected. A wrong phase ends the proof without an answer rather than
-with a difference, after the whole budget on the ECO layout. The stand-in
-is not routed, so it serves none of the timing or routing checks.
-
 Results on release 1.4's layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1231,3 +1356,133 @@ final layout at d701bb4.
 
 A wrong phase ends the proof without an answer rather than with a
 difference, as it did on release 1.3's layout.
+
+Release 1.4 fold-in
+-------------------
+
+Release 1.4 takes release 1.3's interrupt mask into ``rtl/`` (commit
+b274d7f). Release 1.3's RTL is a patched copy, the frozen RTL of 0e12984
+with release 1.3's patch applied, so we proved the new tree equal to that
+copy before laying it out again.
+
+``make equiv-fold`` builds the copy from git objects (``git archive
+0e12984`` and ``git show eb2b407:eco/irq_mask.patch``), so it runs from a
+clean checkout. It synthesises the copy by the same rule as ``make
+synth``, compares ``rtl/`` and the file list of ``design.json`` with the
+copy's, prints both cell counts and runs two proofs:
+
+- the working tree's synthesised netlist against the copy's, with every
+  register paired by name and all of its pins equal;
+- the working tree's netlist against the reference written from the copy's
+  RTL, as ``make equiv`` runs it.
+
+``make equiv-fold-bad`` must find two doctored inputs different. One is
+the working tree's netlist with one AND turned into an OR. The other is a
+copy of release 1.3's RTL whose interrupt mask resets to 1, synthesised by
+the same rule. The reset value is part of a register's synthesised name, so
+the doctored mask has no partner by name and the proof ends without an
+answer rather than with a difference. That counts as found only where the
+verdict names the data of ``u_regfile.irq_mask`` as differing.
+
+We ran both targets in a clean clone of 9c82b39 with an empty build folder
+(run equiv-fold)::
+
+    make equiv-fold
+    make equiv-fold-bad
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - result (equiv-fold)
+   * - ``rtl/`` against the patched copy
+     - identical, 33 files line for line, and the same file list
+   * - netlist against the copy's netlist
+     - equal, register by register
+   * - netlist against the copy's RTL
+     - equal
+   * - one AND made an OR
+     - found different
+   * - interrupt mask reset to 1
+     - found different at ``u_regfile.irq_mask``, with no answer (exit 2)
+   * - wall time
+     - 1.7 min for ``make equiv-fold`` with both syntheses, 56 s for ``make equiv-fold-bad``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - synthesised netlist
+     - cells
+     - run
+   * - release 1.2
+     - 83,416
+     - signoff-11
+   * - release 1.3's patched copy, the ECO's reference
+     - 83,770
+     - signoff-11
+   * - release 1.4
+     - 83,770
+     - equiv-fold
+
+Both netlists of equiv-fold are byte for byte the same as the ECO's
+reference netlist of signoff-11, whose sources equal the patched copy (we
+compared them once with ``cmp`` and ``diff -r``). The register-by-register
+proof is therefore trivial, and the proof against the copy's RTL is the one
+that carries weight. The target compares the working tree, so a later
+change of ``rtl/`` is expected to fail it.
+
+The mutant draw follows the RTL, so we ran it again on b274d7f (run mut14,
+14 minutes)::
+
+    signoff run signoff/pimc.toml --only mutants --out RUN -j 3
+
+It drew the same mutants with the same verdicts as mut13 on release 1.2's
+RTL. Only line numbers in the register file moved, and some caught mutants
+were first caught by another bench run. The bar for all modules is still
+missed by one mutant, and its pending row now cites mut14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 30
+
+   * - draw
+     - caught (mut14)
+     - bar
+     - others
+   * - all modules
+     - 25 of 30 (83.3%)
+     - 85%
+     - 3 proved equivalent, 1 set aside
+   * - control logic
+     - 19 of 20 (95%)
+     - 70%
+     - 2 proved equivalent
+
+The survivors are 18, 20, 29, 30, 32 and 99 (control), as in mut13. Every
+proof command of the check runs under a fixed CPU limit of 20 s for the
+output proof and 26 s for the spread proof, with ``patience`` = 3 in the
+configuration, and the output proof of every survivor left an empty log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - survivor
+     - spread proof in mut14
+   * - 18
+     - reaches an output in frame 12 (frame 13 in mut13), which no run of the locked bench shows
+   * - 20
+     - empty log
+   * - 29
+     - stops unfinished after 10.0 s of search
+   * - 30
+     - stops unfinished after 23.2 s of search
+   * - 32
+     - stops unfinished after 3.0 s of search
+   * - 99
+     - stops unfinished after 11.7 s of search
+
+Neither the design nor the draw was changed. We did not run our own
+sequential proof (``make mutant-proofs``) on mut14's draw.

@@ -56,6 +56,15 @@ route-picture: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
 	QT_QPA_PLATFORM=offscreen PIMC_DEF=$(BACKEND_OUT)/final.def PIMC_IMAGE=$(abspath runs/pimc_route.png) \
 	    openroad -exit flow/route_picture.tcl > $(BACKEND_LOGS)/route_picture.log 2>&1
 
+# FLOORPLAN AND SCAN CHECK OF THE FINAL LAYOUT
+# The placement's check again on the final layout, where every cell that a later stage added must stand in its
+# unit's fence too. No line may be left open on a pending key.
+.PHONY: check-final
+check-final: $(BACKEND_STAMPS)/final.$(FINAL_HASH)
+	PIMC_DEF=$(BACKEND_OUT)/final.def openroad -exit flow/check.tcl 2>&1 | tee $(BACKEND_LOGS)/check_final.log | grep '^check:'
+	grep -q '^check: PASS' $(BACKEND_LOGS)/check_final.log
+	if grep -q '^check: open' $(BACKEND_LOGS)/check_final.log; then echo "CHECK check-final: FAIL a line is left open"; exit 1; fi
+
 # SPARE CELLS
 # Every spare cell of the placement must reach the final layout with its master and its dont_touch.
 SPARES_OUT := $(BACKEND_OUT)/checks/spares
@@ -107,11 +116,14 @@ SUPPLY_V := 0.7
 .PHONY: handoff handoff-views handoff-models handoff-bad $(addprefix handoff-model-,$(VIEW_MODELS))
 
 # The checks all run, and any one of them failing fails the target. Reports of an earlier run are removed
-# first, so a check that cannot run leaves none behind.
+# first, so a check that cannot run leaves none behind. The chip holds the pins, so the abstract's size and pins
+# must equal release 1.3's (views/abstract_pins_1_3.txt, written by scripts/abstract_pins.py from signoff-11's
+# hand-off abstract).
 handoff: handoff-views
 	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png $(VIEWS_OUT)/pimc_mbist.txt
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
+	python3 scripts/abstract_pins.py $(VIEWS_OUT)/pimc.lef --compare views/abstract_pins_1_3.txt || status=1; \
 	$(MAKE) --no-print-directory -k -j $(MODEL_JOBS) handoff-models || status=1; \
 	python3 scripts/check_model_sessions.py $(VIEW_CHECKS) || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
@@ -207,6 +219,76 @@ model-gap-bad:
 	    echo "CHECK model_gap-bad: FAIL the doctored input passed"; exit 1; \
 	else echo "CHECK model_gap-bad: PASS the doctored input was rejected"; fi
 
+# RESTORE AND CHECKPOINT PAIRS
+# Every restore and checkpoint pair of the scalar unit's file and the regressor's window on a final database with
+# its SPEF: the gate, leaf and clock arrival of each end at FF, where the two clock paths part, the distances and
+# the hold cells on the data path, with a table per group and a summary. PAIRS_DB and PAIRS_SPEF name another
+# layout. Fails when it finds no pairs, or a pair without a clock path.
+PAIRS_OUT := $(BACKEND_OUT)/checks/restore_pairs
+PAIRS_DB := $(BACKEND_OUT)/final.odb
+PAIRS_SPEF := $(BACKEND_OUT)/final.spef
+PAIRS_LAYOUT := $(if $(filter $(BACKEND_OUT)/final.odb,$(PAIRS_DB)),$(BACKEND_STAMPS)/final.$(FINAL_HASH))
+# $(call pairs_run,DB,FOLDER), both absolute
+pairs_run = PAIRS_DB=$(1) PAIRS_SPEF=$(abspath $(PAIRS_SPEF)) PAIRS_OUT=$(2) \
+    $(call pnr,scripts/restore_pairs.tcl) > $(2)/restore_pairs.log 2>&1
+
+.PHONY: restore-pairs restore-pairs-bad
+restore-pairs: $(PAIRS_LAYOUT)
+	rm -rf $(PAIRS_OUT) && mkdir -p $(PAIRS_OUT)
+	$(call pairs_run,$(abspath $(PAIRS_DB)),$(abspath $(PAIRS_OUT))) || { grep '^restore_pairs:' $(PAIRS_OUT)/restore_pairs.log; tail -5 $(PAIRS_OUT)/restore_pairs.log; exit 1; }
+	grep '^restore_pairs:' $(PAIRS_OUT)/restore_pairs.log
+	python3 scripts/restore_pairs_summary.py $(PAIRS_OUT) --title "$(PAIRS_DB) with $(PAIRS_SPEF)"
+
+# The same run on a database whose checked copies were renamed must find no pairs, and on one whose first checked
+# copy lost its clock net must stop at that copy.
+restore-pairs-bad: $(PAIRS_LAYOUT)
+	rm -rf $(PAIRS_OUT)/bad
+	status=0; \
+	for case in "renamed_copies:no scalar restore pairs found" "unclocked_copy:checked.* has no clock net"; do \
+	    kind=$${case%%:*}; folder=$(abspath $(PAIRS_OUT))/bad/$$kind; mkdir -p $$folder; \
+	    BAD_DB=$(abspath $(PAIRS_DB)) BAD_KIND=$$kind BAD_OUT=$$folder/final.odb \
+	        $(call pnr,tests/checks/restore_pairs_bad.tcl) > $$folder/doctor.log 2>&1 || { tail -5 $$folder/doctor.log; exit 1; }; \
+	    if $(call pairs_run,$$folder/final.odb,$$folder); then \
+	        echo "CHECK restore_pairs-bad $$kind: FAIL the doctored database passed"; status=1; \
+	    elif grep "^restore_pairs: FAIL .*$${case#*:}" $$folder/restore_pairs.log; then \
+	        echo "CHECK restore_pairs-bad $$kind: PASS the doctored database was rejected"; \
+	    else tail -3 $$folder/restore_pairs.log; echo "CHECK restore_pairs-bad $$kind: FAIL rejected for another reason"; status=1; fi; \
+	done; exit $$status
+
+# EXTRACTION GAP
+# Hold slack at every end in each scene of the flow, from a session that reads the final database and extracts
+# as the ECO stage does, against a sign-off run's slack on the same ends (GAP_SIGNOFF). A second session times
+# the same database on sign-off's own parasitics, which splits the gap into extraction and timer.
+EXTRACTION_OUT := $(BACKEND_OUT)/checks/extraction_gap
+GAP_DB := $(BACKEND_OUT)/final.odb
+GAP_SIGNOFF := $(SIGNOFF_OUT)
+GAP_ENDS := 300
+# $(call gap_session,FOLDER,SPEF)
+gap_session = mkdir -p $(1) && GAP_DB=$(abspath $(GAP_DB)) GAP_OUT=$(abspath $(1)) GAP_SPEF=$(2) \
+    $(call pnr,scripts/extraction_gap.tcl) > $(1)/session.log 2>&1 || { tail -5 $(1)/session.log; exit 1; }
+
+.PHONY: extraction-gap extraction-gap-bad
+extraction-gap: $(if $(filter $(BACKEND_OUT)/final.odb,$(GAP_DB)),$(BACKEND_STAMPS)/final.$(FINAL_HASH))
+	rm -rf $(EXTRACTION_OUT)/flow $(EXTRACTION_OUT)/timer
+	$(call gap_session,$(EXTRACTION_OUT)/flow,)
+	$(call gap_session,$(EXTRACTION_OUT)/timer,$(abspath $(GAP_SIGNOFF))/parasitics/FF.spef)
+	grep -h '^extraction_gap:' $(EXTRACTION_OUT)/flow/session.log $(EXTRACTION_OUT)/timer/session.log
+	python3 scripts/extraction_gap.py $(EXTRACTION_OUT)/flow/hold.tsv $(GAP_SIGNOFF) --timer $(EXTRACTION_OUT)/timer/hold.tsv \
+	    --count $(GAP_ENDS) | tee $(EXTRACTION_OUT)/table.txt
+
+# The comparer must reject a sign-off report with a hold line it cannot read, and one whose FF ends it cannot match.
+extraction-gap-bad:
+	test -f $(EXTRACTION_OUT)/flow/hold.tsv || { echo "CHECK extraction_gap-bad: FAIL no flow slacks, run make extraction-gap"; exit 1; }
+	status=0; \
+	for kind in unreadable_signoff_hold renamed_signoff_ends; do \
+	    rm -rf $(EXTRACTION_OUT)/bad/$$kind; \
+	    python3 tests/checks/make_bad_inputs.py $$kind $(EXTRACTION_OUT)/bad/$$kind --source $(GAP_SIGNOFF); \
+	    if python3 scripts/extraction_gap.py $(EXTRACTION_OUT)/flow/hold.tsv $(EXTRACTION_OUT)/bad/$$kind --count $(GAP_ENDS) \
+	        > $(EXTRACTION_OUT)/bad/$$kind.txt; then \
+	        echo "CHECK extraction_gap-bad $$kind: FAIL the doctored report passed"; status=1; \
+	    else grep '^CHECK' $(EXTRACTION_OUT)/bad/$$kind.txt; echo "CHECK extraction_gap-bad $$kind: PASS the doctored report was rejected"; fi; \
+	done; exit $$status
+
 # BAD INPUTS
 # Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected, and the
 # timing model only when the miss is found on the doctored port.
@@ -231,6 +313,7 @@ handoff-bad:
 	for kind in blocked_m7_track moved_pin; do \
 	    $(call reject,abstract_$$kind,python3 scripts/check_abstract.py $(BAD_OUT)/$$kind.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv); \
 	done; \
+	$(call reject,abstract_pins_moved_pin,python3 scripts/abstract_pins.py $(BAD_OUT)/moved_pin.lef --compare views/abstract_pins_1_3.txt); \
 	$(call reject,netlist_flipped_gate,python3 scripts/check_netlist_spef.py $(BAD_OUT)/flipped_gate.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,spef_dropped_net,python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(BAD_OUT)/dropped_spef_net.spef $(BACKEND_OUT)/checks/equiv); \
 	$(call reject,timing_model_skewed,$(MAKE) --no-print-directory handoff-model-bad || \

@@ -41,6 +41,15 @@ def flipped_gate(netlist: str) -> str:
     return result
 
 
+def mask_reset_set(rtl: str) -> str:
+    """Give the interrupt mask a reset value of 1, a one-register change of the register file."""
+    pattern = re.compile(r"(if \(rst\) begin\s*\n\s*irq_mask <= )1'b0;")
+    result, count = pattern.subn(r"\g<1>1'b1;", rtl)
+    if count != 1:
+        sys.exit("make_bad_inputs: no single reset of irq_mask found")
+    return result
+
+
 def broken_chain(netlist: str) -> str:
     """Cut chain 3 at its head by tying the first scan input low."""
     result, count = re.subn(r"\.SI\(scan_in\[3\]\)", ".SI(1'b0)", netlist)
@@ -117,6 +126,14 @@ def moved_signal_pin(layout: str) -> str:
     result, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + 48}{m.group(3)}", layout, count=1)
     if count != 1:
         sys.exit("make_bad_inputs: no placed pin clk_core found")
+    return result
+
+
+def renamed_register_file(layout: str) -> str:
+    """Rename every cell of the register file, so that the layout holds no u_regfile cell."""
+    result, count = re.subn(r"\bu_regfile\.", "x_regfile.", layout)
+    if count == 0:
+        sys.exit("make_bad_inputs: no cell of the register file found")
     return result
 
 
@@ -264,6 +281,39 @@ def moved_signoff_slack(source: pathlib.Path, output: pathlib.Path) -> None:
         sys.exit("make_bad_inputs: no core setup slack in sign-off's report")
     moved = "%.4f" % (float(block.group(1)) + 0.005)
     path.write_text(text[:block.start(1)] + moved + text[block.end(1):])
+
+
+def worst_hold_line(lines: list) -> int:
+    holds = [at for at, line in enumerate(lines) if line.startswith("slack\tmin\t")]
+    if not holds:
+        sys.exit("make_bad_inputs: no hold slack in sign-off's FF functional facts")
+    return min(holds, key=lambda at: float(lines[at].split("\t")[4]))
+
+
+def unreadable_signoff_hold(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Spoil the slack of the worst hold end in sign-off's FF functional facts, so the line cannot be read."""
+    copy_parts(source, output, ["timing/*/*/sta.tsv"])
+    path = output / "timing" / "func" / "FF" / "sta.tsv"
+    lines = path.read_text().split("\n")
+    at = worst_hold_line(lines)
+    fields = lines[at].split("\t")
+    fields[4] += "x"
+    lines[at] = "\t".join(fields)
+    path.write_text("\n".join(lines))
+
+
+def renamed_signoff_ends(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Give every hold end of sign-off's FF functional facts a name that the layout does not hold."""
+    copy_parts(source, output, ["timing/*/*/sta.tsv"])
+    path = output / "timing" / "func" / "FF" / "sta.tsv"
+    lines = path.read_text().split("\n")
+    worst_hold_line(lines)
+    for at, line in enumerate(lines):
+        if line.startswith("slack\tmin\t"):
+            fields = line.split("\t")
+            fields[5] = "renamed_" + fields[5]
+            lines[at] = "\t".join(fields)
+    path.write_text("\n".join(lines))
 
 
 # ECO LAYOUT DOCTORS
@@ -469,6 +519,7 @@ TEXT_DOCTORS = {
     "reset_never_asserts": reset_never_asserts,
     "closed_clock_gate": closed_clock_gate,
     "flipped_gate": flipped_gate,
+    "mask_reset_set": mask_reset_set,
     "broken_chain": broken_chain,
     "copy_gate_enable": copy_gate_enable,
     "unit_outside_region": unit_outside_region,
@@ -477,6 +528,7 @@ TEXT_DOCTORS = {
     "moved_filler": moved_filler,
     "moved_pin_shape": moved_pin_shape,
     "moved_signal_pin": moved_signal_pin,
+    "renamed_register_file": renamed_register_file,
     "unlisted_used_spare": unlisted_used_spare,
     "absent_used_spare": absent_used_spare,
     "wrong_master_used_spare": wrong_master_used_spare,
@@ -494,6 +546,8 @@ FOLDER_DOCTORS = {
     "ir_deep_drop": ir_deep_drop,
     "mbist_silent_fault": mbist_silent_fault,
     "moved_signoff_slack": moved_signoff_slack,
+    "unreadable_signoff_hold": unreadable_signoff_hold,
+    "renamed_signoff_ends": renamed_signoff_ends,
     "used_flop_off_chain": used_flop_off_chain,
     "unused_spare_listed": unused_spare_listed,
     "overused_spares": overused_spares,
