@@ -1044,6 +1044,12 @@ hand-off views. The other targets build or check one part of it.
      - hold slack at every end of each flow scene, extracted as the ECO stage extracts and again on sign-off's own parasitics, against sign-off run ``RUN`` on the same ends (the 300 worst of each side per mode and corner), in ``build/backend/checks/extraction_gap/table.txt``; ``make extraction-gap-bad`` feeds the comparer a sign-off report with an unreadable hold line and one with renamed ends, both of which it must reject
    * - ``make equiv-fold``
      - release 1.3's patched copy built from git objects and synthesised, ``rtl/`` compared with it line for line, and the working tree's netlist proved equal to the copy's netlist and RTL; ``make equiv-fold-bad`` must find a netlist with one gate changed and a copy with one register's reset changed different (*Verification of the PIM canceller*, section Release 1.4 fold-in)
+   * - ``make base-compare``
+     - the final DEF compared with the committed fingerprint of release 1.4's deciding run (``eco/release_1_4_base.txt``), which fails while that file is missing; ``make base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint, and ``make base-compare-bad`` moves one filler cell and one pin shape, each of which it must reject
+   * - ``make eco-route``
+     - the nets of a metal ECO (``ECO_NETS``) routed alone from its edited DEF (``ECO_EDIT``) between the layers of ``ECO_LAYERS``, spliced in, with ``ECO_FROZEN`` compared with the start and the whole layout's routing checked; ``make eco-route-bad`` feeds the comparison and the routing check's reading a doctored input
+   * - ``make eco-checks``
+     - the floorplan and scan check, scan shift, spare count, spare list and equivalence of an ECO's layout in ``ECO_LAYOUT`` with its table of used spares; ``make eco-checks-bad`` feeds each a doctored input, and ``make eco-stand-in-checks``, ``eco-stand-in-checks-bad`` and ``eco-stand-in-route`` run them and the routing on a stand-in made from the final database (*Verification of the PIM canceller*, section Checks of an ECO layout from release 1.4)
    * - ``make net-lengths``
      - half perimeter of the gather and broadcast nets and of all nets (``NET_LENGTHS_DEF`` for another DEF)
    * - ``make power-share SHARE_BEFORE_DEF=DEF SHARE_ACTIVITY=FILE``
