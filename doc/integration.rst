@@ -894,9 +894,9 @@ layers alone.
      - inputs tied to
      - use
    * - ``flop``
-     - ``DFFHQNx1_ASAP7_75t_L``
-     - ``D`` and ``CLK`` low
-     - register, output ``QN`` (no scan)
+     - ``SDFHx1_ASAP7_75t_L`` (release 1.2 and 1.3: ``DFFHQNx1_ASAP7_75t_L``)
+     - ``D``, ``SE``, ``SI`` and ``CLK`` low
+     - register, output ``QN``, joins a scan chain by its own ``SI`` and ``SE``
    * - ``nand``
      - ``NAND2x1_ASAP7_75t_L``
      - high
