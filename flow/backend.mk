@@ -289,6 +289,53 @@ extraction-gap-bad:
 	    else grep '^CHECK' $(EXTRACTION_OUT)/bad/$$kind.txt; echo "CHECK extraction_gap-bad $$kind: PASS the doctored report was rejected"; fi; \
 	done; exit $$status
 
+# SETUP PATH COMPARISON
+# The worst setup paths at SS of two routed layouts, each timed on its own sign-off run's parasitics: one named
+# path cell by cell (COMPARE_FROM to COMPARE_TO, and again through each pin of COMPARE_THROUGH), the worst paths
+# of each layout with their slack in the other, and the change of every near-critical end split into clock and
+# data. COMPARE_BEFORE and COMPARE_AFTER are build folders (flow/lib and backend/final.def), and each
+# COMPARE_*_SIGNOFF the sign-off output made on that layout.
+COMPARE_OUT := $(BACKEND_OUT)/checks/path_compare
+COMPARE_BEFORE :=
+COMPARE_BEFORE_SIGNOFF = $(COMPARE_BEFORE)/backend/signoff
+COMPARE_AFTER := build
+COMPARE_AFTER_SIGNOFF := $(SIGNOFF_OUT)
+COMPARE_NAMES := before,after
+COMPARE_FROM := u_engine.u_scalar.u_recip.t1_g[1]$$_SDFF_PP0_
+COMPARE_TO := u_engine.u_scalar.u_recip.y2_low_h[20]$$_SDFF_PP0_
+COMPARE_THROUGH :=
+# $(call compare_report,FOLDER,BUILD,SIGNOFF)
+compare_report = mkdir -p $(1) && PATHS_OUT=$(abspath $(1)) PATHS_DEF=$(abspath $(2))/backend/final.def \
+    PATHS_SPEF=$(abspath $(3))/parasitics/SS.spef PATHS_MACRO_LIBS=$(abspath $(2))/flow/lib \
+    PATHS_SEQ_DIR=$(abspath $(3))/liberty$(PLATFORM)/lib/NLDM PATHS_FROM='$(COMPARE_FROM)' PATHS_TO='$(COMPARE_TO)' \
+    PATHS_THROUGH='$(COMPARE_THROUGH)' openroad -exit scripts/path_report.tcl > $(1)/session.log 2>&1 \
+    || { tail -5 $(1)/session.log; exit 1; }
+compare_table = python3 scripts/path_compare.py --before $(1) --after $(2) --before-def $(COMPARE_BEFORE)/backend/final.def \
+    --after-def $(COMPARE_AFTER)/backend/final.def --names $(COMPARE_NAMES) $(if $(COMPARE_THROUGH),--through $(COMPARE_THROUGH))
+
+.PHONY: path-compare path-compare-bad
+path-compare:
+	test -n "$(COMPARE_BEFORE)" || { echo "path_compare: COMPARE_BEFORE names no build folder"; exit 1; }
+	rm -rf $(COMPARE_OUT)/before $(COMPARE_OUT)/after
+	$(call compare_report,$(COMPARE_OUT)/before,$(COMPARE_BEFORE),$(COMPARE_BEFORE_SIGNOFF))
+	$(call compare_report,$(COMPARE_OUT)/after,$(COMPARE_AFTER),$(COMPARE_AFTER_SIGNOFF))
+	$(call compare_table,$(COMPARE_OUT)/before,$(COMPARE_OUT)/after) > $(COMPARE_OUT)/table.txt
+	cat $(COMPARE_OUT)/table.txt
+
+# The comparer must stop on a report without the named path, and on a list of end slacks with a line it cannot read.
+path-compare-bad:
+	test -f $(COMPARE_OUT)/after/endpoints.tsv || { echo "CHECK path_compare-bad: FAIL no reports, run make path-compare"; exit 1; }
+	status=0; \
+	for case in "unreported_named_path:named path must be reported once" "unread_end_slack:is no end and slack"; do \
+	    kind=$${case%%:*}; folder=$(COMPARE_OUT)/bad/$$kind; rm -rf $$folder; \
+	    python3 tests/checks/make_bad_inputs.py $$kind $$folder --source $(COMPARE_OUT)/after; \
+	    if $(call compare_table,$(COMPARE_OUT)/before,$$folder) > $$folder.txt 2>&1; then \
+	        echo "CHECK path_compare-bad $$kind: FAIL the doctored report passed"; status=1; \
+	    elif grep "^path_compare: .*$${case#*:}" $$folder.txt; then \
+	        echo "CHECK path_compare-bad $$kind: PASS the doctored report was rejected"; \
+	    else tail -3 $$folder.txt; echo "CHECK path_compare-bad $$kind: FAIL rejected for another reason"; status=1; fi; \
+	done; exit $$status
+
 # BAD INPUTS
 # Every hand-off check must reject a doctored copy of its input. Passes only when each one is rejected, and the
 # timing model only when the miss is found on the doctored port.

@@ -316,6 +316,24 @@ def renamed_signoff_ends(source: pathlib.Path, output: pathlib.Path) -> None:
     path.write_text("\n".join(lines))
 
 
+# PATH REPORT DOCTORS
+# Each copies a folder of scripts/path_report.tcl with one report spoilt.
+
+def unreported_named_path(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Take the named path out of its report, as when the path no longer exists in a layout."""
+    copy_parts(source, output, ["*.json", "endpoints.tsv"])
+    (output / "named.json").write_text('{"checks": [\n]}\n')
+
+
+def unread_end_slack(source: pathlib.Path, output: pathlib.Path) -> None:
+    """Spoil the slack of the first end in the list of end slacks, so the line cannot be read."""
+    copy_parts(source, output, ["*.json", "endpoints.tsv"])
+    path = output / "endpoints.tsv"
+    lines = path.read_text().split("\n")
+    lines[0] = lines[0].split("\t")[0] + "\t1.2.3"
+    path.write_text("\n".join(lines))
+
+
 # ECO LAYOUT DOCTORS
 # Each copies an ECO's layout folder (final.def, spares_used.csv, scan_chains.txt) with one connection of the DEF
 # moved to the tie-low net of a listed spare's group.
@@ -554,6 +572,8 @@ FOLDER_DOCTORS = {
     "mux_off_chain": mux_off_chain,
     "scan_input_bypassed": scan_input_bypassed,
     "overused_spares": overused_spares,
+    "unreported_named_path": unreported_named_path,
+    "unread_end_slack": unread_end_slack,
 }
 
 LAYOUTS = {
