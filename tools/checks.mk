@@ -43,8 +43,10 @@ $(LAYOUT_NETLIST): $(FLOW_LAYOUT_DEF) $(CHECKS_ROOT)/scripts/def_to_verilog.tcl
 	DEF_FILE=$(FLOW_LAYOUT_DEF) NETLIST_FILE=$@ $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/def_to_verilog.tcl > $@.log 2>&1
 
 CHECK_NETLIST ?= $(if $(FLOW_LAYOUT_DEF),$(LAYOUT_NETLIST),$(FLOW_SYNTH_NETLIST))
-# Spare flops are of the scan kind too, so a netlist counts as scanned by its other scan flops.
-CHECK_SCANNED  = $(shell grep -E '^\s*SDFH\w*\s' $(CHECK_NETLIST) 2>/dev/null | grep -qvE '^\s*SDFH\w*\s+spare_' && echo 1)
+# Spare flops are of the scan kind too, so a netlist counts as scanned by its other scan flops. One awk
+# reads the file: a pipe into grep -q would end the first grep early, which pipefail in the root Makefile
+# takes for a failure.
+CHECK_SCANNED  = $(shell awk '$$1 ~ /^SDFH/ && $$2 !~ /^spare_/ { found = 1; exit } END { if (found) print 1 }' $(CHECK_NETLIST) 2>/dev/null)
 
 # EQUIVALENCE
 # The checker refuses inputs in its working folder and paths through a link, so everything is copied one
