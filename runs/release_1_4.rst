@@ -74,7 +74,50 @@ alike), almost all of it from the extraction; at SS the mean gap is +0.4 to
 worst +6.8 against +4.3 ps. The stage's padding target is therefore 10 ps
 (6 ps and the 3.8 ps gap at FF).
 
-Setup loss (R-16). TODO-FIGURE
+Setup loss (R-16). signoff-7's layout, rebuilt from 48c558a, gives +45.4 ps
+at sign-off again (``--only timing``). Its floorplan and synthesis are
+byte-equal to signoff-10's, and the grid differs only in the V7 arrays;
+their places and the M8 shapes above them are the same, no signal uses M8,
+and the M7 signal wire is about the same (36,747 against 37,603 um). What
+differs comes after global route. The route stage repairs setup at a 5 ps
+margin: signoff-7's layout read +18.2 ps there and was left alone, while
+signoff-10's read +2.3 ps, with two ends under the margin, and the repair
+then resized 7,229 and 1,389 cells over the whole block, for slack and for
+area (2,130 made smaller, 4,954 moved to another threshold). The grid only
+decided which placement came out on which side of the 5 ps trigger.
+``make path-compare`` on the reciprocal's ``t1_g[1]`` to ``y2_low_h[20]``
+path (+65.1 against +35.1 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - signoff-7
+     - signoff-10
+     - change
+   * - launch and capture latency, credit
+     - 371.1 / 308.5 / 42.0 ps
+     - 357.1 / 302.3 / 41.8 ps
+     - clock 7.7 ps better
+   * - cells
+     - 867.1 ps
+     - 909.9 ps
+     - +42.8 ps, of it +39.8 ps in resized cells (an INVx2 made INVx1 at fanout 15: 38.0 to 57.8 ps; MAJx2 and two AO21 from SLVT to LVT)
+   * - wires
+     - 9.7 ps
+     - 4.5 ps
+     - every net 18 um or shorter, on M2 to M6
+
+Over the 732 ends under 100 ps in either layout the mean change is -11.4 ps,
+of it -9.2 ps in the cells. The same trial with the route stage's repair
+held to the failing paths (``-few_cells``) on release 1.2's tree database
+gave +47.0 ps at sign-off (run s14-fc), but hold at FF +3.4 ps, and on
+release 1.4's first trials without the ECO stage's setup repair it lost to
+a port path that only the block-wide sizing had buffered (+19.4 ps). On
+release 1.4's layout the route stage's repair fired again (t14-7: 9,485
+cells resized, 1,384 of them down and 6,228 moved in threshold), and the
+ECO stage's setup repair on the extracted wires took the layout from
++26.3 to +41.5 ps in its own timing and to +48.8 ps at sign-off.
 
 Trial layouts
 -------------
