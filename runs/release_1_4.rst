@@ -117,7 +117,12 @@ a port path that only the block-wide sizing had buffered (+19.4 ps). On
 release 1.4's layout the route stage's repair fired again (t14-7: 9,485
 cells resized, 1,384 of them down and 6,228 moved in threshold), and the
 ECO stage's setup repair on the extracted wires took the layout from
-+26.3 to +41.5 ps in its own timing and to +48.8 ps at sign-off.
++26.3 to +41.5 ps in its own timing and to +48.8 ps at sign-off. With
+both repairs held to the failing paths (t14-8) the route stage resized 7
+cells, the ECO stage started from +34.1 ps in its own timing and sized 180
+cells on its failing paths, and sign-off read +49.5 ps with the SLVT share
+at 8.5% (t14-7: 12.6%). That is the fix at the cause, and release 1.4 is
+laid out with it.
 
 Trial layouts
 -------------
@@ -179,6 +184,12 @@ Trial layouts
      - +41.5 / +10.1 (sign-off +48.8 / +8.9)
      - 52 / 101 / 608
      - -9.6 to +20.1 / -9.7 to +6.3
+   * - t14-8
+     - setup repair held to the failing paths on global routes and in the ECO stage
+     - +23.4 / +8.4, 0
+     - +44.3 / +8.6 (sign-off +49.5 / +9.1)
+     - 55 / 103 / 612
+     - -8.8 to +17.1 / -9.1 to +6.6
 
 t14-1 moved each checked copy beside its register after global placement,
 but they already stood 1.4 um apart on average there, and the hold cells
