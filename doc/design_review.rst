@@ -357,17 +357,17 @@ is still to come is marked so.
      - The floorplan derives the core from the synthesised cell area at 54%. The folded-in netlist has 354 more cells (83,770 against 83,416, about 52 um2), which gives a core of 192.780 x 137.700 um (26,546 um2) and a die of 197.100 x 140.786 um. The core-area goal of at most 26,450 um2 fails, and the south pins, placed by fractions of the core width, all move, so the abstract no longer equals release 1.3's.
      - serious
      - The floorplan takes release 1.2's core and die as fixed settings and prints the new netlist's starting utilisation at that outline. The floorplan check in CI compares the die and every pin position with the held ones.
-     - The floorplan check in CI with a bad input that it must reject, the abstract compared pin by pin with release 1.3's and the core-area goal, all to be run in the deciding run.
+     - ``make check-outline`` in CI passes on the placement and rejects a placement with ``clk_core`` moved one track (``check-outline-bad``, CI on 3ed8bac); the abstract's size and pins equal release 1.3's in the hand-off checks of signoff-12, which also found the ring group moved by the pin placer in trial t14-6 until the pins were placed where they are held; the core-area goal passes at 26,449 um2 (signoff-12).
    * - DR-34
      - Release 1.3's bench reads its cases from the build copy that only release 1.3's make rules made. Locked as it stood, and with those rules gone, every run that loads a case fails in a fresh clone (workload, back-to-back, delay limits, rollback, windows, stopped, overrun, ring, resets), and so do coverage, mutants and the gate-level runs. DR-29's fault patch edits the build copy and no longer applies.
      - serious
      - The locked bench is release 1.3's patched bench reading ``tests/cases`` (b274d7f). DR-29's fault is written again against the register file and still must fail the ring run.
-     - ``signoff run --only lock,design,bench`` in CI, and sign-off's faults check with the plain-bit fault of DR-29 in ``signoff/pimc.toml``. CI on the release commit is to be run with the deciding run.
+     - ``signoff run --only lock,design,bench`` in CI (17 of 17 bench items, CI on 3ed8bac), and sign-off's faults check, 14 of 14 caught with the plain-bit fault of DR-29 failing the ring run (signoff-12).
    * - DR-35
      - With mux-scan (``SDFH``) spares, the kept readers of a table of used spares still take only ``DFFHQN`` spares for flops. A next ECO's inverted-phase row is refused, the proof's naming script stops on it, and the scan check wants an AO22 ahead of every used flop. On release 1.4's own layout the check counts the 35 unstitched spare flops as scan flops off every chain.
      - moderate
      - The readers take ``SDFH`` spares with their phase, chained through their own scan pins, and an unused spare flop counts as a spare. Each reader passes a good stand-in made on release 1.4's layout and fails its bad input.
-     - The floorplan and scan check on release 1.4's final layout, to be run in the deciding run, and the used-spare checks on a stand-in with their bad inputs, to be run on release 1.4's layout.
+     - The floorplan and scan check passes on signoff-12's final layout with the 35 spare flops counted as spares (``make check-final``), and the used-spare checks pass on a stand-in with two spare flops stitched into chain 5 of a release 1.4 layout and reject each bad input (``make eco-stand-in-checks``, ``eco-stand-in-checks-bad``, *Verification of the PIM canceller*).
    * - DR-36
      - Once the lock holds the bench with the mask, ``make signoff`` on an older release's commit compares its own bench with the new lock, and its lock check fails in every configuration, while the README promised a rebuild with its verdict.
      - moderate
@@ -377,24 +377,20 @@ is still to come is marked so.
      - A power cap at release 1.3's 40.94 mW leaves no room for the folded-in netlist's 354 cells (about 0.13 mW at signoff-10's power per cell), while two layouts of the same RTL in release 1.2 already differed by 0.17 mW.
      - moderate
      - Power is an aim, not a goal. The new netlist's own share is measured on the placed netlist, and a miss is recorded with its cause.
-     - Power in the before-and-after table against release 1.3 and the new netlist's share on the placed netlist, both to be run in the deciding run.
+     - Power at the workload 40.80 mW in signoff-12 against release 1.3's 40.94 mW, so the aim is met. The share of the folded-in netlist measured on the placed netlists (run share-1) is +0.001 mW in the register file and 0 to +0.17 mW over the block, an estimate, since synthesis mapped the logic anew across the block.
 
-Results so far, all on b274d7f in a clone, which holds no locked files
-beside it, so lock was not applicable there. DR-34: ``signoff run --only
-lock,design,bench`` passed 14 of 14 design items and 17 of 17 bench items
-(run d14-signoff-bench), and ``signoff run --only faults`` caught 14 of 14
-faults, the plain-bit mask of DR-29 by the ring run with 19 errors (run
-d14-signoff-faults, 626 s at ``-j 2``). The lock check, CI on the release
-commit and the covering runs of DR-33, DR-35 and DR-37 are to be run in
-the deciding run. Release 1.4's figures: TODO-FIGURE.
+The deciding run of release 1.4 is signoff-12 (``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build in a clean clone of 3ed8bac).
+Earlier, on b274d7f in a clone, ``signoff run --only faults`` had caught 14
+of 14 faults, the plain-bit mask of DR-29 by the ring run with 19 errors
+(run d14-signoff-faults).
 
 Open for the next base-layer release
 ------------------------------------
 
-These findings need changes to the base layers, so release 1.3 leaves them
-open. Release 1.4 takes them up on its new base, and they stay open until
-its deciding run shows their figures. Each figure names the run that made
-it.
+These findings needed changes to the base layers, so release 1.3 left
+them open. Release 1.4 closes them on its new base. Each figure names the
+run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -405,13 +401,13 @@ it.
      - answer
    * - R-15
      - The restore and checkpoint paths take 215 hold cells against the aim of 19. The chains and leaves were not reordered by register group.
-     - Open. 215 hold cells on those paths in signoff-10's layout. Release 1.4 places a register bit and its copy together, clusters the leaves by register group beside the gate copy and orders the chains by group, with the aims of at most 60 hold cells on those paths, at most 106 on scan links and at most 919 in all: TODO-FIGURE.
+     - Closed in release 1.4. The two flops of a pair already stood 2 um apart; the skew came from the builder's two unrelated subtrees below the gate copies and from leaves split off outside the regressor's fence (``make restore-pairs`` on signoff-10's layout). Both subtrees of each group are now built by one rule with a leaf for each side at the same place, and the chains keep the leaves of one gate together. Signoff-12's layout: 55 hold cells on the restore and checkpoint data paths (aim 60), 103 on scan links (aim 106), 612 in all (aim 919); restore skew at FF -8.8 to +17.1 ps in the scalar unit and -9.1 to +6.6 ps in the regressor (*Release 1.4 layout runs*).
    * - R-16
      - Setup at SS fell 10.3 ps from signoff-7 to signoff-10 after the seven-row V7 grid, and the loss was not traced.
-     - Open. +45.4 ps in signoff-7 and +35.1 ps in signoff-10. Release 1.4 traces the loss against signoff-7's paths and fixes it at its cause, within the bump map, the IR limit and the V7 rule, with the aim of +45.4 ps: TODO-FIGURE.
+     - Closed in release 1.4. The grid changed no signal wire of note; the route stage's setup repair resized 7,229 and 1,389 cells over the whole block once two ends came under its 5 ps margin, and made the critical paths' cells smaller or LVT (+39.8 ps on ``t1_g`` to ``y2_low_h``). That repair and the ECO stage's now mend the failing paths alone: +49.5 ps at SS in signoff-12, over signoff-7's +45.4 ps, with the grid unchanged.
    * - R-17
      - Hold at FF of +4.3 ps may not cover the 4 to 6 ps that flat chip timing can take from a block's hold.
-     - Open. +4.3 ps at FF in signoff-10. Release 1.4 holds +6 ps at every corner and in both modes as a goal of the sign-off configuration, with the ECO stage's padding target set from the measured gap between its extraction and sign-off's: TODO-FIGURE.
+     - Closed in release 1.4. The ECO stage's extraction read hold at FF up to 3.8 ps better than sign-off's on release 1.2's layout (``make extraction-gap``), so it pads to 10 ps. Signoff-12: hold +9.1 ps at FF, +14.5 ps at TT and +20.6 ps at SS in both modes, against the configuration's goals of +6 ps.
    * - R-18
      - The spare flops are non-scan ``DFFHQNx1`` cells without reset, so each new register costs a scan multiplexer made of spare gates.
-     - Open. 35 spare flops, none with scan or reset (*Integration notes*, section Spare cells). Release 1.4's spare flops are mux-scan ``SDFHx1_ASAP7_75t_L`` cells with scan input and enable tied, 35 of them in the same 35 groups of 350 spares, still without reset (DR-35): TODO-FIGURE.
+     - Closed in release 1.4. The 35 spare flops are mux-scan ``SDFHx1_ASAP7_75t_L`` cells with scan input and enable tied, in the same 35 groups of 350 spares, still without reset; all 350 reach signoff-12's final layout with their masters (``make spares-check``), and the readers of a table of used spares pass a stand-in with two of them stitched into a chain (DR-35).

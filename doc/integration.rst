@@ -52,8 +52,8 @@ The chip level must redo everything else for the new base:
   hand-off, since every cell, wire, clock tree and scan chain is new;
 - flat timing with the new netlist, SPEF and models. The block's goal is
   a hold slack of at least +6 ps at every corner and in both modes
-  (measured: TODO-FIGURE), so that flat chip timing can take 4 to 6 ps
-  of it;
+  (signoff-12: +9.1 ps at FF, +14.5 ps at TT and +20.6 ps at SS in both
+  modes), so that flat chip timing can take 4 to 6 ps of it;
 - DRC and LVS of the block's area with release 1.4's GDS;
 - its scan patterns, since the chains are stitched anew;
 - its power budget and the drop up to the bumps, from release 1.4's
@@ -62,12 +62,16 @@ The chip level must redo everything else for the new base:
 The block's own ECO history does not carry over. Release 1.3's ECO, its
 used spares and its changed nets belong to release 1.2's base layers
 alone. A later metal ECO on release 1.4 starts from release 1.4's base
-fingerprint. Release 1.4's spare flops are mux-scan flops
+fingerprint (``eco/release_1_4_base.txt``, written from signoff-12's final
+DEF; ``make base-compare`` checks a rebuilt layout against it before the
+ECO). Release 1.4's spare flops are mux-scan flops
 (``SDFHx1_ASAP7_75t_L``) with scan input and scan enable tied low like
 their other inputs, so a new register joins a chain through its own scan
 pins without a multiplexer of spare gates.
 
-Release 1.4's figures: TODO-FIGURE.
+Release 1.4's figures at hand-off (signoff-12): setup at SS +49.5 ps,
+power at the workload 40.80 mW, static drop 1.39% on VDD and 1.08% on VSS,
+89,391 placed cells of which 350 are spares, none used.
 
 Release 1.3 ECO
 ---------------

@@ -4,13 +4,14 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is TODO-FIGURE (the commit whose message begins "Release
-1.4"). It folds release 1.3's interrupt mask into the RTL and lays the
-block out again from synthesis, so that the chip's next base-layer tapeout
-takes a new base from the block. Function, register map and ``VERSION``
-(0x0002) are release 1.3's, so software sees no difference. The new base
-is also used to answer the review findings on release 1.2's layout that
-release 1.3 left open (R-15 to R-18 of *Design review*).
+Release 1.4 is the last commit whose message begins "Release 1.4". It
+folds release 1.3's interrupt mask into the RTL and lays the block out
+again from synthesis, so that the chip's next base-layer tapeout takes a
+new base from the block. Function, register map and ``VERSION`` (0x0002)
+are release 1.3's, so software sees no difference. The new base also
+answers the review findings on release 1.2's layout that release 1.3 left
+open (R-15 to R-18 of *Design review*). Its layout is that of commit
+3ed8bac, signed off in the deciding run signoff-12.
 
 What changed in the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -25,108 +26,114 @@ What changed in the design
   from ``tests/cases`` (DR-34). The directed checks of the mask still run
   inside the ring run, and DR-29's fault is written against the register
   file.
-- Release 1.3's patch, its sign-off configuration and its make rules
-  left the tree. Release 1.3 rebuilds from its own commit.
-- The proof that the new RTL equals release 1.3's patched copy:
-  TODO-FIGURE. The mutant draw of the new RTL: TODO-FIGURE.
+- ``make equiv-fold`` builds release 1.3's patched copy from git objects,
+  finds ``rtl/`` identical to it and proves the new netlist equal to the
+  copy's netlist and to its RTL. Synthesis gives 83,770 cells, as release
+  1.3's reference did (release 1.2: 83,416).
+- The mutant draw of the new RTL (mut14) catches 25 of 30 over all modules
+  and 19 of 20 in control logic, with the same six survivors as releases
+  1.0 to 1.3.
+- Release 1.3's patch, its sign-off configuration and its make rules left
+  the tree. Release 1.3 rebuilds from its own commit.
 
 What changed in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die, the core and every pin keep release 1.2's place, layer and order.
-The floorplan is to take them as fixed settings, because the folded-in netlist
-would otherwise give a larger core and move every south pin (DR-33). The
-new netlist's starting utilisation at that outline is TODO-FIGURE.
-
-Hold must keep +6 ps at every corner and in both modes at sign-off, so
-that flat chip timing can take 4 to 6 ps from it (R-17), and setup at SS
-must keep at least release 1.2's +35.1 ps. Both are goals of the sign-off
-configuration. Measured: TODO-FIGURE.
-
-The restore and checkpoint paths are put on shared clock leaves (R-15).
-The aims are at most 60 hold cells on those data paths, at most 106 on
-scan links and no more than release 1.2's 919 in all, the +6 ps margin
-included. Measured: TODO-FIGURE.
-
-The setup loss of release 1.2 is to be traced against signoff-7's
-+45.4 ps (R-16). Cause and fix: TODO-FIGURE.
-
-The 350 spare cells in 35 groups keep their grid and kinds, but the spare
-flops become the block's own mux-scan flop (``SDFHx1_ASAP7_75t_L``) with
-scan input and scan enable tied like their other inputs, so that a new
-register can join a chain by metal alone (R-18, DR-35). Measured:
-TODO-FIGURE.
-
-Every cell, the cells that later stages add included, is to lie in its
-unit's fence, so that the floorplan check passes on the final layout with
-no line excepted. Measured: TODO-FIGURE.
-
-The fingerprint of release 1.4's base layers is written from the deciding
-run as the start of the next metal ECO: TODO-FIGURE.
+- The floorplan takes release 1.2's die and core as fixed settings, and
+  every signal pin is placed at its held place, layer and size, because
+  the folded-in netlist would otherwise give a larger core and move the
+  pins (DR-33). The new netlist starts at 54.1% utilisation there.
+  ``make check-outline`` compares the die, the rows and every signal pin
+  with the held outline, and the hand-off checks compare the abstract's
+  pins with release 1.3's.
+- Both clock subtrees of each register group with checked copies are built
+  again by one rule, with a leaf for the live flops and one for their
+  copies at the same place, cluster by cluster. Scan chains keep the flops
+  of one leaf, and the leaves of one clock gate, together (R-15).
+- The route stage's and the ECO stage's setup repair mend the failing paths
+  alone. The block-wide resizing that the route stage did once a few ends
+  came under its margin was the setup loss of release 1.2 (R-16). The ECO
+  stage repairs setup on the extracted wires at a 45 ps margin and pads
+  hold to 10 ps, from the measured gap between its extraction and
+  sign-off's (R-17).
+- The 350 spare cells keep their 35 groups and kinds, but the spare flops
+  are mux-scan ``SDFHx1`` cells with scan input and enable tied, so a new
+  register joins a chain by metal alone (R-18, DR-35).
+- Every cell that a later stage adds joins its unit's fence, and the
+  floorplan check passes on the final layout with no line excepted.
+- The fingerprint of the base layers, ``eco/release_1_4_base.txt``, is
+  written from signoff-12's final DEF as the start of the next metal ECO
+  (``make base-compare``).
 
 What the chip level sees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release 1.3
-     - release 1.4
-   * - die, core, pins, bumps, reserved M7 tracks
-     - 196.776 x 140.554 um, 192.456 x 137.430 um, *Integration notes*, twelve sites, 1,025
-     - held; abstract against release 1.3's: TODO-FIGURE
-   * - base layers
-     - release 1.2's, with the ECO on M1 to M6
-     - new from synthesis
-   * - spare cells
-     - 332 left, spare flops without scan
-     - TODO-FIGURE, spare flops with mux scan
-   * - scan chains
-     - chain 3 of 2,185 flops, the others as release 1.2
-     - TODO-FIGURE
-   * - power at the workload, TT
-     - 40.94 mW
-     - TODO-FIGURE (aim at most 40.94 mW, DR-37)
-
-The chip level must redo everything that depends on the base layers
+The outline, the pins, the bump map and the M7 reservation are release
+1.3's, and the abstract's size and pins equal release 1.3's. Everything
+that depends on the base layers is new, and the chip level redoes it
 (*Integration notes*, section Release 1.4).
 
-Its sign-off verdict is TODO-FIGURE. The deciding run has not been made.
+Sign-off
+~~~~~~~~
+
+signoff-12 (``make signoff SIGNOFF_FLAGS=--record`` from an empty build in a
+clean clone of 3ed8bac) ends ``SIGNOFF OPEN``: 28 checks pass in both modes
+at every corner, the goals among them, and the mutant check alone fails, on
+its pending row. Every project check (the routed netlist's equivalence,
+four-state reset, scan shift through all eight chains, the floorplan and
+scan check with no line open, clock-tree slew at every corner and mode,
+utilisation, SLVT share, size, spares and the M7 reservation) and every
+hand-off view with its check pass in the same run. The release run on the
+same layout is recorded in *Whole sign-off of the routed block*, section
+Release 1.4, and the block is not signed off.
 
 Figures
 ~~~~~~~
 
-All from TODO-FIGURE unless another run is named.
+From signoff-12 and the project's checks on its layout unless another run
+is named; release 1.3's from signoff-11.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - setup at SS, ``func`` and ``shift``
-     - TODO-FIGURE (release 1.3: +35.1 ps, +5,173.5 ps)
+     - release 1.3
+     - release 1.4
+   * - setup at SS, ``func``
+     - +35.1 ps
+     - +49.5 ps (goal at least +35.1 ps, aim +45.4 ps)
    * - hold in both modes at SS, TT and FF
-     - TODO-FIGURE (release 1.3: +14.0, +10.8, +4.3 ps)
+     - +14.0, +10.8, +4.3 ps
+     - +20.6, +14.5, +9.1 ps (goal at least +6 ps)
    * - hold cells on restore and checkpoint paths, on scan links, in all
-     - TODO-FIGURE (release 1.3: 215, 212, 919 on release 1.2's layout)
-   * - power at the workload, TT, and the new netlist's share
-     - TODO-FIGURE (release 1.3: 40.94 mW)
+     - 215, 212, 919
+     - 55, 103, 612 (aims 60, 106, 919)
+   * - power at the workload, TT
+     - 40.94 mW
+     - 40.80 mW (aim at most 40.94 mW)
    * - static drop VDD and VSS
-     - TODO-FIGURE (release 1.3: 1.59% and 1.03%)
-   * - cells, of them hold cells and spares
-     - TODO-FIGURE (release 1.3: 89,132, 919 and 350)
-   * - coverage
-     - TODO-FIGURE
-   * - mutants
-     - TODO-FIGURE
+     - 1.59% and 1.03%
+     - 1.39% and 1.08%
+   * - placed cells, of them hold cells and spares
+     - 89,132, 919 and 350
+     - 89,391, 612 and 350
+   * - utilisation, SLVT share
+     - 61.5%, 13.7%
+     - 61.4%, 8.5%
+   * - coverage, lines and branches
+     - 99.7%, 98.4%
+     - 99.7%, 98.4%
+   * - mutants, all and control
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
    * - planted faults caught
-     - TODO-FIGURE
+     - 14 of 14
+     - 14 of 14
 
 Open
 ~~~~
 
-- TODO-FIGURE: what the deciding run leaves open.
+- The mutant bar, on its ``tool:`` row.
 - The equivalence of release 1.1's changes against their predecessors is
   not proved.
 

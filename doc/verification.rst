@@ -729,10 +729,33 @@ Known weaknesses
 ----------------
 
 These are not misses of a check, but a reader of the figures should know
-them. Release 1.4's layout is not made yet, so the items of release 1.2's
-layout are given with their figures from signoff-10 and signoff-11, and
-release 1.4 answers several of them (*Design review*, section Open for
-the next base-layer release).
+them. The items of release 1.2's layout keep their figures from
+signoff-10 and signoff-11; release 1.4 answers several of them (*Design
+review*, section Open for the next base-layer release).
+
+In release 1.4's layout (signoff-12):
+
+- The scan links take 103 hold cells against the aim of 106, so little is
+  left for a layout that comes out less kindly. Links between the leaves of
+  two clock gates cross both uncommon paths and their 5% derate, and the
+  chain order cannot avoid all of them.
+- The scalar unit's restore skew at FF still spans -8.8 to +17.1 ps: its
+  live flops sit behind two gates and its copies behind one, balanced by
+  a delay cell chosen per group. The hold cells on these paths meet their
+  aim (55 against 60).
+- The setup aim was met with the route stage's and the ECO stage's repair
+  held to the failing paths; on release 1.4's first trials the routed
+  setup at SS came out up to 20 ps apart between layouts that differed in
+  the scan order alone (*Release 1.4 layout runs*).
+- The hold goal of +6 ps is met on sign-off's extraction of the block
+  alone (+9.1 ps at FF); flat timing at the chip level was not run.
+- The share of the folded-in netlist in the power figure (0 to +0.17 mW)
+  is an estimate from the placed netlists with release 1.2's activity,
+  because synthesis mapped the logic anew across the block.
+- The phase-flip bad input of the ECO stand-in is rejected by the proof
+  running out of time, not by a difference found (section Checks of an
+  ECO layout from release 1.4).
+- DRC was drawn on 141 of the die's 300 windows over three draws.
 
 In the sources:
 

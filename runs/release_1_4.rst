@@ -225,4 +225,105 @@ at 88.9 against 138.9 um). The outline check had been run on release 1.2's
 layouts only. From t14-7 every signal pin is placed at its held place,
 layer and size, and the floorplan passes ``make check-outline``.
 
-TODO-FIGURE deciding run.
+Deciding run
+------------
+
+signoff-12 is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder in a clean clone of commit 3ed8bac, with the flow of t14-8. Its
+final DEF is byte-equal to t14-8's (sha256 d9017b8b...). The whole sign-off
+ends ``SIGNOFF OPEN``: 28 checks pass in both modes at every corner, the
+mutant check alone fails, on its pending row, and lock, frozen, antenna,
+levels and record were not applicable. The goals pass:
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns pass 0.0495 (at least 0.0351)
+   hold_slack_ns pass 0.009118 (at least 0.006)
+   hold_slack_func_FF_ns pass 0.009118 (at least 0.006)
+   hold_slack_shift_FF_ns pass 0.009118 (at least 0.006)
+   core_area_um2 pass 26449 (at most 26450)
+
+Two further DRC draws on the same layout (``--only drc --seed 2`` and
+``--seed 3``, each with its own folder) pass like the sign-off draw; the
+three draws cover 141 distinct windows, listed with
+``scripts/drc_windows.py`` in ``runs/release_1_4_drc_windows.txt``. The
+project's checks and the hand-off views of the same run are listed in
+*Whole sign-off of the routed block*, section Release 1.4.
+
+Before and after
+----------------
+
+Release 1.3 is signoff-11 (release 1.2's layout with the ECO); its clock
+path figures are those of release 1.2's layout, which the ECO did not
+touch (*Release 1.2 layout runs*). Release 1.4 is signoff-12. Hold cells
+and restore skew come from ``scripts/clock_paths.tcl`` on each final
+database with its SPEF, cells by kind from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - placed cells: logic and repair / flops / clock gates / clock buffers / hold / spares
+     - 70,920 / 15,364 / 136 / 1,443 / 919 / 350 (18 used)
+     - 71,398 / 15,366 / 136 / 1,529 / 612 / 350 (none used)
+   * - hold cells by end: scalar data / regressor data / scalar scan / regressor scan / memory inputs / ring crossing / others
+     - 117 / 98 / 153 / 59 / 17 / 111 / 364
+     - 10 / 45 / 96 / 7 / 5 / 121 / 328
+   * - restore skew at FF, max / mean / min, scalar unit
+     - +8.9 / -7.1 / -27.0 ps
+     - +17.1 / +3.7 / -8.8 ps
+   * - restore skew at FF, max / mean / min, regressor
+     - +5.6 / -4.0 / -38.1 ps
+     - +6.6 / +0.4 / -9.1 ps
+   * - setup, func SS / TT / FF
+     - +35.1 / +208.6 / +276.5 ps
+     - +49.5 / +189.6 / +262.7 ps
+   * - setup, shift SS / TT / FF
+     - +5,173.5 / +5,246.5 / +5,288.2 ps
+     - +5,153.6 / +5,237.2 / +5,283.8 ps
+   * - hold, func and shift, SS / TT / FF
+     - +14.0 / +10.8 / +4.3 ps
+     - +20.6 / +14.5 / +9.1 ps
+   * - clock-pin slew, worst over corners and modes (project check) / sign-off's figure
+     - 49.9 / 37.2 ps
+     - 50.7 (shift SS) / 33.0 ps
+   * - clock skew / port skew (sign-off)
+     - 260 / 203 ps
+     - 219 / 185 ps
+   * - power at the workload, TT: total / internal / switching / leakage / clock
+     - 40.94 / 19.42 / 11.45 / 1.27 / 5.83 mW
+     - 40.80 / 19.33 / 11.46 / 1.22 / 5.93 mW
+   * - static drop, VDD / VSS
+     - 1.59% / 1.03%
+     - 1.39% / 1.08%
+   * - wire
+     - 643,519 um
+     - 642,634 um
+   * - cell area, utilisation, SLVT share
+     - 14,060.7 um2, 61.5%, 13.7%
+     - 14,027.9 um2, 61.4%, 8.5%
+   * - DRC windows
+     - sign-off draw and sixteen further draws, 262 windows, no judged marker
+     - sign-off draw and two further draws, 141 windows, no judged marker
+
+Power falls 0.14 mW, within the aim of release 1.3's 40.94 mW (DR-37),
+though the netlist holds the mask's cells: leakage falls with the SLVT
+share, and the clock power rises with the rebuilt group subtrees (1,529
+clock buffers against 1,443). The folded-in netlist's own share, measured
+on the placed netlists against release 1.2's with signoff-11's workload
+activity, is +0.001 mW in the register file and 0 to +0.17 mW over the
+block, an estimate (run share-1, ``runs/power_share_1_4.rst``).
+
+Not run or not met
+------------------
+
+- The mutant bar, 25 of 30 against 26, on its ``tool:`` row as before.
+- The restore skew of the scalar unit still spans 26 ps, because its live
+  flops sit behind two gates and its copies behind one with a delay cell
+  chosen by group; the aims count hold cells, which are met.
+- DRC is sampled: 141 of the die's 300 windows over three draws.
+- The scan order and the setup repair were judged on the stage's own
+  timing and on sign-off's timing checks alone (``--only
+  corners,parasitics,slack``) until the deciding run.

@@ -63,3 +63,12 @@ eco13-6,as eco13-1,the other pin of the pair; 2 violations,,,,0,2,26449,89132,re
 eco13-7,as eco13-1,both pins on one new net; routed clean in round 1; 44 nets; frozen layers equal to the start,35.1,0,4.3,0,0,26449,89132,release_1_3.rst
 signoff-eco-a,as eco13-7 (configuration of 74019fb in the working build),make eco-signoff-run; SIGNOFF FAIL on mutants (tool: row) and record (no row yet); 30 checks pass; every ECO check and hand-off check passes in the working build,35.1,0,4.3,0,0,26449,89132,signoff.rst
 signoff-11,0e12984 with eco/irq_mask.patch (flow ba9450c),make signoff from an empty build in a clean clone; release 1.2 rebuilt byte for byte and SIGNOFF OPEN on mutants; fingerprint matched; release 1.3 SIGNOFF OPEN on mutants alone with 29 checks passed; every ECO and hand-off check passes,35.1,0,4.3,0,0,26449,89132,signoff.rst
+t14-1,b274d7f (flow 52f4f3c),final (stage timing); folded-in netlist at the held outline with mux-scan spares and the copies beside their registers; hold cells 243 restore / 223 scan / 1010 in all,22.3,,6.2,0,,26449,,release_1_4.rst
+t14-2,b274d7f (flow 7532e20),final (stage timing); group subtrees rebuilt; hold cells 23 / 207 / 799,29.7,,6.3,0,,26449,,release_1_4.rst
+t14-3,b274d7f (flow 84fdc03 and 8954edc),final (stage timing); scan leaves by arrival and ECO hold margin 10 ps; hold cells 35 / 284 / 979,42.2,,10.2,0,,26449,,release_1_4.rst
+t14-4,b274d7f (flow 7cb4c57),final; scan leaves grouped by gate; hold cells 36 / 101 / 755; sign-off timing below the setup goal,32.7,0,8.4,0,,26449,,release_1_4.rst
+t14-5,b274d7f (as t14-4 with an ECO setup repair at 35 ps),final; sign-off timing,42.3,0,8.4,0,,26449,89773,release_1_4.rst
+t14-6,b274d7f (flow e4bf9b2),final; ECO setup repair at 45 ps; sign-off timing; abstract pins moved against release 1.3,50.7,0,8.4,0,,26449,89775,release_1_4.rst
+t14-7,b274d7f (flow dfbef7c),final; pins at their held places; route stage resized 9485 cells; sign-off timing,48.8,0,8.9,0,,26449,89383,release_1_4.rst
+t14-8,b274d7f (flow 221602a),final; setup repair held to the failing paths; sign-off timing,49.5,0,9.1,0,,26449,89391,release_1_4.rst
+signoff-12,b274d7f (flow 3ed8bac),make signoff from an empty build in a clean clone; SIGNOFF OPEN on mutants alone; every goal and every project and hand-off check passes; DRC seeds 2 and 3 clean,49.5,0,9.1,0,0,26449,89391,signoff.rst

@@ -3,20 +3,20 @@ pimc,bench_suppression_db,34.23
 pimc,bench_update_cycles,110
 pimc,bench_uplink_latency_cycles,3
 pimc,bench_uplink_latency_spread_cycles,0
-pimc,cell_area_um2,14060.7
+pimc,cell_area_um2,14027.9
 pimc,core_area_um2,26449.2
 pimc,die_area_um2,27657.7
-pimc,excepted_endpoints,31034
+pimc,excepted_endpoints,31038
 pimc,exceptions,21
-pimc,hold_slack_ns,0.004267
+pimc,hold_slack_ns,0.009118
 pimc,max_delays_ns,11.085
 pimc,period_ns,1.085
-pimc,power_mw,40.9336
-pimc,setup_slack_ns,0.035119
-pimc,synth_cells,83408
-pimc,timed_endpoints,62732
+pimc,power_mw,40.8033
+pimc,setup_slack_ns,0.0495
+pimc,synth_cells,83762
+pimc,timed_endpoints,62740
 pimc,uplink_latency_over_runs_spread_cycles,0
-pimc,wire_length_um,642916
+pimc,wire_length_um,642634
 pimc_irq_mask,bench_suppression_db,34.23
 pimc_irq_mask,bench_update_cycles,110
 pimc_irq_mask,bench_uplink_latency_cycles,3

@@ -1,6 +1,52 @@
 Whole sign-off of the routed block
 ==================================
 
+Release 1.4 (signoff-12)
+------------------------
+
+The deciding run of release 1.4 is signoff-12: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 3ed8bac with an empty
+build folder. It built the layout from synthesis (final DEF byte-equal to
+trial t14-8's, sha256 d9017b8b...), ran the whole sign-off with
+``signoff/pimc.toml``, the project's checks on the final layout, the
+floorplan and scan check on the final layout, the spare count of every
+stage and the hand-off views with their checks. It took 83 minutes,
+and every target passed. ``runs/signoff.csv`` holds its figures, and
+``runs/signoff_excerpt_1_4.txt`` the printed lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - verdict
+     - ``SIGNOFF OPEN``: 28 checks pass, mutants open on their pending row; lock (no locked files beside the clone), frozen, antenna, levels and record (written, not compared) not applicable
+   * - equiv, rtl, crossings
+     - the routed netlist equals the RTL with ``scan_en`` at 0; 10 of 10 crossings, the line register ``u_regfile.irq_line`` as the interrupt's source
+   * - slack, clocks, electrical
+     - setup at SS, TT, FF +49.5, +189.6, +262.7 ps; hold +20.6, +14.5, +9.1 ps in both modes; clock skew 219 ps, port skew 185 ps
+   * - power, ir
+     - 40.80 mW at the workload (clock tree 5.93 mW); VDD 1.39%, VSS 1.08%
+   * - bench, coverage, gatesim
+     - twelve runs pass (the ring run with the directed checks of the mask); 99.7% of lines, 98.4% of branches; every gate-level run passes from four start states
+   * - drc, lvs
+     - no judged marker in the run's 60 windows, nor in the draws of seeds 2 and 3 (drc14-seed2, drc14-seed3; 141 windows in all); LVS passes
+   * - goals
+     - 10 of 10: setup at SS +49.5 ps against at least +35.1 ps, hold +9.1 ps against at least +6 ps (worst, func FF, shift FF), core area 26,449 um2 against at most 26,450, die area, update cycles and uplink latency
+   * - faults
+     - 14 of 14, the plain-bit mask of DR-29 caught by the ring run
+   * - mutants
+     - 25 of 30 over all modules against 26 (pending), 19 of 20 in control logic
+   * - project checks
+     - all pass: the routed netlist proved equal to the RTL, four-state reset (9 outputs known 2,000 ns after release), scan shift through all 8 chains (15,360 flops, longest 2,186), utilisation 61.4%, SLVT 8.5%, size 89,391 cells, clock-tree slew 50.7 ps worst (shift SS) against 60 ps at every corner and mode, the floorplan and scan check on the final layout with no line open, 350 spares through every stage, the M7 reservation
+   * - hand-off
+     - all pass: abstract (178 signal pins, 12 bumps, 1,025 reserved M7 tracks open) with its size and pins equal to release 1.3's, five timing models within 6 ps optimistic and 20 ps pessimistic of the routed block, their sessions without negative slack, netlist and SPEF, IR report (1.74% and 1.35% at 1.25 x), BIST on the final netlist (4 clean runs, 8 fault runs)
+
+Release run
+~~~~~~~~~~~
+
+@RELEASE@
+
 Release 1.3 (signoff-11)
 ------------------------
 
