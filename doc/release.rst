@@ -84,8 +84,10 @@ four-state reset, scan shift through all eight chains, the floorplan and
 scan check with no line open, clock-tree slew at every corner and mode,
 utilisation, SLVT share, size, spares and the M7 reservation) and every
 hand-off view with its check pass in the same run. The release run on the
-same layout is recorded in *Whole sign-off of the routed block*, section
-Release 1.4, and the block is not signed off.
+same layout ends ``SIGNOFF FAIL`` with 30 checks passed, lock and record
+among them, and the mutant check failed alone, since a release run allows
+nothing open (*Whole sign-off of the routed block*, section Release 1.4).
+The block is not signed off.
 
 Figures
 ~~~~~~~

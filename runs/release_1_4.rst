@@ -218,6 +218,15 @@ before it pads hold. At a 35 ps margin it sized 33 cells (+42.3 ps at
 sign-off), at 45 ps 114 cells (+50.7 ps), with utilisation unchanged at
 61.7% and the SLVT share at 10.5%.
 
+The lines that decided t14-4 to t14-6, from sign-off's timing checks on
+each layout:
+
+.. code-block:: text
+
+   t14-4  figures: period_ns=1.085 setup_slack_ns=0.032731 hold_slack_ns=0.008394
+   t14-5  figures: period_ns=1.085 setup_slack_ns=0.042282 hold_slack_ns=0.008388
+   t14-6  figures: period_ns=1.085 setup_slack_ns=0.050726 hold_slack_ns=0.008369
+
 The abstract of t14-6 failed its comparison with release 1.3's on 53 pin
 shapes: with the folded-in netlist the pin placer had put the ring group
 50 um further west within its region of the south edge (``ring_in_data[0]``
@@ -225,11 +234,29 @@ at 88.9 against 138.9 um). The outline check had been run on release 1.2's
 layouts only. From t14-7 every signal pin is placed at its held place,
 layer and size, and the floorplan passes ``make check-outline``.
 
+.. code-block:: text
+
+   abstract_pins: held, not in build/backend/handoff/pimc.lef: PIN ring_in_data[0] M5 RECT 138.912 0 138.936 0.084 ;
+   abstract_pins: in build/backend/handoff/pimc.lef, not held: PIN ring_in_data[0] M5 RECT 88.896 0 88.92 0.084 ;
+   CHECK abstract_pins: FAIL 53 held lines missing and 53 not held
+
+The route stage's setup repair on global routes, in t14-7 and in t14-8:
+
+.. code-block:: text
+
+   t14-7  [INFO RSZ-0051] Resized 9485 instances: 1873 up, 0 up match, 1384 down, 6228 VT
+   t14-8  [INFO RSZ-0051] Resized 7 instances: 4 up, 0 up match, 0 down, 3 VT
+
 Deciding run
 ------------
 
-signoff-12 is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
-folder in a clean clone of commit 3ed8bac, with the flow of t14-8. Its
+A first deciding run on 6b2d085, with the flow of t14-7, was stopped
+during its sign-off once t14-8 had shown the fix at the cause of R-16; CI
+on the same commit had failed the proof of the placed netlist, because its
+test for a scanned netlist piped into ``grep -q`` under the root
+Makefile's pipefail (mended in b8f466e). signoff-12 is ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of
+commit 3ed8bac, with the flow of t14-8, and CI passed on the same commit. Its
 final DEF is byte-equal to t14-8's (sha256 d9017b8b...). The whole sign-off
 ends ``SIGNOFF OPEN``: 28 checks pass in both modes at every corner, the
 mutant check alone fails, on its pending row, and lock, frozen, antenna,

@@ -42,10 +42,15 @@ and every target passed. ``runs/signoff.csv`` holds its figures, and
    * - hand-off
      - all pass: abstract (178 signal pins, 12 bumps, 1,025 reserved M7 tracks open) with its size and pins equal to release 1.3's, five timing models within 6 ps optimistic and 20 ps pessimistic of the routed block, their sessions without negative slack, netlist and SPEF, IR report (1.74% and 1.35% at 1.25 x), BIST on the final netlist (4 clean runs, 8 fault runs)
 
+After the run, in the same build, ``make handoff-bad spares-check-bad``
+and the checks' bad inputs (``checks-bad`` of ``tools/checks.mk``) saw
+every doctored input rejected; the flipped gate of the proof's bad input
+is rejected with no answer (exit 2), as before.
+
 Release run
 ~~~~~~~~~~~
 
-@RELEASE@
+After signoff-12, ``signoff run signoff/pimc.toml --release`` on the same layout, from the main checkout, ended ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone (release runs allow nothing open; 67 minutes, ``-j 4``). It read signoff-12's build (``-D flow`` and ``-D backend`` pointing into the clean clone) and the ``runs/signoff.csv`` that signoff-12 wrote. Lock compared the locked testbench, cases and limits and passed, and record found all 20 recorded figures within their bounds.
 
 Release 1.3 (signoff-11)
 ------------------------
