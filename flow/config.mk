@@ -1,3 +1,7 @@
+# CORE PERIOD
+# The functional constraints take the core period in ps from PIMC_CORE_PERIOD.
+export PIMC_CORE_PERIOD := 1085
+
 # SYNTHESIS
 SYNTH_THREADS := 4
 # Parameter overrides for the top as NAME=VALUE words. While it is empty, LANES keeps the RTL's own default.

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk_core -period 1085 [get_ports clk_core]
+# Each speed grade sets the core period in ps: 1085 for 921.6 MHz, 1017 for 983.04 MHz.
+set core_period $::env(PIMC_CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -60,22 +62,22 @@ set_output_delay {*}$ring_ref -min 0 $ring_out
 
 # RESETS
 # Both resets assert asynchronously and only reach the reset synchronisers, so they get a bound from the pin instead of a budget against a clock.
-set_max_delay 1085 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # The synchronisers release the reset on their own clock, so no hold relation to the pin exists.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # CORE AND RING CROSSINGS
 # clk_core and clk_ring are asynchronous. Every crossing is a synchronised request, acknowledge or interrupt, or ring data held stable while the request is high, so one core period bounds each path and keeps the held data settled before the three-stage request synchroniser can see the request. The clocks get no clock groups, which would drop these bounds.
-set_max_delay 1085 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1085 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The captured value is resolved by the synchroniser stages, not by a hold check between unrelated edges.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # SCAN PORTS
 # The chains only shift in shift mode, so in functional mode scan_in and scan_out carry no budget and keep a bound of one core period.
-set_max_delay 1085 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 1085 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 # No functional capture depends on these ports, so they have no hold relation.
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
