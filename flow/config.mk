@@ -1,6 +1,7 @@
 # CORE PERIOD
-# The functional constraints take the core period in ps from PIMC_CORE_PERIOD.
-export PIMC_CORE_PERIOD := 1085
+# The functional constraints take the core period in ps from PIMC_CORE_PERIOD. Synthesis and layout are built
+# for the 983.04 MHz grade, and the one layout is signed off at both grades.
+export PIMC_CORE_PERIOD := 1017
 
 # SYNTHESIS
 SYNTH_THREADS := 4

@@ -256,12 +256,12 @@ foreach pass {1 2 3 4 5 6} {
 }
 
 # SETUP ON THE ROUTED WIRES
-# The routed paths come out up to 20 ps apart from one layout to the next (release 1.4's trial layouts read
-# +23.0 and +42.2 ps here after changes to the scan order alone), and this stage's timer reads setup at SS 7 to
-# 10 ps under sign-off's on the same layout. Paths under the margin are sized again on the extracted wires: on
-# trial layout t14-5 a margin of 35 ps sized 33 cells for +42.3 ps at sign-off, and on t14-6 45 ps sized 114
-# for +50.7 ps, over the +35.1 ps goal by more than that spread and over signoff-7's +45.4 ps.
-set setup_margin 45
+# Paths under the margin are sized again on the extracted wires. The layout is built for the 983.04 MHz grade,
+# which aims at +15 ps at SS in sign-off. This stage's timer read 5.2 ps under sign-off on release 1.4's layout
+# (+44.3 against +49.5 ps) and 7 to 10 ps under on its trial layouts, and the gap is not known to keep its sign
+# on a new layout, so the margin is the aim and the largest gap seen, 25 ps. The 45 ps of release 1.4 would
+# resize every end under about +113 ps at 921.6 MHz.
+set setup_margin 25
 set setup_repair_options {}
 if {[info exists ::env(PIMC_ECO_HOOK)]} { source $::env(PIMC_ECO_HOOK) }
 set before [locations]
