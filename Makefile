@@ -215,14 +215,22 @@ check-floorplan-scan-bad: $(STAMPS)/place.$(PLACE_HASH)
 	    else echo "CHECK check-floorplan-scan-bad: FAIL the doctored layout was not rejected for its flop without scan"; exit 1; fi
 check-m7: $(STAMPS)/place.$(PLACE_HASH)
 	python3 flow/check_m7.py $(OUT)/place.def $(LEFS)
+# Both grades judge the same placement, each against its own limits.
 early: $(STAMPS)/place.$(PLACE_HASH) libs
-	signoff run signoff/pimc.toml --early $(OUT)/place.def --out $(OUT)/so-early -j 4
+	status=0; \
+	for config in pimc pimc_983; do \
+	    signoff run signoff/$$config.toml --early $(OUT)/place.def --out $(OUT)/so-early-$$config -j 4 || status=1; \
+	done; exit $$status
 
 # Synthesis and the flow through placement, with the checks that gate a landing.
 ci-flow: place check libs early
 
+# The grade runs the same RTL and bench at its own clock, so coverage and mutants run once.
 ci-bench:
-	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j 8
+	status=0; \
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j 8 || status=1; \
+	signoff run signoff/pimc_983.toml --only lock,design,bench --out build/signoff/ci-bench-983 -j 8 || status=1; \
+	exit $$status
 
 # Project checks whose misses stand in signoff/pending under a key without a colon.
 ci-checks: place

@@ -87,13 +87,27 @@ spares-check-bad:
 	    else echo "CHECK spares-bad: PASS the doctored list was rejected"; fi
 
 # SIGN-OFF
-# The whole run empties its own folder, so it gets one of its own.
+# One layout is signed off at both speed grades: 921.6 MHz in signoff/pimc.toml, the specification's clock, and
+# 983.04 MHz in signoff/pimc_983.toml. A whole run empties its own folder, so each grade gets one of its own,
+# and the two runs go one after the other.
+GRADES := 921 983
+GRADE_CONFIG_921 := pimc
+GRADE_CONFIG_983 := pimc_983
+GRADE_PERIOD_921 := 1085
+GRADE_PERIOD_983 := 1017
 SIGNOFF_OUT := $(BACKEND_OUT)/signoff
+SIGNOFF_983_OUT := $(BACKEND_OUT)/signoff_983
+GRADE_SIGNOFF_921 := $(SIGNOFF_OUT)
+GRADE_SIGNOFF_983 := $(SIGNOFF_983_OUT)
 SIGNOFF_JOBS := 4
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# SIGNOFF_FLAGS=--record renews each grade's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS :=
-signoff-run: gds libs bumps
-	signoff run signoff/pimc.toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+.PHONY: $(addprefix signoff-run-,$(GRADES))
+signoff-run:
+	status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run-$$grade || status=1; done; exit $$status
+$(addprefix signoff-run-,$(GRADES)): signoff-run-%: gds libs bumps
+	signoff run signoff/$(GRADE_CONFIG_$*).toml -D flow=$(OUT) -D backend=$(BACKEND_OUT) --out $(GRADE_SIGNOFF_$*) \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final layout, each run to its end.
 signoff-checks: final
@@ -107,8 +121,15 @@ signoff-checks: final
 VIEWS_OUT := $(BACKEND_OUT)/handoff
 export PIMC_VIEWS_OUT := $(abspath $(VIEWS_OUT))
 # Shift is timed at the two corners that bound it. A shift model at TT was optimistic by 8.7 ps on the earliest
-# clock-to-output of scan_out[7] against the routed block, so it is not handed off.
-VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
+# clock-to-output of scan_out[7] against the routed block, so it is not handed off. The functional views, their
+# constraints and their sessions depend on the core period and are written for each grade, named MODE_CORNER_GRADE.
+VIEW_MODELS := $(foreach grade,$(GRADES),func_slow_$(grade) func_typical_$(grade) func_fast_$(grade)) shift_slow shift_fast
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+view_grade = $(word 3,$(subst _, ,$(1)))
+view_sdc = $(VIEWS_OUT)/pimc_views_$(call view_mode,$(1))$(addprefix _,$(call view_grade,$(1))).sdc
+VIEW_SDCS := $(foreach grade,$(GRADES),$(VIEWS_OUT)/pimc_views_func_$(grade).sdc $(VIEWS_OUT)/pimc_func_$(grade).sdc) \
+    $(VIEWS_OUT)/pimc_views_shift.sdc
 VIEW_LIBS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .lib,$(VIEW_MODELS)))
 VIEW_CHECKS := $(addprefix $(VIEWS_OUT)/pimc_,$(addsuffix .checks.txt,$(VIEW_MODELS)))
 SUPPLY_V := 0.7
@@ -120,26 +141,35 @@ SUPPLY_V := 0.7
 # must equal release 1.3's (views/abstract_pins_1_3.txt, written by scripts/abstract_pins.py from signoff-11's
 # hand-off abstract).
 handoff: handoff-views
-	rm -f $(VIEWS_OUT)/pimc_ir.txt $(VIEWS_OUT)/pimc_ir.png $(VIEWS_OUT)/pimc_mbist.txt
+	rm -f $(VIEWS_OUT)/pimc_ir_*.txt $(VIEWS_OUT)/pimc_ir_*.png $(VIEWS_OUT)/pimc_mbist.txt
 	status=0; \
 	python3 scripts/check_abstract.py $(VIEWS_OUT)/pimc.lef $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_bumps.csv || status=1; \
 	python3 scripts/abstract_pins.py $(VIEWS_OUT)/pimc.lef --compare views/abstract_pins_1_3.txt || status=1; \
 	$(MAKE) --no-print-directory -k -j $(MODEL_JOBS) handoff-models || status=1; \
 	python3 scripts/check_model_sessions.py $(VIEW_CHECKS) || status=1; \
 	python3 scripts/check_netlist_spef.py $(VIEWS_OUT)/pimc.v $(VIEWS_OUT)/pimc.spef $(BACKEND_OUT)/checks/equiv || status=1; \
-	python3 scripts/ir_report.py $(SIGNOFF_OUT) $(SUPPLY_V) $(VIEWS_OUT)/pimc_ir.txt || status=1; \
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SUPPLY_V) \
-	    $(VIEWS_OUT)/pimc_ir.png || status=1; \
+	$(foreach grade,$(GRADES),python3 scripts/ir_report.py $(GRADE_SIGNOFF_$(grade)) $(SUPPLY_V) $(VIEWS_OUT)/pimc_ir_$(grade).txt \
+	    pimc_ir_$(grade).png || status=1; \
+	python3 scripts/ir_map.py $(GRADE_SIGNOFF_$(grade))/ir/VDD.voltage.csv $(GRADE_SIGNOFF_$(grade))/ir/VSS.voltage.csv $(SUPPLY_V) \
+	    $(VIEWS_OUT)/pimc_ir_$(grade).png || status=1; )\
 	python3 scripts/mbist_result.py $(SIGNOFF_OUT) . $(VIEWS_OUT)/pimc_mbist.txt || status=1; \
 	ls -l $(VIEWS_OUT); exit $$status
 
-handoff-views: $(VIEW_LIBS) gds bumps
-	cp $(BACKEND_OUT)/pimc.gds flow/pimc_func.sdc flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
+handoff-views: $(VIEW_LIBS) $(VIEW_SDCS) gds bumps
+	cp $(BACKEND_OUT)/pimc.gds flow/pimc_shift.sdc $(OUT)/pimc_bumps.csv $(VIEWS_OUT)/
 	cp $(BACKEND_OUT)/final.v $(VIEWS_OUT)/pimc.v
 	cp $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc.def
 	python3 flow/abstract_m7.py $(VIEWS_OUT)/pimc_blocked.lef $(VIEWS_OUT)/pimc.lef
 	python3 scripts/spare_list.py $(BACKEND_OUT)/final.def $(VIEWS_OUT)/pimc_spares.csv
-$(VIEWS_OUT)/pimc_views_%.sdc: flow/pimc_%.sdc
+# Each grade's functional constraints are handed off with its core period written in.
+$(VIEWS_OUT)/pimc_func_%.sdc: flow/pimc_func.sdc
+	@mkdir -p $(VIEWS_OUT)
+	test -n "$(GRADE_PERIOD_$*)" || { echo "views: no core period for grade $*"; exit 1; }
+	sed 's/\$$::env(PIMC_CORE_PERIOD)/$(GRADE_PERIOD_$*)/' $< > $@
+	! grep -n 'PIMC_CORE_PERIOD' $@
+$(VIEWS_OUT)/pimc_views_func_%.sdc: $(VIEWS_OUT)/pimc_func_%.sdc
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_OUT)/pimc_views_shift.sdc: flow/pimc_shift.sdc
 	@mkdir -p $(VIEWS_OUT)
 	grep -v '^set_driving_cell' $< > $@
 # The hand-off parasitics are extracted in OpenROAD as sign-off extracts them, one file for every corner.
@@ -147,9 +177,11 @@ $(VIEWS_OUT)/pimc.spef: $(BACKEND_STAMPS)/final.$(FINAL_HASH) flow/extract.tcl
 	@mkdir -p $(VIEWS_OUT)
 	PIMC_DEF=$(abspath $(BACKEND_OUT)/final.def) PIMC_SPEF=$(abspath $@) openroad -no_splash -no_init -exit flow/extract.tcl \
 	    > $(BACKEND_LOGS)/extract.log 2>&1 || { tail -20 $(BACKEND_LOGS)/extract.log; exit 1; }
-$(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEWS_OUT)/pimc_views_func.sdc $(VIEWS_OUT)/pimc_views_shift.sdc \
+# The abstract is written once, by the functional slow session of the grade that the layout is built for.
+$(VIEWS_OUT)/pimc_%.lib: $(BACKEND_STAMPS)/final.$(FINAL_HASH) $(VIEW_SDCS) \
                          $(VIEWS_OUT)/pimc.spef flow/views.tcl flow/rc.tcl flow/abstract_m7.py $(PIMC_VIEWS_HOOK)
-	PIMC_VIEW_MODE=$(firstword $(subst _, ,$*)) PIMC_VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	PIMC_VIEW_CORNER=$(call view_corner,$*) PIMC_VIEW_SDC=$(call view_sdc,$*) PIMC_VIEW_NAME=pimc_$* \
+	    PIMC_VIEW_ABSTRACT=$(if $(filter func_slow_983,$*),1,0) \
 	    $(call pnr,flow/views.tcl) > $(BACKEND_LOGS)/views_$*.log 2>&1 || { tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1; }
 	$(call check_log,$(BACKEND_LOGS)/views_$*.log)
 
@@ -165,9 +197,9 @@ MODEL_JOBS := 3
 # $(call model_check,MODEL,LIBERTY,WORK_DIR)
 define model_check
 	rm -rf $(3) && mkdir -p $(3)
-	export MODELS_MODE=$(firstword $(subst _, ,$(1))) MODELS_CORNER=$(lastword $(subst _, ,$(1))) MODELS_WORK=$(abspath $(3)) \
+	export MODELS_NAME=$(1) MODELS_MODE=$(call view_mode,$(1)) MODELS_CORNER=$(call view_corner,$(1)) MODELS_WORK=$(abspath $(3)) \
 	    MODELS_OPTIMISTIC_PS=$(MODELS_OPTIMISTIC_PS) MODELS_PESSIMISTIC_PS=$(MODELS_PESSIMISTIC_PS) MODELS_LIB=$(abspath $(2)) \
-	    MODELS_SDC=$(abspath $(VIEWS_OUT))/pimc_views_$(firstword $(subst _, ,$(1))).sdc \
+	    MODELS_SDC=$(abspath $(call view_sdc,$(1))) \
 	    MODELS_NETLIST=$(abspath $(VIEWS_OUT)/pimc.v) MODELS_SPEF=$(abspath $(VIEWS_OUT)/pimc.spef); \
 	MODELS_ROLE=harness sta -no_splash -exit scripts/check_timing_models.tcl > $(3)/harness.log 2>&1 && \
 	MODELS_ROLE=block sta -no_splash -exit scripts/check_timing_models.tcl > $(3)/block.log 2>&1 && status=0 || status=1; \
@@ -187,15 +219,15 @@ $(addprefix handoff-model-,$(VIEW_MODELS)): handoff-model-%: $(VIEWS_OUT)/pimc_%
 # it. The last step must give sign-off's slack. TRACE_SIGNOFF names the whole sign-off run to compare with.
 # A session that fails leaves no trace line, which the table then reports.
 GAP_OUT := $(BACKEND_OUT)/checks/model_gap
-TRACE_SIGNOFF := $(SIGNOFF_OUT)
+TRACE_SIGNOFF := $(SIGNOFF_983_OUT)
 GAP_STEPS := model parasitics memories cells driver order analysis def
 GAP_END = awk '/^max_delay\/setup group clk_core/ { found = 1 } found && / \((MET|VIOLATED)\)$$/ { print $$1; exit }' \
-    $(VIEWS_OUT)/pimc_func_slow.checks.txt
+    $(VIEWS_OUT)/pimc_func_slow_983.checks.txt
 GAP_TIMER = openroad -no_splash -no_init -threads $(PIMC_THREADS) -exit scripts/trace_model_gap.tcl
 GAP_ASIDES := --aside model_unhooked model --aside model_router_rc model --aside def_underated def --aside timer_underated timer
 
 .PHONY: model-gap model-gap-bad
-model-gap: $(VIEWS_OUT)/pimc_func_slow.lib
+model-gap: $(VIEWS_OUT)/pimc_func_slow_983.lib
 	rm -rf $(GAP_OUT) && mkdir -p $(GAP_OUT)
 	end=$$($(GAP_END)); test -n "$$end" || { echo "CHECK model_gap: FAIL no core setup end in the model session's report"; exit 1; }; \
 	export TRACE_END="$$end" TRACE_SIGNOFF=$(abspath $(TRACE_SIGNOFF)) TRACE_WORK=$(abspath $(GAP_OUT)); \
@@ -350,9 +382,9 @@ handoff-bad:
 	$(call bad_make,moved_pin,moved_pin.lef,$(VIEWS_OUT)/pimc.lef)
 	$(call bad_make,flipped_gate,flipped_gate.v,$(VIEWS_OUT)/pimc.v)
 	$(call bad_make,dropped_spef_net,dropped_spef_net.spef,$(VIEWS_OUT)/pimc.spef)
-	$(call bad_make,skewed_model,pimc_func_slow.lib,$(VIEWS_OUT)/pimc_func_slow.lib)
-	$(call bad_make,early_output_model,early/pimc_func_slow.lib,$(VIEWS_OUT)/pimc_func_slow.lib)
-	$(call bad_make,violated_session,pimc_func_slow.checks.txt,$(VIEWS_OUT)/pimc_func_slow.checks.txt)
+	$(call bad_make,skewed_model,pimc_func_slow_983.lib,$(VIEWS_OUT)/pimc_func_slow_983.lib)
+	$(call bad_make,early_output_model,early/pimc_func_slow_983.lib,$(VIEWS_OUT)/pimc_func_slow_983.lib)
+	$(call bad_make,violated_session,pimc_func_slow_983.checks.txt,$(VIEWS_OUT)/pimc_func_slow_983.checks.txt)
 	$(call bad_make,ir_unreadable,ir_unreadable,$(SIGNOFF_OUT))
 	$(call bad_make,ir_deep_drop,ir_deep_drop,$(SIGNOFF_OUT))
 	$(call bad_make,mbist_silent_fault,mbist_silent_fault,$(SIGNOFF_OUT))
@@ -367,7 +399,7 @@ handoff-bad:
 	    ! grep -q 'latest_in .* to *+[1-9][0-9.]* (dl0_tvalid) ps' $(BAD_OUT)/timing_model/block.log); \
 	$(call reject,timing_model_early_output,$(MAKE) --no-print-directory handoff-model-bad-output || \
 	    ! grep -q 'clock_to_out_max .* to *+[1-9][0-9.]* (ul_out_tvalid) ps' $(BAD_OUT)/timing_model_output/block.log); \
-	$(call reject,model_session_violated,python3 scripts/check_model_sessions.py $(BAD_OUT)/pimc_func_slow.checks.txt); \
+	$(call reject,model_session_violated,python3 scripts/check_model_sessions.py $(BAD_OUT)/pimc_func_slow_983.checks.txt); \
 	for kind in ir_unreadable ir_deep_drop; do \
 	    $(call reject,$$kind,python3 scripts/ir_report.py $(BAD_OUT)/$$kind $(SUPPLY_V) $(BAD_OUT)/$$kind.txt); \
 	done; \
@@ -376,12 +408,59 @@ handoff-bad:
 
 .PHONY: handoff-model-bad handoff-model-bad-output
 handoff-model-bad:
-	$(call model_check,func_slow,$(BAD_OUT)/pimc_func_slow.lib,$(BAD_OUT)/timing_model)
+	$(call model_check,func_slow_983,$(BAD_OUT)/pimc_func_slow_983.lib,$(BAD_OUT)/timing_model)
 handoff-model-bad-output:
-	$(call model_check,func_slow,$(BAD_OUT)/early/pimc_func_slow.lib,$(BAD_OUT)/timing_model_output)
+	$(call model_check,func_slow_983,$(BAD_OUT)/early/pimc_func_slow_983.lib,$(BAD_OUT)/timing_model_output)
 
 # IR MAP
 # The static drop of both rails from the whole sign-off's IR run, as the picture committed in runs/.
 .PHONY: ir-map
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv 0.7 runs/pimc_ir.png
+
+# SETUP DEFICIT BY KIND
+# The failing setup ends of a sign-off run's func mode at SS by unit and kind, with the worst path of each kind split
+# into clock, cell and wire delay from a path report of the same layout on the run's parasitics at the grade's
+# period. DEFICIT_SIGNOFF names the run and DEFICIT_BUILD the build folder (flow/lib and backend/final.def) of the
+# layout that it timed.
+DEFICIT_OUT := $(BACKEND_OUT)/checks/deficit
+DEFICIT_SIGNOFF := $(SIGNOFF_983_OUT)
+DEFICIT_BUILD := build
+DEFICIT_PERIOD := $(GRADE_PERIOD_983)
+
+.PHONY: deficit deficit-bad area-classes area-classes-bad
+deficit:
+	rm -rf $(DEFICIT_OUT)/paths && mkdir -p $(DEFICIT_OUT)/paths
+	PIMC_CORE_PERIOD=$(DEFICIT_PERIOD) PATHS_OUT=$(abspath $(DEFICIT_OUT))/paths \
+	    PATHS_DEF=$(abspath $(DEFICIT_BUILD))/backend/final.def PATHS_SPEF=$(abspath $(DEFICIT_SIGNOFF))/parasitics/SS.spef \
+	    PATHS_MACRO_LIBS=$(abspath $(DEFICIT_BUILD))/flow/lib PATHS_SEQ_DIR=$(abspath $(DEFICIT_SIGNOFF))/liberty$(PLATFORM)/lib/NLDM \
+	    openroad -exit scripts/path_report.tcl > $(DEFICIT_OUT)/paths.log 2>&1 || { tail -5 $(DEFICIT_OUT)/paths.log; exit 1; }
+	python3 scripts/deficit_table.py $(DEFICIT_SIGNOFF) $(DEFICIT_OUT)/paths $(LEFS) | tee $(DEFICIT_OUT)/table.txt
+
+# The table must stop on a sign-off report with a slack it cannot read.
+deficit-bad:
+	rm -rf $(DEFICIT_OUT)/bad && mkdir -p $(DEFICIT_OUT)/bad/timing/func/SS
+	sed '0,/^slack\tmax\tsetup\t/s/^\(slack\tmax\tsetup\t[^\t]*\t\)[^\t]*/\1unread/' $(DEFICIT_SIGNOFF)/timing/func/SS/sta.tsv \
+	    > $(DEFICIT_OUT)/bad/timing/func/SS/sta.tsv
+	if python3 scripts/deficit_table.py $(DEFICIT_OUT)/bad $(DEFICIT_OUT)/paths $(LEFS) > $(DEFICIT_OUT)/bad.txt; then \
+	    echo "CHECK deficit-bad: FAIL the doctored report passed"; exit 1; \
+	elif grep '^deficit_table: FAIL .*unread slack line' $(DEFICIT_OUT)/bad.txt; then \
+	    echo "CHECK deficit-bad: PASS the doctored report was rejected"; \
+	else cat $(DEFICIT_OUT)/bad.txt; echo "CHECK deficit-bad: FAIL rejected for another reason"; exit 1; fi
+
+# AREA BY CLASS
+# The cell area of a layout split by what placed each cell, against the synthesised netlist it was built from.
+AREA_DEF := $(BACKEND_OUT)/final.def
+AREA_NETLIST := $(OUT)/synth/pimc.v
+area-classes:
+	python3 scripts/area_classes.py $(AREA_DEF) $(AREA_NETLIST) $(LEFS)
+
+# The split must stop on a layout with a cell of a master that no LEF sizes.
+area-classes-bad:
+	mkdir -p $(BACKEND_OUT)/checks/bad
+	sed '0,/ BUFx2_ASAP7_75t_L /s// BUFx2_NOT_A_CELL /' $(AREA_DEF) > $(BACKEND_OUT)/checks/bad/unknown_master.def
+	if python3 scripts/area_classes.py $(BACKEND_OUT)/checks/bad/unknown_master.def $(AREA_NETLIST) $(LEFS) \
+	    > $(BACKEND_OUT)/checks/bad/unknown_master.txt; then echo "CHECK area-classes-bad: FAIL the doctored layout passed"; exit 1; \
+	elif grep '^area_classes: FAIL no size for BUFx2_NOT_A_CELL' $(BACKEND_OUT)/checks/bad/unknown_master.txt; then \
+	    echo "CHECK area-classes-bad: PASS the doctored layout was rejected"; \
+	else cat $(BACKEND_OUT)/checks/bad/unknown_master.txt; echo "CHECK area-classes-bad: FAIL rejected for another reason"; exit 1; fi

@@ -1,7 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir $::env(PIMC_BACKEND_OUT)
 set views_dir $::env(PIMC_VIEWS_OUT)
-set mode $::env(PIMC_VIEW_MODE)
 set corner $::env(PIMC_VIEW_CORNER)
 set_thread_count $::env(PIMC_THREADS)
 
@@ -26,22 +25,22 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $out_dir/final.odb
 
 # TIMING
-# The constraints are the mode's own without the input driving cell, because the top level drives the ports
-# with its own cells and a driver in the view would be counted twice.
+# The constraints are the mode's own, at the grade's core period, without the input driving cell, because the top
+# level drives the ports with its own cells and a driver in the view would be counted twice.
 set ::clock_tree_built 1
-read_sdc $views_dir/pimc_views_$mode.sdc
+read_sdc $::env(PIMC_VIEW_SDC)
 source [file dirname [info script]]/rc.tcl
 # The parasitics are the hand-off's, extracted as sign-off extracts them.
 read_spef $views_dir/pimc.spef
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PIMC_VIEWS_HOOK)]} { source $::env(PIMC_VIEWS_HOOK) }
-set name pimc_${mode}_$corner
+set name $::env(PIMC_VIEW_NAME)
 report_checks -path_delay min_max -format end > $views_dir/$name.checks.txt
 write_timing_model -library_name $name -cell_name pimc $views_dir/$name.lib
 
 # ABSTRACT
-# Written once, from the functional slow session, with every layer in use blocked over the whole block. The M7
+# Written once, from one functional slow session, with every layer in use blocked over the whole block. The M7
 # block is then cut open along the reserved tracks.
-if {$mode eq "func" && $corner eq "slow"} {
+if {$::env(PIMC_VIEW_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $views_dir/pimc_blocked.lef
 }

@@ -5,7 +5,7 @@ set corner $::env(MODELS_CORNER)
 set work $::env(MODELS_WORK)
 set optimistic_ps $::env(MODELS_OPTIMISTIC_PS)
 set pessimistic_ps $::env(MODELS_PESSIMISTIC_PS)
-set label "timing_model_${mode}_$corner"
+set label "timing_model_$::env(MODELS_NAME)"
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $work
 
@@ -155,9 +155,10 @@ if {$role eq "harness"} {
 
     # The clocks, uncertainty, case analysis and overall derates of the mode, as the top level would set them.
     # The model's delay arcs are written without the derates and its checks with them, so the top level's own
-    # derates complete the clock-to-output times.
+    # derates complete the clock-to-output times. Plain variables, such as the core period, come along.
     set sdc [open $::env(MODELS_SDC)]
     foreach line [split [read $sdc] \n] {
+        if {[regexp {^set\s+\w+\s+[^\[$]+$} $line]} { eval $line }
         if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis)\s} $line]} { eval $line }
         if {[regexp {^set_timing_derate\s[^\[]*$} $line]} { eval $line }
     }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: ir_report.py SIGNOFF_OUT SUPPLY_V OUT.txt
+"""Usage: ir_report.py SIGNOFF_OUT SUPPLY_V OUT.txt [MAP]
 
 Writes the static drop of each rail from a sign-off run's IR folder, at the run's power and at 1.25 times it."""
 import csv
@@ -59,9 +59,10 @@ def run_power(folder, rail):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: ir_report.py SIGNOFF_OUT SUPPLY_V OUT.txt")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: ir_report.py SIGNOFF_OUT SUPPLY_V OUT.txt [MAP]")
     folder, supply, out = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+    picture = sys.argv[4] if len(sys.argv) == 5 else "pimc_ir.png"
     if not os.path.isdir(os.path.join(folder, "ir")):
         fail("no IR folder in %s" % folder)
 
@@ -116,7 +117,7 @@ def main():
         "The specification allows %.0f%% per rail (%.1f mV) at %.2f times peak-workload power." % (LIMIT_PCT, limit_mv, SCALE),
         "Worst cells: " + ", ".join("%s %s" % (rail, worst[3]) for rail, _, _, worst in rows),
         "The memories count only their fixed power figures from the specification, so the result is an estimate.",
-        "Map of both rails: pimc_ir.png.",
+        "Map of both rails: %s." % picture,
         "",
     ]
     with open(out, "w") as stream:
