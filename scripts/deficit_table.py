@@ -92,40 +92,52 @@ def main():
     # WORST END OF EACH KIND
     print(f"deficit: {len(every)} setup ends in func at SS")
     print("\t".join(("kind", "ends", "worst ps", "under 0", "under 15 ps")))
+    worst_of = {}
     for kind, _ in KINDS:
-        slacks = [slack for end, start, slack in every if kind_of(end, start) == kind]
-        if slacks:
-            print("\t".join((kind, str(len(slacks)), f"{min(slacks):+.1f}", str(sum(s < 0 for s in slacks)),
+        members = sorted((e for e in every if kind_of(e[0], e[1]) == kind), key=lambda e: e[2])
+        if members:
+            worst_of[kind] = members[0]
+            slacks = [slack for _, _, slack in members]
+            print("\t".join((kind, str(len(slacks)), f"{slacks[0]:+.1f}", str(sum(s < 0 for s in slacks)),
                              str(sum(s < 15 for s in slacks)))))
     print()
 
+    # WORST PATH OF EACH KIND, SPLIT
+    # Kinds whose worst end is among the path report's near-critical ends.
+    paths = {check["endpoint"]: check for check in load_checks(os.path.join(sys.argv[2], "ends.json"))}
+    print("\t".join(("kind", "worst ps", "launch", "capture", "credit", "setup", "clk-to-q", "cells", "wires",
+                     "depth")))
+    for kind, (end, start, slack) in worst_of.items():
+        check = paths.get(end)
+        if check is None:
+            continue
+        split = summary(check)
+        print("\t".join([kind, f"{slack:+.1f}", f"{split['launch latency']:.1f}", f"{split['capture latency']:.1f}",
+                         f"{split['reconvergence credit']:.1f}", f"{split['setup time']:.1f}",
+                         f"{split['clock to output']:.1f}", f"{split['data cells']:.1f}",
+                         f"{split['data wires']:.1f}", str(split["cells on path"])]))
+    print()
+    for kind, (end, start, slack) in worst_of.items():
+        print(f"deficit: worst {kind}: {start} to {end} {slack:+.1f} ps")
+    print()
+
+    # FAILING ENDS BY KIND AND UNIT
     ends = [end for end in every if end[2] < 0]
     if not ends:
         print("deficit: no failing setup end in func at SS")
         return 0
-    paths = {check["endpoint"]: check for check in load_checks(os.path.join(sys.argv[2], "ends.json"))}
     areas = cell_areas(sys.argv[3:])
-
-    # FAILING ENDS BY KIND AND UNIT
     by_kind = collections.defaultdict(list)
     for end, start, slack in ends:
         by_kind[kind_of(end, start)].append((end, start, slack))
     print(f"deficit: {len(ends)} failing ends, worst {min(e[2] for e in ends):+.1f} ps, "
           f"total {sum(e[2] for e in ends):+.1f} ps")
-    print()
-    header = ("kind", "ends", "worst ps", "total ps", "units", "launch", "capture", "credit", "setup",
-              "clk-to-q", "cells", "wires", "depth", "cells on paths", "LVT", "area um2")
-    print("\t".join(header))
+    print("\t".join(("kind", "ends", "total ps", "units", "cells on paths", "LVT", "area um2")))
     for kind, _ in KINDS:
-        members = sorted(by_kind.get(kind, []), key=lambda e: e[2])
+        members = by_kind.get(kind, [])
         if not members:
             continue
         units = collections.Counter(unit(end) for end, _, _ in members)
-        worst = members[0]
-        check = paths.get(worst[0])
-        if check is None:
-            fail(f"the path report has no path to {worst[0]}; give path_report.tcl a larger count")
-        split = summary(check)
 
         # Every cell on a failing path of the kind: swapping an LVT cell to SLVT costs no area, and sizing
         # one step up costs at most about the cell's own area again.
@@ -133,23 +145,14 @@ def main():
         for end, _, _ in members:
             member = paths.get(end)
             if member is None:
-                fail(f"the path report has no path to {end}")
+                fail(f"the path report has no path to {end}; give path_report.tcl a larger count")
             for row in stages(member)[1:]:
                 cells[row["instance"]] = row["cell"]
         lvt = [cell for cell in cells.values() if cell.endswith("_L")]
         area = sum(areas.get(cell, 0.0) for cell in cells.values())
-        print("\t".join([kind, str(len(members)), f"{worst[2]:+.1f}", f"{sum(m[2] for m in members):+.1f}",
+        print("\t".join([kind, str(len(members)), f"{sum(m[2] for m in members):+.1f}",
                          " ".join(f"{name}:{count}" for name, count in units.most_common()),
-                         f"{split['launch latency']:.1f}", f"{split['capture latency']:.1f}",
-                         f"{split['reconvergence credit']:.1f}", f"{split['setup time']:.1f}",
-                         f"{split['clock to output']:.1f}", f"{split['data cells']:.1f}",
-                         f"{split['data wires']:.1f}", str(split["cells on path"]), str(len(cells)), str(len(lvt)),
-                         f"{area:.1f}"]))
-    print()
-    for kind, _ in KINDS:
-        members = sorted(by_kind.get(kind, []), key=lambda e: e[2])
-        if members:
-            print(f"deficit: worst {kind}: {members[0][1]} to {members[0][0]} {members[0][2]:+.1f} ps")
+                         str(len(cells)), str(len(lvt)), f"{area:.1f}"]))
     return 0
 
 
