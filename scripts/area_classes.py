@@ -2,7 +2,8 @@
 """Usage: area_classes.py FINAL_DEF SYNTH_NETLIST LEF...
 
 Splits the standard-cell area of a layout by what put each cell there: synthesis, the scan swap, the clock gates
-and tree, sizing and threshold changes, repair buffers, hold cells and spares. Fill and tap cells are left out."""
+and tree, sizing and threshold changes, repair buffers, hold cells and spares. Then counts the placed cells by
+kind and threshold. Fill and tap cells are left out."""
 import collections
 import re
 import sys
@@ -69,6 +70,20 @@ def added_class(name, master):
     return "repair buffers"
 
 
+def cell_kind(name, master):
+    if name.startswith("spare_"):
+        return "spares"
+    if name.startswith("hold"):
+        return "hold cells"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if master.startswith(("DFF", "SDF")):
+        return "flops"
+    if name.startswith(("clkbuf", "clock_", "gate_")) or "_far" in name:
+        return "clock buffers"
+    return "logic and repair"
+
+
 def main():
     if len(sys.argv) < 4:
         fail("usage: area_classes.py FINAL_DEF SYNTH_NETLIST LEF...")
@@ -111,6 +126,20 @@ def main():
                  "clock tree", "hold cells", "spares"):
         print(f"area_classes: {kind}\t{count[kind]}\t{area[kind]:.1f}")
     print(f"area_classes: total\t\t{sum(area.values()):.1f}")
+
+    # CELLS BY KIND AND THRESHOLD
+    kinds = collections.Counter()
+    slvt = collections.Counter()
+    for name, master in layout.items():
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")) or master.startswith("fake"):
+            continue
+        kind = cell_kind(name, master)
+        kinds[kind] += 1
+        slvt[kind] += master.endswith("_SL")
+    print("area_classes: kind\tcells\tSLVT")
+    for kind in ("logic and repair", "flops", "clock gates", "clock buffers", "hold cells", "spares"):
+        print(f"area_classes: {kind}\t{kinds[kind]}\t{slvt[kind]}")
+    print(f"area_classes: placed\t{sum(kinds.values())}\t{sum(slvt.values())}")
     return 0
 
 
