@@ -26,6 +26,54 @@ Figures of earlier releases are given only where they are compared, and
 come from their sign-off runs signoff-6 (release 1.1) and signoff-5
 (release 1.0) unless another run is named.
 
+Release 1.5
+-----------
+
+Release 1.5 is one layout for two speed grades. The chip whose front end
+clocks its DSP at 983.04 MHz (128 cycles per uplink sample) takes the
+block at that clock, and the chip that keeps 921.6 MHz (120 cycles) takes
+the same block at 921.6 MHz, in the same slot. The function, ports,
+register map and ``VERSION`` (0x0002) are release 1.4's, and the update
+still takes 110 cycles, so the faster grade only adds idle cycles between
+samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - sign-off configuration
+     - hand-off constraints and timing sessions
+   * - 921.6 MHz
+     - 1.085 ns
+     - ``signoff/pimc.toml``
+     - ``pimc_func_921.sdc``, ``pimc_func_*_921.lib`` and their ``.checks.txt``, ``pimc_ir_921.txt``
+   * - 983.04 MHz
+     - 1.017 ns
+     - ``signoff/pimc_983.toml``
+     - ``pimc_func_983.sdc``, ``pimc_func_*_983.lib`` and their ``.checks.txt``, ``pimc_ir_983.txt``
+
+The shift-mode constraints and models, the GDS, DEF, abstract, netlist,
+SPEF, bump map, spare list and BIST result are the same for both grades.
+The functional constraints take the core period from
+``PIMC_CORE_PERIOD`` (ps), and each grade's hand-off copy has it written
+in. Every bound that follows the period, the ring crossings, the reset
+pins and the functional bounds on the scan ports, is one core period of
+the grade (section Ports). The port budgets are external delays and are
+the same in both grades.
+
+The chip level keeps the outline, every pin, the bump map and the M7
+reservation of releases 1.3 and 1.4, and must redo everything else for
+the new base, as for release 1.4: take the new views, run flat timing with
+the grade's constraints, run DRC and LVS with release 1.5's GDS, make new
+scan patterns and take the power of its grade.
+
+Release 1.5's figures at hand-off (signoff-13): setup at SS @@S983@@ at
+983.04 MHz and @@S921@@ at 921.6 MHz, hold @@HOLDFF@@ at FF in both modes,
+power at the workload @@P983@@ at 983.04 MHz and @@P921@@ at 921.6 MHz,
+@@CELLS@@ placed cells of which 350 are spares, none used. A later metal
+ECO starts from ``eco/release_1_5_base.txt``.
+
 Release 1.4
 -----------
 
@@ -62,9 +110,9 @@ The chip level must redo everything else for the new base:
 The block's own ECO history does not carry over. Release 1.3's ECO, its
 used spares and its changed nets belong to release 1.2's base layers
 alone. A later metal ECO on release 1.4 starts from release 1.4's base
-fingerprint (``eco/release_1_4_base.txt``, written from signoff-12's final
-DEF; ``make base-compare`` checks a rebuilt layout against it before the
-ECO). Release 1.4's spare flops are mux-scan flops
+fingerprint (``eco/release_1_4_base.txt`` in release 1.4's commit, written
+from signoff-12's final DEF; ``make base-compare`` checks a rebuilt layout
+against it before the ECO). Release 1.4's spare flops are mux-scan flops
 (``SDFHx1_ASAP7_75t_L``) with scan input and scan enable tied low like
 their other inputs, so a new register joins a chain through its own scan
 pins without a multiplexer of spare gates.
@@ -399,7 +447,7 @@ at SS.
      - 0
    * - ``rst_core_n``, ``rst_ring_n``
      - none
-     - asynchronous, 1.085 ns from pin to the synchronisers inside
+     - asynchronous, one core period from pin to the synchronisers inside: 1.085 ns at 921.6 MHz, 1.017 ns at 983.04 MHz
      -
    * - ``test_mode``, ``scan_en``
      - none
@@ -423,7 +471,7 @@ Clocks
      - mean register arrival in signoff-10, SS / TT / FF (ps)
      - pin load in signoff-10's SS model (fF)
    * - ``clk_core``
-     - 921.6 MHz (1.085 ns), 120 times the uplink rate of 7.68 MSPS
+     - 921.6 MHz (1.085 ns), 120 times the uplink rate of 7.68 MSPS, or 983.04 MHz (1.017 ns), 128 times, in the faster grade (section Release 1.5)
      - the tree that also clocks the downlink sources, the receive decimator and the fronthaul framer
      - 343 / 258 / 210
      - 2.5
@@ -502,7 +550,7 @@ Modes and scan
      - 0
      - 0
      - ``clk_core`` and ``clk_ring`` running, ``clk_scan`` low
-     - ``pimc_func.sdc``
+     - ``pimc_func_921.sdc`` or ``pimc_func_983.sdc``
    * - ``shift``
      - 1
      - 1
@@ -811,22 +859,22 @@ from the current outline differs from it.
      - the routed layout with outline, pins, bump pins and the M7 track grid that leaves out the reserved tracks
    * - ``pimc.lef``
      - the abstract with signal pins, six M9 bump pins per rail and every used layer blocked over the block, M7 opened along the reserved tracks
-   * - ``pimc_func_slow.lib``, ``pimc_func_typical.lib``, ``pimc_func_fast.lib``
-     - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), cell ``pimc``
+   * - ``pimc_func_slow_GRADE.lib``, ``pimc_func_typical_GRADE.lib``, ``pimc_func_fast_GRADE.lib``
+     - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), cell ``pimc``, written with each grade's constraints (GRADE 921 or 983), with the session report of each (``.checks.txt``)
    * - ``pimc_shift_slow.lib``, ``pimc_shift_fast.lib``
      - timing models of mode ``shift`` at SS and FF. No TT shift model is handed off: on signoff-4's layout one was 8.7 ps optimistic on the earliest clock-to-output of ``scan_out[7]``, and none was checked on release 1.1's layout
    * - ``pimc.v``
      - the final netlist with stitched chains and the memories as instances
    * - ``pimc.spef``
      - parasitics of the routed block, extracted as sign-off extracts them, one extraction for all corners
-   * - ``pimc_func.sdc``, ``pimc_shift.sdc``
-     - the block's constraints of each mode
-   * - ``pimc_views_func.sdc``, ``pimc_views_shift.sdc``
+   * - ``pimc_func_921.sdc``, ``pimc_func_983.sdc``, ``pimc_shift.sdc``
+     - the block's constraints of each mode, the functional ones for each grade with its core period written in
+   * - ``pimc_views_func_921.sdc``, ``pimc_views_func_983.sdc``, ``pimc_views_shift.sdc``
      - the same without the input driving cell, from which the models were written
    * - ``pimc_bumps.csv``
      - bump name, net, centre, size and layer
-   * - ``pimc_ir.txt``, ``pimc_ir.png``
-     - worst and mean static drop per rail, where the worst lies, at the workload power and at 1.25 times against 3%, and the drop map
+   * - ``pimc_ir_921.txt``, ``pimc_ir_921.png``, ``pimc_ir_983.txt``, ``pimc_ir_983.png``
+     - for each grade, the power at its workload, the worst and mean static drop per rail, where the worst lies, at the workload power and at 1.25 times against 3%, and the drop map
    * - ``pimc_spares.csv``
      - every spare cell with its group, kind, master, place and orientation (section Spare cells)
    * - ``pimc_mbist.txt``
@@ -1027,7 +1075,7 @@ hand-off views. The other targets build or check one part of it.
    * - command
      - result
    * - ``make ci``
-     - the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis and the flow through placement with its floorplan, scan and M7 checks, the early sign-off on the placed DEF, and the equivalence of the placed netlist to the RTL
+     - the test command: sign-off's lock, design, bench, coverage and mutant checks, lock, design and bench of the 983.04 MHz grade, synthesis and the flow through placement with its floorplan, scan and M7 checks, the early sign-off of both grades on the placed DEF, and the equivalence of the placed netlist to the RTL
    * - ``make``
      - synthesis, floorplan, grid, scan, placement, the bump map, the memory Liberty copies, the checks and the layout picture
    * - ``make gds``
@@ -1035,7 +1083,7 @@ hand-off views. The other targets build or check one part of it.
    * - ``make handoff``
      - the hand-off views in ``build/backend/handoff``
    * - ``make signoff``
-     - everything above from a clean checkout, then ``signoff run signoff/pimc.toml``, the project's own checks, the spare count of every stage and the hand-off views with their checks; ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``
+     - everything above from a clean checkout, then ``signoff run signoff/pimc.toml`` and ``signoff run signoff/pimc_983.toml`` one after the other (``make signoff-run-921`` and ``signoff-run-983`` run one), the project's own checks, the spare count of every stage and the hand-off views with their checks; ``SIGNOFF_FLAGS=--record`` renews each grade's rows of ``runs/signoff.csv``
    * - ``make handoff-bad``
      - each hand-off check run on a doctored input, which it must reject
    * - ``make spares-check``, ``make spares-check-bad``
@@ -1048,8 +1096,12 @@ hand-off views. The other targets build or check one part of it.
      - hold slack at every end of each flow scene, extracted as the ECO stage extracts and again on sign-off's own parasitics, against sign-off run ``RUN`` on the same ends (the 300 worst of each side per mode and corner), in ``build/backend/checks/extraction_gap/table.txt``; ``make extraction-gap-bad`` feeds the comparer a sign-off report with an unreadable hold line and one with renamed ends, both of which it must reject
    * - ``make equiv-fold``
      - release 1.3's patched copy built from git objects and synthesised, ``rtl/`` compared with it line for line, and the working tree's netlist proved equal to the copy's netlist and RTL; ``make equiv-fold-bad`` must find a netlist with one gate changed and a copy with one register's reset changed different (*Verification of the PIM canceller*, section Release 1.4 fold-in)
+   * - ``make deficit DEFICIT_SIGNOFF=RUN DEFICIT_BUILD=BUILD``
+     - the failing setup ends of sign-off run ``RUN`` (func at SS) by unit and kind, with the worst path of each kind split into clock, cell and wire delay from a path report of ``BUILD``'s layout on the run's parasitics at the grade's period, in ``build/backend/checks/deficit/table.txt``; ``make deficit-bad`` feeds it a report with an unreadable slack, which it must reject
+   * - ``make area-classes``
+     - the final layout's cell area split by synthesis, scan swap, sizing and threshold, repair buffers, clock tree, hold cells and spares against the synthesised netlist (``AREA_DEF`` and ``AREA_NETLIST`` for another pair); ``make area-classes-bad`` feeds it a layout with an unknown master, which it must reject
    * - ``make base-compare``
-     - the final DEF compared with the committed fingerprint of release 1.4's deciding run (``eco/release_1_4_base.txt``), which fails while that file is missing; ``make base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint, and ``make base-compare-bad`` moves one filler cell and one pin shape, each of which it must reject
+     - the final DEF compared with the committed fingerprint of release 1.5's deciding run (``eco/release_1_5_base.txt``), which fails while that file is missing; ``make base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint, and ``make base-compare-bad`` moves one filler cell and one pin shape, each of which it must reject
    * - ``make eco-route``
      - the nets of a metal ECO (``ECO_NETS``) routed alone from its edited DEF (``ECO_EDIT``) between the layers of ``ECO_LAYERS``, spliced in, with ``ECO_FROZEN`` compared with the start and the whole layout's routing checked; ``make eco-route-bad`` feeds the comparison and the routing check's reading a doctored input
    * - ``make eco-checks``

@@ -30,7 +30,7 @@ Testbench
    * - ``tb/runs.txt``
      - the plusargs of every run, one run a line
 
-``clk_core`` takes its period from ``+period_ns`` (1.085 ns by default).
+``clk_core`` takes its period from ``+period_ns`` (1.085 ns by default; sign-off gives 1.085 ns in ``signoff/pimc.toml`` and 1.017 ns in ``signoff/pimc_983.toml``).
 ``clk_ring`` and ``clk_scan`` run at 10 ns, started 3.7 ns and 1.3 ns after
 time 0, so the ring edges walk across the core cycle. ``scan_en`` stays at 0,
 and ``test_mode`` is 0 except in one step of the ring run. Both reset pins
@@ -1317,7 +1317,7 @@ Base fingerprint and routing
 
 An ECO starts from the rebuilt final layout of its release. ``make
 base-compare`` compares ``build/backend/final.def`` with the committed
-fingerprint of the deciding run's final DEF (``eco/release_1_4_base.txt``):
+fingerprint of the deciding run's final DEF (``eco/release_1_5_base.txt`` from release 1.5, ``eco/release_1_4_base.txt`` in release 1.4's commit):
 a hash of every component's placement, a hash of every pin shape, the cells
 by master and the die. It fails while that file is missing. ``make
 base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint of the
