@@ -411,3 +411,64 @@ run that made it.
    * - R-18
      - The spare flops are non-scan ``DFFHQNx1`` cells without reset, so each new register costs a scan multiplexer made of spare gates.
      - Closed in release 1.4. The 35 spare flops are mux-scan ``SDFHx1_ASAP7_75t_L`` cells with scan input and enable tied, in the same 35 groups of 350 spares, still without reset; all 350 reach signoff-12's final layout with their masters (``make spares-check``), and the readers of a table of used spares pass a stand-in with two of them stitched into a chain (DR-35).
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan of release 1.5, one layout closed at 983.04 MHz and signed off at
+both speed grades, was reviewed for its budgets against the requirements,
+the rest of the plan, both limits files, the sign-off command's help and
+release 1.4's records, constraints, flow scripts, bench and design file.
+Nothing was run for the review. The period, the deficit of -18.5 ps, the
+power of about 43.5 mW and the drop of about 1.85% at 1.25 times were
+recomputed and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-38
+     - ``design.json`` gives ``clk_core`` 1.085 ns, and sign-off runs every bench run at the design file's period and the power workload at the SDC's within 1%. With the grade's SDC at 1.017 ns the grade's power check fails on the period, and if it ran, power would rest on 921.6 MHz activity (about 41.4 against 43.5 mW) and IR would read about 5% low.
+     - serious
+     - The grade has its own design file, ``designs/pimc_983.json``, with ``clk_core`` period and target 1.017 ns, so bench, gate-level and workload runs all run at the grade's clock.
+     - The grade's bench passes 17 of 17 runs at 1.017 ns (``signoff run signoff/pimc_983.toml --only lock,design,bench``, and CI); the grade's bench, gatesim and power checks in signoff-13.
+   * - DR-39
+     - Pending rows bind by configuration name, and ``signoff/pending`` listed only ``pimc:mutants:all``, so the grade's run, with the same 25 of 30, would end ``SIGNOFF FAIL`` rather than ``OPEN``.
+     - serious
+     - The mutant row is listed for ``pimc_983`` too, with the same ``tool:`` reason.
+     - The grade's verdict in signoff-13.
+   * - DR-40
+     - The outline is held and release 1.4 stands at 61.4% against the 62% bar, 159 um2. A synthesis against 1.017 ns maps all cells anew, and 1.3% growth with the layout's usual additions crosses the bar; the spare insertion stops at about 50 um2 of growth. The ECO stage's 45 ps setup margin would at 1.017 ns resize every end under about +113 ps at 1.085 ns.
+     - serious
+     - Threshold swaps first (SLVT up to 25%). Synthesis stays release 1.4's unless a synthesis against the grade grows the netlist by no more than 50 um2. Budgets on top of release 1.4's layout of 100 um2 for setup sizing and buffering and 50 um2 for hold cells. The ECO stage's margin comes from the grade's aim and the stage's measured gap to sign-off, 25 ps.
+     - Synthesis at 1.017 ns grows the netlist by 0.4 um2 and is taken; area by class, utilisation and spares in *Release 1.5 layout runs* and in signoff-13's checks (``make area-classes``, ``make spares-check``, the utilisation check).
+   * - DR-41
+     - The functional constraints wrote one core period (1085 ps) in several places besides the ring crossings: the reset pins' bound and the functional bounds of the scan ports. Left at 1085 in the grade, they are looser than the grade's period, and the integration notes gave the reset pins' figure as 1.085 ns only.
+     - moderate
+     - The constraints take the core period as one variable that each configuration's modes set; every one-period bound follows it; the integration notes give the reset figure for each grade.
+     - The sdc, constrained and exceptions checks of both grades (early runs in CI, signoff-13); the hand-off constraints of each grade hold the period written in.
+   * - DR-42
+     - Registers on port paths must sit within 5% of the period of the mean arrival: 54.25 ps at 1.085 ns, 50.85 ps at 1.017 ns. A clock-arrival fix at a port register that fits the first can fail the second.
+     - moderate
+     - Clock changes at port registers stay within the grade's 5%.
+     - The grade's clocks check in signoff-13. No clock arrival was moved at a port register in this release.
+   * - DR-43
+     - 0.8 mW times 983.04 / 921.6 is 0.8533 mW, and the drafted limit of 0.853 mW was below the scaled value.
+     - minor
+     - 0.854 mW, rounded up.
+     - The grade's limits file.
+   * - DR-44
+     - The plan said that the workload sends a sample every 120 cycles; it sends one every 111 to 113 (only the delay-limits run uses 120). The grade's power is still a bound, with more room.
+     - minor
+     - Plan text corrected.
+     - None needed.
+   * - DR-45
+     - The setup, hold and core-area goals stood only in the main configuration. The grade's configuration would carry none, or the main one's +35.1 ps setup goal, which the grade cannot reach. The main limits file's comment gives the die as 202.122 x 145.530 um, while the plan gave release 1.0's as 202.122 x 144.373 um.
+     - minor
+     - The grade's configuration has its own goals (setup at SS at least +6 ps, hold at least +6 ps in both modes at FF, core area); the goals common to both stand in ``signoff/pimc_common.toml``. The grade's limits file holds the die at release 1.4's outline (at most 27,660 um2).
+     - The goals of both grades in signoff-13.

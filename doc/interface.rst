@@ -34,7 +34,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 921.6 MHz (1.085 ns)
+     - core clock, 921.6 MHz (1.085 ns), or 983.04 MHz (1.017 ns) in the faster grade
    * - ``clk_ring``
      - in
      - 1

@@ -10,6 +10,8 @@ these blocks, one per receive path.
 
 The block is flat, in the ASAP7 PDK, and runs its core at 921.6 MHz
 (``clk_core``, 1.085 ns), exactly 120 cycles per uplink sample at 7.68 MSPS.
+The same layout also runs at 983.04 MHz (1.017 ns, 128 cycles per sample),
+the faster speed grade (section Clocks).
 It is built with ``LANES`` = 3 and eight SRAM macros, at the size given in
 section Size. What is seen at the ports and registers is fixed in *Interface of the PIM canceller*, and this
 document does not repeat it. The engine and the bit-exact model are
@@ -537,7 +539,7 @@ Clocks
      - frequency
      - clocks
    * - ``clk_core``
-     - 921.6 MHz
+     - 921.6 MHz, or 983.04 MHz in the faster grade
      - datapath, memories, BIST, register file, monitor
    * - ``clk_ring``
      - 100 MHz, asynchronous
@@ -545,6 +547,13 @@ Clocks
    * - ``clk_scan``
      - 100 MHz, asynchronous
      - both trees in shift mode
+
+The two speed grades differ only in the core period. The update takes 110
+cycles in both, so at 983.04 MHz the block waits 18 idle cycles for the next
+sample instead of 10. Every bound of the constraints that is one core
+period follows the grade: 1.085 ns at 921.6 MHz, 1.017 ns at 983.04 MHz
+(983.04 MHz is 1.01725 ns, and the period is rounded down). The port budgets
+are external delays and do not change.
 
 A ``pimc_clock_mux`` at the root of each tree selects ``clk_scan`` when
 ``test_mode`` is 1. The two functional clocks meet only at these crossings,
@@ -1085,21 +1094,29 @@ at FF.
    :header-rows: 1
 
    * - item
-     - ps
+     - 921.6 MHz, ps
+     - 983.04 MHz, ps
    * - period
      - 1085
+     - 1017
    * - setup uncertainty
+     - -33
      - -33
    * - 5% derate on the path
      - -54
+     - -51
    * - clock to Q (DFFHQNx1, LVT, SS, moderate load)
+     - -75
      - -75
    * - setup (DFFHQNx1, LVT, SS)
      - -20
+     - -20
    * - skew left in the tree
+     - -50
      - -50
    * - logic per stage
      - about 850
+     - about 790
 
 Every multiply takes at least two register stages, every memory output is
 registered before use, and the lane-to-scalar transport has its own

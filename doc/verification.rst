@@ -733,6 +733,29 @@ them. The items of release 1.2's layout keep their figures from
 signoff-10 and signoff-11; release 1.4 answers several of them (*Design
 review*, section Open for the next base-layer release).
 
+In release 1.5's layout (signoff-13):
+
+- The layout is closed for 983.04 MHz, so at 921.6 MHz it carries about
+  68 ps of setup slack more than it needs, with the SLVT share at 14.7%
+  (8.5% in release 1.4) and the grade's faster cells in its power at
+  either clock.
+- The ECO stage's setup margin of 25 ps rests on the gap between the stage
+  and sign-off seen on seven layouts, always with the stage under sign-off
+  (5.2 to 9.7 ps, 7.6 ps on release 1.5's own); a layout on which the
+  stage read over sign-off would get less than the aim.
+- The deficit table splits only the worst path of each kind into clock,
+  cell and wire delay; the other failing paths are counted, not split.
+- Hold cells rose from 612 to 689, 58 of them at the memory inputs (5 in
+  release 1.4) and 61 on the restore and checkpoint data paths against
+  release 1.4's aim of 60; the cause at the memory inputs was not traced.
+- Release 1.4's layout was timed at 983.04 MHz (t15-0), but its power and
+  drop at that clock were not run.
+- The hold goal of +6 ps is met on sign-off's extraction of the block
+  alone; flat timing at the chip level was not run at either grade.
+- The grade's configuration runs the same mutant draw and faults as the
+  main one, at its own clock; no test was added for it, since the bench is
+  locked.
+
 In release 1.4's layout (signoff-12):
 
 - The scan links take 103 hold cells against the aim of 106, so little is

@@ -72,3 +72,6 @@ t14-6,b274d7f (flow e4bf9b2),final; ECO setup repair at 45 ps; sign-off timing; 
 t14-7,b274d7f (flow dfbef7c),final; pins at their held places; route stage resized 9485 cells; sign-off timing,48.8,0,8.9,0,,26449,89383,release_1_4.rst
 t14-8,b274d7f (flow 221602a),final; setup repair held to the failing paths; sign-off timing,49.5,0,9.1,0,,26449,89391,release_1_4.rst
 signoff-12,b274d7f (flow 3ed8bac),make signoff from an empty build in a clean clone; SIGNOFF OPEN on mutants alone; every goal and every project and hand-off check passes; DRC seeds 2 and 3 clean,49.5,0,9.1,0,0,26449,89391,signoff.rst
+t15-0,b274d7f (flow 3ed8bac),sign-off timing of release 1.4's layout (signoff-12 rebuilt byte for byte) at 1.017 ns; 193 ends failing,-18.5,-1423.0,9.1,0,,26449,89391,release_1_5.rst
+t15-2,b274d7f (flow f9a2905 with synthesis at 1.085 ns in a working copy),final; every stage at 1.017 ns with release 1.4's netlist; sign-off timing at 1.017 ns; +121.3 um2,17.7,0,8.1,0,,26449,90374,release_1_5.rst
+t15-1,b274d7f (flow edcca8e; layout of 3b2742f),final; synthesis and every stage at 1.017 ns; sign-off timing at 1.017 ns (+106.4 ps at 1.085 ns); +43.2 um2,38.4,0,9.3,0,,26449,89630,release_1_5.rst
