@@ -68,11 +68,13 @@ the new base, as for release 1.4: take the new views, run flat timing with
 the grade's constraints, run DRC and LVS with release 1.5's GDS, make new
 scan patterns and take the power of its grade.
 
-Release 1.5's figures at hand-off (signoff-13): setup at SS @@S983@@ at
-983.04 MHz and @@S921@@ at 921.6 MHz, hold @@HOLDFF@@ at FF in both modes,
-power at the workload @@P983@@ at 983.04 MHz and @@P921@@ at 921.6 MHz,
-@@CELLS@@ placed cells of which 350 are spares, none used. A later metal
-ECO starts from ``eco/release_1_5_base.txt``.
+Release 1.5's figures at hand-off (signoff-13): setup at SS +38.4 ps at
+983.04 MHz and +106.4 ps at 921.6 MHz, hold +9.3 ps at FF in both modes,
+power at the workload 44.04 mW at 983.04 MHz and 41.35 mW at 921.6 MHz,
+static drop 1.57% on VDD and 0.85% on VSS at 983.04 MHz, 89,630 placed
+cells of which 350 are spares, none used. The chip's power budget for the
+faster grade takes the 983.04 MHz figure, 0.04 mW over the aim of 44.0 mW.
+A later metal ECO starts from ``eco/release_1_5_base.txt``.
 
 Release 1.4
 -----------

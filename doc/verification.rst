@@ -748,6 +748,8 @@ In release 1.5's layout (signoff-13):
 - Hold cells rose from 612 to 689, 58 of them at the memory inputs (5 in
   release 1.4) and 61 on the restore and checkpoint data paths against
   release 1.4's aim of 60; the cause at the memory inputs was not traced.
+- The power at 983.04 MHz is 44.04 mW against the aim of 44.0 mW, and no
+  power recovery was tried.
 - Release 1.4's layout was timed at 983.04 MHz (t15-0), but its power and
   drop at that clock were not run.
 - The hold goal of +6 ps is met on sign-off's extraction of the block
