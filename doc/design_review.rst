@@ -436,27 +436,27 @@ recomputed and held.
      - ``design.json`` gives ``clk_core`` 1.085 ns, and sign-off runs every bench run at the design file's period and the power workload at the SDC's within 1%. With the grade's SDC at 1.017 ns the grade's power check fails on the period, and if it ran, power would rest on 921.6 MHz activity (about 41.4 against 43.5 mW) and IR would read about 5% low.
      - serious
      - The grade has its own design file, ``designs/pimc_983.json``, with ``clk_core`` period and target 1.017 ns, so bench, gate-level and workload runs all run at the grade's clock.
-     - The grade's bench passes 17 of 17 runs at 1.017 ns (``signoff run signoff/pimc_983.toml --only lock,design,bench``, and CI); the grade's bench, gatesim and power checks in signoff-13.
+     - The grade's bench passes 17 of 17 runs at 1.017 ns (``signoff run signoff/pimc_983.toml --only lock,design,bench``, and CI on 3b2742f). In signoff-13 the grade's bench passes 17 of 17, gatesim 24 of 24, and the power check takes the workload at 1.016 ns against the mode's 1.017 ns: 44.04 mW, against 41.35 mW at 921.6 MHz.
    * - DR-39
      - Pending rows bind by configuration name, and ``signoff/pending`` listed only ``pimc:mutants:all``, so the grade's run, with the same 25 of 30, would end ``SIGNOFF FAIL`` rather than ``OPEN``.
      - serious
      - The mutant row is listed for ``pimc_983`` too, with the same ``tool:`` reason.
-     - The grade's verdict in signoff-13.
+     - signoff-13 at 983.04 MHz ends ``SIGNOFF OPEN`` with the mutant check on its row (25 of 30, the same six survivors).
    * - DR-40
      - The outline is held and release 1.4 stands at 61.4% against the 62% bar, 159 um2. A synthesis against 1.017 ns maps all cells anew, and 1.3% growth with the layout's usual additions crosses the bar; the spare insertion stops at about 50 um2 of growth. The ECO stage's 45 ps setup margin would at 1.017 ns resize every end under about +113 ps at 1.085 ns.
      - serious
      - Threshold swaps first (SLVT up to 25%). Synthesis stays release 1.4's unless a synthesis against the grade grows the netlist by no more than 50 um2. Budgets on top of release 1.4's layout of 100 um2 for setup sizing and buffering and 50 um2 for hold cells. The ECO stage's margin comes from the grade's aim and the stage's measured gap to sign-off, 25 ps.
-     - Synthesis at 1.017 ns grows the netlist by 0.4 um2 and is taken; area by class, utilisation and spares in *Release 1.5 layout runs* and in signoff-13's checks (``make area-classes``, ``make spares-check``, the utilisation check).
+     - Synthesis at 1.017 ns grows the netlist by 0.4 um2 and is taken. On signoff-13's layout the cell area is 43.2 um2 over release 1.4's: +29.6 um2 of setup sizing and buffers, +10.8 um2 of flop sizes from synthesis, +5.0 um2 of hold cells; utilisation 61.5% with all 350 spares (``make area-classes``, ``make spares-check``, the utilisation check). Repairing release 1.4's netlist in layout alone (t15-2) cost 121.3 um2 (*Release 1.5 layout runs*).
    * - DR-41
      - The functional constraints wrote one core period (1085 ps) in several places besides the ring crossings: the reset pins' bound and the functional bounds of the scan ports. Left at 1085 in the grade, they are looser than the grade's period, and the integration notes gave the reset pins' figure as 1.085 ns only.
      - moderate
      - The constraints take the core period as one variable that each configuration's modes set; every one-period bound follows it; the integration notes give the reset figure for each grade.
-     - The sdc, constrained and exceptions checks of both grades (early runs in CI, signoff-13); the hand-off constraints of each grade hold the period written in.
+     - The sdc (22 of 22), constrained (19 of 19) and exceptions checks pass at both grades in signoff-13 and in the early runs of CI; the hand-off constraints of each grade hold the period written in, and the integration notes give 1.085 and 1.017 ns for the reset pins.
    * - DR-42
      - Registers on port paths must sit within 5% of the period of the mean arrival: 54.25 ps at 1.085 ns, 50.85 ps at 1.017 ns. A clock-arrival fix at a port register that fits the first can fail the second.
      - moderate
      - Clock changes at port registers stay within the grade's 5%.
-     - The grade's clocks check in signoff-13. No clock arrival was moved at a port register in this release.
+     - The grade's clocks check in signoff-13: the core port registers sit within 27.4 ps of the mean at SS (50.85 ps allowed). No clock arrival was moved at a port register in this release.
    * - DR-43
      - 0.8 mW times 983.04 / 921.6 is 0.8533 mW, and the drafted limit of 0.853 mW was below the scaled value.
      - minor
@@ -471,4 +471,4 @@ recomputed and held.
      - The setup, hold and core-area goals stood only in the main configuration. The grade's configuration would carry none, or the main one's +35.1 ps setup goal, which the grade cannot reach. The main limits file's comment gives the die as 202.122 x 145.530 um, while the plan gave release 1.0's as 202.122 x 144.373 um.
      - minor
      - The grade's configuration has its own goals (setup at SS at least +6 ps, hold at least +6 ps in both modes at FF, core area); the goals common to both stand in ``signoff/pimc_common.toml``. The grade's limits file holds the die at release 1.4's outline (at most 27,660 um2).
-     - The goals of both grades in signoff-13.
+     - 10 of 10 goals in each configuration (signoff-13 at 983.04 MHz, signoff-13b at 921.6 MHz), die area 27,658 um2 against 27,660.

@@ -9,11 +9,13 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-These notes describe release 1.2's layout, which release 1.3 keeps under
-its metal-only ECO. Release 1.4 lays the block out again on a new base at
-the same outline and pins, and section Release 1.4 says what the chip
-level redoes for it and what it keeps. Its figures will come from its
-deciding run. Release 1.3's figures come from the whole sign-off run
+Release 1.5 is one layout for two speed grades, and section Release 1.5
+says which chip takes which grade and which views differ between them.
+The sections after Release 1.4 describe release 1.2's layout, which
+release 1.3 keeps under its metal-only ECO. Release 1.4 lays the block out
+again on a new base at the same outline and pins, and section Release 1.4
+says what the chip level redoes for it and what it keeps; release 1.5 does
+the same again. Release 1.3's figures come from the whole sign-off run
 signoff-11 and equal release 1.2's where section Release 1.3 ECO says
 nothing else. Release 1.2's outline, pin positions, bump map and power
 grid are those of release 1.1. Clock arrivals, scan chains,

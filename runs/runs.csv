@@ -75,3 +75,7 @@ signoff-12,b274d7f (flow 3ed8bac),make signoff from an empty build in a clean cl
 t15-0,b274d7f (flow 3ed8bac),sign-off timing of release 1.4's layout (signoff-12 rebuilt byte for byte) at 1.017 ns; 193 ends failing,-18.5,-1423.0,9.1,0,,26449,89391,release_1_5.rst
 t15-2,b274d7f (flow f9a2905 with synthesis at 1.085 ns in a working copy),final; every stage at 1.017 ns with release 1.4's netlist; sign-off timing at 1.017 ns; +121.3 um2,17.7,0,8.1,0,,26449,90374,release_1_5.rst
 t15-1,b274d7f (flow edcca8e; layout of 3b2742f),final; synthesis and every stage at 1.017 ns; sign-off timing at 1.017 ns (+106.4 ps at 1.085 ns); +43.2 um2,38.4,0,9.3,0,,26449,89630,release_1_5.rst
+signoff-13,b274d7f (flow 3b2742f),make signoff from an empty build in a clean clone; both grades; 983.04 MHz SIGNOFF OPEN on mutants alone (setup at 1.017 ns); 921.6 MHz faults ended in an error on a full disk; every goal and every project and hand-off check passes,38.4,0,9.3,0,0,26449,89630,signoff.rst
+signoff-13b,b274d7f (flow 3b2742f),the 921.6 MHz configuration run again on signoff-13's build; SIGNOFF OPEN on mutants alone (setup at 1.085 ns),106.4,0,9.3,0,0,26449,89630,signoff.rst
+drc15-seed2,b274d7f (layout of signoff-13),signoff run --only drc --seed 2; no judged marker,,,,,0,26449,89630,release_1_5.rst
+drc15-seed3,b274d7f (layout of signoff-13),signoff run --only drc --seed 3; no judged marker,,,,,0,26449,89630,release_1_5.rst
