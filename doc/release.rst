@@ -1,6 +1,130 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the last commit whose message begins "Release 1.5". It
+gives the block a second speed grade: the same layout runs its core at
+921.6 MHz, the specification's clock, or at 983.04 MHz (``clk_core``
+1.017 ns, 128 cycles per uplink sample) for the chip whose front end
+clocks its DSP at that rate. Function, ports, register map, ``VERSION``
+(0x0002) and the update of 110 cycles are release 1.4's. The layout is
+closed at the faster clock and signed off at both, and it is a new base
+for the chip. Its layout is that of commit 3b2742f, signed off in the
+deciding run signoff-13.
+
+What changed
+~~~~~~~~~~~~
+
+- The functional constraints take the core period in ps from
+  ``PIMC_CORE_PERIOD``, and every bound derived from it (the ring
+  crossings, the reset pins and the functional bounds on the scan ports)
+  follows it. The shift constraints are shared.
+- ``signoff/pimc.toml`` signs the layout off at 921.6 MHz with
+  ``design.json`` and its goals (setup at SS at least +35.1 ps).
+  ``signoff/pimc_983.toml`` signs the same layout off at 983.04 MHz with
+  ``designs/pimc_983.json`` and the locked limits of the grade, so that
+  the bench, the gate-level runs and the power workload run at 1.017 ns;
+  its setup goal at SS is at least +6 ps. Both hold every hold path at
+  +6 ps and the core area, from ``signoff/pimc_common.toml``. The grade's
+  mutant row stands in ``signoff/pending`` with the same ``tool:`` reason.
+- Synthesis and every layout stage take 1.017 ns. Synthesis against the
+  grade's period gives a faster netlist, 0.4 um2 larger than release
+  1.4's, since synthesis stops once its own estimate meets the clock it is
+  given. The ECO stage repairs setup at a 25 ps margin
+  (the grade's aim of +15 ps and the largest gap seen between the stage and
+  sign-off) in place of 45 ps.
+- No RTL change was needed; the RTL stays frozen at b274d7f, and the
+  accumulator loops stay one cycle. No clock arrival, fence, tree rule or
+  scan order changed.
+- ``make signoff`` runs both configurations, one after the other, and
+  hands off the functional constraints, timing models and their sessions,
+  and the IR report with the power for each grade
+  (``pimc_func_921.sdc``, ``pimc_func_slow_983.lib`` and so on); the rest
+  once. CI runs lock, design and bench of both grades and the early run of
+  both.
+- ``make deficit`` and ``make area-classes`` give the setup deficit by
+  kind and the area by fix class (*Release 1.5 layout runs*).
+- The fingerprint of the base layers, ``eco/release_1_5_base.txt``, is
+  written from signoff-13's final DEF.
+
+What the chip level sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pins, the bump map and the M7 reservation are release
+1.4's, and the abstract's size and pins equal release 1.3's. Each chip
+takes the grade of its clock (*Integration notes*, section Release 1.5),
+and everything that depends on the base layers is new.
+
+Sign-off
+~~~~~~~~
+
+signoff-13 (``make signoff SIGNOFF_FLAGS=--record`` from an empty build in a
+clean clone of 3b2742f) signs the one layout off at both grades. At
+983.04 MHz it ends ``SIGNOFF OPEN``: 29 checks pass in both modes at every
+corner, the goals among them, and the mutant check alone fails, on its
+pending row. At 921.6 MHz 28 checks passed with the mutants open, and the
+faults check ended in an error because the disk filled while sign-off
+copied the project; the same configuration run again on the same build
+(signoff-13b) ends ``SIGNOFF OPEN`` with 29 checks passed, faults 14 of 14
+among them. Every project check and every hand-off view of both grades
+with its check pass in signoff-13 (*Whole sign-off of the routed block*,
+section Release 1.5). The release run of the 983.04 MHz configuration on the same layout, from the main checkout, ends ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone, since a release run allows nothing open. ``signoff run signoff/pimc.toml --release`` on the same layout was started after it and had not finished when these records were written; the configuration's whole sign-off is signoff-13b. The block is not signed off.
+
+Figures
+~~~~~~~
+
+From signoff-13 and the project's checks on its layout unless another run
+is named; release 1.4's from signoff-12, and release 1.4's layout at
+983.04 MHz from run t15-0 (timing only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - setup at SS, ``func``, 983.04 MHz
+     - -18.5 ps (t15-0)
+     - +38.4 ps (goal at least +6 ps, aim +15 ps)
+   * - setup at SS, ``func``, 921.6 MHz
+     - +49.5 ps
+     - +106.4 ps (goal at least +35.1 ps)
+   * - hold in both modes at SS, TT and FF, both grades
+     - +20.6, +14.5, +9.1 ps
+     - +25.3, +14.3, +9.3 ps (goal at least +6 ps)
+   * - power at the workload, TT, 921.6 MHz and 983.04 MHz
+     - 40.80 mW and not measured
+     - 41.35 mW and 44.04 mW (aims at most 41.6 and 44.0 mW)
+   * - static drop VDD and VSS at the workload, 921.6 MHz and 983.04 MHz
+     - 1.39% and 1.08%; not measured
+     - 1.47% and 0.80%; 1.57% and 0.85% (at most 2.4%)
+   * - placed cells, of them hold cells and spares
+     - 89,391, 612 and 350
+     - 89,630, 689 and 350
+   * - cell area, utilisation with the spares, SLVT share
+     - 14,027.9 um2, 61.4%, 8.5%
+     - 14,071.1 um2, 61.5%, 14.7%
+   * - coverage, lines and branches
+     - 99.7%, 98.4%
+     - 99.7%, 98.4%
+   * - mutants, all and control
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20 at both clocks
+   * - planted faults caught
+     - 14 of 14
+     - 14 of 14 at both clocks (signoff-13 at 983.04 MHz, signoff-13b at 921.6 MHz)
+
+Open
+~~~~
+
+- The mutant bar, on its ``tool:`` rows in both configurations.
+- The power at 983.04 MHz, 44.04 mW, misses its aim of 44.0 mW by 0.04 mW
+  (*Release 1.5 layout runs*, section Before and after).
+- The equivalence of release 1.1's changes against their predecessors is
+  not proved.
+
 Release 1.4
 -----------
 

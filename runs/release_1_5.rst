@@ -242,3 +242,140 @@ against its own synthesised netlist:
 
 Utilisation is 61.5% with the 350 spares (61.4% in release 1.4), under the
 62% bar, and every spare is placed.
+
+Deciding run
+------------
+
+signoff-13 is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder in a clean clone of commit 3b2742f, with the flow of t15-1. Its
+final DEF is byte-equal to t15-1's (sha256 a950156d...). CI passed on the
+same commit in a fresh clone with an empty ``HOME`` (18.6 minutes).
+
+The run took 155 minutes. The whole sign-off at 983.04 MHz ends
+``SIGNOFF OPEN``: 29 checks pass in both modes at every corner, the goals
+among them, and the mutant check alone fails, on its pending row. The
+whole sign-off at 921.6 MHz passed 28 checks with mutants open, but its
+faults check could not run to its end: the disk filled while sign-off
+copied the project for the planted faults (``[Errno 28] No space left on
+device``), so three of its fourteen items ended in an error and the run in
+``SIGNOFF FAIL``. The disk was then cleared of old build folders, and the
+921.6 MHz configuration was run again on the same build in the same clone
+(signoff-13b, ``signoff run signoff/pimc.toml`` with ``--record`` and six
+jobs, as ``make signoff-run-921`` runs it but into a folder of its own):
+it ends ``SIGNOFF OPEN``: 29 checks pass, the faults check with 14 of 14,
+and the mutant check alone fails, on its pending row. Every figure of its
+report equals the first run's but the RTL simulation's time, and it took
+54 minutes. The release runs of both configurations are at the end of
+this section.
+
+.. code-block:: text
+
+   signoff-13, 921.6 MHz  ERROR faults  11 of 14 items passed, 242 s
+           error ckpt_gate_without_reset: the project could not be copied: [Errno 28] No space left on device
+   signoff-13, 983.04 MHz SIGNOFF OPEN pimc_983 (not signed off): 29 passed; open: mutants
+   signoff-13b, 921.6 MHz SIGNOFF OPEN pimc (not signed off): 29 passed; open: mutants
+
+The goals of both grades pass:
+
+.. code-block:: text
+
+   pimc      setup_slack_func_SS_ns pass 0.10635 (at least 0.0351)
+   pimc_983  setup_slack_func_SS_ns pass 0.03835 (at least 0.006)
+   both      hold_slack_ns, hold_slack_func_FF_ns, hold_slack_shift_FF_ns pass 0.009349 (at least 0.006)
+   both      core_area_um2 pass 26449 (at most 26450)
+   pimc_983  die_area_um2 pass 27658 (at most 27660)
+
+Every project check and every hand-off view with its check passed in the
+same run: the routed netlist's proof, four-state reset, scan shift
+through 8 chains, utilisation, SLVT, size, clock-tree slew, the floorplan
+and scan check on the final layout with no line open, the spares of every
+stage, the M7 reservation, the abstract with its size and pins equal to
+release 1.3's, the eight timing models within 1.5 ps of the routed block,
+their sessions, netlist and SPEF, the IR report of each grade and BIST on
+the final netlist. In the same build ``make handoff-bad spares-check-bad
+deficit-bad area-classes-bad`` saw every doctored input rejected. Two
+further DRC draws on the same layout (``--only drc --seed 2`` and ``--seed
+3``, each with its own folder) pass like the sign-off draws, which took
+the same 60 windows in both configurations; the draws cover 138 distinct
+windows (``runs/release_1_5_drc_windows.txt``).
+
+Release runs: ``signoff run signoff/pimc_983.toml --release`` on the same
+layout ends ``SIGNOFF FAIL`` with 30 checks passed, lock and record among
+them, and the mutant check failed alone (52 minutes). ``signoff run signoff/pimc.toml --release`` on the same layout was started after it and had not finished when these records were written; the configuration's whole sign-off is signoff-13b.
+
+Before and after
+----------------
+
+Release 1.4 is signoff-12 at 921.6 MHz and t15-0 at 983.04 MHz; release 1.5
+is signoff-13 (signoff-13b at 921.6 MHz, its own run at 983.04 MHz). Hold
+cells by end and restore skew come from ``scripts/clock_paths.tcl`` on each
+final database with its SPEF, cells and area by kind from ``make
+area-classes``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - setup, func SS / TT / FF, 983.04 MHz
+     - -18.5 / +121.6 / +194.7 ps
+     - +38.4 / +175.5 / +235.0 ps
+   * - setup, func SS / TT / FF, 921.6 MHz
+     - +49.5 / +189.6 / +262.7 ps
+     - +106.4 / +243.5 / +303.0 ps
+   * - setup, shift SS / TT / FF (both grades)
+     - +5,153.6 / +5,237.2 / +5,283.8 ps
+     - +5,189.1 / +5,263.1 / +5,304.0 ps
+   * - hold, func and shift, SS / TT / FF (both grades)
+     - +20.6 / +14.5 / +9.1 ps
+     - +25.3 / +14.3 / +9.3 ps
+   * - placed cells: logic and repair / flops / clock gates / clock buffers / hold / spares
+     - 71,398 / 15,366 / 136 / 1,529 / 612 / 350
+     - 71,446 / 15,366 / 136 / 1,643 / 689 / 350
+   * - SLVT cells: logic and repair / flops / hold, share
+     - 7,104 / 529 / 0, 8.5%
+     - 12,203 / 960 / 14, 14.7%
+   * - cell area, utilisation with the spares
+     - 14,027.9 um2, 61.4%
+     - 14,071.1 um2, 61.5%
+   * - hold cells by end: scalar data / regressor data / scalar scan / regressor scan / memory inputs / ring crossing / others
+     - 10 / 45 / 96 / 7 / 5 / 121 / 328
+     - 6 / 55 / 103 / 11 / 58 / 104 / 352
+   * - restore skew at FF, max / mean / min, scalar unit and regressor
+     - +17.1 / +3.7 / -8.8 ps and +6.6 / +0.4 / -9.1 ps
+     - +9.0 / -1.1 / -9.9 ps and +8.0 / -0.4 / -11.1 ps
+   * - clock-pin slew, worst over corners and modes (project check) / sign-off's figure
+     - 50.7 / 33.0 ps
+     - 50.7 (func and shift at SS) / 32.9 ps
+   * - clock skew / port skew / mean core arrival at SS (sign-off)
+     - 219 / 185 ps / not recorded
+     - 210 / 175 / 340 ps; core port registers within 27.4 ps of the mean at SS (50.85 ps allowed at 983.04 MHz)
+   * - power at the workload, TT: total / internal / switching / leakage / clock, 921.6 MHz
+     - 40.80 / 19.33 / 11.46 / 1.22 / 5.93 mW
+     - 41.35 / 19.68 / 11.59 / 1.28 / 5.95 mW (aim at most 41.6 mW)
+   * - the same at 983.04 MHz
+     - not measured
+     - 44.04 / 21.00 / 12.37 / 1.28 / 6.35 mW (aim at most 44.0 mW, missed by 0.04 mW)
+   * - static drop VDD / VSS at the workload, 921.6 MHz (at 1.25 x)
+     - 1.39% / 1.08% (1.74% / 1.35%)
+     - 1.47% / 0.80% (1.84% / 1.00%)
+   * - the same at 983.04 MHz
+     - not measured
+     - 1.57% / 0.85% (1.96% / 1.07%)
+   * - wire
+     - 642,634 um
+     - 644,380 um
+
+The power at 983.04 MHz misses its aim of 44.0 mW by 0.04 mW. The aim was
+set from release 1.4's 40.80 mW at 921.6 MHz, and the grade's netlist and
+layout take 0.55 mW more than release 1.4's at 921.6 MHz already (internal
++0.35, switching +0.13, leakage +0.06, clock +0.02 mW), from the faster
+and larger cells that synthesis and repair chose for the grade and the SLVT
+share of 14.7% against 8.5%. At 983.04 MHz the whole block's power is 1.065
+times its power at 921.6 MHz, against the clock's 1.067. No power recovery
+(swapping cells on paths with room back to LVT) was tried; setup at SS keeps
+23 ps over the aim that such a recovery could take from.
+
+Not run: flat timing at the chip level at either grade, release 1.4's
+power and drop at 983.04 MHz, and the power share of the new netlist.

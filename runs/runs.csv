@@ -79,3 +79,4 @@ signoff-13,b274d7f (flow 3b2742f),make signoff from an empty build in a clean cl
 signoff-13b,b274d7f (flow 3b2742f),the 921.6 MHz configuration run again on signoff-13's build; SIGNOFF OPEN on mutants alone (setup at 1.085 ns),106.4,0,9.3,0,0,26449,89630,signoff.rst
 drc15-seed2,b274d7f (layout of signoff-13),signoff run --only drc --seed 2; no judged marker,,,,,0,26449,89630,release_1_5.rst
 drc15-seed3,b274d7f (layout of signoff-13),signoff run --only drc --seed 3; no judged marker,,,,,0,26449,89630,release_1_5.rst
+release-1.5-983,b274d7f (layout of signoff-13; commit 3b2742f),signoff run signoff/pimc_983.toml --release: FAIL on mutants alone; 30 checks pass,38.4,0,9.3,0,0,26449,89630,signoff.rst

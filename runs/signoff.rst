@@ -1,6 +1,84 @@
 Whole sign-off of the routed block
 ==================================
 
+Release 1.5 (signoff-13)
+------------------------
+
+The deciding run of release 1.5 is signoff-13: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 3b2742f with an empty
+build folder. It built the layout from synthesis (final DEF byte-equal to
+trial t15-1's, sha256 a950156d...), ran the whole sign-off with
+``signoff/pimc.toml`` at 921.6 MHz and then with ``signoff/pimc_983.toml``
+at 983.04 MHz, each into its own folder, then the project's checks on the
+final layout, the floorplan and scan check on the final layout, the spare
+count of every stage and the hand-off views of both grades with their
+checks. ``runs/signoff.csv`` holds the figures of both configurations, and
+``runs/signoff_excerpt_1_5.txt`` the printed lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 921.6 MHz (``signoff/pimc.toml``)
+     - 983.04 MHz (``signoff/pimc_983.toml``)
+   * - verdict
+     - ``SIGNOFF FAIL`` in signoff-13, on the faults check alone, which could not copy the project once the disk was full; ``SIGNOFF OPEN`` in signoff-13b on the same build: 29 checks pass, mutants open on their pending row
+     - ``SIGNOFF OPEN``: 29 checks pass, mutants open on their pending row; frozen, antenna, levels and record (written, not compared) not applicable
+   * - lock
+     - passes (the clone's ``../shared/lock`` compared)
+     - passes
+   * - equiv, rtl, crossings
+     - the routed netlist equals the RTL with ``scan_en`` at 0; 10 of 10 crossings
+     - the same
+   * - slack, clocks, electrical
+     - setup at SS, TT, FF +106.4, +243.5, +303.0 ps; hold +25.3, +14.3, +9.3 ps in both modes; clock skew 210 ps, port skew 175 ps, core port registers within 27.4 ps of the mean (54.25 ps allowed)
+     - setup at SS, TT, FF +38.4, +175.5, +235.0 ps; hold as at 921.6 MHz; core port registers within 27.4 ps of the mean (50.85 ps allowed)
+   * - power, ir
+     - 41.35 mW at the workload (clock tree 5.95 mW), clock 1.086 ns in the workload; VDD 1.47%, VSS 0.80%
+     - 44.04 mW (clock tree 6.35 mW), clock 1.016 ns in the workload; VDD 1.57%, VSS 0.85%
+   * - bench, coverage, gatesim
+     - twelve runs pass at 1.085 ns; 99.7% of lines, 98.4% of branches; every gate-level run passes from four start states
+     - the same at 1.017 ns
+   * - drc, lvs
+     - no judged marker in the run's 60 windows; LVS passes
+     - the same; two further draws (drc15-seed2, drc15-seed3) pass; the two sign-off draws took the same 60 windows, and the four draws cover 138
+   * - goals
+     - 10 of 10: setup at SS +106.4 ps against at least +35.1 ps, hold +9.3 ps against at least +6 ps (worst, func FF, shift FF), core area 26,449 um2, die area, update cycles and uplink latency
+     - 10 of 10: setup at SS +38.4 ps against at least +6 ps, hold +9.3 ps against at least +6 ps, core area 26,449 um2, die area 27,658 um2 against at most 27,660, update cycles and uplink latency
+   * - faults
+     - signoff-13: 11 of 14, with three items ended in an error (``No space left on device``); signoff-13b: 14 of 14, the plain-bit mask of DR-29 caught by the ring run
+     - 14 of 14
+   * - mutants
+     - 25 of 30 over all modules against 26 (pending), 19 of 20 in control logic
+     - the same draw and survivors
+   * - project checks (once, on the one layout)
+     - all pass: the routed netlist proved equal to the RTL, four-state reset (9 outputs known 2,000 ns after release), scan shift through all 8 chains (15,360 flops, longest 2,186), utilisation 61.5%, SLVT 14.7%, size 89,630 cells, clock-tree slew 50.7 ps worst against 60 ps at every corner and mode, the floorplan and scan check on the final layout with no line open, 350 spares through every stage, the M7 reservation
+     -
+   * - hand-off
+     - all pass: abstract (178 signal pins, 12 bumps, 1,025 reserved M7 tracks open) with its size and pins equal to release 1.3's, eight timing models (three functional ones per grade, two shift) within 6 ps optimistic and 20 ps pessimistic of the routed block, their sessions without negative slack, netlist and SPEF, the IR report of each grade (at 1.25 x: 1.84% and 1.00% at 921.6 MHz, 1.96% and 1.07% at 983.04 MHz), BIST on the final netlist (4 clean runs, 8 fault runs)
+     -
+
+signoff-13 took 155 minutes, and every target but the 921.6 MHz sign-off
+passed. The disk was then cleared of old build folders outside the
+project, and signoff-13b ran ``signoff run signoff/pimc.toml -D flow=build/flow
+-D backend=build/backend --out build/backend/signoff_921b -j 6 --record``
+in the same clone (54 minutes); its figures equal signoff-13's at 921.6 MHz.
+In the same build ``make handoff-bad spares-check-bad deficit-bad
+area-classes-bad`` and the checks' bad inputs (``checks-bad`` of
+``tools/checks.mk``, run on trial t15-1, whose final DEF is the same) saw
+every doctored input rejected; the flipped gate of the proof's bad input
+is rejected with no answer (exit 2), as before. Two further DRC draws,
+``--only drc --seed 2`` and ``--seed 3`` on the same layout with their own
+folders (drc15-seed2, drc15-seed3), pass.
+
+Release runs
+~~~~~~~~~~~~
+
+After signoff-13b, ``signoff run signoff/pimc_983.toml --release`` on the same layout, from the main checkout, ended ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone (release runs allow nothing open; 52 minutes, ``-j 6``). It read signoff-13's build (``-D flow`` and ``-D backend`` pointing into the clean clone) and the ``runs/signoff.csv`` that signoff-13 and signoff-13b wrote. Lock compared the locked testbench, cases and limits and passed, and record found all 20 recorded figures within their bounds. Its faults check caught 14 of 14.
+
+``signoff run signoff/pimc.toml --release`` on the same layout was started after it and had not finished when these records were written; the configuration's whole sign-off is signoff-13b.
+
+
 Release 1.4 (signoff-12)
 ------------------------
 
