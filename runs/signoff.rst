@@ -25,7 +25,7 @@ checks. ``runs/signoff.csv`` holds the figures of both configurations, and
      - ``SIGNOFF FAIL`` in signoff-13, on the faults check alone, which could not copy the project once the disk was full; ``SIGNOFF OPEN`` in signoff-13b on the same build: 29 checks pass, mutants open on their pending row
      - ``SIGNOFF OPEN``: 29 checks pass, mutants open on their pending row; frozen, antenna, levels and record (written, not compared) not applicable
    * - lock
-     - passes (the clone's ``../shared/lock`` compared)
+     - passes (the locked testbench, cases and limits compared)
      - passes
    * - equiv, rtl, crossings
      - the routed netlist equals the RTL with ``scan_en`` at 0; 10 of 10 crossings
