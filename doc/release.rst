@@ -70,7 +70,7 @@ copied the project; the same configuration run again on the same build
 (signoff-13b) ends ``SIGNOFF OPEN`` with 29 checks passed, faults 14 of 14
 among them. Every project check and every hand-off view of both grades
 with its check pass in signoff-13 (*Whole sign-off of the routed block*,
-section Release 1.5). The release run of the 983.04 MHz configuration on the same layout, from the main checkout, ends ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone, since a release run allows nothing open. ``signoff run signoff/pimc.toml --release`` on the same layout was started after it and had not finished when these records were written; the configuration's whole sign-off is signoff-13b. The block is not signed off.
+section Release 1.5). The release run of the 983.04 MHz configuration on the same layout, from the main checkout, ends ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone, since a release run allows nothing open. ``signoff run signoff/pimc.toml --release`` on the same layout, started after it, ended ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone (55 minutes, ``-j 6``). The block is not signed off.
 
 Figures
 ~~~~~~~

@@ -301,7 +301,7 @@ windows (``runs/release_1_5_drc_windows.txt``).
 
 Release runs: ``signoff run signoff/pimc_983.toml --release`` on the same
 layout ends ``SIGNOFF FAIL`` with 30 checks passed, lock and record among
-them, and the mutant check failed alone (52 minutes). ``signoff run signoff/pimc.toml --release`` on the same layout was started after it and had not finished when these records were written; the configuration's whole sign-off is signoff-13b.
+them, and the mutant check failed alone (52 minutes). ``signoff run signoff/pimc.toml --release`` on the same layout, started after it, ended ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone (55 minutes, ``-j 6``).
 
 Before and after
 ----------------

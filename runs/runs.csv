@@ -80,3 +80,4 @@ signoff-13b,b274d7f (flow 3b2742f),the 921.6 MHz configuration run again on sign
 drc15-seed2,b274d7f (layout of signoff-13),signoff run --only drc --seed 2; no judged marker,,,,,0,26449,89630,release_1_5.rst
 drc15-seed3,b274d7f (layout of signoff-13),signoff run --only drc --seed 3; no judged marker,,,,,0,26449,89630,release_1_5.rst
 release-1.5-983,b274d7f (layout of signoff-13; commit 3b2742f),signoff run signoff/pimc_983.toml --release: FAIL on mutants alone; 30 checks pass,38.4,0,9.3,0,0,26449,89630,signoff.rst
+release-1.5-921,b274d7f (layout of signoff-13; commit 3b2742f),signoff run signoff/pimc.toml --release: FAIL on mutants alone; 30 checks pass,106.4,0,9.3,0,0,26449,89630,signoff.rst

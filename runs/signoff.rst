@@ -76,7 +76,7 @@ Release runs
 
 After signoff-13b, ``signoff run signoff/pimc_983.toml --release`` on the same layout, from the main checkout, ended ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone (release runs allow nothing open; 52 minutes, ``-j 6``). It read signoff-13's build (``-D flow`` and ``-D backend`` pointing into the clean clone) and the ``runs/signoff.csv`` that signoff-13 and signoff-13b wrote. Lock compared the locked testbench, cases and limits and passed, and record found all 20 recorded figures within their bounds. Its faults check caught 14 of 14.
 
-``signoff run signoff/pimc.toml --release`` on the same layout was started after it and had not finished when these records were written; the configuration's whole sign-off is signoff-13b.
+``signoff run signoff/pimc.toml --release`` on the same layout, started after it, ended ``SIGNOFF FAIL`` with 30 checks passed, lock and record among them, and the mutant check failed alone (55 minutes, ``-j 6``).
 
 
 Release 1.4 (signoff-12)
