@@ -150,8 +150,8 @@ exact.
    * - 0
      - ``1/gamma < 1 - 2^-16``, or ``gamma <= GAMMA_MIN * 2^-16``
    * - 1
-     - a new ``alpha_i`` or ``beta_i`` is not positive, or its exponent is
-       below -64 (value below ``2^-40``)
+     - a new ``alpha_i`` or ``beta_i`` is not positive, or is below
+       ``2^-41`` (exponent below -64)
    * - 2
      - a new ``alpha_i`` or ``beta_i`` has an exponent above 8 (value of
        ``2^32`` or more)

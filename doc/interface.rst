@@ -285,7 +285,10 @@ Timing
   further sample is taken, so no output is ever lost.
 - With ``ul_out_tready`` high and the downlink ahead, ``ul_in_tready`` is high
   again at most 120 cycles after the transfer edge. While the filter is
-  disabled or in BIST it is high again 16 cycles after the transfer. The
+  disabled or in BIST it is high again 16 cycles after the transfer. If the
+  write that sets ``CTRL.enable`` is performed within those 16 cycles, it
+  rises once the cold start that the write begins has ended, within the 120
+  cycles above. The
   testbench must not rely on any other property of this interval, which
   varies with the state of the filter.
 - ``ul_in_tready`` is also ANDed with the core reset, like the downlink.
@@ -348,9 +351,10 @@ and ``*_frame`` is high with byte 0 only.
   node as idle bytes (frame 0, data 0). The node then performs the access in
   the core domain and sends the response as soon as it is ready and the node
   is not forwarding a frame.
-- The ring carries one transaction at a time. A frame whose first byte arrives
-  while the node sends a response, or a request for this node that arrives
-  before the previous response has left, is dropped.
+- The ring carries one transaction at a time. A frame whose byte 0 arrives
+  while bytes 0 to 2 of the response leave is dropped whole. One whose byte
+  0 arrives as byte 3 leaves is handled as usual. A request for this node
+  that arrives before the previous response has left is dropped.
 - Idle bytes carry frame 0 and data 0. A byte without a frame marker that
   follows byte 3 is forwarded unchanged.
 - A write to a read-only register is ignored and answered with status 0.
@@ -398,7 +402,7 @@ Reserved bits read 0. RW1C bits are cleared by writing 1.
      - ``STATUS``
      - RO
      - 0x0000
-     - ``[2:0]`` state (see Filter states), ``[3]`` checkpoint valid, ``[4]`` bist_busy, ``[5]`` bist_done, ``[6]`` bist_pass (every macro)
+     - ``[2:0]`` state (see Filter states), ``[3]`` checkpoint valid (kept while disabled and during BIST, cleared by the next enable), ``[4]`` bist_busy, ``[5]`` bist_done, ``[6]`` bist_pass (every macro)
    * - 0x04
      - ``CAUSE``
      - RW1C
@@ -519,6 +523,7 @@ Counters and event records
 - ``SAMPLES`` counts every uplink sample accepted while enable is 1. A read
   of ``SAMPLES_LO`` also captures the high half, and ``SAMPLES_HI`` returns
   that captured value, so reading LO and then HI gives one 32-bit count.
+  Setting enable leaves the captured half as it is.
 - When sample *n* fails its checks, ``ROLLBACKS`` or ``RESTARTS`` counts it,
   the cause bits are set, ``EVENT_SAMPLE`` takes ``SAMPLES_LO`` after sample
   *n* has been counted (that is, *n* + 1 mod 2^16) and ``EVENT_CAUSE`` takes the

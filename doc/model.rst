@@ -225,6 +225,9 @@ Registers and sample boundaries
     saturation, is not counted, and reads no alignment line.
     ``ul_in_tready`` is high again 16 cycles after such a transfer (sampled
     at the clock edge of the transfer and at the edge where it is seen high).
+    If the write that sets ``CTRL.enable`` is performed within those 16
+    cycles, it rises once the cold start that the write begins has ended,
+    within 120 cycles of the transfer.
 
 Model figures
 -------------

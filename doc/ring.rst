@@ -36,19 +36,21 @@ new frame, so a frame cut short simply ends.
      - a request with hop count 0 arrives and no access is pending
      - idle bytes, while bytes 1 to 3 fill the address and write data
    * - ``RX_DROP``
-     - a response is leaving, or a hop-0 request meets a pending access
+     - bytes 0 to 2 of a response are leaving, or a hop-0 request meets a pending access
      - idle bytes
    * - ``RX_NONE``
      - after byte 3, until the next marker
      - the bytes unchanged (idle bytes stay idle)
 
-An access is pending from the last byte of a taken request until the last
-byte of its response has left. The response starts in the first cycle in
+An access is pending from the last byte of a taken request until byte 2 of
+its response has left; in the cycle in which byte 3 leaves it is no longer
+pending. The response starts in the first cycle in
 which it is ready, no frame marker arrives and no forwarded frame is in
 progress. A frame whose byte 0 arrives in the same cycle as a ready response
 is therefore forwarded first, and the response follows it. A frame whose
-byte 0 arrives while the response is leaving is dropped whole, even the
-bytes that arrive after the response has ended.
+byte 0 arrives while bytes 0 to 2 of the response leave is dropped whole,
+even the bytes that arrive after the response has ended. One whose byte 0
+arrives as byte 3 leaves is handled as usual.
 
 The response carries the request's direction and address. A write returns
 the written data and a read returns the register value, or 0 with status 1.

@@ -412,10 +412,10 @@ check passes.
      - fails when
    * - 0
      - gamma out of range
-     - gamma is not in (``GAMMA_MIN``, 1]
+     - ``1/gamma < 1 - 2^-16``, or ``gamma <= GAMMA_MIN * 2^-16``
    * - 1
      - energy below floor
-     - any ``alpha_i`` or ``beta_i`` is not positive or is below 2^-40
+     - any ``alpha_i`` or ``beta_i`` is not positive or is below 2^-41 (exponent below -64)
    * - 2
      - energy overflow
      - any ``alpha_i`` or ``beta_i`` reaches 2^32

@@ -24,7 +24,7 @@ EXP_MIN = -512          # scalar exponent range, 10-bit signed
 EXP_MAX = 511
 ADD_ALIGN_MAX = 30      # a smaller addend further down than this is dropped
 
-ENERGY_FLOOR_EXP = -64  # alpha, beta below 2^-40 raise flag 1
+ENERGY_FLOOR_EXP = -64  # alpha, beta below 2^-41 (exponent below -64) raise flag 1
 ENERGY_OVER_EXP = 8     # alpha, beta of 2^32 or more raise flag 2
 MISMATCH_MARGIN = 3     # flag 3 when |eb - ebg|^2 * 2^(s+3) exceeds lambda * beta
 
