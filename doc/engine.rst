@@ -56,6 +56,12 @@ backward energies at ``INIT_ENERGY``. This is the exact prewindowed start of
 the recursions. With equal starting energies the two backward errors part
 from the first samples on and the filter diverges.
 
+The engine takes ``LAMBDA``, ``INIT_ENERGY`` and ``GAMMA_MIN`` in the cycle
+in which it accepts a command and holds them until the command ends, so that
+every step of an update, restore, cold start or predictor re-init uses one
+value of each. A write that the register file performs while a command runs
+applies from the next command on.
+
 Formats
 -------
 
@@ -471,5 +477,9 @@ bench in Verilator and in the simulator, whose command line comes from
 checkpoint and commit after each, three samples with the stages off, a
 restore, a predictor re-init and a cold start, with the basis at a
 different cycle of each command, and compares every estimate and flag word
-with ``model/ftf.py``. All 405 results match at LANES 3, 4 and 5 in both
-simulators.
+with ``model/ftf.py``. A second set of the same commands writes ``LAMBDA``,
+``INIT_ENERGY`` and ``GAMMA_MIN`` with a quarter of the updates and
+restores, before the command or in a random cycle while it runs, and with
+every cold start and re-init in one of its first five cycles; the model runs
+each command with the values written before it started. All 405 results of
+each set match at LANES 3, 4 and 5 in both simulators.

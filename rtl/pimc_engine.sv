@@ -243,6 +243,7 @@ module pimc_engine #(
     .cfg_lambda_shift (cfg_lambda_shift),
     .cfg_init_energy  (cfg_init_energy),
     .cfg_gamma_min    (cfg_gamma_min),
+    .running          (running),
     .stage_run        (stage_run),
     .begin_update     (accept_update),
     .clear            (misc == MISC_CLEAR),

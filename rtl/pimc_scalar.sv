@@ -9,6 +9,7 @@ module pimc_scalar #(
   input  logic [3:0]           cfg_lambda_shift,
   input  logic [15:0]          cfg_init_energy,
   input  logic [15:0]          cfg_gamma_min,
+  input  logic                 running,          // a command runs: the configuration copies hold
   input  logic                 stage_run,
   input  logic                 begin_update,     // clears the flags
   input  logic                 clear,            // estimate to zero
@@ -75,10 +76,14 @@ module pimc_scalar #(
   logic [59:0] low_limit;
   logic [59:0] energy_norm;
   logic [59:0] floor_norm;
+  logic [3:0]  lambda_shift;
 
   // CONFIGURATION CONSTANTS
-  // The normalised register values are held in flops so that the register
-  // file's outputs do not reach the scalar units through a normaliser.
+  // LAMBDA, INIT_ENERGY and GAMMA_MIN are copied while no command runs and
+  // held while one runs, so that every step of a command uses the values of
+  // the cycle in which the engine accepted it. The copies of INIT_ENERGY and
+  // GAMMA_MIN are normalised, so that the register file's outputs do not
+  // reach the scalar units through a normaliser.
   pimc_scalar_norm #(.WIDTH(17)) u_norm_energy (
     .in_re   ({1'b0, cfg_init_energy}),
     .in_im   (17'sd0),
@@ -99,11 +104,13 @@ module pimc_scalar #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      init_energy <= '0;
-      gamma_floor <= '0;
-    end else begin
-      init_energy <= energy_norm;
-      gamma_floor <= floor_norm;
+      init_energy  <= '0;
+      gamma_floor  <= '0;
+      lambda_shift <= '0;
+    end else if (!running) begin
+      init_energy  <= energy_norm;
+      gamma_floor  <= floor_norm;
+      lambda_shift <= cfg_lambda_shift;
     end
   end
 
@@ -325,9 +332,9 @@ module pimc_scalar #(
 
   always_comb begin
     case (add_off)
-      2'd1: offset = -12'(cfg_lambda_shift);
+      2'd1: offset = -12'(lambda_shift);
       2'd2: offset = -12'sd1;
-      2'd3: offset = -12'(cfg_lambda_shift) - 12'sd3;
+      2'd3: offset = -12'(lambda_shift) - 12'sd3;
       default: offset = 12'sd0;
     endcase
   end

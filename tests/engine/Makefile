@@ -38,10 +38,16 @@ program:
 	@echo "program: ROM and register map equal to the schedule"
 
 # VECTORS
-vectors: $(foreach lanes,$(LANES),$(BUILD)/vectors_l$(lanes)/results.hex)
+# Each LANES has two sets: "vectors" with the configuration held, and "writes", in which LAMBDA, INIT_ENERGY and
+# GAMMA_MIN are written before commands and in cycles while they run, cold starts and re-inits among them.
+SETS := vectors writes
+vectors: $(foreach lanes,$(LANES),$(foreach set,$(SETS),$(BUILD)/$(set)_l$(lanes)/results.hex))
 
 $(BUILD)/vectors_l%/results.hex: gen_vectors.py $(ROOT)/model/ftf.py $(ROOT)/model/basis.py
 	python3 gen_vectors.py --lanes $* --out $(BUILD)/vectors_l$*
+
+$(BUILD)/writes_l%/results.hex: gen_vectors.py $(ROOT)/model/ftf.py $(ROOT)/model/basis.py
+	python3 gen_vectors.py --lanes $* --writes --out $(BUILD)/writes_l$*
 
 # VERILATOR
 verilator: vectors
@@ -49,10 +55,12 @@ verilator: vectors
 	    mkdir -p $(BUILD)/verilator_l$$lanes; \
 	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) -GLANES=$$lanes \
 	        --top-module tb_engine -Mdir $(BUILD)/verilator_l$$lanes $(FILES) > $(BUILD)/verilator_l$$lanes/build.log 2>&1 || exit 1; \
-	    echo "== engine LANES $$lanes (verilator)"; \
-	    $(BUILD)/verilator_l$$lanes/Vtb_engine +vectors=$(BUILD)/vectors_l$$lanes > $(BUILD)/verilator_l$$lanes/run.log 2>&1; \
-	    status=$$?; grep -E "PASS|MISMATCH|FIGURE|rror" $(BUILD)/verilator_l$$lanes/run.log; \
-	    test $$status -eq 0 && grep -q PASS $(BUILD)/verilator_l$$lanes/run.log || exit 1; \
+	    for set in $(SETS); do \
+	        echo "== engine LANES $$lanes, $$set (verilator)"; \
+	        $(BUILD)/verilator_l$$lanes/Vtb_engine +vectors=$(BUILD)/$${set}_l$$lanes > $(BUILD)/verilator_l$$lanes/run_$$set.log 2>&1; \
+	        status=$$?; grep -E "PASS|MISMATCH|FIGURE|rror" $(BUILD)/verilator_l$$lanes/run_$$set.log; \
+	        test $$status -eq 0 && grep -q PASS $(BUILD)/verilator_l$$lanes/run_$$set.log || exit 1; \
+	    done; \
 	done
 
 # SIMULATOR
@@ -60,15 +68,17 @@ simulator: vectors
 ifdef SIM_RUN
 	@for lanes in $(LANES); do \
 	    mkdir -p $(BUILD)/simulator_l$$lanes; \
-	    echo "== engine LANES $$lanes (simulator)"; \
-	    (cd $(BUILD)/simulator_l$$lanes && $(call SIM_RUN,$(FILES),tb_engine,$$lanes) +vectors=$(BUILD)/vectors_l$$lanes) \
-	        > $(BUILD)/simulator_l$$lanes/run.log 2>&1; \
-	    status=$$?; grep -E "PASS|MISMATCH|FIGURE|rror" $(BUILD)/simulator_l$$lanes/run.log; \
-	    test $$status -eq 0 && grep -q PASS $(BUILD)/simulator_l$$lanes/run.log || exit 1; \
+	    for set in $(SETS); do \
+	        echo "== engine LANES $$lanes, $$set (simulator)"; \
+	        (cd $(BUILD)/simulator_l$$lanes && $(call SIM_RUN,$(FILES),tb_engine,$$lanes) +vectors=$(BUILD)/$${set}_l$$lanes) \
+	            > $(BUILD)/simulator_l$$lanes/run_$$set.log 2>&1; \
+	        status=$$?; grep -E "PASS|MISMATCH|FIGURE|rror" $(BUILD)/simulator_l$$lanes/run_$$set.log; \
+	        test $$status -eq 0 && grep -q PASS $(BUILD)/simulator_l$$lanes/run_$$set.log || exit 1; \
+	    done; \
 	done
 else
 	@echo "simulator: no command line in tools/engine_sim.mk"; exit 1
 endif
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(foreach lanes,$(LANES),vectors_l$(lanes) verilator_l$(lanes) simulator_l$(lanes)))
+	rm -rf $(addprefix $(BUILD)/,$(foreach lanes,$(LANES),$(addsuffix _l$(lanes),$(SETS)) verilator_l$(lanes) simulator_l$(lanes)))

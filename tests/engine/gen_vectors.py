@@ -32,8 +32,19 @@ def word32(re, im):
     return (re & 0xFFFF) | ((im & 0xFFFF) << 16)
 
 
-def build(lanes, samples, seed, lambda_shift):
+# Configuration writes: LAMBDA, INIT_ENERGY and GAMMA_MIN written with a command, before it starts (cycle 0) or
+# in a cycle while it runs. The engine takes the configuration in the cycle it accepts a command and keeps it to
+# the command's end, so the model runs a command with the values written before it starts.
+LAMBDAS = (5, 6, 7, 8, 9)
+INIT_ENERGIES = (0x0100, 0x0400, 0x1000, 0x4000)
+GAMMA_MINS = (0x0080, 0x0100, 0x0200, 0xFFFF)   # 0xFFFF fails the likelihood check of nearly every stage
+FIRST_CYCLES = 5        # a write in a cold start or re-init lands in its first cycles
+UPDATE_CYCLES = 95      # and one in an update or restore before that cycle, inside the command at every LANES
+
+
+def build(lanes, samples, seed, lambda_shift, writes=False):
     rng = np.random.default_rng(seed)
+    wrng = np.random.default_rng(seed + 1000)
     taps = lanes + 1
     length = 3 * taps
     x0 = carrier(rng, samples + 2, 0.5, 0.3)
@@ -54,10 +65,31 @@ def build(lanes, samples, seed, lambda_shift):
     commands = []
     results = []
 
+    def config_write(kind):
+        """A write with this command: (cycle, lambda, init_energy, gamma_min), or None."""
+        if not writes or kind == COMMIT:
+            return None
+        if kind in (COLD, PREDICTORS):
+            cycle = int(wrng.integers(1, FIRST_CYCLES + 1))
+            return cycle, engine.lambda_shift, int(wrng.choice(INIT_ENERGIES)), engine.gamma_min
+        if wrng.random() >= 0.25:
+            return None
+        cycle = 0 if wrng.random() < 0.2 else int(wrng.integers(1, UPDATE_CYCLES + 1))
+        return (cycle, int(wrng.choice(LAMBDAS)), int(wrng.choice(INIT_ENERGIES)), int(wrng.choice(GAMMA_MINS)))
+
+    def apply(write):
+        engine.lambda_shift, engine.init_energy, engine.gamma_min = write[1:]
+
     def run(kind, d=0, channel=None, rp=0, rw=0, ck=0):
         word = (kind << 152) | (rp << 151) | (rw << 150) | (ck << 149) | ((d & 0xFFFFFFFF) << 112)
         if channel is not None:
             word |= basis_gen.pack(channel)
+        write = config_write(kind)
+        if write is not None:
+            cycle, lam, energy, floor = write
+            word |= (cycle << 200) | (1 << 199) | (lam << 192) | (energy << 176) | (floor << 160)
+            if cycle == 0:
+                apply(write)
         commands.append(word)
         if kind == UPDATE:
             estimate, flags = engine.update(d, channel, bool(rp), bool(rw), bool(ck))
@@ -70,6 +102,8 @@ def build(lanes, samples, seed, lambda_shift):
         else:
             engine.commit()
             return
+        if write is not None and write[0] > 0:
+            apply(write)
         re = estimate[0] & 0x1FFFF
         im = estimate[1] & 0x1FFFF
         results.append((flags << 34) | (im << 17) | re)
@@ -121,10 +155,11 @@ if __name__ == "__main__":
     parser.add_argument("--samples", type=int, default=400)
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--lambda-shift", type=int, default=7)
+    parser.add_argument("--writes", action="store_true", help="configuration writes before and during commands")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    commands, results = build(args.lanes, args.samples, args.seed, args.lambda_shift)
-    write_hex(os.path.join(args.out, "commands.hex"), 160, commands)
+    commands, results = build(args.lanes, args.samples, args.seed, args.lambda_shift, args.writes)
+    write_hex(os.path.join(args.out, "commands.hex"), 208, commands)
     write_hex(os.path.join(args.out, "results.hex"), 40, results)
     print("%d commands, %d results in %s" % (len(commands), len(results), args.out))

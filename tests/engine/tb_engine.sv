@@ -1,4 +1,5 @@
-// Unit bench of pimc_engine against command and result vectors from the engine model.
+// Unit bench of pimc_engine against command and result vectors from the engine model. A command may carry a write
+// of LAMBDA, INIT_ENERGY and GAMMA_MIN, made before it starts or in a given cycle while it runs.
 module tb_engine;
 
   timeunit 1ns;
@@ -33,14 +34,17 @@ module tb_engine;
   logic [33:0]        estimate;
   logic [4:0]         flags;
   logic [2*LANES-1:0] bist_fail;
+  logic [3:0]         cfg_lambda_shift;
+  logic [15:0]        cfg_init_energy;
+  logic [15:0]        cfg_gamma_min;
 
   pimc_engine #(.LANES(LANES)) dut (
     .clk              (clk),
     .rst              (rst),
     .test_en          (1'b0),
-    .cfg_lambda_shift (4'd7),
-    .cfg_init_energy  (16'h0400),
-    .cfg_gamma_min    (16'h0100),
+    .cfg_lambda_shift (cfg_lambda_shift),
+    .cfg_init_energy  (cfg_init_energy),
+    .cfg_gamma_min    (cfg_gamma_min),
     .start            (start),
     .d                (d),
     .run_predictors   (run_predictors),
@@ -66,7 +70,7 @@ module tb_engine;
     .bist_fail        (bist_fail)
   );
 
-  logic [159:0] commands [MAX_ENTRIES];
+  logic [207:0] commands [MAX_ENTRIES];
   logic [39:0]  results  [MAX_ENTRIES];
 
   int    command_count;
@@ -75,15 +79,29 @@ module tb_engine;
   int    errors;
   int    cycles;
   int    worst [5];
+  int    writes_running;
   string folder;
 
   // COMMAND DRIVER
-  task automatic issue(input logic [159:0] entry, input int index);
+  task automatic write_config(input logic [207:0] entry);
+    cfg_lambda_shift = entry[195:192];
+    cfg_init_energy  = entry[191:176];
+    cfg_gamma_min    = entry[175:160];
+  endtask
+
+  task automatic issue(input logic [207:0] entry, input int index);
     logic [7:0] kind;
     int         delay;
+    logic       write;
+    int         write_cycle;
     kind = entry[159:152];
     delay = 1 + (index * 37) % 60;
+    write = entry[199];
+    write_cycle = int'(entry[207:200]);
     @(negedge clk);
+    if (write && write_cycle == 0) begin
+      write_config(entry);
+    end
     run_predictors = entry[151];
     run_weights    = entry[150];
     ckpt_write     = entry[149];
@@ -105,6 +123,10 @@ module tb_engine;
     end
     cycles = 1;
     while (!done) begin
+      if (write && write_cycle == cycles) begin
+        write_config(entry);
+        writes_running++;
+      end
       if ((kind == UPDATE || kind == RESTORE) && cycles == delay) begin
         basis_valid = 1'b1;
       end else begin
@@ -118,6 +140,11 @@ module tb_engine;
       end
     end
     basis_valid = 1'b0;
+    if (write && write_cycle >= cycles) begin
+      $error("command %0d (kind %0d) ended in cycle %0d, before its configuration write in cycle %0d",
+             index, kind, cycles, write_cycle);
+      errors++;
+    end
     if (cycles > worst[kind]) begin
       worst[kind] = cycles;
     end
@@ -156,7 +183,11 @@ module tb_engine;
     basis_valid = 1'b0;
     d = '0;
     basis = '0;
+    cfg_lambda_shift = 4'd7;
+    cfg_init_energy = 16'h0400;
+    cfg_gamma_min = 16'h0100;
     errors = 0;
+    writes_running = 0;
     result_index = 1;
     for (int k = 0; k < 5; k++) begin
       worst[k] = 0;
@@ -181,6 +212,7 @@ module tb_engine;
     $display("FIGURE engine_restore_cycles %0d", worst[RESTORE]);
     $display("FIGURE engine_cold_cycles %0d", worst[COLD]);
     $display("FIGURE engine_predictors_cycles %0d", worst[PREDICTORS]);
+    $display("FIGURE engine_config_writes_in_commands %0d", writes_running);
     if (errors != 0) begin
       $error("%0d of %0d results differ from the model", errors, result_count);
     end else begin
