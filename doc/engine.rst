@@ -56,12 +56,6 @@ backward energies at ``INIT_ENERGY``. This is the exact prewindowed start of
 the recursions. With equal starting energies the two backward errors part
 from the first samples on and the filter diverges.
 
-The engine takes ``LAMBDA``, ``INIT_ENERGY`` and ``GAMMA_MIN`` in the cycle
-in which it accepts a command and holds them until the command ends, so that
-every step of an update, restore, cold start or predictor re-init uses one
-value of each. A write that the register file performs while a command runs
-applies from the next command on.
-
 Formats
 -------
 
@@ -286,6 +280,12 @@ Commands
 The basis must arrive at most 60 cycles after ``start`` or ``restore``,
 because the window shift is at a fixed cycle after that. A ``restore``
 before the first commit copies whatever the checkpoint bank holds.
+
+The engine takes ``LAMBDA``, ``INIT_ENERGY`` and ``GAMMA_MIN`` in the cycle
+in which it accepts a command and holds them until the command ends, so that
+every step of an update, restore, cold start or predictor re-init uses one
+value of each. A write that the register file performs while a command runs
+applies from the next command on.
 
 Convergence
 -----------

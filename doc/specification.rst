@@ -1156,9 +1156,11 @@ uncertainty and about 30 ps of setup and derate.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b274d7f. It is the RTL of 0e12984 with
-release 1.3's interrupt mask folded in (section Interrupt mask), and has
-no other change. A later RTL change needs a reason from a report, a review
+The RTL is frozen at commit 05526af. It is the RTL of 0e12984 with
+release 1.3's interrupt mask folded in (section Interrupt mask) and with
+the engine holding ``LAMBDA``, ``INIT_ENERGY`` and ``GAMMA_MIN`` for a
+whole command (*Filter engine*, section Commands), and has no
+other change. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed with that reason in the run
 records.
 
@@ -1184,3 +1186,7 @@ the outline no longer follows the netlist. The floorplan takes the die and
 core of 0e12984 as fixed settings, and every pin keeps its place, layer and
 order, so that the chip level can take the new base into the same
 footprint.
+
+Release 1.6 lifts the freeze of b274d7f for that one change, whose reason
+is a failing test of the engine unit bench (run record *Release 1.6 layout
+runs*), and lays the block out again from synthesis in the same outline.
