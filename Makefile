@@ -36,7 +36,7 @@ PDN_HASH := $(call hash_chain,$(FLOORPLAN_HASH),$(SETUP) flow/pdn.tcl flow/bumps
 DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/restore_pairs.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
-.PHONY: handoff-bumps ci ci-bench all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
+.PHONY: handoff-bumps ci ci-bench ci-units all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
         check-outline check-outline-bad check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
@@ -236,7 +236,11 @@ ci-bench:
 ci-checks: place
 	scripts/listed_check.sh equiv $(MAKE) equiv
 
-ci: ci-bench ci-flow ci-checks
+# The engine unit bench, both vector sets, at the built LANES and at 5, in Verilator.
+ci-units:
+	$(MAKE) -C tests/engine lint program verilator LANES="3 5"
+
+ci: ci-bench ci-flow ci-checks ci-units
 
 # CLOCK TREES TO GDS
 include flow/backend.mk
