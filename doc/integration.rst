@@ -9,6 +9,8 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
+Release 1.6 is a new layout for one RTL change, at release 1.5's grades,
+outline and pins, and section Release 1.6 says what the chip level redoes.
 Release 1.5 is one layout for two speed grades, and section Release 1.5
 says which chip takes which grade and which views differ between them.
 The sections after Release 1.4 describe release 1.2's layout, which
@@ -27,6 +29,31 @@ check of that run passes.
 Figures of earlier releases are given only where they are compared, and
 come from their sign-off runs signoff-6 (release 1.1) and signoff-5
 (release 1.0) unless another run is named.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the engine alone: it holds ``LAMBDA``, ``INIT_ENERGY``
+and ``GAMMA_MIN`` for the whole of each command, so that a write that lands
+while a command runs applies from the next command on (*Filter engine*,
+section Commands). Ports, register map, ``VERSION`` (0x0002), the update of
+110 cycles, the two grades and their hand-off files are release 1.5's
+(section Release 1.5). Software that writes these registers while the
+filter runs needs nothing new; ``VERSION`` does not tell release 1.6 from
+release 1.5.
+
+The block is laid out again from synthesis in the same outline, with every
+pin, the bump map and the M7 reservation kept, so the chip level takes the
+new views and redoes everything else for the new base, as for release 1.5:
+flat timing with the grade's constraints, DRC and LVS with release 1.6's
+GDS, new scan patterns and the power of its grade.
+
+Release 1.6's figures at hand-off (signoff-14): setup at SS +28.3 ps at
+983.04 MHz and +96.3 ps at 921.6 MHz, hold +8.2 ps at FF in both modes,
+power at the workload 43.82 mW at 983.04 MHz and 41.15 mW at 921.6 MHz,
+static drop 1.55% on VDD and 1.33% on VSS at 983.04 MHz, 89,494 placed
+cells of which 350 are spares, none used.
+A later metal ECO starts from ``eco/release_1_6_base.txt``.
 
 Release 1.5
 -----------
@@ -76,7 +103,8 @@ power at the workload 44.04 mW at 983.04 MHz and 41.35 mW at 921.6 MHz,
 static drop 1.57% on VDD and 0.85% on VSS at 983.04 MHz, 89,630 placed
 cells of which 350 are spares, none used. The chip's power budget for the
 faster grade takes the 983.04 MHz figure, 0.04 mW over the aim of 44.0 mW.
-A later metal ECO starts from ``eco/release_1_5_base.txt``.
+A metal ECO of release 1.5 starts from ``eco/release_1_5_base.txt`` in
+release 1.5's commit.
 
 Release 1.4
 -----------
@@ -1079,7 +1107,7 @@ hand-off views. The other targets build or check one part of it.
    * - command
      - result
    * - ``make ci``
-     - the test command: sign-off's lock, design, bench, coverage and mutant checks, lock, design and bench of the 983.04 MHz grade, synthesis and the flow through placement with its floorplan, scan and M7 checks, the early sign-off of both grades on the placed DEF, and the equivalence of the placed netlist to the RTL
+     - the test command: sign-off's lock, design, bench, coverage and mutant checks, lock, design and bench of the 983.04 MHz grade, synthesis and the flow through placement with its floorplan, scan and M7 checks, the early sign-off of both grades on the placed DEF, the equivalence of the placed netlist to the RTL, and the engine unit bench (``make ci-units``: lint, program ROM and both vector sets at LANES 3 and 5 in Verilator)
    * - ``make``
      - synthesis, floorplan, grid, scan, placement, the bump map, the memory Liberty copies, the checks and the layout picture
    * - ``make gds``
@@ -1105,7 +1133,7 @@ hand-off views. The other targets build or check one part of it.
    * - ``make area-classes``
      - the final layout's cell area split by synthesis, scan swap, sizing and threshold, repair buffers, clock tree, hold cells and spares against the synthesised netlist (``AREA_DEF`` and ``AREA_NETLIST`` for another pair); ``make area-classes-bad`` feeds it a layout with an unknown master, which it must reject
    * - ``make base-compare``
-     - the final DEF compared with the committed fingerprint of release 1.5's deciding run (``eco/release_1_5_base.txt``), which fails while that file is missing; ``make base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint, and ``make base-compare-bad`` moves one filler cell and one pin shape, each of which it must reject
+     - the final DEF compared with the committed fingerprint of release 1.6's deciding run (``eco/release_1_6_base.txt``), which fails while that file is missing; ``make base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint, and ``make base-compare-bad`` moves one filler cell and one pin shape, each of which it must reject
    * - ``make eco-route``
      - the nets of a metal ECO (``ECO_NETS``) routed alone from its edited DEF (``ECO_EDIT``) between the layers of ``ECO_LAYERS``, spliced in, with ``ECO_FROZEN`` compared with the start and the whole layout's routing checked; ``make eco-route-bad`` feeds the comparison and the routing check's reading a doctored input
    * - ``make eco-checks``

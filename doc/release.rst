@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is the last commit whose message begins "Release 1.6". It
+mends one fault of the engine: a write of ``LAMBDA``, ``INIT_ENERGY`` or
+``GAMMA_MIN`` that the register file performed while an update, restore,
+cold start or predictor re-init ran reached the steps of the command after
+it and not those before, so that the output could part from the model by
+1 LSB after a ``LAMBDA`` write in mid-update, and a cold start or re-init
+could start its forward and backward energies from different values. The
+engine now holds the three for the whole command, and a write during a
+command applies from the next one, as the interface allows. Ports,
+register map, ``VERSION`` (0x0002), the update of 110 cycles and the two
+grades are release 1.5's. The block is laid out again from synthesis in
+the same outline and pins, and it is a new base for the chip. Its layout
+is that of commit 9be79fd, signed off in the deciding run signoff-14.
+
+What changed
+~~~~~~~~~~~~
+
+- ``pimc_scalar`` keeps its copies of ``LAMBDA`` and of the normalised
+  ``INIT_ENERGY`` and ``GAMMA_MIN`` while a command runs and loads them
+  only while none runs (*Filter engine*, section Commands). Four flops are
+  new; the copies of the other two already existed.
+- The engine unit bench runs a second set of vectors for each ``LANES``,
+  with the three registers written before commands and in cycles while
+  they run. It fails on release 1.5's RTL and passes on release 1.6's
+  (*Release 1.6 layout runs*).
+- The layout is built with release 1.5's flow, unchanged; synthesis gives
+  509 cells and 23.5 um2 more, and the layout 13.1 um2 more cell area.
+- The fingerprint of the base layers, ``eco/release_1_6_base.txt``, is
+  written from signoff-14's final DEF.
+- The documents state six behaviours more exactly: ``ul_in_tready`` after
+  an enable written while the filter is disabled, the ring node's drop
+  window, the energy floor (below 2^-41), the likelihood check's
+  condition, ``STATUS`` checkpoint valid while disabled or in BIST, and
+  ``SAMPLES_HI`` across an enable.
+
+What the chip level sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pins, the bump map, the M7 reservation and the hand-off
+files of both grades are release 1.5's, and the abstract's size and pins
+equal release 1.3's. Everything that depends on the base layers is new
+(*Integration notes*, section Release 1.6). ``VERSION`` does not tell
+release 1.6 from release 1.5.
+
+Sign-off
+~~~~~~~~
+
+signoff-14 (``make signoff SIGNOFF_FLAGS=--record`` from an empty build in a
+clean clone of 9be79fd) signs the one layout off at both grades. At each
+grade it ends ``SIGNOFF OPEN``: 29 checks pass in both modes at every
+corner, the goals and the planted faults among them, and the mutant check
+alone fails, on its pending row. Every project check and every hand-off
+view of both grades with its check pass in signoff-14 (*Whole sign-off of
+the routed block*, section Release 1.6). No release run was made. The
+block is not signed off.
+
+Figures
+~~~~~~~
+
+From signoff-14 and the project's checks on its layout unless another run
+is named; release 1.5's from signoff-13 (signoff-13b at 921.6 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup at SS, ``func``, 983.04 MHz
+     - +38.4 ps
+     - +28.3 ps (goal at least +6 ps, aim +15 ps)
+   * - setup at SS, ``func``, 921.6 MHz
+     - +106.4 ps
+     - +96.3 ps (goal at least +35.1 ps)
+   * - hold in both modes at SS, TT and FF, both grades
+     - +25.3, +14.3, +9.3 ps
+     - +25.0, +14.3, +8.2 ps (goal at least +6 ps)
+   * - power at the workload, TT, 921.6 MHz and 983.04 MHz
+     - 41.35 mW and 44.04 mW
+     - 41.15 mW and 43.82 mW (aims at most 41.6 and 44.0 mW)
+   * - static drop VDD and VSS at the workload, 921.6 MHz and 983.04 MHz
+     - 1.47% and 0.80%; 1.57% and 0.85%
+     - 1.45% and 1.25%; 1.55% and 1.33% (at most 2.4%)
+   * - placed cells, of them hold cells and spares
+     - 89,630, 689 and 350
+     - 89,494, 668 and 350
+   * - cell area, utilisation with the spares, SLVT share
+     - 14,071.1 um2, 61.5%, 14.7%
+     - 14,084.2 um2, 61.6%, 12.9%
+   * - coverage, lines and branches
+     - 99.7%, 98.4%
+     - 99.7%, 98.4%
+   * - mutants, all and control
+     - 25 of 30, 19 of 20 at both clocks
+     - 25 of 30, 19 of 20 at both clocks
+   * - planted faults caught
+     - 14 of 14 at both clocks
+     - 14 of 14 at both clocks
+
+Open
+~~~~
+
+- The mutant bar, on its ``tool:`` rows in both configurations.
+- The equivalence of release 1.1's changes against their predecessors is
+  not proved.
+- No release run of either configuration.
+
 Release 1.5
 -----------
 

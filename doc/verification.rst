@@ -733,6 +733,26 @@ them. The items of release 1.2's layout keep their figures from
 signoff-10 and signoff-11; release 1.4 answers several of them (*Design
 review*, section Open for the next base-layer release).
 
+In release 1.6 (signoff-14):
+
+- The engine's hold of ``LAMBDA``, ``INIT_ENERGY`` and ``GAMMA_MIN`` for a
+  whole command is checked by the engine unit bench alone (in CI at
+  LANES 3 and 5). The locked
+  top-level bench writes no configuration register while a command runs,
+  so the two cases at the ports that showed the fault (a ``LAMBDA`` write
+  in mid-update, an ``INIT_ENERGY`` write in the first cycles of a cold
+  start or re-init) are not among the sign-off bench's runs.
+- The ``GAMMA_MIN`` part of the change is seen only in the engine's flag 0
+  with a floor of 0xFFFF, which fails nearly every stage; at the ports the
+  stages' flags are ORed and no run shows it.
+- ``VERSION`` stays 0x0002, as the locked bench expects, so software cannot
+  tell release 1.6 from release 1.5 by it.
+- The layout is new, and the known weaknesses of release 1.5's layout
+  below hold for it with release 1.6's figures: setup at SS +28.3 ps at
+  983.04 MHz and +96.3 ps at 921.6 MHz, hold +8.2 ps at FF, 668
+  hold cells, power at 983.04 MHz 43.82 mW, under the aim of 44.0 mW with no
+  power recovery tried, and no flat timing at the chip level.
+
 In release 1.5's layout (signoff-13):
 
 - The layout is closed for 983.04 MHz, so at 921.6 MHz it carries about
@@ -786,9 +806,8 @@ In the sources:
 
 - The comment on ``irq_core`` in ``rtl/pimc_ring_node.sv`` still calls
   the input ``IRQ[0]``, while from release 1.3 on it carries the line
-  register (``IRQ[0]`` and not ``irq_mask``). The fold-in took release
-  1.3's patch with no other change to the RTL, so the comment stays until
-  the next RTL change.
+  register (``IRQ[0]`` and not ``irq_mask``). Release 1.6's RTL change is
+  held to the engine, so the comment stays.
 - The directed checks of the mask run inside the ring run, since sign-off
   takes twelve runs at most. They are not a run of their own.
 - The directed bench measures the line's delay from a core edge that it
@@ -1342,7 +1361,7 @@ Base fingerprint and routing
 
 An ECO starts from the rebuilt final layout of its release. ``make
 base-compare`` compares ``build/backend/final.def`` with the committed
-fingerprint of the deciding run's final DEF (``eco/release_1_5_base.txt`` from release 1.5, ``eco/release_1_4_base.txt`` in release 1.4's commit):
+fingerprint of the deciding run's final DEF (``eco/release_1_6_base.txt`` from release 1.6, ``eco/release_1_5_base.txt`` and ``eco/release_1_4_base.txt`` in the commits of releases 1.5 and 1.4):
 a hash of every component's placement, a hash of every pin shape, the cells
 by master and the die. It fails while that file is missing. ``make
 base-fingerprint BASE_FINGERPRINT=FILE`` writes the fingerprint of the

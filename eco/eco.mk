@@ -9,7 +9,7 @@ ECO_OUT := build/eco
 # The start must match the committed fingerprint of the deciding run's final DEF in every cell, pin shape and
 # the die area. base-fingerprint writes that of build/backend/final.def to BASE_FINGERPRINT, with BASE_SOURCE on
 # its first line.
-ECO_BASE := eco/release_1_5_base.txt
+ECO_BASE := eco/release_1_6_base.txt
 BASE_FINGERPRINT :=
 BASE_SOURCE = the final DEF in $(BACKEND_OUT)
 

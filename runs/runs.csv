@@ -81,3 +81,7 @@ drc15-seed2,b274d7f (layout of signoff-13),signoff run --only drc --seed 2; no j
 drc15-seed3,b274d7f (layout of signoff-13),signoff run --only drc --seed 3; no judged marker,,,,,0,26449,89630,release_1_5.rst
 release-1.5-983,b274d7f (layout of signoff-13; commit 3b2742f),signoff run signoff/pimc_983.toml --release: FAIL on mutants alone; 30 checks pass,38.4,0,9.3,0,0,26449,89630,signoff.rst
 release-1.5-921,b274d7f (layout of signoff-13; commit 3b2742f),signoff run signoff/pimc.toml --release: FAIL on mutants alone; 30 checks pass,106.4,0,9.3,0,0,26449,89630,signoff.rst
+t16-1,05526af (flow of release 1.5; layout of 9be79fd),final; synthesis and every stage at 1.017 ns; sign-off timing at 1.017 ns (+96.3 ps at 1.085 ns); +13.1 um2 over release 1.5,28.3,0,8.2,0,,26449,89494,release_1_6.rst
+signoff-14,05526af (flow 9be79fd),make signoff from an empty build in a clean clone; both grades; SIGNOFF OPEN on mutants alone at both grades (setup at 1.017 ns; +96.3 ps at 1.085 ns); every goal and every project and hand-off check passes,28.3,0,8.2,0,0,26449,89494,signoff.rst
+drc16-seed2,05526af (layout of signoff-14),signoff run --only drc --seed 2; no judged marker,,,,,0,26449,89494,release_1_6.rst
+drc16-seed3,05526af (layout of signoff-14),signoff run --only drc --seed 3; no judged marker,,,,,0,26449,89494,release_1_6.rst

@@ -1,6 +1,79 @@
 Whole sign-off of the routed block
 ==================================
 
+Release 1.6 (signoff-14)
+------------------------
+
+The deciding run of release 1.6 is signoff-14: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 9be79fd with an empty
+build folder. It built the layout from synthesis (final DEF byte-equal to
+trial t16-1's, sha256 4606f3ec...), ran the whole sign-off with
+``signoff/pimc.toml`` at 921.6 MHz and then with ``signoff/pimc_983.toml``
+at 983.04 MHz, each into its own folder, then the project's checks on the
+final layout, the floorplan and scan check on the final layout, the spare
+count of every stage and the hand-off views of both grades with their
+checks. ``runs/signoff.csv`` holds the figures of both configurations, and
+``runs/signoff_excerpt_1_6.txt`` the printed lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 921.6 MHz (``signoff/pimc.toml``)
+     - 983.04 MHz (``signoff/pimc_983.toml``)
+   * - verdict
+     - ``SIGNOFF OPEN``: 29 checks pass, mutants open on their pending row; frozen, antenna, levels and record (written, not compared) not applicable
+     - ``SIGNOFF OPEN``: 29 checks pass, mutants open on their pending row; frozen, antenna, levels and record (written, not compared) not applicable
+   * - lock
+     - passes (the locked testbench, cases and limits compared)
+     - passes
+   * - equiv, rtl, crossings
+     - the routed netlist equals the RTL with ``scan_en`` at 0; 10 of 10 crossings
+     - the same
+   * - slack, clocks, electrical
+     - setup at SS, TT, FF +96.3, +223.6, +286.8 ps; hold +25.0, +14.3, +8.2 ps in both modes; clock skew 235 ps, port skew 199 ps, core port registers within 19.3 ps of the mean (54.25 ps allowed)
+     - setup at SS, TT, FF +28.3, +155.6, +218.8 ps; hold as at 921.6 MHz; core port registers within 19.3 ps of the mean (50.85 ps allowed)
+   * - power, ir
+     - 41.15 mW at the workload (clock tree 5.83 mW); VDD 1.45%, VSS 1.25%
+     - 43.82 mW (clock tree 6.22 mW); VDD 1.55%, VSS 1.33%
+   * - bench, coverage, gatesim
+     - twelve runs pass at 1.085 ns; 99.7% of lines, 98.4% of branches; every gate-level run passes from four start states
+     - the same at 1.017 ns
+   * - drc, lvs
+     - no judged marker in the run's 60 windows; LVS passes
+     - the same; two further draws (drc16-seed2, drc16-seed3) pass; the two sign-off draws took the same 60 windows, and the four draws cover 141
+   * - goals
+     - 10 of 10: setup at SS +96.3 ps against at least +35.1 ps, hold +8.2 ps against at least +6 ps (worst, func FF, shift FF), core area 26,449 um2, die area, update cycles and uplink latency
+     - 10 of 10: setup at SS +28.3 ps against at least +6 ps, hold +8.2 ps against at least +6 ps, core area 26,449 um2, die area 27,658 um2 against at most 27,660, update cycles and uplink latency
+   * - faults
+     - 14 of 14
+     - 14 of 14
+   * - mutants
+     - 25 of 30 over all modules against 26 (pending), 19 of 20 in control logic; the same six survivors as release 1.5
+     - the same draw and survivors
+   * - project checks (once, on the one layout)
+     - all pass: the routed netlist proved equal to the RTL, four-state reset (9 outputs known 2,000 ns after release), scan shift through all 8 chains (15,364 flops, longest 2,187), utilisation 61.6%, SLVT 12.9%, size 89,494 cells, clock-tree slew 50.0 ps worst against 60 ps at every corner and mode, the floorplan and scan check on the final layout with no line open, 350 spares through every stage, the M7 reservation
+     -
+   * - hand-off
+     - all pass: abstract (178 signal pins, 12 bumps, 1,025 reserved M7 tracks open) with its size and pins equal to release 1.3's, eight timing models (three functional ones per grade, two shift) within 6 ps optimistic and 20 ps pessimistic of the routed block, their sessions without negative slack, netlist and SPEF, the IR report of each grade (at 1.25 x: 1.81% and 1.56% at 921.6 MHz, 1.93% and 1.66% at 983.04 MHz), BIST on the final netlist (4 clean runs, 8 fault runs)
+     -
+
+signoff-14 took 310 minutes on this machine, whose runs took about
+twice as long as release 1.5's: the 921.6 MHz sign-off 137 minutes and the
+983.04 MHz one 140 minutes; the build took 10 minutes and the project checks and hand-off checks 24. The hand-off views (the extracted SPEF, the eight
+timing models and the abstract) were written by ``make handoff-views`` in
+the same clone and build while the 983.04 MHz sign-off ran, from the same
+final database, and ``make signoff`` found them up to date and ran every
+hand-off check on them. The project's checks' bad inputs (``checks-bad`` of
+``tools/checks.mk``) were run on trial t16-1, whose final DEF is the same,
+and saw every doctored input rejected; the flipped gate of the proof's bad
+input is now rejected with a difference found (exit 1). ``make handoff-bad spares-check-bad deficit-bad area-classes-bad`` was not run on signoff-14's build. Two further
+DRC draws, ``--only drc --seed 2`` and ``--seed 3`` on the same layout with
+their own folders (drc16-seed2, drc16-seed3), pass.
+
+No release run (``signoff run --release``) of release 1.6 was made: at
+this machine's pace the two would have taken the session past its end.
+
 Release 1.5 (signoff-13)
 ------------------------
 
