@@ -6,6 +6,9 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 # The memories have typical views only, so hold at their inputs is checked with 10 ps more than elsewhere.
+# Static timing takes a pin's uncertainty in place of its clock's for both checks at that pin, so the pins get
+# setup uncertainty as well, the 33 ps of every other register.
+set_clock_uncertainty -setup 33 [get_pins -hierarchical {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 set_clock_uncertainty -hold 18 [get_pins -hierarchical {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 
 # MODE
