@@ -37,7 +37,8 @@ DFT_HASH := $(call hash_chain,$(PDN_HASH),$(SETUP) flow/dft.tcl flow/scan_swap.t
 PLACE_HASH := $(call hash_chain,$(DFT_HASH),$(SETUP) flow/place.tcl flow/restore_pairs.tcl flow/regions.tcl flow/region_cells.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/pimc_func.sdc tools/hooks/place.tcl)
 
 .PHONY: handoff-bumps ci ci-bench ci-units all synth floorplan pdn dft place libs bumps picture units-picture net-lengths check check-floorplan \
-        check-outline check-outline-bad check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 early ci-flow cts route gds signoff clean versions
+        check-outline check-outline-bad check-floorplan-bad check-floorplan-region-bad check-floorplan-scan-bad check-m7 check-uncertainty check-uncertainty-bad \
+        early ci-flow cts route gds signoff clean versions
 
 all: place libs bumps check picture
 
@@ -181,7 +182,15 @@ power-share-bad: libs
 	exit $$status
 
 # CHECKS
-check: check-outline check-outline-bad check-floorplan check-floorplan-bad check-m7
+check: check-outline check-outline-bad check-floorplan check-floorplan-bad check-m7 check-uncertainty check-uncertainty-bad
+# Every uncertainty set on pins in both modes' constraints must give setup and hold, since a timer takes it in
+# place of the clock's at those pins, and constraints with hold alone on the memory clock pins must fail.
+check-uncertainty:
+	python3 scripts/check_uncertainty.py flow/pimc_func.sdc flow/pimc_shift.sdc
+check-uncertainty-bad:
+	if python3 scripts/check_uncertainty.py tests/checks/hold_only_uncertainty.sdc; \
+	    then echo "CHECK check-uncertainty-bad: FAIL the constraints with hold alone on the memory clock pins passed"; exit 1; \
+	    else echo "CHECK check-uncertainty-bad: PASS the constraints with hold alone on the memory clock pins were rejected"; fi
 # The die, the rows and every signal pin must equal the outline the chip holds (flow/held_outline.txt, written by
 # scripts/held_outline.py from release 1.2's floorplan), and a placement with one pin moved a track must fail.
 check-outline: $(STAMPS)/place.$(PLACE_HASH)
