@@ -5,8 +5,8 @@ set patterns {
     {\[SDC-002\]}
     {\[ERROR }
 }
-# Hold uncertainty on the memory clock pins is read for every clock at the pin, which is what the
-# constraint means, and synthesis says so with the warning code of a line it could not run.
+# Setup and hold uncertainty on the memory clock pins are read for every clock at the pin, which is what the
+# constraints mean, and gatesyn says so with the warning code of a line it could not run (SDC-002, once a line).
 set accepted {
     {\[SDC-002\] .*set_clock_uncertainty: on a pin it is read for every clock, where it is larger}
 }
