@@ -9,8 +9,11 @@ ring, clocks and test ports on its south edge. Port behaviour is fixed in
 *Interface of the PIM canceller* and the design in *Specification of the
 PIM canceller*.
 
-Release 1.6 is a new layout for one RTL change, at release 1.5's grades,
-outline and pins, and section Release 1.6 says what the chip level redoes.
+Release 1.7 keeps release 1.6's layout byte for byte and changes two
+lines of both modes' constraints, and section Release 1.7 says what the
+chip level takes. Release 1.6 is a new layout for one RTL change, at
+release 1.5's grades, outline and pins, and section Release 1.6 says what
+the chip level redoes.
 Release 1.5 is one layout for two speed grades, and section Release 1.5
 says which chip takes which grade and which views differ between them.
 The sections after Release 1.4 describe release 1.2's layout, which
@@ -29,6 +32,29 @@ check of that run passes.
 Figures of earlier releases are given only where they are compared, and
 come from their sign-off runs signoff-6 (release 1.1) and signoff-5
 (release 1.0) unless another run is named.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the constraints of both modes alone. The memory clock
+pins carried 18 ps of hold uncertainty and no setup uncertainty of their
+own, and static timing takes a pin's uncertainty in place of its clock's
+for both checks at the pin, so setup at the memory inputs was timed with
+none. The pins now carry 33 ps of setup uncertainty as well, that of every
+other register. The router already timed them with 33 ps, so synthesis and
+the layout are release 1.6's, byte for byte (the same final DEF,
+netlist, abstract and timing models, and the same GDS and SPEF but for
+their dates), and ``eco/release_1_6_base.txt`` stays the
+base of a later metal ECO.
+
+The chip level takes the new constraints, ``pimc_func_921.sdc``,
+``pimc_func_983.sdc``, ``pimc_shift.sdc`` and the timing sessions'
+copies, where it times the block flat, and keeps every other view. With
+33 ps the worst setup at a memory input at SS is +269.3 ps at 983.04 MHz
+and +337.3 ps at 921.6 MHz, 33 ps less than release 1.6's constraints
+gave, and the block's worst setup, hold, power and IR drop are release
+1.6's (signoff-15; *Whole sign-off of the routed block*, section Release
+1.7).
 
 Release 1.6
 -----------
@@ -487,8 +513,9 @@ at SS.
      -
 
 Sign-off timed the block with 33 ps of setup and 8 ps of hold
-uncertainty on every clock (18 ps of hold at the memory clock pins,
-section Estimates and open items) and a 5% derate. The chip's jitter and
+uncertainty on every clock (at the memory clock pins 33 ps of setup and
+18 ps of hold, set on the pins, section Estimates and open items) and a 5%
+derate. The chip's jitter and
 skew up to the clock pins must fit inside that uncertainty.
 
 Clocks
@@ -1107,7 +1134,7 @@ hand-off views. The other targets build or check one part of it.
    * - command
      - result
    * - ``make ci``
-     - the test command: sign-off's lock, design, bench, coverage and mutant checks, lock, design and bench of the 983.04 MHz grade, synthesis and the flow through placement with its floorplan, scan and M7 checks, the early sign-off of both grades on the placed DEF, the equivalence of the placed netlist to the RTL, and the engine unit bench (``make ci-units``: lint, program ROM and both vector sets at LANES 3 and 5 in Verilator)
+     - the test command: sign-off's lock, design, bench, coverage and mutant checks, lock, design and bench of the 983.04 MHz grade, synthesis and the flow through placement with its floorplan, scan, M7 and uncertainty checks, the early sign-off of both grades on the placed DEF, the equivalence of the placed netlist to the RTL, and the engine unit bench (``make ci-units``: lint, program ROM and both vector sets at LANES 3 and 5 in Verilator)
    * - ``make``
      - synthesis, floorplan, grid, scan, placement, the bump map, the memory Liberty copies, the checks and the layout picture
    * - ``make gds``
@@ -1118,6 +1145,8 @@ hand-off views. The other targets build or check one part of it.
      - everything above from a clean checkout, then ``signoff run signoff/pimc.toml`` and ``signoff run signoff/pimc_983.toml`` one after the other (``make signoff-run-921`` and ``signoff-run-983`` run one), the project's own checks, the spare count of every stage and the hand-off views with their checks; ``SIGNOFF_FLAGS=--record`` renews each grade's rows of ``runs/signoff.csv``
    * - ``make handoff-bad``
      - each hand-off check run on a doctored input, which it must reject
+   * - ``make check-uncertainty``, ``make check-uncertainty-bad``
+     - every clock uncertainty that both modes' constraints set on pins, ports or instances gives setup and hold; the same on constraints with hold alone on the memory clock pins, which it must reject (both in ``make check`` and CI)
    * - ``make spares-check``, ``make spares-check-bad``
      - the spares of each stage's database from placement to the final layout, which fails on one that is lost, resized or rewired, and the same on a list with a lost spare
    * - ``make model-gap TRACE_SIGNOFF=RUN``
@@ -1168,7 +1197,11 @@ Estimates and open items
   reason. DRC and LVS took them as black boxes at their LEF pins.
 - For the same reason both modes' SDCs put 18 ps of hold uncertainty on
   the memory clock pins, 10 ps more than on every other register (R-7 of
-  *Design review*, section Review of the landed layout). In signoff-6 the
+  *Design review*, section Review of the landed layout). Since static
+  timing takes a pin's uncertainty in place of its clock's, the same lines
+  give the pins the 33 ps of setup uncertainty of every other register;
+  up to release 1.6 they gave hold alone, and setup at the memory inputs
+  was timed with none (section Release 1.7). In signoff-6 the
   memory inputs hold by at least +4.0 ps at FF against that uncertainty,
   so by +14.0 ps against the specification's 8 ps. The worst is an
   address input of the alignment memory in ``u_line1`` and is also the

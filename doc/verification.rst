@@ -733,6 +733,21 @@ them. The items of release 1.2's layout keep their figures from
 signoff-10 and signoff-11; release 1.4 answers several of them (*Design
 review*, section Open for the next base-layer release).
 
+In release 1.7 (signoff-15):
+
+- Setup at the memory inputs is now timed with the 33 ps of every other
+  register and gets none of the 10 ps more that hold gets there for the
+  memories' typical-only views. The worst memory input has +269.3 ps of
+  setup at SS at 983.04 MHz, so such a margin would change no result on
+  this layout, but none is set.
+- Releases 1.1 to 1.6 timed setup at the memory inputs with no
+  uncertainty. Only release 1.6's layout was timed again; whether an
+  earlier release's worst setup ended at a memory input was not checked.
+- ``make check-uncertainty`` reads the constraints' text, not what a timer
+  makes of them (section Constraint checks).
+- Everything listed for release 1.6 below holds for release 1.7, whose
+  RTL and layout are the same.
+
 In release 1.6 (signoff-14):
 
 - The engine's hold of ``LAMBDA``, ``INIT_ENERGY`` and ``GAMMA_MIN`` for a
@@ -1553,3 +1568,30 @@ configuration, and the output proof of every survivor left an empty log.
 
 Neither the design nor the draw was changed. We did not run our own
 sequential proof (``make mutant-proofs``) on mut14's draw.
+
+Constraint checks
+-----------------
+
+Static timing takes an uncertainty set on a pin in place of its clock's
+for both checks at that pin, so a pin given hold uncertainty alone is
+timed for setup with none. Releases 1.1 to 1.6 gave the memory clock pins
+18 ps of hold alone in both modes, and their sign-off timed setup at every
+memory input with no uncertainty (*Release notes*, section Release 1.7).
+
+``make check-uncertainty`` runs ``scripts/check_uncertainty.py`` on both
+modes' constraints. It reads every ``set_clock_uncertainty`` that names
+pins, ports or instances, and fails an object list that its commands do
+not cover for both setup and hold, and any such line it cannot read.
+Uncertainty on whole clocks and between clocks (``-from``, ``-to``) is not
+judged, since a timer falls back to it where nothing else is set. On
+release 1.7's constraints it passes for the one object list, the memory
+clock pins, in each mode. ``make check-uncertainty-bad`` runs it on
+``tests/checks/hold_only_uncertainty.sdc``, which gives those pins hold
+alone as release 1.6's constraints did, and passes only when the script
+rejects it; it does. Both run in ``make check`` and so in CI.
+
+The check reads the text of the constraints and does not evaluate them:
+it keys each object list by its text, so two lists written differently
+for the same pins would be judged apart (the check then fails, never
+passes wrongly), and a list held in a variable is keyed by the variable's
+name. Neither form is used in the constraints today.

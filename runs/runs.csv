@@ -85,3 +85,9 @@ t16-1,05526af (flow of release 1.5; layout of 9be79fd),final; synthesis and ever
 signoff-14,05526af (flow 9be79fd),make signoff from an empty build in a clean clone; both grades; SIGNOFF OPEN on mutants alone at both grades (setup at 1.017 ns; +96.3 ps at 1.085 ns); every goal and every project and hand-off check passes,28.3,0,8.2,0,0,26449,89494,signoff.rst
 drc16-seed2,05526af (layout of signoff-14),signoff run --only drc --seed 2; no judged marker,,,,,0,26449,89494,release_1_6.rst
 drc16-seed3,05526af (layout of signoff-14),signoff run --only drc --seed 3; no judged marker,,,,,0,26449,89494,release_1_6.rst
+t17-1,05526af (constraints of 51f81ad; layout of release 1.6),final; synthesis netlist and final DEF byte-equal to a rebuild of release 1.6 made beside it,28.3,0,8.2,0,,26449,89494,release_1_7.rst
+t16-sta-983,05526af (rebuild of release 1.6 with its constraints),signoff run --only corners parasitics slack at 1.017 ns; worst memory input setup +302.3 ps with no uncertainty,28.3,0,8.2,,,26449,89494,release_1_7.rst
+t16-sta-921,05526af (rebuild of release 1.6 with its constraints),signoff run --only corners parasitics slack at 1.085 ns; worst memory input setup +370.3 ps with no uncertainty,96.3,0,8.2,,,26449,89494,release_1_7.rst
+t17-sta-983,05526af (t17-1 with the constraints of 51f81ad),signoff run --only corners parasitics slack at 1.017 ns; worst memory input setup +269.3 ps with 33 ps,28.3,0,8.2,,,26449,89494,release_1_7.rst
+t17-sta-921,05526af (t17-1 with the constraints of 51f81ad),signoff run --only corners parasitics slack at 1.085 ns; worst memory input setup +337.3 ps with 33 ps,96.3,0,8.2,,,26449,89494,release_1_7.rst
+signoff-15,05526af (constraints and flow 8a10827; layout of release 1.6),make signoff from an empty build in a clean clone; both grades; SIGNOFF OPEN on mutants alone at both grades (setup at 1.017 ns; +96.3 ps at 1.085 ns); every goal and every project and hand-off check passes; memory clock pins with 33 ps setup and 18 ps hold,28.3,0,8.2,0,0,26449,89494,signoff.rst

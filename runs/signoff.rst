@@ -1,6 +1,69 @@
 Whole sign-off of the routed block
 ==================================
 
+Release 1.7 (signoff-15)
+------------------------
+
+The deciding run of release 1.7 is signoff-15: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 8a10827 with an empty
+build folder. It built the layout from synthesis with the new constraints
+(synthesis netlist and final DEF byte-equal to release 1.6's, sha256
+4606f3ec...; GDS equal record for record but for its dates), ran the whole
+sign-off with ``signoff/pimc.toml`` at 921.6 MHz and then with
+``signoff/pimc_983.toml`` at 983.04 MHz, each into its own folder, then
+the project's checks on the final layout, the floorplan and scan check on
+the final layout, the spare count of every stage and the hand-off views of
+both grades with their checks. ``--record`` wrote the same figures to
+``runs/signoff.csv`` as signoff-14 had, so the file is unchanged, and
+``runs/signoff_excerpt_1_7.txt`` holds the printed lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 921.6 MHz (``signoff/pimc.toml``)
+     - 983.04 MHz (``signoff/pimc_983.toml``)
+   * - verdict
+     - ``SIGNOFF OPEN``: 29 checks pass, mutants open on their pending row; frozen, antenna, levels and record (written, not compared) not applicable
+     - ``SIGNOFF OPEN``: 29 checks pass, mutants open on their pending row; the same not applicable
+   * - lock, sdc, constrained, exceptions
+     - pass; the effective constraints give each of the 14 memory clock pins 33 ps of setup and 18 ps of hold uncertainty in both modes
+     - the same
+   * - slack, clocks, electrical
+     - setup at SS, TT, FF +96.3, +223.6, +286.8 ps; hold +25.0, +14.3, +8.2 ps in both modes; worst setup at a memory input at SS +337.3 ps
+     - setup at SS, TT, FF +28.3, +155.6, +218.8 ps; hold as at 921.6 MHz; worst setup at a memory input at SS +269.3 ps (TT +448.6, FF +545.7)
+   * - power, ir
+     - 41.15 mW at the workload; VDD 1.45%, VSS 1.25%
+     - 43.82 mW; VDD 1.55%, VSS 1.33%
+   * - every other check
+     - as in signoff-14: equiv, rtl and crossings, bench (twelve runs), coverage 99.7% and 98.4%, gatesim, drc (60 windows, no judged marker), lvs, goals 10 of 10, faults 14 of 14, mutants 25 of 30 with the same six survivors
+     - the same at 1.017 ns
+   * - project checks (once, on the one layout)
+     - all pass: the routed netlist proved equal to the RTL, four-state reset (9 outputs known 2,000 ns after release), scan shift through all 8 chains (15,364 flops, longest 2,187), utilisation 61.6%, SLVT 12.9%, size 89,494 cells, clock-tree slew 50.0 ps worst against 60 ps at every corner and mode, the floorplan and scan check on the final layout with no line open, 350 spares through every stage, the M7 reservation; ``make base-compare`` matches ``eco/release_1_6_base.txt``
+     -
+   * - hand-off
+     - all pass: abstract (178 signal pins, 12 bumps, 1,025 reserved M7 tracks open) with its size and pins equal to release 1.3's, eight timing models within 6 ps optimistic and 20 ps pessimistic of the routed block, their sessions without negative slack, netlist and SPEF, the IR report of each grade (at 1.25 x: 1.81% and 1.56% at 921.6 MHz, 1.93% and 1.66% at 983.04 MHz), BIST on the final netlist (4 clean runs, 8 fault runs); the eight timing models, their session reports, the abstract, DEF, netlist, spare list and bump map are byte-equal to those of a rebuild of release 1.6 (b93b665) on this machine, the SPEF differs in its date line alone and the GDS in its dates alone; the six constraint files differ in the lines on the memory clock pins alone
+     -
+
+signoff-15 took 226 minutes on this machine: the build about 11, each
+grade's sign-off about 100, and the project checks and hand-off checks the
+rest. The hand-off views were written by ``make handoff-views`` in the same
+clone and build while the 921.6 MHz sign-off ran, from the same final
+database, and ``make signoff`` found them up to date and ran every
+hand-off check on them. On the same build, ``make deficit-bad`` and
+``area-classes-bad`` (while the 983.04 MHz sign-off ran) and, after the
+run, ``make spares-check-bad``, ``make handoff-bad`` and the project
+checks' bad inputs (``checks-bad`` of ``tools/checks.mk``) were run: every
+doctored input was rejected, the eleven of ``handoff-bad``, the spare list
+with a lost spare, the nine of ``checks-bad`` and the doctored deficit
+report and layout, and ``make base-compare`` passes.
+CI (``.ci/run`` with an empty HOME in a fresh clone of 8a10827) passed in
+26.6 minutes while the 983.04 MHz sign-off ran, ``make check-uncertainty``
+and ``check-uncertainty-bad`` among its steps.
+
+No release run (``signoff run --release``) of release 1.7 was made: the
+deciding run and CI took the session's time.
+
 Release 1.6 (signoff-14)
 ------------------------
 
