@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is the last commit whose message begins "Release 1.7". It
+mends both modes' constraints: the memory clock pins carried 18 ps of hold
+uncertainty and no setup uncertainty of their own, and since static timing
+takes a pin's uncertainty in place of its clock's for both checks at the
+pin, sign-off timed setup at every memory input with none, 33 ps less than
+at every other register. The pins now carry 33 ps of setup uncertainty
+beside their 18 ps of hold. RTL, synthesis and layout are release 1.6's,
+byte for byte: the router already timed those pins with the clock's 33 ps,
+and the final DEF of the deciding run signoff-15 equals release 1.6's.
+
+What changed
+~~~~~~~~~~~~
+
+- ``flow/pimc_func.sdc`` and ``flow/pimc_shift.sdc`` give the memory clock
+  pins ``set_clock_uncertainty -setup 33`` beside ``-hold 18``, and so do
+  the hand-off constraints of both grades and both modes written from them.
+- ``make check-uncertainty`` (in ``make check`` and CI) fails any
+  uncertainty on pins, ports or instances in both modes' constraints that
+  does not give both setup and hold, and ``make check-uncertainty-bad``
+  shows it rejecting constraints with hold alone on the memory clock pins,
+  as release 1.6's had (*Verification of the PIM canceller*, section
+  Constraint checks).
+- Timed again with 33 ps, the worst setup at a memory input at SS is
+  +269.3 ps at 983.04 MHz and +337.3 ps at 921.6 MHz, 33.0 ps less than
+  with release 1.6's constraints on the same layout. The block's worst
+  paths end at flops, so its worst setup, and every other figure, are
+  release 1.6's.
+
+What the chip level sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+New constraints for both grades and both modes; every other hand-off file
+is release 1.6's, byte for byte but for the dates in the SPEF and the GDS
+(*Integration notes*, section Release 1.7). ``VERSION``
+does not tell release 1.7 from release 1.6, whose GDS is the same.
+
+Sign-off
+~~~~~~~~
+
+signoff-15 (``make signoff SIGNOFF_FLAGS=--record`` from an empty build in a
+clean clone of 8a10827) runs the whole sign-off of the one layout at both
+grades with the new constraints. At each grade it ends ``SIGNOFF OPEN``: 29 checks pass in
+both modes at every corner, the goals and the planted faults among them,
+and the mutant check alone fails, on its pending row, with the same six
+survivors. Every project check and every hand-off view of both grades with
+its check pass in signoff-15 (*Whole sign-off of the routed block*, section
+Release 1.7). No release run was made. The block is not signed off.
+
+Figures
+~~~~~~~
+
+From signoff-15 and the project's checks on its layout unless another run
+is named; release 1.6's from signoff-14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - setup at SS, ``func``, 983.04 MHz and 921.6 MHz
+     - +28.3 ps and +96.3 ps
+     - +28.3 ps and +96.3 ps (goals at least +6 ps and +35.1 ps, aim +15 ps at 983.04 MHz)
+   * - worst setup at SS at a memory input, 983.04 MHz and 921.6 MHz
+     - +302.3 ps and +370.3 ps, timed with no uncertainty (t16-sta-983, t16-sta-921)
+     - +269.3 ps and +337.3 ps, with 33 ps
+   * - hold in both modes at SS, TT and FF, both grades
+     - +25.0, +14.3, +8.2 ps
+     - +25.0, +14.3, +8.2 ps (goal at least +6 ps)
+   * - power at the workload, TT, 921.6 MHz and 983.04 MHz
+     - 41.15 mW and 43.82 mW
+     - 41.15 mW and 43.82 mW (aims at most 41.6 and 44.0 mW)
+   * - static drop VDD and VSS at the workload, 921.6 MHz and 983.04 MHz
+     - 1.45% and 1.25%; 1.55% and 1.33%
+     - the same (at most 2.4%)
+   * - placed cells, cell area, utilisation with the spares
+     - 89,494, 14,084.2 um2, 61.6%
+     - the same layout
+   * - mutants, all and control; planted faults
+     - 25 of 30, 19 of 20; 14 of 14 at both clocks
+     - 25 of 30, 19 of 20; 14 of 14 at both clocks
+
+Open
+~~~~
+
+- The mutant bar, on its ``tool:`` rows in both configurations.
+- The equivalence of release 1.1's changes against their predecessors is
+  not proved.
+- No release run of either configuration.
+- Releases 1.1 to 1.6 carried the same hold-only lines; only release 1.6's
+  layout was timed again with 33 ps at the memory inputs.
+
 Release 1.6
 -----------
 
